@@ -1,0 +1,40 @@
+// Pointsman-OSC design package
+
+package osc_pkg;
+
+  // sizing
+  localparam int PAYLOAD_CHANNELS = 4;
+  localparam int CHANNELS = PAYLOAD_CHANNELS + 2;
+  localparam int CHANNEL_BITS = 3;
+
+  // line format
+  localparam int WORD_BITS = 16;
+  localparam int ROW_WORDS = 2160;
+  localparam int ROWS = 9;
+  localparam int FRAME_WORDS = ROW_WORDS * ROWS;
+  localparam int CALENDAR_ENTRIES = 64;
+
+  // cells and frames
+  localparam int CELL_BYTES = 64;
+  localparam int CELL_BEATS = 16;
+  localparam int MIN_FRAME_BYTES = 4;
+  localparam int MAX_FRAME_BYTES = 128;
+  localparam int MAX_FRAME_CELLS = 2;
+
+  // partition buffers
+  localparam int RX_POOL_CELLS = 32;
+  localparam int RX_RING_CELLS = 4;
+  localparam int TX_POOL_CELLS = 16;
+  localparam int TX_RING_CELLS = 2;
+
+  // switch
+  localparam int PORTS = 5;
+  localparam int HOST_PORT = 4;
+  localparam int SWITCH_CELLS = 128;
+  localparam int CELL_INDEX_BITS = 7;
+  localparam int EGRESS_QUEUES = 4 * 7 + 1;
+
+  // span timer
+  localparam int TIMESTAMP_BITS = 48;
+
+endpackage
