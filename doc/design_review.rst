@@ -1,0 +1,160 @@
+===========================
+Pointsman-OSC design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They worked concrete cases through it and reported each fault with its
+failing case. The first review gave R1 to R11. The revised plan was reviewed
+again, which gave S1 to S6. Every fix below is part of the specification.
+Where a run is marked planned, it does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight payload channels of two degrees carrying 1,536-byte frames fill
+       all 128 switch cells with open frames after about 2,100 cycles, so no
+       frame can complete and every port stops.
+     - high
+     - The largest frame is limited and the queue manager reserves cells for
+       its largest size at admission, or drops and counts the frame. S2 set the
+       figures to 128 bytes and two cells.
+     - ``test=switch``
+   * - R2
+     - A host flood of 64-byte frames to degree 1's section DCC parks every
+       cell in that one queue, so frames between the other degrees are lost
+       for about 0.37 s although their egresses are idle.
+     - high
+     - Every egress queue has a cell limit, small for the DCCs. A frame for a
+       full queue is dropped and counted, and the host stream never waits for
+       one queue.
+     - ``test=switch``
+   * - R3
+     - Frames left open by loss of frame, by a calendar change or by a missing
+       destination channel never end, so their cells never return.
+     - high
+     - ``hdlc_rx`` closes open frames as bad on loss of frame and on loss of the
+       channel's last slot. Admission drops frames for a missing channel.
+     - ``test=leak``
+   * - R4
+     - Memory BIST started from the TAP during traffic breaks the SRAM enable
+       rule, sends BIST data out as frames and leaves queue links pointing at
+       overwritten cells.
+     - high
+     - The datapaths are held in reset during a test, with SLVERR on their
+       registers. Both enables stay low for two cycles around each change of
+       ``A_BIST_EN``, also on a TAP reset. ``A_CLK`` and ``A_BIST_CLK`` share
+       one net.
+     - ``test=tap_bist`` on the final netlist. The timing report through the
+       BIST pins in mode ``mbist`` is planned with sign-off.
+   * - R5
+     - At power-up, releasing ``rst_axi_n`` first hangs, because its
+       synchronizer waits for a clock that runs only once a reset is released.
+     - high
+     - Both resets are synchronized in the free-running ``clk`` domain. The
+       divider runs on either release and starts and stops only in its low
+       phase.
+     - ``test=resets``. The four-state reset simulation is planned.
+   * - R6
+     - With east-west TopMetal2 and taps on the centre line, current along a
+       partition's TopMetal1 pins is in neither level's IR run, so cells could
+       see about 2.9% while each run passes.
+     - high
+     - A two-way TopMetal2 mesh. It cannot be built, and S6 replaces it.
+     - ``make ir`` and ``make em``, planned
+   * - R7
+     - No cell can stand between the degree pins and the partitions, so a top
+       register for a degree pin would sit 1.4 mm south and its wires would
+       run 2.8 mm through the channels.
+     - high
+     - A strip along the north edge holds the port buffers. Degree words go
+       from there straight to the partitions' port registers.
+     - ``make check-floorplan``. Port timing after placement is planned with
+       the flow.
+   * - R8
+     - A channel that owns the whole calendar drains random 64-byte frames
+       faster than two transmit cells can be refilled, so frames stall or
+       underrun.
+     - medium
+     - The switch sends only what the partition has room for, and a frame
+       starts only when it cannot run out of data. S1 and S4 set the present
+       form.
+     - ``test=txpool``
+   * - R9
+     - At ``PAYLOAD_CHANNELS`` = 5, seven channels with five cells each need
+       35 receive cells, and the SRAMs hold 32.
+     - medium
+     - Four cells per channel with the one in assembly (28 of 32), checked at
+       elaboration.
+     - ``tests/channels5.sh``
+   * - R10
+     - A 3.5 mm by 1.75 mm die leaves the top 1.87 mm², where its cells and
+       SRAMs reach only 51% utilization.
+     - medium
+     - The die is derived from both utilizations.
+     - ``make check-floorplan``. The placed utilization is planned with the
+       flow.
+   * - R11
+     - In a plain column of three 256x32 macros the middle one's pins face
+       another macro, so its read registers cannot sit at its pins and the
+       0.45 ns read budget fails.
+     - medium
+     - ``u_rx_ram0`` faces north, a logic strip follows, ``u_rx_ram1`` faces
+       south into it and ``u_tx_ram`` faces north.
+     - ``make check-floorplan``. Read-path slack from ``make place`` is
+       planned with the flow.
+   * - S1
+     - Frames for a degree's slow DCCs can take every cell of its common
+       16-cell transmit pool, so payload frames wait behind frames that drain
+       at a few hundred kb/s.
+     - high
+     - The pool is split into a ring of two cells per channel (14 of 16 at
+       five payload channels).
+     - ``test=txpool``
+   * - S2
+     - With 256-byte frames, 29 open frames reserve 116 of 128 cells at
+       ``PAYLOAD_CHANNELS`` = 5, so long frames are dropped at full rate
+       although no egress is overloaded.
+     - high
+     - The largest frame is 128 bytes and two cells are reserved for each
+       frame (58 of 128).
+     - ``test=switch``, ``tests/channels5.sh``
+   * - S3
+     - The queue limit counted only complete frames, so open frames bound for
+       one stalled queue (the host with ``host_out_tready`` low) could take the
+       whole buffer.
+     - high
+     - The limit counts queued cells, cells reserved by open frames for the
+       queue and the new reservation, updated in the cycle of the admission.
+     - ``test=switch``
+   * - S4
+     - A free-cell count reported late by the partition lets the switch send a
+       65-byte frame and then a 64-byte frame into a pool without room for
+       both.
+     - high
+     - The switch keeps two credits per channel, spends one as a cell starts
+       and regains one with each release pulse.
+     - ``test=txpool``
+   * - S5
+     - Asserting one reset asynchronously can corrupt the other domain, which
+       keeps running across the synchronous ``clk``/``clk_axi`` crossing.
+     - high
+     - Every reset is synchronized on assertion and release in the ``clk``
+       domain. The receiving side is blocked one cycle before the sending side
+       is reset, and an accepted access completes with SLVERR.
+     - ``test=resets``. The four-state reset simulation is planned.
+   * - S6
+     - The two supply rails cannot both form a two-way mesh on TopMetal2, so
+       the R6 fix is impossible and the partitions' TopMetal1 through-current
+       again falls between the two levels' IR runs.
+     - high
+     - TopMetal2 carries north-south straps only. The partitions' TopMetal1
+       straps run east-west and join across the channels. A flat IR run with
+       the five taps per rail as its only sources checks the 2% limit.
+     - ``make ir`` and ``make em``, planned

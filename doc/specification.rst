@@ -1,0 +1,800 @@
+===========================
+Pointsman-OSC specification
+===========================
+
+Pointsman-OSC terminates the optical supervisory channel of four ROADM degrees
+and switches the management frames that the channel carries. The clock-data
+recovery macro of each degree sits outside the block and exchanges 16-bit words
+with it on the core clock, at most one word per cycle in each direction. Inside
+the block a framer locks to an STS-48 frame in those words, HDLC engines turn the
+section DCC, the line DCC and the payload data channels into frames, and a
+store-and-forward switch with five ports moves the frames between the four
+degrees and a host stream. The block is built in IHP SG13G2 and runs at 160 MHz
+at the slow corner (1.08 V, 125 C).
+
+Figures marked *estimate* are first estimates. The first synthesis replaces them.
+
+
+Levels and data flow
+====================
+
+The design has two levels. Their module names are used by the sign-off
+configuration and must not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 36 12
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Cells
+   * - partition
+     - ``osc_degree``
+     - ``u_degree1`` to ``u_degree4``
+     - one degree: receive and transmit framers, HDLC engines, span timer,
+       packet buffers in three 256x32 SRAMs, degree registers
+     - 25,000 (estimate)
+   * - top
+     - ``pointsman_osc``
+     - 
+     - four partitions, switch and queue manager with four 256x64 SRAMs, host
+       streams, AXI4-Lite port, memory BIST controller, TAP, clocks and resets
+     - 27,000 (estimate)
+
+The partition is hardened once and placed four times in the same orientation.
+It is instantiated without a parameter override. Its size is set by
+``PAYLOAD_CHANNELS`` in the design package, planned at 4 and accepted from 1 to
+5. A degree then has ``CHANNELS`` = ``PAYLOAD_CHANNELS`` + 2 channels. Channel 0
+is the section DCC, channel 1 the line DCC, and channels 2 and up carry payload.
+After the first synthesis the parameter is set to the value that comes nearest
+25,000 cells per partition. At every value each degree carries one line word
+per cycle in each direction.
+
+On receive, a word enters the partition's port register at the north edge and
+passes the framer, the descrambler and parity checks, and the HDLC engine of
+its channel. Good frames are cut into 64-byte cells in the receive SRAMs and
+sent to the switch across the partition's south edge. The switch stores each
+frame in its cell buffer, queues it for its egress channel once it is complete
+and good, and sends it on to a partition or to the host. On transmit, the
+partition keeps the cells in its transmit SRAM, the HDLC engine adds flags,
+stuffing and the check sequence, and the transmit framer inserts the overhead
+and the parity bytes and scrambles the word before it leaves at the north edge.
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Function
+   * - ``rx_framer``
+     - Holds the receive port register, hunts the frame alignment at all 16 bit
+       offsets, aligns the words, runs the lock state machine and counts rows
+       and columns. Every stage carries a valid bit, so its latency is fixed.
+   * - ``rx_overhead``
+     - Descrambles, checks B1 and B2, extracts the DCC bytes and the frame mark
+       and steers payload words by the receive calendar.
+   * - ``hdlc_rx``
+     - One per channel. Detects flags and aborts, removes stuffed zeros,
+       assembles octets and checks the FCS. The destuffer resolves the ones run
+       carried from the previous word, zero deletion and the residue pointer
+       for a whole word in one cycle. The rest is pipelined.
+   * - ``rx_buffer``
+     - Assembles each channel's cells in the two receive SRAMs and sends them to
+       the switch as they fill.
+   * - ``tx_buffer``
+     - Keeps a ring of two cells per channel in the transmit SRAM and returns a
+       credit to the switch for every cell it frees.
+   * - ``hdlc_tx``
+     - One per channel. Sends flags, stuffs zeros and appends the FCS.
+   * - ``tx_framer``
+     - Applies the transmit calendar, inserts the overhead, generates B1 and B2,
+       scrambles and holds the transmit port register. It never waits for
+       data, because a slot without data carries flags.
+   * - ``span_timer``
+     - Holds the 48-bit time counter and stamps the receive and transmit frame
+       marks.
+   * - ``degree_regs``
+     - Holds the configuration, counters and interrupt on the register bus.
+
+
+Line format
+===========
+
+Frame geometry
+--------------
+
+The frame has STS-48 geometry, with 9 rows of 4,320 bytes every 125 us. A row is
+2,160 words of 16 bits and a frame is 19,440 words. Bit 15 of a word is the
+first bit on the line, so byte 0 of a word is bits 15:8. A byte column *b*
+(0 to 4,319) of a row lies in word *b*/2 (rounded down) of that row. Byte
+columns 0 to 143 of every row (words 0 to 71) are the transport overhead. The
+other 18,792 words of the frame are payload.
+
+The line delivers 155.52 million words per second against 160 million cycles,
+so ``rx_valid`` and ``tx_ready`` are low in about one cycle in 36. A cycle with
+``rx_valid`` low carries no word and stalls every receive counter.
+
+Overhead bytes
+--------------
+
+The transmit framer inserts these bytes. On receive only A1 and A2 (for
+framing), B1, B2, the frame mark and the DCC bytes are used, and the fixed bytes
+are not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 46
+
+   * - Row
+     - Byte columns
+     - Byte
+     - Value
+   * - 0
+     - 0 to 47
+     - A1
+     - 0xF6
+   * - 0
+     - 48 to 95
+     - A2
+     - 0x28
+   * - 0
+     - 96
+     - J0
+     - 0x01
+   * - 0
+     - 97 to 143
+     - Z0
+     - 0xCC
+   * - 1
+     - 0
+     - B1
+     - BIP-8, see below
+   * - 1
+     - 1
+     - frame mark
+     - 0x01 in a marked frame, 0x00 otherwise
+   * - 1
+     - 48, 96
+     - E1, F1
+     - 0x00
+   * - 2
+     - 0, 48, 96
+     - D1, D2, D3
+     - section DCC (channel 0)
+   * - 3
+     - 0 to 47
+     - H1
+     - 0x62
+   * - 3
+     - 48 to 95
+     - H2
+     - 0x0A
+   * - 3
+     - 96 to 143
+     - H3
+     - 0x00
+   * - 4
+     - 0 to 47
+     - B2
+     - 48 BIP-8, see below
+   * - 4
+     - 48, 96
+     - K1, K2
+     - 0x00
+   * - 5, 6, 7
+     - 0, 48, 96
+     - D4 to D12
+     - line DCC (channel 1), D4 to D6 in row 5, D7 to D9 in row 6, D10 to D12
+       in row 7
+   * - any
+     - any other overhead column
+     - 
+     - 0x00
+
+Scrambler
+---------
+
+The scrambler is frame-synchronous with the polynomial x^7 + x^6 + 1. It is set
+to 1111111 at the first bit of word 72 of row 0, the bit after the last Z0 byte,
+and runs over every later bit of the frame, overhead and payload alike. Words 0
+to 71 of row 0 are sent as they are. The same sequence descrambles on receive.
+The sequence begins 0xFE04, 0x1851, so these are the masks of words 72 and 73
+of row 0.
+
+Parity
+------
+
+B1 is a BIP-8 over every byte of the previous frame as sent, after scrambling.
+B2 is 48 separate BIP-8, one for each STS-1, where byte column *b* belongs to
+STS-1 *b* mod 48. Each covers the bytes of its STS-1 in the previous frame
+before scrambling, except rows 0 to 2 of the transport overhead. Both are
+written into the frame before it is scrambled. On receive, B1 and B2 of the
+frame in which the framer declares in frame are not checked, because the
+previous frame was not received whole. Every later frame is checked. The frame
+count of B1 mismatches and the count of mismatching B2 bytes (0 to 48 a frame)
+go to the degree registers.
+
+Framing
+-------
+
+The framer looks for the 48-bit pattern made of the last three A1 bytes and the
+first three A2 bytes (0xF6F6F6282828) at each of the 16 bit offsets within a
+window of three received words. The frame in which the hunt finds the pattern
+counts as the first good frame. When the pattern is found again at the same
+offset and exactly one frame later, the framer declares in frame. If it is
+missing there, the hunt starts again. In frame, a
+frame whose pattern is wrong at the expected position counts as bad, and four
+consecutive bad frames put the framer out of frame (loss of frame). It then
+hunts again from the next word. The bit offset *n* (0 to 15) is the position of
+the frame's first bit in a received word, which is bit 15 - *n*.
+
+Frame mark and span timer
+-------------------------
+
+The span timer measures the two-way delay of a span with a 48-bit counter that
+counts every ``clk`` cycle. The counter starts from 0 when the partition's
+datapath leaves reset.
+
+A received frame is stamped exactly 3 cycles after the cycle in which the raw
+word that holds the last bit of its last A2 byte stands in the port register.
+The stamp is kept as the receive mark time only if the frame's mark byte reads
+0x01 after descrambling. The latency does not depend on ``rx_valid``, because
+every stage of the framer carries its own valid bit. The statement of work
+allows at most 5 cycles.
+
+The transmit framer marks one frame for each mark request. It decides at the
+transmit frame start (row 0, word 0) whether a frame is marked, so a request
+marks the first frame that starts after the request reaches the framer. The
+transmit stamp is the counter value in the cycle in which the word holding the
+last A2 byte of the marked frame is accepted (``tx_valid`` and ``tx_ready``
+both high).
+
+Calendar
+--------
+
+Each direction has a calendar of 64 entries of 3 bits. An entry names one of
+the channels 2 to ``PAYLOAD_CHANNELS`` + 1. Any other value leaves the slot
+unassigned. Transmit sends 0x7E7E in an unassigned slot, and receive ignores
+the word. Payload word *k* of a frame (counted from 0 at the first payload word
+of row 0, payload words only) belongs to the channel in entry *k* mod 64, so the
+calendar restarts with each frame. One channel may own every entry. The DCC
+channels use their overhead bytes and are never in the calendar.
+
+Each calendar has a pending copy, which the registers write, and an active copy,
+which the datapath uses. A commit copies the pending calendar of one direction
+to its active calendar at the next frame start of that direction (row 0, word 0).
+The receive frame start exists only in frame, so a receive commit waits while
+the framer is out of frame. A channel has a slot in a direction when an entry of
+that direction's active calendar names it. Channels 0 and 1 always have slots.
+After reset every entry is 0, so no payload channel has a slot.
+
+The two ends of a span must change their calendars for the same line frame.
+Frames that are cut by a change are dropped and counted as described under HDLC.
+
+
+HDLC
+====
+
+A channel's bit stream is its bytes in line order, each byte's bit 7 first, so
+a payload word gives bit 15 first. Frames follow the HDLC rules on that stream:
+
+* A flag is 0x7E. Idle is continuous flags. One flag may close a frame and open
+  the next. Transmit sends at least one flag between frames.
+* After five consecutive ones in the data or FCS, transmit inserts a zero and
+  receive deletes it.
+* Each data and FCS octet goes least significant bit first. For example the
+  octet 0x01, when stuffing does not shift it, appears on the line as the byte
+  0x80.
+* The FCS is the 32-bit FCS of RFC 1662 (reflected polynomial 0xEDB88320,
+  preset to all ones, sent complemented and least significant octet first). A
+  frame received with its FCS leaves the residue 0xDEBB20E3.
+* Seven or more consecutive ones are an abort. The ones run that follows is
+  idle.
+
+A frame is open from the first bit after its opening flag that is not part of
+an abort. It is good when it has 4 to 128 octets before its FCS, a whole number
+of octets and a correct FCS. Every other frame is bad, counted and dropped. The
+receive engine closes a frame as bad for any of these causes:
+
+* fewer than 4 octets before the FCS, or bits that are not a whole octet
+* an FCS error
+* an abort
+* 129 octets, at the moment its 129th octet arrives
+* loss of frame on its degree
+* loss of the last receive calendar slot of its channel, at the frame start at
+  which the change takes effect
+
+A frame that cannot get a cell in its channel's receive ring is dropped and
+counted separately (see Cells). Transmit never runs out of data in a frame,
+because of the start rule under Cells, so it never sends an abort.
+
+
+Cells
+=====
+
+A cell holds up to 64 bytes of one frame, without the FCS. Bytes are packed
+big-endian in 32-bit beats, byte 0 in bits 31:24. A cell moves as 1 to 16 beats
+(its byte count divided by 4, rounded up). Only the last cell of a frame may be
+short, so a frame of at most 128 bytes takes one or two cells. The signals that
+carry cells are described in the interface document, section Partition ports.
+
+Receive
+-------
+
+Each channel has a ring of four cells in the two receive SRAMs, the cell in
+assembly included. The partition sends a cell to the switch when it is full or
+when its frame ends. It sends a channel's cells in order, and cells of different
+channels interleave only at cell boundaries. Only a good frame ends with a
+final cell that is not marked as an error. A frame that turns bad after one of
+its cells has gone to the switch is closed by an error cell, so the switch frees
+what it holds. A frame that turns bad before any of its cells has been sent never
+reaches the switch. A frame whose next cell finds its ring full is dropped and
+counted as a receive drop. The design package checks at elaboration that
+``CHANNELS`` x 4 cells fit the 32 cells of the receive SRAMs.
+
+Transmit
+--------
+
+Each channel has a ring of two cells in the transmit SRAM. The switch holds two
+credits for each channel of each degree. It spends one when it starts sending a
+cell and gets one back for every release pulse from the partition. A cell, once
+started, arrives on consecutive cycles, 16 at most.
+
+``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
+and, for a two-cell frame, the first beat of the second cell has arrived. The
+second cell then completes within 15 cycles, while the full first cell needs 32
+words or more to drain, so the engine never runs out of data. When a channel
+loses its last transmit slot, the partition flushes the channel's ring, counts
+each frame that it flushes and returns the credits.
+
+
+Switch
+======
+
+The switch has five ports. Ports 0 to 3 are degrees 1 to 4 and port 4 is the
+host. It keeps frames as 64-byte cells in four 256x64 SRAMs, 128 cells in all.
+The queue manager holds the free list, the cell links and 29 egress queues in
+flip-flops. Queue 7\ *p* + *c* belongs to channel *c* of degree port *p*, and
+queue 28 to the host.
+
+Forwarding
+----------
+
+The destination of a frame from a degree is the forwarding entry 7\ *p* + *c* of
+its ingress port *p* and channel *c*, which names an egress port and channel and
+has an enable bit. A host frame names its destination in ``host_in_tdest`` on
+its first beat, with the port in bits 5:3 and the channel in bits 2:0. For the
+host as destination the channel is ignored. A frame sent to the host carries
+its source port and channel in ``host_out_tid``. A frame may return to the
+degree that it came from.
+
+Admission
+---------
+
+The queue manager decides on a frame at its first cell. It drops the whole
+frame and counts it under the first of these rules that applies:
+
+#. No route. The forwarding entry is disabled, or the destination does not
+   exist (a port above 4, or a degree channel not below ``CHANNELS``).
+#. Queue limit. The destination queue's count plus 2 exceeds the queue's limit.
+   The count is the cells queued plus the cells reserved by open frames bound
+   for that queue.
+#. No cells. Fewer than 2 free cells are unreserved.
+
+Otherwise it reserves 2 cells for the frame and adds them to the destination
+queue's count in the same cycle. Each arriving cell takes one of its frame's
+reserved cells. A frame that ends good joins its queue, and a reserved cell that
+it did not use is released. A frame that ends bad frees its cells and its
+reservation at once and is counted as bad. Because every open frame holds a
+reservation for its largest size, every admitted frame can complete and the
+buffer cannot deadlock.
+
+The host ingress never drops a frame for lack of cells. ``host_in_tready`` is
+low only while no reservation for a new host frame can be made, and during
+reset and BIST. A host frame for a full queue or without a route is accepted
+and dropped, so the host stream never waits behind one slow queue. A host frame
+of fewer than 4 bytes or more than 128 bytes is dropped as bad. Frames from a
+degree are never too long, because the partition drops them.
+
+The queue limits keep a slow or stalled egress (a DCC, or the host with
+``host_out_tready`` low) from taking the whole buffer. Their reset values and
+the drop counters are listed in the interface document, section Top registers.
+
+Egress
+------
+
+The egress of a degree serves its channels round robin. A channel takes part
+when the frame at the head of its queue is complete and the channel holds a
+credit. The egress reads a whole cell into a staging buffer and then sends it on
+consecutive cycles. A frame at a queue head whose channel has no transmit slot
+(its ``txq_open`` bit low) is discarded and counted before its first cell is
+sent. A frame already started is sent in full, and the partition discards it if
+the channel has closed. The host egress serves its
+one queue in order. A cell returns to the free list when its last beat has been
+read for egress, or when its frame is discarded.
+
+The four banks give 4 x 64 = 256 bits per cycle. Ingress at full rate is
+4 x 16 + 32 = 96 bits per cycle and egress the same, so the bank schedule must
+sustain 75% use with every port busy.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 32
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk``
+     - port ``clk``
+     - 6.25 ns, 50 ns in mode ``scan``
+     - core clock, free-running
+   * - ``clk_axi``
+     - divide-by-2 register in ``clock_divider``, then ``clock_mux``
+     - 12.5 ns
+     - synchronous to ``clk``. In test mode the mux selects ``clk``.
+   * - ``clk_axi_out``
+     - output port ``clk_axi_out``
+     - 12.5 ns
+     - ``clk_axi`` forwarded to the CPU subsystem. The AXI4-Lite port is timed
+       against it.
+   * - ``tck``
+     - port ``tck``
+     - 50 ns
+     - asynchronous to the others
+
+The ``clk`` and ``clk_axi`` domains exchange data without synchronizers, because
+the two clocks are synchronous and every path between them is timed. The TAP
+exchanges the BIST start, clear and status with the ``clk`` domain through
+``sync_2ff`` synchronizers, with handshakes that a reset of either side alone
+cannot turn into a command. Clock gates are ``sg13g2_slgcp_1``
+cells behind the ``clock_gate`` wrapper. The clock trunks above the leaf buffers
+are routed at double width and double spacing.
+
+
+Resets
+======
+
+The block has three resets: ``rst_n`` for the core domain, ``rst_axi_n`` for the
+AXI domain and ``trst_n`` for the TAP. Both ``rst_n`` and ``rst_axi_n`` are
+sampled by ``sync_2ff`` synchronizers in the free-running ``clk`` domain, so
+they take effect on ``clk`` edges in both directions, and ``clk`` must run while
+they are asserted. The core reset is then a register in the ``clk`` domain. The
+partitions receive it from a top register and synchronize it again with their
+own ``reset_sync``.
+
+Across the ``clk``/``clk_axi`` boundary the receiving side is blocked one cycle
+before the sending side goes into reset, and it is unblocked only after the
+sending side has left reset. For the AXI reset, the core side raises
+``axi_block``, the AXI domain enters reset one ``clk`` cycle later, and on
+release the AXI domain leaves reset before ``axi_block`` falls. For the core
+reset, the AXI side stops waiting for the core in the same way and completes an
+access that it has accepted with SLVERR.
+
+The clock divider runs while either synchronized reset is released and stops
+while both are asserted. It starts and stops only in its low phase, so
+``clk_axi_out`` never carries a short pulse, and a reset of one domain never
+stops the other domain's clock. ``trst_n`` resets the TAP's flip-flops directly,
+because the TAP is a domain of its own.
+
+No port accepts a transfer while the logic behind it is in reset. The interface
+document lists what each port shows in reset.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 12 44 12 32
+
+   * - Reset
+     - Effect when asserted alone
+     - Minimum
+     - Why the minimum suffices
+   * - ``rst_n``
+     - Partitions, switch, queue manager, top registers, register bus and BIST
+       controller go to their reset state. Every frame in the block is lost and
+       the configuration returns to its reset values. Degree transmit stops
+       (``tx_valid`` low) and received words are ignored. Both host streams stop.
+       The AXI domain keeps running and answers SLVERR for the core. The clock
+       divider keeps running. The TAP is unaffected, but its BIST status reads
+       idle once the core is reset.
+     - 16 ``clk`` cycles
+     - The longest chain that the assertion must pass is six cycles: two
+       synchronizer stages, the block on the AXI side, the core reset register, the top
+       register to the partitions and the partition's datapath reset register.
+       The partitions' ``reset_sync`` asserts without a clock. Registers
+       without a reset hold only data qualified by reset valid bits. Sixteen
+       cycles leave ten cycles of margin and make sure that the pin is seen at
+       two or more consecutive ``clk`` edges.
+   * - ``rst_axi_n``
+     - The AXI4-Lite slave goes to its reset state. An access in flight is
+       abandoned without a response. A write that had already reached the core
+       domain completes there. Traffic, counters and configuration are
+       unaffected. ``irq`` is low during the reset.
+     - 16 ``clk`` cycles
+     - Assertion takes four cycles: two synchronizer stages, ``axi_block`` and
+       the AXI reset. When both resets are released together the divider needs
+       up to two cycles to start in its low phase, and the AXI domain then sees
+       two ``clk_axi`` edges (four ``clk`` cycles) before it leaves reset, ten
+       cycles in all. Sixteen cycles cover both with margin.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and its BIST
+       control cleared. A test in progress is stopped through the full exit
+       sequence described under Test. The fail flags keep their values. Core
+       and AXI domains are unaffected.
+     - 2 ``tck`` cycles
+     - The TAP's flip-flops reset at once. The start level falls with them and
+       reaches the core through a two-stage synchronizer within three ``clk``
+       cycles (19 ns), well inside the 100 ns of the pulse.
+
+After ``rst_axi_n`` rises, an AXI4-Lite master may start an access at the first
+``clk_axi`` edge. The slave raises its ready signals once its domain has left
+reset, and a master that holds its valid signals, as the protocol requires, is
+served. A core register or partition that is still in reset answers SLVERR and
+never leaves an access hanging.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Setting
+   * - ``func``
+     - ``test_mode`` low. ``clk`` at 6.25 ns, ``clk_axi`` at 12.5 ns, ``tck``
+       at 50 ns.
+   * - ``scan``
+     - ``test_mode`` high, ``scan_en`` free, ``clk`` at 50 ns, so both shift and
+       capture are timed. The AXI clock mux selects ``clk``, the reset
+       synchronizers are bypassed (each domain's reset follows its pin) and the
+       clock gates are opened by ``scan_en``.
+   * - ``mbist``
+     - Functional clocks. The memory BIST controller drives every SRAM through
+       its BIST port.
+
+
+Test
+====
+
+Scan
+----
+
+Every flip-flop except those of the TAP is on a scan chain. Each partition has
+eight chains, entering on its west edge and leaving on its east edge through a
+lockup latch. The top threads chain *k* from ``scan_in[k]`` through degrees 1 to
+4 and then through its own flip-flops to ``scan_out[k]``. Scan insertion adds
+the lockup latches, and the RTL itself contains no latch.
+
+Memory BIST
+-----------
+
+The memory BIST controller runs March C- on all 16 SRAMs at once at 160 MHz
+through their BIST ports, with an all-zeros background and its complement.
+The March elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0)
+and up(r0), so a test takes 10 x 256 = 2,560 accesses, about 2,600 ``clk``
+cycles (16 us) with its entry and exit. A TAP instruction starts it, and its
+status can be read through the TAP and through the AXI4-Lite port.
+
+While a test runs, the datapaths of the partitions and of the switch are held
+in reset (``bist_hold``), and AXI4-Lite accesses to them answer SLVERR. Each
+wrapper compares the read data with the expected background and keeps a sticky
+fail flag. The command reaches every SRAM after exactly three register stages
+from the controller. The datasheet requires both memory enables to be low in the
+cycle before and after each change of ``A_BIST_EN``. The sequence is:
+
+#. Raise ``bist_hold``.
+#. Keep both enables low for two cycles, then raise ``A_BIST_EN``.
+#. Keep both enables low for two cycles, then run the March elements.
+#. Keep both enables low for two cycles, then lower ``A_BIST_EN``.
+#. Keep both enables low for two cycles, then release ``bist_hold``.
+
+A TAP reset or the removal of the start command during a test runs the same
+exit (steps 4 and 5), so no enable changes with ``A_BIST_EN``. The datapath
+leaves reset only after ``A_BIST_EN`` has been low for two cycles, so no stale
+cell pointer survives a test. A test leaves the partitions and the switch as a
+core reset does. Their registers return to their reset values, and you must
+configure them again. The fail flags and the BIST status are kept.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 14 22
+
+   * - Instance
+     - Macro
+     - Wrapper
+     - Use
+   * - ``u_rx_ram0``, ``u_rx_ram1`` in each partition
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``sram_256x32``
+     - receive cells, 2 KB a degree
+   * - ``u_tx_ram`` in each partition
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``sram_256x32``
+     - transmit cells, 1 KB a degree
+   * - ``u_buf_ram0`` to ``u_buf_ram3`` in the switch
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``sram_256x64``
+     - switch cell buffer, 8 KB
+
+At the slow corner the macro's read data leaves 5.1 to 5.4 ns after its clock.
+At the worst case 6.25 - 5.4 - 0.19 (uncertainty) - about 0.2 (5% derate) leaves
+about 0.45 ns, so each wrapper captures the read data in a register placed at
+the macro's pins, and read data is valid two cycles after the read enable. The
+SRAM clock pins are fed about 0.3 ns ahead of those registers (estimate).
+``A_DLY`` is tied to 1, the bit masks are all ones, and ``A_CLK`` and
+``A_BIST_CLK`` share one clock net, so the BIST read path is timed like the
+functional one. The wrappers ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+``clock_divider`` and ``clock_mux`` hold every other cell that needs special
+handling.
+
+
+Floorplan
+=========
+
+Die size
+--------
+
+The die is derived from both utilizations. Utilization is the cell and SRAM
+area over the core, 62% in the partition and 64% at the top, where the top's
+core excludes the partitions' outlines. A cell is taken at about 20 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - partition
+     - 25,000 x 20 um² = 0.50 mm² of cells and 3 x 416.64 x 118.78 um =
+       0.15 mm² of SRAM, so 0.65 mm² / 0.62 = 1.05 mm², an outline of
+       0.76 mm by 1.38 mm (estimate)
+   * - top's own area
+     - 27,000 x 20 um² = 0.54 mm² of cells and 4 x 784.48 x 118.78 um =
+       0.37 mm² of SRAM, so 0.91 mm² / 0.64 = 1.43 mm² (estimate)
+   * - core
+     - 4 x 1.05 + 1.43 = 5.62 mm², at 2:1 a core of 3.35 mm by 1.68 mm
+       (estimate)
+   * - die
+     - about 3.4 mm by 1.7 mm with the core margin (estimate)
+
+The floorplan script computes these figures from the synthesized cell areas, and
+the floorplan check compares the placed utilization with the targets.
+
+Top
+---
+
+The die is a 2:1 rectangle with its long side north. A strip about 20 um high
+along the north edge holds the port buffer of every north pin. The degree line
+words pass from these buffers straight to the partitions' port registers,
+without a top register. The four partitions stand in a row below the strip,
+with plain channels of 40 um between them. A channel holds no cells. Degree *d*'s
+pins lie directly above its partition.
+
+East of degree 4 a column of about 0.19 mm holds the host stream and AXI4-Lite
+logic below their pins. The 206 host and AXI4-Lite pins need about 0.2 mm of
+edge at a pitch of 1 um, so they may extend west over degree 4, east of that
+degree's own pins.
+
+The switch band runs along the south edge, about 0.28 mm high. The ingress and
+egress datapaths and the queue manager lie next to the partitions' south edges.
+The four 256x64 SRAMs (3.14 mm together) stand in a row on the south edge with
+their pins facing north (orientation MX, DEF FS). A packet path therefore runs
+from a partition's south edge through the switch logic to the SRAM pins without
+crossing an SRAM. Buses that run along the band are pipelined about once a
+millimetre. The west edge carries clocks, resets, scan and TAP on its lower
+part, beside the switch band.
+
+Partition
+---------
+
+The framers lie at the north of the partition, the HDLC engines in the middle
+and the three SRAMs in a column at the south-west. A 256x32 macro measures
+416.64 um by 118.78 um, a 256x64 macro 784.48 um by 118.78 um, and both have
+all their signal pins on Metal2 along one long edge, the south edge in R0. The
+column is built from the south edge up:
+
+#. ``u_rx_ram0``, mirrored (MX) so that its pins face north.
+#. A logic strip of about 120 um for the receive buffer's registers.
+#. ``u_rx_ram1`` in R0, its pins facing south into the same strip.
+#. ``u_tx_ram``, mirrored (MX), its pins facing north into the HDLC engines.
+
+Every pin edge thus faces logic, and the column is 3 x 118.78 + 120 = about
+480 um tall. The packet, register and BIST pins and ``clk``, ``rst_n``,
+``test_mode``, ``scan_en`` and ``irq`` lie on the south edge east of the column.
+``scan_in`` is on the west edge and ``scan_out`` on the east edge. Every
+partition port is registered inside the partition.
+
+
+Routing and power
+=================
+
+The partition routes signals on Metal1 to Metal5. Its supply grid uses Metal5
+and TopMetal1, and its supply pins are its TopMetal1 straps, which run
+east-west. Metal5 straps cross the Metal4 supply pins of the SRAMs at both
+levels.
+
+The top routes signals up to TopMetal1. TopMetal2 carries power only, as
+north-south straps over the whole die. The top's own TopMetal1 straps run
+east-west and join the partitions' straps across the channels, so each strap
+line runs the width of the die and every TopMetal2 strap lands on it through
+TopVia2. The supply enters at five TopMetal2 taps per rail along the die's
+east-west centre line. TopMetal2 lines wider than 5 um keep 5 um apart where
+they run side by side for more than 50 um. This holds for strap pairs too,
+which run the full height of the die.
+
+The IR-drop limit is 2% of the supply at 1.25 times peak power. The two levels'
+drops add, so each level's run is held to 0.8% at the peak workload's power
+(1.0% at 1.25 times). The partition's run is fed at its TopVia2 landing points,
+and the top's run sees the partitions as loads at those points. Current that
+flows along a partition's TopMetal1 from one landing point to another, or
+across a channel into the next partition, belongs to neither run. A flat run of
+the whole grid, with the five taps per rail as its only sources, therefore
+checks the 2% limit as well.
+
+Electromigration is checked on every supply wire and via against 70% of half the
+LEF DC limit, at 1.25 times the peak currents, over both levels, with the
+partitions' TopMetal1 straps included.
+
+Peak power is the bench's workload. All degrees run at line rate both ways and
+every channel carries back-to-back 64-byte all-ones frames. The calendars give
+the payload channels every payload word, each degree's payload channels are
+forwarded to the same channels of the next degree (degree 4 to degree 1), the
+DCCs go to the host and back, and the host stream loops frames through the
+switch at 32 bits per cycle both ways.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Figure
+     - Derivation
+     - Result
+   * - partition outline
+     - see Die size
+     - 0.76 mm x 1.38 mm (estimate)
+   * - die
+     - see Die size
+     - 3.4 mm x 1.7 mm (estimate)
+   * - partition SRAM column
+     - 3 x 118.78 um + 120 um
+     - about 480 um of 1,380 um
+   * - switch bank bandwidth
+     - 4 x 64 bits against 96 bits in and 96 bits out
+     - 192 of 256 bits per cycle (75%)
+   * - receive ring
+     - ``CHANNELS`` x 4 cells
+     - 28 of 32 cells at ``PAYLOAD_CHANNELS`` = 5
+   * - switch reservation
+     - 29 open frames (4 x 7 + 1) x 2 cells
+     - 58 of 128 cells, 70 left for complete frames
+   * - transmit rings
+     - ``CHANNELS`` x 2 cells
+     - 14 of 16 cells at ``PAYLOAD_CHANNELS`` = 5
+   * - SRAM read margin
+     - 6.25 - 5.4 - 0.19 - about 0.2 ns
+     - about 0.45 ns
+   * - transmit start margin
+     - a full cell drains in 32 cycles or more, a started cell completes
+       within 16
+     - 16 cycles or more
+   * - receive stamp latency
+     - fixed by the framer pipeline
+     - 3 cycles (5 allowed)
+   * - memory BIST
+     - 10 accesses x 256 words plus entry and exit
+     - about 2,600 cycles

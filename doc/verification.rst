@@ -1,0 +1,107 @@
+===============================
+Pointsman-OSC verification plan
+===============================
+
+The design is checked by a self-checking testbench of the top level,
+``pointsman_osc``, written from the specification and the interface document by
+an engineer other than the RTL's author. Its scoreboard compares every frame,
+line word, counter and register read with a reference model. Unless a run
+says otherwise, the bench drives every degree at one word per cycle, which is
+harder than the line. You select a run with ``test=NAME``, and every run
+reports its progress as it goes and ends with a pass or fail line.
+
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - The peak workload of the specification, section Routing and power. It
+       measures the line words per cycle of every degree in both directions
+       (at least 1.0) and writes the switching activity for the power and IR
+       runs.
+   * - ``test=framing``
+     - Frame hunt at all 16 bit offsets, entry into and loss of frame, the
+       scrambler, the fixed overhead bytes, B1 and B2 with injected errors, the
+       DCC bytes, the frame mark and both stamps, and gaps in ``rx_valid`` and
+       ``tx_ready`` at about one cycle in 36.
+   * - ``test=hdlc``
+     - Stuffing and destuffing with every ones run across word boundaries,
+       frames of 4 and 128 octets, runts, oversize frames cut at the 129th
+       octet, partial octets, FCS errors, aborts, one flag closing a frame and
+       opening the next, and the receive ring drop.
+   * - ``test=switch``
+     - The forwarding table, ``host_in_tdest`` and ``host_out_tid``, each
+       admission rule and its counter, reservations with 128-byte frames
+       interleaved on every channel of two degrees and the host (R1, S2), a
+       host flood of degree 1's section DCC while degree 3 sends line-rate
+       payload to degree 4 (R2), ``host_out_tready`` held low for 10 us with
+       frames open to the host (S3), and the same-cycle rules of the interface
+       document. It asserts that the free list is never empty while every
+       egress queue is empty, that every drop is counted, and that no flow
+       whose egress has room loses a frame.
+   * - ``test=leak``
+     - Frames open on every channel of one degree, then loss of frame, a
+       calendar entry removed mid-frame in each direction, and host frames to a
+       missing channel. FREE_CELLS must return to 128 when traffic drains, and
+       every channel must then carry frames again.
+   * - ``test=txpool``
+     - One channel owning the whole calendar with random 8-, 40-, 64- and
+       128-byte frames to degrees 1 and 4 (R8), DCC frames queued beside
+       line-rate payload (S1), and a 65-byte frame followed by a 64-byte frame
+       (S4). It counts flag words between frames and requires that no frame is
+       aborted and no ring is overrun.
+   * - ``test=resets``
+     - Each reset alone and all together, at their minimum lengths, in
+       mid-traffic, from a random start state and at each cycle of a transfer
+       between ``clk`` and ``clk_axi``. An access in the first cycle after each
+       reset ends. The shortest high and low times measured on
+       ``clk_axi_out``.
+   * - ``test=regs``
+     - Every register's reset value and access type, counter clear against an
+       increment, W1C against a set, calendar commits during traffic,
+       MARK_REQ, read and write waiting together, DECERR, and SLVERR in reset,
+       in BIST and on a partition time-out.
+   * - ``test=tap_bist``
+     - IDCODE, BYPASS and the instruction register, then memory BIST started
+       from the TAP in mid-frame and stopped by a TAP reset. Each wrapper
+       asserts the enable rule, and the scoreboard accepts nothing but flags
+       during a test and no stale frame after it. A fault forced on one SRAM's
+       read data must set exactly its fail flag.
+
+
+Other simulations
+=================
+
+Unit benches in tb/unit test single units before the top-level bench can reach
+them.
+
+``tests/channels5.sh`` builds a copy of the design with ``PAYLOAD_CHANNELS`` =
+5, holds off the switch ingress while every channel receives, and checks that
+every drop is counted and no cell is corrupted (R9, S2).
+
+The sign-off command runs the bench on the RTL and on the netlists of both
+levels, with coverage and mutants. ``test=tap_bist`` on the final netlist is the
+memory BIST simulation that the statement of work requires.
+
+Two short scripts of the project's own are planned. A scan shift simulation
+shifts a pattern through every chain of the final netlist and compares it at
+``scan_out``. A four-state simulation in the simulator releases each reset alone
+and together and fails if any control output is unknown after reset.
+
+
+Not covered
+===========
+
+* The clock-data recovery macros and the far end of a span. The bench stands
+  in for them with a model of the line words.
+* Line jitter and elastic buffer slips, which are outside the block.
+* Scan capture patterns and fault coverage, beyond the shift simulation.
+* Ordering across queues beyond the same-cycle rules of the interface document.
+* Long runs on the DCCs. A 128-byte frame takes about 47 line frames (6 ms) on
+  the section DCC, so every run carries only a few DCC frames.
