@@ -1,0 +1,18 @@
+// Test-mode clock mux
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // select the test clock in test mode
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
