@@ -1,0 +1,367 @@
+// HDLC transmit engine
+
+module hdlc_tx #(
+  parameter int SLOT_BITS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        beat_valid,
+  input  logic [31:0] beat_data,
+  input  logic [2:0]  beat_bytes,
+  input  logic        beat_last,
+  output logic        beat_take,
+  input  logic        slot_take,
+  output logic [15:0] slot_data,
+  output logic        frame_sent
+);
+
+  localparam logic [7:0]  FLAG = 8'h7E;
+  localparam logic [15:0] FLAG_PAIR = 16'h7E7E;
+  localparam int          ACC_BITS = 48;
+  localparam int          CHUNK_BITS = 20;
+  localparam int          ROOM = ACC_BITS - CHUNK_BITS;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,
+    EVEN_FCS_LOW,
+    EVEN_FCS_HIGH,
+    CLOSE,
+    ODD_FCS_MIDDLE,
+    ABORT,
+    RECOVER
+  } compose_state_t;
+
+  compose_state_t state;
+  compose_state_t state_next;
+  logic           odd_end;
+  logic           half;
+  logic           discard;
+  logic [31:0]    crc;
+
+  logic [15:0]    pair;
+  logic [1:0]     pair_stuff;
+  logic [15:0]    s1_bits;
+  logic [15:0]    s1_insert;
+  logic [2:0]     carry;
+  logic [19:0]    chunk;
+  logic [4:0]     chunk_bits;
+  logic [ACC_BITS-1:0] acc;
+  logic [5:0]     acc_bits;
+
+  logic           advance;
+  logic [5:0]     acc_after;
+
+  // Accumulator room decides whether the whole pipeline moves this cycle
+  always_comb begin
+    acc_after = slot_take ? acc_bits - 6'(SLOT_BITS) : acc_bits;
+    advance   = slot_take ? (acc_bits <= 6'(ROOM + SLOT_BITS)) : (acc_bits <= 6'(ROOM));
+  end
+
+  // Select the next pair of octets from the head beat
+  logic [7:0]  byte_high;
+  logic [7:0]  byte_low;
+  logic        pair_single;
+  logic        pair_end;
+  logic [31:0] crc_base;
+  logic [31:0] crc_high;
+  logic [31:0] crc_both;
+  logic [31:0] fcs;
+
+  always_comb begin
+    byte_high   = half ? beat_data[15:8] : beat_data[31:24];
+    byte_low    = half ? beat_data[7:0] : beat_data[23:16];
+    pair_single = beat_last & (half ? (beat_bytes == 3'd3) : (beat_bytes == 3'd1));
+    pair_end    = beat_last & (half | (beat_bytes <= 3'd2));
+    crc_base    = (state == DATA) ? crc : 32'hFFFF_FFFF;
+    crc_high    = crc_byte(crc_base, byte_high);
+    crc_both    = crc_byte(crc_high, byte_low);
+    fcs         = ~crc;
+  end
+
+  // Compose the pair and the next state
+  always_comb begin
+    pair       = FLAG_PAIR;
+    pair_stuff = 2'b00;
+    state_next = state;
+    beat_take  = 1'b0;
+    frame_sent = 1'b0;
+    case (state)
+      IDLE: begin
+        if (discard) begin
+          beat_take = advance & beat_valid;
+        end else if (beat_valid) begin
+          pair       = {reverse(byte_high), pair_single ? reverse(~crc_high[7:0]) : reverse(byte_low)};
+          pair_stuff = 2'b11;
+          beat_take  = advance & (half | pair_end);
+          state_next = pair_end ? (pair_single ? ODD_FCS_MIDDLE : EVEN_FCS_LOW) : DATA;
+        end
+      end
+      DATA: begin
+        if (beat_valid) begin
+          pair       = {reverse(byte_high), pair_single ? reverse(~crc_high[7:0]) : reverse(byte_low)};
+          pair_stuff = 2'b11;
+          beat_take  = advance & (half | pair_end);
+          state_next = pair_end ? (pair_single ? ODD_FCS_MIDDLE : EVEN_FCS_LOW) : DATA;
+        end else begin
+          pair       = 16'hFFFF;
+          state_next = RECOVER;
+        end
+      end
+      EVEN_FCS_LOW: begin
+        pair       = {reverse(fcs[7:0]), reverse(fcs[15:8])};
+        pair_stuff = 2'b11;
+        state_next = EVEN_FCS_HIGH;
+      end
+      EVEN_FCS_HIGH: begin
+        pair       = {reverse(fcs[23:16]), reverse(fcs[31:24])};
+        pair_stuff = 2'b11;
+        state_next = CLOSE;
+      end
+      CLOSE: begin
+        frame_sent = advance;
+        state_next = IDLE;
+      end
+      ODD_FCS_MIDDLE: begin
+        pair       = {reverse(fcs[15:8]), reverse(fcs[23:16])};
+        pair_stuff = 2'b11;
+        state_next = CLOSE;
+      end
+      ABORT: begin
+        pair       = 16'hFFFF;
+        state_next = RECOVER;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // The odd ending sends its last FCS octet and the closing flag as one pair, so CLOSE only
+  // emits that pair in place of two flags.
+  logic [15:0] pair_out;
+  logic [1:0]  stuff_out;
+
+  always_comb begin
+    pair_out  = pair;
+    stuff_out = pair_stuff;
+    if (state == CLOSE && odd_end) begin
+      pair_out  = {reverse(fcs[31:24]), FLAG};
+      stuff_out = 2'b10;
+    end
+  end
+
+  // Advance the composer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state   <= IDLE;
+      odd_end <= 1'b0;
+      half    <= 1'b0;
+      discard <= 1'b0;
+    end else if (flush) begin
+      half    <= 1'b0;
+      discard <= 1'b0;
+      if (state == DATA || (state == IDLE && beat_valid && !discard)) begin
+        state <= ABORT;
+      end else if (advance) begin
+        state   <= state_next;
+        odd_end <= (state == CLOSE) ? 1'b0 : odd_end;
+      end
+    end else if (advance) begin
+      state <= state_next;
+      if (state == DATA && !beat_valid) begin
+        discard <= 1'b1;
+      end else if (state == IDLE && discard && beat_valid && beat_last) begin
+        discard <= 1'b0;
+      end
+      if ((state == IDLE && !discard && beat_valid) || (state == DATA && beat_valid)) begin
+        half <= pair_end ? 1'b0 : ~half;
+        if (pair_end) begin
+          odd_end <= pair_single;
+        end
+      end
+      if (state == CLOSE) begin
+        odd_end <= 1'b0;
+      end
+    end
+  end
+
+  // Count over the data octets
+  always_ff @(posedge clk) begin
+    if (advance && beat_valid && !discard && (state == IDLE || state == DATA)) begin
+      crc <= pair_single ? crc_high : crc_both;
+    end
+  end
+
+  // Register the composed pair
+  logic [15:0] c_pair;
+  logic [1:0]  c_stuff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_pair  <= FLAG_PAIR;
+      c_stuff <= 2'b00;
+    end else if (advance) begin
+      c_pair  <= pair_out;
+      c_stuff <= stuff_out;
+    end
+  end
+
+  // Find the insertion points of a pair
+  logic [15:0] line;
+  logic [15:0] stuffable;
+  logic [15:0] insert;
+  logic [2:0]  carry_next;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      line[j]      = c_pair[15 - j];
+      stuffable[j] = (j < 8) ? c_stuff[1] : c_stuff[0];
+    end
+  end
+
+  // A zero goes in after every fifth one of a run, counting the run carried in from earlier
+  // pairs. Runs that start inside the pair are matched directly, so no position waits on the
+  // decision for the one before it.
+  always_comb begin
+    logic all_ones;
+    logic hit;
+    all_ones = 1'b1;
+    for (int j = 0; j < 16; j++) begin
+      all_ones = all_ones & line[j];
+      hit = all_ones & (carry == 3'((5 - ((j + 1) % 5)) % 5));
+      for (int m = 5; m <= 15; m += 5) begin
+        if (j - m >= 0) begin
+          logic run;
+          run = ~line[j - m];
+          for (int i = j - m + 1; i <= j; i++) begin
+            run = run & line[i];
+          end
+          hit = hit | run;
+        end
+      end
+      insert[j] = line[j] & stuffable[j] & hit;
+    end
+  end
+
+  // Carry the trailing run modulo five
+  always_comb begin
+    int trailing;
+    logic counting;
+    trailing = 0;
+    counting = 1'b1;
+    for (int j = 15; j >= 0; j--) begin
+      counting = counting & line[j];
+      trailing = trailing + int'(counting);
+    end
+    if (trailing == 16) begin
+      carry_next = (carry == 3'd4) ? 3'd0 : carry + 3'd1;
+    end else begin
+      carry_next = 3'(trailing % 5);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry     <= 3'd0;
+      s1_bits   <= FLAG_PAIR;
+      s1_insert <= 16'd0;
+    end else if (advance) begin
+      carry     <= carry_next;
+      s1_bits   <= line;
+      s1_insert <= insert;
+    end
+  end
+
+  // Place each bit behind the zeros inserted ahead of it
+  logic [3:0] group_any;
+  logic [1:0] group_before [4];
+  logic [1:0] shift [16];
+  logic [19:0] placed;
+  logic [2:0]  inserted;
+
+  // Insertions are at least five bits apart, so each group of four holds one at most.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |s1_insert[4 * g +: 4];
+    end
+    group_before[0] = 2'd0;
+    group_before[1] = 2'(group_any[0]);
+    group_before[2] = 2'(group_any[0]) + 2'(group_any[1]);
+    group_before[3] = 2'(group_any[0]) + 2'(group_any[1]) + 2'(group_any[2]);
+    for (int j = 0; j < 16; j++) begin
+      logic earlier;
+      earlier = 1'b0;
+      for (int i = 4 * (j / 4); i < j; i++) begin
+        earlier = earlier | s1_insert[i];
+      end
+      shift[j] = group_before[j / 4] + 2'(earlier);
+    end
+    inserted = 3'(group_any[0]) + 3'(group_any[1]) + 3'(group_any[2]) + 3'(group_any[3]);
+  end
+
+  always_comb begin
+    for (int p = 0; p < 20; p++) begin
+      logic bit_value;
+      bit_value = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (p - d >= 0 && p - d < 16) begin
+          bit_value = bit_value | (s1_bits[p - d] & (shift[p - d] == 2'(d)));
+        end
+      end
+      placed[19 - p] = bit_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk      <= {FLAG_PAIR, 4'd0};
+      chunk_bits <= 5'd16;
+    end else if (advance) begin
+      chunk      <= placed;
+      chunk_bits <= 5'd16 + 5'(inserted);
+    end
+  end
+
+  // Shift out the slot and append the chunk behind the bits held
+  logic [ACC_BITS-1:0] acc_kept;
+  logic [ACC_BITS-1:0] acc_added;
+
+  always_comb begin
+    acc_kept  = slot_take ? (acc << SLOT_BITS) : acc;
+    acc_added = {chunk, {(ACC_BITS - CHUNK_BITS){1'b0}}} >> acc_after;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc      <= {FLAG_PAIR, FLAG_PAIR, 16'd0};
+      acc_bits <= 6'd32;
+    end else if (advance) begin
+      acc      <= acc_kept | acc_added;
+      acc_bits <= acc_after + 6'(chunk_bits);
+    end else begin
+      acc      <= acc_kept;
+      acc_bits <= acc_after;
+    end
+  end
+
+  assign slot_data = acc[ACC_BITS-1 -: 16];
+
+  // Octets go out least significant bit first
+  function automatic logic [7:0] reverse(input logic [7:0] value);
+    for (int i = 0; i < 8; i++) begin
+      reverse[i] = value[7 - i];
+    end
+  endfunction
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] value, input logic [7:0] data);
+    logic [31:0] next;
+    next = value;
+    for (int i = 0; i < 8; i++) begin
+      next = (next >> 1) ^ ((next[0] ^ data[i]) ? 32'hEDB8_8320 : 32'd0);
+    end
+    return next;
+  endfunction
+
+endmodule

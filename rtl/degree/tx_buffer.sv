@@ -1,0 +1,511 @@
+// Transmit cell buffer
+
+module tx_buffer
+  import osc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   txq_valid,
+  input  logic [31:0]            txq_data,
+  input  logic [2:0]             txq_channel,
+  input  logic                   txq_first,
+  input  logic                   txq_final,
+  input  logic [6:0]             txq_bytes,
+  input  logic                   txq_last,
+  output logic                   txq_release,
+  output logic [2:0]             txq_release_channel,
+  output logic [6:0]             txq_open,
+
+  input  logic [191:0]           tx_cal_active,
+
+  output logic                   ram_men,
+  output logic                   ram_wen,
+  output logic                   ram_ren,
+  output logic [7:0]             ram_addr,
+  output logic [31:0]            ram_din,
+  input  logic [31:0]            ram_dout,
+
+  output logic [CHANNELS-1:0]    beat_valid,
+  output logic [31:0]            beat_data [CHANNELS],
+  output logic [2:0]             beat_bytes [CHANNELS],
+  output logic [CHANNELS-1:0]    beat_last,
+  input  logic [CHANNELS-1:0]    beat_take,
+  output logic [CHANNELS-1:0]    channel_flush,
+  output logic [6:0]             tx_frame_flushed
+);
+
+  localparam int SLOTS = TX_RING_CELLS;
+  localparam int PREFETCH = 4;
+  localparam int WRITE_DEPTH = 16;
+  localparam int RELEASE_LEVEL = 2;
+
+  // Port registers
+  logic        port_valid;
+  logic [31:0] port_data;
+  logic [2:0]  port_channel;
+  logic        port_first;
+  logic        port_final;
+  logic [6:0]  port_bytes;
+  logic        port_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= txq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data    <= txq_data;
+    port_channel <= txq_channel;
+    port_first   <= txq_first;
+    port_final   <= txq_final;
+    port_bytes   <= txq_bytes;
+    port_last    <= txq_last;
+  end
+
+  // Open channels from the active calendar
+  logic [CHANNELS-1:0] open;
+  logic [CHANNELS-1:0] open_before;
+  logic [CHANNELS-1:0] open_next;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      open_next[c] = (c < 2);
+      for (int k = 0; k < CALENDAR_ENTRIES; k++) begin
+        if (c >= 2 && tx_cal_active[3 * k +: 3] == 3'(c)) begin
+          open_next[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open        <= '0;
+      open_before <= '0;
+    end else begin
+      open        <= open_next;
+      open_before <= open;
+    end
+  end
+
+  assign txq_open = 7'(open);
+
+  // Ring state
+  logic                slot_occupied [CHANNELS][SLOTS];
+  logic                slot_complete [CHANNELS][SLOTS];
+  logic                slot_first [CHANNELS][SLOTS];
+  logic                slot_final [CHANNELS][SLOTS];
+  logic                slot_started [CHANNELS][SLOTS];
+  logic [6:0]          slot_bytes [CHANNELS][SLOTS];
+  logic [4:0]          slot_written [CHANNELS][SLOTS];
+  logic [CHANNELS-1:0] write_slot;
+  logic [CHANNELS-1:0] read_slot;
+  logic [3:0]          read_beat [CHANNELS];
+  logic [CHANNELS-1:0] frame_active;
+  logic [CHANNELS-1:0] frame_read;
+  logic [CHANNELS-1:0] flush_pending;
+  logic [1:0]          release_pending [CHANNELS];
+  logic [1:0]          flushed_pending [CHANNELS];
+  logic [CHANNELS-1:0] release_grant;
+  logic [CHANNELS-1:0] flushed_pulse;
+
+  // Follow the cell at the port
+  logic [3:0] port_beat;
+  logic       cell_accept;
+  logic       cell_slot;
+  logic       port_first_beat;
+  logic       beat_accept;
+  logic       beat_slot;
+  logic       port_channel_ok;
+
+  assign port_first_beat = port_valid & (port_beat == 4'd0);
+  assign port_channel_ok = (32'(port_channel) < CHANNELS);
+
+  always_comb begin
+    beat_accept = cell_accept;
+    beat_slot   = cell_slot;
+    if (port_beat == 4'd0) begin
+      beat_accept = port_channel_ok && open[port_channel] && !flush_pending[port_channel];
+      beat_slot   = port_channel_ok ? write_slot[port_channel] : 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_beat   <= 4'd0;
+      cell_accept <= 1'b0;
+      cell_slot   <= 1'b0;
+    end else if (port_valid) begin
+      port_beat   <= port_last ? 4'd0 : port_beat + 4'd1;
+      cell_accept <= beat_accept;
+      cell_slot   <= beat_slot;
+    end
+  end
+
+  // Queue accepted beats for the SRAM
+  logic [7:0]  write_addr [WRITE_DEPTH];
+  logic [31:0] write_data [WRITE_DEPTH];
+  logic        write_last [WRITE_DEPTH];
+  logic [3:0]  write_head;
+  logic [3:0]  write_tail;
+  logic [4:0]  write_count;
+  logic        write_push;
+  logic        write_pop;
+
+  assign write_push = port_valid & beat_accept;
+
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      write_addr[write_tail] <= {port_channel, beat_slot, port_beat};
+      write_data[write_tail] <= port_data;
+      write_last[write_tail] <= port_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_head  <= 4'd0;
+      write_tail  <= 4'd0;
+      write_count <= 5'd0;
+    end else begin
+      write_tail  <= write_tail + 4'(write_push);
+      write_head  <= write_head + 4'(write_pop);
+      write_count <= write_count + 5'(write_push) - 5'(write_pop);
+    end
+  end
+
+  // Read requests
+  logic [2:0]          reserved [CHANNELS];
+  logic [CHANNELS-1:0] want;
+  logic [CHANNELS-1:0] urgent;
+  logic [6:0]          want_bytes [CHANNELS];
+  logic                want_final [CHANNELS];
+  logic [3:0]          want_end [CHANNELS];
+
+  // A frame starts once its first cell is complete and, for two cells, the second has begun.
+  // The next frame waits until the last beat of the current one has left the prefetch.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic here;
+      logic other;
+      logic ready;
+      here          = read_slot[c];
+      other         = ~read_slot[c];
+      want_bytes[c] = slot_bytes[c][here];
+      want_final[c] = slot_final[c][here];
+      want_end[c]   = 4'((slot_bytes[c][here] - 7'd1) >> 2);
+      if (frame_active[c]) begin
+        ready = ~frame_read[c] & (slot_written[c][here] > 5'(read_beat[c]));
+      end else begin
+        ready = slot_occupied[c][here] & slot_complete[c][here]
+              & (slot_final[c][here] | (slot_occupied[c][other] & (slot_written[c][other] != 5'd0)));
+      end
+      want[c]   = ready & open[c] & ~flush_pending[c] & (reserved[c] < 3'(PREFETCH));
+      urgent[c] = reserved[c] <= 3'd1;
+    end
+  end
+
+  // Pick the port operation
+  logic                read_last;
+  logic                do_read;
+  logic [CHANNELS-1:0] request;
+  logic [2:0]          turn;
+  logic [2:0]          chosen;
+  logic                chosen_found;
+
+  always_comb begin
+    request = (|(want & urgent)) ? (want & urgent) : want;
+    chosen  = 3'd0;
+    chosen_found = 1'b0;
+    for (int i = 0; i < 2 * CHANNELS; i++) begin
+      if (!chosen_found && request[i % CHANNELS] && (i >= 32'(turn))) begin
+        chosen       = 3'(i % CHANNELS);
+        chosen_found = 1'b1;
+      end
+    end
+  end
+
+  // Reads take every other cycle while writes wait, and give way when the write queue is full.
+  assign do_read   = (|want) & (write_count < 5'(WRITE_DEPTH - 1)) & ((write_count == 5'd0) | ~read_last);
+  assign write_pop = ~do_read & (write_count != 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last <= 1'b0;
+      turn      <= 3'd0;
+    end else begin
+      read_last <= do_read;
+      if (do_read) begin
+        turn <= (chosen == 3'(CHANNELS - 1)) ? 3'd0 : chosen + 3'd1;
+      end
+    end
+  end
+
+  // Drive the SRAM from registers
+  logic       read_end_of_cell;
+  logic       read_end_of_frame;
+  logic [2:0] read_bytes;
+
+  always_comb begin
+    read_end_of_cell  = (read_beat[chosen] == want_end[chosen]);
+    read_end_of_frame = read_end_of_cell & want_final[chosen];
+    read_bytes        = read_end_of_cell ? 3'(((want_bytes[chosen] - 7'd1) & 7'd3) + 7'd1) : 3'd4;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_men <= 1'b0;
+      ram_wen <= 1'b0;
+      ram_ren <= 1'b0;
+    end else begin
+      ram_men <= do_read | write_pop;
+      ram_wen <= write_pop;
+      ram_ren <= do_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_addr <= do_read ? {chosen, read_slot[chosen], read_beat[chosen]} : write_addr[write_head];
+    ram_din  <= write_data[write_head];
+  end
+
+  // Follow each read to its data
+  logic       tag_valid [3];
+  logic [2:0] tag_channel [3];
+  logic       tag_last [3];
+  logic [2:0] tag_bytes [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        tag_valid[s] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= do_read;
+      tag_valid[1] <= tag_valid[0];
+      tag_valid[2] <= tag_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_channel[0] <= chosen;
+    tag_last[0]    <= read_end_of_frame;
+    tag_bytes[0]   <= read_bytes;
+    for (int s = 1; s < 3; s++) begin
+      tag_channel[s] <= tag_channel[s - 1];
+      tag_last[s]    <= tag_last[s - 1];
+      tag_bytes[s]   <= tag_bytes[s - 1];
+    end
+  end
+
+  // Flush a channel that lost its last slot once nothing of it is in flight
+  logic [CHANNELS-1:0] flush_go;
+  logic [CHANNELS-1:0] port_busy;
+  logic [CHANNELS-1:0] read_busy;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      port_busy[c] = (port_valid & (port_channel == 3'(c))) | ((port_beat != 4'd0) & cell_accept & (port_channel == 3'(c)));
+      read_busy[c] = 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        read_busy[c] = read_busy[c] | (tag_valid[s] & (tag_channel[s] == 3'(c)));
+      end
+      flush_go[c] = flush_pending[c] & (write_count == 5'd0) & ~port_busy[c] & ~read_busy[c];
+    end
+  end
+
+  assign channel_flush = flush_go;
+
+  // Prefetch beats for each engine
+  logic [31:0] prefetch_data [CHANNELS][PREFETCH];
+  logic        prefetch_last [CHANNELS][PREFETCH];
+  logic [2:0]  prefetch_bytes [CHANNELS][PREFETCH];
+  logic [1:0]  prefetch_head [CHANNELS];
+  logic [1:0]  prefetch_tail [CHANNELS];
+  logic [2:0]  prefetch_count [CHANNELS];
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      prefetch_data[tag_channel[2]][prefetch_tail[tag_channel[2]]]  <= ram_dout;
+      prefetch_last[tag_channel[2]][prefetch_tail[tag_channel[2]]]  <= tag_last[2];
+      prefetch_bytes[tag_channel[2]][prefetch_tail[tag_channel[2]]] <= tag_bytes[2];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      beat_valid[c] = prefetch_count[c] != 3'd0;
+      beat_data[c]  = prefetch_data[c][prefetch_head[c]];
+      beat_bytes[c] = prefetch_bytes[c][prefetch_head[c]];
+      beat_last[c]  = prefetch_last[c][prefetch_head[c]];
+    end
+  end
+
+  // Update the channel state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          slot_occupied[c][s] <= 1'b0;
+          slot_complete[c][s] <= 1'b0;
+          slot_first[c][s]    <= 1'b0;
+          slot_final[c][s]    <= 1'b0;
+          slot_started[c][s]  <= 1'b0;
+          slot_bytes[c][s]    <= 7'd0;
+          slot_written[c][s]  <= 5'd0;
+        end
+        read_beat[c]       <= 4'd0;
+        reserved[c]        <= 3'd0;
+        prefetch_head[c]   <= 2'd0;
+        prefetch_tail[c]   <= 2'd0;
+        prefetch_count[c]  <= 3'd0;
+        release_pending[c] <= 2'd0;
+        flushed_pending[c] <= 2'd0;
+      end
+      write_slot    <= '0;
+      read_slot     <= '0;
+      frame_active  <= '0;
+      frame_read    <= '0;
+      flush_pending <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [1:0] releases;
+        logic [1:0] flushed;
+        logic       took;
+        logic       pushed;
+        releases = 2'd0;
+        flushed  = 2'd0;
+        took     = beat_take[c] & beat_valid[c];
+        pushed   = tag_valid[2] & (tag_channel[2] == 3'(c));
+
+        // open a slot at the first beat of an accepted cell
+        if (port_first_beat && beat_accept && port_channel == 3'(c)) begin
+          slot_occupied[c][beat_slot] <= 1'b1;
+          slot_complete[c][beat_slot] <= 1'b0;
+          slot_first[c][beat_slot]    <= port_first;
+          slot_final[c][beat_slot]    <= port_final;
+          slot_started[c][beat_slot]  <= 1'b0;
+          slot_bytes[c][beat_slot]    <= port_bytes;
+          slot_written[c][beat_slot]  <= 5'd0;
+          write_slot[c]               <= ~beat_slot;
+        end
+
+        // return the credit of a cell that arrives for a closed channel
+        if (port_valid && port_last && !beat_accept && port_channel == 3'(c)) begin
+          releases = releases + 2'd1;
+          if (port_first) flushed = flushed + 2'd1;
+        end
+
+        // count beats as they reach the SRAM
+        if (write_pop && write_addr[write_head][7:5] == 3'(c)) begin
+          slot_written[c][write_addr[write_head][4]] <= slot_written[c][write_addr[write_head][4]] + 5'd1;
+          if (write_last[write_head]) begin
+            slot_complete[c][write_addr[write_head][4]] <= 1'b1;
+          end
+        end
+
+        // step the read side
+        if (do_read && chosen == 3'(c)) begin
+          if (!frame_active[c]) begin
+            frame_active[c]                <= 1'b1;
+            slot_started[c][read_slot[c]]  <= 1'b1;
+          end
+          if (read_end_of_cell) begin
+            read_beat[c]                   <= 4'd0;
+            read_slot[c]                   <= ~read_slot[c];
+            slot_occupied[c][read_slot[c]] <= 1'b0;
+            releases = releases + 2'd1;
+          end else begin
+            read_beat[c] <= read_beat[c] + 4'd1;
+          end
+          if (read_end_of_frame) begin
+            frame_read[c] <= 1'b1;
+          end
+        end
+
+        // hand beats to the engine
+        if (pushed) begin
+          prefetch_tail[c] <= prefetch_tail[c] + 2'd1;
+        end
+        if (took) begin
+          prefetch_head[c] <= prefetch_head[c] + 2'd1;
+          if (beat_last[c]) begin
+            frame_active[c] <= 1'b0;
+            frame_read[c]   <= 1'b0;
+          end
+        end
+        prefetch_count[c] <= prefetch_count[c] + 3'(pushed) - 3'(took);
+        reserved[c]       <= reserved[c] + 3'(do_read && chosen == 3'(c)) - 3'(took);
+
+        // mark the channel for flushing when its last slot goes
+        if (open_before[c] && !open[c]) begin
+          flush_pending[c] <= 1'b1;
+        end
+
+        // empty the ring and the prefetch
+        if (flush_go[c]) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            slot_occupied[c][s] <= 1'b0;
+            slot_complete[c][s] <= 1'b0;
+            if (slot_occupied[c][s]) begin
+              releases = releases + 2'd1;
+              if (slot_first[c][s] && !slot_started[c][s]) flushed = flushed + 2'd1;
+            end
+          end
+          if (frame_active[c]) flushed = flushed + 2'd1;
+          flush_pending[c]  <= 1'b0;
+          write_slot[c]     <= 1'b0;
+          read_slot[c]      <= 1'b0;
+          read_beat[c]      <= 4'd0;
+          frame_active[c]   <= 1'b0;
+          frame_read[c]     <= 1'b0;
+          prefetch_head[c]  <= 2'd0;
+          prefetch_tail[c]  <= 2'd0;
+          prefetch_count[c] <= 3'd0;
+          reserved[c]       <= 3'd0;
+        end
+
+        release_pending[c] <= release_pending[c] + releases - 2'(release_grant[c]);
+        flushed_pending[c] <= flushed_pending[c] + flushed - 2'(flushed_pending[c] != 2'd0);
+      end
+    end
+  end
+
+  // Return one credit per cycle. Credits wait while the write queue is backed up, so that the
+  // switch cannot send cells faster than the SRAM port can take them beside the reads.
+  always_comb begin
+    release_grant = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (release_pending[c] != 2'd0 && write_count <= 5'(RELEASE_LEVEL)) begin
+        release_grant    = '0;
+        release_grant[c] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      flushed_pulse[c] = flushed_pending[c] != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      txq_release         <= 1'b0;
+      txq_release_channel <= 3'd0;
+      tx_frame_flushed    <= 7'd0;
+    end else begin
+      txq_release         <= |release_grant;
+      txq_release_channel <= 3'd0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (release_grant[c]) txq_release_channel <= 3'(c);
+      end
+      tx_frame_flushed    <= 7'(flushed_pulse);
+    end
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+// HDLC transmit unit testbench
+
+module hdlc_tx_tb;
+
+  localparam int UNITS = 2;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic        flush [UNITS];
+  logic        beat_valid [UNITS];
+  logic [31:0] beat_data [UNITS];
+  logic [2:0]  beat_bytes [UNITS];
+  logic        beat_last [UNITS];
+  logic        beat_take [UNITS];
+  logic        slot_take [UNITS];
+  logic [15:0] slot_data [UNITS];
+  logic        frame_sent [UNITS];
+
+  // unit 0 has payload slots, unit 1 DCC slots
+  hdlc_tx #(.SLOT_BITS(16)) dut_payload (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush[0]),
+    .beat_valid (beat_valid[0]),
+    .beat_data  (beat_data[0]),
+    .beat_bytes (beat_bytes[0]),
+    .beat_last  (beat_last[0]),
+    .beat_take  (beat_take[0]),
+    .slot_take  (slot_take[0]),
+    .slot_data  (slot_data[0]),
+    .frame_sent (frame_sent[0])
+  );
+
+  hdlc_tx #(.SLOT_BITS(8)) dut_dcc (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush[1]),
+    .beat_valid (beat_valid[1]),
+    .beat_data  (beat_data[1]),
+    .beat_bytes (beat_bytes[1]),
+    .beat_last  (beat_last[1]),
+    .beat_take  (beat_take[1]),
+    .slot_take  (slot_take[1]),
+    .slot_data  (slot_data[1]),
+    .frame_sent (frame_sent[1])
+  );
+
+  always #5 clk = ~clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  // beats waiting at each unit
+  logic [31:0] queue_data [UNITS][$];
+  logic [2:0]  queue_bytes [UNITS][$];
+  logic        queue_last [UNITS][$];
+  int          hold_after [UNITS];
+
+  // expected stuffed frames and decoded results
+  bit          expected [UNITS][$][$];
+  int          take_percent [UNITS];
+  int          sent_count [UNITS];
+  int          good_count [UNITS];
+  int          abort_count [UNITS];
+  int          mismatch_count [UNITS];
+  int          residue_errors [UNITS];
+  int          longest_run [UNITS];
+  bit          raw [UNITS][$];
+  int          ones [UNITS];
+  bit          aborted [UNITS];
+  logic [7:0]  last_eight [UNITS];
+  int          ignore_frames [UNITS];
+
+  function automatic logic [31:0] crc_bit(input logic [31:0] crc, input bit b);
+    return (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 32'd0);
+  endfunction
+
+  // Build the reference one bit at a time: data octets and FCS least significant bit first,
+  // a zero after every fifth one.
+  task automatic queue_frame(input int unit, input byte unsigned octets[]);
+    bit          plain[$];
+    bit          stuffed[$];
+    logic [31:0] crc;
+    int          run;
+    int          count;
+    logic [31:0] word;
+    crc = 32'hFFFF_FFFF;
+    foreach (octets[i]) begin
+      for (int k = 0; k < 8; k++) begin
+        plain.push_back(octets[i][k]);
+        crc = crc_bit(crc, octets[i][k]);
+      end
+    end
+    crc = ~crc;
+    for (int k = 0; k < 32; k++) begin
+      plain.push_back(crc[k]);
+    end
+    run = 0;
+    foreach (plain[i]) begin
+      stuffed.push_back(plain[i]);
+      if (plain[i]) begin
+        run++;
+        if (run == 5) begin
+          stuffed.push_back(1'b0);
+          run = 0;
+        end
+      end else begin
+        run = 0;
+      end
+    end
+    expected[unit].push_back(stuffed);
+    count = octets.size();
+    for (int i = 0; i < count; i += 4) begin
+      word = 32'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (i + k < count) word[31 - 8 * k -: 8] = octets[i + k];
+      end
+      queue_data[unit].push_back(word);
+      queue_bytes[unit].push_back(3'((count - i >= 4) ? 4 : count - i));
+      queue_last[unit].push_back(i + 4 >= count);
+    end
+  endtask
+
+  // Decode the line bits the way a serial receiver would
+  task automatic line_bit(input int unit, input bit b);
+    bit          frame_bits[$];
+    bit          data_bits[$];
+    logic [31:0] crc;
+    int          run;
+    last_eight[unit] = {last_eight[unit][6:0], b};
+    raw[unit].push_back(b);
+    if (b) begin
+      ones[unit]++;
+      if (ones[unit] > longest_run[unit]) longest_run[unit] = ones[unit];
+      if (ones[unit] == 7) aborted[unit] = 1'b1;
+    end else begin
+      ones[unit] = 0;
+    end
+    if (last_eight[unit] == 8'h7E) begin
+      for (int i = 0; i + 8 < raw[unit].size(); i++) begin
+        frame_bits.push_back(raw[unit][i]);
+      end
+      raw[unit].delete();
+      if (aborted[unit]) begin
+        abort_count[unit]++;
+        if (expected[unit].size() > 0 && ignore_frames[unit] > 0) begin
+          void'(expected[unit].pop_front());
+          ignore_frames[unit]--;
+        end
+      end else if (frame_bits.size() > 0) begin
+        check_frame(unit, frame_bits);
+      end
+      aborted[unit] = 1'b0;
+      last_eight[unit] = 8'h00;
+    end
+  endtask
+
+  task automatic check_frame(input int unit, input bit frame_bits[$]);
+    bit          want[$];
+    bit          data_bits[$];
+    logic [31:0] crc;
+    int          run;
+    if (expected[unit].size() == 0) begin
+      mismatch_count[unit]++;
+      return;
+    end
+    want = expected[unit].pop_front();
+    if (want != frame_bits) begin
+      if (mismatch_count[unit] == 0) begin
+        int first_difference;
+        first_difference = -1;
+        foreach (want[i]) begin
+          if (first_difference < 0 && (i >= frame_bits.size() || want[i] != frame_bits[i])) first_difference = i;
+        end
+        $display("    unit %0d: frame of %0d bits, expected %0d, first difference at bit %0d", unit, frame_bits.size(), want.size(), first_difference);
+      end
+      mismatch_count[unit]++;
+    end
+    run = 0;
+    crc = 32'hFFFF_FFFF;
+    foreach (frame_bits[i]) begin
+      if (run == 5 && frame_bits[i] == 1'b0) begin
+        run = 0;
+        continue;
+      end
+      run = frame_bits[i] ? run + 1 : 0;
+      crc = crc_bit(crc, frame_bits[i]);
+    end
+    if (crc != 32'hDEBB_20E3) residue_errors[unit]++;
+    good_count[unit]++;
+  endtask
+
+  // Drive beats and slots between clock edges and sample just before the next edge
+  initial begin
+    for (int u = 0; u < UNITS; u++) begin
+      flush[u]       = 1'b0;
+      beat_valid[u]  = 1'b0;
+      beat_data[u]   = 32'd0;
+      beat_bytes[u]  = 3'd0;
+      beat_last[u]   = 1'b0;
+      slot_take[u]   = 1'b0;
+      take_percent[u] = 100;
+      hold_after[u]  = -1;
+      last_eight[u]  = 8'h00;
+    end
+    forever begin
+      @(negedge clk);
+      for (int u = 0; u < UNITS; u++) begin
+        beat_valid[u] = queue_data[u].size() > 0 && hold_after[u] != 0;
+        beat_data[u]  = beat_valid[u] ? queue_data[u][0] : 32'd0;
+        beat_bytes[u] = beat_valid[u] ? queue_bytes[u][0] : 3'd0;
+        beat_last[u]  = beat_valid[u] ? queue_last[u][0] : 1'b0;
+        slot_take[u]  = rst_n && ($urandom_range(99) < take_percent[u]);
+      end
+      #1;
+      for (int u = 0; u < UNITS; u++) begin
+        if (beat_take[u]) begin
+          if (!beat_valid[u]) failed++;
+          void'(queue_data[u].pop_front());
+          void'(queue_bytes[u].pop_front());
+          void'(queue_last[u].pop_front());
+          if (hold_after[u] > 0) hold_after[u]--;
+        end
+        if (frame_sent[u]) sent_count[u]++;
+        if (slot_take[u]) begin
+          for (int k = 0; k < (u == 0 ? 16 : 8); k++) begin
+            line_bit(u, slot_data[u][15 - k]);
+          end
+        end
+      end
+    end
+  end
+
+  task automatic check(input string name, input bit condition);
+    if (condition) begin
+      passed++;
+      $display("  pass: %s", name);
+    end else begin
+      failed++;
+      $display("  FAIL: %s", name);
+    end
+  endtask
+
+  task automatic clear_counts();
+    for (int u = 0; u < UNITS; u++) begin
+      sent_count[u]     = 0;
+      good_count[u]     = 0;
+      abort_count[u]    = 0;
+      mismatch_count[u] = 0;
+      residue_errors[u] = 0;
+      longest_run[u]    = 0;
+    end
+  endtask
+
+  task automatic drain(input int unit);
+    int waited;
+    waited = 0;
+    while ((expected[unit].size() > 0 || queue_data[unit].size() > 0) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (200) @(posedge clk);
+  endtask
+
+  function automatic void make_frame(output byte unsigned octets[], input int length, input int kind);
+    octets = new[length];
+    foreach (octets[i]) begin
+      case (kind)
+        0: octets[i] = 8'hFF;
+        1: octets[i] = 8'($urandom);
+        default: octets[i] = 8'h00;
+      endcase
+    end
+  endfunction
+
+  task automatic run_set(input int unit, input int kind, input string label);
+    int lengths[] = '{4, 64, 65, 128, 5, 6, 7, 127};
+    byte unsigned octets[];
+    clear_counts();
+    foreach (lengths[i]) begin
+      make_frame(octets, lengths[i], kind);
+      queue_frame(unit, octets);
+    end
+    for (int i = 0; i < 24; i++) begin
+      make_frame(octets, $urandom_range(4, 128), kind);
+      queue_frame(unit, octets);
+    end
+    drain(unit);
+    check({label, ": every frame decoded"}, good_count[unit] == 32 && expected[unit].size() == 0);
+    check({label, ": stuffed bits match the serial reference"}, mismatch_count[unit] == 0);
+    check({label, ": FCS residue"}, residue_errors[unit] == 0);
+    check({label, ": no abort"}, abort_count[unit] == 0);
+    check({label, ": frame_sent count"}, sent_count[unit] == 32);
+    check({label, ": no run of six ones outside flags"}, longest_run[unit] <= 6);
+  endtask
+
+  initial begin
+    int seed;
+    byte unsigned octets[];
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("hdlc_tx_tb: seed %0d", seed);
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+
+    $display("payload slot taken every cycle");
+    run_set(0, 0, "payload all-ones");
+    run_set(0, 1, "payload random");
+    run_set(0, 2, "payload all-zeros");
+
+    $display("payload slot taken at random");
+    take_percent[0] = 40;
+    run_set(0, 0, "payload sparse all-ones");
+    run_set(0, 1, "payload sparse random");
+    take_percent[0] = 100;
+
+    $display("DCC slot");
+    take_percent[1] = 100;
+    run_set(1, 0, "dcc all-ones");
+    take_percent[1] = 30;
+    run_set(1, 1, "dcc sparse random");
+
+    // withhold the tail of a frame to force an underrun
+    $display("underrun");
+    clear_counts();
+    make_frame(octets, 64, 1);
+    queue_frame(0, octets);
+    ignore_frames[0] = 1;
+    hold_after[0] = 6;
+    repeat (200) @(posedge clk);
+    check("underrun sends an abort", abort_count[0] == 1);
+    hold_after[0] = -1;
+    make_frame(octets, 40, 1);
+    queue_frame(0, octets);
+    drain(0);
+    check("underrun: rest of the frame discarded, next frame good", good_count[0] == 1 && mismatch_count[0] == 0 && residue_errors[0] == 0);
+    check("underrun: only the good frame counted as sent", sent_count[0] == 1);
+
+    // flush in mid-frame with the slots stopped, then resume
+    $display("flush");
+    clear_counts();
+    make_frame(octets, 128, 1);
+    queue_frame(0, octets);
+    ignore_frames[0] = 1;
+    repeat (12) @(posedge clk);
+    take_percent[0] = 0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    flush[0] = 1'b1;
+    queue_data[0].delete();
+    queue_bytes[0].delete();
+    queue_last[0].delete();
+    @(negedge clk);
+    flush[0] = 1'b0;
+    make_frame(octets, 33, 1);
+    queue_frame(0, octets);
+    take_percent[0] = 100;
+    drain(0);
+    check("flush aborts the open frame", abort_count[0] == 1);
+    check("flush: next frame good", good_count[0] == 1 && mismatch_count[0] == 0 && residue_errors[0] == 0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
