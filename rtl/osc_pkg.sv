@@ -3,7 +3,7 @@
 package osc_pkg;
 
   // sizing
-  localparam int PAYLOAD_CHANNELS = 4;
+  localparam int PAYLOAD_CHANNELS = 1;
   localparam int CHANNELS = PAYLOAD_CHANNELS + 2;
   localparam int CHANNEL_BITS = 3;
 
