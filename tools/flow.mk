@@ -1,0 +1,26 @@
+# Tools of the flow
+
+SYNTHESIS := gatesyn
+LAYOUT    := laypnr
+VIEWER    := openroad
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Synthesize $(LEVEL) from $(RTL) under $(SDC); the script reads its inputs from the environment
+define synthesize
+	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL)" SYNTH_BLACKBOXES="$(PARTITIONS)" SYNTH_SDC=$(SDC) \
+	SYNTH_OUT=$(OUT) $(SYNTHESIS) tools/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 \
+	  || (tail -20 $(OUT)/logs/1_synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(OUT)/logs/1_synth.log
+endef
+
+# Run one layout script ($1) with its log ($2)
+define layout
+	$(LAYOUT) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# Draw a placed DEF ($1) with the open tool's viewer
+define picture
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/picture.tcl > $(OUT)/logs/picture.log 2>&1 \
+	  || (tail -20 $(OUT)/logs/picture.log; exit 1)
+endef
