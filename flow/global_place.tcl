@@ -1,0 +1,104 @@
+# Global placement
+
+source [file dirname [info script]]/load.tcl
+read_db $build/2_6_buffers.odb
+load_timing
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_routing_layers -signal $routing_layers
+
+# Give Metal2 and Metal3 the room that the cells' pins take
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] 0.15
+
+# Fence each SRAM's read registers in front of its pin edge, since a read leaves them only
+# about 0.45 ns. The fence starts beyond the keep-out, and other cells stay out of it.
+set block [ord::get_db_block]
+set fence_depth [expr {$read_register_rows * 3.78}]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "D"} {
+        lappend registers [$sink getInst]
+      }
+    }
+  }
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $sram_halo]
+  set depth [ord::microns_to_dbu $fence_depth]
+  if {[$inst getOrient] eq "MX"} {
+    set low [expr {[$box yMax] + $halo}]
+    set high [expr {$low + $depth}]
+  } else {
+    set high [expr {[$box yMin] - $halo}]
+    set low [expr {$high - $depth}]
+  }
+  set name [string map {. _} [$inst getName]]
+  set region [odb::dbRegion_create $block ${name}_read]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+  set group [odb::dbGroup_create $region ${name}_read]
+  foreach register $registers {
+    $group addInst $register
+  }
+  puts "global: [llength $registers] read registers of [$inst getName] fenced at its pins"
+}
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Take out buffer chains deeper than the settings allow, but never a port buffer. Timing-driven
+# placement strings them along wide nets that span the die (fifty buffers on the BIST pattern at
+# the top), and the design repair below builds a tree there instead.
+proc buffer_depth {net depth} {
+  set deepest $depth
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend ::chain_buffers [$inst getName]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set deepest [expr {max($deepest, [buffer_depth [$output getNet] [expr {$depth + 1}]])}]
+        }
+      }
+    }
+  }
+  return $deepest
+}
+set removed {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain_buffers {}
+    if {[buffer_depth [$iterm getNet] 0] > $buffer_chain_limit} {
+      lappend removed {*}$chain_buffers
+    }
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "global: [llength $removed] buffers taken out of chains deeper than $buffer_chain_limit"
+
+# Repair slew, capacitance and fan-out, then the long wires
+estimate_parasitics -placement
+repair_design
+
+puts [format "global: %d cells, utilization %.1f%%" [llength [[ord::get_db_block] getInsts]] [expr {100.0 * [rsz::utilization]}]]
+
+save_stage 3_1_global

@@ -1,0 +1,43 @@
+# Top level settings
+
+# floorplan
+set utilization 0.64
+set die_aspect  0.5
+set core_margin {9.60 7.56}
+
+# macros
+set partition_row  {u_degree1 u_degree2 u_degree3 u_degree4}
+set channel_width  39.84
+set strip_rows     6
+set partition_halo 5.0
+set switch_srams   {u_switch.u_buf_ram0 u_switch.u_buf_ram1 u_switch.u_buf_ram2 u_switch.u_buf_ram3}
+set row_cut_x      19.92
+set sram_halo      10.0
+
+# pins
+set pin_layers {horizontal Metal3 vertical Metal4}
+set pin_groups {
+  north {deg1_ deg2_ deg3_ deg4_ host_in_ host_out_ axil_ irq clk_axi_out}
+  west  {clk tck rst_n rst_axi_n trst_n test_mode scan_en scan_in scan_out tms tdi tdo}
+}
+
+# scan
+set scan_exclude {u_jtag_tap.*}
+
+# power grid
+set routing_layers Metal2-TopMetal1
+set grid {
+  rail_width   0.44
+  metal4_width 1.84   metal4_pitch 72.96  metal4_offset 18.0
+  metal5_width 2.00   metal5_pitch 37.80  metal5_offset 9.45
+  top1_width   2.00
+  top2_width   10.0   top2_spacing 6.0    top2_pitch   110.0
+}
+set supply_pin_layer TopMetal2
+set taps_per_rail    5
+
+# placement
+set read_register_rows 4
+set buffer_chain_limit 12
+set port_buffer   sg13g2_buf_4
+set place_density 0.70

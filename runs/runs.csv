@@ -1,0 +1,20 @@
+run,level,stage,wns_ns,wns_clk_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+osc_degree-place-1,osc_degree,detailed placement,-0.630,-0.161,-515.119,-0.592,,,1279000,uncommitted
+osc_degree-place-2,osc_degree,detailed placement,0.091,0.091,0.000,-0.592,,,1281000,uncommitted
+osc_degree-place-3,osc_degree,detailed placement,-0.087,0.168,-18.505,-0.480,,,1281459,uncommitted
+osc_degree-place-4,osc_degree,detailed placement,0.008,0.295,0.000,-0.572,,,1277015,uncommitted
+pointsman_osc-place-1,pointsman_osc,detailed placement,-13.595,-13.595,-22886.998,-0.719,,,1878000,uncommitted
+pointsman_osc-place-2,pointsman_osc,detailed placement,-2.200,-1.387,-3223.872,-0.732,,,1870000,uncommitted
+pointsman_osc-place-3,pointsman_osc,detailed placement,-1.624,-1.624,-1055.058,-0.737,,,1874000,uncommitted
+pointsman_osc-place-4,pointsman_osc,detailed placement,-2.744,-2.744,-1587.224,-0.715,,,1875735,uncommitted
+pointsman_osc-place-5,pointsman_osc,global placement (refused),,,,,,,,uncommitted
+pointsman_osc-place-6,pointsman_osc,detailed placement,-2.526,-2.526,-1539.850,-0.708,,,1862507,uncommitted
+pointsman_osc-place-7,pointsman_osc,detailed placement,-1.843,-1.635,-954.126,-0.705,,,1870551,uncommitted
+osc_degree-place-5,osc_degree,detailed placement,0.024,0.249,0.000,-0.573,,,1284696,uncommitted
+pointsman_osc-place-8,pointsman_osc,detailed placement,-5.667,-5.667,-4349.769,-0.714,,,,uncommitted
+pointsman_osc-place-9,pointsman_osc,detailed placement,-2.587,-2.587,-1586.658,-0.728,,,,uncommitted
+pointsman_osc-place-10,pointsman_osc,detailed placement,-2.599,-2.599,-5868.950,-0.728,,,1875812,uncommitted
+pointsman_osc-place-11,pointsman_osc,detailed placement,-1.476,-1.463,-938.047,-0.722,,,,uncommitted
+pointsman_osc-place-12,pointsman_osc,detailed placement,-1.497,-1.497,-1346.853,-0.713,,,1860027,uncommitted
+osc_degree-place-6,osc_degree,detailed placement,0.266,0.298,0.000,-0.568,,,932668,uncommitted
+pointsman_osc-place-13,pointsman_osc,detailed placement,-0.628,-0.628,-159.659,-0.710,,,1858311,uncommitted
