@@ -1,0 +1,76 @@
+# Pointsman-OSC top level
+include = "signoff/pointsman_osc.limits.toml"
+design = "designs/pointsman_osc.json"
+
+[files]
+synth = "build/pointsman_osc/synth.v"
+def = "build/pointsman_osc/final.def"
+gds = "build/pointsman_osc/final.gds"
+
+# modes, each read from the one constraints file
+[[mode]]
+name = "func"
+sdc = ["constraints/pointsman_osc.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/pointsman_osc.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/pointsman_osc.sdc"]
+
+# memories and the hardened partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "osc_degree"
+lef = "build/osc_degree/osc_degree.lef"
+gds = "build/osc_degree/final.gds"
+lib = { slow = "build/osc_degree/osc_degree_slow.lib", typical = "build/osc_degree/osc_degree_typ.lib", fast = "build/osc_degree/osc_degree_fast.lib" }
+
+# asynchronous inputs and crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axi_n"]
+modes = ["scan"]
+reason = "In test mode the reset synchronizers are bypassed and the tester drives each domain reset straight from its pin while the clock is held."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axi_n"]
+modes = ["func", "mbist"]
+reason = "Each pin is sampled by a two-stage synchronizer on the free-running clk, whose output asserts and releases the domain resets."
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP asynchronously. TMS is held high while it is released, so the controller stays in Test-Logic-Reset whichever tck edge sees the release."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.ctrl"]
+reason = "The BIST start and clear levels from the TAP each pass a two-stage synchronizer on clk, and the controller acts on their rising edges."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
+reason = "The BIST status levels each pass a two-stage synchronizer on tck. The fail flags are sticky during a test and are read once done is set."
+
+# scan, stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flip-flops and chains are inserted by the layout flow, and the RTL ties scan_out low."
+
+# Five TopMetal2 taps per rail on the die's east-west centre line, one on a strap of each fifth
+# of the die. The points are those that the grid step prints (supply_taps.txt) for the current
+# floorplan, and move with it.
+[power]
+sources.VDD = [["TopMetal2", 457.520, 1028.160], ["TopMetal2", 1262.240, 1028.160], ["TopMetal2", 2066.960, 1028.160], ["TopMetal2", 2871.680, 1028.160], ["TopMetal2", 3676.400, 1028.160]]
+sources.VSS = [["TopMetal2", 441.520, 1028.160], ["TopMetal2", 1246.240, 1028.160], ["TopMetal2", 2050.960, 1028.160], ["TopMetal2", 2855.680, 1028.160], ["TopMetal2", 3660.400, 1028.160]]
