@@ -1,0 +1,311 @@
+// Partition testbench: receive rings with the switch holding off
+
+`timescale 1ns/1ps
+
+module osc_degree_rxhold_tb;
+
+  import hdlc_model_pkg::*;
+  import line_model_pkg::*;
+  import osc_bench_pkg::*;
+
+  localparam int PAYLOAD = osc_pkg::PAYLOAD_CHANNELS;
+  localparam int CHANNELS = PAYLOAD + 2;
+  localparam int RX_STATUS = 'h008 / 4;
+  localparam int CAL_CTRL = 'h014 / 4;
+  localparam int RX_FRAMES = 'h040 / 4;
+  localparam int RX_BAD = 'h060 / 4;
+  localparam int RX_DROPS = 'h080 / 4;
+  localparam int RX_CAL = 'h100 / 4;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [7:0]  scan_out;
+  logic [15:0] rx_data = '0;
+  logic        rx_valid = 1'b0;
+  logic [15:0] tx_data;
+  logic        tx_valid;
+  logic        rxq_valid;
+  logic        rxq_ready = 1'b1;
+  logic [31:0] rxq_data;
+  logic [2:0]  rxq_channel;
+  logic        rxq_first;
+  logic        rxq_final;
+  logic        rxq_error;
+  logic [6:0]  rxq_bytes;
+  logic        rxq_last;
+  logic        txq_release;
+  logic [2:0]  txq_release_channel;
+  logic [6:0]  txq_open;
+  logic        cfg_req = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [9:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        cfg_err;
+  logic [2:0]  bist_fail;
+  logic        irq;
+
+  osc_degree dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (8'h00),
+    .scan_out            (scan_out),
+    .rx_data             (rx_data),
+    .rx_valid            (rx_valid),
+    .tx_data             (tx_data),
+    .tx_valid            (tx_valid),
+    .tx_ready            (1'b1),
+    .rxq_valid           (rxq_valid),
+    .rxq_ready           (rxq_ready),
+    .rxq_data            (rxq_data),
+    .rxq_channel         (rxq_channel),
+    .rxq_first           (rxq_first),
+    .rxq_final           (rxq_final),
+    .rxq_error           (rxq_error),
+    .rxq_bytes           (rxq_bytes),
+    .rxq_last            (rxq_last),
+    .txq_valid           (1'b0),
+    .txq_data            (32'h0),
+    .txq_channel         (3'h0),
+    .txq_first           (1'b0),
+    .txq_final           (1'b0),
+    .txq_bytes           (7'h0),
+    .txq_last            (1'b0),
+    .txq_release         (txq_release),
+    .txq_release_channel (txq_release_channel),
+    .txq_open            (txq_open),
+    .cfg_req             (cfg_req),
+    .cfg_write           (cfg_write),
+    .cfg_addr            (cfg_addr),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_ack             (cfg_ack),
+    .cfg_rdata           (cfg_rdata),
+    .cfg_err             (cfg_err),
+    .bist_hold           (1'b0),
+    .bist_en             (1'b0),
+    .bist_men            (1'b0),
+    .bist_wen            (1'b0),
+    .bist_ren            (1'b0),
+    .bist_addr           (8'h00),
+    .bist_pattern        (1'b0),
+    .bist_clear          (1'b0),
+    .bist_fail           (bist_fail),
+    .irq                 (irq)
+  );
+
+  string      test_name = "rxhold";
+  longint     cycle = 0;
+  int         errors = 0;
+  bit         line_on = 0;
+  bit         gen_on = 0;
+  line_tx     ltx;
+  scoreboard  sb;
+  int         sent[7];
+  int         delivered[7];
+  int         error_cells[7];
+  int         cells[7];
+
+  // cell reassembly per channel
+  class assembly_buffer;
+    byte unsigned data[$];
+  endclass
+
+  assembly_buffer assembly[7];
+  bit         in_frame[7];
+  byte unsigned cell_bytes[$];
+  int         cell_beats = 0;
+
+  function void fail(string text);
+    errors++;
+    if (errors < 40) $display("ERROR [cycle %0d] %s", cycle, text);
+  endfunction
+
+  initial forever #3.125 clk = ~clk;
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // register bus: one request, an answer 2 to 8 cycles later
+  task automatic cfg_access(bit write, int word, logic [31:0] data, output logic [31:0] value);
+    int waited;
+    @(negedge clk);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = 10'(word);
+    cfg_wdata = data;
+    @(negedge clk);
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1) fail($sformatf("no cfg_ack for word %03h", word));
+    else if (waited + 1 < 2 || waited + 1 > 8) fail($sformatf("cfg_ack %0d cycles after cfg_req", waited + 1));
+    if (cfg_err === 1'b1) fail($sformatf("cfg_err for word %03h", word));
+    value = cfg_rdata;
+  endtask
+
+  task automatic cfg_read(int word, output logic [31:0] value);
+    cfg_access(0, word, 0, value);
+  endtask
+
+  task automatic cfg_write_word(int word, logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1, word, data, unused);
+  endtask
+
+  // tagged frame on a channel of the line
+  function automatic void send(int channel, int bytes);
+    hdlc_frame frame;
+    int tag;
+    frame = new();
+    tag = sb.new_tag();
+    fill_frame(frame.data, tag, bytes, 0);
+    ltx.chan[channel].push(frame);
+    sb.expect_frame(tag, 0, channel, 0, channel, frame.data, cycle, 1);
+    sent[channel]++;
+  endfunction
+
+  // line words and cells on the falling edge
+  always @(negedge clk) begin
+    cycle++;
+    if (line_on) begin
+      rx_data = ltx.next_word();
+      rx_valid = 1'b1;
+    end else begin
+      rx_valid = 1'b0;
+    end
+    if (gen_on) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (ltx.chan[c].queued() < 2) send(c, 64 + $urandom_range(0, 64));
+      end
+    end
+
+    if (rxq_valid === 1'b1 && rxq_ready) begin
+      int c;
+      assembly_buffer buffer;
+      c = rxq_channel;
+      for (int i = 0; i < 4; i++) cell_bytes.push_back(rxq_data[31 - 8 * i -: 8]);
+      cell_beats++;
+      if (rxq_last) begin
+        int bytes;
+        bytes = rxq_bytes;
+        cells[c]++;
+        if (c >= CHANNELS) fail($sformatf("cell on channel %0d, which does not exist", c));
+        if (cell_beats != (bytes == 0 ? 1 : (bytes + 3) / 4)) fail($sformatf("cell of %0d bytes in %0d beats", bytes, cell_beats));
+        if (!rxq_final && bytes != 64) fail($sformatf("non-final cell of %0d bytes on channel %0d", bytes, c));
+        if (rxq_error && !rxq_final) fail("error cell without rxq_final");
+        if (rxq_first) begin
+          if (in_frame[c]) fail($sformatf("first cell on channel %0d inside an open frame", c));
+          buffer = new();
+          assembly[c] = buffer;
+          in_frame[c] = 1;
+        end else if (!in_frame[c]) begin
+          fail($sformatf("continuation cell on channel %0d with no open frame", c));
+        end
+        buffer = assembly[c];
+        if (buffer == null) begin
+          buffer = new();
+          assembly[c] = buffer;
+        end
+        for (int i = 0; i < bytes; i++) buffer.data.push_back(cell_bytes[i]);
+        if (rxq_final) begin
+          if (rxq_error) error_cells[c]++;
+          else begin
+            delivered[c]++;
+            sb.receive(0, c, buffer.data, -1, cycle);
+          end
+          in_frame[c] = 0;
+        end
+        cell_bytes.delete();
+        cell_beats = 0;
+      end
+    end
+  end
+
+  initial begin
+    logic [31:0] value;
+    longint start;
+    int drops[7];
+    int frames[7];
+    int bad[7];
+
+    ltx = new();
+    sb = new();
+    if ($value$plusargs("test=%s", test_name)) begin end
+    $display("rxhold: %0d payload channels, %0d channels", PAYLOAD, CHANNELS);
+
+    // reset, line on, receive calendar over every payload channel
+    cycles(20);
+    rst_n = 1'b1;
+    cycles(20);
+    line_on = 1;
+    for (int k = 0; k < CALENDAR; k++) begin
+      cfg_write_word(RX_CAL + k, 2 + k % PAYLOAD);
+      ltx.cal_pending[k] = 2 + k % PAYLOAD;
+    end
+    while (!(ltx.row >= 1 && ltx.row <= 6)) cycles(16);
+    ltx.commit = 1;
+    cfg_write_word(CAL_CTRL, 1);
+    start = cycle;
+    do begin
+      cycles(500);
+      cfg_read(RX_STATUS, value);
+      if (value[0]) cfg_read(CAL_CTRL, value);
+      else value = 1;
+    end while (value[0] && cycle - start < 5 * FRAME_WORDS);
+    if (value[0]) fail("the partition did not come into frame with its calendar");
+    $display("[cycle %0d] rxhold: in frame", cycle);
+
+    // every channel receives while the switch holds off
+    rxq_ready = 1'b0;
+    send(0, 4);
+    send(1, 4);
+    gen_on = 1;
+    cycles(FRAME_WORDS / 3);
+    $display("[cycle %0d] rxhold: switch ready again", cycle);
+    gen_on = 0;
+    rxq_ready = 1'b1;
+    for (int c = 2; c < CHANNELS; c++) begin
+      while (ltx.chan[c].busy()) cycles(64);
+    end
+    cycles(3000);
+
+    // every frame was delivered whole or counted as dropped
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_read(RX_DROPS + c, value);
+      drops[c] = value;
+      cfg_read(RX_FRAMES + c, value);
+      frames[c] = value;
+      cfg_read(RX_BAD + c, value);
+      bad[c] = value;
+      $display("rxhold: channel %0d: %0d sent, %0d delivered, %0d cells, %0d error cells, RX_FRAMES %0d, RX_DROPS %0d, RX_BAD %0d",
+               c, sent[c], delivered[c], cells[c], error_cells[c], frames[c], drops[c], bad[c]);
+      if (frames[c] != delivered[c]) fail($sformatf("channel %0d: RX_FRAMES %0d, %0d frames delivered", c, frames[c], delivered[c]));
+      if (bad[c] != 0) fail($sformatf("channel %0d: RX_BAD %0d on a clean line", c, bad[c]));
+      // a DCC frame takes several line frames, so it may still be on the line
+      if (c >= 2 && delivered[c] + drops[c] != sent[c]) begin
+        fail($sformatf("channel %0d: %0d frames sent, %0d delivered and %0d counted as dropped", c, sent[c], delivered[c], drops[c]));
+      end
+      if (c >= 2 && drops[c] == 0) fail($sformatf("channel %0d: the receive ring never filled", c));
+    end
+    errors += sb.errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(6.25ns * 200_000);
+    $display("ERROR watchdog expired at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

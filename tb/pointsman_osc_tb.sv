@@ -1,0 +1,2212 @@
+// Pointsman-OSC top-level testbench
+
+`timescale 1ns/1ps
+
+module pointsman_osc_tb;
+
+  import hdlc_model_pkg::*;
+  import line_model_pkg::*;
+  import switch_model_pkg::*;
+  import osc_bench_pkg::*;
+
+  localparam int DEGREES = 4;
+  localparam int PAYLOAD = osc_pkg::PAYLOAD_CHANNELS;
+  localparam int CHANNELS = PAYLOAD + 2;
+  localparam int HOST = 4;
+
+  // top registers
+  localparam int REG_ID = 'h000;
+  localparam int REG_STATUS = 'h004;
+  localparam int REG_IRQ_STATUS = 'h008;
+  localparam int REG_IRQ_ENABLE = 'h00C;
+  localparam int REG_BIST_FAIL = 'h010;
+  localparam int REG_FREE_CELLS = 'h014;
+  localparam int REG_DROP_NO_ROUTE = 'h018;
+  localparam int REG_DROP_NO_CELLS = 'h01C;
+  localparam int REG_DROP_QUEUE_LIMIT = 'h020;
+  localparam int REG_DROP_BAD = 'h024;
+  localparam int REG_DROP_EGRESS_CLOSED = 'h028;
+  localparam int REG_HOST_IN_FRAMES = 'h030;
+  localparam int REG_HOST_OUT_FRAMES = 'h034;
+  localparam int REG_QUEUE_LIMIT = 'h100;
+  localparam int REG_QUEUE_COUNT = 'h180;
+  localparam int REG_FWD = 'h200;
+
+  // partition registers
+  localparam int DEG_ID = 'h000;
+  localparam int DEG_CTRL = 'h004;
+  localparam int DEG_RX_STATUS = 'h008;
+  localparam int DEG_IRQ_STATUS = 'h00C;
+  localparam int DEG_IRQ_ENABLE = 'h010;
+  localparam int DEG_CAL_CTRL = 'h014;
+  localparam int DEG_B1_ERRORS = 'h018;
+  localparam int DEG_B2_ERRORS = 'h01C;
+  localparam int DEG_LOF_EVENTS = 'h020;
+  localparam int DEG_RX_MARK_LO = 'h024;
+  localparam int DEG_RX_MARK_HI = 'h028;
+  localparam int DEG_TX_MARK_LO = 'h02C;
+  localparam int DEG_TX_MARK_HI = 'h030;
+  localparam int DEG_RX_FRAMES = 'h040;
+  localparam int DEG_RX_BAD = 'h060;
+  localparam int DEG_RX_DROPS = 'h080;
+  localparam int DEG_TX_FRAMES = 'h0A0;
+  localparam int DEG_TX_FLUSHED = 'h0C0;
+  localparam int DEG_RX_CAL = 'h100;
+  localparam int DEG_TX_CAL = 'h200;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // clocks and resets
+  real  period_ns = 6.25;
+  logic clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+
+  // line ports
+  logic [15:0] rx_data[DEGREES];
+  logic        rx_valid[DEGREES];
+  logic [15:0] tx_data[DEGREES];
+  logic        tx_valid[DEGREES];
+  logic        tx_ready[DEGREES];
+
+  // host streams
+  logic [31:0] host_in_tdata = '0;
+  logic [3:0]  host_in_tkeep = '0;
+  logic        host_in_tlast = 1'b0;
+  logic [5:0]  host_in_tdest = '0;
+  logic        host_in_tvalid = 1'b0;
+  logic        host_in_tready;
+  logic [31:0] host_out_tdata;
+  logic [3:0]  host_out_tkeep;
+  logic        host_out_tlast;
+  logic [5:0]  host_out_tid;
+  logic        host_out_tvalid;
+  logic        host_out_tready = 1'b1;
+
+  // AXI4-Lite
+  logic [15:0] axil_awaddr = '0;
+  logic        axil_awvalid = 1'b0;
+  logic        axil_awready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0]  axil_wstrb = '0;
+  logic        axil_wvalid = 1'b0;
+  logic        axil_wready;
+  logic [1:0]  axil_bresp;
+  logic        axil_bvalid;
+  logic        axil_bready = 1'b0;
+  logic [15:0] axil_araddr = '0;
+  logic        axil_arvalid = 1'b0;
+  logic        axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+  logic        axil_rvalid;
+  logic        axil_rready = 1'b0;
+  logic        irq;
+  logic        clk_axi_out;
+
+  pointsman_osc dut (
+    .deg1_rx_data    (rx_data[0]),
+    .deg1_rx_valid   (rx_valid[0]),
+    .deg1_tx_data    (tx_data[0]),
+    .deg1_tx_valid   (tx_valid[0]),
+    .deg1_tx_ready   (tx_ready[0]),
+    .deg2_rx_data    (rx_data[1]),
+    .deg2_rx_valid   (rx_valid[1]),
+    .deg2_tx_data    (tx_data[1]),
+    .deg2_tx_valid   (tx_valid[1]),
+    .deg2_tx_ready   (tx_ready[1]),
+    .deg3_rx_data    (rx_data[2]),
+    .deg3_rx_valid   (rx_valid[2]),
+    .deg3_tx_data    (tx_data[2]),
+    .deg3_tx_valid   (tx_valid[2]),
+    .deg3_tx_ready   (tx_ready[2]),
+    .deg4_rx_data    (rx_data[3]),
+    .deg4_rx_valid   (rx_valid[3]),
+    .deg4_tx_data    (tx_data[3]),
+    .deg4_tx_valid   (tx_valid[3]),
+    .deg4_tx_ready   (tx_ready[3]),
+    .host_in_tdata   (host_in_tdata),
+    .host_in_tkeep   (host_in_tkeep),
+    .host_in_tlast   (host_in_tlast),
+    .host_in_tdest   (host_in_tdest),
+    .host_in_tvalid  (host_in_tvalid),
+    .host_in_tready  (host_in_tready),
+    .host_out_tdata  (host_out_tdata),
+    .host_out_tkeep  (host_out_tkeep),
+    .host_out_tlast  (host_out_tlast),
+    .host_out_tid    (host_out_tid),
+    .host_out_tvalid (host_out_tvalid),
+    .host_out_tready (host_out_tready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_bresp      (axil_bresp),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_araddr     (axil_araddr),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .irq             (irq),
+    .clk_axi_out     (clk_axi_out),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_axi_n       (rst_axi_n),
+    .trst_n          (trst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .tck             (tck),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo)
+  );
+
+  // bench state
+  string       test_name = "workload";
+  int          seed = 1;
+  int          run_index = 0;
+  longint      cycle = 0;
+  int          errors = 0;
+  int          printed_errors = 0;
+  logic [31:0] start_probe;
+
+  line_tx      ltx[DEGREES];
+  line_rx      lrx[DEGREES];
+  switch_model sw;
+  scoreboard   sb;
+
+  bit          line_on[DEGREES];
+  int          rx_gap_percent[DEGREES];
+  int          tx_ready_gap_percent[DEGREES];
+  bit          tx_ready_hold[DEGREES];
+  int          offsets[DEGREES];
+  bit          gen_on[DEGREES][7];
+  int          gen_bytes[DEGREES][7];
+  bit          gen_ones[DEGREES][7];
+  longint      rx_words[DEGREES];
+  longint      tx_words[DEGREES];
+  longint      tx_idle_run[DEGREES];
+  int          tx_bad[DEGREES];
+  bit          tx_bad_allowed = 0;
+  int          tx_max_gap[DEGREES];
+  bit          track_gaps = 0;
+  int          gap_min_bytes = 64;
+  longint      rx_a2_cycle[DEGREES];
+  longint      rx_mark_a2_cycle[DEGREES];
+  longint      tx_a2_cycle[DEGREES];
+  longint      tx_mark_a2_cycle[DEGREES];
+  longint      tx_frame_start_cycle[DEGREES];
+  int          tx_marks_seen[DEGREES];
+
+  host_item    host_queue[$];
+  host_item    host_current;
+  int          host_beat = 0;
+  int          host_idle = 0;
+  bit          host_loop_on = 0;
+  int          host_loop_bytes = 64;
+  longint      host_in_beats = 0;
+  longint      host_in_frames_sent = 0;
+  longint      host_in_stall_cycles = 0;
+  bit          count_host_stalls = 0;
+  longint      host_out_beats = 0;
+  longint      host_out_frames = 0;
+  int          host_out_ready_percent = 100;
+  bit          host_out_hold = 0;
+  byte unsigned host_out_bytes[$];
+  int          host_out_tid_first = 0;
+  bit          host_out_in_frame = 0;
+  bit          host_in_accept_forbidden = 0;
+  int          expected_no_route = 0;
+  longint      line_delivered[DEGREES];
+  longint      host_done_cycle[int];
+  longint      host_in_forbidden_beats = 0;
+
+  // progress and errors
+  function void fail(string text);
+    errors++;
+    if (printed_errors < 100) $display("ERROR [cycle %0d] %s", cycle, text);
+    printed_errors++;
+  endfunction
+
+  task automatic note(string text);
+    $display("[cycle %0d] %s: %s", cycle, test_name, text);
+  endtask
+
+  // core clock and TAP clock
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #25 tck = ~tck;
+
+  // clk_axi_out pulse widths
+  realtime axi_rise = 0;
+  realtime axi_fall = 0;
+  realtime axi_min_high = 1.0e9;
+  realtime axi_min_low = 1.0e9;
+
+  always @(posedge clk_axi_out) begin
+    axi_rise = $realtime;
+    if (axi_fall > 0 && axi_rise - axi_fall < axi_min_low) axi_min_low = axi_rise - axi_fall;
+  end
+
+  always @(negedge clk_axi_out) begin
+    axi_fall = $realtime;
+    if (axi_rise > 0 && axi_fall - axi_rise < axi_min_high) axi_min_high = axi_fall - axi_rise;
+  end
+
+  // frame generators keep each enabled channel one frame ahead
+  function automatic void feed_generators();
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (gen_on[d][c] && ltx[d].chan[c].queued() < 2) begin
+          int bytes;
+          bytes = gen_bytes[d][c];
+          void'(send_line_frame(d, c, bytes, gen_ones[d][c], 1, c < 2));
+        end
+      end
+    end
+    if (host_loop_on && host_queue.size() < 2) begin
+      void'(send_host_frame(8 * HOST, host_loop_bytes, 1, 0));
+    end
+  endfunction
+
+  // frame into a degree's receive line, with its expected destination
+  function automatic hdlc_frame send_line_frame(int degree, int channel, int bytes, bit ones, int flags_after = 1,
+                                                bit optional = 0);
+    hdlc_frame frame;
+    int tag;
+    int qid;
+    frame = new();
+    tag = ones ? -1 : sb.new_tag();
+    fill_frame(frame.data, tag, bytes, ones);
+    frame.flags_after = flags_after;
+    frame.tag = tag;
+    ltx[degree].chan[channel].push(frame);
+    qid = sw.route(degree, channel, 0);
+    if (qid >= 0) begin
+      int port;
+      int dst_channel;
+      sw.queue_target(qid, port, dst_channel);
+      sb.expect_frame(tag, degree, channel, port, dst_channel, frame.data, cycle, optional);
+    end
+    return frame;
+  endfunction
+
+  // frame into the host input stream
+  function automatic host_item send_host_frame(int tdest, int bytes, bit ones, int idle_before = 0, bit optional = 0);
+    host_item item;
+    int qid;
+    item = new();
+    item.tag = ones ? -1 : sb.new_tag();
+    fill_frame(item.data, item.tag, bytes, ones);
+    item.tdest = tdest;
+    item.idle_before = idle_before;
+    host_queue.push_back(item);
+    qid = sw.route(HOST, 0, tdest);
+    if (qid < 0) expected_no_route++;
+    if (qid >= 0 && bytes >= MIN_DATA_OCTETS && bytes <= MAX_FRAME_BYTES) begin
+      int port;
+      int dst_channel;
+      sw.queue_target(qid, port, dst_channel);
+      sb.expect_frame(item.tag, HOST, 0, port, dst_channel, item.data, cycle, optional);
+    end
+    return item;
+  endfunction
+
+  // collect frames that a degree sent on its line
+  function automatic void collect_line_frames(int d);
+    hdlc_rx_frame frame;
+    for (int c = 0; c < 7; c++) begin
+      forever begin
+        frame = lrx[d].chan[c].take();
+        if (frame == null) break;
+        if (frame.status != FRAME_GOOD) begin
+          if (!tx_bad_allowed) begin
+            tx_bad[d]++;
+            // report the first few, then count them
+            if (tx_bad[d] <= 3) begin
+              fail($sformatf("degree %0d sent a bad frame (%s, %0d octets) on channel %0d", d + 1,
+                             status_name(frame.status), frame.data.size(), c));
+            end
+          end
+          continue;
+        end
+        line_delivered[d]++;
+        if (track_gaps && frame.data.size() >= gap_min_bytes) begin
+          int tag;
+          longint gap_start;
+          tag = tag_of(frame.data);
+          gap_start = cycle - longint'((frame.data.size() + 4 + frame.flags_before) * 0.53) - 10;
+          // only a frame that waited in the switch while the gap ran shows a stall
+          if (tag >= 0 && host_done_cycle.exists(tag) && host_done_cycle[tag] < gap_start - 30 &&
+              frame.flags_before > tx_max_gap[d]) begin
+            tx_max_gap[d] = frame.flags_before;
+          end
+        end
+        sb.receive(d, c, frame.data, -1, cycle);
+      end
+    end
+  endfunction
+
+  // per-cycle line, host and generator work on the falling edge
+  always @(negedge clk) begin
+    cycle++;
+    for (int d = 0; d < DEGREES; d++) begin
+      // transmit line of the block
+      if (tx_ready_hold[d]) tx_ready[d] = 1'b0;
+      else if (tx_ready_gap_percent[d] > 0) tx_ready[d] = ($urandom_range(0, 99) >= tx_ready_gap_percent[d]);
+      else tx_ready[d] = 1'b1;
+      if (tx_valid[d] === 1'b1 && tx_ready[d]) begin
+        tx_words[d]++;
+        tx_idle_run[d] = 0;
+        lrx[d].put_word(tx_data[d]);
+        if (lrx[d].ev_frame_start) tx_frame_start_cycle[d] = cycle;
+        if (lrx[d].ev_last_a2) tx_a2_cycle[d] = cycle;
+        if (lrx[d].ev_marked) begin
+          tx_mark_a2_cycle[d] = tx_a2_cycle[d];
+          tx_marks_seen[d]++;
+        end
+        collect_line_frames(d);
+      end else if (tx_valid[d] !== 1'b1) begin
+        tx_idle_run[d]++;
+        // a restarted transmitter starts a new frame, so hunt again
+        if (tx_idle_run[d] == 8) begin
+          lrx[d].unlock();
+        end
+      end
+
+      // receive line of the block
+      if (line_on[d] && (rx_gap_percent[d] == 0 || $urandom_range(0, 99) >= rx_gap_percent[d])) begin
+        rx_data[d] = ltx[d].next_word();
+        rx_valid[d] = 1'b1;
+        rx_words[d]++;
+        if (ltx[d].ev_last_a2) begin
+          rx_a2_cycle[d] = cycle;
+          if (ltx[d].mark_frame) rx_mark_a2_cycle[d] = cycle;
+        end
+      end else begin
+        rx_valid[d] = 1'b0;
+      end
+    end
+
+    // host input stream
+    if (host_current == null && host_queue.size() > 0) begin
+      host_current = host_queue.pop_front();
+      host_beat = 0;
+      host_idle = host_current.idle_before;
+    end
+    if (host_current != null && host_idle > 0) begin
+      host_idle--;
+      host_in_tvalid = 1'b0;
+    end else if (host_current != null && host_beat == host_current.pause_at && host_current.pause_cycles > 0) begin
+      host_current.pause_cycles--;
+      host_in_tvalid = 1'b0;
+    end else if (host_current != null) begin
+      int beats;
+      logic [31:0] word;
+      logic [3:0] keep;
+      beats = (host_current.data.size() + 3) / 4;
+      word = '0;
+      keep = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (4 * host_beat + i < host_current.data.size()) begin
+          word[31 - 8 * i -: 8] = host_current.data[4 * host_beat + i];
+          keep[3 - i] = 1'b1;
+        end
+      end
+      host_in_tdata = word;
+      host_in_tkeep = keep;
+      host_in_tlast = (host_beat == beats - 1);
+      host_in_tdest = 6'(host_current.tdest);
+      host_in_tvalid = 1'b1;
+      if (host_in_tready === 1'b1) begin
+        host_in_beats++;
+        if (host_in_accept_forbidden) host_in_forbidden_beats++;
+        host_beat++;
+        if (host_beat == beats) begin
+          host_in_frames_sent++;
+          if (host_current.tag >= 0) host_done_cycle[host_current.tag] = cycle;
+          host_current = null;
+        end
+      end else if (count_host_stalls) begin
+        host_in_stall_cycles++;
+      end
+    end else begin
+      host_in_tvalid = 1'b0;
+      host_in_tlast = 1'b0;
+    end
+
+    // host output stream
+    if (host_out_hold) host_out_tready = 1'b0;
+    else if (host_out_ready_percent < 100) host_out_tready = ($urandom_range(0, 99) < host_out_ready_percent);
+    else host_out_tready = 1'b1;
+    if (host_out_tvalid === 1'b1 && host_out_tready) begin
+      host_out_beats++;
+      if (!host_out_in_frame) host_out_tid_first = host_out_tid;
+      else if (host_out_tid != 6'(host_out_tid_first)) fail("host_out_tid changed inside a frame");
+      host_out_in_frame = 1;
+      for (int i = 0; i < 4; i++) begin
+        if (host_out_tkeep[3 - i]) host_out_bytes.push_back(host_out_tdata[31 - 8 * i -: 8]);
+      end
+      if (!host_out_tlast && host_out_tkeep != 4'hF) fail($sformatf("partial tkeep %h before tlast on host_out", host_out_tkeep));
+      if (host_out_tlast) begin
+        host_out_frames++;
+        sb.receive(HOST, 0, host_out_bytes, host_out_tid_first, cycle);
+        host_out_bytes.delete();
+        host_out_in_frame = 0;
+      end
+    end
+
+    if (cycle % 8 == 0) feed_generators();
+  end
+
+  // wait for core cycles
+  task automatic cycles(longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master, driven on the falling clk edge in the high phase of clk_axi
+  bit axi_dead = 0;
+
+  task automatic axi_edge();
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge clk);
+      guard++;
+    end while (clk_axi_out !== 1'b1 && guard < 400);
+    if (guard >= 400) axi_dead = 1;
+  endtask
+
+  task automatic axi_write(input int addr, input logic [31:0] data, output logic [1:0] resp,
+                           input int order = 0, input int hold_bready = 0);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit b_seen;
+    int waited;
+    int guard;
+    logic [1:0] first_resp;
+    axi_edge();
+    axil_awaddr = 16'(addr);
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_awvalid = (order != 2);
+    axil_wvalid = (order != 1);
+    axil_bready = (hold_bready == 0);
+    aw_done = 0;
+    w_done = 0;
+    b_done = 0;
+    b_seen = 0;
+    waited = 0;
+    guard = 0;
+    resp = 2'bxx;
+    while (!b_done) begin
+      bit aw_fire;
+      bit w_fire;
+      bit b_fire;
+      aw_fire = axil_awvalid && axil_awready === 1'b1;
+      w_fire = axil_wvalid && axil_wready === 1'b1;
+      b_fire = axil_bready && axil_bvalid === 1'b1;
+      if (b_fire) resp = axil_bresp;
+      axi_edge();
+      if (aw_fire) begin
+        axil_awvalid = 1'b0;
+        aw_done = 1;
+        if (order == 1) axil_wvalid = 1'b1;
+      end
+      if (w_fire) begin
+        axil_wvalid = 1'b0;
+        w_done = 1;
+        if (order == 2) axil_awvalid = 1'b1;
+      end
+      if (b_fire) begin
+        axil_bready = 1'b0;
+        b_done = 1;
+      end
+      if (!b_done && axil_bvalid === 1'b1) begin
+        if (!(aw_done && w_done)) fail($sformatf("bvalid before AW and W of the write to %04h", addr));
+        if (b_seen && axil_bresp !== first_resp) fail($sformatf("bresp changed while bready was low (write %04h)", addr));
+        if (!b_seen) first_resp = axil_bresp;
+        b_seen = 1;
+        if (!axil_bready) begin
+          waited++;
+          if (waited >= hold_bready) axil_bready = 1'b1;
+        end
+      end else if (!b_done && b_seen) begin
+        fail($sformatf("bvalid fell before bready (write %04h)", addr));
+      end
+      guard++;
+      if (rst_axi_n !== 1'b1) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_bready = 1'b0;
+        resp = 2'bzz;
+        return;
+      end
+      if (guard > 300 || axi_dead) begin
+        fail($sformatf("AXI write to %04h did not complete", addr));
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_bready = 1'b0;
+        resp = 2'bxx;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input int addr, output logic [31:0] data, output logic [1:0] resp,
+                          input int hold_rready = 0);
+    bit ar_done;
+    bit r_done;
+    bit r_seen;
+    int waited;
+    int guard;
+    logic [31:0] first_data;
+    axi_edge();
+    axil_araddr = 16'(addr);
+    axil_arvalid = 1'b1;
+    axil_rready = (hold_rready == 0);
+    ar_done = 0;
+    r_done = 0;
+    r_seen = 0;
+    waited = 0;
+    guard = 0;
+    data = 'x;
+    resp = 2'bxx;
+    while (!r_done) begin
+      bit ar_fire;
+      bit r_fire;
+      ar_fire = axil_arvalid && axil_arready === 1'b1;
+      r_fire = axil_rready && axil_rvalid === 1'b1;
+      if (r_fire) begin
+        data = axil_rdata;
+        resp = axil_rresp;
+      end
+      axi_edge();
+      if (ar_fire) begin
+        axil_arvalid = 1'b0;
+        ar_done = 1;
+      end
+      if (r_fire) begin
+        axil_rready = 1'b0;
+        r_done = 1;
+      end
+      if (!r_done && axil_rvalid === 1'b1) begin
+        if (!ar_done) fail($sformatf("rvalid before AR of the read of %04h", addr));
+        if (r_seen && axil_rdata !== first_data) fail($sformatf("rdata changed while rready was low (read %04h)", addr));
+        if (!r_seen) first_data = axil_rdata;
+        r_seen = 1;
+        if (!axil_rready) begin
+          waited++;
+          if (waited >= hold_rready) axil_rready = 1'b1;
+        end
+      end
+      guard++;
+      if (rst_axi_n !== 1'b1) begin
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
+        resp = 2'bzz;
+        return;
+      end
+      if (guard > 300 || axi_dead) begin
+        fail($sformatf("AXI read of %04h did not complete", addr));
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(int addr, logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== OKAY) fail($sformatf("write %08h to %04h answered %b", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input int addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY) fail($sformatf("read of %04h answered %b", addr, resp));
+  endtask
+
+  task automatic expect_reg(int addr, logic [31:0] expected, string what, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%04h) reads %08h, expected %08h", what, addr, value & mask, expected & mask));
+    end
+  endtask
+
+  function automatic int deg_reg(int degree, int offset);
+    return 'h1000 * (degree + 1) + offset;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // TAP, driven on the falling tck edge and sampled on the rising one
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle_reset();
+    bit unused;
+    repeat (6) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_shift(bit ir, logic [63:0] data_in, int length, output logic [63:0] data_out);
+    bit value;
+    tap_step(1, 0, value);
+    if (ir) tap_step(1, 0, value);
+    tap_step(0, 0, value);
+    tap_step(0, 0, value);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], value);
+      data_out[i] = value;
+    end
+    tap_step(1, 0, value);
+    tap_step(0, 0, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // configuration through the register port
+  task automatic set_fwd(int src_port, int src_channel, int dst_port, int dst_channel, bit enable = 1);
+    logic [31:0] value;
+    value = {16'd0, enable, 4'd0, 3'(dst_port), 5'd0, 3'(dst_channel)};
+    reg_write(REG_FWD + 4 * (7 * src_port + src_channel), value);
+    sw.fwd[7 * src_port + src_channel] = value;
+  endtask
+
+  task automatic set_queue_limit(int qid, int limit);
+    reg_write(REG_QUEUE_LIMIT + 4 * qid, limit);
+    sw.limit[qid] = limit;
+  endtask
+
+  // channel that a calendar value names, as the block reads it
+  function automatic int cal_channel(int value);
+    return (value >= 2 && value <= PAYLOAD + 1) ? value : -1;
+  endfunction
+
+  // write a degree's pending calendar; entries already equal are skipped
+  int cal_written[DEGREES][2][CALENDAR];
+
+  task automatic write_calendar(int degree, bit transmit, int entries[CALENDAR]);
+    for (int k = 0; k < CALENDAR; k++) begin
+      if (cal_written[degree][transmit][k] != entries[k]) begin
+        reg_write(deg_reg(degree, (transmit ? DEG_TX_CAL : DEG_RX_CAL) + 4 * k), entries[k]);
+        cal_written[degree][transmit][k] = entries[k];
+      end
+    end
+  endtask
+
+  // commit the receive calendar: the bench line follows it at once, the block at its next frame start
+  task automatic commit_rx_calendar(int degree, bit now = 0);
+    while (!now && !(ltx[degree].row >= 1 && ltx[degree].row <= 6)) cycles(16);
+    for (int k = 0; k < CALENDAR; k++) ltx[degree].cal_pending[k] = cal_channel(cal_written[degree][0][k]);
+    ltx[degree].commit = 1;
+    reg_write(deg_reg(degree, DEG_CAL_CTRL), 32'h1);
+  endtask
+
+  // commit the transmit calendar away from a frame start, so that the monitor swaps with the block
+  task automatic commit_tx_calendar(int degree);
+    int guard;
+    guard = 0;
+    while (!(lrx[degree].locked && lrx[degree].row >= 1 && lrx[degree].row <= 6) && guard < 3 * FRAME_WORDS) begin
+      cycles(16);
+      guard += 16;
+    end
+    if (guard >= 3 * FRAME_WORDS) fail($sformatf("no frame from degree %0d to commit its transmit calendar against", degree + 1));
+    for (int k = 0; k < CALENDAR; k++) lrx[degree].cal_pending[k] = cal_channel(cal_written[degree][1][k]);
+    lrx[degree].commit = 1;
+    reg_write(deg_reg(degree, DEG_CAL_CTRL), 32'h2);
+  endtask
+
+  // spread the payload words over the payload channels
+  task automatic calendar_spread(int degree, bit transmit, int first = 2, int count = PAYLOAD);
+    int entries[CALENDAR];
+    for (int k = 0; k < CALENDAR; k++) entries[k] = first + k % count;
+    write_calendar(degree, transmit, entries);
+  endtask
+
+  task automatic calendar_single(int degree, bit transmit, int channel);
+    int entries[CALENDAR];
+    for (int k = 0; k < CALENDAR; k++) entries[k] = channel;
+    write_calendar(degree, transmit, entries);
+  endtask
+
+  // wait until the block is in frame on the given degrees with the receive calendar active
+  task automatic wait_in_frame(bit mask[DEGREES], int frames_allowed = 5);
+    longint start;
+    bit done;
+    logic [31:0] value;
+    start = cycle;
+    done = 0;
+    while (!done) begin
+      done = 1;
+      for (int d = 0; d < DEGREES; d++) begin
+        if (!mask[d]) continue;
+        reg_read(deg_reg(d, DEG_RX_STATUS), value);
+        if (!value[0]) done = 0;
+        reg_read(deg_reg(d, DEG_CAL_CTRL), value);
+        if (value[0]) done = 0;
+      end
+      if (!done) begin
+        if (cycle - start > longint'(frames_allowed) * FRAME_WORDS) begin
+          fail("the block did not come into frame");
+          return;
+        end
+        cycles(500);
+      end
+    end
+    note($sformatf("in frame after %0d cycles", cycle - start));
+  endtask
+
+  // wait until both calendars of a degree read as committed
+  task automatic wait_committed(int degree);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      reg_read(deg_reg(degree, DEG_CAL_CTRL), value);
+      if (value[1:0] != 0) cycles(500);
+      if (cycle - start > 3 * FRAME_WORDS) begin
+        fail($sformatf("degree %0d calendar commit never completed", degree + 1));
+        return;
+      end
+    end while (value[1:0] != 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+  task automatic reset_all(int length = 20);
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    trst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+    rst_axi_n = 1'b1;
+    trst_n = 1'b1;
+    cycles(4);
+  endtask
+
+  // bench models after a reset of the core: lines restart, calendars and table return to reset values
+  task automatic restart_models();
+    sw.reset();
+    sb.flush_waiting();
+    host_queue.delete();
+    host_current = null;
+    host_out_bytes.delete();
+    host_out_in_frame = 0;
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 7; c++) begin
+        ltx[d].chan[c].clear();
+        gen_on[d][c] = 0;
+      end
+      for (int k = 0; k < CALENDAR; k++) begin
+        cal_written[d][0][k] = 0;
+        cal_written[d][1][k] = 0;
+        lrx[d].cal[k] = -1;
+        lrx[d].cal_pending[k] = -1;
+        ltx[d].cal[k] = -1;
+      end
+      lrx[d].commit = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // counters
+  task automatic read_drops(output int total, output int by_cause[5]);
+    logic [31:0] value;
+    int addresses[5] = '{REG_DROP_NO_ROUTE, REG_DROP_NO_CELLS, REG_DROP_QUEUE_LIMIT, REG_DROP_BAD, REG_DROP_EGRESS_CLOSED};
+    total = 0;
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      by_cause[i] = value;
+      total += value;
+    end
+  endtask
+
+  task automatic print_drops();
+    int total;
+    int by_cause[5];
+    read_drops(total, by_cause);
+    note($sformatf("drops: no_route %0d no_cells %0d queue_limit %0d bad %0d egress_closed %0d",
+                   by_cause[0], by_cause[1], by_cause[2], by_cause[3], by_cause[4]));
+  endtask
+
+  // free cells back to 128 and every queue empty once traffic has drained
+  task automatic check_drained(string when, int dcc_degree = -1);
+    logic [31:0] value;
+    int held;
+    held = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q < 28 && q % 7 >= CHANNELS) continue;
+      reg_read(REG_QUEUE_COUNT + 4 * q, value);
+      // slow DCC queues of one degree may still hold frames
+      if (q / 7 == dcc_degree && q % 7 < 2) held += value[7:0];
+      else if (value[7:0] != 0) fail($sformatf("QUEUE_COUNT[%0d] reads %0d %s", q, value[7:0], when));
+    end
+    expect_reg(REG_FREE_CELLS, 128 - held, {"FREE_CELLS ", when}, 32'hFF);
+  endtask
+
+  // wait for the scoreboard to empty or a time limit
+  task automatic drain(longint limit, longint sent_before);
+    longint start;
+    int optional_missing;
+    start = cycle;
+    while (cycle - start < limit) begin
+      if (sb.missing(sent_before, 0, optional_missing) == 0 && sb.ones_missing() == 0 && host_queue.size() == 0 &&
+          host_current == null) break;
+      cycles(200);
+    end
+  endtask
+
+  task automatic check_delivery(longint sent_before, string what);
+    int optional_missing;
+    int missing;
+    missing = sb.missing(sent_before, 1, optional_missing);
+    if (missing > 0) fail($sformatf("%0d frames %s were not delivered", missing, what));
+    if (sb.ones_missing() > 0) fail($sformatf("%0d all-ones frames %s were not delivered", sb.ones_missing(), what));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // common start: reset, lines running, degree lines at this run's offsets
+  task automatic start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      offsets[d] = (4 * d + run_index) % 16;
+      ltx[d].offset = offsets[d];
+    end
+    reset_all();
+    for (int d = 0; d < DEGREES; d++) line_on[d] = 1;
+    note($sformatf("reset done, line bit offsets %0d %0d %0d %0d", offsets[0], offsets[1], offsets[2], offsets[3]));
+  endtask
+
+  task automatic check_offsets(bit mask[DEGREES]);
+    logic [31:0] value;
+    for (int d = 0; d < DEGREES; d++) begin
+      if (!mask[d]) continue;
+      reg_read(deg_reg(d, DEG_RX_STATUS), value);
+      if (value[7:4] != ltx[d].offset) begin
+        fail($sformatf("degree %0d reports bit offset %0d, the line runs at offset %0d", d + 1, value[7:4], ltx[d].offset));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: every degree at line rate both ways, the switch at full rate
+  task automatic test_workload();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    longint window_start;
+    longint window_cycles;
+    longint rx_start[DEGREES];
+    longint tx_start[DEGREES];
+    real figure;
+    longint traffic_cycles;
+
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      calendar_spread(d, 0);
+      calendar_spread(d, 1);
+      commit_rx_calendar(d);
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) set_fwd(d, c, (d + 1) % DEGREES, c);
+      set_fwd(d, 0, HOST, 0);
+      set_fwd(d, 1, HOST, 0);
+    end
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+    wait_in_frame(all);
+    check_offsets(all);
+
+    // line-rate traffic on every channel, host loop at full rate
+    note("traffic on");
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        gen_on[d][c] = 1;
+        gen_bytes[d][c] = 64;
+        gen_ones[d][c] = 1;
+      end
+      // DCC frames take about a line frame, longer than the window, so they may still be in flight
+      void'(send_line_frame(d, 1, 4, 0, 1, 1));
+      void'(send_host_frame(8 * d + 1, 4, 0, 0, 1));
+    end
+    host_loop_bytes = 64;
+    host_loop_on = 1;
+    cycles(2000);
+    window_start = cycle;
+    for (int d = 0; d < DEGREES; d++) begin
+      rx_start[d] = rx_words[d];
+      tx_start[d] = tx_words[d];
+    end
+    traffic_cycles = $test$plusargs("long") ? FRAME_WORDS : 4000;
+    cycles(traffic_cycles);
+    window_cycles = cycle - window_start;
+    figure = 10.0;
+    for (int d = 0; d < DEGREES; d++) begin
+      real rx_rate;
+      real tx_rate;
+      rx_rate = real'(rx_words[d] - rx_start[d]) / real'(window_cycles);
+      tx_rate = real'(tx_words[d] - tx_start[d]) / real'(window_cycles);
+      note($sformatf("degree %0d: %0.4f words per cycle in, %0.4f out", d + 1, rx_rate, tx_rate));
+      if (rx_rate < figure) figure = rx_rate;
+      if (tx_rate < figure) figure = tx_rate;
+    end
+    note($sformatf("host: %0d beats in, %0d beats out in %0d cycles, %0d frames matched, %0d all-ones",
+                   host_in_beats, host_out_beats, window_cycles, sb.matched, sb.matched_ones));
+
+    // stop sources and drain
+    for (int d = 0; d < DEGREES; d++) for (int c = 0; c < 7; c++) gen_on[d][c] = 0;
+    host_loop_on = 0;
+    drain(6000, cycle);
+    check_delivery(cycle, "in the workload");
+    print_drops();
+    expect_reg(REG_DROP_NO_ROUTE, 0, "DROP_NO_ROUTE after the workload");
+    expect_reg(REG_DROP_QUEUE_LIMIT, 0, "DROP_QUEUE_LIMIT after the workload");
+    expect_reg(REG_DROP_NO_CELLS, 0, "DROP_NO_CELLS after the workload");
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) expect_reg(deg_reg(d, DEG_RX_BAD + 4 * c), 0, $sformatf("degree %0d RX_BAD[%0d]", d + 1, c));
+    end
+    if (errors == 0) $display("FIGURE line_words_per_cycle %0.4f", figure);
+    else $display("FIGURE line_words_per_cycle 0.0");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // framing: offsets, lock, B1 and B2, frame mark and span timer, loss and regain of lock;
+  // also the receive side of R3, which needs the loss of frame that this run makes anyway
+  task automatic wait_line_position(int degree, longint frame, int row);
+    while (ltx[degree].frames < frame || (ltx[degree].frames == frame && ltx[degree].row < row)) cycles(16);
+  endtask
+
+  task automatic test_framing();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    bit lost[DEGREES] = '{0, 1, 0, 1};
+    int entries[CALENDAR];
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint rx_stamp;
+    longint tx_stamp;
+    longint measured;
+    longint expected;
+    longint guard;
+    int new_offset;
+    hdlc_frame frame;
+
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      if (d == 2) begin
+        // the last payload channel owns only entry 63, so one frame on it stays open across a frame start
+        for (int k = 0; k < CALENDAR; k++) entries[k] = (k == CALENDAR - 1) ? PAYLOAD + 1 : (PAYLOAD > 1 ? 2 + k % (PAYLOAD - 1) : 0);
+        write_calendar(d, 0, entries);
+      end else begin
+        calendar_spread(d, 0);
+      end
+      calendar_spread(d, 1);
+      reg_write(deg_reg(d, DEG_IRQ_ENABLE), 32'hFF);
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) set_fwd(d, c, (d + 1) % DEGREES, c);
+      set_fwd(d, 0, HOST, 0);
+      set_fwd(d, 1, HOST, 0);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'hF0);
+    for (int d = 0; d < DEGREES; d++) commit_rx_calendar(d);
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+
+    // in frame one frame after the pattern is first found
+    wait_line_position(0, 1, 2);
+    for (int d = 0; d < DEGREES; d++) begin
+      reg_read(deg_reg(d, DEG_RX_STATUS), value);
+      if (!value[0]) fail($sformatf("degree %0d not in frame one frame after its first pattern", d + 1));
+    end
+    check_offsets(all);
+    for (int d = 0; d < DEGREES; d++) begin
+      reg_read(deg_reg(d, DEG_IRQ_STATUS), value);
+      if (!value[1]) fail($sformatf("degree %0d IRQ_STATUS.lock gained not set (%02h)", d + 1, value[7:0]));
+      reg_write(deg_reg(d, DEG_IRQ_STATUS), value);
+    end
+
+    // degree 2 gets four frames with a wrong pattern, degree 4 slips to a new bit offset
+    note("bad patterns on degree 2, bit slip on degree 4");
+    ltx[1].bad_pattern_frames = 4;
+    new_offset = (ltx[3].offset + 7) % 16;
+    ltx[3].offset = new_offset;
+    wait_in_frame(all);
+
+    // traffic, open frames on every channel of degree 2, errors and marks on degrees 1 and 3
+    note("traffic, B1 and B2 errors, marks");
+    for (int c = 0; c < CHANNELS; c++) begin
+      gen_on[1][c] = 1;
+      gen_bytes[1][c] = 128;
+      gen_ones[1][c] = 0;
+    end
+    for (int c = 2; c < CHANNELS; c++) begin
+      for (int n = 0; n < 3; n++) void'(send_line_frame(0, c, 4 + $urandom_range(0, 124), 0));
+      if (c < PAYLOAD + 1) void'(send_line_frame(2, c, 4 + $urandom_range(0, 124), 0));
+    end
+    void'(send_line_frame(0, 0, 4, 0));
+    void'(send_line_frame(0, 1, 4, 0));
+    void'(send_host_frame(8 * 0 + 0, 4, 0));
+    void'(send_host_frame(8 * 0 + 1, 4, 0));
+    ltx[0].b1_flip = 8'h21;
+    ltx[2].b2_flip[0] = 8'h01;
+    ltx[2].b2_flip[17] = 8'h80;
+    ltx[2].b2_flip[47] = 8'h18;
+    ltx[2].mark_next = 1;
+    reg_write(deg_reg(2, DEG_CTRL), 32'h1);
+    reg_read(deg_reg(2, DEG_CTRL), value);
+    if (!value[0]) fail("DEG_CTRL.MARK_REQ reads 0 before the marked frame is sent");
+
+    // a long frame on degree 3's last payload channel, whose only entry goes away at the next frame start
+    wait_line_position(2, 2, 7);
+    while (ltx[2].word < 1000) cycles(8);
+    frame = new();
+    fill_frame(frame.data, sb.new_tag(), 128, 0);
+    ltx[2].chan[PAYLOAD + 1].push(frame);
+    entries[CALENDAR - 1] = 0;
+    write_calendar(2, 0, entries);
+    commit_rx_calendar(2, 1);
+
+    // out of frame on degrees 2 and 4
+    guard = cycle;
+    do begin
+      cycles(1000);
+      reg_read(deg_reg(1, DEG_RX_STATUS), value);
+    end while (value[0] && cycle - guard < 5 * FRAME_WORDS);
+    if (value[0]) fail("degree 2 still in frame after four frames with a wrong pattern");
+    note("degree 2 out of frame");
+    for (int c = 0; c < CHANNELS; c++) gen_on[1][c] = 0;
+    sb.make_optional();
+    cycles(2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(deg_reg(1, DEG_RX_BAD + 4 * c), value);
+      if (value == 0) fail($sformatf("degree 2 RX_BAD[%0d] is 0, its open frame was not closed at loss of frame", c));
+    end
+    expect_reg(deg_reg(2, DEG_RX_BAD + 4 * (PAYLOAD + 1)), 1, "degree 3 RX_BAD of the channel that lost its slot");
+    expect_reg(deg_reg(0, DEG_B1_ERRORS), 1, "degree 1 B1_ERRORS after one corrupted B1");
+    expect_reg(deg_reg(0, DEG_B2_ERRORS), 0, "degree 1 B2_ERRORS after a B1 error");
+    expect_reg(deg_reg(2, DEG_B1_ERRORS), 0, "degree 3 B1_ERRORS after B2 errors");
+    expect_reg(deg_reg(2, DEG_B2_ERRORS), 3, "degree 3 B2_ERRORS after three corrupted BIP-8 bytes");
+    reg_read(deg_reg(0, DEG_IRQ_STATUS), value);
+    if (!value[2]) fail("degree 1 IRQ_STATUS.b1_error not set");
+    if (irq !== 1'b1) fail("irq low with degree interrupts pending and enabled");
+
+    // span timer: both stamps from one counter
+    reg_read(deg_reg(2, DEG_CTRL), value);
+    if (value[0]) fail("DEG_CTRL.MARK_REQ still reads 1 after the marked frame was sent");
+    if (tx_marks_seen[2] != 1) fail($sformatf("degree 3 sent %0d marked frames, expected 1", tx_marks_seen[2]));
+    reg_read(deg_reg(2, DEG_IRQ_STATUS), value);
+    if (value[5:3] != 3'b111) fail($sformatf("degree 3 IRQ_STATUS %02h, expected b2_error, rx_mark and tx_mark", value[7:0]));
+    reg_read(deg_reg(2, DEG_RX_MARK_LO), low);
+    reg_read(deg_reg(2, DEG_RX_MARK_HI), high);
+    rx_stamp = {high[15:0], low};
+    reg_read(deg_reg(2, DEG_TX_MARK_LO), low);
+    reg_read(deg_reg(2, DEG_TX_MARK_HI), high);
+    tx_stamp = {high[15:0], low};
+    measured = rx_stamp - tx_stamp;
+    expected = (rx_mark_a2_cycle[2] + 4) - tx_mark_a2_cycle[2];
+    note($sformatf("span timer: RX stamp %0d, TX stamp %0d, difference %0d, expected %0d", rx_stamp, tx_stamp, measured, expected));
+    if (measured != expected) begin
+      fail($sformatf("RX mark stamped %0d cycles after its last A2 word reached the port register, the specification fixes 3",
+                     3 + measured - expected));
+    end
+    if (tx_stamp > tx_mark_a2_cycle[2] || tx_stamp + 60 < tx_mark_a2_cycle[2]) begin
+      fail($sformatf("TX stamp %0d does not follow a counter started at the datapath reset (stamp cycle %0d)",
+                     tx_stamp, tx_mark_a2_cycle[2]));
+    end
+
+    // regain lock, degree 4 at its new offset
+    wait_in_frame(lost, 4);
+    check_offsets(lost);
+    for (int d = 0; d < DEGREES; d++) begin
+      expect_reg(deg_reg(d, DEG_LOF_EVENTS), lost[d], $sformatf("degree %0d LOF_EVENTS", d + 1));
+    end
+    reg_read(deg_reg(3, DEG_IRQ_STATUS), value);
+    if (value[1:0] != 2'b11) fail($sformatf("degree 4 IRQ_STATUS lof and lock %02b, expected 11", value[1:0]));
+
+    // counters clear on write
+    reg_write(deg_reg(2, DEG_B2_ERRORS), 0);
+    expect_reg(deg_reg(2, DEG_B2_ERRORS), 0, "B2_ERRORS after clear");
+    reg_write(deg_reg(3, DEG_LOF_EVENTS), 32'h1234);
+    expect_reg(deg_reg(3, DEG_LOF_EVENTS), 0, "LOF_EVENTS after clear");
+
+    // traffic after the new lock, then everything drains
+    for (int c = 2; c < CHANNELS; c++) begin
+      void'(send_line_frame(1, c, 100, 0));
+      void'(send_line_frame(3, c, 90, 0));
+    end
+    drain(FRAME_WORDS / 2, cycle);
+    check_delivery(cycle, "through the framing run");
+    for (int n = 0; n < 4; n++) void'(send_host_frame(8 * n + CHANNELS + n % (8 - CHANNELS), 64, 0));
+    cycles(500);
+    expect_reg(REG_DROP_NO_ROUTE, 4, "DROP_NO_ROUTE after host frames to missing channels");
+    print_drops();
+    check_drained("after loss of frame, a removed slot and frames to missing channels");
+    for (int d = 0; d < DEGREES; d++) begin
+      if (lrx[d].b1_errors || lrx[d].b2_errors || lrx[d].overhead_errors || lrx[d].pattern_errors || lrx[d].idle_errors) begin
+        fail($sformatf("degree %0d transmit line: B1 %0d B2 %0d overhead %0d pattern %0d idle-slot %0d errors", d + 1,
+                       lrx[d].b1_errors, lrx[d].b2_errors, lrx[d].overhead_errors, lrx[d].pattern_errors, lrx[d].idle_errors));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hdlc: receive faults and stuffing corners on degree 1, transmit corners on degree 2
+  int expect_rx_good[7];
+  int expect_rx_bad[7];
+
+  function automatic void queue_fault_frame(int degree, int channel, int kind);
+    hdlc_frame frame;
+    int tag;
+    frame = new();
+    tag = sb.new_tag();
+    case (kind)
+      0: fill_frame(frame.data, tag, 4 + $urandom_range(0, 124), 0);
+      1: fill_frame(frame.data, -1, 64, 1);
+      2: fill_frame(frame.data, -1, 128, 1);
+      3: begin
+        fill_frame(frame.data, tag, 8 + $urandom_range(0, 100), 0);
+        for (int i = 4; i < frame.data.size(); i++) frame.data[i] = (i % 3 == 0) ? 8'h7F : ((i % 3 == 1) ? 8'hFE : 8'hFF);
+      end
+      4: begin
+        fill_frame(frame.data, tag, 30, 0);
+        frame.abort_at = 5 + $urandom_range(0, 20);
+      end
+      5: begin
+        fill_frame(frame.data, tag, 20 + $urandom_range(0, 36), 0);
+        frame.bad_fcs = 1;
+      end
+      6: fill_frame(frame.data, -1, 1 + $urandom_range(0, 2), 0);
+      7: fill_frame(frame.data, tag, 129 + $urandom_range(0, 6), 0);
+      8: begin
+        fill_frame(frame.data, tag, 12 + $urandom_range(0, 40), 0);
+        frame.extra_bits = 1 + $urandom_range(0, 6);
+      end
+      9: begin
+        fill_frame(frame.data, tag, 4, 0);
+        frame.flags_after = 1;
+      end
+      default: begin
+        fill_frame(frame.data, tag, 128, 0);
+        frame.flags_after = 2 + $urandom_range(0, 2);
+      end
+    endcase
+    if (kind == 6) frame.data[0] = 8'h11;
+    ltx[degree].chan[channel].push(frame);
+    if (frame.expect_good()) begin
+      int qid;
+      int port;
+      int dst_channel;
+      expect_rx_good[channel]++;
+      qid = sw.route(degree, channel, 0);
+      if (qid >= 0) begin
+        sw.queue_target(qid, port, dst_channel);
+        sb.expect_frame(all_ones(frame.data) ? -1 : tag, degree, channel, port, dst_channel, frame.data, cycle);
+      end
+    end else begin
+      expect_rx_bad[channel]++;
+    end
+  endfunction
+
+  task automatic test_hdlc();
+    bit first[DEGREES] = '{1, 0, 0, 0};
+    logic [31:0] value;
+    int channel;
+    int bytes;
+    int to_channel2 = 0;
+    host_item item;
+    expect_item waiting;
+
+    start_run();
+    calendar_spread(0, 0);
+    commit_rx_calendar(0);
+    calendar_spread(1, 1);
+    for (int c = 0; c < CHANNELS; c++) set_fwd(0, c, HOST, 0);
+    commit_tx_calendar(1);
+    rx_gap_percent[0] = 10;
+    tx_ready_gap_percent[1] = 3;
+    host_out_ready_percent = 80;
+    wait_in_frame(first);
+
+    // receive side: every fault kind on every payload channel, and small frames on the line DCC
+    note("fault frames into degree 1, corner frames out of degree 2");
+    for (int c = 2; c < CHANNELS; c++) begin
+      for (int n = 0; n < 22; n++) queue_fault_frame(0, c, n % 11);
+    end
+
+    // transmit side: lengths, all-ones and ones runs over word boundaries out of degree 2
+    for (int n = 0; n < 40; n++) begin
+      // pace the host so that no payload queue reaches its limit
+      while (n - line_delivered[1] >= 6 * PAYLOAD) cycles(20);
+      channel = 2 + n % PAYLOAD;
+      if (channel == 2) to_channel2++;
+      bytes = (n % 5 == 0) ? 128 : ((n % 5 == 1) ? 4 : 4 + $urandom_range(0, 124));
+      item = send_host_frame(8 * 1 + channel, bytes, n % 4 == 3);
+      if (n % 7 == 2 && item.tag >= 0) begin
+        for (int i = 4; i < item.data.size(); i++) item.data[i] = (i % 2) ? 8'hF8 : 8'h1F;
+        waiting = sb.by_tag[item.tag];
+        waiting.data = item.data;
+      end
+    end
+    void'(send_host_frame(8 * 1 + 1, 4, 0, 0, 1));
+    drain(FRAME_WORDS, cycle);
+    check_delivery(cycle, "through the HDLC run");
+
+    for (int c = 2; c < CHANNELS; c++) begin
+      expect_reg(deg_reg(0, DEG_RX_FRAMES + 4 * c), expect_rx_good[c], $sformatf("degree 1 RX_FRAMES[%0d]", c));
+      expect_reg(deg_reg(0, DEG_RX_BAD + 4 * c), expect_rx_bad[c], $sformatf("degree 1 RX_BAD[%0d]", c));
+      expect_reg(deg_reg(0, DEG_RX_DROPS + 4 * c), 0, $sformatf("degree 1 RX_DROPS[%0d]", c));
+    end
+    reg_read(deg_reg(1, DEG_TX_FRAMES + 4 * 2), value);
+    if (value != to_channel2) fail($sformatf("degree 2 TX_FRAMES[2] reads %0d, %0d frames were sent", value, to_channel2));
+    reg_read(deg_reg(0, DEG_IRQ_STATUS), value);
+    if (!value[6]) fail("degree 1 IRQ_STATUS.rx_bad not set after bad frames");
+    // an oversized frame has sent its first cells before it goes bad, so the switch drops it too
+    expect_reg(REG_DROP_BAD, 2 * PAYLOAD, "DROP_BAD after oversized frames");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // switch: forwarding, tdest and tid, queue limits with open frames, R1 and R2
+  task automatic test_switch();
+    bit ingress[DEGREES] = '{1, 1, 1, 0};
+    logic [31:0] value;
+    int entries[CALENDAR];
+    int optional_missing;
+    int total;
+    int by_cause[5];
+    int lost;
+    longint phase_start;
+    verdict_e verdict;
+
+    start_run();
+    // degree 1 receive: channel 2 on one entry in 64, so a long frame stays open
+    for (int k = 0; k < CALENDAR; k++) entries[k] = (k == 0) ? 2 : (PAYLOAD > 1 ? 3 + k % (PAYLOAD - 1) : 0);
+    write_calendar(0, 0, entries);
+    commit_rx_calendar(0);
+    for (int d = 1; d < DEGREES; d++) begin
+      calendar_spread(d, 0);
+      commit_rx_calendar(d);
+    end
+    for (int d = 0; d < DEGREES; d++) calendar_spread(d, 1);
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+
+    // forwarding table: degree 1 and 2 cross, degree 3 to degree 4, degree 1 channel 2 to the host
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_fwd(0, c, 1, c);
+      set_fwd(1, c, 0, c);
+      set_fwd(2, c, 3, c);
+    end
+    set_fwd(0, 2, HOST, 0);
+    set_fwd(1, 3, 2, 5);
+    set_fwd(2, 1, HOST, 0);
+    wait_in_frame(ingress);
+    expected_no_route = 0;
+
+    // host to every destination that exists, then to the ones that do not
+    note("host frames to every destination");
+    for (int port = 0; port <= HOST; port++) begin
+      for (int channel = 1; channel < (port == HOST ? 2 : CHANNELS); channel++) begin
+        void'(send_host_frame(8 * port + channel, port == HOST ? 64 : 4 + 4 * channel, 0, 0, channel == 1));
+      end
+    end
+    void'(send_line_frame(1, 3, 77, 0));
+    void'(send_line_frame(2, 1, 4, 0, 1, 1));
+    for (int c = 3; c < CHANNELS; c++) void'(send_line_frame(0, c, 50, 0));
+    drain(FRAME_WORDS, cycle);
+    check_delivery(cycle, "to every destination");
+    for (int port = 0; port < 8; port++) begin
+      for (int channel = (port < 4 ? CHANNELS : 0); channel < 8; channel++) begin
+        if (port != HOST) void'(send_host_frame(8 * port + channel, 8, 0));
+      end
+    end
+    void'(send_host_frame(8 * HOST, 64, 0));
+    note($sformatf("%0d frames sent to destinations that do not exist", expected_no_route));
+    drain(2000, cycle);
+    check_delivery(cycle, "after frames to missing destinations");
+    print_drops();
+    expect_reg(REG_DROP_NO_ROUTE, expected_no_route, "DROP_NO_ROUTE after frames to missing destinations");
+    reg_write(REG_DROP_NO_ROUTE, 0);
+
+    // open degree frame holds two cells of the host limit
+    note("queue limit with an open frame");
+    set_queue_limit(HOST_QUEUE, 6);
+    host_out_hold = 1;
+    void'(send_line_frame(0, 2, 128, 0));
+    phase_start = cycle;
+    do begin
+      reg_read(REG_QUEUE_COUNT + 4 * HOST_QUEUE, value);
+      if (value[7:0] != 2) cycles(100);
+    end while (value[7:0] != 2 && cycle - phase_start < FRAME_WORDS);
+    if (value[7:0] != 2) fail($sformatf("QUEUE_COUNT[28] reads %0d while a frame to it is open, expected 2", value[7:0]));
+    void'(sw.admit(0, 2, 0));
+    for (int n = 0; n < 5; n++) begin
+      host_item item;
+      item = send_host_frame(8 * HOST, 64, 0);
+      verdict = sw.admit(HOST, 0, 8 * HOST, item.tag);
+      if (verdict == ADMIT) void'(sw.close(HOST, 0, 64, 1));
+      else sb.by_tag[item.tag].optional = 1;
+      while (host_queue.size() > 0 || host_current != null) cycles(4);
+      cycles(40);
+    end
+    expect_reg(REG_QUEUE_COUNT + 4 * HOST_QUEUE, sw.count[HOST_QUEUE], "QUEUE_COUNT[28] with an open frame and three queued");
+    expect_reg(REG_DROP_QUEUE_LIMIT, sw.drops[DROP_QUEUE_LIMIT], "DROP_QUEUE_LIMIT with an open frame counted");
+    expect_reg(REG_FREE_CELLS, sw.free_cells, "FREE_CELLS with an open frame and three queued", 32'hFF);
+    cycles(FRAME_WORDS / 3);
+    host_out_hold = 0;
+    drain(4000, cycle);
+    check_delivery(cycle, "under the queue limit");
+    set_queue_limit(HOST_QUEUE, 64);
+    check_drained("after the queue limit test");
+
+    // R1 and R2: two degrees cross-connected with 128-byte frames on every channel, host flood to degree 1's DCC,
+    // degree 3 to degree 4 at line rate
+    note("R1 and R2 traffic");
+    reg_write(REG_DROP_QUEUE_LIMIT, 0);
+    set_fwd(0, 2, 1, 2);
+    set_fwd(1, 3, 0, 3);
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        gen_on[d][c] = 1;
+        gen_bytes[d][c] = 128;
+        gen_ones[d][c] = 0;
+      end
+    end
+    for (int c = 2; c < CHANNELS; c++) begin
+      gen_on[2][c] = 1;
+      gen_bytes[2][c] = 64;
+      gen_ones[2][c] = 1;
+    end
+    count_host_stalls = 1;
+    for (int n = 0; n < 30; n++) void'(send_host_frame(8 * 0 + 0, 64, 0, 0, 1));
+    phase_start = cycle;
+    while (cycle - phase_start < 4000) begin
+      logic [31:0] free;
+      int queued;
+      queued = 0;
+      reg_read(REG_FREE_CELLS, free);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (q < 28 && q % 7 >= CHANNELS) continue;
+        reg_read(REG_QUEUE_COUNT + 4 * q, value);
+        queued += value[7:0];
+      end
+      if (free[7:0] == 0 && queued == 0) fail("free list empty while every egress queue is empty");
+      if (host_queue.size() == 0 && host_current == null && cycle - phase_start > 3000) begin
+        if (host_in_stall_cycles > 0) begin
+          fail($sformatf("host_in_tready low for %0d cycles while cells could be reserved", host_in_stall_cycles));
+        end
+        count_host_stalls = 0;
+      end
+    end
+
+    // host output stalled for 10 us with frames for the host
+    note("host_out_tready low for 10 us");
+    host_loop_on = 1;
+    host_out_hold = 1;
+    cycles(1600);
+    host_out_hold = 0;
+    cycles(2000);
+    host_loop_on = 0;
+    for (int d = 0; d < 3; d++) for (int c = 0; c < 7; c++) gen_on[d][c] = 0;
+    drain(FRAME_WORDS, cycle);
+
+    // every frame that did not arrive is counted; degree 3 to 4 loses none
+    begin
+      int missing;
+      missing = sb.missing(cycle, 1, optional_missing);
+      if (missing > 0) fail($sformatf("%0d frames on flows with room were lost", missing));
+      if (sb.ones_missing() > 0) fail($sformatf("%0d frames from degree 3 to degree 4 were lost", sb.ones_missing()));
+    end
+    read_drops(total, by_cause);
+    note($sformatf("drops: no_route %0d no_cells %0d queue_limit %0d bad %0d egress_closed %0d; optional frames lost %0d",
+                   by_cause[0], by_cause[1], by_cause[2], by_cause[3], by_cause[4], optional_missing));
+    if (by_cause[2] < 22) fail($sformatf("DROP_QUEUE_LIMIT %0d after flooding an 8-cell DCC queue with 30 frames", by_cause[2]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // leak: frames that end without a normal delivery give all their cells back (R3, host and egress side)
+  task automatic test_leak();
+    longint phase_start;
+    host_item item;
+    logic [31:0] value;
+    int total;
+    int by_cause[5];
+    int missing;
+    int optional_missing;
+    int expected_drops;
+
+    start_run();
+    expected_no_route = 0;
+    expected_drops = 0;
+
+    // host frames below 4 and above 128 bytes are admitted, then dropped as bad
+    note("runts and oversized host frames, frames to closed channels");
+    void'(send_host_frame(8 * HOST, 2, 0));
+    void'(send_host_frame(8 * HOST, 3, 0));
+    void'(send_host_frame(8 * HOST, 129, 0));
+    void'(send_host_frame(8 * HOST, 200, 0));
+    expected_drops += 4;
+
+    // payload channels have no transmit slot after reset, so their frames are discarded at egress
+    for (int d = 0; d < DEGREES; d++) void'(send_host_frame(8 * d + 2 + d % PAYLOAD, 64 + d, 0, 0, 1));
+    expected_drops += DEGREES;
+    cycles(1500);
+    expect_reg(REG_DROP_BAD, 4, "DROP_BAD after host frames below 4 and above 128 bytes");
+    expect_reg(REG_DROP_EGRESS_CLOSED, DEGREES, "DROP_EGRESS_CLOSED after frames to channels with no slot");
+    check_drained("after dropped host frames");
+
+    // a host frame held open keeps its reservation until its last beat
+    note("host frame held open");
+    item = send_host_frame(8 * HOST, 100, 0);
+    item.pause_at = 3;
+    item.pause_cycles = 1500;
+    cycles(500);
+    expect_reg(REG_QUEUE_COUNT + 4 * HOST_QUEUE, 2, "QUEUE_COUNT[28] while a host frame is open");
+    expect_reg(REG_FREE_CELLS, 126, "FREE_CELLS while a host frame is open");
+    drain(3000, cycle);
+
+    // host output stalled against a small limit
+    note("host output stalled with a limit of 6 cells");
+    set_queue_limit(HOST_QUEUE, 6);
+    host_out_hold = 1;
+    for (int n = 0; n < 12; n++) void'(send_host_frame(8 * HOST, 64, 0, 0, 1));
+    phase_start = cycle;
+    while ((host_queue.size() > 0 || host_current != null) && cycle - phase_start < 4000) cycles(16);
+    if (host_queue.size() > 0 || host_current != null) begin
+      fail("host_in_tready stayed low while frames for a full queue could be dropped");
+      host_queue.delete();
+      host_current = null;
+    end
+    cycles(100);
+    expect_reg(REG_QUEUE_COUNT + 4 * HOST_QUEUE, 5, "QUEUE_COUNT[28] with its limit reached");
+    expect_reg(REG_DROP_QUEUE_LIMIT, 7, "DROP_QUEUE_LIMIT with a limit of 6 and 64-byte frames");
+    expected_drops += 7;
+    host_out_hold = 0;
+    drain(3000, cycle);
+    set_queue_limit(HOST_QUEUE, 64);
+
+    // frames to channels and ports that do not exist
+    note("frames to missing destinations");
+    for (int n = 0; n < 4; n++) void'(send_host_frame(8 * n + CHANNELS + n % (8 - CHANNELS), 64, 0));
+    for (int port = 5; port < 8; port++) void'(send_host_frame(8 * port + 2, 20, 0));
+    void'(send_host_frame(8 * HOST, 40, 0));
+    expected_drops += expected_no_route;
+    drain(2000, cycle);
+    expect_reg(REG_DROP_NO_ROUTE, expected_no_route, "DROP_NO_ROUTE after frames to missing destinations");
+
+    // every frame that did not arrive is counted, and every cell is back
+    read_drops(total, by_cause);
+    missing = sb.missing(cycle, 1, optional_missing);
+    if (missing > 0) fail($sformatf("%0d frames with room were lost", missing));
+    if (optional_missing + expected_no_route + 4 != total || total != expected_drops) begin
+      fail($sformatf("%0d frames lost, %0d drops counted, %0d expected", optional_missing + expected_no_route + 4, total,
+                     expected_drops));
+    end
+    expect_reg(REG_HOST_IN_FRAMES, host_in_frames_sent, "HOST_IN_FRAMES");
+    expect_reg(REG_HOST_OUT_FRAMES, host_out_frames, "HOST_OUT_FRAMES");
+    check_drained("after the leak run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // txpool: one channel owns the calendar, random sizes, DCC frames queued beside it (R8)
+  task automatic test_txpool();
+    int sizes[4] = '{8, 40, 64, 128};
+    int sent[2];
+    int targets[2] = '{0, 3};
+    int entries[CALENDAR];
+    logic [31:0] value;
+    logic [31:0] flushed;
+    logic [31:0] discarded;
+    logic [31:0] sent_before;
+    logic [31:0] sent_after;
+    logic [31:0] egress_before;
+    longint phase_start;
+    longint frame_start;
+    int optional_missing;
+    int missing;
+
+    // channel 2 owns every transmit entry of degrees 1 and 4
+    start_run();
+    calendar_single(0, 1, 2);
+    calendar_single(3, 1, 2);
+    commit_tx_calendar(0);
+    commit_tx_calendar(3);
+    wait_committed(0);
+    wait_committed(3);
+
+    // slow DCC frames queued first, then a payload stream that must not wait for them
+    note("DCC frames queued, payload channel at full rate");
+    for (int n = 0; n < 3; n++) void'(send_host_frame(8 * 0 + 0, 64, 0, 0, 1));
+    for (int n = 0; n < 2; n++) void'(send_host_frame(8 * 0 + 1, 64, 0, 0, 1));
+    track_gaps = 1;
+    gap_min_bytes = 64;
+    tx_max_gap[0] = 0;
+    tx_max_gap[3] = 0;
+    sent[0] = 0;
+    sent[1] = 0;
+    phase_start = cycle;
+    while (cycle - phase_start < FRAME_WORDS / 3) begin
+      for (int t = 0; t < 2; t++) begin
+        // keep a few frames waiting in the switch for each degree
+        if (sent[t] - line_delivered[targets[t]] < 6 && host_queue.size() < 4) begin
+          int bytes;
+          bytes = sizes[$urandom_range(0, 3)];
+          if (sent[t] % 25 == 7) begin
+            void'(send_host_frame(8 * targets[t] + 2, 65, 0));
+            bytes = 64;
+            sent[t]++;
+          end
+          void'(send_host_frame(8 * targets[t] + 2, bytes, 0));
+          sent[t]++;
+        end
+      end
+      cycles(30);
+    end
+    track_gaps = 0;
+    drain(4000, cycle);
+    missing = sb.missing(cycle, 1, optional_missing);
+    if (missing > 0) fail($sformatf("%0d frames to the payload channels were lost", missing));
+    note($sformatf("largest flag gap before a queued frame of 64 bytes or more: degree 1 %0d, degree 4 %0d flags",
+                   tx_max_gap[0], tx_max_gap[3]));
+    for (int t = 0; t < 2; t++) begin
+      // refill latency leaves a few flags between frames; a frame stuck behind a DCC frame would leave thousands
+      if (tx_max_gap[targets[t]] > 200) fail($sformatf("degree %0d sent %0d flags between queued frames", targets[t] + 1,
+                                                       tx_max_gap[targets[t]]));
+      reg_read(deg_reg(targets[t], DEG_TX_FRAMES + 8), value);
+      if (value != sent[t]) fail($sformatf("degree %0d TX_FRAMES[2] reads %0d, %0d frames were sent", targets[t] + 1, value, sent[t]));
+    end
+
+    // channel 2 of degree 1 loses every slot at the next frame start, with frames still queued for it
+    note("transmit slots removed under traffic");
+    print_drops();
+    reg_read(REG_DROP_EGRESS_CLOSED, egress_before);
+    reg_read(deg_reg(0, DEG_TX_FRAMES + 8), sent_before);
+    for (int k = 0; k < CALENDAR; k++) entries[k] = 0;
+    write_calendar(0, 1, entries);
+    commit_tx_calendar(0);
+    reg_read(deg_reg(0, DEG_CAL_CTRL), value);
+    if (!value[1]) fail("CAL_CTRL.tx_commit reads 0 before the frame start");
+    frame_start = tx_frame_start_cycle[0];
+    while (!(lrx[0].row == 8 && lrx[0].col > 2 * 1700)) cycles(8);
+    for (int n = 0; n < 12; n++) void'(send_host_frame(8 * 0 + 2, 128, 0, 0, 1));
+
+    // the commit lands at the transmit frame start
+    do begin
+      reg_read(deg_reg(0, DEG_CAL_CTRL), value);
+    end while (value[1] && cycle - frame_start < 2 * FRAME_WORDS);
+    if (value[1]) fail("CAL_CTRL.tx_commit never cleared");
+    cycles(100);
+    if (tx_frame_start_cycle[0] == frame_start) fail("CAL_CTRL.tx_commit cleared with no transmit frame start");
+    else if (cycle - tx_frame_start_cycle[0] > 300) fail("CAL_CTRL.tx_commit cleared long after the transmit frame start");
+    drain(3000, cycle);
+
+    // every frame was sent, flushed or discarded, and the credits came back
+    reg_read(deg_reg(0, DEG_TX_FLUSHED + 8), flushed);
+    reg_read(REG_DROP_EGRESS_CLOSED, discarded);
+    reg_read(deg_reg(0, DEG_TX_FRAMES + 8), sent_after);
+    discarded -= egress_before;
+    note($sformatf("channel 2: %0d sent, %0d flushed, %0d discarded at egress", sent_after - sent_before, flushed, discarded));
+    if (sent_after - sent_before + flushed + discarded != 12) begin
+      fail($sformatf("channel 2 frames: %0d sent, %0d flushed, %0d discarded, 12 queued", sent_after - sent_before,
+                     flushed, discarded));
+    end
+    if (flushed + discarded == 0) fail("no frame was waiting when the slots went away");
+    if (lrx[0].b1_errors || lrx[3].b1_errors || lrx[0].b2_errors || lrx[3].b2_errors) fail("B1 or B2 errors on the transmit lines");
+    if (lrx[0].idle_errors || lrx[3].idle_errors) fail("unassigned slots did not carry 0x7E7E");
+    check_drained("after the transmit pool run", 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets: each alone in traffic, together, at minimum length, in each cycle of a crossing
+  longint host_out_while_reset = 0;
+  longint tx_valid_while_reset = 0;
+  longint axi_ready_while_reset = 0;
+  bit     watch_core_reset = 0;
+  bit     watch_axi_reset = 0;
+
+  always @(negedge clk) begin
+    if (watch_core_reset) begin
+      if (host_out_tvalid === 1'b1) host_out_while_reset++;
+      for (int d = 0; d < DEGREES; d++) if (tx_valid[d] === 1'b1) tx_valid_while_reset++;
+    end
+    if (watch_axi_reset && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1)) axi_ready_while_reset++;
+  end
+
+  // hold reset pins low for a length, watching that their ports accept nothing once the reset is inside
+  task automatic pulse_reset(bit core, bit axi, bit tap, int length = 16);
+    if (core) rst_n = 1'b0;
+    if (axi) rst_axi_n = 1'b0;
+    if (tap) trst_n = 1'b0;
+    if (core) begin
+      host_queue.delete();
+      host_current = null;
+      host_out_bytes.delete();
+      host_out_in_frame = 0;
+    end
+    fork
+      begin
+        cycles(10);
+        watch_core_reset = core;
+        watch_axi_reset = axi;
+        host_in_accept_forbidden = core;
+        if (core) begin
+          sb.flush_waiting();
+          host_out_bytes.delete();
+          host_out_in_frame = 0;
+        end
+        cycles(length - 10);
+      end
+      begin
+        if (tap) repeat (2) @(posedge tck);
+      end
+    join
+    watch_core_reset = 0;
+    watch_axi_reset = 0;
+    host_in_accept_forbidden = 0;
+    if (core) rst_n = 1'b1;
+    if (axi) rst_axi_n = 1'b1;
+    if (tap) trst_n = 1'b1;
+  endtask
+
+  // the first access starts on the first clk_axi edge after the release and must complete
+  task automatic access_after_reset(string what);
+    logic [31:0] value;
+    logic [1:0] resp;
+    int tries;
+    axi_read(deg_reg(0, DEG_ID), value, resp);
+    if (resp !== OKAY && resp !== SLVERR) fail($sformatf("first access after %s answered %b", what, resp));
+    tries = 0;
+    do begin
+      axi_read(REG_ID, value, resp);
+      tries++;
+    end while (resp !== OKAY && tries < 10);
+    if (resp !== OKAY || value !== 32'h4F530100) fail($sformatf("ID after %s reads %08h (%b)", what, value, resp));
+    tries = 0;
+    do begin
+      axi_read(deg_reg(1, DEG_ID), value, resp);
+      tries++;
+    end while (resp !== OKAY && tries < 10);
+    if (resp !== OKAY) fail($sformatf("degree 2 still answers %b well after %s", resp, what));
+  endtask
+
+  task automatic host_loop_check(string what);
+    longint mark;
+    mark = cycle;
+    for (int n = 0; n < 4; n++) void'(send_host_frame(8 * HOST, 16 + 8 * n, 0));
+    drain(4000, cycle);
+    check_delivery(cycle, what);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [63:0] id;
+
+    note($sformatf("start state probe %08h", start_probe));
+    start_run();
+    tap_idle_reset();
+    host_loop_check("after the first reset");
+
+    // core reset alone under host traffic
+    note("rst_n alone");
+    host_loop_on = 1;
+    cycles(300);
+    host_loop_on = 0;
+    fork
+      pulse_reset(1, 0, 0, 120);
+      begin
+        cycles(12);
+        axi_read(REG_FREE_CELLS, value, resp);
+        if (resp !== SLVERR) fail($sformatf("FREE_CELLS read during core reset answered %b, expected SLVERR", resp));
+        axi_read(REG_ID, value, resp);
+        if (resp !== SLVERR) fail($sformatf("ID read during core reset answered %b, expected SLVERR", resp));
+        axi_read(deg_reg(2, DEG_ID), value, resp);
+        if (resp !== SLVERR) fail($sformatf("partition read during core reset answered %b, expected SLVERR", resp));
+      end
+    join
+    restart_models();
+    access_after_reset("a long rst_n");
+    host_loop_on = 1;
+    cycles(300);
+    host_loop_on = 0;
+    pulse_reset(1, 0, 0);
+    restart_models();
+    access_after_reset("rst_n");
+    cycles(40);
+    host_loop_check("after rst_n");
+
+    // AXI reset alone: host traffic must not lose a frame
+    note("rst_axi_n alone");
+    for (int n = 0; n < 20; n++) void'(send_host_frame(8 * HOST, 64, 0));
+    cycles(50);
+    pulse_reset(0, 1, 0);
+    access_after_reset("rst_axi_n");
+    drain(4000, cycle);
+    check_delivery(cycle, "across an AXI reset");
+
+    // TAP reset alone
+    note("trst_n alone");
+    for (int n = 0; n < 20; n++) void'(send_host_frame(8 * HOST, 64, 0));
+    cycles(50);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    trst_n = 1'b1;
+    tap_idle_reset();
+    tap_shift(0, 64'h0, 32, id);
+    if (id[31:0] !== 32'h005C_0001) fail($sformatf("IDCODE after trst_n reads %08h", id[31:0]));
+    drain(4000, cycle);
+    check_delivery(cycle, "across a TAP reset");
+
+    // all together at minimum length
+    note("all resets together");
+    for (int n = 0; n < 20; n++) void'(send_host_frame(8 * HOST, 64, 0));
+    cycles(30);
+    pulse_reset(1, 1, 1);
+    restart_models();
+    access_after_reset("all resets");
+    tap_idle_reset();
+    tap_shift(0, 64'h0, 32, id);
+    if (id[31:0] !== 32'h005C_0001) fail($sformatf("IDCODE after all resets reads %08h", id[31:0]));
+    host_loop_check("after all resets");
+
+    // each reset in each cycle of an access crossing to the core
+    note("resets in each cycle of a crossing");
+    for (int phase = 0; phase < 24; phase++) begin
+      bit axi_side;
+      axi_side = phase % 2;
+      fork
+        begin
+          axi_read(deg_reg(phase % 4, DEG_ID), value, resp);
+          if (!axi_side && resp !== OKAY && resp !== SLVERR) fail($sformatf("read cut by rst_n at phase %0d answered %b", phase, resp));
+        end
+        begin
+          cycles(1 + phase / 2);
+          pulse_reset(!axi_side, axi_side, 0);
+        end
+      join
+      if (!axi_side) restart_models();
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+      axil_arvalid = 1'b0;
+      access_after_reset($sformatf("a reset at crossing phase %0d", phase));
+    end
+    host_loop_check("after the crossing sweep");
+
+    if (host_out_while_reset > 0) fail($sformatf("host_out_tvalid high in %0d cycles of core reset", host_out_while_reset));
+    if (tx_valid_while_reset > 0) fail($sformatf("tx_valid high in %0d degree-cycles of core reset", tx_valid_while_reset));
+    if (axi_ready_while_reset > 0) fail($sformatf("an AXI ready high in %0d cycles of AXI reset", axi_ready_while_reset));
+    if (host_in_forbidden_beats > 0) fail($sformatf("host_in accepted %0d beats in core reset", host_in_forbidden_beats));
+    note($sformatf("clk_axi_out shortest high %0.3f ns, low %0.3f ns", axi_min_high, axi_min_low));
+    if (axi_min_high < period_ns * 0.99 || axi_min_low < period_ns * 0.99) fail("runt pulse on clk_axi_out");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // regs: AXI4-Lite protocol and both register maps
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    int unmapped_top[6] = '{'h02C, 'h038, 'h0FFC, 'h174, 'h1F4, 'h270};
+    int unmapped_any[3] = '{'h5000, 'h8000, 'hFFFC};
+
+    start_run();
+
+    // top reset values
+    note("reset values");
+    expect_reg(REG_ID, 32'h4F530100, "ID");
+    expect_reg(REG_STATUS, 0, "STATUS", 32'h7);
+    expect_reg(REG_IRQ_STATUS, 0, "IRQ_STATUS", 32'h3);
+    expect_reg(REG_IRQ_ENABLE, 0, "IRQ_ENABLE");
+    expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL");
+    expect_reg(REG_FREE_CELLS, 128, "FREE_CELLS");
+    for (int a = REG_DROP_NO_ROUTE; a <= REG_HOST_OUT_FRAMES; a += 4) if (a != 'h02C) expect_reg(a, 0, "counter");
+    for (int q = 0; q < QUEUES; q++) begin
+      expect_reg(REG_QUEUE_LIMIT + 4 * q, q == HOST_QUEUE ? 64 : (q % 7 < 2 ? 8 : 32), $sformatf("QUEUE_LIMIT[%0d]", q));
+      expect_reg(REG_QUEUE_COUNT + 4 * q, 0, $sformatf("QUEUE_COUNT[%0d]", q));
+    end
+    for (int i = 0; i < 28; i++) expect_reg(REG_FWD + 4 * i, 0, $sformatf("FWD[%0d]", i));
+
+    // partition reset values
+    for (int d = 0; d < DEGREES; d++) begin
+      expect_reg(deg_reg(d, DEG_ID), {16'd0, 8'(CHANNELS), 8'(PAYLOAD)}, $sformatf("degree %0d DEG_ID", d + 1), 32'hFFFF);
+      expect_reg(deg_reg(d, DEG_CTRL), 0, "DEG_CTRL", 32'h1);
+      expect_reg(deg_reg(d, DEG_IRQ_ENABLE), 0, "degree IRQ_ENABLE");
+      expect_reg(deg_reg(d, DEG_CAL_CTRL), 0, "CAL_CTRL", 32'h3);
+      for (int a = DEG_B1_ERRORS; a <= DEG_TX_MARK_HI; a += 4) expect_reg(deg_reg(d, a), 0, $sformatf("degree %0d register %03h", d + 1, a));
+      for (int c = 0; c < 7; c++) begin
+        expect_reg(deg_reg(d, DEG_RX_FRAMES + 4 * c), 0, "RX_FRAMES");
+        expect_reg(deg_reg(d, DEG_TX_FRAMES + 4 * c), 0, "TX_FRAMES");
+      end
+    end
+    for (int k = 0; k < CALENDAR; k += 9) begin
+      expect_reg(deg_reg(k % 4, DEG_RX_CAL + 4 * k), 0, "RX_CAL", 32'h7);
+      expect_reg(deg_reg(k % 4, DEG_TX_CAL + 4 * k), 0, "TX_CAL", 32'h7);
+    end
+
+    // read-write registers and read-only ones
+    note("read-write, read-only, write-one-to-clear");
+    for (int q = 0; q < QUEUES; q += 5) begin
+      set_queue_limit(q, 3 + q);
+      expect_reg(REG_QUEUE_LIMIT + 4 * q, 3 + q, "QUEUE_LIMIT after write", 32'hFF);
+    end
+    set_fwd(1, 4, 3, 5);
+    expect_reg(REG_FWD + 4 * (7 * 1 + 4), 32'h8305, "FWD[11] after write", 32'h870F);
+    reg_write(REG_IRQ_ENABLE, 32'hF3);
+    expect_reg(REG_IRQ_ENABLE, 32'hF3, "IRQ_ENABLE after write");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_reg(REG_IRQ_ENABLE, 32'hF3, "IRQ_ENABLE after writing all ones");
+    reg_write(REG_IRQ_ENABLE, 32'hF3);
+    reg_write(deg_reg(2, DEG_IRQ_ENABLE), 32'hA5);
+    expect_reg(deg_reg(2, DEG_IRQ_ENABLE), 32'hA5, "degree 3 IRQ_ENABLE after write", 32'hFF);
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'h4F530100, "ID after a write");
+    reg_write(REG_FREE_CELLS, 32'h0);
+    expect_reg(REG_FREE_CELLS, 128, "FREE_CELLS after a write");
+    reg_write(deg_reg(0, DEG_ID), 32'h0);
+    expect_reg(deg_reg(0, DEG_ID), {16'd0, 8'(CHANNELS), 8'(PAYLOAD)}, "DEG_ID after a write");
+    reg_write(REG_FWD + 4 * 20, 32'hFFFF_FFFF);
+    expect_reg(REG_FWD + 4 * 20, 32'h0000_8707, "FWD[20] after writing all ones");
+    reg_write(REG_FWD + 4 * 20, 32'h0);
+    reg_write(REG_QUEUE_LIMIT + 4 * 28, 32'h1FF);
+    expect_reg(REG_QUEUE_LIMIT + 4 * 28, 32'hFF, "QUEUE_LIMIT[28] after writing 0x1FF");
+    set_queue_limit(HOST_QUEUE, 64);
+    reg_write(deg_reg(3, DEG_IRQ_ENABLE), 32'hFFFF_FFFF);
+    expect_reg(deg_reg(3, DEG_IRQ_ENABLE), 32'hFF, "degree 4 IRQ_ENABLE after writing all ones");
+    reg_write(deg_reg(3, DEG_IRQ_ENABLE), 32'h0);
+    reg_write(deg_reg(3, DEG_CTRL), 32'h0);
+    expect_reg(deg_reg(3, DEG_CTRL), 0, "DEG_CTRL after writing 0");
+    reg_write(deg_reg(0, DEG_RX_CAL + 4 * 5), 32'h3);
+    expect_reg(deg_reg(0, DEG_RX_CAL + 4 * 5), 3, "RX_CAL[5] pending after write", 32'h7);
+
+    // counter cleared while it counts every few cycles
+    note("counter clear under increments");
+    set_queue_limit(HOST_QUEUE, 64);
+    host_loop_bytes = 4;
+    host_loop_on = 1;
+    cycles(400);
+    for (int n = 0; n < 6; n++) begin
+      reg_write(REG_HOST_IN_FRAMES, 0);
+      reg_read(REG_HOST_IN_FRAMES, value);
+      if (value == 0 || value > 40) fail($sformatf("HOST_IN_FRAMES reads %0d right after a clear under traffic", value));
+      cycles(3 + n);
+    end
+    host_loop_on = 0;
+    drain(3000, cycle);
+    reg_write(REG_HOST_IN_FRAMES, 0);
+    expect_reg(REG_HOST_IN_FRAMES, 0, "HOST_IN_FRAMES cleared without traffic");
+    host_loop_bytes = 64;
+
+    // switch_drop: W1C, irq follows status and enable
+    set_fwd(1, 4, 3, 5, 0);
+    void'(send_host_frame(8 * 7, 8, 0));
+    cycles(200);
+    expect_reg(REG_DROP_NO_ROUTE, 1, "DROP_NO_ROUTE after a frame to port 7");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[1]) fail("IRQ_STATUS.switch_drop not set after a drop");
+    if (irq !== 1'b1) fail("irq low with switch_drop pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[1]) fail("IRQ_STATUS.switch_drop cleared by writing another bit");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[1]) fail("IRQ_STATUS.switch_drop not cleared by writing 1");
+    reg_write(deg_reg(2, DEG_IRQ_ENABLE), 0);
+    cycles(20);
+    if (irq !== 1'b0) fail("irq high with nothing pending");
+
+    // decode errors
+    note("DECERR and SLVERR");
+    foreach (unmapped_top[i]) begin
+      axi_read(unmapped_top[i], value, resp);
+      if (resp !== DECERR) fail($sformatf("read of unmapped %04h answered %b", unmapped_top[i], resp));
+    end
+    foreach (unmapped_any[i]) begin
+      axi_read(unmapped_any[i], value, resp);
+      if (resp !== DECERR) fail($sformatf("read of unmapped %04h answered %b", unmapped_any[i], resp));
+      axi_write(unmapped_any[i], 32'h1, resp);
+      if (resp !== DECERR) fail($sformatf("write to unmapped %04h answered %b", unmapped_any[i], resp));
+    end
+    axi_read(deg_reg(1, 'h034), value, resp);
+    if (resp !== DECERR) fail($sformatf("read of unmapped degree offset 034 answered %b", resp));
+    axi_read(deg_reg(1, 'h300), value, resp);
+    if (resp !== DECERR) fail($sformatf("read of unmapped degree offset 300 answered %b", resp));
+    axi_read(deg_reg(1, DEG_RX_FRAMES + 4 * 6), value, resp);
+    if (resp !== OKAY || value !== 0) fail($sformatf("RX_FRAMES[6] of a missing channel reads %08h (%b)", value, resp));
+
+    // AXI channel orders and back-pressure
+    note("AXI orders and back-pressure");
+    axi_write(REG_QUEUE_LIMIT + 4 * 3, 32'd11, resp, 1);
+    if (resp !== OKAY) fail("AW-before-W write failed");
+    axi_write(REG_QUEUE_LIMIT + 4 * 4, 32'd12, resp, 2);
+    if (resp !== OKAY) fail("W-before-AW write failed");
+    axi_write(REG_QUEUE_LIMIT + 4 * 6, 32'd13, resp, 0, 5);
+    if (resp !== OKAY) fail("write with B back-pressure failed");
+    axi_read(REG_QUEUE_LIMIT + 4 * 3, value, resp, 6);
+    if (resp !== OKAY || value[7:0] != 11) fail($sformatf("read with R back-pressure gave %0d (%b)", value[7:0], resp));
+    expect_reg(REG_QUEUE_LIMIT + 4 * 4, 12, "QUEUE_LIMIT[4] written W first", 32'hFF);
+    expect_reg(REG_QUEUE_LIMIT + 4 * 6, 13, "QUEUE_LIMIT[6] written with B held", 32'hFF);
+    fork
+      axi_write(REG_QUEUE_LIMIT + 4 * 8, 32'd21, resp);
+      axi_read(REG_QUEUE_LIMIT + 4 * 8, read_value, read_resp);
+    join
+    if (read_value[7:0] != 21) fail($sformatf("read beside a write to the same register gave %0d, the write goes first", read_value[7:0]));
+    fork
+      axi_write(deg_reg(3, DEG_IRQ_ENABLE), 32'h5A, resp, 2);
+      axi_read(deg_reg(3, DEG_IRQ_ENABLE), read_value, read_resp, 3);
+    join
+    // the read may go first while the write still waits for its address
+    if (read_value[7:0] != 8'h5A && read_value[7:0] != 8'h00) fail($sformatf("degree read beside a W-first write gave %02h", read_value[7:0]));
+
+    // SLVERR while the core is in reset and the AXI side is not
+    rst_n = 1'b0;
+    cycles(20);
+    axi_read(deg_reg(0, DEG_ID), value, resp);
+    if (resp !== SLVERR) fail($sformatf("partition read during core reset answered %b", resp));
+    axi_write(REG_FWD, 32'h8000, resp);
+    if (resp !== SLVERR) fail($sformatf("switch register write during core reset answered %b", resp));
+    rst_n = 1'b1;
+    cycles(10);
+    restart_models();
+    expect_reg(REG_FWD, 0, "FWD[0] after a write during reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tap_bist: IDCODE, BYPASS, BIST mid-frame with traffic, TAP reset mid-test (R4)
+  task automatic bist_command(bit start, bit clear);
+    logic [63:0] unused;
+    tap_shift(1, 64'h8, 4, unused);
+    tap_shift(0, {62'd0, clear, start}, 2, unused);
+  endtask
+
+  task automatic bist_status(output logic [17:0] status);
+    logic [63:0] data;
+    tap_shift(1, 64'h9, 4, data);
+    tap_shift(0, 64'h0, 18, data);
+    status = data[17:0];
+  endtask
+
+  bit     watch_bist = 0;
+  longint first_tx_valid[DEGREES];
+  longint first_forbidden_accept = 0;
+
+  always @(negedge clk) begin
+    if (watch_bist) begin
+      for (int d = 0; d < DEGREES; d++) if (tx_valid[d] === 1'b1 && first_tx_valid[d] == 0) first_tx_valid[d] = cycle;
+      if (host_in_tvalid && host_in_tready === 1'b1 && first_forbidden_accept == 0) first_forbidden_accept = cycle;
+    end
+  end
+
+  task automatic test_tap_bist();
+    longint bist_end;
+    logic [63:0] data;
+    logic [17:0] status;
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint start;
+
+    start_run();
+    tap_idle_reset();
+
+    // IDCODE after a TAP reset, IR capture, BYPASS
+    note("IDCODE and BYPASS");
+    tap_shift(0, 64'h0, 32, data);
+    if (data[31:0] !== 32'h005C_0001) fail($sformatf("IDCODE reads %08h", data[31:0]));
+    tap_shift(1, 64'hF, 4, data);
+    if (data[3:0] !== 4'b0001) fail($sformatf("IR capture reads %04b", data[3:0]));
+    tap_shift(0, 64'h0000_0000_B5A5_F00D, 40, data);
+    if (data[0] !== 1'b0 || data[39:1] !== 39'h00_B5A5_F00D) fail($sformatf("BYPASS shifted %010h", data[39:0]));
+    tap_shift(1, 64'h1, 4, data);
+    tap_shift(0, 64'h0, 32, data);
+    if (data[31:0] !== 32'h005C_0001) fail($sformatf("IDCODE after IR write reads %08h", data[31:0]));
+    tap_shift(1, 64'h5, 4, data);
+    tap_shift(0, 64'h3, 2, data);
+    if (data[1:0] !== 2'b10) fail("an unused instruction does not select BYPASS");
+
+    // host traffic and line frames running, then BIST from the TAP in mid-frame
+    host_loop_on = 1;
+    for (int n = 0; n < 30; n++) void'(send_host_frame(8 * HOST, 64 + n, 0));
+    while (lrx[0].row < 3) cycles(16);
+    note("BIST started mid-frame");
+    tx_bad_allowed = 1;
+    bist_command(1, 0);
+    start = cycle;
+    cycles(30);
+
+    // restart the host stream at a frame boundary and offer one frame, which must wait for the end of the test
+    host_loop_on = 0;
+    host_queue.delete();
+    host_current = null;
+    host_out_bytes.delete();
+    host_out_in_frame = 0;
+    sb.flush_waiting();
+    void'(send_host_frame(8 * HOST, 64, 0, 0, 1));
+    first_forbidden_accept = 0;
+    for (int d = 0; d < DEGREES; d++) first_tx_valid[d] = 0;
+    host_in_accept_forbidden = 1;
+    watch_bist = 1;
+    axi_read(deg_reg(0, DEG_ID), value, resp);
+    if (resp !== SLVERR) fail($sformatf("partition read during BIST answered %b", resp));
+    axi_read(REG_FREE_CELLS, value, resp);
+    if (resp !== SLVERR) fail($sformatf("switch register read during BIST answered %b", resp));
+    axi_read(REG_STATUS, value, resp);
+    if (resp !== OKAY || value[0] !== 1'b1) fail($sformatf("STATUS during BIST reads %08h (%b)", value, resp));
+    do begin
+      axi_read(REG_STATUS, value, resp);
+    end while (value[0] && cycle - start < 40000);
+    host_in_accept_forbidden = 0;
+    watch_bist = 0;
+    bist_end = cycle;
+    bist_status(status);
+    note($sformatf("BIST finished after about %0d cycles, status %05h", cycle - start, status));
+    if (status[1:0] !== 2'b10) fail($sformatf("BIST status busy/done %02b at the end", status[1:0]));
+    if (status[17:2] !== 0) fail($sformatf("BIST fail flags %04h", status[17:2]));
+    // the status read that shows the end takes up to about 60 cycles
+    for (int d = 0; d < DEGREES; d++) begin
+      if (first_tx_valid[d] != 0 && first_tx_valid[d] < bist_end - 60) begin
+        fail($sformatf("degree %0d tx_valid high at cycle %0d during BIST", d + 1, first_tx_valid[d]));
+      end
+    end
+    if (first_forbidden_accept != 0 && first_forbidden_accept < bist_end - 60) begin
+      fail($sformatf("host_in accepted a beat at cycle %0d during BIST", first_forbidden_accept));
+    end
+    expect_reg(REG_STATUS, 32'h2, "STATUS after BIST", 32'h7);
+    expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL after BIST");
+    bist_command(0, 0);
+
+    // the datapath comes back clean: no stale frame, fresh traffic delivered
+    note("traffic after BIST");
+    restart_models();
+    cycles(200);
+    check_drained("after BIST");
+    for (int n = 0; n < 20; n++) void'(send_host_frame(8 * HOST, 40 + n, 0));
+    drain(8000, cycle);
+    check_delivery(cycle, "after BIST");
+
+    // TAP reset in the middle of a second test
+    note("TAP reset mid-test");
+    bist_command(1, 1);
+    cycles(1500);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    trst_n = 1'b1;
+    cycles(100);
+    reg_read(REG_STATUS, value);
+    if (value[0]) fail("STATUS.bist_busy still set after a TAP reset mid-test");
+    tap_idle_reset();
+    tap_shift(0, 64'h0, 32, data);
+    if (data[31:0] !== 32'h005C_0001) fail($sformatf("IDCODE after TAP reset reads %08h", data[31:0]));
+    restart_models();
+    cycles(200);
+    for (int n = 0; n < 16; n++) void'(send_host_frame(8 * HOST, 64, 0));
+    drain(8000, cycle);
+    check_delivery(cycle, "after a TAP reset mid-test");
+    check_drained("after a TAP reset mid-test");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // watchdog
+  initial begin
+    longint limit;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    case (test_name)
+      "framing":  limit = 200_000;
+      "resets":   limit = 40_000;
+      "regs":     limit = 40_000;
+      "leak":     limit = 40_000;
+      "tap_bist": limit = 80_000;
+      default:    limit = 100_000;
+    endcase
+    if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
+    cycles(limit);
+    $display("ERROR watchdog expired at cycle %0d in run %s", cycle, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // run selection
+  string run_names[9] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist"};
+
+  initial begin
+    for (int d = 0; d < DEGREES; d++) begin
+      ltx[d] = new();
+      lrx[d] = new();
+      line_on[d] = 0;
+      rx_valid[d] = 1'b0;
+      rx_data[d] = '0;
+      tx_ready[d] = 1'b0;
+      tx_ready_hold[d] = 0;
+      rx_gap_percent[d] = 0;
+      tx_ready_gap_percent[d] = 0;
+      rx_words[d] = 0;
+      tx_words[d] = 0;
+      tx_idle_run[d] = 0;
+      tx_bad[d] = 0;
+      tx_marks_seen[d] = 0;
+      for (int c = 0; c < 7; c++) begin
+        gen_on[d][c] = 0;
+      end
+      for (int k = 0; k < CALENDAR; k++) begin
+        cal_written[d][0][k] = 0;
+        cal_written[d][1][k] = 0;
+      end
+    end
+    sw = new(CHANNELS);
+    sb = new();
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    void'($urandom(seed));
+    foreach (run_names[i]) if (run_names[i] == test_name) run_index = i;
+    $display("bench: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "framing":  test_framing();
+      "hdlc":     test_hdlc();
+      "switch":   test_switch();
+      "leak":     test_leak();
+      "txpool":   test_txpool();
+      "resets":   test_resets();
+      "regs":     test_regs();
+      "tap_bist": test_tap_bist();
+      default:    fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    for (int d = 0; d < DEGREES; d++) begin
+      if (tx_bad[d] > 3) fail($sformatf("degree %0d sent %0d bad frames in all", d + 1, tx_bad[d]));
+    end
+    errors += sb.errors;
+    $display("bench: %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
