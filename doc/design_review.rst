@@ -2,10 +2,9 @@
 Pointsman-OSC design review
 ===========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it. They worked concrete cases through it and reported each fault with its
-failing case. The first review gave R1 to R11. The revised plan was reviewed
-again, which gave S1 to S6. Every fix below is part of the specification.
+The plan was reviewed before any design work, and every finding came with a
+concrete failing case. The first review gave R1 to R11. A second review of the
+revised plan gave S1 to S6. Every fix below is part of the specification.
 Where a run is marked planned, it does not exist yet.
 
 .. list-table::
@@ -41,7 +40,8 @@ Where a run is marked planned, it does not exist yet.
      - high
      - ``hdlc_rx`` closes open frames as bad on loss of frame and on loss of the
        channel's last slot. Admission drops frames for a missing channel.
-     - ``test=leak``
+     - ``test=framing`` (loss of frame, slot removed mid-frame),
+       ``test=leak`` (missing channel, cells return to 128)
    * - R4
      - Memory BIST started from the TAP during traffic breaks the SRAM enable
        rule, sends BIST data out as frames and leaves queue links pointing at

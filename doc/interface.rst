@@ -463,8 +463,9 @@ cell may carry data, or it is a single beat with ``rxq_bytes`` at 0.
 Transmit cells and credits
 --------------------------
 
-``txq_`` has no ready. A cell, once started, arrives on consecutive cycles. The
-switch starts a cell only while it holds a credit for the channel. It holds
+``txq_`` has no ready. A cell, once started, arrives on consecutive cycles, and
+two cell starts to one degree are at least 32 cycles apart. The switch starts a
+cell only while it holds a credit for the channel. It holds
 exactly two credits for each channel after reset, spends one when it starts a
 cell and gets one back with each ``txq_release`` pulse. The partition sends at
 most one release pulse per cycle, so flushing a full ring takes two cycles.

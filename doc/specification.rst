@@ -340,7 +340,10 @@ Transmit
 Each channel has a ring of two cells in the transmit SRAM. The switch holds two
 credits for each channel of each degree. It spends one when it starts sending a
 cell and gets one back for every release pulse from the partition. A cell, once
-started, arrives on consecutive cycles, 16 at most.
+started, arrives on consecutive cycles, 16 at most. The switch starts at most one
+cell to a degree in any 32 cycles. The transmit SRAM has a single port, and the
+line reads it for up to half of the cycles, so cells written faster than the line
+can drain them would delay its reads.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
 and, for a two-cell frame, the first beat of the second cell has arrived. The
