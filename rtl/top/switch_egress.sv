@@ -1,0 +1,365 @@
+// Switch degree egress
+
+module switch_egress #(
+  parameter logic [1:0] PORT = 2'd0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [2:0]         phase,
+
+  input  logic [6:0]         queue_valid,
+  input  logic [6:0][6:0]    head_cell,
+  input  logic [6:0][5:0]    head_bytes,
+  input  logic [6:0]         head_final,
+  output logic               pop_valid,
+  output logic [4:0]         pop_queue,
+  input  logic               pop_accept,
+  input  logic               pop_done,
+  output logic               free_valid,
+  output logic [6:0]         free_cell,
+  output logic [4:0]         free_queue,
+  output logic               drop_closed,
+
+  output logic               window_request,
+  output logic [7:0]         window_address,
+  output logic [3:0]         window_mask,
+  input  logic               window_grant,
+  input  logic [3:0]         read_valid,
+  input  logic [3:0][3:0]    read_client,
+  input  logic [3:0][63:0]   read_data,
+
+  output logic               txq_valid,
+  output logic [31:0]        txq_data,
+  output logic [2:0]         txq_channel,
+  output logic               txq_first,
+  output logic               txq_final,
+  output logic [6:0]         txq_bytes,
+  output logic               txq_last,
+  input  logic               txq_release,
+  input  logic [2:0]         txq_release_channel,
+  input  logic [6:0]         txq_open
+);
+
+  localparam logic [3:0] CLIENT     = 4'(5 + PORT);
+  localparam logic [3:0] SLOT_EARLY = 4'(2 * PORT);
+  localparam logic [4:0] QUEUE_BASE = 5'(7 * PORT);
+
+  // port registers
+  logic [6:0]        open;
+  logic              release_pulse;
+  logic [2:0]        release_channel;
+
+  // channel state
+  logic [6:0][1:0]   credit;
+  logic [6:0]        in_frame;
+  logic [2:0]        rr_pointer;
+
+  // pops and frees
+  logic              pop_busy;
+  logic              pop_discard;
+  logic [2:0]        pop_channel;
+  logic [6:0]        pop_cell;
+  logic              pop_final;
+  logic              hold_valid;
+  logic              hold_wait_pop;
+  logic              hold_wait_grant;
+  logic [6:0]        hold_cell;
+  logic [4:0]        hold_queue;
+
+  // second half of a long cell
+  logic              second_valid;
+  logic [6:0]        second_cell;
+  logic [3:0]        second_mask;
+  logic              window_last;
+
+  // sender
+  logic [4:0]        start_delay;
+  logic [2:0]        pending_channel;
+  logic              pending_first;
+  logic              pending_final;
+  logic [6:0]        pending_bytes;
+  logic [3:0]        pending_last_beat;
+  logic              active;
+  logic [3:0]        beat;
+  logic [3:0]        last_beat;
+  logic [2:0]        active_channel;
+  logic              active_first;
+  logic              active_final;
+  logic [6:0]        active_bytes;
+  logic [3:0][63:0]  buffer;
+
+  // per-cycle choices
+  logic [2:0]        slot_offset;
+  logic              decide;
+  logic              discard_slot;
+  logic [6:0]        sendable;
+  logic [6:0]        closed;
+  logic              send_found;
+  logic [2:0]        send_channel;
+  logic              discard_found;
+  logic [2:0]        discard_channel;
+  logic [5:0]        chosen_bytes;
+  logic [3:0]        chosen_words;
+  logic [3:0]        first_mask;
+  logic [3:0]        rest_mask;
+  logic [1:0]        send_index;
+  logic [63:0]       send_word;
+
+  // register the partition's credit and open signals
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open            <= 7'd0;
+      release_pulse   <= 1'b0;
+      release_channel <= 3'd0;
+    end else begin
+      open            <= txq_open;
+      release_pulse   <= txq_release;
+      release_channel <= txq_release_channel;
+    end
+  end
+
+  // Decide one cycle before an owned window: at the early phase and eight
+  // cycles later. Discards start one cycle after a decision, so that their
+  // pop is done before the next one.
+  assign slot_offset  = phase - SLOT_EARLY[2:0];
+  assign decide       = slot_offset == 3'd0;
+  assign discard_slot = slot_offset == 3'd1;
+
+  always_comb begin
+    for (int c = 0; c < 7; c++) begin
+      sendable[c] = queue_valid[c] && open[c] && credit[c] != 2'd0;
+      closed[c]   = queue_valid[c] && !open[c];
+    end
+  end
+
+  // pick channels in round robin
+  always_comb begin
+    send_found      = 1'b0;
+    send_channel    = 3'd0;
+    discard_found   = 1'b0;
+    discard_channel = 3'd0;
+    for (int k = 0; k < 7; k++) begin
+      logic [3:0] sum;
+      logic [2:0] index;
+      sum   = {1'b0, rr_pointer} + 4'(k);
+      index = (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
+      if (!send_found && sendable[index]) begin
+        send_found   = 1'b1;
+        send_channel = index;
+      end
+      if (!discard_found && closed[index]) begin
+        discard_found   = 1'b1;
+        discard_channel = index;
+      end
+    end
+  end
+
+  // size the windows of the chosen cell
+  assign chosen_bytes = head_bytes[send_channel];
+  assign chosen_words = {1'b0, chosen_bytes[5:3]} + 4'd1;
+
+  always_comb begin
+    case (chosen_words)
+      4'd1:    first_mask = 4'b0001;
+      4'd2:    first_mask = 4'b0011;
+      4'd3:    first_mask = 4'b0111;
+      default: first_mask = 4'b1111;
+    endcase
+    case (chosen_words)
+      4'd5:    rest_mask = 4'b0001;
+      4'd6:    rest_mask = 4'b0011;
+      4'd7:    rest_mask = 4'b0111;
+      default: rest_mask = 4'b1111;
+    endcase
+  end
+
+  // schedule cells, pops and frees
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit            <= {7{2'd2}};
+      in_frame          <= 7'd0;
+      rr_pointer        <= 3'd0;
+      pop_valid         <= 1'b0;
+      pop_queue         <= 5'd0;
+      pop_busy          <= 1'b0;
+      pop_discard       <= 1'b0;
+      pop_channel       <= 3'd0;
+      pop_cell          <= 7'd0;
+      pop_final         <= 1'b0;
+      hold_valid        <= 1'b0;
+      hold_wait_pop     <= 1'b0;
+      hold_wait_grant   <= 1'b0;
+      hold_cell         <= 7'd0;
+      hold_queue        <= 5'd0;
+      second_valid      <= 1'b0;
+      second_cell       <= 7'd0;
+      second_mask       <= 4'd0;
+      window_request    <= 1'b0;
+      window_address    <= 8'd0;
+      window_mask       <= 4'd0;
+      window_last       <= 1'b0;
+      start_delay       <= 5'd0;
+      pending_channel   <= 3'd0;
+      pending_first     <= 1'b0;
+      pending_final     <= 1'b0;
+      pending_bytes     <= 7'd0;
+      pending_last_beat <= 4'd0;
+      free_valid        <= 1'b0;
+      free_cell         <= 7'd0;
+      free_queue        <= 5'd0;
+      drop_closed       <= 1'b0;
+    end else begin
+      window_request <= 1'b0;
+      start_delay    <= {start_delay[3:0], 1'b0};
+      free_valid     <= 1'b0;
+      drop_closed    <= 1'b0;
+
+      // return credits
+      for (int c = 0; c < 7; c++) begin
+        if (release_pulse && release_channel == 3'(c) && credit[c] != 2'd2) begin
+          credit[c] <= credit[c] + 2'd1;
+        end
+      end
+
+      // hand the pop over and wait for it
+      if (pop_accept) begin
+        pop_valid <= 1'b0;
+      end
+      if (pop_done) begin
+        pop_busy      <= 1'b0;
+        hold_wait_pop <= 1'b0;
+        if (pop_discard) begin
+          free_valid  <= 1'b1;
+          free_cell   <= pop_cell;
+          free_queue  <= QUEUE_BASE + 5'(pop_channel);
+          drop_closed <= pop_final;
+          if (pop_final) begin
+            in_frame[pop_channel] <= 1'b0;
+          end
+        end
+      end
+      if (window_grant && window_last) begin
+        hold_wait_grant <= 1'b0;
+      end
+
+      // free a sent cell once it is read and off its queue
+      if (hold_valid && !hold_wait_pop && !hold_wait_grant) begin
+        hold_valid <= 1'b0;
+        free_valid <= 1'b1;
+        free_cell  <= hold_cell;
+        free_queue <= hold_queue;
+      end
+
+      if (decide) begin
+        if (second_valid) begin
+          second_valid   <= 1'b0;
+          window_request <= 1'b1;
+          window_address <= {second_cell, 1'b1};
+          window_mask    <= second_mask;
+          window_last    <= 1'b1;
+        end else if (send_found && !pop_busy && !hold_valid) begin
+          rr_pointer               <= (send_channel == 3'd6) ? 3'd0 : send_channel + 3'd1;
+          credit[send_channel]     <= credit[send_channel] - 2'd1;
+          in_frame[send_channel]   <= !head_final[send_channel];
+          window_request           <= 1'b1;
+          window_address           <= {head_cell[send_channel], 1'b0};
+          window_mask              <= first_mask;
+          window_last              <= !chosen_bytes[5];
+          second_valid             <= chosen_bytes[5];
+          second_cell              <= head_cell[send_channel];
+          second_mask              <= rest_mask;
+          pop_valid                <= 1'b1;
+          pop_queue                <= QUEUE_BASE + 5'(send_channel);
+          pop_busy                 <= 1'b1;
+          pop_discard              <= 1'b0;
+          hold_valid               <= 1'b1;
+          hold_wait_pop            <= 1'b1;
+          hold_wait_grant          <= 1'b1;
+          hold_cell                <= head_cell[send_channel];
+          hold_queue               <= QUEUE_BASE + 5'(send_channel);
+          start_delay[0]           <= 1'b1;
+          pending_channel          <= send_channel;
+          pending_first            <= !in_frame[send_channel];
+          pending_final            <= head_final[send_channel];
+          pending_bytes            <= {1'b0, chosen_bytes} + 7'd1;
+          pending_last_beat        <= chosen_bytes[5:2];
+          if (release_pulse && release_channel == send_channel) begin
+            credit[send_channel] <= credit[send_channel];
+          end
+        end
+      end else if (discard_slot && discard_found && !pop_busy && !hold_valid && !second_valid) begin
+        pop_valid   <= 1'b1;
+        pop_queue   <= QUEUE_BASE + 5'(discard_channel);
+        pop_busy    <= 1'b1;
+        pop_discard <= 1'b1;
+        pop_channel <= discard_channel;
+        pop_cell    <= head_cell[discard_channel];
+        pop_final   <= head_final[discard_channel];
+      end
+    end
+  end
+
+  // catch read data for this egress
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (read_valid[b] && read_client[b] == CLIENT) begin
+        buffer[b] <= read_data[b];
+      end
+    end
+  end
+
+  // Send a cell four cycles after its first window starts. The second
+  // window comes exactly eight cycles after the first, so every word is in
+  // the buffer before its beats are due and the cell goes out unbroken.
+  assign send_index = start_delay[4] ? 2'd0 : beat[2:1];
+  assign send_word  = buffer[send_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active         <= 1'b0;
+      beat           <= 4'd0;
+      last_beat      <= 4'd0;
+      active_channel <= 3'd0;
+      active_first   <= 1'b0;
+      active_final   <= 1'b0;
+      active_bytes   <= 7'd0;
+      txq_valid      <= 1'b0;
+      txq_data       <= 32'd0;
+      txq_channel    <= 3'd0;
+      txq_first      <= 1'b0;
+      txq_final      <= 1'b0;
+      txq_bytes      <= 7'd0;
+      txq_last       <= 1'b0;
+    end else begin
+      txq_valid <= 1'b0;
+      txq_last  <= 1'b0;
+      if (start_delay[4]) begin
+        active         <= pending_last_beat != 4'd0;
+        beat           <= 4'd1;
+        last_beat      <= pending_last_beat;
+        active_channel <= pending_channel;
+        active_first   <= pending_first;
+        active_final   <= pending_final;
+        active_bytes   <= pending_bytes;
+        txq_valid      <= 1'b1;
+        txq_data       <= send_word[63:32];
+        txq_channel    <= pending_channel;
+        txq_first      <= pending_first;
+        txq_final      <= pending_final;
+        txq_bytes      <= pending_bytes;
+        txq_last       <= pending_last_beat == 4'd0;
+      end else if (active) begin
+        beat        <= beat + 4'd1;
+        active      <= beat != last_beat;
+        txq_valid   <= 1'b1;
+        txq_data    <= beat[0] ? send_word[31:0] : send_word[63:32];
+        txq_channel <= active_channel;
+        txq_first   <= active_first;
+        txq_final   <= active_final;
+        txq_bytes   <= active_bytes;
+        txq_last    <= beat == last_beat;
+      end
+    end
+  end
+
+endmodule
