@@ -156,6 +156,12 @@ if {$mode eq "flow"} {
   # scan enable, free in the flow
   set_input_delay {*}$core -max 2.5 [get_ports scan_en]
   set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+  # scan_en changes only in test mode, where clk runs at the scan period of 50 ns, eight core
+  # periods; the sign-off scan mode times these paths at that period and the other modes hold
+  # scan_en low. Give them eight cycles here so that repair buffers the net without upsizing
+  # it for a period it never sees, and keep the hold check on the launch edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # asynchronous resets
