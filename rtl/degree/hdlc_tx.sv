@@ -13,7 +13,8 @@ module hdlc_tx #(
   output logic        beat_take,
   input  logic        slot_take,
   output logic [15:0] slot_data,
-  output logic        frame_sent
+  output logic        frame_sent,
+  output logic        frame_aborted
 );
 
   localparam logic [7:0]  FLAG = 8'h7E;
@@ -136,6 +137,16 @@ module hdlc_tx #(
         state_next = IDLE;
       end
     endcase
+  end
+
+  // Report an underrun abort a cycle late. An underrun in a flush cycle is left out, because the
+  // buffer counts that frame as flushed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_aborted <= 1'b0;
+    end else begin
+      frame_aborted <= (state == DATA) & ~beat_valid & advance & ~flush;
+    end
   end
 
   // The odd ending sends its last FCS octet and the closing flag as one pair, so CLOSE only

@@ -304,6 +304,7 @@ module osc_degree
   logic [CHANNELS-1:0] slot_take;
   logic [15:0]         slot_data [CHANNELS];
   logic [CHANNELS-1:0] frame_sent;
+  logic [CHANNELS-1:0] frame_aborted;
 
   tx_buffer u_tx_buffer (
     .clk                 (clk),
@@ -330,6 +331,7 @@ module osc_degree
     .beat_bytes          (beat_bytes),
     .beat_last           (beat_last),
     .beat_take           (beat_take),
+    .frame_aborted       (frame_aborted),
     .channel_flush       (channel_flush),
     .tx_frame_flushed    (tx_frame_flushed)
   );
@@ -339,17 +341,18 @@ module osc_degree
     hdlc_tx #(
       .SLOT_BITS ((c < 2) ? 8 : 16)
     ) u_hdlc_tx (
-      .clk        (clk),
-      .rst_n      (datapath_rst_n),
-      .flush      (channel_flush[c]),
-      .beat_valid (beat_valid[c]),
-      .beat_data  (beat_data[c]),
-      .beat_bytes (beat_bytes[c]),
-      .beat_last  (beat_last[c]),
-      .beat_take  (beat_take[c]),
-      .slot_take  (slot_take[c]),
-      .slot_data  (slot_data[c]),
-      .frame_sent (frame_sent[c])
+      .clk           (clk),
+      .rst_n         (datapath_rst_n),
+      .flush         (channel_flush[c]),
+      .beat_valid    (beat_valid[c]),
+      .beat_data     (beat_data[c]),
+      .beat_bytes    (beat_bytes[c]),
+      .beat_last     (beat_last[c]),
+      .beat_take     (beat_take[c]),
+      .slot_take     (slot_take[c]),
+      .slot_data     (slot_data[c]),
+      .frame_sent    (frame_sent[c]),
+      .frame_aborted (frame_aborted[c])
     );
   end
 

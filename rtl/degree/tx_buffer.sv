@@ -31,6 +31,7 @@ module tx_buffer
   output logic [2:0]             beat_bytes [CHANNELS],
   output logic [CHANNELS-1:0]    beat_last,
   input  logic [CHANNELS-1:0]    beat_take,
+  input  logic [CHANNELS-1:0]    frame_aborted,
   output logic [CHANNELS-1:0]    channel_flush,
   output logic [6:0]             tx_frame_flushed
 );
@@ -107,9 +108,10 @@ module tx_buffer
   logic [3:0]          read_beat [CHANNELS];
   logic [CHANNELS-1:0] frame_active;
   logic [CHANNELS-1:0] frame_read;
+  logic [CHANNELS-1:0] frame_counted;
   logic [CHANNELS-1:0] flush_pending;
   logic [1:0]          release_pending [CHANNELS];
-  logic [1:0]          flushed_pending [CHANNELS];
+  logic [2:0]          flushed_pending [CHANNELS];
   logic [CHANNELS-1:0] release_grant;
   logic [CHANNELS-1:0] flushed_pulse;
 
@@ -364,21 +366,22 @@ module tx_buffer
         prefetch_tail[c]   <= 2'd0;
         prefetch_count[c]  <= 3'd0;
         release_pending[c] <= 2'd0;
-        flushed_pending[c] <= 2'd0;
+        flushed_pending[c] <= 3'd0;
       end
       write_slot    <= '0;
       read_slot     <= '0;
       frame_active  <= '0;
       frame_read    <= '0;
+      frame_counted <= '0;
       flush_pending <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         logic [1:0] releases;
-        logic [1:0] flushed;
+        logic [2:0] flushed;
         logic       took;
         logic       pushed;
         releases = 2'd0;
-        flushed  = 2'd0;
+        flushed  = 3'd0;
         took     = beat_take[c] & beat_valid[c];
         pushed   = tag_valid[2] & (tag_channel[2] == 3'(c));
 
@@ -397,7 +400,7 @@ module tx_buffer
         // return the credit of a cell that arrives for a closed channel
         if (port_valid && port_last && !beat_accept && port_channel == 3'(c)) begin
           releases = releases + 2'd1;
-          if (port_first) flushed = flushed + 2'd1;
+          if (port_first) flushed = flushed + 3'd1;
         end
 
         // count beats as they reach the SRAM
@@ -434,9 +437,16 @@ module tx_buffer
         if (took) begin
           prefetch_head[c] <= prefetch_head[c] + 2'd1;
           if (beat_last[c]) begin
-            frame_active[c] <= 1'b0;
-            frame_read[c]   <= 1'b0;
+            frame_active[c]  <= 1'b0;
+            frame_read[c]    <= 1'b0;
+            frame_counted[c] <= 1'b0;
           end
+        end
+
+        // count a frame that the engine aborted on an underrun; the engine discards its rest
+        if (frame_aborted[c]) begin
+          frame_counted[c] <= 1'b1;
+          flushed = flushed + 3'd1;
         end
         prefetch_count[c] <= prefetch_count[c] + 3'(pushed) - 3'(took);
         reserved[c]       <= reserved[c] + 3'(do_read && chosen == 3'(c)) - 3'(took);
@@ -453,16 +463,17 @@ module tx_buffer
             slot_complete[c][s] <= 1'b0;
             if (slot_occupied[c][s]) begin
               releases = releases + 2'd1;
-              if (slot_first[c][s] && !slot_started[c][s]) flushed = flushed + 2'd1;
+              if (slot_first[c][s] && !slot_started[c][s]) flushed = flushed + 3'd1;
             end
           end
-          if (frame_active[c]) flushed = flushed + 2'd1;
+          if (frame_active[c] && !frame_counted[c] && !frame_aborted[c]) flushed = flushed + 3'd1;
           flush_pending[c]  <= 1'b0;
           write_slot[c]     <= 1'b0;
           read_slot[c]      <= 1'b0;
           read_beat[c]      <= 4'd0;
           frame_active[c]   <= 1'b0;
           frame_read[c]     <= 1'b0;
+          frame_counted[c]  <= 1'b0;
           prefetch_head[c]  <= 2'd0;
           prefetch_tail[c]  <= 2'd0;
           prefetch_count[c] <= 3'd0;
@@ -470,7 +481,7 @@ module tx_buffer
         end
 
         release_pending[c] <= release_pending[c] + releases - 2'(release_grant[c]);
-        flushed_pending[c] <= flushed_pending[c] + flushed - 2'(flushed_pending[c] != 2'd0);
+        flushed_pending[c] <= flushed_pending[c] + flushed - 3'(flushed_pending[c] != 3'd0);
       end
     end
   end
@@ -489,7 +500,7 @@ module tx_buffer
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      flushed_pulse[c] = flushed_pending[c] != 2'd0;
+      flushed_pulse[c] = flushed_pending[c] != 3'd0;
     end
   end
 

@@ -3,6 +3,8 @@
 module degree_regs_tb;
   import osc_pkg::*;
 
+  localparam int LAST_CHANNEL = CHANNELS - 1;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         datapath_rst_n = 1'b0;
@@ -120,28 +122,28 @@ module degree_regs_tb;
     check("unmapped reads and writes answer cfg_err", errors == 0);
 
     $display("counters");
-    pulse_good(3, 5);
-    read_reg(10'h010 + 10'd3);
-    check("RX_FRAMES[3] counts five frames", read_data == 32'd5);
-    write_reg(10'h010 + 10'd3, 32'h1234);
-    read_reg(10'h010 + 10'd3);
+    pulse_good(LAST_CHANNEL, 5);
+    read_reg(10'h010 + 10'(LAST_CHANNEL));
+    check($sformatf("RX_FRAMES[%0d] counts five frames", LAST_CHANNEL), read_data == 32'd5);
+    write_reg(10'h010 + 10'(LAST_CHANNEL), 32'h1234);
+    read_reg(10'h010 + 10'(LAST_CHANNEL));
     check("a write clears the counter", read_data == 32'd0);
     fork
-      write_reg(10'h010 + 10'd3, 32'd0);
+      write_reg(10'h010 + 10'(LAST_CHANNEL), 32'd0);
       begin
         @(negedge clk);
         @(negedge clk);
-        rx_frame_good[3] = 1'b1;
+        rx_frame_good[LAST_CHANNEL] = 1'b1;
         @(negedge clk);
-        rx_frame_good[3] = 1'b0;
+        rx_frame_good[LAST_CHANNEL] = 1'b0;
       end
     join
-    read_reg(10'h010 + 10'd3);
+    read_reg(10'h010 + 10'(LAST_CHANNEL));
     check("an event in the clearing cycle leaves 1", read_data == 32'd1);
     @(negedge clk);
-    dut.channel_count[0][3] = 32'hFFFF_FFFE;
-    pulse_good(3, 3);
-    read_reg(10'h010 + 10'd3);
+    dut.channel_count[0][LAST_CHANNEL] = 32'hFFFF_FFFE;
+    pulse_good(LAST_CHANNEL, 3);
+    read_reg(10'h010 + 10'(LAST_CHANNEL));
     check("counters saturate", read_data == 32'hFFFF_FFFF);
     @(negedge clk);
     b2_valid = 1'b1;
@@ -153,15 +155,15 @@ module degree_regs_tb;
     read_reg(10'h007);
     check("B2_ERRORS adds the byte count", read_data == 32'd50);
     @(negedge clk);
-    tx_frame_flushed[5] = 1'b1;
+    tx_frame_flushed[LAST_CHANNEL] = 1'b1;
     tx_frame_sent[2] = 1'b1;
     rx_frame_drop[0] = 1'b1;
     @(negedge clk);
-    tx_frame_flushed[5] = 1'b0;
+    tx_frame_flushed[LAST_CHANNEL] = 1'b0;
     tx_frame_sent[2] = 1'b0;
     rx_frame_drop[0] = 1'b0;
-    read_reg(10'h030 + 10'd5);
-    check("TX_FLUSHED[5]", read_data == 32'd1);
+    read_reg(10'h030 + 10'(LAST_CHANNEL));
+    check($sformatf("TX_FLUSHED[%0d]", LAST_CHANNEL), read_data == 32'd1);
     read_reg(10'h028 + 10'd2);
     check("TX_FRAMES[2]", read_data == 32'd1);
     read_reg(10'h020 + 10'd0);

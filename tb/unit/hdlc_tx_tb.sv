@@ -16,6 +16,7 @@ module hdlc_tx_tb;
   logic        slot_take [UNITS];
   logic [15:0] slot_data [UNITS];
   logic        frame_sent [UNITS];
+  logic        frame_aborted [UNITS];
 
   // unit 0 has payload slots, unit 1 DCC slots
   hdlc_tx #(.SLOT_BITS(16)) dut_payload (
@@ -29,7 +30,8 @@ module hdlc_tx_tb;
     .beat_take  (beat_take[0]),
     .slot_take  (slot_take[0]),
     .slot_data  (slot_data[0]),
-    .frame_sent (frame_sent[0])
+    .frame_sent    (frame_sent[0]),
+    .frame_aborted (frame_aborted[0])
   );
 
   hdlc_tx #(.SLOT_BITS(8)) dut_dcc (
@@ -43,7 +45,8 @@ module hdlc_tx_tb;
     .beat_take  (beat_take[1]),
     .slot_take  (slot_take[1]),
     .slot_data  (slot_data[1]),
-    .frame_sent (frame_sent[1])
+    .frame_sent    (frame_sent[1]),
+    .frame_aborted (frame_aborted[1])
   );
 
   always #5 clk = ~clk;
@@ -61,6 +64,7 @@ module hdlc_tx_tb;
   bit          expected [UNITS][$][$];
   int          take_percent [UNITS];
   int          sent_count [UNITS];
+  int          aborted_count [UNITS];
   int          good_count [UNITS];
   int          abort_count [UNITS];
   int          mismatch_count [UNITS];
@@ -223,6 +227,7 @@ module hdlc_tx_tb;
           if (hold_after[u] > 0) hold_after[u]--;
         end
         if (frame_sent[u]) sent_count[u]++;
+        if (frame_aborted[u]) aborted_count[u]++;
         if (slot_take[u]) begin
           for (int k = 0; k < (u == 0 ? 16 : 8); k++) begin
             line_bit(u, slot_data[u][15 - k]);
@@ -245,6 +250,7 @@ module hdlc_tx_tb;
   task automatic clear_counts();
     for (int u = 0; u < UNITS; u++) begin
       sent_count[u]     = 0;
+      aborted_count[u]  = 0;
       good_count[u]     = 0;
       abort_count[u]    = 0;
       mismatch_count[u] = 0;
@@ -292,6 +298,7 @@ module hdlc_tx_tb;
     check({label, ": FCS residue"}, residue_errors[unit] == 0);
     check({label, ": no abort"}, abort_count[unit] == 0);
     check({label, ": frame_sent count"}, sent_count[unit] == 32);
+    check({label, ": no frame_aborted pulse"}, aborted_count[unit] == 0);
     check({label, ": no run of six ones outside flags"}, longest_run[unit] <= 6);
   endtask
 
@@ -337,6 +344,7 @@ module hdlc_tx_tb;
     drain(0);
     check("underrun: rest of the frame discarded, next frame good", good_count[0] == 1 && mismatch_count[0] == 0 && residue_errors[0] == 0);
     check("underrun: only the good frame counted as sent", sent_count[0] == 1);
+    check("underrun: one frame_aborted pulse", aborted_count[0] == 1);
 
     // flush in mid-frame with the slots stopped, then resume
     $display("flush");
@@ -360,6 +368,7 @@ module hdlc_tx_tb;
     drain(0);
     check("flush aborts the open frame", abort_count[0] == 1);
     check("flush: next frame good", good_count[0] == 1 && mismatch_count[0] == 0 && residue_errors[0] == 0);
+    check("flush: no frame_aborted pulse, the buffer counts the flushed frame", aborted_count[0] == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

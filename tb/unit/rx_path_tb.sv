@@ -3,6 +3,7 @@
 module rx_path_tb;
 
   localparam int CHANNELS    = osc_pkg::CHANNELS;
+  localparam int CUT         = CHANNELS - 1;
   localparam int ROW_WORDS   = osc_pkg::ROW_WORDS;
   localparam int FRAME_WORDS = osc_pkg::FRAME_WORDS;
   localparam int OFFSET      = 5;
@@ -204,6 +205,8 @@ module rx_path_tb;
     item_frame[c] = 1'b1;
 
     kind = $urandom_range(0, 19);
+    // keep the first DCC frame good, since a DCC channel carries only one or two frames
+    if (c < 2 && frames_built[c] == 0) kind = $urandom_range(5, 19);
     if (c < 2) begin
       length = $urandom_range(4, 8);
     end else begin
@@ -265,6 +268,7 @@ module rx_path_tb;
 
   logic [2:0]  calendar [64];
   logic [2:0]  calendar_next [64];
+  logic [2:0]  calendar_first [64];
   bit          calendar_change = 0;
   logic [15:0] b2_sum [24];
   logic [15:0] b2_last [24];
@@ -375,23 +379,31 @@ module rx_path_tb;
     if (frame_index == 3) traffic[0] = 1'b0;
     if (frame_index == 5) traffic[1] = 1'b0;
     if (frame_index == 7) begin
-      // remove channel 5 from the calendar in the middle of its frames
+      // remove the last channel from the calendar in the middle of its frames
       for (int k = 0; k < 64; k++) begin
         calendar_next[k] = calendar[k];
-        if (calendar[k] == 3'd5) calendar_next[k] = 3'd2;
+        if (calendar[k] == 3'(CUT)) calendar_next[k] = (CUT > 2) ? 3'd2 : 3'd7;
       end
       calendar_change = 1'b1;
       for (int k = 0; k < 64; k++) calendar[k] = calendar_next[k];
-      progress_cut = item_frame[5] && (tx_tail[5] - tx_head[5] > 16) && item_consumed[5] > 40;
-      traffic[5] = 1'b0;
-      tx_head[5] = tx_tail[5];
-      if (frames_done[5] < frames_built[5]) frames_done[5]++;
+      progress_cut = item_frame[CUT] && (tx_tail[CUT] - tx_head[CUT] > 16) && item_consumed[CUT] > 40;
+      traffic[CUT] = 1'b0;
+      tx_head[CUT] = tx_tail[CUT];
+      if (frames_done[CUT] < frames_built[CUT]) frames_done[CUT]++;
     end
     if (frame_index == 8) begin
       for (int c = 0; c < CHANNELS; c++) traffic[c] = 1'b0;
     end
     if (frame_index == 9) begin
-      for (int c = 2; c < 5; c++) traffic[c] = 1'b1;
+      // give a lone payload channel its entries back
+      if (CUT == 2) begin
+        for (int k = 0; k < 64; k++) begin
+          calendar_next[k] = calendar_first[k];
+          calendar[k]      = calendar_first[k];
+        end
+        calendar_change = 1'b1;
+      end
+      for (int c = 2; c < CHANNELS && c < 5; c++) traffic[c] = (c != CUT) || (CUT == 2);
     end
     if (frame_index == 10) a1_corrupt_from = 1'b1;
   endfunction
@@ -541,9 +553,10 @@ module rx_path_tb;
         0, 1, 2: calendar[k] = 3'd2;
         3, 4:    calendar[k] = 3'd3;
         5:       calendar[k] = 3'd4;
-        6:       calendar[k] = 3'd5;
+        6:       calendar[k] = 3'(CUT);
         default: calendar[k] = 3'd7;
       endcase
+      calendar_first[k] = calendar[k];
       rx_cal_active[3 * k +: 3] = calendar[k];
     end
     for (int f = 0; f < LAST_FRAME + 2; f++) begin
@@ -680,8 +693,13 @@ module rx_path_tb;
         check(bad_after_lof[c] >= 1, $sformatf("channel %0d open frame closed at loss of frame", c));
       end
     end
-    check(progress_cut, "channel 5 was mid-frame when it lost its slots");
-    check(drop_pulses[2] + drop_pulses[3] + drop_pulses[4] + drop_pulses[5] > 0, "ring overflow drops seen");
+    check(progress_cut, $sformatf("channel %0d was mid-frame when it lost its slots", CUT));
+    begin
+      int drops;
+      drops = 0;
+      for (int c = 2; c < CHANNELS; c++) drops += drop_pulses[c];
+      check(drops > 0, "ring overflow drops seen");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

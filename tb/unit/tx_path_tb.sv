@@ -4,6 +4,8 @@ module tx_path_tb;
   import osc_pkg::*;
 
   localparam int ROW = ROW_WORDS;
+  localparam int FIRST_PAYLOAD = 2;
+  localparam int LAST_PAYLOAD = CHANNELS - 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -48,6 +50,7 @@ module tx_path_tb;
   logic [CHANNELS-1:0] slot_take;
   logic [15:0]         slot_data [CHANNELS];
   logic [CHANNELS-1:0] frame_sent;
+  logic [CHANNELS-1:0] frame_aborted;
 
   tx_buffer u_tx_buffer (.*, .rst_n(rst_n));
 
@@ -63,7 +66,8 @@ module tx_path_tb;
       .beat_take  (beat_take[c]),
       .slot_take  (slot_take[c]),
       .slot_data  (slot_data[c]),
-      .frame_sent (frame_sent[c])
+      .frame_sent    (frame_sent[c]),
+      .frame_aborted (frame_aborted[c])
     );
   end
 
@@ -143,6 +147,8 @@ module tx_path_tb;
   int          send_beat = 0;
   int          send_bytes = 0;
   int          send_offset = 0;
+  int          stall_second = 0;
+  int          send_hold = 0;
 
   always @(negedge clk) begin
     txq_valid <= 1'b0;
@@ -184,7 +190,9 @@ module tx_path_tb;
           send_offset  = offset;
         end
       end
-      if (send_channel >= 0) begin
+      if (send_channel >= 0 && send_hold > 0) begin
+        send_hold = send_hold - 1;
+      end else if (send_channel >= 0) begin
         logic [31:0] word;
         int          c;
         int          b;
@@ -206,6 +214,9 @@ module tx_path_tb;
           next_cell[c] = (send_offset + send_bytes == frame_length[current[c]]) ? 0 : next_cell[c] + 1;
           send_channel = -1;
           send_gap     = cell_gap;
+        end else if (send_beat == 1 && send_offset > 0) begin
+          // hold a second cell after its first beat, against the rule, to starve the engine
+          send_hold = stall_second;
         end
       end
     end
@@ -572,13 +583,13 @@ module tx_path_tb;
 
     // unassigned entries and uneven shares
     $display("uneven calendar with unassigned entries, all-ones frames");
-    foreach (owner[k]) owner[k] = (k % 4 == 3) ? 0 : ((k % 8 < 5) ? 3 : 5);
+    foreach (owner[k]) owner[k] = (k % 4 == 3) ? 0 : ((k % 8 < 5) ? FIRST_PAYLOAD : LAST_PAYLOAD);
     set_calendar(owner);
     clear_results();
     count = 0;
     for (int i = 0; i < 20; i++) begin
-      queue_frame(3, (i % 2) ? 128 : 65, 0);
-      queue_frame(5, (i % 2) ? 4 : 64, 0);
+      queue_frame(FIRST_PAYLOAD, (i % 2) ? 128 : 65, 0);
+      queue_frame(LAST_PAYLOAD, (i % 2) ? 4 : 64, 0);
       count += 2;
     end
     wait_drained(600000);
@@ -604,40 +615,90 @@ module tx_path_tb;
 
     // take a channel out of the calendar in mid-traffic, then put it back
     $display("channel loses its last calendar entry");
-    foreach (owner[k]) owner[k] = 2 + (k % PAYLOAD_CHANNELS);
+    foreach (owner[k]) owner[k] = (k % 8 == 0) ? LAST_PAYLOAD : ((PAYLOAD_CHANNELS > 1) ? 2 + (k % (PAYLOAD_CHANNELS - 1)) : 0);
     set_calendar(owner);
     clear_results();
     begin
       int started;
       int baseline;
-      baseline = expected_tail[4];
-      for (int i = 0; i < 150; i++) queue_frame(4, 128, 1);
-      for (int i = 0; i < 40; i++) queue_frame(3, 64, 0);
+      int other;
+      int other_frames;
+      int other_bytes;
+
+      // a second payload channel carries on where there is one, else the line DCC
+      other        = (PAYLOAD_CHANNELS > 1) ? FIRST_PAYLOAD : 1;
+      other_frames = (PAYLOAD_CHANNELS > 1) ? 40 : 3;
+      other_bytes  = (PAYLOAD_CHANNELS > 1) ? 64 : 8;
+      baseline = expected_tail[LAST_PAYLOAD];
+      for (int i = 0; i < 150; i++) queue_frame(LAST_PAYLOAD, 128, 1);
+      for (int i = 0; i < other_frames; i++) queue_frame(other, other_bytes, 0);
       repeat (3000) @(posedge clk);
-      ignore_channel[4] = 1'b1;
-      foreach (owner[k]) owner[k] = (k % 2) ? 3 : 5;
+      ignore_channel[LAST_PAYLOAD] = 1'b1;
+      foreach (owner[k]) owner[k] = (PAYLOAD_CHANNELS > 1) ? 2 + (k % (PAYLOAD_CHANNELS - 1)) : 0;
       set_calendar(owner);
       repeat (3000) @(posedge clk);
-      started = expected_tail[4] - baseline;
-      check("flush: txq_open drops for the channel", txq_open[4] == 1'b0);
-      check("flush: both credits come back", credits[4] == 2);
-      queued_head[4] = queued_tail[4];
+      started = expected_tail[LAST_PAYLOAD] - baseline;
+      check("flush: txq_open drops for the channel", txq_open[LAST_PAYLOAD] == 1'b0);
+      check("flush: both credits come back", credits[LAST_PAYLOAD] == 2);
+      queued_head[LAST_PAYLOAD] = queued_tail[LAST_PAYLOAD];
       wait_drained(400000);
-      check("flush: other channel unharmed", good[3] == 40 && mismatches[3] == 0 && aborts[3] == 0);
+      check("flush: other channel unharmed", good[other] == other_frames && mismatches[other] == 0 && aborts[other] == 0);
       foreach (owner[k]) owner[k] = 2 + (k % PAYLOAD_CHANNELS);
       set_calendar(owner);
       repeat (3000) @(posedge clk);
 
       // A frame already past the buffer is held in the engine and goes out when the slot returns.
-      $display("  %0d frames started on channel 4: %0d sent, %0d flushed", started, frames_sent_pulses[4], flushed_pulses[4]);
-      check("flush: every started frame is sent or counted flushed", frames_sent_pulses[4] + flushed_pulses[4] == started && flushed_pulses[4] > 0);
-      expected_head[4] = expected_tail[4];
-      ignore_channel[4] = 1'b0;
+      $display("  %0d frames started on channel %0d: %0d sent, %0d flushed", started, LAST_PAYLOAD,
+               frames_sent_pulses[LAST_PAYLOAD], flushed_pulses[LAST_PAYLOAD]);
+      check("flush: every started frame is sent or counted flushed",
+            frames_sent_pulses[LAST_PAYLOAD] + flushed_pulses[LAST_PAYLOAD] == started && flushed_pulses[LAST_PAYLOAD] > 0);
+      expected_head[LAST_PAYLOAD] = expected_tail[LAST_PAYLOAD];
+      ignore_channel[LAST_PAYLOAD] = 1'b0;
       clear_results();
-      for (int i = 0; i < 10; i++) queue_frame(4, $urandom_range(4, 128), 1);
+      for (int i = 0; i < 10; i++) queue_frame(LAST_PAYLOAD, $urandom_range(4, 128), 1);
       wait_drained(400000);
-      check("flush: channel carries frames again after it returns", good[4] == 10 && mismatches[4] == 0 && residue_errors[4] == 0);
+      check("flush: channel carries frames again after it returns",
+            good[LAST_PAYLOAD] == 10 && mismatches[LAST_PAYLOAD] == 0 && residue_errors[LAST_PAYLOAD] == 0);
     end
+
+    // a second cell held back after its first beat starves the engine, which aborts the frame
+    $display("engine underrun on a late second cell");
+    foreach (owner[k]) owner[k] = LAST_PAYLOAD;
+    set_calendar(owner);
+    clear_results();
+    ignore_channel[LAST_PAYLOAD] = 1'b1;
+    stall_second = 300;
+    queue_frame(LAST_PAYLOAD, 128, 1);
+    repeat (1500) @(posedge clk);
+    check("underrun: the frame goes out as an abort", aborts[LAST_PAYLOAD] == 1);
+    check("underrun: counted once as flushed, not as sent",
+          flushed_pulses[LAST_PAYLOAD] == 1 && frames_sent_pulses[LAST_PAYLOAD] == 0);
+    check("underrun: both credits come back", credits[LAST_PAYLOAD] == 2);
+
+    // the channel loses its slots while the aborted frame still waits for its rest
+    $display("engine underrun, then the channel loses its slots");
+    expected_head[LAST_PAYLOAD] = expected_tail[LAST_PAYLOAD];
+    clear_results();
+    stall_second = 3 * FRAME_WORDS;
+    queue_frame(LAST_PAYLOAD, 128, 1);
+    repeat (1500) @(posedge clk);
+    check("underrun before flush: one flushed pulse at the abort", flushed_pulses[LAST_PAYLOAD] == 1);
+    foreach (owner[k]) owner[k] = 0;
+    set_calendar(owner);
+    while (send_hold > 0) @(posedge clk);
+    repeat (1500) @(posedge clk);
+    check("underrun before flush: the flush does not count the frame again",
+          flushed_pulses[LAST_PAYLOAD] == 1 && frames_sent_pulses[LAST_PAYLOAD] == 0);
+    check("underrun before flush: both credits come back", credits[LAST_PAYLOAD] == 2);
+    stall_second = 0;
+    expected_head[LAST_PAYLOAD] = expected_tail[LAST_PAYLOAD];
+    ignore_channel[LAST_PAYLOAD] = 1'b0;
+    foreach (owner[k]) owner[k] = LAST_PAYLOAD;
+    set_calendar(owner);
+    clear_results();
+    for (int i = 0; i < 5; i++) queue_frame(LAST_PAYLOAD, $urandom_range(4, 128), 1);
+    wait_drained(400000);
+    report("after the underruns", 5);
 
     // frame mark and its stamp
     $display("frame mark");
