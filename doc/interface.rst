@@ -834,7 +834,8 @@ by 4. Per-channel counters of a channel *c* not below ``CHANNELS`` read 0.
      - TX_FLUSHED[*c*]
      - CNT
      - 0
-     - frames flushed because the channel lost its last transmit slot
+     - frames flushed because the channel lost its last transmit slot, or
+       aborted because their data ran out
    * - 0x100 + 4\ *k*
      - RX_CAL[*k*]
      - RW

@@ -307,8 +307,10 @@ receive engine closes a frame as bad for any of these causes:
   which the change takes effect
 
 A frame that cannot get a cell in its channel's receive ring is dropped and
-counted separately (see Cells). Transmit never runs out of data in a frame,
-because of the start rule under Cells, so it never sends an abort.
+counted separately (see Cells). The start rule under Cells and the switch's
+pacing of transmit cells keep data ahead of the line, so transmit is not
+expected to run out of data in a frame. If it ever does, it sends an abort,
+discards the rest of the frame and counts it in TX_FLUSHED.
 
 
 Cells
