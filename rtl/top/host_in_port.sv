@@ -29,6 +29,8 @@ module host_in_port
   input  logic               response_valid,
   input  logic               response_admitted,
   input  logic [6:0]         response_cell,
+  output logic               trim_valid,
+  output logic [4:0]         trim_queue,
 
   output logic               window_request,
   output logic [7:0]         window_address,
@@ -49,6 +51,7 @@ module host_in_port
   logic        cell_start;
   logic        cell_end;
   logic        oversize;
+  logic        runt;
   logic [2:0]  keep_count;
   logic [6:0]  cell_bytes;
   logic [4:0]  destination_queue;
@@ -99,6 +102,9 @@ module host_in_port
   assign keep_count = 3'(keep[3]) + 3'(keep[2]) + 3'(keep[1]) + 3'(keep[0]);
   assign cell_bytes = last ? {1'b0, frame_beat[3:0], 2'b00} + 7'(keep_count) : 7'd64;
 
+  // A frame of one partial beat is under 4 bytes, so it is admitted and then dropped as bad
+  assign runt = frame_beat == 6'd0 && last && keep_count != 3'd4;
+
   // route by tdest
   assign destination_queue = (destination_port == 3'd4) ? 5'd28
                              : 5'({destination_port, 3'd0} - {2'd0, destination_port}) + 5'(destination_channel);
@@ -118,6 +124,7 @@ module host_in_port
     .beat_first         (frame_beat == 6'd0),
     .beat_error         (oversize),
     .beat_final         (last),
+    .beat_good          (!runt),
     .beat_bytes         (cell_bytes),
     .beat_channel       (3'd0),
     .beat_queue         (destination_queue),
@@ -137,6 +144,8 @@ module host_in_port
     .response_valid     (response_valid),
     .response_admitted  (response_admitted),
     .response_cell      (response_cell),
+    .trim_valid         (trim_valid),
+    .trim_queue         (trim_queue),
     .window_request     (window_request),
     .window_address     (window_address),
     .window_mask        (window_mask),

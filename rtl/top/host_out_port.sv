@@ -37,6 +37,7 @@ module host_out_port (
 );
 
   localparam logic [3:0] CLIENT = 4'd9;
+  localparam int HOLD_DEPTH = 16;
 
   // cell being read
   logic              cur_valid;
@@ -47,31 +48,49 @@ module host_out_port (
   logic              frame_open;
   logic [5:0]        frame_tid;
   logic              pop_busy;
-  logic              hold_valid;
-  logic              hold_wait_pop;
-  logic              hold_wait_grant;
-  logic [6:0]        hold_cell;
-  logic              window_last;
+  logic [6:0]        pop_cell;
+
+  // cells taken off the queue and not yet sent
+  logic [HOLD_DEPTH-1:0][6:0] hold_cell;
+  logic [3:0]        hold_write;
+  logic [3:0]        hold_read;
+  logic [4:0]        hold_count;
+  logic [4:0]        sent_pending;
+  logic              release_cell;
 
   // half-cell buffers
   logic [1:0]            h_used;
   logic [1:0][3:0]       h_ready;
   logic [1:0][2:0]       h_last_beat;
   logic [1:0]            h_end_frame;
+  logic [1:0]            h_end_cell;
   logic [1:0][3:0]       h_keep;
   logic [1:0][5:0]       h_tid;
   logic [1:0][3:0][63:0] buffer;
   logic                  write_half;
   logic                  fill_half;
+  logic [3:0]            fill_delay;
   logic                  read_half;
   logic [2:0]            out_beat;
 
   logic              decide;
   logic              last_half;
+  logic [3:0]        credit;
+  logic              send;
+  logic              send_valid;
+  logic [31:0]       send_data;
+  logic [3:0]        send_keep;
+  logic              send_last;
+  logic [5:0]        send_tid;
+  logic              send_cell_end;
+  logic              slot_free;
+  logic              slot_return;
+  logic              cell_sent;
+  logic              cell_return;
+  logic              pin_frame_sent;
   logic [3:0]        mask;
   logic [2:0]        half_last_beat;
   logic [3:0]        keep;
-  logic              advance;
   logic              beat_ready;
   logic              beat_is_last;
   logic [63:0]       out_word;
@@ -101,72 +120,74 @@ module host_out_port (
     endcase
   end
 
+  // Free a cell only after its last beat has left the port, so that a cell
+  // waiting for host_out_tready still counts against the host queue limit.
+  assign release_cell = sent_pending != 5'd0 && hold_count != 5'd0;
+
   // take cells off the host queue and read them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cur_valid       <= 1'b0;
-      cur_cell        <= 7'd0;
-      cur_bytes       <= 6'd0;
-      cur_final       <= 1'b0;
-      cur_half        <= 1'b0;
-      frame_open      <= 1'b0;
-      frame_tid       <= 6'd0;
-      pop_valid       <= 1'b0;
-      pop_busy        <= 1'b0;
-      hold_valid      <= 1'b0;
-      hold_wait_pop   <= 1'b0;
-      hold_wait_grant <= 1'b0;
-      hold_cell       <= 7'd0;
-      window_request  <= 1'b0;
-      window_address  <= 8'd0;
-      window_mask     <= 4'd0;
-      window_last     <= 1'b0;
-      free_valid      <= 1'b0;
-      free_cell       <= 7'd0;
-      write_half      <= 1'b0;
-      fill_half       <= 1'b0;
-      h_used          <= 2'd0;
-      h_ready         <= '0;
-      h_last_beat     <= '0;
-      h_end_frame     <= 2'd0;
-      h_keep          <= '0;
-      h_tid           <= '0;
-      read_half       <= 1'b0;
-      out_beat        <= 3'd0;
+      cur_valid      <= 1'b0;
+      cur_cell       <= 7'd0;
+      cur_bytes      <= 6'd0;
+      cur_final      <= 1'b0;
+      cur_half       <= 1'b0;
+      frame_open     <= 1'b0;
+      frame_tid      <= 6'd0;
+      pop_valid      <= 1'b0;
+      pop_busy       <= 1'b0;
+      pop_cell       <= 7'd0;
+      hold_write     <= 4'd0;
+      hold_read      <= 4'd0;
+      hold_count     <= 5'd0;
+      sent_pending   <= 5'd0;
+      window_request <= 1'b0;
+      window_address <= 8'd0;
+      window_mask    <= 4'd0;
+      free_valid     <= 1'b0;
+      free_cell      <= 7'd0;
+      write_half     <= 1'b0;
+      fill_half      <= 1'b0;
+      h_used         <= 2'd0;
+      h_ready        <= '0;
+      h_last_beat    <= '0;
+      h_end_frame    <= 2'd0;
+      h_end_cell     <= 2'd0;
+      h_keep         <= '0;
+      h_tid          <= '0;
+      read_half      <= 1'b0;
+      out_beat       <= 3'd0;
     end else begin
       window_request <= 1'b0;
       free_valid     <= 1'b0;
 
+      // hold popped cells until they are sent
       if (pop_accept) begin
         pop_valid <= 1'b0;
       end
       if (pop_done) begin
-        pop_busy      <= 1'b0;
-        hold_wait_pop <= 1'b0;
+        pop_busy   <= 1'b0;
+        hold_write <= hold_write + 4'd1;
       end
-      if (window_grant && window_last) begin
-        hold_wait_grant <= 1'b0;
-      end
-      if (hold_valid && !hold_wait_pop && !hold_wait_grant) begin
-        hold_valid <= 1'b0;
+      hold_count   <= hold_count + 5'(pop_done) - 5'(release_cell);
+      sent_pending <= sent_pending + 5'(cell_return) - 5'(release_cell);
+      if (release_cell) begin
+        hold_read  <= hold_read + 4'd1;
         free_valid <= 1'b1;
-        free_cell  <= hold_cell;
+        free_cell  <= hold_cell[hold_read];
       end
 
       // load the head cell
-      if (!cur_valid && queue_valid && !pop_busy && !hold_valid) begin
-        cur_valid       <= 1'b1;
-        cur_cell        <= head_cell;
-        cur_bytes       <= head_bytes;
-        cur_final       <= head_final;
-        cur_half        <= 1'b0;
-        frame_open      <= !head_final;
-        pop_valid       <= 1'b1;
-        pop_busy        <= 1'b1;
-        hold_valid      <= 1'b1;
-        hold_wait_pop   <= 1'b1;
-        hold_wait_grant <= 1'b1;
-        hold_cell       <= head_cell;
+      if (!cur_valid && queue_valid && !pop_busy && hold_count < 5'(HOLD_DEPTH - 1)) begin
+        cur_valid  <= 1'b1;
+        cur_cell   <= head_cell;
+        cur_bytes  <= head_bytes;
+        cur_final  <= head_final;
+        cur_half   <= 1'b0;
+        frame_open <= !head_final;
+        pop_valid  <= 1'b1;
+        pop_busy   <= 1'b1;
+        pop_cell   <= head_cell;
         if (!frame_open) begin
           frame_tid <= head_source;
         end
@@ -177,11 +198,11 @@ module host_out_port (
         window_request          <= 1'b1;
         window_address          <= {cur_cell, cur_half};
         window_mask             <= mask;
-        window_last             <= last_half;
         h_used[write_half]      <= 1'b1;
         h_ready[write_half]     <= 4'd0;
         h_last_beat[write_half] <= half_last_beat;
         h_end_frame[write_half] <= last_half && cur_final;
+        h_end_cell[write_half]  <= last_half;
         h_keep[write_half]      <= (last_half && cur_final) ? keep : 4'b1111;
         h_tid[write_half]       <= frame_tid;
         fill_half               <= write_half;
@@ -195,12 +216,12 @@ module host_out_port (
       // mark words as they arrive
       for (int b = 0; b < 4; b++) begin
         if (read_valid[b] && read_client[b] == CLIENT) begin
-          h_ready[fill_half][b] <= 1'b1;
+          h_ready[fill_delay[3]][b] <= 1'b1;
         end
       end
 
       // release a half once its last beat is out
-      if (advance && beat_ready) begin
+      if (send) begin
         out_beat <= beat_is_last ? 3'd0 : out_beat + 3'd1;
         if (beat_is_last) begin
           h_used[read_half] <= 1'b0;
@@ -210,42 +231,82 @@ module host_out_port (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (pop_done) begin
+      hold_cell[hold_write] <= pop_cell;
+    end
+  end
+
   assign pop_queue  = 5'd28;
   assign free_queue = 5'd28;
+
+  // The owned window is always granted, so the words of a window arrive
+  // five to eight cycles after its half is chosen. Follow the half that far.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_delay <= 4'd0;
+    end else begin
+      fill_delay <= {fill_delay[2:0], fill_half};
+    end
+  end
 
   // catch read data for the host
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (read_valid[b] && read_client[b] == CLIENT) begin
-        buffer[fill_half][b] <= read_data[b];
+        buffer[fill_delay[3]][b] <= read_data[b];
       end
     end
   end
 
-  // drive the stream from an output register
-  assign advance      = !host_out_tvalid || host_out_tready;
+  // send beats to the pins against free slots there
   assign beat_ready   = h_used[read_half] && h_ready[read_half][out_beat[2:1]];
   assign beat_is_last = out_beat == h_last_beat[read_half];
   assign out_word     = buffer[read_half][out_beat[2:1]];
+  assign send         = beat_ready && credit != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_out_tvalid <= 1'b0;
-      host_out_tdata  <= 32'd0;
-      host_out_tkeep  <= 4'd0;
-      host_out_tlast  <= 1'b0;
-      host_out_tid    <= 6'd0;
-      frame_sent      <= 1'b0;
+      credit      <= 4'd8;
+      send_valid  <= 1'b0;
+      slot_return <= 1'b0;
+      cell_return <= 1'b0;
+      frame_sent  <= 1'b0;
     end else begin
-      frame_sent <= host_out_tvalid && host_out_tready && host_out_tlast;
-      if (advance) begin
-        host_out_tvalid <= beat_ready;
-        host_out_tdata  <= out_beat[0] ? out_word[31:0] : out_word[63:32];
-        host_out_tkeep  <= (beat_is_last && h_end_frame[read_half]) ? h_keep[read_half] : 4'b1111;
-        host_out_tlast  <= beat_is_last && h_end_frame[read_half];
-        host_out_tid    <= h_tid[read_half];
-      end
+      credit      <= credit - 4'(send) + 4'(slot_return);
+      send_valid  <= send;
+      slot_return <= slot_free;
+      cell_return <= cell_sent;
+      frame_sent  <= pin_frame_sent;
     end
   end
+
+  always_ff @(posedge clk) begin
+    send_data     <= out_beat[0] ? out_word[31:0] : out_word[63:32];
+    send_keep     <= (beat_is_last && h_end_frame[read_half]) ? h_keep[read_half] : 4'b1111;
+    send_last     <= beat_is_last && h_end_frame[read_half];
+    send_tid      <= h_tid[read_half];
+    send_cell_end <= beat_is_last && h_end_cell[read_half];
+  end
+
+  switch_host_pins u_pins (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .beat_valid      (send_valid),
+    .beat_data       (send_data),
+    .beat_keep       (send_keep),
+    .beat_last       (send_last),
+    .beat_tid        (send_tid),
+    .beat_cell_end   (send_cell_end),
+    .slot_free       (slot_free),
+    .cell_sent       (cell_sent),
+    .frame_sent      (pin_frame_sent),
+    .host_out_tdata  (host_out_tdata),
+    .host_out_tkeep  (host_out_tkeep),
+    .host_out_tlast  (host_out_tlast),
+    .host_out_tid    (host_out_tid),
+    .host_out_tvalid (host_out_tvalid),
+    .host_out_tready (host_out_tready)
+  );
 
 endmodule

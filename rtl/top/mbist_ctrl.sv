@@ -6,6 +6,7 @@ module mbist_ctrl (
 
   input  logic        start_level,
   input  logic        clear_level,
+  input  logic        stop,
 
   output logic        bist_hold,
   output logic        bist_en,
@@ -93,9 +94,9 @@ module mbist_ctrl (
     end
   end
 
-  assign start_rise = start_sync & ~start_prev;
+  assign start_rise = start_sync & ~start_prev & ~stop;
   assign clear_rise = clear_sync & ~clear_prev;
-  assign abort      = ~start_sync;
+  assign abort      = ~start_sync | stop;
 
   // decode the March C- step
   assign descending   = (element == 3'd3) | (element == 3'd4);
@@ -217,7 +218,7 @@ module mbist_ctrl (
       bist_pattern <= 1'b0;
       bist_clear   <= 1'b0;
     end else begin
-      bist_hold    <= (state != IDLE) & (state != SETTLE);
+      bist_hold    <= ((state != IDLE) & (state != SETTLE)) | (bist_hold & stop);
       bist_en      <= (state == ENTER) | (state == MARCH) | (state == LEAVE);
       bist_men     <= (state == MARCH) & ~abort;
       bist_wen     <= (state == MARCH) & ~abort & op_write;

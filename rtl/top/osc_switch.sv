@@ -3,6 +3,8 @@
 module osc_switch (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               bist_hold,
+  input  logic               test_mode,
 
   input  logic [3:0]         rxq_valid,
   input  logic [3:0][31:0]   rxq_data,
@@ -73,6 +75,9 @@ module osc_switch (
   logic [3:0][63:0]   ram_dout;
   logic [3:0]         read_valid;
   logic [3:0][3:0]    read_client;
+  logic [3:0]         read_valid_q;
+  logic [3:0][3:0]    read_client_q;
+  logic [3:0][63:0]   read_data_q;
 
   // queue manager requests
   logic [4:0]         request_valid;
@@ -89,6 +94,8 @@ module osc_switch (
   logic [4:0]         response_valid;
   logic               response_admitted;
   logic [6:0]         response_cell;
+  logic [4:0]         trim_valid;
+  logic [4:0][4:0]    trim_queue;
   logic [4:0]         pop_valid;
   logic [4:0][4:0]    pop_queue;
   logic [4:0]         pop_accept;
@@ -125,13 +132,32 @@ module osc_switch (
   logic [7:0]         bist_addr_1;
   logic               bist_pattern_1;
   logic               bist_clear_1;
-  logic               bist_en_2;
-  logic               bist_men_2;
-  logic               bist_wen_2;
-  logic               bist_ren_2;
-  logic [7:0]         bist_addr_2;
-  logic               bist_pattern_2;
-  logic               bist_clear_2;
+  logic [3:0]         bist_en_2;
+  logic [3:0]         bist_men_2;
+  logic [3:0]         bist_wen_2;
+  logic [3:0]         bist_ren_2;
+  logic [3:0][7:0]    bist_addr_2;
+  logic [3:0]         bist_pattern_2;
+  logic [3:0]         bist_clear_2;
+
+  // datapath reset
+  logic               hold_port;
+  logic               datapath_run;
+  logic               datapath_rst_n;
+
+  // Hold the datapath in reset during a memory test
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_port    <= 1'b1;
+      datapath_run <= 1'b0;
+    end else begin
+      hold_port    <= bist_hold;
+      datapath_run <= ~hold_port;
+    end
+  end
+
+  // Scan drives the datapath reset from the pin, like the synchronizer bypass
+  assign datapath_rst_n = test_mode ? rst_n : datapath_run;
 
   // degree ports
   for (genvar d = 0; d < 4; d++) begin : g_degree
@@ -139,7 +165,7 @@ module osc_switch (
       .PORT (3'(d))
     ) u_ingress (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (datapath_rst_n),
       .rxq_valid          (rxq_valid[d]),
       .rxq_data           (rxq_data[d]),
       .rxq_channel        (rxq_channel[d]),
@@ -166,6 +192,8 @@ module osc_switch (
       .response_valid     (response_valid[d]),
       .response_admitted  (response_admitted),
       .response_cell      (response_cell),
+      .trim_valid         (trim_valid[d]),
+      .trim_queue         (trim_queue[d]),
       .window_request     (window_request[d]),
       .window_address     (window_address[d]),
       .window_mask        (window_mask[d]),
@@ -177,7 +205,7 @@ module osc_switch (
       .PORT (2'(d))
     ) u_egress (
       .clk                 (clk),
-      .rst_n               (rst_n),
+      .rst_n               (datapath_rst_n),
       .phase               (phase[2:0]),
       .queue_valid         (queue_valid[7*d +: 7]),
       .head_cell           (head_cell[7*d +: 7]),
@@ -195,9 +223,9 @@ module osc_switch (
       .window_address      (window_address[5+d]),
       .window_mask         (window_mask[5+d]),
       .window_grant        (window_grant[5+d]),
-      .read_valid          (read_valid),
-      .read_client         (read_client),
-      .read_data           (ram_dout),
+      .read_valid          (read_valid_q),
+      .read_client         (read_client_q),
+      .read_data           (read_data_q),
       .txq_valid           (txq_valid[d]),
       .txq_data            (txq_data[d]),
       .txq_channel         (txq_channel[d]),
@@ -214,7 +242,7 @@ module osc_switch (
   // host ports
   host_in_port u_host_in (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (datapath_rst_n),
     .host_in_tdata      (host_in_tdata),
     .host_in_tkeep      (host_in_tkeep),
     .host_in_tlast      (host_in_tlast),
@@ -236,6 +264,8 @@ module osc_switch (
     .response_valid     (response_valid[4]),
     .response_admitted  (response_admitted),
     .response_cell      (response_cell),
+    .trim_valid         (trim_valid[4]),
+    .trim_queue         (trim_queue[4]),
     .window_request     (window_request[4]),
     .window_address     (window_address[4]),
     .window_mask        (window_mask[4]),
@@ -245,7 +275,7 @@ module osc_switch (
 
   host_out_port u_host_out (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (datapath_rst_n),
     .phase           (phase),
     .queue_valid     (queue_valid[28]),
     .head_cell       (head_cell[28]),
@@ -263,9 +293,9 @@ module osc_switch (
     .window_address  (window_address[9]),
     .window_mask     (window_mask[9]),
     .window_grant    (window_grant[9]),
-    .read_valid      (read_valid),
-    .read_client     (read_client),
-    .read_data       (ram_dout),
+    .read_valid      (read_valid_q),
+    .read_client     (read_client_q),
+    .read_data       (read_data_q),
     .host_out_tdata  (host_out_tdata),
     .host_out_tkeep  (host_out_tkeep),
     .host_out_tlast  (host_out_tlast),
@@ -277,7 +307,7 @@ module osc_switch (
 
   queue_manager u_queue_manager (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (datapath_rst_n),
     .ingress_valid      (request_valid),
     .ingress_type       (request_type),
     .ingress_queue      (request_queue),
@@ -292,6 +322,8 @@ module osc_switch (
     .response_valid     (response_valid),
     .response_admitted  (response_admitted),
     .response_cell      (response_cell),
+    .trim_valid         (trim_valid),
+    .trim_queue         (trim_queue),
     .pop_valid          (pop_valid),
     .pop_queue          (pop_queue),
     .pop_accept         (pop_accept),
@@ -315,7 +347,7 @@ module osc_switch (
 
   switch_regs u_regs (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (datapath_rst_n),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -341,7 +373,7 @@ module osc_switch (
 
   switch_bank_scheduler u_scheduler (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (datapath_rst_n),
     .phase       (phase),
     .request     (window_request),
     .address     (window_address),
@@ -357,102 +389,131 @@ module osc_switch (
     .read_client (read_client)
   );
 
-  // Stage the BIST command twice without a reset: rst_n is held low for the
-  // whole test, and the stages follow the controller's reset within two
-  // cycles.
-  always_ff @(posedge clk) begin
-    bist_en_1      <= bist_en;
-    bist_men_1     <= bist_men;
-    bist_wen_1     <= bist_wen;
-    bist_ren_1     <= bist_ren;
-    bist_addr_1    <= bist_addr;
-    bist_pattern_1 <= bist_pattern;
-    bist_clear_1   <= bist_clear;
-    bist_en_2      <= bist_en_1;
-    bist_men_2     <= bist_men_1;
-    bist_wen_2     <= bist_wen_1;
-    bist_ren_2     <= bist_ren_1;
-    bist_addr_2    <= bist_addr_1;
-    bist_pattern_2 <= bist_pattern_1;
-    bist_clear_2   <= bist_clear_1;
+  // Stage the read data once between the buffer SRAMs and the egresses,
+  // because bank 0 and the easternmost egress are a band length apart.
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      read_valid_q  <= 4'd0;
+      read_client_q <= '0;
+    end else begin
+      read_valid_q  <= read_valid;
+      read_client_q <= read_client;
+    end
   end
 
-  // Leave the wrappers' reset released, because rst_n also falls for a BIST
-  // hold and would clear the fail flags that the test sets; bist_clear
-  // clears them instead.
+  always_ff @(posedge clk) begin
+    read_data_q <= ram_dout;
+  end
+
+  // stage the BIST command, the last stage once per wrapper
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_1    <= 1'b0;
+      bist_men_1   <= 1'b0;
+      bist_wen_1   <= 1'b0;
+      bist_ren_1   <= 1'b0;
+      bist_clear_1 <= 1'b0;
+      bist_en_2    <= '0;
+      bist_men_2   <= '0;
+      bist_wen_2   <= '0;
+      bist_ren_2   <= '0;
+      bist_clear_2 <= '0;
+    end else begin
+      bist_en_1    <= bist_en;
+      bist_men_1   <= bist_men;
+      bist_wen_1   <= bist_wen;
+      bist_ren_1   <= bist_ren;
+      bist_clear_1 <= bist_clear;
+      bist_en_2    <= {4{bist_en_1}};
+      bist_men_2   <= {4{bist_men_1}};
+      bist_wen_2   <= {4{bist_wen_1}};
+      bist_ren_2   <= {4{bist_ren_1}};
+      bist_clear_2 <= {4{bist_clear_1}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_1    <= bist_addr;
+    bist_pattern_1 <= bist_pattern;
+    bist_addr_2    <= {4{bist_addr_1}};
+    bist_pattern_2 <= {4{bist_pattern_1}};
+  end
+
+  // The wrappers take the core reset, never the datapath reset, so that a
+  // test's fail flags survive the hold that the test itself raises.
   sram_256x64 u_buf_ram0 (
     .clk          (clk),
-    .rst_n        (1'b1),
+    .rst_n        (rst_n),
     .men          (ram_men[0]),
     .wen          (ram_wen[0]),
     .ren          (ram_ren[0]),
     .addr         (ram_addr[0]),
     .din          (ram_din[0]),
     .dout         (ram_dout[0]),
-    .bist_en      (bist_en_2),
-    .bist_men     (bist_men_2),
-    .bist_wen     (bist_wen_2),
-    .bist_ren     (bist_ren_2),
-    .bist_addr    (bist_addr_2),
-    .bist_pattern (bist_pattern_2),
-    .bist_clear   (bist_clear_2),
+    .bist_en      (bist_en_2[0]),
+    .bist_men     (bist_men_2[0]),
+    .bist_wen     (bist_wen_2[0]),
+    .bist_ren     (bist_ren_2[0]),
+    .bist_addr    (bist_addr_2[0]),
+    .bist_pattern (bist_pattern_2[0]),
+    .bist_clear   (bist_clear_2[0]),
     .bist_fail    (bist_fail[0])
   );
 
   sram_256x64 u_buf_ram1 (
     .clk          (clk),
-    .rst_n        (1'b1),
+    .rst_n        (rst_n),
     .men          (ram_men[1]),
     .wen          (ram_wen[1]),
     .ren          (ram_ren[1]),
     .addr         (ram_addr[1]),
     .din          (ram_din[1]),
     .dout         (ram_dout[1]),
-    .bist_en      (bist_en_2),
-    .bist_men     (bist_men_2),
-    .bist_wen     (bist_wen_2),
-    .bist_ren     (bist_ren_2),
-    .bist_addr    (bist_addr_2),
-    .bist_pattern (bist_pattern_2),
-    .bist_clear   (bist_clear_2),
+    .bist_en      (bist_en_2[1]),
+    .bist_men     (bist_men_2[1]),
+    .bist_wen     (bist_wen_2[1]),
+    .bist_ren     (bist_ren_2[1]),
+    .bist_addr    (bist_addr_2[1]),
+    .bist_pattern (bist_pattern_2[1]),
+    .bist_clear   (bist_clear_2[1]),
     .bist_fail    (bist_fail[1])
   );
 
   sram_256x64 u_buf_ram2 (
     .clk          (clk),
-    .rst_n        (1'b1),
+    .rst_n        (rst_n),
     .men          (ram_men[2]),
     .wen          (ram_wen[2]),
     .ren          (ram_ren[2]),
     .addr         (ram_addr[2]),
     .din          (ram_din[2]),
     .dout         (ram_dout[2]),
-    .bist_en      (bist_en_2),
-    .bist_men     (bist_men_2),
-    .bist_wen     (bist_wen_2),
-    .bist_ren     (bist_ren_2),
-    .bist_addr    (bist_addr_2),
-    .bist_pattern (bist_pattern_2),
-    .bist_clear   (bist_clear_2),
+    .bist_en      (bist_en_2[2]),
+    .bist_men     (bist_men_2[2]),
+    .bist_wen     (bist_wen_2[2]),
+    .bist_ren     (bist_ren_2[2]),
+    .bist_addr    (bist_addr_2[2]),
+    .bist_pattern (bist_pattern_2[2]),
+    .bist_clear   (bist_clear_2[2]),
     .bist_fail    (bist_fail[2])
   );
 
   sram_256x64 u_buf_ram3 (
     .clk          (clk),
-    .rst_n        (1'b1),
+    .rst_n        (rst_n),
     .men          (ram_men[3]),
     .wen          (ram_wen[3]),
     .ren          (ram_ren[3]),
     .addr         (ram_addr[3]),
     .din          (ram_din[3]),
     .dout         (ram_dout[3]),
-    .bist_en      (bist_en_2),
-    .bist_men     (bist_men_2),
-    .bist_wen     (bist_wen_2),
-    .bist_ren     (bist_ren_2),
-    .bist_addr    (bist_addr_2),
-    .bist_pattern (bist_pattern_2),
-    .bist_clear   (bist_clear_2),
+    .bist_en      (bist_en_2[3]),
+    .bist_men     (bist_men_2[3]),
+    .bist_wen     (bist_wen_2[3]),
+    .bist_ren     (bist_ren_2[3]),
+    .bist_addr    (bist_addr_2[3]),
+    .bist_pattern (bist_pattern_2[3]),
+    .bist_clear   (bist_clear_2[3]),
     .bist_fail    (bist_fail[3])
   );
 

@@ -85,6 +85,9 @@ module pointsman_osc (
   logic [3:0]       partition_rst_n;
   logic [3:0]       partition_hold;
   logic             switch_rst_n;
+  logic             switch_hold;
+  logic             bist_rst_n;
+  logic             bist_stop;
   logic             partition_ready;
   logic             switch_ready;
 
@@ -184,6 +187,9 @@ module pointsman_osc (
     .partition_rst_n (partition_rst_n),
     .partition_hold  (partition_hold),
     .switch_rst_n    (switch_rst_n),
+    .switch_hold     (switch_hold),
+    .bist_rst_n      (bist_rst_n),
+    .bist_stop       (bist_stop),
     .partition_ready (partition_ready),
     .switch_ready    (switch_ready)
   );
@@ -311,9 +317,10 @@ module pointsman_osc (
 
   mbist_ctrl u_mbist_ctrl (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (bist_rst_n),
     .start_level  (bist_start),
     .clear_level  (bist_clear_level),
+    .stop         (bist_stop),
     .bist_hold    (bist_hold),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
@@ -543,6 +550,8 @@ module pointsman_osc (
   osc_switch u_switch (
     .clk                 (clk),
     .rst_n               (switch_rst_n),
+    .bist_hold           (switch_hold),
+    .test_mode           (test_mode),
     .rxq_valid           (rxq_valid),
     .rxq_data            (rxq_data),
     .rxq_channel         (rxq_channel),

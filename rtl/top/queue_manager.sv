@@ -18,6 +18,8 @@ module queue_manager (
   output logic [4:0]        response_valid,
   output logic              response_admitted,
   output logic [6:0]        response_cell,
+  input  logic [4:0]        trim_valid,
+  input  logic [4:0][4:0]   trim_queue,
 
   input  logic [4:0]        pop_valid,
   input  logic [4:0][4:0]   pop_queue,
@@ -92,6 +94,18 @@ module queue_manager (
   logic [6:0]          candidate;
   logic [7:0]          search;
 
+  // request slots
+  logic [4:0]          slot_valid;
+  logic [4:0][1:0]     slot_type;
+  logic [4:0][4:0]     slot_queue;
+  logic [4:0]          slot_route;
+  logic [4:0][6:0]     slot_first_cell;
+  logic [4:0][6:0]     slot_last_cell;
+  logic [4:0]          slot_two;
+  logic [4:0]          slot_good;
+  logic [4:0][5:0]     slot_bytes;
+  logic [4:0][5:0]     slot_source;
+
   // stage A
   logic [4:0]          needs_cell;
   logic [4:0]          eligible;
@@ -119,6 +133,7 @@ module queue_manager (
   logic                b_room;
   logic                b_cells_ok;
   logic                b_same_queue;
+  logic                c_admit;
 
   // stage C
   logic                c_valid;
@@ -165,36 +180,78 @@ module queue_manager (
   // frees
   logic [127:0]        free_set;
   logic [127:0]        free_clear;
-  logic [2:0]          free_total;
+  logic [3:0]          free_total;
+  logic [4:0]          trim_pulse;
+  logic [4:0][4:0]     trim_target;
 
-  // choose an ingress request, one per cycle
-  assign cells_in_flight = 2'(b_valid && (b_type != FINAL)) + 2'(c_valid && c_type != FINAL);
+  // Take each port's request into a slot of its own. The ports sit along
+  // the whole switch band, so only registers cross it in either direction.
+  assign ingress_accept = ~slot_valid;
 
-  always_comb begin
-    for (int p = 0; p < 5; p++) begin
-      needs_cell[p] = ingress_type[p] != FINAL;
-    end
-    eligible = ingress_valid & ~(needs_cell & {5{spare_count <= 3'(cells_in_flight)}});
-  end
-
-  always_comb begin
-    pick       = 5'd0;
-    pick_valid = 1'b0;
-    pick_port  = 3'd0;
-    for (int k = 0; k < 5; k++) begin
-      logic [3:0] sum;
-      logic [2:0] index;
-      sum   = {1'b0, rr_pointer} + 4'(k);
-      index = (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
-      if (!pick_valid && eligible[index]) begin
-        pick_valid  = 1'b1;
-        pick[index] = 1'b1;
-        pick_port   = index;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 5'd0;
+      slot_type  <= '0;
+      slot_queue <= '0;
+      slot_route <= 5'd0;
+    end else begin
+      for (int p = 0; p < 5; p++) begin
+        if (pick[p]) begin
+          slot_valid[p] <= 1'b0;
+        end else if (ingress_valid[p] && !slot_valid[p]) begin
+          slot_valid[p] <= 1'b1;
+          slot_type[p]  <= ingress_type[p];
+          slot_queue[p] <= ingress_queue[p];
+          slot_route[p] <= ingress_route[p];
+        end
       end
     end
   end
 
-  assign ingress_accept = pick;
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (ingress_valid[p] && !slot_valid[p]) begin
+        slot_first_cell[p] <= ingress_first_cell[p];
+        slot_last_cell[p]  <= ingress_last_cell[p];
+        slot_two[p]        <= ingress_two[p];
+        slot_good[p]       <= ingress_good[p];
+        slot_bytes[p]      <= ingress_bytes[p];
+        slot_source[p]     <= ingress_source[p];
+      end
+    end
+  end
+
+  // choose a request, one per cycle
+  assign cells_in_flight = 2'(b_valid && !b_type[1]) + 2'(c_valid && !c_type[1]);
+
+  always_comb begin
+    for (int p = 0; p < 5; p++) begin
+      needs_cell[p] = !slot_type[p][1];
+    end
+    eligible = slot_valid & ~(needs_cell & {5{spare_count <= 3'(cells_in_flight)}});
+  end
+
+  // The host port carries 32 bits a cycle against 16 from a degree, so its
+  // requests go first and the degrees share the rest in round robin.
+  always_comb begin
+    pick       = 5'd0;
+    pick_valid = 1'b0;
+    pick_port  = 3'd0;
+    if (eligible[4]) begin
+      pick_valid = 1'b1;
+      pick[4]    = 1'b1;
+      pick_port  = 3'd4;
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] index;
+      index = rr_pointer[1:0] + 2'(k);
+      if (!pick_valid && eligible[index]) begin
+        pick_valid  = 1'b1;
+        pick[index] = 1'b1;
+        pick_port   = {1'b0, index};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,13 +265,15 @@ module queue_manager (
     end else begin
       b_valid <= pick_valid;
       if (pick_valid) begin
-        rr_pointer <= (pick_port == 3'd4) ? 3'd0 : pick_port + 3'd1;
+        if (pick_port != 3'd4) begin
+          rr_pointer <= {1'b0, pick_port[1:0] + 2'd1};
+        end
         b_port     <= pick_port;
-        b_type     <= ingress_type[pick_port];
-        b_queue    <= ingress_queue[pick_port];
-        b_route    <= ingress_route[pick_port];
+        b_type     <= slot_type[pick_port];
+        b_queue    <= slot_queue[pick_port];
+        b_route    <= slot_route[pick_port];
         for (int q = 0; q < 29; q++) begin
-          b_select[q] <= ingress_queue[pick_port] == 5'(q);
+          b_select[q] <= slot_queue[pick_port] == 5'(q);
         end
       end
     end
@@ -222,12 +281,12 @@ module queue_manager (
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      b_first  <= ingress_first_cell[pick_port];
-      b_last   <= ingress_last_cell[pick_port];
-      b_two    <= ingress_two[pick_port];
-      b_good   <= ingress_good[pick_port];
-      b_bytes  <= ingress_bytes[pick_port];
-      b_source <= ingress_source[pick_port];
+      b_first  <= slot_first_cell[pick_port];
+      b_last   <= slot_last_cell[pick_port];
+      b_two    <= slot_two[pick_port];
+      b_good   <= slot_good[pick_port];
+      b_bytes  <= slot_bytes[pick_port];
+      b_source <= slot_source[pick_port];
     end
   end
 
@@ -241,9 +300,10 @@ module queue_manager (
 
   // An admission in stage C has not reached the counters yet, so an
   // admission right behind it asks for its two cells on top of those.
-  assign b_same_queue = c_valid && c_type == ADMIT && c_admitted && c_select == b_select;
+  assign c_admit      = c_valid && c_type == ADMIT && c_admitted;
+  assign b_same_queue = c_admit && c_select == b_select;
   assign b_room       = b_same_queue ? |(room_four & b_select) : |(room_two & b_select);
-  assign b_cells_ok   = (c_valid && c_type == ADMIT && c_admitted) ? (free_cells >= 8'd4) : (free_cells >= 8'd2);
+  assign b_cells_ok   = c_admit ? (free_cells >= 8'd4) : (free_cells >= 8'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,10 +351,6 @@ module queue_manager (
       c_count_delta = 4'sd2;
       c_free_delta  = -4'sd2;
     end
-    if (c_enqueue && !c_two) begin
-      c_count_delta = -4'sd1;
-      c_free_delta  = 4'sd1;
-    end
     if (c_discard) begin
       c_count_delta = -4'sd2;
       c_free_delta  = 4'sd2;
@@ -312,7 +368,7 @@ module queue_manager (
       drop_bad          <= 1'b0;
     end else begin
       response_valid <= 5'd0;
-      if (c_valid && c_type != FINAL) begin
+      if (c_valid && !c_type[1]) begin
         response_valid[c_port] <= 1'b1;
       end
       response_admitted <= c_type == ALLOC || c_admitted;
@@ -455,6 +511,19 @@ module queue_manager (
     end
   end
 
+  // take back spare reservations of frames that ended in one cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trim_pulse <= 5'd0;
+    end else begin
+      trim_pulse <= trim_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trim_target <= trim_queue;
+  end
+
   // count queued and reserved cells
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -467,6 +536,9 @@ module queue_manager (
           if (free_valid[e] && free_queue[e] == 5'(q)) begin
             released = released + 8'd1;
           end
+          if (trim_pulse[e] && trim_target[e] == 5'(q)) begin
+            released = released + 8'd1;
+          end
         end
         queue_count[q] <= queue_count[q] + (c_select[q] ? 8'(c_count_delta) : 8'd0) - released;
       end
@@ -475,9 +547,9 @@ module queue_manager (
 
   // count unreserved free cells
   always_comb begin
-    free_total = 3'd0;
+    free_total = 4'd0;
     for (int e = 0; e < 5; e++) begin
-      free_total = free_total + 3'(free_valid[e]);
+      free_total = free_total + 4'(free_valid[e]) + 4'(trim_pulse[e]);
     end
   end
 

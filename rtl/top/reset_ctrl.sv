@@ -15,6 +15,9 @@ module reset_ctrl (
   output logic [3:0] partition_rst_n,
   output logic [3:0] partition_hold,
   output logic       switch_rst_n,
+  output logic       switch_hold,
+  output logic       bist_rst_n,
+  output logic       bist_stop,
   output logic       partition_ready,
   output logic       switch_ready
 );
@@ -24,6 +27,7 @@ module reset_ctrl (
   logic [5:1] core_history;
   logic [5:1] axi_history;
   logic       core_rst_q;
+  logic       core_rst_next;
   logic       axi_rst_q;
   logic       core_block_q;
   logic       axi_block_q;
@@ -32,8 +36,11 @@ module reset_ctrl (
   logic [3:0] partition_rst_q;
   logic [3:0] partition_hold_q;
   logic       switch_rst_q;
+  logic       switch_hold_q;
+  logic [7:0] exit_wait;
+  logic       bist_rst_q;
   logic [3:0] partition_ready_pipe;
-  logic [1:0] switch_ready_pipe;
+  logic [2:0] switch_ready_pipe;
 
   // sample both reset pins on the free-running clock
   sync_2ff u_core_sync (
@@ -78,8 +85,10 @@ module reset_ctrl (
     if (axi_launch) begin
       core_block_q <= ~(core_sampled & (&core_history)) | ~core_rst_q;
     end
-    core_rst_q <= ~(core_block_q & ~(&core_history[4:1]));
+    core_rst_q <= core_rst_next;
   end
+
+  assign core_rst_next = ~(core_block_q & ~(&core_history[4:1]));
 
   // Run the divider from the first sample of a released pin until a few cycles after both domain
   // resets are asserted. The AXI domain then sees two clk_axi edges before its reset ends.
@@ -95,29 +104,38 @@ module reset_ctrl (
   assign core_rst_n = test_mode ? rst_n : core_rst_q;
   assign axi_rst_n  = test_mode ? rst_axi_n : axi_rst_q;
 
-  // register the partition resets and holds
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // A core reset during a memory test stops the test first. The BIST
+  // controller, its command stages and the blocks that hold them see the reset
+  // eight cycles late, once the controller has run its exit and A_BIST_EN is
+  // low with both enables low around it. Without a test they see it with the
+  // core.
+  always_ff @(posedge clk) begin
+    exit_wait  <= {exit_wait[6:0], core_rst_q};
+    bist_rst_q <= core_rst_next | (bist_hold & (|exit_wait));
+  end
+
+  assign bist_rst_n = test_mode ? rst_n : bist_rst_q;
+  assign bist_stop  = ~core_rst_n;
+
+  // register the partition and switch resets and holds
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       partition_rst_q  <= '0;
       partition_hold_q <= '0;
+      switch_rst_q     <= 1'b0;
+      switch_hold_q    <= 1'b0;
     end else begin
       partition_rst_q  <= '1;
       partition_hold_q <= {4{bist_hold}};
-    end
-  end
-
-  // combine the switch reset with the BIST hold
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      switch_rst_q <= 1'b0;
-    end else begin
-      switch_rst_q <= ~bist_hold;
+      switch_rst_q     <= 1'b1;
+      switch_hold_q    <= bist_hold;
     end
   end
 
   assign partition_rst_n = test_mode ? {4{rst_n}} : partition_rst_q;
   assign partition_hold  = test_mode ? 4'b0000 : partition_hold_q;
   assign switch_rst_n    = test_mode ? rst_n : switch_rst_q;
+  assign switch_hold     = test_mode ? 1'b0 : switch_hold_q;
 
   // Track when the targets answer register requests. A partition synchronizes its reset again,
   // so its register bus wakes about four cycles after its reset register.
@@ -127,12 +145,12 @@ module reset_ctrl (
       switch_ready_pipe    <= '0;
     end else begin
       partition_ready_pipe <= {partition_ready_pipe[2:0], partition_rst_q[0] & ~partition_hold_q[0]};
-      switch_ready_pipe    <= {switch_ready_pipe[0], switch_rst_q};
+      switch_ready_pipe    <= {switch_ready_pipe[1:0], switch_rst_q & ~switch_hold_q};
     end
   end
 
   // drop readiness one cycle after a hold starts
   assign partition_ready = &partition_ready_pipe;
-  assign switch_ready    = &switch_ready_pipe & switch_rst_q;
+  assign switch_ready    = &switch_ready_pipe & switch_rst_q & ~switch_hold_q;
 
 endmodule

@@ -53,6 +53,14 @@ module switch_bank_scheduler (
   logic              win_valid;
   logic [2:0]        rr_pointer;
 
+  // chosen window, one cycle after the choice
+  logic              sel_valid;
+  logic              sel_write;
+  logic [3:0]        sel_client;
+  logic [2:0]        sel_writer;
+  logic [7:0]        sel_addr;
+  logic [3:0]        sel_mask;
+
   logic              stage_valid  [1:3];
   logic              stage_write  [1:3];
   logic [3:0]        stage_mask   [1:3];
@@ -124,6 +132,25 @@ module switch_bank_scheduler (
     end
   end
 
+  // Register the choice before the window's address and data are selected.
+  // The clients hold both for several cycles after their grant.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_valid  <= 1'b0;
+      sel_write  <= 1'b0;
+      sel_client <= 4'd0;
+      sel_writer <= 3'd0;
+    end else begin
+      sel_valid  <= win_valid;
+      sel_write  <= winner < 4'd5;
+      sel_client <= winner;
+      sel_writer <= writer;
+    end
+  end
+
+  assign sel_addr = address[sel_client];
+  assign sel_mask = mask[sel_client];
+
   // step window control through the banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,10 +161,10 @@ module switch_bank_scheduler (
         stage_client[s] <= 4'd0;
       end
     end else begin
-      stage_valid[1]  <= win_valid;
-      stage_write[1]  <= winner < 4'd5;
-      stage_mask[1]   <= mask[winner];
-      stage_client[1] <= winner;
+      stage_valid[1]  <= sel_valid;
+      stage_write[1]  <= sel_write;
+      stage_mask[1]   <= sel_mask;
+      stage_client[1] <= sel_client;
       for (int s = 2; s <= 3; s++) begin
         stage_valid[s]  <= stage_valid[s-1];
         stage_write[s]  <= stage_write[s-1];
@@ -149,10 +176,10 @@ module switch_bank_scheduler (
 
   // carry window address and write data
   always_ff @(posedge clk) begin
-    stage_addr[1] <= address[winner];
+    stage_addr[1] <= sel_addr;
     stage_addr[2] <= stage_addr[1];
     stage_addr[3] <= stage_addr[2];
-    stage1_data   <= write_data[writer][191:0];
+    stage1_data   <= write_data[sel_writer][191:0];
     stage2_data   <= stage1_data[1:0];
     stage3_data   <= stage2_data[0];
   end
@@ -164,9 +191,9 @@ module switch_bank_scheduler (
       ram_wen <= 4'd0;
       ram_ren <= 4'd0;
     end else begin
-      ram_men[0] <= win_valid && mask[winner][0];
-      ram_wen[0] <= win_valid && mask[winner][0] && winner < 4'd5;
-      ram_ren[0] <= win_valid && mask[winner][0] && winner >= 4'd5;
+      ram_men[0] <= sel_valid && sel_mask[0];
+      ram_wen[0] <= sel_valid && sel_mask[0] && sel_write;
+      ram_ren[0] <= sel_valid && sel_mask[0] && !sel_write;
       for (int b = 1; b < 4; b++) begin
         ram_men[b] <= stage_valid[b] && stage_mask[b][b];
         ram_wen[b] <= stage_valid[b] && stage_mask[b][b] && stage_write[b];
@@ -176,8 +203,8 @@ module switch_bank_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    ram_addr[0] <= address[winner];
-    ram_din[0]  <= write_data[writer][255:192];
+    ram_addr[0] <= sel_addr;
+    ram_din[0]  <= write_data[sel_writer][255:192];
     ram_addr[1] <= stage_addr[1];
     ram_din[1]  <= stage1_data[2];
     ram_addr[2] <= stage_addr[2];
@@ -194,8 +221,8 @@ module switch_bank_scheduler (
         tag_client[s] <= '0;
       end
     end else begin
-      tag_valid[0][0]  <= win_valid && mask[winner][0] && winner >= 4'd5;
-      tag_client[0][0] <= winner;
+      tag_valid[0][0]  <= sel_valid && sel_mask[0] && !sel_write;
+      tag_client[0][0] <= sel_client;
       for (int b = 1; b < 4; b++) begin
         tag_valid[0][b]  <= stage_valid[b] && stage_mask[b][b] && !stage_write[b];
         tag_client[0][b] <= stage_client[b];

@@ -14,6 +14,7 @@ module switch_cell_writer #(
   input  logic               beat_first,
   input  logic               beat_error,
   input  logic               beat_final,
+  input  logic               beat_good,
   input  logic [6:0]         beat_bytes,
   input  logic [2:0]         beat_channel,
   input  logic [4:0]         beat_queue,
@@ -34,6 +35,8 @@ module switch_cell_writer #(
   input  logic               response_valid,
   input  logic               response_admitted,
   input  logic [6:0]         response_cell,
+  output logic               trim_valid,
+  output logic [4:0]         trim_queue,
 
   output logic               window_request,
   output logic [7:0]         window_address,
@@ -98,6 +101,9 @@ module switch_cell_writer #(
   logic                  tail_pointer;
   logic                  head_pointer;
 
+  // spare reservation of a one-cell frame to give back
+  logic              trim_wait;
+
   // final event waiting for the queue manager
   logic              fin_valid;
   logic [4:0]        fin_queue;
@@ -123,6 +129,7 @@ module switch_cell_writer #(
   logic              closing_now;
   logic              head_ready;
   logic              retire;
+  logic              cell_second;
   logic [1:0]        word;
 
   assign channel    = INDEX_BITS'(beat_channel);
@@ -136,6 +143,7 @@ module switch_cell_writer #(
   assign eff_queue   = response_valid ? res_queue : cur_queue;
   assign eff_cell0   = response_valid ? ((res_type == ADMIT) ? response_cell : res_previous) : cur_cell0;
   assign eff_two     = response_valid ? (res_type == ALLOC) : cur_two;
+  assign cell_second = eff_pending ? (res_type == ALLOC) : eff_two;
 
   // decide whether the head beat can be taken
   always_comb begin
@@ -206,6 +214,9 @@ module switch_cell_writer #(
       e_mask       <= '0;
       tail_pointer <= 1'b0;
       head_pointer <= 1'b0;
+      trim_wait    <= 1'b0;
+      trim_valid   <= 1'b0;
+      trim_queue   <= 5'd0;
       fin_valid    <= 1'b0;
       fin_queue    <= 5'd0;
       fin_first    <= 7'd0;
@@ -215,13 +226,23 @@ module switch_cell_writer #(
       fin_bytes    <= 6'd0;
       fin_source   <= 6'd0;
     end else begin
-      // hand the request over
-      if (request_accept) begin
+      // hand the request over when the queue manager's slot is free
+      if (request_accept && request_valid) begin
         if (fin_valid) begin
           fin_valid <= 1'b0;
         end else begin
           res_request <= 1'b0;
         end
+      end
+
+      // A frame that ended in its first cell gives its second reserved cell
+      // back as soon as its admission is known. The queue manager applies it
+      // two cycles later, so the next admission waits one cycle behind it.
+      trim_valid <= 1'b0;
+      if (trim_wait && !cur_pending) begin
+        trim_wait  <= 1'b0;
+        trim_valid <= cur_write;
+        trim_queue <= cur_queue;
       end
 
       // take the response
@@ -307,7 +328,8 @@ module switch_cell_writer #(
             e_channel[tail_pointer]  <= beat_channel;
             e_complete[tail_pointer] <= beat_end;
             e_event[tail_pointer]    <= beat_end && beat_final;
-            e_good[tail_pointer]     <= 1'b1;
+            e_good[tail_pointer]     <= beat_good;
+            trim_wait                <= beat_first && beat_end && beat_final && beat_good;
             e_bytes[tail_pointer]    <= 6'(beat_bytes - 7'd1);
             if (beat_end) begin
               tail_pointer <= !tail_pointer;
@@ -338,7 +360,8 @@ module switch_cell_writer #(
           end
           if (beat_end && beat_final) begin
             e_event[tail_pointer] <= eff_pending || eff_write;
-            e_good[tail_pointer]  <= 1'b1;
+            e_good[tail_pointer]  <= beat_good;
+            trim_wait             <= beat_good && !cell_second;
             e_bytes[tail_pointer] <= 6'(beat_bytes - 7'd1);
           end
         end
@@ -401,7 +424,7 @@ module switch_cell_writer #(
                            e_words[head_pointer][2], e_words[head_pointer][3]};
 
   // offer one request to the queue manager
-  assign request_valid      = fin_valid || res_request;
+  assign request_valid      = fin_valid || (res_request && !(trim_valid && res_type == ADMIT));
   assign request_type       = fin_valid ? FINAL : res_type;
   assign request_queue      = fin_valid ? fin_queue : res_queue;
   assign request_route      = res_route;

@@ -46,6 +46,12 @@ module switch_egress #(
 
   // port registers
   logic [6:0]        open;
+
+  // queue heads, one cycle late
+  logic [6:0]        queue_seen;
+  logic [6:0][6:0]   head_cell_seen;
+  logic [6:0][5:0]   head_bytes_seen;
+  logic [6:0]        head_final_seen;
   logic              release_pulse;
   logic [2:0]        release_channel;
 
@@ -53,6 +59,7 @@ module switch_egress #(
   logic [6:0][1:0]   credit;
   logic [6:0]        in_frame;
   logic [2:0]        rr_pointer;
+  logic [4:0]        start_gap;
 
   // pops and frees
   logic              pop_busy;
@@ -73,7 +80,7 @@ module switch_egress #(
   logic              window_last;
 
   // sender
-  logic [4:0]        start_delay;
+  logic [6:0]        start_delay;
   logic [2:0]        pending_channel;
   logic              pending_first;
   logic              pending_final;
@@ -112,10 +119,28 @@ module switch_egress #(
       release_pulse   <= 1'b0;
       release_channel <= 3'd0;
     end else begin
-      open            <= txq_open;
+      open            <= txq_open & 7'((1 << osc_pkg::CHANNELS) - 1);
       release_pulse   <= txq_release;
       release_channel <= txq_release_channel;
     end
+  end
+
+  // Copy the queue heads next to the egress, because the queue manager sits
+  // up to half the band away. The queue manager moves a head in the cycle
+  // before it reports the pop done, so the copy is current by the time the
+  // egress decides again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_seen <= 7'd0;
+    end else begin
+      queue_seen <= queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_cell_seen  <= head_cell;
+    head_bytes_seen <= head_bytes;
+    head_final_seen <= head_final;
   end
 
   // Decide one cycle before an owned window: at the early phase and eight
@@ -125,10 +150,11 @@ module switch_egress #(
   assign decide       = slot_offset == 3'd0;
   assign discard_slot = slot_offset == 3'd1;
 
+  // A started frame is sent in full even when its channel has closed since
   always_comb begin
     for (int c = 0; c < 7; c++) begin
-      sendable[c] = queue_valid[c] && open[c] && credit[c] != 2'd0;
-      closed[c]   = queue_valid[c] && !open[c];
+      sendable[c] = queue_seen[c] && (open[c] || in_frame[c]) && credit[c] != 2'd0;
+      closed[c]   = queue_seen[c] && !open[c] && !in_frame[c];
     end
   end
 
@@ -155,7 +181,7 @@ module switch_egress #(
   end
 
   // size the windows of the chosen cell
-  assign chosen_bytes = head_bytes[send_channel];
+  assign chosen_bytes = head_bytes_seen[send_channel];
   assign chosen_words = {1'b0, chosen_bytes[5:3]} + 4'd1;
 
   always_comb begin
@@ -179,6 +205,7 @@ module switch_egress #(
       credit            <= {7{2'd2}};
       in_frame          <= 7'd0;
       rr_pointer        <= 3'd0;
+      start_gap         <= 5'd0;
       pop_valid         <= 1'b0;
       pop_queue         <= 5'd0;
       pop_busy          <= 1'b0;
@@ -198,7 +225,7 @@ module switch_egress #(
       window_address    <= 8'd0;
       window_mask       <= 4'd0;
       window_last       <= 1'b0;
-      start_delay       <= 5'd0;
+      start_delay       <= 7'd0;
       pending_channel   <= 3'd0;
       pending_first     <= 1'b0;
       pending_final     <= 1'b0;
@@ -210,9 +237,15 @@ module switch_egress #(
       drop_closed       <= 1'b0;
     end else begin
       window_request <= 1'b0;
-      start_delay    <= {start_delay[3:0], 1'b0};
+      start_delay    <= {start_delay[5:0], 1'b0};
       free_valid     <= 1'b0;
       drop_closed    <= 1'b0;
+
+      // Space cell starts 32 cycles apart, because the partition's transmit
+      // SRAM has one port and the line reads it up to half the cycles.
+      if (start_gap != 5'd0) begin
+        start_gap <= start_gap - 5'd1;
+      end
 
       // return credits
       for (int c = 0; c < 7; c++) begin
@@ -257,16 +290,17 @@ module switch_egress #(
           window_address <= {second_cell, 1'b1};
           window_mask    <= second_mask;
           window_last    <= 1'b1;
-        end else if (send_found && !pop_busy && !hold_valid) begin
+        end else if (send_found && !pop_busy && !hold_valid && start_gap == 5'd0) begin
           rr_pointer               <= (send_channel == 3'd6) ? 3'd0 : send_channel + 3'd1;
+          start_gap                <= 5'd30;
           credit[send_channel]     <= credit[send_channel] - 2'd1;
-          in_frame[send_channel]   <= !head_final[send_channel];
+          in_frame[send_channel]   <= !head_final_seen[send_channel];
           window_request           <= 1'b1;
-          window_address           <= {head_cell[send_channel], 1'b0};
+          window_address           <= {head_cell_seen[send_channel], 1'b0};
           window_mask              <= first_mask;
           window_last              <= !chosen_bytes[5];
           second_valid             <= chosen_bytes[5];
-          second_cell              <= head_cell[send_channel];
+          second_cell              <= head_cell_seen[send_channel];
           second_mask              <= rest_mask;
           pop_valid                <= 1'b1;
           pop_queue                <= QUEUE_BASE + 5'(send_channel);
@@ -275,12 +309,12 @@ module switch_egress #(
           hold_valid               <= 1'b1;
           hold_wait_pop            <= 1'b1;
           hold_wait_grant          <= 1'b1;
-          hold_cell                <= head_cell[send_channel];
+          hold_cell                <= head_cell_seen[send_channel];
           hold_queue               <= QUEUE_BASE + 5'(send_channel);
           start_delay[0]           <= 1'b1;
           pending_channel          <= send_channel;
           pending_first            <= !in_frame[send_channel];
-          pending_final            <= head_final[send_channel];
+          pending_final            <= head_final_seen[send_channel];
           pending_bytes            <= {1'b0, chosen_bytes} + 7'd1;
           pending_last_beat        <= chosen_bytes[5:2];
           if (release_pulse && release_channel == send_channel) begin
@@ -293,8 +327,8 @@ module switch_egress #(
         pop_busy    <= 1'b1;
         pop_discard <= 1'b1;
         pop_channel <= discard_channel;
-        pop_cell    <= head_cell[discard_channel];
-        pop_final   <= head_final[discard_channel];
+        pop_cell    <= head_cell_seen[discard_channel];
+        pop_final   <= head_final_seen[discard_channel];
       end
     end
   end
@@ -308,10 +342,10 @@ module switch_egress #(
     end
   end
 
-  // Send a cell four cycles after its first window starts. The second
+  // Send a cell six cycles after its first window starts. The second
   // window comes exactly eight cycles after the first, so every word is in
   // the buffer before its beats are due and the cell goes out unbroken.
-  assign send_index = start_delay[4] ? 2'd0 : beat[2:1];
+  assign send_index = start_delay[6] ? 2'd0 : beat[2:1];
   assign send_word  = buffer[send_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -333,7 +367,7 @@ module switch_egress #(
     end else begin
       txq_valid <= 1'b0;
       txq_last  <= 1'b0;
-      if (start_delay[4]) begin
+      if (start_delay[6]) begin
         active         <= pending_last_beat != 4'd0;
         beat           <= 4'd1;
         last_beat      <= pending_last_beat;

@@ -53,6 +53,8 @@ module switch_tb;
   osc_switch dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .bist_hold           (1'b0),
+    .test_mode           (1'b0),
     .rxq_valid           (rxq_valid),
     .rxq_data            (rxq_data),
     .rxq_channel         (rxq_channel),
@@ -380,7 +382,25 @@ module switch_tb;
   int         tx_release_tail [4];
   int         tx_flag_wait [4];
 
+  // cell starts per degree, at least 32 cycles apart
+  longint     cycle_count;
+  longint     last_start [4];
+  int         start_spacing_faults;
+  int         closing_channel = -1;
+
   task automatic txq_step(input int d);
+    // watch the spacing of cell starts
+    if (txq_valid[d] && !tx_in_cell[d]) begin
+      if (last_start[d] >= 0 && cycle_count - last_start[d] < 32) begin
+        start_spacing_faults++;
+      end
+      last_start[d] = cycle_count;
+      if (d == 1 && txq_channel[d] == 3'(closing_channel) && txq_first[d] && !txq_final[d]) begin
+        txq_open[1][closing_channel] <= 1'b0;
+        closing_channel = -1;
+      end
+    end
+
     // take beats into the channel's ring
     if (tx_in_cell[d] && !txq_valid[d]) begin
       broken_cells++;
@@ -548,6 +568,7 @@ module switch_tb;
   int   max_host_count;
 
   always @(posedge clk) begin
+    cycle_count++;
     if (rst_n) begin
       for (int d = 0; d < 4; d++) begin
         line_step(d);
@@ -677,6 +698,7 @@ module switch_tb;
       tx_flag_wait[d] = 0;
       tx_release_head[d] = 0;
       tx_release_tail[d] = 0;
+      last_start[d] = -1;
       for (int c = 0; c < 7; c++) begin
         line_head[7*d+c] = 0;
         line_tail[7*d+c] = 0;
@@ -711,6 +733,8 @@ module switch_tb;
     host_limit_faults = 0;
     queue0_limit_faults = 0;
     max_host_count    = 0;
+    start_spacing_faults = 0;
+    closing_channel   = -1;
     repeat (20) @(posedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
@@ -770,6 +794,12 @@ module switch_tb;
     int unsigned closed;
     int          no_route_expected;
     start_test("forwarding");
+    // Cell starts are paced at 32 cycles a degree, so short frames can
+    // outrun a DCC queue of 8 cells. Give the DCC queues room for the test.
+    for (int p = 0; p < 4; p++) begin
+      reg_write_word(32'h100 + 4 * (7 * p), 16);
+      reg_write_word(32'h100 + 4 * (7 * p + 1), 16);
+    end
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (c == CHANNELS - 1 && p == 1) begin
@@ -802,6 +832,8 @@ module switch_tb;
     $display("  sent %0d, delivered %0d, mismatched %0d, unknown %0d", sent_count, delivered_count, mismatch_count,
              unknown_count);
     read_drops(no_route, no_cells, over_limit, bad, closed);
+    $display("  drops: no route %0d, no cells %0d, queue limit %0d, bad %0d, closed %0d", no_route, no_cells, over_limit,
+             bad, closed);
     check(delivered_count == sent_count - no_route_expected && mismatch_count == 0 && unknown_count == 0
           && host_keep_errors == 0, "forwarding: every routed frame arrives whole at its FWD or tdest destination with its tid");
     check(no_route == no_route_expected && no_cells == 0 && over_limit == 0 && bad == 0 && closed == 0,
@@ -851,6 +883,7 @@ module switch_tb;
           "full rate: 4 degrees at line rate and the host at 32 bits a cycle lose no frame");
     check(tready_low_cycles == 0 && cycles <= 16000 + 64,
           "full rate: host_in_tready stays high and the host sustains a beat every cycle");
+    check(start_spacing_faults == 0, "K6: cell starts to one degree are at least 32 cycles apart");
     check_cells_back("full rate");
   endtask
 
@@ -1044,6 +1077,78 @@ module switch_tb;
     check(closed == 10 && delivered_count == 10 && mismatch_count == 0,
           "closed channel: frames for a channel without a transmit slot are counted in DROP_EGRESS_CLOSED");
     check_cells_back("closed channel");
+
+    // close the channel while a two-cell frame is under way
+    start_test("channel closed mid-frame");
+    set_fwd(0, CHANNELS - 1, 1, CHANNELS - 1);
+    for (int n = 0; n < 6; n++) begin
+      degree_frame(0, CHANNELS - 1, 100, -1, 1'b1);
+    end
+    closing_channel = CHANNELS - 1;
+    drain(40000);
+    read_drops(no_route, no_cells, over_limit, bad, closed);
+    $display("  sent %0d, delivered %0d, DROP_EGRESS_CLOSED %0d, mismatched %0d", sent_count, delivered_count, closed,
+             mismatch_count);
+    check(closing_channel < 0 && delivered_count >= 1 && delivered_count + closed == sent_count && mismatch_count == 0,
+          "closed channel: a frame started before its channel closed is sent whole and not counted as discarded");
+    check_cells_back("channel closed mid-frame");
+  endtask
+
+  // host frames that are dropped never hold the stream or leak into the next frame
+  task automatic test_host_drops();
+    int unsigned no_route;
+    int unsigned no_cells;
+    int unsigned over_limit;
+    int unsigned bad;
+    int unsigned closed;
+    int unsigned count;
+    start_test("host drops");
+    host_frame_send(4, 0, 2, 1'b0);
+    host_frame_send(4, 0, 3, 1'b0);
+    host_frame_send(4, 0, 4, 1'b1);
+    host_frame_send(4, 0, 129, 1'b0);
+    drain(4000);
+    read_drops(no_route, no_cells, over_limit, bad, closed);
+    check(bad == 3 && delivered_count == 1 && unknown_count == 0 && mismatch_count == 0,
+          "host drops: frames of 2, 3 and 129 bytes are counted in DROP_BAD and a 4-byte frame arrives");
+    reg_write_word(32'h024, 0);
+
+    // single-beat frames wait for their admission, so count stalls from here
+    tready_low_cycles = 0;
+    reg_write_word(32'h100 + 4 * 28, 6);
+    host_tready_enable = 1'b0;
+    for (int n = 0; n < 12; n++) begin
+      host_frame_send(4, 0, 64, n < 5);
+    end
+    for (int t = 0; t < 2000 && host_queue.size() > 0; t++) begin
+      @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+    reg_read_word(32'h180 + 4 * 28, count);
+    read_drops(no_route, no_cells, over_limit, bad, closed);
+    $display("  host queue count %0d, DROP_QUEUE_LIMIT %0d, tready low %0d", count, over_limit, tready_low_cycles);
+    check(host_queue.size() == 0 && tready_low_cycles == 0 && count == 5 && over_limit == 7,
+          "host drops: a full host queue drops and counts host frames without holding host_in_tready low");
+    host_tready_enable = 1'b1;
+    drain(4000);
+    reg_write_word(32'h100 + 4 * 28, 64);
+    reg_write_word(32'h020, 0);
+
+    for (int p = 0; p < 8; p++) begin
+      for (int c = (p < 4) ? CHANNELS : 0; c < 8; c++) begin
+        if (p != 4) begin
+          host_frame_send(p, c, 8, 1'b0);
+        end
+      end
+    end
+    host_frame_send(4, 0, 64, 1'b1);
+    host_frame_send(4, 0, 13, 1'b1);
+    drain(8000);
+    read_drops(no_route, no_cells, over_limit, bad, closed);
+    check(delivered_count == 8 && mismatch_count == 0 && unknown_count == 0
+          && no_route == 4 * (8 - CHANNELS) + 3 * 8 && over_limit == 0,
+          "host drops: frames to missing destinations are counted and the next host frame arrives intact");
+    check_cells_back("host drops");
   endtask
 
   initial begin
@@ -1058,6 +1163,7 @@ module switch_tb;
     test_ring();
     test_bad_frames();
     test_closed_channel();
+    test_host_drops();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -89,6 +89,9 @@ module top_harness (
     .partition_rst_n (partition_rst_n),
     .partition_hold  (partition_hold),
     .switch_rst_n    (switch_rst_n),
+    .switch_hold     (),
+    .bist_rst_n      (),
+    .bist_stop       (),
     .partition_ready (partition_ready),
     .switch_ready    (switch_ready)
   );

@@ -17,6 +17,8 @@ module top_mbist_tb;
   logic        tdo;
 
   logic        bist_start;
+  logic        core_stop = 1'b0;
+  bit          rules_on = 1'b0;
   logic        bist_clear_level;
   logic        bist_hold;
   logic        bist_en;
@@ -64,6 +66,7 @@ module top_mbist_tb;
     .rst_n        (rst_n),
     .start_level  (bist_start),
     .clear_level  (bist_clear_level),
+    .stop         (core_stop),
     .bist_hold    (bist_hold),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
@@ -189,7 +192,7 @@ module top_mbist_tb;
 
     always @(negedge clk) begin
       #1;
-      if (rst_n && en_hist[2] !== en_hist[1]) begin
+      if (rules_on && en_hist[2] !== en_hist[1]) begin
         rule_checks++;
         assert (men_hist[3:0] == 4'b0000 && bist_men_hist[3:0] == 4'b0000)
         else begin
@@ -263,6 +266,7 @@ module top_mbist_tb;
     trst_n = 1'b1;
     tap_reset();
     wait_clk(50);
+    rules_on = 1'b1;
 
     // clean run
     $display("step 1: clean March C- on 16 memories");
@@ -323,6 +327,22 @@ module top_mbist_tb;
     tap_reset();
     wait_finish(cycles);
     check(!busy && !done && !bist_hold, "Test-Logic-Reset ends the test");
+
+    // core reset mid-March, seen by the controller eight cycles after the stop
+    $display("step 6b: core reset mid-test");
+    bist_command(2'b01);
+    wait_clk(1200 + $urandom_range(1000));
+    check(busy && bist_en, "test running before the core reset");
+    core_stop = 1'b1;
+    wait_clk(8);
+    check(bist_hold, "hold kept while the test exits ahead of the core reset");
+    rst_n = 1'b0;
+    wait_clk(16);
+    core_stop = 1'b0;
+    rst_n = 1'b1;
+    wait_clk(20);
+    check(!busy && !done && !bist_hold && !bist_en, "core reset ends the test without done");
+    bist_command(2'b00);
 
     // a second clean run after the aborts
     $display("step 7: clean run after the aborts");

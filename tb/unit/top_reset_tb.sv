@@ -21,6 +21,9 @@ module top_reset_tb;
   logic [3:0] partition_rst_n;
   logic [3:0] partition_hold;
   logic       switch_rst_n;
+  logic       switch_hold;
+  logic       bist_rst_n;
+  logic       bist_stop;
   logic       partition_ready;
   logic       switch_ready;
   logic       clk_axi;
@@ -54,6 +57,9 @@ module top_reset_tb;
     .partition_rst_n (partition_rst_n),
     .partition_hold  (partition_hold),
     .switch_rst_n    (switch_rst_n),
+    .switch_hold     (switch_hold),
+    .bist_rst_n      (bist_rst_n),
+    .bist_stop       (bist_stop),
     .partition_ready (partition_ready),
     .switch_ready    (switch_ready)
   );
@@ -76,6 +82,7 @@ module top_reset_tb;
   logic [DEPTH-1:0] axi_block_hist;
   logic [DEPTH-1:0] part_rst_hist;
   logic [DEPTH-1:0] switch_rst_hist;
+  logic [DEPTH-1:0] switch_hold_hist;
   logic [DEPTH-1:0] hold_hist;
   logic [DEPTH-1:0] clk_axi_rise_hist;
   bit               checking = 1'b0;
@@ -96,6 +103,7 @@ module top_reset_tb;
     axi_block_hist    <= {axi_block_hist[DEPTH-2:0], axi_block};
     part_rst_hist     <= {part_rst_hist[DEPTH-2:0], partition_rst_n[0]};
     switch_rst_hist   <= {switch_rst_hist[DEPTH-2:0], switch_rst_n};
+    switch_hold_hist  <= {switch_hold_hist[DEPTH-2:0], switch_hold};
     hold_hist         <= {hold_hist[DEPTH-2:0], bist_hold};
     clk_axi_rise_hist <= {clk_axi_rise_hist[DEPTH-2:0], clk_axi & ~clk_axi_prev};
     clk_axi_prev      <= clk_axi;
@@ -122,12 +130,16 @@ module top_reset_tb;
       if (core_rst_hist[0] || axi_rst_hist[0]) check(divider_run, "divider stopped while a domain is out of reset");
 
       // the partitions are in reset with the core and leave it one cycle later
-      if (!core_rst_hist[0]) check(!part_rst_hist[0], "partition out of reset during core reset");
+      if (!core_rst_hist[0] && hold_hist == '0) check(!part_rst_hist[0], "partition out of reset during core reset");
       if (!core_rst_hist[1] && core_rst_hist[0]) check(!part_rst_hist[0], "partition released with the core");
       if (!core_rst_hist[2] && core_rst_hist[1] && core_rst_hist[0]) check(part_rst_hist[0], "partition not released one cycle after the core");
 
-      // the switch is held while the hold is up
-      if (hold_hist[1] || !core_rst_hist[0]) check(!switch_rst_hist[0], "switch out of reset during hold or core reset");
+      // the switch is in reset with the core and held while the hold is up
+      if (!core_rst_hist[0] && hold_hist == '0) check(!switch_rst_hist[0], "switch out of reset during core reset");
+      if (hold_hist[1] && core_rst_hist[0]) check(switch_hold_hist[0], "switch not held during hold");
+
+      // without a memory test the BIST controller is reset with the core
+      if (!hold_hist[0]) check(bist_rst_n == core_rst_hist[0] || !core_rst_hist[1], "BIST reset does not follow the core reset");
     end
   end
 
@@ -197,12 +209,29 @@ module top_reset_tb;
     #1;
     bist_hold = 1'b1;
     wait_clk(3);
-    check(!switch_rst_n && partition_hold == 4'hF && !partition_ready && !switch_ready, "hold reaches the switch reset and the partitions");
+    check(switch_rst_n && switch_hold && partition_hold == 4'hF && !partition_ready && !switch_ready, "hold reaches the switch and the partitions");
     check(partition_rst_n == 4'hF, "partition reset stays released during hold");
     #1;
     bist_hold = 1'b0;
     wait_clk(6);
-    check(switch_rst_n && partition_hold == 4'h0 && partition_ready && switch_ready, "hold released");
+    check(switch_rst_n && !switch_hold && partition_hold == 4'h0 && partition_ready && switch_ready, "hold released");
+
+    // a core reset during a test reaches the BIST side eight cycles late
+    $display("step 2b: core reset during a memory test");
+    #1;
+    bist_hold = 1'b1;
+    wait_clk(4);
+    rst_n = 1'b0;
+    wait_clk(4);
+    check(!core_rst_n && bist_stop && bist_rst_n && partition_rst_n == 4'hF, "BIST side kept out of reset while the test exits");
+    wait_clk(12);
+    check(!bist_rst_n && partition_rst_n == 4'h0 && !switch_rst_n, "BIST side in reset once the exit has run");
+    #1;
+    bist_hold = 1'b0;
+    wait_clk(8);
+    rst_n = 1'b1;
+    wait_clk(30);
+    check(core_rst_n && bist_rst_n && partition_rst_n == 4'hF && switch_rst_n, "BIST side released with the core");
 
     // random pulses at random phases
     $display("step 3: random pulses on both pins");
@@ -233,7 +262,8 @@ module top_reset_tb;
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
     #(10);
-    check(core_rst_n && axi_rst_n && partition_rst_n == 4'hF && switch_rst_n && partition_hold == 4'h0, "releases follow the pins in test mode");
+    check(core_rst_n && axi_rst_n && partition_rst_n == 4'hF && switch_rst_n && partition_hold == 4'h0 && !switch_hold,
+          "releases follow the pins in test mode");
 
     $display("top_reset_tb: %0d passed, %0d failed", passed, failed);
     $finish;

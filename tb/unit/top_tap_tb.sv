@@ -60,6 +60,7 @@ module top_tap_tb;
     .rst_n        (rst_n),
     .start_level  (bist_start),
     .clear_level  (bist_clear_level),
+    .stop         (1'b0),
     .bist_hold    (bist_hold),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
