@@ -165,12 +165,31 @@ if {$mode eq "flow"} {
 }
 
 # asynchronous resets
-set reset_inputs [get_ports {rst_n rst_axi_n trst_n}]
-# The resets are asynchronous to every clock. rst_n and rst_axi_n reach only their synchronizers
-# on clk, and in test mode the flip-flops' reset pins, and trst_n resets the TAP. Bound each pin
-# to one core period and drop the hold check, which has no meaning for an asynchronous input.
-set_max_delay 6.25 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set domain_resets [get_ports {rst_n rst_axi_n}]
+set tap_reset [get_ports trst_n]
+# trst_n resets the TAP asynchronously in every mode. Bound it to one core period and drop the
+# hold check, which has no meaning for an asynchronous input.
+set_max_delay 6.25 -ignore_clock_latency -from $tap_reset
+set_false_path -hold -from $tap_reset
+if {$mode eq "scan"} {
+  # In test mode the reset synchronizers are bypassed and the tester drives rst_n and rst_axi_n
+  # like any other pin at the scan period, so they get the tester's budget against clk.
+  set_input_delay {*}$core -max 10.0 $domain_resets
+  set_input_delay {*}$core -min 0.0 $domain_resets
+} elseif {$mode eq "flow"} {
+  # With test_mode free the pins reach every flip-flop's reset through the bypass, which only
+  # happens in test mode at the scan period of 50 ns, eight core periods; the sign-off scan mode
+  # times those paths at that period and the functional modes bound the synchronizer inputs.
+  set_input_delay {*}$core -max 2.5 $domain_resets
+  set_input_delay {*}$core -min 0.0 $domain_resets
+  set_multicycle_path -setup 8 -from $domain_resets
+  set_multicycle_path -hold 7 -from $domain_resets
+} else {
+  # rst_n and rst_axi_n reach only their synchronizers on clk. Bound each pin to one core period
+  # and drop the hold check.
+  set_max_delay 6.25 -ignore_clock_latency -from $domain_resets
+  set_false_path -hold -from $domain_resets
+}
 
 # TAP and core crossings
 set bist_command_sync [get_pins {u_mbist_ctrl.u_start_sync.meta*/D u_mbist_ctrl.u_clear_sync.meta*/D}]
