@@ -3,6 +3,7 @@
 SYNTHESIS := gatesyn
 LAYOUT    := laypnr
 VIEWER    := openroad
+MERGER    := klayout
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
@@ -23,4 +24,12 @@ endef
 define picture
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/picture.tcl > $(OUT)/logs/picture.log 2>&1 \
 	  || (tail -20 $(OUT)/logs/picture.log; exit 1)
+endef
+
+# Merge the kit's cell and SRAM GDS into a DEF ($1) as GDS ($2)
+define merge_gds
+	$(MERGER) -zz -r flow/gds.py -rd def_file=$(1) -rd out_file=$(2) -rd top_name=$(LEVEL) \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_LIBRARIES)" > $(OUT)/logs/6_gds.log 2>&1 || (tail -20 $(OUT)/logs/6_gds.log; exit 1)
+	grep "^gds:" $(OUT)/logs/6_gds.log
 endef
