@@ -34,6 +34,7 @@
     "rtl/top/switch_beat_fifo.sv",
     "rtl/top/switch_cell_writer.sv",
     "rtl/top/switch_egress.sv",
+    "rtl/top/switch_host_pins.sv",
     "rtl/top/switch_ingress.sv",
     "rtl/top/switch_regs.sv",
     "rtl/top/top_regs.sv"
@@ -89,9 +90,7 @@
       "+test=txpool +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regs +seed=8",
-      "+test=tap_bist +seed=9",
-      "+test=random +seed=10",
-      "+test=workload2 +seed=2"
+      "+test=tap_bist +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,10 @@ sdc = ["constraints/osc_degree.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bench runs the whole block, whose switch holds the 256x64 SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Port budgets, derived from the top's in the constraints guide. The line words reach the top's
 # pins through its port buffers, scan data crosses from the previous partition's lockup latch,
 # and every other port faces a top register.
@@ -59,6 +63,26 @@ driver = "sg13g2_buf_4"
 load_ff = 15.0
 
 # scan, stitched by the layout flow
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each chain leaves through a lockup latch that is open while clk is low, so that the next partition's first flip-flop has half a period of hold margin in shift."
+
+[[allow]]
+what = "constant_output"
+names = ["txq_open[3]", "txq_open[4]", "txq_open[5]", "txq_open[6]"]
+reason = "txq_open has a bit for each of the seven channels that PAYLOAD_CHANNELS = 5 would give; channels 3 to 6 do not exist at PAYLOAD_CHANNELS = 1, so their bits are tied low and the switch masks them."
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "No partition register has a writable field above bit 7 (control, interrupt enable and the calendar entries); a write to a counter clears it whatever its data."
+
+[[allow]]
+what = "unread_input"
+names = ["txq_bytes[6]"]
+reason = "A cell holds 1 to 64 bytes and the transmit buffer uses only bytes - 1, whose bit 6 is always 0, so the top bit of the count is not needed."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -204,6 +204,18 @@ package osc_bench_pkg;
       return count;
     endfunction
 
+    // all-ones frames still waiting at one destination
+    function int ones_missing_to(int port, int channel);
+      string prefix;
+      int count;
+      prefix = $sformatf("%0d.%0d.", port, port == 4 ? 0 : channel);
+      count = 0;
+      foreach (ones_waiting[key]) begin
+        if (key.substr(0, prefix.len() - 1) == prefix) count += ones_waiting[key];
+      end
+      return count;
+    endfunction
+
     // frames still waiting may be lost, as when their line goes out of frame
     function void make_optional();
       foreach (by_tag[tag]) begin
