@@ -31,21 +31,28 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
-	$(MAKE) LEVEL=$(PARTITION) place views picture check-floorplan
+	$(MAKE) LEVEL=$(PARTITION) place views gds picture check-floorplan
 	$(MAKE) LEVEL=$(TOP) place picture check-floorplan
 
 ci:
-	$(MAKE) all
-	$(MAKE) check-floorplan-bad
+	bash scripts/ci.sh
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/2_6_buffers.odb
 place: $(OUT)/place.def
 picture: $(OUT)/place.png
+chains: $(OUT)/3_2_chains.odb
+cts: $(OUT)/4_1_cts.odb
+groute: $(OUT)/5_1_groute.odb
+route: $(OUT)/5_2_route.odb
+repair: $(OUT)/5_3_repair.odb
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
+final-picture: $(OUT)/final.png
 views: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typ.lib $(OUT)/$(LEVEL)_fast.lib
 
 # Synthesis
@@ -92,22 +99,63 @@ $(OUT)/3_1_global.odb: $(OUT)/2_6_buffers.odb flow/global_place.tcl
 	$(call layout,flow/global_place.tcl,$(OUT)/logs/3_1_global.log)
 	grep "^global:" $(OUT)/logs/3_1_global.log
 
-$(OUT)/3_2_detail.odb: $(OUT)/3_1_global.odb flow/detail_place.tcl
-	$(call layout,flow/detail_place.tcl,$(OUT)/logs/3_2_detail.log)
-	grep "^detail:" $(OUT)/logs/3_2_detail.log
+# Scan chains are stitched by location once the flip-flops have their places
+$(OUT)/3_2_chains.odb: $(OUT)/3_1_global.odb flow/scan_chains.tcl
+	$(call layout,flow/scan_chains.tcl,$(OUT)/logs/3_2_chains.log)
+	grep "^scan:" $(OUT)/logs/3_2_chains.log
 
-$(OUT)/place.def: $(OUT)/3_2_detail.odb
-	cp $(OUT)/3_2_detail.def $@
+$(OUT)/3_3_detail.odb: $(OUT)/3_2_chains.odb flow/detail_place.tcl
+	$(call layout,flow/detail_place.tcl,$(OUT)/logs/3_3_detail.log)
+	grep "^detail:" $(OUT)/logs/3_3_detail.log
+
+$(OUT)/place.def: $(OUT)/3_3_detail.odb
+	cp $(OUT)/3_3_detail.def $@
 
 $(OUT)/place.png: $(OUT)/place.def flow/picture.tcl
 	$(picture)
 
-# Abstract and timing views of a partition, one corner a session
-$(OUT)/$(LEVEL).lef: $(OUT)/3_2_detail.odb flow/abstract.tcl
-	$(call layout,flow/abstract.tcl,$(OUT)/logs/4_abstract.log)
+$(OUT)/final.png: $(OUT)/final.def flow/picture.tcl
+	PICTURE_STAGE=final $(picture)
 
-$(OUT)/$(LEVEL)_%.lib: $(OUT)/3_2_detail.odb flow/timing_view.tcl
-	CORNER=$* $(call layout,flow/timing_view.tcl,$(OUT)/logs/4_view_$*.log)
+# Clock tree and routing, repaired at the slow and fast corners together
+REPAIR_CORNERS := slow fast
+
+$(OUT)/4_1_cts.odb: $(OUT)/3_3_detail.odb flow/clock_tree.tcl
+	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/clock_tree.tcl,$(OUT)/logs/4_1_cts.log)
+	grep "^cts:" $(OUT)/logs/4_1_cts.log
+
+$(OUT)/5_1_groute.odb: $(OUT)/4_1_cts.odb flow/global_route.tcl
+	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/global_route.tcl,$(OUT)/logs/5_1_groute.log)
+	grep "^groute:" $(OUT)/logs/5_1_groute.log
+
+$(OUT)/5_2_route.odb: $(OUT)/5_1_groute.odb flow/detail_route.tcl
+	$(call layout,flow/detail_route.tcl,$(OUT)/logs/5_2_route.log)
+	grep "^route:" $(OUT)/logs/5_2_route.log
+
+$(OUT)/5_3_repair.odb: $(OUT)/5_2_route.odb flow/route_repair.tcl
+	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/route_repair.tcl,$(OUT)/logs/5_3_repair.log)
+	grep "^repair:" $(OUT)/logs/5_3_repair.log
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef &: $(OUT)/5_3_repair.odb flow/finish.tcl
+	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/finish.tcl,$(OUT)/logs/5_4_final.log)
+	grep "^final:" $(OUT)/logs/5_4_final.log
+
+# GDS from the final DEF and the kit's cell and SRAM layouts
+GDS_TECH      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+GDS_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+$(OUT)/final.gds: $(OUT)/final.def flow/gds.py
+	$(call merge_gds,$(OUT)/final.def,$@)
+
+# Abstract and timing views of a partition, from the routed layout, one corner a session
+$(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/abstract.tcl
+	$(call layout,flow/abstract.tcl,$(OUT)/logs/7_abstract.log)
+
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl
+	CORNER=$* $(call layout,flow/timing_view.tcl,$(OUT)/logs/7_view_$*.log)
 
 # Floorplan and scan check
 PYTHON     ?= python3
@@ -129,3 +177,87 @@ check-floorplan-bad:
 
 clean:
 	rm -rf $(OUT)
+
+# Scan shift and four-state reset simulations
+include tools/sim.mk
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist
+
+SIM_WORK      ?= /var/cache/pointsman/work/dft
+CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_LIBRARIES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,256x32 256x64,$(SRAM_MODELS)/RM_IHPSG13_1P_$(sram)_c2_bm_bist.v)
+SCAN_SHIFT    := $(PYTHON) tests/scan_shift/run_scan_shift.py $(foreach library,$(SIM_LIBRARIES),--library $(library))
+RESET_X       := $(PYTHON) tests/reset_x/run_reset_x.py $(foreach library,$(SIM_LIBRARIES),--library $(library))
+
+# Shift every chain of the level's final netlist; the top's chains run through the four partitions
+scan-shift:
+	$(SCAN_SHIFT) --level $(LEVEL) --work $(SIM_WORK)/scan_shift/$(LEVEL) \
+	  --netlist $(OUT)/final.v $(foreach partition,$(PARTITIONS),--netlist $(PARTITION_DIR)/final.v) \
+	  --chains $(OUT)/scan_chains.txt $(foreach partition,$(PARTITIONS),--chains $(PARTITION_DIR)/scan_chains.txt*4) \
+	  --simulate "$(call sim_netlist,scan_shift.f,scan_shift_tb)"
+
+# The shift must fail on a partition netlist whose chains 2 and 5 are crossed
+scan-shift-bad:
+	mkdir -p $(SIM_WORK)/scan_shift_bad
+	$(PYTHON) tests/cases/scan_swap.py --netlist $(PARTITION_DIR)/final.v --chains $(PARTITION_DIR)/scan_chains.txt \
+	  --output $(SIM_WORK)/scan_shift_bad/final.v
+	$(SCAN_SHIFT) --level $(PARTITION) --work $(SIM_WORK)/scan_shift_bad --netlist $(SIM_WORK)/scan_shift_bad/final.v \
+	  --chains $(PARTITION_DIR)/scan_chains.txt --simulate "$(call sim_netlist,scan_shift.f,scan_shift_tb)" --expect-failure
+
+# Release every reset from X at its minimum length and check the top's outputs
+reset-x:
+	$(RESET_X) --work $(SIM_WORK)/reset_x $(foreach source,$(pointsman_osc_RTL),--source $(source)) \
+	  --simulate "$(call sim_rtl,reset_x.f,reset_x_tb)"
+
+# The same on the top's final netlist, or on another given as TOP_NETLIST
+TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+reset-x-netlist:
+	$(RESET_X) --work $(SIM_WORK)/reset_x_netlist --source $(TOP_NETLIST) --source $(PARTITION_DIR)/final.v \
+	  --simulate "$(call sim_netlist,reset_x.f,reset_x_tb)"
+
+# The reset run must fail with a reset synchronizer that never resets
+reset-x-bad:
+	mkdir -p $(SIM_WORK)/reset_x_bad
+	$(PYTHON) tests/cases/reset_sync_unreset.py rtl/lib/reset_sync.sv $(SIM_WORK)/reset_x_bad/reset_sync.sv
+	$(RESET_X) --work $(SIM_WORK)/reset_x_bad \
+	  $(foreach source,$(filter-out rtl/lib/reset_sync.sv,$(pointsman_osc_RTL)) $(SIM_WORK)/reset_x_bad/reset_sync.sv,--source $(source)) \
+	  --simulate "$(call sim_rtl,reset_x.f,reset_x_tb)" --expect-failure
+
+# Equivalence of the netlists with the RTL
+include tools/equiv.mk
+
+.PHONY: equiv equiv-bad
+equiv: $(OUT)/synth.v
+	$(equivalence)
+
+equiv-bad: $(OUT)/synth.v
+	$(equivalence_bad)
+
+# Placement legality, macros and supply of a placed level
+.PHONY: check-layout check-layout-bad check-slack check-slack-bad
+check-layout: $(OUT)/place.def
+	$(call layout,flow/check_layout.tcl,$(OUT)/logs/check_layout.log)
+	grep "^PASS\|^FAIL\|^layout:" $(OUT)/logs/check_layout.log
+
+# The layout check must fail on a partition with overlapping SRAMs and an open supply pin
+check-layout-bad:
+	mkdir -p $(BUILD)/$(PARTITION)/logs
+	$(PYTHON) tests/cases/broken_layout.py $(BUILD)/$(PARTITION)/place.def $(BUILD)/$(PARTITION)/broken_place.def
+	@if LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) PARTITIONS= LAYOUT_DEF=$(BUILD)/$(PARTITION)/broken_place.def \
+	  $(call layout,flow/check_layout.tcl,$(BUILD)/$(PARTITION)/logs/check_layout_bad.log) >/dev/null; then \
+	  echo "check-layout-bad: the check passed a broken layout"; exit 1; \
+	else grep "^layout:" $(BUILD)/$(PARTITION)/logs/check_layout_bad.log; echo "check-layout-bad: failed as it must"; fi
+
+# Placed setup slack of both levels against signoff/pending
+SLACK_LOGS := $(foreach level,$(PARTITION) $(TOP),--level $(level)=$(BUILD)/$(level)/logs/3_3_detail.log)
+check-slack:
+	$(PYTHON) scripts/check_slack.py --pending signoff/pending $(SLACK_LOGS)
+
+# The slack check must fail on a pending list whose row names a level that meets timing
+check-slack-bad:
+	@if $(PYTHON) scripts/check_slack.py --pending tests/cases/pending_stale_row $(SLACK_LOGS); then \
+	  echo "check-slack-bad: the check passed a stale row"; exit 1; \
+	else echo "check-slack-bad: failed as it must"; fi

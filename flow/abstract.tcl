@@ -1,7 +1,7 @@
 # Partition abstract
 
 source [file dirname [info script]]/load.tcl
-read_db $build/3_2_detail.odb
+read_db $build/final.odb
 
 write_abstract_lef -bloat_occupied_layers $build/$level.lef.full
 

@@ -1,7 +1,7 @@
 # Detailed placement and timing
 
 source [file dirname [info script]]/load.tcl
-read_db $build/3_1_global.odb
+read_db $build/3_2_chains.odb
 load_timing
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -39,4 +39,4 @@ foreach group [sta::path_group_names] {
   }
 }
 
-save_stage 3_2_detail
+save_stage 3_3_detail

@@ -15,22 +15,42 @@ foreach sram $srams {
   read_lef $sram_ref/lef/$sram.lef
 }
 
-# Read one corner, the slow one unless a session asks for another
+# Read one corner, the slow one unless a session asks for another. Repair after the clock tree
+# loads the slow and fast corners together, the slow one first.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-foreach sram $srams {
-  read_liberty $sram_ref/lib/${sram}_[dict get $sram_corners $corner].lib
+foreach each_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $each_corner]
+  }
+  read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_[dict get $cell_corners $each_corner].lib
+  foreach sram $srams {
+    read_liberty {*}$corner_option $sram_ref/lib/${sram}_[dict get $sram_corners $each_corner].lib
+  }
 }
 
 # Read the hardened partitions that this level places
 foreach partition $::env(PARTITIONS) {
   read_lef $::env(PARTITION_DIR)/$partition.lef
-  read_liberty $::env(PARTITION_DIR)/${partition}_$corner.lib
+  foreach each_corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $each_corner]
+    }
+    read_liberty {*}$corner_option $::env(PARTITION_DIR)/${partition}_$each_corner.lib
+  }
 }
 
 source [file dirname [info script]]/$level.tcl
@@ -55,6 +75,84 @@ proc load_timing {} {
   source $::platform/setRC.tcl
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
+}
+
+# Give the worst and total negative slack of one corner, max for setup and min for hold
+proc corner_slack {corner delay} {
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -slack_max 0.0 -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [expr {1e9 * [$path slack]}]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  if {$worst == 1e9} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
+    set worst [expr {$path eq "" ? 0.0 : 1e9 * [$path slack]}]
+  }
+  return [list $worst $total]
+}
+
+# Print setup and hold at each loaded corner under a stage's tag
+proc report_corners {tag} {
+  foreach corner $::corners {
+    lassign [corner_slack $corner max] setup_wns setup_tns
+    lassign [corner_slack $corner min] hold_wns hold_tns
+    puts [format "%s: %s corner setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" \
+      $tag $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+}
+
+# Give the clock edge's arrival at a pin and whether the pin carries the clock inverted
+proc clock_arrival {pin} {
+  set rise [get_property [get_pins $pin] arrival_max_rise]
+  set fall [get_property [get_pins $pin] arrival_max_fall]
+  if {$rise <= $fall} {
+    return [list $rise 0]
+  }
+  return [list $fall 1]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Average the clock arrival at the registers that an SRAM's read data feeds
+proc read_register_arrival {sram} {
+  set arrivals {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "D"} {
+        lappend arrivals [lindex [clock_arrival "[[$sink getInst] getName]/CLK"] 0]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Count the violations in a report of the router's checker
+proc count_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set source [open $report]
+    foreach line [split [read $source] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $source
+  }
+  return $violations
+}
+
+# Find the SRAMs' clock pins
+proc sram_clock_pins {} {
+  return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
 }
 
 # Pair each flip-flop with its scan twin

@@ -11,7 +11,9 @@ set sram_column {
   u_rx_ram1 R0 120.0
   u_tx_ram  MX  10.0
 }
-set row_cut_x 0.0
+# Rows stop two sites short of the SRAMs, because a rail that touches a macro's Metal1
+# obstruction is a short.
+set row_cut_x 0.96
 set sram_halo 10.0
 
 # pins
@@ -23,9 +25,14 @@ set pin_groups {
   east  {scan_out}
 }
 set side_pin_span 100.0
+set port_buffer sg13g2_buf_4
 
 # scan
 set scan_exclude {}
+set scan_chains 8
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set synchronizer_first_stages {*.meta$_*}
 
 # power grid
 set routing_layers Metal2-Metal5
@@ -41,3 +48,23 @@ set supply_pin_layer TopMetal1
 set read_register_rows 4
 set buffer_chain_limit 12
 set place_density 0.70
+
+# clock tree and repair
+set clock_leaf_size 8
+set clock_max_skew 0.10
+set sram_clock_lead 0.30
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_inverter sg13g2_inv_8
+set setup_margin 0.15
+set hold_margin 0.10
+set sram_hold_margin 0.05
+
+# routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 64
+set route_setup_margin 0.35
+set routed_setup_margin 0.40
+set routed_hold_margin 0.05
+set routed_max_slew 0.60
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

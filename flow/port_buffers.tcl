@@ -4,16 +4,18 @@ source [file dirname [info script]]/load.tcl
 read_db $build/2_5_grid.odb
 load_timing
 
-if {![info exists partition_row]} {
-  puts "buffers: none at this level, every port meets a register"
-  save_stage 2_6_buffers
-  exit
-}
-
 set block [ord::get_db_block]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set cells_before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+puts "buffers: [expr {[llength [$block getInsts]] - $cells_before}] ports buffered"
+
+# A partition's port buffers are left to placement, which puts them at their pins
+if {![info exists partition_row]} {
+  save_stage 2_6_buffers
+  exit
+}
 
 # Find the buffer that each north pin now meets
 set die_ury [ord::dbu_to_microns [[$block getDieArea] yMax]]

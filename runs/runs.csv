@@ -18,3 +18,13 @@ pointsman_osc-place-11,pointsman_osc,detailed placement,-1.476,-1.463,-938.047,-
 pointsman_osc-place-12,pointsman_osc,detailed placement,-1.497,-1.497,-1346.853,-0.713,,,1860027,uncommitted
 osc_degree-place-6,osc_degree,detailed placement,0.266,0.298,0.000,-0.568,,,932668,uncommitted
 pointsman_osc-place-13,pointsman_osc,detailed placement,-0.628,-0.628,-159.659,-0.710,,,1858311,uncommitted
+osc_degree-route-1,osc_degree,detailed route,0.258,0.258,0.000,0.100,0,96,943904,uncommitted
+osc_degree-route-2,osc_degree,final (extracted),-0.013,-0.013,-0.013,0.019,0,0,943761,uncommitted
+osc_degree-route-3,osc_degree,final (extracted),0.108,0.108,0.000,0.056,0,0,943331,uncommitted
+osc_degree-signoff-1,osc_degree,sign-off,-0.057,-0.057,-0.188,0.050,,0,943331,uncommitted
+osc_degree-cts-1,osc_degree,clock tree,-2.576,-2.576,-241.027,0.099,,,957951,uncommitted
+osc_degree-route-4,osc_degree,final (extracted),0.251,0.251,0.000,0.091,0,0,950997,uncommitted
+osc_degree-signoff-2,osc_degree,sign-off (partial),-0.004,-0.004,-0.004,0.080,,0,950997,uncommitted
+osc_degree-route-5,osc_degree,final (extracted),0.439,0.439,0.000,0.091,0,0,952189,uncommitted
+osc_degree-signoff-3,osc_degree,sign-off (partial),0.340,0.340,0.000,0.078,,0,952189,uncommitted
+pointsman_osc-place-14,pointsman_osc,detailed placement,-0.002,-0.002,-0.002,-36.866,,,,uncommitted

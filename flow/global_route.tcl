@@ -1,0 +1,50 @@
+# Global route
+
+source [file dirname [info script]]/load.tcl
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+load_timing
+
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
+set_routing_layers -signal $routing_layers
+
+# Give Metal2 and Metal3 the room that the cells' pins take
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] 0.15
+
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Time the global routes at both corners
+estimate_parasitics -global_routing
+report_corners groute
+
+# Repair what the routes took from setup and hold, then route the changes. The margin is wider
+# than after the tree, because the routes' estimate reads about 0.3 ns better than extraction.
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners groute
+
+# Protect the long nets against antenna faults before the router sees them
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+puts "groute: [check_antennas -report_file $build/reports/antenna_groute.rpt] antenna faults left on the global routes"
+
+set report $build/reports/groute_timing.rpt
+report_clock_skew -digits 3 > $report
+foreach each_corner $corners {
+  report_checks -path_delay max -corner $each_corner -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -corner $each_corner -group_path_count 5 -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [format "groute: %d cells, utilization %.1f%%" [llength [$block getInsts]] [expr {100.0 * [rsz::utilization]}]]
+
+save_stage 5_1_groute
