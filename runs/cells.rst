@@ -74,5 +74,25 @@ These counts are for ``PAYLOAD_CHANNELS`` = 4. With the parameter at 1, the part
 37,892 cells (35,787 without buffers, 7,253 flip-flops, 781,440 um2) and sizes to a die of
 879.84 x 1,621.62 um. The top hardly changes (64,814 cells, 61,527 without buffers), because the
 switch keeps seven queues for each degree whatever the parameter, and its die becomes 4,108.32 x
-2,056.32 um. The partition is then within its limit of 50,000 cells, and the top remains over its
-limit of 54,000.
+2,056.32 um.
+
+The parameter was chosen from a synthesis of the partition at each value of its range, with the
+RTL of commit 3cf861f to bb4bc15 (cells include the buffers that synthesis leaves for placement):
+
+================  =======  =======  =======  =========  =========
+PAYLOAD_CHANNELS  1        2        3        4          5
+================  =======  =======  =======  =========  =========
+Cells             37,892   44,275   51,333   57,379     63,718
+Area (um2)        781,440  877,495  978,900  1,070,503  1,165,594
+================  =======  =======  =======  =========  =========
+
+Each payload channel costs about 6,500 cells (an HDLC engine each way, five counters and ring
+state), so 1 comes nearest 25,000 and no value reaches it.
+
+Later changes
+-------------
+
+After the switch's timing fixes (commit e87e8d6) the top synthesizes to 70,810 cells with 16,023
+flip-flops (1,643,050 um2), and after the transmit underrun count (commit 7ad9bd2) the partition to
+37,880 cells with 7,262 flip-flops (781,885 um2). The specification's limits name 50,000 and
+54,000 cells as each level's planned size, and the sign-off's size check allows 1.5 times that.
