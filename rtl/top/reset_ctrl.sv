@@ -108,9 +108,11 @@ module reset_ctrl (
   // controller, its command stages and the blocks that hold them see the reset
   // eight cycles late, once the controller has run its exit and A_BIST_EN is
   // low with both enables low around it. Without a test they see it with the
-  // core.
+  // core. The wait also starts once the pin has been seen low four times. The
+  // core reset is low by then in normal operation, so this only shortens the
+  // power-up case, where the core reset register is still unknown.
   always_ff @(posedge clk) begin
-    exit_wait  <= {exit_wait[6:0], core_rst_q};
+    exit_wait  <= {exit_wait[6:0], core_rst_q & (|core_history[4:1])};
     bist_rst_q <= core_rst_next | (bist_hold & (|exit_wait));
   end
 

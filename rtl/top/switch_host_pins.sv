@@ -77,7 +77,8 @@ module switch_host_pins (
     end
   end
 
-  // drive the stream from the port registers
+  // Drive the stream from the port registers. An empty buffer loads tlast as 0, because the
+  // unwritten storage would otherwise leave it unknown after reset while tvalid is low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_out_tvalid <= 1'b0;
@@ -90,7 +91,7 @@ module switch_host_pins (
       host_out_tvalid <= count != 4'd0;
       host_out_tdata  <= head[43:12];
       host_out_tkeep  <= head[11:8];
-      host_out_tlast  <= head[7];
+      host_out_tlast  <= count != 4'd0 && head[7];
       host_out_tid    <= head[6:1];
       out_cell_end    <= head[0];
     end
