@@ -84,7 +84,8 @@
     "model/switch_model_pkg.sv"
   ],
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -32,7 +32,7 @@ made them. Nothing is signed off yet: no whole sign-off run has passed at either
 | DRC and LVS clean | partition clean; top not routed | osc_degree-signoff-3 |
 | equivalence of the last netlist | partition synthesized and routed netlists proved equal | `make equiv`, 6cb8e32 |
 | scan: eight chains per partition | 908, 908, 908, 908, 908, 908, 907, 907; shift simulation passes | `make scan-shift`, 6a25260 |
-| no control output unknown after reset | fails: `degd_tx_data` unknown with `tx_valid` high, `host_in_tready` and `host_out_tlast` unknown | `make reset-x`, 6a25260 |
+| no control output unknown after reset | 6 of 6 steps pass on the RTL; the netlist run waits for the top's final netlist | `make reset-x`, 9a4219f |
 | electromigration, TopMetal2 spacing at the top, coverage, mutants | not run yet | |
 
 ## Status
@@ -46,7 +46,6 @@ items now listed in its configuration.
 Open, each listed in `signoff/pending` where a check reads it:
 - `test=switch` loses 11 of 112 back-to-back 128-byte frames on one channel at line rate,
   because the two-cell transmit ring idles the line for about 20 cycles between two-cell frames.
-- The four-state reset simulation finds unknown outputs after reset (see the table).
 - The top is not yet through its clock tree, routing and sign-off, and its placed utilization
   of 89.2% leaves little room for them.
 - Both levels are about 1.5 and 2.6 times their planned cell counts, so the die is 4.2 x 2.1 mm
