@@ -53,3 +53,14 @@ placed utilization of 89.2% counts the repair buffers and the scan flip-flops, a
 the floorplan, and leaves little room for the clock tree and routing at the top; the top is not
 routed yet. The remaining miss of 2 ps is the SRAM read into its register, which the clock tree's
 SRAM lead of about 0.3 ns is meant to cover.
+
+Rerun after the reset fix
+-------------------------
+
+After the power-up reset fix of commit 9a4219f, the same flow in a clean checkout (the CI run at
+commit c15443d, recorded as pointsman_osc-place-15) placed the top with +0.178 ns worst setup slack
+on ``clk`` and no failing endpoint, from the queue manager's pop pointer to its cell register::
+
+    detail: setup wns 0.178 ns, tns 0.000 ns, hold wns -38.042 ns, utilization 89.4%
+
+The pending row for the top's placed slack was removed with it.

@@ -21,10 +21,10 @@ made them. Nothing is signed off yet: no whole sign-off run has passed at either
 | target (specification) | measured | run, commit |
 |---|---|---|
 | 160 MHz at the slow corner, partition | setup +0.340 ns, hold +0.078 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-3 (partial sign-off), 6a25260 |
-| placed setup slack within 5% of the period (-0.31 ns) | partition +0.273 ns, top -0.002 ns | osc_degree flow at 6a25260, pointsman_osc-place-14 at 6a25260 |
+| placed setup slack within 5% of the period (-0.31 ns) | partition +0.273 ns, top +0.178 ns | CI flow run at c15443d (pointsman_osc-place-15) |
 | about 25,000 cells a partition, 27,000 at the top | 37,880 and 70,810 after synthesis, `PAYLOAD_CHANNELS` = 1 | runs/cells.rst, 755f253 and 6a25260 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | 755f253 |
-| utilization 62% partition, 64% top | 61.8% and 63.7% at the floorplan; 67.8% routed, 89.2% placed | osc_degree-route-5, pointsman_osc-place-14 |
+| utilization 62% partition, 64% top | 61.8% and 63.7% at the floorplan; 67.8% routed, 89.4% placed | osc_degree-route-5, pointsman_osc-place-15 |
 | die 2:1, plain channels at most 40 um | 4,166.40 x 2,086.56 um, channels 39.84 um | `make check-floorplan`, 58 passed |
 | `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 6a25260 |
 | testbench runs pass at RTL | 8 of 9 (`test=switch` fails, listed) | `signoff run --only lock,design,bench`, 6a25260 |
@@ -47,7 +47,7 @@ Open, each listed in `signoff/pending` where a check reads it:
 - `test=switch` loses 11 of 112 back-to-back 128-byte frames on one channel at line rate,
   because the two-cell transmit ring idles the line for about 20 cycles between two-cell frames.
 - The top is not yet through its clock tree, routing and sign-off, and its placed utilization
-  of 89.2% leaves little room for them.
+  of 89.4% leaves little room for them.
 - Both levels are about 1.5 and 2.6 times their planned cell counts, so the die is 4.2 x 2.1 mm
   against the plan's first estimate of 3.4 x 1.7 mm.
 - Mutants and coverage run once the testbench passes in full.
