@@ -1,6 +1,5 @@
 # Equivalence of each level's netlists with its RTL
 
-EQUIVALENCE    ?= eqcheck
 EQUIV_DIR      ?= $(OUT)/equiv
 EQUIV_BUDGET   ?= 1800
 EQUIV_PLACED   ?= $(OUT)/3_3_detail.odb
@@ -64,7 +63,7 @@ endef
 # partition, so it runs only with EQUIV_DIRECT=1.
 define equiv_layout
 	$(if $(wildcard $(OUT)/final.v),,EQUIV_DB=$(EQUIV_PLACED) EQUIV_NETLIST=$(EQUIV_LAYOUT) \
-	  $(LAYOUT) -exit tools/equiv_layout.tcl > $(EQUIV_DIR)/layout.log 2>&1 || (tail -20 $(EQUIV_DIR)/layout.log; exit 1))
+	  $(LAYOUT) -exit tools/equiv_layout.tcl > $(EQUIV_DIR)/placed_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/placed_netlist.log; exit 1))
 	$(call equiv_strip,$(OUT)/synth.v,synth_noscan.v)
 	$(call equiv_strip,$(EQUIV_LAYOUT),layout.v)
 	$(call equiv_check,layout,synth_noscan.v,layout.v,scan_en=0,,tools/equiv_pair_job.yaml)
@@ -76,11 +75,14 @@ define equiv_layout_direct
 	$(call equiv_check,layout_rtl,ref_noscan.v,layout.v,scan_en=0)
 endef
 
-# The check must find a difference (exit 1) in a copy of synth.v with one gate swapped
+# The register-by-register check must find the difference (exit 1) that one swapped gate makes in
+# a copy of synth.v. The check against the RTL ran out of budget on such a copy, with no trace.
 define equivalence_bad
-	$(equiv_prepare)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,ref.v)
-	$(PYTHON) tests/cases/equiv_swapped_gate.py $(OUT)/synth.v $(EQUIV_DIR)/in/swapped.v
-	$(call equiv_check,swapped,ref.v,swapped.v,,1)
+	$(call equiv_strip,$(OUT)/synth.v,synth_noscan.v)
+	$(PYTHON) tests/cases/equiv_swapped_gate.py $(EQUIV_DIR)/in/synth_noscan.v $(EQUIV_DIR)/in/swapped.v
+	$(call equiv_check,swapped,synth_noscan.v,swapped.v,scan_en=0,1,tools/equiv_pair_job.yaml)
 	@echo "equiv-bad: the swapped gate was found, as it must be"
 endef

@@ -88,6 +88,8 @@ def main():
             kept_outputs.add(declaration.group(1))
     readers = {}
     outputs = {}
+    unknown_cells = set()
+    boxes = set()
     for index, statement in enumerate(kept):
         assign = ASSIGN.match(statement)
         if assign:
@@ -98,9 +100,14 @@ def main():
         instance = INSTANCE.match(statement)
         if not instance or instance.group(1) in KEYWORDS:
             continue
+        # Keep a block that no library describes, and count all its pins as reads
         pins = output_pins.get(instance.group(1))
         if pins is None:
-            sys.exit(f"equiv_netlist: no library cell {instance.group(1)}")
+            if instance.group(1) not in unknown_cells:
+                print(f"equiv_netlist: {instance.group(1)} kept whole, as no library describes it")
+                unknown_cells.add(instance.group(1))
+            pins = set()
+            boxes.add(index)
         outputs[index] = []
         for pin, net in CONNECTION.findall(instance.group(3)):
             for bit in net_bits(net):
@@ -108,12 +115,16 @@ def main():
                     outputs[index].append(bit)
                 else:
                     readers.setdefault(bit, set()).add(index)
-    doomed = {index for index, bits in outputs.items() if any(port_of(bit, removed_ports) for bit in bits)}
+    doomed = set()
+    for index, bits in outputs.items():
+        if index not in boxes and any(port_of(bit, removed_ports) for bit in bits) \
+                and all(port_of(bit, removed_ports) or not readers.get(bit) for bit in bits):
+            doomed.add(index)
     changed = True
     while changed:
         changed = False
         for index, bits in outputs.items():
-            if index in doomed or not bits:
+            if index in doomed or index in boxes or not bits:
                 continue
             if all(readers.get(bit) and readers[bit] <= doomed and not port_of(bit, kept_outputs) for bit in bits):
                 doomed.add(index)
@@ -136,7 +147,7 @@ def main():
     with open(options.output, "w") as target:
         target.write("".join(kept) + tail)
 
-    leftover = [port for port in removed_ports if re.search(r"[\s(.]" + re.escape(port) + r"\b", "".join(kept))]
+    leftover = [port for port in removed_ports if re.search(r"[\s({,]" + re.escape(port) + r"\b", "".join(kept))]
     if leftover:
         sys.exit(f"equiv_netlist: {' '.join(leftover)} still named in the netlist")
     print(f"equiv_netlist: wrote {options.output}")
