@@ -159,9 +159,10 @@ if {$mode eq "flow"} {
   # scan_en changes only in test mode, where clk runs at the scan period of 50 ns, eight core
   # periods; the sign-off scan mode times these paths at that period and the other modes hold
   # scan_en low. Give them eight cycles here so that repair buffers the net without upsizing
-  # it for a period it never sees, and keep the hold check on the launch edge.
+  # it for a period it never sees. Both counts are in capture periods, so that the hold check
+  # stays on the launch edge for the AXI registers too, whose clk_axi has twice the period.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 }
 
 # asynchronous resets
@@ -183,7 +184,7 @@ if {$mode eq "scan"} {
   set_input_delay {*}$core -max 2.5 $domain_resets
   set_input_delay {*}$core -min 0.0 $domain_resets
   set_multicycle_path -setup 8 -from $domain_resets
-  set_multicycle_path -hold 7 -from $domain_resets
+  set_multicycle_path -hold -end 7 -from $domain_resets
 } else {
   # rst_n and rst_axi_n reach only their synchronizers on clk. Bound each pin to one core period
   # and drop the hold check.

@@ -41,3 +41,23 @@ set read_register_rows 4
 set buffer_chain_limit 12
 set port_buffer   sg13g2_buf_4
 set place_density 0.70
+
+# clock tree and repair
+set clock_leaf_size 8
+set clock_max_skew 0.10
+set sram_clock_lead 0.30
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_inverter sg13g2_inv_8
+set setup_margin 0.15
+set hold_margin 0.10
+set sram_hold_margin 0.05
+
+# routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 64
+set route_setup_margin 0.35
+set routed_setup_margin 0.40
+set routed_hold_margin 0.05
+set routed_max_slew 0.60
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
