@@ -29,7 +29,7 @@ made them. Nothing is signed off yet: no whole sign-off run has passed at either
 | `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 6a25260 |
 | testbench runs pass at RTL | 8 of 9 (`test=switch` fails, listed) | `signoff run --only lock,design,bench`, 6a25260 |
 | IR drop 0.8% per level at peak | partition 0.12% (1.5 mV at 67.0 mW); top not run | osc_degree-signoff-3 |
-| DRC and LVS clean | partition clean; top not routed | osc_degree-signoff-3 |
+| DRC and LVS clean | partition clean; top not routed (global route overflow 15,937 tracks) | osc_degree-signoff-3, pointsman_osc-groute-1 |
 | equivalence of the last netlist | partition synthesized and routed netlists proved equal | `make equiv`, 6cb8e32 |
 | scan: eight chains per partition | 908, 908, 908, 908, 908, 908, 907, 907; shift simulation passes | `make scan-shift`, 6a25260 |
 | no control output unknown after reset | 6 of 6 steps pass on the RTL; the netlist run waits for the top's final netlist | `make reset-x`, 9a4219f |
@@ -46,8 +46,10 @@ items now listed in its configuration.
 Open, each listed in `signoff/pending` where a check reads it:
 - `test=switch` loses 11 of 112 back-to-back 128-byte frames on one channel at line rate,
   because the two-cell transmit ring idles the line for about 20 cycles between two-cell frames.
-- The top is not yet through its clock tree, routing and sign-off, and its placed utilization
-  of 89.4% leaves little room for them.
+- The top is not routed. Its first clock tree meets setup and nearly hold, but global route
+  overflows by 15,937 tracks in the switch band above the SRAM row (run pointsman_osc-groute-1,
+  commit 87deeee), because the band was sized from the synthesized area and is about 90% full
+  once placed.
 - Both levels are about 1.5 and 2.6 times their planned cell counts, so the die is 4.2 x 2.1 mm
   against the plan's first estimate of 3.4 x 1.7 mm.
 - Mutants and coverage run once the testbench passes in full.
