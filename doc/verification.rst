@@ -3,8 +3,8 @@ Pointsman-OSC verification plan
 ===============================
 
 The design is checked by a self-checking testbench of the top level,
-``pointsman_osc``, written from the specification and the interface document by
-an engineer other than the RTL's author. Its scoreboard compares every frame,
+``pointsman_osc``, written from the specification and the interface document
+apart from the RTL. Its scoreboard compares every frame,
 line word, counter and register read with a reference model. Unless a run
 says otherwise, the bench drives every degree at one word per cycle, which is
 harder than the line. You select a run with ``test=NAME``, and every run
