@@ -514,7 +514,10 @@ document lists what each port shows in reset.
        The partitions' ``reset_sync`` asserts without a clock. Registers
        without a reset hold only data qualified by reset valid bits. Sixteen
        cycles leave ten cycles of margin and make sure that the pin is seen at
-       two or more consecutive ``clk`` edges.
+       two or more consecutive ``clk`` edges. A reset that arrives during a
+       memory test reaches the BIST controller, the partitions and the switch
+       eight cycles later, once the controller has run its exit sequence, so
+       that chain takes about fourteen cycles and still fits.
    * - ``rst_axi_n``
      - The AXI4-Lite slave goes to its reset state. An access in flight is
        abandoned without a response. A write that had already reached the core
