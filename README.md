@@ -20,7 +20,8 @@ made them. Nothing is signed off yet: no whole sign-off run has passed at either
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition | setup +0.340 ns, hold +0.078 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-3 (partial sign-off), 6a25260 |
+| 160 MHz at the slow corner, partition | setup +0.339 ns, hold +0.078 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-4 (whole sign-off, 25 checks passed), 6a25260 |
+| whole sign-off, partition | SIGNOFF FAIL: coverage, mutants and gatesim fail, bench open; every layout, timing and deck check passes | osc_degree-signoff-4, `runs/signoff.csv` |
 | placed setup slack within 5% of the period (-0.31 ns) | partition +0.273 ns, top +0.178 ns | CI flow run at c15443d (pointsman_osc-place-15) |
 | about 25,000 cells a partition, 27,000 at the top | 37,880 and 70,810 after synthesis, `PAYLOAD_CHANNELS` = 1 | runs/cells.rst, 755f253 and 6a25260 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | 755f253 |
@@ -28,8 +29,8 @@ made them. Nothing is signed off yet: no whole sign-off run has passed at either
 | die 2:1, plain channels at most 40 um | 4,166.40 x 2,086.56 um, channels 39.84 um | `make check-floorplan`, 58 passed |
 | `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 6a25260 |
 | testbench runs pass at RTL | 8 of 9 (`test=switch` fails, listed) | `signoff run --only lock,design,bench`, 6a25260 |
-| IR drop 0.8% per level at peak | partition 0.12% (1.5 mV at 67.0 mW); top not run | osc_degree-signoff-3 |
-| DRC and LVS clean | partition clean; top not routed (global route overflow 15,937 tracks) | osc_degree-signoff-3, pointsman_osc-groute-1 |
+| IR drop 0.8% per level at peak | partition 0.12% (1.5 mV at 67.0 mW), passes; top not run | osc_degree-signoff-3 and -4 |
+| DRC and LVS clean | partition clean; top not routed (global route overflow 15,937 tracks) | osc_degree-signoff-4, pointsman_osc-groute-1 |
 | equivalence of the last netlist | partition synthesized and routed netlists proved equal | `make equiv`, 6cb8e32 |
 | scan: eight chains per partition | 908, 908, 908, 908, 908, 908, 907, 907; shift simulation passes | `make scan-shift`, 6a25260 |
 | no control output unknown after reset | 6 of 6 steps pass on the RTL; the netlist run waits for the top's final netlist | `make reset-x`, 9a4219f |
@@ -52,7 +53,9 @@ Open, each listed in `signoff/pending` where a check reads it:
   once placed.
 - Both levels are about 1.5 and 2.6 times their planned cell counts, so the die is 4.2 x 2.1 mm
   against the plan's first estimate of 3.4 x 1.7 mm.
-- Mutants and coverage run once the testbench passes in full.
+- Mutants and coverage wait for the testbench to pass in full, and the mutant baseline also
+  fails: the RTL as Yosys reads it loses the workload's payload frames, which the simulator
+  passes on the RTL and both netlists (run osc_degree-signoff-4).
 
 ## Using the repository
 
