@@ -20,18 +20,18 @@ Layout, timing and decks all passed: placement, macros, grid, routing, antennas,
 IR drop, power, equivalence, the RTL check, structure, crossings, corners, parasitics, slack,
 clocks, electrical, sdc, constrained and exceptions.
 
-=================================  ==============
-Figure                             Value
-=================================  ==============
-Setup slack, worst mode and corner 0.339 ns
-Hold slack, worst mode and corner  0.078 ns
-Cells after synthesis              37,877
-Cell area                          803,723 um2
-Die area                           1.428 mm2
-Power on the workload              67.0 mW
-Wire length                        1.956 m
-Timed endpoints                    63,686
-=================================  ==============
+===================================  ==============
+Figure                               Value
+===================================  ==============
+Setup slack, worst mode and corner   0.339 ns
+Hold slack, worst mode and corner    0.078 ns
+Cells after synthesis                37,877
+Cell area                            803,723 um2
+Die area                             1.428 mm2
+Power on the workload                67.0 mW
+Wire length                          1.956 m
+Timed endpoints                      63,686
+===================================  ==============
 
 Causes
 ------
