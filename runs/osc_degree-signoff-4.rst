@@ -44,7 +44,11 @@ netlists fail it the same way from every start state, and pass every other run.
 ``mutants`` could not start: its baseline, the RTL as Yosys reads it, fails the workload run with
 every payload channel's frames counted bad (RX_BAD of 4 on each degree) and no host frame
 matched, while the simulator passes the same run on the RTL, the synthesized netlist and the final
-netlist. Some construct of the receive path is therefore read differently by Yosys. It has not
-been found yet; the mutant analysis and the coverage check wait for it and for ``test=switch``.
+netlist. Some construct is therefore read differently by Yosys. Its reader warns only about the
+per-channel temporaries ``releases``, ``flushed``, ``took`` and ``pushed`` that ``tx_buffer``
+declares inside its reset flip-flop block (line 352: "asynchronous load value missing"); a frame
+corrupted there at transmit would be counted bad by the next degree's receiver, which matches the
+symptom. This is the first thing to change; it was not tried in this run. The mutant analysis and
+the coverage check wait for it and for ``test=switch``.
 
 All three are listed in ``signoff/pending``. The partition is not signed off.
