@@ -142,10 +142,13 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef &: $(OUT)/5_3_repair.odb flo
 
 # GDS from the final DEF and the kit's cell and SRAM layouts
 GDS_TECH      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+GDS_SRAMS     := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 GDS_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+  $(foreach sram,$(GDS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
+  $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef)
 GDS_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+  $(foreach sram,$(GDS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds) \
+  $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/final.gds)
 
 $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 	$(call merge_gds,$(OUT)/final.def,$@)

@@ -577,8 +577,12 @@ Scan
 Every flip-flop except those of the TAP is on a scan chain. Each partition has
 eight chains, entering on its west edge and leaving on its east edge through a
 lockup latch. The top threads chain *k* from ``scan_in[k]`` through degrees 1 to
-4 and then through its own flip-flops to ``scan_out[k]``. Scan insertion adds
-the lockup latches, and the RTL itself contains no latch.
+4 and then through its own flip-flops, from degree 4's east edge westward, to
+``scan_out[k]`` on the west edge. The top's chains end without a lockup latch,
+because the tester strobes ``scan_out`` and a latch would leave the pin only half
+a period. The divider's output flip-flop feeds the next flip-flop of its chain
+through a buffer of its own, so that the chain never hangs on the clock tree.
+Scan insertion adds the lockup latches, and the RTL itself contains no latch.
 
 Memory BIST
 -----------
@@ -678,6 +682,13 @@ core excludes the partitions' outlines. A cell is taken at about 20 um².
 
 The floorplan script computes these figures from the synthesized cell areas, and
 the floorplan check compares the placed utilization with the targets.
+
+The top is built at 52% rather than 64%. Its measure counts the SRAMs, their
+halos and the channels as used area, and at 64% the switch band was too short
+for its east-west buses: global route overflowed by 15,937 tracks on Metal3
+above the SRAM row (run pointsman_osc-groute-1). At 52% the band is about
+500 um high instead of 423 um, and global route leaves no edge short of tracks
+once Metal3 keeps 70% of its tracks (run pointsman_osc-route-1).
 
 Top
 ---

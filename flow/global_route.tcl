@@ -11,9 +11,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_routing_layers -signal $routing_layers
 
 # Give Metal2 and Metal3 the room that the cells' pins take
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] 0.15
+set_global_routing_layer_adjustment Metal2 [dict get $route_adjustments Metal2]
+set_global_routing_layer_adjustment Metal3 [dict get $route_adjustments Metal3]
+set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
 
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose

@@ -60,6 +60,7 @@ set hold_margin 0.10
 set sram_hold_margin 0.05
 
 # routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64

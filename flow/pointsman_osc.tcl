@@ -1,7 +1,8 @@
 # Top level settings
 
-# floorplan
-set utilization 0.64
+# floorplan: 52% rather than the plan's 64%, because the switch band needs the height for its
+# east-west buses (see the specification, section Die size)
+set utilization 0.52
 set die_aspect  0.5
 set core_margin {9.60 7.56}
 
@@ -21,8 +22,16 @@ set pin_groups {
   west  {clk tck rst_n rst_axi_n trst_n test_mode scan_en scan_in scan_out tms tdi tdo}
 }
 
-# scan
+# scan: the chains come out of degree 4 on its east edge and run west to scan_out
 set scan_exclude {u_jtag_tap.*}
+set scan_chains 8
+set scan_chain_source {u_degree4 scan_out}
+set scan_direction west
+set scan_output_lockup 0
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set synchronizer_first_stages {*.meta$_*}
+set scan_clock_sources {u_clock_divider.divided*}
 
 # power grid
 set routing_layers Metal2-TopMetal1
@@ -52,7 +61,9 @@ set setup_margin 0.15
 set hold_margin 0.10
 set sram_hold_margin 0.05
 
-# routing
+# routing: Metal3 carries the band's east-west buses, so it keeps more of its tracks than in
+# the partition
+set route_adjustments {Metal2 0.65 Metal3 0.3 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64

@@ -106,9 +106,18 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
 }
 
-# Order each band as a serpentine of an odd number of strips, so that it starts at the west edge
-# and ends at the east edge. The strip count balances the east-west runs against the zigzag
-# within a strip.
+# Order each band as a serpentine of an odd number of strips, so that it runs from one edge to the
+# other in the level's scan direction. The strip count balances the east-west runs against the
+# zigzag within a strip.
+if {![info exists scan_direction]} {
+  set scan_direction east
+}
+if {![info exists scan_clock_sources]} {
+  set scan_clock_sources {}
+}
+if {![info exists scan_output_lockup]} {
+  set scan_output_lockup 1
+}
 set core [$block getCoreArea]
 set core_width [ord::dbu_to_microns [$core dx]]
 set chains {}
@@ -131,7 +140,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         lappend strip $unit
       }
     }
-    if {$s % 2 == 0} {
+    if {($s % 2 == 0) == ($scan_direction eq "east")} {
       set strip [lsort -real -increasing -index 0 $strip]
     } else {
       set strip [lsort -real -decreasing -index 0 $strip]
@@ -159,31 +168,47 @@ set report [open $build/scan_chains.txt w]
 set wire_total 0.0
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
-  set input [$block findBTerm "scan_in\[$k\]"]
-  set input_net [$input getNet]
-  if {$input_net eq "NULL"} {
-    set input_net [odb::dbNet_create $block "scan_in\[$k\]"]
-    $input connect $input_net
-  }
-
-  # Buffer the scan input at its pin, as every other port is
-  set previous ""
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set previous [output_net [$iterm getInst] X]
-    }
-  }
-  if {$previous eq ""} {
-    set input_buffer [odb::dbInst_create $block $port_master "scan_in_buffer_$k"]
-    set previous [odb::dbNet_create $block "scan_in_buffered_$k"]
-    [$input_buffer findITerm A] connect $input_net
-    [$input_buffer findITerm X] connect $previous
-    $input_buffer setLocation [ord::microns_to_dbu [expr {$core_llx + 1.0}]] [ord::microns_to_dbu [pin_y $input]]
-    $input_buffer setPlacementStatus PLACED
-  }
   lassign [centre [lindex $chain 0]] last_x last_y
-  set wire_length [expr {[pin_y $input] - $last_y}]
-  set wire_length [expr {abs($wire_length) + $last_x}]
+
+  if {[info exists scan_chain_source]} {
+    # Continue the chain that leaves the last partition
+    lassign $scan_chain_source source_name source_pin
+    set source [[find_instance $source_name] findITerm "$source_pin\[$k\]"]
+    set previous [$source getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${source_name}_${source_pin}_$k"]
+      $source connect $previous
+    }
+    lassign [$source getAvgXY] found source_x source_y
+    set source_x [ord::dbu_to_microns $source_x]
+    set source_y [ord::dbu_to_microns $source_y]
+    set wire_length [expr {abs($source_x - $last_x) + abs($source_y - $last_y)}]
+  } else {
+    set input [$block findBTerm "scan_in\[$k\]"]
+    set input_net [$input getNet]
+    if {$input_net eq "NULL"} {
+      set input_net [odb::dbNet_create $block "scan_in\[$k\]"]
+      $input connect $input_net
+    }
+
+    # Buffer the scan input at its pin, as every other port is
+    set previous ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set previous [output_net [$iterm getInst] X]
+      }
+    }
+    if {$previous eq ""} {
+      set input_buffer [odb::dbInst_create $block $port_master "scan_in_buffer_$k"]
+      set previous [odb::dbNet_create $block "scan_in_buffered_$k"]
+      [$input_buffer findITerm A] connect $input_net
+      [$input_buffer findITerm X] connect $previous
+      $input_buffer setLocation [ord::microns_to_dbu [expr {$core_llx + 1.0}]] [ord::microns_to_dbu [pin_y $input]]
+      $input_buffer setPlacementStatus PLACED
+    }
+    set wire_length [expr {[pin_y $input] - $last_y}]
+    set wire_length [expr {abs($wire_length) + $last_x}]
+  }
   foreach inst $chain {
     set scan_data [$inst findITerm SCD]
     if {[$scan_data getNet] ne "NULL"} {
@@ -191,6 +216,21 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
     $scan_data connect $previous
     set previous [output_net $inst Q]
+
+    # Tap a flip-flop that sources a clock through a buffer of its own, so that the next
+    # flip-flop's scan input hangs on a data net and not on the clock tree. The tree builder
+    # would take the buffer into the tree, so it is kept untouched.
+    foreach pattern $scan_clock_sources {
+      if {[string match $pattern [$inst getName]]} {
+        set tap [odb::dbInst_create $block $port_master "scan_tap_$k"]
+        [$tap findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_tap_net_$k"]
+        [$tap findITerm X] connect $previous
+        $tap setLocation {*}[$inst getLocation]
+        $tap setPlacementStatus PLACED
+        $tap setDoNotTouch 1
+      }
+    }
     lassign [centre $inst] x y
     set wire_length [expr {$wire_length + abs($x - $last_x) + abs($y - $last_y)}]
     set last_x $x
@@ -218,24 +258,43 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set out_net [odb::dbNet_create $block "scan_out\[$k\]"]
   $output connect $out_net
 
-  # Put the lockup latch and its tie cell beside the scan output pin
+  # Put the lockup latch and its tie cell beside the scan output pin. A level whose chains end at
+  # the tester leaves the latch out, because it would hand the pin only half a period.
   set out_y [pin_y $output]
-  set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
-  set latch_net [odb::dbNet_create $block "scan_lockup_q_$k"]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm GATE_N] connect $clock_net
-  [$latch findITerm Q] connect $latch_net
   set output_buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$k"]
-  [$output_buffer findITerm A] connect $latch_net
   [$output_buffer findITerm X] connect $out_net
-  set tie_cell [odb::dbInst_create $block $tie "scan_lockup_tie_$k"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_reset_$k"]
-  [$tie_cell findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  set buffer_x [expr {$core_urx - [ord::dbu_to_microns [$port_master getWidth]] - 1.0}]
-  set latch_x [expr {$buffer_x - [ord::dbu_to_microns [$lockup getWidth]] - 1.0}]
-  set tie_x [expr {$latch_x - [ord::dbu_to_microns [$tie getWidth]] - 1.0}]
-  foreach {cell x} [list $output_buffer $buffer_x $latch $latch_x $tie_cell $tie_x] {
+  if {$scan_direction eq "east"} {
+    set buffer_x [expr {$core_urx - [ord::dbu_to_microns [$port_master getWidth]] - 1.0}]
+  } else {
+    set buffer_x [expr {$core_llx + 1.0}]
+  }
+  set placed [list $output_buffer $buffer_x]
+  set latch_x $buffer_x
+  set lockup_name none
+  if {$scan_output_lockup} {
+    set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_q_$k"]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm GATE_N] connect $clock_net
+    [$latch findITerm Q] connect $latch_net
+    [$output_buffer findITerm A] connect $latch_net
+    set tie_cell [odb::dbInst_create $block $tie "scan_lockup_tie_$k"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_reset_$k"]
+    [$tie_cell findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    if {$scan_direction eq "east"} {
+      set latch_x [expr {$buffer_x - [ord::dbu_to_microns [$lockup getWidth]] - 1.0}]
+      set tie_x [expr {$latch_x - [ord::dbu_to_microns [$tie getWidth]] - 1.0}]
+    } else {
+      set latch_x [expr {$buffer_x + [ord::dbu_to_microns [$port_master getWidth]] + 1.0}]
+      set tie_x [expr {$latch_x + [ord::dbu_to_microns [$lockup getWidth]] + 1.0}]
+    }
+    lappend placed $latch $latch_x $tie_cell $tie_x
+    set lockup_name scan_lockup_$k
+  } else {
+    [$output_buffer findITerm A] connect $previous
+  }
+  foreach {cell x} $placed {
     $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $out_y]
     $cell setPlacementStatus PLACED
   }
@@ -244,7 +303,11 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 
   puts [format "scan: chain %d %4d flip-flops, %.0f um, from %s to %s" $k [llength $chain] $wire_length \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
-  puts $report "chain $k length [llength $chain] scan_in\[$k\] scan_out\[$k\] lockup scan_lockup_$k"
+  set start "scan_in\[$k\]"
+  if {[info exists scan_chain_source]} {
+    set start "[join $scan_chain_source /]\[$k\]"
+  }
+  puts $report "chain $k length [llength $chain] $start scan_out\[$k\] lockup $lockup_name"
   foreach inst $chain {
     puts $report "  [$inst getName]"
   }
