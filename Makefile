@@ -264,3 +264,104 @@ check-slack-bad:
 	@if $(PYTHON) scripts/check_slack.py --pending tests/cases/pending_stale_row $(SLACK_LOGS); then \
 	  echo "check-slack-bad: the check passed a stale row"; exit 1; \
 	else echo "check-slack-bad: failed as it must"; fi
+
+# Routed slack and router violations of both levels against signoff/pending
+ROUTED_LOGS := $(foreach level,$(PARTITION) $(TOP),--routed $(level)=$(BUILD)/$(level)/logs/5_4_final.log)
+check-routed:
+	$(PYTHON) scripts/check_slack.py --pending signoff/pending $(ROUTED_LOGS)
+
+# The routed check must fail on a partition log with router violations that no row names
+check-routed-bad:
+	mkdir -p $(BUILD)/routed_bad
+	sed 's/^final: 0 router rule violations/final: 3 router rule violations/' $(BUILD)/$(PARTITION)/logs/5_4_final.log \
+	  > $(BUILD)/routed_bad/5_4_final.log
+	@if $(PYTHON) scripts/check_slack.py --pending signoff/pending --routed $(PARTITION)=$(BUILD)/routed_bad/5_4_final.log; then \
+	  echo "check-routed-bad: the check passed router violations"; exit 1; \
+	else echo "check-routed-bad: failed as it must"; fi
+
+# The top's power sources in its sign-off configuration must be the taps of its grid
+check-power-sources:
+	$(PYTHON) scripts/power_sources.py --taps $(BUILD)/$(TOP)/supply_taps.txt --config signoff/$(TOP).toml
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py --taps $(BUILD)/$(TOP)/supply_taps.txt --config signoff/$(TOP).toml --write
+
+# Own sign-off checks of the finished levels
+.PHONY: check-routed check-routed-bad check-power-sources power-sources
+.PHONY: check-em check-em-bad check-tm2 check-tm2-bad check-layout-report check-layout-report-bad flat-timing check-flat-timing-bad
+
+# Electromigration of every supply wire and via of both levels, from each level's sign-off IR run
+SIGNOFF_OUT ?= $(BUILD)/signoff
+TECH_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_CHECK    := $(PYTHON) scripts/check_em.py --tech-lef $(TECH_LEF) \
+  $(foreach lef,$(CELL_LEFS) $(PARTITION_DIR)/$(PARTITION).lef,--lef $(lef))
+check-em:
+	$(EM_CHECK) $(foreach level,$(PARTITION) $(TOP),--level $(level) $(BUILD)/$(level)/final.def $(SIGNOFF_OUT)/$(level))
+
+# The check must fail on the partition's currents at three times
+check-em-bad:
+	$(PYTHON) tests/cases/em_current_scaled.py --run $(SIGNOFF_OUT)/$(PARTITION) --output $(BUILD)/em_bad
+	@if $(EM_CHECK) --level $(PARTITION) $(PARTITION_DIR)/final.def $(BUILD)/em_bad > $(BUILD)/em_bad/check.log; then \
+	  echo "check-em-bad: the check passed scaled currents"; exit 1; fi
+	grep "^FAIL electromigration" $(BUILD)/em_bad/check.log
+	@echo "check-em-bad: failed as it must"
+
+# TopMetal2 spacing of the top, and no TopMetal2 in the partition
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TM2_CHECK := $(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py
+check-tm2:
+	$(TM2_CHECK) --level $(PARTITION) --gds $(PARTITION_DIR)/final.gds --no-topmetal2
+	$(TM2_CHECK) --level $(TOP) --gds $(BUILD)/$(TOP)/final.gds
+
+# The check must fail on the top with two wide lines 4 um apart over 60 um
+check-tm2-bad:
+	mkdir -p $(BUILD)/$(TOP)/logs
+	$(KLAYOUT_PYTHON) tests/cases/tm2_close_lines.py --gds $(BUILD)/$(TOP)/final.gds --output $(BUILD)/$(TOP)/tm2_bad.gds
+	@if $(TM2_CHECK) --level $(TOP) --gds $(BUILD)/$(TOP)/tm2_bad.gds > $(BUILD)/$(TOP)/logs/tm2_bad.log; then \
+	  echo "check-tm2-bad: the check passed two close lines"; exit 1; fi
+	grep "^FAIL $(TOP): .* 1 places closer" $(BUILD)/$(TOP)/logs/tm2_bad.log
+	@echo "check-tm2-bad: failed as it must"
+
+# Utilization, channels, clock insertion and skew of a finished level, one corner a session
+LAYOUT_CORNERS := slow fast
+$(OUT)/reports/layout_%.txt: $(OUT)/final.odb $(OUT)/final.spef flow/layout_report.tcl
+	CORNER=$* LAYOUT_REPORT=$@ $(call layout,flow/layout_report.tcl,$(OUT)/logs/layout_report_$*.log)
+	grep "^layout_report:" $(OUT)/logs/layout_report_$*.log
+
+check-layout-report: $(foreach corner,$(LAYOUT_CORNERS),$(OUT)/reports/layout_$(corner).txt)
+	$(PYTHON) scripts/check_layout_report.py --level $(LEVEL) --corners $(LAYOUT_CORNERS) $(foreach report,$^,--report $(report))
+
+# The check must fail on the top's report with its first channel at 38 um (make LEVEL=pointsman_osc)
+check-layout-report-bad: $(foreach corner,$(LAYOUT_CORNERS),$(OUT)/reports/layout_$(corner).txt)
+	$(PYTHON) tests/cases/layout_report_narrow.py --report $< --output $(OUT)/reports/layout_narrow.txt
+	@if $(PYTHON) scripts/check_layout_report.py --level $(LEVEL) --report $(OUT)/reports/layout_narrow.txt \
+	  $(foreach report,$(wordlist 2,9,$^),--report $(report)) > $(OUT)/logs/layout_report_bad.log; then \
+	  echo "check-layout-report-bad: the check passed a narrow channel"; exit 1; fi
+	grep "^FAIL .* u_degree1_u_degree2:" $(OUT)/logs/layout_report_bad.log
+	@echo "check-layout-report-bad: failed as it must"
+
+# Flat timing of the top with every partition copy, in each mode at each corner, one a session
+FLAT_MODES := func scan mbist
+FLAT_RUNS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(BUILD)/$(TOP)/reports/flat_$(mode)_$(corner).txt))
+$(BUILD)/$(TOP)/reports/flat_%.txt: $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(PARTITION_DIR)/final.v \
+    $(PARTITION_DIR)/final.spef flow/flat_timing.tcl constraints/$(TOP).sdc
+	mkdir -p $(BUILD)/$(TOP)/logs
+	LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) PARTITIONS=$(PARTITION) SDC=constraints/$(TOP).sdc \
+	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+	  $(call layout,flow/flat_timing.tcl,$(BUILD)/$(TOP)/logs/flat_$*.log)
+	grep "^flat:" $(BUILD)/$(TOP)/logs/flat_$*.log
+
+flat-timing: $(FLAT_RUNS)
+	$(PYTHON) scripts/check_flat_timing.py --pending signoff/pending --modes $(FLAT_MODES) --corners slow fast $(foreach report,$^,--report $(report))
+
+# The check must fail on a setup slack of -0.25 ns in mode func at the slow corner that no row names
+check-flat-timing-bad: $(FLAT_RUNS)
+	mkdir -p $(BUILD)/$(TOP)/flat_bad
+	cp $(FLAT_RUNS) $(BUILD)/$(TOP)/flat_bad/
+	$(PYTHON) tests/cases/flat_timing_unlisted.py --report $(BUILD)/$(TOP)/reports/flat_func_slow.txt \
+	  --output $(BUILD)/$(TOP)/flat_bad/flat_func_slow.txt
+	@if $(PYTHON) scripts/check_flat_timing.py --pending signoff/pending \
+	  $(foreach run,$(FLAT_RUNS),--report $(BUILD)/$(TOP)/flat_bad/$(notdir $(run))) \
+	  > $(BUILD)/$(TOP)/flat_bad/check.log; then echo "check-flat-timing-bad: the check passed an unlisted slack"; exit 1; fi
+	grep "^FAIL flat-setup-func-slow:" $(BUILD)/$(TOP)/flat_bad/check.log
+	@echo "check-flat-timing-bad: failed as it must"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Placed setup slack against the pending list
+# Placed and routed slack, and router violations, against the pending list
 
 import argparse
 import pathlib
@@ -7,6 +7,9 @@ import re
 import sys
 
 SUMMARY = re.compile(r"^detail: setup wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns")
+FINAL = re.compile(r"^final: (slow|fast) corner setup wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns, "
+                   r"hold wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns")
+VIOLATIONS = re.compile(r"^final: (\d+) router rule violations")
 
 
 def read_summary(log):
@@ -16,6 +19,33 @@ def read_summary(log):
         if match:
             found = (float(match.group(1)), float(match.group(2)))
     return found
+
+
+def read_final(log):
+    corners = {}
+    violations = None
+    for line in log.read_text().splitlines():
+        match = FINAL.match(line)
+        if match:
+            corner = match.group(1)
+            corners[corner] = tuple(float(match.group(k)) for k in range(2, 6))
+        match = VIOLATIONS.match(line)
+        if match:
+            violations = int(match.group(1))
+    return corners, violations
+
+
+def judge(key, value, bad, text, pending, pending_path):
+    listed = key in pending
+    if bad and not listed:
+        print(f"FAIL {key}: {text} is not listed in {pending_path}")
+        return False
+    if not bad and listed:
+        print(f"FAIL {key}: listed in {pending_path} but {text}")
+        return False
+    state = "listed miss" if listed else "met"
+    print(f"PASS {key}: {text} ({state})")
+    return True
 
 
 def read_pending(path):
@@ -32,8 +62,10 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True, type=pathlib.Path)
-    parser.add_argument("--level", action="append", required=True,
+    parser.add_argument("--level", action="append", default=[],
                         help="LEVEL=LOG, the detailed placement log of a level")
+    parser.add_argument("--routed", action="append", default=[],
+                        help="LEVEL=LOG, the final stage's log of a routed level")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -63,6 +95,33 @@ def main():
             print(f"PASS {key}: worst setup slack {wns:.3f} ns, tns {tns:.3f} ns ({state})")
             passed += 1
 
+    # judge each routed level's slack at both corners and the router's violations
+    for item in args.routed:
+        level, log = item.split("=", 1)
+        log = pathlib.Path(log)
+        corners, violations = read_final(log) if log.exists() else ({}, None)
+        checks = []
+        if "slow" in corners:
+            checks.append((f"routed-setup-{level}", corners["slow"][0], "slow corner setup wns %.3f ns" % corners["slow"][0]))
+        if "fast" in corners:
+            checks.append((f"routed-hold-{level}", corners["fast"][2], "fast corner hold wns %.3f ns" % corners["fast"][2]))
+        if "slow" not in corners or "fast" not in corners or violations is None:
+            print(f"FAIL routed-{level}: no slow and fast slack summary or violation count in {log}")
+            failed += 1
+            continue
+        for key, value, text in checks:
+            if judge(key, value, value < 0, text, pending, args.pending):
+                passed += 1
+            else:
+                failed += 1
+        if judge(f"routed-drc-{level}", violations, violations > 0, f"{violations} router rule violations", pending, args.pending):
+            passed += 1
+        else:
+            failed += 1
+
+    if not args.level and not args.routed:
+        print("FAIL nothing to judge")
+        failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
