@@ -31,15 +31,19 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
-	$(MAKE) LEVEL=$(PARTITION) place views gds picture check-floorplan
-	$(MAKE) LEVEL=$(TOP) place picture check-floorplan
+	$(MAKE) LEVEL=$(PARTITION) views gds picture final-picture check-floorplan
+	$(MAKE) LEVEL=$(TOP) gds picture final-picture check-floorplan
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/2_6_buffers.odb

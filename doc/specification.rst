@@ -574,15 +574,20 @@ Test
 Scan
 ----
 
-Every flip-flop except those of the TAP is on a scan chain. Each partition has
-eight chains, entering on its west edge and leaving on its east edge through a
-lockup latch. The top threads chain *k* from ``scan_in[k]`` through degrees 1 to
-4 and then through its own flip-flops, from degree 4's east edge westward, to
-``scan_out[k]`` on the west edge. The top's chains end without a lockup latch,
-because the tester strobes ``scan_out`` and a latch would leave the pin only half
-a period. The divider's output flip-flop feeds the next flip-flop of its chain
-through a buffer of its own, so that the chain never hangs on the clock tree.
-Scan insertion adds the lockup latches, and the RTL itself contains no latch.
+Every flip-flop except those of the TAP and the clock divider is on a scan
+chain. Each partition has eight chains, entering on its west edge and leaving on
+its east edge through a lockup latch. The top threads chain *k* from
+``scan_in[k]`` through degrees 1 to 4 and then through its own flip-flops, from
+degree 4's east edge westward, to ``scan_out[k]`` on the west edge. The top's
+chains end without a lockup latch, because the tester strobes ``scan_out`` and a
+latch would leave the pin only half a period. Scan insertion adds the lockup
+latches, and the RTL itself contains no latch.
+
+The divider's flip-flop sources ``clk_axi``, so the clock tree clocks it about
+2 ns ahead of the others to align the divided clock. On a chain it would break
+the port skew limit of the scan mode (2.04 ns against 1.5 ns in the trial
+sign-off of run pointsman_osc-route-1). In test mode ``clk_axi`` is replaced by
+``clk``, so the divider takes no part in a scan test.
 
 Memory BIST
 -----------

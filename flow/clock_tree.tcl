@@ -170,8 +170,10 @@ puts [format "cts: before repair, setup wns %.3f ns, hold wns %.3f ns" $pre_setu
 # Repair setup, then hold at both corners. The SRAMs' clock pins get more hold uncertainty than
 # the registers, because their hold times are long and their lead shrinks at the fast corner.
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
+keep_port_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+release_port_nets
 detailed_placement
 check_placement -verbose
 

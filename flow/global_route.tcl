@@ -10,6 +10,64 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
 set_routing_layers -signal $routing_layers
 
+# Put an antenna diode beside each partition input that a long net reaches. The partition's
+# abstract gives no gate area, so antenna repair cannot judge these nets.
+set diode_count 0
+if {[llength $::env(PARTITIONS)] > 0} {
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(PARTITIONS) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+
+      # Measure the net's span from its pins
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set pin_box [$bterm getBBox]
+        lappend xs [$pin_box xMin]
+        lappend ys [$pin_box yMin]
+      }
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$span < $antenna_partition_span} {
+        continue
+      }
+
+      # Place the diode just outside the partition edge nearest the pin
+      lassign [$iterm getAvgXY] found x y
+      set step [ord::microns_to_dbu [expr {$partition_halo + 2.0}]]
+      set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      switch $side {
+        0 {set x [expr {[$box xMin] - $step - [$diode_master getWidth]}]}
+        1 {set x [expr {[$box xMax] + $step}]}
+        2 {set y [expr {[$box yMin] - $step - [$diode_master getHeight]}]}
+        3 {set y [expr {[$box yMax] + $step}]}
+      }
+      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diode_count"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diode_count
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "groute: $diode_count antenna diodes beside partition inputs on nets over $antenna_partition_span um"
+}
+
 # Give Metal2 and Metal3 the room that the cells' pins take
 set_global_routing_layer_adjustment Metal2 [dict get $route_adjustments Metal2]
 set_global_routing_layer_adjustment Metal3 [dict get $route_adjustments Metal3]
@@ -26,8 +84,10 @@ report_corners groute
 # than after the tree, because the routes' estimate reads about 0.3 ns better than extraction.
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
 global_route -start_incremental
+keep_port_nets
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+release_port_nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

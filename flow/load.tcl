@@ -171,3 +171,26 @@ proc excluded_from_scan {inst} {
   }
   return 0
 }
+
+# Keep repair off the nets between the pins and their port buffers, so that a hold fix goes in
+# behind the buffer and never leaves a weak cell driving the pin's load
+proc keep_port_nets {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
+proc release_port_nets {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}

@@ -22,8 +22,10 @@ set pin_groups {
   west  {clk tck rst_n rst_axi_n trst_n test_mode scan_en scan_in scan_out tms tdi tdo}
 }
 
-# scan: the chains come out of degree 4 on its east edge and run west to scan_out
-set scan_exclude {u_jtag_tap.*}
+# scan: the chains come out of degree 4 on its east edge and run west to scan_out. The divider's
+# flip-flop stays off them with the TAP's, because the tree clocks it 2 ns early to align the
+# divided clock, which breaks the port skew of the scan mode.
+set scan_exclude {u_jtag_tap.* u_clock_divider.*}
 set scan_chains 8
 set scan_chain_source {u_degree4 scan_out}
 set scan_direction west
@@ -31,7 +33,6 @@ set scan_output_lockup 0
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set synchronizer_first_stages {*.meta$_*}
-set scan_clock_sources {u_clock_divider.divided*}
 
 # power grid
 set routing_layers Metal2-TopMetal1
@@ -66,6 +67,7 @@ set sram_hold_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.3 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set antenna_partition_span 200.0
 set route_iterations 64
 set route_setup_margin 0.35
 set routed_setup_margin 0.40

@@ -23,9 +23,11 @@ report_corners repair
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
 set_max_transition $routed_max_slew [current_design]
 global_route -start_incremental
+keep_port_nets
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
+release_port_nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

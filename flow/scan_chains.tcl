@@ -112,9 +112,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 if {![info exists scan_direction]} {
   set scan_direction east
 }
-if {![info exists scan_clock_sources]} {
-  set scan_clock_sources {}
-}
 if {![info exists scan_output_lockup]} {
   set scan_output_lockup 1
 }
@@ -216,21 +213,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
     $scan_data connect $previous
     set previous [output_net $inst Q]
-
-    # Tap a flip-flop that sources a clock through a buffer of its own, so that the next
-    # flip-flop's scan input hangs on a data net and not on the clock tree. The tree builder
-    # would take the buffer into the tree, so it is kept untouched.
-    foreach pattern $scan_clock_sources {
-      if {[string match $pattern [$inst getName]]} {
-        set tap [odb::dbInst_create $block $port_master "scan_tap_$k"]
-        [$tap findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "scan_tap_net_$k"]
-        [$tap findITerm X] connect $previous
-        $tap setLocation {*}[$inst getLocation]
-        $tap setPlacementStatus PLACED
-        $tap setDoNotTouch 1
-      }
-    }
     lassign [centre $inst] x y
     set wire_length [expr {$wire_length + abs($x - $last_x) + abs($y - $last_y)}]
     set last_x $x

@@ -2,6 +2,9 @@
 include = "signoff/pointsman_osc.limits.toml"
 design = "designs/pointsman_osc.json"
 
+# The top holds four partitions and 86,000 cells of its own, so every tool gets three times its time
+patience = 3
+
 [files]
 synth = "build/pointsman_osc/synth.v"
 def = "build/pointsman_osc/final.def"
@@ -61,6 +64,12 @@ scheme = "synchroniser"
 from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
 reason = "The BIST status levels each pass a two-stage synchronizer on tck. The fail flags are sticky during a test and are read once done is set."
 
+# inputs that the design does not need
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "Every register is a 32-bit word at an aligned address, and writes select bytes with axil_wstrb, so the two byte-offset bits of each address are not read."
+
 # scan, stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
@@ -72,5 +81,5 @@ reason = "The scan flip-flops and chains are inserted by the layout flow, and th
 # of the die. The points are those that the grid step prints (supply_taps.txt) for the current
 # floorplan, and move with it.
 [power]
-sources.VDD = [["TopMetal2", 457.520, 1028.160], ["TopMetal2", 1262.240, 1028.160], ["TopMetal2", 2066.960, 1028.160], ["TopMetal2", 2871.680, 1028.160], ["TopMetal2", 3676.400, 1028.160]]
-sources.VSS = [["TopMetal2", 441.520, 1028.160], ["TopMetal2", 1246.240, 1028.160], ["TopMetal2", 2050.960, 1028.160], ["TopMetal2", 2855.680, 1028.160], ["TopMetal2", 3660.400, 1028.160]]
+sources.VDD = [["TopMetal2", 457.760, 1081.080], ["TopMetal2", 1377.920, 1081.080], ["TopMetal2", 2183.060, 1081.080], ["TopMetal2", 2988.200, 1081.080], ["TopMetal2", 3908.360, 1081.080]]
+sources.VSS = [["TopMetal2", 441.760, 1081.080], ["TopMetal2", 1361.920, 1081.080], ["TopMetal2", 2167.060, 1081.080], ["TopMetal2", 2972.200, 1081.080], ["TopMetal2", 3892.360, 1081.080]]

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-logs
+mkdir -p "$out"
+passed=0
+failed=0
+
+# run one step, keep its log and count its verdict
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name, started $(date +%T)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "signoff: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "signoff: $name FAILED, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Build both levels to GDS, the partition's views first
+step layout-osc_degree make LEVEL=osc_degree final gds views final-picture
+step layout-pointsman_osc make LEVEL=pointsman_osc final gds final-picture
+
+# Run the sign-off command on each level, one at a time
+for level in osc_degree pointsman_osc; do
+  step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level"
+  grep -h "^SIGNOFF" "$out/signoff-$level.log" | tail -1
+done
+
+# Run the own checks of the finished levels
+step routed make check-routed
+step power-sources make check-power-sources
+step scan-shift-osc_degree make LEVEL=osc_degree scan-shift
+step scan-shift-pointsman_osc make LEVEL=pointsman_osc scan-shift
+step reset-x-netlist make reset-x-netlist
+step layout-report-osc_degree make LEVEL=osc_degree check-layout-report
+step layout-report-pointsman_osc make LEVEL=pointsman_osc check-layout-report
+step flat-timing make flat-timing
+step electromigration make check-em SIGNOFF_OUT=build/signoff
+step topmetal2 make check-tm2
+
+# Each own check must fail on its bad input
+step routed-bad make check-routed-bad
+step scan-shift-bad make scan-shift-bad
+step layout-report-bad make LEVEL=pointsman_osc check-layout-report-bad
+step flat-timing-bad make check-flat-timing-bad
+step electromigration-bad make check-em-bad SIGNOFF_OUT=build/signoff
+step topmetal2-bad make check-tm2-bad
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
