@@ -84,8 +84,10 @@ Where a run is marked planned, it does not exist yet.
      - medium
      - The switch sends only what the partition has room for, and a frame
        starts only when it cannot run out of data. S1 and S4 set the present
-       form.
-     - ``test=txpool``
+       form. Rings of up to four cells now cover the refill loop of 128-byte
+       frames, except where the pool leaves two cells a channel (see the
+       specification, section Transmit).
+     - ``test=txpool``, ``test=switch``
    * - R9
      - At ``PAYLOAD_CHANNELS`` = 5, seven channels with five cells each need
        35 receive cells, and the SRAMs hold 32.
@@ -114,8 +116,8 @@ Where a run is marked planned, it does not exist yet.
        16-cell transmit pool, so payload frames wait behind frames that drain
        at a few hundred kb/s.
      - high
-     - The pool is split into a ring of two cells per channel (14 of 16 at
-       five payload channels).
+     - The pool is split into one ring of ``TX_RING_CELLS`` cells per
+       channel, two to four as the pool allows.
      - ``test=txpool``
    * - S2
      - With 256-byte frames, 29 open frames reserve 116 of 128 cells at
@@ -138,8 +140,8 @@ Where a run is marked planned, it does not exist yet.
        65-byte frame and then a 64-byte frame into a pool without room for
        both.
      - high
-     - The switch keeps two credits per channel, spends one as a cell starts
-       and regains one with each release pulse.
+     - The switch keeps as many credits per channel as the ring has cells,
+       spends one as a cell starts and regains one with each release pulse.
      - ``test=txpool``
    * - S5
      - Asserting one reset asynchronously can corrupt the other domain, which

@@ -465,10 +465,12 @@ Transmit cells and credits
 
 ``txq_`` has no ready. A cell, once started, arrives on consecutive cycles, and
 two cell starts to one degree are at least 32 cycles apart. The switch starts a
-cell only while it holds a credit for the channel. It holds
-exactly two credits for each channel after reset, spends one when it starts a
-cell and gets one back with each ``txq_release`` pulse. The partition sends at
-most one release pulse per cycle, so flushing a full ring takes two cycles.
+cell only while it holds a credit for the channel. It holds exactly
+``TX_RING_CELLS`` credits for each channel after reset, one for each cell of the
+channel's transmit ring (see the specification, section Transmit). It spends one
+when it starts a cell and gets one back with each ``txq_release`` pulse, and it
+never holds more than ``TX_RING_CELLS``. The partition sends at most one release
+pulse per cycle, so flushing a full ring takes ``TX_RING_CELLS`` cycles.
 
 ``txq_open`` follows the active transmit calendar and changes only at a transmit
 frame start. Bits 0 and 1 are always high outside reset. When a channel loses its

@@ -84,8 +84,8 @@ and the parity bytes and scrambles the word before it leaves at the north edge.
      - Assembles each channel's cells in the two receive SRAMs and sends them to
        the switch as they fill.
    * - ``tx_buffer``
-     - Keeps a ring of two cells per channel in the transmit SRAM and returns a
-       credit to the switch for every cell it frees.
+     - Keeps a ring of ``TX_RING_CELLS`` cells per channel in the transmit
+       SRAM and returns a credit to the switch for every cell it frees.
    * - ``hdlc_tx``
      - One per channel. Sends flags, stuffs zeros and appends the FCS.
    * - ``tx_framer``
@@ -339,13 +339,62 @@ counted as a receive drop. The design package checks at elaboration that
 Transmit
 --------
 
-Each channel has a ring of two cells in the transmit SRAM. The switch holds two
-credits for each channel of each degree. It spends one when it starts sending a
-cell and gets one back for every release pulse from the partition. A cell, once
-started, arrives on consecutive cycles, 16 at most. The switch starts at most one
-cell to a degree in any 32 cycles. The transmit SRAM has a single port, and the
-line reads it for up to half of the cycles, so cells written faster than the line
-can drain them would delay its reads.
+The transmit SRAM holds a pool of 16 cells, which is split into one ring per
+channel. Every ring has ``TX_RING_CELLS`` cells, the largest depth from 2 to 4
+for which ``CHANNELS`` x ``TX_RING_CELLS`` fits the pool. The design package
+derives the depth from ``PAYLOAD_CHANNELS``, and ``tx_buffer`` stops the build
+if the rings do not fit. Slot *k* of channel *c* is pool cell
+*c* x ``TX_RING_CELLS`` + *k*, and beat *b* of that cell is SRAM word
+16 x cell + *b*. A ring of three cells is allowed, so the ring pointers wrap at
+the depth.
+
+.. list-table:: Transmit ring depth
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``PAYLOAD_CHANNELS``
+     - ``CHANNELS``
+     - ``TX_RING_CELLS``
+     - Cells used
+   * - 1
+     - 3
+     - 4
+     - 12 of 16
+   * - 2
+     - 4
+     - 4
+     - 16 of 16
+   * - 3
+     - 5
+     - 3
+     - 15 of 16
+   * - 4
+     - 6
+     - 2
+     - 12 of 16
+   * - 5
+     - 7
+     - 2
+     - 14 of 16
+
+The switch holds ``TX_RING_CELLS`` credits for each channel of each degree. It
+spends one when it starts sending a cell and gets one back for every release
+pulse from the partition. A cell, once started, arrives on consecutive cycles, 16
+at most. The switch starts at most one cell to a degree in any 32 cycles. The
+transmit SRAM has a single port, and the line reads it for up to half of the
+cycles, so cells written faster than the line can drain them would delay its
+reads.
+
+With three or four cells a ring holds the next frame's first cell while a
+two-cell frame drains, and its second cell follows as soon as the first cell of
+the draining frame is freed. A channel that owns the whole payload calendar then
+sends 128-byte frames back to back at line rate. At ``PAYLOAD_CHANNELS`` = 1, the
+built configuration, every ring has four cells. At ``PAYLOAD_CHANNELS`` = 4 and 5
+a ring has two cells, and the next two-cell frame can only be loaded once the
+current one has drained. A channel that owns the whole calendar there sends one
+128-byte frame about every 88 cycles, where the line could carry one every 70,
+so you must not expect line rate from a single channel with frames of more than
+64 bytes.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
 and, for a two-cell frame, the first beat of the second cell has arrived. The
@@ -807,8 +856,8 @@ Sizes and margins
      - 29 open frames (4 x 7 + 1) x 2 cells
      - 58 of 128 cells, 70 left for complete frames
    * - transmit rings
-     - ``CHANNELS`` x 2 cells
-     - 14 of 16 cells at ``PAYLOAD_CHANNELS`` = 5
+     - ``CHANNELS`` x ``TX_RING_CELLS`` cells, see Transmit
+     - at most 16 of 16 cells
    * - SRAM read margin
      - 6.25 - 5.4 - 0.19 - about 0.2 ns
      - about 0.45 ns

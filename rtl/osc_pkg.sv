@@ -25,7 +25,12 @@ package osc_pkg;
   localparam int RX_POOL_CELLS = 32;
   localparam int RX_RING_CELLS = 4;
   localparam int TX_POOL_CELLS = 16;
-  localparam int TX_RING_CELLS = 2;
+
+  // Size every transmit ring as deep as the pool allows, up to four cells. Two cells are the
+  // floor, and tx_buffer stops the build where even they do not fit.
+  localparam int TX_RING_CELLS = (CHANNELS * 4 <= TX_POOL_CELLS) ? 4
+                               : (CHANNELS * 3 <= TX_POOL_CELLS) ? 3
+                               : 2;
 
   // switch
   localparam int PORTS = 5;

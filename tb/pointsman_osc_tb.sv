@@ -1470,10 +1470,12 @@ module pointsman_osc_tb;
                    by_cause[0], by_cause[1], by_cause[2], by_cause[3], by_cause[4], optional_missing));
 
     // Loop frames meet the host queue at its limit while host_out_tready is low, so they may be dropped.
-    // The DCC flood loses at least 21 of its 30 frames (7 fit the queue and 2 the transmit ring).
+    // The DCC flood loses at least 30 - 7 - TX_RING_CELLS of its 30 frames (7 fit the queue and one
+    // a cell the transmit ring).
     note($sformatf("%0d host loop frames lost behind the stalled host output", lost_to_host));
-    if (total < lost_to_host + 21) fail($sformatf("%0d drops counted, %0d host loop frames and at least 21 flood frames lost",
-                                                  total, lost_to_host));
+    if (total < lost_to_host + 23 - osc_pkg::TX_RING_CELLS)
+      fail($sformatf("%0d drops counted, %0d host loop frames and at least %0d flood frames lost",
+                     total, lost_to_host, 23 - osc_pkg::TX_RING_CELLS));
     if (by_cause[2] < 22) fail($sformatf("DROP_QUEUE_LIMIT %0d after flooding an 8-cell DCC queue with 30 frames", by_cause[2]));
   endtask
 

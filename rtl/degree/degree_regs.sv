@@ -206,11 +206,15 @@ module degree_regs
       rx_cal_pending <= '0;
       tx_cal_pending <= '0;
     end else if (write_hit) begin
-      if (rx_cal_space) begin
-        rx_cal_pending[3 * addr[5:0] +: 3] <= wdata[2:0];
-      end
-      if (tx_cal_space) begin
-        tx_cal_pending[3 * addr[5:0] +: 3] <= wdata[2:0];
+      for (int k = 0; k < CALENDAR_ENTRIES; k++) begin
+        if (addr[5:0] == 6'(k)) begin
+          if (rx_cal_space) begin
+            rx_cal_pending[3 * k +: 3] <= wdata[2:0];
+          end
+          if (tx_cal_space) begin
+            tx_cal_pending[3 * k +: 3] <= wdata[2:0];
+          end
+        end
       end
     end
   end

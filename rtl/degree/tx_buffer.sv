@@ -37,9 +37,21 @@ module tx_buffer
 );
 
   localparam int SLOTS = TX_RING_CELLS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int PREFETCH = 4;
   localparam int WRITE_DEPTH = 16;
   localparam int RELEASE_LEVEL = 2;
+
+  // every channel needs its own ring in the pool
+  if (CHANNELS * SLOTS > TX_POOL_CELLS) begin : g_pool_check
+    $fatal(1, "tx_buffer: %0d channels of %0d cells exceed the transmit pool of %0d cells",
+           CHANNELS, SLOTS, TX_POOL_CELLS);
+  end
+
+  // step a slot index round its ring
+  function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
+    return (32'(slot) == SLOTS - 1) ? '0 : slot + SLOT_BITS'(1);
+  endfunction
 
   // Port registers
   logic        port_valid;
@@ -103,26 +115,26 @@ module tx_buffer
   logic                slot_started [CHANNELS][SLOTS];
   logic [6:0]          slot_bytes [CHANNELS][SLOTS];
   logic [4:0]          slot_written [CHANNELS][SLOTS];
-  logic [CHANNELS-1:0] write_slot;
-  logic [CHANNELS-1:0] read_slot;
+  logic [SLOT_BITS-1:0] write_slot [CHANNELS];
+  logic [SLOT_BITS-1:0] read_slot [CHANNELS];
   logic [3:0]          read_beat [CHANNELS];
   logic [CHANNELS-1:0] frame_active;
   logic [CHANNELS-1:0] frame_read;
   logic [CHANNELS-1:0] frame_counted;
   logic [CHANNELS-1:0] flush_pending;
-  logic [1:0]          release_pending [CHANNELS];
-  logic [2:0]          flushed_pending [CHANNELS];
+  logic [2:0]          release_pending [CHANNELS];
+  logic [3:0]          flushed_pending [CHANNELS];
   logic [CHANNELS-1:0] release_grant;
   logic [CHANNELS-1:0] flushed_pulse;
 
   // Follow the cell at the port
-  logic [3:0] port_beat;
-  logic       cell_accept;
-  logic       cell_slot;
-  logic       port_first_beat;
-  logic       beat_accept;
-  logic       beat_slot;
-  logic       port_channel_ok;
+  logic [3:0]           port_beat;
+  logic                 cell_accept;
+  logic [SLOT_BITS-1:0] cell_slot;
+  logic                 port_first_beat;
+  logic                 beat_accept;
+  logic [SLOT_BITS-1:0] beat_slot;
+  logic                 port_channel_ok;
 
   assign port_first_beat = port_valid & (port_beat == 4'd0);
   assign port_channel_ok = (32'(port_channel) < CHANNELS);
@@ -132,7 +144,7 @@ module tx_buffer
     beat_slot   = cell_slot;
     if (port_beat == 4'd0) begin
       beat_accept = port_channel_ok && open[port_channel] && !flush_pending[port_channel];
-      beat_slot   = port_channel_ok ? write_slot[port_channel] : 1'b0;
+      beat_slot   = port_channel_ok ? write_slot[port_channel] : '0;
     end
   end
 
@@ -140,7 +152,7 @@ module tx_buffer
     if (!rst_n) begin
       port_beat   <= 4'd0;
       cell_accept <= 1'b0;
-      cell_slot   <= 1'b0;
+      cell_slot   <= '0;
     end else if (port_valid) begin
       port_beat   <= port_last ? 4'd0 : port_beat + 4'd1;
       cell_accept <= beat_accept;
@@ -149,22 +161,28 @@ module tx_buffer
   end
 
   // Queue accepted beats for the SRAM
-  logic [7:0]  write_addr [WRITE_DEPTH];
-  logic [31:0] write_data [WRITE_DEPTH];
-  logic        write_last [WRITE_DEPTH];
-  logic [3:0]  write_head;
-  logic [3:0]  write_tail;
-  logic [4:0]  write_count;
-  logic        write_push;
-  logic        write_pop;
+  logic [7:0]           write_addr [WRITE_DEPTH];
+  logic [2:0]           write_channel [WRITE_DEPTH];
+  logic [SLOT_BITS-1:0] write_cell_slot [WRITE_DEPTH];
+  logic [31:0]          write_data [WRITE_DEPTH];
+  logic                 write_last [WRITE_DEPTH];
+  logic [3:0]           write_head;
+  logic [3:0]           write_tail;
+  logic [4:0]           write_count;
+  logic                 write_push;
+  logic                 write_pop;
+  logic [3:0]           port_cell;
 
   assign write_push = port_valid & beat_accept;
+  assign port_cell  = 4'(32'(port_channel) * SLOTS + 32'(beat_slot));
 
   always_ff @(posedge clk) begin
     if (write_push) begin
-      write_addr[write_tail] <= {port_channel, beat_slot, port_beat};
-      write_data[write_tail] <= port_data;
-      write_last[write_tail] <= port_last;
+      write_addr[write_tail]      <= {port_cell, port_beat};
+      write_channel[write_tail]   <= port_channel;
+      write_cell_slot[write_tail] <= beat_slot;
+      write_data[write_tail]      <= port_data;
+      write_last[write_tail]      <= port_last;
     end
   end
 
@@ -192,11 +210,11 @@ module tx_buffer
   // The next frame waits until the last beat of the current one has left the prefetch.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic here;
-      logic other;
-      logic ready;
+      logic [SLOT_BITS-1:0] here;
+      logic [SLOT_BITS-1:0] other;
+      logic                 ready;
       here          = read_slot[c];
-      other         = ~read_slot[c];
+      other         = slot_after(read_slot[c]);
       want_bytes[c] = slot_bytes[c][here];
       want_final[c] = slot_final[c][here];
       want_end[c]   = 4'((slot_bytes[c][here] - 7'd1) >> 2);
@@ -251,6 +269,13 @@ module tx_buffer
   logic       read_end_of_cell;
   logic       read_end_of_frame;
   logic [2:0] read_bytes;
+  logic [3:0] read_cell [CHANNELS];
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_cell[c] = 4'(c * SLOTS + 32'(read_slot[c]));
+    end
+  end
 
   always_comb begin
     read_end_of_cell  = (read_beat[chosen] == want_end[chosen]);
@@ -271,7 +296,7 @@ module tx_buffer
   end
 
   always_ff @(posedge clk) begin
-    ram_addr <= do_read ? {chosen, read_slot[chosen], read_beat[chosen]} : write_addr[write_head];
+    ram_addr <= do_read ? {read_cell[chosen], read_beat[chosen]} : write_addr[write_head];
     ram_din  <= write_data[write_head];
   end
 
@@ -347,6 +372,48 @@ module tx_buffer
     end
   end
 
+  // Count credits and flushed frames per channel
+  logic [2:0]          releases [CHANNELS];
+  logic [3:0]          flushed [CHANNELS];
+  logic [CHANNELS-1:0] took;
+  logic [CHANNELS-1:0] pushed;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      took[c]     = beat_take[c] & beat_valid[c];
+      pushed[c]   = tag_valid[2] & (tag_channel[2] == 3'(c));
+      releases[c] = 3'd0;
+      flushed[c]  = 4'd0;
+
+      // return the credit of a cell that arrives for a closed channel
+      if (port_valid && port_last && !beat_accept && port_channel == 3'(c)) begin
+        releases[c] = releases[c] + 3'd1;
+        if (port_first) flushed[c] = flushed[c] + 4'd1;
+      end
+
+      // free a slot once its last beat is read
+      if (do_read && chosen == 3'(c) && read_end_of_cell) begin
+        releases[c] = releases[c] + 3'd1;
+      end
+
+      // count a frame that the engine aborted on an underrun
+      if (frame_aborted[c]) begin
+        flushed[c] = flushed[c] + 4'd1;
+      end
+
+      // return every slot of a flushed ring
+      if (flush_go[c]) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_occupied[c][s]) begin
+            releases[c] = releases[c] + 3'd1;
+            if (slot_first[c][s] && !slot_started[c][s]) flushed[c] = flushed[c] + 4'd1;
+          end
+        end
+        if (frame_active[c] && !frame_counted[c] && !frame_aborted[c]) flushed[c] = flushed[c] + 4'd1;
+      end
+    end
+  end
+
   // Update the channel state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,31 +427,22 @@ module tx_buffer
           slot_bytes[c][s]    <= 7'd0;
           slot_written[c][s]  <= 5'd0;
         end
+        write_slot[c]      <= '0;
+        read_slot[c]       <= '0;
         read_beat[c]       <= 4'd0;
         reserved[c]        <= 3'd0;
         prefetch_head[c]   <= 2'd0;
         prefetch_tail[c]   <= 2'd0;
         prefetch_count[c]  <= 3'd0;
-        release_pending[c] <= 2'd0;
-        flushed_pending[c] <= 3'd0;
+        release_pending[c] <= 3'd0;
+        flushed_pending[c] <= 4'd0;
       end
-      write_slot    <= '0;
-      read_slot     <= '0;
       frame_active  <= '0;
       frame_read    <= '0;
       frame_counted <= '0;
       flush_pending <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        logic [1:0] releases;
-        logic [2:0] flushed;
-        logic       took;
-        logic       pushed;
-        releases = 2'd0;
-        flushed  = 3'd0;
-        took     = beat_take[c] & beat_valid[c];
-        pushed   = tag_valid[2] & (tag_channel[2] == 3'(c));
-
         // open a slot at the first beat of an accepted cell
         if (port_first_beat && beat_accept && port_channel == 3'(c)) begin
           slot_occupied[c][beat_slot] <= 1'b1;
@@ -394,20 +452,14 @@ module tx_buffer
           slot_started[c][beat_slot]  <= 1'b0;
           slot_bytes[c][beat_slot]    <= port_bytes;
           slot_written[c][beat_slot]  <= 5'd0;
-          write_slot[c]               <= ~beat_slot;
-        end
-
-        // return the credit of a cell that arrives for a closed channel
-        if (port_valid && port_last && !beat_accept && port_channel == 3'(c)) begin
-          releases = releases + 2'd1;
-          if (port_first) flushed = flushed + 3'd1;
+          write_slot[c]               <= slot_after(beat_slot);
         end
 
         // count beats as they reach the SRAM
-        if (write_pop && write_addr[write_head][7:5] == 3'(c)) begin
-          slot_written[c][write_addr[write_head][4]] <= slot_written[c][write_addr[write_head][4]] + 5'd1;
+        if (write_pop && write_channel[write_head] == 3'(c)) begin
+          slot_written[c][write_cell_slot[write_head]] <= slot_written[c][write_cell_slot[write_head]] + 5'd1;
           if (write_last[write_head]) begin
-            slot_complete[c][write_addr[write_head][4]] <= 1'b1;
+            slot_complete[c][write_cell_slot[write_head]] <= 1'b1;
           end
         end
 
@@ -419,9 +471,8 @@ module tx_buffer
           end
           if (read_end_of_cell) begin
             read_beat[c]                   <= 4'd0;
-            read_slot[c]                   <= ~read_slot[c];
+            read_slot[c]                   <= slot_after(read_slot[c]);
             slot_occupied[c][read_slot[c]] <= 1'b0;
-            releases = releases + 2'd1;
           end else begin
             read_beat[c] <= read_beat[c] + 4'd1;
           end
@@ -431,10 +482,10 @@ module tx_buffer
         end
 
         // hand beats to the engine
-        if (pushed) begin
+        if (pushed[c]) begin
           prefetch_tail[c] <= prefetch_tail[c] + 2'd1;
         end
-        if (took) begin
+        if (took[c]) begin
           prefetch_head[c] <= prefetch_head[c] + 2'd1;
           if (beat_last[c]) begin
             frame_active[c]  <= 1'b0;
@@ -443,13 +494,12 @@ module tx_buffer
           end
         end
 
-        // count a frame that the engine aborted on an underrun; the engine discards its rest
+        // keep an aborted frame from being counted again
         if (frame_aborted[c]) begin
           frame_counted[c] <= 1'b1;
-          flushed = flushed + 3'd1;
         end
-        prefetch_count[c] <= prefetch_count[c] + 3'(pushed) - 3'(took);
-        reserved[c]       <= reserved[c] + 3'(do_read && chosen == 3'(c)) - 3'(took);
+        prefetch_count[c] <= prefetch_count[c] + 3'(pushed[c]) - 3'(took[c]);
+        reserved[c]       <= reserved[c] + 3'(do_read && chosen == 3'(c)) - 3'(took[c]);
 
         // mark the channel for flushing when its last slot goes
         if (open_before[c] && !open[c]) begin
@@ -461,15 +511,10 @@ module tx_buffer
           for (int s = 0; s < SLOTS; s++) begin
             slot_occupied[c][s] <= 1'b0;
             slot_complete[c][s] <= 1'b0;
-            if (slot_occupied[c][s]) begin
-              releases = releases + 2'd1;
-              if (slot_first[c][s] && !slot_started[c][s]) flushed = flushed + 3'd1;
-            end
           end
-          if (frame_active[c] && !frame_counted[c] && !frame_aborted[c]) flushed = flushed + 3'd1;
           flush_pending[c]  <= 1'b0;
-          write_slot[c]     <= 1'b0;
-          read_slot[c]      <= 1'b0;
+          write_slot[c]     <= '0;
+          read_slot[c]      <= '0;
           read_beat[c]      <= 4'd0;
           frame_active[c]   <= 1'b0;
           frame_read[c]     <= 1'b0;
@@ -480,8 +525,8 @@ module tx_buffer
           reserved[c]       <= 3'd0;
         end
 
-        release_pending[c] <= release_pending[c] + releases - 2'(release_grant[c]);
-        flushed_pending[c] <= flushed_pending[c] + flushed - 3'(flushed_pending[c] != 3'd0);
+        release_pending[c] <= release_pending[c] + releases[c] - 3'(release_grant[c]);
+        flushed_pending[c] <= flushed_pending[c] + flushed[c] - 4'(flushed_pending[c] != 4'd0);
       end
     end
   end
@@ -491,7 +536,7 @@ module tx_buffer
   always_comb begin
     release_grant = '0;
     for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (release_pending[c] != 2'd0 && write_count <= 5'(RELEASE_LEVEL)) begin
+      if (release_pending[c] != 3'd0 && write_count <= 5'(RELEASE_LEVEL)) begin
         release_grant    = '0;
         release_grant[c] = 1'b1;
       end
@@ -500,7 +545,7 @@ module tx_buffer
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      flushed_pulse[c] = flushed_pending[c] != 3'd0;
+      flushed_pulse[c] = flushed_pending[c] != 4'd0;
     end
   end
 

@@ -463,6 +463,15 @@ module queue_manager (
     end
   end
 
+  // find the queues that gain or lose a head
+  logic [28:0] enqueue;
+  logic [28:0] dequeue;
+  logic [28:0] emptied;
+
+  assign enqueue = {29{c_enqueue}} & c_select;
+  assign dequeue = {29{d2_valid}} & d2_select;
+  assign emptied = dequeue & d2_emptied;
+
   // update queue heads and tails
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -474,27 +483,21 @@ module queue_manager (
       host_head_source <= 6'd0;
     end else begin
       for (int q = 0; q < 29; q++) begin
-        logic enqueue;
-        logic dequeue;
-        logic emptied;
-        enqueue = c_enqueue && c_select[q];
-        dequeue = d2_valid && d2_select[q];
-        emptied = dequeue && d2_emptied[q];
-        if (enqueue) begin
-          if (!queue_valid[q] || emptied) begin
+        if (enqueue[q]) begin
+          if (!queue_valid[q] || emptied[q]) begin
             head_cell[q]  <= c_first;
             head_bytes[q] <= c_two ? 6'd63 : c_bytes;
             head_final[q] <= !c_two;
             if (q == 28) begin
               host_head_source <= c_source;
             end
-          end else if (dequeue) begin
+          end else if (dequeue[q]) begin
             head_cell[q] <= d2_next;
           end
           tail_cell[q]   <= c_last;
           queue_valid[q] <= 1'b1;
-        end else if (dequeue) begin
-          if (emptied) begin
+        end else if (dequeue[q]) begin
+          if (emptied[q]) begin
             queue_valid[q] <= 1'b0;
           end else begin
             head_cell[q] <= d2_next;
@@ -525,22 +528,28 @@ module queue_manager (
   end
 
   // count queued and reserved cells
+  logic [7:0] released [29];
+
+  always_comb begin
+    for (int q = 0; q < 29; q++) begin
+      released[q] = 8'd0;
+      for (int e = 0; e < 5; e++) begin
+        if (free_valid[e] && free_queue[e] == 5'(q)) begin
+          released[q] = released[q] + 8'd1;
+        end
+        if (trim_pulse[e] && trim_target[e] == 5'(q)) begin
+          released[q] = released[q] + 8'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
     end else begin
       for (int q = 0; q < 29; q++) begin
-        logic [7:0] released;
-        released = 8'd0;
-        for (int e = 0; e < 5; e++) begin
-          if (free_valid[e] && free_queue[e] == 5'(q)) begin
-            released = released + 8'd1;
-          end
-          if (trim_pulse[e] && trim_target[e] == 5'(q)) begin
-            released = released + 8'd1;
-          end
-        end
-        queue_count[q] <= queue_count[q] + (c_select[q] ? 8'(c_count_delta) : 8'd0) - released;
+        queue_count[q] <= queue_count[q] + (c_select[q] ? 8'(c_count_delta) : 8'd0) - released[q];
       end
     end
   end

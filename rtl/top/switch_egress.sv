@@ -43,6 +43,7 @@ module switch_egress #(
   localparam logic [3:0] CLIENT     = 4'(5 + PORT);
   localparam logic [3:0] SLOT_EARLY = 4'(2 * PORT);
   localparam logic [4:0] QUEUE_BASE = 5'(7 * PORT);
+  localparam logic [2:0] CREDITS    = 3'(osc_pkg::TX_RING_CELLS);
 
   // port registers
   logic [6:0]        open;
@@ -56,7 +57,7 @@ module switch_egress #(
   logic [2:0]        release_channel;
 
   // channel state
-  logic [6:0][1:0]   credit;
+  logic [6:0][2:0]   credit;
   logic [6:0]        in_frame;
   logic [2:0]        rr_pointer;
   logic [4:0]        start_gap;
@@ -153,7 +154,7 @@ module switch_egress #(
   // A started frame is sent in full even when its channel has closed since
   always_comb begin
     for (int c = 0; c < 7; c++) begin
-      sendable[c] = queue_seen[c] && (open[c] || in_frame[c]) && credit[c] != 2'd0;
+      sendable[c] = queue_seen[c] && (open[c] || in_frame[c]) && credit[c] != 3'd0;
       closed[c]   = queue_seen[c] && !open[c] && !in_frame[c];
     end
   end
@@ -202,7 +203,7 @@ module switch_egress #(
   // schedule cells, pops and frees
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit            <= {7{2'd2}};
+      credit            <= {7{CREDITS}};
       in_frame          <= 7'd0;
       rr_pointer        <= 3'd0;
       start_gap         <= 5'd0;
@@ -249,8 +250,8 @@ module switch_egress #(
 
       // return credits
       for (int c = 0; c < 7; c++) begin
-        if (release_pulse && release_channel == 3'(c) && credit[c] != 2'd2) begin
-          credit[c] <= credit[c] + 2'd1;
+        if (release_pulse && release_channel == 3'(c) && credit[c] != CREDITS) begin
+          credit[c] <= credit[c] + 3'd1;
         end
       end
 
@@ -293,7 +294,7 @@ module switch_egress #(
         end else if (send_found && !pop_busy && !hold_valid && start_gap == 5'd0) begin
           rr_pointer               <= (send_channel == 3'd6) ? 3'd0 : send_channel + 3'd1;
           start_gap                <= 5'd30;
-          credit[send_channel]     <= credit[send_channel] - 2'd1;
+          credit[send_channel]     <= credit[send_channel] - 3'd1;
           in_frame[send_channel]   <= !head_final_seen[send_channel];
           window_request           <= 1'b1;
           window_address           <= {head_cell_seen[send_channel], 1'b0};

@@ -155,14 +155,20 @@ module switch_regs (
   end
 
   // A clear and an increment in the same cycle leave the increment.
+  logic [32:0] counter_sum [7];
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      counter_sum[k] = (clear[k] ? 33'd0 : {1'b0, counter[k]}) + 33'(increment[k]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter <= '0;
     end else begin
       for (int k = 0; k < 7; k++) begin
-        logic [32:0] sum;
-        sum = (clear[k] ? 33'd0 : {1'b0, counter[k]}) + 33'(increment[k]);
-        counter[k] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+        counter[k] <= counter_sum[k][32] ? 32'hFFFF_FFFF : counter_sum[k][31:0];
       end
     end
   end

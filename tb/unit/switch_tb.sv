@@ -5,6 +5,7 @@
 module switch_tb;
 
   localparam int CHANNELS = osc_pkg::CHANNELS;
+  localparam int RING = osc_pkg::TX_RING_CELLS;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
@@ -366,12 +367,13 @@ module switch_tb;
 
   // transmit side of each partition
   int         ring_fill    [4][7];
-  int         ring_bytes   [4][7][2];
-  bit         ring_final   [4][7][2];
-  bit         ring_done    [4][7][2];
-  int         ring_drained [4][7][2];
-  int         ring_got     [4][7][2];
-  byte        ring_data    [4][7][2][64];
+  int         ring_peak    [4][7];
+  int         ring_bytes   [4][7][RING];
+  bit         ring_final   [4][7][RING];
+  bit         ring_done    [4][7][RING];
+  int         ring_drained [4][7][RING];
+  int         ring_got     [4][7][RING];
+  byte        ring_data    [4][7][RING][64];
   byte        tx_frame     [28][256];
   int         tx_frame_length [28];
   bit         tx_in_cell   [4];
@@ -411,10 +413,10 @@ module switch_tb;
       int slot;
       c = txq_channel[d];
       if (!tx_in_cell[d]) begin
-        if (ring_fill[d][c] >= 2) begin
+        if (ring_fill[d][c] >= RING) begin
           ring_overruns++;
           $display("  ring overrun on degree %0d channel %0d", d + 1, c);
-          ring_fill[d][c] = 1;
+          ring_fill[d][c] = RING - 1;
         end
         slot = ring_fill[d][c];
         ring_bytes[d][c][slot]   = txq_bytes[d];
@@ -423,6 +425,7 @@ module switch_tb;
         ring_drained[d][c][slot] = 0;
         ring_got[d][c][slot]     = 0;
         ring_fill[d][c]++;
+        if (ring_fill[d][c] > ring_peak[d][c]) ring_peak[d][c] = ring_fill[d][c];
         tx_in_cell[d] = 1'b1;
       end
       slot = ring_fill[d][c] - 1;
@@ -463,12 +466,14 @@ module switch_tb;
               tx_frame_length[7*d+c] = 0;
               tx_flag_wait[d] = 3;
             end
-            ring_bytes[d][c][0]   = ring_bytes[d][c][1];
-            ring_final[d][c][0]   = ring_final[d][c][1];
-            ring_done[d][c][0]    = ring_done[d][c][1];
-            ring_drained[d][c][0] = ring_drained[d][c][1];
-            ring_got[d][c][0]     = ring_got[d][c][1];
-            ring_data[d][c][0]    = ring_data[d][c][1];
+            for (int s = 1; s < RING; s++) begin
+              ring_bytes[d][c][s-1]   = ring_bytes[d][c][s];
+              ring_final[d][c][s-1]   = ring_final[d][c][s];
+              ring_done[d][c][s-1]    = ring_done[d][c][s];
+              ring_drained[d][c][s-1] = ring_drained[d][c][s];
+              ring_got[d][c][s-1]     = ring_got[d][c][s];
+              ring_data[d][c][s-1]    = ring_data[d][c][s];
+            end
             ring_fill[d][c]--;
             begin
               tx_release_fifo[d][tx_release_tail[d] % 64] = c;
@@ -707,6 +712,7 @@ module switch_tb;
         ring_count[d][c]      = 0;
         ring_dropping[d][c]   = 1'b0;
         ring_fill[d][c]       = 0;
+        ring_peak[d][c]       = 0;
         tx_frame_length[7*d+c] = 0;
         tx_drain_weight[d][c] = 1;
       end
@@ -1003,9 +1009,10 @@ module switch_tb;
     check_cells_back("C3");
   endtask
 
-  // two credits never overrun the two-cell ring
+  // the credits fill the transmit ring and never overrun it
   task automatic test_ring();
     start_test("transmit ring (C4)");
+    $display("  %0d cells a ring", RING);
     set_fwd(0, 2, 1, 2);
     for (int c = 0; c < 7; c++) begin
       line_weight[0][c] = (c == 2) ? 1 : 0;
@@ -1019,9 +1026,22 @@ module switch_tb;
     $display("  sent %0d, delivered %0d, overruns %0d, broken cells %0d", sent_count, delivered_count, ring_overruns,
              broken_cells);
     check(ring_overruns == 0 && broken_cells == 0,
-          "C4: 65- then 64-byte frames never overrun the two-cell ring and every cell is unbroken");
+          "C4: 65- then 64-byte frames never overrun the ring and every cell is unbroken");
     check(delivered_count == sent_count && mismatch_count == 0, "C4: every frame arrives");
     check_cells_back("C4");
+
+    // drain slowly, so that the switch spends every credit
+    tx_drain_weight[1][2] = 16;
+    ring_peak[1][2] = 0;
+    for (int n = 0; n < 3 * RING; n++) begin
+      degree_frame(0, 2, 64, -1, 1'b1);
+    end
+    drain(60000);
+    $display("  slow drain: ring peak %0d cells, overruns %0d", ring_peak[1][2], ring_overruns);
+    check(ring_peak[1][2] == RING && ring_overruns == 0 && broken_cells == 0,
+          "C4: a slow ring fills to exactly its depth and no further");
+    check(delivered_count == sent_count && mismatch_count == 0, "C4: every frame of the slow drain arrives");
+    check_cells_back("C4 slow drain");
   endtask
 
   // bad and aborted frames give their cells back

@@ -115,7 +115,7 @@ module tx_path_tb;
     end
   endtask
 
-  // Switch model: frames per channel, two credits each, whole cells on consecutive cycles
+  // Switch model: frames per channel, one credit per ring cell, whole cells on consecutive cycles
   // frames are kept by number
   byte unsigned pool [$];
   int          frame_offset [$];
@@ -429,7 +429,7 @@ module tx_path_tb;
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
       last_eight[c] = 8'h00;
-      credits[c] = 2;
+      credits[c] = TX_RING_CELLS;
     end
     forever begin
       @(negedge clk);
@@ -533,7 +533,7 @@ module tx_path_tb;
     check({label, ": every frame decoded in order"}, total_good == frames);
     check({label, ": no abort, FCS or data error"}, total_bad == 0);
     check({label, ": frame_sent pulses"}, total_sent == frames);
-    check({label, ": every credit returned"}, credit_sum == 2 * CHANNELS);
+    check({label, ": every credit returned"}, credit_sum == TX_RING_CELLS * CHANNELS);
     check({label, ": overhead bytes and idle words"}, overhead_errors == 0 && idle_word_errors == 0);
     check({label, ": B1 and B2"}, b1_errors == 0 && b2_errors == 0);
   endtask
@@ -639,7 +639,7 @@ module tx_path_tb;
       repeat (3000) @(posedge clk);
       started = expected_tail[LAST_PAYLOAD] - baseline;
       check("flush: txq_open drops for the channel", txq_open[LAST_PAYLOAD] == 1'b0);
-      check("flush: both credits come back", credits[LAST_PAYLOAD] == 2);
+      check("flush: every credit comes back", credits[LAST_PAYLOAD] == TX_RING_CELLS);
       queued_head[LAST_PAYLOAD] = queued_tail[LAST_PAYLOAD];
       wait_drained(400000);
       check("flush: other channel unharmed", good[other] == other_frames && mismatches[other] == 0 && aborts[other] == 0);
@@ -673,7 +673,7 @@ module tx_path_tb;
     check("underrun: the frame goes out as an abort", aborts[LAST_PAYLOAD] == 1);
     check("underrun: counted once as flushed, not as sent",
           flushed_pulses[LAST_PAYLOAD] == 1 && frames_sent_pulses[LAST_PAYLOAD] == 0);
-    check("underrun: both credits come back", credits[LAST_PAYLOAD] == 2);
+    check("underrun: every credit comes back", credits[LAST_PAYLOAD] == TX_RING_CELLS);
 
     // the channel loses its slots while the aborted frame still waits for its rest
     $display("engine underrun, then the channel loses its slots");
@@ -689,7 +689,7 @@ module tx_path_tb;
     repeat (1500) @(posedge clk);
     check("underrun before flush: the flush does not count the frame again",
           flushed_pulses[LAST_PAYLOAD] == 1 && frames_sent_pulses[LAST_PAYLOAD] == 0);
-    check("underrun before flush: both credits come back", credits[LAST_PAYLOAD] == 2);
+    check("underrun before flush: every credit comes back", credits[LAST_PAYLOAD] == TX_RING_CELLS);
     stall_second = 0;
     expected_head[LAST_PAYLOAD] = expected_tail[LAST_PAYLOAD];
     ignore_channel[LAST_PAYLOAD] = 1'b0;
