@@ -31,7 +31,7 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all signoff synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff handoff synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -164,6 +164,21 @@ $(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/abstract.tcl
 $(OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl
 	CORNER=$* $(call layout,flow/timing_view.tcl,$(OUT)/logs/7_view_$*.log)
 
+# Hand-off views of a finished level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+HANDOFF_MODES := func scan mbist
+HANDOFF       := $(BUILD)/handoff/$(LEVEL)
+$(OUT)/$(LEVEL)_%.sdc: $(OUT)/final.odb $(SDC) flow/write_sdc.tcl
+	SIGNOFF_MODE=$* $(call layout,flow/write_sdc.tcl,$(OUT)/logs/8_sdc_$*.log)
+
+handoff: $(OUT)/final.gds views $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
+	mkdir -p $(HANDOFF)
+	cp $(OUT)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(OUT)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(OUT)/final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(OUT)/$(LEVEL).lef $(foreach corner,slow typ fast,$(OUT)/$(LEVEL)_$(corner).lib) $(HANDOFF)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc) $(HANDOFF)/
+	ls $(HANDOFF)
+
 # Floorplan and scan check
 PYTHON     ?= python3
 CELL_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -283,12 +298,15 @@ check-routed-bad:
 	  echo "check-routed-bad: the check passed router violations"; exit 1; \
 	else echo "check-routed-bad: failed as it must"; fi
 
-# The top's power sources in its sign-off configuration must be the taps of its grid
+# The power sources of both sign-off configurations must be the top grid's taps and its landings
+# on the partition; power-sources writes them
 check-power-sources:
 	$(PYTHON) scripts/power_sources.py --taps $(BUILD)/$(TOP)/supply_taps.txt --config signoff/$(TOP).toml
+	$(PYTHON) scripts/power_sources.py --taps $(BUILD)/$(TOP)/partition_taps.txt --config signoff/$(PARTITION).toml
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py --taps $(BUILD)/$(TOP)/supply_taps.txt --config signoff/$(TOP).toml --write
+	$(PYTHON) scripts/power_sources.py --taps $(BUILD)/$(TOP)/partition_taps.txt --config signoff/$(PARTITION).toml --write
 
 # Own sign-off checks of the finished levels
 .PHONY: check-routed check-routed-bad check-power-sources power-sources

@@ -162,6 +162,41 @@ if {$partitions_here} {
   }
   close $taps
   puts "grid: [expr {2 * $taps_per_rail}] supply taps written to supply_taps.txt"
+
+  # Print the TopVia2 landings on the first partition in its own coordinates, where the
+  # partition's IR run is fed. Every partition sees the same ones, because the TopMetal2 pairs
+  # repeat with the partitions.
+  set inst [find_instance [lindex $partition_row 0]]
+  set box [$inst getBBox]
+  set landings [open $build/partition_taps.txt w]
+  set landing_count 0
+  foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2" && [$wire getDY] > [$wire getDX] &&
+            [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]} {
+          lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2 - [$box xMin]}]
+        }
+      }
+    }
+    set rails {}
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "TopMetal1"} {
+          lappend rails [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+    foreach y [lsort -integer -unique $rails] {
+      foreach x [lsort -integer -unique $straps] {
+        puts $landings [format "%s TopMetal1 %.3f %.3f" $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr landing_count
+      }
+    }
+  }
+  close $landings
+  puts "grid: $landing_count TopVia2 landings of [lindex $partition_row 0] written to partition_taps.txt"
 }
 
 check_power_grid -net VDD

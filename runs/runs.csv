@@ -31,3 +31,5 @@ pointsman_osc-place-14,pointsman_osc,detailed placement,-0.002,-0.002,-0.002,-36
 pointsman_osc-place-15,pointsman_osc,detailed placement,0.178,0.178,0.000,-38.042,,,,c15443d
 pointsman_osc-groute-1,pointsman_osc,global route,-1.327,-1.327,-98.940,0.072,15937,,,87deeee
 osc_degree-signoff-4,osc_degree,sign-off (whole),0.339,0.339,0.000,0.078,,0,803723,6a25260
+pointsman_osc-route-1,pointsman_osc,final (routed),0.310,0.310,0.000,0.097,0,0,1646347,d1239d9
+pointsman_osc-signoff-1,pointsman_osc,sign-off (trial: layout and timing groups),-0.005,-0.005,-0.005,,,,,d1239d9

@@ -35,21 +35,32 @@ signoff_step() {
 signoff_step bench-osc_degree signoff/osc_degree.toml --only lock,design,bench
 signoff_step bench-pointsman_osc signoff/pointsman_osc.toml --only lock,design,bench
 
-# layout of the partition to its views, then the top through placement
-step layout-osc_degree make LEVEL=osc_degree place views check-floorplan check-layout
-step layout-pointsman_osc make LEVEL=pointsman_osc place check-floorplan check-layout
+# coverage and mutants over the testbench's runs
+signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
+
+# layout of both levels through detailed routing, the partition's views first
+step layout-osc_degree make LEVEL=osc_degree final gds views check-floorplan check-layout
+step layout-pointsman_osc make LEVEL=pointsman_osc final gds check-floorplan check-layout
 
 # constraints and taps of each placed level
 signoff_step early-osc_degree signoff/osc_degree.toml --early build/osc_degree/place.def
 signoff_step early-pointsman_osc signoff/pointsman_osc.toml --early build/pointsman_osc/place.def
 
-# placed setup slack against the pending list
+# placed and routed slack and router violations against the pending list, and the top's taps
 step slack make check-slack
+step routed make check-routed
+step power-sources make check-power-sources
+
+# equivalence of each level's synthesized and routed netlists with its RTL
+step equiv-osc_degree make LEVEL=osc_degree equiv
+step equiv-pointsman_osc make LEVEL=pointsman_osc equiv
 
 # each own check must fail on its bad input
 step floorplan-bad make check-floorplan-bad
 step layout-bad make check-layout-bad
 step slack-bad make check-slack-bad
+step routed-bad make check-routed-bad
+step equiv-bad make LEVEL=osc_degree equiv-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -22,6 +22,18 @@ def read_taps(path):
     return taps
 
 
+def closing_bracket(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "[":
+            depth += 1
+        elif text[index] == "]":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", required=True, help="supply taps written by the grid step")
@@ -33,17 +45,23 @@ def main():
     with open(args.config) as handle:
         text = handle.read()
 
-    # Compare or replace each net's one-line source list
+    # Compare or replace each net's source list: up to five points on one line, else four a line
     stale = []
     for net, points in sorted(taps.items()):
-        line = "sources.%s = [%s]" % (net, ", ".join(points))
-        pattern = re.compile(r"^sources\.%s = \[.*\]$" % re.escape(net), re.MULTILINE)
-        found = pattern.search(text)
+        rows = [", ".join(points[k:k + 4]) for k in range(0, len(points), 4)]
+        if len(points) <= 5:
+            block = "sources.%s = [%s]" % (net, ", ".join(points))
+        else:
+            block = "sources.%s = [\n  %s,\n]" % (net, ",\n  ".join(rows))
+        found = re.search(r"^sources\.%s = \[" % re.escape(net), text, re.MULTILINE)
         if found is None:
-            sys.exit("power_sources: %s has no one-line sources.%s" % (args.config, net))
-        if found.group(0) != line:
+            sys.exit("power_sources: %s has no sources.%s" % (args.config, net))
+        end = closing_bracket(text, found.end() - 1)
+        if end is None:
+            sys.exit("power_sources: %s has an unclosed sources.%s" % (args.config, net))
+        if text[found.start():end] != block:
             stale.append(net)
-            text = text[:found.start()] + line + text[found.end():]
+            text = text[:found.start()] + block + text[end:]
 
     if args.write:
         with open(args.config, "w") as handle:

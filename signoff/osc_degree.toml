@@ -92,159 +92,162 @@ reason = "The scan flip-flops, chains and lockup latches are inserted by the lay
 # The partition is fed where the top's TopMetal2 straps land on its TopMetal1 straps through
 # TopVia2, so that the top's and the partition's drop runs meet at the same points. The
 # partitions stand a whole number of TopMetal2 pitches apart, so the points are the same in
-# every copy. They are read from the top's placed grid and move with the floorplan.
+# every copy. The list is generated: the top's grid step writes the landings to
+# partition_taps.txt, and make power-sources copies them here; they move with the floorplan.
 [power]
 sources.VDD = [
-  ["TopMetal1", 103.040, 32.130], ["TopMetal1", 218.000, 32.130], ["TopMetal1", 332.960, 32.130], ["TopMetal1", 447.920, 32.130],
-  ["TopMetal1", 562.880, 32.130], ["TopMetal1", 677.840, 32.130], ["TopMetal1", 792.800, 32.130], ["TopMetal1", 103.040, 69.930],
-  ["TopMetal1", 218.000, 69.930], ["TopMetal1", 332.960, 69.930], ["TopMetal1", 447.920, 69.930], ["TopMetal1", 562.880, 69.930],
-  ["TopMetal1", 677.840, 69.930], ["TopMetal1", 792.800, 69.930], ["TopMetal1", 103.040, 107.730], ["TopMetal1", 218.000, 107.730],
-  ["TopMetal1", 332.960, 107.730], ["TopMetal1", 447.920, 107.730], ["TopMetal1", 562.880, 107.730], ["TopMetal1", 677.840, 107.730],
-  ["TopMetal1", 792.800, 107.730], ["TopMetal1", 103.040, 145.530], ["TopMetal1", 218.000, 145.530], ["TopMetal1", 332.960, 145.530],
-  ["TopMetal1", 447.920, 145.530], ["TopMetal1", 562.880, 145.530], ["TopMetal1", 677.840, 145.530], ["TopMetal1", 792.800, 145.530],
-  ["TopMetal1", 103.040, 183.330], ["TopMetal1", 218.000, 183.330], ["TopMetal1", 332.960, 183.330], ["TopMetal1", 447.920, 183.330],
-  ["TopMetal1", 562.880, 183.330], ["TopMetal1", 677.840, 183.330], ["TopMetal1", 792.800, 183.330], ["TopMetal1", 103.040, 221.130],
-  ["TopMetal1", 218.000, 221.130], ["TopMetal1", 332.960, 221.130], ["TopMetal1", 447.920, 221.130], ["TopMetal1", 562.880, 221.130],
-  ["TopMetal1", 677.840, 221.130], ["TopMetal1", 792.800, 221.130], ["TopMetal1", 103.040, 258.930], ["TopMetal1", 218.000, 258.930],
-  ["TopMetal1", 332.960, 258.930], ["TopMetal1", 447.920, 258.930], ["TopMetal1", 562.880, 258.930], ["TopMetal1", 677.840, 258.930],
-  ["TopMetal1", 792.800, 258.930], ["TopMetal1", 103.040, 296.730], ["TopMetal1", 218.000, 296.730], ["TopMetal1", 332.960, 296.730],
-  ["TopMetal1", 447.920, 296.730], ["TopMetal1", 562.880, 296.730], ["TopMetal1", 677.840, 296.730], ["TopMetal1", 792.800, 296.730],
-  ["TopMetal1", 103.040, 334.530], ["TopMetal1", 218.000, 334.530], ["TopMetal1", 332.960, 334.530], ["TopMetal1", 447.920, 334.530],
-  ["TopMetal1", 562.880, 334.530], ["TopMetal1", 677.840, 334.530], ["TopMetal1", 792.800, 334.530], ["TopMetal1", 103.040, 372.330],
-  ["TopMetal1", 218.000, 372.330], ["TopMetal1", 332.960, 372.330], ["TopMetal1", 447.920, 372.330], ["TopMetal1", 562.880, 372.330],
-  ["TopMetal1", 677.840, 372.330], ["TopMetal1", 792.800, 372.330], ["TopMetal1", 103.040, 410.130], ["TopMetal1", 218.000, 410.130],
-  ["TopMetal1", 332.960, 410.130], ["TopMetal1", 447.920, 410.130], ["TopMetal1", 562.880, 410.130], ["TopMetal1", 677.840, 410.130],
-  ["TopMetal1", 792.800, 410.130], ["TopMetal1", 103.040, 447.930], ["TopMetal1", 218.000, 447.930], ["TopMetal1", 332.960, 447.930],
-  ["TopMetal1", 447.920, 447.930], ["TopMetal1", 562.880, 447.930], ["TopMetal1", 677.840, 447.930], ["TopMetal1", 792.800, 447.930],
-  ["TopMetal1", 103.040, 485.730], ["TopMetal1", 218.000, 485.730], ["TopMetal1", 332.960, 485.730], ["TopMetal1", 447.920, 485.730],
-  ["TopMetal1", 562.880, 485.730], ["TopMetal1", 677.840, 485.730], ["TopMetal1", 792.800, 485.730], ["TopMetal1", 103.040, 523.530],
-  ["TopMetal1", 218.000, 523.530], ["TopMetal1", 332.960, 523.530], ["TopMetal1", 447.920, 523.530], ["TopMetal1", 562.880, 523.530],
-  ["TopMetal1", 677.840, 523.530], ["TopMetal1", 792.800, 523.530], ["TopMetal1", 103.040, 561.330], ["TopMetal1", 218.000, 561.330],
-  ["TopMetal1", 332.960, 561.330], ["TopMetal1", 447.920, 561.330], ["TopMetal1", 562.880, 561.330], ["TopMetal1", 677.840, 561.330],
-  ["TopMetal1", 792.800, 561.330], ["TopMetal1", 103.040, 599.130], ["TopMetal1", 218.000, 599.130], ["TopMetal1", 332.960, 599.130],
-  ["TopMetal1", 447.920, 599.130], ["TopMetal1", 562.880, 599.130], ["TopMetal1", 677.840, 599.130], ["TopMetal1", 792.800, 599.130],
-  ["TopMetal1", 103.040, 636.930], ["TopMetal1", 218.000, 636.930], ["TopMetal1", 332.960, 636.930], ["TopMetal1", 447.920, 636.930],
-  ["TopMetal1", 562.880, 636.930], ["TopMetal1", 677.840, 636.930], ["TopMetal1", 792.800, 636.930], ["TopMetal1", 103.040, 674.730],
-  ["TopMetal1", 218.000, 674.730], ["TopMetal1", 332.960, 674.730], ["TopMetal1", 447.920, 674.730], ["TopMetal1", 562.880, 674.730],
-  ["TopMetal1", 677.840, 674.730], ["TopMetal1", 792.800, 674.730], ["TopMetal1", 103.040, 712.530], ["TopMetal1", 218.000, 712.530],
-  ["TopMetal1", 332.960, 712.530], ["TopMetal1", 447.920, 712.530], ["TopMetal1", 562.880, 712.530], ["TopMetal1", 677.840, 712.530],
-  ["TopMetal1", 792.800, 712.530], ["TopMetal1", 103.040, 750.330], ["TopMetal1", 218.000, 750.330], ["TopMetal1", 332.960, 750.330],
-  ["TopMetal1", 447.920, 750.330], ["TopMetal1", 562.880, 750.330], ["TopMetal1", 677.840, 750.330], ["TopMetal1", 792.800, 750.330],
-  ["TopMetal1", 103.040, 788.130], ["TopMetal1", 218.000, 788.130], ["TopMetal1", 332.960, 788.130], ["TopMetal1", 447.920, 788.130],
-  ["TopMetal1", 562.880, 788.130], ["TopMetal1", 677.840, 788.130], ["TopMetal1", 792.800, 788.130], ["TopMetal1", 103.040, 825.930],
-  ["TopMetal1", 218.000, 825.930], ["TopMetal1", 332.960, 825.930], ["TopMetal1", 447.920, 825.930], ["TopMetal1", 562.880, 825.930],
-  ["TopMetal1", 677.840, 825.930], ["TopMetal1", 792.800, 825.930], ["TopMetal1", 103.040, 863.730], ["TopMetal1", 218.000, 863.730],
-  ["TopMetal1", 332.960, 863.730], ["TopMetal1", 447.920, 863.730], ["TopMetal1", 562.880, 863.730], ["TopMetal1", 677.840, 863.730],
-  ["TopMetal1", 792.800, 863.730], ["TopMetal1", 103.040, 901.530], ["TopMetal1", 218.000, 901.530], ["TopMetal1", 332.960, 901.530],
-  ["TopMetal1", 447.920, 901.530], ["TopMetal1", 562.880, 901.530], ["TopMetal1", 677.840, 901.530], ["TopMetal1", 792.800, 901.530],
-  ["TopMetal1", 103.040, 939.330], ["TopMetal1", 218.000, 939.330], ["TopMetal1", 332.960, 939.330], ["TopMetal1", 447.920, 939.330],
-  ["TopMetal1", 562.880, 939.330], ["TopMetal1", 677.840, 939.330], ["TopMetal1", 792.800, 939.330], ["TopMetal1", 103.040, 977.130],
-  ["TopMetal1", 218.000, 977.130], ["TopMetal1", 332.960, 977.130], ["TopMetal1", 447.920, 977.130], ["TopMetal1", 562.880, 977.130],
-  ["TopMetal1", 677.840, 977.130], ["TopMetal1", 792.800, 977.130], ["TopMetal1", 103.040, 1014.930], ["TopMetal1", 218.000, 1014.930],
-  ["TopMetal1", 332.960, 1014.930], ["TopMetal1", 447.920, 1014.930], ["TopMetal1", 562.880, 1014.930], ["TopMetal1", 677.840, 1014.930],
-  ["TopMetal1", 792.800, 1014.930], ["TopMetal1", 103.040, 1052.730], ["TopMetal1", 218.000, 1052.730], ["TopMetal1", 332.960, 1052.730],
-  ["TopMetal1", 447.920, 1052.730], ["TopMetal1", 562.880, 1052.730], ["TopMetal1", 677.840, 1052.730], ["TopMetal1", 792.800, 1052.730],
-  ["TopMetal1", 103.040, 1090.530], ["TopMetal1", 218.000, 1090.530], ["TopMetal1", 332.960, 1090.530], ["TopMetal1", 447.920, 1090.530],
-  ["TopMetal1", 562.880, 1090.530], ["TopMetal1", 677.840, 1090.530], ["TopMetal1", 792.800, 1090.530], ["TopMetal1", 103.040, 1128.330],
-  ["TopMetal1", 218.000, 1128.330], ["TopMetal1", 332.960, 1128.330], ["TopMetal1", 447.920, 1128.330], ["TopMetal1", 562.880, 1128.330],
-  ["TopMetal1", 677.840, 1128.330], ["TopMetal1", 792.800, 1128.330], ["TopMetal1", 103.040, 1166.130], ["TopMetal1", 218.000, 1166.130],
-  ["TopMetal1", 332.960, 1166.130], ["TopMetal1", 447.920, 1166.130], ["TopMetal1", 562.880, 1166.130], ["TopMetal1", 677.840, 1166.130],
-  ["TopMetal1", 792.800, 1166.130], ["TopMetal1", 103.040, 1203.930], ["TopMetal1", 218.000, 1203.930], ["TopMetal1", 332.960, 1203.930],
-  ["TopMetal1", 447.920, 1203.930], ["TopMetal1", 562.880, 1203.930], ["TopMetal1", 677.840, 1203.930], ["TopMetal1", 792.800, 1203.930],
-  ["TopMetal1", 103.040, 1241.730], ["TopMetal1", 218.000, 1241.730], ["TopMetal1", 332.960, 1241.730], ["TopMetal1", 447.920, 1241.730],
-  ["TopMetal1", 562.880, 1241.730], ["TopMetal1", 677.840, 1241.730], ["TopMetal1", 792.800, 1241.730], ["TopMetal1", 103.040, 1279.530],
-  ["TopMetal1", 218.000, 1279.530], ["TopMetal1", 332.960, 1279.530], ["TopMetal1", 447.920, 1279.530], ["TopMetal1", 562.880, 1279.530],
-  ["TopMetal1", 677.840, 1279.530], ["TopMetal1", 792.800, 1279.530], ["TopMetal1", 103.040, 1317.330], ["TopMetal1", 218.000, 1317.330],
-  ["TopMetal1", 332.960, 1317.330], ["TopMetal1", 447.920, 1317.330], ["TopMetal1", 562.880, 1317.330], ["TopMetal1", 677.840, 1317.330],
-  ["TopMetal1", 792.800, 1317.330], ["TopMetal1", 103.040, 1355.130], ["TopMetal1", 218.000, 1355.130], ["TopMetal1", 332.960, 1355.130],
-  ["TopMetal1", 447.920, 1355.130], ["TopMetal1", 562.880, 1355.130], ["TopMetal1", 677.840, 1355.130], ["TopMetal1", 792.800, 1355.130],
-  ["TopMetal1", 103.040, 1392.930], ["TopMetal1", 218.000, 1392.930], ["TopMetal1", 332.960, 1392.930], ["TopMetal1", 447.920, 1392.930],
-  ["TopMetal1", 562.880, 1392.930], ["TopMetal1", 677.840, 1392.930], ["TopMetal1", 792.800, 1392.930], ["TopMetal1", 103.040, 1430.730],
-  ["TopMetal1", 218.000, 1430.730], ["TopMetal1", 332.960, 1430.730], ["TopMetal1", 447.920, 1430.730], ["TopMetal1", 562.880, 1430.730],
-  ["TopMetal1", 677.840, 1430.730], ["TopMetal1", 792.800, 1430.730], ["TopMetal1", 103.040, 1468.530], ["TopMetal1", 218.000, 1468.530],
-  ["TopMetal1", 332.960, 1468.530], ["TopMetal1", 447.920, 1468.530], ["TopMetal1", 562.880, 1468.530], ["TopMetal1", 677.840, 1468.530],
-  ["TopMetal1", 792.800, 1468.530], ["TopMetal1", 103.040, 1506.330], ["TopMetal1", 218.000, 1506.330], ["TopMetal1", 332.960, 1506.330],
-  ["TopMetal1", 447.920, 1506.330], ["TopMetal1", 562.880, 1506.330], ["TopMetal1", 677.840, 1506.330], ["TopMetal1", 792.800, 1506.330],
-  ["TopMetal1", 103.040, 1544.130], ["TopMetal1", 218.000, 1544.130], ["TopMetal1", 332.960, 1544.130], ["TopMetal1", 447.920, 1544.130],
-  ["TopMetal1", 562.880, 1544.130], ["TopMetal1", 677.840, 1544.130], ["TopMetal1", 792.800, 1544.130], ["TopMetal1", 103.040, 1581.930],
-  ["TopMetal1", 218.000, 1581.930], ["TopMetal1", 332.960, 1581.930], ["TopMetal1", 447.920, 1581.930], ["TopMetal1", 562.880, 1581.930],
-  ["TopMetal1", 677.840, 1581.930], ["TopMetal1", 792.800, 1581.930],
+  ["TopMetal1", 104.300, 32.130], ["TopMetal1", 220.520, 32.130], ["TopMetal1", 336.740, 32.130], ["TopMetal1", 452.960, 32.130],
+  ["TopMetal1", 569.180, 32.130], ["TopMetal1", 685.400, 32.130], ["TopMetal1", 801.620, 32.130], ["TopMetal1", 104.300, 69.930],
+  ["TopMetal1", 220.520, 69.930], ["TopMetal1", 336.740, 69.930], ["TopMetal1", 452.960, 69.930], ["TopMetal1", 569.180, 69.930],
+  ["TopMetal1", 685.400, 69.930], ["TopMetal1", 801.620, 69.930], ["TopMetal1", 104.300, 107.730], ["TopMetal1", 220.520, 107.730],
+  ["TopMetal1", 336.740, 107.730], ["TopMetal1", 452.960, 107.730], ["TopMetal1", 569.180, 107.730], ["TopMetal1", 685.400, 107.730],
+  ["TopMetal1", 801.620, 107.730], ["TopMetal1", 104.300, 145.530], ["TopMetal1", 220.520, 145.530], ["TopMetal1", 336.740, 145.530],
+  ["TopMetal1", 452.960, 145.530], ["TopMetal1", 569.180, 145.530], ["TopMetal1", 685.400, 145.530], ["TopMetal1", 801.620, 145.530],
+  ["TopMetal1", 104.300, 183.330], ["TopMetal1", 220.520, 183.330], ["TopMetal1", 336.740, 183.330], ["TopMetal1", 452.960, 183.330],
+  ["TopMetal1", 569.180, 183.330], ["TopMetal1", 685.400, 183.330], ["TopMetal1", 801.620, 183.330], ["TopMetal1", 104.300, 221.130],
+  ["TopMetal1", 220.520, 221.130], ["TopMetal1", 336.740, 221.130], ["TopMetal1", 452.960, 221.130], ["TopMetal1", 569.180, 221.130],
+  ["TopMetal1", 685.400, 221.130], ["TopMetal1", 801.620, 221.130], ["TopMetal1", 104.300, 258.930], ["TopMetal1", 220.520, 258.930],
+  ["TopMetal1", 336.740, 258.930], ["TopMetal1", 452.960, 258.930], ["TopMetal1", 569.180, 258.930], ["TopMetal1", 685.400, 258.930],
+  ["TopMetal1", 801.620, 258.930], ["TopMetal1", 104.300, 296.730], ["TopMetal1", 220.520, 296.730], ["TopMetal1", 336.740, 296.730],
+  ["TopMetal1", 452.960, 296.730], ["TopMetal1", 569.180, 296.730], ["TopMetal1", 685.400, 296.730], ["TopMetal1", 801.620, 296.730],
+  ["TopMetal1", 104.300, 334.530], ["TopMetal1", 220.520, 334.530], ["TopMetal1", 336.740, 334.530], ["TopMetal1", 452.960, 334.530],
+  ["TopMetal1", 569.180, 334.530], ["TopMetal1", 685.400, 334.530], ["TopMetal1", 801.620, 334.530], ["TopMetal1", 104.300, 372.330],
+  ["TopMetal1", 220.520, 372.330], ["TopMetal1", 336.740, 372.330], ["TopMetal1", 452.960, 372.330], ["TopMetal1", 569.180, 372.330],
+  ["TopMetal1", 685.400, 372.330], ["TopMetal1", 801.620, 372.330], ["TopMetal1", 104.300, 410.130], ["TopMetal1", 220.520, 410.130],
+  ["TopMetal1", 336.740, 410.130], ["TopMetal1", 452.960, 410.130], ["TopMetal1", 569.180, 410.130], ["TopMetal1", 685.400, 410.130],
+  ["TopMetal1", 801.620, 410.130], ["TopMetal1", 104.300, 447.930], ["TopMetal1", 220.520, 447.930], ["TopMetal1", 336.740, 447.930],
+  ["TopMetal1", 452.960, 447.930], ["TopMetal1", 569.180, 447.930], ["TopMetal1", 685.400, 447.930], ["TopMetal1", 801.620, 447.930],
+  ["TopMetal1", 104.300, 485.730], ["TopMetal1", 220.520, 485.730], ["TopMetal1", 336.740, 485.730], ["TopMetal1", 452.960, 485.730],
+  ["TopMetal1", 569.180, 485.730], ["TopMetal1", 685.400, 485.730], ["TopMetal1", 801.620, 485.730], ["TopMetal1", 104.300, 523.530],
+  ["TopMetal1", 220.520, 523.530], ["TopMetal1", 336.740, 523.530], ["TopMetal1", 452.960, 523.530], ["TopMetal1", 569.180, 523.530],
+  ["TopMetal1", 685.400, 523.530], ["TopMetal1", 801.620, 523.530], ["TopMetal1", 104.300, 561.330], ["TopMetal1", 220.520, 561.330],
+  ["TopMetal1", 336.740, 561.330], ["TopMetal1", 452.960, 561.330], ["TopMetal1", 569.180, 561.330], ["TopMetal1", 685.400, 561.330],
+  ["TopMetal1", 801.620, 561.330], ["TopMetal1", 104.300, 599.130], ["TopMetal1", 220.520, 599.130], ["TopMetal1", 336.740, 599.130],
+  ["TopMetal1", 452.960, 599.130], ["TopMetal1", 569.180, 599.130], ["TopMetal1", 685.400, 599.130], ["TopMetal1", 801.620, 599.130],
+  ["TopMetal1", 104.300, 636.930], ["TopMetal1", 220.520, 636.930], ["TopMetal1", 336.740, 636.930], ["TopMetal1", 452.960, 636.930],
+  ["TopMetal1", 569.180, 636.930], ["TopMetal1", 685.400, 636.930], ["TopMetal1", 801.620, 636.930], ["TopMetal1", 104.300, 674.730],
+  ["TopMetal1", 220.520, 674.730], ["TopMetal1", 336.740, 674.730], ["TopMetal1", 452.960, 674.730], ["TopMetal1", 569.180, 674.730],
+  ["TopMetal1", 685.400, 674.730], ["TopMetal1", 801.620, 674.730], ["TopMetal1", 104.300, 712.530], ["TopMetal1", 220.520, 712.530],
+  ["TopMetal1", 336.740, 712.530], ["TopMetal1", 452.960, 712.530], ["TopMetal1", 569.180, 712.530], ["TopMetal1", 685.400, 712.530],
+  ["TopMetal1", 801.620, 712.530], ["TopMetal1", 104.300, 750.330], ["TopMetal1", 220.520, 750.330], ["TopMetal1", 336.740, 750.330],
+  ["TopMetal1", 452.960, 750.330], ["TopMetal1", 569.180, 750.330], ["TopMetal1", 685.400, 750.330], ["TopMetal1", 801.620, 750.330],
+  ["TopMetal1", 104.300, 788.130], ["TopMetal1", 220.520, 788.130], ["TopMetal1", 336.740, 788.130], ["TopMetal1", 452.960, 788.130],
+  ["TopMetal1", 569.180, 788.130], ["TopMetal1", 685.400, 788.130], ["TopMetal1", 801.620, 788.130], ["TopMetal1", 104.300, 825.930],
+  ["TopMetal1", 220.520, 825.930], ["TopMetal1", 336.740, 825.930], ["TopMetal1", 452.960, 825.930], ["TopMetal1", 569.180, 825.930],
+  ["TopMetal1", 685.400, 825.930], ["TopMetal1", 801.620, 825.930], ["TopMetal1", 104.300, 863.730], ["TopMetal1", 220.520, 863.730],
+  ["TopMetal1", 336.740, 863.730], ["TopMetal1", 452.960, 863.730], ["TopMetal1", 569.180, 863.730], ["TopMetal1", 685.400, 863.730],
+  ["TopMetal1", 801.620, 863.730], ["TopMetal1", 104.300, 901.530], ["TopMetal1", 220.520, 901.530], ["TopMetal1", 336.740, 901.530],
+  ["TopMetal1", 452.960, 901.530], ["TopMetal1", 569.180, 901.530], ["TopMetal1", 685.400, 901.530], ["TopMetal1", 801.620, 901.530],
+  ["TopMetal1", 104.300, 939.330], ["TopMetal1", 220.520, 939.330], ["TopMetal1", 336.740, 939.330], ["TopMetal1", 452.960, 939.330],
+  ["TopMetal1", 569.180, 939.330], ["TopMetal1", 685.400, 939.330], ["TopMetal1", 801.620, 939.330], ["TopMetal1", 104.300, 977.130],
+  ["TopMetal1", 220.520, 977.130], ["TopMetal1", 336.740, 977.130], ["TopMetal1", 452.960, 977.130], ["TopMetal1", 569.180, 977.130],
+  ["TopMetal1", 685.400, 977.130], ["TopMetal1", 801.620, 977.130], ["TopMetal1", 104.300, 1014.930], ["TopMetal1", 220.520, 1014.930],
+  ["TopMetal1", 336.740, 1014.930], ["TopMetal1", 452.960, 1014.930], ["TopMetal1", 569.180, 1014.930], ["TopMetal1", 685.400, 1014.930],
+  ["TopMetal1", 801.620, 1014.930], ["TopMetal1", 104.300, 1052.730], ["TopMetal1", 220.520, 1052.730], ["TopMetal1", 336.740, 1052.730],
+  ["TopMetal1", 452.960, 1052.730], ["TopMetal1", 569.180, 1052.730], ["TopMetal1", 685.400, 1052.730], ["TopMetal1", 801.620, 1052.730],
+  ["TopMetal1", 104.300, 1090.530], ["TopMetal1", 220.520, 1090.530], ["TopMetal1", 336.740, 1090.530], ["TopMetal1", 452.960, 1090.530],
+  ["TopMetal1", 569.180, 1090.530], ["TopMetal1", 685.400, 1090.530], ["TopMetal1", 801.620, 1090.530], ["TopMetal1", 104.300, 1128.330],
+  ["TopMetal1", 220.520, 1128.330], ["TopMetal1", 336.740, 1128.330], ["TopMetal1", 452.960, 1128.330], ["TopMetal1", 569.180, 1128.330],
+  ["TopMetal1", 685.400, 1128.330], ["TopMetal1", 801.620, 1128.330], ["TopMetal1", 104.300, 1166.130], ["TopMetal1", 220.520, 1166.130],
+  ["TopMetal1", 336.740, 1166.130], ["TopMetal1", 452.960, 1166.130], ["TopMetal1", 569.180, 1166.130], ["TopMetal1", 685.400, 1166.130],
+  ["TopMetal1", 801.620, 1166.130], ["TopMetal1", 104.300, 1203.930], ["TopMetal1", 220.520, 1203.930], ["TopMetal1", 336.740, 1203.930],
+  ["TopMetal1", 452.960, 1203.930], ["TopMetal1", 569.180, 1203.930], ["TopMetal1", 685.400, 1203.930], ["TopMetal1", 801.620, 1203.930],
+  ["TopMetal1", 104.300, 1241.730], ["TopMetal1", 220.520, 1241.730], ["TopMetal1", 336.740, 1241.730], ["TopMetal1", 452.960, 1241.730],
+  ["TopMetal1", 569.180, 1241.730], ["TopMetal1", 685.400, 1241.730], ["TopMetal1", 801.620, 1241.730], ["TopMetal1", 104.300, 1279.530],
+  ["TopMetal1", 220.520, 1279.530], ["TopMetal1", 336.740, 1279.530], ["TopMetal1", 452.960, 1279.530], ["TopMetal1", 569.180, 1279.530],
+  ["TopMetal1", 685.400, 1279.530], ["TopMetal1", 801.620, 1279.530], ["TopMetal1", 104.300, 1317.330], ["TopMetal1", 220.520, 1317.330],
+  ["TopMetal1", 336.740, 1317.330], ["TopMetal1", 452.960, 1317.330], ["TopMetal1", 569.180, 1317.330], ["TopMetal1", 685.400, 1317.330],
+  ["TopMetal1", 801.620, 1317.330], ["TopMetal1", 104.300, 1355.130], ["TopMetal1", 220.520, 1355.130], ["TopMetal1", 336.740, 1355.130],
+  ["TopMetal1", 452.960, 1355.130], ["TopMetal1", 569.180, 1355.130], ["TopMetal1", 685.400, 1355.130], ["TopMetal1", 801.620, 1355.130],
+  ["TopMetal1", 104.300, 1392.930], ["TopMetal1", 220.520, 1392.930], ["TopMetal1", 336.740, 1392.930], ["TopMetal1", 452.960, 1392.930],
+  ["TopMetal1", 569.180, 1392.930], ["TopMetal1", 685.400, 1392.930], ["TopMetal1", 801.620, 1392.930], ["TopMetal1", 104.300, 1430.730],
+  ["TopMetal1", 220.520, 1430.730], ["TopMetal1", 336.740, 1430.730], ["TopMetal1", 452.960, 1430.730], ["TopMetal1", 569.180, 1430.730],
+  ["TopMetal1", 685.400, 1430.730], ["TopMetal1", 801.620, 1430.730], ["TopMetal1", 104.300, 1468.530], ["TopMetal1", 220.520, 1468.530],
+  ["TopMetal1", 336.740, 1468.530], ["TopMetal1", 452.960, 1468.530], ["TopMetal1", 569.180, 1468.530], ["TopMetal1", 685.400, 1468.530],
+  ["TopMetal1", 801.620, 1468.530], ["TopMetal1", 104.300, 1506.330], ["TopMetal1", 220.520, 1506.330], ["TopMetal1", 336.740, 1506.330],
+  ["TopMetal1", 452.960, 1506.330], ["TopMetal1", 569.180, 1506.330], ["TopMetal1", 685.400, 1506.330], ["TopMetal1", 801.620, 1506.330],
+  ["TopMetal1", 104.300, 1544.130], ["TopMetal1", 220.520, 1544.130], ["TopMetal1", 336.740, 1544.130], ["TopMetal1", 452.960, 1544.130],
+  ["TopMetal1", 569.180, 1544.130], ["TopMetal1", 685.400, 1544.130], ["TopMetal1", 801.620, 1544.130], ["TopMetal1", 104.300, 1581.930],
+  ["TopMetal1", 220.520, 1581.930], ["TopMetal1", 336.740, 1581.930], ["TopMetal1", 452.960, 1581.930], ["TopMetal1", 569.180, 1581.930],
+  ["TopMetal1", 685.400, 1581.930], ["TopMetal1", 801.620, 1581.930], ["TopMetal1", 104.300, 1619.730], ["TopMetal1", 220.520, 1619.730],
+  ["TopMetal1", 336.740, 1619.730], ["TopMetal1", 452.960, 1619.730], ["TopMetal1", 569.180, 1619.730], ["TopMetal1", 685.400, 1619.730],
+  ["TopMetal1", 801.620, 1619.730],
 ]
 sources.VSS = [
-  ["TopMetal1", 87.040, 13.230], ["TopMetal1", 202.000, 13.230], ["TopMetal1", 316.960, 13.230], ["TopMetal1", 431.920, 13.230],
-  ["TopMetal1", 546.880, 13.230], ["TopMetal1", 661.840, 13.230], ["TopMetal1", 776.800, 13.230], ["TopMetal1", 87.040, 51.030],
-  ["TopMetal1", 202.000, 51.030], ["TopMetal1", 316.960, 51.030], ["TopMetal1", 431.920, 51.030], ["TopMetal1", 546.880, 51.030],
-  ["TopMetal1", 661.840, 51.030], ["TopMetal1", 776.800, 51.030], ["TopMetal1", 87.040, 88.830], ["TopMetal1", 202.000, 88.830],
-  ["TopMetal1", 316.960, 88.830], ["TopMetal1", 431.920, 88.830], ["TopMetal1", 546.880, 88.830], ["TopMetal1", 661.840, 88.830],
-  ["TopMetal1", 776.800, 88.830], ["TopMetal1", 87.040, 126.630], ["TopMetal1", 202.000, 126.630], ["TopMetal1", 316.960, 126.630],
-  ["TopMetal1", 431.920, 126.630], ["TopMetal1", 546.880, 126.630], ["TopMetal1", 661.840, 126.630], ["TopMetal1", 776.800, 126.630],
-  ["TopMetal1", 87.040, 164.430], ["TopMetal1", 202.000, 164.430], ["TopMetal1", 316.960, 164.430], ["TopMetal1", 431.920, 164.430],
-  ["TopMetal1", 546.880, 164.430], ["TopMetal1", 661.840, 164.430], ["TopMetal1", 776.800, 164.430], ["TopMetal1", 87.040, 202.230],
-  ["TopMetal1", 202.000, 202.230], ["TopMetal1", 316.960, 202.230], ["TopMetal1", 431.920, 202.230], ["TopMetal1", 546.880, 202.230],
-  ["TopMetal1", 661.840, 202.230], ["TopMetal1", 776.800, 202.230], ["TopMetal1", 87.040, 240.030], ["TopMetal1", 202.000, 240.030],
-  ["TopMetal1", 316.960, 240.030], ["TopMetal1", 431.920, 240.030], ["TopMetal1", 546.880, 240.030], ["TopMetal1", 661.840, 240.030],
-  ["TopMetal1", 776.800, 240.030], ["TopMetal1", 87.040, 277.830], ["TopMetal1", 202.000, 277.830], ["TopMetal1", 316.960, 277.830],
-  ["TopMetal1", 431.920, 277.830], ["TopMetal1", 546.880, 277.830], ["TopMetal1", 661.840, 277.830], ["TopMetal1", 776.800, 277.830],
-  ["TopMetal1", 87.040, 315.630], ["TopMetal1", 202.000, 315.630], ["TopMetal1", 316.960, 315.630], ["TopMetal1", 431.920, 315.630],
-  ["TopMetal1", 546.880, 315.630], ["TopMetal1", 661.840, 315.630], ["TopMetal1", 776.800, 315.630], ["TopMetal1", 87.040, 353.430],
-  ["TopMetal1", 202.000, 353.430], ["TopMetal1", 316.960, 353.430], ["TopMetal1", 431.920, 353.430], ["TopMetal1", 546.880, 353.430],
-  ["TopMetal1", 661.840, 353.430], ["TopMetal1", 776.800, 353.430], ["TopMetal1", 87.040, 391.230], ["TopMetal1", 202.000, 391.230],
-  ["TopMetal1", 316.960, 391.230], ["TopMetal1", 431.920, 391.230], ["TopMetal1", 546.880, 391.230], ["TopMetal1", 661.840, 391.230],
-  ["TopMetal1", 776.800, 391.230], ["TopMetal1", 87.040, 429.030], ["TopMetal1", 202.000, 429.030], ["TopMetal1", 316.960, 429.030],
-  ["TopMetal1", 431.920, 429.030], ["TopMetal1", 546.880, 429.030], ["TopMetal1", 661.840, 429.030], ["TopMetal1", 776.800, 429.030],
-  ["TopMetal1", 87.040, 466.830], ["TopMetal1", 202.000, 466.830], ["TopMetal1", 316.960, 466.830], ["TopMetal1", 431.920, 466.830],
-  ["TopMetal1", 546.880, 466.830], ["TopMetal1", 661.840, 466.830], ["TopMetal1", 776.800, 466.830], ["TopMetal1", 87.040, 504.630],
-  ["TopMetal1", 202.000, 504.630], ["TopMetal1", 316.960, 504.630], ["TopMetal1", 431.920, 504.630], ["TopMetal1", 546.880, 504.630],
-  ["TopMetal1", 661.840, 504.630], ["TopMetal1", 776.800, 504.630], ["TopMetal1", 87.040, 542.430], ["TopMetal1", 202.000, 542.430],
-  ["TopMetal1", 316.960, 542.430], ["TopMetal1", 431.920, 542.430], ["TopMetal1", 546.880, 542.430], ["TopMetal1", 661.840, 542.430],
-  ["TopMetal1", 776.800, 542.430], ["TopMetal1", 87.040, 580.230], ["TopMetal1", 202.000, 580.230], ["TopMetal1", 316.960, 580.230],
-  ["TopMetal1", 431.920, 580.230], ["TopMetal1", 546.880, 580.230], ["TopMetal1", 661.840, 580.230], ["TopMetal1", 776.800, 580.230],
-  ["TopMetal1", 87.040, 618.030], ["TopMetal1", 202.000, 618.030], ["TopMetal1", 316.960, 618.030], ["TopMetal1", 431.920, 618.030],
-  ["TopMetal1", 546.880, 618.030], ["TopMetal1", 661.840, 618.030], ["TopMetal1", 776.800, 618.030], ["TopMetal1", 87.040, 655.830],
-  ["TopMetal1", 202.000, 655.830], ["TopMetal1", 316.960, 655.830], ["TopMetal1", 431.920, 655.830], ["TopMetal1", 546.880, 655.830],
-  ["TopMetal1", 661.840, 655.830], ["TopMetal1", 776.800, 655.830], ["TopMetal1", 87.040, 693.630], ["TopMetal1", 202.000, 693.630],
-  ["TopMetal1", 316.960, 693.630], ["TopMetal1", 431.920, 693.630], ["TopMetal1", 546.880, 693.630], ["TopMetal1", 661.840, 693.630],
-  ["TopMetal1", 776.800, 693.630], ["TopMetal1", 87.040, 731.430], ["TopMetal1", 202.000, 731.430], ["TopMetal1", 316.960, 731.430],
-  ["TopMetal1", 431.920, 731.430], ["TopMetal1", 546.880, 731.430], ["TopMetal1", 661.840, 731.430], ["TopMetal1", 776.800, 731.430],
-  ["TopMetal1", 87.040, 769.230], ["TopMetal1", 202.000, 769.230], ["TopMetal1", 316.960, 769.230], ["TopMetal1", 431.920, 769.230],
-  ["TopMetal1", 546.880, 769.230], ["TopMetal1", 661.840, 769.230], ["TopMetal1", 776.800, 769.230], ["TopMetal1", 87.040, 807.030],
-  ["TopMetal1", 202.000, 807.030], ["TopMetal1", 316.960, 807.030], ["TopMetal1", 431.920, 807.030], ["TopMetal1", 546.880, 807.030],
-  ["TopMetal1", 661.840, 807.030], ["TopMetal1", 776.800, 807.030], ["TopMetal1", 87.040, 844.830], ["TopMetal1", 202.000, 844.830],
-  ["TopMetal1", 316.960, 844.830], ["TopMetal1", 431.920, 844.830], ["TopMetal1", 546.880, 844.830], ["TopMetal1", 661.840, 844.830],
-  ["TopMetal1", 776.800, 844.830], ["TopMetal1", 87.040, 882.630], ["TopMetal1", 202.000, 882.630], ["TopMetal1", 316.960, 882.630],
-  ["TopMetal1", 431.920, 882.630], ["TopMetal1", 546.880, 882.630], ["TopMetal1", 661.840, 882.630], ["TopMetal1", 776.800, 882.630],
-  ["TopMetal1", 87.040, 920.430], ["TopMetal1", 202.000, 920.430], ["TopMetal1", 316.960, 920.430], ["TopMetal1", 431.920, 920.430],
-  ["TopMetal1", 546.880, 920.430], ["TopMetal1", 661.840, 920.430], ["TopMetal1", 776.800, 920.430], ["TopMetal1", 87.040, 958.230],
-  ["TopMetal1", 202.000, 958.230], ["TopMetal1", 316.960, 958.230], ["TopMetal1", 431.920, 958.230], ["TopMetal1", 546.880, 958.230],
-  ["TopMetal1", 661.840, 958.230], ["TopMetal1", 776.800, 958.230], ["TopMetal1", 87.040, 996.030], ["TopMetal1", 202.000, 996.030],
-  ["TopMetal1", 316.960, 996.030], ["TopMetal1", 431.920, 996.030], ["TopMetal1", 546.880, 996.030], ["TopMetal1", 661.840, 996.030],
-  ["TopMetal1", 776.800, 996.030], ["TopMetal1", 87.040, 1033.830], ["TopMetal1", 202.000, 1033.830], ["TopMetal1", 316.960, 1033.830],
-  ["TopMetal1", 431.920, 1033.830], ["TopMetal1", 546.880, 1033.830], ["TopMetal1", 661.840, 1033.830], ["TopMetal1", 776.800, 1033.830],
-  ["TopMetal1", 87.040, 1071.630], ["TopMetal1", 202.000, 1071.630], ["TopMetal1", 316.960, 1071.630], ["TopMetal1", 431.920, 1071.630],
-  ["TopMetal1", 546.880, 1071.630], ["TopMetal1", 661.840, 1071.630], ["TopMetal1", 776.800, 1071.630], ["TopMetal1", 87.040, 1109.430],
-  ["TopMetal1", 202.000, 1109.430], ["TopMetal1", 316.960, 1109.430], ["TopMetal1", 431.920, 1109.430], ["TopMetal1", 546.880, 1109.430],
-  ["TopMetal1", 661.840, 1109.430], ["TopMetal1", 776.800, 1109.430], ["TopMetal1", 87.040, 1147.230], ["TopMetal1", 202.000, 1147.230],
-  ["TopMetal1", 316.960, 1147.230], ["TopMetal1", 431.920, 1147.230], ["TopMetal1", 546.880, 1147.230], ["TopMetal1", 661.840, 1147.230],
-  ["TopMetal1", 776.800, 1147.230], ["TopMetal1", 87.040, 1185.030], ["TopMetal1", 202.000, 1185.030], ["TopMetal1", 316.960, 1185.030],
-  ["TopMetal1", 431.920, 1185.030], ["TopMetal1", 546.880, 1185.030], ["TopMetal1", 661.840, 1185.030], ["TopMetal1", 776.800, 1185.030],
-  ["TopMetal1", 87.040, 1222.830], ["TopMetal1", 202.000, 1222.830], ["TopMetal1", 316.960, 1222.830], ["TopMetal1", 431.920, 1222.830],
-  ["TopMetal1", 546.880, 1222.830], ["TopMetal1", 661.840, 1222.830], ["TopMetal1", 776.800, 1222.830], ["TopMetal1", 87.040, 1260.630],
-  ["TopMetal1", 202.000, 1260.630], ["TopMetal1", 316.960, 1260.630], ["TopMetal1", 431.920, 1260.630], ["TopMetal1", 546.880, 1260.630],
-  ["TopMetal1", 661.840, 1260.630], ["TopMetal1", 776.800, 1260.630], ["TopMetal1", 87.040, 1298.430], ["TopMetal1", 202.000, 1298.430],
-  ["TopMetal1", 316.960, 1298.430], ["TopMetal1", 431.920, 1298.430], ["TopMetal1", 546.880, 1298.430], ["TopMetal1", 661.840, 1298.430],
-  ["TopMetal1", 776.800, 1298.430], ["TopMetal1", 87.040, 1336.230], ["TopMetal1", 202.000, 1336.230], ["TopMetal1", 316.960, 1336.230],
-  ["TopMetal1", 431.920, 1336.230], ["TopMetal1", 546.880, 1336.230], ["TopMetal1", 661.840, 1336.230], ["TopMetal1", 776.800, 1336.230],
-  ["TopMetal1", 87.040, 1374.030], ["TopMetal1", 202.000, 1374.030], ["TopMetal1", 316.960, 1374.030], ["TopMetal1", 431.920, 1374.030],
-  ["TopMetal1", 546.880, 1374.030], ["TopMetal1", 661.840, 1374.030], ["TopMetal1", 776.800, 1374.030], ["TopMetal1", 87.040, 1411.830],
-  ["TopMetal1", 202.000, 1411.830], ["TopMetal1", 316.960, 1411.830], ["TopMetal1", 431.920, 1411.830], ["TopMetal1", 546.880, 1411.830],
-  ["TopMetal1", 661.840, 1411.830], ["TopMetal1", 776.800, 1411.830], ["TopMetal1", 87.040, 1449.630], ["TopMetal1", 202.000, 1449.630],
-  ["TopMetal1", 316.960, 1449.630], ["TopMetal1", 431.920, 1449.630], ["TopMetal1", 546.880, 1449.630], ["TopMetal1", 661.840, 1449.630],
-  ["TopMetal1", 776.800, 1449.630], ["TopMetal1", 87.040, 1487.430], ["TopMetal1", 202.000, 1487.430], ["TopMetal1", 316.960, 1487.430],
-  ["TopMetal1", 431.920, 1487.430], ["TopMetal1", 546.880, 1487.430], ["TopMetal1", 661.840, 1487.430], ["TopMetal1", 776.800, 1487.430],
-  ["TopMetal1", 87.040, 1525.230], ["TopMetal1", 202.000, 1525.230], ["TopMetal1", 316.960, 1525.230], ["TopMetal1", 431.920, 1525.230],
-  ["TopMetal1", 546.880, 1525.230], ["TopMetal1", 661.840, 1525.230], ["TopMetal1", 776.800, 1525.230], ["TopMetal1", 87.040, 1563.030],
-  ["TopMetal1", 202.000, 1563.030], ["TopMetal1", 316.960, 1563.030], ["TopMetal1", 431.920, 1563.030], ["TopMetal1", 546.880, 1563.030],
-  ["TopMetal1", 661.840, 1563.030], ["TopMetal1", 776.800, 1563.030], ["TopMetal1", 87.040, 1600.830], ["TopMetal1", 202.000, 1600.830],
-  ["TopMetal1", 316.960, 1600.830], ["TopMetal1", 431.920, 1600.830], ["TopMetal1", 546.880, 1600.830], ["TopMetal1", 661.840, 1600.830],
-  ["TopMetal1", 776.800, 1600.830],
+  ["TopMetal1", 88.300, 13.230], ["TopMetal1", 204.520, 13.230], ["TopMetal1", 320.740, 13.230], ["TopMetal1", 436.960, 13.230],
+  ["TopMetal1", 553.180, 13.230], ["TopMetal1", 669.400, 13.230], ["TopMetal1", 785.620, 13.230], ["TopMetal1", 88.300, 51.030],
+  ["TopMetal1", 204.520, 51.030], ["TopMetal1", 320.740, 51.030], ["TopMetal1", 436.960, 51.030], ["TopMetal1", 553.180, 51.030],
+  ["TopMetal1", 669.400, 51.030], ["TopMetal1", 785.620, 51.030], ["TopMetal1", 88.300, 88.830], ["TopMetal1", 204.520, 88.830],
+  ["TopMetal1", 320.740, 88.830], ["TopMetal1", 436.960, 88.830], ["TopMetal1", 553.180, 88.830], ["TopMetal1", 669.400, 88.830],
+  ["TopMetal1", 785.620, 88.830], ["TopMetal1", 88.300, 126.630], ["TopMetal1", 204.520, 126.630], ["TopMetal1", 320.740, 126.630],
+  ["TopMetal1", 436.960, 126.630], ["TopMetal1", 553.180, 126.630], ["TopMetal1", 669.400, 126.630], ["TopMetal1", 785.620, 126.630],
+  ["TopMetal1", 88.300, 164.430], ["TopMetal1", 204.520, 164.430], ["TopMetal1", 320.740, 164.430], ["TopMetal1", 436.960, 164.430],
+  ["TopMetal1", 553.180, 164.430], ["TopMetal1", 669.400, 164.430], ["TopMetal1", 785.620, 164.430], ["TopMetal1", 88.300, 202.230],
+  ["TopMetal1", 204.520, 202.230], ["TopMetal1", 320.740, 202.230], ["TopMetal1", 436.960, 202.230], ["TopMetal1", 553.180, 202.230],
+  ["TopMetal1", 669.400, 202.230], ["TopMetal1", 785.620, 202.230], ["TopMetal1", 88.300, 240.030], ["TopMetal1", 204.520, 240.030],
+  ["TopMetal1", 320.740, 240.030], ["TopMetal1", 436.960, 240.030], ["TopMetal1", 553.180, 240.030], ["TopMetal1", 669.400, 240.030],
+  ["TopMetal1", 785.620, 240.030], ["TopMetal1", 88.300, 277.830], ["TopMetal1", 204.520, 277.830], ["TopMetal1", 320.740, 277.830],
+  ["TopMetal1", 436.960, 277.830], ["TopMetal1", 553.180, 277.830], ["TopMetal1", 669.400, 277.830], ["TopMetal1", 785.620, 277.830],
+  ["TopMetal1", 88.300, 315.630], ["TopMetal1", 204.520, 315.630], ["TopMetal1", 320.740, 315.630], ["TopMetal1", 436.960, 315.630],
+  ["TopMetal1", 553.180, 315.630], ["TopMetal1", 669.400, 315.630], ["TopMetal1", 785.620, 315.630], ["TopMetal1", 88.300, 353.430],
+  ["TopMetal1", 204.520, 353.430], ["TopMetal1", 320.740, 353.430], ["TopMetal1", 436.960, 353.430], ["TopMetal1", 553.180, 353.430],
+  ["TopMetal1", 669.400, 353.430], ["TopMetal1", 785.620, 353.430], ["TopMetal1", 88.300, 391.230], ["TopMetal1", 204.520, 391.230],
+  ["TopMetal1", 320.740, 391.230], ["TopMetal1", 436.960, 391.230], ["TopMetal1", 553.180, 391.230], ["TopMetal1", 669.400, 391.230],
+  ["TopMetal1", 785.620, 391.230], ["TopMetal1", 88.300, 429.030], ["TopMetal1", 204.520, 429.030], ["TopMetal1", 320.740, 429.030],
+  ["TopMetal1", 436.960, 429.030], ["TopMetal1", 553.180, 429.030], ["TopMetal1", 669.400, 429.030], ["TopMetal1", 785.620, 429.030],
+  ["TopMetal1", 88.300, 466.830], ["TopMetal1", 204.520, 466.830], ["TopMetal1", 320.740, 466.830], ["TopMetal1", 436.960, 466.830],
+  ["TopMetal1", 553.180, 466.830], ["TopMetal1", 669.400, 466.830], ["TopMetal1", 785.620, 466.830], ["TopMetal1", 88.300, 504.630],
+  ["TopMetal1", 204.520, 504.630], ["TopMetal1", 320.740, 504.630], ["TopMetal1", 436.960, 504.630], ["TopMetal1", 553.180, 504.630],
+  ["TopMetal1", 669.400, 504.630], ["TopMetal1", 785.620, 504.630], ["TopMetal1", 88.300, 542.430], ["TopMetal1", 204.520, 542.430],
+  ["TopMetal1", 320.740, 542.430], ["TopMetal1", 436.960, 542.430], ["TopMetal1", 553.180, 542.430], ["TopMetal1", 669.400, 542.430],
+  ["TopMetal1", 785.620, 542.430], ["TopMetal1", 88.300, 580.230], ["TopMetal1", 204.520, 580.230], ["TopMetal1", 320.740, 580.230],
+  ["TopMetal1", 436.960, 580.230], ["TopMetal1", 553.180, 580.230], ["TopMetal1", 669.400, 580.230], ["TopMetal1", 785.620, 580.230],
+  ["TopMetal1", 88.300, 618.030], ["TopMetal1", 204.520, 618.030], ["TopMetal1", 320.740, 618.030], ["TopMetal1", 436.960, 618.030],
+  ["TopMetal1", 553.180, 618.030], ["TopMetal1", 669.400, 618.030], ["TopMetal1", 785.620, 618.030], ["TopMetal1", 88.300, 655.830],
+  ["TopMetal1", 204.520, 655.830], ["TopMetal1", 320.740, 655.830], ["TopMetal1", 436.960, 655.830], ["TopMetal1", 553.180, 655.830],
+  ["TopMetal1", 669.400, 655.830], ["TopMetal1", 785.620, 655.830], ["TopMetal1", 88.300, 693.630], ["TopMetal1", 204.520, 693.630],
+  ["TopMetal1", 320.740, 693.630], ["TopMetal1", 436.960, 693.630], ["TopMetal1", 553.180, 693.630], ["TopMetal1", 669.400, 693.630],
+  ["TopMetal1", 785.620, 693.630], ["TopMetal1", 88.300, 731.430], ["TopMetal1", 204.520, 731.430], ["TopMetal1", 320.740, 731.430],
+  ["TopMetal1", 436.960, 731.430], ["TopMetal1", 553.180, 731.430], ["TopMetal1", 669.400, 731.430], ["TopMetal1", 785.620, 731.430],
+  ["TopMetal1", 88.300, 769.230], ["TopMetal1", 204.520, 769.230], ["TopMetal1", 320.740, 769.230], ["TopMetal1", 436.960, 769.230],
+  ["TopMetal1", 553.180, 769.230], ["TopMetal1", 669.400, 769.230], ["TopMetal1", 785.620, 769.230], ["TopMetal1", 88.300, 807.030],
+  ["TopMetal1", 204.520, 807.030], ["TopMetal1", 320.740, 807.030], ["TopMetal1", 436.960, 807.030], ["TopMetal1", 553.180, 807.030],
+  ["TopMetal1", 669.400, 807.030], ["TopMetal1", 785.620, 807.030], ["TopMetal1", 88.300, 844.830], ["TopMetal1", 204.520, 844.830],
+  ["TopMetal1", 320.740, 844.830], ["TopMetal1", 436.960, 844.830], ["TopMetal1", 553.180, 844.830], ["TopMetal1", 669.400, 844.830],
+  ["TopMetal1", 785.620, 844.830], ["TopMetal1", 88.300, 882.630], ["TopMetal1", 204.520, 882.630], ["TopMetal1", 320.740, 882.630],
+  ["TopMetal1", 436.960, 882.630], ["TopMetal1", 553.180, 882.630], ["TopMetal1", 669.400, 882.630], ["TopMetal1", 785.620, 882.630],
+  ["TopMetal1", 88.300, 920.430], ["TopMetal1", 204.520, 920.430], ["TopMetal1", 320.740, 920.430], ["TopMetal1", 436.960, 920.430],
+  ["TopMetal1", 553.180, 920.430], ["TopMetal1", 669.400, 920.430], ["TopMetal1", 785.620, 920.430], ["TopMetal1", 88.300, 958.230],
+  ["TopMetal1", 204.520, 958.230], ["TopMetal1", 320.740, 958.230], ["TopMetal1", 436.960, 958.230], ["TopMetal1", 553.180, 958.230],
+  ["TopMetal1", 669.400, 958.230], ["TopMetal1", 785.620, 958.230], ["TopMetal1", 88.300, 996.030], ["TopMetal1", 204.520, 996.030],
+  ["TopMetal1", 320.740, 996.030], ["TopMetal1", 436.960, 996.030], ["TopMetal1", 553.180, 996.030], ["TopMetal1", 669.400, 996.030],
+  ["TopMetal1", 785.620, 996.030], ["TopMetal1", 88.300, 1033.830], ["TopMetal1", 204.520, 1033.830], ["TopMetal1", 320.740, 1033.830],
+  ["TopMetal1", 436.960, 1033.830], ["TopMetal1", 553.180, 1033.830], ["TopMetal1", 669.400, 1033.830], ["TopMetal1", 785.620, 1033.830],
+  ["TopMetal1", 88.300, 1071.630], ["TopMetal1", 204.520, 1071.630], ["TopMetal1", 320.740, 1071.630], ["TopMetal1", 436.960, 1071.630],
+  ["TopMetal1", 553.180, 1071.630], ["TopMetal1", 669.400, 1071.630], ["TopMetal1", 785.620, 1071.630], ["TopMetal1", 88.300, 1109.430],
+  ["TopMetal1", 204.520, 1109.430], ["TopMetal1", 320.740, 1109.430], ["TopMetal1", 436.960, 1109.430], ["TopMetal1", 553.180, 1109.430],
+  ["TopMetal1", 669.400, 1109.430], ["TopMetal1", 785.620, 1109.430], ["TopMetal1", 88.300, 1147.230], ["TopMetal1", 204.520, 1147.230],
+  ["TopMetal1", 320.740, 1147.230], ["TopMetal1", 436.960, 1147.230], ["TopMetal1", 553.180, 1147.230], ["TopMetal1", 669.400, 1147.230],
+  ["TopMetal1", 785.620, 1147.230], ["TopMetal1", 88.300, 1185.030], ["TopMetal1", 204.520, 1185.030], ["TopMetal1", 320.740, 1185.030],
+  ["TopMetal1", 436.960, 1185.030], ["TopMetal1", 553.180, 1185.030], ["TopMetal1", 669.400, 1185.030], ["TopMetal1", 785.620, 1185.030],
+  ["TopMetal1", 88.300, 1222.830], ["TopMetal1", 204.520, 1222.830], ["TopMetal1", 320.740, 1222.830], ["TopMetal1", 436.960, 1222.830],
+  ["TopMetal1", 553.180, 1222.830], ["TopMetal1", 669.400, 1222.830], ["TopMetal1", 785.620, 1222.830], ["TopMetal1", 88.300, 1260.630],
+  ["TopMetal1", 204.520, 1260.630], ["TopMetal1", 320.740, 1260.630], ["TopMetal1", 436.960, 1260.630], ["TopMetal1", 553.180, 1260.630],
+  ["TopMetal1", 669.400, 1260.630], ["TopMetal1", 785.620, 1260.630], ["TopMetal1", 88.300, 1298.430], ["TopMetal1", 204.520, 1298.430],
+  ["TopMetal1", 320.740, 1298.430], ["TopMetal1", 436.960, 1298.430], ["TopMetal1", 553.180, 1298.430], ["TopMetal1", 669.400, 1298.430],
+  ["TopMetal1", 785.620, 1298.430], ["TopMetal1", 88.300, 1336.230], ["TopMetal1", 204.520, 1336.230], ["TopMetal1", 320.740, 1336.230],
+  ["TopMetal1", 436.960, 1336.230], ["TopMetal1", 553.180, 1336.230], ["TopMetal1", 669.400, 1336.230], ["TopMetal1", 785.620, 1336.230],
+  ["TopMetal1", 88.300, 1374.030], ["TopMetal1", 204.520, 1374.030], ["TopMetal1", 320.740, 1374.030], ["TopMetal1", 436.960, 1374.030],
+  ["TopMetal1", 553.180, 1374.030], ["TopMetal1", 669.400, 1374.030], ["TopMetal1", 785.620, 1374.030], ["TopMetal1", 88.300, 1411.830],
+  ["TopMetal1", 204.520, 1411.830], ["TopMetal1", 320.740, 1411.830], ["TopMetal1", 436.960, 1411.830], ["TopMetal1", 553.180, 1411.830],
+  ["TopMetal1", 669.400, 1411.830], ["TopMetal1", 785.620, 1411.830], ["TopMetal1", 88.300, 1449.630], ["TopMetal1", 204.520, 1449.630],
+  ["TopMetal1", 320.740, 1449.630], ["TopMetal1", 436.960, 1449.630], ["TopMetal1", 553.180, 1449.630], ["TopMetal1", 669.400, 1449.630],
+  ["TopMetal1", 785.620, 1449.630], ["TopMetal1", 88.300, 1487.430], ["TopMetal1", 204.520, 1487.430], ["TopMetal1", 320.740, 1487.430],
+  ["TopMetal1", 436.960, 1487.430], ["TopMetal1", 553.180, 1487.430], ["TopMetal1", 669.400, 1487.430], ["TopMetal1", 785.620, 1487.430],
+  ["TopMetal1", 88.300, 1525.230], ["TopMetal1", 204.520, 1525.230], ["TopMetal1", 320.740, 1525.230], ["TopMetal1", 436.960, 1525.230],
+  ["TopMetal1", 553.180, 1525.230], ["TopMetal1", 669.400, 1525.230], ["TopMetal1", 785.620, 1525.230], ["TopMetal1", 88.300, 1563.030],
+  ["TopMetal1", 204.520, 1563.030], ["TopMetal1", 320.740, 1563.030], ["TopMetal1", 436.960, 1563.030], ["TopMetal1", 553.180, 1563.030],
+  ["TopMetal1", 669.400, 1563.030], ["TopMetal1", 785.620, 1563.030], ["TopMetal1", 88.300, 1600.830], ["TopMetal1", 204.520, 1600.830],
+  ["TopMetal1", 320.740, 1600.830], ["TopMetal1", 436.960, 1600.830], ["TopMetal1", 553.180, 1600.830], ["TopMetal1", 669.400, 1600.830],
+  ["TopMetal1", 785.620, 1600.830],
 ]

@@ -78,8 +78,8 @@ stage = "layout"
 reason = "The scan flip-flops and chains are inserted by the layout flow, and the RTL ties scan_out low."
 
 # Five TopMetal2 taps per rail on the die's east-west centre line, one on a strap of each fifth
-# of the die. The points are those that the grid step prints (supply_taps.txt) for the current
-# floorplan, and move with it.
+# of the die. The list is generated: the grid step writes the points to supply_taps.txt, and
+# make power-sources copies them here; they move with the floorplan.
 [power]
-sources.VDD = [["TopMetal2", 457.760, 1081.080], ["TopMetal2", 1377.920, 1081.080], ["TopMetal2", 2183.060, 1081.080], ["TopMetal2", 2988.200, 1081.080], ["TopMetal2", 3908.360, 1081.080]]
-sources.VSS = [["TopMetal2", 441.760, 1081.080], ["TopMetal2", 1361.920, 1081.080], ["TopMetal2", 2167.060, 1081.080], ["TopMetal2", 2972.200, 1081.080], ["TopMetal2", 3892.360, 1081.080]]
+sources.VDD = [["TopMetal2", 462.560, 1088.640], ["TopMetal2", 1392.320, 1088.640], ["TopMetal2", 2205.860, 1088.640], ["TopMetal2", 3019.400, 1088.640], ["TopMetal2", 3949.160, 1088.640]]
+sources.VSS = [["TopMetal2", 446.560, 1088.640], ["TopMetal2", 1376.320, 1088.640], ["TopMetal2", 2189.860, 1088.640], ["TopMetal2", 3003.400, 1088.640], ["TopMetal2", 3933.160, 1088.640]]
