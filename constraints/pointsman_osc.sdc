@@ -185,6 +185,9 @@ if {$mode eq "scan"} {
   set_input_delay {*}$core -min 0.0 $domain_resets
   set_multicycle_path -setup 8 -from $domain_resets
   set_multicycle_path -hold -end 7 -from $domain_resets
+  # The synchronizers' first stages keep the functional modes' bound, or the layout would let
+  # the pins' long nets grow past it (-1.10 ns in the flat timing of commit 93824b7).
+  set_max_delay 6.25 -ignore_clock_latency -from $domain_resets -to [get_pins u_reset_ctrl.u_*_sync.meta*/D]
 } else {
   # rst_n and rst_axi_n reach only their synchronizers on clk. Bound each pin to one core period
   # and drop the hold check.

@@ -172,13 +172,13 @@ proc excluded_from_scan {inst} {
   return 0
 }
 
-# Keep repair off the nets between the pins and their port buffers, so that a hold fix goes in
-# behind the buffer and never leaves a weak cell driving the pin's load
+# Keep repair off the nets between output pins and their port buffers, so that a hold fix goes
+# in ahead of the buffer and never leaves a weak cell driving the pin's load
 proc keep_port_nets {} {
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$net isSpecial]} {
+    if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT" && [$net getSigType] ne "CLOCK" && ![$net isSpecial]} {
       $net setDoNotTouch 1
       incr count
     }
