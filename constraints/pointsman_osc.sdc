@@ -179,15 +179,13 @@ if {$mode eq "scan"} {
   set_input_delay {*}$core -min 0.0 $domain_resets
 } elseif {$mode eq "flow"} {
   # With test_mode free the pins reach every flip-flop's reset through the bypass, which only
-  # happens in test mode at the scan period of 50 ns, eight core periods; the sign-off scan mode
-  # times those paths at that period and the functional modes bound the synchronizer inputs.
-  set_input_delay {*}$core -max 2.5 $domain_resets
-  set_input_delay {*}$core -min 0.0 $domain_resets
-  set_multicycle_path -setup 8 -from $domain_resets
-  set_multicycle_path -hold -end 7 -from $domain_resets
-  # The synchronizers' first stages keep the functional modes' bound, or the layout would let
-  # the pins' long nets grow past it (-1.10 ns in the flat timing of commit 93824b7).
+  # happens in test mode at the scan period of 50 ns, eight core periods. The synchronizers'
+  # first stages keep the functional modes' bound, which -ignore_clock_latency counts from the
+  # pin, so the pins get no input delay here: one counted from the mean clock arrival would
+  # leave the first stages 0.8 ns.
+  set_max_delay 50.0 -ignore_clock_latency -from $domain_resets
   set_max_delay 6.25 -ignore_clock_latency -from $domain_resets -to [get_pins u_reset_ctrl.u_*_sync.meta*/D]
+  set_false_path -hold -from $domain_resets
 } else {
   # rst_n and rst_axi_n reach only their synchronizers on clk. Bound each pin to one core period
   # and drop the hold check.

@@ -271,11 +271,13 @@ The two clocks are physically exclusive. Paths that start or end on
 clock, and keep their hold check on the launch edge. The second clock is added
 only after the tree, because two clocks on one pin stop the tree builder.
 
-At the top, ``rst_n`` and ``rst_axi_n`` also have eight core periods in flow
-mode, for their paths through the synchronizers' test bypass. Their paths to
-the synchronizers' first stages keep the functional bound of 6.25 ns, because
-with eight periods the layout let those nets grow to 7.35 ns (flat timing of
-commit 93824b7).
+At the top, ``rst_n`` and ``rst_axi_n`` are bounded to 50 ns in flow mode, the
+eight core periods of their paths through the synchronizers' test bypass. Their
+paths to the synchronizers' first stages keep the functional bound of 6.25 ns,
+because with eight periods the layout let those nets grow to 7.35 ns (flat
+timing of commit 93824b7). The pins get no input delay in flow mode. The bound
+is counted from the pin, and an input delay counted from the mean clock arrival
+would leave the first stages 0.8 ns of it.
 
 
 Checking the constraints
