@@ -3,14 +3,17 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
-# Utilization targets from the plan, held to the same band as the floorplan check's placed
-# figure: one point under to ten over, which leaves room for repair buffers.
+# The level's utilization target comes from its flow settings, held to the same band as the
+# floorplan check's placed figure: one point under to ten over, which leaves room for repair
+# buffers.
 PLAN = {
-    "osc_degree": {"utilization": 62.0, "partitions": 0, "clocks": ["clk"]},
-    "pointsman_osc": {"utilization": 64.0, "partitions": 4, "clocks": ["clk", "clk_axi", "tck"]},
+    "osc_degree": {"partitions": 0, "clocks": ["clk"]},
+    "pointsman_osc": {"partitions": 4, "clocks": ["clk", "clk_axi", "tck"]},
 }
+SETTINGS = pathlib.Path(__file__).resolve().parent.parent / "flow"
 UTILIZATION_UNDER = 1.0
 UTILIZATION_OVER = 10.0
 
@@ -46,6 +49,12 @@ def main():
     args = parser.parse_args()
 
     plan = PLAN[args.level]
+    settings = SETTINGS / ("%s.tcl" % args.level)
+    found = re.search(r"^set utilization ([0-9.]+)", settings.read_text(), re.MULTILINE)
+    if found is None:
+        print("FAIL %s: no utilization setting in %s" % (args.level, settings))
+        return 1
+    target = 100.0 * float(found.group(1))
     passed = 0
     failed = 0
 
@@ -84,8 +93,8 @@ def main():
                 "%s %s parasitics: %s" % (args.level, corner, parasitics if extracted else parasitics + ", not extracted"))
 
         # Utilization
-        low = plan["utilization"] - UTILIZATION_UNDER
-        high = plan["utilization"] + UTILIZATION_OVER
+        low = target - UTILIZATION_UNDER
+        high = target + UTILIZATION_OVER
         utilization = number(figures, "utilization_pct")
         shown = "%.2f%%" % utilization if utilization is not None else "missing"
         verdict(utilization is not None and low <= utilization <= high,
