@@ -33,3 +33,6 @@ pointsman_osc-groute-1,pointsman_osc,global route,-1.327,-1.327,-98.940,0.072,15
 osc_degree-signoff-4,osc_degree,sign-off (whole),0.339,0.339,0.000,0.078,,0,803723,6a25260
 pointsman_osc-route-1,pointsman_osc,final (routed),0.310,0.310,0.000,0.097,0,0,1646347,d1239d9
 pointsman_osc-signoff-1,pointsman_osc,sign-off (trial: layout and timing groups),-0.005,-0.005,-0.005,,,,,d1239d9
+osc_degree-route-6,osc_degree,final (routed),0.423,0.423,0.000,0.044,0,0,828364,9451988
+pointsman_osc-route-2,pointsman_osc,final (routed),0.302,0.302,0.000,0.070,0,0,,f3a1973
+osc_degree-signoff-5,osc_degree,sign-off (whole),0.249,0.249,0.000,0.037,,0,828364,9451988
