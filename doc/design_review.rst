@@ -51,8 +51,9 @@ Where a run is marked planned, it does not exist yet.
        registers. Both enables stay low for two cycles around each change of
        ``A_BIST_EN``, also on a TAP reset. ``A_CLK`` and ``A_BIST_CLK`` share
        one net.
-     - ``test=tap_bist`` on the final netlist. The timing report through the
-       BIST pins in mode ``mbist`` is planned with sign-off.
+     - ``test=tap_bist`` on the final netlist (the sign-off's gatesim), and
+       timing through the BIST pins in mode ``mbist`` in the whole sign-off
+       of both levels (osc_degree-signoff-5, pointsman_osc-signoff-2).
    * - R5
      - At power-up, releasing ``rst_axi_n`` first hangs, because its
        synchronizer waits for a clock that runs only once a reset is released.
@@ -60,14 +61,17 @@ Where a run is marked planned, it does not exist yet.
      - Both resets are synchronized in the free-running ``clk`` domain. The
        divider runs on either release and starts and stops only in its low
        phase.
-     - ``test=resets``. The four-state reset simulation is planned.
+     - ``test=resets``, and ``make reset-x`` and ``make reset-x-netlist``
+       (four-state, RTL and final netlists).
    * - R6
      - With east-west TopMetal2 and taps on the centre line, current along a
        partition's TopMetal1 pins is in neither level's IR run, so cells could
        see about 2.9% while each run passes.
      - high
      - A two-way TopMetal2 mesh. It cannot be built, and S6 replaces it.
-     - ``make ir`` and ``make em``, planned
+     - The partition's IR run fed at the TopVia2 landings that the top's grid
+       gives (osc_degree-signoff-5) and ``make check-em`` over both levels'
+       current files, TopMetal1 included.
    * - R7
      - No cell can stand between the degree pins and the partitions, so a top
        register for a degree pin would sit 1.4 mm south and its wires would
@@ -75,8 +79,8 @@ Where a run is marked planned, it does not exist yet.
      - high
      - A strip along the north edge holds the port buffers. Degree words go
        from there straight to the partitions' port registers.
-     - ``make check-floorplan``. Port timing after placement is planned with
-       the flow.
+     - ``make check-floorplan``, and the degree ports' slow and fast timing in
+       the top's whole sign-off (pointsman_osc-signoff-2).
    * - R8
      - A channel that owns the whole calendar drains random 64-byte frames
        faster than two transmit cells can be refilled, so frames stall or
@@ -100,8 +104,8 @@ Where a run is marked planned, it does not exist yet.
        SRAMs reach only 51% utilization.
      - medium
      - The die is derived from both utilizations.
-     - ``make check-floorplan``. The placed utilization is planned with the
-       flow.
+     - ``make check-floorplan`` and ``make check-layout-report`` (routed
+       utilization against the level's setting).
    * - R11
      - In a plain column of three 256x32 macros the middle one's pins face
        another macro, so its read registers cannot sit at its pins and the
@@ -109,8 +113,8 @@ Where a run is marked planned, it does not exist yet.
      - medium
      - ``u_rx_ram0`` faces north, a logic strip follows, ``u_rx_ram1`` faces
        south into it and ``u_tx_ram`` faces north.
-     - ``make check-floorplan``. Read-path slack from ``make place`` is
-       planned with the flow.
+     - ``make check-floorplan``, and the read paths' slack in the partition's
+       whole sign-off (osc_degree-signoff-5).
    * - S1
      - Frames for a degree's slow DCCs can take every cell of its common
        16-cell transmit pool, so payload frames wait behind frames that drain
@@ -150,7 +154,7 @@ Where a run is marked planned, it does not exist yet.
      - Every reset is synchronized on assertion and release in the ``clk``
        domain. The receiving side is blocked one cycle before the sending side
        is reset, and an accepted access completes with SLVERR.
-     - ``test=resets``. The four-state reset simulation is planned.
+     - ``test=resets``, and ``make reset-x`` and ``make reset-x-netlist``.
    * - S6
      - The two supply rails cannot both form a two-way mesh on TopMetal2, so
        the R6 fix is impossible and the partitions' TopMetal1 through-current
@@ -159,4 +163,7 @@ Where a run is marked planned, it does not exist yet.
      - TopMetal2 carries north-south straps only. The partitions' TopMetal1
        straps run east-west and join across the channels. A flat IR run with
        the five taps per rail as its only sources checks the 2% limit.
-     - ``make ir`` and ``make em``, planned
+     - The top's IR run with the five taps per rail as its only sources, the
+       partition's fed at its landings, and ``make check-em``. A single flat
+       IR run of both levels together is not built: the two runs' drops are
+       added instead (see the README).

@@ -89,10 +89,13 @@ The sign-off command runs the bench on the RTL and on the netlists of both
 levels, with coverage and mutants. ``test=tap_bist`` on the final netlist is the
 memory BIST simulation that the statement of work requires.
 
-Two short scripts of the project's own are planned. A scan shift simulation
-shifts a pattern through every chain of the final netlist and compares it at
-``scan_out``. A four-state simulation in the simulator releases each reset alone
-and together and fails if any control output is unknown after reset.
+Two short simulations of the project's own complete the picture. The scan shift
+simulation (``make scan-shift``) shifts a pattern through every chain of a
+level's final netlist and compares it at ``scan_out``; at the top each chain runs
+through the four partitions. The four-state reset simulation (``make reset-x``
+on the RTL, ``make reset-x-netlist`` on the final netlists) releases each reset
+alone and together and fails if any control output is unknown after reset. Each
+is seen to fail on a bad input (``make scan-shift-bad``, ``make reset-x-bad``).
 
 
 Not covered
