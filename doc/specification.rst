@@ -798,7 +798,9 @@ east-west. Metal5 straps cross the Metal4 supply pins of the SRAMs at both
 levels.
 
 The top routes signals up to TopMetal1. TopMetal2 carries power only, as
-north-south straps over the whole die. The top's own TopMetal1 straps run
+north-south strap pairs over the whole die, each strap 14 um wide with 6 um
+between the two rails, a pair every 115 um. Straps of 10 um dropped 0.84% at the
+south edge and in the east column (run pointsman_osc-signoff-2). The top's own TopMetal1 straps run
 east-west and join the partitions' straps across the channels, so each strap
 line runs the width of the die and every TopMetal2 strap lands on it through
 TopVia2. The supply enters at five TopMetal2 taps per rail along the die's

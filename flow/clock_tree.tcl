@@ -170,6 +170,20 @@ puts [format "cts: before repair, setup wns %.3f ns, hold wns %.3f ns" $pre_setu
 # Repair setup, then hold at both corners. The SRAMs' clock pins get more hold uncertainty than
 # the registers, because their hold times are long and their lead shrinks at the fast corner.
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
+
+# Open the strip above the partitions once placement is done, so that the hold and repair cells
+# of the degree pins' nets stand beside their port buffers and not a millimetre away
+if {[info exists partition_row]} {
+  set strip_bottom [[[find_instance [lindex $partition_row 0]] getBBox] yMax]
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMin] >= $strip_bottom} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+    }
+  }
+  puts "cts: $opened strip blockages removed ahead of repair"
+}
 keep_port_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

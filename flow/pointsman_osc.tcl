@@ -34,14 +34,15 @@ set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set synchronizer_first_stages {*.meta$_*}
 
-# power grid
+# power grid: TopMetal2 straps 14 um wide, because at 10 um the top dropped 0.84% against the
+# 0.8% share at the south edge and in the east column (run pointsman_osc-signoff-2)
 set routing_layers Metal2-TopMetal1
 set grid {
   rail_width   0.44
   metal4_width 1.84   metal4_pitch 72.96  metal4_offset 18.0
   metal5_width 2.00   metal5_pitch 37.80  metal5_offset 9.45
   top1_width   2.00
-  top2_width   10.0   top2_spacing 6.0    top2_pitch   110.0
+  top2_width   14.0   top2_spacing 6.0    top2_pitch   110.0
 }
 set supply_pin_layer TopMetal2
 set taps_per_rail    5

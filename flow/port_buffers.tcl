@@ -11,6 +11,38 @@ set cells_before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 puts "buffers: [expr {[llength [$block getInsts]] - $cells_before}] ports buffered"
 
+# Give every constant output of a partition a tie cell of its own at its pin. One tie cell shared
+# by several pins drives all their wires, and the top sees that load on each pin of the view.
+# The scan outputs are left to the chain step, which drives them from the chains.
+set tied 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[info exists partition_row] || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" ||
+      [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tie $iterm
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  set master [[$tie getInst] getMaster]
+  set cell [odb::dbInst_create $block $master "port_tie_$tied"]
+  set own [odb::dbNet_create $block "port_tie_net_$tied"]
+  $bterm disconnect
+  $bterm connect $own
+  [$cell findITerm [[$tie getMTerm] getName]] connect $own
+  set box [$bterm getBBox]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  incr tied
+}
+puts "buffers: $tied constant outputs tied at their pins"
+
 # A partition's port buffers are left to placement, which puts them at their pins
 if {![info exists partition_row]} {
   save_stage 2_6_buffers

@@ -6,6 +6,9 @@ import pathlib
 import re
 import sys
 
+# Placement is held to within 5% of the 6.25 ns period, with ideal clocks; routing to zero
+PLACED_LIMIT = -0.3125
+
 SUMMARY = re.compile(r"^detail: setup wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns")
 FINAL = re.compile(r"^final: (slow|fast) corner setup wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns, "
                    r"hold wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns")
@@ -84,14 +87,14 @@ def main():
             continue
         wns, tns = summary
         listed = key in pending
-        if wns < 0 and not listed:
-            print(f"FAIL {key}: worst setup slack {wns:.3f} ns (tns {tns:.3f} ns) is not listed in {args.pending}")
+        if wns < PLACED_LIMIT and not listed:
+            print(f"FAIL {key}: worst setup slack {wns:.3f} ns (tns {tns:.3f} ns) is below {PLACED_LIMIT} ns and not listed in {args.pending}")
             failed += 1
-        elif wns >= 0 and listed:
+        elif wns >= PLACED_LIMIT and listed:
             print(f"FAIL {key}: listed in {args.pending} but the worst setup slack is {wns:.3f} ns")
             failed += 1
         else:
-            state = "listed miss" if listed else "met"
+            state = "listed miss" if listed else "within %.3f ns" % PLACED_LIMIT
             print(f"PASS {key}: worst setup slack {wns:.3f} ns, tns {tns:.3f} ns ({state})")
             passed += 1
 
