@@ -81,5 +81,5 @@ reason = "The scan flip-flops and chains are inserted by the layout flow, and th
 # of the die. The list is generated: the grid step writes the points to supply_taps.txt, and
 # make power-sources copies them here; they move with the floorplan.
 [power]
-sources.VDD = [["TopMetal2", 462.560, 1088.640], ["TopMetal2", 1392.320, 1088.640], ["TopMetal2", 2205.860, 1088.640], ["TopMetal2", 3019.400, 1088.640], ["TopMetal2", 3949.160, 1088.640]]
-sources.VSS = [["TopMetal2", 446.560, 1088.640], ["TopMetal2", 1376.320, 1088.640], ["TopMetal2", 2189.860, 1088.640], ["TopMetal2", 3003.400, 1088.640], ["TopMetal2", 3933.160, 1088.640]]
+sources.VDD = [["TopMetal2", 464.560, 1088.640], ["TopMetal2", 1394.320, 1088.640], ["TopMetal2", 2207.860, 1088.640], ["TopMetal2", 3021.400, 1088.640], ["TopMetal2", 3951.160, 1088.640]]
+sources.VSS = [["TopMetal2", 444.560, 1088.640], ["TopMetal2", 1374.320, 1088.640], ["TopMetal2", 2187.860, 1088.640], ["TopMetal2", 3001.400, 1088.640], ["TopMetal2", 3931.160, 1088.640]]
