@@ -74,7 +74,9 @@
       "+test=txpool +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regs +seed=8",
-      "+test=tap_bist +seed=9"
+      "+test=tap_bist +seed=9",
+      "+test=dcc +seed=10",
+      "+test=flood +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -153,7 +153,7 @@ the flip-flops directly.
 
 Memory BIST is run through the TAP. Load instruction BIST_CTRL (0x8) and update
 its data register with 01, then load BIST_STATUS (0x9) and capture it until
-done is set. The test takes about 16 us, and traffic stops while it runs.
+done is set. The test takes about 32 us, and traffic stops while it runs.
 
 
 Hand-off

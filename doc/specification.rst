@@ -644,8 +644,8 @@ Memory BIST
 The memory BIST controller runs March C- on all 16 SRAMs at once at 160 MHz
 through their BIST ports, with an all-zeros background and its complement.
 The March elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0)
-and up(r0), so a test takes 10 x 256 = 2,560 accesses, about 2,600 ``clk``
-cycles (16 us) with its entry and exit. A TAP instruction starts it, and its
+and up(r0), so each background takes 10 x 256 = 2,560 accesses and a test
+5,120, about 5,140 ``clk`` cycles (32 us) with its entry and exit. A TAP instruction starts it, and its
 status can be read through the TAP and through the AXI4-Lite port.
 
 While a test runs, the datapaths of the partitions and of the switch are held
@@ -871,5 +871,6 @@ Sizes and margins
      - fixed by the framer pipeline
      - 3 cycles (5 allowed)
    * - memory BIST
-     - 10 accesses x 256 words plus entry and exit
-     - about 2,600 cycles
+     - 10 accesses x 256 words for each of two backgrounds, plus entry and
+       exit
+     - about 5,140 cycles

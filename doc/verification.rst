@@ -61,7 +61,13 @@ Bench runs
        mid-traffic, from a random start state and at each cycle of a transfer
        between ``clk`` and ``clk_axi``. An access in the first cycle after each
        reset ends. The shortest high and low times measured on
-       ``clk_axi_out``.
+       ``clk_axi_out``. Then 29 core resets in a row, in which the last word
+       of a frame pattern reaches all four receive lines from 4 cycles before
+       to 24 cycles after the release of ``rst_n``. Every degree must report
+       the same bit offset each time, none may find a pattern that ended
+       before the release, and all must find one that ends 24 cycles after
+       it, so a degree that takes a word in reset or leaves reset early is
+       found.
    * - ``test=regs``
      - Every register's reset value and access type, counter clear against an
        increment, W1C against a set, calendar commits during traffic,
@@ -69,10 +75,36 @@ Bench runs
        in BIST and on a partition time-out.
    * - ``test=tap_bist``
      - IDCODE, BYPASS and the instruction register, then memory BIST started
-       from the TAP in mid-frame and stopped by a TAP reset. Each wrapper
-       asserts the enable rule, and the scoreboard accepts nothing but flags
-       during a test and no stale frame after it. A fault forced on one SRAM's
-       read data must set exactly its fail flag.
+       from the TAP in mid-frame and stopped by a TAP reset. The scoreboard
+       accepts nothing but flags during a test and no stale frame after it.
+       Every degree must hold ``tx_valid`` low for the same time, between
+       5,120 and 5,220 cycles: March C- takes 10 accesses for each of the 256
+       words, for the all-zeros background and for its complement, and entry
+       and exit take at most 100 cycles.
+   * - ``test=dcc``
+     - Both DCC channels of every degree in both directions: from the host a
+       5-byte frame on the section DCC and a 5-byte and a 6-byte frame on the
+       line DCC, and the same from every line to the host. Every frame must
+       arrive whole, and RX_FRAMES, RX_BAD, RX_DROPS, TX_FRAMES and
+       TX_FLUSHED of both channels must agree with what the bench saw. Each
+       DCC queue is then sent eight one-cell frames more than its ring holds,
+       and its QUEUE_COUNT must show that the switch keeps them until credits
+       return. One frame on every line has a corrupted B1 and one to four
+       corrupted B2 bytes at columns that differ between degrees, and
+       B1_ERRORS, B2_ERRORS and the interrupt bits must count them exactly.
+       A write to another register must leave each counter alone, and a
+       write to the counter itself must clear it.
+   * - ``test=flood``
+     - Single-cell frames of 4 to 64 bytes back to back on the payload channel
+       of every line and from the host for 8,000 cycles, far more than the
+       egress can send, with degrees 1 and 2 forwarded to the host. Every
+       frame that arrives must be whole and in order, every frame sent must
+       arrive or be counted once in RX_DROPS or a switch drop counter, RX_BAD
+       and TX_FLUSHED must stay 0, and every cell must come back.
+
+After every reset and every memory test the bench also checks that the four
+degrees start transmitting in the same cycle, because they share one reset
+register and one BIST hold.
 
 
 Other simulations
@@ -107,4 +139,13 @@ Not covered
 * Scan capture patterns and fault coverage, beyond the shift simulation.
 * Ordering across queues beyond the same-cycle rules of the interface document.
 * Long runs on the DCCs. A 128-byte frame takes about 47 line frames (6 ms) on
-  the section DCC, so every run carries only a few DCC frames.
+  the section DCC, so every run carries only a few DCC frames, and no run
+  receives a two-cell frame on a DCC.
+* Faults inside the SRAMs. The behavioural models never fail, so a fail flag
+  is only ever seen clear, and a memory test that did not reach one SRAM
+  would look the same as a good one.
+* Counters beyond 16 bits. LOF_EVENTS and the other slow counters are never
+  taken near 65,536 or saturation.
+* The egress round robin. With one payload channel the DCC channels run out
+  of credits after four cells each, so a fixed priority would only change
+  the latency of a few cells, which no run measures.

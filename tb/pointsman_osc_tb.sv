@@ -238,6 +238,26 @@ module pointsman_osc_tb;
   int          expected_no_route = 0;
   longint      line_delivered[DEGREES];
   longint      host_done_cycle[int];
+  int          line_frames_seen[DEGREES][7];
+
+  // raw words driven on every receive line at once, in place of the line model
+  bit          raw_line = 0;
+  longint      raw_first_cycle = 0;
+  logic [15:0] raw_words[$];
+
+  // cycles in which each degree starts and stops transmitting
+  longint      reset_pin_cycle = 0;
+  longint      tx_rise[DEGREES];
+  longint      tx_fall[DEGREES];
+  logic        tx_valid_before[DEGREES];
+
+  always @(negedge clk) begin
+    for (int d = 0; d < DEGREES; d++) begin
+      if (tx_valid[d] === 1'b1 && tx_valid_before[d] !== 1'b1) tx_rise[d] = cycle;
+      if (tx_valid[d] !== 1'b1 && tx_valid_before[d] === 1'b1) tx_fall[d] = cycle;
+      tx_valid_before[d] = tx_valid[d];
+    end
+  end
 
   // The core reset reaches the last register of its chain 6 clk edges after the pin is
   // sampled low (two synchronizer stages, the AXI block, the core reset register, the top
@@ -363,6 +383,7 @@ module pointsman_osc_tb;
           continue;
         end
         line_delivered[d]++;
+        line_frames_seen[d][c]++;
         if (track_gaps && frame.data.size() >= gap_min_bytes) begin
           int tag;
           longint gap_start;
@@ -407,7 +428,12 @@ module pointsman_osc_tb;
       end
 
       // receive line of the block
-      if (line_on[d] && (rx_gap_percent[d] == 0 || $urandom_range(0, 99) >= rx_gap_percent[d])) begin
+      if (raw_line) begin
+        longint index;
+        index = cycle - raw_first_cycle;
+        rx_data[d] = (index >= 0 && index < raw_words.size()) ? raw_words[index] : 16'h0000;
+        rx_valid[d] = 1'b1;
+      end else if (line_on[d] && (rx_gap_percent[d] == 0 || $urandom_range(0, 99) >= rx_gap_percent[d])) begin
         rx_data[d] = ltx[d].next_word();
         rx_valid[d] = 1'b1;
         rx_words[d]++;
@@ -824,6 +850,7 @@ module pointsman_osc_tb;
   // ---------------------------------------------------------------------------
   // resets
   task automatic reset_all(int length = 20);
+    reset_pin_cycle = cycle;
     rst_n = 1'b0;
     rst_axi_n = 1'b0;
     trst_n = 1'b0;
@@ -914,6 +941,29 @@ module pointsman_osc_tb;
     if (sb.ones_missing() > 0) fail($sformatf("%0d all-ones frames %s were not delivered", sb.ones_missing(), what));
   endtask
 
+  // The four partitions share one reset register, so they must start transmitting in the same cycle.
+  task automatic check_tx_start(string what);
+    int guard;
+    bit started;
+    guard = 0;
+    do begin
+      started = 1;
+      for (int d = 0; d < DEGREES; d++) if (tx_valid[d] !== 1'b1 || tx_rise[d] <= reset_pin_cycle + 4) started = 0;
+      if (!started) cycles(1);
+      guard++;
+    end while (!started && guard < 200);
+    if (!started) begin
+      fail($sformatf("a degree has not started transmitting 200 cycles after %s", what));
+      return;
+    end
+    for (int d = 1; d < DEGREES; d++) begin
+      if (tx_rise[d] != tx_rise[0]) begin
+        fail($sformatf("after %s degree %0d starts transmitting at cycle %0d, degree 1 at cycle %0d", what, d + 1,
+                       tx_rise[d], tx_rise[0]));
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // common start: reset, lines running, degree lines at this run's offsets
   task automatic start_run();
@@ -923,6 +973,7 @@ module pointsman_osc_tb;
     end
     reset_all();
     for (int d = 0; d < DEGREES; d++) line_on[d] = 1;
+    check_tx_start("the first reset");
     note($sformatf("reset done, line bit offsets %0d %0d %0d %0d", offsets[0], offsets[1], offsets[2], offsets[3]));
   endtask
 
@@ -1692,6 +1743,7 @@ module pointsman_osc_tb;
 
   // hold reset pins low for a length, watching that their ports accept nothing once the reset is inside
   task automatic pulse_reset(bit core, bit axi, bit tap, int length = 16);
+    if (core) reset_pin_cycle = cycle;
     if (core) rst_n = 1'b0;
     if (axi) rst_axi_n = 1'b0;
     if (tap) trst_n = 1'b0;
@@ -1746,6 +1798,66 @@ module pointsman_osc_tb;
     for (int n = 0; n < 4; n++) void'(send_host_frame(8 * HOST, 16 + 8 * n, 0));
     drain(4000, cycle);
     check_delivery(cycle, what);
+  endtask
+
+  // A frame pattern ends on every receive line at once, a few cycles either side of the end of a core
+  // reset. Words taken in reset are ignored, so whether the hunt finds it depends only on where it ends,
+  // and every degree must report the same bit offset.
+  localparam int HUNT_SHIFT = 5;
+
+  task automatic hunt_across_reset();
+    logic [63:0] pattern_bits;
+    logic [31:0] value;
+    logic [1:0] resp;
+    int expected;
+    string found;
+
+    pattern_bits = {48'hF6F6F6_282828, 16'h0000} >> HUNT_SHIFT;
+    expected = (HUNT_SHIFT + 8) % 16;
+    raw_words.delete();
+    for (int w = 0; w < 4; w++) raw_words.push_back(pattern_bits[63 - 16 * w -: 16]);
+    raw_first_cycle = cycle + 1_000_000;
+    raw_line = 1;
+    cycles(8);
+    found = "";
+    for (int lag = -4; lag <= 24; lag++) begin
+      int seen[DEGREES];
+      int tries;
+
+      // place the pattern's last word lag cycles after the release of rst_n
+      raw_first_cycle = cycle + 16 + lag - 3;
+      pulse_reset(1, 0, 0);
+      restart_models();
+      check_tx_start($sformatf("a core reset with the pattern at lag %0d", lag));
+      cycles(lag > 0 ? lag + 40 : 40);
+
+      // read every degree's offset
+      for (int d = 0; d < DEGREES; d++) begin
+        tries = 0;
+        do begin
+          axi_read(deg_reg(d, DEG_RX_STATUS), value, resp);
+          tries++;
+        end while (resp !== OKAY && tries < 10);
+        if (resp !== OKAY) fail($sformatf("degree %0d RX_STATUS answers %b after a core reset", d + 1, resp));
+        seen[d] = value[7:4];
+      end
+      found = {found, seen[0] != 0 ? "1" : "0"};
+      for (int d = 0; d < DEGREES; d++) begin
+        if (seen[d] != seen[0]) begin
+          fail($sformatf("pattern ending %0d cycles after the reset: degree %0d reports offset %0d, degree 1 offset %0d",
+                         lag, d + 1, seen[d], seen[0]));
+        end
+        if (lag < 0 && seen[d] != 0) begin
+          fail($sformatf("degree %0d found a pattern that ended %0d cycles before the end of the reset", d + 1, -lag));
+        end
+        if (lag >= 24 && seen[d] != expected) begin
+          fail($sformatf("degree %0d reports offset %0d for a pattern %0d cycles after the reset, expected %0d",
+                         d + 1, seen[d], lag, expected));
+        end
+      end
+    end
+    note($sformatf("pattern found at lags -4 to 24: %s", found));
+    raw_line = 0;
   endtask
 
   task automatic test_resets();
@@ -1842,6 +1954,9 @@ module pointsman_osc_tb;
       access_after_reset($sformatf("a reset at crossing phase %0d", phase));
     end
     host_loop_check("after the crossing sweep");
+
+    note("frame pattern across the end of a core reset");
+    hunt_across_reset();
 
     if (host_out_while_reset > 0) fail($sformatf("host_out_tvalid high in %0d cycles of core reset", host_out_while_reset));
     if (tx_valid_while_reset > 0) fail($sformatf("tx_valid high in %0d degree-cycles of core reset", tx_valid_while_reset));
@@ -2037,6 +2152,10 @@ module pointsman_osc_tb;
     status = data[17:0];
   endtask
 
+  // March C- over 256 words, 10 accesses a word, once for each of the two backgrounds
+  localparam longint BIST_ACCESSES = 2 * 10 * 256;
+  localparam longint BIST_OVERHEAD = 100;
+
   bit     watch_bist = 0;
   longint first_tx_valid[DEGREES];
   longint first_forbidden_accept = 0;
@@ -2119,6 +2238,16 @@ module pointsman_osc_tb;
     if (first_forbidden_accept != 0 && first_forbidden_accept < bist_end - 60) begin
       fail($sformatf("host_in accepted a beat at cycle %0d during BIST", first_forbidden_accept));
     end
+    check_tx_start("the memory test");
+    for (int d = 0; d < DEGREES; d++) begin
+      longint hold;
+      hold = tx_rise[d] - tx_fall[d];
+      if (d == 0) note($sformatf("transmit held for %0d cycles", hold));
+      if (hold < BIST_ACCESSES || hold > BIST_ACCESSES + BIST_OVERHEAD) begin
+        fail($sformatf("degree %0d held for %0d cycles by the memory test, the March takes %0d accesses and the entry and exit at most %0d cycles",
+                       d + 1, hold, BIST_ACCESSES, BIST_OVERHEAD));
+      end
+    end
     expect_reg(REG_STATUS, 32'h2, "STATUS after BIST", 32'h7);
     expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL after BIST");
     bist_command(0, 0);
@@ -2154,6 +2283,268 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // dcc: both DCC channels of every degree in both directions, B1 and B2 errors on every degree,
+  // counter clears, and the transmit credits of the DCC channels
+  int dcc_b2_columns[DEGREES][$] = '{'{1, 24}, '{0, 30, 47}, '{2, 13, 25, 46}, '{45}};
+  byte unsigned dcc_b1_masks[DEGREES] = '{8'h81, 8'h10, 8'h02, 8'h40};
+
+  task automatic wait_tags(int tags[$], longint limit, string what);
+    longint start;
+    bit done;
+    start = cycle;
+    do begin
+      done = 1;
+      foreach (tags[i]) if (!sb.by_tag[tags[i]].received) done = 0;
+      if (!done) cycles(200);
+    end while (!done && cycle - start < limit);
+    if (!done) fail($sformatf("%s did not arrive within %0d cycles", what, limit));
+  endtask
+
+  // frames beyond the ring wait in the switch, because each credit stands for one cell of the ring
+  task automatic check_credit_wait(int channel, int frames);
+    logic [31:0] value;
+    for (int d = 0; d < DEGREES; d++) begin
+      reg_read(REG_QUEUE_COUNT + 4 * (7 * d + channel), value);
+      if (value[7:0] < frames - osc_pkg::TX_RING_CELLS - 2 || value[7:0] > frames) begin
+        fail($sformatf("degree %0d channel %0d: QUEUE_COUNT reads %0d with %0d one-cell frames sent and a ring of %0d cells",
+                       d + 1, channel, value[7:0], frames, osc_pkg::TX_RING_CELLS));
+      end
+    end
+  endtask
+
+  task automatic test_dcc();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    int host_tags[$];
+    int line_tags[$];
+    int ch1_tags[$];
+    int extra = 8;
+    logic [31:0] value;
+    host_item item;
+    hdlc_frame frame;
+
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      set_fwd(d, 0, HOST, 0);
+      set_fwd(d, 1, HOST, 0);
+      set_queue_limit(7 * d, 32);
+      set_queue_limit(7 * d + 1, 32);
+      reg_write(deg_reg(d, DEG_IRQ_ENABLE), 32'h0C);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'hF0);
+
+    // odd and even lengths to every DCC channel, then more section DCC frames than its ring holds
+    note("frames from the host to both DCC channels of every degree");
+    for (int d = 0; d < DEGREES; d++) begin
+      item = send_host_frame(8 * d, 5, 0);
+      host_tags.push_back(item.tag);
+      item = send_host_frame(8 * d + 1, 5, 0);
+      host_tags.push_back(item.tag);
+      ch1_tags.push_back(item.tag);
+      item = send_host_frame(8 * d + 1, 6, 0);
+      host_tags.push_back(item.tag);
+      ch1_tags.push_back(item.tag);
+    end
+    for (int n = 0; n < extra; n++) begin
+      for (int d = 0; d < DEGREES; d++) void'(send_host_frame(8 * d, 5 + n % 2, 0, 0, 1));
+    end
+    cycles(1500);
+    check_credit_wait(0, extra + 1);
+
+    // frames from the line once the block has seen flags on both channels
+    wait_in_frame(all);
+    wait_line_position(0, 1, 3);
+    note("frames from every line on both DCC channels");
+    for (int d = 0; d < DEGREES; d++) begin
+      frame = send_line_frame(d, 0, 5, 0);
+      line_tags.push_back(frame.tag);
+    end
+    wait_line_position(0, 1, 6);
+    for (int d = 0; d < DEGREES; d++) begin
+      frame = send_line_frame(d, 1, 5, 0);
+      line_tags.push_back(frame.tag);
+      frame = send_line_frame(d, 1, 6, 0);
+      line_tags.push_back(frame.tag);
+    end
+
+    // corrupt B1 and some B2 bytes of one frame on every line
+    wait_line_position(0, 2, 6);
+    note("B1 and B2 errors on every line");
+    for (int d = 0; d < DEGREES; d++) begin
+      ltx[d].b1_flip = dcc_b1_masks[d];
+      foreach (dcc_b2_columns[d][i]) ltx[d].b2_flip[dcc_b2_columns[d][i]] = 8'h01 << (i % 8);
+    end
+    wait_line_position(0, 4, 0);
+    for (int d = 0; d < DEGREES; d++) begin
+      int b2_count;
+      b2_count = dcc_b2_columns[d].size();
+      expect_reg(deg_reg(d, DEG_B1_ERRORS), 1, $sformatf("degree %0d B1_ERRORS after one corrupted B1", d + 1));
+      expect_reg(deg_reg(d, DEG_B2_ERRORS), b2_count, $sformatf("degree %0d B2_ERRORS after %0d corrupted B2 bytes", d + 1, b2_count));
+      reg_read(deg_reg(d, DEG_IRQ_STATUS), value);
+      if (value[3:2] != 2'b11 || value[0]) fail($sformatf("degree %0d IRQ_STATUS %02h, expected b1_error and b2_error without lof", d + 1, value[7:0]));
+      reg_read(REG_IRQ_STATUS, value);
+      if (!value[4 + d]) fail($sformatf("top IRQ_STATUS %02h does not show degree %0d", value[7:0], d + 1));
+    end
+    if (irq !== 1'b1) fail("irq low with B1 and B2 interrupts pending and enabled");
+
+    // each counter clears on a write to its own address only
+    note("counter clears on every degree");
+    for (int d = 0; d < DEGREES; d++) begin
+      int b2_count;
+      b2_count = dcc_b2_columns[d].size();
+      reg_write(deg_reg(d, DEG_IRQ_STATUS), 32'h0C);
+      reg_write(deg_reg(d, DEG_LOF_EVENTS), 32'h0);
+      expect_reg(deg_reg(d, DEG_B1_ERRORS), 1, $sformatf("degree %0d B1_ERRORS after writes elsewhere", d + 1));
+      expect_reg(deg_reg(d, DEG_B2_ERRORS), b2_count, $sformatf("degree %0d B2_ERRORS after writes elsewhere", d + 1));
+      reg_write(deg_reg(d, DEG_B1_ERRORS), 32'hFFFF_FFFF);
+      expect_reg(deg_reg(d, DEG_B1_ERRORS), 0, $sformatf("degree %0d B1_ERRORS after its clear", d + 1));
+      expect_reg(deg_reg(d, DEG_B2_ERRORS), b2_count, $sformatf("degree %0d B2_ERRORS after the clear of B1_ERRORS", d + 1));
+      reg_write(deg_reg(d, DEG_B2_ERRORS), 32'h5);
+      expect_reg(deg_reg(d, DEG_B2_ERRORS), 0, $sformatf("degree %0d B2_ERRORS after its clear", d + 1));
+      expect_reg(deg_reg(d, DEG_LOF_EVENTS), 0, $sformatf("degree %0d LOF_EVENTS", d + 1));
+      expect_reg(deg_reg(d, DEG_IRQ_STATUS), 0, $sformatf("degree %0d IRQ_STATUS after its clear", d + 1), 32'h0D);
+    end
+    cycles(40);
+    if (irq !== 1'b0) fail("irq high after every degree interrupt was cleared");
+
+    // the line DCC frames from the host are out; queue more of them than the ring holds
+    wait_tags(ch1_tags, 2 * FRAME_WORDS, "line DCC frames from the host");
+    for (int d = 0; d < DEGREES; d++) expect_reg(deg_reg(d, DEG_TX_FRAMES + 4), 2, $sformatf("degree %0d TX_FRAMES[1]", d + 1));
+    for (int n = 0; n < extra; n++) begin
+      for (int d = 0; d < DEGREES; d++) void'(send_host_frame(8 * d + 1, 4 + n % 3, 0, 0, 1));
+    end
+    cycles(1500);
+    check_credit_wait(1, extra);
+
+    // every frame of the first batches arrives whole
+    wait_tags(host_tags, 3 * FRAME_WORDS, "DCC frames from the host");
+    wait_tags(line_tags, 4 * FRAME_WORDS, "DCC frames from the lines");
+    check_delivery(cycle, "on the DCC channels");
+    print_drops();
+    for (int a = REG_DROP_NO_ROUTE; a <= REG_DROP_EGRESS_CLOSED; a += 4) expect_reg(a, 0, "switch drop counter after the DCC frames");
+    for (int d = 0; d < DEGREES; d++) begin
+      expect_reg(deg_reg(d, DEG_RX_FRAMES), 1, $sformatf("degree %0d RX_FRAMES[0]", d + 1));
+      expect_reg(deg_reg(d, DEG_RX_FRAMES + 4), 2, $sformatf("degree %0d RX_FRAMES[1]", d + 1));
+      for (int c = 0; c < 2; c++) begin
+        expect_reg(deg_reg(d, DEG_RX_BAD + 4 * c), 0, $sformatf("degree %0d RX_BAD[%0d]", d + 1, c));
+        expect_reg(deg_reg(d, DEG_RX_DROPS + 4 * c), 0, $sformatf("degree %0d RX_DROPS[%0d]", d + 1, c));
+        expect_reg(deg_reg(d, DEG_TX_FLUSHED + 4 * c), 0, $sformatf("degree %0d TX_FLUSHED[%0d]", d + 1, c));
+        reg_read(deg_reg(d, DEG_TX_FRAMES + 4 * c), value);
+        // the engine counts a frame when it has composed its closing flag, which may not have left yet
+        if (value < line_frames_seen[d][c] || value > line_frames_seen[d][c] + 1) begin
+          fail($sformatf("degree %0d TX_FRAMES[%0d] reads %0d, %0d frames seen on the line", d + 1, c, value,
+                         line_frames_seen[d][c]));
+        end
+      end
+      reg_write(deg_reg(d, DEG_RX_FRAMES + 4), 32'h0);
+      expect_reg(deg_reg(d, DEG_RX_FRAMES + 4), 0, $sformatf("degree %0d RX_FRAMES[1] after its clear", d + 1));
+      expect_reg(deg_reg(d, DEG_RX_FRAMES), 1, $sformatf("degree %0d RX_FRAMES[0] after the clear of RX_FRAMES[1]", d + 1));
+      if (lrx[d].b1_errors || lrx[d].b2_errors || lrx[d].overhead_errors || lrx[d].pattern_errors) begin
+        fail($sformatf("degree %0d transmit line: B1 %0d B2 %0d overhead %0d pattern %0d errors", d + 1,
+                       lrx[d].b1_errors, lrx[d].b2_errors, lrx[d].overhead_errors, lrx[d].pattern_errors));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // flood: short frames back to back on every line and the host, far beyond what the egress can send;
+  // every frame is delivered whole or counted by exactly one drop counter
+  task automatic test_flood();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    int sizes[8] = '{4, 4, 5, 7, 8, 12, 33, 64};
+    int pushed;
+    int matched_before;
+    int drops_before;
+    int drops_after;
+    int by_cause[5];
+    int rx_drops;
+    int host_tdest;
+    logic [31:0] frames_good;
+    longint start;
+    logic [31:0] value;
+    hdlc_frame frame;
+
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      calendar_single(d, 0, 2);
+      commit_rx_calendar(d);
+      calendar_single(d, 1, 2);
+    end
+    set_fwd(0, 2, HOST, 0);
+    set_fwd(1, 2, HOST, 0);
+    set_fwd(2, 2, 3, 2);
+    set_fwd(3, 2, 0, 2);
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+    wait_in_frame(all);
+    wait_committed(0);
+    host_tdest = 8 * 2 + 2;
+
+    // single-cell frames only, so that a frame dropped by a partition never reaches the switch
+    note("flood of short frames");
+    read_drops(drops_before, by_cause);
+    matched_before = sb.matched;
+    pushed = 0;
+    start = cycle;
+    while (cycle - start < 8000) begin
+      for (int d = 0; d < DEGREES; d++) begin
+        while (ltx[d].chan[2].queued() < 3) begin
+          int tag;
+          frame = new();
+          tag = sb.new_tag();
+          fill_frame(frame.data, tag, sizes[$urandom_range(0, 7)], 0);
+          frame.tag = tag;
+          ltx[d].chan[2].push(frame);
+          begin
+            int qid;
+            int port;
+            int dst_channel;
+            qid = sw.route(d, 2, 0);
+            sw.queue_target(qid, port, dst_channel);
+            sb.expect_frame(tag, d, 2, port, dst_channel, frame.data, cycle, 1);
+          end
+          pushed++;
+        end
+      end
+      if (host_queue.size() < 3) begin
+        void'(send_host_frame(host_tdest, sizes[$urandom_range(0, 7)], 0, 0, 1));
+        pushed++;
+      end
+      cycles(2);
+    end
+
+    // let the lines and the host finish, then the switch drain
+    note("flood stopped, draining");
+    while (host_queue.size() > 0 || host_current != null) cycles(8);
+    for (int d = 0; d < DEGREES; d++) while (ltx[d].chan[2].queued() > 0) cycles(8);
+    start = cycle;
+    do begin
+      cycles(500);
+      reg_read(REG_FREE_CELLS, value);
+    end while (value[7:0] != 128 && cycle - start < 20000);
+    cycles(500);
+    check_drained("after the flood");
+
+    // account for every frame
+    read_drops(drops_after, by_cause);
+    rx_drops = 0;
+    for (int d = 0; d < DEGREES; d++) begin
+      reg_read(deg_reg(d, DEG_RX_DROPS + 8), value);
+      rx_drops += value;
+      reg_read(deg_reg(d, DEG_RX_FRAMES + 8), frames_good);
+      note($sformatf("degree %0d: %0d frames taken, %0d dropped for a full ring", d + 1, frames_good, value));
+      expect_reg(deg_reg(d, DEG_RX_BAD + 8), 0, $sformatf("degree %0d RX_BAD[2] after the flood", d + 1));
+      expect_reg(deg_reg(d, DEG_TX_FLUSHED + 8), 0, $sformatf("degree %0d TX_FLUSHED[2] after the flood", d + 1));
+    end
+    note($sformatf("%0d frames sent, %0d delivered, %0d dropped in the partitions, %0d in the switch (no_route %0d no_cells %0d queue_limit %0d bad %0d egress_closed %0d)",
+                   pushed, sb.matched - matched_before, rx_drops, drops_after - drops_before,
+                   by_cause[0], by_cause[1], by_cause[2], by_cause[3], by_cause[4]));
+    if (pushed != sb.matched - matched_before + rx_drops + drops_after - drops_before) begin
+      fail($sformatf("%0d frames sent, but %0d delivered and %0d counted as dropped", pushed, sb.matched - matched_before,
+                     rx_drops + drops_after - drops_before));
+    end
+    if (sb.matched - matched_before == 0) fail("no frame came through the flood");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -2164,6 +2555,7 @@ module pointsman_osc_tb;
       "regs":     limit = 40_000;
       "leak":     limit = 40_000;
       "tap_bist": limit = 80_000;
+      "dcc":      limit = 200_000;
       default:    limit = 100_000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
@@ -2174,7 +2566,8 @@ module pointsman_osc_tb;
   end
 
   // run selection
-  string run_names[9] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist"};
+  string run_names[11] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
+                            "flood"};
 
   initial begin
     for (int d = 0; d < DEGREES; d++) begin
@@ -2218,6 +2611,8 @@ module pointsman_osc_tb;
       "resets":   test_resets();
       "regs":     test_regs();
       "tap_bist": test_tap_bist();
+      "dcc":      test_dcc();
+      "flood":    test_flood();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 

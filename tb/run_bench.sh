@@ -20,8 +20,10 @@ declare -A plusargs=(
   [resets]="+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
   [regs]="+test=regs +seed=8"
   [tap_bist]="+test=tap_bist +seed=9"
+  [dcc]="+test=dcc +seed=10"
+  [flood]="+test=flood +seed=11"
 )
-order=(workload framing hdlc switch leak txpool resets regs tap_bist)
+order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")
