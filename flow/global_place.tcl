@@ -53,6 +53,30 @@ foreach inst [$block getInsts] {
   puts "global: [llength $registers] read registers of [$inst getName] fenced at its pins"
 }
 
+# Keep the logic that meets a group of pins within reach of them. Its port budgets leave about
+# 3 ns, and placed by its other connections it stood 2 mm from the pins.
+if {[info exists pin_regions]} {
+  set core [$block getCoreArea]
+  foreach {name patterns width depth} $pin_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$core xMax] - [ord::microns_to_dbu $width]}] \
+      [expr {[$core yMax] - [ord::microns_to_dbu $depth]}] [$core xMax] [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    puts "global: $members cells of $name kept within $width x $depth um of the north-east corner"
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Take out buffer chains deeper than the settings allow, but never a port buffer. Timing-driven

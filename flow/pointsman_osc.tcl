@@ -47,7 +47,10 @@ set grid {
 set supply_pin_layer TopMetal2
 set taps_per_rail    5
 
-# placement
+# placement: the host stream's pin logic stays under its pins in the east column
+set pin_regions {
+  host_pins {u_switch.u_host_in.u_fifo.* u_switch.u_host_out.u_pins.*} 650.0 700.0
+}
 set read_register_rows 4
 set buffer_chain_limit 12
 set port_buffer   sg13g2_buf_4
@@ -73,5 +76,7 @@ set route_iterations 64
 set route_setup_margin 0.35
 set routed_setup_margin 0.40
 set routed_hold_margin 0.05
-set routed_max_slew 0.60
+# Slews up to 0.6 ns on the long nets of the east column read 0.46 ns worse at sign-off's
+# slow corner than in the flow (run pointsman_osc-signoff-2), so the top repairs to 0.35 ns.
+set routed_max_slew 0.35
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
