@@ -188,11 +188,13 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       $input connect $input_net
     }
 
-    # Buffer the scan input at its pin, as every other port is
+    # Buffer the scan input at its pin, as every other port is. Repair would take the buffer out
+    # again and leave the pin on a flip-flop, so it is kept untouched.
     set previous ""
     foreach iterm [$input_net getITerms] {
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         set previous [output_net [$iterm getInst] X]
+        [$iterm getInst] setDoNotTouch 1
       }
     }
     if {$previous eq ""} {
@@ -202,6 +204,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       [$input_buffer findITerm X] connect $previous
       $input_buffer setLocation [ord::microns_to_dbu [expr {$core_llx + 1.0}]] [ord::microns_to_dbu [pin_y $input]]
       $input_buffer setPlacementStatus PLACED
+      $input_buffer setDoNotTouch 1
     }
     set wire_length [expr {[pin_y $input] - $last_y}]
     set wire_length [expr {abs($wire_length) + $last_x}]
