@@ -37,6 +37,6 @@ osc_degree-route-6,osc_degree,final (routed),0.423,0.423,0.000,0.044,0,0,828364,
 pointsman_osc-route-2,pointsman_osc,final (routed),0.302,0.302,0.000,0.070,0,0,,f3a1973
 osc_degree-signoff-5,osc_degree,sign-off (whole),0.249,0.249,0.000,0.037,,0,828364,9451988
 pointsman_osc-signoff-2,pointsman_osc,sign-off (whole; stopped in drc),-0.079,-0.079,-0.088,,,,,f3a1973
-osc_degree-route-7,osc_degree,final (routed),0.405,0.405,0.000,0.070,0,0,,6342dfd
-pointsman_osc-route-3,pointsman_osc,final (routed),0.117,0.117,0.000,0.098,0,0,1658828,33adb77
+osc_degree-route-7,osc_degree,final (routed),0.405,0.405,0.000,0.070,0,0,838931,6342dfd
+pointsman_osc-route-3,pointsman_osc,final (routed),0.117,0.117,0.000,0.098,0,0,1724395,33adb77
 osc_degree-signoff-6,osc_degree,sign-off (whole),0.384,0.384,0.000,0.012,,0,838931,8431fef
