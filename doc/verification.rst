@@ -28,13 +28,21 @@ Bench runs
    * - ``test=framing``
      - Frame hunt at all 16 bit offsets, entry into and loss of frame, the
        scrambler, the fixed overhead bytes, B1 and B2 with injected errors, the
-       DCC bytes, the frame mark and both stamps, and gaps in ``rx_valid`` and
-       ``tx_ready`` at about one cycle in 36.
+       DCC bytes, and the frame mark and both stamps. The marked degree sees
+       ``tx_ready`` low once every 33 cycles, so a word held in the output
+       stage must not move the transmit stamp, which is read back long after
+       the marked frame. Payload channel 2 owns a single receive calendar
+       entry on two degrees (entry 63 on degree 3, entry 40 on degree 4), and
+       RX_FRAMES must count the frame sent to it on degree 4.
    * - ``test=hdlc``
      - Stuffing and destuffing with every ones run across word boundaries,
        frames of 4 and 128 octets, runts, oversize frames cut at the 129th
        octet, partial octets, FCS errors, aborts, one flag closing a frame and
-       opening the next, and the receive ring drop.
+       opening the next, and the receive ring drop. Gaps in ``rx_valid`` (one
+       cycle in ten) on degree 1 and in ``tx_ready`` on degree 2. Frames of 80
+       to 128 octets that fail their FCS or are aborted after octet 70 have
+       already sent a cell to the switch, so they must end with an error cell
+       and be counted in DROP_BAD.
    * - ``test=switch``
      - The forwarding table, ``host_in_tdest`` and ``host_out_tid``, each
        admission rule and its counter, reservations with 128-byte frames
@@ -84,14 +92,19 @@ Bench runs
    * - ``test=dcc``
      - Both DCC channels of every degree in both directions: from the host a
        5-byte frame on the section DCC and a 5-byte and a 6-byte frame on the
-       line DCC, and the same from every line to the host. Every frame must
-       arrive whole, and RX_FRAMES, RX_BAD, RX_DROPS, TX_FRAMES and
-       TX_FLUSHED of both channels must agree with what the bench saw. Each
+       line DCC, and the same from every line to the host, except that degree
+       4 receives only the line DCC frames. Its second frame then waits alone
+       in the receive ring after a cell of the same channel, so the channel
+       rotation must still send it. Every frame must arrive whole, and
+       RX_FRAMES, RX_BAD, RX_DROPS, TX_FRAMES and TX_FLUSHED of both channels
+       must agree with what the bench saw. Each
        DCC queue is then sent eight one-cell frames more than its ring holds,
        and its QUEUE_COUNT must show that the switch keeps them until credits
-       return. One frame on every line has a corrupted B1 and one to four
-       corrupted B2 bytes at columns that differ between degrees, and
-       B1_ERRORS, B2_ERRORS and the interrupt bits must count them exactly.
+       return. The first of these on the line DCC is the third cell through
+       that ring, and it must arrive. One frame on every line has a corrupted
+       B1 and one to four corrupted B2 bytes at columns that differ between
+       degrees, and B1_ERRORS, B2_ERRORS and the interrupt bits must count
+       them exactly.
        A write to another register must leave each counter alone, and a
        write to the counter itself must clear it.
    * - ``test=flood``
@@ -140,10 +153,15 @@ Not covered
 * Ordering across queues beyond the same-cycle rules of the interface document.
 * Long runs on the DCCs. A 128-byte frame takes about 47 line frames (6 ms) on
   the section DCC, so every run carries only a few DCC frames, and no run
-  receives a two-cell frame on a DCC.
+  receives a two-cell frame on a DCC. The error cell and the third cell of a
+  received frame are checked on the payload channel only.
 * Faults inside the SRAMs. The behavioural models never fail, so a fail flag
   is only ever seen clear, and a memory test that did not reach one SRAM
   would look the same as a good one.
+* The exact cycle in which a partition leaves reset after ``rst_n`` rises.
+  The specification names the stages but not their count on release, so the
+  resets run only bounds it, and a partition synchronizer that is one stage
+  short goes unseen.
 * Counters beyond 16 bits. LOF_EVENTS and the other slow counters are never
   taken near 65,536 or saturation.
 * The egress round robin. With one payload channel the DCC channels run out

@@ -198,6 +198,7 @@ module pointsman_osc_tb;
   bit          line_on[DEGREES];
   int          rx_gap_percent[DEGREES];
   int          tx_ready_gap_percent[DEGREES];
+  int          tx_ready_gap_period[DEGREES];
   bit          tx_ready_hold[DEGREES];
   int          offsets[DEGREES];
   bit          gen_on[DEGREES][7];
@@ -407,6 +408,7 @@ module pointsman_osc_tb;
       // transmit line of the block
       if (tx_ready_hold[d]) tx_ready[d] = 1'b0;
       else if (tx_ready_gap_percent[d] > 0) tx_ready[d] = ($urandom_range(0, 99) >= tx_ready_gap_percent[d]);
+      else if (tx_ready_gap_period[d] > 0) tx_ready[d] = (cycle % tx_ready_gap_period[d] != 0);
       else tx_ready[d] = 1'b1;
       if (tx_valid[d] === 1'b1 && tx_ready[d]) begin
         tx_words[d]++;
@@ -1077,6 +1079,7 @@ module pointsman_osc_tb;
     bit all[DEGREES] = '{1, 1, 1, 1};
     bit lost[DEGREES] = '{0, 1, 0, 1};
     int entries[CALENDAR];
+    int single[CALENDAR];
     logic [31:0] value;
     logic [31:0] low;
     logic [31:0] high;
@@ -1094,6 +1097,10 @@ module pointsman_osc_tb;
         // the last payload channel owns only entry 63, so one frame on it stays open across a frame start
         for (int k = 0; k < CALENDAR; k++) entries[k] = (k == CALENDAR - 1) ? PAYLOAD + 1 : (PAYLOAD > 1 ? 2 + k % (PAYLOAD - 1) : 0);
         write_calendar(d, 0, entries);
+      end else if (d == 3) begin
+        // channel 2 owns one entry in the middle of the calendar
+        for (int k = 0; k < CALENDAR; k++) single[k] = (k == 40) ? 2 : (PAYLOAD > 1 ? 3 + k % (PAYLOAD - 1) : 0);
+        write_calendar(d, 0, single);
       end else begin
         calendar_spread(d, 0);
       end
@@ -1149,6 +1156,8 @@ module pointsman_osc_tb;
     ltx[2].b2_flip[17] = 8'h80;
     ltx[2].b2_flip[47] = 8'h18;
     ltx[2].mark_next = 1;
+    // stall the marked degree on a fixed pattern, so the random data of the run stays as it was
+    tx_ready_gap_period[2] = 33;
     reg_write(deg_reg(2, DEG_CTRL), 32'h1);
     reg_read(deg_reg(2, DEG_CTRL), value);
     if (!value[0]) fail("DEG_CTRL.MARK_REQ reads 0 before the marked frame is sent");
@@ -1233,6 +1242,7 @@ module pointsman_osc_tb;
     end
     drain(FRAME_WORDS / 2, cycle);
     check_delivery(cycle, "through the framing run");
+    expect_reg(deg_reg(3, DEG_RX_FRAMES + 4 * 2), 1, "degree 4 RX_FRAMES[2] with a single receive calendar entry");
     for (int n = 0; n < 4; n++) void'(send_host_frame(8 * n + CHANNELS + n % (8 - CHANNELS), 64, 0));
     cycles(500);
     expect_reg(REG_DROP_NO_ROUTE, 4, "DROP_NO_ROUTE after host frames to missing channels");
@@ -1282,6 +1292,14 @@ module pointsman_osc_tb;
         fill_frame(frame.data, tag, 4, 0);
         frame.flags_after = 1;
       end
+      11: begin
+        fill_frame(frame.data, tag, 80 + $urandom_range(0, 48), 0);
+        frame.bad_fcs = 1;
+      end
+      12: begin
+        fill_frame(frame.data, tag, 128, 0);
+        frame.abort_at = 70 + $urandom_range(0, 50);
+      end
       default: begin
         fill_frame(frame.data, tag, 128, 0);
         frame.flags_after = 2 + $urandom_range(0, 2);
@@ -1327,7 +1345,7 @@ module pointsman_osc_tb;
     // receive side: every fault kind on every payload channel, and small frames on the line DCC
     note("fault frames into degree 1, corner frames out of degree 2");
     for (int c = 2; c < CHANNELS; c++) begin
-      for (int n = 0; n < 22; n++) queue_fault_frame(0, c, n % 11);
+      for (int n = 0; n < 26; n++) queue_fault_frame(0, c, n % 13);
     end
 
     // transmit side: lengths, all-ones and ones runs over word boundaries out of degree 2
@@ -1357,8 +1375,8 @@ module pointsman_osc_tb;
     if (value != to_channel2) fail($sformatf("degree 2 TX_FRAMES[2] reads %0d, %0d frames were sent", value, to_channel2));
     reg_read(deg_reg(0, DEG_IRQ_STATUS), value);
     if (!value[6]) fail("degree 1 IRQ_STATUS.rx_bad not set after bad frames");
-    // an oversized frame has sent its first cells before it goes bad, so the switch drops it too
-    expect_reg(REG_DROP_BAD, 2 * PAYLOAD, "DROP_BAD after oversized frames");
+    // oversized frames and long frames that fail late have sent their first cells, so the switch drops them too
+    expect_reg(REG_DROP_BAD, 6 * PAYLOAD, "DROP_BAD after oversized frames and late FCS errors and aborts");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2353,8 +2371,8 @@ module pointsman_osc_tb;
     // frames from the line once the block has seen flags on both channels
     wait_in_frame(all);
     wait_line_position(0, 1, 3);
-    note("frames from every line on both DCC channels");
-    for (int d = 0; d < DEGREES; d++) begin
+    note("frames from every line on both DCC channels, degree 4 on the line DCC alone");
+    for (int d = 0; d < DEGREES - 1; d++) begin
       frame = send_line_frame(d, 0, 5, 0);
       line_tags.push_back(frame.tag);
     end
@@ -2409,8 +2427,12 @@ module pointsman_osc_tb;
     // the line DCC frames from the host are out; queue more of them than the ring holds
     wait_tags(ch1_tags, 2 * FRAME_WORDS, "line DCC frames from the host");
     for (int d = 0; d < DEGREES; d++) expect_reg(deg_reg(d, DEG_TX_FRAMES + 4), 2, $sformatf("degree %0d TX_FRAMES[1]", d + 1));
+    // the first of them must still arrive, because it is the third cell through each ring
     for (int n = 0; n < extra; n++) begin
-      for (int d = 0; d < DEGREES; d++) void'(send_host_frame(8 * d + 1, 4 + n % 3, 0, 0, 1));
+      for (int d = 0; d < DEGREES; d++) begin
+        item = send_host_frame(8 * d + 1, 4 + n % 3, 0, 0, n > 0);
+        if (n == 0) host_tags.push_back(item.tag);
+      end
     end
     cycles(1500);
     check_credit_wait(1, extra);
@@ -2422,7 +2444,7 @@ module pointsman_osc_tb;
     print_drops();
     for (int a = REG_DROP_NO_ROUTE; a <= REG_DROP_EGRESS_CLOSED; a += 4) expect_reg(a, 0, "switch drop counter after the DCC frames");
     for (int d = 0; d < DEGREES; d++) begin
-      expect_reg(deg_reg(d, DEG_RX_FRAMES), 1, $sformatf("degree %0d RX_FRAMES[0]", d + 1));
+      expect_reg(deg_reg(d, DEG_RX_FRAMES), d < DEGREES - 1, $sformatf("degree %0d RX_FRAMES[0]", d + 1));
       expect_reg(deg_reg(d, DEG_RX_FRAMES + 4), 2, $sformatf("degree %0d RX_FRAMES[1]", d + 1));
       for (int c = 0; c < 2; c++) begin
         expect_reg(deg_reg(d, DEG_RX_BAD + 4 * c), 0, $sformatf("degree %0d RX_BAD[%0d]", d + 1, c));
@@ -2437,7 +2459,7 @@ module pointsman_osc_tb;
       end
       reg_write(deg_reg(d, DEG_RX_FRAMES + 4), 32'h0);
       expect_reg(deg_reg(d, DEG_RX_FRAMES + 4), 0, $sformatf("degree %0d RX_FRAMES[1] after its clear", d + 1));
-      expect_reg(deg_reg(d, DEG_RX_FRAMES), 1, $sformatf("degree %0d RX_FRAMES[0] after the clear of RX_FRAMES[1]", d + 1));
+      expect_reg(deg_reg(d, DEG_RX_FRAMES), d < DEGREES - 1, $sformatf("degree %0d RX_FRAMES[0] after the clear of RX_FRAMES[1]", d + 1));
       if (lrx[d].b1_errors || lrx[d].b2_errors || lrx[d].overhead_errors || lrx[d].pattern_errors) begin
         fail($sformatf("degree %0d transmit line: B1 %0d B2 %0d overhead %0d pattern %0d errors", d + 1,
                        lrx[d].b1_errors, lrx[d].b2_errors, lrx[d].overhead_errors, lrx[d].pattern_errors));
@@ -2580,6 +2602,7 @@ module pointsman_osc_tb;
       tx_ready_hold[d] = 0;
       rx_gap_percent[d] = 0;
       tx_ready_gap_percent[d] = 0;
+      tx_ready_gap_period[d] = 0;
       rx_words[d] = 0;
       tx_words[d] = 0;
       tx_idle_run[d] = 0;
