@@ -12,3 +12,17 @@ osc_degree,setup_slack_ns,0.383901
 osc_degree,synth_cells,38972
 osc_degree,timed_endpoints,65336
 osc_degree,wire_length_um,2.03267e+06
+pointsman_osc,bench_line_words_per_cycle,1
+pointsman_osc,cell_area_um2,1.72439e+06
+pointsman_osc,core_area_um2,9.36544e+06
+pointsman_osc,die_area_um2,9.47274e+06
+pointsman_osc,excepted_endpoints,788
+pointsman_osc,exceptions,11
+pointsman_osc,hold_slack_ns,0.05212
+pointsman_osc,max_delays_ns,6.25
+pointsman_osc,period_ns,6.25
+pointsman_osc,power_mw,424.721
+pointsman_osc,setup_slack_ns,-0.120494
+pointsman_osc,synth_cells,70856
+pointsman_osc,timed_endpoints,130848
+pointsman_osc,wire_length_um,7.69014e+06

@@ -9,63 +9,102 @@ top, `pointsman_osc`, which holds the switch with its four 256x64 SRAMs, the AXI
 memory BIST controller and the TAP. The block is built in IHP SG13G2 at 160 MHz at the slow
 corner.
 
-![Placed top level](runs/pictures/pointsman_osc-place.png)
+![Routed top level](runs/pictures/pointsman_osc-final.png)
 
 The routed partition is in `runs/pictures/osc_degree-final.png`.
 
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. Nothing is signed off yet: no whole sign-off run has passed at either level.
+made them. Nothing is signed off: no whole sign-off run has passed at either level.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition | setup +0.339 ns, hold +0.078 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-4 (whole sign-off, 25 checks passed), 6a25260 |
-| whole sign-off, partition | SIGNOFF FAIL: coverage, mutants and gatesim fail, bench open; every layout, timing and deck check passes | osc_degree-signoff-4, `runs/signoff.csv` |
-| placed setup slack within 5% of the period (-0.31 ns) | partition +0.273 ns, top +0.178 ns | CI flow run at c15443d (pointsman_osc-place-15) |
-| about 25,000 cells a partition, 27,000 at the top | 37,880 and 70,810 after synthesis, `PAYLOAD_CHANNELS` = 1 | runs/cells.rst, 755f253 and 6a25260 |
-| `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | 755f253 |
-| utilization 62% partition, 64% top | 61.8% and 63.7% at the floorplan; 67.8% routed, 89.4% placed | osc_degree-route-5, pointsman_osc-place-15 |
-| die 2:1, plain channels at most 40 um | 4,166.40 x 2,086.56 um, channels 39.84 um | `make check-floorplan`, 58 passed |
-| `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 6a25260 |
-| testbench runs pass at RTL | 8 of 9 (`test=switch` fails, listed) | `signoff run --only lock,design,bench`, 6a25260 |
-| IR drop 0.8% per level at peak | partition 0.12% (1.5 mV at 67.0 mW), passes; top not run | osc_degree-signoff-3 and -4 |
-| DRC and LVS clean | partition clean; top not routed (global route overflow 15,937 tracks) | osc_degree-signoff-4, pointsman_osc-groute-1 |
-| equivalence of the last netlist | partition synthesized and routed netlists proved equal | `make equiv`, 6cb8e32 |
-| scan: eight chains per partition | 908, 908, 908, 908, 908, 908, 907, 907; shift simulation passes | `make scan-shift`, 6a25260 |
-| no control output unknown after reset | 6 of 6 steps pass on the RTL; the netlist run waits for the top's final netlist | `make reset-x`, 9a4219f |
-| electromigration, TopMetal2 spacing at the top, coverage, mutants | not run yet | |
+| 160 MHz at the slow corner, partition, every mode | setup +0.384 ns, hold +0.012 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-6, layout 6342dfd |
+| 160 MHz at the slow corner, top, every mode | setup -0.120 ns at one endpoint inside the switch (listed), hold +0.052 ns with extracted parasitics; +0.117 ns and +0.098 ns in the flow | pointsman_osc-signoff-3, layout 33adb77 |
+| flat timing across the hierarchy, every mode, slow and fast | setup +0.118 ns, hold +0.070 ns at worst; 12 of 12 pass | `make flat-timing` on pointsman_osc-route-3, 33adb77 |
+| whole sign-off, partition | SIGNOFF FAIL: 27 checks pass (DRC, LVS, gatesim, coverage, timing, IR among them); `mutants` (66.7% of all) and one port buffer (`scan_in[0]`) fail | osc_degree-signoff-6 |
+| whole sign-off, top | SIGNOFF FAIL: 27 checks pass (DRC, LVS, gatesim, coverage, mutants, electrical, clocks among them); `ir` fails on VDD, `levels` because the partition's run failed, and `slack` is open (listed) | pointsman_osc-signoff-3 |
+| about 25,000 cells a partition, 27,000 at the top | 38,972 and 70,864 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-6, pointsman_osc-route-3 |
+| `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | runs/cells.rst, 755f253 |
+| utilization 62% partition, 64% top | partition 62.0% at the floorplan, 68.8% routed; top built at 52% (51.8% at the floorplan, 59.3% routed) because the switch band overflowed at 64% | osc_degree-route-7, pointsman_osc-route-1 and -3 |
+| die 2:1, plain channels of 40 um | 4,350.72 x 2,177.28 um, channels 39.84 um | `make check-layout-report`, pointsman_osc-route-3 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 8431fef |
+| testbench runs pass at RTL and on both netlists | 11 of 11 at RTL (27.7 s); gatesim 22 of 22 at the partition | `tb/run_bench.sh`, osc_degree-signoff-6 |
+| coverage 90% of lines and branches | 98.6% of lines, 96.8% of branches | osc_degree-signoff-6 |
+| mutants: 85% of all, 70% of control | partition draw 66.7% (listed miss) and 75.0%; top draw 86.7% and 85.0% (pass) | osc_degree-signoff-6, pointsman_osc-signoff-3 |
+| IR drop 0.8% a level at peak | partition 0.11% (fed at the 301 TopVia2 landings, 69.8 mW); top 0.89% on VDD (listed) and 0.71% on VSS at 425 mW, fed at the five taps per rail | osc_degree-signoff-6, pointsman_osc-signoff-3 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | partition: worst 0.749 of the limit (Metal1), passes; top: 74 segments over, worst 1.57 (Metal1 in the north-east corner) and 1.45 (TopMetal2 at the taps) | `make check-em` on osc_degree-signoff-6 and pointsman_osc-signoff-3 |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,514 shapes, none closer; partition has no TopMetal2 | `make check-tm2`, pointsman_osc-route-3 |
+| DRC and LVS clean | both levels clean (density not checked by the command) | osc_degree-signoff-6, pointsman_osc-signoff-3 |
+| equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | `make equiv`, in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | partition 932/932/932/931/931/931/931/931; top 5,717 to 5,722 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift`, pointsman_osc-route-3 |
+| no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist`, pointsman_osc-route-3 |
 
 ## Status
 
-Closed: the specification with its interface and review table, the reference model, the RTL of
-both levels at full size with all 16 SRAMs, the testbench with the workload figure, constraints
-by mode, the flow of both levels through placement, and the partition through routing, GDS,
-abstract and timing views, with a partial sign-off that passes everything but the structure
-items now listed in its configuration.
+The RTL is frozen at commit f8236f2. A later RTL change needs a reason from a report, a review or a
+failing test, recorded in `runs/`.
 
-Open, each listed in `signoff/pending` where a check reads it:
-- `test=switch` loses 11 of 112 back-to-back 128-byte frames on one channel at line rate,
-  because the two-cell transmit ring idles the line for about 20 cycles between two-cell frames.
-- The top is not routed. Its first clock tree meets setup and nearly hold, but global route
-  overflows by 15,937 tracks in the switch band above the SRAM row (run pointsman_osc-groute-1,
-  commit 87deeee), because the band was sized from the synthesized area and is about 90% full
-  once placed.
-- Both levels are about 1.5 and 2.6 times their planned cell counts, so the die is 4.2 x 2.1 mm
-  against the plan's first estimate of 3.4 x 1.7 mm.
-- Mutants and coverage wait for the testbench to pass in full, and the mutant baseline also
-  fails: the RTL as Yosys reads it loses the workload's payload frames, which the simulator
-  passes on the RTL and both netlists (run osc_degree-signoff-4).
+Closed: the specification with its interface and review table, the reference model, the RTL of
+both levels at full size with all 16 SRAMs, the testbench (eleven runs pass at RTL and on both
+netlists), constraints by mode, and the flow of both levels through scan, clock trees, routing,
+repair, fill and GDS, with the partition's abstract and per-corner timing views and the hand-off
+views (`make handoff`, run at both levels in a clean clone of commit 04da5ff). Both levels route
+without a router violation, meet setup and hold in the layout tool and in flat timing across the
+hierarchy, and pass DRC and LVS at the partition. The project's own checks run from `make
+signoff`, and CI runs both levels through detailed routing with coverage, mutants and equivalence.
+
+Open, each listed in `signoff/pending` where a sign-off check reads it:
+- The partition's own mutant draw: 24 of 30 caught (80%, 85% needed) with the testbench of commit
+  a5d864d (run osc_degree-mutants-1). The top's draw passes.
+- The top: one setup endpoint inside the switch at -0.120 ns at the slow corner, and the VDD drop
+  of 0.89% in the north-east corner of the east column (run pointsman_osc-signoff-3). The top's `levels` check fails while the partition's run
+  fails.
+
+Open, found by the project's own checks and not read by the sign-off command:
+- Electromigration at the top fails 74 segments: the TopMetal2 strap segments, TopVia2 cuts and
+  TopMetal1 segments next to the five taps per rail carry up to 1.45 times their limit, because
+  the IR run feeds each rail at five points; and Metal1 cell pins in the north-east corner carry
+  up to 1.57 times theirs where the host pins' logic is gathered.
+- The partition's `scan_in[0]` met a flip-flop with no port buffer in run osc_degree-signoff-6;
+  the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
+
+Known weaknesses, not listed by a check:
+- At `PAYLOAD_CHANNELS` 4 and 5 the transmit rings are two cells, so a channel that owns the whole
+  payload calendar there sends below line rate. At 2, the transmit path's unit bench sees
+  underruns at the start of some frames. Only `PAYLOAD_CHANNELS` = 1 is built.
+- Seen once while tests were written and not confirmed: a frame flushed when its channel lost its
+  transmit slots sent 35 octets and an abort once the slots returned, and a 5-byte all-ones frame
+  on degree 4's section DCC was counted as sent but not seen on the line.
+- The flow reads the top's setup about 0.24 ns better than the sign-off command, which takes 1.12
+  times the extracted capacitance at the slow corner; the routed repair's 0.40 ns margin was not
+  reached on every path.
+- The top's clock report gives 1.66 ns of setup skew for `clk` at the slow corner, because the
+  partitions' clock pins and the divider's flip-flop are fed early on purpose.
+- A single flat IR run of both levels with the five taps per rail as the only sources is not
+  built; the drops of the two levels' runs are added instead.
+- The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut. Read per um2 of
+  cut, as LEF allows, the vias' limits would be about 28 times lower.
+- The Makefile rebuilds a stage when its inputs' dates change, not their content, so running a
+  target during a sign-off run can rebuild the layout under it; the flow's results repeat exactly
+  at four threads, so such a rebuild gives the same files.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lock, design and testbench checks of both levels, the partition through routing and the top through placement, early sign-off of both, and the floorplan, layout and slack checks with their bad inputs |
-| `make LEVEL=osc_degree place` | synthesis and layout of the partition through detailed placement |
-| `make LEVEL=pointsman_osc place` | the same for the top, which reads the partition's abstract and timing views |
+| `make ci` | the test command that `.ci/run` calls: lock, design and testbench checks of both levels, coverage and mutants, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
+| `make` | builds both levels from the committed files to GDS, with the partition's views and the pictures |
+| `make signoff` | both levels to GDS, the sign-off command on each in turn, and the project's own checks with their bad inputs (`scripts/signoff.sh`) |
+| `make LEVEL=osc_degree final gds views` | the partition through routing, GDS, abstract and timing views (`place`, `cts`, `groute`, `route`, `repair` stop earlier) |
+| `make LEVEL=pointsman_osc final gds` | the same for the top, which reads the partition's abstract and timing views |
+| `make LEVEL=... handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of a level, in `build/handoff/` |
 | `make check-floorplan`, `make check-layout` | hold a placed level to its floorplan and scan targets, and to legal placement and connected supplies |
-| `make LEVEL=osc_degree final gds views` | the partition's clock tree, routing, GDS, abstract and timing views |
+| `make check-slack`, `make check-routed` | placed and routed slack and router violations against `signoff/pending` |
+| `make flat-timing` | the top with every partition copy, each mode at the slow and fast corners |
+| `make check-em`, `make check-tm2`, `make check-layout-report` | electromigration, TopMetal2 spacing, and utilization, channels, insertion delay and skew |
+| `make power-sources`, `make check-power-sources` | the top grid's taps and its landings on the partition, written into and checked against the sign-off configurations |
 | `make equiv`, `make scan-shift`, `make reset-x` | equivalence with the RTL, the scan shift simulation and the four-state reset simulation |
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
