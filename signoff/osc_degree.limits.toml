@@ -28,3 +28,9 @@ uncertainty_ns = [0.05, 0.19]
 [[goal]]
 figure = "bench_line_words_per_cycle"
 min = 1.0
+
+# Outline at 62% utilization: the synthesized cells at their scan flip-flops' size and the three
+# SRAMs, over 0.62, plus the core margin, rounded up by under 1% for site and row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 1470000

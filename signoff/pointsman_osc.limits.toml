@@ -86,3 +86,10 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_line_words_per_cycle"
 min = 1.0
+
+# Outline at 64% utilization: the four partition outlines, plus the top's own cells at their scan
+# flip-flops' size and its four SRAMs over 0.64, at 2:1 with the core margin, rounded up by under
+# 1% for site and row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 8850000
