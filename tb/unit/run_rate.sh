@@ -1,0 +1,82 @@
+#!/bin/bash
+# Transmit rate at several payload channel counts
+# Usage: tb/unit/run_rate.sh [channels ...] [-- plusargs]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${TX_WORK:-/var/cache/pointsman/work/tx}/rate
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+counts=()
+plusargs=()
+while [ $# -gt 0 ]; do
+  if [ "$1" = "--" ]; then
+    shift
+    plusargs=("$@")
+    break
+  fi
+  counts+=("$1")
+  shift
+done
+if [ ${#counts[@]} -eq 0 ]; then
+  counts=(1 2 5)
+fi
+
+failed=0
+summary=()
+for count in "${counts[@]}"; do
+  build="$work/channels$count"
+
+  # copy the RTL with this channel count
+  echo "== channels $count: copying rtl/ to $build"
+  rm -rf "$build"
+  mkdir -p "$build"
+  cp -r "$root/rtl" "$build/rtl"
+  sed -i "s/localparam int PAYLOAD_CHANNELS = [0-9]*;/localparam int PAYLOAD_CHANNELS = $count;/" "$build/rtl/osc_pkg.sv"
+  if ! grep -q "PAYLOAD_CHANNELS = $count;" "$build/rtl/osc_pkg.sv"; then
+    echo "== channels $count: the package has no PAYLOAD_CHANNELS line to set"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  # build the rate testbench
+  echo "== channels $count: building"
+  if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+       -Wno-MULTIDRIVEN -Wno-INITIALDLY -DFUNCTIONAL --top-module tx_rate_tb \
+       -Mdir "$build/obj" -o tx_rate_tb \
+       "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+       "$build/rtl/osc_pkg.sv" "$build/rtl/lib/sram_256x32.sv" "$build/rtl/degree/hdlc_tx.sv" \
+       "$build/rtl/degree/tx_buffer.sv" "$build/rtl/degree/tx_framer.sv" \
+       "$root/tb/unit/tx_rate_tb.sv" > "$build/build.log" 2>&1; then
+    grep -E "%Error" "$build/build.log" | head -20
+    echo "== channels $count: build failed"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  # run each calendar with all-ones and random data
+  for calendar in single equal; do
+    for data in ones random; do
+      name="$calendar-$data"
+      echo "== channels $count: $name"
+      "$build/obj/tx_rate_tb" +calendar=$calendar +data=$data "${plusargs[@]}" > "$build/$name.log" 2>&1
+      grep -v "^- " "$build/$name.log"
+      figure=$(sed -n 's/^FIGURE data_words_per_slot //p' "$build/$name.log")
+      summary+=("channels $count, $name: ${figure:-none}")
+      if ! grep -Eq "^1 passed, 0 failed$" "$build/$name.log"; then
+        echo "== channels $count: $name failed"
+        failed=$((failed + 1))
+      fi
+    done
+  done
+done
+
+echo "== data words per payload slot"
+for line in "${summary[@]}"; do
+  echo "   $line"
+done
+if [ $failed -ne 0 ]; then
+  echo "$failed rate run(s) failed"
+  exit 1
+fi
+echo "all rate runs passed"

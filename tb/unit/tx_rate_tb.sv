@@ -1,0 +1,546 @@
+// Transmit rate testbench
+
+module tx_rate_tb;
+  import osc_pkg::*;
+
+  localparam int LIST = 8192;
+  localparam int WARM_FRAMES = 4;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // switch side
+  logic        txq_valid = 1'b0;
+  logic [31:0] txq_data = 32'd0;
+  logic [2:0]  txq_channel = 3'd0;
+  logic        txq_first = 1'b0;
+  logic        txq_final = 1'b0;
+  logic [6:0]  txq_bytes = 7'd0;
+  logic        txq_last = 1'b0;
+  logic        txq_release;
+  logic [2:0]  txq_release_channel;
+  logic [6:0]  txq_open;
+  logic [15:0] tx_data;
+  logic        tx_valid;
+  logic        tx_ready = 1'b1;
+  logic [191:0] tx_cal_active = '0;
+  logic        tx_cal_swap;
+  logic        mark_request = 1'b0;
+  logic        mark_sent;
+  logic        tx_stamp;
+  logic [6:0]  tx_frame_flushed;
+
+  logic                ram_men;
+  logic                ram_wen;
+  logic                ram_ren;
+  logic [7:0]          ram_addr;
+  logic [31:0]         ram_din;
+  logic [31:0]         ram_dout;
+  logic [CHANNELS-1:0] beat_valid;
+  logic [31:0]         beat_data [CHANNELS];
+  logic [2:0]          beat_bytes [CHANNELS];
+  logic [CHANNELS-1:0] beat_last;
+  logic [CHANNELS-1:0] beat_take;
+  logic [CHANNELS-1:0] channel_flush;
+  logic [CHANNELS-1:0] slot_take;
+  logic [15:0]         slot_data [CHANNELS];
+  logic [CHANNELS-1:0] frame_sent;
+  logic [CHANNELS-1:0] frame_aborted;
+
+  tx_buffer u_tx_buffer (.*, .rst_n(rst_n));
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_hdlc_tx
+    hdlc_tx #(.SLOT_BITS((c < 2) ? 8 : 16)) u_hdlc_tx (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .flush         (channel_flush[c]),
+      .beat_valid    (beat_valid[c]),
+      .beat_data     (beat_data[c]),
+      .beat_bytes    (beat_bytes[c]),
+      .beat_last     (beat_last[c]),
+      .beat_take     (beat_take[c]),
+      .slot_take     (slot_take[c]),
+      .slot_data     (slot_data[c]),
+      .frame_sent    (frame_sent[c]),
+      .frame_aborted (frame_aborted[c])
+    );
+  end
+
+  tx_framer u_tx_framer (.*);
+
+  sram_256x32 u_tx_ram (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .men          (ram_men),
+    .wen          (ram_wen),
+    .ren          (ram_ren),
+    .addr         (ram_addr),
+    .din          (ram_din),
+    .dout         (ram_dout),
+    .bist_en      (1'b0),
+    .bist_men     (1'b0),
+    .bist_wen     (1'b0),
+    .bist_ren     (1'b0),
+    .bist_addr    (8'd0),
+    .bist_pattern (1'b0),
+    .bist_clear   (1'b0),
+    .bist_fail    ()
+  );
+
+  // Frames by number, queued per channel
+  byte unsigned pool [$];
+  int           frame_offset [$];
+  int           frame_length [$];
+  int           queued [CHANNELS][LIST];
+  int           queued_head [CHANNELS];
+  int           queued_tail [CHANNELS];
+  int           expected [CHANNELS][LIST];
+  int           expected_head [CHANNELS];
+  int           expected_tail [CHANNELS];
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) cycle <= cycle + 1;
+  end
+
+  // Switch egress model. It follows switch_egress: a decision every eight cycles, cell starts
+  // 32 cycles apart on the degree, the first beat eight cycles after the decision, release
+  // pulses and open bits registered once, and as many credits a channel as its ring has cells.
+  int          credit [CHANNELS];
+  int          credit_limit [CHANNELS];
+  bit          in_frame [CHANNELS];
+  int          next_cell [CHANNELS];
+  int          current [CHANNELS];
+  int          rr_pointer = 0;
+  int          phase = 0;
+  longint      last_start = -1000;
+  logic        release_pulse = 1'b0;
+  logic [2:0]  release_channel = 3'd0;
+  logic [6:0]  open_seen = 7'd0;
+  int          send_channel = -1;
+  int          send_delay = 0;
+  int          send_beat = 0;
+  int          send_bytes = 0;
+  int          send_offset = 0;
+  int          cells_started [CHANNELS];
+  longint      last_release [CHANNELS];
+  longint      last_cell [CHANNELS];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      txq_valid <= 1'b0;
+      txq_last  <= 1'b0;
+    end else begin
+      int found;
+      txq_valid <= 1'b0;
+      txq_last  <= 1'b0;
+      phase = (phase + 1) % 8;
+
+      // choose a channel in round robin
+      found = -1;
+      if (phase == 0 && cycle - last_start >= 32 && send_channel < 0) begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          int c;
+          c = (rr_pointer + k) % CHANNELS;
+          if (found < 0 && credit[c] > 0 && (open_seen[c] || in_frame[c])
+              && (next_cell[c] > 0 || queued_tail[c] != queued_head[c])) begin
+            found = c;
+          end
+        end
+      end
+      if (found >= 0) begin
+        int total;
+        rr_pointer = (found + 1) % CHANNELS;
+        last_start = cycle;
+        credit[found]--;
+        cells_started[found]++;
+        last_cell[found] = cycle;
+        if (next_cell[found] == 0) begin
+          current[found] = queued[found][queued_head[found] % LIST];
+          queued_head[found]++;
+          expected[found][expected_tail[found] % LIST] = current[found];
+          expected_tail[found]++;
+        end
+        total        = frame_length[current[found]];
+        send_offset  = 64 * next_cell[found];
+        send_bytes   = (total - send_offset > 64) ? 64 : total - send_offset;
+        send_channel = found;
+        send_beat    = 0;
+        send_delay   = 7;
+        in_frame[found] = send_offset + send_bytes < total;
+      end else if (send_channel >= 0 && send_delay > 1) begin
+        send_delay--;
+      end else if (send_channel >= 0) begin
+        logic [31:0] word;
+        int          c;
+        int          b;
+        c = send_channel;
+        b = 4 * send_beat;
+        word = 32'd0;
+        for (int k = 0; k < 4; k++) begin
+          if (b + k < send_bytes) word[31 - 8 * k -: 8] = pool[frame_offset[current[c]] + send_offset + b + k];
+        end
+        txq_valid   <= 1'b1;
+        txq_data    <= word;
+        txq_channel <= 3'(c);
+        txq_first   <= (send_offset == 0);
+        txq_final   <= (send_offset + send_bytes == frame_length[current[c]]);
+        txq_bytes   <= 7'(send_bytes);
+        txq_last    <= (b + 4 >= send_bytes);
+        send_beat++;
+        if (b + 4 >= send_bytes) begin
+          next_cell[c] = (send_offset + send_bytes == frame_length[current[c]]) ? 0 : next_cell[c] + 1;
+          send_channel = -1;
+        end
+      end
+      // take a release registered in the cycle before, after the decision as the egress does
+      if (release_pulse && credit[release_channel] < credit_limit[release_channel]) begin
+        credit[release_channel]++;
+      end
+      release_pulse   <= txq_release;
+      release_channel <= txq_release_channel;
+      open_seen       <= txq_open;
+      if (txq_release) last_release[txq_release_channel] = cycle;
+    end
+  end
+
+  // Calendar swaps like the register block
+  logic [191:0] cal_pending = '0;
+  bit           commit = 1'b0;
+  logic [191:0] frame_cal [$];
+
+  always @(posedge clk) begin
+    if (rst_n && tx_cal_swap) begin
+      if (commit) begin
+        tx_cal_active <= cal_pending;
+        frame_cal.push_back(cal_pending);
+        commit = 1'b0;
+      end else begin
+        frame_cal.push_back(tx_cal_active);
+      end
+    end
+  end
+
+  // Line decoder and rate counters
+  int          row = 0;
+  int          column = 0;
+  int          frames_seen = 0;
+  logic [6:0]  descrambler;
+  int          payload_index = 0;
+  logic [191:0] line_cal = '0;
+  bit          raw [CHANNELS][LIST];
+  int          raw_count [CHANNELS];
+  logic [7:0]  last_eight [CHANNELS];
+  int          ones [CHANNELS];
+  bit          aborted [CHANNELS];
+  int          good [CHANNELS];
+  int          aborts [CHANNELS];
+  int          bad [CHANNELS];
+  int          measure_from = WARM_FRAMES;
+  int          measure_to [CHANNELS];
+  bit          measuring [CHANNELS];
+  longint      slots [CHANNELS];
+  longint      frame_bits_seen [CHANNELS];
+  longint      empty_flags [CHANNELS];
+  longint      closing_flags [CHANNELS];
+  longint      measured_frames [CHANNELS];
+  longint      window_start [CHANNELS];
+  longint      window_end [CHANNELS];
+  longint      idle_pairs [CHANNELS];
+  longint      idle_pairs_all [CHANNELS];
+  longint      underruns [CHANNELS];
+  int          flushed_pulses [CHANNELS];
+  int          sent_pulses [CHANNELS];
+  int          traces = 0;
+  int          trace_limit = 6;
+
+  function automatic logic [31:0] crc_bit(input logic [31:0] crc, input bit b);
+    return (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 32'd0);
+  endfunction
+
+  // A flag that follows a flag is idle on the line. A frame whose octets and FCS make an even
+  // count is closed by a flag pair, so one such flag belongs to the frame and is not counted.
+  task automatic channel_bit(input int c, input bit b);
+    last_eight[c] = {last_eight[c][6:0], b};
+    raw[c][raw_count[c]] = b;
+    if (raw_count[c] < LIST - 1) raw_count[c]++;
+    if (b) begin
+      ones[c]++;
+      if (ones[c] == 7) aborted[c] = 1'b1;
+    end else begin
+      ones[c] = 0;
+    end
+    if (last_eight[c] == 8'h7E) begin
+      bit frame_bits[$];
+      for (int i = 0; i + 8 < raw_count[c]; i++) frame_bits.push_back(raw[c][i]);
+      raw_count[c] = 0;
+      if (aborted[c]) begin
+        aborts[c]++;
+      end else if (frame_bits.size() == 0) begin
+        if (measuring[c]) empty_flags[c]++;
+      end else begin
+        check_frame(c, frame_bits);
+      end
+      aborted[c] = 1'b0;
+      last_eight[c] = 8'h00;
+    end
+  endtask
+
+  task automatic check_frame(input int c, input bit frame_bits[$]);
+    bit          data_bits[$];
+    logic [31:0] crc;
+    int          run;
+    int          want;
+    bit          match;
+    run = 0;
+    crc = 32'hFFFF_FFFF;
+    foreach (frame_bits[i]) begin
+      if (run == 5 && frame_bits[i] == 1'b0) begin
+        run = 0;
+        continue;
+      end
+      run = frame_bits[i] ? run + 1 : 0;
+      crc = crc_bit(crc, frame_bits[i]);
+      data_bits.push_back(frame_bits[i]);
+    end
+    match = (crc == 32'hDEBB_20E3) && (data_bits.size() % 8 == 0) && (data_bits.size() >= 64)
+            && (expected_head[c] != expected_tail[c]);
+    if (match) begin
+      want = expected[c][expected_head[c] % LIST];
+      expected_head[c]++;
+      match = (data_bits.size() / 8 - 4 == frame_length[want]);
+      for (int i = 0; match && i < frame_length[want]; i++) begin
+        byte unsigned value;
+        for (int k = 0; k < 8; k++) value[k] = data_bits[8 * i + k];
+        match = (value == pool[frame_offset[want] + i]);
+      end
+    end
+    if (!match) begin
+      bad[c]++;
+      return;
+    end
+    if (measuring[c]) begin
+      measured_frames[c]++;
+      frame_bits_seen[c] += frame_bits.size() + 8;
+      if ((data_bits.size() / 8) % 2 == 0) closing_flags[c]++;
+    end
+    good[c]++;
+    if (good[c] == measure_from) begin
+      measuring[c] = 1'b1;
+      window_start[c] = cycle;
+    end
+    if (good[c] == measure_to[c] && measuring[c]) begin
+      measuring[c] = 1'b0;
+      window_end[c] = cycle;
+    end
+  endtask
+
+  function automatic logic [15:0] descramble(input logic [15:0] word);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) begin
+      result[15 - i] = word[15 - i] ^ descrambler[6];
+      descrambler = {descrambler[5:0], descrambler[6] ^ descrambler[5]};
+    end
+    return result;
+  endfunction
+
+  task automatic line_word(input logic [15:0] scrambled);
+    logic [15:0] word;
+    if (row == 0 && column == 0) begin
+      if (frames_seen > 0 && frame_cal.size() > 0) begin
+        line_cal = frame_cal[0];
+        frame_cal.delete(0);
+      end
+      payload_index = 0;
+      frames_seen++;
+    end
+    if (row == 0 && column == 72) descrambler = 7'h7F;
+    word = (row == 0 && column < 72) ? scrambled : descramble(scrambled);
+    if (column < 72) begin
+      if ((column == 0 || column == 24 || column == 48) && (row == 2 || row == 5 || row == 6 || row == 7)) begin
+        for (int k = 0; k < 8; k++) channel_bit(row == 2 ? 0 : 1, word[15 - k]);
+      end
+    end else begin
+      int entry;
+      entry = int'(line_cal[3 * (payload_index % 64) +: 3]);
+      if (entry >= 2 && entry < CHANNELS) begin
+        if (measuring[entry]) slots[entry]++;
+        for (int k = 0; k < 16; k++) channel_bit(entry, word[15 - k]);
+      end
+      payload_index++;
+    end
+    column++;
+    if (column == ROW_WORDS) begin
+      column = 0;
+      row = (row == ROWS - 1) ? 0 : row + 1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && tx_valid && tx_ready) line_word(tx_data);
+  end
+
+  // Composer probes: an idle pair is a flag pair composed while no beat waits, outside a frame
+  for (genvar c = 2; c < CHANNELS; c++) begin : g_probe
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (g_hdlc_tx[c].u_hdlc_tx.advance && g_hdlc_tx[c].u_hdlc_tx.state == 3'd0
+            && !g_hdlc_tx[c].u_hdlc_tx.discard && !beat_valid[c]) begin
+          idle_pairs_all[c]++;
+          if (measuring[c]) begin
+            idle_pairs[c]++;
+            if (traces < trace_limit) begin
+              traces++;
+              trace("idle pair", c);
+            end
+          end
+        end
+        if (frame_aborted[c]) begin
+          underruns[c]++;
+          if (traces < trace_limit) begin
+            traces++;
+            trace("underrun", c);
+          end
+        end
+        if (frame_sent[c]) sent_pulses[c]++;
+        if (tx_frame_flushed[c]) flushed_pulses[c]++;
+      end
+    end
+  end
+
+  // Print the ring of a channel at an idle pair or an underrun
+  task automatic trace(input string what, input int c);
+    string text;
+    text = "";
+    for (int s = 0; s < TX_RING_CELLS; s++) begin
+      text = {text, $sformatf(" [%0d:%s%s w%0d]", s,
+                              u_tx_buffer.slot_occupied[c][s] ? "o" : "-",
+                              u_tx_buffer.slot_complete[c][s] ? "c" : "-",
+                              u_tx_buffer.slot_written[c][s])};
+    end
+    $display("    cycle %0d, %s on channel %0d: ring%s read slot %0d beat %0d, prefetch %0d, reserved %0d, active %0d",
+             cycle, what, c, text, u_tx_buffer.read_slot[c], u_tx_buffer.read_beat[c],
+             u_tx_buffer.prefetch_count[c], u_tx_buffer.reserved[c], u_tx_buffer.frame_active[c]);
+    $display("      switch: credit %0d, last release at %0d, last cell start at %0d, write queue %0d",
+             credit[c], last_release[c], last_cell[c], u_tx_buffer.write_count);
+  endtask
+
+  task automatic queue_frame(input int c, input int length, input bit random_data);
+    int id;
+    id = frame_length.size();
+    queued[c][queued_tail[c] % LIST] = id;
+    queued_tail[c]++;
+    frame_offset.push_back(pool.size());
+    frame_length.push_back(length);
+    for (int i = 0; i < length; i++) pool.push_back(random_data ? 8'($urandom) : 8'hFF);
+  endtask
+
+  initial begin
+    int     seed;
+    int     frames;
+    int     bytes;
+    string  calendar;
+    string  data;
+    bit     random_data;
+    bit     dcc_load;
+    int     owner [64];
+    int     failed;
+    real    worst;
+    longint limit;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("calendar=%s", calendar)) calendar = "single";
+    if (!$value$plusargs("data=%s", data)) data = "ones";
+    if (!$value$plusargs("frames=%d", frames)) frames = 200;
+    if (!$value$plusargs("bytes=%d", bytes)) bytes = 64;
+    if (!$value$plusargs("trace=%d", trace_limit)) trace_limit = 6;
+    dcc_load = !$test$plusargs("no_dcc");
+    random_data = (data == "random");
+    void'($urandom(seed));
+    $display("tx_rate_tb: PAYLOAD_CHANNELS %0d, TX_RING_CELLS %0d, calendar %s, %s data, %0d-byte frames, seed %0d",
+             PAYLOAD_CHANNELS, TX_RING_CELLS, calendar, data, bytes, seed);
+
+    // set the calendar before the traffic
+    for (int k = 0; k < 64; k++) begin
+      owner[k] = (calendar == "single") ? 2 : 2 + (k % PAYLOAD_CHANNELS);
+      cal_pending[3 * k +: 3] = 3'(owner[k]);
+    end
+    commit = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      credit[c]       = TX_RING_CELLS;
+      credit_limit[c] = TX_RING_CELLS;
+      last_eight[c]   = 8'h00;
+      measure_to[c]   = frames - WARM_FRAMES;
+    end
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    while (commit) @(posedge clk);
+    repeat (8) @(posedge clk);
+
+    // queue back-to-back frames on every payload channel of the calendar
+    for (int c = 2; c < CHANNELS; c++) begin
+      if (calendar == "single" && c != 2) continue;
+      for (int i = 0; i < frames; i++) queue_frame(c, bytes, random_data);
+    end
+    if (dcc_load) begin
+      for (int i = 0; i < 8; i++) begin
+        queue_frame(0, bytes, random_data);
+        queue_frame(1, bytes, random_data);
+      end
+    end
+
+    // run until every measured channel has closed its window
+    limit = longint'(frames) * 48 * ((calendar == "single") ? 1 : PAYLOAD_CHANNELS) + 4 * FRAME_WORDS;
+    while (cycle < limit) begin
+      bit open_window;
+      repeat (1000) @(posedge clk);
+      open_window = 1'b0;
+      for (int c = 2; c < CHANNELS; c++) begin
+        if ((calendar == "single" && c != 2)) continue;
+        if (window_end[c] == 0) open_window = 1'b1;
+      end
+      if (!open_window) break;
+    end
+
+    // report each measured channel
+    failed = 0;
+    worst = 2.0;
+    for (int c = 2; c < CHANNELS; c++) begin
+      real    idle_words;
+      real    per_slot;
+      longint accounted;
+      if (calendar == "single" && c != 2) continue;
+      if (window_end[c] == 0 || slots[c] == 0) begin
+        $display("  channel %0d: window not closed after %0d cycles (%0d good frames, %0d aborts, %0d bad)",
+                 c, cycle, good[c], aborts[c], bad[c]);
+        failed++;
+        worst = 0.0;
+        continue;
+      end
+      idle_words = real'(8 * (empty_flags[c] - closing_flags[c])) / 16.0;
+      per_slot   = (real'(slots[c]) - idle_words) / real'(slots[c]);
+      accounted  = frame_bits_seen[c] + 8 * empty_flags[c];
+      $display("  channel %0d: %0d frames in %0d cycles, %0d slots, %0d idle flags (%0d composer idle pairs), %0d underruns, %0d aborts",
+               c, measured_frames[c], window_end[c] - window_start[c], slots[c],
+               empty_flags[c] - closing_flags[c], idle_pairs[c], underruns[c], aborts[c]);
+      $display("  channel %0d: %0.4f data words per payload slot, %0.4f line words per cycle, bits accounted %0d of %0d",
+               c, per_slot, real'(slots[c]) / real'(window_end[c] - window_start[c]), accounted, 16 * slots[c]);
+      if (per_slot < worst) worst = per_slot;
+      if (underruns[c] != 0 || aborts[c] != 0 || bad[c] != 0) failed++;
+      if (idle_pairs[c] != 0) failed++;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (flushed_pulses[c] != 0 || bad[c] != 0 || aborts[c] != 0) begin
+        $display("  channel %0d: %0d flushed pulses, %0d bad frames, %0d aborts", c, flushed_pulses[c], bad[c], aborts[c]);
+        failed++;
+      end
+    end
+    $display("FIGURE data_words_per_slot %0.4f", worst);
+    $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
+    $finish;
+  end
+
+endmodule
