@@ -36,16 +36,17 @@ module tx_buffer
   output logic [6:0]             tx_frame_flushed
 );
 
-  localparam int SLOTS = TX_RING_CELLS;
+  localparam int SLOTS = TX_CREDIT_LIMIT;
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int LENT_BASE = CHANNELS * TX_RING_CELLS;
   localparam int PREFETCH = 4;
   localparam int WRITE_DEPTH = 16;
   localparam int RELEASE_LEVEL = 2;
 
   // every channel needs its own ring in the pool
-  if (CHANNELS * SLOTS > TX_POOL_CELLS) begin : g_pool_check
-    $fatal(1, "tx_buffer: %0d channels of %0d cells exceed the transmit pool of %0d cells",
-           CHANNELS, SLOTS, TX_POOL_CELLS);
+  if (LENT_BASE + TX_LENT_CELLS > TX_POOL_CELLS) begin : g_pool_check
+    $fatal(1, "tx_buffer: %0d channels of %0d cells and %0d lent cells exceed the transmit pool of %0d cells",
+           CHANNELS, TX_RING_CELLS, TX_LENT_CELLS, TX_POOL_CELLS);
   end
 
   // step a slot index round its ring
@@ -126,6 +127,9 @@ module tx_buffer
   logic [3:0]          flushed_pending [CHANNELS];
   logic [CHANNELS-1:0] release_grant;
   logic [CHANNELS-1:0] flushed_pulse;
+  logic [2:0]          engine_frames [CHANNELS];
+  logic [2:0]          withheld [CHANNELS];
+  logic [2:0]          lent [CHANNELS];
 
   // Follow the cell at the port
   logic [3:0]           port_beat;
@@ -174,7 +178,6 @@ module tx_buffer
   logic [3:0]           port_cell;
 
   assign write_push = port_valid & beat_accept;
-  assign port_cell  = 4'(32'(port_channel) * SLOTS + 32'(beat_slot));
 
   always_ff @(posedge clk) begin
     if (write_push) begin
@@ -225,7 +228,7 @@ module tx_buffer
               & (slot_final[c][here] | (slot_occupied[c][other] & (slot_written[c][other] != 5'd0)));
       end
       want[c]   = ready & open[c] & ~flush_pending[c] & (reserved[c] < 3'(PREFETCH));
-      urgent[c] = reserved[c] <= 3'd1;
+      urgent[c] = reserved[c] <= (TX_READ_AHEAD ? 3'd2 : 3'd1);
     end
   end
 
@@ -270,12 +273,6 @@ module tx_buffer
   logic       read_end_of_frame;
   logic [2:0] read_bytes;
   logic [3:0] read_cell [CHANNELS];
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      read_cell[c] = 4'(c * SLOTS + 32'(read_slot[c]));
-    end
-  end
 
   always_comb begin
     read_end_of_cell  = (read_beat[chosen] == want_end[chosen]);
@@ -409,7 +406,13 @@ module tx_buffer
             if (slot_first[c][s] && !slot_started[c][s]) flushed[c] = flushed[c] + 4'd1;
           end
         end
-        if (frame_active[c] && !frame_counted[c] && !frame_aborted[c]) flushed[c] = flushed[c] + 4'd1;
+        if (TX_READ_AHEAD) begin
+          if (engine_frames[c] != 3'd0) begin
+            flushed[c] = flushed[c] + 4'(engine_frames[c]) - 4'(frame_counted[c] | frame_aborted[c]);
+          end
+        end else if (frame_active[c] && !frame_counted[c] && !frame_aborted[c]) begin
+          flushed[c] = flushed[c] + 4'd1;
+        end
       end
     end
   end
@@ -476,7 +479,9 @@ module tx_buffer
           end else begin
             read_beat[c] <= read_beat[c] + 4'd1;
           end
-          if (read_end_of_frame) begin
+          if (read_end_of_frame && TX_READ_AHEAD) begin
+            frame_active[c] <= 1'b0;
+          end else if (read_end_of_frame) begin
             frame_read[c] <= 1'b1;
           end
         end
@@ -487,7 +492,9 @@ module tx_buffer
         end
         if (took[c]) begin
           prefetch_head[c] <= prefetch_head[c] + 2'd1;
-          if (beat_last[c]) begin
+          if (beat_last[c] && TX_READ_AHEAD) begin
+            frame_counted[c] <= 1'b0;
+          end else if (beat_last[c]) begin
             frame_active[c]  <= 1'b0;
             frame_read[c]    <= 1'b0;
             frame_counted[c] <= 1'b0;
@@ -525,8 +532,170 @@ module tx_buffer
           reserved[c]       <= 3'd0;
         end
 
-        release_pending[c] <= release_pending[c] + releases[c] - 3'(release_grant[c]);
+        release_pending[c] <= release_pending[c] + releases[c] - withheld[c] + lent[c] - 3'(release_grant[c]);
         flushed_pending[c] <= flushed_pending[c] + flushed[c] - 4'(flushed_pending[c] != 4'd0);
+      end
+    end
+  end
+
+  // Count frames between the read side and the end of the engine
+  if (TX_READ_AHEAD) begin : g_read_ahead
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          engine_frames[c] <= 3'd0;
+        end
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (flush_go[c]) begin
+            engine_frames[c] <= 3'd0;
+          end else begin
+            engine_frames[c] <= engine_frames[c] + 3'(do_read && chosen == 3'(c) && !frame_active[c])
+                              - 3'(took[c] && beat_last[c]);
+          end
+        end
+      end
+    end
+  end else begin : g_read_after
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        engine_frames[c] = 3'd0;
+      end
+    end
+  end
+
+  // Place each slot in a pool cell
+  if (TX_LENT_CELLS == 0) begin : g_fixed_cells
+    assign port_cell = 4'(32'(port_channel) * SLOTS + 32'(beat_slot));
+
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_cell[c] = 4'(c * SLOTS + 32'(read_slot[c]));
+        withheld[c]  = 3'd0;
+        lent[c]      = 3'd0;
+      end
+    end
+  end else begin : g_lent_cells
+    logic [3:0]               slot_cell [CHANNELS][SLOTS];
+    logic [TX_POOL_CELLS-1:0] cell_busy;
+    logic [TX_POOL_CELLS-1:0] cell_taken;
+    logic [TX_POOL_CELLS-1:0] cell_freed;
+    logic [3:0]               free_cell;
+    logic [CHANNELS-1:0]      majority;
+    logic                     owner_valid;
+    logic [2:0]               owner;
+    logic [2:0]               allotted [CHANNELS];
+    logic [2:0]               target [CHANNELS];
+    logic                     revoke;
+    logic                     lend;
+    logic [2:0]               borrower;
+    logic                     lent_busy;
+
+    // take the lowest free cell of the channel, then a lent one
+    always_comb begin
+      free_cell = 4'd0;
+      for (int k = TX_POOL_CELLS - 1; k >= 0; k--) begin
+        if (!cell_busy[k] && k < LENT_BASE && 32'(k / TX_RING_CELLS) == 32'(port_channel)) begin
+          free_cell = 4'(k);
+        end
+        if (!cell_busy[k] && k >= LENT_BASE && k < LENT_BASE + TX_LENT_CELLS
+            && owner_valid && owner == port_channel) begin
+          free_cell = 4'(k);
+        end
+      end
+    end
+
+    assign port_cell = (port_beat == 4'd0) ? free_cell : slot_cell[port_channel_ok ? port_channel : 3'd0][cell_slot];
+
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_cell[c] = slot_cell[c][read_slot[c]];
+      end
+    end
+
+    // mark cells taken at a first beat and freed after their last read or a flush
+    always_comb begin
+      cell_taken = '0;
+      cell_freed = '0;
+      if (port_first_beat && beat_accept) begin
+        cell_taken[free_cell] = 1'b1;
+      end
+      if (do_read && read_end_of_cell) begin
+        cell_freed[read_cell[chosen]] = 1'b1;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (flush_go[c]) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_occupied[c][s]) cell_freed[slot_cell[c][s]] = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (port_first_beat && beat_accept && port_channel_ok) begin
+        slot_cell[port_channel][beat_slot] <= free_cell;
+      end
+    end
+
+    // A payload channel with more than half of the calendar entries may borrow the lent cells
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        majority <= '0;
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          int entries;
+          entries = 0;
+          for (int k = 0; k < CALENDAR_ENTRIES; k++) begin
+            entries = entries + int'(tx_cal_active[3 * k +: 3] == 3'(c));
+          end
+          majority[c] <= (c >= 2) && (entries > CALENDAR_ENTRIES / 2);
+        end
+      end
+    end
+
+    // Lend the cells as extra credits, and take them back by withholding releases once the
+    // borrower loses its majority or its slots
+    always_comb begin
+      revoke    = owner_valid && !(majority[owner] && open[owner] && !flush_pending[owner]);
+      lent_busy = |cell_busy[LENT_BASE +: TX_LENT_CELLS];
+      lend      = 1'b0;
+      borrower  = 3'd0;
+      for (int c = CHANNELS - 1; c >= 2; c--) begin
+        if (!owner_valid && majority[c] && open[c] && !flush_pending[c]) begin
+          lend     = 1'b1;
+          borrower = 3'(c);
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        target[c]   = 3'(TX_RING_CELLS) + ((owner_valid && !revoke && owner == 3'(c)) ? 3'(TX_LENT_CELLS) : 3'd0);
+        withheld[c] = 3'd0;
+        if (allotted[c] > target[c]) begin
+          withheld[c] = (releases[c] < allotted[c] - target[c]) ? releases[c] : allotted[c] - target[c];
+        end
+        lent[c] = (lend && borrower == 3'(c)) ? 3'(TX_LENT_CELLS) : 3'd0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_busy   <= '0;
+        owner_valid <= 1'b0;
+        owner       <= 3'd0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          allotted[c] <= 3'(TX_RING_CELLS);
+        end
+      end else begin
+        cell_busy <= (cell_busy & ~cell_freed) | cell_taken;
+        for (int c = 0; c < CHANNELS; c++) begin
+          allotted[c] <= allotted[c] - withheld[c] + lent[c];
+        end
+        if (lend) begin
+          owner_valid <= 1'b1;
+          owner       <= borrower;
+        end else if (revoke && allotted[owner] - withheld[owner] == 3'(TX_RING_CELLS) && !lent_busy) begin
+          owner_valid <= 1'b0;
+        end
       end
     end
   end

@@ -44,6 +44,7 @@ module switch_egress #(
   localparam logic [3:0] SLOT_EARLY = 4'(2 * PORT);
   localparam logic [4:0] QUEUE_BASE = 5'(7 * PORT);
   localparam logic [2:0] CREDITS    = 3'(osc_pkg::TX_RING_CELLS);
+  localparam logic [2:0] CREDIT_CAP = 3'(osc_pkg::TX_CREDIT_LIMIT);
 
   // port registers
   logic [6:0]        open;
@@ -250,7 +251,7 @@ module switch_egress #(
 
       // return credits
       for (int c = 0; c < 7; c++) begin
-        if (release_pulse && release_channel == 3'(c) && credit[c] != CREDITS) begin
+        if (release_pulse && release_channel == 3'(c) && credit[c] != CREDIT_CAP) begin
           credit[c] <= credit[c] + 3'd1;
         end
       end

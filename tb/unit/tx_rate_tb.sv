@@ -471,7 +471,7 @@ module tx_rate_tb;
     commit = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
       credit[c]       = TX_RING_CELLS;
-      credit_limit[c] = TX_RING_CELLS;
+      credit_limit[c] = TX_CREDIT_LIMIT;
       last_eight[c]   = 8'h00;
       measure_to[c]   = frames - WARM_FRAMES;
     end
