@@ -88,10 +88,12 @@ Where a run is marked planned, it does not exist yet.
      - medium
      - The switch sends only what the partition has room for, and a frame
        starts only when it cannot run out of data. S1 and S4 set the present
-       form. Rings of up to four cells now cover the refill loop of 128-byte
-       frames, except where the pool leaves two cells a channel (see the
+       form. Rings of up to four cells cover the refill loop of 128-byte
+       frames. Where the pool leaves two cells a channel, the channel that
+       owns most of the calendar borrows the spare cells, and from two payload
+       channels up the reads run ahead into the next frame (see the
        specification, section Transmit).
-     - ``test=txpool``, ``test=switch``
+     - ``test=txpool``, ``test=switch``, ``tb/unit/run_rate.sh``
    * - R9
      - At ``PAYLOAD_CHANNELS`` = 5, seven channels with five cells each need
        35 receive cells, and the SRAMs hold 32.

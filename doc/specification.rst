@@ -85,7 +85,8 @@ and the parity bytes and scrambles the word before it leaves at the north edge.
        the switch as they fill.
    * - ``tx_buffer``
      - Keeps a ring of ``TX_RING_CELLS`` cells per channel in the transmit
-       SRAM and returns a credit to the switch for every cell it frees.
+       SRAM, lends spare cells to the channel that owns most of the calendar,
+       and returns a credit to the switch for every cell it frees.
    * - ``hdlc_tx``
      - One per channel. Sends flags, stuffs zeros and appends the FCS.
    * - ``tx_framer``
@@ -348,36 +349,54 @@ if the rings do not fit. Slot *k* of channel *c* is pool cell
 16 x cell + *b*. A ring of three cells is allowed, so the ring pointers wrap at
 the depth.
 
+Where the rings are two cells, the cells that they leave free are lent
+(``TX_LENT_CELLS``). The payload channel that owns more than 32 of the 64 active
+transmit calendar entries borrows them, so its ring has four cells. Its cells
+are then taken from its own two and the lent ones, lowest free cell first, and
+each slot keeps the number of the cell that it was given. The partition lends
+the cells by sending two extra release pulses for the channel. When the channel
+loses its majority or its slots, the partition withholds the release pulses of
+two of its freed cells, and the cells can be lent again once the channel has
+left them and its credits are back to two. At most one channel borrows at a
+time.
+
 .. list-table:: Transmit ring depth
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 16 20 20 24
 
    * - ``PAYLOAD_CHANNELS``
      - ``CHANNELS``
      - ``TX_RING_CELLS``
+     - ``TX_LENT_CELLS``
      - Cells used
    * - 1
      - 3
      - 4
+     - 0
      - 12 of 16
    * - 2
      - 4
      - 4
+     - 0
      - 16 of 16
    * - 3
      - 5
      - 3
+     - 0
      - 15 of 16
    * - 4
      - 6
      - 2
-     - 12 of 16
+     - 2
+     - 14 of 16
    * - 5
      - 7
      - 2
-     - 14 of 16
+     - 2
+     - 16 of 16
 
-The switch holds ``TX_RING_CELLS`` credits for each channel of each degree. It
+The switch holds ``TX_RING_CELLS`` credits for each channel of each degree after
+reset and at most ``TX_CREDIT_LIMIT`` (``TX_RING_CELLS`` + ``TX_LENT_CELLS``). It
 spends one when it starts sending a cell and gets one back for every release
 pulse from the partition. A cell, once started, arrives on consecutive cycles, 16
 at most. The switch starts at most one cell to a degree in any 32 cycles. The
@@ -385,16 +404,62 @@ transmit SRAM has a single port, and the line reads it for up to half of the
 cycles, so cells written faster than the line can drain them would delay its
 reads.
 
-With three or four cells a ring holds the next frame's first cell while a
-two-cell frame drains, and its second cell follows as soon as the first cell of
-the draining frame is freed. A channel that owns the whole payload calendar then
-sends 128-byte frames back to back at line rate. At ``PAYLOAD_CHANNELS`` = 1, the
-built configuration, every ring has four cells. At ``PAYLOAD_CHANNELS`` = 4 and 5
-a ring has two cells, and the next two-cell frame can only be loaded once the
-current one has drained. A channel that owns the whole calendar there sends one
-128-byte frame about every 88 cycles, where the line could carry one every 70,
-so you must not expect line rate from a single channel with frames of more than
-64 bytes.
+A freed cell is refilled about 40 cycles after its last beat is read: the
+release pulse and the switch's registers, up to 8 cycles to the switch's next
+decision, 8 cycles to the first beat, 16 beats, and the writes, which share the
+port with the reads. A 64-byte frame of random data drains in about 36 cycles
+when one channel owns the whole calendar, so two cells do not cover the loop and
+three or four do. With three or four cells a ring also holds the next frame's
+first cell while a two-cell frame drains, and its second cell follows as soon as
+the first cell of the draining frame is freed. A channel with half of the
+calendar or less drains a cell in 70 cycles or more, which two cells cover.
+
+Where more than one payload channel can compete for the SRAM port
+(``TX_READ_AHEAD``, ``PAYLOAD_CHANNELS`` = 2 and up), the reads of a channel run
+on into its next frame as soon as the current frame's last beat is read, so the
+next frame's first beats wait in the prefetch when the engine closes the current
+one. A channel with two beats or fewer read or in flight is served first,
+because a read takes four cycles to reach the prefetch and a channel that owns
+the calendar takes a beat every two cycles. At ``PAYLOAD_CHANNELS`` = 1 the next
+frame is read only once the engine has taken the current frame's last beat, and
+a channel with one beat or fewer in hand is served first.
+
+.. list-table:: Data words per payload slot, one channel owning the calendar and equal shares, back-to-back 64-byte frames
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``PAYLOAD_CHANNELS``
+     - Calendar
+     - All-ones data
+     - Random data
+   * - 1
+     - one channel
+     - 0.9940
+     - 0.9747
+   * - 2
+     - one channel
+     - 1.0000
+     - 0.9996
+   * - 2
+     - equal shares
+     - 1.0000
+     - 1.0000
+   * - 5
+     - one channel
+     - 1.0000
+     - 1.0000
+   * - 5
+     - equal shares
+     - 1.0000
+     - 1.0000
+
+A data word is a payload slot of the channel that carries frame bits, the FCS or
+the closing flag of a frame. The transmit rate bench (``tb/unit/run_rate.sh``)
+counts every other flag while frames wait at the switch. At
+``PAYLOAD_CHANNELS`` = 1 the engine sends one idle flag pair at the start of about
+one frame in four with all-ones data and nearly every frame with random data,
+while the next frame's first read reaches the prefetch. You must not expect a
+full line of back-to-back short frames from one channel there.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
 and, for a two-cell frame, the first beat of the second cell has arrived. The

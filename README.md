@@ -71,9 +71,11 @@ Open, found by the project's own checks and not read by the sign-off command:
   the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
 
 Known weaknesses, not listed by a check:
-- At `PAYLOAD_CHANNELS` 4 and 5 the transmit rings are two cells, so a channel that owns the whole
-  payload calendar there sends below line rate. At 2, the transmit path's unit bench sees
-  underruns at the start of some frames. Only `PAYLOAD_CHANNELS` = 1 is built.
+- At `PAYLOAD_CHANNELS` = 1, the built value, a channel that owns the whole transmit calendar
+  sends an idle flag pair at some frame starts, 0.9940 data words per payload slot with
+  all-ones 64-byte frames and 0.9747 with random data (`tb/unit/run_rate.sh 1`). The read-ahead
+  that removes it at 2 to 5 is left out at 1 so that the netlists being closed stay unchanged.
+  Only `PAYLOAD_CHANNELS` = 1 is built.
 - Seen once while tests were written and not confirmed: a frame flushed when its channel lost its
   transmit slots sent 35 octets and an abort once the slots returned, and a 5-byte all-ones frame
   on degree 4's section DCC was counted as sent but not seen on the line.
@@ -108,6 +110,7 @@ Known weaknesses, not listed by a check:
 | `make equiv`, `make scan-shift`, `make reset-x` | equivalence with the RTL, the scan shift simulation and the four-state reset simulation |
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
+| `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1, 2 and 5 payload channels |
 
 The design is described in `doc/`: the specification, the interface (every port and register),
 integration notes, the constraints, the design review and the test plan. Runs and their records
