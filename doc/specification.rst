@@ -435,11 +435,11 @@ a channel with one beat or fewer in hand is served first.
    * - 1
      - one channel
      - 0.9940
-     - 0.9747
+     - 0.9750
    * - 2
      - one channel
      - 1.0000
-     - 0.9996
+     - 1.0000
    * - 2
      - equal shares
      - 1.0000

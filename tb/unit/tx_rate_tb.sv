@@ -4,7 +4,7 @@ module tx_rate_tb;
   import osc_pkg::*;
 
   localparam int LIST = 8192;
-  localparam int WARM_FRAMES = 4;
+  localparam int WARM_FRAMES = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
