@@ -7,6 +7,12 @@ MERGER    := klayout
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
+# Versions that the stage stamps record, so that a new tool reruns its stages
+SYNTHESIS_VERSION = $(shell $(SYNTHESIS) --version)
+LAYOUT_VERSION    = $(shell $(LAYOUT) -version)
+VIEWER_VERSION    = $(shell $(VIEWER) -version)
+MERGER_VERSION    = $(shell $(MERGER) -v)
+
 # Synthesize $(LEVEL) from $(RTL) under $(SDC); the script reads its inputs from the environment
 define synthesize
 	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL)" SYNTH_BLACKBOXES="$(PARTITIONS)" SYNTH_SDC=$(SDC) \
