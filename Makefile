@@ -59,88 +59,135 @@ gds: $(OUT)/final.gds
 final-picture: $(OUT)/final.png
 views: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typ.lib $(OUT)/$(LEVEL)_fast.lib
 
-# Synthesis
-$(OUT)/synth.v: $(RTL) $(SDC) tools/synth.tcl
-	mkdir -p $(OUT)/logs
-	$(synthesize)
+# Stage stamps. A stage depends on its stamp alone, and the stamp is rewritten only when the
+# hashes of the stage's inputs or the variables that shape its result change, so a stage reruns on
+# content and never on dates. Build files are hashed under the name BUILD/, so that the same folder
+# given by another path keeps its stamps.
+STAMPS          := $(OUT)/stamps
+STAMP_VARIABLES := LEVEL PARTITIONS THREADS FLOW_HOME PDK_ROOT
 
-# Floorplan stages, each saved so that a change reruns from its own stage
-LOAD := flow/load.tcl flow/$(LEVEL).tcl
-ifneq ($(PARTITIONS),)
-PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef $(PARTITION_DIR)/$(PARTITION)_slow.lib
-$(PARTITION_VIEWS): FORCE
-	$(MAKE) LEVEL=$(PARTITION) views
-endif
+define write_stamp
+	@mkdir -p $(@D)
+	@{ $(foreach variable,$(2),echo '$(variable) $($(variable))';) sha256sum $(1); } > $@.new
+	@sed -i 's|  $(BUILD)/|  BUILD/|' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(patsubst $(BUILD)/%,%,$@) changed"; fi
+endef
 
 FORCE:
 
-$(OUT)/2_1_floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl $(LOAD) $(PARTITION_VIEWS) $(SDC)
+# Synthesis
+inputs_synth    := $(RTL) $(SDC) tools/synth.tcl
+variables_synth := SYNTHESIS_VERSION
+$(OUT)/synth.v: $(STAMPS)/synth.sum
+	mkdir -p $(OUT)/logs
+	$(synthesize)
+
+# A top reads its partition's views in every layout stage
+ifneq ($(PARTITIONS),)
+PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef \
+  $(foreach corner,slow typ fast,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
+PARTITION_GDS   := $(PARTITION_DIR)/final.gds
+$(PARTITION_VIEWS) &: FORCE
+	$(MAKE) LEVEL=$(PARTITION) views
+
+$(PARTITION_GDS): FORCE
+	$(MAKE) LEVEL=$(PARTITION) gds
+endif
+
+LAYOUT_INPUTS := flow/load.tcl flow/$(LEVEL).tcl $(SDC) $(PARTITION_VIEWS)
+
+# Floorplan stages, each saved so that a change reruns from its own stage
+inputs_2_1_floorplan := $(OUT)/synth.v flow/floorplan.tcl $(LAYOUT_INPUTS)
+$(OUT)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sum
 	$(call layout,flow/floorplan.tcl,$(OUT)/logs/2_1_floorplan.log)
 	grep "^floorplan:" $(OUT)/logs/2_1_floorplan.log
 
-$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb flow/macros.tcl
+inputs_2_2_macros := $(OUT)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_INPUTS)
+$(OUT)/2_2_macros.odb: $(STAMPS)/2_2_macros.sum
 	$(call layout,flow/macros.tcl,$(OUT)/logs/2_2_macros.log)
 	grep "^macros:" $(OUT)/logs/2_2_macros.log
 
-$(OUT)/2_3_pins.odb: $(OUT)/2_2_macros.odb flow/pins.tcl
+inputs_2_3_pins := $(OUT)/2_2_macros.odb flow/pins.tcl $(LAYOUT_INPUTS)
+$(OUT)/2_3_pins.odb: $(STAMPS)/2_3_pins.sum
 	$(call layout,flow/pins.tcl,$(OUT)/logs/2_3_pins.log)
 	grep "^pins:" $(OUT)/logs/2_3_pins.log
 
-$(OUT)/2_4_scan.odb: $(OUT)/2_3_pins.odb flow/scan.tcl
+inputs_2_4_scan := $(OUT)/2_3_pins.odb flow/scan.tcl $(LAYOUT_INPUTS)
+$(OUT)/2_4_scan.odb: $(STAMPS)/2_4_scan.sum
 	$(call layout,flow/scan.tcl,$(OUT)/logs/2_4_scan.log)
 	grep "^scan:" $(OUT)/logs/2_4_scan.log
 
-$(OUT)/2_5_grid.odb: $(OUT)/2_4_scan.odb flow/grid.tcl
+inputs_2_5_grid := $(OUT)/2_4_scan.odb flow/grid.tcl $(LAYOUT_INPUTS)
+$(OUT)/2_5_grid.odb: $(STAMPS)/2_5_grid.sum
 	$(call layout,flow/grid.tcl,$(OUT)/logs/2_5_grid.log)
 	grep "^grid:" $(OUT)/logs/2_5_grid.log
 
-$(OUT)/2_6_buffers.odb: $(OUT)/2_5_grid.odb flow/port_buffers.tcl
+inputs_2_6_buffers := $(OUT)/2_5_grid.odb flow/port_buffers.tcl $(LAYOUT_INPUTS)
+$(OUT)/2_6_buffers.odb: $(STAMPS)/2_6_buffers.sum
 	$(call layout,flow/port_buffers.tcl,$(OUT)/logs/2_6_buffers.log)
 	grep "^buffers:" $(OUT)/logs/2_6_buffers.log
 
 # Placement
-$(OUT)/3_1_global.odb: $(OUT)/2_6_buffers.odb flow/global_place.tcl
+inputs_3_1_global := $(OUT)/2_6_buffers.odb flow/global_place.tcl $(LAYOUT_INPUTS)
+$(OUT)/3_1_global.odb: $(STAMPS)/3_1_global.sum
 	$(call layout,flow/global_place.tcl,$(OUT)/logs/3_1_global.log)
 	grep "^global:" $(OUT)/logs/3_1_global.log
 
 # Scan chains are stitched by location once the flip-flops have their places
-$(OUT)/3_2_chains.odb: $(OUT)/3_1_global.odb flow/scan_chains.tcl
+inputs_3_2_chains := $(OUT)/3_1_global.odb flow/scan_chains.tcl $(LAYOUT_INPUTS)
+$(OUT)/3_2_chains.odb: $(STAMPS)/3_2_chains.sum
 	$(call layout,flow/scan_chains.tcl,$(OUT)/logs/3_2_chains.log)
 	grep "^scan:" $(OUT)/logs/3_2_chains.log
 
-$(OUT)/3_3_detail.odb: $(OUT)/3_2_chains.odb flow/detail_place.tcl
+inputs_3_3_detail := $(OUT)/3_2_chains.odb flow/detail_place.tcl $(LAYOUT_INPUTS)
+$(OUT)/3_3_detail.odb: $(STAMPS)/3_3_detail.sum
 	$(call layout,flow/detail_place.tcl,$(OUT)/logs/3_3_detail.log)
 	grep "^detail:" $(OUT)/logs/3_3_detail.log
 
-$(OUT)/place.def: $(OUT)/3_3_detail.odb
+inputs_place := $(OUT)/3_3_detail.odb
+$(OUT)/place.def: $(STAMPS)/place.sum
 	cp $(OUT)/3_3_detail.def $@
 
-$(OUT)/place.png: $(OUT)/place.def flow/picture.tcl
+# Pictures of the placed and the final layout
+inputs_place_picture    := $(OUT)/place.def flow/picture.tcl $(PARTITION_VIEWS)
+variables_place_picture := VIEWER_VERSION
+$(OUT)/place.png: $(STAMPS)/place_picture.sum
 	$(picture)
 
-$(OUT)/final.png: $(OUT)/final.def flow/picture.tcl
+inputs_final_picture    := $(OUT)/final.def flow/picture.tcl $(PARTITION_VIEWS)
+variables_final_picture := VIEWER_VERSION
+$(OUT)/final.png: $(STAMPS)/final_picture.sum
 	PICTURE_STAGE=final $(picture)
 
 # Clock tree and routing, repaired at the slow and fast corners together
 REPAIR_CORNERS := slow fast
 
-$(OUT)/4_1_cts.odb: $(OUT)/3_3_detail.odb flow/clock_tree.tcl
+inputs_4_1_cts    := $(OUT)/3_3_detail.odb flow/clock_tree.tcl $(LAYOUT_INPUTS)
+variables_4_1_cts := REPAIR_CORNERS
+$(OUT)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/clock_tree.tcl,$(OUT)/logs/4_1_cts.log)
 	grep "^cts:" $(OUT)/logs/4_1_cts.log
 
-$(OUT)/5_1_groute.odb: $(OUT)/4_1_cts.odb flow/global_route.tcl
+inputs_5_1_groute    := $(OUT)/4_1_cts.odb flow/global_route.tcl $(LAYOUT_INPUTS)
+variables_5_1_groute := REPAIR_CORNERS
+$(OUT)/5_1_groute.odb: $(STAMPS)/5_1_groute.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/global_route.tcl,$(OUT)/logs/5_1_groute.log)
 	grep "^groute:" $(OUT)/logs/5_1_groute.log
 
-$(OUT)/5_2_route.odb: $(OUT)/5_1_groute.odb flow/detail_route.tcl
+inputs_5_2_route := $(OUT)/5_1_groute.odb flow/detail_route.tcl $(LAYOUT_INPUTS)
+$(OUT)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 	$(call layout,flow/detail_route.tcl,$(OUT)/logs/5_2_route.log)
 	grep "^route:" $(OUT)/logs/5_2_route.log
 
-$(OUT)/5_3_repair.odb: $(OUT)/5_2_route.odb flow/route_repair.tcl
+inputs_5_3_repair    := $(OUT)/5_2_route.odb flow/route_repair.tcl $(LAYOUT_INPUTS)
+variables_5_3_repair := REPAIR_CORNERS
+$(OUT)/5_3_repair.odb: $(STAMPS)/5_3_repair.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/route_repair.tcl,$(OUT)/logs/5_3_repair.log)
 	grep "^repair:" $(OUT)/logs/5_3_repair.log
 
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef &: $(OUT)/5_3_repair.odb flow/finish.tcl
+inputs_final    := $(OUT)/5_3_repair.odb flow/finish.tcl $(LAYOUT_INPUTS)
+variables_final := REPAIR_CORNERS
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef $(OUT)/final.v &: $(STAMPS)/final.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/finish.tcl,$(OUT)/logs/5_4_final.log)
 	grep "^final:" $(OUT)/logs/5_4_final.log
 
@@ -152,22 +199,27 @@ GDS_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HO
   $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef)
 GDS_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(GDS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds) \
-  $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/final.gds)
+  $(PARTITION_GDS)
 
-$(OUT)/final.gds: $(OUT)/final.def flow/gds.py
+inputs_gds    := $(OUT)/final.def flow/gds.py $(PARTITION_VIEWS) $(PARTITION_GDS)
+variables_gds := GDS_SRAMS MERGER_VERSION
+$(OUT)/final.gds: $(STAMPS)/gds.sum
 	$(call merge_gds,$(OUT)/final.def,$@)
 
 # Abstract and timing views of a partition, from the routed layout, one corner a session
-$(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/abstract.tcl
+inputs_abstract := $(OUT)/final.odb flow/abstract.tcl $(LAYOUT_INPUTS)
+$(OUT)/$(LEVEL).lef: $(STAMPS)/abstract.sum
 	$(call layout,flow/abstract.tcl,$(OUT)/logs/7_abstract.log)
 
-$(OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl
+inputs_timing_view := $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl $(LAYOUT_INPUTS)
+$(OUT)/$(LEVEL)_%.lib: $(STAMPS)/timing_view.sum
 	CORNER=$* $(call layout,flow/timing_view.tcl,$(OUT)/logs/7_view_$*.log)
 
 # Hand-off views of a finished level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
 HANDOFF_MODES := func scan mbist
 HANDOFF       := $(BUILD)/handoff/$(LEVEL)
-$(OUT)/$(LEVEL)_%.sdc: $(OUT)/final.odb $(SDC) flow/write_sdc.tcl
+inputs_write_sdc := $(OUT)/final.odb flow/write_sdc.tcl $(LAYOUT_INPUTS)
+$(OUT)/$(LEVEL)_%.sdc: $(STAMPS)/write_sdc.sum
 	SIGNOFF_MODE=$* $(call layout,flow/write_sdc.tcl,$(OUT)/logs/8_sdc_$*.log)
 
 handoff: $(OUT)/final.gds views $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
@@ -346,7 +398,8 @@ check-tm2-bad:
 
 # Utilization, channels, clock insertion and skew of a finished level, one corner a session
 LAYOUT_CORNERS := slow fast
-$(OUT)/reports/layout_%.txt: $(OUT)/final.odb $(OUT)/final.spef flow/layout_report.tcl
+inputs_layout_report := $(OUT)/final.odb $(OUT)/final.spef flow/layout_report.tcl $(LAYOUT_INPUTS)
+$(OUT)/reports/layout_%.txt: $(STAMPS)/layout_report.sum
 	CORNER=$* LAYOUT_REPORT=$@ $(call layout,flow/layout_report.tcl,$(OUT)/logs/layout_report_$*.log)
 	grep "^layout_report:" $(OUT)/logs/layout_report_$*.log
 
@@ -365,8 +418,12 @@ check-layout-report-bad: $(foreach corner,$(LAYOUT_CORNERS),$(OUT)/reports/layou
 # Flat timing of the top with every partition copy, in each mode at each corner, one a session
 FLAT_MODES := func scan mbist
 FLAT_RUNS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(BUILD)/$(TOP)/reports/flat_$(mode)_$(corner).txt))
-$(BUILD)/$(TOP)/reports/flat_%.txt: $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(PARTITION_DIR)/final.v \
-    $(PARTITION_DIR)/final.spef flow/flat_timing.tcl constraints/$(TOP).sdc
+FLAT_INPUTS := $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef \
+  flow/flat_timing.tcl flow/load.tcl flow/$(TOP).tcl constraints/$(TOP).sdc
+$(BUILD)/$(TOP)/stamps/flat_timing.sum: $(FLAT_INPUTS) FORCE
+	$(call write_stamp,$(FLAT_INPUTS),THREADS FLOW_HOME PDK_ROOT LAYOUT_VERSION)
+
+$(BUILD)/$(TOP)/reports/flat_%.txt: $(BUILD)/$(TOP)/stamps/flat_timing.sum
 	mkdir -p $(BUILD)/$(TOP)/logs
 	LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) PARTITIONS=$(PARTITION) SDC=constraints/$(TOP).sdc \
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
@@ -387,3 +444,15 @@ check-flat-timing-bad: $(FLAT_RUNS)
 	  > $(BUILD)/$(TOP)/flat_bad/check.log; then echo "check-flat-timing-bad: the check passed an unlisted slack"; exit 1; fi
 	grep "^FAIL flat-setup-func-slow:" $(BUILD)/$(TOP)/flat_bad/check.log
 	@echo "check-flat-timing-bad: failed as it must"
+
+# Stamps of the level's stages, from the inputs and variables that each stage lists above
+LAYOUT_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_grid 2_6_buffers 3_1_global 3_2_chains \
+  3_3_detail 4_1_cts 5_1_groute 5_2_route 5_3_repair final abstract timing_view write_sdc layout_report
+OTHER_STAGES  := synth place place_picture final_picture gds
+
+.SECONDEXPANSION:
+$(foreach stage,$(LAYOUT_STAGES),$(STAMPS)/$(stage).sum): $(STAMPS)/%.sum: $$(inputs_$$*) FORCE
+	$(call write_stamp,$(inputs_$*),$(STAMP_VARIABLES) LAYOUT_VERSION $(variables_$*))
+
+$(foreach stage,$(OTHER_STAGES),$(STAMPS)/$(stage).sum): $(STAMPS)/%.sum: $$(inputs_$$*) FORCE
+	$(call write_stamp,$(inputs_$*),$(STAMP_VARIABLES) $(variables_$*))

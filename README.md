@@ -86,9 +86,9 @@ Known weaknesses, not listed by a check:
   built; the drops of the two levels' runs are added instead.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut. Read per um2 of
   cut, as LEF allows, the vias' limits would be about 28 times lower.
-- The Makefile rebuilds a stage when its inputs' dates change, not their content, so running a
-  target during a sign-off run can rebuild the layout under it; the flow's results repeat exactly
-  at four threads, so such a rebuild gives the same files.
+- A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
+  build folder), and the kit's files and the flow's recipes are not among those inputs. A change
+  to them needs `make clean`.
 
 ## Using the repository
 
