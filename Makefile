@@ -239,7 +239,7 @@ CHECK      := $(PYTHON) scripts/check_floorplan.py $(foreach lef,$(CELL_LEFS),--
 
 check-floorplan: $(OUT)/place.def
 	$(CHECK) --level $(LEVEL) --def $(OUT)/place.def --floorplan-def $(OUT)/2_4_scan.def \
-	  --settings flow/$(LEVEL).tcl --abstract $(OUT)/$(LEVEL).lef \
+	  --settings flow/$(LEVEL).tcl --abstract $(OUT)/$(LEVEL).lef --pending signoff/pending \
 	  $(foreach partition,$(PARTITIONS),--partition-lef $(PARTITION_DIR)/$(partition).lef)
 
 # The check must fail on a partition whose settings turn u_rx_ram1 to face u_tx_ram
@@ -404,12 +404,13 @@ $(OUT)/reports/layout_%.txt: $(STAMPS)/layout_report.sum
 	grep "^layout_report:" $(OUT)/logs/layout_report_$*.log
 
 check-layout-report: $(foreach corner,$(LAYOUT_CORNERS),$(OUT)/reports/layout_$(corner).txt)
-	$(PYTHON) scripts/check_layout_report.py --level $(LEVEL) --corners $(LAYOUT_CORNERS) $(foreach report,$^,--report $(report))
+	$(PYTHON) scripts/check_layout_report.py --level $(LEVEL) --corners $(LAYOUT_CORNERS) --pending signoff/pending \
+	  $(foreach report,$^,--report $(report))
 
 # The check must fail on the top's report with its first channel at 38 um (make LEVEL=pointsman_osc)
 check-layout-report-bad: $(foreach corner,$(LAYOUT_CORNERS),$(OUT)/reports/layout_$(corner).txt)
 	$(PYTHON) tests/cases/layout_report_narrow.py --report $< --output $(OUT)/reports/layout_narrow.txt
-	@if $(PYTHON) scripts/check_layout_report.py --level $(LEVEL) --report $(OUT)/reports/layout_narrow.txt \
+	@if $(PYTHON) scripts/check_layout_report.py --level $(LEVEL) --pending signoff/pending --report $(OUT)/reports/layout_narrow.txt \
 	  $(foreach report,$(wordlist 2,9,$^),--report $(report)) > $(OUT)/logs/layout_report_bad.log; then \
 	  echo "check-layout-report-bad: the check passed a narrow channel"; exit 1; fi
 	grep "^FAIL .* u_degree1_u_degree2:" $(OUT)/logs/layout_report_bad.log

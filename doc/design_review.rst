@@ -104,8 +104,8 @@ Where a run is marked planned, it does not exist yet.
        SRAMs reach only 51% utilization.
      - medium
      - The die is derived from both utilizations.
-     - ``make check-floorplan`` and ``make check-layout-report`` (routed
-       utilization against the level's setting).
+     - ``make check-floorplan`` and ``make check-layout-report`` (placed and
+       routed utilization against 62% and 64%).
    * - R11
      - In a plain column of three 256x32 macros the middle one's pins face
        another macro, so its read registers cannot sit at its pins and the

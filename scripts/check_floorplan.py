@@ -5,8 +5,12 @@ import argparse
 import fnmatch
 import math
 import os
+import pathlib
 import re
 import sys
+
+from check_slack import read_pending
+from layout_targets import UTILIZATION
 
 SCAN_TWINS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -203,8 +207,16 @@ def find_macro(components, path):
 
 # Checks
 
-def check_utilization(checks, design, floorplan, settings, sizes, partitions, core):
-    target = 100.0 * float(settings["utilization"])
+def check_utilization(checks, level, design, floorplan, sizes, partitions, core, pending, pending_path):
+    # A miss is listed in the pending list under the check's own key, and a listed row that the
+    # layout meets is stale
+    key = "check-floorplan-utilization-" + level
+    listed = key in pending
+    if level not in UTILIZATION:
+        checks.report("utilization", False, "no target for level %s" % level)
+        return
+    target = UTILIZATION[level]
+    misses = 0
     for label, layout, tolerance in (("floorplan", floorplan, UTILIZATION_FLOORPLAN), ("placed", design, None)):
         if layout is None:
             continue
@@ -227,7 +239,14 @@ def check_utilization(checks, design, floorplan, settings, sizes, partitions, co
         else:
             good = abs(utilization - target) <= tolerance
             rule = "%.0f%% +- %.0f" % (target, tolerance)
-        checks.report("utilization " + label, good, "%.1f%% of %.0f um2 (%s)" % (utilization, area, rule))
+        detail = "%.1f%% of %.0f um2 (%s)" % (utilization, area, rule)
+        if not good:
+            misses += 1
+            detail += (", %s (listed miss)" % key if listed else
+                       ", and %s is not listed in %s" % (key, pending_path or "a pending list"))
+        checks.report("utilization " + label, good or listed, detail)
+    if listed and misses == 0:
+        checks.report("utilization", False, "met, but listed as %s in %s" % (key, pending_path))
 
 
 def check_sram_column(checks, design, settings, sizes, core):
@@ -490,6 +509,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--partition-lef", action="append", default=[])
     parser.add_argument("--abstract")
+    parser.add_argument("--pending", type=pathlib.Path, help="the pending list of known misses")
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -503,7 +523,12 @@ def main():
     core = core_box(design, settings)
     level_is_top = "partition_row" in settings
 
-    check_utilization(checks, design, floorplan, settings, sizes, partitions, core)
+    pending = {}
+    if arguments.pending is not None:
+        if not arguments.pending.exists():
+            checks.report("pending list", False, "%s not found" % arguments.pending)
+        pending = read_pending(arguments.pending)
+    check_utilization(checks, arguments.level, design, floorplan, sizes, partitions, core, pending, arguments.pending)
     if level_is_top:
         check_partition_row(checks, design, settings, sizes, partitions, core)
         check_pin_edges(checks, design, sizes, core,

@@ -3,17 +3,17 @@
 
 import argparse
 import pathlib
-import re
 import sys
 
-# The level's utilization target comes from its flow settings, held to the same band as the
-# floorplan check's placed figure: one point under to ten over, which leaves room for repair
-# buffers.
+from check_slack import read_pending
+from layout_targets import UTILIZATION
+
+# Utilization is held to the same band as the floorplan check's placed figure: one point under
+# the target to ten over, which leaves room for repair buffers.
 PLAN = {
     "osc_degree": {"partitions": 0, "clocks": ["clk"]},
     "pointsman_osc": {"partitions": 4, "clocks": ["clk", "clk_axi", "tck"]},
 }
-SETTINGS = pathlib.Path(__file__).resolve().parent.parent / "flow"
 UTILIZATION_UNDER = 1.0
 UTILIZATION_OVER = 10.0
 
@@ -46,15 +46,11 @@ def main():
                         help="accept parasitics estimated from placement, for a level not yet routed")
     parser.add_argument("--report", action="append", required=True, type=pathlib.Path, dest="reports",
                         help="the report of one corner, once for each")
+    parser.add_argument("--pending", type=pathlib.Path, help="the pending list of known misses")
     args = parser.parse_args()
 
     plan = PLAN[args.level]
-    settings = SETTINGS / ("%s.tcl" % args.level)
-    found = re.search(r"^set utilization ([0-9.]+)", settings.read_text(), re.MULTILINE)
-    if found is None:
-        print("FAIL %s: no utilization setting in %s" % (args.level, settings))
-        return 1
-    target = 100.0 * float(found.group(1))
+    target = UTILIZATION[args.level]
     passed = 0
     failed = 0
 
@@ -65,6 +61,16 @@ def main():
             passed += 1
         else:
             failed += 1
+
+    # Read the pending list; a utilization miss is listed under the check's own key
+    pending = {}
+    if args.pending is not None:
+        if not args.pending.exists():
+            verdict(False, "pending list: %s not found" % args.pending)
+        pending = read_pending(args.pending)
+    pending_key = "check-layout-report-utilization-" + args.level
+    listed = pending_key in pending
+    misses = 0
 
     # Read the reports and find each corner
     by_corner = {}
@@ -97,8 +103,15 @@ def main():
         high = target + UTILIZATION_OVER
         utilization = number(figures, "utilization_pct")
         shown = "%.2f%%" % utilization if utilization is not None else "missing"
-        verdict(utilization is not None and low <= utilization <= high,
-                "%s %s utilization: %s (%.0f%% to %.0f%%)" % (args.level, corner, shown, low, high))
+        text = "%s %s utilization: %s (%.0f%% to %.0f%%)" % (args.level, corner, shown, low, high)
+        if utilization is None:
+            verdict(False, text)
+        elif low <= utilization <= high:
+            verdict(True, text)
+        else:
+            misses += 1
+            verdict(listed, text + (", %s (listed miss)" % pending_key if listed else
+                                    ", and %s is not listed in %s" % (pending_key, args.pending or "a pending list")))
 
         # Channels between the partitions
         partitions = number(figures, "partitions")
@@ -123,6 +136,9 @@ def main():
             print("     %s %s clock %s: insertion %s to %s ns, setup skew %s ns, hold skew %s ns" %
                   ((args.level, corner, clock) + tuple(figures[key] for key in keys)), flush=True)
             passed += 1
+
+    if listed and misses == 0:
+        verdict(False, "%s utilization: met, but listed as %s in %s" % (args.level, pending_key, args.pending))
 
     print("%s layout report: %d passed, %d failed" % ("PASS" if failed == 0 else "FAIL", passed, failed))
     return 1 if failed else 0

@@ -63,6 +63,9 @@ Open, each listed in `signoff/pending` where a sign-off check reads it:
   fails.
 
 Open, found by the project's own checks and not read by the sign-off command:
+- The top's utilization: built at 52%, it misses the specification's 64% in the floorplan check
+  (51.8% at the floorplan, 55.6% placed) and the layout report check (59.25% routed). Both misses
+  are listed in `signoff/pending` under the checks' own keys.
 - Electromigration at the top fails 74 segments: the TopMetal2 strap segments, TopVia2 cuts and
   TopMetal1 segments next to the five taps per rail carry up to 1.45 times their limit, because
   the IR run feeds each rail at five points; and Metal1 cell pins in the north-east corner carry
