@@ -7,15 +7,23 @@ out=build/ci
 mkdir -p "$out"
 passed=0
 failed=0
+listed=0
 
-# run one step, keep its log and count its verdict
+# run one step, keep its log and count its verdict and the listed misses that it shows
 step() {
   local name=$1
   shift
   echo "ci: $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    echo "ci: $name passed"
     passed=$((passed + 1))
+    misses=$(grep -c "(listed miss)" "$out/$name.log")
+    if [ "$misses" -gt 0 ]; then
+      echo "ci: $name passed with $misses listed misses from signoff/pending:"
+      grep -h "(listed miss)" "$out/$name.log"
+      listed=$((listed + misses))
+    else
+      echo "ci: $name passed"
+    fi
   else
     echo "ci: $name FAILED, last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
@@ -62,5 +70,5 @@ step slack-bad make check-slack-bad
 step routed-bad make check-routed-bad
 step equiv-bad make LEVEL=osc_degree equiv-bad
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]

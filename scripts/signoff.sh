@@ -7,15 +7,23 @@ out=build/signoff-logs
 mkdir -p "$out"
 passed=0
 failed=0
+listed=0
 
-# run one step, keep its log and count its verdict
+# run one step, keep its log and count its verdict and the listed misses that it shows
 step() {
   local name=$1
   shift
   echo "signoff: $name, started $(date +%T)"
   if "$@" > "$out/$name.log" 2>&1; then
-    echo "signoff: $name passed"
     passed=$((passed + 1))
+    misses=$(grep -c "(listed miss)" "$out/$name.log")
+    if [ "$misses" -gt 0 ]; then
+      echo "signoff: $name passed with $misses listed misses from signoff/pending:"
+      grep -h "(listed miss)" "$out/$name.log"
+      listed=$((listed + misses))
+    else
+      echo "signoff: $name passed"
+    fi
   else
     echo "signoff: $name FAILED, last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
@@ -53,5 +61,5 @@ step flat-timing-bad make check-flat-timing-bad
 step electromigration-bad make check-em-bad SIGNOFF_OUT=build/signoff
 step topmetal2-bad make check-tm2-bad
 
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]
