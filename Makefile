@@ -68,9 +68,18 @@ STAMP_VARIABLES := LEVEL PARTITIONS THREADS FLOW_HOME PDK_ROOT
 
 define write_stamp
 	@mkdir -p $(@D)
+	@if [ -f $@.out ] && ! sed 's|  BUILD/|  $(BUILD)/|' $@.out | sha256sum --status -c - 2>/dev/null; then \
+	  rm -f $@; echo "stamp: $(patsubst $(BUILD)/%,%,$@) output replaced since its stage ran"; fi
 	@{ $(foreach variable,$(2),echo '$(variable) $($(variable))';) sha256sum $(1); } > $@.new
 	@sed -i 's|  $(BUILD)/|  BUILD/|' $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(patsubst $(BUILD)/%,%,$@) changed"; fi
+endef
+
+# Record the hashes of what a stage wrote ($1) beside its stamp, so that the stage reruns when
+# something else replaces them
+define record_output
+	@sha256sum $(1) > $<.out
+	@sed -i 's|  $(BUILD)/|  BUILD/|' $<.out
 endef
 
 FORCE:
@@ -81,6 +90,7 @@ variables_synth := SYNTHESIS_VERSION
 $(OUT)/synth.v: $(STAMPS)/synth.sum
 	mkdir -p $(OUT)/logs
 	$(synthesize)
+	$(call record_output,$@)
 
 # A top reads its partition's views in every layout stage
 ifneq ($(PARTITIONS),)
@@ -101,63 +111,75 @@ inputs_2_1_floorplan := $(OUT)/synth.v flow/floorplan.tcl $(LAYOUT_INPUTS)
 $(OUT)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sum
 	$(call layout,flow/floorplan.tcl,$(OUT)/logs/2_1_floorplan.log)
 	grep "^floorplan:" $(OUT)/logs/2_1_floorplan.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_2_2_macros := $(OUT)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_INPUTS)
 $(OUT)/2_2_macros.odb: $(STAMPS)/2_2_macros.sum
 	$(call layout,flow/macros.tcl,$(OUT)/logs/2_2_macros.log)
 	grep "^macros:" $(OUT)/logs/2_2_macros.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_2_3_pins := $(OUT)/2_2_macros.odb flow/pins.tcl $(LAYOUT_INPUTS)
 $(OUT)/2_3_pins.odb: $(STAMPS)/2_3_pins.sum
 	$(call layout,flow/pins.tcl,$(OUT)/logs/2_3_pins.log)
 	grep "^pins:" $(OUT)/logs/2_3_pins.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_2_4_scan := $(OUT)/2_3_pins.odb flow/scan.tcl $(LAYOUT_INPUTS)
 $(OUT)/2_4_scan.odb: $(STAMPS)/2_4_scan.sum
 	$(call layout,flow/scan.tcl,$(OUT)/logs/2_4_scan.log)
 	grep "^scan:" $(OUT)/logs/2_4_scan.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_2_5_grid := $(OUT)/2_4_scan.odb flow/grid.tcl $(LAYOUT_INPUTS)
 $(OUT)/2_5_grid.odb: $(STAMPS)/2_5_grid.sum
 	$(call layout,flow/grid.tcl,$(OUT)/logs/2_5_grid.log)
 	grep "^grid:" $(OUT)/logs/2_5_grid.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_2_6_buffers := $(OUT)/2_5_grid.odb flow/port_buffers.tcl $(LAYOUT_INPUTS)
 $(OUT)/2_6_buffers.odb: $(STAMPS)/2_6_buffers.sum
 	$(call layout,flow/port_buffers.tcl,$(OUT)/logs/2_6_buffers.log)
 	grep "^buffers:" $(OUT)/logs/2_6_buffers.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 # Placement
 inputs_3_1_global := $(OUT)/2_6_buffers.odb flow/global_place.tcl $(LAYOUT_INPUTS)
 $(OUT)/3_1_global.odb: $(STAMPS)/3_1_global.sum
 	$(call layout,flow/global_place.tcl,$(OUT)/logs/3_1_global.log)
 	grep "^global:" $(OUT)/logs/3_1_global.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 # Scan chains are stitched by location once the flip-flops have their places
 inputs_3_2_chains := $(OUT)/3_1_global.odb flow/scan_chains.tcl $(LAYOUT_INPUTS)
 $(OUT)/3_2_chains.odb: $(STAMPS)/3_2_chains.sum
 	$(call layout,flow/scan_chains.tcl,$(OUT)/logs/3_2_chains.log)
 	grep "^scan:" $(OUT)/logs/3_2_chains.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_3_3_detail := $(OUT)/3_2_chains.odb flow/detail_place.tcl $(LAYOUT_INPUTS)
 $(OUT)/3_3_detail.odb: $(STAMPS)/3_3_detail.sum
 	$(call layout,flow/detail_place.tcl,$(OUT)/logs/3_3_detail.log)
 	grep "^detail:" $(OUT)/logs/3_3_detail.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_place := $(OUT)/3_3_detail.odb
 $(OUT)/place.def: $(STAMPS)/place.sum
 	cp $(OUT)/3_3_detail.def $@
+	$(call record_output,$@)
 
 # Pictures of the placed and the final layout
 inputs_place_picture    := $(OUT)/place.def flow/picture.tcl $(PARTITION_VIEWS)
 variables_place_picture := VIEWER_VERSION
 $(OUT)/place.png: $(STAMPS)/place_picture.sum
 	$(picture)
+	$(call record_output,$@)
 
 inputs_final_picture    := $(OUT)/final.def flow/picture.tcl $(PARTITION_VIEWS)
 variables_final_picture := VIEWER_VERSION
 $(OUT)/final.png: $(STAMPS)/final_picture.sum
 	PICTURE_STAGE=final $(picture)
+	$(call record_output,$@)
 
 # Clock tree and routing, repaired at the slow and fast corners together
 REPAIR_CORNERS := slow fast
@@ -167,29 +189,34 @@ variables_4_1_cts := REPAIR_CORNERS
 $(OUT)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/clock_tree.tcl,$(OUT)/logs/4_1_cts.log)
 	grep "^cts:" $(OUT)/logs/4_1_cts.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_5_1_groute    := $(OUT)/4_1_cts.odb flow/global_route.tcl $(LAYOUT_INPUTS)
 variables_5_1_groute := REPAIR_CORNERS
 $(OUT)/5_1_groute.odb: $(STAMPS)/5_1_groute.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/global_route.tcl,$(OUT)/logs/5_1_groute.log)
 	grep "^groute:" $(OUT)/logs/5_1_groute.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_5_2_route := $(OUT)/5_1_groute.odb flow/detail_route.tcl $(LAYOUT_INPUTS)
 $(OUT)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 	$(call layout,flow/detail_route.tcl,$(OUT)/logs/5_2_route.log)
 	grep "^route:" $(OUT)/logs/5_2_route.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_5_3_repair    := $(OUT)/5_2_route.odb flow/route_repair.tcl $(LAYOUT_INPUTS)
 variables_5_3_repair := REPAIR_CORNERS
 $(OUT)/5_3_repair.odb: $(STAMPS)/5_3_repair.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/route_repair.tcl,$(OUT)/logs/5_3_repair.log)
 	grep "^repair:" $(OUT)/logs/5_3_repair.log
+	$(call record_output,$@ $(@:.odb=.def))
 
 inputs_final    := $(OUT)/5_3_repair.odb flow/finish.tcl $(LAYOUT_INPUTS)
 variables_final := REPAIR_CORNERS
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef $(OUT)/final.v &: $(STAMPS)/final.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/finish.tcl,$(OUT)/logs/5_4_final.log)
 	grep "^final:" $(OUT)/logs/5_4_final.log
+	$(call record_output,$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef $(OUT)/final.v)
 
 # GDS from the final DEF and the kit's cell and SRAM layouts
 GDS_TECH      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
@@ -205,11 +232,13 @@ inputs_gds    := $(OUT)/final.def flow/gds.py $(PARTITION_VIEWS) $(PARTITION_GDS
 variables_gds := GDS_SRAMS MERGER_VERSION
 $(OUT)/final.gds: $(STAMPS)/gds.sum
 	$(call merge_gds,$(OUT)/final.def,$@)
+	$(call record_output,$@)
 
 # Abstract and timing views of a partition, from the routed layout, one corner a session
 inputs_abstract := $(OUT)/final.odb flow/abstract.tcl $(LAYOUT_INPUTS)
 $(OUT)/$(LEVEL).lef: $(STAMPS)/abstract.sum
 	$(call layout,flow/abstract.tcl,$(OUT)/logs/7_abstract.log)
+	$(call record_output,$@)
 
 inputs_timing_view := $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl $(LAYOUT_INPUTS)
 $(OUT)/$(LEVEL)_%.lib: $(STAMPS)/timing_view.sum

@@ -90,8 +90,10 @@ Known weaknesses, not listed by a check:
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut. Read per um2 of
   cut, as LEF allows, the vias' limits would be about 28 times lower.
 - A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
-  build folder), and the kit's files and the flow's recipes are not among those inputs. A change
-  to them needs `make clean`.
+  build folder), or when its output is no longer what it wrote. The kit's files and the flow's
+  recipes are not among those inputs, so a change to them needs `make clean`. The timing views,
+  hand-off constraints and reports are not checked against what they wrote, and `make -n` lists
+  every stage, because it cannot tell which stamps will change.
 
 ## Using the repository
 
