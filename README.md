@@ -63,6 +63,9 @@ Open, each listed in `signoff/pending` where a sign-off check reads it:
   fails.
 
 Open, found by the project's own checks and not read by the sign-off command:
+- The top's utilization: built at 52%, it misses the specification's 64% in the floorplan check
+  (51.8% at the floorplan, 55.6% placed) and the layout report check (59.25% routed). Both misses
+  are listed in `signoff/pending` under the checks' own keys.
 - Electromigration at the top fails 74 segments: the TopMetal2 strap segments, TopVia2 cuts and
   TopMetal1 segments next to the five taps per rail carry up to 1.45 times their limit, because
   the IR run feeds each rail at five points; and Metal1 cell pins in the north-east corner carry
@@ -88,9 +91,11 @@ Known weaknesses, not listed by a check:
   built; the drops of the two levels' runs are added instead.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut. Read per um2 of
   cut, as LEF allows, the vias' limits would be about 28 times lower.
-- The Makefile rebuilds a stage when its inputs' dates change, not their content, so running a
-  target during a sign-off run can rebuild the layout under it; the flow's results repeat exactly
-  at four threads, so such a rebuild gives the same files.
+- A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
+  build folder), or when its output is no longer what it wrote. The kit's files and the flow's
+  recipes are not among those inputs, so a change to them needs `make clean`. The timing views,
+  hand-off constraints and reports are not checked against what they wrote, and `make -n` lists
+  every stage, because it cannot tell which stamps will change.
 
 ## Using the repository
 
