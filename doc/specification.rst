@@ -414,15 +414,15 @@ first cell while a two-cell frame drains, and its second cell follows as soon as
 the first cell of the draining frame is freed. A channel with half of the
 calendar or less drains a cell in 70 cycles or more, which two cells cover.
 
-Where more than one payload channel can compete for the SRAM port
-(``TX_READ_AHEAD``, ``PAYLOAD_CHANNELS`` = 2 and up), the reads of a channel run
-on into its next frame as soon as the current frame's last beat is read, so the
-next frame's first beats wait in the prefetch when the engine closes the current
-one. A channel with two beats or fewer read or in flight is served first,
-because a read takes four cycles to reach the prefetch and a channel that owns
-the calendar takes a beat every two cycles. At ``PAYLOAD_CHANNELS`` = 1 the next
-frame is read only once the engine has taken the current frame's last beat, and
-a channel with one beat or fewer in hand is served first.
+The reads of a channel run on into its next frame as soon as the current
+frame's last beat is read, so the next frame's first beats wait in the prefetch
+when the engine closes the current one. A channel with two beats or fewer read
+or in flight is served first, because a read takes four cycles to reach the
+prefetch and a channel that owns the calendar takes a beat every two cycles.
+Without the read-ahead the engine sent an idle flag pair at about one frame start
+in four with all-ones data and at nearly every frame start with random data
+(0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
+``tb/unit/run_rate.sh``).
 
 .. list-table:: Data words per payload slot, one channel owning the calendar and equal shares, back-to-back 64-byte frames
    :header-rows: 1
@@ -434,8 +434,8 @@ a channel with one beat or fewer in hand is served first.
      - Random data
    * - 1
      - one channel
-     - 0.9940
-     - 0.9750
+     - 1.0000
+     - 1.0000
    * - 2
      - one channel
      - 1.0000
@@ -455,11 +455,7 @@ a channel with one beat or fewer in hand is served first.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the closing flag of a frame. The transmit rate bench (``tb/unit/run_rate.sh``)
-counts every other flag while frames wait at the switch. At
-``PAYLOAD_CHANNELS`` = 1 the engine sends one idle flag pair at the start of about
-one frame in four with all-ones data and nearly every frame with random data,
-while the next frame's first read reaches the prefetch. You must not expect a
-full line of back-to-back short frames from one channel there.
+counts every other flag while frames wait at the switch.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
 and, for a two-cell frame, the first beat of the second cell has arrived. The

@@ -34,11 +34,9 @@ package osc_pkg;
 
   // Where rings are two cells, the pool's spare cells are lent to the one payload channel that
   // owns most of the transmit calendar, so that it gets a four-cell ring. The switch may then hold
-  // up to TX_CREDIT_LIMIT credits for a channel. Reads run ahead into the next frame wherever more
-  // than one payload channel can compete for the SRAM port.
+  // up to TX_CREDIT_LIMIT credits for a channel.
   localparam int TX_LENT_CELLS = (TX_RING_CELLS == 2 && CHANNELS * 2 + 2 <= TX_POOL_CELLS) ? 2 : 0;
   localparam int TX_CREDIT_LIMIT = TX_RING_CELLS + TX_LENT_CELLS;
-  localparam bit TX_READ_AHEAD = (PAYLOAD_CHANNELS > 1);
 
   // switch
   localparam int PORTS = 5;

@@ -120,7 +120,6 @@ module tx_buffer
   logic [SLOT_BITS-1:0] read_slot [CHANNELS];
   logic [3:0]          read_beat [CHANNELS];
   logic [CHANNELS-1:0] frame_active;
-  logic [CHANNELS-1:0] frame_read;
   logic [CHANNELS-1:0] frame_counted;
   logic [CHANNELS-1:0] flush_pending;
   logic [2:0]          release_pending [CHANNELS];
@@ -210,7 +209,7 @@ module tx_buffer
   logic [3:0]          want_end [CHANNELS];
 
   // A frame starts once its first cell is complete and, for two cells, the second has begun.
-  // The next frame waits until the last beat of the current one has left the prefetch.
+  // Reads run on into the next frame as soon as the current one's last beat is read.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic [SLOT_BITS-1:0] here;
@@ -222,13 +221,13 @@ module tx_buffer
       want_final[c] = slot_final[c][here];
       want_end[c]   = 4'((slot_bytes[c][here] - 7'd1) >> 2);
       if (frame_active[c]) begin
-        ready = ~frame_read[c] & (slot_written[c][here] > 5'(read_beat[c]));
+        ready = slot_written[c][here] > 5'(read_beat[c]);
       end else begin
         ready = slot_occupied[c][here] & slot_complete[c][here]
               & (slot_final[c][here] | (slot_occupied[c][other] & (slot_written[c][other] != 5'd0)));
       end
       want[c]   = ready & open[c] & ~flush_pending[c] & (reserved[c] < 3'(PREFETCH));
-      urgent[c] = reserved[c] <= (TX_READ_AHEAD ? 3'd2 : 3'd1);
+      urgent[c] = reserved[c] <= 3'd2;
     end
   end
 
@@ -406,12 +405,8 @@ module tx_buffer
             if (slot_first[c][s] && !slot_started[c][s]) flushed[c] = flushed[c] + 4'd1;
           end
         end
-        if (TX_READ_AHEAD) begin
-          if (engine_frames[c] != 3'd0) begin
-            flushed[c] = flushed[c] + 4'(engine_frames[c]) - 4'(frame_counted[c] | frame_aborted[c]);
-          end
-        end else if (frame_active[c] && !frame_counted[c] && !frame_aborted[c]) begin
-          flushed[c] = flushed[c] + 4'd1;
+        if (engine_frames[c] != 3'd0) begin
+          flushed[c] = flushed[c] + 4'(engine_frames[c]) - 4'(frame_counted[c] | frame_aborted[c]);
         end
       end
     end
@@ -441,7 +436,6 @@ module tx_buffer
         flushed_pending[c] <= 4'd0;
       end
       frame_active  <= '0;
-      frame_read    <= '0;
       frame_counted <= '0;
       flush_pending <= '0;
     end else begin
@@ -479,10 +473,8 @@ module tx_buffer
           end else begin
             read_beat[c] <= read_beat[c] + 4'd1;
           end
-          if (read_end_of_frame && TX_READ_AHEAD) begin
+          if (read_end_of_frame) begin
             frame_active[c] <= 1'b0;
-          end else if (read_end_of_frame) begin
-            frame_read[c] <= 1'b1;
           end
         end
 
@@ -492,11 +484,7 @@ module tx_buffer
         end
         if (took[c]) begin
           prefetch_head[c] <= prefetch_head[c] + 2'd1;
-          if (beat_last[c] && TX_READ_AHEAD) begin
-            frame_counted[c] <= 1'b0;
-          end else if (beat_last[c]) begin
-            frame_active[c]  <= 1'b0;
-            frame_read[c]    <= 1'b0;
+          if (beat_last[c]) begin
             frame_counted[c] <= 1'b0;
           end
         end
@@ -524,7 +512,6 @@ module tx_buffer
           read_slot[c]      <= '0;
           read_beat[c]      <= 4'd0;
           frame_active[c]   <= 1'b0;
-          frame_read[c]     <= 1'b0;
           frame_counted[c]  <= 1'b0;
           prefetch_head[c]  <= 2'd0;
           prefetch_tail[c]  <= 2'd0;
@@ -539,27 +526,19 @@ module tx_buffer
   end
 
   // Count frames between the read side and the end of the engine
-  if (TX_READ_AHEAD) begin : g_read_ahead
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          engine_frames[c] <= 3'd0;
-        end
-      end else begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          if (flush_go[c]) begin
-            engine_frames[c] <= 3'd0;
-          end else begin
-            engine_frames[c] <= engine_frames[c] + 3'(do_read && chosen == 3'(c) && !frame_active[c])
-                              - 3'(took[c] && beat_last[c]);
-          end
-        end
-      end
-    end
-  end else begin : g_read_after
-    always_comb begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        engine_frames[c] = 3'd0;
+        engine_frames[c] <= 3'd0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (flush_go[c]) begin
+          engine_frames[c] <= 3'd0;
+        end else begin
+          engine_frames[c] <= engine_frames[c] + 3'(do_read && chosen == 3'(c) && !frame_active[c])
+                            - 3'(took[c] && beat_last[c]);
+        end
       end
     end
   end

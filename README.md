@@ -74,11 +74,6 @@ Open, found by the project's own checks and not read by the sign-off command:
   the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
 
 Known weaknesses, not listed by a check:
-- At `PAYLOAD_CHANNELS` = 1, the built value, a channel that owns the whole transmit calendar
-  sends an idle flag pair at some frame starts, 0.9940 data words per payload slot with
-  all-ones 64-byte frames and 0.9750 with random data (`tb/unit/run_rate.sh 1`). The read-ahead
-  that removes it at 2 to 5 is left out at 1 so that the netlists being closed stay unchanged.
-  Only `PAYLOAD_CHANNELS` = 1 is built.
 - Seen once while tests were written and not confirmed: a frame flushed when its channel lost its
   transmit slots sent 35 octets and an abort once the slots returned, and a 5-byte all-ones frame
   on degree 4's section DCC was counted as sent but not seen on the line.
