@@ -31,7 +31,7 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all signoff handoff synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff handoff check-handoff-bad synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -161,23 +161,52 @@ $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 $(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/abstract.tcl
 	$(call layout,flow/abstract.tcl,$(OUT)/logs/7_abstract.log)
 
-$(OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl
+$(OUT)/$(LEVEL)_%.lib $(OUT)/$(LEVEL)_%.spef: $(OUT)/final.odb $(OUT)/final.spef $(SDC) flow/timing_view.tcl
 	CORNER=$* $(call layout,flow/timing_view.tcl,$(OUT)/logs/7_view_$*.log)
+	grep "^view:" $(OUT)/logs/7_view_$*.log
 
-# Hand-off views of a finished level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
-HANDOFF_MODES := func scan mbist
-HANDOFF       := $(BUILD)/handoff/$(LEVEL)
+# Hand-off views of a finished level: GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func scan mbist
+HANDOFF         := $(BUILD)/handoff/$(LEVEL)
 $(OUT)/$(LEVEL)_%.sdc: $(OUT)/final.odb $(SDC) flow/write_sdc.tcl
 	SIGNOFF_MODE=$* $(call layout,flow/write_sdc.tcl,$(OUT)/logs/8_sdc_$*.log)
+	grep "^sdc:" $(OUT)/logs/8_sdc_$*.log
 
-handoff: $(OUT)/final.gds views $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
+# The top's GDS takes in the partition's, which nothing else in the top's own chain builds
+ifneq ($(PARTITIONS),)
+HANDOFF_PARTITION_GDS := $(PARTITION_DIR)/final.gds
+$(HANDOFF_PARTITION_GDS): FORCE
+	$(MAKE) LEVEL=$(PARTITION) gds
+$(OUT)/final.gds: | $(HANDOFF_PARTITION_GDS)
+endif
+
+# The final netlist is written in the same session as the final database
+$(OUT)/final.v: $(OUT)/final.odb ;
+
+HANDOFF_FILES := $(OUT)/final.gds $(OUT)/final.v $(OUT)/$(LEVEL).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib $(OUT)/$(LEVEL)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
+
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(OUT)/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(OUT)/final.v $(HANDOFF)/$(LEVEL).v
-	cp $(OUT)/final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(OUT)/$(LEVEL).lef $(foreach corner,slow typ fast,$(OUT)/$(LEVEL)_$(corner).lib) $(HANDOFF)/
-	cp $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc) $(HANDOFF)/
-	ls $(HANDOFF)
+	cp $(filter-out $(OUT)/final.%,$(HANDOFF_FILES)) $(HANDOFF)/
+	$(PYTHON) scripts/check_handoff.py --level $(LEVEL) --folder $(HANDOFF) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# The check must fail on a hand-off folder whose fast SPEF is the slow one
+check-handoff-bad:
+	rm -rf $(BUILD)/handoff_bad
+	cp -r $(HANDOFF) $(BUILD)/handoff_bad
+	cp $(HANDOFF)/$(LEVEL)_slow.spef $(BUILD)/handoff_bad/$(LEVEL)_fast.spef
+	@if $(PYTHON) scripts/check_handoff.py --level $(LEVEL) --folder $(BUILD)/handoff_bad \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) > $(BUILD)/handoff_bad/check.log; then \
+	  echo "check-handoff-bad: the check passed a wrong SPEF"; exit 1; fi
+	grep "^FAIL .*_fast.spef" $(BUILD)/handoff_bad/check.log
+	@echo "check-handoff-bad: failed as it must"
 
 # Floorplan and scan check
 PYTHON     ?= python3
