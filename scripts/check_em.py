@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import json
 import math
 import os
 import re
@@ -11,8 +12,9 @@ import sys
 
 # The limit is 70% of half the LEF DC limit, and the current files hold the peak workload,
 # which the check takes at 1.25 times. The LEF values are in mA, per um of width on a routing
-# layer and taken per cut on a cut layer. LEF defines a cut layer's value per um2, but read so a
-# Via1 cut would be allowed 0.014 mA, a tenth of the rail that it feeds.
+# layer and taken per cut on a cut layer, as the kit's process specification lists them. LEF
+# defines a cut layer's value per um2, which would allow a Via1 cut 0.014 mA, so the worst via
+# under that reading is printed beside the verdict, which it does not change.
 LIMIT_SHARE = 0.7 * 0.5
 PEAK_FACTOR = 1.25
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
@@ -65,14 +67,16 @@ def lef_via(shapes, kinds):
     cuts = 0
     landing = {}
     cut_box = None
+    cut_area = None
     for layer, rect in shapes:
         if kinds.get(layer) == "CUT":
             cut_layer = layer
             cuts += 1
             cut_box = rect if cut_box is None else union(cut_box, rect)
+            cut_area = (rect[2] - rect[0]) * (rect[3] - rect[1])
         else:
             landing[layer] = rect if layer not in landing else union(landing[layer], rect)
-    return {"cut": cut_layer, "cuts": cuts, "cut_box": cut_box, "landing": landing}
+    return {"cut": cut_layer, "cuts": cuts, "cut_box": cut_box, "landing": landing, "cut_area": cut_area}
 
 
 def read_macros(paths):
@@ -261,7 +265,7 @@ def generated_via(fields, scale):
         top: (cut_box[0] - enclosure[2] + offset[2], cut_box[1] - enclosure[3] + offset[3],
               cut_box[2] + enclosure[2] + offset[2], cut_box[3] + enclosure[3] + offset[3]),
     }
-    return {"cut": cut, "cuts": rows * columns, "cut_box": cut_box, "landing": landing}
+    return {"cut": cut, "cuts": rows * columns, "cut_box": cut_box, "landing": landing, "cut_area": cut_x * cut_y}
 
 
 def read_components(text, scale, macros):
@@ -426,7 +430,7 @@ class Layout:
             via = self.vias[via_name]
             box = via["cut_box"]
             placed = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
-            cuts[via["cut"]].add(placed, (position, placed, via["cuts"]))
+            cuts[via["cut"]].add(placed, (position, placed, via["cuts"], via["cut_area"]))
             for layer, rect in via["landing"].items():
                 landing = (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y)
                 pads[layer].add(landing, landing)
@@ -466,6 +470,37 @@ def wire_width(wires, pads, layer, start, end):
         joined = [min(narrow_side(a), narrow_side(b)) for a in starts for b in ends if touching(a, b)]
         if joined:
             return min(joined)
+
+        # A straight segment can also run over several abutting shapes, where a strap meets a
+        # partition's pin through a short piece, so it is given the narrowest width across it.
+        covered = abutting_width(grid, start, end, horizontal, length)
+        if covered is not None:
+            return covered
+    return None
+
+
+def abutting_width(grid, start, end, horizontal, length):
+    if start[0] != end[0] and start[1] != end[1]:
+        return None
+    axis = 0 if horizontal else 1
+    low, high = sorted((start[axis], end[axis]))
+    level = start[1 - axis]
+    middle = ((start[0] + end[0]) / 2.0, (start[1] + end[1]) / 2.0)
+    pieces = []
+    for rect in set(grid.around(middle[0], middle[1], length / 2.0 + ON_SHAPE)):
+        if (rect[1 - axis] - ON_SHAPE <= level <= rect[3 - axis] + ON_SHAPE and
+                rect[axis] <= high + ON_SHAPE and rect[2 + axis] >= low - ON_SHAPE):
+            pieces.append(rect)
+    reach = low
+    widths = []
+    for rect in sorted(pieces, key=lambda rect: rect[axis]):
+        if rect[axis] > reach + ON_SHAPE:
+            break
+        if rect[2 + axis] > reach:
+            reach = rect[2 + axis]
+            widths.append(rect[3 - axis] - rect[1 - axis])
+    if reach >= high - ON_SHAPE and widths:
+        return min(widths)
     return None
 
 
@@ -528,7 +563,7 @@ def check_level(level, def_path, run_folder, nets, technology, macros):
                             problems.append("%s: no %s shape holds the segment %s" % (level, layer0, where))
                         continue
                     limit = limits[layer0] * 1e-3 * width * LIMIT_SHARE
-                    results[layer0].append((current / limit, current, limit, "%s, %.2f um wide" % (where, width)))
+                    results[layer0].append((current / limit, current, limit, "%s, %.2f um wide" % (where, width), None))
                     continue
 
                 # Via segment: find its via, and share the cuts among the via's segments
@@ -539,23 +574,27 @@ def check_level(level, def_path, run_folder, nets, technology, macros):
                 middle = ((start[0] + end[0]) / 2.0, (start[1] + end[1]) / 2.0)
                 nearest = None
                 grid = cuts.get(cut)
-                for position, box, count in (grid.around(middle[0], middle[1], VIA_REACH) if grid else ()):
+                for position, box, count, area in (grid.around(middle[0], middle[1], VIA_REACH) if grid else ()):
                     reach = min(distance_to_box(box, *start), distance_to_box(box, *end),
                                 distance_to_box(box, *middle))
                     if reach <= VIA_REACH and (nearest is None or reach < nearest[0]):
-                        nearest = (reach, position, count)
+                        nearest = (reach, position, count, area)
                 if nearest is None:
                     lost += 1
                     if lost <= WORST_SHOWN:
                         problems.append("%s: no %s via holds the segment %s" % (level, cut, where))
                     continue
-                via_segments[nearest[1]].append((current, nearest[2], cut, where))
+                via_segments[nearest[1]].append((current, nearest[2], nearest[3], cut, where))
 
         for segments in via_segments.values():
-            for current, count, cut, where in segments:
+            for current, count, area, cut, where in segments:
                 share = count / len(segments)
                 limit = limits[cut] * 1e-3 * share * LIMIT_SHARE
-                results[cut].append((current / limit, current, limit, "%s, %.1f cuts" % (where, share)))
+                if area is None:
+                    problems.append("%s: a %s via without a cut shape at %s" % (level, cut, where))
+                    continue
+                results[cut].append((current / limit, current, limit, "%s, %.1f cuts of %.4f um2" % (where, share, area),
+                                     limit * area))
         if lost:
             problems.append("%s %s: %d segments without a wire or via" % (level, net_name, lost))
         print("check_em: %s %s, %d segments read" % (level, net_name, read), flush=True)
@@ -569,9 +608,11 @@ def main():
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "RUN"),
                         help="a level, its DEF and the sign-off run folder that holds ir/NET.current.csv")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--summary", help="JSON file for the per-layer table, written once every level is read")
     args = parser.parse_args()
 
     failed = 0
+    summary = {}
     try:
         technology = read_technology(args.tech_lef)
         macros = read_macros(args.lef)
@@ -585,6 +626,7 @@ def main():
         except (OSError, Failure) as error:
             print("FAIL %s: %s" % (level, error))
             failed += 1
+            summary[level] = {"layers": [], "problems": [str(error)]}
             continue
         for problem in problems:
             print("FAIL %s" % problem)
@@ -595,21 +637,45 @@ def main():
         for layer in order:
             segments = sorted(results[layer], key=lambda item: -item[0])
             print("%s %s: worst %d of %d segments" % (level, layer, min(WORST_SHOWN, len(segments)), len(segments)))
-            for ratio, current, limit, where in segments[:WORST_SHOWN]:
+            for ratio, current, limit, where, area_limit in segments[:WORST_SHOWN]:
                 print("  %6.3f  %9.3f mA of %8.3f mA  %s" % (ratio, current * 1e3, limit * 1e3, where))
 
-        # Summary by layer
-        print("%s summary" % level)
-        print("  %-10s %9s %8s %6s" % ("layer", "segments", "worst", "over"))
+        # Worst segment or via of each layer against its limit
+        print("%s summary at %.2f times peak, limit %.0f%% of half the LEF value" % (level, PEAK_FACTOR, 100 * LIMIT_SHARE * 2))
+        print("  %-10s %-4s %9s %7s %10s %10s %5s  %s" %
+              ("layer", "kind", "segments", "worst", "current", "limit", "over", "place"))
+        table = []
         for layer in order:
-            ratios = [item[0] for item in results[layer]]
-            over = sum(1 for ratio in ratios if ratio > 1.0)
-            print("  %-10s %9d %8.3f %6d" % (layer, len(ratios), max(ratios), over))
+            worst = max(results[layer], key=lambda item: item[0])
+            over = sum(1 for item in results[layer] if item[0] > 1.0)
+            kind = "via" if technology[1][layer] == "CUT" else "wire"
+            print("  %-10s %-4s %9d %7.3f %7.4f mA %7.4f mA %5d  %s" %
+                  (layer, kind, len(results[layer]), worst[0], worst[1] * 1e3, worst[2] * 1e3, over, worst[3]))
+            row = {"layer": layer, "kind": kind, "segments": len(results[layer]), "ratio": worst[0],
+                   "current_ma": worst[1] * 1e3, "limit_ma": worst[2] * 1e3, "over": over, "place": worst[3]}
+
+            # The same via under the per-um2 reading of the cut layer's value
+            if kind == "via":
+                area_worst = max(results[layer], key=lambda item: item[1] / item[4])
+                row.update({"area_ratio": area_worst[1] / area_worst[4], "area_current_ma": area_worst[1] * 1e3,
+                            "area_limit_ma": area_worst[4] * 1e3, "area_place": area_worst[3]})
+            table.append(row)
             failed += over
+        vias = [row for row in table if row["kind"] == "via"]
+        if vias:
+            worst_via = max(vias, key=lambda row: row["area_ratio"])
+            print("%s worst via if the cut limit is read per um2: %s %.3f, %.4f mA of %.4f mA at %s" %
+                  (level, worst_via["layer"], worst_via["area_ratio"], worst_via["area_current_ma"],
+                   worst_via["area_limit_ma"], worst_via["area_place"]))
         if not results:
             print("FAIL %s: no segment checked" % level)
             failed += 1
+        summary[level] = {"layers": table, "problems": problems}
 
+    if args.summary:
+        with open(args.summary, "w") as target:
+            json.dump({"peak_factor": PEAK_FACTOR, "limit_share": LIMIT_SHARE, "failures": failed,
+                       "levels": summary}, target, indent=1)
     print("%s electromigration: %d failures" % ("PASS" if failed == 0 else "FAIL", failed))
     return 1 if failed else 0
 
