@@ -25,23 +25,52 @@ read_verilog $top_netlist
 read_verilog $::env(PARTITION_DIR)/final.v
 link_design -hier $level
 
+# Copy an extracted SPEF with this corner's capacitance. The kit's extraction rules hold a single
+# model, so the corners differ only in capacitance, spread as in sign-off timing.
+set capacitance_spread [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+file mkdir $build/flat_parasitics
+proc corner_spef {spef name} {
+  set target_name $::build/flat_parasitics/${name}_$::corner.spef
+  set source [open $spef]
+  set target [open $target_name w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      puts $target [format "*C_UNIT %g %s" [expr {$value * $::capacitance_spread}] $unit]
+      set scaled 1
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {!$scaled} {
+    error "no C_UNIT line in $spef"
+  }
+  return $target_name
+}
+
 # Read the parasitics: the top's own, then each partition copy's under its instance
 set ::clock_tree_built 1
 load_timing
 if {$top_spef ne ""} {
-  read_spef $top_spef
-  puts "flat: top parasitics from $top_spef"
+  read_spef [corner_spef $top_spef $level]
+  puts "flat: top parasitics from $top_spef at $capacitance_spread times its capacitance"
 } else {
   puts "flat: no top parasitics, the top's own nets are timed without extracted wires"
 }
 
 # The linker gives each copy after the first a module of its own, named after the instance
 set copies 0
-foreach module_inst [[ord::get_db_block] getModInsts] {
-  set module [[$module_inst getMaster] getName]
-  foreach partition $partitions {
+set copy_names {}
+foreach partition $partitions {
+  set partition_spef [corner_spef $::env(PARTITION_DIR)/final.spef $partition]
+  foreach module_inst [[ord::get_db_block] getModInsts] {
+    set module [[$module_inst getMaster] getName]
     if {$module eq $partition || [string match ${partition}_* $module]} {
-      read_spef -path [$module_inst getName] $::env(PARTITION_DIR)/final.spef
+      read_spef -path [$module_inst getName] $partition_spef
+      lappend copy_names [$module_inst getName]
       incr copies
     }
   }
@@ -65,6 +94,93 @@ foreach delay {max min} check {setup hold} {
   }
 }
 
+# Clock arrival at every register and SRAM clock pin, grouped by partition copy and the top's own.
+# The register list holds the SRAMs' clock pins too.
+set clock_file [file rootname $report_file]_clocks.txt
+set clock_report [open $clock_file w]
+puts $clock_report "# clock pin arrival_ns inverted group"
+set clock_figures {}
+
+# Find the registers that source a generated clock, such as the divider's, back through the
+# buffers of their own tree. The tree clocks them early on purpose, so they are reported apart
+# and left out of the leaves' skew.
+set source_registers {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    if {[catch {get_cells -of_objects $source} cell] || $cell eq ""} {
+      continue
+    }
+    for {set depth 0} {$depth < 20} {incr depth} {
+      if {[get_property $cell is_sequential]} {
+        lappend source_registers [get_full_name $cell]
+        break
+      }
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+    }
+  }
+}
+puts "flat: registers that source generated clocks: [lsort -unique $source_registers]"
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  set unreached 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    set inverted [expr {$fall < $rise}]
+    set arrival [expr {min($rise, $fall)}]
+    if {abs($arrival) > 1e6} {
+      incr unreached
+      continue
+    }
+    set group top
+    foreach copy $copy_names {
+      if {[string match $copy/* $pin_name]} {
+        set group $copy
+      }
+    }
+    if {[get_full_name [get_cells -of_objects $pin]] in $source_registers} {
+      set group clock_source
+    }
+    puts $clock_report [format "%s %s %.4f %d %s" $name $pin_name $arrival $inverted $group]
+    dict lappend arrivals $group $arrival
+    if {$group ne "clock_source"} {
+      dict lappend arrivals all $arrival
+    }
+  }
+  if {$unreached > 0} {
+    puts "flat: clock $name has no arrival at $unreached register clock pins"
+  }
+  lappend clock_figures [list $name unreached $unreached]
+  if {![dict exists $arrivals all]} {
+    puts "flat: clock $name reaches no register"
+    continue
+  }
+  foreach group [dict keys $arrivals] {
+    set values [dict get $arrivals $group]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    lappend clock_figures [list $name $group [llength $values] $earliest $latest]
+    puts [format "flat: clock %s %s %d pins, insertion %.3f to %.3f ns, skew %.3f ns" $name $group \
+      [llength $values] $earliest $latest [expr {$latest - $earliest}]]
+  }
+}
+close $clock_report
+puts "flat: wrote $clock_file"
+
 # Write the figures, one key and value a line
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -79,6 +195,17 @@ puts $report [format "hold_wns_ns %.4f" $hold_wns]
 puts $report [format "hold_tns_ns %.4f" $hold_tns]
 foreach {check pin} $worst_pins {
   puts $report "${check}_worst_pin $pin"
+}
+foreach figure $clock_figures {
+  lassign $figure name group count earliest latest
+  if {$group eq "unreached"} {
+    puts $report "clock_${name}_unreached_pins $count"
+    continue
+  }
+  puts $report "clock_${name}_${group}_pins $count"
+  puts $report [format "clock_%s_%s_insertion_min_ns %.4f" $name $group $earliest]
+  puts $report [format "clock_%s_%s_insertion_max_ns %.4f" $name $group $latest]
+  puts $report [format "clock_%s_%s_skew_ns %.4f" $name $group [expr {$latest - $earliest}]]
 }
 close $report
 puts "flat: wrote $report_file"
