@@ -405,14 +405,14 @@ $(BUILD)/$(TOP)/reports/flat_%.txt: $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/fina
 flat-timing: $(FLAT_RUNS)
 	$(PYTHON) scripts/check_flat_timing.py --pending signoff/pending --modes $(FLAT_MODES) --corners slow fast $(foreach report,$^,--report $(report))
 
-# The check must fail on a setup slack of -0.25 ns in mode func at the slow corner that no row names
+# The check must fail on a setup slack of -0.25 ns in mode func at the fast corner that no row names
 check-flat-timing-bad: $(FLAT_RUNS)
 	mkdir -p $(BUILD)/$(TOP)/flat_bad
 	cp $(FLAT_RUNS) $(BUILD)/$(TOP)/flat_bad/
-	$(PYTHON) tests/cases/flat_timing_unlisted.py --report $(BUILD)/$(TOP)/reports/flat_func_slow.txt \
-	  --output $(BUILD)/$(TOP)/flat_bad/flat_func_slow.txt
+	$(PYTHON) tests/cases/flat_timing_unlisted.py --report $(BUILD)/$(TOP)/reports/flat_func_fast.txt \
+	  --output $(BUILD)/$(TOP)/flat_bad/flat_func_fast.txt
 	@if $(PYTHON) scripts/check_flat_timing.py --pending signoff/pending \
 	  $(foreach run,$(FLAT_RUNS),--report $(BUILD)/$(TOP)/flat_bad/$(notdir $(run))) \
 	  > $(BUILD)/$(TOP)/flat_bad/check.log; then echo "check-flat-timing-bad: the check passed an unlisted slack"; exit 1; fi
-	grep "^FAIL flat-setup-func-slow:" $(BUILD)/$(TOP)/flat_bad/check.log
+	grep "^FAIL flat-setup-func-fast:" $(BUILD)/$(TOP)/flat_bad/check.log
 	@echo "check-flat-timing-bad: failed as it must"
