@@ -181,6 +181,18 @@ foreach clock [all_clocks] {
 close $clock_report
 puts "flat: wrote $clock_file"
 
+# Arrival of each forwarded clock at its output port
+set port_arrivals {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source direction] eq "output" && [llength [get_ports -quiet [get_full_name $source]]] == 1} {
+      set arrival [get_property $source arrival_max_rise]
+      lappend port_arrivals [list [get_full_name $source] $arrival]
+      puts [format "flat: forwarded clock %s at port %s %.3f ns" [get_name $clock] [get_full_name $source] $arrival]
+    }
+  }
+}
+
 # Write the figures, one key and value a line
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -195,6 +207,9 @@ puts $report [format "hold_wns_ns %.4f" $hold_wns]
 puts $report [format "hold_tns_ns %.4f" $hold_tns]
 foreach {check pin} $worst_pins {
   puts $report "${check}_worst_pin $pin"
+}
+foreach port $port_arrivals {
+  puts $report [format "port_%s_clock_arrival_ns %.4f" {*}$port]
 }
 foreach figure $clock_figures {
   lassign $figure name group count earliest latest
