@@ -31,7 +31,7 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all signoff handoff check-handoff-bad synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff handoff check-handoff-bad bist-netlist reports synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -207,6 +207,37 @@ check-handoff-bad:
 	  echo "check-handoff-bad: the check passed a wrong SPEF"; exit 1; fi
 	grep "^FAIL .*_fast.spef" $(BUILD)/handoff_bad/check.log
 	@echo "check-handoff-bad: failed as it must"
+
+# March test of all 16 SRAMs through the TAP at 160 MHz on the routed netlists of both levels
+BIST_WORK  = $(SIM_WORK)/tap_bist
+BIST_FILES = $(SIM_LIBRARIES) $(abspath $(BUILD)/$(TOP)/final.v $(PARTITION_DIR)/final.v) \
+  $(abspath rtl/osc_pkg.sv $(sort $(wildcard model/*.sv)) tb/osc_bench_pkg.sv tb/pointsman_osc_tb.sv)
+bist-netlist:
+	mkdir -p $(BIST_WORK)
+	printf '%s\n' $(BIST_FILES) > $(BIST_WORK)/tap_bist.f
+	cd $(BIST_WORK) && $(call sim_netlist,tap_bist.f,pointsman_osc_tb) +test=tap_bist +seed=9 +period_ns=6.25 \
+	  > tap_bist.log 2>&1 || (tail -20 tap_bist.log; exit 1)
+	grep "tap_bist\|^BENCH" $(BIST_WORK)/tap_bist.log
+	grep -q "^BENCH PASS" $(BIST_WORK)/tap_bist.log
+
+# Tables of the release reports in runs/, from the build folder and the sign-off outputs. A
+# design miss is written into its table, and a missing or unread input stops the script.
+REPORTS        = $(BUILD)/reports
+PARTITION_LAYOUT ?= run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6
+TOP_LAYOUT       ?= run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3
+BIST_FAULT_LOG ?= $(SIM_WORK)/tap_bist_fault/tap_bist.log
+reports:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/em.json
+	-$(EM_CHECK) $(foreach level,$(PARTITION) $(TOP),--level $(level) $(BUILD)/$(level)/final.def $(SIGNOFF_OUT)/$(level)) \
+	  --summary $(REPORTS)/em.json > $(REPORTS)/em.log 2>&1
+	-$(MAKE) LEVEL=$(PARTITION) scan-shift > $(REPORTS)/scan_$(PARTITION).log 2>&1
+	-$(MAKE) LEVEL=$(TOP) scan-shift > $(REPORTS)/scan_$(TOP).log 2>&1
+	-$(MAKE) bist-netlist > $(REPORTS)/bist.log 2>&1
+	$(PYTHON) scripts/reports.py --build $(BUILD) --signoff $(SIGNOFF_OUT) \
+	  --level $(PARTITION) "$(PARTITION_LAYOUT)" --level $(TOP) "$(TOP_LAYOUT)" --em $(REPORTS)/em.json \
+	  --scan $(PARTITION) $(REPORTS)/scan_$(PARTITION).log --scan $(TOP) $(REPORTS)/scan_$(TOP).log \
+	  --bist $(BIST_WORK)/tap_bist.log --bist-fault $(BIST_FAULT_LOG)
 
 # Floorplan and scan check
 PYTHON     ?= python3

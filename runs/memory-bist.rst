@@ -1,0 +1,53 @@
+Memory BIST on the final netlists
+=================================
+
+The testbench's ``tap_bist`` test starts the March C- test through the TAP in the middle of a
+frame, waits for it to end and reads the status back through the TAP. The status holds busy and
+done in bits 1 and 0 and the 16 SRAMs' fail flags in bits 17 to 2. The test passes when done is
+set, every fail flag is clear, no port moved data during the test and traffic resumes after it.
+The core clock runs at 6.25 ns (160 MHz).
+
+``make bist-netlist`` runs it on the final routed netlists of both levels together, in four
+states from X with the kit's cell and SRAM models and no specify blocks. The sign-off gate-level
+runs are listed too. Each of them takes one level's routed netlist and the other level's RTL,
+and starts from all ones and from three random states. The SRAM models are the kit's functional
+models, so the March test checks the BIST logic and its connections, not the memories'
+timing. ``make reports`` writes the tables below.
+
+.. table bist-runs
+
+====================================  ===========  ===========  ===========  ========================  ======  ======
+Netlists                              Start state  Clock (MHz)  BIST cycles  Status                    Errors  Result
+====================================  ===========  ===========  ===========  ========================  ======  ======
+routed, both levels                   X            160          5440         done, 0 of 16 fail flags  0       pass
+routed osc_degree, RTL top            ones         160          5440         done, 0 of 16 fail flags  0       pass
+routed osc_degree, RTL top            seed1        160          5440         done, 0 of 16 fail flags  0       pass
+routed osc_degree, RTL top            seed2        160          5440         done, 0 of 16 fail flags  0       pass
+routed osc_degree, RTL top            seed3        160          5440         done, 0 of 16 fail flags  0       pass
+routed pointsman_osc, RTL partitions  ones         160          5440         done, 0 of 16 fail flags  0       pass
+routed pointsman_osc, RTL partitions  seed1        160          5440         done, 0 of 16 fail flags  0       pass
+routed pointsman_osc, RTL partitions  seed2        160          5440         done, 0 of 16 fail flags  0       pass
+routed pointsman_osc, RTL partitions  seed3        160          5440         done, 0 of 16 fail flags  0       pass
+====================================  ===========  ===========  ===========  ========================  ======  ======
+
+.. end of table
+
+From the run on both routed netlists::
+
+    [cycle 6523] tap_bist: BIST started mid-frame
+    [cycle 12099] tap_bist: BIST finished after about 5440 cycles, status 00002
+    bench: tap_bist finished at cycle 16095 with 0 errors
+    BENCH PASS
+
+Forced fault
+------------
+
+The same test with a fault forced into one SRAM's model must end with that SRAM's fail flag
+set and the others clear. Its log goes to ``BIST_FAULT_LOG`` (by default
+``$(SIM_WORK)/tap_bist_fault/tap_bist.log``).
+
+.. table bist-fault
+
+Not run yet.
+
+.. end of table
