@@ -821,6 +821,19 @@ Electromigration is checked on every supply wire and via against 70% of half the
 LEF DC limit, at 1.25 times the peak currents, over both levels, with the
 partitions' TopMetal1 straps included.
 
+A routing layer's limit is per um of width. The technology LEF gives each cut
+layer's limit as ``DCCURRENTDENSITY AVERAGE`` (0.4 for Via1 to Via4, 1.4 for
+TopVia1 and 10 for TopVia2), which LEF defines per um2 of cut. The SG13G2
+process specification (section 2.15, Maximum Current Densities) lists the same
+numbers in mA per via, for 11 years at 105 C, and the LEF copies them. The
+check therefore reads a cut layer's value per cut and shares a via's cuts among
+the solver's segments that meet it. The halving covers the product's 20 years
+at 125 C. Read per um2, a Via1 cut of 0.19 um by 0.19 um would be allowed
+0.014 mA before the margins, and the worst via at 1.25 times peak would be a
+four-cut Via1 stack in the top's north-east corner at 12.9 times its limit
+(0.26 mA against 0.020 mA, runs pointsman_osc-signoff-3 and
+osc_degree-signoff-6). Under the per-cut reading the same via is at 0.47.
+
 Peak power is the bench's workload. All degrees run at line rate both ways and
 every channel carries back-to-back 64-byte all-ones frames. The calendars give
 the payload channels every payload word, each degree's payload channels are
