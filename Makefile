@@ -31,7 +31,7 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all signoff handoff check-handoff-bad bist-netlist reports synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff handoff check-handoff-bad check-flat-clock-bad bist-netlist reports synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -219,6 +219,20 @@ bist-netlist:
 	  > tap_bist.log 2>&1 || (tail -20 tap_bist.log; exit 1)
 	grep "tap_bist\|^BENCH" $(BIST_WORK)/tap_bist.log
 	grep -q "^BENCH PASS" $(BIST_WORK)/tap_bist.log
+
+# The flat check must fail on port registers of clk spread 0.6 ns from their mean in func at the
+# slow corner (make flat-timing first)
+check-flat-clock-bad:
+	rm -rf $(BUILD)/$(TOP)/flat_clock_bad
+	mkdir -p $(BUILD)/$(TOP)/flat_clock_bad
+	cp $(foreach mode,func scan mbist,$(foreach corner,slow fast,$(BUILD)/$(TOP)/reports/flat_$(mode)_$(corner).txt)) \
+	  $(BUILD)/$(TOP)/flat_clock_bad/
+	sed -i 's/^clock_clk_port_spread_ns .*/clock_clk_port_spread_ns 0.6000/' $(BUILD)/$(TOP)/flat_clock_bad/flat_func_slow.txt
+	@if $(PYTHON) scripts/check_flat_timing.py --pending signoff/pending \
+	  $(foreach mode,func scan mbist,$(foreach corner,slow fast,--report $(BUILD)/$(TOP)/flat_clock_bad/flat_$(mode)_$(corner).txt)) \
+	  > $(BUILD)/$(TOP)/flat_clock_bad/check.log; then echo "check-flat-clock-bad: the check passed a wide spread"; exit 1; fi
+	grep "^FAIL flat func slow clock clk:" $(BUILD)/$(TOP)/flat_clock_bad/check.log
+	@echo "check-flat-clock-bad: failed as it must"
 
 # Tables of the release reports in runs/, from the build folder and the sign-off outputs. A
 # design miss is written into its table, and a missing or unread input stops the script.

@@ -100,6 +100,7 @@ set clock_file [file rootname $report_file]_clocks.txt
 set clock_report [open $clock_file w]
 puts $clock_report "# clock pin arrival_ns inverted group"
 set clock_figures {}
+set cell_arrivals {}
 
 # Find the registers that source a generated clock, such as the divider's, back through the
 # buffers of their own tree. The tree clocks them early on purpose, so they are reported apart
@@ -156,6 +157,7 @@ foreach clock [all_clocks] {
       set group clock_source
     }
     puts $clock_report [format "%s %s %.4f %d %s" $name $pin_name $arrival $inverted $group]
+    dict set cell_arrivals [get_full_name [get_cells -of_objects $pin]] [list $name $arrival]
     dict lappend arrivals $group $arrival
     if {$group ne "clock_source"} {
       dict lappend arrivals all $arrival
@@ -180,6 +182,48 @@ foreach clock [all_clocks] {
 }
 close $clock_report
 puts "flat: wrote $clock_file"
+
+# Registers on port paths: those whose data pins an input reaches, and those whose clock pins start
+# a path to an output. The resets, test pins and scan inputs reach only reset, select and scan pins,
+# and the divider's register reaches the forwarded clock's pin as a clock.
+set port_cells {}
+foreach port [all_inputs] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set lib_pin [get_property $pin lib_pin_name]
+    if {$lib_pin eq "D" || [string match A_DIN* $lib_pin] || [string match A_ADDR* $lib_pin]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1 &&
+        [get_full_name $cell] ni $source_registers} {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+}
+set port_figures {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set values {}
+  foreach cell [dict keys $port_cells] {
+    if {[dict exists $cell_arrivals $cell] && [lindex [dict get $cell_arrivals $cell] 0] eq $name} {
+      lappend values [lindex [dict get $cell_arrivals $cell] 1]
+    }
+  }
+  if {$values eq ""} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set spread 0.0
+  foreach value $values {
+    set spread [expr {max($spread, abs($value - $mean))}]
+  }
+  lappend port_figures [list $name [llength $values] $mean $spread [get_property $clock period]]
+  puts [format "flat: clock %s %d port registers, mean arrival %.3f ns, farthest %.3f ns from it" \
+    $name [llength $values] $mean $spread]
+}
 
 # Arrival of each forwarded clock at its output port
 set port_arrivals {}
@@ -207,6 +251,13 @@ puts $report [format "hold_wns_ns %.4f" $hold_wns]
 puts $report [format "hold_tns_ns %.4f" $hold_tns]
 foreach {check pin} $worst_pins {
   puts $report "${check}_worst_pin $pin"
+}
+foreach figure $port_figures {
+  lassign $figure name count mean spread period
+  puts $report "clock_${name}_port_registers $count"
+  puts $report [format "clock_%s_period_ns %.4f" $name $period]
+  puts $report [format "clock_%s_port_mean_ns %.4f" $name $mean]
+  puts $report [format "clock_%s_port_spread_ns %.4f" $name $spread]
 }
 foreach port $port_arrivals {
   puts $report [format "port_%s_clock_arrival_ns %.4f" {*}$port]

@@ -7,6 +7,12 @@ import sys
 
 FIGURES = ["setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"]
 
+# Registers on port paths keep within 3% of the period or 0.5 ns of their clock's mean arrival,
+# whichever is larger, as sign-off holds them in a level with macros. Flat timing holds the
+# partitions' port registers to it too, which sign-off of the top sees only through the views.
+PORT_SPREAD_SHARE = 0.03
+PORT_SPREAD_NS = 0.5
+
 
 def read_report(path):
     figures = {}
@@ -87,6 +93,24 @@ def main():
             parasitics = figures.get("top_parasitics", "none")
             verdict(parasitics != "none" or args.without_top_parasitics,
                     "flat %s %s: top parasitics %s" % (mode, corner, parasitics))
+
+            # Clock arrival at the port registers of every clock, across the hierarchy
+            clocks = sorted(key[len("clock_"):-len("_port_registers")] for key in figures
+                            if key.startswith("clock_") and key.endswith("_port_registers"))
+            verdict(bool(clocks), "flat %s %s: port registers reported for %s" %
+                    (mode, corner, " ".join(clocks) if clocks else "no clock"))
+            for clock in clocks:
+                try:
+                    spread = float(figures["clock_%s_port_spread_ns" % clock])
+                    period = float(figures["clock_%s_period_ns" % clock])
+                    mean = float(figures["clock_%s_port_mean_ns" % clock])
+                    count = int(figures["clock_%s_port_registers" % clock])
+                except (KeyError, ValueError) as error:
+                    verdict(False, "flat %s %s clock %s: unread figure %s" % (mode, corner, clock, error))
+                    continue
+                limit = max(PORT_SPREAD_SHARE * period, PORT_SPREAD_NS)
+                verdict(spread <= limit, "flat %s %s clock %s: %d port registers within %.3f ns of their mean "
+                        "arrival %.3f ns (at most %.3f)" % (mode, corner, clock, count, spread, mean, limit))
 
             # Negative slack only where the pending list names it
             for check in ("setup", "hold"):
