@@ -219,7 +219,7 @@ block's Liberty view, which holds it.
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - ``clk``, mean at the top's registers
+   * - ``clk``, mean at the registers, the port budgets' reference
      - 3.10
      - 1.98
      - 1.34
@@ -227,7 +227,7 @@ block's Liberty view, which holds it.
      - 2.77 to 3.33
      - not run
      - 1.09 to 1.29
-   * - ``clk_axi``, mean at its registers
+   * - ``clk_axi``, mean at its registers, the same reference
      - 3.13
      - 2.01
      - 1.37

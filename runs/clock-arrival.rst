@@ -13,8 +13,14 @@ The divider's register sources ``clk_axi`` and is clocked 1.3 ns ahead of the ea
 slow corner. It is
 reported as the clock source and left out of the skew in func and mbist. In scan mode it is an
 ordinary ``clk`` register and stays in, so the scan mode's skew includes it. No limit of the
-specification applies to these figures, so they are reported and not checked. The port skew
-limit, which binds registers on port paths, is checked by sign-off.
+specification applies to these figures, so they are reported and not checked.
+
+The one limit on clock arrival is sign-off's port skew: registers on port paths must arrive
+within 3% of the period or 0.5 ns, whichever is larger, of their clock's mean. Sign-off of the
+top sees the partitions only through their views, so flat timing applies the same limit to the
+port registers of both levels, the partitions' degree port registers included, and
+``make flat-timing`` fails where one is farther. ``make check-flat-clock-bad`` shows it failing
+on a spread of 0.6 ns.
 
 .. table clock-arrival
 
@@ -82,5 +88,33 @@ mbist  fast    clk_axi  top           157     1.240          1.253        0.013
 mbist  fast    tck      all           104     0.495          0.519        0.024
 mbist  fast    tck      top           104     0.495          0.519        0.024
 =====  ======  =======  ============  ======  =============  ===========  =========
+
+.. end of table
+
+Port registers
+--------------
+
+.. table clock-ports
+
+=====  ======  =======  ==============  =========  =============  ==========
+Mode   Corner  Clock    Port registers  Mean (ns)  Farthest (ns)  Limit (ns)
+=====  ======  =======  ==============  =========  =============  ==========
+func   slow    clk_axi  106             3.188      0.026          0.500
+func   slow    clk      435             3.116      0.164          0.500
+func   slow    tck      10              1.249      0.039          1.500
+func   fast    clk_axi  106             1.250      0.011          0.500
+func   fast    clk      435             1.231      0.051          0.500
+func   fast    tck      10              0.516      0.021          1.500
+scan   slow    clk      570             3.119      0.176          1.500
+scan   slow    tck      10              1.249      0.039          1.500
+scan   fast    clk      570             1.230      0.052          1.500
+scan   fast    tck      10              0.516      0.021          1.500
+mbist  slow    clk_axi  106             3.188      0.026          0.500
+mbist  slow    clk      435             3.116      0.164          0.500
+mbist  slow    tck      10              1.249      0.039          1.500
+mbist  fast    clk_axi  106             1.250      0.011          0.500
+mbist  fast    clk      435             1.231      0.051          0.500
+mbist  fast    tck      10              0.516      0.021          1.500
+=====  ======  =======  ==============  =========  =============  ==========
 
 .. end of table

@@ -285,8 +285,24 @@ def clock_tables(build, top, modes, corners):
                              "%.3f" % float(figures[stem + "_skew_ns"])])
                 if int(figures.get("clock_%s_unreached_pins" % clock, "0")):
                     raise Missing("%s: clock %s leaves register clock pins without an arrival" % (path, clock))
+    port_rows = []
+    for mode in modes:
+        for corner in corners:
+            path = os.path.join(build, top, "reports", "flat_%s_%s.txt" % (mode, corner))
+            figures = dict(line.split() for line in read(path).splitlines() if line.strip())
+            for key in sorted(figures):
+                if key.startswith("clock_") and key.endswith("_port_registers"):
+                    stem = key[:-len("_registers")]
+                    clock = key[len("clock_"):-len("_port_registers")]
+                    period = float(figures["clock_%s_period_ns" % clock])
+                    port_rows.append([mode, corner, clock, figures[key], "%.3f" % float(figures[stem + "_mean_ns"]),
+                                      "%.3f" % float(figures[stem + "_spread_ns"]), "%.3f" % max(0.03 * period, 0.5)])
+    if not port_rows:
+        raise Missing("no port register figures in the flat reports")
     return {"clock-arrival": table(["Mode", "Corner", "Clock", "Registers", "Pins", "Earliest (ns)", "Latest (ns)",
-                                    "Skew (ns)"], rows)}
+                                    "Skew (ns)"], rows),
+            "clock-ports": table(["Mode", "Corner", "Clock", "Port registers", "Mean (ns)", "Farthest (ns)",
+                                  "Limit (ns)"], port_rows)}
 
 
 # Report files
