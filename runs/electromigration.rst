@@ -101,6 +101,8 @@ Output of the check on the top::
        1.451    113.725 mA of   78.400 mA  VDD 1394.320 1095.000 to 1394.320 1105.000, 14.00 um wide
        1.424    111.650 mA of   78.400 mA  VDD 464.560 1095.000 to 464.560 1105.000, 14.00 um wide
     pointsman_osc worst via if the cut limit is read per um2: Via1 12.886, 0.2605 mA of 0.0202 mA
+      at VDD 4295.710 1462.860 to 4295.760 1462.860, 4.0 cuts of 0.0361 um2
+    FAIL electromigration: 52 failures
 
 Misses
 ------
