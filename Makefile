@@ -31,7 +31,7 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all signoff handoff synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff handoff check-handoff-bad check-flat-clock-bad bist-netlist reports synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -241,24 +241,87 @@ $(OUT)/$(LEVEL).lef: $(STAMPS)/abstract.sum
 	$(call record_output,$@)
 
 inputs_timing_view := $(OUT)/final.odb $(OUT)/final.spef flow/timing_view.tcl $(LAYOUT_INPUTS)
-$(OUT)/$(LEVEL)_%.lib: $(STAMPS)/timing_view.sum
+$(OUT)/$(LEVEL)_%.lib $(OUT)/$(LEVEL)_%.spef: $(STAMPS)/timing_view.sum
 	CORNER=$* $(call layout,flow/timing_view.tcl,$(OUT)/logs/7_view_$*.log)
+	grep "^view:" $(OUT)/logs/7_view_$*.log
 
-# Hand-off views of a finished level: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
-HANDOFF_MODES := func scan mbist
-HANDOFF       := $(BUILD)/handoff/$(LEVEL)
+# Hand-off views of a finished level: GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func scan mbist
+HANDOFF         := $(BUILD)/handoff/$(LEVEL)
 inputs_write_sdc := $(OUT)/final.odb flow/write_sdc.tcl $(LAYOUT_INPUTS)
 $(OUT)/$(LEVEL)_%.sdc: $(STAMPS)/write_sdc.sum
 	SIGNOFF_MODE=$* $(call layout,flow/write_sdc.tcl,$(OUT)/logs/8_sdc_$*.log)
+	grep "^sdc:" $(OUT)/logs/8_sdc_$*.log
 
-handoff: $(OUT)/final.gds views $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
+HANDOFF_FILES := $(OUT)/final.gds $(OUT)/final.v $(OUT)/$(LEVEL).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib $(OUT)/$(LEVEL)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
+
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(OUT)/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(OUT)/final.v $(HANDOFF)/$(LEVEL).v
-	cp $(OUT)/final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(OUT)/$(LEVEL).lef $(foreach corner,slow typ fast,$(OUT)/$(LEVEL)_$(corner).lib) $(HANDOFF)/
-	cp $(foreach mode,$(HANDOFF_MODES),$(OUT)/$(LEVEL)_$(mode).sdc) $(HANDOFF)/
-	ls $(HANDOFF)
+	cp $(filter-out $(OUT)/final.%,$(HANDOFF_FILES)) $(HANDOFF)/
+	$(PYTHON) scripts/check_handoff.py --level $(LEVEL) --folder $(HANDOFF) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# The check must fail on a hand-off folder whose fast SPEF is the slow one
+check-handoff-bad:
+	rm -rf $(BUILD)/handoff_bad
+	cp -r $(HANDOFF) $(BUILD)/handoff_bad
+	cp $(HANDOFF)/$(LEVEL)_slow.spef $(BUILD)/handoff_bad/$(LEVEL)_fast.spef
+	@if $(PYTHON) scripts/check_handoff.py --level $(LEVEL) --folder $(BUILD)/handoff_bad \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) > $(BUILD)/handoff_bad/check.log; then \
+	  echo "check-handoff-bad: the check passed a wrong SPEF"; exit 1; fi
+	grep "^FAIL .*_fast.spef" $(BUILD)/handoff_bad/check.log
+	@echo "check-handoff-bad: failed as it must"
+
+# March test of all 16 SRAMs through the TAP at 160 MHz on the routed netlists of both levels
+BIST_WORK  = $(SIM_WORK)/tap_bist
+BIST_FILES = $(SIM_LIBRARIES) $(abspath $(BUILD)/$(TOP)/final.v $(PARTITION_DIR)/final.v) \
+  $(abspath rtl/osc_pkg.sv $(sort $(wildcard model/*.sv)) tb/osc_bench_pkg.sv tb/pointsman_osc_tb.sv)
+bist-netlist:
+	mkdir -p $(BIST_WORK)
+	printf '%s\n' $(BIST_FILES) > $(BIST_WORK)/tap_bist.f
+	cd $(BIST_WORK) && $(call sim_netlist,tap_bist.f,pointsman_osc_tb) +test=tap_bist +seed=9 +period_ns=6.25 \
+	  > tap_bist.log 2>&1 || (tail -20 tap_bist.log; exit 1)
+	grep "tap_bist\|^BENCH" $(BIST_WORK)/tap_bist.log
+	grep -q "^BENCH PASS" $(BIST_WORK)/tap_bist.log
+
+# The flat check must fail on port registers of clk spread 0.6 ns from their mean in func at the
+# slow corner (make flat-timing first)
+check-flat-clock-bad:
+	rm -rf $(BUILD)/$(TOP)/flat_clock_bad
+	mkdir -p $(BUILD)/$(TOP)/flat_clock_bad
+	cp $(foreach mode,func scan mbist,$(foreach corner,slow fast,$(BUILD)/$(TOP)/reports/flat_$(mode)_$(corner).txt)) \
+	  $(BUILD)/$(TOP)/flat_clock_bad/
+	sed -i 's/^clock_clk_port_spread_ns .*/clock_clk_port_spread_ns 0.6000/' $(BUILD)/$(TOP)/flat_clock_bad/flat_func_slow.txt
+	@if $(PYTHON) scripts/check_flat_timing.py --pending signoff/pending \
+	  $(foreach mode,func scan mbist,$(foreach corner,slow fast,--report $(BUILD)/$(TOP)/flat_clock_bad/flat_$(mode)_$(corner).txt)) \
+	  > $(BUILD)/$(TOP)/flat_clock_bad/check.log; then echo "check-flat-clock-bad: the check passed a wide spread"; exit 1; fi
+	grep "^FAIL flat func slow clock clk:" $(BUILD)/$(TOP)/flat_clock_bad/check.log
+	@echo "check-flat-clock-bad: failed as it must"
+
+# Tables of the release reports in runs/, from the build folder and the sign-off outputs. A
+# design miss is written into its table, and a missing or unread input stops the script.
+REPORTS        = $(BUILD)/reports
+PARTITION_LAYOUT ?= run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6
+TOP_LAYOUT       ?= run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3
+BIST_FAULT_LOG ?= $(SIM_WORK)/tap_bist_fault/tap_bist.log
+reports:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/em.json
+	-$(EM_CHECK) $(foreach level,$(PARTITION) $(TOP),--level $(level) $(BUILD)/$(level)/final.def $(SIGNOFF_OUT)/$(level)) \
+	  --summary $(REPORTS)/em.json > $(REPORTS)/em.log 2>&1
+	-$(MAKE) LEVEL=$(PARTITION) scan-shift > $(REPORTS)/scan_$(PARTITION).log 2>&1
+	-$(MAKE) LEVEL=$(TOP) scan-shift > $(REPORTS)/scan_$(TOP).log 2>&1
+	-$(MAKE) bist-netlist > $(REPORTS)/bist.log 2>&1
+	$(PYTHON) scripts/reports.py --build $(BUILD) --signoff $(SIGNOFF_OUT) \
+	  --level $(PARTITION) "$(PARTITION_LAYOUT)" --level $(TOP) "$(TOP_LAYOUT)" --em $(REPORTS)/em.json \
+	  --scan $(PARTITION) $(REPORTS)/scan_$(PARTITION).log --scan $(TOP) $(REPORTS)/scan_$(TOP).log \
+	  --bist $(BIST_WORK)/tap_bist.log --bist-fault $(BIST_FAULT_LOG)
 
 # Floorplan and scan check
 PYTHON     ?= python3
@@ -463,16 +526,16 @@ $(BUILD)/$(TOP)/reports/flat_%.txt: $(BUILD)/$(TOP)/stamps/flat_timing.sum
 flat-timing: $(FLAT_RUNS)
 	$(PYTHON) scripts/check_flat_timing.py --pending signoff/pending --modes $(FLAT_MODES) --corners slow fast $(foreach report,$^,--report $(report))
 
-# The check must fail on a setup slack of -0.25 ns in mode func at the slow corner that no row names
+# The check must fail on a setup slack of -0.25 ns in mode func at the fast corner that no row names
 check-flat-timing-bad: $(FLAT_RUNS)
 	mkdir -p $(BUILD)/$(TOP)/flat_bad
 	cp $(FLAT_RUNS) $(BUILD)/$(TOP)/flat_bad/
-	$(PYTHON) tests/cases/flat_timing_unlisted.py --report $(BUILD)/$(TOP)/reports/flat_func_slow.txt \
-	  --output $(BUILD)/$(TOP)/flat_bad/flat_func_slow.txt
+	$(PYTHON) tests/cases/flat_timing_unlisted.py --report $(BUILD)/$(TOP)/reports/flat_func_fast.txt \
+	  --output $(BUILD)/$(TOP)/flat_bad/flat_func_fast.txt
 	@if $(PYTHON) scripts/check_flat_timing.py --pending signoff/pending \
 	  $(foreach run,$(FLAT_RUNS),--report $(BUILD)/$(TOP)/flat_bad/$(notdir $(run))) \
 	  > $(BUILD)/$(TOP)/flat_bad/check.log; then echo "check-flat-timing-bad: the check passed an unlisted slack"; exit 1; fi
-	grep "^FAIL flat-setup-func-slow:" $(BUILD)/$(TOP)/flat_bad/check.log
+	grep "^FAIL flat-setup-func-fast:" $(BUILD)/$(TOP)/flat_bad/check.log
 	@echo "check-flat-timing-bad: failed as it must"
 
 # Stamps of the level's stages, from the inputs and variables that each stage lists above
