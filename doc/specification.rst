@@ -588,6 +588,15 @@ document lists what each port shows in reset.
        reaches the core through a two-stage synchronizer within three ``clk``
        cycles (19 ns), well inside the 100 ns of the pulse.
 
+The release latencies are fixed, counted in rising ``clk`` edges from the first
+edge that samples the pin high. After ``rst_n`` rises, every degree raises
+``tx_valid`` at the 13th edge and ``host_in_tready`` rises at the 11th. After
+``rst_axi_n`` rises, the AXI4-Lite ready signals rise at the 8th edge (the
+fourth ``clk_axi`` edge). The TAP leaves Test-Logic-Reset at the first ``tck``
+edge after ``trst_n`` rises. These figures follow from the register chains
+above. They are stated so that the four degrees start transmitting in the same
+cycle after every core reset and each chain can be checked to the cycle.
+
 After ``rst_axi_n`` rises, an AXI4-Lite master may start an access at the first
 ``clk_axi`` edge. The slave raises its ready signals once its domain has left
 reset, and a master that holds its valid signals, as the protocol requires, is
