@@ -20,12 +20,16 @@ sdc = ["constraints/osc_degree.sdc"]
 name = "mbist"
 sdc = ["constraints/osc_degree.sdc"]
 
+# The SRAM models wrap the kit's behavioural core, check the datasheet's enable rule around
+# A_BIST_EN and take the bench's stuck-at faults for the memory BIST fault report.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # The bench runs the whole block, whose switch holds the 256x64 SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Port budgets, derived from the top's in the constraints guide. The line words reach the top's
 # pins through its port buffers, scan data crosses from the previous partition's lockup latch,

@@ -24,11 +24,15 @@ name = "mbist"
 sdc = ["constraints/pointsman_osc.sdc"]
 
 # memories and the hardened partition
+# The SRAM models wrap the kit's behavioural core, check the datasheet's enable rule around
+# A_BIST_EN and take the bench's stuck-at faults for the memory BIST fault report.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "osc_degree"
