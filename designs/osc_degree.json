@@ -76,7 +76,8 @@
       "+test=regs +seed=8",
       "+test=tap_bist +seed=9",
       "+test=dcc +seed=10",
-      "+test=flood +seed=11"
+      "+test=flood +seed=11",
+      "+test=dcc_long +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,6 +70,8 @@ package line_model_pkg;
     byte unsigned b1_last = 0;
     byte unsigned b2_sum[STS1];
     byte unsigned b2_last[STS1];
+    // sent in row 2 beside D1 to D3, where receive takes nothing
+    byte unsigned row2_other = 8'h00;
     bit           mark_next = 0;
     bit           mark_frame = 0;
     byte unsigned b1_flip = 0;
@@ -121,6 +123,7 @@ package line_model_pkg;
         b2_flip[col] = 0;
         return value;
       end
+      if (row == 2) return row2_other;
       return fixed_overhead(row, col);
     endfunction
 

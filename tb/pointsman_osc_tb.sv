@@ -974,6 +974,7 @@ module pointsman_osc_tb;
       ltx[d].offset = offsets[d];
     end
     reset_all();
+    sram_model_pkg::rules_on = 1;
     for (int d = 0; d < DEGREES; d++) line_on[d] = 1;
     check_tx_start("the first reset");
     note($sformatf("reset done, line bit offsets %0d %0d %0d %0d", offsets[0], offsets[1], offsets[2], offsets[3]));
@@ -1982,6 +1983,8 @@ module pointsman_osc_tb;
     if (host_in_ready_while_reset > 0) fail($sformatf("host_in_tready high in %0d cycles of core reset", host_in_ready_while_reset));
     note($sformatf("clk_axi_out shortest high %0.3f ns, low %0.3f ns", axi_min_high, axi_min_low));
     if (axi_min_high < period_ns * 0.99 || axi_min_low < period_ns * 0.99) fail("runt pulse on clk_axi_out");
+
+    reset_release_latency();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2298,6 +2301,8 @@ module pointsman_osc_tb;
     drain(8000, cycle);
     check_delivery(cycle, "after a TAP reset mid-test");
     check_drained("after a TAP reset mid-test");
+
+    bist_fault_report();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2567,6 +2572,262 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // reset release: each reset alone at its minimum length, and the cycle in which its ports work again
+  localparam int CORE_RELEASE_TX_CYCLES = 13;
+  localparam int CORE_RELEASE_HOST_CYCLES = 11;
+  localparam int AXI_RELEASE_CYCLES = 8;
+
+  task automatic reset_release_latency();
+    longint tx_first[DEGREES];
+    longint host_first;
+    longint axi_first;
+    longint waited;
+    logic [63:0] id;
+    bit unused;
+
+    // core reset alone: every degree transmits, and the host input takes beats, a fixed time after release
+    note("release latency of rst_n");
+    drain(4000, cycle);
+    pulse_reset(1, 0, 0);
+    restart_models();
+    for (int d = 0; d < DEGREES; d++) tx_first[d] = -1;
+    host_first = -1;
+    waited = 0;
+    while (waited < 200 && (host_first < 0 || tx_first[0] < 0 || tx_first[1] < 0 || tx_first[2] < 0 || tx_first[3] < 0)) begin
+      cycles(1);
+      waited++;
+      for (int d = 0; d < DEGREES; d++) if (tx_first[d] < 0 && tx_valid[d] === 1'b1) tx_first[d] = waited;
+      if (host_first < 0 && host_in_tready === 1'b1) host_first = waited;
+    end
+    note($sformatf("tx_valid rises %0d %0d %0d %0d cycles and host_in_tready %0d cycles after rst_n", tx_first[0],
+                   tx_first[1], tx_first[2], tx_first[3], host_first));
+    for (int d = 0; d < DEGREES; d++) begin
+      if (tx_first[d] != CORE_RELEASE_TX_CYCLES) begin
+        fail($sformatf("degree %0d tx_valid rises %0d cycles after rst_n, the specification gives %0d", d + 1, tx_first[d],
+                       CORE_RELEASE_TX_CYCLES));
+      end
+    end
+    if (host_first != CORE_RELEASE_HOST_CYCLES) begin
+      fail($sformatf("host_in_tready rises %0d cycles after rst_n, the specification gives %0d", host_first,
+                     CORE_RELEASE_HOST_CYCLES));
+    end
+    access_after_reset("the release of rst_n");
+
+    // AXI reset alone: the slave's ready signals rise a fixed time after release
+    note("release latency of rst_axi_n");
+    pulse_reset(0, 1, 0);
+    axi_first = -1;
+    waited = 0;
+    while (waited < 200 && axi_first < 0) begin
+      cycles(1);
+      waited++;
+      if (axil_awready === 1'b1 && axil_wready === 1'b1 && axil_arready === 1'b1) axi_first = waited;
+    end
+    note($sformatf("AXI4-Lite ready signals rise %0d cycles after rst_axi_n", axi_first));
+    if (axi_first != AXI_RELEASE_CYCLES) begin
+      fail($sformatf("AXI4-Lite ready signals rise %0d cycles after rst_axi_n, the specification gives %0d", axi_first,
+                     AXI_RELEASE_CYCLES));
+    end
+    access_after_reset("the release of rst_axi_n");
+
+    // TAP reset alone: the first tck edge after release leaves Test-Logic-Reset with IDCODE selected
+    note("release of trst_n");
+    @(negedge tck);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_step(0, 0, unused);
+    tap_shift(0, 64'h0, 32, id);
+    if (id[31:0] !== 32'h005C_0001) fail($sformatf("IDCODE at the first tck edges after trst_n reads %08h", id[31:0]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // memory BIST fault report: a passing test, then a stuck-at bit in one SRAM at a time
+  string bist_sram_names[16] = '{"u_degree1.u_rx_ram0", "u_degree1.u_rx_ram1", "u_degree1.u_tx_ram",
+                                 "u_degree2.u_rx_ram0", "u_degree2.u_rx_ram1", "u_degree2.u_tx_ram",
+                                 "u_degree3.u_rx_ram0", "u_degree3.u_rx_ram1", "u_degree3.u_tx_ram",
+                                 "u_degree4.u_rx_ram0", "u_degree4.u_rx_ram1", "u_degree4.u_tx_ram",
+                                 "u_switch.u_buf_ram0", "u_switch.u_buf_ram1", "u_switch.u_buf_ram2",
+                                 "u_switch.u_buf_ram3"};
+
+  // faulty SRAM (index in BIST_FAIL), word, bit and stuck value of each faulty test
+  int bist_fault_sram[6] = '{0, 1, 2, 8, 12, 15};
+  int bist_fault_word[6] = '{0, 77, 255, 128, 3, 200};
+  int bist_fault_bit[6] = '{0, 31, 9, 17, 63, 40};
+  bit bist_fault_value[6] = '{1, 0, 1, 0, 1, 0};
+
+  task automatic bist_run_flags(string what, output logic [15:0] tap_flags, output logic [15:0] axi_flags);
+    logic [17:0] status;
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint start;
+    bist_command(0, 0);
+    bist_command(1, 1);
+    start = cycle;
+    cycles(40);
+    do begin
+      axi_read(REG_STATUS, value, resp);
+      if (value[0]) cycles(200);
+    end while (value[0] && cycle - start < 12000);
+    bist_status(status);
+    if (status[1:0] !== 2'b10) fail($sformatf("%s: BIST status busy/done %02b at the end", what, status[1:0]));
+    tap_flags = status[17:2];
+    reg_read(REG_BIST_FAIL, value);
+    axi_flags = value[15:0];
+    bist_command(0, 0);
+  endtask
+
+  function automatic string bist_flag_list(logic [15:0] flags);
+    string text;
+    text = "";
+    for (int i = 0; i < 16; i++) if (flags[i] !== 1'b0) text = {text, " ", bist_sram_names[i]};
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic bist_fault_report();
+    logic [15:0] tap_flags;
+    logic [15:0] axi_flags;
+    logic [15:0] expected;
+    string block;
+    string memory;
+    int dot;
+
+    note("memory BIST fault report");
+    sram_model_pkg::set_fault("", "", 0, 0, 0);
+    bist_run_flags("fault-free test", tap_flags, axi_flags);
+    $display("BIST fault-free test: flags TAP %04h AXI %04h", tap_flags, axi_flags);
+    for (int i = 0; i < 16; i++) $display("BIST   %-22s %s", bist_sram_names[i], tap_flags[i] === 1'b0 ? "pass" : "FAIL");
+    if (tap_flags !== 16'h0 || axi_flags !== 16'h0) fail($sformatf("fault-free BIST flags TAP %04h AXI %04h", tap_flags, axi_flags));
+
+    foreach (bist_fault_sram[n]) begin
+      dot = 0;
+      while (bist_sram_names[bist_fault_sram[n]][dot] != ".") dot++;
+      block = bist_sram_names[bist_fault_sram[n]].substr(0, dot - 1);
+      memory = bist_sram_names[bist_fault_sram[n]].substr(dot + 1, bist_sram_names[bist_fault_sram[n]].len() - 1);
+      sram_model_pkg::set_fault(block, memory, bist_fault_word[n], bist_fault_bit[n], bist_fault_value[n]);
+      expected = 16'h1 << bist_fault_sram[n];
+      bist_run_flags(bist_sram_names[bist_fault_sram[n]], tap_flags, axi_flags);
+      $display("BIST stuck-at-%0d in %s word %0d bit %0d: flags TAP %04h AXI %04h, failing:%s", bist_fault_value[n],
+               bist_sram_names[bist_fault_sram[n]], bist_fault_word[n], bist_fault_bit[n], tap_flags, axi_flags,
+               bist_flag_list(tap_flags));
+      if (tap_flags !== expected) begin
+        fail($sformatf("fault in %s: TAP fail flags %04h, expected %04h", bist_sram_names[bist_fault_sram[n]], tap_flags,
+                       expected));
+      end
+      if (axi_flags !== expected) begin
+        fail($sformatf("fault in %s: BIST_FAIL reads %04h, expected %04h", bist_sram_names[bist_fault_sram[n]], axi_flags,
+                       expected));
+      end
+    end
+    sram_model_pkg::set_fault("", "", 0, 0, 0);
+
+    // the flags clear, and the datapath works again
+    bist_command(0, 1);
+    expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL after a clear");
+    restart_models();
+    cycles(200);
+    for (int n = 0; n < 8; n++) void'(send_host_frame(8 * HOST, 40 + n, 0));
+    drain(8000, cycle);
+    check_delivery(cycle, "after the fault report");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // dcc_long: line DCC frames of two cells, good and bad, aborts on the section DCC, and DCC frames
+  // out of a degree whose line stalls
+  task automatic queue_bad_line_frame(int degree, int channel, int bytes, int abort_at, bit bad_fcs);
+    hdlc_frame frame;
+    frame = new();
+    fill_frame(frame.data, sb.new_tag(), bytes, 0);
+    frame.abort_at = abort_at;
+    frame.bad_fcs = bad_fcs;
+    ltx[degree].chan[channel].push(frame);
+  endtask
+
+  task automatic test_dcc_long();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    int long_bytes[DEGREES] = '{68, 66, 100, 65};
+    int rx_good[DEGREES][2] = '{'{1, 2}, '{1, 1}, '{1, 0}, '{2, 2}};
+    int rx_bad[DEGREES][2] = '{'{1, 0}, '{1, 1}, '{1, 1}, '{0, 0}};
+    int tags[$];
+    int drop_bad;
+    host_item item;
+    hdlc_frame frame;
+    logic [31:0] value;
+
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      set_fwd(d, 0, HOST, 0);
+      set_fwd(d, 1, HOST, 0);
+      set_queue_limit(7 * d, 32);
+      set_queue_limit(7 * d + 1, 32);
+    end
+
+    // frames out of degree 1, whose line takes a word in about seven cycles of eight
+    note("host frames to both DCC channels of degree 1, its line stalling");
+    tx_ready_gap_percent[0] = 12;
+    for (int n = 0; n < 2; n++) begin
+      item = send_host_frame(0, 4 + n, 0);
+      tags.push_back(item.tag);
+    end
+    item = send_host_frame(1, 66, 0);
+    tags.push_back(item.tag);
+
+    // The block opens a frame only after a flag that it has seen in frame, so the frames go out
+    // after the DCC rows of the first frame in which every degree is in frame.
+    wait_in_frame(all);
+    wait_line_position(0, 1, 8);
+
+    // the other bytes of row 2 carry ones, which the section DCC must not take
+    for (int d = 0; d < DEGREES; d++) ltx[d].row2_other = 8'hFF;
+    note("two-cell frames on every line DCC, aborts on the section DCC, ones beside D1 to D3");
+    for (int d = 0; d < DEGREES; d++) begin
+      // a short frame first on three degrees, so that the long frame closes after a good one and
+      // the error cells of degrees 2 and 3 land in ring slots of both parities
+      if (d != 2) begin
+        frame = send_line_frame(d, 1, 5, 0);
+        tags.push_back(frame.tag);
+      end
+      case (d)
+        1: queue_bad_line_frame(d, 1, long_bytes[d], -1, 1);
+        2: queue_bad_line_frame(d, 1, long_bytes[d], 75, 0);
+        default: begin
+          frame = send_line_frame(d, 1, long_bytes[d], 0);
+          tags.push_back(frame.tag);
+        end
+      endcase
+      if (d < 3) queue_bad_line_frame(d, 0, 6, d + 2, 0);
+      frame = send_line_frame(d, 0, 4 + d, 0);
+      tags.push_back(frame.tag);
+      if (d == 3) begin
+        frame = send_line_frame(d, 0, 5, 0);
+        tags.push_back(frame.tag);
+      end
+    end
+
+    // every good frame arrives whole; the bad ones are counted and dropped
+    wait_tags(tags, 12 * FRAME_WORDS, "DCC frames of the long run");
+    tx_ready_gap_percent[0] = 0;
+    check_delivery(cycle, "on the DCC channels of the long run");
+    reg_read(REG_DROP_BAD, value);
+    drop_bad = value;
+    note($sformatf("DROP_BAD %0d after two two-cell frames that failed after their first cell", drop_bad));
+    if (drop_bad != 2) fail($sformatf("DROP_BAD reads %0d, two line DCC frames failed after their first cell", drop_bad));
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        expect_reg(deg_reg(d, DEG_RX_FRAMES + 4 * c), rx_good[d][c], $sformatf("degree %0d RX_FRAMES[%0d]", d + 1, c));
+        expect_reg(deg_reg(d, DEG_RX_BAD + 4 * c), rx_bad[d][c], $sformatf("degree %0d RX_BAD[%0d]", d + 1, c));
+        expect_reg(deg_reg(d, DEG_RX_DROPS + 4 * c), 0, $sformatf("degree %0d RX_DROPS[%0d]", d + 1, c));
+      end
+    end
+    expect_reg(deg_reg(0, DEG_TX_FRAMES), 2, "degree 1 TX_FRAMES[0]");
+    expect_reg(deg_reg(0, DEG_TX_FRAMES + 4), 1, "degree 1 TX_FRAMES[1]");
+    expect_reg(deg_reg(0, DEG_TX_FLUSHED), 0, "degree 1 TX_FLUSHED[0]");
+    check_drained("after the long DCC run");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -2578,6 +2839,7 @@ module pointsman_osc_tb;
       "leak":     limit = 40_000;
       "tap_bist": limit = 80_000;
       "dcc":      limit = 200_000;
+      "dcc_long": limit = 400_000;
       default:    limit = 100_000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
@@ -2588,8 +2850,8 @@ module pointsman_osc_tb;
   end
 
   // run selection
-  string run_names[11] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
-                            "flood"};
+  string run_names[12] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
+                            "flood", "dcc_long"};
 
   initial begin
     for (int d = 0; d < DEGREES; d++) begin
@@ -2636,6 +2898,7 @@ module pointsman_osc_tb;
       "tap_bist": test_tap_bist();
       "dcc":      test_dcc();
       "flood":    test_flood();
+      "dcc_long": test_dcc_long();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -2643,6 +2906,7 @@ module pointsman_osc_tb;
       if (tx_bad[d] > 3) fail($sformatf("degree %0d sent %0d bad frames in all", d + 1, tx_bad[d]));
     end
     errors += sb.errors;
+    errors += sram_model_pkg::rule_errors;
     $display("bench: %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

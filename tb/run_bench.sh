@@ -22,8 +22,9 @@ declare -A plusargs=(
   [tap_bist]="+test=tap_bist +seed=9"
   [dcc]="+test=dcc +seed=10"
   [flood]="+test=flood +seed=11"
+  [dcc_long]="+test=dcc_long +seed=12"
 )
-order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood)
+order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")
@@ -36,8 +37,7 @@ files=(
   "$rtl"/degree/*.sv
   "$rtl"/top/*.sv
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$root/tb/sram_models.sv"
   "$cells/sg13g2_stdcell.v"
   "$cells/sg13g2_udp.v"
   "$root/model/hdlc_model_pkg.sv"
