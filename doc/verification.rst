@@ -75,7 +75,12 @@ Bench runs
        the same bit offset each time, none may find a pattern that ended
        before the release, and all must find one that ends 24 cycles after
        it, so a degree that takes a word in reset or leaves reset early is
-       found.
+       found. Last, each reset alone at its minimum length is released and
+       the bench counts the cycles until its ports work again: 13 for
+       ``tx_valid`` of every degree and 11 for ``host_in_tready`` after
+       ``rst_n``, 8 for the AXI4-Lite ready signals after ``rst_axi_n``, and
+       the first ``tck`` edge for the TAP after ``trst_n``. A partition whose
+       synchronizer releases a cycle early fails here.
    * - ``test=regs``
      - Every register's reset value and access type, counter clear against an
        increment, W1C against a set, calendar commits during traffic,
@@ -88,7 +93,14 @@ Bench runs
        Every degree must hold ``tx_valid`` low for the same time, between
        5,120 and 5,220 cycles: March C- takes 10 accesses for each of the 256
        words, for the all-zeros background and for its complement, and entry
-       and exit take at most 100 cycles.
+       and exit take at most 100 cycles. The run ends with the memory BIST
+       fault report. It prints the flag of every SRAM after a fault-free test,
+       then places a stuck-at bit in one SRAM at a time (three of degree 1,
+       one of degree 3 and two of the switch, both polarities) and requires
+       exactly that SRAM's flag, read through the TAP and through BIST_FAIL.
+       Throughout every run the SRAM models check the datasheet rule that
+       both memory enables are low in the cycle before and after each change
+       of ``A_BIST_EN``.
    * - ``test=dcc``
      - Both DCC channels of every degree in both directions: from the host a
        5-byte frame on the section DCC and a 5-byte and a 6-byte frame on the
@@ -114,6 +126,22 @@ Bench runs
        frame that arrives must be whole and in order, every frame sent must
        arrive or be counted once in RX_DROPS or a switch drop counter, RX_BAD
        and TX_FLUSHED must stay 0, and every cell must come back.
+   * - ``test=dcc_long``
+     - Two-cell frames on the line DCC of every degree: 68 and 65 octets that
+       must arrive whole, 66 octets with an FCS error and 100 octets aborted
+       after octet 75, which have sent their first cell and must end with an
+       error cell, be counted in RX_BAD and DROP_BAD and never reach the host.
+       On three degrees a 5-octet frame goes first, so that a two-cell frame
+       follows a good one and the two error cells take ring slots of both
+       parities. Note that the receive engine holds back four octets for the
+       FCS, so a frame sends its first cell only once its 69th octet has
+       arrived.
+       Section DCC frames aborted after 2, 3 and 4 octets, each followed by a
+       good frame, while the other bytes of row 2 beside D1 to D3 carry all
+       ones, which the section DCC must not take. Degree 1 sends two section DCC frames and a 66-octet line
+       DCC frame from the host while its ``tx_ready`` is low in about one
+       cycle in eight, so that the transmit engine holds its bits for
+       varying times between DCC bytes. The run takes about twelve line frames.
 
 After every reset and every memory test the bench also checks that the four
 degrees start transmitting in the same cycle, because they share one reset
@@ -152,16 +180,17 @@ Not covered
 * Scan capture patterns and fault coverage, beyond the shift simulation.
 * Ordering across queues beyond the same-cycle rules of the interface document.
 * Long runs on the DCCs. A 128-byte frame takes about 47 line frames (6 ms) on
-  the section DCC, so every run carries only a few DCC frames, and no run
-  receives a two-cell frame on a DCC. The error cell and the third cell of a
-  received frame are checked on the payload channel only.
-* Faults inside the SRAMs. The behavioural models never fail, so a fail flag
-  is only ever seen clear, and a memory test that did not reach one SRAM
-  would look the same as a good one.
-* The exact cycle in which a partition leaves reset after ``rst_n`` rises.
-  The specification names the stages but not their count on release, so the
-  resets run only bounds it, and a partition synchronizer that is one stage
-  short goes unseen.
+  the section DCC, so every run carries only a few DCC frames. Only
+  ``test=dcc_long`` receives two-cell frames on the line DCC, and none of
+  more than 100 octets.
+* Faults in the SRAMs other than single stuck-at bits, and stuck-at bits in
+  the ten SRAMs that the fault report leaves out.
+* A frame aborted after exactly one octet. On degree 1's section DCC such a
+  frame was dropped without a count in RX_BAD, while the specification,
+  section HDLC, counts every open frame that is aborted as bad. The likely
+  cause is that the engine takes an octet only when 14 bits are held, and
+  the octet and the five kept ones of the abort make 13. This difference is
+  open, and ``test=dcc_long`` aborts after two octets or more.
 * Counters beyond 16 bits. LOF_EVENTS and the other slow counters are never
   taken near 65,536 or saturation.
 * The egress round robin. With one payload channel the DCC channels run out
