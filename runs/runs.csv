@@ -41,4 +41,5 @@ osc_degree-route-7,osc_degree,final (routed),0.405,0.405,0.000,0.070,0,0,838931,
 pointsman_osc-route-3,pointsman_osc,final (routed),0.117,0.117,0.000,0.098,0,0,1724395,33adb77
 osc_degree-signoff-6,osc_degree,sign-off (whole),0.384,0.384,0.000,0.012,,0,838931,8431fef
 osc_degree-mutants-1,osc_degree,mutation check (coverage and mutants),,,,,,,,a5d864d
+osc_degree-mutants-2,osc_degree,mutation check (coverage and mutants),,,,,,,,e0c8389
 pointsman_osc-signoff-3,pointsman_osc,sign-off (whole),-0.120,-0.120,-0.120,0.052,,0,1724395,d86c55d
