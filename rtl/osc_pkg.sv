@@ -32,11 +32,11 @@ package osc_pkg;
                                : (CHANNELS * 3 <= TX_POOL_CELLS) ? 3
                                : 2;
 
-  // Where rings are two cells, the pool's spare cells are lent to the one payload channel that
-  // owns most of the transmit calendar, so that it gets a four-cell ring. The switch may then hold
-  // up to TX_CREDIT_LIMIT credits for a channel.
-  localparam int TX_LENT_CELLS = (TX_RING_CELLS == 2 && CHANNELS * 2 + 2 <= TX_POOL_CELLS) ? 2 : 0;
-  localparam int TX_CREDIT_LIMIT = TX_RING_CELLS + TX_LENT_CELLS;
+  // The pool's cells beyond the rings are a shared overflow where rings are under four cells.
+  // The switch spends a spare credit on a channel whose own credits are gone, so that any channel
+  // can hold up to TX_CREDIT_LIMIT cells, and takes it back with the next release of that channel.
+  localparam int TX_SPARE_CELLS = (TX_RING_CELLS < 4) ? TX_POOL_CELLS - CHANNELS * TX_RING_CELLS : 0;
+  localparam int TX_CREDIT_LIMIT = (TX_RING_CELLS + TX_SPARE_CELLS < 4) ? TX_RING_CELLS + TX_SPARE_CELLS : 4;
 
   // switch
   localparam int PORTS = 5;

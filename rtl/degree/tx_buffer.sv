@@ -38,15 +38,15 @@ module tx_buffer
 
   localparam int SLOTS = TX_CREDIT_LIMIT;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int LENT_BASE = CHANNELS * TX_RING_CELLS;
+  localparam int RING_CELLS = CHANNELS * TX_RING_CELLS;
   localparam int PREFETCH = 4;
   localparam int WRITE_DEPTH = 16;
   localparam int RELEASE_LEVEL = 2;
 
   // every channel needs its own ring in the pool
-  if (LENT_BASE + TX_LENT_CELLS > TX_POOL_CELLS) begin : g_pool_check
-    $fatal(1, "tx_buffer: %0d channels of %0d cells and %0d lent cells exceed the transmit pool of %0d cells",
-           CHANNELS, TX_RING_CELLS, TX_LENT_CELLS, TX_POOL_CELLS);
+  if (RING_CELLS + TX_SPARE_CELLS > TX_POOL_CELLS) begin : g_pool_check
+    $fatal(1, "tx_buffer: %0d channels of %0d cells and %0d spare cells exceed the transmit pool of %0d cells",
+           CHANNELS, TX_RING_CELLS, TX_SPARE_CELLS, TX_POOL_CELLS);
   end
 
   // step a slot index round its ring
@@ -127,8 +127,6 @@ module tx_buffer
   logic [CHANNELS-1:0] release_grant;
   logic [CHANNELS-1:0] flushed_pulse;
   logic [2:0]          engine_frames [CHANNELS];
-  logic [2:0]          withheld [CHANNELS];
-  logic [2:0]          lent [CHANNELS];
 
   // Follow the cell at the port
   logic [3:0]           port_beat;
@@ -519,7 +517,7 @@ module tx_buffer
           reserved[c]       <= 3'd0;
         end
 
-        release_pending[c] <= release_pending[c] + releases[c] - withheld[c] + lent[c] - 3'(release_grant[c]);
+        release_pending[c] <= release_pending[c] + releases[c] - 3'(release_grant[c]);
         flushed_pending[c] <= flushed_pending[c] + flushed[c] - 4'(flushed_pending[c] != 4'd0);
       end
     end
@@ -544,42 +542,32 @@ module tx_buffer
   end
 
   // Place each slot in a pool cell
-  if (TX_LENT_CELLS == 0) begin : g_fixed_cells
+  if (TX_SPARE_CELLS == 0) begin : g_fixed_cells
     assign port_cell = 4'(32'(port_channel) * SLOTS + 32'(beat_slot));
 
     always_comb begin
       for (int c = 0; c < CHANNELS; c++) begin
         read_cell[c] = 4'(c * SLOTS + 32'(read_slot[c]));
-        withheld[c]  = 3'd0;
-        lent[c]      = 3'd0;
       end
     end
-  end else begin : g_lent_cells
+  end else begin : g_shared_cells
     logic [3:0]               slot_cell [CHANNELS][SLOTS];
     logic [TX_POOL_CELLS-1:0] cell_busy;
     logic [TX_POOL_CELLS-1:0] cell_taken;
     logic [TX_POOL_CELLS-1:0] cell_freed;
     logic [3:0]               free_cell;
-    logic [CHANNELS-1:0]      majority;
-    logic                     owner_valid;
-    logic [2:0]               owner;
-    logic [2:0]               allotted [CHANNELS];
-    logic [2:0]               target [CHANNELS];
-    logic                     revoke;
-    logic                     lend;
-    logic [2:0]               borrower;
-    logic                     lent_busy;
+    logic                     free_found;
 
-    // take the lowest free cell of the channel, then a lent one
+    // Take the lowest free cell of the whole pool. A channel's cells need not stay in its own
+    // part, because a spare credit goes back to the switch with whichever cell of the channel is
+    // freed next, and the credits never outnumber the pool.
     always_comb begin
-      free_cell = 4'd0;
+      free_cell  = 4'd0;
+      free_found = 1'b0;
       for (int k = TX_POOL_CELLS - 1; k >= 0; k--) begin
-        if (!cell_busy[k] && k < LENT_BASE && 32'(k / TX_RING_CELLS) == 32'(port_channel)) begin
-          free_cell = 4'(k);
-        end
-        if (!cell_busy[k] && k >= LENT_BASE && k < LENT_BASE + TX_LENT_CELLS
-            && owner_valid && owner == port_channel) begin
-          free_cell = 4'(k);
+        if (!cell_busy[k]) begin
+          free_cell  = 4'(k);
+          free_found = 1'b1;
         end
       end
     end
@@ -617,66 +605,22 @@ module tx_buffer
       end
     end
 
-    // A payload channel with more than half of the calendar entries may borrow the lent cells
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        majority <= '0;
-      end else begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          int entries;
-          entries = 0;
-          for (int k = 0; k < CALENDAR_ENTRIES; k++) begin
-            entries = entries + int'(tx_cal_active[3 * k +: 3] == 3'(c));
-          end
-          majority[c] <= (c >= 2) && (entries > CALENDAR_ENTRIES / 2);
-        end
-      end
-    end
-
-    // Lend the cells as extra credits, and take them back by withholding releases once the
-    // borrower loses its majority or its slots
-    always_comb begin
-      revoke    = owner_valid && !(majority[owner] && open[owner] && !flush_pending[owner]);
-      lent_busy = |cell_busy[LENT_BASE +: TX_LENT_CELLS];
-      lend      = 1'b0;
-      borrower  = 3'd0;
-      for (int c = CHANNELS - 1; c >= 2; c--) begin
-        if (!owner_valid && majority[c] && open[c] && !flush_pending[c]) begin
-          lend     = 1'b1;
-          borrower = 3'(c);
-        end
-      end
-      for (int c = 0; c < CHANNELS; c++) begin
-        target[c]   = 3'(TX_RING_CELLS) + ((owner_valid && !revoke && owner == 3'(c)) ? 3'(TX_LENT_CELLS) : 3'd0);
-        withheld[c] = 3'd0;
-        if (allotted[c] > target[c]) begin
-          withheld[c] = (releases[c] < allotted[c] - target[c]) ? releases[c] : allotted[c] - target[c];
-        end
-        lent[c] = (lend && borrower == 3'(c)) ? 3'(TX_LENT_CELLS) : 3'd0;
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        cell_busy   <= '0;
-        owner_valid <= 1'b0;
-        owner       <= 3'd0;
-        for (int c = 0; c < CHANNELS; c++) begin
-          allotted[c] <= 3'(TX_RING_CELLS);
-        end
+        cell_busy <= '0;
       end else begin
         cell_busy <= (cell_busy & ~cell_freed) | cell_taken;
-        for (int c = 0; c < CHANNELS; c++) begin
-          allotted[c] <= allotted[c] - withheld[c] + lent[c];
-        end
-        if (lend) begin
-          owner_valid <= 1'b1;
-          owner       <= borrower;
-        end else if (revoke && allotted[owner] - withheld[owner] == 3'(TX_RING_CELLS) && !lent_busy) begin
-          owner_valid <= 1'b0;
-        end
       end
     end
+
+    // stop a simulation that finds the pool full
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (rst_n && port_first_beat && beat_accept && !free_found) begin
+        $error("tx_buffer: no free pool cell for a cell of channel %0d", port_channel);
+      end
+    end
+`endif
   end
 
   // Return one credit per cycle. Credits wait while the write queue is backed up, so that the

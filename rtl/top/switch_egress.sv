@@ -44,7 +44,8 @@ module switch_egress #(
   localparam logic [3:0] SLOT_EARLY = 4'(2 * PORT);
   localparam logic [4:0] QUEUE_BASE = 5'(7 * PORT);
   localparam logic [2:0] CREDITS    = 3'(osc_pkg::TX_RING_CELLS);
-  localparam logic [2:0] CREDIT_CAP = 3'(osc_pkg::TX_CREDIT_LIMIT);
+  localparam int         SPARES     = osc_pkg::TX_SPARE_CELLS;
+  localparam logic [1:0] BORROW_CAP = 2'(osc_pkg::TX_CREDIT_LIMIT - osc_pkg::TX_RING_CELLS);
 
   // port registers
   logic [6:0]        open;
@@ -62,6 +63,10 @@ module switch_egress #(
   logic [6:0]        in_frame;
   logic [2:0]        rr_pointer;
   logic [4:0]        start_gap;
+  logic [6:0]        can_borrow;
+  logic [6:0]        repay;
+  logic              borrowing;
+  logic              start;
 
   // pops and frees
   logic              pop_busy;
@@ -155,7 +160,7 @@ module switch_egress #(
   // A started frame is sent in full even when its channel has closed since
   always_comb begin
     for (int c = 0; c < 7; c++) begin
-      sendable[c] = queue_seen[c] && (open[c] || in_frame[c]) && credit[c] != 3'd0;
+      sendable[c] = queue_seen[c] && (open[c] || in_frame[c]) && (credit[c] != 3'd0 || can_borrow[c]);
       closed[c]   = queue_seen[c] && !open[c] && !in_frame[c];
     end
   end
@@ -199,6 +204,51 @@ module switch_egress #(
       4'd7:    rest_mask = 4'b0111;
       default: rest_mask = 4'b1111;
     endcase
+  end
+
+  // Borrow the pool's spare cells where rings are short
+  assign start = decide && !second_valid && send_found && !pop_busy && !hold_valid && start_gap == 5'd0;
+
+  if (SPARES == 0) begin : g_ring_credits
+    assign can_borrow = 7'd0;
+    assign repay      = 7'd0;
+    assign borrowing  = 1'b0;
+  end else begin : g_spare_credits
+    logic [2:0]      spare;
+    logic [6:0][1:0] borrowed;
+    logic [1:0]      borrow_limit;
+
+    // Lend spares to payload channels alone, because a slow data communications channel would
+    // keep one for many frames. A release goes back to the spare credits first, so that a
+    // channel keeps no spare cell that it no longer fills. A send takes a spare only where a
+    // credit of its own is not arriving in the same cycle.
+    // Where the spares cannot fill every ring to the credit limit, give each payload channel one
+    // while several are open, so that the two halves of a split calendar get one each.
+    always_comb begin
+      borrow_limit = BORROW_CAP;
+      if (SPARES < 2 * BORROW_CAP && (|(open[6:2] & (open[6:2] - 5'd1)))) begin
+        borrow_limit = 2'd1;
+      end
+      for (int c = 0; c < 7; c++) begin
+        can_borrow[c] = c >= 2 && spare != 3'd0 && borrowed[c] < borrow_limit;
+        repay[c]      = borrowed[c] != 2'd0;
+      end
+      borrowing = credit[send_channel] == 3'd0
+               && !(release_pulse && release_channel == send_channel && !repay[send_channel]);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spare    <= 3'(SPARES);
+        borrowed <= '0;
+      end else begin
+        for (int c = 0; c < 7; c++) begin
+          borrowed[c] <= borrowed[c] + 2'(start && borrowing && send_channel == 3'(c))
+                       - 2'(release_pulse && release_channel == 3'(c) && repay[c]);
+        end
+        spare <= spare - 3'(start && borrowing) + 3'(release_pulse && repay[release_channel]);
+      end
+    end
   end
 
   // schedule cells, pops and frees
@@ -251,7 +301,7 @@ module switch_egress #(
 
       // return credits
       for (int c = 0; c < 7; c++) begin
-        if (release_pulse && release_channel == 3'(c) && credit[c] != CREDIT_CAP) begin
+        if (release_pulse && release_channel == 3'(c) && !repay[c] && credit[c] != CREDITS) begin
           credit[c] <= credit[c] + 3'd1;
         end
       end
@@ -295,7 +345,7 @@ module switch_egress #(
         end else if (send_found && !pop_busy && !hold_valid && start_gap == 5'd0) begin
           rr_pointer               <= (send_channel == 3'd6) ? 3'd0 : send_channel + 3'd1;
           start_gap                <= 5'd30;
-          credit[send_channel]     <= credit[send_channel] - 3'd1;
+          credit[send_channel]     <= credit[send_channel] - 3'(!borrowing);
           in_frame[send_channel]   <= !head_final_seen[send_channel];
           window_request           <= 1'b1;
           window_address           <= {head_cell_seen[send_channel], 1'b0};
@@ -319,7 +369,7 @@ module switch_egress #(
           pending_final            <= head_final_seen[send_channel];
           pending_bytes            <= {1'b0, chosen_bytes} + 7'd1;
           pending_last_beat        <= chosen_bytes[5:2];
-          if (release_pulse && release_channel == send_channel) begin
+          if (release_pulse && release_channel == send_channel && !repay[send_channel]) begin
             credit[send_channel] <= credit[send_channel];
           end
         end
