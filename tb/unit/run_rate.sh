@@ -54,20 +54,33 @@ for count in "${counts[@]}"; do
     continue
   fi
 
-  # run each calendar with all-ones and random data
-  for calendar in single equal; do
-    for data in ones random; do
-      name="$calendar-$data"
-      echo "== channels $count: $name"
-      "$build/obj/tx_rate_tb" +calendar=$calendar +data=$data "${plusargs[@]}" > "$build/$name.log" 2>&1
-      grep -v "^- " "$build/$name.log"
-      figure=$(sed -n 's/^FIGURE data_words_per_slot //p' "$build/$name.log")
-      summary+=("channels $count, $name: ${figure:-none}")
-      if ! grep -Eq "^1 passed, 0 failed$" "$build/$name.log"; then
-        echo "== channels $count: $name failed"
-        failed=$((failed + 1))
-      fi
-    done
+  # run each calendar with all-ones and random data, then two-cell frames and calendar changes
+  runs=("single-ones:+calendar=single +data=ones"
+        "single-random:+calendar=single +data=random"
+        "equal-ones:+calendar=equal +data=ones"
+        "equal-random:+calendar=equal +data=random"
+        "single-random-128:+calendar=single +data=random +bytes=128"
+        "equal-random-128:+calendar=equal +data=random +bytes=128")
+  if [ "$count" -ge 2 ]; then
+    runs+=("split32-random-128:+calendar=split +split=32 +data=random +bytes=128"
+           "split31-random-128:+calendar=split +split=31 +data=random +bytes=128"
+           "split48-random-128:+calendar=split +split=48 +data=random +bytes=128"
+           "move-random:+calendar=move +data=random"
+           "move-random-128:+calendar=move +data=random +bytes=128"
+           "regain-random-128:+calendar=regain +data=random +bytes=128")
+  fi
+  for run in "${runs[@]}"; do
+    name=${run%%:*}
+    read -r -a args <<< "${run#*:}"
+    echo "== channels $count: $name"
+    "$build/obj/tx_rate_tb" "${args[@]}" "${plusargs[@]}" > "$build/$name.log" 2>&1
+    grep -v "^- " "$build/$name.log"
+    figure=$(sed -n 's/^FIGURE data_words_per_slot //p' "$build/$name.log")
+    summary+=("channels $count, $name: ${figure:-none}")
+    if ! grep -Eq "^1 passed, 0 failed$" "$build/$name.log"; then
+      echo "== channels $count: $name failed"
+      failed=$((failed + 1))
+    fi
   done
 done
 

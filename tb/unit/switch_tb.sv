@@ -5,7 +5,7 @@
 module switch_tb;
 
   localparam int CHANNELS = osc_pkg::CHANNELS;
-  localparam int RING = osc_pkg::TX_RING_CELLS;
+  localparam int RING = osc_pkg::TX_CREDIT_LIMIT;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
@@ -413,6 +413,13 @@ module switch_tb;
       int slot;
       c = txq_channel[d];
       if (!tx_in_cell[d]) begin
+        int held;
+        held = 0;
+        for (int k = 0; k < 7; k++) held += ring_fill[d][k];
+        if (held >= osc_pkg::TX_POOL_CELLS) begin
+          ring_overruns++;
+          $display("  pool overrun on degree %0d channel %0d", d + 1, c);
+        end
         if (ring_fill[d][c] >= RING) begin
           ring_overruns++;
           $display("  ring overrun on degree %0d channel %0d", d + 1, c);

@@ -102,19 +102,6 @@ module tx_path_tb;
     .bist_fail    ()
   );
 
-  // Credits that the partition has allotted to each channel, its ring and any lent cells
-  int allotted [CHANNELS];
-
-  if (TX_LENT_CELLS > 0) begin : g_lent_probe
-    always_comb begin
-      for (int c = 0; c < CHANNELS; c++) allotted[c] = int'(u_tx_buffer.g_lent_cells.allotted[c]);
-    end
-  end else begin : g_ring_probe
-    always_comb begin
-      for (int c = 0; c < CHANNELS; c++) allotted[c] = TX_RING_CELLS;
-    end
-  end
-
   int passed = 0;
   int failed = 0;
 
@@ -141,6 +128,8 @@ module tx_path_tb;
   int          expected_head [CHANNELS];
   int          expected_tail [CHANNELS];
   int          credits [CHANNELS];
+  int          borrowed [CHANNELS];
+  int          spare = TX_SPARE_CELLS;
   int          cell_gap = 0;
   int          ready_percent = 100;
   int          frames_sent_pulses [CHANNELS];
@@ -174,7 +163,7 @@ module tx_path_tb;
         for (int i = 0; i < CHANNELS; i++) begin
           int c;
           c = (send_turn + i) % CHANNELS;
-          if (found < 0 && credits[c] > 0) begin
+          if (found < 0 && (credits[c] > 0 || (c >= 2 && spare > 0 && borrowed[c] < TX_CREDIT_LIMIT - TX_RING_CELLS))) begin
             if (next_cell[c] == 0 && queued_tail[c] != queued_head[c] && !txq_open[c]) begin
               queued_head[c]++;
             end else if (next_cell[c] > 0 || queued_tail[c] != queued_head[c]) begin
@@ -196,7 +185,12 @@ module tx_path_tb;
           total  = frame_length[current[found]];
           offset = 64 * next_cell[found];
           bytes  = (total - offset > 64) ? 64 : total - offset;
-          credits[found]--;
+          if (credits[found] > 0) begin
+            credits[found]--;
+          end else begin
+            borrowed[found]++;
+            spare--;
+          end
           send_channel = found;
           send_beat    = 0;
           send_bytes   = bytes;
@@ -238,7 +232,11 @@ module tx_path_tb;
   // Credits come back and calendars swap like the register block does
   always @(posedge clk) begin
     if (rst_n) begin
-      if (txq_release) begin
+      if (txq_release && borrowed[txq_release_channel] > 0) begin
+        borrowed[txq_release_channel]--;
+        spare++;
+        releases_seen++;
+      end else if (txq_release) begin
         credits[txq_release_channel]++;
         releases_seen++;
       end
@@ -443,6 +441,7 @@ module tx_path_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       last_eight[c] = 8'h00;
       credits[c] = TX_RING_CELLS;
+      borrowed[c] = 0;
     end
     forever begin
       @(negedge clk);
@@ -525,18 +524,15 @@ module tx_path_tb;
     int total_bad;
     int total_sent;
     int credit_sum;
-    int allotted_sum;
     total_good = 0;
     total_bad = 0;
     total_sent = 0;
     credit_sum = 0;
-    allotted_sum = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       total_good += good[c];
       total_bad += aborts[c] + mismatches[c] + residue_errors[c] + unexpected[c];
       total_sent += frames_sent_pulses[c];
       credit_sum += credits[c];
-      allotted_sum += allotted[c];
     end
     $display("  %s: %0d frames decoded, %0d frame_sent pulses, %0d line frames", label, total_good, total_sent, frames_seen);
     if (total_bad != 0 || overhead_errors != 0 || idle_word_errors != 0) begin
@@ -549,7 +545,7 @@ module tx_path_tb;
     check({label, ": every frame decoded in order"}, total_good == frames);
     check({label, ": no abort, FCS or data error"}, total_bad == 0);
     check({label, ": frame_sent pulses"}, total_sent == frames);
-    check({label, ": every credit returned"}, credit_sum == allotted_sum);
+    check({label, ": every credit returned"}, credit_sum == CHANNELS * TX_RING_CELLS && spare == TX_SPARE_CELLS);
     check({label, ": overhead bytes and idle words"}, overhead_errors == 0 && idle_word_errors == 0);
     check({label, ": B1 and B2"}, b1_errors == 0 && b2_errors == 0);
   endtask
@@ -655,7 +651,7 @@ module tx_path_tb;
       repeat (3000) @(posedge clk);
       started = expected_tail[LAST_PAYLOAD] - baseline;
       check("flush: txq_open drops for the channel", txq_open[LAST_PAYLOAD] == 1'b0);
-      check("flush: every credit comes back", credits[LAST_PAYLOAD] == allotted[LAST_PAYLOAD]);
+      check("flush: every credit comes back", credits[LAST_PAYLOAD] == TX_RING_CELLS && borrowed[LAST_PAYLOAD] == 0);
       queued_head[LAST_PAYLOAD] = queued_tail[LAST_PAYLOAD];
       wait_drained(400000);
       check("flush: other channel unharmed", good[other] == other_frames && mismatches[other] == 0 && aborts[other] == 0);
@@ -689,7 +685,7 @@ module tx_path_tb;
     check("underrun: the frame goes out as an abort", aborts[LAST_PAYLOAD] == 1);
     check("underrun: counted once as flushed, not as sent",
           flushed_pulses[LAST_PAYLOAD] == 1 && frames_sent_pulses[LAST_PAYLOAD] == 0);
-    check("underrun: every credit comes back", credits[LAST_PAYLOAD] == allotted[LAST_PAYLOAD]);
+    check("underrun: every credit comes back", credits[LAST_PAYLOAD] == TX_RING_CELLS && borrowed[LAST_PAYLOAD] == 0);
 
     // the channel loses its slots while the aborted frame still waits for its rest
     $display("engine underrun, then the channel loses its slots");
@@ -705,7 +701,7 @@ module tx_path_tb;
     repeat (1500) @(posedge clk);
     check("underrun before flush: the flush does not count the frame again",
           flushed_pulses[LAST_PAYLOAD] == 1 && frames_sent_pulses[LAST_PAYLOAD] == 0);
-    check("underrun before flush: every credit comes back", credits[LAST_PAYLOAD] == allotted[LAST_PAYLOAD]);
+    check("underrun before flush: every credit comes back", credits[LAST_PAYLOAD] == TX_RING_CELLS && borrowed[LAST_PAYLOAD] == 0);
     stall_second = 0;
     expected_head[LAST_PAYLOAD] = expected_tail[LAST_PAYLOAD];
     ignore_channel[LAST_PAYLOAD] = 1'b0;

@@ -108,9 +108,11 @@ module tx_rate_tb;
 
   // Switch egress model. It follows switch_egress: a decision every eight cycles, cell starts
   // 32 cycles apart on the degree, the first beat eight cycles after the decision, release
-  // pulses and open bits registered once, and as many credits a channel as its ring has cells.
+  // pulses and open bits registered once, as many credits a channel as its ring has cells, and
+  // the spare cells lent to a channel out of credits until its next release.
   int          credit [CHANNELS];
-  int          credit_limit [CHANNELS];
+  int          borrowed [CHANNELS];
+  int          spare = TX_SPARE_CELLS;
   bit          in_frame [CHANNELS];
   int          next_cell [CHANNELS];
   int          current [CHANNELS];
@@ -135,9 +137,14 @@ module tx_rate_tb;
       txq_last  <= 1'b0;
     end else begin
       int found;
+      bit repay;
+      int borrow_limit;
       txq_valid <= 1'b0;
       txq_last  <= 1'b0;
       phase = (phase + 1) % 8;
+      repay = release_pulse && borrowed[release_channel] > 0;
+      borrow_limit = TX_CREDIT_LIMIT - TX_RING_CELLS;
+      if (TX_SPARE_CELLS < 2 * borrow_limit && $countones(open_seen[6:2]) > 1) borrow_limit = 1;
 
       // choose a channel in round robin
       found = -1;
@@ -145,7 +152,8 @@ module tx_rate_tb;
         for (int k = 0; k < CHANNELS; k++) begin
           int c;
           c = (rr_pointer + k) % CHANNELS;
-          if (found < 0 && credit[c] > 0 && (open_seen[c] || in_frame[c])
+          if (found < 0 && (open_seen[c] || in_frame[c])
+              && (credit[c] > 0 || (c >= 2 && spare > 0 && borrowed[c] < borrow_limit))
               && (next_cell[c] > 0 || queued_tail[c] != queued_head[c])) begin
             found = c;
           end
@@ -155,7 +163,12 @@ module tx_rate_tb;
         int total;
         rr_pointer = (found + 1) % CHANNELS;
         last_start = cycle;
-        credit[found]--;
+        if (credit[found] > 0 || (release_pulse && release_channel == 3'(found) && !repay)) begin
+          credit[found]--;
+        end else begin
+          borrowed[found]++;
+          spare--;
+        end
         cells_started[found]++;
         last_cell[found] = cycle;
         if (next_cell[found] == 0) begin
@@ -197,7 +210,10 @@ module tx_rate_tb;
         end
       end
       // take a release registered in the cycle before, after the decision as the egress does
-      if (release_pulse && credit[release_channel] < credit_limit[release_channel]) begin
+      if (repay) begin
+        borrowed[release_channel]--;
+        spare++;
+      end else if (release_pulse && credit[release_channel] < TX_RING_CELLS) begin
         credit[release_channel]++;
       end
       release_pulse   <= txq_release;
@@ -239,7 +255,8 @@ module tx_rate_tb;
   int          good [CHANNELS];
   int          aborts [CHANNELS];
   int          bad [CHANNELS];
-  int          measure_from = WARM_FRAMES;
+  int          measure_from [CHANNELS];
+  bit          measured [CHANNELS];
   int          measure_to [CHANNELS];
   bit          measuring [CHANNELS];
   longint      slots [CHANNELS];
@@ -328,7 +345,7 @@ module tx_rate_tb;
       if ((data_bits.size() / 8) % 2 == 0) closing_flags[c]++;
     end
     good[c]++;
-    if (good[c] == measure_from) begin
+    if (good[c] == measure_from[c]) begin
       measuring[c] = 1'b1;
       window_start[c] = cycle;
     end
@@ -415,7 +432,7 @@ module tx_rate_tb;
   task automatic trace(input string what, input int c);
     string text;
     text = "";
-    for (int s = 0; s < TX_RING_CELLS; s++) begin
+    for (int s = 0; s < TX_CREDIT_LIMIT; s++) begin
       text = {text, $sformatf(" [%0d:%s%s w%0d]", s,
                               u_tx_buffer.slot_occupied[c][s] ? "o" : "-",
                               u_tx_buffer.slot_complete[c][s] ? "c" : "-",
@@ -438,53 +455,105 @@ module tx_rate_tb;
     for (int i = 0; i < length; i++) pool.push_back(random_data ? 8'($urandom) : 8'hFF);
   endtask
 
+  // Give a payload channel a share of the calendar spread over it, and the rest to another
+  task automatic set_calendar(input int first, input int entries, input int second);
+    for (int k = 0; k < 64; k++) begin
+      bit mine;
+      mine = ((k + 1) * entries / 64) != (k * entries / 64);
+      cal_pending[3 * k +: 3] = 3'(mine ? first : second);
+    end
+    commit = 1'b1;
+    while (commit) @(posedge clk);
+  endtask
+
+  // Queue frames on a channel and open its window over all but the first and last few
+  task automatic measure(input int c, input int count, input int length, input bit random_data);
+    measure_from[c] = good[c] + WARM_FRAMES;
+    measure_to[c]   = good[c] + count - WARM_FRAMES;
+    measured[c]     = 1'b1;
+    for (int i = 0; i < count; i++) queue_frame(c, length, random_data);
+  endtask
+
+  task automatic wait_windows(input longint cycles);
+    longint limit;
+    limit = cycle + cycles;
+    while (cycle < limit) begin
+      bit open_window;
+      repeat (1000) @(posedge clk);
+      open_window = 1'b0;
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (measured[c] && window_end[c] == 0) open_window = 1'b1;
+      end
+      if (!open_window) break;
+    end
+  endtask
+
+  int stuck = 0;
+
+  task automatic wait_drained(input int c);
+    longint limit;
+    limit = cycle + 400000;
+    while ((queued_head[c] != queued_tail[c] || next_cell[c] != 0 || expected_head[c] != expected_tail[c])
+           && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (cycle >= limit) begin
+      $display("  channel %0d: frames still queued after 400000 cycles (%0d queued, %0d in flight)", c,
+               queued_tail[c] - queued_head[c], expected_tail[c] - expected_head[c]);
+      stuck++;
+    end
+    repeat (300) @(posedge clk);
+  endtask
+
+  // A channel at rest holds its own credits and no spare one
+  function automatic bit credits_home(input int c);
+    return credit[c] == TX_RING_CELLS && borrowed[c] == 0;
+  endfunction
+
   initial begin
     int     seed;
     int     frames;
     int     bytes;
+    int     split;
+    int     pre;
     string  calendar;
     string  data;
     bit     random_data;
     bit     dcc_load;
-    int     owner [64];
     int     failed;
+    int     credit_misses;
     real    worst;
-    longint limit;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("calendar=%s", calendar)) calendar = "single";
     if (!$value$plusargs("data=%s", data)) data = "ones";
     if (!$value$plusargs("frames=%d", frames)) frames = 200;
     if (!$value$plusargs("bytes=%d", bytes)) bytes = 64;
+    if (!$value$plusargs("split=%d", split)) split = 32;
+    if (!$value$plusargs("pre=%d", pre)) pre = 20;
     if (!$value$plusargs("trace=%d", trace_limit)) trace_limit = 6;
     dcc_load = !$test$plusargs("no_dcc");
     random_data = (data == "random");
     void'($urandom(seed));
-    $display("tx_rate_tb: PAYLOAD_CHANNELS %0d, TX_RING_CELLS %0d, calendar %s, %s data, %0d-byte frames, seed %0d",
-             PAYLOAD_CHANNELS, TX_RING_CELLS, calendar, data, bytes, seed);
-
-    // set the calendar before the traffic
-    for (int k = 0; k < 64; k++) begin
-      owner[k] = (calendar == "single") ? 2 : 2 + (k % PAYLOAD_CHANNELS);
-      cal_pending[3 * k +: 3] = 3'(owner[k]);
-    end
-    commit = 1'b1;
+    $display("tx_rate_tb: PAYLOAD_CHANNELS %0d, TX_RING_CELLS %0d, TX_SPARE_CELLS %0d, calendar %s, %s data, %0d-byte frames, seed %0d",
+             PAYLOAD_CHANNELS, TX_RING_CELLS, TX_SPARE_CELLS, calendar, data, bytes, seed);
+    failed = 0;
+    credit_misses = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       credit[c]       = TX_RING_CELLS;
-      credit_limit[c] = TX_CREDIT_LIMIT;
+      borrowed[c]     = 0;
       last_eight[c]   = 8'h00;
-      measure_to[c]   = frames - WARM_FRAMES;
+      measure_from[c] = -1;
+      measure_to[c]   = -1;
+      measured[c]     = 1'b0;
+    end
+    if (PAYLOAD_CHANNELS < 2 && calendar != "single" && calendar != "equal") begin
+      $display("  calendar %s needs two payload channels", calendar);
+      $display("0 passed, 1 failed");
+      $finish;
     end
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
-    while (commit) @(posedge clk);
-    repeat (8) @(posedge clk);
-
-    // queue back-to-back frames on every payload channel of the calendar
-    for (int c = 2; c < CHANNELS; c++) begin
-      if (calendar == "single" && c != 2) continue;
-      for (int i = 0; i < frames; i++) queue_frame(c, bytes, random_data);
-    end
     if (dcc_load) begin
       for (int i = 0; i < 8; i++) begin
         queue_frame(0, bytes, random_data);
@@ -492,27 +561,84 @@ module tx_rate_tb;
       end
     end
 
-    // run until every measured channel has closed its window
-    limit = longint'(frames) * 48 * ((calendar == "single") ? 1 : PAYLOAD_CHANNELS) + 4 * FRAME_WORDS;
-    while (cycle < limit) begin
-      bit open_window;
-      repeat (1000) @(posedge clk);
-      open_window = 1'b0;
-      for (int c = 2; c < CHANNELS; c++) begin
-        if ((calendar == "single" && c != 2)) continue;
-        if (window_end[c] == 0) open_window = 1'b1;
+    if (calendar == "single" || calendar == "equal") begin
+      // back-to-back frames on every payload channel of the calendar
+      for (int k = 0; k < 64; k++) begin
+        cal_pending[3 * k +: 3] = 3'((calendar == "single") ? 2 : 2 + (k % PAYLOAD_CHANNELS));
       end
-      if (!open_window) break;
+      commit = 1'b1;
+      while (commit) @(posedge clk);
+      repeat (8) @(posedge clk);
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (calendar == "single" && c != 2) continue;
+        measure(c, frames, bytes, random_data);
+      end
+      wait_windows(longint'(frames) * 48 * ((calendar == "single") ? 1 : PAYLOAD_CHANNELS) + 4 * FRAME_WORDS);
+    end else if (calendar == "split") begin
+      // two channels share the calendar
+      set_calendar(2, split, 3);
+      repeat (8) @(posedge clk);
+      measure(2, frames, bytes, random_data);
+      measure(3, frames, bytes, random_data);
+      wait_windows(longint'(frames) * 200 + 4 * FRAME_WORDS);
+    end else if (calendar == "move") begin
+      // an idle channel that owned the calendar loses all of it, and then takes all of it back
+      set_calendar(2, 64, 0);
+      for (int i = 0; i < pre; i++) queue_frame(2, bytes, random_data);
+      wait_drained(2);
+      set_calendar(3, 64, 0);
+      repeat (300) @(posedge clk);
+      measure(3, frames, bytes, random_data);
+      wait_windows(longint'(frames) * 100 + 4 * FRAME_WORDS);
+      if (!credits_home(2)) begin
+        $display("  channel 2: credit %0d, %0d spare after losing the calendar", credit[2], borrowed[2]);
+        credit_misses++;
+      end
+      wait_drained(3);
+      set_calendar(2, 64, 0);
+      repeat (300) @(posedge clk);
+      measure(2, frames, bytes, random_data);
+      wait_windows(longint'(frames) * 100 + 4 * FRAME_WORDS);
+    end else if (calendar == "regain") begin
+      // an idle owner drops to a minority, sends one frame there, and owns the calendar again
+      set_calendar(2, 64, 0);
+      repeat (200) @(posedge clk);
+      set_calendar(2, 24, 0);
+      queue_frame(2, 64, random_data);
+      wait_drained(2);
+      set_calendar(2, 64, 0);
+      repeat (300) @(posedge clk);
+      measure(2, frames, bytes, random_data);
+      wait_windows(longint'(frames) * 100 + 4 * FRAME_WORDS);
+    end else begin
+      $display("  unknown calendar %s", calendar);
+      failed++;
     end
 
+    // every payload channel holds its own credits once it is drained
+    for (int c = 2; c < CHANNELS; c++) begin
+      if (measured[c]) wait_drained(c);
+    end
+    for (int c = 2; c < CHANNELS; c++) begin
+      if (!credits_home(c)) begin
+        $display("  channel %0d: credit %0d, %0d spare at the end", c, credit[c], borrowed[c]);
+        credit_misses++;
+      end
+    end
+    if (spare != TX_SPARE_CELLS) begin
+      $display("  %0d of %0d spare credits at the end", spare, TX_SPARE_CELLS);
+      credit_misses++;
+    end
+    $display("  credits: %0d misses", credit_misses);
+    failed += credit_misses + stuck;
+
     // report each measured channel
-    failed = 0;
     worst = 2.0;
     for (int c = 2; c < CHANNELS; c++) begin
       real    idle_words;
       real    per_slot;
       longint accounted;
-      if (calendar == "single" && c != 2) continue;
+      if (!measured[c]) continue;
       if (window_end[c] == 0 || slots[c] == 0) begin
         $display("  channel %0d: window not closed after %0d cycles (%0d good frames, %0d aborts, %0d bad)",
                  c, cycle, good[c], aborts[c], bad[c]);
