@@ -169,3 +169,64 @@ Where a run is marked planned, it does not exist yet.
        partition's fed at its landings, and ``make check-em``. A single flat
        IR run of both levels together is not built: the two runs' drops are
        added instead (see the README).
+
+A review of the transmit change that lent the spare pool cells to the payload
+channel owning most of the calendar gave T1 to T4. The fixes are part of the
+specification's Transmit section, and the runs are ``tb/unit/run_rate.sh`` at
+``PAYLOAD_CHANNELS`` = 1 to 5, whose figures are the worst channel's data words
+per payload slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At ``PAYLOAD_CHANNELS`` = 5 an idle channel that had borrowed the spare
+       cells loses all of its calendar entries to another channel. Its ring is
+       empty, so no release pulse can be withheld, and the switch keeps four
+       credits for the closed channel. The new owner never borrows (0.8944
+       with 64-byte random frames), and the reverse case stays on two cells
+       (0.8948 at 64 bytes, 0.7792 at 128 bytes).
+     - high
+     - The spare cells are a shared overflow under spare credits in the switch.
+       A channel takes one only when its own credits are spent, and its next
+       release returns it, so an idle channel holds none. The partition places
+       a cell in any free pool cell and has no owner to take back. Now 1.0000
+       at 64 and 128 bytes, with every credit back on the old channel.
+     - ``move-random`` and ``move-random-128`` at 2 to 5
+   * - T2
+     - An idle owner drops to 24 entries, sends one frame, withholds one pulse
+       and then regains all 64 entries. Nothing is lent back, so it stays on
+       three credits (0.9925 with 128-byte random frames).
+     - medium
+     - No take-back exists after the T1 fix. Now 1.0000, and the channel ends
+       with its own credits and no spare.
+     - ``regain-random-128`` at 2 to 5
+   * - T3
+     - Two-cell rings do not carry two-cell frames on a channel that does not
+       borrow, because the next frame waits for its second cell. With 128-byte
+       random frames the 32/32 calendar gives 0.8888 at 4 and 0.8885 at 5,
+       the 31-entry channel of 31/33 gives 0.911, and five equal shares give
+       0.9777 at 5.
+     - medium
+     - Every payload channel can take a spare. At 4 each may hold two of the
+       four spares. At 5 each may hold one of the two while two or more
+       payload channels are open, and two while only one is. Now 1.0000 in
+       each case. A 48/16 calendar still underruns at the first frame of the
+       48-entry channel at 2 to 5, with the earlier buffer too, and is a
+       listed miss.
+     - ``split32-random-128``, ``split31-random-128``,
+       ``equal-random-128`` and ``single-random-128`` at 4 and 5;
+       ``split48-random-128`` is the miss
+   * - T4
+     - Three-cell rings (``PAYLOAD_CHANNELS`` = 3) do not cover two-cell frames
+       at a full calendar (0.9884 with 128-byte random frames).
+     - low
+     - The one spare cell at 3 is shared like those at 4 and 5, so the channel
+       owning the calendar gets a four-cell ring. Now 1.0000.
+     - ``single-random-128`` at 3

@@ -468,18 +468,16 @@ two cell starts to one degree are at least 32 cycles apart. The switch starts a
 cell only while it holds a credit for the channel. It holds exactly
 ``TX_RING_CELLS`` credits for each channel after reset, one for each cell of the
 channel's transmit ring (see the specification, section Transmit). It spends one
-when it starts a cell and gets one back with each ``txq_release`` pulse, and it
-never holds more than ``TX_CREDIT_LIMIT``. The partition sends at most one release
-pulse per cycle, so flushing a full ring takes as many cycles as the ring has
-cells.
+when it starts a cell and gets one back with each ``txq_release`` pulse. Every
+pulse is a freed cell. The partition sends at most one release pulse per cycle,
+so flushing a full ring takes as many cycles as the ring has cells.
 
-Where the pool has cells to lend (``TX_LENT_CELLS`` above 0, at
-``PAYLOAD_CHANNELS`` = 4 and 5), a release pulse is not always a freed cell. The
-partition sends ``TX_LENT_CELLS`` extra pulses to the payload channel that it
-lends the spare cells to, and it withholds as many pulses of that channel's freed
-cells when the channel loses its majority of the calendar or its slots. At
-``PAYLOAD_CHANNELS`` = 1 to 3 ``TX_CREDIT_LIMIT`` equals ``TX_RING_CELLS`` and
-every pulse is a freed cell.
+Where the pool has spare cells (``TX_SPARE_CELLS`` above 0, at
+``PAYLOAD_CHANNELS`` = 3 to 5), the switch also holds ``TX_SPARE_CELLS`` spare
+credits. It spends a spare on a payload channel that has no credit of its own
+left, as long as the channel then has at most ``TX_CREDIT_LIMIT`` cells out, and
+the channel's next release pulse returns the spare. The partition needs no
+knowledge of this, because it places every cell in any free cell of its pool.
 
 ``txq_open`` follows the active transmit calendar and changes only at a transmit
 frame start. Bits 0 and 1 are always high outside reset. When a channel loses its

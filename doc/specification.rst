@@ -349,16 +349,20 @@ if the rings do not fit. Slot *k* of channel *c* is pool cell
 16 x cell + *b*. A ring of three cells is allowed, so the ring pointers wrap at
 the depth.
 
-Where the rings are two cells, the cells that they leave free are lent
-(``TX_LENT_CELLS``). The payload channel that owns more than 32 of the 64 active
-transmit calendar entries borrows them, so its ring has four cells. Its cells
-are then taken from its own two and the lent ones, lowest free cell first, and
-each slot keeps the number of the cell that it was given. The partition lends
-the cells by sending two extra release pulses for the channel. When the channel
-loses its majority or its slots, the partition withholds the release pulses of
-two of its freed cells, and the cells can be lent again once the channel has
-left them and its credits are back to two. At most one channel borrows at a
-time.
+Where the rings are under four cells, the pool cells that they leave free are
+spare (``TX_SPARE_CELLS``) and are shared by the payload channels under credits.
+The switch holds one spare credit for each spare cell. When a payload channel
+has no credit of its own left, the switch may spend a spare credit on it, up to
+``TX_CREDIT_LIMIT`` cells in flight or in the ring for that channel. The next
+release pulse of a channel that holds spare credits returns one to the spares,
+so a channel keeps a spare only while its ring is full. At
+``PAYLOAD_CHANNELS`` = 5 the two spares cannot give every ring four cells, so
+each payload channel may hold only one while two or more payload channels are
+open. The data communications channels never take a spare, because they drain
+a cell over many line frames. In the partition a channel's ring has
+``TX_CREDIT_LIMIT`` slots, each cell is placed in the lowest free cell of the
+whole pool, and each slot keeps the number of the cell that it was given. The
+credits never outnumber the pool, so a free cell is always found.
 
 .. list-table:: Transmit ring depth
    :header-rows: 1
@@ -367,7 +371,7 @@ time.
    * - ``PAYLOAD_CHANNELS``
      - ``CHANNELS``
      - ``TX_RING_CELLS``
-     - ``TX_LENT_CELLS``
+     - ``TX_SPARE_CELLS``
      - Cells used
    * - 1
      - 3
@@ -382,13 +386,13 @@ time.
    * - 3
      - 5
      - 3
-     - 0
-     - 15 of 16
+     - 1
+     - 16 of 16
    * - 4
      - 6
      - 2
-     - 2
-     - 14 of 16
+     - 4
+     - 16 of 16
    * - 5
      - 7
      - 2
@@ -396,9 +400,10 @@ time.
      - 16 of 16
 
 The switch holds ``TX_RING_CELLS`` credits for each channel of each degree after
-reset and at most ``TX_CREDIT_LIMIT`` (``TX_RING_CELLS`` + ``TX_LENT_CELLS``). It
-spends one when it starts sending a cell and gets one back for every release
-pulse from the partition. A cell, once started, arrives on consecutive cycles, 16
+reset. It spends one when it starts sending a cell and gets one back for every
+release pulse from the partition. ``TX_CREDIT_LIMIT`` is 4 at every
+``PAYLOAD_CHANNELS``, which is ``TX_RING_CELLS`` plus the spare credits that one
+channel may hold. A cell, once started, arrives on consecutive cycles, 16
 at most. The switch starts at most one cell to a degree in any 32 cycles. The
 transmit SRAM has a single port, and the line reads it for up to half of the
 cycles, so cells written faster than the line can drain them would delay its
@@ -407,12 +412,16 @@ reads.
 A freed cell is refilled about 40 cycles after its last beat is read: the
 release pulse and the switch's registers, up to 8 cycles to the switch's next
 decision, 8 cycles to the first beat, 16 beats, and the writes, which share the
-port with the reads. A 64-byte frame of random data drains in about 36 cycles
-when one channel owns the whole calendar, so two cells do not cover the loop and
-three or four do. With three or four cells a ring also holds the next frame's
-first cell while a two-cell frame drains, and its second cell follows as soon as
-the first cell of the draining frame is freed. A channel with half of the
-calendar or less drains a cell in 70 cycles or more, which two cells cover.
+port with the reads. The switch's 32-cycle start spacing can add up to 24 cycles
+more. A 64-byte frame of random data drains in about 36 cycles when one channel
+owns the whole calendar, so two cells do not cover the loop and three or four
+do. A frame starts only once its second cell has begun, and that cell can
+arrive only after a cell of the frame before is freed. With two cells this
+leaves the four-beat prefetch lead against the whole refill loop, which fails
+for two-cell frames on a channel with half of the calendar (a cell drains in
+about 66 cycles there). A spare cell lets the next frame's first cell arrive
+while the current frame drains, so one spare covers two-cell frames at half of
+the calendar, and two spares cover them when one channel owns it all.
 
 The reads of a channel run on into its next frame as soon as the current
 frame's last beat is read, so the next frame's first beats wait in the prefetch
@@ -424,34 +433,52 @@ in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
 
-.. list-table:: Data words per payload slot, one channel owning the calendar and equal shares, back-to-back 64-byte frames
+.. list-table:: Data words per payload slot with back-to-back frames
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 48 18 18
 
    * - ``PAYLOAD_CHANNELS``
-     - Calendar
+     - Calendar and frame length
      - All-ones data
      - Random data
-   * - 1
-     - one channel
+   * - 1 to 5
+     - one channel, 64 bytes
      - 1.0000
      - 1.0000
-   * - 2
-     - one channel
+   * - 1 to 5
+     - equal shares, 64 bytes
      - 1.0000
      - 1.0000
-   * - 2
-     - equal shares
+   * - 1 to 5
+     - one channel, 128 bytes
+     - not run
      - 1.0000
+   * - 1 to 5
+     - equal shares, 128 bytes
+     - not run
      - 1.0000
-   * - 5
-     - one channel
+   * - 2 to 5
+     - 32/32 and 31/33 entries, 128 bytes
+     - not run
      - 1.0000
+   * - 2 to 5
+     - 48/16 entries, 128 bytes
+     - not run
+     - underrun
+   * - 2 to 5
+     - idle owner loses the calendar, then takes it back
+     - not run
      - 1.0000
-   * - 5
-     - equal shares
+   * - 2 to 5
+     - owner drops to 24 entries and regains all, 128 bytes
+     - not run
      - 1.0000
-     - 1.0000
+
+Every figure is the worst channel of the run. The 48/16 calendar is a listed
+miss: the first two-cell frame of the 48-entry channel underruns at
+``PAYLOAD_CHANNELS`` = 2 to 5, and the transmit buffer before the spare cells
+did the same at 2. The rate bench also checks that every payload channel holds
+exactly its own credits and no spare once its frames are sent.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the closing flag of a frame. The transmit rate bench (``tb/unit/run_rate.sh``)
