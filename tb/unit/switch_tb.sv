@@ -7,6 +7,11 @@ module switch_tb;
   localparam int CHANNELS = osc_pkg::CHANNELS;
   localparam int RING = osc_pkg::TX_CREDIT_LIMIT;
 
+  // With every payload channel open, the spares of PAYLOAD_CHANNELS 5 give each channel one
+  localparam int SPARES_EACH = (osc_pkg::TX_SPARE_CELLS < 2 * (RING - osc_pkg::TX_RING_CELLS)) ? 1
+                             : RING - osc_pkg::TX_RING_CELLS;
+  localparam int OPEN_DEPTH  = (osc_pkg::PAYLOAD_CHANNELS > 1) ? osc_pkg::TX_RING_CELLS + SPARES_EACH : RING;
+
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
 
@@ -1044,8 +1049,8 @@ module switch_tb;
       degree_frame(0, 2, 64, -1, 1'b1);
     end
     drain(60000);
-    $display("  slow drain: ring peak %0d cells, overruns %0d", ring_peak[1][2], ring_overruns);
-    check(ring_peak[1][2] == RING && ring_overruns == 0 && broken_cells == 0,
+    $display("  slow drain: ring peak %0d cells of %0d, overruns %0d", ring_peak[1][2], OPEN_DEPTH, ring_overruns);
+    check(ring_peak[1][2] == OPEN_DEPTH && ring_overruns == 0 && broken_cells == 0,
           "C4: a slow ring fills to exactly its depth and no further");
     check(delivered_count == sent_count && mismatch_count == 0, "C4: every frame of the slow drain arrives");
     check_cells_back("C4 slow drain");
