@@ -463,8 +463,11 @@ cell may carry data, or it is a single beat with ``rxq_bytes`` at 0.
 Transmit cells and credits
 --------------------------
 
-``txq_`` has no ready. A cell, once started, arrives on consecutive cycles, and
-two cell starts to one degree are at least 32 cycles apart. The switch starts a
+``txq_`` has no ready. A cell, once started, arrives on consecutive cycles.
+Cell starts to one degree are at least 8 cycles apart and are paced by length.
+Each cell owes two cycles for each of its beats, the debt falls by one every
+cycle, and a cell starts only while less than 6 cycles are owed (see the
+specification, section Transmit). The switch starts a
 cell only while it holds a credit for the channel. It holds exactly
 ``TX_RING_CELLS`` credits for each channel after reset, one for each cell of the
 channel's transmit ring (see the specification, section Transmit). It spends one

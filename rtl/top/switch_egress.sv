@@ -61,7 +61,7 @@ module switch_egress #(
   logic [6:0][2:0]   credit;
   logic [6:0]        in_frame;
   logic [2:0]        rr_pointer;
-  logic [4:0]        start_gap;
+  logic [5:0]        start_debt;
 
   // pops and frees
   logic              pop_busy;
@@ -109,6 +109,7 @@ module switch_egress #(
   logic [2:0]        discard_channel;
   logic [5:0]        chosen_bytes;
   logic [3:0]        chosen_words;
+  logic [5:0]        chosen_cost;
   logic [3:0]        first_mask;
   logic [3:0]        rest_mask;
   logic [1:0]        send_index;
@@ -185,6 +186,7 @@ module switch_egress #(
   // size the windows of the chosen cell
   assign chosen_bytes = head_bytes_seen[send_channel];
   assign chosen_words = {1'b0, chosen_bytes[5:3]} + 4'd1;
+  assign chosen_cost  = {chosen_bytes[5:2] + 5'd1, 1'b0};
 
   always_comb begin
     case (chosen_words)
@@ -207,7 +209,7 @@ module switch_egress #(
       credit            <= {7{CREDITS}};
       in_frame          <= 7'd0;
       rr_pointer        <= 3'd0;
-      start_gap         <= 5'd0;
+      start_debt        <= 6'd0;
       pop_valid         <= 1'b0;
       pop_queue         <= 5'd0;
       pop_busy          <= 1'b0;
@@ -243,10 +245,13 @@ module switch_egress #(
       free_valid     <= 1'b0;
       drop_closed    <= 1'b0;
 
-      // Space cell starts 32 cycles apart, because the partition's transmit
-      // SRAM has one port and the line reads it up to half the cycles.
-      if (start_gap != 5'd0) begin
-        start_gap <= start_gap - 5'd1;
+      // Charge every cell two cycles a beat and start one only while less
+      // than 6 cycles are owed. The partition's transmit SRAM has one port
+      // and the line reads it up to half the cycles, so writes must average
+      // no more than the other half. An allowance of 16 starved the reads,
+      // and one of 8 delayed second cells of random 121-byte frames.
+      if (start_debt != 6'd0) begin
+        start_debt <= start_debt - 6'd1;
       end
 
       // return credits
@@ -292,9 +297,9 @@ module switch_egress #(
           window_address <= {second_cell, 1'b1};
           window_mask    <= second_mask;
           window_last    <= 1'b1;
-        end else if (send_found && !pop_busy && !hold_valid && start_gap == 5'd0) begin
+        end else if (send_found && !pop_busy && !hold_valid && start_debt < 6'd6) begin
           rr_pointer               <= (send_channel == 3'd6) ? 3'd0 : send_channel + 3'd1;
-          start_gap                <= 5'd30;
+          start_debt               <= start_debt + chosen_cost - 6'd1;
           credit[send_channel]     <= credit[send_channel] - 3'd1;
           in_frame[send_channel]   <= !head_final_seen[send_channel];
           window_request           <= 1'b1;

@@ -384,18 +384,27 @@ module switch_tb;
   int         tx_release_tail [4];
   int         tx_flag_wait [4];
 
-  // cell starts per degree, at least 32 cycles apart
+  // Cell starts per degree. Each cell owes two cycles a beat, and a cell
+  // may start only while less than 6 cycles are owed.
   longint     cycle_count;
   longint     last_start [4];
+  longint     start_owed [4];
   int         start_spacing_faults;
+  int         start_spacing_total;
   int         closing_channel = -1;
 
   task automatic txq_step(input int d);
     // watch the spacing of cell starts
     if (txq_valid[d] && !tx_in_cell[d]) begin
-      if (last_start[d] >= 0 && cycle_count - last_start[d] < 32) begin
-        start_spacing_faults++;
+      if (last_start[d] >= 0) begin
+        start_owed[d] = start_owed[d] - (cycle_count - last_start[d]);
+        if (start_owed[d] < 0) start_owed[d] = 0;
+        if (start_owed[d] >= 6) begin
+          start_spacing_faults++;
+          start_spacing_total++;
+        end
       end
+      start_owed[d] = start_owed[d] + 2 * ((txq_bytes[d] + 3) / 4);
       last_start[d] = cycle_count;
       if (d == 1 && txq_channel[d] == 3'(closing_channel) && txq_first[d] && !txq_final[d]) begin
         txq_open[1][closing_channel] <= 1'b0;
@@ -704,6 +713,7 @@ module switch_tb;
       tx_release_head[d] = 0;
       tx_release_tail[d] = 0;
       last_start[d] = -1;
+      start_owed[d] = 0;
       for (int c = 0; c < 7; c++) begin
         line_head[7*d+c] = 0;
         line_tail[7*d+c] = 0;
@@ -800,8 +810,9 @@ module switch_tb;
     int unsigned closed;
     int          no_route_expected;
     start_test("forwarding");
-    // Cell starts are paced at 32 cycles a degree, so short frames can
-    // outrun a DCC queue of 8 cells. Give the DCC queues room for the test.
+    // Cell starts are paced by their length, at most one in 8 cycles a
+    // degree, so short frames can outrun a DCC queue of 8 cells. Give the
+    // DCC queues room for the test.
     for (int p = 0; p < 4; p++) begin
       reg_write_word(32'h100 + 4 * (7 * p), 16);
       reg_write_word(32'h100 + 4 * (7 * p + 1), 16);
@@ -889,7 +900,7 @@ module switch_tb;
           "full rate: 4 degrees at line rate and the host at 32 bits a cycle lose no frame");
     check(tready_low_cycles == 0 && cycles <= 16000 + 64,
           "full rate: host_in_tready stays high and the host sustains a beat every cycle");
-    check(start_spacing_faults == 0, "K6: cell starts to one degree are at least 32 cycles apart");
+    check(start_spacing_faults == 0, "K6: cell starts to one degree owe less than 6 cycles at two cycles a beat");
     check_cells_back("full rate");
   endtask
 
@@ -1184,6 +1195,7 @@ module switch_tb;
     test_bad_frames();
     test_closed_channel();
     test_host_drops();
+    check(start_spacing_total == 0, "K6: cell starts to one degree owe less than 6 cycles in every test");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

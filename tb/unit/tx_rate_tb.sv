@@ -106,9 +106,19 @@ module tx_rate_tb;
     if (rst_n) cycle <= cycle + 1;
   end
 
-  // Switch egress model. It follows switch_egress: a decision every eight cycles, cell starts
-  // 32 cycles apart on the degree, the first beat eight cycles after the decision, release
-  // pulses and open bits registered once, and as many credits a channel as its ring has cells.
+  // Switch egress model. It follows switch_egress: a decision every eight cycles, a cell of more
+  // than eight beats taking the next decision for its second window, two cycles a beat charged
+  // and a start only while less than 6 cycles are owed, the first beat eight cycles after the
+  // decision, release pulses and open bits registered once, and as many credits a channel as its
+  // ring has cells.
+  typedef struct packed {
+    int     channel;
+    int     frame;
+    int     offset;
+    int     bytes;
+    longint due;
+  } cell_start_t;
+
   int          credit [CHANNELS];
   int          credit_limit [CHANNELS];
   bit          in_frame [CHANNELS];
@@ -116,15 +126,14 @@ module tx_rate_tb;
   int          current [CHANNELS];
   int          rr_pointer = 0;
   int          phase = 0;
-  longint      last_start = -1000;
+  int          start_debt = 0;
+  bit          second_window = 1'b0;
   logic        release_pulse = 1'b0;
   logic [2:0]  release_channel = 3'd0;
   logic [6:0]  open_seen = 7'd0;
-  int          send_channel = -1;
-  int          send_delay = 0;
+  cell_start_t sending [$];
   int          send_beat = 0;
-  int          send_bytes = 0;
-  int          send_offset = 0;
+  int          late_cells = 0;
   int          cells_started [CHANNELS];
   longint      last_release [CHANNELS];
   longint      last_cell [CHANNELS];
@@ -141,7 +150,9 @@ module tx_rate_tb;
 
       // choose a channel in round robin
       found = -1;
-      if (phase == 0 && cycle - last_start >= 32 && send_channel < 0) begin
+      if (phase == 0 && second_window) begin
+        second_window = 1'b0;
+      end else if (phase == 0 && start_debt < 6) begin
         for (int k = 0; k < CHANNELS; k++) begin
           int c;
           c = (rr_pointer + k) % CHANNELS;
@@ -152,9 +163,9 @@ module tx_rate_tb;
         end
       end
       if (found >= 0) begin
-        int total;
+        cell_start_t start;
+        int          total;
         rr_pointer = (found + 1) % CHANNELS;
-        last_start = cycle;
         credit[found]--;
         cells_started[found]++;
         last_cell[found] = cycle;
@@ -164,36 +175,44 @@ module tx_rate_tb;
           expected[found][expected_tail[found] % LIST] = current[found];
           expected_tail[found]++;
         end
-        total        = frame_length[current[found]];
-        send_offset  = 64 * next_cell[found];
-        send_bytes   = (total - send_offset > 64) ? 64 : total - send_offset;
-        send_channel = found;
-        send_beat    = 0;
-        send_delay   = 7;
-        in_frame[found] = send_offset + send_bytes < total;
-      end else if (send_channel >= 0 && send_delay > 1) begin
-        send_delay--;
-      end else if (send_channel >= 0) begin
+        total         = frame_length[current[found]];
+        start.channel = found;
+        start.frame   = current[found];
+        start.offset  = 64 * next_cell[found];
+        start.bytes   = (total - start.offset > 64) ? 64 : total - start.offset;
+        start.due     = cycle + 7;
+        sending.push_back(start);
+        in_frame[found]  = start.offset + start.bytes < total;
+        next_cell[found] = in_frame[found] ? next_cell[found] + 1 : 0;
+        second_window    = start.bytes > 32;
+        start_debt       = start_debt + 2 * ((start.bytes + 3) / 4) - 1;
+      end else if (start_debt > 0) begin
+        start_debt--;
+      end
+
+      // send the oldest started cell on consecutive cycles
+      if (sending.size() > 0 && cycle >= sending[0].due) begin
         logic [31:0] word;
-        int          c;
+        cell_start_t head;
         int          b;
-        c = send_channel;
-        b = 4 * send_beat;
+        head = sending[0];
+        b    = 4 * send_beat;
+        if (send_beat == 0 && cycle != head.due) late_cells++;
         word = 32'd0;
         for (int k = 0; k < 4; k++) begin
-          if (b + k < send_bytes) word[31 - 8 * k -: 8] = pool[frame_offset[current[c]] + send_offset + b + k];
+          if (b + k < head.bytes) word[31 - 8 * k -: 8] = pool[frame_offset[head.frame] + head.offset + b + k];
         end
         txq_valid   <= 1'b1;
         txq_data    <= word;
-        txq_channel <= 3'(c);
-        txq_first   <= (send_offset == 0);
-        txq_final   <= (send_offset + send_bytes == frame_length[current[c]]);
-        txq_bytes   <= 7'(send_bytes);
-        txq_last    <= (b + 4 >= send_bytes);
+        txq_channel <= 3'(head.channel);
+        txq_first   <= (head.offset == 0);
+        txq_final   <= (head.offset + head.bytes == frame_length[head.frame]);
+        txq_bytes   <= 7'(head.bytes);
+        txq_last    <= (b + 4 >= head.bytes);
         send_beat++;
-        if (b + 4 >= send_bytes) begin
-          next_cell[c] = (send_offset + send_bytes == frame_length[current[c]]) ? 0 : next_cell[c] + 1;
-          send_channel = -1;
+        if (b + 4 >= head.bytes) begin
+          void'(sending.pop_front());
+          send_beat = 0;
         end
       end
       // take a release registered in the cycle before, after the decision as the egress does
@@ -537,6 +556,10 @@ module tx_rate_tb;
         $display("  channel %0d: %0d flushed pulses, %0d bad frames, %0d aborts", c, flushed_pulses[c], bad[c], aborts[c]);
         failed++;
       end
+    end
+    if (late_cells != 0) begin
+      $display("  switch model: %0d cells started while the one before was still being sent", late_cells);
+      failed++;
     end
     $display("FIGURE data_words_per_slot %0.4f", worst);
     $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
