@@ -399,10 +399,16 @@ The switch holds ``TX_RING_CELLS`` credits for each channel of each degree after
 reset and at most ``TX_CREDIT_LIMIT`` (``TX_RING_CELLS`` + ``TX_LENT_CELLS``). It
 spends one when it starts sending a cell and gets one back for every release
 pulse from the partition. A cell, once started, arrives on consecutive cycles, 16
-at most. The switch starts at most one cell to a degree in any 32 cycles. The
-transmit SRAM has a single port, and the line reads it for up to half of the
-cycles, so cells written faster than the line can drain them would delay its
-reads.
+at most. The transmit SRAM has a single port, and the line reads it for up to
+half of the cycles, so the switch paces the cells to a degree by their length
+and their writes take half of the port's cycles on average. The rule is given
+in the interface document, section Transmit cells and credits. A 16-beat cell
+still follows the one before by 32 cycles, and a one-beat cell by 8. The switch
+decides every 8 cycles, and a cell of more than eight beats takes the following
+decision for its second window. The rate bench chose the allowance of 6
+cycles. With 16 the writes starved the reads of random 121-byte frames (an
+underrun), and with 8 the second cells of those frames came late (0.957 data
+words per payload slot).
 
 A freed cell is refilled about 40 cycles after its last beat is read: the
 release pulse and the switch's registers, up to 8 cycles to the switch's next
@@ -456,6 +462,97 @@ in four with all-ones data and at nearly every frame start with random data
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the closing flag of a frame. The transmit rate bench (``tb/unit/run_rate.sh``)
 counts every other flag while frames wait at the switch.
+
+One channel owning the calendar sends one data word per payload slot for every
+frame length from 10 to 64 bytes with all-ones data, and from 10 to 64 bytes
+except 25, 41 and 57 with random data. Two-cell frames reach it from 68 to 128
+bytes with all-ones data. With random data the two-cell frames from 65 to 89
+bytes miss it, except 84 and 88, and so does 105. A frame of 9 bytes or fewer
+needs fewer than 8 cycles on the line, and the switch decides only every 8
+cycles. The bench's traces of the other misses point to the partition. When
+the last beat of a frame holds one byte, the engine reaches the next frame
+before its first beats have been read. The four-cell ring holds two frames of
+two cells, and the second cell of the next frame can follow only once the frame
+before the current one has been read.
+
+.. list-table:: Data words per payload slot by frame length, one channel owning the calendar, ``PAYLOAD_CHANNELS`` = 1
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Frame bytes
+     - All-ones, paced at 32 cycles
+     - All-ones, paced by length
+     - Random, paced at 32 cycles
+     - Random, paced by length
+   * - 4
+     - 0.1865
+     - 0.7188
+     - 0.1642
+     - 0.6329
+   * - 5
+     - 0.1792
+     - 0.6950
+     - 0.1636
+     - 0.6345
+   * - 10
+     - 0.2904
+     - 1.0000
+     - 0.2601
+     - 1.0000
+   * - 25
+     - 0.5625
+     - 1.0000
+     - 0.4881
+     - 0.9599
+   * - 40
+     - 0.8649
+     - 1.0000
+     - 0.7483
+     - 1.0000
+   * - 64
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - 65
+     - 0.6642
+     - 0.9881
+     - 0.5700
+     - 0.8901
+   * - 80
+     - 0.8151
+     - 1.0000
+     - 0.6991
+     - 0.9990
+   * - 100
+     - 0.9982
+     - 1.0000
+     - 0.8619
+     - 1.0000
+   * - 105
+     - 1.0000
+     - 1.0000
+     - 0.8901
+     - 0.9998
+   * - 121
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - 127
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - 128
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - 1.0000
+
+The bench runs 200 back-to-back frames of one length with seed 1 (for example
+``tb/unit/run_rate.sh 1 -- +bytes=65 +data=random``). Frames longer than 128
+bytes never reach the egress, because the switch and the partition drop them.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
 and, for a two-cell frame, the first beat of the second cell has arrived. The
