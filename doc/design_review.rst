@@ -4,7 +4,8 @@ Pointsman-OSC design review
 
 The plan was reviewed before any design work, and every finding came with a
 concrete failing case. The first review gave R1 to R11. A second review of the
-revised plan gave S1 to S6. Every fix below is part of the specification.
+revised plan gave S1 to S6. The review of the transmit read-ahead and the lent
+cells gave T5. Every fix below is part of the specification.
 Where a run is marked planned, it does not exist yet.
 
 .. list-table::
@@ -169,3 +170,18 @@ Where a run is marked planned, it does not exist yet.
        partition's fed at its landings, and ``make check-em``. A single flat
        IR run of both levels together is not built: the two runs' drops are
        added instead (see the README).
+   * - T5
+     - The switch started cells to a degree a fixed 32 cycles apart whatever
+       their length. One channel owning the calendar at ``PAYLOAD_CHANNELS`` =
+       1 then sent 0.570 data words per payload slot with random 65-byte
+       frames and 0.164 with 4-byte frames.
+     - medium
+     - Cell starts are paced by length, two cycles a beat with an allowance of
+       6 cycles, so the transmit SRAM's writes still average half of its port.
+       The specification gives the frame lengths that reach one data word per
+       payload slot. Random two-cell frames of 65 to 89 bytes are still short
+       of it (0.890 at 65 bytes), because of the partition's read-ahead and
+       ring depth. Frames of 9 bytes or fewer are limited by the 8-cycle
+       decision slot.
+     - ``tb/unit/run_rate.sh 1 -- +bytes=N`` for N from 4 to 128, and K6 of
+       ``tb/unit/run_switch.sh``.
