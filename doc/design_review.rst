@@ -4,7 +4,8 @@ Pointsman-OSC design review
 
 The plan was reviewed before any design work, and every finding came with a
 concrete failing case. The first review gave R1 to R11. A second review of the
-revised plan gave S1 to S6. Every fix below is part of the specification.
+revised plan gave S1 to S6, and the review of the transmit read-ahead and the lent
+cells gave T1 to T5. Every fix below is part of the specification.
 Where a run is marked planned, it does not exist yet.
 
 .. list-table::
@@ -171,7 +172,7 @@ Where a run is marked planned, it does not exist yet.
        added instead (see the README).
 
 A review of the transmit change that lent the spare pool cells to the payload
-channel owning most of the calendar gave T1 to T4. The fixes are part of the
+channel owning most of the calendar gave T1 to T5. The fixes are part of the
 specification's Transmit section, and the runs are ``tb/unit/run_rate.sh`` at
 ``PAYLOAD_CHANNELS`` = 1 to 5, whose figures are the worst channel's data words
 per payload slot.
@@ -230,3 +231,18 @@ per payload slot.
      - The one spare cell at 3 is shared like those at 4 and 5, so the channel
        owning the calendar gets a four-cell ring. Now 1.0000.
      - ``single-random-128`` at 3
+   * - T5
+     - The switch started cells to a degree a fixed 32 cycles apart whatever
+       their length. One channel owning the calendar at ``PAYLOAD_CHANNELS`` =
+       1 then sent 0.570 data words per payload slot with random 65-byte
+       frames and 0.164 with 4-byte frames.
+     - medium
+     - Cell starts are paced by length, two cycles a beat with an allowance of
+       6 cycles, so the transmit SRAM's writes still average half of its port.
+       The specification gives the frame lengths that reach one data word per
+       payload slot. Random two-cell frames of 65 to 89 bytes are still short
+       of it (0.890 at 65 bytes), because of the partition's read-ahead and
+       ring depth. Frames of 9 bytes or fewer are limited by the 8-cycle
+       decision slot.
+     - ``tb/unit/run_rate.sh 1 -- +bytes=N`` for N from 4 to 128, and K6 of
+       ``tb/unit/run_switch.sh``.
