@@ -58,13 +58,15 @@ package hdlc_model_pkg;
   class hdlc_frame;
     byte unsigned data[$];
     int  abort_at = -1;
+    int  abort_bits = -1;
+    int  cut_bits = -1;
     bit  bad_fcs = 0;
     int  extra_bits = 0;
     int  flags_after = 1;
     int  tag = 0;
 
     function bit expect_good();
-      return abort_at < 0 && !bad_fcs && extra_bits == 0 &&
+      return abort_at < 0 && abort_bits < 0 && cut_bits < 0 && !bad_fcs && extra_bits == 0 &&
              data.size() >= MIN_DATA_OCTETS && data.size() <= MAX_DATA_OCTETS;
     endfunction
   endclass
@@ -127,6 +129,24 @@ package hdlc_model_pkg;
       end
     endfunction
 
+    // send the first data bits of a frame, stuffed
+    local function void put_bits(byte unsigned data[$], int count, ref int ones);
+      for (int n = 0; n < count; n++) begin
+        bit value;
+        value = data[n / 8][n % 8];
+        bits.push_back(value);
+        if (value) begin
+          ones++;
+          if (ones == 5) begin
+            bits.push_back(1'b0);
+            ones = 0;
+          end
+        end else begin
+          ones = 0;
+        end
+      end
+    endfunction
+
     // expand the next frame, or one idle flag, into bits
     local function void load();
       hdlc_frame frame;
@@ -139,6 +159,14 @@ package hdlc_model_pkg;
       frame = pending.pop_front();
       after_flag = 0;
       ones = 0;
+      // Cut frames send only their first data bits, then an abort or at once the closing flag.
+      if (frame.abort_bits >= 0 || frame.cut_bits >= 0) begin
+        put_bits(frame.data, frame.abort_bits >= 0 ? frame.abort_bits : frame.cut_bits, ones);
+        if (frame.abort_bits >= 0) repeat (8) bits.push_back(1'b1);
+        frames_sent++;
+        for (int i = 0; i < (frame.flags_after < 1 ? 1 : frame.flags_after); i++) put_flag();
+        return;
+      end
       for (int i = 0; i < frame.data.size(); i++) begin
         if (frame.abort_at == i) break;
         put_octet(frame.data[i], ones);
@@ -243,8 +271,9 @@ package hdlc_model_pkg;
     function void put_bit(bit value);
       if (value) begin
         ones++;
+        // A zero still held before the run is a data bit, so the frame is open.
         if (ones == 7) begin
-          if (open && nbits > 0) close(FRAME_ABORT);
+          if (open && (nbits > 0 || held == HELD_DATA)) close(FRAME_ABORT);
           open = 0;
           nbits = 0;
           octets.delete();

@@ -107,6 +107,40 @@ module model_selftest;
     end
   endtask
 
+  // frames cut after 0 to 24 data bits, closed by an abort or by a flag
+  task automatic test_hdlc_cut();
+    hdlc_tx tx;
+    hdlc_rx rx;
+    frame_status_e expected[$];
+    tx = new();
+    rx = new();
+    for (int n = 0; n < 52; n++) begin
+      hdlc_frame frame;
+      int count;
+      count = n % 26;
+      frame = make_frame(4, 0, n);
+
+      // end the data on a zero, so that no data bit joins the abort
+      if (count > 0 && count < 25) frame.data[(count - 1) / 8][(count - 1) % 8] = 1'b0;
+      if (n < 26) frame.abort_bits = count < 25 ? count : 1;
+      else frame.cut_bits = count < 25 ? count : 0;
+      tx.push(frame);
+
+      // a lone one before the abort is part of it, so no frame is open
+      if (count == 0 || count == 25) continue;
+      if (n < 26) expected.push_back(FRAME_ABORT);
+      else if (count % 8 != 0) expected.push_back(FRAME_MISALIGNED);
+      else expected.push_back(FRAME_RUNT);
+    end
+    while (tx.busy()) rx.put_byte(tx.next_byte());
+    repeat (8) rx.put_byte(tx.next_byte());
+    check(rx.frames.size() == expected.size(), $sformatf("cut frame count %0d of %0d", rx.frames.size(), expected.size()));
+    for (int i = 0; i < rx.frames.size() && i < expected.size(); i++) begin
+      check(rx.frames[i].status == expected[i],
+            $sformatf("cut frame %0d status %s, expected %s", i, status_name(rx.frames[i].status), status_name(expected[i])));
+    end
+  endtask
+
   // ones runs across byte boundaries: stuffed bits are counted exactly
   task automatic test_stuffing();
     hdlc_tx tx;
@@ -231,6 +265,7 @@ module model_selftest;
     test_fcs();
     test_scrambler();
     test_hdlc();
+    test_hdlc_cut();
     test_stuffing();
     for (int offset = 0; offset < 16; offset += 5) test_line(offset);
     test_line(15);

@@ -2736,6 +2736,11 @@ module pointsman_osc_tb;
   // ---------------------------------------------------------------------------
   // dcc_long: line DCC frames of two cells, good and bad, aborts on the section DCC, and DCC frames
   // out of a degree whose line stalls
+
+  // cut frame kinds: aborts after these bits, a lone one before the abort, flags after 1 to 7 bits
+  int cut_abort_bits[11] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 24};
+  localparam int CUT_KINDS = 19;
+
   task automatic queue_bad_line_frame(int degree, int channel, int bytes, int abort_at, bit bad_fcs);
     hdlc_frame frame;
     frame = new();
@@ -2745,11 +2750,34 @@ module pointsman_osc_tb;
     ltx[degree].chan[channel].push(frame);
   endtask
 
+  // Frame cut after a few data bits, closed by an abort or by its flag. It returns whether the
+  // frame was open, which is when a data bit is not part of the abort.
+  function automatic bit queue_cut_frame(int degree, int channel, int kind);
+    hdlc_frame frame;
+    int count;
+    frame = new();
+    fill_frame(frame.data, -1, 4, 0);
+    count = kind < 11 ? cut_abort_bits[kind] : (kind == 11 ? 1 : kind - 11);
+    if (kind == 11) frame.data[0][0] = 1'b1;
+    else if (count > 0) frame.data[(count - 1) / 8][(count - 1) % 8] = 1'b0;
+    if (kind < 12) frame.abort_bits = count;
+    else frame.cut_bits = count;
+    ltx[degree].chan[channel].push(frame);
+    return kind != 0 && kind != 11;
+  endfunction
+
+  function automatic string cut_name(int kind);
+    if (kind == 11) return "one+abort";
+    if (kind > 11) return $sformatf("%0db+flag", kind - 11);
+    return $sformatf("%0db+abort", cut_abort_bits[kind]);
+  endfunction
+
   task automatic test_dcc_long();
     bit all[DEGREES] = '{1, 1, 1, 1};
     int long_bytes[DEGREES] = '{68, 66, 100, 65};
     int rx_good[DEGREES][2] = '{'{1, 2}, '{1, 1}, '{1, 0}, '{2, 2}};
     int rx_bad[DEGREES][2] = '{'{1, 0}, '{1, 1}, '{1, 1}, '{0, 0}};
+    string cut_list[DEGREES][2];
     int tags[$];
     int drop_bad;
     host_item item;
@@ -2782,6 +2810,23 @@ module pointsman_osc_tb;
     // the other bytes of row 2 carry ones, which the section DCC must not take
     for (int d = 0; d < DEGREES; d++) ltx[d].row2_other = 8'hFF;
     note("two-cell frames on every line DCC, aborts on the section DCC, ones beside D1 to D3");
+
+    // Spread the cut frames over the degrees, so that each kind meets both DCCs on different degrees.
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      for (int c = 0; c < 2; c++) begin
+        int d;
+        d = (kind + c) % DEGREES;
+        if (queue_cut_frame(d, c, kind)) rx_bad[d][c]++;
+        cut_list[d][c] = {cut_list[d][c], $sformatf(" %s", cut_name(kind))};
+      end
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        note($sformatf("degree %0d %s DCC cut frames:%s, RX_BAD[%0d] must read %0d", d + 1, c == 0 ? "section" : "line",
+                       cut_list[d][c], c, rx_bad[d][c]));
+      end
+    end
+
     for (int d = 0; d < DEGREES; d++) begin
       // a short frame first on three degrees, so that the long frame closes after a good one and
       // the error cells of degrees 2 and 3 land in ring slots of both parities
