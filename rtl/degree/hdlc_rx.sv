@@ -113,6 +113,7 @@ module hdlc_rx #(
   logic [1:0]  old_take;
   logic [12:0] joined_rest;
   logic [8:0]  bytes_after;
+  logic        short_exists;
   logic        old_exists;
   logic        old_oversize;
   logic        flag_first;
@@ -146,7 +147,10 @@ module hdlc_rx #(
     end
     joined_rest  = 13'((joined << (5'd8 * 5'(old_take))) >> 16);
     bytes_after  = 9'(frame_bytes) + 9'(old_take);
-    old_exists   = frame_open & (bytes_after != 9'd0);
+    // A frame with no whole octet still exists once it holds a bit ahead of the closing pattern,
+    // whose kept part is five ones for an abort and the zero and five ones for a flag.
+    short_exists = bits_valid & bits_event & (joined_count > (bits_first_abort ? 6'd5 : 6'd6));
+    old_exists   = frame_open & ((bytes_after != 9'd0) | short_exists);
     old_oversize = frame_open & (bytes_after > 9'(MAX_BYTES));
     flag_first   = bits_valid & bits_event & ~bits_first_abort;
     aligned      = (joined_count >= 6'd6) && (joined_count[2:0] == 3'd6);
