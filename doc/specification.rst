@@ -295,7 +295,9 @@ a payload word gives bit 15 first. Frames follow the HDLC rules on that stream:
   idle.
 
 A frame is open from the first bit after its opening flag that is not part of
-an abort. It is good when it has 4 to 128 octets before its FCS, a whole number
+an abort. Ones that run on into an abort are part of it, so a flag followed by
+ones and then an abort opens no frame, while a single zero before the abort
+opens one. It is good when it has 4 to 128 octets before its FCS, a whole number
 of octets and a correct FCS. Every other frame is bad, counted and dropped. The
 receive engine closes a frame as bad for any of these causes:
 

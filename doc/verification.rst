@@ -138,7 +138,14 @@ Bench runs
        arrived.
        Section DCC frames aborted after 2, 3 and 4 octets, each followed by a
        good frame, while the other bytes of row 2 beside D1 to D3 carry all
-       ones, which the section DCC must not take. Degree 1 sends two section DCC frames and a 66-octet line
+       ones, which the section DCC must not take. Ahead of these, both DCCs
+       receive frames cut after a few data bits: aborted after 0 to 8, 16 and
+       24 bits, a single one followed by the abort, and closed by a flag after
+       1 to 7 bits. The data of a cut frame ends with a zero, so that no data
+       bit joins the abort. Every kind goes to the section DCC of one degree
+       and to the line DCC of the next. RX_BAD must count every one of them
+       except the abort directly after the flag and the single one, whose
+       bits all belong to the abort, so no frame is open. Degree 1 sends two section DCC frames and a 66-octet line
        DCC frame from the host while its ``tx_ready`` is low in about one
        cycle in eight, so that the transmit engine holds its bits for
        varying times between DCC bytes. The run takes about twelve line frames.
@@ -185,12 +192,15 @@ Not covered
   more than 100 octets.
 * Faults in the SRAMs other than single stuck-at bits, and stuck-at bits in
   the ten SRAMs that the fault report leaves out.
-* A frame aborted after exactly one octet. On degree 1's section DCC such a
-  frame was dropped without a count in RX_BAD, while the specification,
-  section HDLC, counts every open frame that is aborted as bad. The likely
-  cause is that the engine takes an octet only when 14 bits are held, and
-  the octet and the five kept ones of the abort make 13. This difference is
-  open, and ``test=dcc_long`` aborts after two octets or more.
+* On a payload channel, a frame of at most eight data bits that opens and
+  closes within one 16-bit word. The destuffer reports only the first and the
+  last flag or abort of a word, so such a frame can be dropped without a count
+  in RX_BAD. A DCC byte cannot hold a whole frame, and no run sends such a
+  frame on a payload channel.
+* A short frame at loss of frame or at the loss of its channel's last slot.
+  The engine closes a frame for these causes only once it has taken an octet,
+  which needs six kept bits beyond it, so a frame of up to 13 data bits is
+  dropped without a count in RX_BAD.
 * Counters beyond 16 bits. LOF_EVENTS and the other slow counters are never
   taken near 65,536 or saturation.
 * The egress round robin. With one payload channel the DCC channels run out
