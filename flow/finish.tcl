@@ -39,9 +39,7 @@ write_verilog $build/final.v
 # Time the extracted layout at both corners
 set ::clock_tree_built 1
 load_timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+read_extracted_parasitics $build/final.spef
 set report $build/reports/final_timing.rpt
 report_clock_latency -digits 3 > $report
 report_clock_skew -digits 3 >> $report

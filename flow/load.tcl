@@ -77,6 +77,33 @@ proc load_timing {} {
   set_timing_derate -late 1.05
 }
 
+# Extract the routed wires and time each loaded corner with its own capacitance. The sign-off
+# command reads the slow corner at 1.12 times and the fast one at 0.88 times the extracted
+# capacitance, with the kit's via resistances, so repair sees the same loads.
+proc read_extracted_parasitics {spef} {
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  set nominal [open $spef]
+  set text [read $nominal]
+  close $nominal
+  foreach each_corner $::corners {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $each_corner]
+    set corner_spef [file rootname $spef]_$each_corner.spef
+    set scaled [open $corner_spef w]
+    puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $scaled
+    if {[llength $::corners] > 1} {
+      read_spef -corner $each_corner $corner_spef
+    } else {
+      read_spef $corner_spef
+    }
+  }
+}
+
 # Give the worst and total negative slack of one corner, max for setup and min for hold
 proc corner_slack {corner delay} {
   set worst 1e9

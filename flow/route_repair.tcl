@@ -11,15 +11,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_routing_layers -signal $routing_layers
 
 # Time the extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_route.spef
-read_spef $build/5_2_route.spef
+read_extracted_parasitics $build/5_2_route.spef
 puts "repair: routed layout before repair"
 report_corners repair
 
-# Repair slew, setup and hold, then route the changed nets. The slew limit and the setup margin
-# cover the sign-off's slow corner, which reads 1.12 times the extracted capacitance: the XOR
-# cells of the CRC trees have one drive strength, and their delay climbs fast with load.
+# Repair slew, setup and hold, then route the changed nets. The slew limit stays tight because
+# the XOR cells of the CRC trees have one drive strength, and their delay climbs fast with load.
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
 set_max_transition $routed_max_slew [current_design]
 global_route -start_incremental
