@@ -54,26 +54,84 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the logic that meets a group of pins within reach of them. Its port budgets leave about
-# 3 ns, and placed by its other connections it stood 2 mm from the pins.
+# 3 ns, and placed by its other connections it stood 2 mm from the pins. The group takes the
+# named registers and every cell whose outputs feed the group alone, such as their read
+# multiplexers, and its region is sized to them, because cells outside a group may not stand in
+# its region.
+proc feeds_group_alone {inst members} {
+  set feeds 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        if {![dict exists $members [[$sink getInst] getName]]} {
+          return 0
+        }
+        set feeds 1
+      }
+    }
+  }
+  return $feeds
+}
+
 if {[info exists pin_regions]} {
   set core [$block getCoreArea]
-  foreach {name patterns width depth} $pin_regions {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {[$core xMax] - [ord::microns_to_dbu $width]}] \
-      [expr {[$core yMax] - [ord::microns_to_dbu $depth]}] [$core xMax] [$core yMax]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
+  set east 0
+  foreach name $partition_row {
+    set east [expr {max($east, [[[$block findInst $name] getBBox] xMax])}]
+  }
+  set west [expr {$east + [ord::microns_to_dbu $partition_halo]}]
+  foreach {name patterns density} $pin_regions {
+    set members [dict create]
     foreach inst [$block getInsts] {
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
-          $group addInst $inst
-          incr members
+          dict set members [$inst getName] $inst
           break
         }
       }
     }
-    puts "global: $members cells of $name kept within $width x $depth um of the north-east corner"
+    set named [dict size $members]
+
+    # Take in the cells that feed only the group, until none is left
+    set grown 1
+    while {$grown} {
+      set grown 0
+      foreach inst [$block getInsts] {
+        if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock] ||
+            [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+          continue
+        }
+        if {[feeds_group_alone $inst $members]} {
+          dict set members [$inst getName] $inst
+          set grown 1
+        }
+      }
+    }
+
+    # Size the region at the given density across the east column, from its top down
+    set area 0.0
+    dict for {member inst} $members {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set width [ord::dbu_to_microns [expr {[$core xMax] - $west}]]
+    set depth [expr {ceil($area / $density / $width / 3.78) * 3.78}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west [expr {[$core yMax] - [ord::microns_to_dbu $depth]}] [$core xMax] [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    dict for {member inst} $members {
+      $group addInst $inst
+    }
+    puts [format "global: %d cells of %s (%d named, %.0f um2) kept in %.1f x %.1f um at the top of the east column" \
+      [dict size $members] $name $named $area $width $depth]
   }
 }
 

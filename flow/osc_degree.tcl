@@ -1,8 +1,9 @@
 # Degree partition settings
 
-# floorplan
+# floorplan: 915 um wide, so that at the top's 64% the east column is 400 um wide for the host
+# output buffer and the switch band below the partitions 469 um high (run pointsman_osc-groute-5)
 set utilization 0.62
-set die_aspect  1.84
+set die_aspect  1.74
 set core_margin {4.80 3.78}
 
 # macros: name, orientation and the space below, from the south edge up
@@ -34,13 +35,14 @@ set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set synchronizer_first_stages {*.meta$_*}
 
-# power grid
+# power grid: TopMetal1 straps 4 um wide, because they carry the top's taps across the
+# partition, and at 2 um those beside a tap were over their electromigration limit
 set routing_layers Metal2-Metal5
 set grid {
   rail_width   0.44
   metal4_width 1.84   metal4_pitch 72.96  metal4_offset 18.0
   metal5_width 2.00   metal5_pitch 37.80  metal5_offset 9.45
-  top1_width   2.00
+  top1_width   4.00
 }
 set supply_pin_layer TopMetal1
 

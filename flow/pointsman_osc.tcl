@@ -1,8 +1,7 @@
 # Top level settings
 
-# floorplan: 52% rather than the plan's 64%, because the switch band needs the height for its
-# east-west buses (see the specification, section Die size)
-set utilization 0.52
+# floorplan
+set utilization 0.64
 set die_aspect  0.5
 set core_margin {9.60 7.56}
 
@@ -34,22 +33,26 @@ set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set synchronizer_first_stages {*.meta$_*}
 
-# power grid: TopMetal2 straps 14 um wide, because at 10 um the top dropped 0.84% against the
-# 0.8% share at the south edge and in the east column (run pointsman_osc-signoff-2)
+# power grid: TopMetal2 straps 22 um wide and TopMetal1 4 um, as in the partitions, because
+# each tap's strap carries up to 114 mA at 1.25 times peak (run pointsman_osc-signoff-3); Metal4
+# feeds at half the partition's pitch, because the cell rails of the dense band were over their
+# electromigration limit between feeds
 set routing_layers Metal2-TopMetal1
 set grid {
   rail_width   0.44
-  metal4_width 1.84   metal4_pitch 72.96  metal4_offset 18.0
+  metal4_width 1.84   metal4_pitch 36.48  metal4_offset 18.0
   metal5_width 2.00   metal5_pitch 37.80  metal5_offset 9.45
-  top1_width   2.00
-  top2_width   14.0   top2_spacing 6.0    top2_pitch   110.0
+  top1_width   4.00
+  top2_width   22.0   top2_spacing 6.0    top2_pitch   110.0
 }
 set supply_pin_layer TopMetal2
 set taps_per_rail    5
 
-# placement: the host stream's pin logic stays under its pins in the east column
+# placement: the host output buffer stays under its pins in the east column, because the
+# ready input enables its 44 output registers within the port budget. Its region is sized for
+# 45% density, with the cells that feed the buffer alone.
 set pin_regions {
-  host_pins {u_switch.u_host_in.u_fifo.* u_switch.u_host_out.u_pins.*} 650.0 700.0
+  host_pins {u_switch.u_host_out.u_pins.*} 0.45
 }
 set read_register_rows 4
 set buffer_chain_limit 12
@@ -74,7 +77,7 @@ set antenna_margin 10
 set antenna_partition_span 200.0
 set route_iterations 64
 set route_setup_margin 0.35
-set routed_setup_margin 0.40
+set routed_setup_margin 0.20
 set routed_hold_margin 0.05
 # Slews up to 0.6 ns on the long nets of the east column read 0.46 ns worse at sign-off's
 # slow corner than in the flow (run pointsman_osc-signoff-2), so the top repairs to 0.35 ns.
