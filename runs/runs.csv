@@ -43,9 +43,9 @@ osc_degree-signoff-6,osc_degree,sign-off (whole),0.384,0.384,0.000,0.012,,0,8389
 osc_degree-mutants-1,osc_degree,mutation check (coverage and mutants),,,,,,,,a5d864d
 osc_degree-mutants-2,osc_degree,mutation check (coverage and mutants),,,,,,,,e0c8389
 pointsman_osc-signoff-3,pointsman_osc,sign-off (whole),-0.120,-0.120,-0.120,0.052,,0,1724395,d86c55d
-pointsman_osc-groute-2,pointsman_osc,global route (64%),0.402,0.402,0.000,0.229,34224,,,eb66474
-pointsman_osc-groute-3,pointsman_osc,global route (64%),-0.050,-0.050,-0.283,0.297,36776,,,eb66474
-pointsman_osc-groute-4,pointsman_osc,global route (64%),0.356,0.356,0.000,0.154,46421,,,eb66474
-pointsman_osc-groute-5,pointsman_osc,global route (64%),0.382,0.382,0.000,0.181,15265,,,eb66474
+pointsman_osc-groute-2,pointsman_osc,global route (64%; setup after the tree),0.402,0.402,0.000,0.229,34224,,,eb66474
+pointsman_osc-groute-3,pointsman_osc,global route (64%; setup after the tree),-0.050,-0.050,-0.283,0.297,36776,,,eb66474
+pointsman_osc-groute-4,pointsman_osc,global route (64%; setup after the tree),0.356,0.356,0.000,0.154,46421,,,eb66474
+pointsman_osc-groute-5,pointsman_osc,global route (64%; setup after the tree),0.382,0.382,0.000,0.181,15265,,,eb66474
 pointsman_osc-groute-6,pointsman_osc,final (routed; 64%),-0.726,-0.726,-2.409,0.104,10601,0,1767249,eb66474
 pointsman_osc-groute-7,pointsman_osc,final (routed; 64%),-0.235,-0.235,-7.449,0.060,16053,0,1754850,eb66474
