@@ -31,7 +31,7 @@ export PARTITION_DIR := $(BUILD)/$(PARTITION)
 
 include tools/flow.mk
 
-.PHONY: all signoff handoff check-handoff-bad check-flat-clock-bad bist-netlist reports synth floorplan place chains cts groute route repair final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all signoff handoff check-handoff-bad check-flat-clock-bad bist-netlist reports synth floorplan place chains cts groute route repair eco final gds final-picture views picture check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -54,6 +54,7 @@ cts: $(OUT)/4_1_cts.odb
 groute: $(OUT)/5_1_groute.odb
 route: $(OUT)/5_2_route.odb
 repair: $(OUT)/5_3_repair.odb
+eco: $(OUT)/5_4_eco.odb
 final: $(OUT)/final.def
 gds: $(OUT)/final.gds
 final-picture: $(OUT)/final.png
@@ -211,7 +212,15 @@ $(OUT)/5_3_repair.odb: $(STAMPS)/5_3_repair.sum
 	grep "^repair:" $(OUT)/logs/5_3_repair.log
 	$(call record_output,$@ $(@:.odb=.def))
 
-inputs_final    := $(OUT)/5_3_repair.odb flow/finish.tcl $(LAYOUT_INPUTS)
+# Timing ECO on the routed layout, for what the repair left
+inputs_5_4_eco    := $(OUT)/5_3_repair.odb flow/eco.tcl $(LAYOUT_INPUTS)
+variables_5_4_eco := REPAIR_CORNERS
+$(OUT)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
+	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/eco.tcl,$(OUT)/logs/5_4_eco.log)
+	grep "^eco:" $(OUT)/logs/5_4_eco.log
+	$(call record_output,$@ $(@:.odb=.def))
+
+inputs_final    := $(OUT)/5_4_eco.odb flow/finish.tcl $(LAYOUT_INPUTS)
 variables_final := REPAIR_CORNERS
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef $(OUT)/final.v &: $(STAMPS)/final.sum
 	CORNERS="$(REPAIR_CORNERS)" $(call layout,flow/finish.tcl,$(OUT)/logs/5_4_final.log)
@@ -540,7 +549,7 @@ check-flat-timing-bad: $(FLAT_RUNS)
 
 # Stamps of the level's stages, from the inputs and variables that each stage lists above
 LAYOUT_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_grid 2_6_buffers 3_1_global 3_2_chains \
-  3_3_detail 4_1_cts 5_1_groute 5_2_route 5_3_repair final abstract timing_view write_sdc layout_report
+  3_3_detail 4_1_cts 5_1_groute 5_2_route 5_3_repair 5_4_eco final abstract timing_view write_sdc layout_report
 OTHER_STAGES  := synth place place_picture final_picture gds
 
 .SECONDEXPANSION:

@@ -1,7 +1,7 @@
 # Fill and final database
 
 source [file dirname [info script]]/load.tcl
-read_db $build/5_3_repair.odb
+read_db $build/5_4_eco.odb
 
 set block [ord::get_db_block]
 

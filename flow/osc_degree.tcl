@@ -69,5 +69,6 @@ set route_iterations 64
 set route_setup_margin 0.35
 set routed_setup_margin 0.40
 set routed_hold_margin 0.05
+set eco_setup_margin 0.05
 set routed_max_slew 0.60
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -79,6 +79,7 @@ set route_iterations 64
 set route_setup_margin 0.35
 set routed_setup_margin 0.20
 set routed_hold_margin 0.05
+set eco_setup_margin 0.05
 # Slews up to 0.6 ns on the long nets of the east column read 0.46 ns worse at sign-off's
 # slow corner than in the flow (run pointsman_osc-signoff-2), so the top repairs to 0.35 ns.
 set routed_max_slew 0.35
