@@ -932,12 +932,14 @@ core excludes the partitions' outlines. A cell is taken at about 20 um².
 The floorplan script computes these figures from the synthesized cell areas, and
 the floorplan check compares the placed utilization with the targets.
 
-The top is built at 52% rather than 64%. Its measure counts the SRAMs, their
-halos and the channels as used area, and at 64% the switch band was too short
-for its east-west buses: global route overflowed by 15,937 tracks on Metal3
-above the SRAM row (run pointsman_osc-groute-1). At 52% the band is about
-500 um high instead of 423 um, and global route leaves no edge short of tracks
-once Metal3 keeps 70% of its tracks (run pointsman_osc-route-1).
+The first synthesis replaced these estimates. The partition is built at 62% in
+an outline of 914.88 um by 1,595.16 um (1.46 mm²), wider than the plan's, and the
+top at 64% in a die of 4,197.60 um by 2,101.68 um (8.82 mm²). The partition's
+width sets how the top's own area divides between the switch band below the
+partitions and the east column beside them. At 950.88 um the column was 252 um
+wide and too narrow for the host output buffer's wiring. At 914.88 um the column
+is 399 um wide and the band 469 um high, and both route (runs
+pointsman_osc-groute-2 and pointsman_osc-groute-5).
 
 Top
 ---
@@ -949,19 +951,23 @@ without a top register. The four partitions stand in a row below the strip,
 with plain channels of 40 um between them. A channel holds no cells. Degree *d*'s
 pins lie directly above its partition.
 
-East of degree 4 a column of about 0.19 mm holds the host stream and AXI4-Lite
-logic below their pins. The 206 host and AXI4-Lite pins need about 0.2 mm of
-edge at a pitch of 1 um, so they may extend west over degree 4, east of that
-degree's own pins.
+East of degree 4 a column of 399 um holds the host output buffer at the top,
+under its pins, in a region that takes the buffer's registers and the cells that
+feed them alone, sized for 45% density (394 um by about 280 um). The host tready
+input enables the buffer's 44 output registers, so they must stand within the
+port budget of the pin. The rest of the column is open to the switch logic. The
+206 host and AXI4-Lite pins need about 0.2 mm of edge at a pitch of 1 um, so they
+may extend west over degree 4, east of that degree's own pins.
 
-The switch band runs along the south edge, about 0.28 mm high. The ingress and
-egress datapaths and the queue manager lie next to the partitions' south edges.
-The four 256x64 SRAMs (3.14 mm together) stand in a row on the south edge with
-their pins facing north (orientation MX, DEF FS). A packet path therefore runs
-from a partition's south edge through the switch logic to the SRAM pins without
-crossing an SRAM. Buses that run along the band are pipelined about once a
-millimetre. The west edge carries clocks, resets, scan and TAP on its lower
-part, beside the switch band.
+The switch band runs along the south edge, 469 um high. The ingress and egress
+datapaths and the queue manager lie next to the partitions' south edges. The four
+256x64 SRAMs (3.14 mm together) stand in a row on the south edge with their pins
+facing north (orientation MX, DEF FS), 208 um apart. A packet path therefore
+runs from a partition's south edge through the switch logic to the SRAM pins
+without crossing an SRAM. Stacking the SRAMs in two pairs at the band's middle
+crowded every degree's cells into the middle 1.7 mm and overflowed there (run
+pointsman_osc-groute-4). The west edge carries clocks, resets, scan and TAP on
+its lower part, beside the switch band.
 
 Partition
 ---------
@@ -993,9 +999,15 @@ east-west. Metal5 straps cross the Metal4 supply pins of the SRAMs at both
 levels.
 
 The top routes signals up to TopMetal1. TopMetal2 carries power only, as
-north-south strap pairs over the whole die, each strap 14 um wide with 6 um
-between the two rails, a pair every 115 um. Straps of 10 um dropped 0.84% at the
-south edge and in the east column (run pointsman_osc-signoff-2). The top's own TopMetal1 straps run
+north-south strap pairs over the whole die, each strap 22 um wide with 6 um
+between the two rails, a pair about every 110 um. A tap's strap carries its share
+of the current north and south from the tap, up to 114 mA at 1.25 times peak,
+which a 14 um strap could not (70% of half the limit is 5.6 mA per um). The
+TopMetal1 straps of both levels are 4 um wide, because those beside a tap carry
+the current out to the neighbouring TopMetal2 straps (14.9 mA against 10.5 mA
+allowed at 2 um, run pointsman_osc-signoff-3). The top's Metal4 feeds stand at
+36.48 um, half the partition's pitch, so that no cell rail between two feeds in
+the dense switch band carries more than its limit. The top's own TopMetal1 straps run
 east-west and join the partitions' straps across the channels, so each strap
 line runs the width of the die and every TopMetal2 strap lands on it through
 TopVia2. The supply enters at five TopMetal2 taps per rail along the die's

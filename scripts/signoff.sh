@@ -52,6 +52,9 @@ step layout-report-pointsman_osc make LEVEL=pointsman_osc check-layout-report
 step flat-timing make flat-timing
 step electromigration make check-em SIGNOFF_OUT=build/signoff
 step topmetal2 make check-tm2
+step bist-netlist make bist-netlist
+step handoff-osc_degree make LEVEL=osc_degree handoff
+step handoff-pointsman_osc make LEVEL=pointsman_osc handoff
 
 # Each own check must fail on its bad input
 step routed-bad make check-routed-bad
@@ -60,6 +63,8 @@ step layout-report-bad make LEVEL=pointsman_osc check-layout-report-bad
 step flat-timing-bad make check-flat-timing-bad
 step electromigration-bad make check-em-bad SIGNOFF_OUT=build/signoff
 step topmetal2-bad make check-tm2-bad
+step flat-clock-bad make check-flat-clock-bad
+step handoff-bad make LEVEL=pointsman_osc check-handoff-bad
 
 echo "signoff: $passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]
