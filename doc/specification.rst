@@ -638,6 +638,16 @@ and dropped, so the host stream never waits behind one slow queue. A host frame
 of fewer than 4 bytes or more than 128 bytes is dropped as bad. Frames from a
 degree are never too long, because the partition drops them.
 
+The host input stream is registered at its pins in a register slice, a beat
+register and a skid register, with ``host_in_tready`` driven from a register.
+The slice stands under the pins in the east column, and the port's beat FIFO
+stands beside the cell writer that takes its head beat. Without the slice the
+FIFO's head register, which takes a beat straight from the pins when the FIFO is
+empty, could stand near neither end: at the writer the host inputs missed their
+port budget by 0.443 ns, and at the pins its enable from the writer missed by
+0.726 ns (runs pointsman_osc-route-4 and pointsman_osc-groute-6). The slice adds
+one cycle to the host ingress and passes a beat every cycle.
+
 The queue limits keep a slow or stalled egress (a DCC, or the host with
 ``host_out_tready`` low) from taking the whole buffer. Their reset values and
 the drop counters are listed in the interface document, section Top registers.

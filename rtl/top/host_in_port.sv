@@ -39,6 +39,14 @@ module host_in_port
   input  logic               window_grant
 );
 
+  logic [42:0] pin_beat;
+  logic        pin_accept;
+  logic        slice_valid;
+  logic [42:0] slice_beat;
+  logic        slice_load;
+  logic        skid_valid;
+  logic [42:0] skid_beat;
+  logic        fifo_ready;
   logic        beat_valid;
   logic [42:0] beat;
   logic        beat_take;
@@ -57,15 +65,46 @@ module host_in_port
   logic [4:0]  destination_queue;
   logic        route;
 
+  // Register the stream at the pins. The FIFO's head register stands beside the writer that
+  // takes it, a column away from the pins, so the pins meet only this slice: a beat register and
+  // a skid register that holds the beat accepted while the slice waits on the FIFO.
+  assign pin_beat   = {host_in_tdata, host_in_tkeep, host_in_tlast, host_in_tdest};
+  assign pin_accept = host_in_tvalid && host_in_tready;
+  assign slice_load = !slice_valid || fifo_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_valid    <= 1'b0;
+      skid_valid     <= 1'b0;
+      host_in_tready <= 1'b0;
+    end else begin
+      if (slice_load) begin
+        slice_valid <= skid_valid || pin_accept;
+        skid_valid  <= 1'b0;
+      end else if (pin_accept) begin
+        skid_valid <= 1'b1;
+      end
+      host_in_tready <= slice_load ? 1'b1 : !(skid_valid || pin_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_load) begin
+      slice_beat <= skid_valid ? skid_beat : pin_beat;
+    end else if (pin_accept) begin
+      skid_beat <= pin_beat;
+    end
+  end
+
   // hold beats at the port
   switch_beat_fifo #(
     .WIDTH (43)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (host_in_tvalid),
-    .in_data   ({host_in_tdata, host_in_tkeep, host_in_tlast, host_in_tdest}),
-    .in_ready  (host_in_tready),
+    .in_valid  (slice_valid),
+    .in_data   (slice_beat),
+    .in_ready  (fifo_ready),
     .out_valid (beat_valid),
     .out_data  (beat),
     .out_take  (beat_take)
