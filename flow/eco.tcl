@@ -16,18 +16,25 @@ puts "eco: repaired layout"
 report_corners eco
 
 # Mend the paths that the first repair left, with a small margin, and route only the nets that
-# change. The first repair's wide margin buffers whole cones; this round works on the endpoints
-# that still miss once the repaired layout is extracted again.
-set misses 0
-foreach each_corner $corners {
-  foreach delay {max min} {
-    lassign [corner_slack $each_corner $delay] worst
-    if {$worst < 0.0} {
-      incr misses
+# change. The first repair's wide margin buffers whole cones; each round here works on the
+# endpoints that still miss once the layout is extracted again, up to eco_rounds rounds.
+proc count_misses {} {
+  set misses 0
+  foreach each_corner $::corners {
+    foreach delay {max min} {
+      lassign [corner_slack $each_corner $delay] worst
+      if {$worst < 0.0} {
+        incr misses
+      }
     }
   }
+  return $misses
 }
-if {$misses} {
+
+set eco_rounds 3
+set round 0
+while {[count_misses] && $round < $eco_rounds} {
+  incr round
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
   set_max_transition $routed_max_slew [current_design]
   global_route -start_incremental
@@ -41,8 +48,11 @@ if {$misses} {
   detailed_route -output_drc $build/reports/eco_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $routing_layers -] end] \
     -droute_end_iter $route_iterations -verbose 1
-  puts "eco: [count_violations $build/reports/eco_drc.rpt] violations left by the router"
-} else {
+  puts "eco: round $round, [count_violations $build/reports/eco_drc.rpt] violations left by the router"
+  read_extracted_parasitics $build/5_4_eco.spef
+  report_corners eco
+}
+if {$round == 0} {
   puts "eco: nothing to mend"
 }
 puts [format "eco: %d cells, utilization %.1f%%" [llength [$block getInsts]] [expr {100.0 * [rsz::utilization]}]]

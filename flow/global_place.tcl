@@ -135,6 +135,35 @@ if {[info exists pin_regions]} {
   }
 }
 
+# Stand each reset synchronizer's first stage beside its pin on the west edge, in a small region
+# of its own, because the pin has one core period to reach it and the synchronizers otherwise
+# follow their loads to the middle of the die (-0.44 ns through 40 buffers in the first 64%
+# build)
+if {[info exists pin_registers]} {
+  set core [$block getCoreArea]
+  lassign $pin_register_box box_width box_height
+  foreach {port pattern} $pin_registers {
+    set pin_y 0
+    foreach bpin [[$block findBTerm $port] getBPins] {
+      set pin_y [expr {([[$bpin getBBox] yMin] + [[$bpin getBBox] yMax]) / 2}]
+    }
+    set half [ord::microns_to_dbu [expr {$box_height / 2.0}]]
+    set region [odb::dbRegion_create $block ${port}_sync]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] [expr {max([$core yMin], $pin_y - $half)}] \
+      [expr {[$core xMin] + [ord::microns_to_dbu $box_width]}] [expr {min([$core yMax], $pin_y + $half)}]
+    set group [odb::dbGroup_create $region ${port}_sync]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts [format "global: %d cells of %s kept beside %s at the west edge" $members $pattern $port]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Take out buffer chains deeper than the settings allow, but never a port buffer. Timing-driven

@@ -48,12 +48,20 @@ set grid {
 set supply_pin_layer TopMetal2
 set taps_per_rail    5
 
-# placement: the host output buffer stays under its pins in the east column, because the
-# ready input enables its 44 output registers within the port budget. Its region is sized for
-# 45% density, with the cells that feed the buffer alone.
+# placement: the host output buffer and the host input's register slice stay under their pins in
+# the east column, because the ready inputs enable their registers within the port budget. The
+# region is sized for 45% density, with the cells that feed the group alone.
 set pin_regions {
-  host_pins {u_switch.u_host_out.u_pins.*} 0.45
+  host_pins {
+    u_switch.u_host_out.u_pins.* u_switch.u_host_in.slice_* u_switch.u_host_in.skid_*
+    u_switch.u_host_in.host_in_tready*
+  } 0.45
 }
+set pin_registers {
+  rst_n     u_reset_ctrl.u_core_sync.meta*
+  rst_axi_n u_reset_ctrl.u_axi_sync.meta*
+}
+set pin_register_box {30.0 60.0}
 set read_register_rows 4
 set buffer_chain_limit 12
 set port_buffer   sg13g2_buf_4
