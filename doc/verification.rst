@@ -114,6 +114,23 @@ Bench runs
        frame that arrives must be whole and in order, every frame sent must
        arrive or be counted once in RX_DROPS or a switch drop counter, RX_BAD
        and TX_FLUSHED must stay 0, and every cell must come back.
+   * - ``test=flush_dcc``
+     - Payload channel 2 of degrees 2 and 4 owns every transmit entry and
+       carries 128-byte frames. Its entries are removed while a frame is on the
+       line, and restored one line frame later. The frame cut by the change
+       must never be counted in TX_FRAMES, and every frame fed to the channel
+       must be sent whole, counted in TX_FLUSHED or counted in
+       DROP_EGRESS_CLOSED. After the slots return the channel must carry flags
+       alone, with no bit of the flushed frame and no abort, and then new
+       frames, more than its ring holds. At the same time the host sends
+       all-ones frames to both DCC channels of every degree. Frames of 1 to 3
+       octets must be counted in DROP_BAD, and every other frame must be seen
+       on the line exactly once with a good FCS. The default list gives each
+       channel one or two lengths from 4 to 16 octets (degree 4's section DCC
+       gets 5). With ``+long`` every channel gets every length from 4 to 8,
+       each section DCC a 12-octet frame as well, and each line DCC frames of
+       16, 33 and 64 octets. That list takes about 36 line frames, so it stays
+       out of the run list.
 
 After every reset and every memory test the bench also checks that the four
 degrees start transmitting in the same cycle, because they share one reset

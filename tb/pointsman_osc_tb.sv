@@ -2567,6 +2567,436 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // flush_dcc: a payload frame flushed when its channel loses every transmit slot, and all-ones
+  // frames of 1 to 8 octets and longer on both DCC channels of every degree
+
+  // Second transmit monitors fed with the same words, so the bench can reset one channel's
+  // receiver at a calendar change without touching the monitors that the scoreboard reads.
+  line_rx      probe[DEGREES];
+  bit          probe_on = 0;
+
+  always @(negedge clk) begin
+    if (probe_on) begin
+      for (int d = 0; d < DEGREES; d++) begin
+        if (tx_valid[d] === 1'b1 && tx_ready[d] === 1'b1) probe[d].put_word(tx_data[d]);
+      end
+    end
+  end
+
+  typedef enum int {
+    FLUSH_IDLE,
+    FLUSH_ARMED,
+    FLUSH_CLOSED,
+    FLUSH_REOPEN,
+    FLUSH_WATCH
+  } flush_state_e;
+
+  flush_state_e flush_state[DEGREES];
+  int           flush_open_octets[DEGREES];
+  int           flush_open_bits[DEGREES];
+  byte unsigned flush_open_data[DEGREES][$];
+  longint       flush_cycle[DEGREES];
+  longint       reopen_cycle[DEGREES];
+  hdlc_rx_frame flush_remnant[DEGREES][$];
+  byte unsigned flush_partial[DEGREES][$];
+  int           flush_flags_at_reopen[DEGREES];
+  bit           flush_feed_on[DEGREES];
+  int           flush_fed[DEGREES];
+  int           flush_fed_tags[DEGREES][$];
+
+  // Swap the channel's receivers at the frame start where the commit lands. At the flush the
+  // open frame is recorded and dropped, as the far end closes it. At the reopen the probe acts
+  // as if a flag had just passed, so any bit other than a flag opens a frame that it records.
+  always @(posedge clk) begin
+    for (int d = 0; d < DEGREES; d++) begin
+      case (flush_state[d])
+        FLUSH_ARMED: begin
+          if (!probe[d].commit && !lrx[d].commit) begin
+            flush_cycle[d] = cycle;
+            flush_open_octets[d] = probe[d].chan[2].open ? probe[d].chan[2].octets.size() : 0;
+            flush_open_bits[d] = probe[d].chan[2].open ? probe[d].chan[2].nbits : 0;
+            flush_open_data[d] = probe[d].chan[2].octets;
+            probe[d].chan[2].clear();
+            lrx[d].chan[2].clear();
+            flush_state[d] = FLUSH_CLOSED;
+          end
+        end
+        FLUSH_REOPEN: begin
+          if (!probe[d].commit && !lrx[d].commit) begin
+            reopen_cycle[d] = cycle;
+            probe[d].chan[2].clear();
+            probe[d].chan[2].frames.delete();
+            probe[d].chan[2].open = 1;
+            lrx[d].chan[2].clear();
+            flush_flags_at_reopen[d] = probe[d].chan[2].flags_seen;
+            flush_partial[d].delete();
+            flush_state[d] = FLUSH_WATCH;
+          end
+        end
+        FLUSH_WATCH: begin
+          hdlc_rx_frame frame;
+          if (probe[d].chan[2].octets.size() > flush_partial[d].size()) flush_partial[d] = probe[d].chan[2].octets;
+          forever begin
+            frame = probe[d].chan[2].take();
+            if (frame == null) break;
+            frame.end_cycle = cycle;
+            flush_remnant[d].push_back(frame);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // commit a transmit calendar in the block, its monitor and its probe alike
+  task automatic commit_tx_probe(int degree);
+    commit_tx_calendar(degree);
+    for (int k = 0; k < CALENDAR; k++) probe[degree].cal_pending[k] = lrx[degree].cal_pending[k];
+    probe[degree].commit = 1;
+  endtask
+
+  // bits of a frame's data and FCS in line order, before stuffing
+  function automatic void frame_bits(byte unsigned data[$], ref bit bits[$]);
+    logic [31:0] fcs;
+    bits.delete();
+    foreach (data[i]) for (int b = 0; b < 8; b++) bits.push_back(data[i][b]);
+    fcs = fcs32(data);
+    for (int i = 0; i < 32; i++) bits.push_back(fcs[i]);
+  endfunction
+
+  // bit position at which some octets continue a frame, or -1
+  function automatic int find_in_frame(byte unsigned data[$], byte unsigned octets[$]);
+    bit whole[$];
+    bit part[$];
+    frame_bits(data, whole);
+    foreach (octets[i]) for (int b = 0; b < 8; b++) part.push_back(octets[i][b]);
+    for (int start = 0; start + part.size() <= whole.size(); start++) begin
+      bit same;
+      same = 1;
+      foreach (part[i]) begin
+        if (whole[start + i] != part[i]) begin
+          same = 0;
+          break;
+        end
+      end
+      if (same) return start;
+    end
+    return -1;
+  endfunction
+
+  function automatic string octet_text(byte unsigned octets[$], int count = 8);
+    string text;
+    text = "";
+    for (int i = 0; i < octets.size() && i < count; i++) text = {text, $sformatf(" %02h", octets[i])};
+    if (octets.size() > count) text = {text, " ..."};
+    return text;
+  endfunction
+
+  // all-ones DCC frames from the host; the short list gives degree 4's section DCC the 5-octet frame
+  function automatic void dcc_sizes(int degree, int channel, bit long_run, ref int sizes[$]);
+    sizes = '{1, 2, 3};
+    if (long_run) begin
+      // every length from 4 to 8 on every channel, starting at a different length on each
+      for (int n = 0; n < 5; n++) sizes.push_back(4 + (n + degree + 2 * channel) % 5);
+      sizes.push_back(channel == 0 ? 12 : 16);
+      if (channel == 1) begin
+        sizes.push_back(33);
+        sizes.push_back(64);
+      end
+      return;
+    end
+    case (2 * degree + channel)
+      0: sizes.push_back(4);
+      1: begin sizes.push_back(4); sizes.push_back(8); end
+      2: sizes.push_back(6);
+      3: begin sizes.push_back(5); sizes.push_back(7); end
+      4: sizes.push_back(7);
+      5: begin sizes.push_back(6); sizes.push_back(12); end
+      6: sizes.push_back(5);
+      default: begin sizes.push_back(5); sizes.push_back(16); end
+    endcase
+  endfunction
+
+  task automatic send_dcc_ones(bit long_run, ref int dropped_runts, ref int frames);
+    int sizes[$];
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        dcc_sizes(d, c, long_run, sizes);
+        foreach (sizes[i]) begin
+          void'(send_host_frame(8 * d + c, sizes[i], 1));
+          if (sizes[i] < MIN_DATA_OCTETS) dropped_runts++;
+          else frames++;
+        end
+      end
+    end
+  endtask
+
+  task automatic report_dcc_missing();
+    foreach (sb.ones_waiting[key]) begin
+      int port;
+      int channel;
+      int bytes;
+      if (sb.ones_waiting[key] == 0) continue;
+      if ($sscanf(key, "%d.%d.%d", port, channel, bytes) != 3) continue;
+      if (port < DEGREES && channel < 2) begin
+        fail($sformatf("degree %0d %s DCC: %0d all-ones frame(s) of %0d octets never seen on the line", port + 1,
+                       channel == 0 ? "section" : "line", sb.ones_waiting[key], bytes));
+      end
+    end
+  endtask
+
+  task automatic test_flush_dcc();
+    int flush_degrees[$] = '{1, 3};
+    int entries[CALENDAR];
+    int dropped_runts = 0;
+    int dcc_frames = 0;
+    bit long_run;
+    logic [31:0] value;
+    logic [31:0] flushed[DEGREES];
+    logic [31:0] sent[DEGREES];
+    logic [31:0] discarded;
+    longint start;
+    int total_fed;
+    int total_counted;
+    int missing;
+    int optional_missing;
+
+    long_run = $test$plusargs("long");
+    for (int d = 0; d < DEGREES; d++) begin
+      probe[d] = new();
+      flush_state[d] = FLUSH_IDLE;
+      flush_fed[d] = 0;
+      flush_feed_on[d] = 0;
+      flush_fed_tags[d].delete();
+    end
+    start_run();
+    probe_on = 1;
+
+    // all-ones frames queued for both DCC channels of every degree
+    note($sformatf("all-ones frames to every DCC channel (%s list)", long_run ? "long" : "short"));
+    for (int d = 0; d < DEGREES; d++) begin
+      set_queue_limit(7 * d, 32);
+      set_queue_limit(7 * d + 1, 32);
+    end
+    send_dcc_ones(long_run, dropped_runts, dcc_frames);
+
+    // payload channel 2 owns every transmit entry of degrees 2 and 4
+    foreach (flush_degrees[i]) calendar_single(flush_degrees[i], 1, 2);
+    foreach (flush_degrees[i]) commit_tx_probe(flush_degrees[i]);
+    foreach (flush_degrees[i]) wait_committed(flush_degrees[i]);
+
+    // keep 128-byte frames waiting in the switch for each of them
+    foreach (flush_degrees[i]) flush_feed_on[flush_degrees[i]] = 1;
+    fork
+      begin
+        while (flush_feed_on[1] || flush_feed_on[3]) begin
+          foreach (flush_degrees[i]) begin
+            int d;
+            host_item item;
+            d = flush_degrees[i];
+            if (flush_feed_on[d] && flush_fed[d] - line_frames_seen[d][2] < 6 && host_queue.size() < 4) begin
+              item = send_host_frame(8 * d + 2, 128, 0, 0, 1);
+              flush_fed_tags[d].push_back(item.tag);
+              flush_fed[d]++;
+            end
+          end
+          cycles(20);
+        end
+      end
+    join_none
+    start = cycle;
+    while ((line_frames_seen[1][2] < 3 || line_frames_seen[3][2] < 3) && cycle - start < 4000) cycles(50);
+    if (line_frames_seen[1][2] < 3 || line_frames_seen[3][2] < 3) fail("payload frames did not reach the line before the flush");
+
+    // every entry goes at the next transmit frame start, with a frame on the line
+    note("transmit slots of channel 2 removed on degrees 2 and 4");
+    for (int k = 0; k < CALENDAR; k++) entries[k] = 0;
+    foreach (flush_degrees[i]) begin
+      int d;
+      d = flush_degrees[i];
+      write_calendar(d, 1, entries);
+      commit_tx_probe(d);
+      flush_state[d] = FLUSH_ARMED;
+    end
+    start = cycle;
+    while ((flush_state[1] != FLUSH_CLOSED || flush_state[3] != FLUSH_CLOSED) && cycle - start < 2 * FRAME_WORDS) cycles(16);
+    foreach (flush_degrees[i]) begin
+      int d;
+      d = flush_degrees[i];
+      if (flush_state[d] != FLUSH_CLOSED) begin
+        fail($sformatf("degree %0d: the transmit calendar change never landed", d + 1));
+        continue;
+      end
+      note($sformatf("degree %0d: slots gone at cycle %0d with %0d octets and %0d bits of a frame on the line (%s)",
+                     d + 1, flush_cycle[d], flush_open_octets[d], flush_open_bits[d] % 8, octet_text(flush_open_data[d], 4)));
+      if (flush_open_octets[d] < 4) fail($sformatf("degree %0d: no frame was open on channel 2 when its slots went", d + 1));
+    end
+
+    // frames that arrive after the change are discarded by the switch or the partition
+    cycles(1500);
+    foreach (flush_degrees[i]) flush_feed_on[flush_degrees[i]] = 0;
+    while (host_queue.size() > 0 || host_current != null) cycles(8);
+    cycles(3000);
+    reg_read(REG_DROP_EGRESS_CLOSED, discarded);
+    total_fed = 0;
+    total_counted = discarded;
+    foreach (flush_degrees[i]) begin
+      int d;
+      int open_tag;
+      d = flush_degrees[i];
+      reg_read(deg_reg(d, DEG_TX_FLUSHED + 8), flushed[d]);
+      reg_read(deg_reg(d, DEG_TX_FRAMES + 8), sent[d]);
+      note($sformatf("degree %0d channel 2: %0d frames fed, %0d sent whole (%0d seen), %0d flushed", d + 1, flush_fed[d],
+                     sent[d], line_frames_seen[d][2], flushed[d]));
+      total_fed += flush_fed[d];
+      total_counted += sent[d] + flushed[d];
+      if (sent[d] != line_frames_seen[d][2]) begin
+        fail($sformatf("degree %0d TX_FRAMES[2] reads %0d, %0d frames were seen whole on the line", d + 1, sent[d],
+                       line_frames_seen[d][2]));
+      end
+      if (flushed[d] == 0) fail($sformatf("degree %0d TX_FLUSHED[2] reads 0 after a frame was cut by the change", d + 1));
+      expect_reg(REG_QUEUE_COUNT + 4 * (7 * d + 2), 0, $sformatf("degree %0d QUEUE_COUNT[%0d] after the flush", d + 1, 7 * d + 2));
+      open_tag = tag_of(flush_open_data[d]);
+      if (open_tag >= 0 && sb.by_tag.exists(open_tag) && sb.by_tag[open_tag].received) begin
+        fail($sformatf("degree %0d: frame %0d, open at the change, was delivered", d + 1, open_tag));
+      end
+      // no frame fed before the reopen may arrive later
+      foreach (flush_fed_tags[d][j]) begin
+        if (!sb.by_tag[flush_fed_tags[d][j]].received) begin
+          sb.by_tag[flush_fed_tags[d][j]].optional = 1;
+          sb.by_tag[flush_fed_tags[d][j]].stale = 1;
+        end
+      end
+    end
+    note($sformatf("channel 2 of degrees 2 and 4: %0d frames fed, %0d sent, flushed or discarded (%0d at egress)",
+                   total_fed, total_counted, discarded));
+    if (total_fed != total_counted) begin
+      fail($sformatf("%0d frames fed to the flushed channels, but TX_FRAMES, TX_FLUSHED and DROP_EGRESS_CLOSED add to %0d",
+                     total_fed, total_counted));
+    end
+
+    // slots back at the next frame start; the channel must carry flags alone until a new frame
+    note("transmit slots of channel 2 restored");
+    foreach (flush_degrees[i]) begin
+      int d;
+      d = flush_degrees[i];
+      calendar_single(d, 1, 2);
+      commit_tx_probe(d);
+      flush_state[d] = FLUSH_REOPEN;
+    end
+    start = cycle;
+    while ((flush_state[1] != FLUSH_WATCH || flush_state[3] != FLUSH_WATCH) && cycle - start < 2 * FRAME_WORDS) cycles(16);
+    cycles(3000);
+    foreach (flush_degrees[i]) begin
+      int d;
+      int flags;
+      d = flush_degrees[i];
+      if (flush_state[d] != FLUSH_WATCH) begin
+        fail($sformatf("degree %0d: the calendar change that restores channel 2 never landed", d + 1));
+        continue;
+      end
+      flags = probe[d].chan[2].flags_seen - flush_flags_at_reopen[d];
+      note($sformatf("degree %0d: %0d flags on channel 2 in the %0d cycles after its slots returned at cycle %0d",
+                     d + 1, flags, cycle - reopen_cycle[d], reopen_cycle[d]));
+      foreach (flush_remnant[d][j]) begin
+        hdlc_rx_frame frame;
+        int position;
+        int tag;
+        string origin;
+        frame = flush_remnant[d][j];
+        if (find_in_frame_any(d, frame.data, tag, position)) begin
+          origin = $sformatf("data and FCS bits %0d on (octet %0d) of frame %0d%s", position, position / 8, tag,
+                             tag == tag_of(flush_open_data[d]) ? ", the frame open at the change" : "");
+        end else begin
+          origin = "not found in any frame fed to the channel";
+        end
+        fail($sformatf("degree %0d channel 2: %0d octets ending as %s by cycle %0d after the slots returned at cycle %0d (%s; %s)",
+                       d + 1, frame.data.size(), status_name(frame.status), frame.end_cycle, reopen_cycle[d],
+                       octet_text(frame.data), origin));
+      end
+      if (flush_remnant[d].size() == 0 && probe[d].chan[2].nbits != 0) begin
+        fail($sformatf("degree %0d channel 2: %0d bits that are not flags follow the return of its slots", d + 1,
+                       probe[d].chan[2].nbits));
+      end
+      if (flags < 1000) fail($sformatf("degree %0d channel 2: only %0d flags after its slots returned", d + 1, flags));
+      expect_reg(deg_reg(d, DEG_TX_FLUSHED + 8), flushed[d], $sformatf("degree %0d TX_FLUSHED[2] after the slots returned", d + 1));
+      expect_reg(deg_reg(d, DEG_TX_FRAMES + 8), sent[d], $sformatf("degree %0d TX_FRAMES[2] after the slots returned", d + 1));
+      flush_state[d] = FLUSH_IDLE;
+    end
+
+    // new frames after the return, more than the ring holds, so every credit must have come back
+    note("new frames on channel 2 after the flush");
+    foreach (flush_degrees[i]) begin
+      for (int n = 0; n < 2 * osc_pkg::TX_RING_CELLS + 2; n++) void'(send_host_frame(8 * flush_degrees[i] + 2, 64 + 16 * (n % 5), 0));
+    end
+    start = cycle;
+    while (sb.missing(cycle, 0, optional_missing) > 0 && cycle - start < 4000) cycles(200);
+    missing = sb.missing(cycle, 1, optional_missing);
+    if (missing > 0) fail($sformatf("%0d frames to channel 2 after the flush were not delivered", missing));
+    foreach (flush_degrees[i]) begin
+      int d;
+      d = flush_degrees[i];
+      expect_reg(deg_reg(d, DEG_TX_FRAMES + 8), sent[d] + 2 * osc_pkg::TX_RING_CELLS + 2,
+                 $sformatf("degree %0d TX_FRAMES[2] after the new frames", d + 1));
+      if (lrx[d].idle_errors) fail($sformatf("degree %0d: %0d unassigned payload bytes were not 0x7E", d + 1, lrx[d].idle_errors));
+    end
+
+    // every DCC frame of 4 octets or more once on the line, the shorter ones dropped by the switch
+    start = cycle;
+    while (cycle - start < (long_run ? 36 : 8) * FRAME_WORDS) begin
+      int left;
+      left = 0;
+      for (int d = 0; d < DEGREES; d++) for (int c = 0; c < 2; c++) left += sb.ones_missing_to(d, c);
+      if (left == 0) break;
+      if ((cycle - start) % (2 * FRAME_WORDS) < 500) note($sformatf("%0d all-ones DCC frames still to come", left));
+      cycles(500);
+    end
+    report_dcc_missing();
+    note($sformatf("%0d all-ones DCC frames seen whole, %0d below 4 octets dropped", sb.matched_ones, dropped_runts));
+    expect_reg(REG_DROP_BAD, dropped_runts, "DROP_BAD after all-ones host frames below 4 octets");
+    expect_reg(REG_DROP_NO_ROUTE, 0, "DROP_NO_ROUTE after the flush and DCC run");
+    expect_reg(REG_DROP_QUEUE_LIMIT, 0, "DROP_QUEUE_LIMIT after the flush and DCC run");
+    expect_reg(REG_DROP_NO_CELLS, 0, "DROP_NO_CELLS after the flush and DCC run");
+    cycles(200);
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        reg_read(deg_reg(d, DEG_TX_FRAMES + 4 * c), value);
+        if (value != line_frames_seen[d][c]) begin
+          fail($sformatf("degree %0d TX_FRAMES[%0d] reads %0d, %0d frames seen whole on the line", d + 1, c, value,
+                         line_frames_seen[d][c]));
+        end
+        expect_reg(deg_reg(d, DEG_TX_FLUSHED + 4 * c), 0, $sformatf("degree %0d TX_FLUSHED[%0d]", d + 1, c));
+        if (lrx[d].chan[c].count_bad != 0) fail($sformatf("degree %0d: %0d bad frames on DCC channel %0d", d + 1, lrx[d].chan[c].count_bad, c));
+      end
+      if (lrx[d].b1_errors || lrx[d].b2_errors || lrx[d].overhead_errors) begin
+        fail($sformatf("degree %0d transmit line: B1 %0d B2 %0d overhead %0d errors", d + 1, lrx[d].b1_errors,
+                       lrx[d].b2_errors, lrx[d].overhead_errors));
+      end
+    end
+    check_drained("after the flush and DCC run");
+    probe_on = 0;
+  endtask
+
+  // frame fed to a degree's channel 2 that some octets continue, and the bit where they start
+  function automatic bit find_in_frame_any(int degree, byte unsigned octets[$], output int tag, output int position);
+    tag = -1;
+    position = -1;
+    if (octets.size() == 0) return 0;
+    foreach (sb.by_tag[key]) begin
+      expect_item item;
+      item = sb.by_tag[key];
+      if (item.src_port != HOST || item.dst_port != degree || item.dst_channel != 2) continue;
+      position = find_in_frame(item.data, octets);
+      if (position >= 0) begin
+        tag = key;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -2578,6 +3008,7 @@ module pointsman_osc_tb;
       "leak":     limit = 40_000;
       "tap_bist": limit = 80_000;
       "dcc":      limit = 200_000;
+      "flush_dcc": limit = $test$plusargs("long") ? 900_000 : 250_000;
       default:    limit = 100_000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
@@ -2588,8 +3019,8 @@ module pointsman_osc_tb;
   end
 
   // run selection
-  string run_names[11] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
-                            "flood"};
+  string run_names[12] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
+                            "flood", "flush_dcc"};
 
   initial begin
     for (int d = 0; d < DEGREES; d++) begin
@@ -2636,6 +3067,7 @@ module pointsman_osc_tb;
       "tap_bist": test_tap_bist();
       "dcc":      test_dcc();
       "flood":    test_flood();
+      "flush_dcc": test_flush_dcc();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 

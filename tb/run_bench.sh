@@ -22,8 +22,9 @@ declare -A plusargs=(
   [tap_bist]="+test=tap_bist +seed=9"
   [dcc]="+test=dcc +seed=10"
   [flood]="+test=flood +seed=11"
+  [flush_dcc]="+test=flush_dcc +seed=13"
 )
-order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood)
+order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood flush_dcc)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")
