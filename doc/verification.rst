@@ -147,6 +147,22 @@ them.
 5, holds off the switch ingress while every channel receives, and checks that
 every drop is counted and no cell is corrupted (R9, S2).
 
+``tests/payload_channels.sh`` builds copies of the design with
+``PAYLOAD_CHANNELS`` = 2 and 5 (or the values you give it) and runs
+``test=rate`` on each, once with ``+calendar=single`` (channel 2 owns every
+entry of both calendars) and once with ``+calendar=spread`` (entry *k* belongs
+to channel 2 + *k* mod ``PAYLOAD_CHANNELS``). Every receive line carries
+back-to-back 64-byte all-ones frames at one word per cycle, each channel is
+forwarded to the same channel of the next degree, and the host adds frames to
+every transmit queue, so no transmit channel waits for data. Over a window of
+8,000 cycles the run counts, on each transmit line, the payload words and the
+idle flags beyond the one that closes each frame. ``line_words_per_cycle`` is
+the words taken per cycle times the share of payload bits that carry frames,
+the lowest over the degrees and both directions, and it must be 1.0. The
+workload's figure counts every word taken, idle flags included, so it reaches
+1.0 whenever ``tx_ready`` stays high. The script prints each figure and run
+time and fails on a miss.
+
 The sign-off command runs the bench on the RTL and on the netlists of both
 levels, with coverage and mutants. ``test=tap_bist`` on the final netlist is the
 memory BIST simulation that the statement of work requires.

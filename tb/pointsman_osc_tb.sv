@@ -2997,6 +2997,176 @@ module pointsman_osc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // rate: payload channels at line rate in one calendar, transmit words that carry frames counted
+  // apart from surplus idle flags
+
+  bit          rate_on = 0;
+  bit          rate_top_up = 0;
+  longint      rate_payload_words[DEGREES];
+  int          rate_last_column[DEGREES];
+  longint      rate_last_words[DEGREES];
+
+  // count the payload words that each degree's transmit line carried
+  always @(posedge clk) begin
+    for (int d = 0; d < DEGREES; d++) begin
+      if (rate_on && tx_words[d] != rate_last_words[d] && lrx[d].locked && rate_last_column[d] >= TOH_BYTES) begin
+        rate_payload_words[d]++;
+      end
+      rate_last_words[d] = tx_words[d];
+      rate_last_column[d] = lrx[d].col;
+    end
+  end
+
+  task automatic test_rate();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    string calendar = "spread";
+    int frame_bytes = 64;
+    int window = 8000;
+    int used[$];
+    int limit;
+    int next_target;
+    longint window_start;
+    longint window_cycles;
+    longint words_start[DEGREES];
+    longint rx_start[DEGREES];
+    int flags_start[DEGREES][7];
+    int frames_start[DEGREES][7];
+    real figure;
+    logic [31:0] value;
+
+    if ($value$plusargs("calendar=%s", calendar)) begin end
+    if ($value$plusargs("frame_bytes=%d", frame_bytes)) begin end
+    if ($value$plusargs("window=%d", window)) begin end
+    if (calendar != "single" && calendar != "spread") fail($sformatf("unknown calendar %s", calendar));
+    if (calendar == "single") used = '{2};
+    else for (int c = 2; c < CHANNELS; c++) used.push_back(c);
+    note($sformatf("PAYLOAD_CHANNELS %0d, calendar %s over %0d channel(s), %0d-byte all-ones frames", PAYLOAD, calendar,
+                   used.size(), frame_bytes));
+
+    // both calendars of every degree, each channel forwarded to the same channel of the next degree
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      if (calendar == "single") begin
+        calendar_single(d, 0, 2);
+        calendar_single(d, 1, 2);
+      end else begin
+        calendar_spread(d, 0);
+        calendar_spread(d, 1);
+      end
+      commit_rx_calendar(d);
+    end
+    // split the switch buffer over the queues in use, so that every queue keeps a backlog
+    limit = 120 / (DEGREES * used.size());
+    if (limit < 6) limit = 6;
+    for (int d = 0; d < DEGREES; d++) begin
+      foreach (used[i]) begin
+        set_fwd(d, used[i], (d + 1) % DEGREES, used[i]);
+        set_queue_limit(7 * d + used[i], limit);
+      end
+    end
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+    wait_in_frame(all);
+    for (int d = 0; d < DEGREES; d++) wait_committed(d);
+
+    // line-rate frames on every receive line, and host frames to every transmit queue on top, so that
+    // no transmit channel waits for its receive line
+    note("traffic on");
+    for (int d = 0; d < DEGREES; d++) begin
+      foreach (used[i]) begin
+        gen_on[d][used[i]] = 1;
+        gen_bytes[d][used[i]] = frame_bytes;
+        gen_ones[d][used[i]] = 1;
+      end
+    end
+    rate_top_up = 1;
+    next_target = 0;
+    fork
+      while (rate_top_up) begin
+        if (host_queue.size() < 2) begin
+          int target;
+          target = next_target % (DEGREES * used.size());
+          void'(send_host_frame(8 * (target / used.size()) + used[target % used.size()], frame_bytes, 1, 0, 1));
+          next_target++;
+        end
+        cycles(4);
+      end
+    join_none
+    cycles(6000);
+
+    // measurement window
+    window_start = cycle;
+    rate_on = 1;
+    for (int d = 0; d < DEGREES; d++) begin
+      rate_payload_words[d] = 0;
+      words_start[d] = tx_words[d];
+      rx_start[d] = rx_words[d];
+      foreach (used[i]) begin
+        flags_start[d][used[i]] = lrx[d].chan[used[i]].flags_seen;
+        frames_start[d][used[i]] = lrx[d].chan[used[i]].count_good + lrx[d].chan[used[i]].count_bad;
+      end
+    end
+    cycles(window);
+    rate_on = 0;
+    window_cycles = cycle - window_start;
+
+    // Idle flags beyond the one that closes each frame are words without data. One flag per
+    // channel is allowed for the frame that the window cuts.
+    figure = 10.0;
+    for (int d = 0; d < DEGREES; d++) begin
+      longint surplus;
+      real fill;
+      real tx_rate;
+      real rx_rate;
+      real rate;
+      surplus = 0;
+      foreach (used[i]) begin
+        int flags;
+        int frames;
+        flags = lrx[d].chan[used[i]].flags_seen - flags_start[d][used[i]];
+        frames = lrx[d].chan[used[i]].count_good + lrx[d].chan[used[i]].count_bad - frames_start[d][used[i]];
+        if (flags - frames > 1) surplus += flags - frames - 1;
+      end
+      fill = 1.0 - real'(8 * surplus) / real'(16 * rate_payload_words[d]);
+      tx_rate = real'(tx_words[d] - words_start[d]) / real'(window_cycles);
+      rx_rate = real'(rx_words[d] - rx_start[d]) / real'(window_cycles);
+      rate = tx_rate * fill;
+      note($sformatf("degree %0d: %0.4f words per cycle in, %0.4f out, %0d payload words out with %0d surplus flags, %0.4f of them with frame data",
+                     d + 1, rx_rate, tx_rate, rate_payload_words[d], surplus, fill));
+      if (rate < figure) figure = rate;
+      if (rx_rate < figure) figure = rx_rate;
+    end
+
+    // stop and drain; frames dropped at a full queue are counted by the switch
+    rate_top_up = 0;
+    for (int d = 0; d < DEGREES; d++) for (int c = 0; c < 7; c++) gen_on[d][c] = 0;
+    window_start = cycle;
+    do begin
+      cycles(500);
+      reg_read(REG_FREE_CELLS, value);
+    end while (value[7:0] != 128 && cycle - window_start < 20000);
+    cycles(500);
+    print_drops();
+    check_drained("after the rate run");
+    sb.ones_waiting.delete();
+    expect_reg(REG_DROP_NO_ROUTE, 0, "DROP_NO_ROUTE after the rate run");
+    expect_reg(REG_DROP_BAD, 0, "DROP_BAD after the rate run");
+    for (int d = 0; d < DEGREES; d++) begin
+      foreach (used[i]) begin
+        expect_reg(deg_reg(d, DEG_RX_BAD + 4 * used[i]), 0, $sformatf("degree %0d RX_BAD[%0d]", d + 1, used[i]));
+        reg_read(deg_reg(d, DEG_RX_DROPS + 4 * used[i]), value);
+        if (value != 0) begin
+          fail($sformatf("degree %0d RX_DROPS[%0d] reads %0d: the receive side did not keep up", d + 1, used[i], value));
+          figure = 0.0;
+        end
+        expect_reg(deg_reg(d, DEG_TX_FLUSHED + 4 * used[i]), 0, $sformatf("degree %0d TX_FLUSHED[%0d]", d + 1, used[i]));
+      end
+    end
+    $display("FIGURE line_words_per_cycle %0.4f", figure);
+    if (figure < 1.0) fail($sformatf("line_words_per_cycle %0.4f at PAYLOAD_CHANNELS %0d with the %s calendar, 1.0 required",
+                                     figure, PAYLOAD, calendar));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -3019,8 +3189,8 @@ module pointsman_osc_tb;
   end
 
   // run selection
-  string run_names[12] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
-                            "flood", "flush_dcc"};
+  string run_names[13] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
+                            "flood", "flush_dcc", "rate"};
 
   initial begin
     for (int d = 0; d < DEGREES; d++) begin
@@ -3068,6 +3238,7 @@ module pointsman_osc_tb;
       "dcc":      test_dcc();
       "flood":    test_flood();
       "flush_dcc": test_flush_dcc();
+      "rate":     test_rate();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -108,6 +108,7 @@ Known weaknesses, not listed by a check:
 | `make equiv`, `make scan-shift`, `make reset-x` | equivalence with the RTL, the scan shift simulation and the four-state reset simulation |
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
+| `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
 
 The design is described in `doc/`: the specification, the interface (every port and register),
 integration notes, the constraints, the design review and the test plan. Runs and their records
