@@ -30,7 +30,7 @@ made them. Nothing is signed off: no whole sign-off run has passed at either lev
 | utilization 62% partition, 64% top | partition 62.0% at the floorplan, 68.8% routed; top built at 52% (51.8% at the floorplan, 59.3% routed) because the switch band overflowed at 64% | osc_degree-route-7, pointsman_osc-route-1 and -3 |
 | die 2:1, plain channels of 40 um | 4,350.72 x 2,177.28 um, channels 39.84 um | `make check-layout-report`, pointsman_osc-route-3 |
 | `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 8431fef |
-| testbench runs pass at RTL and on both netlists | 11 of 11 at RTL (27.7 s); gatesim 22 of 22 at the partition | `tb/run_bench.sh`, osc_degree-signoff-6 |
+| testbench runs pass at RTL and on both netlists | 11 of 12 at RTL: `test=flush_dcc` fails (listed), 8.7 s; gatesim 22 of 22 at the partition before that run | `tb/run_bench.sh`, osc_degree-signoff-6 |
 | coverage 90% of lines and branches | 98.6% of lines, 96.8% of branches | osc_degree-signoff-6 |
 | mutants: 85% of all, 70% of control | partition draw 66.7% (listed miss) and 75.0%; top draw 86.7% and 85.0% (pass) | osc_degree-signoff-6, pointsman_osc-signoff-3 |
 | IR drop 0.8% a level at peak | partition 0.11% (fed at the 301 TopVia2 landings, 69.8 mW); top 0.89% on VDD (listed) and 0.71% on VSS at 425 mW, fed at the five taps per rail | osc_degree-signoff-6, pointsman_osc-signoff-3 |
@@ -71,12 +71,21 @@ Open, found by the project's own checks and not read by the sign-off command:
   the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
 
 Known weaknesses, not listed by a check:
-- At `PAYLOAD_CHANNELS` 4 and 5 the transmit rings are two cells, so a channel that owns the whole
-  payload calendar there sends below line rate. At 2, the transmit path's unit bench sees
-  underruns at the start of some frames. Only `PAYLOAD_CHANNELS` = 1 is built.
-- Seen once while tests were written and not confirmed: a frame flushed when its channel lost its
-  transmit slots sent 35 octets and an abort once the slots returned, and a 5-byte all-ones frame
-  on degree 4's section DCC was counted as sent but not seen on the line.
+- No payload channel fills its transmit slots with frames. With back-to-back 64-byte all-ones
+  frames queued, the transmit engine leaves about one and a half flags more than the one needed
+  between frames, so `test=rate` measures 0.9819 of the payload words carrying frames with one
+  channel owning the calendar at `PAYLOAD_CHANNELS` 1, 2 and 5, and 0.9881 (2) and 0.9882 (5)
+  with equal shares (`tests/payload_channels.sh`). With 128-byte frames one channel reaches
+  0.9907 at 2 and 0.9013 at 5, where its ring has two cells. The workload's
+  `line_words_per_cycle` counts idle flags as words, so it reads 1.0 regardless. Only
+  `PAYLOAD_CHANNELS` = 1 is built.
+- When a channel loses its last transmit slot mid-frame, the tail of the frame that is on the
+  line stays in the transmit engine and goes out when the slots return (`test=flush_dcc`). A
+  frame cut while its beats were still being read (degree 2, 65 octets sent) continues with 10
+  octets and an abort. A frame whose last beat had been read (degree 4, 119 octets sent) is
+  counted neither as sent nor as flushed at the change, then continues with its last octets, FCS
+  and flag and is counted in TX_FRAMES, so 548 frames fed give 547 counted. The all-ones DCC
+  frames of the same run, 5 octets on degree 4's section DCC among them, all arrive whole.
 - The flow reads the top's setup about 0.24 ns better than the sign-off command, which takes 1.12
   times the extracted capacitance at the slow corner; the routed repair's 0.40 ns margin was not
   reached on every path.
