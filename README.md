@@ -72,9 +72,6 @@ Open, found by the project's own checks and not read by the sign-off command:
   the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
 
 Known weaknesses, not listed by a check:
-- Seen once while tests were written and not confirmed: a frame flushed when its channel lost its
-  transmit slots sent 35 octets and an abort once the slots returned, and a 5-byte all-ones frame
-  on degree 4's section DCC was counted as sent but not seen on the line.
 - The flow reads the top's setup about 0.24 ns better than the sign-off command, which takes 1.12
   times the extracted capacitance at the slow corner; the routed repair's 0.40 ns margin was not
   reached on every path.
@@ -109,6 +106,7 @@ Known weaknesses, not listed by a check:
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
 | `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1, 2 and 5 payload channels |
+| `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
 
 The design is described in `doc/`: the specification, the interface (every port and register),
 integration notes, the constraints, the design review and the test plan. Runs and their records
