@@ -841,13 +841,13 @@ by 4. Per-channel counters of a channel *c* not below ``CHANNELS`` read 0.
      - TX_FRAMES[*c*]
      - CNT
      - 0
-     - frames sent in full
+     - frames whose closing flag was composed
    * - 0x0C0 + 4\ *c*
      - TX_FLUSHED[*c*]
      - CNT
      - 0
-     - frames flushed because the channel lost its last transmit slot, or
-       aborted because their data ran out
+     - frames flushed because the channel lost its last transmit slot before
+       their closing flag was composed, or aborted because their data ran out
    * - 0x100 + 4\ *k*
      - RX_CAL[*k*]
      - RW
@@ -995,7 +995,8 @@ bench must accept either outcome.
      - The partition flushes the channel's ring and returns its credits
        (TX_FLUSHED). The switch discards frames for the channel at its queue
        head (DROP_EGRESS_CLOSED). A cell in flight is discarded by the
-       partition.
+       partition. When the slots return, the channel carries an abort and
+       then flags, and no octet of the flushed frame.
    * - a calendar change that reopens a channel while the switch discards its
        head frame
      - The order is free. The frame is either discarded or sent whole.

@@ -313,7 +313,8 @@ A frame that cannot get a cell in its channel's receive ring is dropped and
 counted separately (see Cells). The start rule under Cells and the switch's
 pacing of transmit cells keep data ahead of the line, so transmit is not
 expected to run out of data in a frame. If it ever does, it sends an abort,
-discards the rest of the frame and counts it in TX_FLUSHED.
+discards the rest of the frame and counts it in TX_FLUSHED. A frame cut by the
+loss of its channel's last transmit slot also ends in an abort (see Transmit).
 
 
 Cells
@@ -585,9 +586,19 @@ bytes never reach the egress, because the switch and the partition drop them.
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
 and, for a two-cell frame, the first beat of the second cell has arrived. The
 second cell then completes within 15 cycles, while the full first cell needs 32
-words or more to drain, so the engine never runs out of data. When a channel
-loses its last transmit slot, the partition flushes the channel's ring, counts
-each frame that it flushes and returns the credits.
+words or more to drain, so the engine never runs out of data.
+
+When a channel loses its last transmit slot, the partition flushes the
+channel's ring and returns the credits. The flush reaches ``hdlc_tx`` once no
+cell of the channel is in flight, a few cycles after the frame start at which
+the change takes effect. A frame whose closing flag the engine composed before
+the flush counts as sent in TX_FRAMES, and the rest of its bits go out when the
+channel gets slots again. Every other frame of the channel is counted once in
+TX_FLUSHED, including the frame whose first bits are already on the line. The
+engine overwrites the bits of that frame that it still holds with ones, so when
+the slots return, the channel carries an abort of at least 16 ones and then
+flags, and never an octet of a flushed frame. The far end closes the partial
+frame on that abort. A frame that had no bit composed leaves no abort.
 
 
 Switch

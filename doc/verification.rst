@@ -126,12 +126,12 @@ Bench runs
        line, and restored one line frame later. The frame cut by the change
        must never be counted in TX_FRAMES, and every frame fed to the channel
        must be sent whole, counted in TX_FLUSHED or counted in
-       DROP_EGRESS_CLOSED. After the slots return the channel must carry flags
-       alone, with no bit of the flushed frame and no abort, and then new
-       frames, more than its ring holds. At the same time the host sends
-       all-ones frames to both DCC channels of every degree. Frames of 1 to 3
-       octets must be counted in DROP_BAD, and every other frame must be seen
-       on the line exactly once with a good FCS. The default list gives each
+       DROP_EGRESS_CLOSED. After the slots return the channel must carry
+       exactly one abort and then flags, with no octet of the flushed frame,
+       and then new frames, more than its ring holds. At the same time the
+       host sends all-ones frames to both DCC channels of every degree. Frames
+       of 1 to 3 octets must be counted in DROP_BAD, and every other frame must
+       be seen on the line exactly once with a good FCS. The default list gives each
        channel one or two lengths from 4 to 16 octets (degree 4's section DCC
        gets 5). With ``+long`` every channel gets every length from 4 to 8,
        each section DCC a 12-octet frame as well, and each line DCC frames of
@@ -177,6 +177,10 @@ Other simulations
 
 Unit benches in tb/unit test single units before the top-level bench can reach
 them.
+The transmit engine's unit bench flushes a 24-octet frame at each of 40 points
+with its slots stopped. A frame whose closing flag was composed before the flush
+must then arrive whole, and any other must leave at most one abort and no octet,
+with one abort wherever its last beat had been taken.
 
 ``tests/channels5.sh`` builds a copy of the design with ``PAYLOAD_CHANNELS`` =
 5, holds off the switch ingress while every channel receives, and checks that

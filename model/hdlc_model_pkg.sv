@@ -212,6 +212,7 @@ package hdlc_model_pkg;
     int          count_good = 0;
     int          count_bad = 0;
     int          flags_seen = 0;
+    int          aborts_seen = 0;
     int          flags_since_frame = 0;
     int          max_flag_gap = 0;
     bit          track_gaps = 0;
@@ -273,6 +274,7 @@ package hdlc_model_pkg;
         ones++;
         // A zero still held before the run is a data bit, so the frame is open.
         if (ones == 7) begin
+          aborts_seen++;
           if (open && (nbits > 0 || held == HELD_DATA)) close(FRAME_ABORT);
           open = 0;
           nbits = 0;

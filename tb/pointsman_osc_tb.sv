@@ -2907,6 +2907,7 @@ module pointsman_osc_tb;
   hdlc_rx_frame flush_remnant[DEGREES][$];
   byte unsigned flush_partial[DEGREES][$];
   int           flush_flags_at_reopen[DEGREES];
+  int           flush_aborts_at_reopen[DEGREES];
   bit           flush_feed_on[DEGREES];
   int           flush_fed[DEGREES];
   int           flush_fed_tags[DEGREES][$];
@@ -2936,6 +2937,7 @@ module pointsman_osc_tb;
             probe[d].chan[2].open = 1;
             lrx[d].chan[2].clear();
             flush_flags_at_reopen[d] = probe[d].chan[2].flags_seen;
+            flush_aborts_at_reopen[d] = probe[d].chan[2].aborts_seen;
             flush_partial[d].delete();
             flush_state[d] = FLUSH_WATCH;
           end
@@ -3187,7 +3189,8 @@ module pointsman_osc_tb;
                      total_fed, total_counted));
     end
 
-    // slots back at the next frame start; the channel must carry flags alone until a new frame
+    // slots back at the next frame start; the channel must carry one abort and then flags alone
+    // until a new frame
     note("transmit slots of channel 2 restored");
     foreach (flush_degrees[i]) begin
       int d;
@@ -3202,14 +3205,17 @@ module pointsman_osc_tb;
     foreach (flush_degrees[i]) begin
       int d;
       int flags;
+      int aborts;
       d = flush_degrees[i];
       if (flush_state[d] != FLUSH_WATCH) begin
         fail($sformatf("degree %0d: the calendar change that restores channel 2 never landed", d + 1));
         continue;
       end
       flags = probe[d].chan[2].flags_seen - flush_flags_at_reopen[d];
-      note($sformatf("degree %0d: %0d flags on channel 2 in the %0d cycles after its slots returned at cycle %0d",
-                     d + 1, flags, cycle - reopen_cycle[d], reopen_cycle[d]));
+      aborts = probe[d].chan[2].aborts_seen - flush_aborts_at_reopen[d];
+      note($sformatf("degree %0d: %0d abort(s) and %0d flags on channel 2 in the %0d cycles after its slots returned at cycle %0d",
+                     d + 1, aborts, flags, cycle - reopen_cycle[d], reopen_cycle[d]));
+      if (aborts != 1) fail($sformatf("degree %0d channel 2: %0d aborts after its slots returned, exactly 1 expected", d + 1, aborts));
       foreach (flush_remnant[d][j]) begin
         hdlc_rx_frame frame;
         int position;

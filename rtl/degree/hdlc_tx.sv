@@ -14,11 +14,13 @@ module hdlc_tx #(
   input  logic        slot_take,
   output logic [15:0] slot_data,
   output logic        frame_sent,
-  output logic        frame_aborted
+  output logic        frame_aborted,
+  output logic        frame_closing
 );
 
   localparam logic [7:0]  FLAG = 8'h7E;
   localparam logic [15:0] FLAG_PAIR = 16'h7E7E;
+  localparam logic [15:0] ONES = 16'hFFFF;
   localparam int          ACC_BITS = 48;
   localparam int          CHUNK_BITS = 20;
   localparam int          ROOM = ACC_BITS - CHUNK_BITS;
@@ -30,7 +32,6 @@ module hdlc_tx #(
     EVEN_FCS_HIGH,
     CLOSE,
     ODD_FCS_MIDDLE,
-    ABORT,
     RECOVER
   } compose_state_t;
 
@@ -43,6 +44,7 @@ module hdlc_tx #(
 
   logic [15:0]    pair;
   logic [1:0]     pair_stuff;
+  logic           pair_open;
   logic [15:0]    s1_bits;
   logic [15:0]    s1_insert;
   logic [2:0]     carry;
@@ -53,6 +55,18 @@ module hdlc_tx #(
 
   logic           advance;
   logic [5:0]     acc_after;
+
+  // Each stage marks bits of a frame whose closing flag is not composed yet. A flush cuts that
+  // frame only while the newest pair is marked. Its marked bits, and the accumulator from the
+  // first of them to the end, then become ones, which the line sends as one abort before the
+  // flag from RECOVER. Bits of a closed frame ahead of them still go out, so that a frame counted
+  // as sent is sent whole.
+  logic           c_open;
+  logic           s1_open;
+  logic           chunk_open;
+  logic           cut;
+
+  assign cut = flush & c_open;
 
   // Accumulator room decides whether the whole pipeline moves this cycle
   always_comb begin
@@ -85,6 +99,7 @@ module hdlc_tx #(
   always_comb begin
     pair       = FLAG_PAIR;
     pair_stuff = 2'b00;
+    pair_open  = 1'b0;
     state_next = state;
     beat_take  = 1'b0;
     frame_sent = 1'b0;
@@ -95,6 +110,7 @@ module hdlc_tx #(
         end else if (beat_valid) begin
           pair       = {reverse(byte_high), pair_single ? reverse(~crc_high[7:0]) : reverse(byte_low)};
           pair_stuff = 2'b11;
+          pair_open  = 1'b1;
           beat_take  = advance & (half | pair_end);
           state_next = pair_end ? (pair_single ? ODD_FCS_MIDDLE : EVEN_FCS_LOW) : DATA;
         end
@@ -103,35 +119,35 @@ module hdlc_tx #(
         if (beat_valid) begin
           pair       = {reverse(byte_high), pair_single ? reverse(~crc_high[7:0]) : reverse(byte_low)};
           pair_stuff = 2'b11;
+          pair_open  = 1'b1;
           beat_take  = advance & (half | pair_end);
           state_next = pair_end ? (pair_single ? ODD_FCS_MIDDLE : EVEN_FCS_LOW) : DATA;
         end else begin
-          pair       = 16'hFFFF;
+          pair       = ONES;
           state_next = RECOVER;
         end
       end
       EVEN_FCS_LOW: begin
         pair       = {reverse(fcs[7:0]), reverse(fcs[15:8])};
         pair_stuff = 2'b11;
+        pair_open  = 1'b1;
         state_next = EVEN_FCS_HIGH;
       end
       EVEN_FCS_HIGH: begin
         pair       = {reverse(fcs[23:16]), reverse(fcs[31:24])};
         pair_stuff = 2'b11;
+        pair_open  = 1'b1;
         state_next = CLOSE;
       end
       CLOSE: begin
-        frame_sent = advance;
+        frame_sent = advance & ~flush;
         state_next = IDLE;
       end
       ODD_FCS_MIDDLE: begin
         pair       = {reverse(fcs[15:8]), reverse(fcs[23:16])};
         pair_stuff = 2'b11;
+        pair_open  = 1'b1;
         state_next = CLOSE;
-      end
-      ABORT: begin
-        pair       = 16'hFFFF;
-        state_next = RECOVER;
       end
       default: begin
         state_next = IDLE;
@@ -148,6 +164,11 @@ module hdlc_tx #(
       frame_aborted <= (state == DATA) & ~beat_valid & advance & ~flush;
     end
   end
+
+  // The buffer counts a frame as flushed when its last beat is taken but its closing flag is not
+  // composed, because the flush cuts it here.
+  assign frame_closing = (state == EVEN_FCS_LOW) | (state == EVEN_FCS_HIGH) | (state == ODD_FCS_MIDDLE) |
+                         (state == CLOSE);
 
   // The odd ending sends its last FCS octet and the closing flag as one pair, so CLOSE only
   // emits that pair in place of two flags.
@@ -171,14 +192,10 @@ module hdlc_tx #(
       half    <= 1'b0;
       discard <= 1'b0;
     end else if (flush) begin
+      state   <= (cut || state == RECOVER) ? RECOVER : IDLE;
+      odd_end <= 1'b0;
       half    <= 1'b0;
       discard <= 1'b0;
-      if (state == DATA || (state == IDLE && beat_valid && !discard)) begin
-        state <= ABORT;
-      end else if (advance) begin
-        state   <= state_next;
-        odd_end <= (state == CLOSE) ? 1'b0 : odd_end;
-      end
     end else if (advance) begin
       state <= state_next;
       if (state == DATA && !beat_valid) begin
@@ -213,9 +230,17 @@ module hdlc_tx #(
     if (!rst_n) begin
       c_pair  <= FLAG_PAIR;
       c_stuff <= 2'b00;
+      c_open  <= 1'b0;
+    end else if (flush) begin
+      if (cut) begin
+        c_pair  <= ONES;
+        c_stuff <= 2'b00;
+      end
+      c_open <= 1'b0;
     end else if (advance) begin
       c_pair  <= pair_out;
       c_stuff <= stuff_out;
+      c_open  <= pair_open;
     end
   end
 
@@ -278,10 +303,18 @@ module hdlc_tx #(
       carry     <= 3'd0;
       s1_bits   <= FLAG_PAIR;
       s1_insert <= 16'd0;
+      s1_open   <= 1'b0;
+    end else if (flush) begin
+      if (cut && s1_open) begin
+        s1_bits   <= ONES;
+        s1_insert <= 16'd0;
+      end
+      s1_open <= 1'b0;
     end else if (advance) begin
       carry     <= carry_next;
       s1_bits   <= line;
       s1_insert <= insert;
+      s1_open   <= c_open;
     end
   end
 
@@ -329,31 +362,51 @@ module hdlc_tx #(
     if (!rst_n) begin
       chunk      <= {FLAG_PAIR, 4'd0};
       chunk_bits <= 5'd16;
+      chunk_open <= 1'b0;
+    end else if (flush) begin
+      if (cut && chunk_open) begin
+        chunk      <= {ONES, 4'd0};
+        chunk_bits <= 5'd16;
+      end
+      chunk_open <= 1'b0;
     end else if (advance) begin
       chunk      <= placed;
       chunk_bits <= 5'd16 + 5'(inserted);
+      chunk_open <= s1_open;
     end
   end
 
   // Shift out the slot and append the chunk behind the bits held
   logic [ACC_BITS-1:0] acc_kept;
   logic [ACC_BITS-1:0] acc_added;
+  logic [ACC_BITS-1:0] acc_cut;
+  logic [5:0]          acc_open;
+  logic [5:0]          acc_open_after;
 
   always_comb begin
-    acc_kept  = slot_take ? (acc << SLOT_BITS) : acc;
-    acc_added = {chunk, {(ACC_BITS - CHUNK_BITS){1'b0}}} >> acc_after;
+    acc_kept       = slot_take ? (acc << SLOT_BITS) : acc;
+    acc_added      = {chunk, {(ACC_BITS - CHUNK_BITS){1'b0}}} >> acc_after;
+    acc_open_after = (acc_open > acc_after) ? acc_after : acc_open;
+    acc_cut        = {ACC_BITS{1'b1}} >> (acc_after - acc_open_after);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc      <= {FLAG_PAIR, FLAG_PAIR, 16'd0};
       acc_bits <= 6'd32;
+      acc_open <= 6'd0;
+    end else if (flush) begin
+      acc      <= (cut && acc_open_after != 6'd0) ? (acc_kept | acc_cut) : acc_kept;
+      acc_bits <= (cut && acc_open_after != 6'd0) ? 6'(ACC_BITS) : acc_after;
+      acc_open <= 6'd0;
     end else if (advance) begin
       acc      <= acc_kept | acc_added;
       acc_bits <= acc_after + 6'(chunk_bits);
+      acc_open <= chunk_open ? acc_open_after + 6'(chunk_bits) : 6'd0;
     end else begin
       acc      <= acc_kept;
       acc_bits <= acc_after;
+      acc_open <= acc_open_after;
     end
   end
 

@@ -305,6 +305,7 @@ module osc_degree
   logic [15:0]         slot_data [CHANNELS];
   logic [CHANNELS-1:0] frame_sent;
   logic [CHANNELS-1:0] frame_aborted;
+  logic [CHANNELS-1:0] frame_closing;
 
   tx_buffer u_tx_buffer (
     .clk                 (clk),
@@ -332,6 +333,7 @@ module osc_degree
     .beat_last           (beat_last),
     .beat_take           (beat_take),
     .frame_aborted       (frame_aborted),
+    .frame_closing       (frame_closing),
     .channel_flush       (channel_flush),
     .tx_frame_flushed    (tx_frame_flushed)
   );
@@ -352,7 +354,8 @@ module osc_degree
       .slot_take     (slot_take[c]),
       .slot_data     (slot_data[c]),
       .frame_sent    (frame_sent[c]),
-      .frame_aborted (frame_aborted[c])
+      .frame_aborted (frame_aborted[c]),
+      .frame_closing (frame_closing[c])
     );
   end
 

@@ -17,6 +17,7 @@ module hdlc_tx_tb;
   logic [15:0] slot_data [UNITS];
   logic        frame_sent [UNITS];
   logic        frame_aborted [UNITS];
+  logic        frame_closing [UNITS];
 
   // unit 0 has payload slots, unit 1 DCC slots
   hdlc_tx #(.SLOT_BITS(16)) dut_payload (
@@ -31,7 +32,8 @@ module hdlc_tx_tb;
     .slot_take  (slot_take[0]),
     .slot_data  (slot_data[0]),
     .frame_sent    (frame_sent[0]),
-    .frame_aborted (frame_aborted[0])
+    .frame_aborted (frame_aborted[0]),
+    .frame_closing (frame_closing[0])
   );
 
   hdlc_tx #(.SLOT_BITS(8)) dut_dcc (
@@ -46,7 +48,8 @@ module hdlc_tx_tb;
     .slot_take  (slot_take[1]),
     .slot_data  (slot_data[1]),
     .frame_sent    (frame_sent[1]),
-    .frame_aborted (frame_aborted[1])
+    .frame_aborted (frame_aborted[1]),
+    .frame_closing (frame_closing[1])
   );
 
   always #5 clk = ~clk;
@@ -369,6 +372,54 @@ module hdlc_tx_tb;
     check("flush aborts the open frame", abort_count[0] == 1);
     check("flush: next frame good", good_count[0] == 1 && mismatch_count[0] == 0 && residue_errors[0] == 0);
     check("flush: no frame_aborted pulse, the buffer counts the flushed frame", aborted_count[0] == 0);
+
+    // flush at every point of a short frame, with the slots stopped
+    $display("flush sweep");
+    begin
+      int closing_seen = 0;
+      int cut_seen = 0;
+      int sent_seen = 0;
+      int bad_steps = 0;
+      for (int step = 0; step < 40; step++) begin
+        int sent_before;
+        bit closing;
+        clear_counts();
+        ignore_frames[0] = 0;
+        make_frame(octets, 24, 1);
+        queue_frame(0, octets);
+        repeat (step) @(posedge clk);
+        take_percent[0] = 0;
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        sent_before = sent_count[0];
+        closing = frame_closing[0];
+        flush[0] = 1'b1;
+        queue_data[0].delete();
+        queue_bytes[0].delete();
+        queue_last[0].delete();
+        if (sent_before == 0) void'(expected[0].pop_front());
+        @(negedge clk);
+        flush[0] = 1'b0;
+        make_frame(octets, 33, 1);
+        queue_frame(0, octets);
+        take_percent[0] = 100;
+        drain(0);
+        closing_seen += closing;
+        cut_seen += abort_count[0];
+        sent_seen += sent_before;
+        // a sent frame arrives whole; a flushed one leaves at most one abort and no octet
+        if (sent_count[0] != 1 + sent_before || good_count[0] != 1 + sent_before || abort_count[0] > 1 - sent_before ||
+            mismatch_count[0] != 0 || residue_errors[0] != 0 || aborted_count[0] != 0 || (closing && abort_count[0] != 1)) begin
+          $display("    step %0d: sent before %0d, closing %0d, sent %0d, good %0d, aborts %0d, mismatches %0d", step,
+                   sent_before, closing, sent_count[0], good_count[0], abort_count[0], mismatch_count[0]);
+          bad_steps++;
+        end
+      end
+      $display("  %0d steps: %0d cut with an abort, %0d of them after the last beat, %0d sent before the flush", 40,
+               cut_seen, closing_seen, sent_seen);
+      check("flush sweep: every step as expected", bad_steps == 0);
+      check("flush sweep: reaches the FCS of the frame and a frame already closed", closing_seen > 0 && sent_seen > 0);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

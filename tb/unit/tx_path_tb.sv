@@ -51,6 +51,7 @@ module tx_path_tb;
   logic [15:0]         slot_data [CHANNELS];
   logic [CHANNELS-1:0] frame_sent;
   logic [CHANNELS-1:0] frame_aborted;
+  logic [CHANNELS-1:0] frame_closing;
 
   tx_buffer u_tx_buffer (.*, .rst_n(rst_n));
 
@@ -67,7 +68,8 @@ module tx_path_tb;
       .slot_take  (slot_take[c]),
       .slot_data  (slot_data[c]),
       .frame_sent    (frame_sent[c]),
-      .frame_aborted (frame_aborted[c])
+      .frame_aborted (frame_aborted[c]),
+      .frame_closing (frame_closing[c])
     );
   end
 
