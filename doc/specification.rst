@@ -314,7 +314,8 @@ counted separately (see Cells). The start rule under Cells and the switch's
 pacing of transmit cells keep data ahead of the line, so transmit is not
 expected to run out of data in a frame. If it ever does, it sends an abort,
 discards the rest of the frame and counts it in TX_FLUSHED. A frame cut by the
-loss of its channel's last transmit slot also ends in an abort (see Transmit).
+loss of its channel's last transmit slot also ends in an abort (see Transmit
+under Cells).
 
 
 Cells

@@ -30,7 +30,7 @@ made them. Nothing is signed off: no whole sign-off run has passed at either lev
 | utilization 62% partition, 64% top | partition 62.0% at the floorplan, 68.8% routed; top built at 52% (51.8% at the floorplan, 59.3% routed) because the switch band overflowed at 64% | osc_degree-route-7, pointsman_osc-route-1 and -3 |
 | die 2:1, plain channels of 40 um | 4,350.72 x 2,177.28 um, channels 39.84 um | `make check-layout-report`, pointsman_osc-route-3 |
 | `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 8431fef |
-| testbench runs pass at RTL and on both netlists | 11 of 11 at RTL (27.7 s); gatesim 22 of 22 at the partition | `tb/run_bench.sh`, osc_degree-signoff-6 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL (65.4 s); gatesim 22 of 22 at the partition, on a netlist from before the transmit flush fix | `tb/run_bench.sh`, runs/tx-flush-1.rst, osc_degree-signoff-6 |
 | coverage 90% of lines and branches | 98.6% of lines, 96.8% of branches | osc_degree-signoff-6 |
 | mutants: 85% of all, 70% of control | partition draw 66.7% (listed miss) and 75.0%; top draw 86.7% and 85.0% (pass) | osc_degree-signoff-6, pointsman_osc-signoff-3 |
 | IR drop 0.8% a level at peak | partition 0.11% (fed at the 301 TopVia2 landings, 69.8 mW); top 0.89% on VDD (listed) and 0.71% on VSS at 425 mW, fed at the five taps per rail | osc_degree-signoff-6, pointsman_osc-signoff-3 |
@@ -72,6 +72,14 @@ Open, found by the project's own checks and not read by the sign-off command:
   the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
 
 Known weaknesses, not listed by a check:
+- `tests/payload_channels.sh` fails at `PAYLOAD_CHANNELS` 2 and 5. Its `test=rate` counts every
+  flag beyond one between frames as a word without data, and the transmit engine closes a frame
+  of an even number of octets with a pair of flags, which the specification counts as the
+  closing flag's data word. With 64-byte all-ones frames it reads 0.9879 with one channel owning
+  the calendar and 0.9881 with equal shares at 2, and 0.9879 and 0.9882 at 5.
+- The netlists, layouts and equivalence proofs of both levels predate the transmit flush fix
+  (runs/tx-flush-1.rst), which adds about 170 cells to each of the seven transmit engines of a
+  partition.
 - The flow reads the top's setup about 0.24 ns better than the sign-off command, which takes 1.12
   times the extracted capacitance at the slow corner; the routed repair's 0.40 ns margin was not
   reached on every path.
