@@ -119,6 +119,23 @@ Bench runs
        them exactly.
        A write to another register must leave each counter alone, and a
        write to the counter itself must clear it.
+
+       The same simulation then resets the block and runs a second part.
+       Payload channel 2 of degrees 2 and 4 owns every transmit entry and
+       carries 128-byte frames. Its entries are removed while a frame is on the
+       line, and restored one line frame later. The frame cut by the change
+       must never be counted in TX_FRAMES, and every frame fed to the channel
+       must be sent whole, counted in TX_FLUSHED or counted in
+       DROP_EGRESS_CLOSED. After the slots return the channel must carry
+       exactly one abort and then flags, with no octet of the flushed frame,
+       and then new frames, more than its ring holds. At the same time the
+       host sends all-ones frames to both DCC channels of every degree. Frames
+       of 1 to 3 octets must be counted in DROP_BAD, and every other frame must
+       be seen on the line exactly once with a good FCS. The default list gives each
+       channel one or two lengths from 4 to 16 octets (degree 4's section DCC
+       gets 5). With ``+long`` every channel gets every length from 4 to 8,
+       each section DCC a 12-octet frame as well, and each line DCC frames of
+       16, 33 and 64 octets, which takes about 36 line frames.
    * - ``test=flood``
      - Single-cell frames of 4 to 64 bytes back to back on the payload channel
        of every line and from the host for 8,000 cycles, far more than the
@@ -160,10 +177,30 @@ Other simulations
 
 Unit benches in tb/unit test single units before the top-level bench can reach
 them.
+The transmit engine's unit bench flushes a 24-octet frame at each of 40 points
+with its slots stopped. A frame whose closing flag was composed before the flush
+must then arrive whole, and any other must leave at most one abort and no octet,
+with one abort wherever its last beat had been taken.
 
 ``tests/channels5.sh`` builds a copy of the design with ``PAYLOAD_CHANNELS`` =
 5, holds off the switch ingress while every channel receives, and checks that
 every drop is counted and no cell is corrupted (R9, S2).
+
+``tests/payload_channels.sh`` builds copies of the design with
+``PAYLOAD_CHANNELS`` = 2 and 5 (or the values you give it) and runs
+``test=rate`` on each, once with ``+calendar=single`` (channel 2 owns every
+entry of both calendars) and once with ``+calendar=spread`` (entry *k* belongs
+to channel 2 + *k* mod ``PAYLOAD_CHANNELS``). Every receive line carries
+back-to-back 64-byte all-ones frames at one word per cycle, each channel is
+forwarded to the same channel of the next degree, and the host adds frames to
+every transmit queue, so no transmit channel waits for data. Over a window of
+8,000 cycles the run counts, on each transmit line, the payload words and the
+idle flags beyond the one that closes each frame. ``line_words_per_cycle`` is
+the words taken per cycle times the share of payload bits that carry frames,
+the lowest over the degrees and both directions, and it must be 1.0. The
+workload's figure counts every word taken, idle flags included, so it reaches
+1.0 whenever ``tx_ready`` stays high. The script prints each figure and run
+time and fails on a miss.
 
 The sign-off command runs the bench on the RTL and on the netlists of both
 levels, with coverage and mutants. ``test=tap_bist`` on the final netlist is the
