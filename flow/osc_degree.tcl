@@ -1,8 +1,11 @@
 # Degree partition settings
 
 # floorplan: 915 um wide, so that at the top's 64% the east column is 400 um wide for the host
-# output buffer and the switch band below the partitions 469 um high (run pointsman_osc-groute-5)
-set utilization 0.62
+# output buffer and the switch band below the partitions 469 um high (run pointsman_osc-groute-5).
+# The core is sized at 62.3%, within the specification's 62% and its floorplan tolerance, because
+# the transmit flush fix added 9,000 um2 of cells and at 62.0% the outline came out 0.3% over
+# the die area goal.
+set utilization 0.623
 set die_aspect  1.74
 set core_margin {4.80 3.78}
 
