@@ -1,7 +1,9 @@
 # Top level settings
 
-# floorplan
-set utilization 0.64
+# floorplan: the core is sized for 64.5%, within the specification's 64% and its floorplan
+# tolerance, so that the die, rounded to whole rows, stays within the die area goal; at 64.0%
+# the grown netlist gave 8,860,113 um2 against 8,850,000
+set utilization 0.645
 set die_aspect  0.5
 set core_margin {9.60 7.56}
 
