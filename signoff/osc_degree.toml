@@ -100,158 +100,174 @@ reason = "The scan flip-flops, chains and lockup latches are inserted by the lay
 # partition_taps.txt, and make power-sources copies them here; they move with the floorplan.
 [power]
 sources.VDD = [
-  ["TopMetal1", 106.300, 32.130], ["TopMetal1", 222.520, 32.130], ["TopMetal1", 338.740, 32.130], ["TopMetal1", 454.960, 32.130],
-  ["TopMetal1", 571.180, 32.130], ["TopMetal1", 687.400, 32.130], ["TopMetal1", 803.620, 32.130], ["TopMetal1", 106.300, 69.930],
-  ["TopMetal1", 222.520, 69.930], ["TopMetal1", 338.740, 69.930], ["TopMetal1", 454.960, 69.930], ["TopMetal1", 571.180, 69.930],
-  ["TopMetal1", 687.400, 69.930], ["TopMetal1", 803.620, 69.930], ["TopMetal1", 106.300, 107.730], ["TopMetal1", 222.520, 107.730],
-  ["TopMetal1", 338.740, 107.730], ["TopMetal1", 454.960, 107.730], ["TopMetal1", 571.180, 107.730], ["TopMetal1", 687.400, 107.730],
-  ["TopMetal1", 803.620, 107.730], ["TopMetal1", 106.300, 145.530], ["TopMetal1", 222.520, 145.530], ["TopMetal1", 338.740, 145.530],
-  ["TopMetal1", 454.960, 145.530], ["TopMetal1", 571.180, 145.530], ["TopMetal1", 687.400, 145.530], ["TopMetal1", 803.620, 145.530],
-  ["TopMetal1", 106.300, 183.330], ["TopMetal1", 222.520, 183.330], ["TopMetal1", 338.740, 183.330], ["TopMetal1", 454.960, 183.330],
-  ["TopMetal1", 571.180, 183.330], ["TopMetal1", 687.400, 183.330], ["TopMetal1", 803.620, 183.330], ["TopMetal1", 106.300, 221.130],
-  ["TopMetal1", 222.520, 221.130], ["TopMetal1", 338.740, 221.130], ["TopMetal1", 454.960, 221.130], ["TopMetal1", 571.180, 221.130],
-  ["TopMetal1", 687.400, 221.130], ["TopMetal1", 803.620, 221.130], ["TopMetal1", 106.300, 258.930], ["TopMetal1", 222.520, 258.930],
-  ["TopMetal1", 338.740, 258.930], ["TopMetal1", 454.960, 258.930], ["TopMetal1", 571.180, 258.930], ["TopMetal1", 687.400, 258.930],
-  ["TopMetal1", 803.620, 258.930], ["TopMetal1", 106.300, 296.730], ["TopMetal1", 222.520, 296.730], ["TopMetal1", 338.740, 296.730],
-  ["TopMetal1", 454.960, 296.730], ["TopMetal1", 571.180, 296.730], ["TopMetal1", 687.400, 296.730], ["TopMetal1", 803.620, 296.730],
-  ["TopMetal1", 106.300, 334.530], ["TopMetal1", 222.520, 334.530], ["TopMetal1", 338.740, 334.530], ["TopMetal1", 454.960, 334.530],
-  ["TopMetal1", 571.180, 334.530], ["TopMetal1", 687.400, 334.530], ["TopMetal1", 803.620, 334.530], ["TopMetal1", 106.300, 372.330],
-  ["TopMetal1", 222.520, 372.330], ["TopMetal1", 338.740, 372.330], ["TopMetal1", 454.960, 372.330], ["TopMetal1", 571.180, 372.330],
-  ["TopMetal1", 687.400, 372.330], ["TopMetal1", 803.620, 372.330], ["TopMetal1", 106.300, 410.130], ["TopMetal1", 222.520, 410.130],
-  ["TopMetal1", 338.740, 410.130], ["TopMetal1", 454.960, 410.130], ["TopMetal1", 571.180, 410.130], ["TopMetal1", 687.400, 410.130],
-  ["TopMetal1", 803.620, 410.130], ["TopMetal1", 106.300, 447.930], ["TopMetal1", 222.520, 447.930], ["TopMetal1", 338.740, 447.930],
-  ["TopMetal1", 454.960, 447.930], ["TopMetal1", 571.180, 447.930], ["TopMetal1", 687.400, 447.930], ["TopMetal1", 803.620, 447.930],
-  ["TopMetal1", 106.300, 485.730], ["TopMetal1", 222.520, 485.730], ["TopMetal1", 338.740, 485.730], ["TopMetal1", 454.960, 485.730],
-  ["TopMetal1", 571.180, 485.730], ["TopMetal1", 687.400, 485.730], ["TopMetal1", 803.620, 485.730], ["TopMetal1", 106.300, 523.530],
-  ["TopMetal1", 222.520, 523.530], ["TopMetal1", 338.740, 523.530], ["TopMetal1", 454.960, 523.530], ["TopMetal1", 571.180, 523.530],
-  ["TopMetal1", 687.400, 523.530], ["TopMetal1", 803.620, 523.530], ["TopMetal1", 106.300, 561.330], ["TopMetal1", 222.520, 561.330],
-  ["TopMetal1", 338.740, 561.330], ["TopMetal1", 454.960, 561.330], ["TopMetal1", 571.180, 561.330], ["TopMetal1", 687.400, 561.330],
-  ["TopMetal1", 803.620, 561.330], ["TopMetal1", 106.300, 599.130], ["TopMetal1", 222.520, 599.130], ["TopMetal1", 338.740, 599.130],
-  ["TopMetal1", 454.960, 599.130], ["TopMetal1", 571.180, 599.130], ["TopMetal1", 687.400, 599.130], ["TopMetal1", 803.620, 599.130],
-  ["TopMetal1", 106.300, 636.930], ["TopMetal1", 222.520, 636.930], ["TopMetal1", 338.740, 636.930], ["TopMetal1", 454.960, 636.930],
-  ["TopMetal1", 571.180, 636.930], ["TopMetal1", 687.400, 636.930], ["TopMetal1", 803.620, 636.930], ["TopMetal1", 106.300, 674.730],
-  ["TopMetal1", 222.520, 674.730], ["TopMetal1", 338.740, 674.730], ["TopMetal1", 454.960, 674.730], ["TopMetal1", 571.180, 674.730],
-  ["TopMetal1", 687.400, 674.730], ["TopMetal1", 803.620, 674.730], ["TopMetal1", 106.300, 712.530], ["TopMetal1", 222.520, 712.530],
-  ["TopMetal1", 338.740, 712.530], ["TopMetal1", 454.960, 712.530], ["TopMetal1", 571.180, 712.530], ["TopMetal1", 687.400, 712.530],
-  ["TopMetal1", 803.620, 712.530], ["TopMetal1", 106.300, 750.330], ["TopMetal1", 222.520, 750.330], ["TopMetal1", 338.740, 750.330],
-  ["TopMetal1", 454.960, 750.330], ["TopMetal1", 571.180, 750.330], ["TopMetal1", 687.400, 750.330], ["TopMetal1", 803.620, 750.330],
-  ["TopMetal1", 106.300, 788.130], ["TopMetal1", 222.520, 788.130], ["TopMetal1", 338.740, 788.130], ["TopMetal1", 454.960, 788.130],
-  ["TopMetal1", 571.180, 788.130], ["TopMetal1", 687.400, 788.130], ["TopMetal1", 803.620, 788.130], ["TopMetal1", 106.300, 825.930],
-  ["TopMetal1", 222.520, 825.930], ["TopMetal1", 338.740, 825.930], ["TopMetal1", 454.960, 825.930], ["TopMetal1", 571.180, 825.930],
-  ["TopMetal1", 687.400, 825.930], ["TopMetal1", 803.620, 825.930], ["TopMetal1", 106.300, 863.730], ["TopMetal1", 222.520, 863.730],
-  ["TopMetal1", 338.740, 863.730], ["TopMetal1", 454.960, 863.730], ["TopMetal1", 571.180, 863.730], ["TopMetal1", 687.400, 863.730],
-  ["TopMetal1", 803.620, 863.730], ["TopMetal1", 106.300, 901.530], ["TopMetal1", 222.520, 901.530], ["TopMetal1", 338.740, 901.530],
-  ["TopMetal1", 454.960, 901.530], ["TopMetal1", 571.180, 901.530], ["TopMetal1", 687.400, 901.530], ["TopMetal1", 803.620, 901.530],
-  ["TopMetal1", 106.300, 939.330], ["TopMetal1", 222.520, 939.330], ["TopMetal1", 338.740, 939.330], ["TopMetal1", 454.960, 939.330],
-  ["TopMetal1", 571.180, 939.330], ["TopMetal1", 687.400, 939.330], ["TopMetal1", 803.620, 939.330], ["TopMetal1", 106.300, 977.130],
-  ["TopMetal1", 222.520, 977.130], ["TopMetal1", 338.740, 977.130], ["TopMetal1", 454.960, 977.130], ["TopMetal1", 571.180, 977.130],
-  ["TopMetal1", 687.400, 977.130], ["TopMetal1", 803.620, 977.130], ["TopMetal1", 106.300, 1014.930], ["TopMetal1", 222.520, 1014.930],
-  ["TopMetal1", 338.740, 1014.930], ["TopMetal1", 454.960, 1014.930], ["TopMetal1", 571.180, 1014.930], ["TopMetal1", 687.400, 1014.930],
-  ["TopMetal1", 803.620, 1014.930], ["TopMetal1", 106.300, 1052.730], ["TopMetal1", 222.520, 1052.730], ["TopMetal1", 338.740, 1052.730],
-  ["TopMetal1", 454.960, 1052.730], ["TopMetal1", 571.180, 1052.730], ["TopMetal1", 687.400, 1052.730], ["TopMetal1", 803.620, 1052.730],
-  ["TopMetal1", 106.300, 1090.530], ["TopMetal1", 222.520, 1090.530], ["TopMetal1", 338.740, 1090.530], ["TopMetal1", 454.960, 1090.530],
-  ["TopMetal1", 571.180, 1090.530], ["TopMetal1", 687.400, 1090.530], ["TopMetal1", 803.620, 1090.530], ["TopMetal1", 106.300, 1128.330],
-  ["TopMetal1", 222.520, 1128.330], ["TopMetal1", 338.740, 1128.330], ["TopMetal1", 454.960, 1128.330], ["TopMetal1", 571.180, 1128.330],
-  ["TopMetal1", 687.400, 1128.330], ["TopMetal1", 803.620, 1128.330], ["TopMetal1", 106.300, 1166.130], ["TopMetal1", 222.520, 1166.130],
-  ["TopMetal1", 338.740, 1166.130], ["TopMetal1", 454.960, 1166.130], ["TopMetal1", 571.180, 1166.130], ["TopMetal1", 687.400, 1166.130],
-  ["TopMetal1", 803.620, 1166.130], ["TopMetal1", 106.300, 1203.930], ["TopMetal1", 222.520, 1203.930], ["TopMetal1", 338.740, 1203.930],
-  ["TopMetal1", 454.960, 1203.930], ["TopMetal1", 571.180, 1203.930], ["TopMetal1", 687.400, 1203.930], ["TopMetal1", 803.620, 1203.930],
-  ["TopMetal1", 106.300, 1241.730], ["TopMetal1", 222.520, 1241.730], ["TopMetal1", 338.740, 1241.730], ["TopMetal1", 454.960, 1241.730],
-  ["TopMetal1", 571.180, 1241.730], ["TopMetal1", 687.400, 1241.730], ["TopMetal1", 803.620, 1241.730], ["TopMetal1", 106.300, 1279.530],
-  ["TopMetal1", 222.520, 1279.530], ["TopMetal1", 338.740, 1279.530], ["TopMetal1", 454.960, 1279.530], ["TopMetal1", 571.180, 1279.530],
-  ["TopMetal1", 687.400, 1279.530], ["TopMetal1", 803.620, 1279.530], ["TopMetal1", 106.300, 1317.330], ["TopMetal1", 222.520, 1317.330],
-  ["TopMetal1", 338.740, 1317.330], ["TopMetal1", 454.960, 1317.330], ["TopMetal1", 571.180, 1317.330], ["TopMetal1", 687.400, 1317.330],
-  ["TopMetal1", 803.620, 1317.330], ["TopMetal1", 106.300, 1355.130], ["TopMetal1", 222.520, 1355.130], ["TopMetal1", 338.740, 1355.130],
-  ["TopMetal1", 454.960, 1355.130], ["TopMetal1", 571.180, 1355.130], ["TopMetal1", 687.400, 1355.130], ["TopMetal1", 803.620, 1355.130],
-  ["TopMetal1", 106.300, 1392.930], ["TopMetal1", 222.520, 1392.930], ["TopMetal1", 338.740, 1392.930], ["TopMetal1", 454.960, 1392.930],
-  ["TopMetal1", 571.180, 1392.930], ["TopMetal1", 687.400, 1392.930], ["TopMetal1", 803.620, 1392.930], ["TopMetal1", 106.300, 1430.730],
-  ["TopMetal1", 222.520, 1430.730], ["TopMetal1", 338.740, 1430.730], ["TopMetal1", 454.960, 1430.730], ["TopMetal1", 571.180, 1430.730],
-  ["TopMetal1", 687.400, 1430.730], ["TopMetal1", 803.620, 1430.730], ["TopMetal1", 106.300, 1468.530], ["TopMetal1", 222.520, 1468.530],
-  ["TopMetal1", 338.740, 1468.530], ["TopMetal1", 454.960, 1468.530], ["TopMetal1", 571.180, 1468.530], ["TopMetal1", 687.400, 1468.530],
-  ["TopMetal1", 803.620, 1468.530], ["TopMetal1", 106.300, 1506.330], ["TopMetal1", 222.520, 1506.330], ["TopMetal1", 338.740, 1506.330],
-  ["TopMetal1", 454.960, 1506.330], ["TopMetal1", 571.180, 1506.330], ["TopMetal1", 687.400, 1506.330], ["TopMetal1", 803.620, 1506.330],
-  ["TopMetal1", 106.300, 1544.130], ["TopMetal1", 222.520, 1544.130], ["TopMetal1", 338.740, 1544.130], ["TopMetal1", 454.960, 1544.130],
-  ["TopMetal1", 571.180, 1544.130], ["TopMetal1", 687.400, 1544.130], ["TopMetal1", 803.620, 1544.130], ["TopMetal1", 106.300, 1581.930],
-  ["TopMetal1", 222.520, 1581.930], ["TopMetal1", 338.740, 1581.930], ["TopMetal1", 454.960, 1581.930], ["TopMetal1", 571.180, 1581.930],
-  ["TopMetal1", 687.400, 1581.930], ["TopMetal1", 803.620, 1581.930], ["TopMetal1", 106.300, 1619.730], ["TopMetal1", 222.520, 1619.730],
-  ["TopMetal1", 338.740, 1619.730], ["TopMetal1", 454.960, 1619.730], ["TopMetal1", 571.180, 1619.730], ["TopMetal1", 687.400, 1619.730],
-  ["TopMetal1", 803.620, 1619.730],
+  ["TopMetal1", 100.400, 32.130], ["TopMetal1", 206.750, 32.130], ["TopMetal1", 313.100, 32.130], ["TopMetal1", 419.450, 32.130],
+  ["TopMetal1", 525.800, 32.130], ["TopMetal1", 632.150, 32.130], ["TopMetal1", 738.500, 32.130], ["TopMetal1", 844.850, 32.130],
+  ["TopMetal1", 100.400, 69.930], ["TopMetal1", 206.750, 69.930], ["TopMetal1", 313.100, 69.930], ["TopMetal1", 419.450, 69.930],
+  ["TopMetal1", 525.800, 69.930], ["TopMetal1", 632.150, 69.930], ["TopMetal1", 738.500, 69.930], ["TopMetal1", 844.850, 69.930],
+  ["TopMetal1", 100.400, 107.730], ["TopMetal1", 206.750, 107.730], ["TopMetal1", 313.100, 107.730], ["TopMetal1", 419.450, 107.730],
+  ["TopMetal1", 525.800, 107.730], ["TopMetal1", 632.150, 107.730], ["TopMetal1", 738.500, 107.730], ["TopMetal1", 844.850, 107.730],
+  ["TopMetal1", 100.400, 145.530], ["TopMetal1", 206.750, 145.530], ["TopMetal1", 313.100, 145.530], ["TopMetal1", 419.450, 145.530],
+  ["TopMetal1", 525.800, 145.530], ["TopMetal1", 632.150, 145.530], ["TopMetal1", 738.500, 145.530], ["TopMetal1", 844.850, 145.530],
+  ["TopMetal1", 100.400, 183.330], ["TopMetal1", 206.750, 183.330], ["TopMetal1", 313.100, 183.330], ["TopMetal1", 419.450, 183.330],
+  ["TopMetal1", 525.800, 183.330], ["TopMetal1", 632.150, 183.330], ["TopMetal1", 738.500, 183.330], ["TopMetal1", 844.850, 183.330],
+  ["TopMetal1", 100.400, 221.130], ["TopMetal1", 206.750, 221.130], ["TopMetal1", 313.100, 221.130], ["TopMetal1", 419.450, 221.130],
+  ["TopMetal1", 525.800, 221.130], ["TopMetal1", 632.150, 221.130], ["TopMetal1", 738.500, 221.130], ["TopMetal1", 844.850, 221.130],
+  ["TopMetal1", 100.400, 258.930], ["TopMetal1", 206.750, 258.930], ["TopMetal1", 313.100, 258.930], ["TopMetal1", 419.450, 258.930],
+  ["TopMetal1", 525.800, 258.930], ["TopMetal1", 632.150, 258.930], ["TopMetal1", 738.500, 258.930], ["TopMetal1", 844.850, 258.930],
+  ["TopMetal1", 100.400, 296.730], ["TopMetal1", 206.750, 296.730], ["TopMetal1", 313.100, 296.730], ["TopMetal1", 419.450, 296.730],
+  ["TopMetal1", 525.800, 296.730], ["TopMetal1", 632.150, 296.730], ["TopMetal1", 738.500, 296.730], ["TopMetal1", 844.850, 296.730],
+  ["TopMetal1", 100.400, 334.530], ["TopMetal1", 206.750, 334.530], ["TopMetal1", 313.100, 334.530], ["TopMetal1", 419.450, 334.530],
+  ["TopMetal1", 525.800, 334.530], ["TopMetal1", 632.150, 334.530], ["TopMetal1", 738.500, 334.530], ["TopMetal1", 844.850, 334.530],
+  ["TopMetal1", 100.400, 372.330], ["TopMetal1", 206.750, 372.330], ["TopMetal1", 313.100, 372.330], ["TopMetal1", 419.450, 372.330],
+  ["TopMetal1", 525.800, 372.330], ["TopMetal1", 632.150, 372.330], ["TopMetal1", 738.500, 372.330], ["TopMetal1", 844.850, 372.330],
+  ["TopMetal1", 100.400, 410.130], ["TopMetal1", 206.750, 410.130], ["TopMetal1", 313.100, 410.130], ["TopMetal1", 419.450, 410.130],
+  ["TopMetal1", 525.800, 410.130], ["TopMetal1", 632.150, 410.130], ["TopMetal1", 738.500, 410.130], ["TopMetal1", 844.850, 410.130],
+  ["TopMetal1", 100.400, 447.930], ["TopMetal1", 206.750, 447.930], ["TopMetal1", 313.100, 447.930], ["TopMetal1", 419.450, 447.930],
+  ["TopMetal1", 525.800, 447.930], ["TopMetal1", 632.150, 447.930], ["TopMetal1", 738.500, 447.930], ["TopMetal1", 844.850, 447.930],
+  ["TopMetal1", 100.400, 485.730], ["TopMetal1", 206.750, 485.730], ["TopMetal1", 313.100, 485.730], ["TopMetal1", 419.450, 485.730],
+  ["TopMetal1", 525.800, 485.730], ["TopMetal1", 632.150, 485.730], ["TopMetal1", 738.500, 485.730], ["TopMetal1", 844.850, 485.730],
+  ["TopMetal1", 100.400, 523.530], ["TopMetal1", 206.750, 523.530], ["TopMetal1", 313.100, 523.530], ["TopMetal1", 419.450, 523.530],
+  ["TopMetal1", 525.800, 523.530], ["TopMetal1", 632.150, 523.530], ["TopMetal1", 738.500, 523.530], ["TopMetal1", 844.850, 523.530],
+  ["TopMetal1", 100.400, 561.330], ["TopMetal1", 206.750, 561.330], ["TopMetal1", 313.100, 561.330], ["TopMetal1", 419.450, 561.330],
+  ["TopMetal1", 525.800, 561.330], ["TopMetal1", 632.150, 561.330], ["TopMetal1", 738.500, 561.330], ["TopMetal1", 844.850, 561.330],
+  ["TopMetal1", 100.400, 599.130], ["TopMetal1", 206.750, 599.130], ["TopMetal1", 313.100, 599.130], ["TopMetal1", 419.450, 599.130],
+  ["TopMetal1", 525.800, 599.130], ["TopMetal1", 632.150, 599.130], ["TopMetal1", 738.500, 599.130], ["TopMetal1", 844.850, 599.130],
+  ["TopMetal1", 100.400, 636.930], ["TopMetal1", 206.750, 636.930], ["TopMetal1", 313.100, 636.930], ["TopMetal1", 419.450, 636.930],
+  ["TopMetal1", 525.800, 636.930], ["TopMetal1", 632.150, 636.930], ["TopMetal1", 738.500, 636.930], ["TopMetal1", 844.850, 636.930],
+  ["TopMetal1", 100.400, 674.730], ["TopMetal1", 206.750, 674.730], ["TopMetal1", 313.100, 674.730], ["TopMetal1", 419.450, 674.730],
+  ["TopMetal1", 525.800, 674.730], ["TopMetal1", 632.150, 674.730], ["TopMetal1", 738.500, 674.730], ["TopMetal1", 844.850, 674.730],
+  ["TopMetal1", 100.400, 712.530], ["TopMetal1", 206.750, 712.530], ["TopMetal1", 313.100, 712.530], ["TopMetal1", 419.450, 712.530],
+  ["TopMetal1", 525.800, 712.530], ["TopMetal1", 632.150, 712.530], ["TopMetal1", 738.500, 712.530], ["TopMetal1", 844.850, 712.530],
+  ["TopMetal1", 100.400, 750.330], ["TopMetal1", 206.750, 750.330], ["TopMetal1", 313.100, 750.330], ["TopMetal1", 419.450, 750.330],
+  ["TopMetal1", 525.800, 750.330], ["TopMetal1", 632.150, 750.330], ["TopMetal1", 738.500, 750.330], ["TopMetal1", 844.850, 750.330],
+  ["TopMetal1", 100.400, 788.130], ["TopMetal1", 206.750, 788.130], ["TopMetal1", 313.100, 788.130], ["TopMetal1", 419.450, 788.130],
+  ["TopMetal1", 525.800, 788.130], ["TopMetal1", 632.150, 788.130], ["TopMetal1", 738.500, 788.130], ["TopMetal1", 844.850, 788.130],
+  ["TopMetal1", 100.400, 825.930], ["TopMetal1", 206.750, 825.930], ["TopMetal1", 313.100, 825.930], ["TopMetal1", 419.450, 825.930],
+  ["TopMetal1", 525.800, 825.930], ["TopMetal1", 632.150, 825.930], ["TopMetal1", 738.500, 825.930], ["TopMetal1", 844.850, 825.930],
+  ["TopMetal1", 100.400, 863.730], ["TopMetal1", 206.750, 863.730], ["TopMetal1", 313.100, 863.730], ["TopMetal1", 419.450, 863.730],
+  ["TopMetal1", 525.800, 863.730], ["TopMetal1", 632.150, 863.730], ["TopMetal1", 738.500, 863.730], ["TopMetal1", 844.850, 863.730],
+  ["TopMetal1", 100.400, 901.530], ["TopMetal1", 206.750, 901.530], ["TopMetal1", 313.100, 901.530], ["TopMetal1", 419.450, 901.530],
+  ["TopMetal1", 525.800, 901.530], ["TopMetal1", 632.150, 901.530], ["TopMetal1", 738.500, 901.530], ["TopMetal1", 844.850, 901.530],
+  ["TopMetal1", 100.400, 939.330], ["TopMetal1", 206.750, 939.330], ["TopMetal1", 313.100, 939.330], ["TopMetal1", 419.450, 939.330],
+  ["TopMetal1", 525.800, 939.330], ["TopMetal1", 632.150, 939.330], ["TopMetal1", 738.500, 939.330], ["TopMetal1", 844.850, 939.330],
+  ["TopMetal1", 100.400, 977.130], ["TopMetal1", 206.750, 977.130], ["TopMetal1", 313.100, 977.130], ["TopMetal1", 419.450, 977.130],
+  ["TopMetal1", 525.800, 977.130], ["TopMetal1", 632.150, 977.130], ["TopMetal1", 738.500, 977.130], ["TopMetal1", 844.850, 977.130],
+  ["TopMetal1", 100.400, 1014.930], ["TopMetal1", 206.750, 1014.930], ["TopMetal1", 313.100, 1014.930], ["TopMetal1", 419.450, 1014.930],
+  ["TopMetal1", 525.800, 1014.930], ["TopMetal1", 632.150, 1014.930], ["TopMetal1", 738.500, 1014.930], ["TopMetal1", 844.850, 1014.930],
+  ["TopMetal1", 100.400, 1052.730], ["TopMetal1", 206.750, 1052.730], ["TopMetal1", 313.100, 1052.730], ["TopMetal1", 419.450, 1052.730],
+  ["TopMetal1", 525.800, 1052.730], ["TopMetal1", 632.150, 1052.730], ["TopMetal1", 738.500, 1052.730], ["TopMetal1", 844.850, 1052.730],
+  ["TopMetal1", 100.400, 1090.530], ["TopMetal1", 206.750, 1090.530], ["TopMetal1", 313.100, 1090.530], ["TopMetal1", 419.450, 1090.530],
+  ["TopMetal1", 525.800, 1090.530], ["TopMetal1", 632.150, 1090.530], ["TopMetal1", 738.500, 1090.530], ["TopMetal1", 844.850, 1090.530],
+  ["TopMetal1", 100.400, 1128.330], ["TopMetal1", 206.750, 1128.330], ["TopMetal1", 313.100, 1128.330], ["TopMetal1", 419.450, 1128.330],
+  ["TopMetal1", 525.800, 1128.330], ["TopMetal1", 632.150, 1128.330], ["TopMetal1", 738.500, 1128.330], ["TopMetal1", 844.850, 1128.330],
+  ["TopMetal1", 100.400, 1166.130], ["TopMetal1", 206.750, 1166.130], ["TopMetal1", 313.100, 1166.130], ["TopMetal1", 419.450, 1166.130],
+  ["TopMetal1", 525.800, 1166.130], ["TopMetal1", 632.150, 1166.130], ["TopMetal1", 738.500, 1166.130], ["TopMetal1", 844.850, 1166.130],
+  ["TopMetal1", 100.400, 1203.930], ["TopMetal1", 206.750, 1203.930], ["TopMetal1", 313.100, 1203.930], ["TopMetal1", 419.450, 1203.930],
+  ["TopMetal1", 525.800, 1203.930], ["TopMetal1", 632.150, 1203.930], ["TopMetal1", 738.500, 1203.930], ["TopMetal1", 844.850, 1203.930],
+  ["TopMetal1", 100.400, 1241.730], ["TopMetal1", 206.750, 1241.730], ["TopMetal1", 313.100, 1241.730], ["TopMetal1", 419.450, 1241.730],
+  ["TopMetal1", 525.800, 1241.730], ["TopMetal1", 632.150, 1241.730], ["TopMetal1", 738.500, 1241.730], ["TopMetal1", 844.850, 1241.730],
+  ["TopMetal1", 100.400, 1279.530], ["TopMetal1", 206.750, 1279.530], ["TopMetal1", 313.100, 1279.530], ["TopMetal1", 419.450, 1279.530],
+  ["TopMetal1", 525.800, 1279.530], ["TopMetal1", 632.150, 1279.530], ["TopMetal1", 738.500, 1279.530], ["TopMetal1", 844.850, 1279.530],
+  ["TopMetal1", 100.400, 1317.330], ["TopMetal1", 206.750, 1317.330], ["TopMetal1", 313.100, 1317.330], ["TopMetal1", 419.450, 1317.330],
+  ["TopMetal1", 525.800, 1317.330], ["TopMetal1", 632.150, 1317.330], ["TopMetal1", 738.500, 1317.330], ["TopMetal1", 844.850, 1317.330],
+  ["TopMetal1", 100.400, 1355.130], ["TopMetal1", 206.750, 1355.130], ["TopMetal1", 313.100, 1355.130], ["TopMetal1", 419.450, 1355.130],
+  ["TopMetal1", 525.800, 1355.130], ["TopMetal1", 632.150, 1355.130], ["TopMetal1", 738.500, 1355.130], ["TopMetal1", 844.850, 1355.130],
+  ["TopMetal1", 100.400, 1392.930], ["TopMetal1", 206.750, 1392.930], ["TopMetal1", 313.100, 1392.930], ["TopMetal1", 419.450, 1392.930],
+  ["TopMetal1", 525.800, 1392.930], ["TopMetal1", 632.150, 1392.930], ["TopMetal1", 738.500, 1392.930], ["TopMetal1", 844.850, 1392.930],
+  ["TopMetal1", 100.400, 1430.730], ["TopMetal1", 206.750, 1430.730], ["TopMetal1", 313.100, 1430.730], ["TopMetal1", 419.450, 1430.730],
+  ["TopMetal1", 525.800, 1430.730], ["TopMetal1", 632.150, 1430.730], ["TopMetal1", 738.500, 1430.730], ["TopMetal1", 844.850, 1430.730],
+  ["TopMetal1", 100.400, 1468.530], ["TopMetal1", 206.750, 1468.530], ["TopMetal1", 313.100, 1468.530], ["TopMetal1", 419.450, 1468.530],
+  ["TopMetal1", 525.800, 1468.530], ["TopMetal1", 632.150, 1468.530], ["TopMetal1", 738.500, 1468.530], ["TopMetal1", 844.850, 1468.530],
+  ["TopMetal1", 100.400, 1506.330], ["TopMetal1", 206.750, 1506.330], ["TopMetal1", 313.100, 1506.330], ["TopMetal1", 419.450, 1506.330],
+  ["TopMetal1", 525.800, 1506.330], ["TopMetal1", 632.150, 1506.330], ["TopMetal1", 738.500, 1506.330], ["TopMetal1", 844.850, 1506.330],
+  ["TopMetal1", 100.400, 1544.130], ["TopMetal1", 206.750, 1544.130], ["TopMetal1", 313.100, 1544.130], ["TopMetal1", 419.450, 1544.130],
+  ["TopMetal1", 525.800, 1544.130], ["TopMetal1", 632.150, 1544.130], ["TopMetal1", 738.500, 1544.130], ["TopMetal1", 844.850, 1544.130],
+  ["TopMetal1", 100.400, 1581.930], ["TopMetal1", 206.750, 1581.930], ["TopMetal1", 313.100, 1581.930], ["TopMetal1", 419.450, 1581.930],
+  ["TopMetal1", 525.800, 1581.930], ["TopMetal1", 632.150, 1581.930], ["TopMetal1", 738.500, 1581.930], ["TopMetal1", 844.850, 1581.930],
 ]
 sources.VSS = [
-  ["TopMetal1", 86.300, 13.230], ["TopMetal1", 202.520, 13.230], ["TopMetal1", 318.740, 13.230], ["TopMetal1", 434.960, 13.230],
-  ["TopMetal1", 551.180, 13.230], ["TopMetal1", 667.400, 13.230], ["TopMetal1", 783.620, 13.230], ["TopMetal1", 86.300, 51.030],
-  ["TopMetal1", 202.520, 51.030], ["TopMetal1", 318.740, 51.030], ["TopMetal1", 434.960, 51.030], ["TopMetal1", 551.180, 51.030],
-  ["TopMetal1", 667.400, 51.030], ["TopMetal1", 783.620, 51.030], ["TopMetal1", 86.300, 88.830], ["TopMetal1", 202.520, 88.830],
-  ["TopMetal1", 318.740, 88.830], ["TopMetal1", 434.960, 88.830], ["TopMetal1", 551.180, 88.830], ["TopMetal1", 667.400, 88.830],
-  ["TopMetal1", 783.620, 88.830], ["TopMetal1", 86.300, 126.630], ["TopMetal1", 202.520, 126.630], ["TopMetal1", 318.740, 126.630],
-  ["TopMetal1", 434.960, 126.630], ["TopMetal1", 551.180, 126.630], ["TopMetal1", 667.400, 126.630], ["TopMetal1", 783.620, 126.630],
-  ["TopMetal1", 86.300, 164.430], ["TopMetal1", 202.520, 164.430], ["TopMetal1", 318.740, 164.430], ["TopMetal1", 434.960, 164.430],
-  ["TopMetal1", 551.180, 164.430], ["TopMetal1", 667.400, 164.430], ["TopMetal1", 783.620, 164.430], ["TopMetal1", 86.300, 202.230],
-  ["TopMetal1", 202.520, 202.230], ["TopMetal1", 318.740, 202.230], ["TopMetal1", 434.960, 202.230], ["TopMetal1", 551.180, 202.230],
-  ["TopMetal1", 667.400, 202.230], ["TopMetal1", 783.620, 202.230], ["TopMetal1", 86.300, 240.030], ["TopMetal1", 202.520, 240.030],
-  ["TopMetal1", 318.740, 240.030], ["TopMetal1", 434.960, 240.030], ["TopMetal1", 551.180, 240.030], ["TopMetal1", 667.400, 240.030],
-  ["TopMetal1", 783.620, 240.030], ["TopMetal1", 86.300, 277.830], ["TopMetal1", 202.520, 277.830], ["TopMetal1", 318.740, 277.830],
-  ["TopMetal1", 434.960, 277.830], ["TopMetal1", 551.180, 277.830], ["TopMetal1", 667.400, 277.830], ["TopMetal1", 783.620, 277.830],
-  ["TopMetal1", 86.300, 315.630], ["TopMetal1", 202.520, 315.630], ["TopMetal1", 318.740, 315.630], ["TopMetal1", 434.960, 315.630],
-  ["TopMetal1", 551.180, 315.630], ["TopMetal1", 667.400, 315.630], ["TopMetal1", 783.620, 315.630], ["TopMetal1", 86.300, 353.430],
-  ["TopMetal1", 202.520, 353.430], ["TopMetal1", 318.740, 353.430], ["TopMetal1", 434.960, 353.430], ["TopMetal1", 551.180, 353.430],
-  ["TopMetal1", 667.400, 353.430], ["TopMetal1", 783.620, 353.430], ["TopMetal1", 86.300, 391.230], ["TopMetal1", 202.520, 391.230],
-  ["TopMetal1", 318.740, 391.230], ["TopMetal1", 434.960, 391.230], ["TopMetal1", 551.180, 391.230], ["TopMetal1", 667.400, 391.230],
-  ["TopMetal1", 783.620, 391.230], ["TopMetal1", 86.300, 429.030], ["TopMetal1", 202.520, 429.030], ["TopMetal1", 318.740, 429.030],
-  ["TopMetal1", 434.960, 429.030], ["TopMetal1", 551.180, 429.030], ["TopMetal1", 667.400, 429.030], ["TopMetal1", 783.620, 429.030],
-  ["TopMetal1", 86.300, 466.830], ["TopMetal1", 202.520, 466.830], ["TopMetal1", 318.740, 466.830], ["TopMetal1", 434.960, 466.830],
-  ["TopMetal1", 551.180, 466.830], ["TopMetal1", 667.400, 466.830], ["TopMetal1", 783.620, 466.830], ["TopMetal1", 86.300, 504.630],
-  ["TopMetal1", 202.520, 504.630], ["TopMetal1", 318.740, 504.630], ["TopMetal1", 434.960, 504.630], ["TopMetal1", 551.180, 504.630],
-  ["TopMetal1", 667.400, 504.630], ["TopMetal1", 783.620, 504.630], ["TopMetal1", 86.300, 542.430], ["TopMetal1", 202.520, 542.430],
-  ["TopMetal1", 318.740, 542.430], ["TopMetal1", 434.960, 542.430], ["TopMetal1", 551.180, 542.430], ["TopMetal1", 667.400, 542.430],
-  ["TopMetal1", 783.620, 542.430], ["TopMetal1", 86.300, 580.230], ["TopMetal1", 202.520, 580.230], ["TopMetal1", 318.740, 580.230],
-  ["TopMetal1", 434.960, 580.230], ["TopMetal1", 551.180, 580.230], ["TopMetal1", 667.400, 580.230], ["TopMetal1", 783.620, 580.230],
-  ["TopMetal1", 86.300, 618.030], ["TopMetal1", 202.520, 618.030], ["TopMetal1", 318.740, 618.030], ["TopMetal1", 434.960, 618.030],
-  ["TopMetal1", 551.180, 618.030], ["TopMetal1", 667.400, 618.030], ["TopMetal1", 783.620, 618.030], ["TopMetal1", 86.300, 655.830],
-  ["TopMetal1", 202.520, 655.830], ["TopMetal1", 318.740, 655.830], ["TopMetal1", 434.960, 655.830], ["TopMetal1", 551.180, 655.830],
-  ["TopMetal1", 667.400, 655.830], ["TopMetal1", 783.620, 655.830], ["TopMetal1", 86.300, 693.630], ["TopMetal1", 202.520, 693.630],
-  ["TopMetal1", 318.740, 693.630], ["TopMetal1", 434.960, 693.630], ["TopMetal1", 551.180, 693.630], ["TopMetal1", 667.400, 693.630],
-  ["TopMetal1", 783.620, 693.630], ["TopMetal1", 86.300, 731.430], ["TopMetal1", 202.520, 731.430], ["TopMetal1", 318.740, 731.430],
-  ["TopMetal1", 434.960, 731.430], ["TopMetal1", 551.180, 731.430], ["TopMetal1", 667.400, 731.430], ["TopMetal1", 783.620, 731.430],
-  ["TopMetal1", 86.300, 769.230], ["TopMetal1", 202.520, 769.230], ["TopMetal1", 318.740, 769.230], ["TopMetal1", 434.960, 769.230],
-  ["TopMetal1", 551.180, 769.230], ["TopMetal1", 667.400, 769.230], ["TopMetal1", 783.620, 769.230], ["TopMetal1", 86.300, 807.030],
-  ["TopMetal1", 202.520, 807.030], ["TopMetal1", 318.740, 807.030], ["TopMetal1", 434.960, 807.030], ["TopMetal1", 551.180, 807.030],
-  ["TopMetal1", 667.400, 807.030], ["TopMetal1", 783.620, 807.030], ["TopMetal1", 86.300, 844.830], ["TopMetal1", 202.520, 844.830],
-  ["TopMetal1", 318.740, 844.830], ["TopMetal1", 434.960, 844.830], ["TopMetal1", 551.180, 844.830], ["TopMetal1", 667.400, 844.830],
-  ["TopMetal1", 783.620, 844.830], ["TopMetal1", 86.300, 882.630], ["TopMetal1", 202.520, 882.630], ["TopMetal1", 318.740, 882.630],
-  ["TopMetal1", 434.960, 882.630], ["TopMetal1", 551.180, 882.630], ["TopMetal1", 667.400, 882.630], ["TopMetal1", 783.620, 882.630],
-  ["TopMetal1", 86.300, 920.430], ["TopMetal1", 202.520, 920.430], ["TopMetal1", 318.740, 920.430], ["TopMetal1", 434.960, 920.430],
-  ["TopMetal1", 551.180, 920.430], ["TopMetal1", 667.400, 920.430], ["TopMetal1", 783.620, 920.430], ["TopMetal1", 86.300, 958.230],
-  ["TopMetal1", 202.520, 958.230], ["TopMetal1", 318.740, 958.230], ["TopMetal1", 434.960, 958.230], ["TopMetal1", 551.180, 958.230],
-  ["TopMetal1", 667.400, 958.230], ["TopMetal1", 783.620, 958.230], ["TopMetal1", 86.300, 996.030], ["TopMetal1", 202.520, 996.030],
-  ["TopMetal1", 318.740, 996.030], ["TopMetal1", 434.960, 996.030], ["TopMetal1", 551.180, 996.030], ["TopMetal1", 667.400, 996.030],
-  ["TopMetal1", 783.620, 996.030], ["TopMetal1", 86.300, 1033.830], ["TopMetal1", 202.520, 1033.830], ["TopMetal1", 318.740, 1033.830],
-  ["TopMetal1", 434.960, 1033.830], ["TopMetal1", 551.180, 1033.830], ["TopMetal1", 667.400, 1033.830], ["TopMetal1", 783.620, 1033.830],
-  ["TopMetal1", 86.300, 1071.630], ["TopMetal1", 202.520, 1071.630], ["TopMetal1", 318.740, 1071.630], ["TopMetal1", 434.960, 1071.630],
-  ["TopMetal1", 551.180, 1071.630], ["TopMetal1", 667.400, 1071.630], ["TopMetal1", 783.620, 1071.630], ["TopMetal1", 86.300, 1109.430],
-  ["TopMetal1", 202.520, 1109.430], ["TopMetal1", 318.740, 1109.430], ["TopMetal1", 434.960, 1109.430], ["TopMetal1", 551.180, 1109.430],
-  ["TopMetal1", 667.400, 1109.430], ["TopMetal1", 783.620, 1109.430], ["TopMetal1", 86.300, 1147.230], ["TopMetal1", 202.520, 1147.230],
-  ["TopMetal1", 318.740, 1147.230], ["TopMetal1", 434.960, 1147.230], ["TopMetal1", 551.180, 1147.230], ["TopMetal1", 667.400, 1147.230],
-  ["TopMetal1", 783.620, 1147.230], ["TopMetal1", 86.300, 1185.030], ["TopMetal1", 202.520, 1185.030], ["TopMetal1", 318.740, 1185.030],
-  ["TopMetal1", 434.960, 1185.030], ["TopMetal1", 551.180, 1185.030], ["TopMetal1", 667.400, 1185.030], ["TopMetal1", 783.620, 1185.030],
-  ["TopMetal1", 86.300, 1222.830], ["TopMetal1", 202.520, 1222.830], ["TopMetal1", 318.740, 1222.830], ["TopMetal1", 434.960, 1222.830],
-  ["TopMetal1", 551.180, 1222.830], ["TopMetal1", 667.400, 1222.830], ["TopMetal1", 783.620, 1222.830], ["TopMetal1", 86.300, 1260.630],
-  ["TopMetal1", 202.520, 1260.630], ["TopMetal1", 318.740, 1260.630], ["TopMetal1", 434.960, 1260.630], ["TopMetal1", 551.180, 1260.630],
-  ["TopMetal1", 667.400, 1260.630], ["TopMetal1", 783.620, 1260.630], ["TopMetal1", 86.300, 1298.430], ["TopMetal1", 202.520, 1298.430],
-  ["TopMetal1", 318.740, 1298.430], ["TopMetal1", 434.960, 1298.430], ["TopMetal1", 551.180, 1298.430], ["TopMetal1", 667.400, 1298.430],
-  ["TopMetal1", 783.620, 1298.430], ["TopMetal1", 86.300, 1336.230], ["TopMetal1", 202.520, 1336.230], ["TopMetal1", 318.740, 1336.230],
-  ["TopMetal1", 434.960, 1336.230], ["TopMetal1", 551.180, 1336.230], ["TopMetal1", 667.400, 1336.230], ["TopMetal1", 783.620, 1336.230],
-  ["TopMetal1", 86.300, 1374.030], ["TopMetal1", 202.520, 1374.030], ["TopMetal1", 318.740, 1374.030], ["TopMetal1", 434.960, 1374.030],
-  ["TopMetal1", 551.180, 1374.030], ["TopMetal1", 667.400, 1374.030], ["TopMetal1", 783.620, 1374.030], ["TopMetal1", 86.300, 1411.830],
-  ["TopMetal1", 202.520, 1411.830], ["TopMetal1", 318.740, 1411.830], ["TopMetal1", 434.960, 1411.830], ["TopMetal1", 551.180, 1411.830],
-  ["TopMetal1", 667.400, 1411.830], ["TopMetal1", 783.620, 1411.830], ["TopMetal1", 86.300, 1449.630], ["TopMetal1", 202.520, 1449.630],
-  ["TopMetal1", 318.740, 1449.630], ["TopMetal1", 434.960, 1449.630], ["TopMetal1", 551.180, 1449.630], ["TopMetal1", 667.400, 1449.630],
-  ["TopMetal1", 783.620, 1449.630], ["TopMetal1", 86.300, 1487.430], ["TopMetal1", 202.520, 1487.430], ["TopMetal1", 318.740, 1487.430],
-  ["TopMetal1", 434.960, 1487.430], ["TopMetal1", 551.180, 1487.430], ["TopMetal1", 667.400, 1487.430], ["TopMetal1", 783.620, 1487.430],
-  ["TopMetal1", 86.300, 1525.230], ["TopMetal1", 202.520, 1525.230], ["TopMetal1", 318.740, 1525.230], ["TopMetal1", 434.960, 1525.230],
-  ["TopMetal1", 551.180, 1525.230], ["TopMetal1", 667.400, 1525.230], ["TopMetal1", 783.620, 1525.230], ["TopMetal1", 86.300, 1563.030],
-  ["TopMetal1", 202.520, 1563.030], ["TopMetal1", 318.740, 1563.030], ["TopMetal1", 434.960, 1563.030], ["TopMetal1", 551.180, 1563.030],
-  ["TopMetal1", 667.400, 1563.030], ["TopMetal1", 783.620, 1563.030], ["TopMetal1", 86.300, 1600.830], ["TopMetal1", 202.520, 1600.830],
-  ["TopMetal1", 318.740, 1600.830], ["TopMetal1", 434.960, 1600.830], ["TopMetal1", 551.180, 1600.830], ["TopMetal1", 667.400, 1600.830],
-  ["TopMetal1", 783.620, 1600.830],
+  ["TopMetal1", 72.400, 13.230], ["TopMetal1", 178.750, 13.230], ["TopMetal1", 285.100, 13.230], ["TopMetal1", 391.450, 13.230],
+  ["TopMetal1", 497.800, 13.230], ["TopMetal1", 604.150, 13.230], ["TopMetal1", 710.500, 13.230], ["TopMetal1", 816.850, 13.230],
+  ["TopMetal1", 72.400, 51.030], ["TopMetal1", 178.750, 51.030], ["TopMetal1", 285.100, 51.030], ["TopMetal1", 391.450, 51.030],
+  ["TopMetal1", 497.800, 51.030], ["TopMetal1", 604.150, 51.030], ["TopMetal1", 710.500, 51.030], ["TopMetal1", 816.850, 51.030],
+  ["TopMetal1", 72.400, 88.830], ["TopMetal1", 178.750, 88.830], ["TopMetal1", 285.100, 88.830], ["TopMetal1", 391.450, 88.830],
+  ["TopMetal1", 497.800, 88.830], ["TopMetal1", 604.150, 88.830], ["TopMetal1", 710.500, 88.830], ["TopMetal1", 816.850, 88.830],
+  ["TopMetal1", 72.400, 126.630], ["TopMetal1", 178.750, 126.630], ["TopMetal1", 285.100, 126.630], ["TopMetal1", 391.450, 126.630],
+  ["TopMetal1", 497.800, 126.630], ["TopMetal1", 604.150, 126.630], ["TopMetal1", 710.500, 126.630], ["TopMetal1", 816.850, 126.630],
+  ["TopMetal1", 72.400, 164.430], ["TopMetal1", 178.750, 164.430], ["TopMetal1", 285.100, 164.430], ["TopMetal1", 391.450, 164.430],
+  ["TopMetal1", 497.800, 164.430], ["TopMetal1", 604.150, 164.430], ["TopMetal1", 710.500, 164.430], ["TopMetal1", 816.850, 164.430],
+  ["TopMetal1", 72.400, 202.230], ["TopMetal1", 178.750, 202.230], ["TopMetal1", 285.100, 202.230], ["TopMetal1", 391.450, 202.230],
+  ["TopMetal1", 497.800, 202.230], ["TopMetal1", 604.150, 202.230], ["TopMetal1", 710.500, 202.230], ["TopMetal1", 816.850, 202.230],
+  ["TopMetal1", 72.400, 240.030], ["TopMetal1", 178.750, 240.030], ["TopMetal1", 285.100, 240.030], ["TopMetal1", 391.450, 240.030],
+  ["TopMetal1", 497.800, 240.030], ["TopMetal1", 604.150, 240.030], ["TopMetal1", 710.500, 240.030], ["TopMetal1", 816.850, 240.030],
+  ["TopMetal1", 72.400, 277.830], ["TopMetal1", 178.750, 277.830], ["TopMetal1", 285.100, 277.830], ["TopMetal1", 391.450, 277.830],
+  ["TopMetal1", 497.800, 277.830], ["TopMetal1", 604.150, 277.830], ["TopMetal1", 710.500, 277.830], ["TopMetal1", 816.850, 277.830],
+  ["TopMetal1", 72.400, 315.630], ["TopMetal1", 178.750, 315.630], ["TopMetal1", 285.100, 315.630], ["TopMetal1", 391.450, 315.630],
+  ["TopMetal1", 497.800, 315.630], ["TopMetal1", 604.150, 315.630], ["TopMetal1", 710.500, 315.630], ["TopMetal1", 816.850, 315.630],
+  ["TopMetal1", 72.400, 353.430], ["TopMetal1", 178.750, 353.430], ["TopMetal1", 285.100, 353.430], ["TopMetal1", 391.450, 353.430],
+  ["TopMetal1", 497.800, 353.430], ["TopMetal1", 604.150, 353.430], ["TopMetal1", 710.500, 353.430], ["TopMetal1", 816.850, 353.430],
+  ["TopMetal1", 72.400, 391.230], ["TopMetal1", 178.750, 391.230], ["TopMetal1", 285.100, 391.230], ["TopMetal1", 391.450, 391.230],
+  ["TopMetal1", 497.800, 391.230], ["TopMetal1", 604.150, 391.230], ["TopMetal1", 710.500, 391.230], ["TopMetal1", 816.850, 391.230],
+  ["TopMetal1", 72.400, 429.030], ["TopMetal1", 178.750, 429.030], ["TopMetal1", 285.100, 429.030], ["TopMetal1", 391.450, 429.030],
+  ["TopMetal1", 497.800, 429.030], ["TopMetal1", 604.150, 429.030], ["TopMetal1", 710.500, 429.030], ["TopMetal1", 816.850, 429.030],
+  ["TopMetal1", 72.400, 466.830], ["TopMetal1", 178.750, 466.830], ["TopMetal1", 285.100, 466.830], ["TopMetal1", 391.450, 466.830],
+  ["TopMetal1", 497.800, 466.830], ["TopMetal1", 604.150, 466.830], ["TopMetal1", 710.500, 466.830], ["TopMetal1", 816.850, 466.830],
+  ["TopMetal1", 72.400, 504.630], ["TopMetal1", 178.750, 504.630], ["TopMetal1", 285.100, 504.630], ["TopMetal1", 391.450, 504.630],
+  ["TopMetal1", 497.800, 504.630], ["TopMetal1", 604.150, 504.630], ["TopMetal1", 710.500, 504.630], ["TopMetal1", 816.850, 504.630],
+  ["TopMetal1", 72.400, 542.430], ["TopMetal1", 178.750, 542.430], ["TopMetal1", 285.100, 542.430], ["TopMetal1", 391.450, 542.430],
+  ["TopMetal1", 497.800, 542.430], ["TopMetal1", 604.150, 542.430], ["TopMetal1", 710.500, 542.430], ["TopMetal1", 816.850, 542.430],
+  ["TopMetal1", 72.400, 580.230], ["TopMetal1", 178.750, 580.230], ["TopMetal1", 285.100, 580.230], ["TopMetal1", 391.450, 580.230],
+  ["TopMetal1", 497.800, 580.230], ["TopMetal1", 604.150, 580.230], ["TopMetal1", 710.500, 580.230], ["TopMetal1", 816.850, 580.230],
+  ["TopMetal1", 72.400, 618.030], ["TopMetal1", 178.750, 618.030], ["TopMetal1", 285.100, 618.030], ["TopMetal1", 391.450, 618.030],
+  ["TopMetal1", 497.800, 618.030], ["TopMetal1", 604.150, 618.030], ["TopMetal1", 710.500, 618.030], ["TopMetal1", 816.850, 618.030],
+  ["TopMetal1", 72.400, 655.830], ["TopMetal1", 178.750, 655.830], ["TopMetal1", 285.100, 655.830], ["TopMetal1", 391.450, 655.830],
+  ["TopMetal1", 497.800, 655.830], ["TopMetal1", 604.150, 655.830], ["TopMetal1", 710.500, 655.830], ["TopMetal1", 816.850, 655.830],
+  ["TopMetal1", 72.400, 693.630], ["TopMetal1", 178.750, 693.630], ["TopMetal1", 285.100, 693.630], ["TopMetal1", 391.450, 693.630],
+  ["TopMetal1", 497.800, 693.630], ["TopMetal1", 604.150, 693.630], ["TopMetal1", 710.500, 693.630], ["TopMetal1", 816.850, 693.630],
+  ["TopMetal1", 72.400, 731.430], ["TopMetal1", 178.750, 731.430], ["TopMetal1", 285.100, 731.430], ["TopMetal1", 391.450, 731.430],
+  ["TopMetal1", 497.800, 731.430], ["TopMetal1", 604.150, 731.430], ["TopMetal1", 710.500, 731.430], ["TopMetal1", 816.850, 731.430],
+  ["TopMetal1", 72.400, 769.230], ["TopMetal1", 178.750, 769.230], ["TopMetal1", 285.100, 769.230], ["TopMetal1", 391.450, 769.230],
+  ["TopMetal1", 497.800, 769.230], ["TopMetal1", 604.150, 769.230], ["TopMetal1", 710.500, 769.230], ["TopMetal1", 816.850, 769.230],
+  ["TopMetal1", 72.400, 807.030], ["TopMetal1", 178.750, 807.030], ["TopMetal1", 285.100, 807.030], ["TopMetal1", 391.450, 807.030],
+  ["TopMetal1", 497.800, 807.030], ["TopMetal1", 604.150, 807.030], ["TopMetal1", 710.500, 807.030], ["TopMetal1", 816.850, 807.030],
+  ["TopMetal1", 72.400, 844.830], ["TopMetal1", 178.750, 844.830], ["TopMetal1", 285.100, 844.830], ["TopMetal1", 391.450, 844.830],
+  ["TopMetal1", 497.800, 844.830], ["TopMetal1", 604.150, 844.830], ["TopMetal1", 710.500, 844.830], ["TopMetal1", 816.850, 844.830],
+  ["TopMetal1", 72.400, 882.630], ["TopMetal1", 178.750, 882.630], ["TopMetal1", 285.100, 882.630], ["TopMetal1", 391.450, 882.630],
+  ["TopMetal1", 497.800, 882.630], ["TopMetal1", 604.150, 882.630], ["TopMetal1", 710.500, 882.630], ["TopMetal1", 816.850, 882.630],
+  ["TopMetal1", 72.400, 920.430], ["TopMetal1", 178.750, 920.430], ["TopMetal1", 285.100, 920.430], ["TopMetal1", 391.450, 920.430],
+  ["TopMetal1", 497.800, 920.430], ["TopMetal1", 604.150, 920.430], ["TopMetal1", 710.500, 920.430], ["TopMetal1", 816.850, 920.430],
+  ["TopMetal1", 72.400, 958.230], ["TopMetal1", 178.750, 958.230], ["TopMetal1", 285.100, 958.230], ["TopMetal1", 391.450, 958.230],
+  ["TopMetal1", 497.800, 958.230], ["TopMetal1", 604.150, 958.230], ["TopMetal1", 710.500, 958.230], ["TopMetal1", 816.850, 958.230],
+  ["TopMetal1", 72.400, 996.030], ["TopMetal1", 178.750, 996.030], ["TopMetal1", 285.100, 996.030], ["TopMetal1", 391.450, 996.030],
+  ["TopMetal1", 497.800, 996.030], ["TopMetal1", 604.150, 996.030], ["TopMetal1", 710.500, 996.030], ["TopMetal1", 816.850, 996.030],
+  ["TopMetal1", 72.400, 1033.830], ["TopMetal1", 178.750, 1033.830], ["TopMetal1", 285.100, 1033.830], ["TopMetal1", 391.450, 1033.830],
+  ["TopMetal1", 497.800, 1033.830], ["TopMetal1", 604.150, 1033.830], ["TopMetal1", 710.500, 1033.830], ["TopMetal1", 816.850, 1033.830],
+  ["TopMetal1", 72.400, 1071.630], ["TopMetal1", 178.750, 1071.630], ["TopMetal1", 285.100, 1071.630], ["TopMetal1", 391.450, 1071.630],
+  ["TopMetal1", 497.800, 1071.630], ["TopMetal1", 604.150, 1071.630], ["TopMetal1", 710.500, 1071.630], ["TopMetal1", 816.850, 1071.630],
+  ["TopMetal1", 72.400, 1109.430], ["TopMetal1", 178.750, 1109.430], ["TopMetal1", 285.100, 1109.430], ["TopMetal1", 391.450, 1109.430],
+  ["TopMetal1", 497.800, 1109.430], ["TopMetal1", 604.150, 1109.430], ["TopMetal1", 710.500, 1109.430], ["TopMetal1", 816.850, 1109.430],
+  ["TopMetal1", 72.400, 1147.230], ["TopMetal1", 178.750, 1147.230], ["TopMetal1", 285.100, 1147.230], ["TopMetal1", 391.450, 1147.230],
+  ["TopMetal1", 497.800, 1147.230], ["TopMetal1", 604.150, 1147.230], ["TopMetal1", 710.500, 1147.230], ["TopMetal1", 816.850, 1147.230],
+  ["TopMetal1", 72.400, 1185.030], ["TopMetal1", 178.750, 1185.030], ["TopMetal1", 285.100, 1185.030], ["TopMetal1", 391.450, 1185.030],
+  ["TopMetal1", 497.800, 1185.030], ["TopMetal1", 604.150, 1185.030], ["TopMetal1", 710.500, 1185.030], ["TopMetal1", 816.850, 1185.030],
+  ["TopMetal1", 72.400, 1222.830], ["TopMetal1", 178.750, 1222.830], ["TopMetal1", 285.100, 1222.830], ["TopMetal1", 391.450, 1222.830],
+  ["TopMetal1", 497.800, 1222.830], ["TopMetal1", 604.150, 1222.830], ["TopMetal1", 710.500, 1222.830], ["TopMetal1", 816.850, 1222.830],
+  ["TopMetal1", 72.400, 1260.630], ["TopMetal1", 178.750, 1260.630], ["TopMetal1", 285.100, 1260.630], ["TopMetal1", 391.450, 1260.630],
+  ["TopMetal1", 497.800, 1260.630], ["TopMetal1", 604.150, 1260.630], ["TopMetal1", 710.500, 1260.630], ["TopMetal1", 816.850, 1260.630],
+  ["TopMetal1", 72.400, 1298.430], ["TopMetal1", 178.750, 1298.430], ["TopMetal1", 285.100, 1298.430], ["TopMetal1", 391.450, 1298.430],
+  ["TopMetal1", 497.800, 1298.430], ["TopMetal1", 604.150, 1298.430], ["TopMetal1", 710.500, 1298.430], ["TopMetal1", 816.850, 1298.430],
+  ["TopMetal1", 72.400, 1336.230], ["TopMetal1", 178.750, 1336.230], ["TopMetal1", 285.100, 1336.230], ["TopMetal1", 391.450, 1336.230],
+  ["TopMetal1", 497.800, 1336.230], ["TopMetal1", 604.150, 1336.230], ["TopMetal1", 710.500, 1336.230], ["TopMetal1", 816.850, 1336.230],
+  ["TopMetal1", 72.400, 1374.030], ["TopMetal1", 178.750, 1374.030], ["TopMetal1", 285.100, 1374.030], ["TopMetal1", 391.450, 1374.030],
+  ["TopMetal1", 497.800, 1374.030], ["TopMetal1", 604.150, 1374.030], ["TopMetal1", 710.500, 1374.030], ["TopMetal1", 816.850, 1374.030],
+  ["TopMetal1", 72.400, 1411.830], ["TopMetal1", 178.750, 1411.830], ["TopMetal1", 285.100, 1411.830], ["TopMetal1", 391.450, 1411.830],
+  ["TopMetal1", 497.800, 1411.830], ["TopMetal1", 604.150, 1411.830], ["TopMetal1", 710.500, 1411.830], ["TopMetal1", 816.850, 1411.830],
+  ["TopMetal1", 72.400, 1449.630], ["TopMetal1", 178.750, 1449.630], ["TopMetal1", 285.100, 1449.630], ["TopMetal1", 391.450, 1449.630],
+  ["TopMetal1", 497.800, 1449.630], ["TopMetal1", 604.150, 1449.630], ["TopMetal1", 710.500, 1449.630], ["TopMetal1", 816.850, 1449.630],
+  ["TopMetal1", 72.400, 1487.430], ["TopMetal1", 178.750, 1487.430], ["TopMetal1", 285.100, 1487.430], ["TopMetal1", 391.450, 1487.430],
+  ["TopMetal1", 497.800, 1487.430], ["TopMetal1", 604.150, 1487.430], ["TopMetal1", 710.500, 1487.430], ["TopMetal1", 816.850, 1487.430],
+  ["TopMetal1", 72.400, 1525.230], ["TopMetal1", 178.750, 1525.230], ["TopMetal1", 285.100, 1525.230], ["TopMetal1", 391.450, 1525.230],
+  ["TopMetal1", 497.800, 1525.230], ["TopMetal1", 604.150, 1525.230], ["TopMetal1", 710.500, 1525.230], ["TopMetal1", 816.850, 1525.230],
+  ["TopMetal1", 72.400, 1563.030], ["TopMetal1", 178.750, 1563.030], ["TopMetal1", 285.100, 1563.030], ["TopMetal1", 391.450, 1563.030],
+  ["TopMetal1", 497.800, 1563.030], ["TopMetal1", 604.150, 1563.030], ["TopMetal1", 710.500, 1563.030], ["TopMetal1", 816.850, 1563.030],
 ]

@@ -85,5 +85,5 @@ reason = "The scan flip-flops and chains are inserted by the layout flow, and th
 # of the die. The list is generated: the grid step writes the points to supply_taps.txt, and
 # make power-sources copies them here; they move with the floorplan.
 [power]
-sources.VDD = [["TopMetal2", 464.560, 1088.640], ["TopMetal2", 1394.320, 1088.640], ["TopMetal2", 2207.860, 1088.640], ["TopMetal2", 3021.400, 1088.640], ["TopMetal2", 3951.160, 1088.640]]
-sources.VSS = [["TopMetal2", 444.560, 1088.640], ["TopMetal2", 1374.320, 1088.640], ["TopMetal2", 2187.860, 1088.640], ["TopMetal2", 3001.400, 1088.640], ["TopMetal2", 3931.160, 1088.640]]
+sources.VDD = [["TopMetal2", 429.050, 1050.840], ["TopMetal2", 1279.850, 1050.840], ["TopMetal2", 2130.650, 1050.840], ["TopMetal2", 2981.450, 1050.840], ["TopMetal2", 3832.250, 1050.840]]
+sources.VSS = [["TopMetal2", 401.050, 1050.840], ["TopMetal2", 1251.850, 1050.840], ["TopMetal2", 2102.650, 1050.840], ["TopMetal2", 2953.450, 1050.840], ["TopMetal2", 3804.250, 1050.840]]
