@@ -135,10 +135,11 @@ if {[info exists pin_regions]} {
   }
 }
 
-# Stand each reset synchronizer's first stage beside its pin on the west edge, in a small region
-# of its own, because the pin has one core period to reach it and the synchronizers otherwise
+# Stand each reset synchronizer beside its pin on the west edge, in a small region of its own,
+# because the pin has one core period to reach the first stage and the synchronizers otherwise
 # follow their loads to the middle of the die (-0.44 ns through 40 buffers in the first 64%
-# build)
+# build). Both stages go there, so that no buffer comes between them and the scan chain keeps
+# them together.
 if {[info exists pin_registers]} {
   set core [$block getCoreArea]
   lassign $pin_register_box box_width box_height

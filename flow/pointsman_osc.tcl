@@ -60,8 +60,8 @@ set pin_regions {
   } 0.45
 }
 set pin_registers {
-  rst_n     u_reset_ctrl.u_core_sync.meta*
-  rst_axi_n u_reset_ctrl.u_axi_sync.meta*
+  rst_n     u_reset_ctrl.u_core_sync.*
+  rst_axi_n u_reset_ctrl.u_axi_sync.*
 }
 set pin_register_box {30.0 60.0}
 set read_register_rows 4
