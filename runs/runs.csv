@@ -49,3 +49,9 @@ pointsman_osc-groute-4,pointsman_osc,global route (64%; setup after the tree),0.
 pointsman_osc-groute-5,pointsman_osc,global route (64%; setup after the tree),0.382,0.382,0.000,0.181,15265,,,eb66474
 pointsman_osc-groute-6,pointsman_osc,final (routed; 64%),-0.726,-0.726,-2.409,0.104,10601,0,1767249,eb66474
 pointsman_osc-groute-7,pointsman_osc,final (routed; 64%),-0.235,-0.235,-7.449,0.060,16053,0,1754850,eb66474
+pointsman_osc-route-4,pointsman_osc,final (routed; 64%; ECO 3 rounds),-0.443,-0.443,-11.344,0.055,15758,0,1764460,3b5fe3e
+osc_degree-route-8,osc_degree,final (routed),0.200,0.200,0.000,0.033,2,0,838503,99b056f
+pointsman_osc-route-5,pointsman_osc,final (routed; 64.5%),-0.205,-0.205,-4.295,0.079,22477,0,1778312,c21ec47
+pointsman_osc-route-6,pointsman_osc,final (routed; 64.5%),0.003,0.003,0.000,0.069,18041,0,1773338,14c9e44
+osc_degree-signoff-7,osc_degree,sign-off (whole),0.172,0.172,0.000,0.019,,0,838503,17f3fc5
+osc_degree-signoff-8,osc_degree,sign-off (whole; recorded),0.172,0.172,0.000,0.019,,0,838503,17f3fc5
