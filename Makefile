@@ -289,7 +289,10 @@ check-handoff-bad:
 
 # March test of all 16 SRAMs through the TAP at 160 MHz on the routed netlists of both levels
 BIST_WORK  = $(SIM_WORK)/tap_bist
-BIST_FILES = $(SIM_LIBRARIES) $(abspath $(BUILD)/$(TOP)/final.v $(PARTITION_DIR)/final.v) \
+# The bench's SRAM models wrap the kit's behavioural core and take its stuck-at faults
+BIST_FILES = $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(abspath tb/sram_models.sv) \
+  $(abspath $(BUILD)/$(TOP)/final.v $(PARTITION_DIR)/final.v) \
   $(abspath rtl/osc_pkg.sv $(sort $(wildcard model/*.sv)) tb/osc_bench_pkg.sv tb/pointsman_osc_tb.sv)
 bist-netlist:
 	mkdir -p $(BIST_WORK)
