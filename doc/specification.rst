@@ -954,14 +954,17 @@ core excludes the partitions' outlines. A cell is taken at about 20 um².
 The floorplan script computes these figures from the synthesized cell areas, and
 the floorplan check compares the placed utilization with the targets.
 
-The first synthesis replaced these estimates. The partition is built at 62% in
-an outline of 914.88 um by 1,595.16 um (1.46 mm²), wider than the plan's, and the
-top at 64% in a die of 4,197.60 um by 2,101.68 um (8.82 mm²). The partition's
-width sets how the top's own area divides between the switch band below the
-partitions and the east column beside them. At 950.88 um the column was 252 um
-wide and too narrow for the host output buffer's wiring. At 914.88 um the column
-is 399 um wide and the band 469 um high, and both route (runs
-pointsman_osc-groute-2 and pointsman_osc-groute-5).
+The first synthesis replaced these estimates. The partition is built in an
+outline of 917.28 um by 1,598.94 um (1.47 mm²), its core sized for 62.3%, and
+the top in a die of 4,202.88 um by 2,101.68 um (8.83 mm²), its core sized for
+64.5%. Both stay within the specification's tolerance of 62% and 64%, and the
+half point above them keeps each outline, rounded to whole rows and sites,
+within its die area goal. The partition's width sets how the top's own area
+divides between the switch band below the partitions and the east column beside
+them. At 950.88 um the column was 252 um wide and too narrow for the host output
+buffer's wiring. At about 915 um the column is about 400 um wide and the band
+about 470 um high, and both route (runs pointsman_osc-groute-2,
+pointsman_osc-groute-5 and pointsman_osc-route-6).
 
 Top
 ---
@@ -973,15 +976,17 @@ without a top register. The four partitions stand in a row below the strip,
 with plain channels of 40 um between them. A channel holds no cells. Degree *d*'s
 pins lie directly above its partition.
 
-East of degree 4 a column of 399 um holds the host output buffer at the top,
-under its pins, in a region that takes the buffer's registers and the cells that
-feed them alone, sized for 45% density (394 um by about 280 um). The host tready
-input enables the buffer's 44 output registers, so they must stand within the
-port budget of the pin. The rest of the column is open to the switch logic. The
+East of degree 4 a column of about 400 um holds the host output buffer and the
+host input's register slice at the top, under their pins, in a region that takes
+their registers and the cells that feed them alone, sized for 45% density (about
+400 um by 300 um). The host tready inputs enable these registers, so they must
+stand within the port budget of the pins. The reset synchronizers of ``rst_n``
+and ``rst_axi_n`` stand in small regions beside their pins on the west edge,
+because each pin has one core period to reach its synchronizer's first stage. The rest of the column is open to the switch logic. The
 206 host and AXI4-Lite pins need about 0.2 mm of edge at a pitch of 1 um, so they
 may extend west over degree 4, east of that degree's own pins.
 
-The switch band runs along the south edge, 469 um high. The ingress and egress
+The switch band runs along the south edge, about 470 um high. The ingress and egress
 datapaths and the queue manager lie next to the partitions' south edges. The four
 256x64 SRAMs (3.14 mm together) stand in a row on the south edge with their pins
 facing north (orientation MX, DEF FS), 208 um apart. A packet path therefore
