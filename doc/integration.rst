@@ -2,18 +2,17 @@
 Pointsman-OSC integration notes
 ===============================
 
-Pointsman-OSC is a hard block of 4,350.72 um by 2,177.28 um, placed in orientation
+Pointsman-OSC is a hard block of 4,202.88 um by 2,101.68 um, placed in orientation
 N with its long side north. It holds four copies of the degree partition in a
 row under the north edge, the switch band with its four SRAMs below them, and
-the host, AXI4-Lite and BIST logic in the east column. The block uses every
-routing layer up to TopMetal1 for signals and TopMetal2 for its supply, so no
-chip wiring may cross it. Its ports and registers are described in the
-interface document.
+the host, AXI4-Lite and BIST logic in the east column, which is about 400 um
+wide. The block uses every routing layer up to TopMetal1 for signals and
+TopMetal2 for its supply, so no chip wiring may cross it. Its ports and
+registers are described in the interface document.
 
-The figures in these notes come from the layouts of runs pointsman_osc-route-3
-(commit 33adb77) and osc_degree-route-7 (commit 6342dfd), their sign-off runs
-pointsman_osc-signoff-3 and osc_degree-signoff-6, and flat timing of the same
-layouts. They will change with the final layouts.
+The figures in these notes come from the layouts of runs osc_degree-route-8 and
+pointsman_osc-route-6, their sign-off runs osc_degree-signoff-8 and
+pointsman_osc-signoff-4, and flat timing of the same layouts.
 
 
 Outline and placement
@@ -26,14 +25,14 @@ Outline and placement
    * - Item
      - Value
    * - block outline
-     - 4,350.72 um x 2,177.28 um, origin at the south-west corner
+     - 4,202.88 um x 2,101.68 um, origin at the south-west corner
    * - orientation
      - N only. The pin order of the north edge fixes the block's orientation.
    * - partition outline
-     - 889.92 um x 1,636.74 um, four copies in orientation N
+     - 917.28 um x 1,598.94 um, four copies in orientation N
    * - partition origins
-     - ``u_degree1`` (9.60, 510.30), ``u_degree2`` (939.36, 510.30),
-       ``u_degree3`` (1,869.12, 510.30), ``u_degree4`` (2,798.88, 510.30) um
+     - ``u_degree1`` (9.60, 472.50), ``u_degree2`` (966.72, 472.50),
+       ``u_degree3`` (1,923.84, 472.50), ``u_degree4`` (2,880.96, 472.50) um
    * - channels between partitions
      - 39.84 um
    * - layers used
@@ -42,7 +41,8 @@ Outline and placement
 Keep the chip's own TopMetal2 at least 5 um from the block's TopMetal2 straps
 where either is wider than 5 um and they run side by side for more than 50 um,
 which is the kit's rule TM2.bR. The block's straps run north-south over its
-whole height.
+whole height in pairs, each strap 22 um wide with 6 um between the VDD and the
+VSS strap of a pair.
 
 
 Pins
@@ -59,26 +59,26 @@ west pins on Metal3. Inside a bus, bit 0 comes first in the order given.
      - x (um)
      - Ports in order
    * - degree 1
-     - 26.9 to 882.2
+     - 27.4 to 909.1
      - ``deg1_rx_data``, ``deg1_rx_valid``, ``deg1_tx_data``,
        ``deg1_tx_valid``, ``deg1_tx_ready``
    * - degree 2
-     - 956.6 to 1,812.0
+     - 984.5 to 1,866.2
      - the same for ``deg2_``
    * - degree 3
-     - 1,886.4 to 2,741.8
+     - 1,941.6 to 2,823.4
      - the same for ``deg3_``
    * - degree 4
-     - 2,816.2 to 3,671.5
+     - 2,898.7 to 3,780.5
      - the same for ``deg4_``
    * - host streams
-     - 3,695.5 to 3,974.9
+     - 3,804.0 to 3,972.5
      - ``host_in_tdata``, ``host_in_tdest``, ``host_in_tkeep``,
        ``host_in_tlast``, ``host_in_tready``, ``host_in_tvalid``, then
        ``host_out_tdata``, ``host_out_tid``, ``host_out_tkeep``,
        ``host_out_tlast``, ``host_out_tready``, ``host_out_tvalid``
    * - AXI4-Lite
-     - 3,978.2 to 4,339.7
+     - 3,974.4 to 4,192.3
      - ``axil_araddr``, ``axil_arready``, ``axil_arvalid``, ``axil_awaddr``,
        ``axil_awready``, ``axil_awvalid``, ``axil_bready``, ``axil_bresp``,
        ``axil_bvalid``, ``axil_rdata``, ``axil_rready``, ``axil_rresp``,
@@ -87,7 +87,9 @@ west pins on Metal3. Inside a bus, bit 0 comes first in the order given.
 
 Each degree's pins lie directly above its partition, so a received word passes
 only a port buffer in the north strip on its way to the partition's port
-register.
+register. The host and AXI4-Lite pins lie above the east column. The host input
+stream is registered in a register slice under its pins, and ``host_in_tready``
+is driven from a register. The slice adds one cycle to the host ingress.
 
 .. list-table:: West edge, north to south
    :header-rows: 1
@@ -97,17 +99,17 @@ register.
      - y (um)
      - Ports in order
    * - clocks
-     - 500.6, 481.3
+     - 463.7, 445.6
      - ``clk``, ``tck``
    * - resets
-     - 462.0 to 423.4
+     - 428.0 to 391.9
      - ``rst_n``, ``rst_axi_n``, ``trst_n``
    * - scan
-     - 404.0 to 75.2
+     - 374.2 to 70.1
      - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
        ``scan_out[0]`` to ``scan_out[7]``
    * - TAP
-     - 55.9 to 17.2
+     - 52.1 to 16.4
      - ``tms``, ``tdi``, ``tdo``
 
 
@@ -115,18 +117,23 @@ Supply
 ======
 
 The block has one supply and one ground net (``VDD`` and ``VSS``, 1.2 V
-nominal). Each enters at five TopMetal2 taps on the block's east-west centre
-line (y = 1,088.64 um), one on a strap pair in each fifth of the die. Connect
+nominal). Each enters at five TopMetal2 taps along the block's east-west centre
+line (y = 1,052.73 um), one on a strap pair in each fifth of the die. Each VSS
+tap lies 28 um west of its VDD tap, on the other strap of the same pair. Connect
 the chip's supply to these taps only, with a landing of at least the IR run's
-14 um by 14 um source box. The block's IR-drop and electromigration runs assume
-an ideal supply at the taps.
+22 um by 22 um source box, which covers the strap's full width. The block's
+IR-drop and electromigration runs assume an ideal supply at the taps. Inside the
+block the current spreads from the TopMetal2 straps over TopMetal1 straps 4 um
+wide, which run east-west across both levels.
 
 Each tap's current is the sum of the currents in the IR solver's segments that
-cross the edge of that tap's source box, read from the top's sign-off IR run at
-the workload's power of 424.7 mW. The five taps of each rail add up to the
-rail's 353.9 mA.
+cross the edge of that tap's source box, read from the top's IR run of sign-off
+run pointsman_osc-signoff-4 at 423.4 mW, the four partitions' 276.5 mW
+included. The five taps of each rail add up to 352.9 mA. The two outer taps
+carry the most, because the east column and the west end of the band have no
+tap beyond them.
 
-.. list-table:: Supply taps
+.. list-table:: Supply taps at the peak workload's power
    :header-rows: 1
    :widths: 10 10 26 27 27
 
@@ -137,60 +144,61 @@ rail's 353.9 mA.
      - 1.25 x peak (mA)
    * - 1
      - VDD
-     - 464.56, 1,088.64
-     - 89.3
-     - 111.6
+     - 429.05, 1,052.73
+     - 81.8
+     - 102.2
    * - 2
      - VDD
-     - 1,394.32, 1,088.64
-     - 91.0
-     - 113.7
+     - 1,279.85, 1,052.73
+     - 62.1
+     - 77.6
    * - 3
      - VDD
-     - 2,207.86, 1,088.64
-     - 58.8
-     - 73.5
+     - 2,130.65, 1,052.73
+     - 59.0
+     - 73.8
    * - 4
      - VDD
-     - 3,021.40, 1,088.64
-     - 54.1
-     - 67.7
+     - 2,981.45, 1,052.73
+     - 64.1
+     - 80.1
    * - 5
      - VDD
-     - 3,951.16, 1,088.64
-     - 60.7
-     - 75.9
+     - 3,832.25, 1,052.73
+     - 85.9
+     - 107.4
    * - 1
      - VSS
-     - 444.56, 1,088.64
-     - 91.5
-     - 114.3
+     - 401.05, 1,052.73
+     - 72.8
+     - 91.0
    * - 2
      - VSS
-     - 1,374.32, 1,088.64
-     - 93.6
-     - 117.0
+     - 1,251.85, 1,052.73
+     - 57.6
+     - 72.0
    * - 3
      - VSS
-     - 2,187.86, 1,088.64
-     - 55.7
-     - 69.6
+     - 2,102.65, 1,052.73
+     - 55.3
+     - 69.1
    * - 4
      - VSS
-     - 3,001.40, 1,088.64
-     - 52.9
-     - 66.1
+     - 2,953.45, 1,052.73
+     - 64.3
+     - 80.4
    * - 5
      - VSS
-     - 3,931.16, 1,088.64
-     - 60.4
-     - 75.5
+     - 3,804.25, 1,052.73
+     - 102.8
+     - 128.5
 
-The block's own drop at 1.25 times peak is 1.24% on VDD and 1.03% on VSS, the
-top's and the partition's drops added, against the specification's 2%. Your
-grid's drop up to the taps comes on top of that. Taps 1 and 2 of each rail
-currently carry more than their TopMetal2 and TopVia2 allow at 1.25 times peak
-(see the electromigration report in runs/).
+The specification's limit on the block's own drop is 2% at 1.25 times peak, the
+top's and the partition's drops added. Your grid's drop up to the taps comes on
+top of that. On these layouts the top drops 0.55% on VDD and 0.50% on VSS at
+peak (run pointsman_osc-signoff-4) and the partition 0.11% and 0.10% (run
+osc_degree-signoff-8), so the block drops 0.82% on VDD and 0.75% on VSS at 1.25
+times peak.
 
 
 Clocks
@@ -213,41 +221,37 @@ block's Liberty view, which holds it.
 
 .. list-table:: Insertion delay from the clock pin, with 5% on-chip variation
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 52 24 24
 
    * - Figure
      - Slow (ns)
-     - Typical (ns)
      - Fast (ns)
-   * - ``clk``, mean at the registers, the port budgets' reference
-     - 3.10
-     - 1.98
-     - 1.34
+   * - ``clk``, mean at the port registers, the port budgets' reference
+     - 3.35
+     - 1.44
    * - ``clk``, leaf registers and SRAMs of both levels
-     - 2.77 to 3.33
-     - not run
-     - 1.09 to 1.29
-   * - ``clk_axi``, mean at its registers, the same reference
-     - 3.13
-     - 2.01
-     - 1.37
+     - 2.96 to 3.75
+     - 1.27 to 1.61
+   * - ``clk_axi``, mean at its port registers, the same reference
+     - 3.54
+     - 1.51
    * - ``clk_axi_out`` at its pin, from ``clk``
-     - 3.41
-     - not run
-     - 1.34
-   * - ``tck``, mean at its registers
-     - 1.27
-     - 0.85
-     - 0.60
+     - 3.68
+     - 1.58
+   * - ``tck``, mean at its port registers
+     - 1.28
+     - 0.54
 
-The means come from sign-off timing and the ranges from flat timing, which
-loads every partition copy with its own parasitics (``make flat-timing``). The
-clock divider's own register is clocked 1.3 ns ahead of the earliest leaf at the
-slow corner, on purpose, and is left out of the ranges. The spread of ``clk``
-over all leaves of both levels is 0.56 ns at the slow corner and 0.20 ns at the
-fast one. The top's own layout report gives about 2 ns, because it counts the
-partitions' clock pins and the divider as leaves. The runs folder keeps the
-table for every mode and corner.
+Every figure comes from flat timing, which loads every partition copy with its
+own parasitics (``make flat-timing``). It runs the slow and fast corners only,
+so the typical corner is not given. The means are taken over the registers on
+port paths of both levels, 300 for ``clk``, 107 for ``clk_axi`` and 10 for
+``tck`` in mode ``func``. The clock divider's own register is clocked 1.64 ns
+ahead of the earliest leaf at the slow corner, on purpose, and is left out of
+the ranges. The spread of ``clk`` over all leaves of both levels is 0.80 ns at
+the slow corner and 0.34 ns at the fast one. The top's own layout report gives
+about 2.5 ns, because it counts the partitions' clock pins and the divider as
+leaves. The runs folder keeps the table for every mode and corner.
 
 
 Port timing
@@ -293,9 +297,10 @@ arrival at the block's registers on port paths. The minimum external delay is
        path to the first flip-flop.
 
 The AXI4-Lite ports are timed against the forwarded clock at the
-``clk_axi_out`` pin, which leaves the block 3.41 ns after ``clk`` at the slow
-corner and 1.34 ns at the fast one. Registers on port paths arrive within
-0.12 ns of their clock's mean.
+``clk_axi_out`` pin, which leaves the block 3.68 ns after ``clk`` at the slow
+corner and 1.58 ns at the fast one. Registers on port paths arrive within
+0.19 ns of their clock's mean in modes ``func`` and ``mbist``, and within
+0.27 ns in mode ``scan``.
 
 
 Resets
@@ -356,8 +361,8 @@ Test modes
      - memory BIST, started through the TAP while ``clk`` runs at 160 MHz
 
 Chain *k* runs from ``scan_in[k]`` through the four partitions, west to east,
-and then through the top's flip-flops to ``scan_out[k]``. The chains hold 5,717
-to 5,722 flip-flops and latches. Each partition's chains end in a lockup latch.
+and then through the top's flip-flops to ``scan_out[k]``. The chains hold 5,744
+to 5,749 flip-flops. Each partition's chains end in a lockup latch.
 The top's chains end without one, so strobe ``scan_out`` before the rising edge
 of ``clk``. The TAP and the clock divider are not on a chain. Hold ``trst_n``
 low during scan so that the TAP stays in Test-Logic-Reset.
