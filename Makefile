@@ -321,7 +321,7 @@ check-flat-clock-bad:
 REPORTS        = $(BUILD)/reports
 PARTITION_LAYOUT ?= run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6
 TOP_LAYOUT       ?= run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3
-BIST_FAULT_LOG ?= $(SIM_WORK)/tap_bist_fault/tap_bist.log
+BIST_FAULT_LOG ?= $(BIST_WORK)/tap_bist.log
 reports:
 	mkdir -p $(REPORTS)
 	rm -f $(REPORTS)/em.json

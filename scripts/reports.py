@@ -249,8 +249,17 @@ def bist_tables(signoff, levels, own_log, fault_log):
     blocks = {"bist-runs": table(["Netlists", "Start state", "Clock (MHz)", "BIST cycles", "Status", "Errors",
                                   "Result"], rows)}
     if fault_log and os.path.isfile(fault_log):
-        blocks["bist-fault"] = table(["Netlists", "Start state", "Clock (MHz)", "BIST cycles", "Status", "Errors",
-                                      "Result"], [bist_row(fault_log, "routed, both levels, one SRAM faulty")])
+        # one row per forced fault of the bench's fault report: the SRAM, the fault and the flags read
+        faults = re.findall(r"^BIST (stuck-at-[01]) in (\S+) word (\d+) bit (\d+): flags TAP (\w+) AXI (\w+), "
+                            r"failing: (.*)$", read(fault_log), re.M)
+        if not faults:
+            raise Missing("%s: no forced-fault lines" % fault_log)
+        verdict = re.search(r"^BENCH (PASS|FAIL)", read(fault_log), re.M)
+        fault_rows = [[sram, "%s, word %s bit %s" % (kind, word, bit), tap, axi, failing.strip(),
+                       "pass" if failing.strip() == sram and verdict and verdict.group(1) == "PASS" else "fail"]
+                      for kind, sram, word, bit, tap, axi, failing in faults]
+        blocks["bist-fault"] = table(["SRAM with the fault", "Fault", "Flags (TAP)", "Flags (AXI)",
+                                      "SRAMs reported failing", "Result"], fault_rows)
     else:
         print("reports: no log of the forced-fault run at %s" % fault_log)
         blocks["bist-fault"] = "Not run yet."
