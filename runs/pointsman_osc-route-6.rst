@@ -28,3 +28,17 @@ placement. Its floorplan and die are those of run pointsman_osc-route-5 (4,202.8
 The queue manager's link write, the worst path of run pointsman_osc-route-5, met in the third ECO
 round. The figures of the project's own checks and of the sign-off command on this layout are in
 the README's table and in run pointsman_osc-signoff-4.
+
+Flat timing on this layout missed hold by 0.041 ns in scan mode at the fast corner, at the first
+stage of ``rst_n``'s synchronizer beside its pin, where the flow's constraints drop hold from the
+reset pins. A build that kept that check in the flow's constraints, with a zero minimum input
+delay and hold dropped only at the flip-flops' reset pins (run pointsman_osc-route-7), lost its
+routing in repair, and routing it again in the ECO stage diverged; it was dropped and the
+constraints were left as they are:
+
+::
+
+    repair: slow corner setup wns -1.865 ns, tns -32.110 ns, hold wns 0.246 ns, tns 0.000 ns
+    repair: 147 violations left by the router
+    [ERROR RCX-0577] 105 faults of the layout; no parasitics are kept.
+    [INFO DRT-0199]   Number of violations = 776.
