@@ -27,66 +27,66 @@ on a spread of 0.6 ns.
 =====  ======  =======  ============  ======  =============  ===========  =========
 Mode   Corner  Clock    Registers     Pins    Earliest (ns)  Latest (ns)  Skew (ns)
 =====  ======  =======  ============  ======  =============  ===========  =========
-func   slow    clk      all           45,798  2.772          3.326        0.555
-func   slow    clk      top           15,950  2.845          3.326        0.482
-func   slow    clk      clock source  1       1.430          1.430        0.000
-func   slow    clk      u_degree1     7,462   2.821          3.206        0.385
-func   slow    clk      u_degree2     7,462   2.784          3.170        0.385
-func   slow    clk      u_degree3     7,462   2.772          3.157        0.385
-func   slow    clk      u_degree4     7,462   2.850          3.236        0.385
-func   slow    clk_axi  all           157     3.162          3.200        0.038
-func   slow    clk_axi  top           157     3.162          3.200        0.038
-func   slow    tck      all           104     1.210          1.255        0.045
-func   slow    tck      top           104     1.210          1.255        0.045
-func   fast    clk      all           45,798  1.088          1.289        0.201
-func   fast    clk      top           15,950  1.088          1.289        0.201
-func   fast    clk      clock source  1       0.535          0.535        0.000
-func   fast    clk      u_degree1     7,462   1.105          1.259        0.154
-func   fast    clk      u_degree2     7,462   1.099          1.253        0.154
-func   fast    clk      u_degree3     7,462   1.103          1.256        0.154
-func   fast    clk      u_degree4     7,462   1.125          1.279        0.154
-func   fast    clk_axi  all           157     1.240          1.253        0.013
-func   fast    clk_axi  top           157     1.240          1.253        0.013
-func   fast    tck      all           104     0.495          0.519        0.024
-func   fast    tck      top           104     0.495          0.519        0.024
-scan   slow    clk      all           45,799  1.430          3.326        1.897
-scan   slow    clk      top           15,951  1.430          3.326        1.897
-scan   slow    clk      u_degree1     7,462   2.821          3.206        0.385
-scan   slow    clk      u_degree2     7,462   2.784          3.170        0.385
-scan   slow    clk      u_degree3     7,462   2.772          3.157        0.385
-scan   slow    clk      u_degree4     7,462   2.850          3.236        0.385
-scan   slow    tck      all           104     1.210          1.255        0.045
-scan   slow    tck      top           104     1.210          1.255        0.045
-scan   fast    clk      all           45,799  0.535          1.289        0.754
-scan   fast    clk      top           15,951  0.535          1.289        0.754
-scan   fast    clk      u_degree1     7,462   1.105          1.259        0.154
-scan   fast    clk      u_degree2     7,462   1.099          1.253        0.154
-scan   fast    clk      u_degree3     7,462   1.103          1.256        0.154
-scan   fast    clk      u_degree4     7,462   1.125          1.279        0.154
-scan   fast    tck      all           104     0.495          0.519        0.024
-scan   fast    tck      top           104     0.495          0.519        0.024
-mbist  slow    clk      all           45,798  2.772          3.326        0.555
-mbist  slow    clk      top           15,950  2.845          3.326        0.482
-mbist  slow    clk      clock source  1       1.430          1.430        0.000
-mbist  slow    clk      u_degree1     7,462   2.821          3.206        0.385
-mbist  slow    clk      u_degree2     7,462   2.784          3.170        0.385
-mbist  slow    clk      u_degree3     7,462   2.772          3.157        0.385
-mbist  slow    clk      u_degree4     7,462   2.850          3.236        0.385
-mbist  slow    clk_axi  all           157     3.162          3.200        0.038
-mbist  slow    clk_axi  top           157     3.162          3.200        0.038
-mbist  slow    tck      all           104     1.210          1.255        0.045
-mbist  slow    tck      top           104     1.210          1.255        0.045
-mbist  fast    clk      all           45,798  1.088          1.289        0.201
-mbist  fast    clk      top           15,950  1.088          1.289        0.201
-mbist  fast    clk      clock source  1       0.535          0.535        0.000
-mbist  fast    clk      u_degree1     7,462   1.105          1.259        0.154
-mbist  fast    clk      u_degree2     7,462   1.099          1.253        0.154
-mbist  fast    clk      u_degree3     7,462   1.103          1.256        0.154
-mbist  fast    clk      u_degree4     7,462   1.125          1.279        0.154
-mbist  fast    clk_axi  all           157     1.240          1.253        0.013
-mbist  fast    clk_axi  top           157     1.240          1.253        0.013
-mbist  fast    tck      all           104     0.495          0.519        0.024
-mbist  fast    tck      top           104     0.495          0.519        0.024
+func   slow    clk      all           46,023  2.958          3.754        0.796
+func   slow    clk      top           16,043  3.231          3.754        0.523
+func   slow    clk      clock source  1       1.320          1.320        0.000
+func   slow    clk      u_degree1     7,495   3.139          3.466        0.328
+func   slow    clk      u_degree2     7,495   3.160          3.487        0.328
+func   slow    clk      u_degree3     7,495   3.121          3.449        0.328
+func   slow    clk      u_degree4     7,495   2.958          3.285        0.328
+func   slow    clk_axi  all           157     3.508          3.620        0.112
+func   slow    clk_axi  top           157     3.508          3.620        0.112
+func   slow    tck      all           104     1.272          1.309        0.037
+func   slow    tck      top           104     1.272          1.309        0.037
+func   fast    clk      all           46,023  1.268          1.606        0.338
+func   fast    clk      top           16,043  1.375          1.606        0.231
+func   fast    clk      clock source  1       0.575          0.575        0.000
+func   fast    clk      u_degree1     7,495   1.386          1.529        0.143
+func   fast    clk      u_degree2     7,495   1.400          1.543        0.143
+func   fast    clk      u_degree3     7,495   1.378          1.520        0.143
+func   fast    clk      u_degree4     7,495   1.268          1.411        0.143
+func   fast    clk_axi  all           157     1.493          1.553        0.059
+func   fast    clk_axi  top           157     1.493          1.553        0.059
+func   fast    tck      all           104     0.538          0.552        0.013
+func   fast    tck      top           104     0.538          0.552        0.013
+scan   slow    clk      all           46,024  1.320          3.754        2.434
+scan   slow    clk      top           16,044  1.320          3.754        2.434
+scan   slow    clk      u_degree1     7,495   3.139          3.466        0.328
+scan   slow    clk      u_degree2     7,495   3.160          3.487        0.328
+scan   slow    clk      u_degree3     7,495   3.121          3.449        0.328
+scan   slow    clk      u_degree4     7,495   2.958          3.285        0.328
+scan   slow    tck      all           104     1.272          1.309        0.037
+scan   slow    tck      top           104     1.272          1.309        0.037
+scan   fast    clk      all           46,024  0.575          1.606        1.031
+scan   fast    clk      top           16,044  0.575          1.606        1.031
+scan   fast    clk      u_degree1     7,495   1.386          1.529        0.143
+scan   fast    clk      u_degree2     7,495   1.400          1.543        0.143
+scan   fast    clk      u_degree3     7,495   1.378          1.520        0.143
+scan   fast    clk      u_degree4     7,495   1.268          1.411        0.143
+scan   fast    tck      all           104     0.538          0.552        0.013
+scan   fast    tck      top           104     0.538          0.552        0.013
+mbist  slow    clk      all           46,023  2.958          3.754        0.796
+mbist  slow    clk      top           16,043  3.231          3.754        0.523
+mbist  slow    clk      clock source  1       1.320          1.320        0.000
+mbist  slow    clk      u_degree1     7,495   3.139          3.466        0.328
+mbist  slow    clk      u_degree2     7,495   3.160          3.487        0.328
+mbist  slow    clk      u_degree3     7,495   3.121          3.449        0.328
+mbist  slow    clk      u_degree4     7,495   2.958          3.285        0.328
+mbist  slow    clk_axi  all           157     3.508          3.620        0.112
+mbist  slow    clk_axi  top           157     3.508          3.620        0.112
+mbist  slow    tck      all           104     1.272          1.309        0.037
+mbist  slow    tck      top           104     1.272          1.309        0.037
+mbist  fast    clk      all           46,023  1.268          1.606        0.338
+mbist  fast    clk      top           16,043  1.375          1.606        0.231
+mbist  fast    clk      clock source  1       0.575          0.575        0.000
+mbist  fast    clk      u_degree1     7,495   1.386          1.529        0.143
+mbist  fast    clk      u_degree2     7,495   1.400          1.543        0.143
+mbist  fast    clk      u_degree3     7,495   1.378          1.520        0.143
+mbist  fast    clk      u_degree4     7,495   1.268          1.411        0.143
+mbist  fast    clk_axi  all           157     1.493          1.553        0.059
+mbist  fast    clk_axi  top           157     1.493          1.553        0.059
+mbist  fast    tck      all           104     0.538          0.552        0.013
+mbist  fast    tck      top           104     0.538          0.552        0.013
 =====  ======  =======  ============  ======  =============  ===========  =========
 
 .. end of table
@@ -99,22 +99,22 @@ Port registers
 =====  ======  =======  ==============  =========  =============  ==========
 Mode   Corner  Clock    Port registers  Mean (ns)  Farthest (ns)  Limit (ns)
 =====  ======  =======  ==============  =========  =============  ==========
-func   slow    clk_axi  106             3.188      0.026          0.500
-func   slow    clk      435             3.116      0.164          0.500
-func   slow    tck      10              1.249      0.039          1.500
-func   fast    clk_axi  106             1.250      0.011          0.500
-func   fast    clk      435             1.231      0.051          0.500
-func   fast    tck      10              0.516      0.021          1.500
-scan   slow    clk      570             3.119      0.176          1.500
-scan   slow    tck      10              1.249      0.039          1.500
-scan   fast    clk      570             1.230      0.052          1.500
-scan   fast    tck      10              0.516      0.021          1.500
-mbist  slow    clk_axi  106             3.188      0.026          0.500
-mbist  slow    clk      435             3.116      0.164          0.500
-mbist  slow    tck      10              1.249      0.039          1.500
-mbist  fast    clk_axi  106             1.250      0.011          0.500
-mbist  fast    clk      435             1.231      0.051          0.500
-mbist  fast    tck      10              0.516      0.021          1.500
+func   slow    clk_axi  107             3.538      0.081          0.500
+func   slow    clk      300             3.352      0.190          0.500
+func   slow    tck      10              1.278      0.030          1.500
+func   fast    clk_axi  107             1.510      0.042          0.500
+func   fast    clk      300             1.435      0.100          0.500
+func   fast    tck      10              0.541      0.011          1.500
+scan   slow    clk      436             3.432      0.270          1.500
+scan   slow    tck      10              1.278      0.030          1.500
+scan   fast    clk      436             1.470      0.115          1.500
+scan   fast    tck      10              0.541      0.011          1.500
+mbist  slow    clk_axi  107             3.538      0.081          0.500
+mbist  slow    clk      300             3.352      0.190          0.500
+mbist  slow    tck      10              1.278      0.030          1.500
+mbist  fast    clk_axi  107             1.510      0.042          0.500
+mbist  fast    clk      300             1.435      0.100          0.500
+mbist  fast    tck      10              0.541      0.011          1.500
 =====  ======  =======  ==============  =========  =============  ==========
 
 .. end of table

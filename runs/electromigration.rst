@@ -19,20 +19,20 @@ Results
 
 .. table em-osc_degree
 
-osc_degree, run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6.
+osc_degree, run osc_degree-route-8 (commit 99b056f), sign-off osc_degree-signoff-8.
 
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
-Metal1     wire  466,046   0.0419      0.0560      0.749  0     VSS (829.7, 1236.5), 0.16 um wide
-Via1       via   4,656     0.0791      0.5600      0.141  0     VSS (826.9, 585.9), 4.0 cuts of 0.0361 um2
-Via2       via   4,656     0.0791      0.5600      0.141  0     VSS (825.4, 585.9), 4.0 cuts of 0.0361 um2
-Via3       via   4,656     0.0791      0.5600      0.141  0     VSS (825.4, 585.9), 4.0 cuts of 0.0361 um2
-Metal4     wire  5,294     0.1803      1.2880      0.140  0     VSS (314.6, 1598.9), 1.84 um wide
-Via4       via   1,588     0.2720      2.2400      0.121  0     VSS (314.6, 1598.9), 16.0 cuts of 0.0361 um2
-Metal5     wire  30,278    0.1309      1.4000      0.093  0     VSS (457.1, 1600.8), 2.00 um wide
-TopVia1    via   30,358    0.0450      1.4686      0.031  0     VSS (313.5, 1600.8), 3.0 cuts of 0.1764 um2
-TopMetal1  wire  15,136    0.2350      10.5000     0.022  0     VSS (666.3, 1600.8), 2.00 um wide
+Metal1     wire  463,046   0.0570      0.0560      1.018  1     VSS (527.7, 380.6), 0.16 um wide
+Via1       via   4,747     0.0819      0.5600      0.146  0     VDD (788.8, 1179.4), 4.0 cuts of 0.0361 um2
+Via2       via   4,747     0.0819      0.5600      0.146  0     VDD (788.9, 1179.4), 4.0 cuts of 0.0361 um2
+Via3       via   4,747     0.0819      0.5600      0.146  0     VDD (788.9, 1179.4), 4.0 cuts of 0.0361 um2
+Metal4     wire  5,370     0.1746      1.2880      0.136  0     VSS (387.6, 1561.1), 1.84 um wide
+Via4       via   1,606     0.2530      2.2400      0.113  0     VSS (387.6, 1561.1), 16.0 cuts of 0.0361 um2
+Metal5     wire  30,498    0.1175      1.4000      0.084  0     VSS (386.4, 1563.0), 2.00 um wide
+TopVia1    via   30,576    0.0400      1.4687      0.027  0     VSS (605.6, 1563.0), 3.0 cuts of 0.1764 um2
+TopMetal1  wire  15,204    0.2756      21.0000     0.013  0     VSS (817.3, 1563.0), 4.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -40,33 +40,33 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.141          0.0791      0.0202              3.914
-Via2     0.141          0.0791      0.0202              3.914
-Via3     0.141          0.0791      0.0202              3.914
-Via4     0.121          0.2720      0.0809              3.364
-TopVia1  0.031          0.0450      0.2591              0.174
+Via1     0.146          0.0819      0.0202              4.050
+Via2     0.146          0.0819      0.0202              4.050
+Via3     0.146          0.0819      0.0202              4.050
+Via4     0.113          0.2530      0.0809              3.129
+TopVia1  0.027          0.0400      0.2591              0.155
 =======  =============  ==========  ==================  =============
 
 .. end of table
 
 .. table em-pointsman_osc
 
-pointsman_osc, run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3.
+pointsman_osc, run pointsman_osc-route-6 (commit 14c9e44), sign-off pointsman_osc-signoff-4.
 
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
-Metal1     wire  970,773   0.1426      0.0910      1.567  36    VDD (3723.6, 1462.9), 0.26 um wide
-Via1       via   10,705    0.2605      0.5600      0.465  0     VDD (4295.7, 1462.9), 4.0 cuts of 0.0361 um2
-Via2       via   10,705    0.2605      0.5600      0.465  0     VDD (4295.8, 1462.9), 4.0 cuts of 0.0361 um2
-Via3       via   10,705    0.2605      0.5600      0.465  0     VDD (4295.8, 1462.9), 4.0 cuts of 0.0361 um2
-Metal4     wire  12,485    0.4361      1.2880      0.339  0     VDD (3931.0, 1062.2), 1.84 um wide
-Via4       via   3,993     0.8584      2.2400      0.383  0     VDD (3931.0, 1107.5), 16.0 cuts of 0.0361 um2
-Metal5     wire  72,251    0.9384      1.4000      0.670  0     VDD (3929.8, 1109.4), 2.00 um wide
-TopVia1    via   84,663    0.1590      0.9775      0.163  0     VSS (3931.8, 1090.5), 2.0 cuts of 0.1764 um2
-TopMetal1  wire  44,432    14.9375     10.5000     1.423  8     VSS (1374.3, 1090.5), 2.00 um wide
-TopVia2    via   17,605    8.1487      6.1250      1.330  4     VSS (1374.3, 1090.5), 1.8 cuts of 0.8100 um2
-TopMetal2  wire  24,494    113.7250    78.4000     1.451  4     VDD (1394.3, 1095.0), 14.00 um wide
+Metal1     wire  985,044   0.1298      0.0910      1.426  6     VSS (3863.2, 1769.5), 0.26 um wide
+Via1       via   16,343    0.1779      0.5600      0.318  0     VSS (4076.6, 1769.0), 4.0 cuts of 0.0361 um2
+Via2       via   16,343    0.1779      0.5600      0.318  0     VSS (4076.9, 1769.0), 4.0 cuts of 0.0361 um2
+Via3       via   16,343    0.1779      0.5600      0.318  0     VSS (4076.9, 1769.0), 4.0 cuts of 0.0361 um2
+Metal4     wire  18,261    0.2282      1.2880      0.177  0     VDD (3839.8, 1107.5), 1.84 um wide
+Via4       via   5,352     0.4320      2.2400      0.193  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
+Metal5     wire  59,638    0.9605      1.4000      0.686  0     VDD (3814.9, 1071.6), 2.00 um wide
+TopVia1    via   64,242    0.2467      0.9779      0.252  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
+TopMetal1  wire  41,860    16.9250     21.0000     0.806  0     VSS (3795.7, 1052.7), 4.00 um wide
+TopVia2    via   24,447    8.5962      12.2500     0.702  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
+TopMetal2  wire  24,882    107.4125    123.2000    0.872  0     VDD (3832.2, 1050.8), 22.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -74,12 +74,12 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.465          0.2605      0.0202              12.886
-Via2     0.465          0.2605      0.0202              12.886
-Via3     0.465          0.2605      0.0202              12.886
-Via4     0.383          0.8584      0.0809              10.615
-TopVia1  0.163          0.1590      0.1724              0.922
-TopVia2  1.330          8.1487      4.9613              1.642
+Via1     0.318          0.1779      0.0202              8.799
+Via2     0.318          0.1779      0.0202              8.799
+Via3     0.318          0.1779      0.0202              8.799
+Via4     0.193          0.4320      0.0809              5.342
+TopVia1  0.252          0.2467      0.1725              1.430
+TopVia2  0.702          8.5962      9.9225              0.866
 =======  =============  ==========  ==================  =============
 
 .. end of table
@@ -89,8 +89,8 @@ TopVia2  1.330          8.1487      4.9613              1.642
 =============  ==============  ======
 Level          Over the limit  Unread
 =============  ==============  ======
-osc_degree     0               0
-pointsman_osc  52              0
+osc_degree     1               0
+pointsman_osc  6               0
 =============  ==============  ======
 
 .. end of table

@@ -18,16 +18,16 @@ Drop of each level
 
 .. table ir-levels
 
-osc_degree: run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6; pointsman_osc: run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3.
+osc_degree: run osc_degree-route-8 (commit 99b056f), sign-off osc_degree-signoff-8; pointsman_osc: run pointsman_osc-route-6 (commit 14c9e44), sign-off pointsman_osc-signoff-4.
 
-=============  ====  ==========  =========  ========  ============  =======================================================  ================
-Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                                          Sources
-=============  ====  ==========  =========  ========  ============  =======================================================  ================
-osc_degree     VDD   69.8        1.26       0.100     0.125         ``u_tx_framer.b2_hold[14][12]$_DFFE_PP0P_`` (877, 1542)  301 on TopMetal1
-osc_degree     VSS   69.8        1.34       0.110     0.138         ``clkbuf_7_8__f_clk`` (883, 586)                         301 on TopMetal1
-pointsman_osc  VDD   424.7       10.70      0.890     1.113         ``clkbuf_leaf_1909_clk`` (4339, 1463)                    5 on TopMetal2
-pointsman_osc  VSS   424.7       8.55       0.710     0.887         ``clkbuf_leaf_1616_clk`` (4135, 60)                      5 on TopMetal2
-=============  ====  ==========  =========  ========  ============  =======================================================  ================
+=============  ====  ==========  =========  ========  ============  ====================================  ================
+Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                       Sources
+=============  ====  ==========  =========  ========  ============  ====================================  ================
+osc_degree     VDD   69.1        1.31       0.110     0.138         ``clkbuf_leaf_671_clk`` (908, 997)    336 on TopMetal1
+osc_degree     VSS   69.1        1.17       0.100     0.125         ``rebuffer13584`` (347, 1584)         336 on TopMetal1
+pointsman_osc  VDD   423.4       6.56       0.550     0.688         ``clkbuf_leaf_342_clk`` (4189, 1766)  5 on TopMetal2
+pointsman_osc  VSS   423.4       5.98       0.500     0.625         ``clkbuf_13_25__f_clk`` (4054, 1769)  5 on TopMetal2
+=============  ====  ==========  =========  ========  ============  ====================================  ================
 
 .. end of table
 
@@ -39,8 +39,8 @@ Both levels at 1.25 times peak
 ====  ==============  =================  =======  =========  ======
 Rail  osc_degree (%)  pointsman_osc (%)  Sum (%)  Limit (%)  Result
 ====  ==============  =================  =======  =========  ======
-VDD   0.125           1.113              1.238    2.0        passes
-VSS   0.138           0.887              1.025    2.0        passes
+VDD   0.138           0.688              0.825    2.0        passes
+VSS   0.125           0.625              0.750    2.0        passes
 ====  ==============  =================  =======  =========  ======
 
 .. end of table
@@ -57,18 +57,18 @@ up to the rail's whole current (power over 1.2 V), which the script checks to wi
 ====  ===  ================  =========  ===============
 Rail  Tap  Centre (um)       Peak (mA)  1.25x peak (mA)
 ====  ===  ================  =========  ===============
-VDD   1    (464.6, 1088.6)   89.3       111.6
-VDD   2    (1394.3, 1088.6)  91.0       113.7
-VDD   3    (2207.9, 1088.6)  58.8       73.5
-VDD   4    (3021.4, 1088.6)  54.1       67.7
-VDD   5    (3951.2, 1088.6)  60.7       75.9
-VDD   sum                    353.9      442.4
-VSS   1    (444.6, 1088.6)   91.5       114.3
-VSS   2    (1374.3, 1088.6)  93.6       117.0
-VSS   3    (2187.9, 1088.6)  55.7       69.6
-VSS   4    (3001.4, 1088.6)  52.9       66.1
-VSS   5    (3931.2, 1088.6)  60.4       75.5
-VSS   sum                    353.9      442.4
+VDD   1    (429.1, 1050.8)   81.8       102.2
+VDD   2    (1279.9, 1050.8)  62.1       77.6
+VDD   3    (2130.7, 1050.8)  59.0       73.8
+VDD   4    (2981.5, 1050.8)  64.1       80.1
+VDD   5    (3832.2, 1050.8)  85.9       107.4
+VDD   sum                    352.9      441.1
+VSS   1    (401.1, 1050.8)   72.8       91.0
+VSS   2    (1251.9, 1050.8)  57.6       72.0
+VSS   3    (2102.7, 1050.8)  55.3       69.1
+VSS   4    (2953.5, 1050.8)  64.3       80.4
+VSS   5    (3804.2, 1050.8)  102.8      128.5
+VSS   sum                    352.8      441.0
 ====  ===  ================  =========  ===============
 
 .. end of table

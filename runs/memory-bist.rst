@@ -49,10 +49,15 @@ together; the table lists each forced fault of that run.
 
 .. table bist-fault
 
-====================================  ===========  ===========  ===========  ========================  ======  ======
-Netlists                              Start state  Clock (MHz)  BIST cycles  Status                    Errors  Result
-====================================  ===========  ===========  ===========  ========================  ======  ======
-routed, both levels, one SRAM faulty  X            160          5440         done, 0 of 16 fail flags  0       pass
-====================================  ===========  ===========  ===========  ========================  ======  ======
+===================  ===========================  ===========  ===========  ======================  ======
+SRAM with the fault  Fault                        Flags (TAP)  Flags (AXI)  SRAMs reported failing  Result
+===================  ===========================  ===========  ===========  ======================  ======
+u_degree1.u_rx_ram0  stuck-at-1, word 0 bit 0     0001         0001         u_degree1.u_rx_ram0     pass
+u_degree1.u_rx_ram1  stuck-at-0, word 77 bit 31   0002         0002         u_degree1.u_rx_ram1     pass
+u_degree1.u_tx_ram   stuck-at-1, word 255 bit 9   0004         0004         u_degree1.u_tx_ram      pass
+u_degree3.u_tx_ram   stuck-at-0, word 128 bit 17  0100         0100         u_degree3.u_tx_ram      pass
+u_switch.u_buf_ram0  stuck-at-1, word 3 bit 63    1000         1000         u_switch.u_buf_ram0     pass
+u_switch.u_buf_ram3  stuck-at-0, word 200 bit 40  8000         8000         u_switch.u_buf_ram3     pass
+===================  ===========================  ===========  ===========  ======================  ======
 
 .. end of table

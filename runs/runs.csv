@@ -56,3 +56,4 @@ pointsman_osc-route-6,pointsman_osc,final (routed; 64.5%),0.003,0.003,0.000,0.06
 osc_degree-signoff-7,osc_degree,sign-off (whole),0.172,0.172,0.000,0.019,,0,838503,17f3fc5
 osc_degree-signoff-8,osc_degree,sign-off (whole; recorded),0.172,0.172,0.000,0.019,,0,838503,17f3fc5
 pointsman_osc-route-7,pointsman_osc,routed repair (dropped; 147 router violations),-1.865,-1.865,-32.110,0.086,,147,,14c9e44
+pointsman_osc-signoff-4,pointsman_osc,sign-off (whole; recorded),-0.072,-0.072,-0.284,-0.072,,0,1773338,8a8f7e5

@@ -18,8 +18,8 @@ the random sequence must come out unchanged at that length.
 =============  ============================================================================  ======  ==============  ===========  ======
 Level          Layout                                                                        Chains  Cycles shifted  Period (ns)  Passed
 =============  ============================================================================  ======  ==============  ===========  ======
-osc_degree     run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6        8       3,880           50           8 of 8
-pointsman_osc  run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3  8       23,040          50           8 of 8
+osc_degree     run osc_degree-route-8 (commit 99b056f), sign-off osc_degree-signoff-8        8       3,896           50           8 of 8
+pointsman_osc  run pointsman_osc-route-6 (commit 14c9e44), sign-off pointsman_osc-signoff-4  8       23,148          50           8 of 8
 =============  ============================================================================  ======  ==============  ===========  ======
 
 .. end of table
@@ -29,22 +29,22 @@ pointsman_osc  run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_os
 =============  =====  ======  ========  ======
 Level          Chain  Length  Stitched  Result
 =============  =====  ======  ========  ======
-osc_degree     0      932     932       passed
-osc_degree     1      932     932       passed
-osc_degree     2      932     932       passed
-osc_degree     3      931     931       passed
-osc_degree     4      931     931       passed
-osc_degree     5      931     931       passed
-osc_degree     6      931     931       passed
-osc_degree     7      931     931       passed
-pointsman_osc  0      5,722   5,722     passed
-pointsman_osc  1      5,722   5,722     passed
-pointsman_osc  2      5,721   5,721     passed
-pointsman_osc  3      5,717   5,717     passed
-pointsman_osc  4      5,717   5,717     passed
-pointsman_osc  5      5,717   5,717     passed
-pointsman_osc  6      5,717   5,717     passed
-pointsman_osc  7      5,717   5,717     passed
+osc_degree     0      936     936       passed
+osc_degree     1      936     936       passed
+osc_degree     2      936     936       passed
+osc_degree     3      936     936       passed
+osc_degree     4      935     935       passed
+osc_degree     5      935     935       passed
+osc_degree     6      935     935       passed
+osc_degree     7      935     935       passed
+pointsman_osc  0      5,749   5,749     passed
+pointsman_osc  1      5,749   5,749     passed
+pointsman_osc  2      5,749   5,749     passed
+pointsman_osc  3      5,749   5,749     passed
+pointsman_osc  4      5,745   5,745     passed
+pointsman_osc  5      5,745   5,745     passed
+pointsman_osc  6      5,745   5,745     passed
+pointsman_osc  7      5,744   5,744     passed
 =============  =====  ======  ========  ======
 
 .. end of table

@@ -16,84 +16,114 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. Nothing is signed off: no whole sign-off run has passed at either level.
+made them. The layouts of both levels are those of runs osc_degree-route-8 and
+pointsman_osc-route-6, built from commits 99b056f (partition) and 14c9e44 (top).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition, every mode | setup +0.384 ns, hold +0.012 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-6, layout 6342dfd |
-| 160 MHz at the slow corner, top, every mode | setup -0.120 ns at one endpoint inside the switch (listed), hold +0.052 ns with extracted parasitics; +0.117 ns and +0.098 ns in the flow | pointsman_osc-signoff-3, layout 33adb77 |
-| flat timing across the hierarchy, every mode, slow and fast | setup +0.118 ns, hold +0.070 ns at worst; 12 of 12 pass | `make flat-timing` on pointsman_osc-route-3, 33adb77 |
-| whole sign-off, partition | SIGNOFF FAIL: 27 checks pass (DRC, LVS, gatesim, coverage, timing, IR among them); `mutants` (66.7% of all) and one port buffer (`scan_in[0]`) fail | osc_degree-signoff-6 |
-| whole sign-off, top | SIGNOFF FAIL: 27 checks pass (DRC, LVS, gatesim, coverage, mutants, electrical, clocks among them); `ir` fails on VDD, `levels` because the partition's run failed, and `slack` is open (listed) | pointsman_osc-signoff-3 |
-| about 25,000 cells a partition, 27,000 at the top | 38,972 and 70,864 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-6, pointsman_osc-route-3 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.172 ns, hold +0.019 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-8, layout 99b056f |
+| 160 MHz at the slow corner, top, every mode | setup -0.072 ns on 8 endpoints from `host_out_tready` into the host output buffer, hold -0.072 ns in `scan` at the first stage of `rst_n`'s synchronizer (both listed); every other mode and corner met; +0.003 ns and +0.069 ns in the flow | pointsman_osc-signoff-4, layout 14c9e44 |
+| flat timing across the hierarchy, every mode, slow and fast | setup +0.003 ns; hold +0.025 ns at worst but in `scan` at the fast corner, -0.041 ns at the first stage of `rst_n`'s synchronizer (listed); 45 of 46 items pass | `make flat-timing` on pointsman_osc-route-6, 14c9e44 |
+| whole sign-off, partition | SIGNOFF PASS: 29 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR among them) | osc_degree-signoff-8, 77ac7b7 |
+| whole sign-off, top | SIGNOFF FAIL: 26 checks pass (DRC, LVS, IR, mutants, coverage, levels, goals among them); `slack` is open (listed); `electrical` (one SRAM data pin's slew), `clocks` (the divider flip-flop's clock slew) and `gatesim` (one random start state) fail, listed in `signoff/pending` after the run had started | pointsman_osc-signoff-4 |
+| about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,253 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-8, pointsman_osc-route-6 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | runs/cells.rst, 755f253 |
-| utilization 62% partition, 64% top | partition 62.0% at the floorplan, 68.8% routed; top built at 52% (51.8% at the floorplan, 59.3% routed) because the switch band overflowed at 64% | osc_degree-route-7, pointsman_osc-route-1 and -3 |
-| die 2:1, plain channels of 40 um | 4,350.72 x 2,177.28 um, channels 39.84 um | `make check-layout-report`, pointsman_osc-route-3 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 | bench `test=workload`, 8431fef |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL (65.4 s); gatesim 22 of 22 at the partition, on a netlist from before the transmit flush fix | `tb/run_bench.sh`, runs/tx-flush-1.rst, osc_degree-signoff-6 |
-| coverage 90% of lines and branches | 98.6% of lines, 96.8% of branches | osc_degree-signoff-6 |
-| mutants: 85% of all, 70% of control | partition draw 66.7% (listed miss) and 75.0%; top draw 86.7% and 85.0% (pass) | osc_degree-signoff-6, pointsman_osc-signoff-3 |
-| IR drop 0.8% a level at peak | partition 0.11% (fed at the 301 TopVia2 landings, 69.8 mW); top 0.89% on VDD (listed) and 0.71% on VSS at 425 mW, fed at the five taps per rail | osc_degree-signoff-6, pointsman_osc-signoff-3 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | partition: worst 0.749 of the limit (Metal1), passes; top: 74 segments over, worst 1.57 (Metal1 in the north-east corner) and 1.45 (TopMetal2 at the taps) | `make check-em` on osc_degree-signoff-6 and pointsman_osc-signoff-3 |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,514 shapes, none closer; partition has no TopMetal2 | `make check-tm2`, pointsman_osc-route-3 |
-| DRC and LVS clean | both levels clean (density not checked by the command) | osc_degree-signoff-6, pointsman_osc-signoff-3 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS` | transmit 1.0000 data words per payload slot with one channel owning the calendar and with equal shares, 64- and 128-byte frames, at 1 to 5; one 48/16 calendar with 128-byte frames underruns at 2 to 5 (listed below); frames of 65 to 89 bytes with random data reach 0.890 at 1 | `tb/unit/run_rate.sh 1 2 3 4 5`, runs/tx-flush-1.rst, design review T1 to T5 |
+| utilization 62% partition, 64% top | partition 62.2% at the floorplan, 68.3% routed; top 64.5% at the floorplan, 68.9% placed, 75.14% routed (over the layout report's band of 63% to 74%, listed) | osc_degree-route-8, pointsman_osc-route-6 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-route-8, pointsman_osc-route-6 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-8 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition, 12 of 24 at the top (the routed netlist fails from one random start state, listed) | `tb/run_bench.sh`, osc_degree-signoff-8, pointsman_osc-signoff-4 |
+| coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-8, pointsman_osc-signoff-4 |
+| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-8, pointsman_osc-signoff-4 |
+| IR drop 0.8% a level at peak | partition 0.11% (fed at its 336 TopVia2 landings, 69.1 mW); top 0.55% on VDD and 0.50% on VSS at 423.4 mW, fed at the five taps per rail; 0.82% for the block at 1.25 times peak | osc_degree-signoff-8, pointsman_osc-signoff-4 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | partition: one Metal1 pin segment at 1.018 of the limit; top: six Metal1 rail segments of one row under the host pins' region, worst 1.426 (both listed); TopMetal2 0.872, TopMetal1 0.806, TopVia2 0.702 at the taps | `make check-em` on osc_degree-signoff-8 and pointsman_osc-signoff-4 |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2`, pointsman_osc-route-6 |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-8, pointsman_osc-signoff-4 |
 | equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | `make equiv`, in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | partition 932/932/932/931/931/931/931/931; top 5,717 to 5,722 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift`, pointsman_osc-route-3 |
-| no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist`, pointsman_osc-route-3 |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | partition 936 or 935 a chain; top 5,744 to 5,749 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift`, pointsman_osc-route-6 |
+| no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist`, pointsman_osc-route-6 |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist`, bench `test=tap_bist`, runs/memory-bist.rst |
 
 ## Status
 
-The RTL is frozen at commit f8236f2. A later RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/`.
+The partition is signed off: its whole sign-off run gives SIGNOFF PASS (osc_degree-signoff-8). The
+top is not signed off. Its whole run (pointsman_osc-signoff-4) gives SIGNOFF FAIL with 26 checks
+passing and DRC and LVS clean, and the misses stand in `signoff/pending` with their figures and causes. No clean-checkout `make signoff`
+of both levels was run: the two sign-off runs and the project's own checks were run one by one on
+the layouts of the project's build folder, built from commits 99b056f (partition) and 14c9e44
+(top).
+
+The RTL is frozen at commit 59036b6. Every RTL change after the first freeze (f8236f2) has its
+failing test or report in `runs/`: the transmit read-ahead and the shared spare cells
+(`tb/unit/run_rate.sh`, design review T1 to T4), the length-paced switch egress (T5), the one-octet
+abort count (runs/hdlc-abort-1.rst), the transmit flush (runs/tx-flush-1.rst) and the host input
+register slice (runs/pointsman_osc-route-4.rst).
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
-both levels at full size with all 16 SRAMs, the testbench (twelve runs pass at RTL; the netlists were last simulated
-with the first eleven, before the SRAM models and the release checks), constraints by mode, and the flow of both levels through scan, clock trees, routing,
-repair, fill and GDS, with the partition's abstract and per-corner timing views and the hand-off
-views (`make handoff`, run at both levels in a clean clone of commit 04da5ff). Both levels route
-without a router violation, meet setup and hold in the layout tool and in flat timing across the
-hierarchy, and pass DRC and LVS at the partition. The project's own checks run from `make
-signoff`, and CI runs both levels through detailed routing with coverage, mutants and equivalence.
+both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on the partition's
+netlist), constraints by mode, and the flow of both levels through scan, clock trees, routing,
+repair, a routed timing ECO, fill and GDS, with the hand-off views of both levels (`make handoff`,
+run on the final layouts in the project's build folder). The top is built at the specification's
+64% within its die area goal after three floorplans were tried at global route (runs
+pointsman_osc-groute-2, -4 and -5). Routed repair and the ECO time each corner with the sign-off
+command's capacitance. IR drop meets its limit at both levels, and with the widened supply straps
+the TopMetal2, TopVia2 and TopMetal1 beside the taps meet their electromigration limits. CI
+(`make ci`) passes 17 of 17 steps in a clean clone of commit 2bf6b8f, in 61 minutes.
 
-Open, each listed in `signoff/pending` where a sign-off check reads it:
-- The top: one setup endpoint inside the switch at -0.120 ns at the slow corner, and the VDD drop
-  of 0.89% in the north-east corner of the east column (run pointsman_osc-signoff-3). The top's `levels` check fails while the partition's run
-  fails.
-
-Open, found by the project's own checks and not read by the sign-off command:
-- The top's utilization: built at 52%, it misses the specification's 64% in the floorplan check
-  (51.8% at the floorplan, 55.6% placed) and the layout report check (59.25% routed). Both misses
-  are listed in `signoff/pending` under the checks' own keys.
-- Electromigration at the top fails 74 segments: the TopMetal2 strap segments, TopVia2 cuts and
-  TopMetal1 segments next to the five taps per rail carry up to 1.45 times their limit, because
-  the IR run feeds each rail at five points; and Metal1 cell pins in the north-east corner carry
-  up to 1.57 times theirs where the host pins' logic is gathered.
-- The partition's `scan_in[0]` met a flip-flop with no port buffer in run osc_degree-signoff-6;
-  the flow now keeps that buffer (commit ad4bd82), but no layout has been built with it.
+Open, each listed in `signoff/pending`:
+- The top's whole sign-off (pointsman_osc-signoff-4): setup misses by 0.072 ns on 8 endpoints from
+  `host_out_tready` into the host output buffer at the slow corner; hold in scan mode misses by
+  up to 0.072 ns from `rst_n` to its synchronizer's first stage, which stands beside the pin; one
+  SRAM data pin (`u_buf_ram1` `A_DIN[56]`) is at 0.808 ns of slew against 0.595 ns; the clock
+  divider's flip-flop sees 287 ps of clock slew at the typical corner against 150 ps; and the routed
+  netlist's gate-level runs fail from one random start state, because the bench holds `rst_n` low
+  from time 0 and the zero-delay simulation then shows the output registers' start state in the
+  first cycle.
+- Electromigration: six Metal1 rail segments of one VSS rail under the host pins' region in the
+  top's east column, worst 1.426 times the limit, and one 0.16 um Metal1 pin segment in the
+  partition at 1.018 times (`make check-em`).
+- The routed top's utilization, 75.14%, is over the layout report's band of 63% to 74%: the core
+  is sized for 64.5%, and the tree, the repair and the routed ECO add 10.6 points.
+- Flat timing: the same scan-mode hold miss at `rst_n`'s synchronizer, -0.041 ns at the fast corner.
+- The placed top misses setup by 0.741 ns with ideal clocks on an SRAM's BIST comparator, which the
+  tree's repair mends (CI's placed-slack check).
 
 Known weaknesses, not listed by a check:
-- `tests/payload_channels.sh` fails at `PAYLOAD_CHANNELS` 2 and 5. Its `test=rate` counts every
-  flag beyond one between frames as a word without data, and the transmit engine closes a frame
-  of an even number of octets with a pair of flags, which the specification counts as the
-  closing flag's data word. With 64-byte all-ones frames it reads 0.9879 with one channel owning
-  the calendar and 0.9881 with equal shares at 2, and 0.9879 and 0.9882 at 5.
-- The netlists, layouts and equivalence proofs of both levels predate the transmit flush fix
-  (runs/tx-flush-1.rst), which adds about 170 cells to each of the seven transmit engines of a
-  partition.
-- The flow reads the top's setup about 0.24 ns better than the sign-off command, which takes 1.12
-  times the extracted capacitance at the slow corner; the routed repair's 0.40 ns margin was not
-  reached on every path.
-- The top's clock report gives 1.66 ns of setup skew for `clk` at the slow corner, because the
-  partitions' clock pins and the divider's flip-flop are fed early on purpose.
-- A single flat IR run of both levels with the five taps per rail as the only sources is not
-  built; the drops of the two levels' runs are added instead.
-- The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut. Read per um2 of
-  cut, as LEF allows, the vias' limits would be about 28 times lower.
+- The flat IR run of both levels with the five taps per rail as the only sources (review case S6)
+  is not built: no tool here solves the partitions' grids and the top's grid as one network, so
+  the two runs' drops are added (0.11% and 0.55% at peak).
+- `tests/payload_channels.sh` fails at `PAYLOAD_CHANNELS` 2 and 5 (0.9879 to 0.9882). Its
+  `test=rate` counts every flag beyond one between frames as a word without data, while the
+  transmit engine closes a frame of an even number of octets with a pair of flags, which the
+  specification counts as the frame's own. The transmit rate bench (`tb/unit/run_rate.sh`) counts
+  by the specification's rule and reads 1.0000.
+- A 48/16 transmit calendar with 128-byte random frames underruns at the first frame of the
+  48-entry channel at `PAYLOAD_CHANNELS` 2 to 5 (`split48-random-128` in `tb/unit/run_rate.sh`
+  fails); random frames of 65 to 89 bytes from one channel reach 0.890 data words per payload
+  slot at 1. Frames of 9 bytes or fewer are limited by the switch's 8-cycle decision slot.
+- A frame of at most 8 data bits on a payload channel that opens and closes within one 16-bit
+  word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
+  its last slot is not counted as bad (doc/verification.rst, Not covered).
+- The testbench builds in 7 to 17 minutes and its twelve runs take 41 to 63 s, over the 40 s
+  that the sign-off command asks for its gate-level and mutation runs, and CI takes 61 minutes
+  against its aim of 30.
+- The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut; read per um2 of cut
+  the worst via would be 8.8 times over its limit (a Via1 stack at the top; 4.1 times in the
+  partition), and the specification says why the check reads it per cut.
 - A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
   build folder), or when its output is no longer what it wrote. The kit's files and the flow's
-  recipes are not among those inputs, so a change to them needs `make clean`. The timing views,
-  hand-off constraints and reports are not checked against what they wrote, and `make -n` lists
-  every stage, because it cannot tell which stamps will change.
+  recipes are not among those inputs, so a change to them needs `make clean`.
+
+
+## Release 1.0
+
+Release 1.0 is not made. Its release runs (`signoff run signoff/NAME.toml --release`) were not
+run, because the top is not signed off: its misses are listed above and in `signoff/pending`. The
+hand-off views of both levels build with `make LEVEL=osc_degree handoff` and `make
+LEVEL=pointsman_osc handoff` (both checked by `scripts/check_handoff.py` on the final layouts in
+the project's build folder, not in a clean checkout), and the reports of the statement of work are
+in `runs/`: `electromigration.rst`, `ir-drop.rst`, `scan-shift.rst`, `memory-bist.rst` and
+`clock-arrival.rst`, made by `make reports` from the final layouts and their sign-off runs.
 
 ## Using the repository
 
@@ -102,19 +132,20 @@ Known weaknesses, not listed by a check:
 | `make ci` | the test command that `.ci/run` calls: lock, design and testbench checks of both levels, coverage and mutants, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
 | `make` | builds both levels from the committed files to GDS, with the partition's views and the pictures |
 | `make signoff` | both levels to GDS, the sign-off command on each in turn, and the project's own checks with their bad inputs (`scripts/signoff.sh`) |
-| `make LEVEL=osc_degree final gds views` | the partition through routing, GDS, abstract and timing views (`place`, `cts`, `groute`, `route`, `repair` stop earlier) |
+| `make LEVEL=osc_degree final gds views` | the partition through routing, the routed ECO, GDS, abstract and timing views (`place`, `cts`, `groute`, `route`, `repair`, `eco` stop earlier) |
 | `make LEVEL=pointsman_osc final gds` | the same for the top, which reads the partition's abstract and timing views |
-| `make LEVEL=... handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of a level, in `build/handoff/` |
+| `make LEVEL=... handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of a level, in `build/handoff/`, checked by `scripts/check_handoff.py` |
+| `make reports` | the tables of the electromigration, IR-drop, scan, memory BIST and clock-arrival reports in `runs/` |
 | `make check-floorplan`, `make check-layout` | hold a placed level to its floorplan and scan targets, and to legal placement and connected supplies |
 | `make check-slack`, `make check-routed` | placed and routed slack and router violations against `signoff/pending` |
-| `make flat-timing` | the top with every partition copy, each mode at the slow and fast corners |
+| `make flat-timing` | the top with every partition copy, each mode at the slow and fast corners, with the clock arrival at every register |
 | `make check-em`, `make check-tm2`, `make check-layout-report` | electromigration, TopMetal2 spacing, and utilization, channels, insertion delay and skew |
 | `make power-sources`, `make check-power-sources` | the top grid's taps and its landings on the partition, written into and checked against the sign-off configurations |
-| `make equiv`, `make scan-shift`, `make reset-x` | equivalence with the RTL, the scan shift simulation and the four-state reset simulation |
+| `make equiv`, `make scan-shift`, `make reset-x`, `make bist-netlist` | equivalence with the RTL, the scan shift simulation, the four-state reset simulation, and the March test through the TAP on both routed netlists |
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
-| `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1, 2 and 5 payload channels |
-| `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
+| `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1 to 5 payload channels |
+| `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of the top-level bench on copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
 
 The design is described in `doc/`: the specification, the interface (every port and register),
 integration notes, the constraints, the design review and the test plan. Runs and their records
