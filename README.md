@@ -27,8 +27,8 @@ pointsman_osc-route-6, built from commits 99b056f (partition) and 14c9e44 (top).
 | whole sign-off, partition | SIGNOFF PASS: 29 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR among them) | osc_degree-signoff-8, 77ac7b7 |
 | whole sign-off, top | SIGNOFF FAIL: 26 checks pass (DRC, LVS, IR, mutants, coverage, levels, goals among them); `slack` is open (listed); `electrical` (one SRAM data pin's slew), `clocks` (the divider flip-flop's clock slew) and `gatesim` (one random start state) fail, listed in `signoff/pending` after the run had started | pointsman_osc-signoff-4 |
 | about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,253 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-8, pointsman_osc-route-6 |
-| `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | runs/cells.rst, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS` | transmit 1.0000 data words per payload slot with one channel owning the calendar and with equal shares, 64- and 128-byte frames, at 1 to 5; one 48/16 calendar with 128-byte frames underruns at 2 to 5 (listed below); frames of 65 to 89 bytes with random data reach 0.890 at 1 | `tb/unit/run_rate.sh 1 2 3 4 5`, runs/tx-flush-1.rst, design review T1 to T5 |
+| `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS` | transmit 1.0000 data words per payload slot with one channel owning the calendar and with equal shares, 64- and 128-byte frames, at 1 to 5; one 48/16 calendar with 128-byte frames underruns at 2 to 5 (listed below); frames of 65 to 89 bytes with random data reach 0.890 at 1 | `tb/unit/run_rate.sh 1 2 3 4 5`, run record tx-flush-1, design review T1 to T5 |
 | utilization 62% partition, 64% top | partition 62.2% at the floorplan, 68.3% routed; top 64.5% at the floorplan, 68.9% placed, 75.14% routed (over the layout report's band of 63% to 74%, listed) | osc_degree-route-8, pointsman_osc-route-6 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-route-8, pointsman_osc-route-6 |
 | `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-8 |
@@ -42,7 +42,7 @@ pointsman_osc-route-6, built from commits 99b056f (partition) and 14c9e44 (top).
 | equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | `make equiv`, in CI |
 | scan: eight chains, every flip-flop but the TAP's and the divider's | partition 936 or 935 a chain; top 5,744 to 5,749 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift`, pointsman_osc-route-6 |
 | no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist`, pointsman_osc-route-6 |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist`, bench `test=tap_bist`, runs/memory-bist.rst |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist`, bench `test=tap_bist`, the memory BIST report |
 
 ## Status
 
@@ -56,8 +56,8 @@ the layouts of the project's build folder, built from commits 99b056f (partition
 The RTL is frozen at commit 59036b6. Every RTL change after the first freeze (f8236f2) has its
 failing test or report in `runs/`: the transmit read-ahead and the shared spare cells
 (`tb/unit/run_rate.sh`, design review T1 to T4), the length-paced switch egress (T5), the one-octet
-abort count (runs/hdlc-abort-1.rst), the transmit flush (runs/tx-flush-1.rst) and the host input
-register slice (runs/pointsman_osc-route-4.rst).
+abort count (run record hdlc-abort-1), the transmit flush (run record tx-flush-1) and the host
+input register slice (run pointsman_osc-route-4).
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
 both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on the partition's
@@ -103,7 +103,7 @@ Known weaknesses, not listed by a check:
   slot at 1. Frames of 9 bytes or fewer are limited by the switch's 8-cycle decision slot.
 - A frame of at most 8 data bits on a payload channel that opens and closes within one 16-bit
   word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
-  its last slot is not counted as bad (doc/verification.rst, Not covered).
+  its last slot is not counted as bad (test plan, section Not covered).
 - The testbench builds in 7 to 17 minutes and its twelve runs take 41 to 63 s, over the 40 s
   that the sign-off command asks for its gate-level and mutation runs, and CI takes 61 minutes
   against its aim of 30.
