@@ -157,6 +157,46 @@ foreach inst $srams_here {
   incr sram_id
 }
 
+# Give the registers on trunk nets a buffer of their own. The tree clocks the divider's flip-flop
+# early from a trunk net, whose slew at the far end breaks the clock slew limit at the register.
+if {[info exists trunk_sink_buffer]} {
+  set trunk_sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set tree_loads 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        incr tree_loads
+      } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend sinks [pin_name $iterm]
+        set location [$inst getLocation]
+      }
+    }
+    if {$tree_loads > 0 && [llength $sinks] > 0} {
+      lappend trunk_sinks [$net getName] $sinks $location
+    }
+  }
+  foreach {net_name sinks location} $trunk_sinks {
+    set cell [insert_buffer -buffer_cell $trunk_sink_buffer -load_pins [get_pins $sinks] \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name trunk_sink -net_name trunk_sink]
+    puts "cts: [llength $sinks] registers on trunk net $net_name moved to their own $trunk_sink_buffer"
+  }
+  foreach net [$block getNets] {
+    if {[string match trunk_sink* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Report the tree as built
 file mkdir $build/reports
 set report $build/reports/cts_timing.rpt

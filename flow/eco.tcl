@@ -15,9 +15,9 @@ read_extracted_parasitics $build/5_3_repair.spef
 puts "eco: repaired layout"
 report_corners eco
 
-# Mend the paths that the first repair left, with a small margin, and route only the nets that
-# change. The first repair's wide margin buffers whole cones; each round here works on the
-# endpoints that still miss once the layout is extracted again, up to eco_rounds rounds.
+# Count the endpoints that miss at any loaded corner and, where the level asks for it, the pins
+# over the libraries' own slew limits. The flow's tighter routed limit stays off here, because
+# 2,300 routed nets of the top exceed it and repairing them all would move most of the layout.
 proc count_misses {} {
   set misses 0
   foreach each_corner $::corners {
@@ -28,17 +28,73 @@ proc count_misses {} {
       }
     }
   }
+  if {[info exists ::eco_repair_design]} {
+    set_max_transition 10.0 [current_design]
+    incr misses [sta::max_slew_violation_count]
+  }
   return $misses
 }
 
+# Upsize the one-size hold buffers that input pins drive where setup runs short. On the pin's
+# long net such a buffer costs 0.3 ns at the slow corner, and the rounds below restore hold.
+set edits 0
+if {[info exists eco_port_hold_cell]} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match hold* [$inst getName]]} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/X] slack_max]
+      if {$slack < $routed_setup_margin} {
+        puts [format "eco: %s on %s (%s) at %.3f ns of setup slack becomes %s" [$inst getName] \
+          [$bterm getName] [[$inst getMaster] getName] $slack $eco_port_hold_cell]
+        replace_cell [$inst getName] $eco_port_hold_cell
+        incr edits
+      }
+    }
+  }
+}
+
+# Delay each reset pin ahead of its synchronizer's first stage. In scan mode the tester drives the
+# pin against clk with no input delay, and the stage stands beside the pin, so its hold check
+# fails by up to 0.07 ns at the fast corner; the functional modes bound the path to one period.
+if {[info exists eco_reset_delay_cell]} {
+  foreach {port pattern} $pin_registers {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match $pattern $name] || ![string match $synchronizer_first_stages $name]} {
+        continue
+      }
+      set location [$inst getLocation]
+      insert_buffer -buffer_cell $eco_reset_delay_cell -load_pins [get_pins $name/D] \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name reset_delay -net_name reset_delay
+      puts "eco: $eco_reset_delay_cell ahead of $name/D from $port"
+      incr edits
+    }
+  }
+}
+
+# Mend the paths and slews that the first repair left, with a small margin, and route only the
+# nets that change. The first repair's wide margin buffers whole cones; each round here works on
+# the endpoints that still miss once the layout is extracted again, up to eco_rounds rounds.
 set eco_rounds 3
 set round 0
-while {[count_misses] && $round < $eco_rounds} {
+while {($edits || [count_misses]) && $round < $eco_rounds} {
   incr round
+  set edits 0
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
-  set_max_transition $routed_max_slew [current_design]
   global_route -start_incremental
   keep_port_nets
+  if {[info exists eco_repair_design]} {
+    repair_design
+  }
+  set_max_transition $routed_max_slew [current_design]
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin
   release_port_nets
@@ -51,6 +107,10 @@ while {[count_misses] && $round < $eco_rounds} {
   puts "eco: round $round, [count_violations $build/reports/eco_drc.rpt] violations left by the router"
   read_extracted_parasitics $build/5_4_eco.spef
   report_corners eco
+  if {[info exists eco_repair_design]} {
+    set_max_transition 10.0 [current_design]
+    puts "eco: [sta::max_slew_violation_count] pins over their slew limits"
+  }
 }
 if {$round == 0} {
   puts "eco: nothing to mend"

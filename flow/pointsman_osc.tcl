@@ -78,6 +78,9 @@ set sram_clock_inverter sg13g2_inv_8
 set setup_margin 0.15
 set hold_margin 0.10
 set sram_hold_margin 0.05
+# The divider's flip-flop hangs on a trunk net, whose slew there was 287 ps at the typical corner
+# (run pointsman_osc-signoff-4), so it gets a buffer of its own
+set trunk_sink_buffer sg13g2_buf_4
 
 # routing: Metal3 carries the band's east-west buses, so it keeps more of its tracks than in
 # the partition
@@ -93,4 +96,10 @@ set eco_setup_margin 0.05
 # Slews up to 0.6 ns on the long nets of the east column read 0.46 ns worse at sign-off's
 # slow corner than in the flow (run pointsman_osc-signoff-2), so the top repairs to 0.35 ns.
 set routed_max_slew 0.35
+# routed ECO: an SRAM data pin was left at 0.81 ns against its 0.595 ns limit, the hold buffer
+# on host_out_tready cost 0.31 ns of a path that missed by 0.07 ns, and rst_n met the first
+# stage of its synchronizer 0.07 ns inside its scan-mode hold time (run pointsman_osc-signoff-4)
+set eco_repair_design    1
+set eco_port_hold_cell   sg13g2_buf_4
+set eco_reset_delay_cell sg13g2_dlygate4sd3_1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
