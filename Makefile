@@ -43,7 +43,7 @@ ci:
 
 # Both levels to GDS, the sign-off command on each, and the project's own checks
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/2_6_buffers.odb

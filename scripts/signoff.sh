@@ -35,9 +35,11 @@ step() {
 step layout-osc_degree make LEVEL=osc_degree final gds views final-picture
 step layout-pointsman_osc make LEVEL=pointsman_osc final gds final-picture
 
-# Run the sign-off command on each level, one at a time
+# Run the sign-off command on each level, one at a time, with the flags that SIGNOFF_FLAGS gives
+# (--release for a release, --record to renew the recorded figures)
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 for level in osc_degree pointsman_osc; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level"
+  step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level" "${flags[@]}"
   grep -h "^SIGNOFF" "$out/signoff-$level.log" | tail -1
 done
 
