@@ -171,6 +171,14 @@ After every reset and every memory test the bench also checks that the four
 degrees start transmitting in the same cycle, because they share one reset
 register and one BIST hold.
 
+Every run starts with ``rst_n``, ``rst_axi_n`` and ``trst_n`` high and drives
+them low a quarter ``clk`` period later, before the first ``clk`` edge, as
+power-on reset does on the board. The asynchronous resets of the gate-level
+models then see a falling edge, which a pin held low from time 0 never gives
+them. Until the first core reset is inside (six ``clk`` edges with ``rst_n``
+low), the outputs show the start state, so the bench takes no host output
+beat or transmit line word and measures no ``clk_axi_out`` pulse before then.
+
 
 Other simulations
 =================

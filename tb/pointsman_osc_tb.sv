@@ -62,9 +62,9 @@ module pointsman_osc_tb;
   real  period_ns = 6.25;
   logic clk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_axi_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_axi_n = 1'b1;
+  logic trst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = 8'h00;
@@ -271,6 +271,10 @@ module pointsman_osc_tb;
     else if (core_reset_edges < 1000) core_reset_edges <= core_reset_edges + 1;
   end
 
+  // The outputs show the start state until the first core reset is inside, so no monitor
+  // judges them before then.
+  bit          reset_applied = 0;
+
   // progress and errors
   function void fail(string text);
     errors++;
@@ -297,13 +301,17 @@ module pointsman_osc_tb;
   realtime axi_min_low = 1.0e9;
 
   always @(posedge clk_axi_out) begin
-    axi_rise = $realtime;
-    if (axi_fall > 0 && axi_rise - axi_fall < axi_min_low) axi_min_low = axi_rise - axi_fall;
+    if (reset_applied) begin
+      axi_rise = $realtime;
+      if (axi_fall > 0 && axi_rise - axi_fall < axi_min_low) axi_min_low = axi_rise - axi_fall;
+    end
   end
 
   always @(negedge clk_axi_out) begin
-    axi_fall = $realtime;
-    if (axi_rise > 0 && axi_fall - axi_rise < axi_min_high) axi_min_high = axi_fall - axi_rise;
+    if (reset_applied) begin
+      axi_fall = $realtime;
+      if (axi_rise > 0 && axi_fall - axi_rise < axi_min_high) axi_min_high = axi_fall - axi_rise;
+    end
   end
 
   // frame generators keep each enabled channel one frame ahead
@@ -404,13 +412,14 @@ module pointsman_osc_tb;
   // per-cycle line, host and generator work on the falling edge
   always @(negedge clk) begin
     cycle++;
+    if (core_reset_edges >= CORE_RESET_EDGES) reset_applied = 1;
     for (int d = 0; d < DEGREES; d++) begin
       // transmit line of the block
       if (tx_ready_hold[d]) tx_ready[d] = 1'b0;
       else if (tx_ready_gap_percent[d] > 0) tx_ready[d] = ($urandom_range(0, 99) >= tx_ready_gap_percent[d]);
       else if (tx_ready_gap_period[d] > 0) tx_ready[d] = (cycle % tx_ready_gap_period[d] != 0);
       else tx_ready[d] = 1'b1;
-      if (tx_valid[d] === 1'b1 && tx_ready[d]) begin
+      if (tx_valid[d] === 1'b1 && tx_ready[d] && reset_applied) begin
         tx_words[d]++;
         tx_idle_run[d] = 0;
         lrx[d].put_word(tx_data[d]);
@@ -507,7 +516,7 @@ module pointsman_osc_tb;
     end
 
     // a beat taken at the last edge before the reset is inside still counts
-    if (host_out_tvalid === 1'b1 && host_out_tready && core_reset_edges < CORE_RESET_EDGES) begin
+    if (host_out_tvalid === 1'b1 && host_out_tready && reset_applied && core_reset_edges < CORE_RESET_EDGES) begin
       host_out_beats++;
       if (!host_out_in_frame) host_out_tid_first = host_out_tid;
       else if (host_out_tid != 6'(host_out_tid_first)) fail("host_out_tid changed inside a frame");
@@ -2898,7 +2907,7 @@ module pointsman_osc_tb;
     FLUSH_WATCH
   } flush_state_e;
 
-  flush_state_e flush_state[DEGREES];
+  flush_state_e flush_state[DEGREES] = '{default: FLUSH_IDLE};
   int           flush_open_octets[DEGREES];
   int           flush_open_bits[DEGREES];
   byte unsigned flush_open_data[DEGREES][$];
@@ -3538,9 +3547,14 @@ module pointsman_osc_tb;
     sb = new();
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin end
     void'($urandom(seed));
     foreach (run_names[i]) if (run_names[i] == test_name) run_index = i;
     $display("bench: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Start the first reset a quarter period after time 0, before the first clk edge. The pins
+    // start high, so the asynchronous resets of every model see a falling edge, as at power-on.
+    #(period_ns / 4.0);
 
     case (test_name)
       "workload": test_workload();

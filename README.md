@@ -32,7 +32,7 @@ pointsman_osc-route-6, built from commits 99b056f (partition) and 14c9e44 (top).
 | utilization 62% partition, 64% top | partition 62.2% at the floorplan, 68.3% routed; top 64.5% at the floorplan, 68.9% placed, 75.14% routed (over the layout report's band of 63% to 74%, listed) | osc_degree-route-8, pointsman_osc-route-6 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-route-8, pointsman_osc-route-6 |
 | `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-8 |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition, 12 of 24 at the top (the routed netlist fails from one random start state, listed) | `tb/run_bench.sh`, osc_degree-signoff-8, pointsman_osc-signoff-4 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | `tb/run_bench.sh`, run record gatesim-reset-1 |
 | coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-8, pointsman_osc-signoff-4 |
 | mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-8, pointsman_osc-signoff-4 |
 | IR drop 0.8% a level at peak | partition 0.11% (fed at its 336 TopVia2 landings, 69.1 mW); top 0.55% on VDD and 0.50% on VSS at 423.4 mW, fed at the five taps per rail; 0.82% for the block at 1.25 times peak | osc_degree-signoff-8, pointsman_osc-signoff-4 |
@@ -60,8 +60,8 @@ abort count (run record hdlc-abort-1), the transmit flush (run record tx-flush-1
 input register slice (run pointsman_osc-route-4).
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
-both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on the partition's
-netlist), constraints by mode, and the flow of both levels through scan, clock trees, routing,
+both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
+netlists), constraints by mode, and the flow of both levels through scan, clock trees, routing,
 repair, a routed timing ECO, fill and GDS, with the hand-off views of both levels (`make handoff`,
 run on the final layouts in the project's build folder). The top is built at the specification's
 64% within its die area goal after three floorplans were tried at global route (runs
@@ -75,10 +75,7 @@ Open, each listed in `signoff/pending`:
   `host_out_tready` into the host output buffer at the slow corner; hold in scan mode misses by
   up to 0.072 ns from `rst_n` to its synchronizer's first stage, which stands beside the pin; one
   SRAM data pin (`u_buf_ram1` `A_DIN[56]`) is at 0.808 ns of slew against 0.595 ns; the clock
-  divider's flip-flop sees 287 ps of clock slew at the typical corner against 150 ps; and the routed
-  netlist's gate-level runs fail from one random start state, because the bench holds `rst_n` low
-  from time 0 and the zero-delay simulation then shows the output registers' start state in the
-  first cycle.
+  divider's flip-flop sees 287 ps of clock slew at the typical corner against 150 ps.
 - Electromigration: six Metal1 rail segments of one VSS rail under the host pins' region in the
   top's east column, worst 1.426 times the limit, and one 0.16 um Metal1 pin segment in the
   partition at 1.018 times (`make check-em`).
