@@ -15,16 +15,25 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 
-# Release the reset synchronizers from their regions once they stand beside their pins, so that
-# later repair may put buffers there and the final placement check sees no region to keep
+# Release the reset synchronizers and the pin regions once their cells stand beside their pins,
+# so that later repair may put buffers there and the final placement check sees no region to
+# keep. The tree's buffers join no group: with the host pins' region kept, those of its 2,300
+# cells lined up along its lower edge, and one row's supply rail and pins there went over the
+# electromigration limit (run pointsman_osc-route-8).
+set released {}
+if {[info exists pin_regions]} {
+  foreach {name patterns density} $pin_regions {
+    lappend released $name
+  }
+}
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-  if {[string match *_sync [$group getName]]} {
+  if {[string match *_sync [$group getName]] || [$group getName] in $released} {
     odb::dbGroup_destroy $group
   }
 }
 foreach region [$block getRegions] {
-  if {[string match *_sync [$region getName]]} {
+  if {[string match *_sync [$region getName]] || [$region getName] in $released} {
     odb::dbRegion_destroy $region
   }
 }
