@@ -57,3 +57,5 @@ osc_degree-signoff-7,osc_degree,sign-off (whole),0.172,0.172,0.000,0.019,,0,8385
 osc_degree-signoff-8,osc_degree,sign-off (whole; recorded),0.172,0.172,0.000,0.019,,0,838503,17f3fc5
 pointsman_osc-route-7,pointsman_osc,routed repair (dropped; 147 router violations),-1.865,-1.865,-32.110,0.086,,147,,14c9e44
 pointsman_osc-signoff-4,pointsman_osc,sign-off (whole; recorded),-0.072,-0.072,-0.284,-0.072,,0,1773338,8a8f7e5
+pointsman_osc-route-8,pointsman_osc,final (routed; ECO for slew and reset hold),0.027,0.027,0.000,0.074,,0,1768274,901aaeb
+pointsman_osc-route-9,pointsman_osc,final (routed; host pins' region released),0.093,0.093,0.000,0.088,17892,0,1770462,433f1eb

@@ -13,16 +13,16 @@ osc_degree,synth_cells,39499
 osc_degree,timed_endpoints,65666
 osc_degree,wire_length_um,2.05772e+06
 pointsman_osc,bench_line_words_per_cycle,1
-pointsman_osc,cell_area_um2,1.77334e+06
+pointsman_osc,cell_area_um2,1.77046e+06
 pointsman_osc,core_area_um2,8.7295e+06
 pointsman_osc,die_area_um2,8.83311e+06
 pointsman_osc,excepted_endpoints,788
 pointsman_osc,exceptions,11
-pointsman_osc,hold_slack_ns,-0.072468
+pointsman_osc,hold_slack_ns,0.049894
 pointsman_osc,max_delays_ns,6.25
 pointsman_osc,period_ns,6.25
-pointsman_osc,power_mw,423.409
-pointsman_osc,setup_slack_ns,-0.072377
+pointsman_osc,power_mw,422.682
+pointsman_osc,setup_slack_ns,0.12164
 pointsman_osc,synth_cells,71245
 pointsman_osc,timed_endpoints,131520
-pointsman_osc,wire_length_um,8.01914e+06
+pointsman_osc,wire_length_um,7.97038e+06
