@@ -539,6 +539,11 @@ Top ports in reset
      - unaffected
      - unaffected
 
+The core reset reaches the port registers through registers on ``clk``, the
+last of them six ``clk`` edges after ``rst_n`` is sampled low. After power-on
+the degree and host outputs are therefore undefined until ``rst_n`` has been low
+for six ``clk`` edges, and you must ignore them until then.
+
 
 Host streams
 ============
