@@ -319,8 +319,8 @@ check-flat-clock-bad:
 # Tables of the release reports in runs/, from the build folder and the sign-off outputs. A
 # design miss is written into its table, and a missing or unread input stops the script.
 REPORTS        = $(BUILD)/reports
-PARTITION_LAYOUT ?= run osc_degree-route-7 (commit 6342dfd), sign-off osc_degree-signoff-6
-TOP_LAYOUT       ?= run pointsman_osc-route-3 (commit 33adb77), sign-off pointsman_osc-signoff-3
+PARTITION_LAYOUT ?= run osc_degree-route-8 (commit 99b056f), release sign-off osc_degree-signoff-9
+TOP_LAYOUT       ?= run pointsman_osc-route-9 (commit 433f1eb), release sign-off pointsman_osc-signoff-5
 BIST_FAULT_LOG ?= $(BIST_WORK)/tap_bist.log
 reports:
 	mkdir -p $(REPORTS)
@@ -361,7 +361,7 @@ include tools/sim.mk
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist
 
-SIM_WORK      ?= /var/cache/pointsman/work/dft
+SIM_WORK      ?= $(abspath $(BUILD))/sim
 CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_LIBRARIES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
