@@ -11,8 +11,8 @@ TopMetal2 for its supply, so no chip wiring may cross it. Its ports and
 registers are described in the interface document.
 
 The figures in these notes come from the layouts of runs osc_degree-route-8 and
-pointsman_osc-route-6, their sign-off runs osc_degree-signoff-8 and
-pointsman_osc-signoff-4, and flat timing of the same layouts.
+pointsman_osc-route-9, their release sign-off runs osc_degree-signoff-9 and
+pointsman_osc-signoff-5, and flat timing of the same layouts.
 
 
 Outline and placement
@@ -128,8 +128,8 @@ wide, which run east-west across both levels.
 
 Each tap's current is the sum of the currents in the IR solver's segments that
 cross the edge of that tap's source box, read from the top's IR run of sign-off
-run pointsman_osc-signoff-4 at 423.4 mW, the four partitions' 276.5 mW
-included. The five taps of each rail add up to 352.9 mA. The two outer taps
+run pointsman_osc-signoff-5 at 422.7 mW, the four partitions' 276.5 mW
+included. The five taps of each rail add up to 352.2 mA. The two outer taps
 carry the most, because the east column and the west end of the band have no
 tap beyond them.
 
@@ -145,59 +145,59 @@ tap beyond them.
    * - 1
      - VDD
      - 429.05, 1,052.73
-     - 81.8
-     - 102.2
+     - 81.7
+     - 102.1
    * - 2
      - VDD
      - 1,279.85, 1,052.73
-     - 62.1
-     - 77.6
+     - 62.0
+     - 77.5
    * - 3
      - VDD
      - 2,130.65, 1,052.73
-     - 59.0
-     - 73.8
+     - 58.9
+     - 73.7
    * - 4
      - VDD
      - 2,981.45, 1,052.73
-     - 64.1
-     - 80.1
+     - 63.9
+     - 79.9
    * - 5
      - VDD
      - 3,832.25, 1,052.73
-     - 85.9
-     - 107.4
+     - 85.7
+     - 107.2
    * - 1
      - VSS
      - 401.05, 1,052.73
-     - 72.8
-     - 91.0
+     - 72.7
+     - 90.9
    * - 2
      - VSS
      - 1,251.85, 1,052.73
      - 57.6
-     - 72.0
+     - 71.9
    * - 3
      - VSS
      - 2,102.65, 1,052.73
-     - 55.3
-     - 69.1
+     - 55.2
+     - 69.0
    * - 4
      - VSS
      - 2,953.45, 1,052.73
-     - 64.3
-     - 80.4
+     - 64.2
+     - 80.3
    * - 5
      - VSS
      - 3,804.25, 1,052.73
-     - 102.8
-     - 128.5
+     - 102.5
+     - 128.2
 
 The specification's limit on the block's own drop is 2% at 1.25 times peak, the
 top's and the partition's drops added. Your grid's drop up to the taps comes on
-top of that. On these layouts the top drops 0.55% on VDD and 0.50% on VSS at
-peak (run pointsman_osc-signoff-4) and the partition 0.11% and 0.10% (run
-osc_degree-signoff-8), so the block drops 0.82% on VDD and 0.75% on VSS at 1.25
+top of that. On these layouts the top drops 0.50% on VDD and 0.40% on VSS at
+peak (run pointsman_osc-signoff-5) and the partition 0.11% and 0.10% (run
+osc_degree-signoff-9), so the block drops 0.76% on VDD and 0.63% on VSS at 1.25
 times peak.
 
 
@@ -227,29 +227,29 @@ block's Liberty view, which holds it.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``, mean at the port registers, the port budgets' reference
-     - 3.35
+     - 3.36
      - 1.44
    * - ``clk``, leaf registers and SRAMs of both levels
-     - 2.96 to 3.75
-     - 1.27 to 1.61
+     - 2.95 to 3.77
+     - 1.28 to 1.60
    * - ``clk_axi``, mean at its port registers, the same reference
-     - 3.54
-     - 1.51
+     - 3.71
+     - 1.57
    * - ``clk_axi_out`` at its pin, from ``clk``
-     - 3.68
-     - 1.58
+     - 3.82
+     - 1.62
    * - ``tck``, mean at its port registers
-     - 1.28
-     - 0.54
+     - 1.25
+     - 0.53
 
 Every figure comes from flat timing, which loads every partition copy with its
 own parasitics (``make flat-timing``). It runs the slow and fast corners only,
 so the typical corner is not given. The means are taken over the registers on
 port paths of both levels, 300 for ``clk``, 107 for ``clk_axi`` and 10 for
-``tck`` in mode ``func``. The clock divider's own register is clocked 1.64 ns
+``tck`` in mode ``func``. The clock divider's own register is clocked 1.42 ns
 ahead of the earliest leaf at the slow corner, on purpose, and is left out of
-the ranges. The spread of ``clk`` over all leaves of both levels is 0.80 ns at
-the slow corner and 0.34 ns at the fast one. The top's own layout report gives
+the ranges. The spread of ``clk`` over all leaves of both levels is 0.82 ns at
+the slow corner and 0.32 ns at the fast one. The top's own layout report gives
 about 2.5 ns, because it counts the partitions' clock pins and the divider as
 leaves. The runs folder keeps the table for every mode and corner.
 
@@ -297,10 +297,10 @@ arrival at the block's registers on port paths. The minimum external delay is
        path to the first flip-flop.
 
 The AXI4-Lite ports are timed against the forwarded clock at the
-``clk_axi_out`` pin, which leaves the block 3.68 ns after ``clk`` at the slow
-corner and 1.58 ns at the fast one. Registers on port paths arrive within
-0.19 ns of their clock's mean in modes ``func`` and ``mbist``, and within
-0.27 ns in mode ``scan``.
+``clk_axi_out`` pin, which leaves the block 3.82 ns after ``clk`` at the slow
+corner and 1.62 ns at the fast one. Registers on port paths arrive within
+0.18 ns of their clock's mean in modes ``func`` and ``mbist``, and within
+0.25 ns in mode ``scan``.
 
 
 Resets

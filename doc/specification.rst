@@ -980,7 +980,11 @@ East of degree 4 a column of about 400 um holds the host output buffer and the
 host input's register slice at the top, under their pins, in a region that takes
 their registers and the cells that feed them alone, sized for 45% density (about
 400 um by 300 um). The host tready inputs enable these registers, so they must
-stand within the port budget of the pins. The reset synchronizers of ``rst_n``
+stand within the port budget of the pins. The region holds them during placement
+only and is released after detailed placement, so that the clock tree's buffers
+for its 2,300 cells stand among them. Kept, it pushed those buffers into one row
+along its lower edge, whose supply rail and cell pins went over their
+electromigration limit (run pointsman_osc-route-8). The reset synchronizers of ``rst_n``
 and ``rst_axi_n`` stand in small regions beside their pins on the west edge,
 because each pin has one core period to reach its synchronizer's first stage. The rest of the column is open to the switch logic. The
 206 host and AXI4-Lite pins need about 0.2 mm of edge at a pitch of 1 um, so they

@@ -19,7 +19,7 @@ Results
 
 .. table em-osc_degree
 
-osc_degree, run osc_degree-route-8 (commit 99b056f), sign-off osc_degree-signoff-8.
+osc_degree, run osc_degree-route-8 (commit 99b056f), release sign-off osc_degree-signoff-9.
 
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
@@ -51,22 +51,22 @@ TopVia1  0.027          0.0400      0.2591              0.155
 
 .. table em-pointsman_osc
 
-pointsman_osc, run pointsman_osc-route-6 (commit 14c9e44), sign-off pointsman_osc-signoff-4.
+pointsman_osc, run pointsman_osc-route-9 (commit 433f1eb), release sign-off pointsman_osc-signoff-5.
 
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
-Metal1     wire  985,044   0.1298      0.0910      1.426  6     VSS (3863.2, 1769.5), 0.26 um wide
-Via1       via   16,343    0.1779      0.5600      0.318  0     VSS (4076.6, 1769.0), 4.0 cuts of 0.0361 um2
-Via2       via   16,343    0.1779      0.5600      0.318  0     VSS (4076.9, 1769.0), 4.0 cuts of 0.0361 um2
-Via3       via   16,343    0.1779      0.5600      0.318  0     VSS (4076.9, 1769.0), 4.0 cuts of 0.0361 um2
-Metal4     wire  18,261    0.2282      1.2880      0.177  0     VDD (3839.8, 1107.5), 1.84 um wide
-Via4       via   5,352     0.4320      2.2400      0.193  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
-Metal5     wire  59,638    0.9605      1.4000      0.686  0     VDD (3814.9, 1071.6), 2.00 um wide
-TopVia1    via   64,242    0.2467      0.9779      0.252  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
-TopMetal1  wire  41,860    16.9250     21.0000     0.806  0     VSS (3795.7, 1052.7), 4.00 um wide
-TopVia2    via   24,447    8.5962      12.2500     0.702  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
-TopMetal2  wire  24,882    107.4125    123.2000    0.872  0     VDD (3832.2, 1050.8), 22.00 um wide
+Metal1     wire  979,964   0.0739      0.0910      0.812  0     VDD (4035.3, 858.5), 0.26 um wide
+Via1       via   16,343    0.0634      0.5600      0.113  0     VDD (3876.0, 1258.7), 4.0 cuts of 0.0361 um2
+Via2       via   16,343    0.0634      0.5600      0.113  0     VDD (3876.2, 1258.7), 4.0 cuts of 0.0361 um2
+Via3       via   16,343    0.0634      0.5600      0.113  0     VDD (3876.2, 1258.7), 4.0 cuts of 0.0361 um2
+Metal4     wire  18,261    0.2309      1.2880      0.179  0     VDD (3839.8, 1107.5), 1.84 um wide
+Via4       via   5,352     0.4266      2.2400      0.190  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
+Metal5     wire  59,638    0.9593      1.4000      0.685  0     VDD (3814.9, 1071.6), 2.00 um wide
+TopVia1    via   64,242    0.2464      0.9779      0.252  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
+TopMetal1  wire  41,860    16.8875     21.0000     0.804  0     VSS (3795.7, 1052.7), 4.00 um wide
+TopVia2    via   24,447    8.5775      12.2500     0.700  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
+TopMetal2  wire  24,882    107.1625    123.2000    0.870  0     VDD (3832.2, 1050.8), 22.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -74,12 +74,12 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.318          0.1779      0.0202              8.799
-Via2     0.318          0.1779      0.0202              8.799
-Via3     0.318          0.1779      0.0202              8.799
-Via4     0.193          0.4320      0.0809              5.342
-TopVia1  0.252          0.2467      0.1725              1.430
-TopVia2  0.702          8.5962      9.9225              0.866
+Via1     0.113          0.0634      0.0202              3.136
+Via2     0.113          0.0634      0.0202              3.136
+Via3     0.113          0.0634      0.0202              3.136
+Via4     0.190          0.4266      0.0809              5.276
+TopVia1  0.252          0.2464      0.1725              1.428
+TopVia2  0.700          8.5775      9.9225              0.864
 =======  =============  ==========  ==================  =============
 
 .. end of table
@@ -90,34 +90,34 @@ TopVia2  0.702          8.5962      9.9225              0.866
 Level          Over the limit  Unread
 =============  ==============  ======
 osc_degree     1               0
-pointsman_osc  6               0
+pointsman_osc  0               0
 =============  ==============  ======
 
 .. end of table
 
-Output of the check on the top::
+Output of the check on both levels (``make check-em`` in the release sign-off)::
 
-    pointsman_osc TopMetal2: worst 10 of 24494 segments
-       1.451    113.725 mA of   78.400 mA  VDD 1394.320 1095.000 to 1394.320 1105.000, 14.00 um wide
-       1.424    111.650 mA of   78.400 mA  VDD 464.560 1095.000 to 464.560 1105.000, 14.00 um wide
-    pointsman_osc worst via if the cut limit is read per um2: Via1 12.886, 0.2605 mA of 0.0202 mA
-      at VDD 4295.710 1462.860 to 4295.760 1462.860, 4.0 cuts of 0.0361 um2
-    FAIL electromigration: 52 failures
+    osc_degree Metal1: worst 10 of 463046 segments
+       1.018      0.057 mA of    0.056 mA  VSS 527.695 380.552 to 527.695 382.220, 0.16 um wide
+       0.767      0.070 mA of    0.091 mA  VDD 582.040 1209.600 to 582.255 1209.150, 0.26 um wide
+    pointsman_osc Metal1: worst 10 of 979964 segments
+       0.812      0.074 mA of    0.091 mA  VDD 4035.345 858.520 to 4035.555 858.060, 0.26 um wide
+       0.799      0.073 mA of    0.091 mA  VSS 3948.055 537.200 to 3948.300 536.760, 0.26 um wide
+    FAIL electromigration: 1 failures
 
 Misses
 ------
 
-The partition passes, with Metal1 at 0.75 of its limit. The top misses in two
-places. TopMetal2, TopVia2 and TopMetal1 next to taps 1 and 2 of each rail carry up to 1.45
-times their limit, because the IR run feeds each rail at five 14 um points and these two taps
-carry 90 mA of the 354 mA each at peak (see the IR report). A tap spread over a wider pad, or
-more TopVia2 cuts and TopMetal1 width under the tap, would share the current out. Metal1 rails
-in the north-east corner of the east column carry up to 1.57 times their limit, where the host
-pins' logic is packed and the VDD drop is also worst.
+The top passes on every layer, its TopMetal2 beside the taps at 0.870 of the limit. Its Metal1
+passes at 0.812 since the host pins' region is released after detailed placement; with the
+region kept, the tree's buffers for the region lined up along its lower edge, and their pins and
+the rail of that row read up to 1.473 times the limit (run pointsman_osc-route-8).
 
-Before this run the check counted 301 TopMetal1 segments a rail at the top as unread, where the
-channel straps meet a partition's pin through a short piece of strap. It now gives such a
-segment the narrowest width of the abutting shapes, so the top's 74 failures were 52 segments
-over the limit and 22 lines about unread segments.
+The partition misses on one segment, a 0.16 um finger of the VSS pin of ``_57318_``
+(``sg13g2_a21o_1``, beside the SRAM ``u_tx_ram.u_ram``), at 1.018 times the limit. The cell
+itself draws 0.08 uW. The 45.3 uA that enters the IR run's network at that node matches, to 1%,
+the SRAM's own 44.8 uA, so the figure looks like the IR run's placement of the macro's current
+and not a current that the layout carries there. This has not been confirmed, and the segment
+is listed in ``signoff/pending``.
 
-``make check-em-bad`` still fails on the partition's currents at three times (698 failures).
+``make check-em-bad`` fails on the partition's currents at three times (267 failures), as it must.

@@ -27,7 +27,7 @@ routed osc_degree, RTL top            seed3        160          5440         don
 routed pointsman_osc, RTL partitions  ones         160          5440         done, 0 of 16 fail flags  0       pass
 routed pointsman_osc, RTL partitions  seed1        160          5440         done, 0 of 16 fail flags  0       pass
 routed pointsman_osc, RTL partitions  seed2        160          5440         done, 0 of 16 fail flags  0       pass
-routed pointsman_osc, RTL partitions  seed3        160          5440         done, 0 of 16 fail flags  2       fail
+routed pointsman_osc, RTL partitions  seed3        160          5440         done, 0 of 16 fail flags  0       pass
 ====================================  ===========  ===========  ===========  ========================  ======  ======
 
 .. end of table

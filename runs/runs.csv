@@ -59,3 +59,5 @@ pointsman_osc-route-7,pointsman_osc,routed repair (dropped; 147 router violation
 pointsman_osc-signoff-4,pointsman_osc,sign-off (whole; recorded),-0.072,-0.072,-0.284,-0.072,,0,1773338,8a8f7e5
 pointsman_osc-route-8,pointsman_osc,final (routed; ECO for slew and reset hold),0.027,0.027,0.000,0.074,,0,1768274,901aaeb
 pointsman_osc-route-9,pointsman_osc,final (routed; host pins' region released),0.093,0.093,0.000,0.088,17892,0,1770462,433f1eb
+osc_degree-signoff-9,osc_degree,sign-off (release; clean checkout),0.172,0.172,0.000,0.019,,0,838503,a199512
+pointsman_osc-signoff-5,pointsman_osc,sign-off (release; clean checkout),0.122,0.122,0.000,0.050,,0,1770462,a199512

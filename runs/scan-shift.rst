@@ -15,12 +15,12 @@ the random sequence must come out unchanged at that length.
 
 .. table scan-runs
 
-=============  ============================================================================  ======  ==============  ===========  ======
-Level          Layout                                                                        Chains  Cycles shifted  Period (ns)  Passed
-=============  ============================================================================  ======  ==============  ===========  ======
-osc_degree     run osc_degree-route-8 (commit 99b056f), sign-off osc_degree-signoff-8        8       3,896           50           8 of 8
-pointsman_osc  run pointsman_osc-route-6 (commit 14c9e44), sign-off pointsman_osc-signoff-4  8       23,148          50           8 of 8
-=============  ============================================================================  ======  ==============  ===========  ======
+=============  ====================================================================================  ======  ==============  ===========  ======
+Level          Layout                                                                                Chains  Cycles shifted  Period (ns)  Passed
+=============  ====================================================================================  ======  ==============  ===========  ======
+osc_degree     run osc_degree-route-8 (commit 99b056f), release sign-off osc_degree-signoff-9        8       3,896           50           8 of 8
+pointsman_osc  run pointsman_osc-route-9 (commit 433f1eb), release sign-off pointsman_osc-signoff-5  8       23,148          50           8 of 8
+=============  ====================================================================================  ======  ==============  ===========  ======
 
 .. end of table
 
@@ -51,8 +51,8 @@ pointsman_osc  7      5,744   5,744     passed
 
 From the top's run::
 
-    scan_shift: shifting 23040 cycles of 50 ns, longest chain allowed 5730
-    scan_shift: chain 0 length 5722 (stitched 5722) passed
+    scan_shift: shifting 23148 cycles of 50 ns, longest chain allowed 5757
+    scan_shift: chain 0 length 5749 (stitched 5749) passed
     scan_shift: 8 passed, 0 failed
 
 ``make scan-shift-bad`` fails on a partition netlist whose chains 2 and 5 are crossed. Capture

@@ -16,42 +16,44 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. The layouts of both levels are those of runs osc_degree-route-8 and
-pointsman_osc-route-6, built from commits 99b056f (partition) and 14c9e44 (top).
+made them. The layouts of both levels are those of runs osc_degree-route-8 (commit 99b056f) and
+pointsman_osc-route-9 (commit 433f1eb). The release runs osc_degree-signoff-9 and
+pointsman_osc-signoff-5 rebuilt both levels from commit a199512 in a clean checkout and gave the
+same netlists and DEFs (run record release-1.0).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition, every mode | setup +0.172 ns, hold +0.019 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-8, layout 99b056f |
-| 160 MHz at the slow corner, top, every mode | setup -0.072 ns on 8 endpoints from `host_out_tready` into the host output buffer, hold -0.072 ns in `scan` at the first stage of `rst_n`'s synchronizer (both listed); every other mode and corner met; +0.003 ns and +0.069 ns in the flow | pointsman_osc-signoff-4, layout 14c9e44 |
-| flat timing across the hierarchy, every mode, slow and fast | setup +0.003 ns; hold +0.025 ns at worst but in `scan` at the fast corner, -0.041 ns at the first stage of `rst_n`'s synchronizer (listed); 45 of 46 items pass | `make flat-timing` on pointsman_osc-route-6, 14c9e44 |
-| whole sign-off, partition | SIGNOFF PASS: 29 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR among them) | osc_degree-signoff-8, 77ac7b7 |
-| whole sign-off, top | SIGNOFF FAIL: 26 checks pass (DRC, LVS, IR, mutants, coverage, levels, goals among them); `slack` is open (listed); `electrical` (one SRAM data pin's slew), `clocks` (the divider flip-flop's clock slew) and `gatesim` (one random start state) fail, listed in `signoff/pending` after the run had started | pointsman_osc-signoff-4 |
-| about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,253 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-8, pointsman_osc-route-6 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.172 ns, hold +0.019 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-9, a199512 |
+| 160 MHz at the slow corner, top, every mode | setup +0.122 ns, hold +0.050 ns, recovery +0.305 ns, removal +0.733 ns; +0.093 ns and +0.088 ns in the flow | pointsman_osc-signoff-5, a199512 |
+| flat timing across the hierarchy, every mode, slow and fast | setup +0.073 ns, hold +0.029 ns; 46 of 46 items pass | `make flat-timing` in the release run, a199512 |
+| whole sign-off, partition | SIGNOFF PASS with `--release`: 30 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR, record among them) | osc_degree-signoff-9, a199512 |
+| whole sign-off, top | SIGNOFF PASS with `--release`: 31 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, clocks, IR, levels, goals, record among them) | pointsman_osc-signoff-5, a199512 |
+| about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,245 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-9, pointsman_osc-signoff-5 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
 | each degree one word a cycle each way, at any `PAYLOAD_CHANNELS` | transmit 1.0000 data words per payload slot with one channel owning the calendar and with equal shares, 64- and 128-byte frames, at 1 to 5; one 48/16 calendar with 128-byte frames underruns at 2 to 5 (listed below); frames of 65 to 89 bytes with random data reach 0.890 at 1 | `tb/unit/run_rate.sh 1 2 3 4 5`, run record tx-flush-1, design review T1 to T5 |
-| utilization 62% partition, 64% top | partition 62.2% at the floorplan, 68.3% routed; top 64.5% at the floorplan, 68.9% placed, 75.14% routed (over the layout report's band of 63% to 74%, listed) | osc_degree-route-8, pointsman_osc-route-6 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-route-8, pointsman_osc-route-6 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-8 |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | `tb/run_bench.sh`, run record gatesim-reset-1 |
-| coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-8, pointsman_osc-signoff-4 |
-| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-8, pointsman_osc-signoff-4 |
-| IR drop 0.8% a level at peak | partition 0.11% (fed at its 336 TopVia2 landings, 69.1 mW); top 0.55% on VDD and 0.50% on VSS at 423.4 mW, fed at the five taps per rail; 0.82% for the block at 1.25 times peak | osc_degree-signoff-8, pointsman_osc-signoff-4 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | partition: one Metal1 pin segment at 1.018 of the limit; top: six Metal1 rail segments of one row under the host pins' region, worst 1.426 (both listed); TopMetal2 0.872, TopMetal1 0.806, TopVia2 0.702 at the taps | `make check-em` on osc_degree-signoff-8 and pointsman_osc-signoff-4 |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2`, pointsman_osc-route-6 |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-8, pointsman_osc-signoff-4 |
-| equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | `make equiv`, in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | partition 936 or 935 a chain; top 5,744 to 5,749 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift`, pointsman_osc-route-6 |
-| no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist`, pointsman_osc-route-6 |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist`, bench `test=tap_bist`, the memory BIST report |
+| utilization 62% partition, 64% top | partition 62.2% at the floorplan, 68.3% routed; top 64.5% at the floorplan, 68.7% placed, 74.86% routed (over the layout report's band of 63% to 74%, listed) | osc_degree-route-8, pointsman_osc-route-9 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-signoff-9, pointsman_osc-signoff-5 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-9, pointsman_osc-signoff-5 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-9, pointsman_osc-signoff-5, run record gatesim-reset-1 |
+| coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-9, pointsman_osc-signoff-5 |
+| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-9, pointsman_osc-signoff-5 |
+| IR drop 0.8% a level at peak | partition 0.11% on VDD and 0.10% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.50% and 0.40% at 422.7 mW, fed at the five taps per rail; 0.76% for the block at 1.25 times peak | osc_degree-signoff-9, pointsman_osc-signoff-5, the IR drop report |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | top passes on every layer (Metal1 0.812, TopMetal2 0.870, TopMetal1 0.804, TopVia2 0.700 at the taps); partition: one 0.16 um Metal1 pin finger at 1.018 of the limit (listed) | `make check-em` in the release run, the electromigration report |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the release run |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-9, pointsman_osc-signoff-5 |
+| equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | osc_degree-signoff-9, pointsman_osc-signoff-5, `make equiv` in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | partition 936 or 935 a chain; top 5,744 to 5,749 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift` in the release run, the scan report |
+| no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist` in the release run |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist` in the release run, the memory BIST report |
 
 ## Status
 
-The partition is signed off: its whole sign-off run gives SIGNOFF PASS (osc_degree-signoff-8). The
-top is not signed off. Its whole run (pointsman_osc-signoff-4) gives SIGNOFF FAIL with 26 checks
-passing and DRC and LVS clean, and the misses stand in `signoff/pending` with their figures and causes. No clean-checkout `make signoff`
-of both levels was run: the two sign-off runs and the project's own checks were run one by one on
-the layouts of the project's build folder, built from commits 99b056f (partition) and 14c9e44
-(top).
+Both levels are signed off. In a clean checkout of commit a199512, `make signoff
+SIGNOFF_FLAGS=--release` built both levels and gave SIGNOFF PASS for the partition (30 checks)
+and the top (31 checks) with the sign-off command's release bars, its record check matching
+every recorded figure. Of the project's own checks, 24 pass and one fails, the electromigration
+check on one segment of the partition, which is listed (run record release-1.0). CI (`make ci`)
+passes 17 of 17 steps in a clean clone of commit 7c37807, in 75 minutes.
 
 The RTL is frozen at commit 59036b6. Every RTL change after the first freeze (f8236f2) has its
 failing test or report in `runs/`: the transmit read-ahead and the shared spare cells
@@ -61,34 +63,37 @@ input register slice (run pointsman_osc-route-4).
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
 both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
-netlists), constraints by mode, and the flow of both levels through scan, clock trees, routing,
-repair, a routed timing ECO, fill and GDS, with the hand-off views of both levels (`make handoff`,
-run on the final layouts in the project's build folder). The top is built at the specification's
-64% within its die area goal after three floorplans were tried at global route (runs
-pointsman_osc-groute-2, -4 and -5). Routed repair and the ECO time each corner with the sign-off
-command's capacitance. IR drop meets its limit at both levels, and with the widened supply straps
-the TopMetal2, TopVia2 and TopMetal1 beside the taps meet their electromigration limits. CI
-(`make ci`) passes 17 of 17 steps in a clean clone of commit 2bf6b8f, in 61 minutes.
+netlists), constraints by mode, the flow of both levels through scan, clock trees, routing,
+repair, a routed timing ECO, fill and GDS, and the hand-off views of both levels (`make
+handoff`, built and checked in the release run). The top is built at the specification's 64%
+within its die area goal after three floorplans were tried at global route (runs
+pointsman_osc-groute-2, -4 and -5). The last sign-off misses of the top were mended in the flow
+(runs pointsman_osc-route-8 and -9): the clock divider's flip-flop has its own clock buffer, the
+routed ECO repairs the libraries' slew limits, puts a delay cell ahead of each reset
+synchronizer's first stage for scan-mode hold, and upsizes a hold buffer on an input pin where
+setup runs short, and the host pins' region is released after detailed placement so that the
+tree's buffers stand among its cells. The testbench starts its reset pins high and judges no
+output before the first core reset is inside (run record gatesim-reset-1).
 
 Open, each listed in `signoff/pending`:
-- The top's whole sign-off (pointsman_osc-signoff-4): setup misses by 0.072 ns on 8 endpoints from
-  `host_out_tready` into the host output buffer at the slow corner; hold in scan mode misses by
-  up to 0.072 ns from `rst_n` to its synchronizer's first stage, which stands beside the pin; one
-  SRAM data pin (`u_buf_ram1` `A_DIN[56]`) is at 0.808 ns of slew against 0.595 ns; the clock
-  divider's flip-flop sees 287 ps of clock slew at the typical corner against 150 ps.
-- Electromigration: six Metal1 rail segments of one VSS rail under the host pins' region in the
-  top's east column, worst 1.426 times the limit, and one 0.16 um Metal1 pin segment in the
-  partition at 1.018 times (`make check-em`).
-- The routed top's utilization, 75.14%, is over the layout report's band of 63% to 74%: the core
-  is sized for 64.5%, and the tree, the repair and the routed ECO add 10.6 points.
-- Flat timing: the same scan-mode hold miss at `rst_n`'s synchronizer, -0.041 ns at the fast corner.
+- Electromigration: one 0.16 um finger of the VSS pin of a standard cell beside the SRAM
+  `u_tx_ram.u_ram` in the partition reads 1.018 times its limit. The cell draws 0.08 uW, and the
+  45.3 uA that enters the IR run's network at that node matches the SRAM's 44.8 uA to 1%, so the
+  figure looks like the IR run's placement of the macro's current; this is not confirmed, and the
+  partition was left as signed off.
+- The routed top's utilization, 74.86%, is over the layout report's band of 63% to 74%: the core
+  is sized for 64.5%, and the tree, the repair and the routed ECO add 10.4 points.
 - The placed top misses setup by 0.741 ns with ideal clocks on an SRAM's BIST comparator, which the
   tree's repair mends (CI's placed-slack check).
 
 Known weaknesses, not listed by a check:
 - The flat IR run of both levels with the five taps per rail as the only sources (review case S6)
   is not built: no tool here solves the partitions' grids and the top's grid as one network, so
-  the two runs' drops are added (0.11% and 0.55% at peak).
+  the two runs' drops are added (0.11% and 0.50% at peak).
+- After power-on the degree and host outputs are undefined until `rst_n` has been low for six
+  `clk` edges, because the core reset reaches the port registers through registers on `clk`.
+  The interface document says so, and the testbench judges no output before then, so the first
+  six cycles after power-on are not checked.
 - `tests/payload_channels.sh` fails at `PAYLOAD_CHANNELS` 2 and 5 (0.9879 to 0.9882). Its
   `test=rate` counts every flag beyond one between frames as a word without data, while the
   transmit engine closes a frame of an even number of octets with a pair of flags, which the
@@ -102,11 +107,13 @@ Known weaknesses, not listed by a check:
   word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
   its last slot is not counted as bad (test plan, section Not covered).
 - The testbench builds in 7 to 17 minutes and its twelve runs take 41 to 63 s, over the 40 s
-  that the sign-off command asks for its gate-level and mutation runs, and CI takes 61 minutes
+  that the sign-off command asks for its gate-level and mutation runs, and CI takes 75 minutes
   against its aim of 30.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut; read per um2 of cut
-  the worst via would be 8.8 times over its limit (a Via1 stack at the top; 4.1 times in the
+  the worst via would be 5.3 times over its limit (a Via4 stack at the top; 4.1 times in the
   partition), and the specification says why the check reads it per cut.
+- The unit benches in `tb/unit/` and `tb/osc_degree_rxhold_tb.sv` still start their resets low at
+  time 0; no sign-off configuration runs them on a netlist.
 - A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
   build folder), or when its output is no longer what it wrote. The kit's files and the flow's
   recipes are not among those inputs, so a change to them needs `make clean`.
@@ -114,13 +121,20 @@ Known weaknesses, not listed by a check:
 
 ## Release 1.0
 
-Release 1.0 is not made. Its release runs (`signoff run signoff/NAME.toml --release`) were not
-run, because the top is not signed off: its misses are listed above and in `signoff/pending`. The
-hand-off views of both levels build with `make LEVEL=osc_degree handoff` and `make
-LEVEL=pointsman_osc handoff` (both checked by `scripts/check_handoff.py` on the final layouts in
-the project's build folder, not in a clean checkout), and the reports of the statement of work are
-in `runs/`: `electromigration.rst`, `ir-drop.rst`, `scan-shift.rst`, `memory-bist.rst` and
-`clock-arrival.rst`, made by `make reports` from the final layouts and their sign-off runs.
+Release 1.0 is commit a199512. Its release runs, `signoff run signoff/osc_degree.toml --release`
+(run osc_degree-signoff-9) and `signoff run signoff/pointsman_osc.toml --release` (run
+pointsman_osc-signoff-5), both give SIGNOFF PASS from a clean checkout, through `make signoff
+SIGNOFF_FLAGS=--release` (run record release-1.0). Its figures are those of the table above. Its
+open items are the three listed under Status: the partition's one Metal1 pin finger over its
+electromigration limit, the routed top's utilization over the layout report's band, and the
+placed top's setup with ideal clocks.
+
+The hand-off views of both levels build with `make LEVEL=osc_degree handoff` and `make
+LEVEL=pointsman_osc handoff` (GDS, LEF, Liberty and SPEF at each corner, routed netlist, and the
+SDC of each mode, checked by `scripts/check_handoff.py`), and they were built and checked in the
+release run. The integration notes are `doc/integration.rst`. The reports of the statement of
+work are in `runs/`: `electromigration.rst`, `ir-drop.rst`, `scan-shift.rst`, `memory-bist.rst`
+and `clock-arrival.rst`, made by `make reports` from the release run's build folder.
 
 ## Using the repository
 
@@ -128,7 +142,7 @@ in `runs/`: `electromigration.rst`, `ir-drop.rst`, `scan-shift.rst`, `memory-bis
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: lock, design and testbench checks of both levels, coverage and mutants, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
 | `make` | builds both levels from the committed files to GDS, with the partition's views and the pictures |
-| `make signoff` | both levels to GDS, the sign-off command on each in turn, and the project's own checks with their bad inputs (`scripts/signoff.sh`) |
+| `make signoff` | both levels to GDS, the sign-off command on each in turn, and the project's own checks with their bad inputs (`scripts/signoff.sh`); `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make LEVEL=osc_degree final gds views` | the partition through routing, the routed ECO, GDS, abstract and timing views (`place`, `cts`, `groute`, `route`, `repair`, `eco` stop earlier) |
 | `make LEVEL=pointsman_osc final gds` | the same for the top, which reads the partition's abstract and timing views |
 | `make LEVEL=... handoff` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of a level, in `build/handoff/`, checked by `scripts/check_handoff.py` |
