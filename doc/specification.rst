@@ -853,7 +853,11 @@ The divider's flip-flop sources ``clk_axi``, so the clock tree clocks it about
 2 ns ahead of the others to align the divided clock. On a chain it would break
 the port skew limit of the scan mode (2.04 ns against 1.5 ns in the trial
 sign-off of run pointsman_osc-route-1). In test mode ``clk_axi`` is replaced by
-``clk``, so the divider takes no part in a scan test.
+``clk``, so the divider takes no part in a scan test. The tree builder hangs that
+flip-flop on a trunk net, whose slew at its far end was 287 ps at the typical
+corner against 150 ps (run pointsman_osc-signoff-4), so the flow gives it a
+buffer of its own beside it, 1.42 ns ahead of the earliest leaf at the slow
+corner in the final layout.
 
 Memory BIST
 -----------
@@ -965,6 +969,33 @@ them. At 950.88 um the column was 252 um wide and too narrow for the host output
 buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
+
+.. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-9 and pointsman_osc-signoff-5)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``osc_degree``
+     - ``pointsman_osc``
+   * - cells after synthesis
+     - 39,499
+     - 71,245
+   * - flip-flops
+     - 7,484
+     - 16,144
+   * - cells after routing, without fill
+     - 47,009
+     - 95,297
+   * - standard-cell area after routing
+     - 838,503 um²
+     - 1,770,462 um²
+   * - utilization at the floorplan, placed, routed
+     - 62.2%, 68.3% routed
+     - 64.5%, 68.7%, 74.86%
+   * - die
+     - 1,466,680 um²
+     - 8,833,109 um²
+
 
 Top
 ---
