@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${RTL_ROOT:-$root/rtl}
-build=${BENCH_BUILD:-/var/cache/pointsman/work/tb/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${PAYLOAD_WORK:-/var/cache/pointsman/work/tb/payload_channels}
+work=${PAYLOAD_WORK:-$root/build/payload_channels}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 values=("${@:-2 5}")

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${TX_WORK:-/var/cache/pointsman/work/tx}/rate
+work=${TX_WORK:-$root/build/tx}/rate
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 counts=()

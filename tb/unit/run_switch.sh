@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="${SWITCH_BUILD:-/var/cache/pointsman/work/switch/tb}"
+build="${SWITCH_BUILD:-$root/build/switch_tb}"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 plusargs=()
 seed=1
