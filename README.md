@@ -53,7 +53,7 @@ SIGNOFF_FLAGS=--release` built both levels and gave SIGNOFF PASS for the partiti
 and the top (31 checks) with the sign-off command's release bars, its record check matching
 every recorded figure. Of the project's own checks, 24 pass and one fails, the electromigration
 check on one segment of the partition, which is listed (run record release-1.0). CI (`make ci`)
-passes 17 of 17 steps in a clean clone of commit 7c37807, in 75 minutes.
+passes 17 of 17 steps in a clean clone of commit c8aae79, in 63 minutes.
 
 The RTL is frozen at commit 59036b6. Every RTL change after the first freeze (f8236f2) has its
 failing test or report in `runs/`: the transmit read-ahead and the shared spare cells
@@ -107,7 +107,7 @@ Known weaknesses, not listed by a check:
   word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
   its last slot is not counted as bad (test plan, section Not covered).
 - The testbench builds in 7 to 17 minutes and its twelve runs take 41 to 63 s, over the 40 s
-  that the sign-off command asks for its gate-level and mutation runs, and CI takes 75 minutes
+  that the sign-off command asks for its gate-level and mutation runs, and CI takes 63 minutes
   against its aim of 30.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut; read per um2 of cut
   the worst via would be 5.3 times over its limit (a Via4 stack at the top; 4.1 times in the
