@@ -39,11 +39,14 @@ set tie_high_cell sg13g2_tiehi
 set synchronizer_first_stages {*.meta$_*}
 
 # power grid: TopMetal1 straps 4 um wide, because they carry the top's taps across the
-# partition, and at 2 um those beside a tap were over their electromigration limit
+# partition, and at 2 um those beside a tap were over their electromigration limit. Metal4 pairs
+# every 36.48 um, so that a Metal1 rail carries its cells' current at most 18 um to a via stack:
+# with pairs every 72.96 um, a rail beside the SRAM u_tx_ram brought 45 uA through a VSS pin
+# finger of a cell on it, 1.018 times that finger's limit (run osc_degree-signoff-9)
 set routing_layers Metal2-Metal5
 set grid {
   rail_width   0.44
-  metal4_width 1.84   metal4_pitch 72.96  metal4_offset 18.0
+  metal4_width 1.84   metal4_pitch 36.48  metal4_offset 18.0
   metal5_width 2.00   metal5_pitch 37.80  metal5_offset 9.45
   top1_width   4.00
 }
