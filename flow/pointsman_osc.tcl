@@ -93,9 +93,11 @@ set route_setup_margin 0.35
 set routed_setup_margin 0.20
 set routed_hold_margin 0.05
 set eco_setup_margin 0.05
-# Slews up to 0.6 ns on the long nets of the east column read 0.46 ns worse at sign-off's
-# slow corner than in the flow (run pointsman_osc-signoff-2), so the top repairs to 0.35 ns.
-set routed_max_slew 0.35
+# The routed repair holds slews to 0.50 ns. The limit of 0.35 ns dated from run
+# pointsman_osc-signoff-2, when the flow read slews up to 0.46 ns better than sign-off, before it
+# took sign-off's capacitance scaling and via resistances; at 0.35 ns the repair buffered 7,310
+# nets and the routed top stood at 74.86% utilization (run pointsman_osc-route-9).
+set routed_max_slew 0.50
 # routed ECO: an SRAM data pin was left at 0.81 ns against its 0.595 ns limit, the hold buffer
 # on host_out_tready cost 0.31 ns of a path that missed by 0.07 ns, and rst_n met the first
 # stage of its synchronizer 0.07 ns inside its scan-mode hold time (run pointsman_osc-signoff-4)
