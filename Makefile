@@ -341,9 +341,11 @@ CELL_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,256x32 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(sram)_c2_bm_bist.lef)
 CHECK      := $(PYTHON) scripts/check_floorplan.py $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
-check-floorplan: $(OUT)/place.def
+# A partition's abstract is held to its supply and signal pin layers; the top's LEF is a hand-off view
+FLOORPLAN_ABSTRACT = $(if $(PARTITIONS),,$(OUT)/$(LEVEL).lef)
+check-floorplan: $(OUT)/place.def $(FLOORPLAN_ABSTRACT)
 	$(CHECK) --level $(LEVEL) --def $(OUT)/place.def --floorplan-def $(OUT)/2_4_scan.def \
-	  --settings flow/$(LEVEL).tcl --abstract $(OUT)/$(LEVEL).lef --pending signoff/pending \
+	  --settings flow/$(LEVEL).tcl $(if $(FLOORPLAN_ABSTRACT),--abstract $(FLOORPLAN_ABSTRACT)) --pending signoff/pending \
 	  $(foreach partition,$(PARTITIONS),--partition-lef $(PARTITION_DIR)/$(partition).lef)
 
 # The check must fail on a partition whose settings turn u_rx_ram1 to face u_tx_ram

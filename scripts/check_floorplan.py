@@ -540,7 +540,9 @@ def main():
     check_keep_outs(checks, design, settings, sizes, core)
     check_pins(checks, design, settings, partition_pin_shapes if level_is_top else None)
     abstract_pins = None
-    if arguments.abstract and os.path.exists(arguments.abstract):
+    if arguments.abstract:
+        if not os.path.exists(arguments.abstract):
+            raise SystemExit("FAIL abstract: %s is missing" % arguments.abstract)
         abstract_pins = next(iter(read_lef_sizes([arguments.abstract])[1].values()))
     check_layers(checks, design, settings, level_is_top, abstract_pins)
     check_top2_spacing(checks, design)
