@@ -136,16 +136,24 @@ foreach inst $srams_here {
     odb::dbNet_destroy $leaf_net
   }
 
-  # Try the cell at each node and keep the one that comes nearest
+  # Try the cell at each node and keep the one that comes nearest, among the nodes whose driver
+  # stays within the cells' fanout limit with the SRAM's cell on it
   set best_error 1e9
+  unset -nocomplain best_candidate
   foreach candidate $candidates {
     hang_branch $branch_net {*}$candidate
+    if {[load_count [lindex $candidate 0]] > $clock_leaf_size} {
+      continue
+    }
     estimate_parasitics -placement
     set error [expr {abs([lindex [clock_arrival [pin_name [lindex $clock_pins 0]]] 0] - $wanted)}]
     if {$error < $best_error} {
       set best_error $error
       set best_candidate $candidate
     }
+  }
+  if {![info exists best_candidate]} {
+    error "no tree node above $name can drive one more pin"
   }
   set branch [hang_branch $branch_net {*}$best_candidate]
   set net [lindex $best_candidate 0]
