@@ -61,3 +61,10 @@ pointsman_osc-route-8,pointsman_osc,final (routed; ECO for slew and reset hold),
 pointsman_osc-route-9,pointsman_osc,final (routed; host pins' region released),0.093,0.093,0.000,0.088,17892,0,1770462,433f1eb
 osc_degree-signoff-9,osc_degree,sign-off (release; clean checkout),0.172,0.172,0.000,0.019,,0,838503,a199512
 pointsman_osc-signoff-5,pointsman_osc,sign-off (release; clean checkout),0.122,0.122,0.000,0.050,,0,1770462,a199512
+osc_degree-route-9,osc_degree,final (routed; Metal4 supply pairs every 36.48 um),0.330,0.330,0.000,0.057,4,0,853799,c7db707
+pointsman_osc-route-10,pointsman_osc,final (routed; slews held to 0.50 ns),0.079,0.079,0.000,0.101,15795,0,1714075,b934b9b
+osc_degree-signoff-10,osc_degree,sign-off (whole; one clock buffer drives 9 pins),0.343,0.343,0.000,0.053,,0,853799,7f25c72
+osc_degree-route-10,osc_degree,final (routed; SRAM clock cells within the fanout limit),0.093,0.093,0.000,0.066,2,0,837386,0b36cc5
+osc_degree-signoff-11,osc_degree,sign-off (whole; recorded),0.141,0.141,0.000,0.059,,0,837386,0b36cc5
+pointsman_osc-route-11,pointsman_osc,final (routed; over osc_degree-route-10),0.055,0.055,0.000,0.092,17080,0,1737399,0b36cc5
+pointsman_osc-signoff-6,pointsman_osc,sign-off (placement to IR; recorded),0.111,0.111,0.000,0.052,,,1737399,0b36cc5

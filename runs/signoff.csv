@@ -1,28 +1,28 @@
 name,figure,value
 osc_degree,bench_line_words_per_cycle,1
-osc_degree,cell_area_um2,838503
+osc_degree,cell_area_um2,837386
 osc_degree,core_area_um2,1.44446e+06
 osc_degree,die_area_um2,1.46668e+06
 osc_degree,excepted_endpoints,0
 osc_degree,exceptions,3
-osc_degree,hold_slack_ns,0.019223
+osc_degree,hold_slack_ns,0.059472
 osc_degree,period_ns,6.25
-osc_degree,power_mw,69.1233
-osc_degree,setup_slack_ns,0.17221
+osc_degree,power_mw,69.0642
+osc_degree,setup_slack_ns,0.141001
 osc_degree,synth_cells,39499
 osc_degree,timed_endpoints,65666
-osc_degree,wire_length_um,2.05772e+06
+osc_degree,wire_length_um,2.05676e+06
 pointsman_osc,bench_line_words_per_cycle,1
-pointsman_osc,cell_area_um2,1.77046e+06
+pointsman_osc,cell_area_um2,1.7374e+06
 pointsman_osc,core_area_um2,8.7295e+06
 pointsman_osc,die_area_um2,8.83311e+06
 pointsman_osc,excepted_endpoints,788
 pointsman_osc,exceptions,11
-pointsman_osc,hold_slack_ns,0.049894
+pointsman_osc,hold_slack_ns,0.051531
 pointsman_osc,max_delays_ns,6.25
 pointsman_osc,period_ns,6.25
-pointsman_osc,power_mw,422.682
-pointsman_osc,setup_slack_ns,0.12164
+pointsman_osc,power_mw,422.553
+pointsman_osc,setup_slack_ns,0.111007
 pointsman_osc,synth_cells,71245
 pointsman_osc,timed_endpoints,131520
-pointsman_osc,wire_length_um,7.97038e+06
+pointsman_osc,wire_length_um,8.01496e+06
