@@ -984,14 +984,14 @@ pointsman_osc-groute-5 and pointsman_osc-route-6).
      - 7,484
      - 16,144
    * - cells after routing, without fill
-     - 47,009
-     - 95,297
+     - 46,815
+     - 92,701
    * - standard-cell area after routing
-     - 838,503 um²
-     - 1,770,462 um²
+     - 837,386 um²
+     - 1,737,399 um²
    * - utilization at the floorplan, placed, routed
-     - 62.2%, 68.3% routed
-     - 64.5%, 68.7%, 74.86%
+     - 62.2%, 66.9%, 68.25%
+     - 64.5%, 69.0%, 73.71%
    * - die
      - 1,466,680 um²
      - 8,833,109 um²
@@ -1067,9 +1067,11 @@ of the current north and south from the tap, up to 114 mA at 1.25 times peak,
 which a 14 um strap could not (70% of half the limit is 5.6 mA per um). The
 TopMetal1 straps of both levels are 4 um wide, because those beside a tap carry
 the current out to the neighbouring TopMetal2 straps (14.9 mA against 10.5 mA
-allowed at 2 um, run pointsman_osc-signoff-3). The top's Metal4 feeds stand at
-36.48 um, half the partition's pitch, so that no cell rail between two feeds in
-the dense switch band carries more than its limit. The top's own TopMetal1 straps run
+allowed at 2 um, run pointsman_osc-signoff-3). The Metal4 feeds of both levels
+stand at 36.48 um, so that no cell rail between two feeds carries more than its
+limit; the partition's stood at 72.96 um until run osc_degree-route-9, and a
+rail beside the SRAM ``u_tx_ram`` then brought 1.018 times its limit through a
+cell's pin finger. The top's own TopMetal1 straps run
 east-west and join the partitions' straps across the channels, so each strap
 line runs the width of the die and every TopMetal2 strap lands on it through
 TopVia2. The supply enters at five TopMetal2 taps per rail along the die's
