@@ -970,7 +970,7 @@ buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
 
-.. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-9 and pointsman_osc-signoff-5)
+.. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-12 and pointsman_osc-signoff-7)
    :header-rows: 1
    :widths: 40 30 30
 

@@ -19,20 +19,20 @@ Results
 
 .. table em-osc_degree
 
-osc_degree, run osc_degree-route-8 (commit 99b056f), release sign-off osc_degree-signoff-9.
+osc_degree, run osc_degree-route-10 (commit 0b36cc5), release sign-off osc_degree-signoff-12.
 
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
-Metal1     wire  463,046   0.0570      0.0560      1.018  1     VSS (527.7, 380.6), 0.16 um wide
-Via1       via   4,747     0.0819      0.5600      0.146  0     VDD (788.8, 1179.4), 4.0 cuts of 0.0361 um2
-Via2       via   4,747     0.0819      0.5600      0.146  0     VDD (788.9, 1179.4), 4.0 cuts of 0.0361 um2
-Via3       via   4,747     0.0819      0.5600      0.146  0     VDD (788.9, 1179.4), 4.0 cuts of 0.0361 um2
-Metal4     wire  5,370     0.1746      1.2880      0.136  0     VSS (387.6, 1561.1), 1.84 um wide
-Via4       via   1,606     0.2530      2.2400      0.113  0     VSS (387.6, 1561.1), 16.0 cuts of 0.0361 um2
-Metal5     wire  30,498    0.1175      1.4000      0.084  0     VSS (386.4, 1563.0), 2.00 um wide
-TopVia1    via   30,576    0.0400      1.4687      0.027  0     VSS (605.6, 1563.0), 3.0 cuts of 0.1764 um2
-TopMetal1  wire  15,204    0.2756      21.0000     0.013  0     VSS (817.3, 1563.0), 4.00 um wide
+Metal1     wire  462,713   0.0520      0.0910      0.572  0     VDD (560.3, 1202.0), 0.26 um wide
+Via1       via   9,283     0.0360      0.5600      0.064  0     VDD (806.9, 347.8), 4.0 cuts of 0.0361 um2
+Via2       via   9,283     0.0360      0.5600      0.064  0     VDD (807.1, 347.8), 4.0 cuts of 0.0361 um2
+Via3       via   9,283     0.0360      0.5600      0.064  0     VDD (807.1, 347.8), 4.0 cuts of 0.0361 um2
+Metal4     wire  9,882     0.0883      1.2880      0.069  0     VSS (387.6, 1561.1), 1.84 um wide
+Via4       via   2,520     0.1316      2.2400      0.059  0     VSS (387.6, 1561.1), 16.0 cuts of 0.0361 um2
+Metal5     wire  30,504    0.0657      1.4000      0.047  0     VSS (386.4, 1563.0), 2.00 um wide
+TopVia1    via   30,576    0.0238      1.4687      0.016  0     VSS (605.6, 1563.0), 3.0 cuts of 0.1764 um2
+TopMetal1  wire  15,204    0.2261      21.0000     0.011  0     VSS (817.3, 1563.0), 4.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -40,33 +40,33 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.146          0.0819      0.0202              4.050
-Via2     0.146          0.0819      0.0202              4.050
-Via3     0.146          0.0819      0.0202              4.050
-Via4     0.113          0.2530      0.0809              3.129
-TopVia1  0.027          0.0400      0.2591              0.155
+Via1     0.064          0.0360      0.0202              1.783
+Via2     0.064          0.0360      0.0202              1.783
+Via3     0.064          0.0360      0.0202              1.783
+Via4     0.059          0.1316      0.0809              1.628
+TopVia1  0.016          0.0238      0.2591              0.092
 =======  =============  ==========  ==================  =============
 
 .. end of table
 
 .. table em-pointsman_osc
 
-pointsman_osc, run pointsman_osc-route-9 (commit 433f1eb), release sign-off pointsman_osc-signoff-5.
+pointsman_osc, run pointsman_osc-route-11 (commit 0b36cc5), release sign-off pointsman_osc-signoff-7.
 
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
-Metal1     wire  979,964   0.0739      0.0910      0.812  0     VDD (4035.3, 858.5), 0.26 um wide
-Via1       via   16,343    0.0634      0.5600      0.113  0     VDD (3876.0, 1258.7), 4.0 cuts of 0.0361 um2
-Via2       via   16,343    0.0634      0.5600      0.113  0     VDD (3876.2, 1258.7), 4.0 cuts of 0.0361 um2
-Via3       via   16,343    0.0634      0.5600      0.113  0     VDD (3876.2, 1258.7), 4.0 cuts of 0.0361 um2
-Metal4     wire  18,261    0.2309      1.2880      0.179  0     VDD (3839.8, 1107.5), 1.84 um wide
-Via4       via   5,352     0.4266      2.2400      0.190  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
-Metal5     wire  59,638    0.9593      1.4000      0.685  0     VDD (3814.9, 1071.6), 2.00 um wide
-TopVia1    via   64,242    0.2464      0.9779      0.252  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
-TopMetal1  wire  41,860    16.8875     21.0000     0.804  0     VSS (3795.7, 1052.7), 4.00 um wide
-TopVia2    via   24,447    8.5775      12.2500     0.700  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
-TopMetal2  wire  24,882    107.1625    123.2000    0.870  0     VDD (3832.2, 1050.8), 22.00 um wide
+Metal1     wire  947,511   0.0809      0.0910      0.890  0     VSS (4047.0, 763.1), 0.26 um wide
+Via1       via   16,343    0.0688      0.5600      0.123  0     VDD (3840.7, 1152.9), 4.0 cuts of 0.0361 um2
+Via2       via   16,343    0.0688      0.5600      0.123  0     VDD (3839.8, 1152.9), 4.0 cuts of 0.0361 um2
+Via3       via   16,343    0.0688      0.5600      0.123  0     VDD (3839.8, 1152.9), 4.0 cuts of 0.0361 um2
+Metal4     wire  18,261    0.2415      1.2880      0.187  0     VDD (3839.8, 1107.5), 1.84 um wide
+Via4       via   5,352     0.4376      2.2400      0.195  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
+Metal5     wire  59,638    0.9586      1.4000      0.685  0     VDD (3814.9, 1071.6), 2.00 um wide
+TopVia1    via   64,242    0.2462      0.9779      0.252  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
+TopMetal1  wire  41,860    16.8625     21.0000     0.803  0     VSS (3795.7, 1052.7), 4.00 um wide
+TopVia2    via   24,447    8.5563      12.2500     0.698  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
+TopMetal2  wire  24,882    106.8500    123.2000    0.867  0     VDD (3832.2, 1050.8), 22.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -74,12 +74,12 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.113          0.0634      0.0202              3.136
-Via2     0.113          0.0634      0.0202              3.136
-Via3     0.113          0.0634      0.0202              3.136
-Via4     0.190          0.4266      0.0809              5.276
-TopVia1  0.252          0.2464      0.1725              1.428
-TopVia2  0.700          8.5775      9.9225              0.864
+Via1     0.123          0.0688      0.0202              3.403
+Via2     0.123          0.0688      0.0202              3.403
+Via3     0.123          0.0688      0.0202              3.403
+Via4     0.195          0.4376      0.0809              5.412
+TopVia1  0.252          0.2462      0.1725              1.427
+TopVia2  0.698          8.5563      9.9225              0.862
 =======  =============  ==========  ==================  =============
 
 .. end of table
@@ -89,7 +89,7 @@ TopVia2  0.700          8.5775      9.9225              0.864
 =============  ==============  ======
 Level          Over the limit  Unread
 =============  ==============  ======
-osc_degree     1               0
+osc_degree     0               0
 pointsman_osc  0               0
 =============  ==============  ======
 
@@ -97,27 +97,29 @@ pointsman_osc  0               0
 
 Output of the check on both levels (``make check-em`` in the release sign-off)::
 
-    osc_degree Metal1: worst 10 of 463046 segments
-       1.018      0.057 mA of    0.056 mA  VSS 527.695 380.552 to 527.695 382.220, 0.16 um wide
-       0.767      0.070 mA of    0.091 mA  VDD 582.040 1209.600 to 582.255 1209.150, 0.26 um wide
-    pointsman_osc Metal1: worst 10 of 979964 segments
-       0.812      0.074 mA of    0.091 mA  VDD 4035.345 858.520 to 4035.555 858.060, 0.26 um wide
-       0.799      0.073 mA of    0.091 mA  VSS 3948.055 537.200 to 3948.300 536.760, 0.26 um wide
-    FAIL electromigration: 1 failures
+    osc_degree Metal1: worst 10 of 462713 segments
+       0.572      0.052 mA of    0.091 mA  VDD 560.290 1202.040 to 560.340 1201.420, 0.26 um wide
+       0.516      0.042 mA of    0.082 mA  VSS 528.890 230.085 to 529.065 230.875, 0.24 um wide
+    pointsman_osc Metal1: worst 10 of 947511 segments
+       0.890      0.081 mA of    0.091 mA  VSS 4046.985 763.120 to 4047.180 763.560, 0.26 um wide
+       0.825      0.075 mA of    0.091 mA  VDD 2000.230 261.330 to 2000.425 260.820, 0.26 um wide
+    PASS electromigration: 0 failures
 
-Misses
-------
+Margins
+-------
 
-The top passes on every layer, its TopMetal2 beside the taps at 0.870 of the limit. Its Metal1
-passes at 0.812 since the host pins' region is released after detailed placement; with the
-region kept, the tree's buffers for the region lined up along its lower edge, and their pins and
-the rail of that row read up to 1.473 times the limit (run pointsman_osc-route-8).
+Both levels pass on every layer. The top's TopMetal2 beside the taps reads 0.867 of the limit
+and its Metal1 0.890, on a 0.26 um pin segment in the east column. The top's Metal1 passes since
+the host pins' region is released after detailed placement; with the region kept, the tree's
+buffers for the region lined up along its lower edge, and their pins and the rail of that row
+read up to 1.473 times the limit (run pointsman_osc-route-8).
 
-The partition misses on one segment, a 0.16 um finger of the VSS pin of ``_57318_``
-(``sg13g2_a21o_1``, beside the SRAM ``u_tx_ram.u_ram``), at 1.018 times the limit. The cell
-itself draws 0.08 uW. The 45.3 uA that enters the IR run's network at that node matches, to 1%,
-the SRAM's own 44.8 uA, so the figure looks like the IR run's placement of the macro's current
-and not a current that the layout carries there. This has not been confirmed, and the segment
-is listed in ``signoff/pending``.
+The partition's Metal1 reads 0.572 since its Metal4 supply pairs stand every 36.48 um. With pairs
+every 72.96 um (run osc_degree-route-8, release 1.0), one 0.16 um finger of the VSS pin of a cell
+beside the SRAM ``u_tx_ram.u_ram`` read 1.018 times the limit: the rail there carried 45 uA
+between via stacks 73 um apart, and the IR run's model passed it through the finger. The
+current files do not balance at many Metal1 nodes where rails and pin shapes overlap, so a single
+pin segment's figure is the solver's share of the rail's current; run record osc_degree-route-9
+gives the figures.
 
-``make check-em-bad`` fails on the partition's currents at three times (267 failures), as it must.
+``make check-em-bad`` fails on the partition's currents at three times (45 failures), as it must.

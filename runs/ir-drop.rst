@@ -18,16 +18,16 @@ Drop of each level
 
 .. table ir-levels
 
-osc_degree: run osc_degree-route-8 (commit 99b056f), release sign-off osc_degree-signoff-9; pointsman_osc: run pointsman_osc-route-9 (commit 433f1eb), release sign-off pointsman_osc-signoff-5.
+osc_degree: run osc_degree-route-10 (commit 0b36cc5), release sign-off osc_degree-signoff-12; pointsman_osc: run pointsman_osc-route-11 (commit 0b36cc5), release sign-off pointsman_osc-signoff-7.
 
-=============  ====  ==========  =========  ========  ============  ===============================================================  ================
-Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                                                  Sources
-=============  ====  ==========  =========  ========  ============  ===============================================================  ================
-osc_degree     VDD   69.1        1.31       0.110     0.138         ``clkbuf_leaf_671_clk`` (908, 997)                               336 on TopMetal1
-osc_degree     VSS   69.1        1.17       0.100     0.125         ``rebuffer13584`` (347, 1584)                                    336 on TopMetal1
-pointsman_osc  VDD   422.7       6.04       0.500     0.625         ``u_switch.u_scheduler.tag_client[2][14]$_DFF_PP0_`` (4185, 19)  5 on TopMetal2
-pointsman_osc  VSS   422.7       4.77       0.400     0.500         ``clkbuf_leaf_1804_clk`` (1173, 45)                              5 on TopMetal2
-=============  ====  ==========  =========  ========  ============  ===============================================================  ================
+=============  ====  ==========  =========  ========  ============  ===========================================================  ================
+Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                                              Sources
+=============  ====  ==========  =========  ========  ============  ===========================================================  ================
+osc_degree     VDD   69.1        0.76       0.060     0.075         ``u_degree_regs.tx_cal_active[29]$_DFFE_PP0P_`` (904, 1020)  336 on TopMetal1
+osc_degree     VSS   69.1        0.62       0.050     0.062         ``clkbuf_leaf_653_clk`` (372, 1583)                          336 on TopMetal1
+pointsman_osc  VDD   422.6       6.13       0.510     0.637         ``clkbuf_leaf_1483_clk`` (4191, 19)                          5 on TopMetal2
+pointsman_osc  VSS   422.6       4.81       0.400     0.500         ``clkbuf_leaf_203_clk`` (1035, 45)                           5 on TopMetal2
+=============  ====  ==========  =========  ========  ============  ===========================================================  ================
 
 .. end of table
 
@@ -39,8 +39,8 @@ Both levels at 1.25 times peak
 ====  ==============  =================  =======  =========  ======
 Rail  osc_degree (%)  pointsman_osc (%)  Sum (%)  Limit (%)  Result
 ====  ==============  =================  =======  =========  ======
-VDD   0.138           0.625              0.762    2.0        passes
-VSS   0.125           0.500              0.625    2.0        passes
+VDD   0.075           0.637              0.712    2.0        passes
+VSS   0.062           0.500              0.562    2.0        passes
 ====  ==============  =================  =======  =========  ======
 
 .. end of table
@@ -57,18 +57,18 @@ up to the rail's whole current (power over 1.2 V), which the script checks to wi
 ====  ===  ================  =========  ===============
 Rail  Tap  Centre (um)       Peak (mA)  1.25x peak (mA)
 ====  ===  ================  =========  ===============
-VDD   1    (429.1, 1050.8)   81.7       102.1
-VDD   2    (1279.9, 1050.8)  62.0       77.5
-VDD   3    (2130.7, 1050.8)  58.9       73.7
-VDD   4    (2981.5, 1050.8)  63.9       79.9
-VDD   5    (3832.2, 1050.8)  85.7       107.2
-VDD   sum                    352.2      440.3
-VSS   1    (401.1, 1050.8)   72.7       90.9
-VSS   2    (1251.9, 1050.8)  57.6       71.9
-VSS   3    (2102.7, 1050.8)  55.2       69.0
-VSS   4    (2953.5, 1050.8)  64.2       80.3
-VSS   5    (3804.2, 1050.8)  102.5      128.2
-VSS   sum                    352.2      440.3
+VDD   1    (429.1, 1050.8)   81.9       102.4
+VDD   2    (1279.9, 1050.8)  62.1       77.6
+VDD   3    (2130.7, 1050.8)  58.9       73.6
+VDD   4    (2981.5, 1050.8)  63.8       79.8
+VDD   5    (3832.2, 1050.8)  85.5       106.9
+VDD   sum                    352.1      440.2
+VSS   1    (401.1, 1050.8)   73.0       91.2
+VSS   2    (1251.9, 1050.8)  57.7       72.1
+VSS   3    (2102.7, 1050.8)  55.1       68.9
+VSS   4    (2953.5, 1050.8)  64.1       80.1
+VSS   5    (3804.2, 1050.8)  102.3      127.8
+VSS   sum                    352.1      440.2
 ====  ===  ================  =========  ===============
 
 .. end of table
@@ -77,7 +77,7 @@ Results
 -------
 
 Every drop is within its level's share of 0.8% at peak, and the sum of the two levels at 1.25
-times peak is 0.762% on VDD and 0.625% on VSS against 2%. The outer taps (1 and 5) carry more
+times peak is 0.712% on VDD and 0.562% on VSS against 2%. The outer taps (1 and 5) carry more
 current than the middle ones, up to 107 mA at 1.25 times peak on VDD and 128 mA on VSS, because
 the east column and the switch band's ends draw on them alone. The TopMetal2 straps at those
 taps pass their electromigration limit (see the electromigration report). A flat run of both

@@ -78,3 +78,13 @@ the clock tree's repair (listed, CI's placed-slack check).
 
 Not run in this clone: CI (``make ci``), which ran 17 of 17 steps in a clean clone of commit
 7c37807 (documents only after a199512) in 75 minutes, at a low priority beside this run.
+
+Later finding
+-------------
+
+The reading of the partition's electromigration miss above did not hold: the 108
+Metal4-to-Metal5 vias over ``u_tx_ram.u_ram`` carry 51.4 uA in the same current file, so the
+SRAM's current enters the grid at its own pins. The 45 uA in the finger is rail current that the
+IR run's model passes through overlapping pin shapes, on a rail whose via stacks stood 73 um
+apart. Run record osc_degree-route-9 gives the figures, and release 1.1 closes the miss with a
+denser Metal4 grid.

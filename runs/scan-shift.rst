@@ -15,12 +15,12 @@ the random sequence must come out unchanged at that length.
 
 .. table scan-runs
 
-=============  ====================================================================================  ======  ==============  ===========  ======
-Level          Layout                                                                                Chains  Cycles shifted  Period (ns)  Passed
-=============  ====================================================================================  ======  ==============  ===========  ======
-osc_degree     run osc_degree-route-8 (commit 99b056f), release sign-off osc_degree-signoff-9        8       3,896           50           8 of 8
-pointsman_osc  run pointsman_osc-route-9 (commit 433f1eb), release sign-off pointsman_osc-signoff-5  8       23,148          50           8 of 8
-=============  ====================================================================================  ======  ==============  ===========  ======
+=============  =====================================================================================  ======  ==============  ===========  ======
+Level          Layout                                                                                 Chains  Cycles shifted  Period (ns)  Passed
+=============  =====================================================================================  ======  ==============  ===========  ======
+osc_degree     run osc_degree-route-10 (commit 0b36cc5), release sign-off osc_degree-signoff-12       8       3,896           50           8 of 8
+pointsman_osc  run pointsman_osc-route-11 (commit 0b36cc5), release sign-off pointsman_osc-signoff-7  8       23,148          50           8 of 8
+=============  =====================================================================================  ======  ==============  ===========  ======
 
 .. end of table
 

@@ -16,44 +16,45 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. The layouts of both levels are those of runs osc_degree-route-8 (commit 99b056f) and
-pointsman_osc-route-9 (commit 433f1eb). The release runs osc_degree-signoff-9 and
-pointsman_osc-signoff-5 rebuilt both levels from commit a199512 in a clean checkout and gave the
-same netlists and DEFs (run record release-1.0).
+made them. The layouts of both levels are those of runs osc_degree-route-10 and
+pointsman_osc-route-11 (commit 0b36cc5). The release runs osc_degree-signoff-12 and
+pointsman_osc-signoff-7 rebuilt both levels from commit b8c89ac in a clean checkout and gave the
+same netlists and DEFs (run record release-1.1).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition, every mode | setup +0.172 ns, hold +0.019 ns with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-9, a199512 |
-| 160 MHz at the slow corner, top, every mode | setup +0.122 ns, hold +0.050 ns, recovery +0.305 ns, removal +0.733 ns; +0.093 ns and +0.088 ns in the flow | pointsman_osc-signoff-5, a199512 |
-| flat timing across the hierarchy, every mode, slow and fast | setup +0.073 ns, hold +0.029 ns; 46 of 46 items pass | `make flat-timing` in the release run, a199512 |
-| whole sign-off, partition | SIGNOFF PASS with `--release`: 30 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR, record among them) | osc_degree-signoff-9, a199512 |
-| whole sign-off, top | SIGNOFF PASS with `--release`: 31 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, clocks, IR, levels, goals, record among them) | pointsman_osc-signoff-5, a199512 |
-| about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,245 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-9, pointsman_osc-signoff-5 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.141 ns, hold +0.059 ns, recovery +1.047 ns, removal +0.398 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-12, b8c89ac |
+| 160 MHz at the slow corner, top, every mode | setup +0.111 ns, hold +0.052 ns, recovery +0.322 ns, removal +0.282 ns; +0.055 ns and +0.092 ns in the flow | pointsman_osc-signoff-7, b8c89ac |
+| flat timing across the hierarchy, every mode, slow and fast | setup +0.055 ns, hold +0.015 ns; 46 of 46 items pass | `make flat-timing` in the release run, b8c89ac |
+| whole sign-off, partition | SIGNOFF PASS with `--release`: 30 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR, record among them) | osc_degree-signoff-12, b8c89ac |
+| whole sign-off, top | SIGNOFF PASS with `--release`: 31 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, clocks, IR, levels, goals, record among them) | pointsman_osc-signoff-7, b8c89ac |
+| about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,245 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-12, pointsman_osc-signoff-7 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
 | each degree one word a cycle each way, at any `PAYLOAD_CHANNELS` | transmit 1.0000 data words per payload slot with one channel owning the calendar and with equal shares, 64- and 128-byte frames, at 1 to 5; one 48/16 calendar with 128-byte frames underruns at 2 to 5 (listed below); frames of 65 to 89 bytes with random data reach 0.890 at 1 | `tb/unit/run_rate.sh 1 2 3 4 5`, run record tx-flush-1, design review T1 to T5 |
-| utilization 62% partition, 64% top | partition 62.2% at the floorplan, 68.3% routed; top 64.5% at the floorplan, 68.7% placed, 74.86% routed (over the layout report's band of 63% to 74%, listed) | osc_degree-route-8, pointsman_osc-route-9 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-signoff-9, pointsman_osc-signoff-5 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-9, pointsman_osc-signoff-5 |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-9, pointsman_osc-signoff-5, run record gatesim-reset-1 |
-| coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-9, pointsman_osc-signoff-5 |
-| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-9, pointsman_osc-signoff-5 |
-| IR drop 0.8% a level at peak | partition 0.11% on VDD and 0.10% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.50% and 0.40% at 422.7 mW, fed at the five taps per rail; 0.76% for the block at 1.25 times peak | osc_degree-signoff-9, pointsman_osc-signoff-5, the IR drop report |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | top passes on every layer (Metal1 0.812, TopMetal2 0.870, TopMetal1 0.804, TopVia2 0.700 at the taps); partition: one 0.16 um Metal1 pin finger at 1.018 of the limit (listed) | `make check-em` in the release run, the electromigration report |
+| utilization 62% partition, 64% top | partition 62.2% at the floorplan, 66.9% placed, 68.25% routed; top 64.5% at the floorplan, 69.0% placed, 73.71% routed (layout report's band 63% to 74%) | osc_degree-route-10, pointsman_osc-route-11 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-12, pointsman_osc-signoff-7, run record gatesim-reset-1 |
+| coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| IR drop 0.8% a level at peak | partition 0.06% on VDD and 0.05% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40% at 422.6 mW, fed at the five taps per rail; 0.71% for the block at 1.25 times peak | osc_degree-signoff-12, pointsman_osc-signoff-7, the IR drop report |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.890, TopMetal2 0.867, TopMetal1 0.803, TopVia2 0.698 at the taps; partition Metal1 0.572 since its Metal4 supply pairs stand every 36.48 um (1.018 on one pin finger at 72.96 um, run osc_degree-route-9) | `make check-em` in the release run, the electromigration report |
 | TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the release run |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-9, pointsman_osc-signoff-5 |
-| equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | osc_degree-signoff-9, pointsman_osc-signoff-5, `make equiv` in CI |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | osc_degree-signoff-12, pointsman_osc-signoff-7, `make equiv` in CI |
 | scan: eight chains, every flip-flop but the TAP's and the divider's | partition 936 or 935 a chain; top 5,744 to 5,749 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift` in the release run, the scan report |
 | no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist` in the release run |
 | memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist` in the release run, the memory BIST report |
 
 ## Status
 
-Both levels are signed off. In a clean checkout of commit a199512, `make signoff
+Both levels are signed off. In a clean checkout of commit b8c89ac, `make signoff
 SIGNOFF_FLAGS=--release` built both levels and gave SIGNOFF PASS for the partition (30 checks)
 and the top (31 checks) with the sign-off command's release bars, its record check matching
-every recorded figure. Of the project's own checks, 24 pass and one fails, the electromigration
-check on one segment of the partition, which is listed (run record release-1.0). CI (`make ci`)
-passes 17 of 17 steps in a clean clone of commit c8aae79, in 63 minutes.
+every recorded figure, and all 25 of the project's own checks pass, electromigration, TopMetal2
+spacing, flat timing, the layout report, scan shift and the four-state reset simulation among
+them (run record release-1.1). `signoff/pending` is empty. CI (`make ci`) last ran 17 of 17 steps
+in a clean clone of commit c8aae79, in 63 minutes; it has not been run on commit b8c89ac.
 
 The RTL is frozen at commit 59036b6. Every RTL change after the first freeze (f8236f2) has its
 failing test or report in `runs/`: the transmit read-ahead and the shared spare cells
@@ -73,23 +74,32 @@ routed ECO repairs the libraries' slew limits, puts a delay cell ahead of each r
 synchronizer's first stage for scan-mode hold, and upsizes a hold buffer on an input pin where
 setup runs short, and the host pins' region is released after detailed placement so that the
 tree's buffers stand among its cells. The testbench starts its reset pins high and judges no
-output before the first core reset is inside (run record gatesim-reset-1).
+output before the first core reset is inside (run record gatesim-reset-1). The last own-check
+misses were mended at their causes: the partition has a Metal4 supply pair every 36.48 um in place
+of 72.96 um, so a Metal1 rail carries its cells' current at most 18 um to a via stack (run
+osc_degree-route-9: worst Metal1 segment 1.018 to 0.572 of its limit); an SRAM's clock cell hangs
+only on a tree node that can drive one more pin (run osc_degree-route-10, after one clock buffer
+drove 9 pins in run osc_degree-signoff-10); and the top's routed repair holds slews to 0.50 ns in
+place of 0.35 ns, a margin set before the flow took sign-off's capacitance scaling (run
+pointsman_osc-route-10: 7,310 buffered nets to 4,592, routed utilization 74.86% to 72.89%, 73.71%
+over the new partition).
 
-Open, each listed in `signoff/pending`:
-- Electromigration: one 0.16 um finger of the VSS pin of a standard cell beside the SRAM
-  `u_tx_ram.u_ram` in the partition reads 1.018 times its limit. The cell draws 0.08 uW, and the
-  45.3 uA that enters the IR run's network at that node matches the SRAM's 44.8 uA to 1%, so the
-  figure looks like the IR run's placement of the macro's current; this is not confirmed, and the
-  partition was left as signed off.
-- The routed top's utilization, 74.86%, is over the layout report's band of 63% to 74%: the core
-  is sized for 64.5%, and the tree, the repair and the routed ECO add 10.4 points.
-- The placed top misses setup by 0.741 ns with ideal clocks on an SRAM's BIST comparator, which the
-  tree's repair mends (CI's placed-slack check).
+Open: nothing is listed in `signoff/pending`.
 
 Known weaknesses, not listed by a check:
+- Margins are thin in places: the routed top's utilization is 73.71% against the layout report's
+  74%, flat hold slack is +0.015 ns (`func` and `mbist` at the fast corner), and the top's
+  Metal1 reads 0.890 of its electromigration limit. The placed top meets setup with ideal clocks
+  (+0.132 ns) only since the partition's new views changed the top's placement; the SRAM BIST
+  comparator path that missed by 0.741 ns in run pointsman_osc-route-9 was not changed for it.
+- The sign-off IR run's current file does not balance at many Metal1 nodes: in the partition's
+  VSS file of run osc_degree-signoff-12, 48,894 of 225,389 Metal1 nodes that join two resistors
+  and no cell terminal differ by more than 1 uA between the two. The electromigration check reads
+  each segment as the file gives it, so a single Metal1 pin segment's figure follows the solver's
+  division of a rail's current among overlapping shapes (run record osc_degree-route-9).
 - The flat IR run of both levels with the five taps per rail as the only sources (review case S6)
   is not built: no tool here solves the partitions' grids and the top's grid as one network, so
-  the two runs' drops are added (0.11% and 0.50% at peak).
+  the two runs' drops are added (0.06% and 0.51% at peak).
 - After power-on the degree and host outputs are undefined until `rst_n` has been low for six
   `clk` edges, because the core reset reaches the port registers through registers on `clk`.
   The interface document says so, and the testbench judges no output before then, so the first
@@ -110,8 +120,8 @@ Known weaknesses, not listed by a check:
   that the sign-off command asks for its gate-level and mutation runs, and CI takes 63 minutes
   against its aim of 30.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut; read per um2 of cut
-  the worst via would be 5.3 times over its limit (a Via4 stack at the top; 4.1 times in the
-  partition), and the specification says why the check reads it per cut.
+  the worst via would be 5.4 times over its limit (a Via4 stack at the top; 1.8 times, a Via1
+  array, in the partition), and the specification says why the check reads it per cut.
 - The unit benches in `tb/unit/` and `tb/osc_degree_rxhold_tb.sv` still start their resets low at
   time 0; no sign-off configuration runs them on a netlist.
 - A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
@@ -119,15 +129,20 @@ Known weaknesses, not listed by a check:
   recipes are not among those inputs, so a change to them needs `make clean`.
 
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a199512. Its release runs, `signoff run signoff/osc_degree.toml --release`
-(run osc_degree-signoff-9) and `signoff run signoff/pointsman_osc.toml --release` (run
-pointsman_osc-signoff-5), both give SIGNOFF PASS from a clean checkout, through `make signoff
-SIGNOFF_FLAGS=--release` (run record release-1.0). Its figures are those of the table above. Its
-open items are the three listed under Status: the partition's one Metal1 pin finger over its
-electromigration limit, the routed top's utilization over the layout report's band, and the
-placed top's setup with ideal clocks.
+Release 1.1 is commit b8c89ac. Its release runs, `signoff run signoff/osc_degree.toml --release`
+(run osc_degree-signoff-12) and `signoff run signoff/pointsman_osc.toml --release` (run
+pointsman_osc-signoff-7), both give SIGNOFF PASS from a clean checkout, through `make signoff
+SIGNOFF_FLAGS=--release`, and all 25 of the project's own checks pass (run record release-1.1). Its
+figures are those of the table above, and nothing is listed open.
+
+Release 1.0 (commit a199512, runs osc_degree-signoff-9 and pointsman_osc-signoff-5, run record
+release-1.0) passed the same sign-off with three items listed open: one Metal1 pin finger of the
+partition over its electromigration limit, the routed top's utilization over the layout report's
+band, and the placed top's setup with ideal clocks. Release 1.1 changes the partition's supply
+grid, the clock tree step's choice of node for an SRAM's clock cell, and the top's routed slew
+limit; the RTL is the same.
 
 The hand-off views of both levels build with `make LEVEL=osc_degree handoff` and `make
 LEVEL=pointsman_osc handoff` (GDS, LEF, Liberty and SPEF at each corner, routed netlist, and the
