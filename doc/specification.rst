@@ -49,8 +49,12 @@ It is instantiated without a parameter override. Its size is set by
 5. A degree then has ``CHANNELS`` = ``PAYLOAD_CHANNELS`` + 2 channels. Channel 0
 is the section DCC, channel 1 the line DCC, and channels 2 and up carry payload.
 After the first synthesis the parameter is set to the value that comes nearest
-25,000 cells per partition. At every value each degree carries one line word
-per cycle in each direction.
+25,000 cells per partition. At any value, each degree sustains one word per
+cycle each way. On receive, every good frame of 4 to 128 bytes that arrives at
+line rate on every degree at once is delivered, and no drop counter moves. On
+transmit, every payload slot of a channel carries frame data while frames for
+that channel wait, which the rate runs count as one data word per payload slot
+(see Transmit under Cells).
 
 On receive, a word enters the partition's port register at the north edge and
 passes the framer, the descrambler and parity checks, and the HDLC engine of

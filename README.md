@@ -30,10 +30,10 @@ same netlists and DEFs (run record release-1.1).
 | whole sign-off, top | SIGNOFF PASS with `--release`: 31 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, clocks, IR, levels, goals, record among them) | pointsman_osc-signoff-7, b8c89ac |
 | about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,245 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-12, pointsman_osc-signoff-7 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS` | transmit 1.0000 data words per payload slot with one channel owning the calendar and with equal shares, 64- and 128-byte frames, at 1 to 5; one 48/16 calendar with 128-byte frames underruns at 2 to 5 (listed below); frames of 65 to 89 bytes with random data reach 0.890 at 1 | `tb/unit/run_rate.sh 1 2 3 4 5`, run record tx-flush-1, design review T1 to T5 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Transmit reads 1.0000 data words per payload slot with one channel owning the calendar and with equal shares at 64 and 128 bytes, at 1 to 5, but 0.6329 with random 4-byte frames, 0.8901 with random 65-byte frames, an underrun with a 48/16 calendar at 2 to 5, and 0.9879 in the top bench's rate run at 2 and 5. Receive is not measured by frame length. All are listed in `signoff/pending` | `tb/unit/run_rate.sh`, `tests/payload_channels.sh`, run record tx-flush-1, design review T1 to T5 |
 | utilization 62% partition, 64% top | partition 62.2% at the floorplan, 66.9% placed, 68.25% routed; top 64.5% at the floorplan, 69.0% placed, 73.71% routed (layout report's band 63% to 74%) | osc_degree-route-10, pointsman_osc-route-11 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-signoff-12, pointsman_osc-signoff-7 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 (the workload counts idle flags as words; the transmit rate bench above counts data words) | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| `line_words_per_cycle` at least 1.0 | 1.0000, which does not judge the requirement: the workload divides line words, idle flags included, by cycles, so it reads 1.0000 whatever the switch delivers | osc_degree-signoff-12, pointsman_osc-signoff-7 |
 | testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-12, pointsman_osc-signoff-7, run record gatesim-reset-1 |
 | coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-12, pointsman_osc-signoff-7 |
 | mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-12, pointsman_osc-signoff-7 |
@@ -48,7 +48,14 @@ same netlists and DEFs (run record release-1.1).
 
 ## Status
 
-Both levels are signed off. In a clean checkout of commit b8c89ac, `make signoff
+The design does not meet one requirement of the statement of work: "At any value, each degree
+sustains one word per cycle each way." Transmit falls short of one data word per payload slot for
+frames of 9 bytes or fewer, for random two-cell frames of 65 to 89 bytes, and with a 48/16
+calendar, and receive has not been measured by frame length (rows in `signoff/pending`). The
+sign-off command's workload goal did not show it, because its figure counted idle flags as words.
+The design is therefore not complete, although both levels pass the sign-off command.
+
+In a clean checkout of commit b8c89ac, `make signoff
 SIGNOFF_FLAGS=--release` built both levels and gave SIGNOFF PASS for the partition (30 checks)
 and the top (31 checks) with the sign-off command's release bars, its record check matching
 every recorded figure, and all 25 of the project's own checks pass, electromigration, TopMetal2
@@ -84,7 +91,9 @@ place of 0.35 ns, a margin set before the flow took sign-off's capacitance scali
 pointsman_osc-route-10: 7,310 buffered nets to 4,592, routed utilization 74.86% to 72.89%, 73.71%
 over the new partition).
 
-Open: nothing is listed in `signoff/pending`.
+Open, and listed in `signoff/pending`: the rate requirement above (`run_rate-short-frames`,
+`run_rate-random-frame-length`, `run_rate-split48`, `payload_channels` and
+`rate-sweep-receive`).
 
 Known weaknesses, not listed by a check:
 - Margins are thin in places: the routed top's utilization is 73.71% against the layout report's
@@ -104,15 +113,6 @@ Known weaknesses, not listed by a check:
   `clk` edges, because the core reset reaches the port registers through registers on `clk`.
   The interface document says so, and the testbench judges no output before then, so the first
   six cycles after power-on are not checked.
-- `tests/payload_channels.sh` fails at `PAYLOAD_CHANNELS` 2 and 5 (0.9879 to 0.9882). Its
-  `test=rate` counts every flag beyond one between frames as a word without data, while the
-  transmit engine closes a frame of an even number of octets with a pair of flags, which the
-  specification counts as the frame's own. The transmit rate bench (`tb/unit/run_rate.sh`) counts
-  by the specification's rule and reads 1.0000.
-- A 48/16 transmit calendar with 128-byte random frames underruns at the first frame of the
-  48-entry channel at `PAYLOAD_CHANNELS` 2 to 5 (`split48-random-128` in `tb/unit/run_rate.sh`
-  fails); random frames of 65 to 89 bytes from one channel reach 0.890 data words per payload
-  slot at 1. Frames of 9 bytes or fewer are limited by the switch's 8-cycle decision slot.
 - A frame of at most 8 data bits on a payload channel that opens and closes within one 16-bit
   word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
   its last slot is not counted as bad (test plan, section Not covered).
