@@ -4,30 +4,28 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-listed=0
 
-# run one step, keep its log and count its verdict and the listed misses that it shows
+# run one step, keep its log, and write its verdict and listed misses to the results file
 step() {
   local name=$1
   shift
-  echo "ci: $name"
+  local begin=$SECONDS
+  echo "ci: $name started"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
     misses=$(grep -c "(listed miss)" "$out/$name.log")
+    echo "pass $name $misses" >> "$out/results"
     if [ "$misses" -gt 0 ]; then
-      echo "ci: $name passed with $misses listed misses from signoff/pending:"
+      echo "ci: $name passed in $((SECONDS - begin)) s with $misses listed misses from signoff/pending:"
       grep -h "(listed miss)" "$out/$name.log"
-      listed=$((listed + misses))
     else
-      echo "ci: $name passed"
+      echo "ci: $name passed in $((SECONDS - begin)) s"
     fi
   else
-    echo "ci: $name FAILED, last lines of $out/$name.log:"
+    echo "fail $name 0" >> "$out/results"
+    echo "ci: $name FAILED in $((SECONDS - begin)) s, last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
-    failed=$((failed + 1))
   fi
 }
 
@@ -39,36 +37,53 @@ signoff_step() {
   grep -h "^SIGNOFF" "$out/$name.log" | tail -1
 }
 
-# lock, design and testbench of both levels
-signoff_step bench-osc_degree signoff/osc_degree.toml --only lock,design,bench
-signoff_step bench-pointsman_osc signoff/pointsman_osc.toml --only lock,design,bench
+# lock, design and testbench of the partition, then coverage and mutants over the bench's runs
+bench_lane() {
+  signoff_step bench-osc_degree signoff/osc_degree.toml --only lock,design,bench
+  signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
+}
 
-# coverage and mutants over the testbench's runs
-signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
+# lock, design and testbench of the top
+bench_top_lane() {
+  signoff_step bench-pointsman_osc signoff/pointsman_osc.toml --only lock,design,bench
+}
 
-# layout of both levels through detailed routing, the partition's views first
-step layout-osc_degree make LEVEL=osc_degree final gds views check-floorplan check-layout
-step layout-pointsman_osc make LEVEL=pointsman_osc final gds check-floorplan check-layout
+# both levels through detailed routing, then the checks that read the layouts
+layout_lane() {
+  step layout-osc_degree make LEVEL=osc_degree final gds views check-floorplan check-layout
+  step layout-pointsman_osc make LEVEL=pointsman_osc final gds check-floorplan check-layout
 
-# constraints and taps of each placed level
-signoff_step early-osc_degree signoff/osc_degree.toml --early build/osc_degree/place.def
-signoff_step early-pointsman_osc signoff/pointsman_osc.toml --early build/pointsman_osc/place.def
+  # constraints and taps of each placed level
+  signoff_step early-osc_degree signoff/osc_degree.toml --early build/osc_degree/place.def
+  signoff_step early-pointsman_osc signoff/pointsman_osc.toml --early build/pointsman_osc/place.def
 
-# placed and routed slack and router violations against the pending list, and the top's taps
-step slack make check-slack
-step routed make check-routed
-step power-sources make check-power-sources
+  # placed and routed slack and router violations against the pending list, and the top's taps
+  step slack make check-slack
+  step routed make check-routed
+  step power-sources make check-power-sources
 
-# equivalence of each level's synthesized and routed netlists with its RTL
-step equiv-osc_degree make LEVEL=osc_degree equiv
-step equiv-pointsman_osc make LEVEL=pointsman_osc equiv
+  # equivalence of each level's synthesized and routed netlists with its RTL
+  step equiv-osc_degree make LEVEL=osc_degree equiv
+  step equiv-pointsman_osc make LEVEL=pointsman_osc equiv
 
-# each own check must fail on its bad input
-step floorplan-bad make check-floorplan-bad
-step layout-bad make check-layout-bad
-step slack-bad make check-slack-bad
-step routed-bad make check-routed-bad
-step equiv-bad make LEVEL=osc_degree equiv-bad
+  # each own check must fail on its bad input
+  step floorplan-bad make check-floorplan-bad
+  step layout-bad make check-layout-bad
+  step slack-bad make check-slack-bad
+  step routed-bad make check-routed-bad
+  step equiv-bad make LEVEL=osc_degree equiv-bad
+}
 
-echo "ci: $passed passed, $failed failed, $listed listed misses"
-[ "$failed" -eq 0 ]
+# Run the three lanes side by side. The benches and the layouts share no files, and each
+# sign-off step has a folder of its own.
+bench_lane &
+bench_top_lane &
+layout_lane &
+wait
+
+passed=$(grep -c "^pass " "$out/results")
+failed=$(grep -c "^fail " "$out/results")
+listed=$(awk '{sum += $3} END {print sum + 0}' "$out/results")
+echo "ci: $passed passed, $failed failed, $listed listed misses, in $SECONDS s"
+grep "^fail " "$out/results" | sed "s/^fail \([^ ]*\).*/ci: failed: \1/"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
