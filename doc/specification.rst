@@ -286,7 +286,10 @@ A channel's bit stream is its bytes in line order, each byte's bit 7 first, so
 a payload word gives bit 15 first. Frames follow the HDLC rules on that stream:
 
 * A flag is 0x7E. Idle is continuous flags. One flag may close a frame and open
-  the next. Transmit sends at least one flag between frames.
+  the next. Transmit sends at least one flag between frames. On a payload
+  channel one flag closes a frame and opens the next whenever the next frame's
+  first beat waits in the prefetch when the frame closes. A data communications
+  channel closes a frame of an even number of octets with two flags.
 * After five consecutive ones in the data or FCS, transmit inserts a zero and
   receive deletes it.
 * Each data and FCS octet goes least significant bit first. For example the
@@ -349,13 +352,13 @@ Transmit
 --------
 
 The transmit SRAM holds a pool of 16 cells, which is split into one ring per
-channel. Every ring has ``TX_RING_CELLS`` cells, the largest depth from 2 to 4
+channel. Every ring has ``TX_RING_CELLS`` cells, the largest depth from 2 to 5
 for which ``CHANNELS`` x ``TX_RING_CELLS`` fits the pool. The design package
 derives the depth from ``PAYLOAD_CHANNELS``, and ``tx_buffer`` stops the build
 if the rings do not fit. Slot *k* of channel *c* is pool cell
 *c* x ``TX_RING_CELLS`` + *k*, and beat *b* of that cell is SRAM word
-16 x cell + *b*. A ring of three cells is allowed, so the ring pointers wrap at
-the depth.
+16 x cell + *b*. Rings of three and five cells are allowed, so the ring
+pointers wrap at the depth.
 
 Where the rings are under four cells, the pool cells that they leave free are
 spare (``TX_SPARE_CELLS``) and are shared by the payload channels under credits.
@@ -383,9 +386,9 @@ credits never outnumber the pool, so a free cell is always found.
      - Cells used
    * - 1
      - 3
-     - 4
+     - 5
      - 0
-     - 12 of 16
+     - 15 of 16
    * - 2
      - 4
      - 4
@@ -409,9 +412,13 @@ credits never outnumber the pool, so a free cell is always found.
 
 The switch holds ``TX_RING_CELLS`` credits for each channel of each degree after
 reset. It spends one when it starts sending a cell and gets one back for every
-release pulse from the partition. ``TX_CREDIT_LIMIT`` is 4 at every
-``PAYLOAD_CHANNELS``, which is ``TX_RING_CELLS`` plus the spare credits that one
-channel may hold. A cell, once started, arrives on consecutive cycles, 16 at
+release pulse from the partition. ``TX_CREDIT_LIMIT`` is 5 at
+``PAYLOAD_CHANNELS`` = 1 and 4 at 2 to 5, which is ``TX_RING_CELLS`` plus the
+spare credits that one channel may hold. At 1 a four-cell ring held only two
+two-cell frames, so the second cell of the next frame could start only once the
+frame before the current one had been read, and random 74 to 88-byte frames and
+all-ones 65 to 68-byte frames missed one data word per payload slot (0.9759 at 75
+bytes). A fifth cell lets a third frame start while two are in the ring. A cell, once started, arrives on consecutive cycles, 16 at
 most. The transmit SRAM has a single port, and the line reads it for up to half
 of the cycles, so the switch paces the cells to a degree by their length and
 their writes take half of the port's cycles on average. The rule is given in the
@@ -438,10 +445,19 @@ the calendar, and two spares cover them when one channel owns it all.
 
 The reads of a channel run on into its next frame as soon as the current
 frame's last beat is read, so the next frame's first beats wait in the prefetch
-when the engine closes the current one. A channel with two beats or fewer read
-or in flight is served first, because a read takes four cycles to reach the
-prefetch and a channel that owns the calendar takes a beat every two cycles.
-Without the read-ahead the engine sent an idle flag pair at about one frame start
+when the engine closes the current one. Reads go to the channel whose prefetch
+runs dry first. With *r* beats read or in flight, the engine can compose
+2 *r* - 1 more pairs of octets, one in each slot of its channel, so a payload
+channel with *e* calendar entries has the deadline (2 *r* - 1) x 64 / *e* cycles,
+rounded up and capped at 31, and 0 with nothing read or in flight. A data
+communications channel has 16 cycles with nothing reserved and 31 otherwise,
+because it takes a slot at most every 24 words. Ties go to the lower channel.
+The entry counts are refreshed every 32 cycles, so a commit reaches them within
+64 cycles, inside the 72 overhead words that follow a transmit frame start. Reads
+take every other cycle while writes wait. The round robin over channels with two
+beats or fewer reserved, which this rule replaced, let a 16-entry channel that
+started a frame take half of the reads from a 48-entry channel inside one, and
+that channel underran (``split48-random-128``). Without the read-ahead the engine sent an idle flag pair at about one frame start
 in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
@@ -494,8 +510,13 @@ did the same at 2. The rate bench also checks that every payload channel holds
 exactly its own credits and no spare once its frames are sent.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
-the closing flag of a frame. The transmit rate bench (``tb/unit/run_rate.sh``)
-counts every other flag while frames wait at the switch.
+the one flag that closes a frame. Every flag after the first between two frames
+is idle while frames wait at the switch. The transmit rate bench
+(``tb/unit/run_rate.sh``) and the testbench's rate runs count by this rule. The
+engine composed one pair of octets a cycle and closed a frame of an even number
+of octets with 0x7E7E, a second flag that counted as idle (0.9879 with 64-byte
+all-ones frames at every ``PAYLOAD_CHANNELS``). It now composes the next
+frame's first pair behind the closing flag when that frame waits.
 
 One channel owning the calendar sends one data word per payload slot for every
 frame length from 10 to 64 bytes with all-ones data, and from 10 to 64 bytes
@@ -684,6 +705,25 @@ read for egress, or when its frame is discarded.
 The four banks give 4 x 64 = 256 bits per cycle. Ingress at full rate is
 4 x 16 + 32 = 96 bits per cycle and egress the same, so the bank schedule must
 sustain 75% use with every port busy.
+
+Short frames do not reach line rate. A frame of *L* bytes takes *L* + 5 octets
+on the line with one closing flag, so a degree at line rate carries one frame
+every (*L* + 5) / 1.93 cycles each way, one in 4.65 cycles at 4 bytes. Every
+frame of up to 64 bytes is one cell, and every cell takes one window of the bank
+schedule, two queue-manager requests at ingress (admission and the final cell)
+and a pop and a free at egress. A degree egress decides every 8 cycles, a degree
+ingress owns one window in 16 plus those that their owners leave, and the queue
+manager takes one ingress request a cycle from all five ports. With every degree
+busy both ways each of these limits allows 0.125 frames a cycle per degree,
+which is line rate only for frames of 11 bytes or more. Transmit therefore
+reaches 0.63 to 0.97 data words per payload slot with frames of 4 to 10 bytes,
+and on receive the partition's ring fills and drops such frames. A schedule that
+carries 4-byte frames on every degree both ways needs about 1.72 cell operations
+a cycle (3.72 with the host at full rate): cells striped from a bank chosen by
+the cell number, up to four windows started a cycle, four free lists and a
+second request path in the queue manager. It was estimated at 3,000 to 4,000
+cells at the top, which the top's outline cannot hold at 64%, so it is not
+built and the miss is listed.
 
 
 Clocks
