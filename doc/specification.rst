@@ -355,10 +355,7 @@ The transmit SRAM holds a pool of 16 cells, which is split into one ring per
 channel. Every ring has ``TX_RING_CELLS`` cells, the largest depth from 2 to 5
 for which ``CHANNELS`` x ``TX_RING_CELLS`` fits the pool. The design package
 derives the depth from ``PAYLOAD_CHANNELS``, and ``tx_buffer`` stops the build
-if the rings do not fit. Slot *k* of channel *c* is pool cell
-*c* x ``TX_RING_CELLS`` + *k*, and beat *b* of that cell is SRAM word
-16 x cell + *b*. Rings of three and five cells are allowed, so the ring
-pointers wrap at the depth.
+if the rings do not fit. Beat *b* of pool cell *k* is SRAM word 16 x *k* + *b*.
 
 Where the rings are under four cells, the pool cells that they leave free are
 spare (``TX_SPARE_CELLS``) and are shared by the payload channels under credits.
@@ -371,8 +368,9 @@ so a channel keeps a spare only while its ring is full. At
 each payload channel may hold only one while two or more payload channels are
 open. The data communications channels never take a spare, because they drain
 a cell over many line frames. In the partition a channel's ring has
-``TX_CREDIT_LIMIT`` slots, each cell is placed in the lowest free cell of the
-whole pool, and each slot keeps the number of the cell that it was given. The
+``TX_CREDIT_LIMIT`` slots, and its pointers wrap at that number. Each cell is
+placed in the lowest free cell of the whole pool, and each slot keeps the number
+of the cell that it was given. The
 credits never outnumber the pool, so a free cell is always found.
 
 .. list-table:: Transmit ring depth
@@ -444,8 +442,11 @@ while the current frame drains, so one spare covers two-cell frames at half of
 the calendar, and two spares cover them when one channel owns it all.
 
 The reads of a channel run on into its next frame as soon as the current
-frame's last beat is read, so the next frame's first beats wait in the prefetch
-when the engine closes the current one. Reads go to the channel whose prefetch
+frame's last beat is read, once the next frame meets the start rule below, so the
+next frame's first beats wait in the prefetch when the engine closes the current
+one. A beat in the prefetch therefore always belongs to a frame that may start,
+and the flag that closes one frame opens the next only then. A channel without a
+transmit slot asks for no reads. Reads go to the channel whose prefetch
 runs dry first. With *r* beats read or in flight, the engine can compose
 2 *r* - 1 more pairs of octets, one in each slot of its channel, so a payload
 channel with *e* calendar entries has the deadline (2 *r* - 1) x 64 / *e* cycles,
@@ -707,23 +708,35 @@ The four banks give 4 x 64 = 256 bits per cycle. Ingress at full rate is
 sustain 75% use with every port busy.
 
 Short frames do not reach line rate. A frame of *L* bytes takes *L* + 5 octets
-on the line with one closing flag, so a degree at line rate carries one frame
-every (*L* + 5) / 1.93 cycles each way, one in 4.65 cycles at 4 bytes. Every
+on the line with one closing flag. At one word per cycle, as the testbench drives
+the line, the payload carries 1.93 octets a cycle, so a degree carries one frame
+every (*L* + 5) / 1.93 cycles each way, one in 4.65 cycles at 4 bytes (4.79 at
+the line's 155.52 million words per second). Every
 frame of up to 64 bytes is one cell, and every cell takes one window of the bank
 schedule, two queue-manager requests at ingress (admission and the final cell)
 and a pop and a free at egress. A degree egress decides every 8 cycles, a degree
 ingress owns one window in 16 plus those that their owners leave, and the queue
 manager takes one ingress request a cycle from all five ports. With every degree
-busy both ways each of these limits allows 0.125 frames a cycle per degree,
-which is line rate only for frames of 11 bytes or more. Transmit therefore
-reaches 0.63 to 0.97 data words per payload slot with frames of 4 to 10 bytes,
-and on receive the partition's ring fills and drops such frames. A schedule that
+busy both ways the egress slot and the queue manager's requests each allow
+0.125 frames a cycle per degree, which is line rate only for frames of 11 bytes
+or more. The ingress is promised only one window in 16 (0.0625 cells a cycle),
+and with the host looping 64-byte frames at full rate the queue manager leaves
+0.109 frames a cycle per degree, so receive holds line rate only from 13 bytes.
+Transmit reaches 0.63 to 0.97 data words per payload slot with frames of 4 to 10
+bytes, and on receive the partition's ring fills and drops short frames. The
+partition's credit loop limits short frames too. A one-beat cell is refilled
+about 25 cycles after it is read, so 4-byte frames would need about six credits
+on a channel that owns the calendar. Five credits (at ``PAYLOAD_CHANNELS`` = 1)
+allow about 0.80 of line rate and four (at 2 to 5) about 0.64, whatever the
+switch does. A schedule that
 carries 4-byte frames on every degree both ways needs about 1.72 cell operations
 a cycle (3.72 with the host at full rate): cells striped from a bank chosen by
 the cell number, up to four windows started a cycle, four free lists and a
 second request path in the queue manager. It was estimated at 3,000 to 4,000
-cells at the top, which the top's outline cannot hold at 64%, so it is not
-built and the miss is listed.
+cells at the top, which the top's outline cannot hold at 64%. One request for
+admission and the final cell of a one-cell frame would halve the degrees'
+requests and make the second request path unnecessary. Neither is built, and the
+miss is listed.
 
 
 Clocks
