@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 
 # Keep the logic that meets a group of pins within reach of them. Its port budgets leave about
 # 3 ns, and placed by its other connections it stood 2 mm from the pins. The group takes the
-# named registers and every cell whose outputs feed the group alone, such as their read
+# named registers and every gate whose outputs feed the group alone, such as their read
 # multiplexers, and its region is sized to them, because cells outside a group may not stand in
 # its region.
 proc feeds_group_alone {inst members} {
@@ -99,13 +99,17 @@ if {[info exists pin_regions]} {
     }
     set named [dict size $members]
 
-    # Take in the cells that feed only the group, until none is left
+    # Take in the logic that feeds only the group, until none is left. The growth stops at
+    # registers: one that feeds the group starts a path a whole cycle long, and the logic behind
+    # it belongs with its other connections. Through the host output's send registers the group
+    # took in the port's read multiplexer, which pulled its 512 buffer registers up the east
+    # column with all their wires (run pointsman_osc-route-12).
     set grown 1
     while {$grown} {
       set grown 0
       foreach inst [$block getInsts] {
         if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock] ||
-            [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            [[$inst getMaster] isSequential] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
           continue
         }
         if {[feeds_group_alone $inst $members]} {
