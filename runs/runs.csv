@@ -70,3 +70,4 @@ pointsman_osc-route-11,pointsman_osc,final (routed; over osc_degree-route-10),0.
 pointsman_osc-signoff-6,pointsman_osc,sign-off (placement to IR; recorded),0.111,0.111,0.000,0.052,,,1737399,0b36cc5
 osc_degree-signoff-12,osc_degree,sign-off (release; clean checkout),0.141,0.141,0.000,0.059,,0,837386,b8c89ac
 pointsman_osc-signoff-7,pointsman_osc,sign-off (release; clean checkout),0.111,0.111,0.000,0.052,,0,1737399,b8c89ac
+pointsman_osc-route-12,pointsman_osc,final (routed; host pins' group stopped at registers),0.097,0.097,0.000,0.077,131,0,1707942,75dcb49
