@@ -212,6 +212,13 @@ $(OUT)/5_3_repair.odb: $(STAMPS)/5_3_repair.sum
 	grep "^repair:" $(OUT)/logs/5_3_repair.log
 	$(call record_output,$@ $(@:.odb=.def))
 
+# Wire estimates fitted to the routed level's extraction, printed as its settings take them
+.PHONY: wire-fit
+wire-fit: $(OUT)/5_1_groute.odb $(OUT)/5_3_repair.odb
+	$(call layout,flow/wire_fit.tcl,$(OUT)/logs/wire_fit.log)
+	grep "^wire_fit:" $(OUT)/logs/wire_fit.log
+	$(PYTHON) scripts/fit_wire_rc.py --folder $(OUT)/wire_fit --spef $(OUT)/5_2_route.spef --def $(OUT)/5_2_route.def
+
 # Timing ECO on the routed layout, for what the repair left
 inputs_5_4_eco    := $(OUT)/5_3_repair.odb flow/eco.tcl $(LAYOUT_INPUTS)
 variables_5_4_eco := REPAIR_CORNERS

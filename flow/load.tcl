@@ -69,20 +69,50 @@ proc save_stage {name} {
   write_def $::build/$name.def
 }
 
+# The sign-off command reads the slow corner at 1.12 times and the fast one at 0.88 times the
+# extracted capacitance, with the kit's via resistances in ohms
+set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Estimate wires as routing will make them. The level's settings give ohms and fF a micron: for
+# each layer against the global routes, and for signal and clock nets against the placement's
+# Steiner trees. Each corner takes the sign-off command's capacitance scale.
+proc set_wire_estimates {} {
+  foreach each_corner $::corners {
+    set corner_option {}
+    if {[llength $::corners] > 1} {
+      set corner_option [list -corner $each_corner]
+    }
+    set scale [dict get $::capacitance_scale $each_corner]
+    dict for {layer values} $::layer_rc {
+      lassign $values ohms farads
+      set_layer_rc {*}$corner_option -layer $layer -resistance [expr {1e-3 * $ohms}] \
+        -capacitance [expr {1e-3 * $farads * $scale}]
+    }
+    foreach {via ohms} $::via_ohms {
+      set_layer_rc {*}$corner_option -via $via -resistance [expr {1e-3 * $ohms}]
+    }
+    dict for {class values} $::wire_rc {
+      lassign $values ohms farads
+      set_wire_rc -$class {*}$corner_option -resistance [expr {1e-3 * $ohms}] \
+        -capacitance [expr {1e-3 * $farads * $scale}]
+    }
+  }
+}
+
 # Time at the slow corner with on-chip variation
 proc load_timing {} {
   read_sdc $::env(SDC)
-  source $::platform/setRC.tcl
+  set_wire_estimates
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
 
-# Extract the routed wires and time each loaded corner with its own capacitance. The sign-off
-# command reads the slow corner at 1.12 times and the fast one at 0.88 times the extracted
-# capacitance, with the kit's via resistances, so repair sees the same loads.
+# Extract the routed wires and time each loaded corner with its own capacitance, as the sign-off
+# command does, so that repair sees the same loads
 proc read_extracted_parasitics {spef} {
   set tech [[ord::get_db] getTech]
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  foreach {layer ohms} $::via_ohms {
     [$tech findLayer $layer] setResistance $ohms
   }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -91,7 +121,7 @@ proc read_extracted_parasitics {spef} {
   set text [read $nominal]
   close $nominal
   foreach each_corner $::corners {
-    set scale [dict get {slow 1.12 typ 1 fast 0.88} $each_corner]
+    set scale [dict get $::capacitance_scale $each_corner]
     set corner_spef [file rootname $spef]_$each_corner.spef
     set scaled [open $corner_spef w]
     puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]

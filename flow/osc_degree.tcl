@@ -52,6 +52,19 @@ set grid {
 }
 set supply_pin_layer TopMetal1
 
+# wire estimates, in ohms and fF a micron at nominal capacitance, fitted by make wire-fit to the
+# extracted routes of run osc_degree-route-10, as for the top
+set layer_rc {
+  Metal2 {0.45 0.180}
+  Metal3 {0.44 0.167}
+  Metal4 {0.44 0.137}
+  Metal5 {0.44 0.125}
+}
+set wire_rc {
+  signal {2.02 0.166}
+  clock  {4.45 0.146}
+}
+
 # placement
 set read_register_rows 4
 set buffer_chain_limit 12

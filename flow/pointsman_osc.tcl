@@ -50,6 +50,21 @@ set grid {
 set supply_pin_layer TopMetal2
 set taps_per_rail    5
 
+# wire estimates, in ohms and fF a micron at nominal capacitance, fitted by make wire-fit to the
+# extracted routes of run pointsman_osc-route-11. The layers' values count vias apart at the kit's
+# resistances; those of signal and clock nets take them in, since vias carry 82% of a routed
+# signal net's resistance, and their resistance is fitted on nets over 100 um.
+set layer_rc {
+  Metal2 {0.44 0.180}
+  Metal3 {0.46 0.178}
+  Metal4 {0.44 0.149}
+  Metal5 {0.44 0.158}
+}
+set wire_rc {
+  signal {1.45 0.218}
+  clock  {4.26 0.179}
+}
+
 # placement: the host output buffer and the host input's register slice stay under their pins in
 # the east column, because the ready inputs enable their registers within the port budget. The
 # region is sized for 45% density, with the cells that feed the group alone.

@@ -165,6 +165,7 @@ and `clock-arrival.rst`, made by `make reports` from the release run's build fol
 | `make check-floorplan`, `make check-layout` | hold a placed level to its floorplan and scan targets, and to legal placement and connected supplies |
 | `make check-slack`, `make check-routed` | placed and routed slack and router violations against `signoff/pending` |
 | `make flat-timing` | the top with every partition copy, each mode at the slow and fast corners, with the clock arrival at every register |
+| `make LEVEL=... wire-fit` | fits the wire estimates of a routed level to its extraction and prints them as `flow/LEVEL.tcl` takes them |
 | `make check-em`, `make check-tm2`, `make check-layout-report` | electromigration, TopMetal2 spacing, and utilization, channels, insertion delay and skew |
 | `make power-sources`, `make check-power-sources` | the top grid's taps and its landings on the partition, written into and checked against the sign-off configurations |
 | `make equiv`, `make scan-shift`, `make reset-x`, `make bist-netlist` | equivalence with the RTL, the scan shift simulation, the four-state reset simulation, and the March test through the TAP on both routed netlists |
