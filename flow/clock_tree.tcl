@@ -271,6 +271,7 @@ foreach each_corner $corners {
   report_checks -path_delay min -corner $each_corner -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
 }
 report_corners cts
+report_slews cts
 puts [format "cts: %d cells, utilization %.1f%%" [llength [$block getInsts]] [expr {100.0 * [rsz::utilization]}]]
 
 save_stage 4_1_cts

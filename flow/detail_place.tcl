@@ -62,4 +62,6 @@ foreach group [sta::path_group_names] {
   }
 }
 
+report_slews detail
+
 save_stage 3_3_detail

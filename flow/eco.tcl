@@ -115,6 +115,7 @@ while {($edits || [count_misses]) && $round < $eco_rounds} {
 if {$round == 0} {
   puts "eco: nothing to mend"
 }
+report_slews eco
 puts [format "eco: %d cells, utilization %.1f%%" [llength [$block getInsts]] [expr {100.0 * [rsz::utilization]}]]
 
 save_stage 5_4_eco

@@ -80,12 +80,16 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners groute
 
-# Repair what the routes took from setup and hold, then route the changes. The margin is wider
-# than after the tree, because the routes' estimate reads about 0.3 ns better than extraction.
+# Repair slews to the routed limit and hold, then route the changes. Setup is left to the tree's
+# repair before and the routed repair after. With the fitted estimates the global routes read
+# setup within 0.1 ns of extraction, and a setup repair here sized cells throughout the top for
+# nothing: 3,051 buffers and 8,507 cells resized took its slack from -0.017 ns to -0.025 ns (run
+# pointsman_osc-groute-8).
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
 global_route -start_incremental
 keep_port_nets
-repair_timing -setup -setup_margin $route_setup_margin
+set_max_transition $routed_max_slew [current_design]
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 release_port_nets
 detailed_placement
@@ -93,6 +97,7 @@ check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners groute
+report_slews groute
 
 # Protect the long nets against antenna faults before the router sees them
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -108,6 +108,12 @@ proc load_timing {} {
   set_timing_derate -late 1.05
 }
 
+# Count the pins over the routed layout's slew limit, with the parasitics that the stage reads
+proc report_slews {tag} {
+  set_max_transition $::routed_max_slew [current_design]
+  puts [format "%s: %d pins over the routed slew limit of %.2f ns" $tag [sta::max_slew_violation_count] $::routed_max_slew]
+}
+
 # Extract the routed wires and time each loaded corner with its own capacitance, as the sign-off
 # command does, so that repair sees the same loads
 proc read_extracted_parasitics {spef} {

@@ -85,7 +85,6 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64
-set route_setup_margin 0.35
 set routed_setup_margin 0.40
 set routed_hold_margin 0.05
 set eco_setup_margin 0.05

@@ -14,6 +14,7 @@ set_routing_layers -signal $routing_layers
 read_extracted_parasitics $build/5_2_route.spef
 puts "repair: routed layout before repair"
 report_corners repair
+report_slews repair
 
 # Repair slew, setup and hold, then route the changed nets. The slew limit stays tight because
 # the XOR cells of the CRC trees have one drive strength, and their delay climbs fast with load.
