@@ -90,7 +90,10 @@ set clock_max_skew 0.10
 set sram_clock_lead 0.30
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_inverter sg13g2_inv_8
-set setup_margin 0.15
+# The tree's repair keeps no setup margin at the top. The fitted estimates read as extraction
+# does on average, the routed repair keeps its own margin, and each ps asked for here was paid
+# for with cells resized throughout the top (run pointsman_osc-route-15).
+set setup_margin 0.0
 set hold_margin 0.10
 set sram_hold_margin 0.05
 # The divider's flip-flop hangs on a trunk net, whose slew there was 287 ps at the typical corner
