@@ -71,3 +71,14 @@ pointsman_osc-signoff-6,pointsman_osc,sign-off (placement to IR; recorded),0.111
 osc_degree-signoff-12,osc_degree,sign-off (release; clean checkout),0.141,0.141,0.000,0.059,,0,837386,b8c89ac
 pointsman_osc-signoff-7,pointsman_osc,sign-off (release; clean checkout),0.111,0.111,0.000,0.052,,0,1737399,b8c89ac
 pointsman_osc-route-12,pointsman_osc,final (routed; host pins' group stopped at registers),0.097,0.097,0.000,0.077,131,0,1707942,75dcb49
+osc_degree-route-11,osc_degree,final (routed; fitted wire estimates; slews held at placement and global route; global-route margin 0.35),0.325,0.325,0.000,0.091,6,0,863264,uncommitted
+osc_degree-route-12,osc_degree,final (routed; as route-11 with global-route margin 0.15),0.318,0.318,0.000,0.100,6,0,856734,uncommitted
+pointsman_osc-route-13,pointsman_osc,final (routed; as osc_degree-route-12; over the utilization band),0.062,0.062,0.000,0.101,565,0,1780685,uncommitted
+pointsman_osc-groute-8,pointsman_osc,global route (slews at global route; setup margin 0 there; stopped),-0.025,-0.025,-0.025,0.100,222,,,uncommitted
+osc_degree-route-13,osc_degree,final (routed; slews at global route; no setup repair there),0.134,0.134,0.000,0.091,0,0,848749,uncommitted
+pointsman_osc-route-14,pointsman_osc,final (routed; as osc_degree-route-13; over the utilization band),0.011,0.011,0.000,0.094,591,0,1744212,uncommitted
+osc_degree-route-14,osc_degree,final (routed; SRAM input registers fenced; not kept),0.354,0.354,0.000,0.100,1,0,847287,uncommitted
+pointsman_osc-groute-9,pointsman_osc,global route (SRAM input registers fenced at the top; stopped in the routed repair),-1.971,-1.971,-184.273,0.076,2037,,,uncommitted
+pointsman_osc-route-16,pointsman_osc,final (routed; over osc_degree-route-14; routed ECO failed),-6.765,-6.765,-1654.976,0.076,,0,1791584,uncommitted
+osc_degree-route-15,osc_degree,final (routed; fitted wire estimates; slews at global route),0.101,0.101,0.000,0.089,2,0,842312,34d880e
+pointsman_osc-route-15,pointsman_osc,final (routed; fitted wire estimates; slews at global route; no margin in the tree's repair),0.215,0.215,0.000,0.066,343,0,1726812,34d880e
