@@ -50,6 +50,21 @@ set grid {
 set supply_pin_layer TopMetal2
 set taps_per_rail    5
 
+# wire estimates, in ohms and fF a micron at nominal capacitance, fitted by make wire-fit to the
+# extracted routes of run pointsman_osc-route-11. The layers' values count vias apart at the kit's
+# resistances; those of signal and clock nets take them in, since vias carry 82% of a routed
+# signal net's resistance, and their resistance is fitted on nets over 100 um.
+set layer_rc {
+  Metal2 {0.44 0.180}
+  Metal3 {0.46 0.178}
+  Metal4 {0.44 0.149}
+  Metal5 {0.44 0.158}
+}
+set wire_rc {
+  signal {1.45 0.218}
+  clock  {4.26 0.179}
+}
+
 # placement: the host output buffer and the host input's register slice stay under their pins in
 # the east column, because the ready inputs enable their registers within the port budget. The
 # region is sized for 45% density, with the cells that feed the group alone.
@@ -75,7 +90,10 @@ set clock_max_skew 0.10
 set sram_clock_lead 0.30
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_inverter sg13g2_inv_8
-set setup_margin 0.15
+# The tree's repair keeps no setup margin at the top. The fitted estimates read as extraction
+# does on average, the routed repair keeps its own margin, and each ps asked for here was paid
+# for with cells resized throughout the top (run pointsman_osc-route-15).
+set setup_margin 0.0
 set hold_margin 0.10
 set sram_hold_margin 0.05
 # The divider's flip-flop hangs on a trunk net, whose slew there was 287 ps at the typical corner
@@ -89,7 +107,6 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_partition_span 200.0
 set route_iterations 64
-set route_setup_margin 0.35
 set routed_setup_margin 0.20
 set routed_hold_margin 0.05
 set eco_setup_margin 0.05
