@@ -67,7 +67,7 @@ set wire_rc {
 
 # placement: the host output buffer and the host input's register slice stay under their pins in
 # the east column, because the ready inputs enable their registers within the port budget. The
-# region is sized for 45% density, with the cells that feed the group alone.
+# region is sized for 45% density, with the gates that feed the group alone.
 set pin_regions {
   host_pins {
     u_switch.u_host_out.u_pins.* u_switch.u_host_in.slice_* u_switch.u_host_in.skid_*
