@@ -21,10 +21,15 @@ Bench runs
    * - Run
      - What it covers
    * - ``test=workload``
-     - The peak workload of the specification, section Routing and power. It
-       measures the line words per cycle of every degree in both directions
-       (at least 1.0) and writes the switching activity for the power and IR
-       runs.
+     - The peak workload of the specification, section Routing and power. The
+       host first puts four frames into every payload queue, so that frames
+       wait for every transmit channel while the lines bring more at the rate
+       that the transmit lines take them. Over 4,000 cycles after 2,000 cycles
+       of traffic it measures the data words per payload slot of every payload
+       channel on both lines of every degree (see Line rate) and prints the
+       worst as ``line_words_per_cycle``, which must be 1.0. A frame that is
+       not delivered, or any drop counter that moves, makes the figure 0.0. The
+       run also writes the switching activity for the power and IR runs.
    * - ``test=framing``
      - Frame hunt at all 16 bit offsets, entry into and loss of frame, the
        scrambler, the fixed overhead bytes, B1 and B2 with injected errors, the
@@ -180,6 +185,40 @@ low), the outputs show the start state, so the bench takes no host output
 beat or transmit line word and measures no ``clk_axi_out`` pulse before then.
 
 
+Line rate
+=========
+
+The statement of work requires one word per cycle in each direction at every
+``PAYLOAD_CHANNELS``, and the specification counts it in data words per payload
+slot (section Cells, Transmit). The bench decodes every payload channel of both
+lines of each degree bit by bit, in the order of the active calendar. A payload
+slot is a data word when at least one of its 16 bits belongs to the data or FCS
+of a frame, stuffed zeros included, or to the flag that closes a frame. A flag
+that closes no frame and the bits of an aborted frame make no data word.
+Whether a run of bits was a frame is known only at the flag that ends it, so
+each slot waits for that flag, and the figures are read once the lines have
+drained.
+
+A channel's figure is its data words divided by its slots in the window. A
+window that cuts a frame therefore counts exactly the slots of that frame that
+lie inside it, and no allowance is made at either end. On the transmit line a
+slot counts only while frames wait: two or more frames for the channel have
+entered the block and not left it, so that one waits beside the one on the
+line. A frame enters with its closing flag on a receive line or with its last
+beat on the host input, and it leaves with its closing flag on the transmit
+line. On the receive line every slot counts, because the bench sends frames
+back to back. The receive figure is 0.0 when a frame is not delivered or a drop
+counter moves (the switch's five DROP counters, and RX_DROPS, RX_BAD and
+TX_FLUSHED of every channel).
+
+Each payload channel of degree *d* is forwarded to the same channel of the next
+degree (degree 4 to degree 1), with the same calendar in both directions, so
+the receive line brings each transmit channel frames exactly as fast as it can
+send them. The frames that the host puts into each queue before the lines start
+then keep waiting through the window. If a transmit line falls short, the
+frames pile up until a queue limit drops some, so the receive figure of the
+degree before it fails too.
+
 Other simulations
 =================
 
@@ -205,10 +244,10 @@ every transmit queue, so no transmit channel waits for data. Over a window of
 8,000 cycles the run counts, on each transmit line, the payload words and the
 idle flags beyond the one that closes each frame. ``line_words_per_cycle`` is
 the words taken per cycle times the share of payload bits that carry frames,
-the lowest over the degrees and both directions, and it must be 1.0. The
-workload's figure counts every word taken, idle flags included, so it reaches
-1.0 whenever ``tx_ready`` stays high. The script prints each figure and run
-time and fails on a miss.
+the lowest over the degrees and both directions, and it must be 1.0. This
+estimate allows one flag per channel for the frame that the window cuts, and
+counts flags rather than slots, so the rate runs above (see Line rate) give the
+exact figure. The script prints each figure and run time and fails on a miss.
 
 The sign-off command runs the bench on the RTL and on the netlists of both
 levels, with coverage and mutants. ``test=tap_bist`` on the final netlist is the

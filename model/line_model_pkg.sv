@@ -56,9 +56,95 @@ package line_model_pkg;
     endfunction
   endclass
 
+  // Data words of one payload channel, slot by slot. A slot is a data word when one of its bits
+  // belongs to a frame's data, its FCS or its closing flag. Whether a run of bits was a frame is
+  // known only at the flag that ends it, so each slot's place in the window is kept until then.
+  class slot_meter;
+    int     slot_bits = 16;
+    int     bit_in_slot = 0;
+    longint slot = -1;
+    bit     measuring = 0;
+    bit     waiting = 1;
+    bit     counted[$];
+    longint base = 0;
+    longint pending_start = 0;
+    int     pending_bits = 0;
+    longint last_marked = -1;
+    logic [7:0] last_eight = 8'h00;
+    int     ones = 0;
+    bit     aborted = 0;
+    longint slots_seen = 0;
+    longint slots_counted = 0;
+    longint data_counted = 0;
+    longint frames_closed = 0;
+    longint aborts = 0;
+
+    // count data slots of [first, last] that the window took
+    local function void mark(longint first, longint last);
+      if (first <= last_marked) first = last_marked + 1;
+      for (longint s = first; s <= last; s++) begin
+        if (s - base < counted.size() && counted[s - base]) data_counted++;
+      end
+      if (last > last_marked) last_marked = last;
+    endfunction
+
+    function void put_bit(bit value);
+      int content;
+      if (bit_in_slot == 0) begin
+        slot++;
+        counted.push_back(measuring && waiting);
+        if (measuring) slots_seen++;
+        if (measuring && waiting) slots_counted++;
+      end
+      bit_in_slot = (bit_in_slot + 1) % slot_bits;
+      if (pending_bits == 0) pending_start = slot;
+      pending_bits++;
+      last_eight = {last_eight[6:0], value};
+      if (value) begin
+        ones++;
+        if (ones == 7) aborted = 1;
+      end else begin
+        ones = 0;
+      end
+      if (last_eight != 8'h7E) return;
+
+      // a flag ends the run: the run is a frame when bits stand before the flag and no abort cut them
+      content = pending_bits - 8;
+      if (content > 0 && !aborted) begin
+        mark(pending_start, slot);
+        frames_closed++;
+      end else if (aborted) begin
+        aborts++;
+      end
+      pending_bits = 0;
+      aborted = 0;
+      while (base < slot) begin
+        void'(counted.pop_front());
+        base++;
+      end
+    endfunction
+
+    function void put_byte(byte unsigned value);
+      for (int i = 7; i >= 0; i--) put_bit(value[i]);
+    endfunction
+
+    function real figure();
+      return (slots_counted == 0) ? 0.0 : real'(data_counted) / real'(slots_counted);
+    endfunction
+
+    // open a new window
+    function void restart();
+      slots_seen = 0;
+      slots_counted = 0;
+      data_counted = 0;
+      for (int i = 0; i < counted.size(); i++) counted[i] = 0;
+    endfunction
+  endclass
+
   // transmitter of one degree's line: frames, overhead, B1 and B2, scrambler, bit offset
   class line_tx;
     hdlc_tx       chan[NUM_CHANNELS];
+    slot_meter    meter[NUM_CHANNELS];
     int           cal[CALENDAR];
     int           cal_pending[CALENDAR];
     bit           commit = 0;
@@ -154,6 +240,10 @@ package line_model_pkg;
         channel = cal[payload_word % CALENDAR];
         high = channel_byte(channel);
         low = channel_byte(channel);
+        if (channel >= 0 && channel < NUM_CHANNELS && meter[channel] != null) begin
+          meter[channel].put_byte(high);
+          meter[channel].put_byte(low);
+        end
         payload_word++;
       end
 
@@ -220,6 +310,7 @@ package line_model_pkg;
   // receiver of one line: hunt, descramble, check overhead, B1 and B2, split channels
   class line_rx;
     hdlc_rx       chan[NUM_CHANNELS];
+    slot_meter    meter[NUM_CHANNELS];
     int           cal[CALENDAR];
     int           cal_pending[CALENDAR];
     bit           commit = 0;
@@ -327,6 +418,7 @@ package line_model_pkg;
         if (col % 2 == 0) payload_channel = cal[payload_word % CALENDAR];
         if (payload_channel >= 0 && payload_channel < NUM_CHANNELS) begin
           channel_byte(payload_channel, value);
+          if (meter[payload_channel] != null) meter[payload_channel].put_byte(value);
         end else if (check_idle && value != 8'h7E) begin
           idle_errors++;
         end

@@ -241,6 +241,13 @@ module pointsman_osc_tb;
   longint      host_done_cycle[int];
   int          line_frames_seen[DEGREES][7];
 
+  // data words per payload slot on both lines of every degree; a transmit line carries what the
+  // previous degree's receive line brings in, and the host's frames to it
+  bit          meters_on = 0;
+  slot_meter   tx_meter[DEGREES][7];
+  slot_meter   rx_meter[DEGREES][7];
+  longint      host_frames_to[DEGREES][7];
+
   // raw words driven on every receive line at once, in place of the line model
   bit          raw_line = 0;
   longint      raw_first_cycle = 0;
@@ -422,6 +429,7 @@ module pointsman_osc_tb;
       if (tx_valid[d] === 1'b1 && tx_ready[d] && reset_applied) begin
         tx_words[d]++;
         tx_idle_run[d] = 0;
+        if (meters_on) set_waiting(d);
         lrx[d].put_word(tx_data[d]);
         if (lrx[d].ev_frame_start) tx_frame_start_cycle[d] = cycle;
         if (lrx[d].ev_last_a2) tx_a2_cycle[d] = cycle;
@@ -492,6 +500,10 @@ module pointsman_osc_tb;
         host_beat++;
         if (host_beat == beats) begin
           host_in_frames_sent++;
+          if (host_current.tdest / 8 < DEGREES && host_current.tdest % 8 < 7 &&
+              host_current.data.size() >= MIN_DATA_OCTETS && host_current.data.size() <= MAX_FRAME_BYTES) begin
+            host_frames_to[host_current.tdest / 8][host_current.tdest % 8]++;
+          end
           if (host_current.tag >= 0) host_done_cycle[host_current.tag] = cycle;
           host_current = null;
         end
@@ -1001,6 +1013,73 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // data words per payload slot
+
+  // give every payload channel a meter on both lines
+  function automatic void attach_meters();
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        tx_meter[d][c] = new();
+        rx_meter[d][c] = new();
+        lrx[d].meter[c] = tx_meter[d][c];
+        ltx[d].meter[c] = rx_meter[d][c];
+      end
+    end
+    meters_on = 1;
+  endfunction
+
+  // Frames wait for a transmit channel while two or more of its frames have entered the block
+  // and not left it, so that one waits beside the one on the line. A frame has entered once its
+  // closing flag is on the receive line or its last beat has passed the host input.
+  function automatic void set_waiting(int d);
+    for (int c = 2; c < CHANNELS; c++) begin
+      longint entered;
+      entered = host_frames_to[d][c] + rx_meter[(d + DEGREES - 1) % DEGREES][c].frames_closed;
+      tx_meter[d][c].waiting = (entered - tx_meter[d][c].frames_closed >= 2);
+    end
+  endfunction
+
+  function automatic void meter_window(bit open);
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (open) begin
+          tx_meter[d][c].restart();
+          rx_meter[d][c].restart();
+        end
+        tx_meter[d][c].measuring = open;
+        rx_meter[d][c].measuring = open;
+      end
+    end
+  endfunction
+
+  // every switch drop counter and the receive and transmit counters of every channel that can drop
+  task automatic read_loss_counters(output longint total, output string text);
+    logic [31:0] value;
+    int addresses[5] = '{REG_DROP_NO_ROUTE, REG_DROP_NO_CELLS, REG_DROP_QUEUE_LIMIT, REG_DROP_BAD, REG_DROP_EGRESS_CLOSED};
+    string names[5] = '{"DROP_NO_ROUTE", "DROP_NO_CELLS", "DROP_QUEUE_LIMIT", "DROP_BAD", "DROP_EGRESS_CLOSED"};
+    total = 0;
+    text = "";
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      total += value;
+      if (value != 0) text = {text, $sformatf(" %s %0d", names[i], value)};
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read(deg_reg(d, DEG_RX_DROPS + 4 * c), value);
+        total += value;
+        if (value != 0) text = {text, $sformatf(" deg%0d RX_DROPS[%0d] %0d", d + 1, c, value)};
+        reg_read(deg_reg(d, DEG_RX_BAD + 4 * c), value);
+        total += value;
+        if (value != 0) text = {text, $sformatf(" deg%0d RX_BAD[%0d] %0d", d + 1, c, value)};
+        reg_read(deg_reg(d, DEG_TX_FLUSHED + 4 * c), value);
+        total += value;
+        if (value != 0) text = {text, $sformatf(" deg%0d TX_FLUSHED[%0d] %0d", d + 1, c, value)};
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // workload: every degree at line rate both ways, the switch at full rate
   task automatic test_workload();
     bit all[DEGREES] = '{1, 1, 1, 1};
@@ -1008,8 +1087,10 @@ module pointsman_osc_tb;
     longint window_cycles;
     longint rx_start[DEGREES];
     longint tx_start[DEGREES];
-    real figure;
     longint traffic_cycles;
+    longint losses;
+    string loss_text;
+    real figure;
 
     start_run();
     for (int d = 0; d < DEGREES; d++) begin
@@ -1025,6 +1106,15 @@ module pointsman_osc_tb;
     for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
     wait_in_frame(all);
     check_offsets(all);
+    attach_meters();
+
+    // Fill every payload queue with four frames from the host first. The lines then bring frames
+    // as fast as the transmit lines take them, so these keep frames waiting throughout.
+    note("four frames to every payload queue from the host");
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) repeat (4) void'(send_host_frame(8 * d + c, 64, 1));
+    end
+    while (host_queue.size() > 0 || host_current != null) cycles(8);
 
     // line-rate traffic on every channel, host loop at full rate
     note("traffic on");
@@ -1042,40 +1132,55 @@ module pointsman_osc_tb;
     host_loop_on = 1;
     cycles(2000);
     window_start = cycle;
+    meter_window(1);
     for (int d = 0; d < DEGREES; d++) begin
       rx_start[d] = rx_words[d];
       tx_start[d] = tx_words[d];
     end
     traffic_cycles = $test$plusargs("long") ? FRAME_WORDS : 4000;
     cycles(traffic_cycles);
+    meter_window(0);
     window_cycles = cycle - window_start;
-    figure = 10.0;
     for (int d = 0; d < DEGREES; d++) begin
-      real rx_rate;
-      real tx_rate;
-      rx_rate = real'(rx_words[d] - rx_start[d]) / real'(window_cycles);
-      tx_rate = real'(tx_words[d] - tx_start[d]) / real'(window_cycles);
-      note($sformatf("degree %0d: %0.4f words per cycle in, %0.4f out", d + 1, rx_rate, tx_rate));
-      if (rx_rate < figure) figure = rx_rate;
-      if (tx_rate < figure) figure = tx_rate;
+      note($sformatf("degree %0d: %0.4f words per cycle in, %0.4f out", d + 1,
+                     real'(rx_words[d] - rx_start[d]) / real'(window_cycles),
+                     real'(tx_words[d] - tx_start[d]) / real'(window_cycles)));
     end
     note($sformatf("host: %0d beats in, %0d beats out in %0d cycles, %0d frames matched, %0d all-ones",
                    host_in_beats, host_out_beats, window_cycles, sb.matched, sb.matched_ones));
 
-    // stop sources and drain
+    // stop sources and drain; every frame must arrive and no counter of a lost frame may move
     for (int d = 0; d < DEGREES; d++) for (int c = 0; c < 7; c++) gen_on[d][c] = 0;
     host_loop_on = 0;
     drain(6000, cycle);
     check_delivery(cycle, "in the workload");
-    print_drops();
-    expect_reg(REG_DROP_NO_ROUTE, 0, "DROP_NO_ROUTE after the workload");
-    expect_reg(REG_DROP_QUEUE_LIMIT, 0, "DROP_QUEUE_LIMIT after the workload");
-    expect_reg(REG_DROP_NO_CELLS, 0, "DROP_NO_CELLS after the workload");
+    read_loss_counters(losses, loss_text);
+    if (losses != 0) fail($sformatf("frames were lost in the workload:%s", loss_text));
     for (int d = 0; d < DEGREES; d++) begin
-      for (int c = 2; c < CHANNELS; c++) expect_reg(deg_reg(d, DEG_RX_BAD + 4 * c), 0, $sformatf("degree %0d RX_BAD[%0d]", d + 1, c));
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (tx_meter[d][c].aborts != 0) fail($sformatf("degree %0d channel %0d sent %0d aborts", d + 1, c, tx_meter[d][c].aborts));
+      end
     end
-    if (errors == 0) $display("FIGURE line_words_per_cycle %0.4f", figure);
-    else $display("FIGURE line_words_per_cycle 0.0");
+
+    // data words per payload slot, the worst channel of either direction
+    figure = 10.0;
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        slot_meter tx;
+        slot_meter rx;
+        tx = tx_meter[d][c];
+        rx = rx_meter[d][c];
+        note($sformatf("degree %0d channel %0d: transmit %0.4f (%0d data words in %0d slots with frames waiting, of %0d), receive %0.4f (%0d in %0d)",
+                       d + 1, c, tx.figure(), tx.data_counted, tx.slots_counted, tx.slots_seen, rx.figure(),
+                       rx.data_counted, rx.slots_counted));
+        if (tx.slots_counted == 0 || rx.slots_counted == 0) fail($sformatf("degree %0d channel %0d has no slot to measure", d + 1, c));
+        if (tx.figure() < figure) figure = tx.figure();
+        if (rx.figure() < figure) figure = rx.figure();
+      end
+    end
+    if (errors != 0 || sb.errors != 0) figure = 0.0;
+    $display("FIGURE line_words_per_cycle %0.4f", figure);
+    if (figure < 1.0) fail($sformatf("the workload carries %0.4f data words per payload slot, 1.0 required", figure));
   endtask
 
   // ---------------------------------------------------------------------------
