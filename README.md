@@ -33,7 +33,7 @@ same netlists and DEFs (run record release-1.1).
 | each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Transmit reads 1.0000 data words per payload slot with one channel owning the calendar and with equal shares at 64 and 128 bytes, at 1 to 5, but 0.6329 with random 4-byte frames, 0.8901 with random 65-byte frames, an underrun with a 48/16 calendar at 2 to 5, and 0.9879 in the top bench's rate run at 2 and 5. Receive is not measured by frame length. All are listed in `signoff/pending` | `tb/unit/run_rate.sh`, `tests/payload_channels.sh`, run record tx-flush-1, design review T1 to T5 |
 | utilization 62% partition, 64% top | partition 62.2% at the floorplan, 66.9% placed, 68.25% routed; top 64.5% at the floorplan, 69.0% placed, 73.71% routed (layout report's band 63% to 74%) | osc_degree-route-10, pointsman_osc-route-11 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-signoff-12, pointsman_osc-signoff-7 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 1fa142c the figure divided line words, idle flags included, by cycles, and judged nothing) | `tb/run_bench.sh workload` at the RTL of commit 1fa142c |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | `tb/run_bench.sh workload` at the RTL of commit 0b2835b |
 | testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-12, pointsman_osc-signoff-7, run record gatesim-reset-1 |
 | coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-12, pointsman_osc-signoff-7 |
 | mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-12, pointsman_osc-signoff-7 |
