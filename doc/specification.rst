@@ -446,19 +446,29 @@ frame's last beat is read, once the next frame meets the start rule below, so th
 next frame's first beats wait in the prefetch when the engine closes the current
 one. A beat in the prefetch therefore always belongs to a frame that may start,
 and the flag that closes one frame opens the next only then. A channel without a
-transmit slot asks for no reads. Reads go to the channel whose prefetch
-runs dry first. With *r* beats read or in flight, the engine can compose
-2 *r* - 1 more pairs of octets, one in each slot of its channel, so a payload
-channel with *e* calendar entries has the deadline (2 *r* - 1) x 64 / *e* cycles,
-rounded up and capped at 31, and 0 with nothing read or in flight. A data
-communications channel has 16 cycles with nothing reserved and 31 otherwise,
-because it takes a slot at most every 24 words. Ties go to the lower channel.
-The entry counts are refreshed every 32 cycles, so a commit reaches them within
-64 cycles, inside the 72 overhead words that follow a transmit frame start. Reads
-take every other cycle while writes wait. The round robin over channels with two
-beats or fewer reserved, which this rule replaced, let a 16-entry channel that
-started a frame take half of the reads from a 48-entry channel inside one, and
-that channel underran (``split48-random-128``). Without the read-ahead the engine sent an idle flag pair at about one frame start
+transmit slot asks for no reads.
+
+Reads go to the channel whose prefetch runs dry first. With *r* beats read or in
+flight, the engine can compose 2 *r* - 1 more pairs of octets, one in each slot
+of its channel. At ``PAYLOAD_CHANNELS`` = 2 to 5 the framer gives the buffer its
+calendar position, and the buffer looks at the next 16 entries of the active
+calendar. The deadline of a payload channel with 1, 2 or 3 beats reserved is the
+number of words to its 1st, 3rd or 5th entry among them, or 16 when that entry is
+further away. With nothing reserved it is 0 inside a frame, and between frames
+the channel's first slot plus 8 words, because a late frame start only costs a
+flag while a channel that runs dry inside a frame aborts it. At 1 the one payload
+channel has the deadlines 1, 3 and 5. A data communications channel has 16 cycles
+with nothing reserved and 31 otherwise, because it takes a slot at most every 24
+words. Ties go to the lower channel. The look-ahead counts payload words and
+ignores the overhead words, so a deadline can only read early. Reads take every
+other cycle while writes wait. A round robin over the channels with two beats or
+fewer reserved, which this rule replaced, let a 16-entry channel that started a
+frame take half of the reads from a 48-entry channel inside one, and that channel
+underran (``split48-random-128``). A deadline taken from the channel's share of
+the calendar, tried next, assumed its entries spread evenly and underran every
+calendar in which a channel owns a run of contiguous entries (``block`` runs).
+
+Without the read-ahead the engine sent an idle flag pair at about one frame start
 in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
