@@ -282,7 +282,6 @@ module tx_rate_tb;
   longint      slots [CHANNELS];
   longint      frame_bits_seen [CHANNELS];
   longint      empty_flags [CHANNELS];
-  longint      closing_flags [CHANNELS];
   longint      measured_frames [CHANNELS];
   longint      window_start [CHANNELS];
   longint      window_end [CHANNELS];
@@ -298,8 +297,8 @@ module tx_rate_tb;
     return (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 32'd0);
   endfunction
 
-  // A flag that follows a flag is idle on the line. A frame whose octets and FCS make an even
-  // count is closed by a flag pair, so one such flag belongs to the frame and is not counted.
+  // A flag that follows a flag is idle on the line. One flag closes a frame and may open the next,
+  // so every flag after the first between two frames is counted as idle.
   task automatic channel_bit(input int c, input bit b);
     last_eight[c] = {last_eight[c][6:0], b};
     raw[c][raw_count[c]] = b;
@@ -362,7 +361,6 @@ module tx_rate_tb;
     if (measuring[c]) begin
       measured_frames[c]++;
       frame_bits_seen[c] += frame_bits.size() + 8;
-      if ((data_bits.size() / 8) % 2 == 0) closing_flags[c]++;
     end
     good[c]++;
     if (good[c] == measure_from[c]) begin
@@ -666,12 +664,12 @@ module tx_rate_tb;
         worst = 0.0;
         continue;
       end
-      idle_words = real'(8 * (empty_flags[c] - closing_flags[c])) / 16.0;
+      idle_words = real'(8 * empty_flags[c]) / 16.0;
       per_slot   = (real'(slots[c]) - idle_words) / real'(slots[c]);
       accounted  = frame_bits_seen[c] + 8 * empty_flags[c];
       $display("  channel %0d: %0d frames in %0d cycles, %0d slots, %0d idle flags (%0d composer idle pairs), %0d underruns, %0d aborts",
                c, measured_frames[c], window_end[c] - window_start[c], slots[c],
-               empty_flags[c] - closing_flags[c], idle_pairs[c], underruns[c], aborts[c]);
+               empty_flags[c], idle_pairs[c], underruns[c], aborts[c]);
       $display("  channel %0d: %0.4f data words per payload slot, %0.4f line words per cycle, bits accounted %0d of %0d",
                c, per_slot, real'(slots[c]) / real'(window_end[c] - window_start[c]), accounted, 16 * slots[c]);
       if (per_slot < worst) worst = per_slot;
