@@ -22,7 +22,12 @@ module hdlc_tx #(
   localparam logic [15:0] FLAG_PAIR = 16'h7E7E;
   localparam logic [15:0] ONES = 16'hFFFF;
   localparam int          ACC_BITS = 48;
-  localparam int          CHUNK_BITS = 20;
+
+  // Only a payload channel can take a slot every cycle, so only its engine needs a flag that
+  // closes one frame and opens the next. A pair then carries up to 8 bits more.
+  localparam bit          MERGE = (SLOT_BITS == 16);
+  localparam int          WIDE_BITS = MERGE ? 8 : 0;
+  localparam int          CHUNK_BITS = 20 + WIDE_BITS;
   localparam int          ROOM = ACC_BITS - CHUNK_BITS;
 
   typedef enum logic [2:0] {
@@ -45,10 +50,11 @@ module hdlc_tx #(
   logic [15:0]    pair;
   logic [1:0]     pair_stuff;
   logic           pair_open;
+  logic           pair_wide;
   logic [15:0]    s1_bits;
   logic [15:0]    s1_insert;
   logic [2:0]     carry;
-  logic [19:0]    chunk;
+  logic [CHUNK_BITS-1:0] chunk;
   logic [4:0]     chunk_bits;
   logic [ACC_BITS-1:0] acc;
   logic [5:0]     acc_bits;
@@ -95,11 +101,18 @@ module hdlc_tx #(
     fcs         = ~crc;
   end
 
-  // Compose the pair and the next state
+  // Compose the pair and the next state. An even ending whose next frame has a beat waiting
+  // sends its closing flag in front of that frame's first pair, so the one flag opens the next
+  // frame too.
+  logic merge;
+
+  assign merge = MERGE & (state == CLOSE) & ~odd_end & ~discard & beat_valid;
+
   always_comb begin
     pair       = FLAG_PAIR;
     pair_stuff = 2'b00;
     pair_open  = 1'b0;
+    pair_wide  = 1'b0;
     state_next = state;
     beat_take  = 1'b0;
     frame_sent = 1'b0;
@@ -142,6 +155,14 @@ module hdlc_tx #(
       CLOSE: begin
         frame_sent = advance & ~flush;
         state_next = IDLE;
+        if (merge) begin
+          pair       = {reverse(byte_high), pair_single ? reverse(~crc_high[7:0]) : reverse(byte_low)};
+          pair_stuff = 2'b11;
+          pair_open  = 1'b1;
+          pair_wide  = 1'b1;
+          beat_take  = advance & (half | pair_end);
+          state_next = pair_end ? (pair_single ? ODD_FCS_MIDDLE : EVEN_FCS_LOW) : DATA;
+        end
       end
       ODD_FCS_MIDDLE: begin
         pair       = {reverse(fcs[15:8]), reverse(fcs[23:16])};
@@ -203,33 +224,37 @@ module hdlc_tx #(
       end else if (state == IDLE && discard && beat_valid && beat_last) begin
         discard <= 1'b0;
       end
-      if ((state == IDLE && !discard && beat_valid) || (state == DATA && beat_valid)) begin
+      if (state == CLOSE) begin
+        odd_end <= 1'b0;
+      end
+      if ((state == IDLE && !discard && beat_valid) || (state == DATA && beat_valid) || merge) begin
         half <= pair_end ? 1'b0 : ~half;
         if (pair_end) begin
           odd_end <= pair_single;
         end
-      end
-      if (state == CLOSE) begin
-        odd_end <= 1'b0;
       end
     end
   end
 
   // Count over the data octets
   always_ff @(posedge clk) begin
-    if (advance && beat_valid && !discard && (state == IDLE || state == DATA)) begin
+    if (advance && beat_valid && !discard && (state == IDLE || state == DATA || merge)) begin
       crc <= pair_single ? crc_high : crc_both;
     end
   end
 
   // Register the composed pair
+  // A wide pair carries a closing flag ahead of its 16 bits. A cut keeps that flag, because it
+  // belongs to the frame before.
   logic [15:0] c_pair;
   logic [1:0]  c_stuff;
+  logic        c_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_pair  <= FLAG_PAIR;
       c_stuff <= 2'b00;
+      c_wide  <= 1'b0;
       c_open  <= 1'b0;
     end else if (flush) begin
       if (cut) begin
@@ -240,6 +265,7 @@ module hdlc_tx #(
     end else if (advance) begin
       c_pair  <= pair_out;
       c_stuff <= stuff_out;
+      c_wide  <= pair_wide;
       c_open  <= pair_open;
     end
   end
@@ -248,7 +274,11 @@ module hdlc_tx #(
   logic [15:0] line;
   logic [15:0] stuffable;
   logic [15:0] insert;
+  logic [2:0]  carry_in;
   logic [2:0]  carry_next;
+
+  // the flag ahead of a wide pair ends any run of ones
+  assign carry_in = c_wide ? 3'd0 : carry;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -266,7 +296,7 @@ module hdlc_tx #(
     all_ones = 1'b1;
     for (int j = 0; j < 16; j++) begin
       all_ones = all_ones & line[j];
-      hit = all_ones & (carry == 3'((5 - ((j + 1) % 5)) % 5));
+      hit = all_ones & (carry_in == 3'((5 - ((j + 1) % 5)) % 5));
       for (int m = 5; m <= 15; m += 5) begin
         if (j - m >= 0) begin
           logic run;
@@ -292,17 +322,20 @@ module hdlc_tx #(
       trailing = trailing + int'(counting);
     end
     if (trailing == 16) begin
-      carry_next = (carry == 3'd4) ? 3'd0 : carry + 3'd1;
+      carry_next = (carry_in == 3'd4) ? 3'd0 : carry_in + 3'd1;
     end else begin
       carry_next = 3'(trailing % 5);
     end
   end
+
+  logic s1_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry     <= 3'd0;
       s1_bits   <= FLAG_PAIR;
       s1_insert <= 16'd0;
+      s1_wide   <= 1'b0;
       s1_open   <= 1'b0;
     end else if (flush) begin
       if (cut && s1_open) begin
@@ -314,6 +347,7 @@ module hdlc_tx #(
       carry     <= carry_next;
       s1_bits   <= line;
       s1_insert <= insert;
+      s1_wide   <= c_wide;
       s1_open   <= c_open;
     end
   end
@@ -358,20 +392,24 @@ module hdlc_tx #(
     end
   end
 
+  logic chunk_wide;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chunk      <= {FLAG_PAIR, 4'd0};
+      chunk      <= CHUNK_BITS'({FLAG_PAIR, 12'd0} >> (8 - WIDE_BITS));
       chunk_bits <= 5'd16;
+      chunk_wide <= 1'b0;
       chunk_open <= 1'b0;
     end else if (flush) begin
       if (cut && chunk_open) begin
-        chunk      <= {ONES, 4'd0};
-        chunk_bits <= 5'd16;
+        chunk      <= chunk_wide ? CHUNK_BITS'({FLAG, ONES, 4'd0}) : CHUNK_BITS'({ONES, 12'd0} >> (8 - WIDE_BITS));
+        chunk_bits <= chunk_wide ? 5'd24 : 5'd16;
       end
       chunk_open <= 1'b0;
     end else if (advance) begin
-      chunk      <= placed;
-      chunk_bits <= 5'd16 + 5'(inserted);
+      chunk      <= s1_wide ? CHUNK_BITS'({FLAG, placed}) : CHUNK_BITS'({placed, 8'd0} >> (8 - WIDE_BITS));
+      chunk_bits <= (s1_wide ? 5'd24 : 5'd16) + 5'(inserted);
+      chunk_wide <= s1_wide;
       chunk_open <= s1_open;
     end
   end
@@ -402,7 +440,13 @@ module hdlc_tx #(
     end else if (advance) begin
       acc      <= acc_kept | acc_added;
       acc_bits <= acc_after + 6'(chunk_bits);
-      acc_open <= chunk_open ? acc_open_after + 6'(chunk_bits) : 6'd0;
+      if (!chunk_open) begin
+        acc_open <= 6'd0;
+      end else if (chunk_wide) begin
+        acc_open <= 6'(chunk_bits) - 6'd8;
+      end else begin
+        acc_open <= acc_open_after + 6'(chunk_bits);
+      end
     end else begin
       acc      <= acc_kept;
       acc_bits <= acc_after;
