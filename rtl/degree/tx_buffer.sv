@@ -202,7 +202,6 @@ module tx_buffer
   // Read requests
   logic [2:0]          reserved [CHANNELS];
   logic [CHANNELS-1:0] want;
-  logic [CHANNELS-1:0] urgent;
   logic [6:0]          want_bytes [CHANNELS];
   logic                want_final [CHANNELS];
   logic [3:0]          want_end [CHANNELS];
@@ -225,27 +224,113 @@ module tx_buffer
         ready = slot_occupied[c][here] & slot_complete[c][here]
               & (slot_final[c][here] | (slot_occupied[c][other] & (slot_written[c][other] != 5'd0)));
       end
-      want[c]   = ready & open[c] & ~flush_pending[c] & (reserved[c] < 3'(PREFETCH));
-      urgent[c] = reserved[c] <= 3'd2;
+      want[c] = ready & open[c] & ~flush_pending[c] & (reserved[c] < 3'(PREFETCH));
     end
   end
 
   // Pick the port operation
   logic                read_last;
   logic                do_read;
-  logic [CHANNELS-1:0] request;
-  logic [2:0]          turn;
   logic [2:0]          chosen;
   logic                chosen_found;
 
+  // Read for the channel whose prefetch runs dry first. With r beats reserved, the engine can
+  // compose 2r - 1 more pairs before it needs the next beat, one pair in each of its slots, so
+  // the deadline is 2r - 1 slot intervals, counted here in cycles and capped at 31. A round
+  // robin that served channels with two beats or fewer first let a slow channel that filled its
+  // prefetch take every other read from a fast one inside a frame.
+  logic [4:0] deadline_table [2:CHANNELS-1][3];
+  logic [4:0] deadline [CHANNELS];
+
+  // Give each deadline for one to three beats reserved, from the calendar share. A payload
+  // channel that is alone is taken to own the whole calendar. A data communications channel
+  // takes a slot every 24 words at most, so its empty prefetch is given 16 cycles.
+  function automatic logic [4:0] slot_deadline(input int entries, input int reserved);
+    int cycles;
+    cycles = (entries == 0) ? 31 : ((2 * reserved - 1) * CALENDAR_ENTRIES + entries - 1) / entries;
+    return 5'((cycles > 31) ? 31 : cycles);
+  endfunction
+
+  if (PAYLOAD_CHANNELS > 1) begin : g_shares
+    logic [4:0] entry;
+    logic [6:0] entries [2:CHANNELS-1];
+    logic [6:0] counting [2:CHANNELS-1];
+    logic [2:0] owner_even;
+    logic [2:0] owner_odd;
+
+    // Count each channel's entries two at a time, 32 cycles a pass. A calendar commit takes
+    // effect at a frame start, 72 words ahead of the first payload slot, so the deadlines of the
+    // new calendar are ready within two passes, before any slot of it is taken.
+    assign owner_even = tx_cal_active[6 * entry +: 3];
+    assign owner_odd  = tx_cal_active[6 * entry + 3 +: 3];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 5'd0;
+        for (int c = 2; c < CHANNELS; c++) begin
+          entries[c]  <= 7'd0;
+          counting[c] <= 7'd0;
+        end
+      end else begin
+        entry <= entry + 5'd1;
+        for (int c = 2; c < CHANNELS; c++) begin
+          logic [6:0] step;
+          step = 7'(owner_even == 3'(c)) + 7'(owner_odd == 3'(c));
+          if (entry == 5'd31) begin
+            entries[c]  <= counting[c] + step;
+            counting[c] <= 7'd0;
+          end else begin
+            counting[c] <= counting[c] + step;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        for (int r = 1; r <= 3; r++) begin
+          deadline_table[c][r - 1] <= 5'd31;
+          for (int e = 1; e <= CALENDAR_ENTRIES; e++) begin
+            if (entries[c] == 7'(e)) deadline_table[c][r - 1] <= slot_deadline(e, r);
+          end
+        end
+      end
+    end
+  end else begin : g_one_share
+    always_comb begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        for (int r = 1; r <= 3; r++) begin
+          deadline_table[c][r - 1] = slot_deadline(CALENDAR_ENTRIES, r);
+        end
+      end
+    end
+  end
+
   always_comb begin
-    request = (|(want & urgent)) ? (want & urgent) : want;
-    chosen  = 3'd0;
+    for (int c = 0; c < 2; c++) begin
+      deadline[c] = (reserved[c] == 3'd0) ? 5'd16 : 5'd31;
+    end
+    for (int c = 2; c < CHANNELS; c++) begin
+      case (reserved[c])
+        3'd0:    deadline[c] = 5'd0;
+        3'd1:    deadline[c] = deadline_table[c][0];
+        3'd2:    deadline[c] = deadline_table[c][1];
+        3'd3:    deadline[c] = deadline_table[c][2];
+        default: deadline[c] = 5'd31;
+      endcase
+    end
+  end
+
+  always_comb begin
+    logic [4:0] best;
+    chosen       = 3'd0;
     chosen_found = 1'b0;
-    for (int i = 0; i < 2 * CHANNELS; i++) begin
-      if (!chosen_found && request[i % CHANNELS] && (i >= 32'(turn))) begin
-        chosen       = 3'(i % CHANNELS);
+    best         = '1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (want[c] && (!chosen_found || deadline[c] < best)) begin
+        chosen       = 3'(c);
         chosen_found = 1'b1;
+        best         = deadline[c];
       end
     end
   end
@@ -257,12 +342,8 @@ module tx_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_last <= 1'b0;
-      turn      <= 3'd0;
     end else begin
       read_last <= do_read;
-      if (do_read) begin
-        turn <= (chosen == 3'(CHANNELS - 1)) ? 3'd0 : chosen + 3'd1;
-      end
     end
   end
 
