@@ -26,9 +26,11 @@ package osc_pkg;
   localparam int RX_RING_CELLS = 4;
   localparam int TX_POOL_CELLS = 16;
 
-  // Size every transmit ring as deep as the pool allows, up to four cells. Two cells are the
-  // floor, and tx_buffer stops the build where even they do not fit.
-  localparam int TX_RING_CELLS = (CHANNELS * 4 <= TX_POOL_CELLS) ? 4
+  // Size every transmit ring as deep as the pool allows, up to five cells. Two cells are the
+  // floor, and tx_buffer stops the build where even they do not fit. Five cells let a channel
+  // that owns the calendar hold a third two-cell frame in part, which covers the refill loop.
+  localparam int TX_RING_CELLS = (CHANNELS * 5 <= TX_POOL_CELLS) ? 5
+                               : (CHANNELS * 4 <= TX_POOL_CELLS) ? 4
                                : (CHANNELS * 3 <= TX_POOL_CELLS) ? 3
                                : 2;
 
@@ -36,7 +38,8 @@ package osc_pkg;
   // The switch spends a spare credit on a channel whose own credits are gone, so that any channel
   // can hold up to TX_CREDIT_LIMIT cells, and takes it back with the next release of that channel.
   localparam int TX_SPARE_CELLS = (TX_RING_CELLS < 4) ? TX_POOL_CELLS - CHANNELS * TX_RING_CELLS : 0;
-  localparam int TX_CREDIT_LIMIT = (TX_RING_CELLS + TX_SPARE_CELLS < 4) ? TX_RING_CELLS + TX_SPARE_CELLS : 4;
+  localparam int TX_CREDIT_LIMIT = (TX_RING_CELLS >= 4) ? TX_RING_CELLS
+                                 : (TX_RING_CELLS + TX_SPARE_CELLS < 4) ? TX_RING_CELLS + TX_SPARE_CELLS : 4;
 
   // switch
   localparam int PORTS = 5;
