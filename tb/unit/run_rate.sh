@@ -60,7 +60,9 @@ for count in "${counts[@]}"; do
         "equal-ones:+calendar=equal +data=ones"
         "equal-random:+calendar=equal +data=random"
         "single-random-128:+calendar=single +data=random +bytes=128"
-        "equal-random-128:+calendar=equal +data=random +bytes=128")
+        "equal-random-128:+calendar=equal +data=random +bytes=128"
+        "single-random-75:+calendar=single +data=random +bytes=75"
+        "single-ones-66:+calendar=single +data=ones +bytes=66")
   if [ "$count" -ge 2 ]; then
     runs+=("split32-random-128:+calendar=split +split=32 +data=random +bytes=128"
            "split31-random-128:+calendar=split +split=31 +data=random +bytes=128"
