@@ -78,6 +78,11 @@ module hdlc_tx_tb;
   bit          aborted [UNITS];
   logic [7:0]  last_eight [UNITS];
   int          ignore_frames [UNITS];
+  int          slot_budget [UNITS];
+  int          line_bits [UNITS];
+  int          run_start [UNITS];
+  int          abort_start [UNITS];
+  int          frame_ends [UNITS][$];
 
   function automatic logic [31:0] crc_bit(input logic [31:0] crc, input bit b);
     return (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 32'd0);
@@ -85,7 +90,7 @@ module hdlc_tx_tb;
 
   // Build the reference one bit at a time: data octets and FCS least significant bit first,
   // a zero after every fifth one.
-  task automatic queue_frame(input int unit, input byte unsigned octets[]);
+  task automatic queue_frame(input int unit, input byte unsigned octets[], input bit decoded = 1'b1);
     bit          plain[$];
     bit          stuffed[$];
     logic [31:0] crc;
@@ -116,7 +121,7 @@ module hdlc_tx_tb;
         run = 0;
       end
     end
-    expected[unit].push_back(stuffed);
+    if (decoded) expected[unit].push_back(stuffed);
     count = octets.size();
     for (int i = 0; i < count; i += 4) begin
       word = 32'd0;
@@ -138,6 +143,8 @@ module hdlc_tx_tb;
     last_eight[unit] = {last_eight[unit][6:0], b};
     raw[unit].push_back(b);
     if (b) begin
+      if (ones[unit] == 0) run_start[unit] = line_bits[unit];
+      if (ones[unit] == 6 && abort_start[unit] < 0) abort_start[unit] = run_start[unit];
       ones[unit]++;
       if (ones[unit] > longest_run[unit]) longest_run[unit] = ones[unit];
       if (ones[unit] == 7) aborted[unit] = 1'b1;
@@ -156,11 +163,13 @@ module hdlc_tx_tb;
           ignore_frames[unit]--;
         end
       end else if (frame_bits.size() > 0) begin
+        frame_ends[unit].push_back(line_bits[unit]);
         check_frame(unit, frame_bits);
       end
       aborted[unit] = 1'b0;
       last_eight[unit] = 8'h00;
     end
+    line_bits[unit]++;
   endtask
 
   task automatic check_frame(input int unit, input bit frame_bits[$]);
@@ -209,6 +218,7 @@ module hdlc_tx_tb;
       slot_take[u]   = 1'b0;
       take_percent[u] = 100;
       hold_after[u]  = -1;
+      slot_budget[u] = -1;
       last_eight[u]  = 8'h00;
     end
     forever begin
@@ -218,7 +228,8 @@ module hdlc_tx_tb;
         beat_data[u]  = beat_valid[u] ? queue_data[u][0] : 32'd0;
         beat_bytes[u] = beat_valid[u] ? queue_bytes[u][0] : 3'd0;
         beat_last[u]  = beat_valid[u] ? queue_last[u][0] : 1'b0;
-        slot_take[u]  = rst_n && ($urandom_range(99) < take_percent[u]);
+        slot_take[u]  = rst_n && ($urandom_range(99) < take_percent[u]) && slot_budget[u] != 0;
+        if (slot_take[u] && slot_budget[u] > 0) slot_budget[u]--;
       end
       #1;
       for (int u = 0; u < UNITS; u++) begin
@@ -303,6 +314,46 @@ module hdlc_tx_tb;
     check({label, ": frame_sent count"}, sent_count[unit] == 32);
     check({label, ": no frame_aborted pulse"}, aborted_count[unit] == 0);
     check({label, ": no run of six ones outside flags"}, longest_run[unit] <= 6);
+  endtask
+
+  // Reset the payload unit and the decoder between trials
+  task automatic restart_payload(input int budget);
+    // clear the decoder only after the driver has taken this cycle's slot
+    @(negedge clk);
+    rst_n = 1'b0;
+    #2;
+    queue_data[0].delete();
+    queue_bytes[0].delete();
+    queue_last[0].delete();
+    expected[0].delete();
+    raw[0].delete();
+    frame_ends[0].delete();
+    ones[0]        = 0;
+    aborted[0]     = 1'b0;
+    last_eight[0]  = 8'h00;
+    line_bits[0]   = 0;
+    abort_start[0] = -1;
+    slot_budget[0] = budget;
+    ignore_frames[0] = 0;
+    clear_counts();
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Send frame A and then frame B, which shares A's closing flag, with a given number of slots
+  // and then none. A negative budget runs the slots on.
+  int merges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut_payload.merge && dut_payload.advance) merges++;
+  end
+
+  task automatic send_pair(input byte unsigned first[], input byte unsigned second[], input int budget);
+    restart_payload(budget);
+    merges = 0;
+    queue_frame(0, first);
+    queue_frame(0, second, 1'b0);
   endtask
 
   initial begin
@@ -419,6 +470,94 @@ module hdlc_tx_tb;
                cut_seen, closing_seen, sent_seen);
       check("flush sweep: every step as expected", bad_steps == 0);
       check("flush sweep: reaches the FCS of the frame and a frame already closed", closing_seen > 0 && sent_seen > 0);
+    end
+
+    // Cut the slots at every bit phase around a flag that closes one frame and opens the next,
+    // then flush. The far end must see the first frame whole, an abort of at least 16 ones that
+    // starts before any bit of the second frame sent after the cut, and then the next frame.
+    $display("flush after a shared flag");
+    begin
+      int phases [3][16];
+      int trials = 0;
+      int bad_trials = 0;
+      int no_merge = 0;
+      int covered = 0;
+      for (int attempt = 0; attempt < 400 && covered < 48; attempt++) begin
+        byte unsigned first[];
+        byte unsigned second[];
+        byte unsigned third[];
+        int flag_end;
+        int slot;
+        int phase;
+        int ones_percent;
+        // mix all-ones octets into the first frame to move the flag over every phase
+        make_frame(first, 2 * $urandom_range(2, 32), 1);
+        ones_percent = $urandom_range(100);
+        foreach (first[i]) begin
+          if ($urandom_range(99) < ones_percent) first[i] = 8'hFF;
+        end
+        make_frame(second, 128, 1);
+        make_frame(third, 33, 1);
+
+        // find the slot that carries the end of the shared flag with the slots running on
+        send_pair(first, second, -1);
+        repeat (150) @(posedge clk);
+        if (merges == 0 || frame_ends[0].size() == 0) begin
+          no_merge++;
+          continue;
+        end
+        flag_end = frame_ends[0][0];
+        slot  = flag_end / 16;
+        phase = flag_end % 16;
+
+        // stop the slots one before, at and one after that slot
+        for (int offset = -1; offset <= 1; offset++) begin
+          int stop_bits;
+          int b_after;
+          bit trial_bad;
+          send_pair(first, second, slot + 1 + offset);
+          stop_bits = 16 * (slot + 1 + offset);
+          while (slot_budget[0] != 0) @(posedge clk);
+          repeat (6) @(posedge clk);
+          @(negedge clk);
+          flush[0] = 1'b1;
+          queue_data[0].delete();
+          queue_bytes[0].delete();
+          queue_last[0].delete();
+          @(negedge clk);
+          flush[0] = 1'b0;
+          slot_budget[0] = -1;
+          queue_frame(0, third);
+          drain(0);
+          trials++;
+          // bits of the second frame that left after the cut, before the abort
+          b_after = (abort_start[0] < 0) ? -1 : abort_start[0] - ((flag_end + 1 > stop_bits) ? flag_end + 1 : stop_bits);
+          trial_bad = good_count[0] != 2 || mismatch_count[0] != 0 || residue_errors[0] != 0 || abort_count[0] != 1
+                      || longest_run[0] < 16 || abort_start[0] < 0 || b_after > 0 || aborted_count[0] != 0
+                      || sent_count[0] != 2 || frame_ends[0].size() == 0 || frame_ends[0][0] != flag_end;
+          if (trial_bad) begin
+            if (bad_trials < 8) begin
+              $display("    phase %0d, cut %0d slot(s) from the flag slot: good %0d, mismatches %0d, aborts %0d, longest ones %0d, second-frame bits after the cut %0d, sent %0d, underruns %0d",
+                       phase, offset, good_count[0], mismatch_count[0], abort_count[0], longest_run[0], b_after,
+                       sent_count[0], aborted_count[0]);
+            end
+            bad_trials++;
+          end
+          if (phases[offset + 1][phase] == 0) covered++;
+          phases[offset + 1][phase]++;
+        end
+      end
+      $display("  %0d trials, %0d of 48 phase and cut pairs covered, %0d draws without a shared flag, %0d bad", trials,
+               covered, no_merge, bad_trials);
+      for (int offset = 0; offset < 3; offset++) begin
+        string text;
+        text = "";
+        for (int p = 0; p < 16; p++) text = {text, $sformatf(" %0d", phases[offset][p])};
+        $display("  trials by phase, cut %0d slot(s) from the flag slot:%s", offset - 1, text);
+      end
+      check("flush after a shared flag: every phase and cut covered", covered == 48);
+      check("flush after a shared flag: first frame whole, an abort of 16 ones, no bit of the cut frame after the cut, next frame good",
+            bad_trials == 0 && trials > 0);
     end
 
     $display("%0d passed, %0d failed", passed, failed);
