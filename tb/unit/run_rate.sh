@@ -62,14 +62,26 @@ for count in "${counts[@]}"; do
         "single-random-128:+calendar=single +data=random +bytes=128"
         "equal-random-128:+calendar=equal +data=random +bytes=128"
         "single-random-75:+calendar=single +data=random +bytes=75"
-        "single-ones-66:+calendar=single +data=ones +bytes=66")
+        "single-ones-66:+calendar=single +data=ones +bytes=66"
+        "dcc-random-128:+calendar=dcc +data=random +bytes=128")
   if [ "$count" -ge 2 ]; then
     runs+=("split32-random-128:+calendar=split +split=32 +data=random +bytes=128"
            "split31-random-128:+calendar=split +split=31 +data=random +bytes=128"
            "split48-random-128:+calendar=split +split=48 +data=random +bytes=128"
            "move-random:+calendar=move +data=random"
            "move-random-128:+calendar=move +data=random +bytes=128"
-           "regain-random-128:+calendar=regain +data=random +bytes=128")
+           "regain-random-128:+calendar=regain +data=random +bytes=128"
+           "block61-random-128:+calendar=block +blocks=61,3 +data=random +bytes=128"
+           "block59-random-128:+calendar=block +blocks=59,5 +data=random +bytes=128"
+           "block59-ones-64:+calendar=block +blocks=59,5 +data=ones +bytes=64"
+           "block-seed1-random-128:+calendar=block +blocks=random +seed=1 +data=random +bytes=128"
+           "block-seed2-random-128:+calendar=block +blocks=random +seed=2 +data=random +bytes=128"
+           "block-seed3-random-64:+calendar=block +blocks=random +seed=3 +data=random +bytes=64"
+           "drop-random:+calendar=drop +data=random")
+  fi
+  if [ "$count" -ge 5 ]; then
+    runs+=("block5-random-128:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=128"
+           "block5-random-64:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=64")
   fi
   for run in "${runs[@]}"; do
     name=${run%%:*}

@@ -26,6 +26,7 @@ module tx_rate_tb;
   logic        tx_valid;
   logic        tx_ready = 1'b1;
   logic [191:0] tx_cal_active = '0;
+  logic [5:0]   tx_cal_index;
   logic        tx_cal_swap;
   logic        mark_request = 1'b0;
   logic        mark_sent;
@@ -137,6 +138,8 @@ module tx_rate_tb;
   cell_start_t sending [$];
   int          send_beat = 0;
   int          late_cells = 0;
+  int          split_frames = 0;
+  bit          split_open [CHANNELS];
   int          cells_started [CHANNELS];
   longint      last_release [CHANNELS];
   longint      last_cell [CHANNELS];
@@ -188,6 +191,16 @@ module tx_rate_tb;
           queued_head[found]++;
           expected[found][expected_tail[found] % LIST] = current[found];
           expected_tail[found]++;
+        end
+        if (found < 2) begin
+          for (int c = 2; c < CHANNELS; c++) begin
+            if (in_frame[c] && !split_open[c]) begin
+              split_open[c] = 1'b1;
+              split_frames++;
+            end
+          end
+        end else begin
+          split_open[found] = 1'b0;
         end
         total         = frame_length[current[found]];
         start.channel = found;
@@ -446,6 +459,24 @@ module tx_rate_tb;
     end
   end
 
+  // A channel without calendar entries must not be read
+  int          reads_without_entries [CHANNELS];
+  logic [CHANNELS-1:0] has_entries = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_tx_buffer.do_read && u_tx_buffer.chosen >= 3'd2 && !has_entries[u_tx_buffer.chosen]) begin
+        reads_without_entries[u_tx_buffer.chosen]++;
+      end
+      for (int c = 2; c < CHANNELS; c++) begin
+        has_entries[c] = 1'b0;
+        for (int k = 0; k < 64; k++) begin
+          if (tx_cal_active[3 * k +: 3] == 3'(c)) has_entries[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Print the ring of a channel at an idle pair or an underrun
   task automatic trace(input string what, input int c);
     string text;
@@ -482,6 +513,62 @@ module tx_rate_tb;
     end
     commit = 1'b1;
     while (commit) @(posedge clk);
+  endtask
+
+  // Give each payload channel in turn a run of contiguous entries, and the rest to no channel
+  task automatic set_blocks(input int sizes[$]);
+    int k;
+    k = 0;
+    foreach (sizes[i]) begin
+      for (int j = 0; j < sizes[i]; j++) begin
+        cal_pending[3 * k +: 3] = 3'(2 + i);
+        k++;
+      end
+    end
+    for (; k < 64; k++) cal_pending[3 * k +: 3] = 3'd0;
+    commit = 1'b1;
+    while (commit) @(posedge clk);
+  endtask
+
+  // Read a list of block sizes, or draw one contiguous block for every payload channel
+  function automatic void block_sizes(input string text, output int sizes[$]);
+    int value;
+    sizes.delete();
+    if (text == "random") begin
+      int cuts[$];
+      for (int i = 0; i < PAYLOAD_CHANNELS - 1; i++) begin
+        int cut;
+        do cut = $urandom_range(63, 1); while (cut inside {cuts});
+        cuts.push_back(cut);
+      end
+      cuts.sort();
+      cuts.push_front(0);
+      cuts.push_back(64);
+      for (int i = 0; i < PAYLOAD_CHANNELS; i++) sizes.push_back(cuts[i + 1] - cuts[i]);
+      return;
+    end
+    value = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        sizes.push_back(value);
+        value = 0;
+      end else begin
+        value = 10 * value + int'(text[i] - "0");
+      end
+    end
+  endfunction
+
+  // Spread a share over channel 2 and deal the rest to the other payload channels in turn
+  task automatic set_shared(input int entries);
+    int other;
+    other = 0;
+    for (int k = 0; k < 64; k++) begin
+      bit mine;
+      mine = ((k + 1) * entries / 64) != (k * entries / 64);
+      cal_pending[3 * k +: 3] = 3'(mine ? 2 : 3 + other);
+      if (!mine) other = (other + 1) % (PAYLOAD_CHANNELS - 1);
+    end
+    commit = 1'b1;
   endtask
 
   // Queue frames on a channel and open its window over all but the first and last few
@@ -538,6 +625,8 @@ module tx_rate_tb;
     string  data;
     bit     random_data;
     bit     dcc_load;
+    bit     dropped;
+    bit     second_in_flight;
     int     failed;
     int     credit_misses;
     real    worst;
@@ -550,7 +639,7 @@ module tx_rate_tb;
     if (!$value$plusargs("split=%d", split)) split = 32;
     if (!$value$plusargs("pre=%d", pre)) pre = 20;
     if (!$value$plusargs("trace=%d", trace_limit)) trace_limit = 6;
-    dcc_load = !$test$plusargs("no_dcc");
+    dcc_load = !$test$plusargs("no_dcc") && calendar != "dcc";
     random_data = (data == "random");
     void'($urandom(seed));
     $display("tx_rate_tb: PAYLOAD_CHANNELS %0d, TX_RING_CELLS %0d, TX_SPARE_CELLS %0d, calendar %s, %s data, %0d-byte frames, seed %0d",
@@ -565,7 +654,10 @@ module tx_rate_tb;
       measure_to[c]   = -1;
       measured[c]     = 1'b0;
     end
-    if (PAYLOAD_CHANNELS < 2 && calendar != "single" && calendar != "equal") begin
+    dropped = 1'b0;
+    second_in_flight = 1'b0;
+    if (PAYLOAD_CHANNELS < 2 && calendar != "single" && calendar != "equal" && calendar != "dcc"
+        && calendar != "block") begin
       $display("  calendar %s needs two payload channels", calendar);
       $display("0 passed, 1 failed");
       $finish;
@@ -628,6 +720,71 @@ module tx_rate_tb;
       repeat (300) @(posedge clk);
       measure(2, frames, bytes, random_data);
       wait_windows(longint'(frames) * 100 + 4 * FRAME_WORDS);
+    end else if (calendar == "block") begin
+      // every payload channel owns one run of contiguous entries
+      int     sizes[$];
+      string  text;
+      longint longest;
+      if (!$value$plusargs("blocks=%s", text)) text = "random";
+      block_sizes(text, sizes);
+      text = "";
+      foreach (sizes[i]) text = {text, $sformatf(" %0d", sizes[i])};
+      $display("  blocks of channels 2 on:%s", text);
+      if (sizes.size() > PAYLOAD_CHANNELS || sizes.sum() > 64) begin
+        $display("  %0d blocks of %0d entries do not fit %0d payload channels", sizes.size(), sizes.sum(), PAYLOAD_CHANNELS);
+        failed++;
+      end else begin
+        set_blocks(sizes);
+        repeat (8) @(posedge clk);
+        longest = 0;
+        foreach (sizes[i]) begin
+          int     count;
+          longint span;
+          if (sizes[i] == 0) continue;
+          count = frames * sizes[i] / 64;
+          if (count < 24) count = 24;
+          measure(2 + i, count, bytes, random_data);
+          span = longint'(count) * (bytes + 12) * 32 / sizes[i];
+          if (span > longest) longest = span;
+        end
+        wait_windows(2 * longest + 4 * FRAME_WORDS);
+      end
+    end else if (calendar == "drop") begin
+      // channel 2 loses its last entry while the second cell of a frame is in flight
+      longint swap_at;
+      int     lead;
+      if (!$value$plusargs("lead=%d", lead)) lead = 150;
+      set_shared(16);
+      while (commit) @(posedge clk);
+      swap_at = cycle + FRAME_WORDS;
+      set_shared(0);
+      while (cycle < swap_at - 6000) @(posedge clk);
+      for (int c = 3; c < CHANNELS; c++) measure(c, frames, bytes, random_data);
+      while (cycle < swap_at - lead) @(posedge clk);
+      queue_frame(2, 128, random_data);
+      while (commit) @(posedge clk);
+      dropped = 1'b1;
+      for (int s = 0; s < TX_CREDIT_LIMIT; s++) begin
+        if (u_tx_buffer.slot_occupied[2][s] && !u_tx_buffer.slot_first[2][s]) second_in_flight = 1'b1;
+      end
+      foreach (sending[i]) begin
+        if (sending[i].channel == 2 && sending[i].offset != 0) second_in_flight = 1'b1;
+      end
+      $display("  channel 2 lost its entries at cycle %0d, second cell in flight: %0d", cycle, second_in_flight);
+      wait_windows(longint'(frames) * 200 + 4 * FRAME_WORDS);
+    end else if (calendar == "dcc") begin
+      // data communications cells go between the two cells of payload frames
+      for (int k = 0; k < 64; k++) cal_pending[3 * k +: 3] = 3'd2;
+      commit = 1'b1;
+      while (commit) @(posedge clk);
+      repeat (8) @(posedge clk);
+      measure(2, frames, bytes, random_data);
+      for (int i = 0; i < TX_RING_CELLS; i++) begin
+        repeat (1500) @(posedge clk);
+        queue_frame(0, 64, random_data);
+        queue_frame(1, 64, random_data);
+      end
+      wait_windows(longint'(frames) * 48 + 4 * FRAME_WORDS);
     end else begin
       $display("  unknown calendar %s", calendar);
       failed++;
@@ -674,13 +831,29 @@ module tx_rate_tb;
                c, per_slot, real'(slots[c]) / real'(window_end[c] - window_start[c]), accounted, 16 * slots[c]);
       if (per_slot < worst) worst = per_slot;
       if (underruns[c] != 0 || aborts[c] != 0 || bad[c] != 0) failed++;
-      if (idle_pairs[c] != 0) failed++;
+      // the switch holds back the second cells of some frames in the DCC run
+      if (idle_pairs[c] != 0 && calendar != "dcc") failed++;
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      if (flushed_pulses[c] != 0 || bad[c] != 0 || aborts[c] != 0) begin
-        $display("  channel %0d: %0d flushed pulses, %0d bad frames, %0d aborts", c, flushed_pulses[c], bad[c], aborts[c]);
+      int flushed_expected;
+      flushed_expected = (dropped && c == 2) ? 1 : 0;
+      if (flushed_pulses[c] != flushed_expected || bad[c] != 0 || aborts[c] != 0) begin
+        $display("  channel %0d: %0d flushed pulses (%0d expected), %0d bad frames, %0d aborts", c, flushed_pulses[c],
+                 flushed_expected, bad[c], aborts[c]);
         failed++;
       end
+      if (reads_without_entries[c] != 0) begin
+        $display("  channel %0d: %0d reads without calendar entries", c, reads_without_entries[c]);
+        failed++;
+      end
+    end
+    if (calendar == "drop" && !second_in_flight) begin
+      $display("  channel 2 had no second cell in flight when it lost its entries");
+      failed++;
+    end
+    if (calendar == "dcc") begin
+      $display("  %0d payload frames had a DCC cell between their two cells", split_frames);
+      if (split_frames == 0) failed++;
     end
     if (late_cells != 0) begin
       $display("  switch model: %0d cells started while the one before was still being sent", late_cells);
