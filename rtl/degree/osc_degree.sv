@@ -289,6 +289,7 @@ module osc_degree
   logic [31:0]         ram_din;
   logic [31:0]         ram_dout;
   logic [191:0]        tx_cal_active;
+  logic [5:0]          tx_cal_index;
   logic                tx_cal_swap;
   logic                mark_request;
   logic                mark_sent;
@@ -321,6 +322,7 @@ module osc_degree
     .txq_release_channel (txq_release_channel),
     .txq_open            (txq_open),
     .tx_cal_active       (tx_cal_active),
+    .tx_cal_index        (tx_cal_index),
     .ram_men             (ram_men),
     .ram_wen             (ram_wen),
     .ram_ren             (ram_ren),
@@ -373,7 +375,8 @@ module osc_degree
     .mark_sent     (mark_sent),
     .tx_stamp      (tx_stamp),
     .slot_take     (slot_take),
-    .slot_data     (slot_data)
+    .slot_data     (slot_data),
+    .tx_cal_index  (tx_cal_index)
   );
 
   // Span timer

@@ -18,6 +18,7 @@ module tx_buffer
   output logic [6:0]             txq_open,
 
   input  logic [191:0]           tx_cal_active,
+  input  logic [5:0]             tx_cal_index,
 
   output logic                   ram_men,
   output logic                   ram_wen,
@@ -236,71 +237,60 @@ module tx_buffer
 
   // Read for the channel whose prefetch runs dry first. With r beats reserved, the engine can
   // compose 2r - 1 more pairs before it needs the next beat, one pair in each of its slots, so
-  // the deadline is 2r - 1 slot intervals, counted here in cycles and capped at 31. A round
-  // robin that served channels with two beats or fewer first let a slow channel that filled its
+  // the deadline is the number of words to its (2r - 1)th next calendar entry. A round robin
+  // that served channels with two beats or fewer first let a slow channel that filled its
   // prefetch take every other read from a fast one inside a frame.
   logic [4:0] deadline_table [2:CHANNELS-1][3];
   logic [4:0] deadline [CHANNELS];
+  logic [4:0] start_deadline [2:CHANNELS-1];
 
-  // Give each deadline for one to three beats reserved, from the calendar share. A payload
-  // channel that is alone is taken to own the whole calendar. A data communications channel
-  // takes a slot every 24 words at most, so its empty prefetch is given 16 cycles.
-  function automatic logic [4:0] slot_deadline(input int entries, input int reserved);
-    int cycles;
-    cycles = (entries == 0) ? 31 : ((2 * reserved - 1) * CALENDAR_ENTRIES + entries - 1) / entries;
-    return 5'((cycles > 31) ? 31 : cycles);
-  endfunction
+  // An empty channel between frames only sends a flag when it is late, while a channel inside a
+  // frame aborts it. Give a frame start eight words less urgency than its first slot.
+  always_comb begin
+    for (int c = 2; c < CHANNELS; c++) begin
+      start_deadline[c] = (deadline_table[c][0] > 5'd23) ? 5'd31 : deadline_table[c][0] + 5'd8;
+    end
+  end
 
-  if (PAYLOAD_CHANNELS > 1) begin : g_shares
-    logic [4:0] entry;
-    logic [6:0] entries [2:CHANNELS-1];
-    logic [6:0] counting [2:CHANNELS-1];
-    logic [2:0] owner_even;
-    logic [2:0] owner_odd;
+  if (PAYLOAD_CHANNELS > 1) begin : g_ahead
+    localparam int AHEAD = 16;
 
-    // Count each channel's entries two at a time, 32 cycles a pass. A calendar commit takes
-    // effect at a frame start, 72 words ahead of the first payload slot, so the deadlines of the
-    // new calendar are ready within two passes, before any slot of it is taken.
-    assign owner_even = tx_cal_active[6 * entry +: 3];
-    assign owner_odd  = tx_cal_active[6 * entry + 3 +: 3];
+    // Look at the next AHEAD calendar entries from the framer's position. A deadline taken from
+    // the share alone assumed entries spread evenly, and a channel that owns a run of contiguous
+    // entries drained a beat every two cycles well before that deadline.
+    logic [191:0] upcoming;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= 5'd0;
-        for (int c = 2; c < CHANNELS; c++) begin
-          entries[c]  <= 7'd0;
-          counting[c] <= 7'd0;
-        end
-      end else begin
-        entry <= entry + 5'd1;
-        for (int c = 2; c < CHANNELS; c++) begin
-          logic [6:0] step;
-          step = 7'(owner_even == 3'(c)) + 7'(owner_odd == 3'(c));
-          if (entry == 5'd31) begin
-            entries[c]  <= counting[c] + step;
-            counting[c] <= 7'd0;
-          end else begin
-            counting[c] <= counting[c] + step;
-          end
-        end
+    always_comb begin
+      upcoming = tx_cal_active;
+      for (int b = 0; b < 6; b++) begin
+        if (tx_cal_index[b]) upcoming = (upcoming >> (3 << b)) | (upcoming << (192 - (3 << b)));
       end
     end
 
+    // find the 1st, 3rd and 5th entry of each channel, or AHEAD when it is further away
     always_ff @(posedge clk) begin
       for (int c = 2; c < CHANNELS; c++) begin
-        for (int r = 1; r <= 3; r++) begin
-          deadline_table[c][r - 1] <= 5'd31;
-          for (int e = 1; e <= CALENDAR_ENTRIES; e++) begin
-            if (entries[c] == 7'(e)) deadline_table[c][r - 1] <= slot_deadline(e, r);
+        int seen;
+        int words [3];
+        seen = 0;
+        for (int r = 0; r < 3; r++) words[r] = 0;
+        for (int j = 0; j < AHEAD; j++) begin
+          seen = seen + int'(upcoming[3 * j +: 3] == 3'(c));
+          for (int r = 0; r < 3; r++) begin
+            if (seen < 2 * r + 1) words[r] = words[r] + 1;
           end
+        end
+        for (int r = 0; r < 3; r++) begin
+          deadline_table[c][r] <= 5'(words[r]);
         end
       end
     end
   end else begin : g_one_share
+    // one payload channel is taken to own the whole calendar
     always_comb begin
       for (int c = 2; c < CHANNELS; c++) begin
         for (int r = 1; r <= 3; r++) begin
-          deadline_table[c][r - 1] = slot_deadline(CALENDAR_ENTRIES, r);
+          deadline_table[c][r - 1] = 5'(2 * r - 1);
         end
       end
     end
@@ -312,7 +302,7 @@ module tx_buffer
     end
     for (int c = 2; c < CHANNELS; c++) begin
       case (reserved[c])
-        3'd0:    deadline[c] = 5'd0;
+        3'd0:    deadline[c] = (PAYLOAD_CHANNELS == 1 || frame_active[c]) ? 5'd0 : start_deadline[c];
         3'd1:    deadline[c] = deadline_table[c][0];
         3'd2:    deadline[c] = deadline_table[c][1];
         3'd3:    deadline[c] = deadline_table[c][2];

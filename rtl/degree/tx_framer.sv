@@ -17,7 +17,8 @@ module tx_framer
   output logic                tx_stamp,
 
   output logic [CHANNELS-1:0] slot_take,
-  input  logic [15:0]         slot_data [CHANNELS]
+  input  logic [15:0]         slot_data [CHANNELS],
+  output logic [5:0]          tx_cal_index
 );
 
   localparam int OVERHEAD_WORDS = 72;
@@ -64,6 +65,8 @@ module tx_framer
       end
     end
   end
+
+  assign tx_cal_index = payload_index;
 
   // Decode the word
   logic [15:0] fixed_value;

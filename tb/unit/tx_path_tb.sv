@@ -27,6 +27,7 @@ module tx_path_tb;
   logic        tx_valid;
   logic        tx_ready = 1'b1;
   logic [191:0] tx_cal_active = '0;
+  logic [5:0]   tx_cal_index;
   logic        tx_cal_swap;
   logic        mark_request = 1'b0;
   logic        mark_sent;
