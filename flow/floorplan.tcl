@@ -26,22 +26,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die from the utilization and its aspect (height over width)
-set core_area [expr {$partition_area + $own_area / $utilization}]
+# Keep the outline that went to chip integration, where the level's settings give it, and
+# measure the utilization inside it. Otherwise size the die from the utilization and its aspect
+# (height over width), with the core rounded up to whole sites and rows.
 lassign $core_margin margin_x margin_y
-set a $die_aspect
-set b [expr {-(2.0 * $margin_y + 2.0 * $margin_x * $a)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_width  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {$a * $die_width}]
-
-# Round the core up to whole sites and rows
 set site_width 0.48
 set row_height 3.78
-set core_width  [expr {ceil(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width  [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+} else {
+  set core_area [expr {$partition_area + $own_area / $utilization}]
+  set a $die_aspect
+  set b [expr {-(2.0 * $margin_y + 2.0 * $margin_x * $a)}]
+  set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
+  set die_width  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+  set die_height [expr {$a * $die_width}]
+  set core_width  [expr {ceil(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+  set die_width   [expr {$core_width + 2.0 * $margin_x}]
+  set die_height  [expr {$core_height + 2.0 * $margin_y}]
+}
 
 puts [format "floorplan: own area %.0f um2, partitions %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $own_area $partition_area $core_width $core_height $die_width $die_height]

@@ -1,12 +1,11 @@
 # Degree partition settings
 
-# floorplan: 915 um wide, so that at the top's 64% the east column is 400 um wide for the host
-# output buffer and the switch band below the partitions 469 um high (run pointsman_osc-groute-5).
-# The core is sized at 62.3%, within the specification's 62% and its floorplan tolerance, because
-# the transmit flush fix added 9,000 um2 of cells and at 62.0% the outline came out 0.3% over
-# the die area goal.
-set utilization 0.623
-set die_aspect  1.74
+# floorplan: the outline of release 1.1, which went to chip integration with the hand-off views.
+# It was sized at 62.3% and is 917 um wide, so that at the top's 64% the east column is 400 um
+# wide for the host output buffer and the switch band below the partitions 469 um high (run
+# pointsman_osc-groute-5). The transmit changes for the line rate add about 10,000 um2 of cells
+# inside it, within the specification's 62% and its floorplan tolerance.
+set die_size {917.28 1598.94}
 set core_margin {4.80 3.78}
 
 # macros: name, orientation and the space below, from the south edge up

@@ -1,10 +1,10 @@
 # Top level settings
 
-# floorplan: the core is sized for 64.5%, within the specification's 64% and its floorplan
-# tolerance, so that the die, rounded to whole rows, stays within the die area goal; at 64.0%
-# the grown netlist gave 8,860,113 um2 against 8,850,000
-set utilization 0.645
-set die_aspect  0.5
+# floorplan: the die of release 1.1, which went to chip integration. It was sized for 64.5%,
+# within the specification's 64% and its floorplan tolerance, so that the die, rounded to whole
+# rows, stays within the die area goal; at 64.0% the grown netlist gave 8,860,113 um2 against
+# 8,850,000.
+set die_size {4202.88 2101.68}
 set core_margin {9.60 7.56}
 
 # macros
