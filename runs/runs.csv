@@ -82,3 +82,4 @@ pointsman_osc-groute-9,pointsman_osc,global route (SRAM input registers fenced a
 pointsman_osc-route-16,pointsman_osc,final (routed; over osc_degree-route-14; routed ECO failed),-6.765,-6.765,-1654.976,0.076,,0,1791584,uncommitted
 osc_degree-route-15,osc_degree,final (routed; fitted wire estimates; slews at global route),0.101,0.101,0.000,0.089,2,0,842312,34d880e
 pointsman_osc-route-15,pointsman_osc,final (routed; fitted wire estimates; slews at global route; no margin in the tree's repair),0.215,0.215,0.000,0.066,343,0,1726812,34d880e
+pointsman_osc-groute-10,pointsman_osc,global route (full route after the repair; on the tree of route-15),-0.955,-0.955,-35.245,0.069,511,,,uncommitted
