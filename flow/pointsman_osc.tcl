@@ -100,9 +100,11 @@ set sram_hold_margin 0.05
 # (run pointsman_osc-signoff-4), so it gets a buffer of its own
 set trunk_sink_buffer sg13g2_buf_4
 
-# routing: Metal3 carries the band's east-west buses, so it keeps more of its tracks than in
-# the partition
-set route_adjustments {Metal2 0.65 Metal3 0.3 above 0.15}
+# routing: Metal2 carries the east column's wires north-south and Metal3 the band's buses
+# east-west, so both keep more of their tracks than in the partition. At 0.65 on Metal2 global
+# route handed on 511 tracks, 388 of them on Metal2, and detailed routing found room for more
+# than that (runs pointsman_osc-route-15 and pointsman_osc-groute-12).
+set route_adjustments {Metal2 0.55 Metal3 0.3 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_partition_span 200.0

@@ -83,3 +83,6 @@ pointsman_osc-route-16,pointsman_osc,final (routed; over osc_degree-route-14; ro
 osc_degree-route-15,osc_degree,final (routed; fitted wire estimates; slews at global route),0.101,0.101,0.000,0.089,2,0,842312,34d880e
 pointsman_osc-route-15,pointsman_osc,final (routed; fitted wire estimates; slews at global route; no margin in the tree's repair),0.215,0.215,0.000,0.066,343,0,1726812,34d880e
 pointsman_osc-groute-10,pointsman_osc,global route (full route after the repair; on the tree of route-15),-0.955,-0.955,-35.245,0.069,511,,,uncommitted
+pointsman_osc-groute-11,pointsman_osc,global route (queue manager's tables in a region at 85%; two places; not kept),-1.366,-1.366,-213.019,0.011,2544,,,uncommitted
+pointsman_osc-groute-12,pointsman_osc,global route (Metal2 adjustment 0.55),-0.939,-0.939,-27.346,0.013,245,,,uncommitted
+pointsman_osc-groute-13,pointsman_osc,global route (routability aim 0.9 in global placement; not kept),-2.877,-2.877,-202.692,0.036,1215,,,uncommitted
