@@ -101,10 +101,11 @@ set sram_hold_margin 0.05
 set trunk_sink_buffer sg13g2_buf_4
 
 # routing: Metal2 carries the east column's wires north-south and Metal3 the band's buses
-# east-west, so both keep more of their tracks than in the partition. At 0.65 on Metal2 global
-# route handed on 511 tracks, 388 of them on Metal2, and detailed routing found room for more
-# than that (runs pointsman_osc-route-15 and pointsman_osc-groute-12).
-set route_adjustments {Metal2 0.55 Metal3 0.3 above 0.15}
+# east-west over the switch SRAMs, so both keep more of their tracks than in the partition. At
+# 0.65 and 0.3 global route handed on 511 tracks, most of them on these two layers, and detailed
+# routing found room for more than that (runs pointsman_osc-route-15, pointsman_osc-groute-12
+# and pointsman_osc-groute-14).
+set route_adjustments {Metal2 0.55 Metal3 0.2 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_partition_span 200.0

@@ -86,3 +86,4 @@ pointsman_osc-groute-10,pointsman_osc,global route (full route after the repair;
 pointsman_osc-groute-11,pointsman_osc,global route (queue manager's tables in a region at 85%; two places; not kept),-1.366,-1.366,-213.019,0.011,2544,,,uncommitted
 pointsman_osc-groute-12,pointsman_osc,global route (Metal2 adjustment 0.55),-0.939,-0.939,-27.346,0.013,245,,,uncommitted
 pointsman_osc-groute-13,pointsman_osc,global route (routability aim 0.9 in global placement; not kept),-2.877,-2.877,-202.692,0.036,1215,,,uncommitted
+pointsman_osc-groute-14,pointsman_osc,global route (Metal3 adjustment 0.2; on the tree of groute-12),-0.893,-0.893,-32.511,0.042,49,,,uncommitted
