@@ -82,8 +82,12 @@ pointsman_osc-groute-9,pointsman_osc,global route (SRAM input registers fenced a
 pointsman_osc-route-16,pointsman_osc,final (routed; over osc_degree-route-14; routed ECO failed),-6.765,-6.765,-1654.976,0.076,,0,1791584,uncommitted
 osc_degree-route-15,osc_degree,final (routed; fitted wire estimates; slews at global route),0.101,0.101,0.000,0.089,2,0,842312,34d880e
 pointsman_osc-route-15,pointsman_osc,final (routed; fitted wire estimates; slews at global route; no margin in the tree's repair),0.215,0.215,0.000,0.066,343,0,1726812,34d880e
-pointsman_osc-groute-10,pointsman_osc,global route (full route after the repair; on the tree of route-15),-0.955,-0.955,-35.245,0.069,511,,,uncommitted
-pointsman_osc-groute-11,pointsman_osc,global route (queue manager's tables in a region at 85%; two places; not kept),-1.366,-1.366,-213.019,0.011,2544,,,uncommitted
-pointsman_osc-groute-12,pointsman_osc,global route (Metal2 adjustment 0.55),-0.939,-0.939,-27.346,0.013,245,,,uncommitted
-pointsman_osc-groute-13,pointsman_osc,global route (routability aim 0.9 in global placement; not kept),-2.877,-2.877,-202.692,0.036,1215,,,uncommitted
-pointsman_osc-groute-14,pointsman_osc,global route (Metal3 adjustment 0.2; on the tree of groute-12),-0.893,-0.893,-32.511,0.042,49,,,uncommitted
+pointsman_osc-groute-10,pointsman_osc,global route (full route after the repair; on the tree of route-15; 511 tracks handed on),-0.955,-0.955,-35.245,0.069,343,,,uncommitted
+pointsman_osc-groute-11,pointsman_osc,global route (queue manager's tables in a region at 85%; region up high; 2544 tracks handed on; not kept),-1.366,-1.366,-213.019,0.011,1193,,,uncommitted
+pointsman_osc-groute-12,pointsman_osc,global route (Metal2 adjustment 0.55; 245 tracks handed on),-0.939,-0.939,-27.346,0.013,167,,,uncommitted
+pointsman_osc-groute-13,pointsman_osc,global route (routability aim 0.9 in global placement; 1215 tracks handed on; not kept),-2.877,-2.877,-202.692,0.036,489,,,uncommitted
+pointsman_osc-groute-14,pointsman_osc,global route (Metal3 adjustment 0.2; on the tree of groute-12; 49 tracks handed on),-0.893,-0.893,-32.511,0.042,48,,,uncommitted
+pointsman_osc-groute-15,pointsman_osc,global route (cells held to 60% at the foot of the east column; 1882 tracks handed on; not kept),-1.484,-1.484,-153.402,-0.253,103,,,uncommitted
+pointsman_osc-groute-16,pointsman_osc,global route (Metal4 adjustment 0.1; on the tree of route-17; 30 tracks handed on),-0.936,-0.936,-45.355,0.091,26,,,uncommitted
+pointsman_osc-groute-17,pointsman_osc,global route (no cells at the corner of the east column's foot; 45 tracks handed on; not kept),-0.416,-0.416,-15.373,0.050,28,,,uncommitted
+pointsman_osc-route-17,pointsman_osc,final (routed; full route after the repair; Metal2 0.55 and Metal3 0.2; 49 tracks handed on),0.195,0.195,0.000,0.074,48,0,1726520,d541038
