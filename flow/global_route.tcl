@@ -71,7 +71,12 @@ if {[llength $::env(PARTITIONS)] > 0} {
 # Give Metal2 and Metal3 the room that the cells' pins take
 set_global_routing_layer_adjustment Metal2 [dict get $route_adjustments Metal2]
 set_global_routing_layer_adjustment Metal3 [dict get $route_adjustments Metal3]
-set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+if {[dict exists $route_adjustments Metal4]} {
+  set_global_routing_layer_adjustment Metal4 [dict get $route_adjustments Metal4]
+  set_global_routing_layer_adjustment Metal5-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+} else {
+  set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+}
 
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose

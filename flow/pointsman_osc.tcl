@@ -100,12 +100,12 @@ set sram_hold_margin 0.05
 # (run pointsman_osc-signoff-4), so it gets a buffer of its own
 set trunk_sink_buffer sg13g2_buf_4
 
-# routing: Metal2 carries the east column's wires north-south and Metal3 the band's buses
-# east-west over the switch SRAMs, so both keep more of their tracks than in the partition. At
-# 0.65 and 0.3 global route handed on 511 tracks, most of them on these two layers, and detailed
-# routing found room for more than that (runs pointsman_osc-route-15, pointsman_osc-groute-12
-# and pointsman_osc-groute-14).
-set route_adjustments {Metal2 0.55 Metal3 0.2 above 0.15}
+# routing: the east column's wires run north-south on Metal2 and Metal4 and the band's buses
+# east-west on Metal3 over the switch SRAMs, so these layers keep more of their tracks than in the
+# partition. At 0.65, 0.3 and 0.15 global route handed on 511 tracks, most of them on these
+# layers, and detailed routing found room for more than that (runs pointsman_osc-route-15,
+# pointsman_osc-groute-12, pointsman_osc-groute-14 and pointsman_osc-groute-16).
+set route_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.1 above 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_partition_span 200.0

@@ -17,7 +17,12 @@ puts "wire_fit: Steiner lengths in $folder/steiner.spef"
 # Route again as the global route step does
 set_global_routing_layer_adjustment Metal2 [dict get $route_adjustments Metal2]
 set_global_routing_layer_adjustment Metal3 [dict get $route_adjustments Metal3]
-set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+if {[dict exists $route_adjustments Metal4]} {
+  set_global_routing_layer_adjustment Metal4 [dict get $route_adjustments Metal4]
+  set_global_routing_layer_adjustment Metal5-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+} else {
+  set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+}
 global_route -allow_congestion
 
 # Write each net's length on one layer at a time
