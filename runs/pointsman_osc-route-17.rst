@@ -53,13 +53,14 @@ Global route: setup / hold (ns)       -1.005 / +0.100         -0.893 / +0.042
 Detailed route: violations, time      0, 59 s                 0, 58 s
 Routed before ECO: setup / hold (ns)  -0.648 / +0.057         -0.526 / +0.002
 Routed before ECO: pins over 0.50 ns  419                     687
-Routed ECO: buffers (slew, hold)      107, 265                199, 381
+Routed ECO: buffers (slew, hold)      107, 265                199, 407
 Final: setup / hold in the flow (ns)  +0.215 / +0.066         +0.195 / +0.074
 Final: sign-off setup / hold (ns)     +0.232 / +0.072         +0.221 / +0.064
 Final: cell area (um2)                1,726,812               1,726,520
 Routed utilization (layout report)    73.34%                  73.33%
 ====================================  ======================  ======================
 
-Hold is reported at the fast corner, setup at the slow one. The rest of the sign-off command, the
+Hold is reported at the fast corner, setup at the slow one. The routed ECO's hold buffers count
+those of the routed repair and of the ECO rounds (381 and 26 here). The rest of the sign-off command, the
 flat timing with the partition copies and the electromigration and IR checks were not run on
 this layout.

@@ -91,3 +91,4 @@ pointsman_osc-groute-15,pointsman_osc,global route (cells held to 60% at the foo
 pointsman_osc-groute-16,pointsman_osc,global route (Metal4 adjustment 0.1; on the tree of route-17; 30 tracks handed on),-0.936,-0.936,-45.355,0.091,26,,,uncommitted
 pointsman_osc-groute-17,pointsman_osc,global route (no cells at the corner of the east column's foot; 45 tracks handed on; not kept),-0.416,-0.416,-15.373,0.050,28,,,uncommitted
 pointsman_osc-route-17,pointsman_osc,final (routed; full route after the repair; Metal2 0.55 and Metal3 0.2; 49 tracks handed on),0.195,0.195,0.000,0.074,48,0,1726520,d541038
+pointsman_osc-route-18,pointsman_osc,final (routed; as route-17 with Metal4 0.1; 30 tracks handed on),0.160,0.160,0.000,0.101,26,0,1726554,82f8c2a
