@@ -71,7 +71,12 @@ if {[llength $::env(PARTITIONS)] > 0} {
 # Give Metal2 and Metal3 the room that the cells' pins take
 set_global_routing_layer_adjustment Metal2 [dict get $route_adjustments Metal2]
 set_global_routing_layer_adjustment Metal3 [dict get $route_adjustments Metal3]
-set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+if {[dict exists $route_adjustments Metal4]} {
+  set_global_routing_layer_adjustment Metal4 [dict get $route_adjustments Metal4]
+  set_global_routing_layer_adjustment Metal5-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+} else {
+  set_global_routing_layer_adjustment Metal4-[lindex [split $routing_layers -] end] [dict get $route_adjustments above]
+}
 
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
@@ -95,6 +100,14 @@ release_port_nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+# Route every net again around the repaired cells where the level asks for it. At the top the
+# incremental routes of the repair's 5,248 buffers only went round the routes that stood, and
+# took the overflow from 343 to 905 tracks, where a full route of the same cells left 511 (run
+# pointsman_osc-groute-10).
+if {[info exists reroute_after_repair] && $reroute_after_repair} {
+  global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_corners groute
 report_slews groute
