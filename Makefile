@@ -454,14 +454,26 @@ ROUTED_LOGS := $(foreach level,$(PARTITION) $(TOP),--routed $(level)=$(BUILD)/$(
 check-routed:
 	$(PYTHON) scripts/check_slack.py --pending signoff/pending $(ROUTED_LOGS)
 
-# The routed check must fail on a partition log with router violations that no row names
+# The routed check must fail on a partition log with router violations that no row names, and
+# on a global route that hands detailed routing overflow that no row names
 check-routed-bad:
-	mkdir -p $(BUILD)/routed_bad
+	rm -rf $(BUILD)/routed_bad
+	mkdir -p $(BUILD)/routed_bad/drc $(BUILD)/routed_bad/overflow
 	sed 's/^final: 0 router rule violations/final: 3 router rule violations/' $(BUILD)/$(PARTITION)/logs/5_4_final.log \
-	  > $(BUILD)/routed_bad/5_4_final.log
-	@if $(PYTHON) scripts/check_slack.py --pending signoff/pending --routed $(PARTITION)=$(BUILD)/routed_bad/5_4_final.log; then \
+	  > $(BUILD)/routed_bad/drc/5_4_final.log
+	cp $(BUILD)/$(PARTITION)/logs/5_1_groute.log $(BUILD)/routed_bad/drc/
+	@if $(PYTHON) scripts/check_slack.py --pending signoff/pending --routed $(PARTITION)=$(BUILD)/routed_bad/drc/5_4_final.log; then \
 	  echo "check-routed-bad: the check passed router violations"; exit 1; \
-	else echo "check-routed-bad: failed as it must"; fi
+	else echo "check-routed-bad: failed on router violations as it must"; fi
+	cp $(BUILD)/$(PARTITION)/logs/5_4_final.log $(BUILD)/routed_bad/overflow/
+	sed 's/^groute: [0-9]* tracks over capacity on [0-9]* gcell edges/groute: 7 tracks over capacity on 3 gcell edges/' \
+	  $(BUILD)/$(PARTITION)/logs/5_1_groute.log > $(BUILD)/routed_bad/overflow/5_1_groute.log
+	@if $(PYTHON) scripts/check_slack.py --pending /dev/null --routed $(PARTITION)=$(BUILD)/routed_bad/overflow/5_4_final.log \
+	  > $(BUILD)/routed_bad/overflow/check.log; then \
+	  echo "check-routed-bad: the check passed global-route overflow"; exit 1; \
+	elif grep -q "^FAIL routed-overflow-$(PARTITION): 7 tracks" $(BUILD)/routed_bad/overflow/check.log; then \
+	  echo "check-routed-bad: failed on overflow as it must"; \
+	else cat $(BUILD)/routed_bad/overflow/check.log; echo "check-routed-bad: failed, but not on the overflow"; exit 1; fi
 
 # The power sources of both sign-off configurations must be the top grid's taps and its landings
 # on the partition; power-sources writes them

@@ -4,8 +4,9 @@ Pointsman-OSC design review
 
 The plan was reviewed before any design work, and every finding came with a
 concrete failing case. The first review gave R1 to R11. A second review of the
-revised plan gave S1 to S6, and the review of the transmit read-ahead and the lent
-cells gave T1 to T5. Every fix below is part of the specification.
+revised plan gave S1 to S6, the review of the transmit read-ahead and the lent
+cells gave T1 to T5, and the review of the changes for one word per cycle at every
+frame length gave L1 to L9. Every fix below is part of the specification.
 Where a run is marked planned, it does not exist yet.
 
 .. list-table::
@@ -246,3 +247,113 @@ per payload slot.
        decision slot.
      - ``tb/unit/run_rate.sh 1 -- +bytes=N`` for N from 4 to 128, and K6 of
        ``tb/unit/run_switch.sh``.
+
+A review of the changes for one word per cycle at every frame length gave L1 to
+L9. It received only the statement of work and the changed specification. The
+runs are ``tb/unit/run_rate.sh`` at ``PAYLOAD_CHANNELS`` = 1 to 5 and the
+testbench's line rate runs, whose figures are the worst channel's data words per
+payload slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The fifth ring cell exists only at ``PAYLOAD_CHANNELS`` = 1. At 2 to 5 a
+       channel that owns the calendar holds at most four cells, so the two-cell
+       frames that missed with four cells at 1 still miss there: 0.9759 with
+       random 75-byte frames and 0.9880 with all-ones 66-byte frames.
+     - high
+     - None built. Rings of two cells for the data communications channels, with
+       the cells that this frees lent to the payload channels, would cover 2 to
+       4, but they need separate ring sizes and credits for the two kinds of
+       channel in the package, the switch egress and the rate bench's switch
+       model. Listed miss.
+     - ``single-random-75`` and ``single-ones-66`` of ``tb/unit/run_rate.sh`` at 2 to 5 (fail, listed)
+   * - L2
+     - Reads run on into the next frame as soon as the current one's last beat is
+       read, so the next frame's first beat could wait in the prefetch before its
+       second cell has begun, and a shared flag would then start it early. With
+       data communications cells taking the switch's next decisions, the second
+       cell comes late and the frame underruns.
+     - high
+     - None needed in the RTL: the buffer reads a frame's first beat only once the
+       frame meets the start rule, so a beat in the prefetch always belongs to a
+       frame that may start. The specification now says so.
+     - ``dcc-random-128`` at 1 to 5: data communications cells between the two cells of payload frames, no underrun and no TX_FLUSHED
+   * - L3
+     - The read deadline from a channel's share of the calendar assumes its
+       entries are spread evenly. With five channels owning 3, 17, 26, 9 and 9
+       contiguous entries, the 9-entry channel gets 22 cycles with two beats
+       reserved but runs dry in three slots, and underruns every calendar
+       round.
+     - high
+     - Deadlines from the next 16 entries of the active calendar at the framer's
+       position, and a start deadline between frames. The 61/3 and 59/5 calendars
+       read 1.0000 at 2 and 4, and the five-way calendar no longer underruns
+       (0.8743). Contiguous calendars drawn from seeds 1 and 2 still underrun at
+       2, and at 3 with seed 1, because a channel that owns a long run cannot fill
+       its prefetch while reads take every other cycle. Listed miss.
+     - ``block*`` runs of ``tb/unit/run_rate.sh`` at 2 to 5
+   * - L4
+     - The slot of a channel's ring was fixed to pool cell *c* x
+       ``TX_RING_CELLS`` + *k* with pointers that wrap at the depth, while a
+       channel may hold ``TX_CREDIT_LIMIT`` cells. At 4 a pointer that wraps at 2
+       would overwrite a slot whose cell is unread.
+     - medium
+     - The plan's text was wrong, not the RTL: slots wrap at ``TX_CREDIT_LIMIT``
+       and each cell goes to the lowest free cell of the pool. The specification
+       now says so.
+     - ``single-random-128`` and ``move-random-128`` at 3 and 4, in which a channel holds spare cells and every frame is checked whole
+   * - L5
+     - A flush right after a shared flag, with part of the next frame's first
+       octet already sent, could leave fewer than 16 ones before the next flag,
+       so the far end sees a short bad frame instead of an abort.
+     - medium
+     - None needed: the engine overwrites every bit of the cut frame that it holds
+       and sends an abort of at least 16 ones. A directed case cuts the slots one
+       slot before, at and one slot after the shared flag at all 16 bit phases
+       (108 trials), and it fails when the flush leaves the cut frame's bits in
+       the accumulator.
+     - ``tb/unit/run_tx.sh`` (``hdlc_tx_tb``)
+   * - L6
+     - The short-frame figures mixed the line's word rate with the testbench's, left
+       out that a degree ingress is promised only one window in 16, and ignored
+       the host's share of the queue manager's requests: with the host looping
+       64-byte frames receive holds line rate only from 13 bytes.
+     - medium
+     - The specification gives both word rates, the ingress and host limits and
+       the 13-byte figure.
+     - ``tests/line_rate.sh`` receive steps of 4 to 16 bytes
+   * - L7
+     - The short-frame statement blamed only the switch. A one-beat cell is
+       refilled about 25 cycles after it is read, so 4-byte frames need about six
+       credits, and five credits allow about 0.80 of line rate whatever the switch
+       does. One request for admission and the final cell of a one-cell frame
+       would also make the second request path unnecessary.
+     - medium
+     - The specification states the credit loop and the merged request. Neither
+       the schedule nor a deeper ring for short frames is built, because the top's
+       outline cannot hold the schedule. Listed miss.
+     - ``tb/unit/run_rate.sh 1 -- +bytes=N`` for N from 4 to 10 (fail, listed)
+   * - L8
+     - The rate tables and their text still gave the figures from before the
+       change (the four-cell ring, the 48/16 underrun), so the requirement was
+       either still failing or unverified.
+     - medium
+     - The tables were measured again on the changed RTL, and every remaining miss
+       is listed with its cause.
+     - ``tb/unit/run_rate.sh 1 2 3 4 5`` and the per-length runs at 1, commit ca7cae1
+   * - L9
+     - A channel with no calendar entries has no deadline, and 0 would put it
+       first while counts are stale after a commit.
+     - low
+     - None needed: a channel without a transmit slot asks for no reads. Every
+       rate run fails if a channel is read while the active calendar gives it no
+       entry.
+     - ``drop-random`` at 2 to 5: a channel loses its last entry with a second cell in flight

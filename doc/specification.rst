@@ -473,7 +473,7 @@ in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
 
-.. list-table:: Data words per payload slot with back-to-back frames
+.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit ca7cae1)
    :header-rows: 1
    :widths: 16 48 18 18
 
@@ -497,6 +497,14 @@ in four with all-ones data and at nearly every frame start with random data
      - equal shares, 128 bytes
      - not run
      - 1.0000
+   * - 1
+     - one channel, 66 and 75 bytes
+     - 1.0000
+     - 1.0000
+   * - 2 to 5
+     - one channel, 66 and 75 bytes
+     - 0.9880
+     - 0.9759
    * - 2 to 5
      - 32/32 and 31/33 entries, 128 bytes
      - not run
@@ -504,7 +512,27 @@ in four with all-ones data and at nearly every frame start with random data
    * - 2 to 5
      - 48/16 entries, 128 bytes
      - not run
-     - underrun
+     - 1.0000 at 2 and 4, 0.9942 at 3, 0.9936 at 5
+   * - 2 to 5
+     - 61/3 and 59/5 contiguous entries, 128 bytes
+     - 1.0000 at 64 bytes (59/5)
+     - 1.0000 at 2 and 4, 0.9662 to 0.9684 at 3 and 5
+   * - 2 to 5
+     - contiguous entries drawn from seeds 1 and 2, 128 bytes
+     - not run
+     - underrun at 2, and at 3 with seed 1; 0.8050 to 0.9823 elsewhere
+   * - 5
+     - 3/17/26/9/9 contiguous entries, 128 and 64 bytes
+     - not run
+     - 0.8743 and 0.9913
+   * - 1 to 5
+     - data communications cells between the two cells of payload frames, 128 bytes
+     - not run
+     - 0.9996 at 1, 0.9908 to 0.9946 at 2 to 5
+   * - 2 to 5
+     - a channel loses its last entry with a second cell in flight
+     - not run
+     - 1.0000
    * - 2 to 5
      - idle owner loses the calendar, then takes it back
      - not run
@@ -514,11 +542,19 @@ in four with all-ones data and at nearly every frame start with random data
      - not run
      - 1.0000
 
-Every figure is the worst channel of the run. The 48/16 calendar is a listed
-miss: the first two-cell frame of the 48-entry channel underruns at
-``PAYLOAD_CHANNELS`` = 2 to 5, and the transmit buffer before the spare cells
-did the same at 2. The rate bench also checks that every payload channel holds
-exactly its own credits and no spare once its frames are sent.
+Every figure is the worst channel of the run, and "underrun" means that a frame
+ran out of data and was aborted. The rows below 1.0000 are listed misses. A
+channel that owns the calendar holds five cells at ``PAYLOAD_CHANNELS`` = 1 but
+only four at 2 to 5, so two-cell frames just over one cell miss there. Giving
+the data communications channels rings of two cells and the payload channels
+the cells that this frees would cover 2 to 4, but it needs separate ring sizes
+and credits for the two kinds of channel, and it is not built. With contiguous
+calendar entries a channel takes a slot every word during its run, while reads
+take at most every other cycle when writes wait, so a channel that owns a long
+run cannot fill its prefetch ahead of the run. The rate bench also checks that
+every payload channel holds exactly its own credits and no spare once its frames
+are sent, and fails a run in which a channel is read while the active calendar
+gives it no entry.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the one flag that closes a frame. Every flag after the first between two frames
@@ -529,90 +565,79 @@ of octets with 0x7E7E, a second flag that counted as idle (0.9879 with 64-byte
 all-ones frames at every ``PAYLOAD_CHANNELS``). It now composes the next
 frame's first pair behind the closing flag when that frame waits.
 
-One channel owning the calendar sends one data word per payload slot for every
-frame length from 10 to 64 bytes with all-ones data, and from 10 to 64 bytes
-except 25, 41 and 57 with random data. Two-cell frames reach it from 68 to 128
-bytes with all-ones data. With random data the two-cell frames from 65 to 89
-bytes miss it, except 84 and 88, and so does 105. A frame of 9 bytes or fewer
-needs fewer than 8 cycles on the line, and the switch decides only every 8
-cycles. The bench's traces of the other misses point to the partition. When
-the last beat of a frame holds one byte, the engine reaches the next frame
-before its first beats have been read. The four-cell ring holds two frames of
-two cells, and the second cell of the next frame can follow only once the frame
-before the current one has been read.
+One channel owning the calendar at ``PAYLOAD_CHANNELS`` = 1 sends one data word
+per payload slot for every frame length from 10 to 128 bytes with all-ones data,
+and from 11 to 128 bytes with random data except 25, 41, 57 and 65 to 73. Frames
+of 10 bytes or fewer are limited by the switch's 8-cycle decision slot and the
+partition's credit loop (see Egress under Switch). The random frames of 25, 41,
+57 and 65 to 73 bytes are limited by the switch's start pacing. A cell of *b*
+beats owes 2 *b* - 1 cycles, the debt stops at 0 and the switch decides every 8
+cycles, so the next start after a cell of 7, 11 or 15 beats comes 16, 24 or 32
+cycles later, and a two-cell frame of 65 to 88 bytes takes 40 cycles, more than
+the line needs for random data (36 cycles at 65 bytes). A debt carried below 0
+mended those lengths in a model of the switch but let the writes starve the
+reads of longer frames (0.928 at worst from 69 to 127 bytes), so the rule stays
+and these lengths are listed misses.
 
-.. list-table:: Data words per payload slot by frame length, one channel owning the calendar, ``PAYLOAD_CHANNELS`` = 1
+.. list-table:: Data words per payload slot by frame length, one channel owning the calendar, ``PAYLOAD_CHANNELS`` = 1, commit ca7cae1
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 28 36 36
 
    * - Frame bytes
-     - All-ones, paced at 32 cycles
-     - All-ones, paced by length
-     - Random, paced at 32 cycles
-     - Random, paced by length
+     - All-ones data
+     - Random data
    * - 4
-     - 0.1865
-     - 0.7188
-     - 0.1642
-     - 0.6329
+     - 0.6699
+     - 0.5802
    * - 5
-     - 0.1792
-     - 0.6950
-     - 0.1636
-     - 0.6345
+     - 0.7026
+     - 0.6393
+   * - 6
+     - 0.7677
+     - 0.7049
+   * - 8
+     - 0.9311
+     - 0.8383
+   * - 9
+     - 0.9993
+     - 0.8997
    * - 10
-     - 0.2904
      - 1.0000
-     - 0.2601
-     - 1.0000
+     - 0.9662
    * - 25
-     - 0.5625
      - 1.0000
-     - 0.4881
-     - 0.9599
-   * - 40
-     - 0.8649
+     - 0.9770
+   * - 41
      - 1.0000
-     - 0.7483
+     - 0.9942
+   * - 57
      - 1.0000
+     - 0.9984
    * - 64
      - 1.0000
      - 1.0000
-     - 1.0000
-     - 1.0000
    * - 65
-     - 0.6642
-     - 0.9881
-     - 0.5700
-     - 0.8901
-   * - 80
-     - 0.8151
      - 1.0000
-     - 0.6991
-     - 0.9990
+     - 0.8976
+   * - 69
+     - 1.0000
+     - 0.9490
+   * - 72
+     - 1.0000
+     - 0.9858
+   * - 73
+     - 1.0000
+     - 0.9986
+   * - 75
+     - 1.0000
+     - 1.0000
    * - 100
-     - 0.9982
      - 1.0000
-     - 0.8619
      - 1.0000
    * - 105
      - 1.0000
      - 1.0000
-     - 0.8901
-     - 0.9998
-   * - 121
-     - 1.0000
-     - 1.0000
-     - 1.0000
-     - 1.0000
-   * - 127
-     - 1.0000
-     - 1.0000
-     - 1.0000
-     - 1.0000
    * - 128
-     - 1.0000
-     - 1.0000
      - 1.0000
      - 1.0000
 
@@ -732,7 +757,7 @@ busy both ways the egress slot and the queue manager's requests each allow
 or more. The ingress is promised only one window in 16 (0.0625 cells a cycle),
 and with the host looping 64-byte frames at full rate the queue manager leaves
 0.109 frames a cycle per degree, so receive holds line rate only from 13 bytes.
-Transmit reaches 0.63 to 0.97 data words per payload slot with frames of 4 to 10
+Transmit reaches 0.58 to 0.97 data words per payload slot with frames of 4 to 10
 bytes, and on receive the partition's ring fills and drops short frames. The
 partition's credit loop limits short frames too. A one-beat cell is refilled
 about 25 cycles after it is read, so 4-byte frames would need about six credits

@@ -101,13 +101,23 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-# Route every net again around the repaired cells where the level asks for it. At the top the
-# incremental routes of the repair's 5,248 buffers only went round the routes that stood, and
-# took the overflow from 343 to 905 tracks, where a full route of the same cells left 511 (run
-# pointsman_osc-groute-10).
-if {[info exists reroute_after_repair] && $reroute_after_repair} {
-  global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+# Route every net again around the repaired cells. At the top the incremental routes of the
+# repair's 5,248 buffers only went round the routes that stood, and took the overflow from 343
+# to 905 tracks, where a full route of the same cells left 511 (run pointsman_osc-groute-10).
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Count the tracks over capacity that detailed routing is handed
+set overflow 0
+set edges 0
+set congestion [open $build/reports/congestion.rpt]
+foreach line [split [read $congestion] "\n"] {
+  if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+    incr overflow [expr {$usage - $capacity}]
+    incr edges
+  }
 }
+close $congestion
+puts "groute: $overflow tracks over capacity on $edges gcell edges handed to detailed routing"
 estimate_parasitics -global_routing
 report_corners groute
 report_slews groute

@@ -110,7 +110,6 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_partition_span 200.0
 set route_iterations 64
-set reroute_after_repair 1
 set routed_setup_margin 0.20
 set routed_hold_margin 0.05
 set eco_setup_margin 0.05

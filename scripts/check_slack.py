@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Placed and routed slack, and router violations, against the pending list
+# Placed and routed slack, router violations and global-route overflow, against the pending list
 
 import argparse
 import pathlib
@@ -13,6 +13,7 @@ SUMMARY = re.compile(r"^detail: setup wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns")
 FINAL = re.compile(r"^final: (slow|fast) corner setup wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns, "
                    r"hold wns (-?[0-9.]+) ns, tns (-?[0-9.]+) ns")
 VIOLATIONS = re.compile(r"^final: (\d+) router rule violations")
+OVERFLOW = re.compile(r"^groute: (\d+) tracks over capacity on (\d+) gcell edges handed to detailed routing")
 
 
 def read_summary(log):
@@ -36,6 +37,16 @@ def read_final(log):
         if match:
             violations = int(match.group(1))
     return corners, violations
+
+
+def read_overflow(log):
+    found = None
+    if log.exists():
+        for line in log.read_text().splitlines():
+            match = OVERFLOW.match(line)
+            if match:
+                found = (int(match.group(1)), int(match.group(2)))
+    return found
 
 
 def judge(key, value, bad, text, pending, pending_path):
@@ -118,6 +129,17 @@ def main():
             else:
                 failed += 1
         if judge(f"routed-drc-{level}", violations, violations > 0, f"{violations} router rule violations", pending, args.pending):
+            passed += 1
+        else:
+            failed += 1
+
+        # the global route beside the final log hands detailed routing no overflow
+        overflow = read_overflow(log.parent / "5_1_groute.log")
+        if overflow is None:
+            print(f"FAIL routed-overflow-{level}: no overflow count in {log.parent / '5_1_groute.log'}")
+            failed += 1
+        elif judge(f"routed-overflow-{level}", overflow[0], overflow[0] > 0,
+                   "%d tracks over capacity on %d gcell edges after global route" % overflow, pending, args.pending):
             passed += 1
         else:
             failed += 1
