@@ -342,6 +342,21 @@ reports:
 	  --scan $(PARTITION) $(REPORTS)/scan_$(PARTITION).log --scan $(TOP) $(REPORTS)/scan_$(TOP).log \
 	  --bist $(BIST_WORK)/tap_bist.log --bist-fault $(BIST_FAULT_LOG)
 
+# Line rate by frame length in both directions on the top level. The sweep covers PAYLOAD_CHANNELS
+# 1 to 5 and runs outside CI; each writes its table under build/rate.
+RATE_JOBS := 4
+RATE      := RATE_WORK=$(abspath $(BUILD))/rate RATE_JOBS=$(RATE_JOBS) bash tests/line_rate.sh
+.PHONY: rate-short rate-sweep rate-bad
+rate-short:
+	$(RATE) short
+
+rate-sweep:
+	$(RATE) sweep
+
+# Each check of the rate run must fail on its bad input
+rate-bad:
+	$(RATE) bad
+
 # Floorplan and scan check
 PYTHON     ?= python3
 CELL_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -219,6 +219,77 @@ then keep waiting through the window. If a transmit line falls short, the
 frames pile up until a queue limit drops some, so the receive figure of the
 degree before it fails too.
 
+``test=throughput`` steps one simulation through a list of frame lengths
+(``+lengths=4:16,60:70,128``) with one data kind (``+data=ones`` or
+``+data=random``) and one calendar layout (``+calendar=NAME``), with all four
+degrees and the host running at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Layout
+     - Entries of both calendars of every degree
+   * - ``single``
+     - Channel 2 owns every entry.
+   * - ``equal``
+     - Entry *k* belongs to channel 2 + *k* mod ``PAYLOAD_CHANNELS``.
+   * - ``split48``, ``split32``, ``split31``
+     - Channel 2 owns 48, 32 or 31 entries spread over the calendar, and
+       channel 3 the rest. These need ``PAYLOAD_CHANNELS`` of 2 or more.
+   * - ``change``
+     - Equal shares, and channel 2 with 24 entries while the other payload
+       channels share the rest (unassigned at ``PAYLOAD_CHANNELS`` = 1). Each
+       window takes the other layout in both directions of every degree at
+       one line frame start, while frames flow.
+
+For each length the host first puts up to four frames into every queue in use,
+as many as the cell buffer holds beside the reservations of the open frames. The
+lines and the workload's host loop (64-byte all-ones frames at 32 bits per
+cycle, ``+host_bytes=N`` for another length and 0 for none) then run for six
+frame times of the slowest channel (at least 1,500 cycles) before the window,
+which lasts about 30 frame times (2,500 to 12,000 cycles). The sources then
+stop, the block drains and the bench reads every counter. Each length prints a
+``RATE`` line for every direction, degree and channel (figure, data words, slots
+with frames waiting, slots) and a ``RATE_STEP`` line with the worst of each
+direction and its verdict, with the totals of the counters that moved. A frame
+lost on the way in was taken as waiting from its closing flag on, so after a
+loss the transmit figure is marked unsure. A length passes when every transmit
+channel has as many data words as slots with frames waiting (1.0000), no frame
+is aborted, every frame is delivered and no counter has moved. ``+required=R``
+raises the figure that both directions must reach, ``+phantom`` makes the
+scoreboard wait for one frame that is never sent, and ``+queue_limit=N`` sets
+the limit of every queue in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Target
+     - What it runs
+   * - ``make rate-short``
+     - At the built ``PAYLOAD_CHANNELS``: all-ones frames of 4 to 9 bytes and
+       random frames of 4 to 6 and 65 to 70 bytes with one channel owning the
+       calendar, and random frames of 100 and 128 bytes with equal shares.
+       Three simulations run side by side, and the table is written to
+       build/rate/short.txt.
+   * - ``make rate-sweep``
+     - ``PAYLOAD_CHANNELS`` 1 to 5, each on a copy of rtl/ with the package
+       line changed, except the built value. Every length from 4 to 128 bytes
+       with both data kinds, in the layouts ``single``, ``equal`` and ``change``
+       and, from 2 channels on, ``split48``, ``split32`` and ``split31``. Four
+       simulations run at a time. The table is written to build/rate/sweep.txt
+       and every channel's figure to build/rate/sweep_channels.txt. A point that
+       did not run fails.
+   * - ``make rate-bad``
+     - Three runs of 64-byte frames that must fail: ``+required=1.01``, which no
+       line can carry, ``+phantom`` and ``+queue_limit=2``.
+
+``rate-short`` and ``rate-sweep`` print the whole table and exit non-zero if any
+point fails, and ``rate-bad`` exits non-zero if a run does not fail on its check.
+CI runs ``rate-short`` and ``rate-bad``. The bench build takes most of their
+time.
+
 Other simulations
 =================
 

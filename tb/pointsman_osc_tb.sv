@@ -247,6 +247,7 @@ module pointsman_osc_tb;
   slot_meter   tx_meter[DEGREES][7];
   slot_meter   rx_meter[DEGREES][7];
   longint      host_frames_to[DEGREES][7];
+  longint      frames_settled[DEGREES][7];
 
   // raw words driven on every receive line at once, in place of the line model
   bit          raw_line = 0;
@@ -1034,8 +1035,18 @@ module pointsman_osc_tb;
   function automatic void set_waiting(int d);
     for (int c = 2; c < CHANNELS; c++) begin
       longint entered;
-      entered = host_frames_to[d][c] + rx_meter[(d + DEGREES - 1) % DEGREES][c].frames_closed;
+      entered = host_frames_to[d][c] + rx_meter[(d + DEGREES - 1) % DEGREES][c].frames_closed - frames_settled[d][c];
       tx_meter[d][c].waiting = (entered - tx_meter[d][c].frames_closed >= 2);
+    end
+  endfunction
+
+  // after a drain, take every frame that entered as gone, so that a lost frame does not wait on
+  function automatic void settle_waiting();
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        frames_settled[d][c] = host_frames_to[d][c] + rx_meter[(d + DEGREES - 1) % DEGREES][c].frames_closed -
+                               tx_meter[d][c].frames_closed;
+      end
     end
   endfunction
 
@@ -3598,6 +3609,292 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // throughput: data words per payload slot by frame length, every degree and the host at once
+  bit          sweep_feed_on = 0;
+  int          sweep_bytes = 64;
+  bit          sweep_ones = 1;
+  int          sweep_host_bytes = 64;
+  int          sweep_used[$];
+
+  // keep every receive line and the host loop two frames ahead
+  task automatic sweep_feeder();
+    forever begin
+      if (sweep_feed_on) begin
+        for (int d = 0; d < DEGREES; d++) begin
+          foreach (sweep_used[i]) begin
+            while (ltx[d].chan[sweep_used[i]].queued() < 2) void'(send_line_frame(d, sweep_used[i], sweep_bytes, sweep_ones));
+          end
+        end
+        while (sweep_host_bytes > 0 && host_queue.size() < 2) void'(send_host_frame(8 * HOST, sweep_host_bytes, 1));
+      end
+      cycles(1);
+    end
+  endtask
+
+  // calendar entries of a named layout; the change layout gives channel 2 24 entries in phase 1
+  function automatic void sweep_calendar(string name, int phase, output int entries[CALENDAR]);
+    int share;
+    share = 64;
+    if (name == "split48") share = 48;
+    if (name == "split32") share = 32;
+    if (name == "split31") share = 31;
+    for (int k = 0; k < CALENDAR; k++) begin
+      bit mine;
+      if (name == "single") begin
+        entries[k] = 2;
+      end else if (name == "equal" || (name == "change" && phase == 0)) begin
+        entries[k] = 2 + k % PAYLOAD;
+      end else if (name == "change") begin
+        mine = ((k + 1) * 24 / 64) != (k * 24 / 64);
+        entries[k] = mine ? 2 : (PAYLOAD > 1 ? 3 + (k % (PAYLOAD - 1)) : 0);
+      end else begin
+        mine = ((k + 1) * share / 64) != (k * share / 64);
+        entries[k] = mine ? 2 : 3;
+      end
+    end
+  endfunction
+
+  // frame lengths from a list such as 4:16,60:70,128
+  function automatic void parse_lengths(string text, ref int lengths[$]);
+    int first;
+    int value;
+    bit range;
+    first = 0;
+    value = 0;
+    range = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      byte character;
+      character = (i < text.len()) ? text.getc(i) : ",";
+      if (character >= "0" && character <= "9") begin
+        value = 10 * value + (character - "0");
+      end else if (character == ":") begin
+        first = value;
+        value = 0;
+        range = 1;
+      end else begin
+        if (!range) first = value;
+        for (int n = first; n <= value; n++) lengths.push_back(n);
+        value = 0;
+        range = 0;
+      end
+    end
+  endfunction
+
+  task automatic test_throughput();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    string calendar = "single";
+    string data = "ones";
+    string length_text = "64";
+    int lengths[$];
+    int entries[CALENDAR];
+    int phase;
+    int prefill;
+    int queue_limit;
+    int window_option;
+    real required;
+    real worst_tx_all;
+    real worst_rx_all;
+    int failed_steps;
+    longint losses_before;
+    string loss_text;
+
+    if ($value$plusargs("calendar=%s", calendar)) begin end
+    if ($value$plusargs("data=%s", data)) begin end
+    if ($value$plusargs("lengths=%s", length_text)) begin end
+    if (!$value$plusargs("required=%f", required)) required = 1.0;
+    if (!$value$plusargs("prefill=%d", prefill)) prefill = 0;
+    if (!$value$plusargs("queue_limit=%d", queue_limit)) queue_limit = 0;
+    if (!$value$plusargs("window=%d", window_option)) window_option = 0;
+    if ($value$plusargs("host_bytes=%d", sweep_host_bytes)) begin end
+    parse_lengths(length_text, lengths);
+    sweep_ones = (data == "ones");
+    if (data != "ones" && data != "random") fail($sformatf("unknown data %s", data));
+    if (calendar == "single") sweep_used = '{2};
+    else if (calendar == "equal" || calendar == "change") for (int c = 2; c < CHANNELS; c++) sweep_used.push_back(c);
+    else if (calendar == "split48" || calendar == "split32" || calendar == "split31") sweep_used = '{2, 3};
+    else fail($sformatf("unknown calendar %s", calendar));
+    if (sweep_used.size() > 0 && sweep_used[sweep_used.size() - 1] >= CHANNELS) begin
+      fail($sformatf("calendar %s needs two payload channels, PAYLOAD_CHANNELS is %0d", calendar, PAYLOAD));
+      return;
+    end
+    if (lengths.size() == 0) fail($sformatf("no frame length in %s", length_text));
+    if (errors != 0) return;
+    note($sformatf("PAYLOAD_CHANNELS %0d, calendar %s, %s data, %0d frame lengths from %0d to %0d, host loop of %0d-byte frames",
+                   PAYLOAD, calendar, data, lengths.size(), lengths[0], lengths[lengths.size() - 1], sweep_host_bytes));
+
+    // both calendars of every degree, each channel forwarded to the same channel of the next degree
+    start_run();
+    phase = 0;
+    sweep_calendar(calendar, phase, entries);
+    for (int d = 0; d < DEGREES; d++) begin
+      write_calendar(d, 0, entries);
+      write_calendar(d, 1, entries);
+      commit_rx_calendar(d);
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      foreach (sweep_used[i]) begin
+        set_fwd(d, sweep_used[i], (d + 1) % DEGREES, sweep_used[i]);
+        if (queue_limit > 0) set_queue_limit(7 * d + sweep_used[i], queue_limit);
+      end
+    end
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+    wait_in_frame(all);
+    for (int d = 0; d < DEGREES; d++) wait_committed(d);
+    attach_meters();
+    fork
+      sweep_feeder();
+    join_none
+    read_loss_counters(losses_before, loss_text);
+
+    worst_tx_all = 10.0;
+    worst_rx_all = 10.0;
+    failed_steps = 0;
+    foreach (lengths[n]) begin
+      int bytes;
+      int cells;
+      int flows;
+      int waiting_frames;
+      int min_share;
+      int errors_start;
+      int sb_errors_start;
+      real stuffing;
+      real frame_cycles;
+      longint warm;
+      longint window;
+      longint losses;
+      real worst_tx;
+      real worst_rx;
+      string cause;
+      int optional_missing;
+      int missing;
+      bit lost;
+
+      bytes = lengths[n];
+      sweep_bytes = bytes;
+      cells = (bytes + 63) / 64;
+      flows = DEGREES * sweep_used.size();
+      errors_start = errors;
+      sb_errors_start = sb.errors;
+
+      // Fill every payload queue ahead of its receive line, as far as the cell buffer allows
+      // beside the reservations of the open frames.
+      waiting_frames = prefill;
+      if (waiting_frames == 0) begin
+        waiting_frames = (128 - 2 * (flows + 1) - 16) / (flows * cells);
+        if (waiting_frames > 4) waiting_frames = 4;
+        if (waiting_frames < 1) waiting_frames = 1;
+      end
+      for (int d = 0; d < DEGREES; d++) begin
+        foreach (sweep_used[i]) repeat (waiting_frames) void'(send_host_frame(8 * d + sweep_used[i], bytes, sweep_ones));
+      end
+      while (host_queue.size() > 0 || host_current != null) cycles(8);
+      if ($test$plusargs("phantom") && n == 0) begin
+        byte unsigned phantom[$];
+        int tag;
+        tag = sb.new_tag();
+        fill_frame(phantom, tag, bytes, 0);
+        sb.expect_frame(tag, 0, sweep_used[0], 1, sweep_used[0], phantom, cycle);
+        note("one frame expected that the bench never sends");
+      end
+
+      // warm up, then measure over about 30 frames of the slowest channel
+      min_share = 64;
+      foreach (sweep_used[i]) begin
+        int share;
+        share = 0;
+        for (int k = 0; k < CALENDAR; k++) if (cal_written[0][1][k] == sweep_used[i]) share++;
+        if (share < min_share) min_share = share;
+      end
+      stuffing = sweep_ones ? 1.2 : 1.02;
+      frame_cycles = (real'(bytes + 4) * 8.0 * stuffing + 8.0) / 16.0 / (real'(min_share) / 64.0 * 0.966);
+      warm = longint'(6.0 * frame_cycles);
+      if (warm < 1500) warm = 1500;
+      window = window_option > 0 ? window_option : longint'(30.0 * frame_cycles);
+      if (window < 2500) window = 2500;
+      if (window > 12000 && window_option == 0) window = 12000;
+      sweep_feed_on = 1;
+      cycles(warm);
+      meter_window(1);
+      if (calendar == "change") begin
+        // commit the other layout in both directions of every degree while frames flow
+        phase = 1 - phase;
+        sweep_calendar(calendar, phase, entries);
+        for (int d = 0; d < DEGREES; d++) begin
+          write_calendar(d, 0, entries);
+          write_calendar(d, 1, entries);
+        end
+        // The receive and transmit frames of all degrees start within a few cycles of each other, so
+        // commits made in one line frame swap every calendar together and keep each flow balanced.
+        while (ltx[0].row != 1) cycles(16);
+        for (int d = 0; d < DEGREES; d++) begin
+          commit_rx_calendar(d);
+          commit_tx_calendar(d);
+        end
+        for (int d = 0; d < DEGREES; d++) wait_committed(d);
+        note($sformatf("calendar phase %0d committed on every degree", phase));
+      end
+      cycles(window);
+      meter_window(0);
+      sweep_feed_on = 0;
+
+      // drain, then every frame must have arrived and no loss counter may have moved
+      drain(10000, cycle);
+      missing = sb.missing(cycle, 1, optional_missing) + sb.ones_missing();
+      read_loss_counters(losses, loss_text);
+      cause = "";
+      lost = missing > 0 || losses != losses_before;
+      if (missing > 0) cause = $sformatf(" %0d frames not delivered", missing);
+      if (losses != losses_before) cause = {cause, " counters:", loss_text};
+      losses_before = losses;
+      sb.flush_waiting();
+      sb.by_tag.delete();
+      settle_waiting();
+
+      // report every channel in both directions
+      worst_tx = 10.0;
+      worst_rx = 10.0;
+      for (int d = 0; d < DEGREES; d++) begin
+        foreach (sweep_used[i]) begin
+          int c;
+          slot_meter tx;
+          slot_meter rx;
+          real rx_figure;
+          c = sweep_used[i];
+          tx = tx_meter[d][c];
+          rx = rx_meter[d][c];
+          rx_figure = lost ? 0.0 : rx.figure();
+          $display("RATE %0d %s %s tx deg%0d ch%0d %0.4f %0d %0d %0d", bytes, data, calendar, d + 1, c, tx.figure(),
+                   tx.data_counted, tx.slots_counted, tx.slots_seen);
+          $display("RATE %0d %s %s rx deg%0d ch%0d %0.4f %0d %0d %0d", bytes, data, calendar, d + 1, c, rx_figure,
+                   rx.data_counted, rx.slots_counted, rx.slots_seen);
+          if (tx.slots_counted == 0) cause = {cause, $sformatf(" deg%0d ch%0d no transmit slot with frames waiting", d + 1, c)};
+          if (tx.aborts != 0) cause = {cause, $sformatf(" deg%0d ch%0d %0d aborts", d + 1, c, tx.aborts)};
+          tx.aborts = 0;
+          if (tx.figure() < worst_tx) worst_tx = tx.figure();
+          if (rx_figure < worst_rx) worst_rx = rx_figure;
+        end
+      end
+      if (worst_tx < required) cause = {cause, $sformatf(" transmit %0.4f below %0.4f", worst_tx, required)};
+      // A frame lost on the way in was taken as waiting from its closing flag on, so the transmit
+      // figure then counts slots in which nothing may have waited.
+      if (lost && worst_tx < 1.0) cause = {cause, " (transmit figure unsure after the loss)"};
+      if (worst_rx < required) cause = {cause, $sformatf(" receive %0.4f below %0.4f", worst_rx, required)};
+      if (errors != errors_start || sb.errors != sb_errors_start) cause = {cause, " bench errors"};
+      $display("RATE_STEP %0d %s %s tx %0.4f rx %0.4f %s%s", bytes, data, calendar, worst_tx, worst_rx,
+               cause == "" ? "PASS" : "FAIL", cause);
+      if (cause != "") begin
+        failed_steps++;
+        fail($sformatf("%0d-byte %s frames, calendar %s:%s", bytes, data, calendar, cause));
+      end
+      if (worst_tx < worst_tx_all) worst_tx_all = worst_tx;
+      if (worst_rx < worst_rx_all) worst_rx_all = worst_rx;
+    end
+    note($sformatf("%0d of %0d lengths failed, worst transmit %0.4f, worst receive %0.4f", failed_steps, lengths.size(),
+                   worst_tx_all, worst_rx_all));
+    $display("FIGURE data_words_per_slot %0.4f", worst_tx_all < worst_rx_all ? worst_tx_all : worst_rx_all);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -3610,6 +3907,7 @@ module pointsman_osc_tb;
       "tap_bist": limit = 80_000;
       "dcc":      limit = $test$plusargs("long") ? 1_100_000 : 450_000;
       "dcc_long": limit = 400_000;
+      "throughput": limit = 100_000_000;
       default:    limit = 100_000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
@@ -3620,8 +3918,8 @@ module pointsman_osc_tb;
   end
 
   // run selection
-  string run_names[13] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
-                            "flood", "dcc_long", "rate"};
+  string run_names[14] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
+                            "flood", "dcc_long", "rate", "throughput"};
 
   initial begin
     for (int d = 0; d < DEGREES; d++) begin
@@ -3678,6 +3976,7 @@ module pointsman_osc_tb;
       "flood":    test_flood();
       "dcc_long": test_dcc_long();
       "rate":     test_rate();
+      "throughput": test_throughput();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 
