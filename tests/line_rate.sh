@@ -160,5 +160,5 @@ else
     IFS='|' read -r value calendar data lengths _ _ <<< "$run"
     expected+=(--expect "$value:$calendar:$data:$lengths")
   done
-  python3 "$root/tests/rate_table.py" "${expected[@]}" --output "$work/$mode.txt" "${logs[@]}"
+  python3 "$root/tests/rate_table.py" "${expected[@]}" --pending "$root/signoff/pending" --output "$work/$mode.txt" "${logs[@]}"
 fi

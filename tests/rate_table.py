@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--expect", action="append", default=[],
                         help="value:calendar:data:lengths that must appear in the logs")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--pending", help="the pending list; its line_rate-receive and line_rate-transmit "
+                        "rows make the failed points of that direction listed misses")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
@@ -130,6 +132,35 @@ def main():
         lines.append(f"  {log}: {verdict}")
     lines.append("")
     lines.append(f"{len(keys)} points, {failed_total} failed, {len(missing)} of them not run")
+
+    # Failed points of a direction that the pending list names are listed misses. A point
+    # that did not run always fails, and so does a row under which nothing fails.
+    if args.pending is not None:
+        rows = set()
+        try:
+            for line in open(args.pending).read().splitlines():
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    rows.add(fields[0])
+        except OSError:
+            lines.append(f"FAIL the pending list {args.pending} cannot be read")
+            failed_total += 1
+        else:
+            kinds = {"line_rate-receive": [], "line_rate-transmit": []}
+            for key in keys:
+                if key in steps and steps[key][2] != "PASS":
+                    kind = "line_rate-receive" if steps[key][1] < 1.0 else "line_rate-transmit"
+                    kinds[kind].append(key)
+            for row, members in kinds.items():
+                if row in rows and members:
+                    worst = min(members, key=lambda key: steps[key][1 if row.endswith("receive") else 0])
+                    figure = steps[worst][1 if row.endswith("receive") else 0]
+                    lines.append(f"{row}: {len(members)} points fail, worst {figure:.4f} at {worst[3]} B "
+                                 f"({worst[2]}, {worst[1]}, PAYLOAD_CHANNELS {worst[0]}) (listed miss)")
+                    failed_total -= len(members)
+                elif row in rows:
+                    lines.append(f"FAIL {row}: listed in {args.pending}, but no point of it fails")
+                    failed_total += 1
 
     with open(args.output, "w") as table:
         table.write("\n".join(lines) + "\n")
