@@ -1,0 +1,99 @@
+Line rate by frame length at PAYLOAD_CHANNELS = 1
+==================================================
+
+The top-level bench now measures the statement of work's one word per cycle each way as the
+specification counts it, in data words per payload slot of every payload channel on both lines
+of every degree (see the verification plan, section Line rate). The workload's
+``line_words_per_cycle`` gives the worst of them, and ``test=throughput`` steps through frame
+lengths with all four degrees and the host loop running. All figures below are from RTL on the
+tree of commit 09a0f19, built once at ``PAYLOAD_CHANNELS`` = 1 (a 37-minute build on a loaded
+machine).
+
+Workload
+--------
+
+Before, the figure divided every word taken by the cycles and read 1.0000 whenever ``tx_ready``
+stayed high. It now reads 1.0000 as well, this time from the slots::
+
+    [cycle 46843] workload: degree 1 channel 2: transmit 1.0000 (3856 data words in 3856 slots with frames waiting, of 3856), receive 1.0000 (3856 in 3856)
+    FIGURE line_words_per_cycle 1.0000
+    BENCH PASS
+
+The twelve sign-off runs of the bench pass on the same build (workload 4.8 s, the rest 0.4 s to
+23.4 s on the loaded machine).
+
+Sweep
+-----
+
+``tests/line_rate.sh sweep 1`` ran every length from 4 to 128 bytes with both data kinds in the
+layouts ``single``, ``equal`` and ``change``, 750 points in 5 min 40 s on four simulations. At
+``PAYLOAD_CHANNELS`` = 1 the layouts ``single`` and ``equal`` are the same calendar and differ
+only in their seeds. 310 points fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 38 40
+
+   * - Layout
+     - Data
+     - Receive fails (frames lost)
+     - Transmit below 1.0000 with every frame delivered
+   * - single
+     - ones
+     - 4 to 13 bytes, RX_DROPS on every degree
+     - 15, 17, 23, 29, 33, 45, 47, 67, 75, 91, 97, 109, 117 (0.9984 to 0.9996), 65 (0.9938)
+   * - single
+     - random
+     - 4 to 15 and 33 to 36 bytes, RX_DROPS
+     - 65 to 81 (0.9086 to 0.9992), and 20 lengths from 17 to 127 at 0.9951 to 0.9996
+   * - equal
+     - ones
+     - 4 to 13 bytes, RX_DROPS
+     - the same lengths as ``single``
+   * - equal
+     - random
+     - 4 to 15, 33 to 36 and 65 bytes, RX_DROPS
+     - 66 to 81 (0.9234 to 0.9987), and 24 lengths from 17 to 123 at 0.9955 to 0.9996
+   * - change
+     - ones
+     - 4 to 13 bytes, and every even length from 14 to 36 (DROP_NO_CELLS and DROP_QUEUE_LIMIT)
+     - 43 lengths, mostly 0.9948 to 0.9984
+   * - change
+     - random
+     - 4 to 16, 33 to 36, and every even length from 18 to 40 and from 66 to 75
+     - 54 lengths, 0.9759 to 0.9999
+
+Frames of 4 to 13 bytes are lost in the partitions' receive rings even without host traffic
+(``+host_bytes=0``: 897 frames at 4 bytes and 109 at 8 bytes, none at 12), and the host loop
+makes it worse (with 4-byte host frames, 188 frames are lost at 12 bytes). A receive ring drops
+a frame only when its next cell finds the ring full, so the cells of short frames leave the
+partition more slowly than the line brings them. The transmit figures of those lengths count
+the lost frames as waiting and are marked unsure in the table. The two-cell random frames of 65
+to 81 bytes are the transmit miss that the specification lists for 65 to 89 bytes. The single
+idle slots at other lengths (one to four slots in about 2,400) are new, and the bench does not
+yet show where they start.
+
+In the ``change`` layout every step from equal shares to 24 entries loses frames at the switch
+for short frames, and every step back reads about 0.996. Both fit a receive swap that comes
+later than the transmit swap of the same flow, so that the switch queue first grows and then
+runs nearly empty. The bench commits both in one line frame and assumes that the receive and
+transmit frames of all degrees start within a few cycles of each other. That assumption is
+not checked, so these ``change`` results are not taken as design misses until it is. With
+64-byte frames the layout passes in both directions.
+
+Checks that must fail
+---------------------
+
+``make rate-bad`` fails each run as it must::
+
+    RATE_STEP 64 ones single tx 1.0000 rx 1.0000 FAIL transmit 1.0000 below 1.0100 receive 1.0000 below 1.0100
+    RATE_STEP 64 ones single tx 1.0000 rx 0.0000 FAIL 1 frames not delivered receive 0.0000 below 1.0000
+    RATE_STEP 64 ones single tx 0.5124 rx 0.0000 FAIL 200 frames not delivered counters: DROP_QUEUE_LIMIT 200 ...
+
+``make rate-short`` fails 15 of 17 points (all but random 100 and 128 bytes with equal shares).
+
+Not run
+-------
+
+The sweep at ``PAYLOAD_CHANNELS`` = 2 to 5, and so the layouts ``split48``, ``split32`` and
+``split31``, were built but not run to the end here. The workload at 2 to 5 was not run.
