@@ -241,7 +241,10 @@ degrees and the host running at once.
      - Equal shares, and channel 2 with 24 entries while the other payload
        channels share the rest (unassigned at ``PAYLOAD_CHANNELS`` = 1). Each
        window takes the other layout in both directions of every degree at
-       one line frame start, while frames flow.
+       one line frame start, while frames flow. The commits are made in one
+       line frame on the assumption that the receive and transmit frames of
+       all degrees start within a few cycles of each other, which the bench
+       does not yet check.
 
 For each length the host first puts up to four frames into every queue in use,
 as many as the cell buffer holds beside the reservations of the open frames. The

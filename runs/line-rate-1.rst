@@ -81,6 +81,55 @@ transmit frames of all degrees start within a few cycles of each other. That ass
 not checked, so these ``change`` results are not taken as design misses until it is. With
 64-byte frames the layout passes in both directions.
 
+PAYLOAD_CHANNELS = 2
+--------------------
+
+``tests/line_rate.sh sweep 2 3 4`` ran all six layouts at 2 (1,500 points) before the time ran
+out; the table below is taken from its logs. The receive rings lose frames of 4 to 13 bytes in
+every layout, and random frames of 65 to 69 bytes as well with equal shares and the split
+layouts. The 48/16 calendar underruns, as the specification lists, on random frames of 87 to 128
+bytes and on some lengths from 65 on (TX_FLUSHED and aborts on channel 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 20 20
+
+   * - Layout
+     - Data
+     - Failed of 125
+     - 64 and 128 bytes
+     - Worst transmit
+   * - single
+     - ones, random
+     - 23, 59
+     - 1.0000, 1.0000
+     - 0.5231, 0.4695 (4 bytes)
+   * - equal
+     - ones, random
+     - 33, 75
+     - 1.0000, 1.0000
+     - 0.4432, 0.3781 (4 bytes)
+   * - split48
+     - ones, random
+     - 63, 93
+     - 1.0000; random 128 underruns
+     - 0.3569, 0.2740 (4 bytes)
+   * - split32
+     - ones, random
+     - 32, 71
+     - 1.0000, 1.0000
+     - 0.4432, 0.3880 (4 bytes)
+   * - split31
+     - ones, random
+     - 73, 81
+     - 64 1.0000, 128 0.9973 and 0.9968
+     - 0.4712, 0.4073 (4 bytes)
+   * - change
+     - ones, random
+     - 82, 98
+     - 1.0000, 1.0000
+     - 0.4496, 0.3994 (4 and 5 bytes)
+
 Checks that must fail
 ---------------------
 
@@ -95,5 +144,5 @@ Checks that must fail
 Not run
 -------
 
-The sweep at ``PAYLOAD_CHANNELS`` = 2 to 5, and so the layouts ``split48``, ``split32`` and
-``split31``, were built but not run to the end here. The workload at 2 to 5 was not run.
+The sweep at ``PAYLOAD_CHANNELS`` = 3 was cut off part of the way, and 4 and 5 were built but
+not run. The workload at 2 to 5 was not run.
