@@ -84,8 +84,8 @@ not checked, so these ``change`` results are not taken as design misses until it
 PAYLOAD_CHANNELS = 2
 --------------------
 
-``tests/line_rate.sh sweep 2 3 4`` ran all six layouts at 2 (1,500 points) before the time ran
-out; the table below is taken from its logs. The receive rings lose frames of 4 to 13 bytes in
+``tests/line_rate.sh sweep 2 3 4`` ran all six layouts at 2 (1,500 points). The tables of 2
+and 3 are taken from its logs, because it was stopped during 4. The receive rings lose frames of 4 to 13 bytes in
 every layout, and random frames of 65 to 69 bytes as well with equal shares and the split
 layouts. The 48/16 calendar underruns, as the specification lists, on random frames of 87 to 128
 bytes and on some lengths from 65 on (TX_FLUSHED and aborts on channel 2).
@@ -130,6 +130,47 @@ bytes and on some lengths from 65 on (TX_FLUSHED and aborts on channel 2).
      - 1.0000, 1.0000
      - 0.4496, 0.3994 (4 and 5 bytes)
 
+PAYLOAD_CHANNELS = 3
+--------------------
+
+All six layouts ran (1,500 points). Besides the receive losses of short frames, transmit now
+misses with equal shares at 64 bytes (0.9917 all-ones, 0.9918 random) and 128 bytes (0.9984,
+0.9972), where the transmit unit bench reads 1.0000. ``split31`` reads 0.9977 at 128 bytes
+all-ones, and ``split48`` underruns again at 128 bytes random (one abort on each degree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Layout
+     - Failed of 125 (ones, random)
+     - Worst transmit (ones, random)
+     - Receive
+   * - single
+     - 21, 54
+     - 0.4872, 0.4448 at 4 bytes
+     - losses at 4 to 13 bytes and more
+   * - equal
+     - 101, 111
+     - 0.4510, 0.4407 at 4 bytes
+     - losses at 4 to 13 bytes and more
+   * - split48
+     - 71, 98
+     - 0.3553, 0.2965 at 4 bytes
+     - losses, and underruns
+   * - split32
+     - 36, 67
+     - 0.4349, 0.3295 at 4 bytes
+     - losses at 4 to 13 bytes and more
+   * - split31
+     - 82, 89
+     - 0.5008, 0.3307 at 4 bytes
+     - losses at 4 to 13 bytes and more
+   * - change
+     - 117, 124
+     - 0.4739, 0.4178 at 4 and 5 bytes
+     - losses at 4 to 13 bytes and more
+
 Checks that must fail
 ---------------------
 
@@ -144,5 +185,5 @@ Checks that must fail
 Not run
 -------
 
-The sweep at ``PAYLOAD_CHANNELS`` = 3 was cut off part of the way, and 4 and 5 were built but
-not run. The workload at 2 to 5 was not run.
+The sweep at ``PAYLOAD_CHANNELS`` = 4 was cut off part of the way, and 5 was built but not
+run. The workload at 2 to 5 was not run.
