@@ -185,5 +185,8 @@ Checks that must fail
 Not run
 -------
 
-The sweep at ``PAYLOAD_CHANNELS`` = 4 was cut off part of the way, and 5 was built but not
-run. The workload at 2 to 5 was not run.
+At ``PAYLOAD_CHANNELS`` = 4 the sweep finished ``single``, ``equal`` and ``change`` with all-ones
+data before it was stopped. Transmit reads 1.0000 at 64 bytes in these, and misses at 128 bytes
+with equal shares and random data (0.9931) and in ``change`` (0.9885). The ``change`` layout with
+random data and the three split layouts did not run at 4, and 5 was built but not run. The
+workload at 2 to 5 was not run.
