@@ -5,9 +5,10 @@ The top-level bench now measures the statement of work's one word per cycle each
 specification counts it, in data words per payload slot of every payload channel on both lines
 of every degree (see the verification plan, section Line rate). The workload's
 ``line_words_per_cycle`` gives the worst of them, and ``test=throughput`` steps through frame
-lengths with all four degrees and the host loop running. All figures below are from RTL on the
-tree of commit 09a0f19, built once at ``PAYLOAD_CHANNELS`` = 1 (a 37-minute build on a loaded
-machine).
+lengths with all four degrees and the host loop running. All figures below are from the RTL of
+release 1.1 (commit cd252d8, before the transmit changes) with the bench of commit 0e14189, built
+once for each ``PAYLOAD_CHANNELS`` value (a 37-minute build on a loaded machine). Run record
+line-rate-2 gives the sweep on the changed RTL.
 
 Workload
 --------

@@ -43,9 +43,12 @@ bench_lane() {
   signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
 }
 
-# lock, design and testbench of the top
+# lock, design and testbench of the top, then the line rate by frame length in both directions at
+# the built PAYLOAD_CHANNELS, and each of its checks on a bad input
 bench_top_lane() {
   signoff_step bench-pointsman_osc signoff/pointsman_osc.toml --only lock,design,bench
+  step rate-short make rate-short
+  step rate-bad make rate-bad
 }
 
 # both levels through detailed routing, then the checks that read the layouts
