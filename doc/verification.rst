@@ -288,8 +288,12 @@ the limit of every queue in use.
      - Three runs of 64-byte frames that must fail: ``+required=1.01``, which no
        line can carry, ``+phantom`` and ``+queue_limit=2``.
 
-``rate-short`` and ``rate-sweep`` print the whole table and exit non-zero if any
-point fails, and ``rate-bad`` exits non-zero if a run does not fail on its check.
+``rate-short`` and ``rate-sweep`` print the whole table and exit non-zero if a
+point fails that ``signoff/pending`` does not list. Its rows ``line_rate-receive``
+and ``line_rate-transmit`` make the failed points of that direction listed
+misses, and such a row fails when no point of its direction fails. A point that
+did not run always fails. ``rate-bad`` exits non-zero if a run does not fail on
+its check.
 CI runs ``rate-short`` and ``rate-bad``. The bench build takes most of their
 time.
 
