@@ -1055,7 +1055,11 @@ outline of 917.28 um by 1,598.94 um (1.47 mm²), its core sized for 62.3%, and
 the top in a die of 4,202.88 um by 2,101.68 um (8.83 mm²), its core sized for
 64.5%. Both stay within the specification's tolerance of 62% and 64%, and the
 half point above them keeps each outline, rounded to whole rows and sites,
-within its die area goal. The partition's width sets how the top's own area
+within its die area goal. These outlines went to chip integration with release
+1.1, so the floorplan now takes each die from the level's settings and measures
+the utilization inside it. The transmit changes for the line rate added about
+10,000 um² of cells to the partition, whose floorplan utilization rose to 62.8%,
+and the top's stands at 64.4%. The partition's width sets how the top's own area
 divides between the switch band below the partitions and the east column beside
 them. At 950.88 um the column was 252 um wide and too narrow for the host output
 buffer's wiring. At about 915 um the column is about 400 um wide and the band

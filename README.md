@@ -49,51 +49,51 @@ same netlists and DEFs (run record release-1.1).
 ## Status
 
 The design does not meet one requirement of the statement of work: "At any value, each degree
-sustains one word per cycle each way." Transmit falls short of one data word per payload slot for
-frames of 9 bytes or fewer, for random two-cell frames of 65 to 89 bytes, and with a 48/16
-calendar, and receive has not been measured by frame length (rows in `signoff/pending`). The
-sign-off command's workload goal did not show it, because its figure counted idle flags as words.
-The design is therefore not complete, although both levels pass the sign-off command.
+sustains one word per cycle each way." Frames of 4 to 128 bytes are accepted, and the misses are
+these, each listed in `signoff/pending` with its figure:
 
-In a clean checkout of commit b8c89ac, `make signoff
-SIGNOFF_FLAGS=--release` built both levels and gave SIGNOFF PASS for the partition (30 checks)
-and the top (31 checks) with the sign-off command's release bars, its record check matching
-every recorded figure, and all 25 of the project's own checks pass, electromigration, TopMetal2
-spacing, flat timing, the layout report, scan shift and the four-state reset simulation among
-them (run record release-1.1). `signoff/pending` is empty. CI (`make ci`) last ran 17 of 17 steps
-in a clean clone of commit c8aae79, in 63 minutes; it has not been run on commit b8c89ac.
+- Receive loses frames of 4 to 13 bytes (4 to 15 and 33 to 36 with random data) in the
+  partitions' receive rings when all four degrees and the host run at line rate
+  (`line_rate-receive`), because a degree ingress is promised one switch window in 16 and the
+  queue manager takes one request a cycle, two for every one-cell frame.
+- Transmit reaches 0.5802 data words per payload slot with random 4-byte frames and 0.9662 at
+  10 bytes (`run_rate-short-frames`): the switch decides every 8 cycles and the partition's credit
+  loop is about 25 cycles for a one-beat cell. The schedule that would carry such frames was
+  estimated at 3,000 to 4,000 cells at the top, which the top's outline cannot hold at 64%.
+- Random frames of 25, 41, 57 and 65 to 73 bytes from one channel read down to 0.8976
+  (`run_rate-random-frame-length`, and `line_rate-transmit` at the top level), limited by the
+  switch's start pacing.
+- At `PAYLOAD_CHANNELS` 2 to 5 a channel that owns the calendar still holds four cells
+  (`run_rate-ring-depth`, 0.9759), a 48/16 calendar reads 0.9936 at 3 and 5 (`run_rate-split48`),
+  and calendars with contiguous entries drawn at random underrun at 2 and 3
+  (`run_rate-block-calendars`).
 
-The RTL is frozen at commit 59036b6. Every RTL change after the first freeze (f8236f2) has its
-failing test or report in `runs/`: the transmit read-ahead and the shared spare cells
-(`tb/unit/run_rate.sh`, design review T1 to T4), the length-paced switch egress (T5), the one-octet
-abort count (run record hdlc-abort-1), the transmit flush (run record tx-flush-1) and the host
-input register slice (run pointsman_osc-route-4).
+The changes since release 1.1 mend the rest of what the rate runs showed, with the RTL freeze
+lifted for them alone, each citing its failing run (run record tx-rate-2, design review L1 to
+L9): a payload channel closes a frame with one flag that also opens the next
+(`tests/payload_channels.sh` read 0.9879 at 2 and 5 and now passes), a ring of five cells at
+`PAYLOAD_CHANNELS` = 1 (random 75-byte frames 0.9759 to 1.0000), and transmit SRAM reads by a
+deadline from the calendar position (the 48/16 calendar and every contiguous calendar underran).
+The workload's `line_words_per_cycle` is now the worst channel's data words per payload slot in
+either direction, with any lost frame counted as a failure, so the sign-off goal judges the
+requirement at the workload's 64-byte frames, and `tests/line_rate.sh` (`make rate-short`, `make
+rate-sweep`) measures both directions at every frame length (run records line-rate-1 and
+line-rate-2).
 
-Closed: the specification with its interface and review table, the reference model, the RTL of
-both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
-netlists), constraints by mode, the flow of both levels through scan, clock trees, routing,
-repair, a routed timing ECO, fill and GDS, and the hand-off views of both levels (`make
-handoff`, built and checked in the release run). The top is built at the specification's 64%
-within its die area goal after three floorplans were tried at global route (runs
-pointsman_osc-groute-2, -4 and -5). The last sign-off misses of the top were mended in the flow
-(runs pointsman_osc-route-8 and -9): the clock divider's flip-flop has its own clock buffer, the
-routed ECO repairs the libraries' slew limits, puts a delay cell ahead of each reset
-synchronizer's first stage for scan-mode hold, and upsizes a hold buffer on an input pin where
-setup runs short, and the host pins' region is released after detailed placement so that the
-tree's buffers stand among its cells. The testbench starts its reset pins high and judges no
-output before the first core reset is inside (run record gatesim-reset-1). The last own-check
-misses were mended at their causes: the partition has a Metal4 supply pair every 36.48 um in place
-of 72.96 um, so a Metal1 rail carries its cells' current at most 18 um to a via stack (run
-osc_degree-route-9: worst Metal1 segment 1.018 to 0.572 of its limit); an SRAM's clock cell hangs
-only on a tree node that can drive one more pin (run osc_degree-route-10, after one clock buffer
-drove 9 pins in run osc_degree-signoff-10); and the top's routed repair holds slews to 0.50 ns in
-place of 0.35 ns, a margin set before the flow took sign-off's capacitance scaling (run
-pointsman_osc-route-10: 7,310 buffered nets to 4,592, routed utilization 74.86% to 72.89%, 73.71%
-over the new partition).
+The layout of both levels was rebuilt for the new RTL on the release 1.1 outlines, which went to
+chip integration: the floorplan now takes each die from the level's settings and measures the
+utilization inside it (62.8% in the partition, 64.4% at the top). Global route no longer hands
+detailed routing 17,080 overflowing tracks at the top: the host pins' group stops at registers
+(the host output buffer had been pulled up the east column), every net is routed again after the
+repair, and the layer adjustments follow the column's demand. It still hands on 26 tracks at the
+top and 1 in the partition (`routed-overflow-pointsman_osc`, `routed-overflow-osc_degree`), at the
+corner where the switch band meets the east column and at one SRAM corner. Placement, the tree
+and global route estimate wires with values fitted to each level's extraction at the sign-off
+command's capacitance scale, and global route repairs slews to the routed limit, so that the
+routed ECO mended @ECO@ in place of inserting 4,772 buffers (runs pointsman_osc-route-15 and
+@TOPRUN@).
 
-Open, and listed in `signoff/pending`: the rate requirement above (`run_rate-short-frames`,
-`run_rate-random-frame-length`, `run_rate-split48`, `payload_channels` and
-`rate-sweep-receive`).
+@SIGNOFF@
 
 Known weaknesses, not listed by a check:
 - Margins are thin in places: the routed top's utilization is 73.71% against the layout report's
@@ -116,9 +116,26 @@ Known weaknesses, not listed by a check:
 - A frame of at most 8 data bits on a payload channel that opens and closes within one 16-bit
   word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
   its last slot is not counted as bad (test plan, section Not covered).
-- The testbench builds in 7 to 17 minutes and its twelve runs take 41 to 63 s, over the 40 s
-  that the sign-off command asks for its gate-level and mutation runs, and CI takes 63 minutes
-  against its aim of 30.
+- The top-level testbench builds in 10 to 35 minutes, most of it one 11 MB C++ file of the
+  bench itself, and its twelve runs take about 84 s, over the 40 s that the sign-off command asks
+  for its gate-level and mutation runs. CI builds it twice (the sign-off bench and the line rate
+  runs) and took @CITIME@ against its aim of 30 minutes.
+- The line rate runs count a frame as waiting for its transmit channel from its closing flag on
+  the receive line, so a frame lost on the way in lowers the transmit figure too, and those
+  figures are marked unsure. The `change` layout commits the calendars of all degrees in one line
+  frame and assumes that their receive and transmit frames start within a few cycles, which the
+  bench does not check, so its results are not taken as design misses. At `PAYLOAD_CHANNELS` = 3
+  the release RTL read 0.9917 on transmit with equal shares at 64 bytes where the unit bench reads
+  1.0000, and the host loop with 100-byte frames dropped 119 frames at the host queue's limit over
+  about 40,000 cycles; neither was traced (run record line-rate-1).
+- After an underrun `tb/unit/tx_rate_tb.sv` keeps the aborted frame among those it expects, so
+  every later frame of the run counts as bad, and the per-length runs report their figure without
+  failing on it.
+- The wire estimates before routing are averages fitted to one routed layout of each level (15% to
+  18% per net), and `make wire-fit` must fit them again when a layout changes much. The top's
+  global route keeps fewer tracks in reserve on Metal2 to Metal4 (0.55, 0.2 and 0.1), which the
+  router met without a violation, and the top reaches routing with setup of about -0.65 ns that
+  the routed repair mends.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut; read per um2 of cut
   the worst via would be 5.4 times over its limit (a Via4 stack at the top; 1.8 times, a Via1
   array, in the partition), and the specification says why the check reads it per cut.
@@ -155,7 +172,7 @@ and `clock-arrival.rst`, made by `make reports` from the release run's build fol
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lock, design and testbench checks of both levels, coverage and mutants, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
+| `make ci` | the test command that `.ci/run` calls, in three lanes side by side: lock, design and testbench checks of both levels, coverage and mutants, the line rate's short subset, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
 | `make` | builds both levels from the committed files to GDS, with the partition's views and the pictures |
 | `make signoff` | both levels to GDS, the sign-off command on each in turn, and the project's own checks with their bad inputs (`scripts/signoff.sh`); `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make LEVEL=osc_degree final gds views` | the partition through routing, the routed ECO, GDS, abstract and timing views (`place`, `cts`, `groute`, `route`, `repair`, `eco` stop earlier) |
@@ -172,6 +189,7 @@ and `clock-arrival.rst`, made by `make reports` from the release run's build fol
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
 | `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1 to 5 payload channels |
+| `make rate-short`, `make rate-sweep`, `make rate-bad` | data words per payload slot of both directions by frame length with all four degrees and the host running (`tests/line_rate.sh`): a short subset at the built `PAYLOAD_CHANNELS` (in CI), every length from 4 to 128 bytes at 1 to 5 (a few hours, table in `build/rate/sweep.txt`), and the runs that must fail |
 | `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of the top-level bench on copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
 
 The design is described in `doc/`: the specification, the interface (every port and register),
