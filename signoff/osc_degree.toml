@@ -87,6 +87,14 @@ what = "unread_input"
 names = ["txq_bytes[6]"]
 reason = "A cell holds 1 to 64 bytes and the transmit buffer uses only bytes - 1, whose bit 6 is always 0, so the top bit of the count is not needed."
 
+# Synthesis joins registers of the transmit buffer and engines that are equal from reset on, so
+# they cannot be paired one to one. The project's equivalence check (make equiv) proves the
+# synthesized netlist equal to the RTL from reset, and the routed netlist equal to it register by
+# register.
+[[retimed]]
+registers = ["u_tx_buffer.*", "g_hdlc_tx*", "u_degree_regs.cfg_rdata*"]
+reason = "synthesis joins transmit buffer and engine registers that are equal from reset on; make equiv proves the netlist equal to the RTL from reset"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
