@@ -37,16 +37,23 @@ signoff_step() {
   grep -h "^SIGNOFF" "$out/$name.log" | tail -1
 }
 
-# lock, design and testbench of the partition, then coverage and mutants over the bench's runs
+# lock, design and testbench of each level
 bench_lane() {
   signoff_step bench-osc_degree signoff/osc_degree.toml --only lock,design,bench
+}
+
+bench_top_lane() {
+  signoff_step bench-pointsman_osc signoff/pointsman_osc.toml --only lock,design,bench
+}
+
+# coverage and mutants over the testbench's runs
+mutants_lane() {
   signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
 }
 
-# lock, design and testbench of the top, then the line rate by frame length in both directions at
-# the built PAYLOAD_CHANNELS, and each of its checks on a bad input
-bench_top_lane() {
-  signoff_step bench-pointsman_osc signoff/pointsman_osc.toml --only lock,design,bench
+# line rate by frame length in both directions at the built PAYLOAD_CHANNELS, and each of its
+# checks on a bad input
+rate_lane() {
   step rate-short make rate-short
   step rate-bad make rate-bad
 }
@@ -77,10 +84,13 @@ layout_lane() {
   step equiv-bad make LEVEL=osc_degree equiv-bad
 }
 
-# Run the three lanes side by side. The benches and the layouts share no files, and each
-# sign-off step has a folder of its own.
+# Run the lanes side by side. The benches, the rate runs and the layouts share no files, and each
+# sign-off step has a folder of its own. With three lanes, the one that ran the partition's bench
+# and then coverage and mutants set CI's time (70 minutes, beside a whole sign-off run).
 bench_lane &
 bench_top_lane &
+mutants_lane &
+rate_lane &
 layout_lane &
 wait
 
