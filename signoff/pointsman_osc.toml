@@ -75,14 +75,6 @@ names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "Every register is a 32-bit word at an aligned address, and writes select bytes with axil_wstrb, so the two byte-offset bits of each address are not read."
 
 # scan, stitched by the layout flow
-# Synthesis joins registers of each partition's transmit buffer and engines that are equal from
-# reset on, so they cannot be paired one to one. The project's equivalence check (make equiv)
-# proves the synthesized netlist equal to the RTL from reset, and the routed netlist equal to it
-# register by register.
-[[retimed]]
-registers = ["u_degree*.u_tx_buffer.*", "u_degree*.g_hdlc_tx*", "u_degree*.u_degree_regs.cfg_rdata*"]
-reason = "synthesis joins transmit buffer and engine registers that are equal from reset on; make equiv proves the netlist equal to the RTL from reset"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
