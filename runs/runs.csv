@@ -92,3 +92,9 @@ pointsman_osc-groute-16,pointsman_osc,global route (Metal4 adjustment 0.1; on th
 pointsman_osc-groute-17,pointsman_osc,global route (no cells at the corner of the east column's foot; 45 tracks handed on; not kept),-0.416,-0.416,-15.373,0.050,28,,,uncommitted
 pointsman_osc-route-17,pointsman_osc,final (routed; full route after the repair; Metal2 0.55 and Metal3 0.2; 49 tracks handed on),0.195,0.195,0.000,0.074,48,0,1726520,d541038
 pointsman_osc-route-18,pointsman_osc,final (routed; as route-17 with Metal4 0.1; 30 tracks handed on),0.160,0.160,0.000,0.101,26,0,1726554,82f8c2a
+osc_degree-route-16,osc_degree,final (routed; transmit changes for the line rate; release 1.1 outline at 62.8%; full global route after its repair; 1 track handed on),0.206,0.206,0.000,0.092,1,0,863852,a014378
+pointsman_osc-route-19,pointsman_osc,final (routed; over osc_degree-route-16; release 1.1 die at 64.4%; 26 tracks handed on),0.213,0.213,0.000,0.100,26,0,1727037,a014378
+osc_degree-signoff-13,osc_degree,sign-off (whole; recorded; clean checkout; failed rtl alone),0.291,0.291,0.000,0.067,,0,863852,361616d
+osc_degree-signoff-14,osc_degree,sign-off (rtl only; transmit registers under [[retimed]]; passed),,,,,,,,6b6d1d6
+pointsman_osc-signoff-8,pointsman_osc,sign-off (whole; recorded; clean checkout; 27 checks passed and DRC still running at landing),0.259,0.259,0.000,0.088,26,,1727037,361616d
+pointsman_osc-signoff-9,pointsman_osc,sign-off (rtl only; passed),,,,,,,,361616d

@@ -1,17 +1,17 @@
 name,figure,value
 osc_degree,bench_line_words_per_cycle,1
-osc_degree,cell_area_um2,837386
+osc_degree,cell_area_um2,863852
 osc_degree,core_area_um2,1.44446e+06
 osc_degree,die_area_um2,1.46668e+06
 osc_degree,excepted_endpoints,0
 osc_degree,exceptions,3
-osc_degree,hold_slack_ns,0.059472
+osc_degree,hold_slack_ns,0.066527
 osc_degree,period_ns,6.25
-osc_degree,power_mw,69.0642
-osc_degree,setup_slack_ns,0.141001
-osc_degree,synth_cells,39499
-osc_degree,timed_endpoints,65666
-osc_degree,wire_length_um,2.05676e+06
+osc_degree,power_mw,69.1275
+osc_degree,setup_slack_ns,0.290971
+osc_degree,synth_cells,40264
+osc_degree,timed_endpoints,66468
+osc_degree,wire_length_um,2.08864e+06
 pointsman_osc,bench_line_words_per_cycle,1
 pointsman_osc,cell_area_um2,1.7374e+06
 pointsman_osc,core_area_um2,8.7295e+06

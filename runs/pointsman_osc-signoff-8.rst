@@ -1,0 +1,56 @@
+Top sign-off on the changed transmit path
+=========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 361616d ran
+``signoff run signoff/pointsman_osc.toml --record`` (run pointsman_osc-signoff-8) after the
+partition's run (osc_degree-signoff-13). The top's routed DEF is that of run
+pointsman_osc-route-19 in the project's build (same SHA-256). When this record was written, 27
+checks had passed and DRC was still running, its extra rules for more than 70 minutes (the whole
+top run of release 1.1 had passed DRC 31 minutes in); levels, goals and record had not reported::
+
+    PASS  slack        72 of 72 items passed, 553 s
+    PASS  rtl          6 of 6 items passed, 2066 s
+    PASS  lvs          11 of 11 items passed, 2068 s
+    PASS  gatesim      24 of 24 items passed, 2614 s
+    PASS  ir           2 of 2 items passed, 2985 s
+    PASS  mutants      2 of 2 items passed, 4623 s
+
+``signoff run signoff/pointsman_osc.toml --only rtl`` on the same netlist also passed on its own
+(run pointsman_osc-signoff-9, 6 of 6 items). A ``[[retimed]]`` table like the partition's matched
+nothing at the top, which holds the partitions as hardened blocks, and was taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pointsman_osc-signoff-7 (release 1.1)
+     - pointsman_osc-signoff-8
+   * - setup, hold (worst mode and corner)
+     - +0.111 ns, +0.052 ns
+     - +0.259 ns, +0.088 ns
+   * - recovery, removal
+     - +0.322 ns, +0.282 ns
+     - +0.242 ns, +0.286 ns
+   * - cells after synthesis
+     - 71,245
+     - 71,331
+   * - routed utilization (layout report)
+     - 73.71%
+     - 73.35%
+   * - IR drop VDD and VSS
+     - 0.51% and 0.40%
+     - 0.51% and 0.40%
+   * - electromigration, worst Metal1 and TopMetal2 (make check-em)
+     - 0.890 and 0.867
+     - 0.696 and 0.880
+   * - global-route overflow handed to detailed routing
+     - 17,080 tracks
+     - 26 tracks
+
+The slacks above were read from the run's timing tables (``timing/*/*/sta.tsv``), the same
+tables from which the partition's report gives +0.291 ns and +0.067 ns. The IR figures are from
+the run's IR logs. The electromigration figures come from ``make check-em`` on this run's current
+files. The top's power figure, DRC result and recorded figures were not available at this
+landing, and ``runs/signoff.csv`` holds the partition's new figures beside the top's of release
+1.1.

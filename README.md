@@ -16,35 +16,38 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. The layouts of both levels are those of runs osc_degree-route-10 and
-pointsman_osc-route-11 (commit 0b36cc5). The release runs osc_degree-signoff-12 and
-pointsman_osc-signoff-7 rebuilt both levels from commit b8c89ac in a clean checkout and gave the
-same netlists and DEFs (run record release-1.1).
+made them. The layouts of both levels are those of runs osc_degree-route-16 and
+pointsman_osc-route-19 (commit a014378), on the outlines of release 1.1. The sign-off runs
+osc_degree-signoff-13 and pointsman_osc-signoff-8 rebuilt both levels in a clean checkout of
+commit 361616d with `make signoff SIGNOFF_FLAGS=--record` and gave the same netlists and DEFs.
+Release 1.1 (commit b8c89ac) is described below.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition, every mode | setup +0.141 ns, hold +0.059 ns, recovery +1.047 ns, removal +0.398 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-12, b8c89ac |
-| 160 MHz at the slow corner, top, every mode | setup +0.111 ns, hold +0.052 ns, recovery +0.322 ns, removal +0.282 ns; +0.055 ns and +0.092 ns in the flow | pointsman_osc-signoff-7, b8c89ac |
-| flat timing across the hierarchy, every mode, slow and fast | setup +0.055 ns, hold +0.015 ns; 46 of 46 items pass | `make flat-timing` in the release run, b8c89ac |
-| whole sign-off, partition | SIGNOFF PASS with `--release`: 30 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR, record among them) | osc_degree-signoff-12, b8c89ac |
-| whole sign-off, top | SIGNOFF PASS with `--release`: 31 checks pass (DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, clocks, IR, levels, goals, record among them) | pointsman_osc-signoff-7, b8c89ac |
-| about 25,000 cells a partition, 27,000 at the top | 39,499 and 71,245 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-12, pointsman_osc-signoff-7 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.291 ns, hold +0.067 ns, recovery +1.173 ns, removal +0.382 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-13, 361616d |
+| 160 MHz at the slow corner, top, every mode | setup +0.259 ns, hold +0.088 ns, recovery +0.242 ns, removal +0.286 ns (read from the run's timing tables); +0.213 ns and +0.100 ns in the flow | pointsman_osc-signoff-8, 361616d |
+| flat timing across the hierarchy, every mode, slow and fast | 45 of 46 items pass: setup +0.213 ns, hold +0.041 ns in `func` and `mbist`; in `scan` at the fast corner hold misses by 0.005 ns at degree 1's port register `u_rx_framer.raw_data[8]` (listed as `flat-hold-scan-fast`) | `make flat-timing` in the sign-off run, 361616d |
+| whole sign-off, partition | SIGNOFF FAIL on the rtl check alone (28 checks pass, DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR and goals among them); with the transmit registers that synthesis joins listed under `[[retimed]]` the rtl check passes alone. No whole run with that table was made | osc_degree-signoff-13, 361616d; osc_degree-signoff-14, 6b6d1d6 |
+| whole sign-off, top | 27 checks had passed when this was written (LVS, rtl, gatesim 24 of 24, mutants, coverage, timing, clocks, electrical, IR among them) and DRC was still running its extra rules after 70 minutes, so DRC, levels, goals and record had not reported: no verdict | pointsman_osc-signoff-8, 361616d |
+| about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,331 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Transmit reads 1.0000 data words per payload slot with one channel owning the calendar and with equal shares at 64 and 128 bytes, at 1 to 5, but 0.6329 with random 4-byte frames, 0.8901 with random 65-byte frames, an underrun with a 48/16 calendar at 2 to 5, and 0.9879 in the top bench's rate run at 2 and 5. Receive is not measured by frame length. All are listed in `signoff/pending` | `tb/unit/run_rate.sh`, `tests/payload_channels.sh`, run record tx-flush-1, design review T1 to T5 |
-| utilization 62% partition, 64% top | partition 62.2% at the floorplan, 66.9% placed, 68.25% routed; top 64.5% at the floorplan, 69.0% placed, 73.71% routed (layout report's band 63% to 74%) | osc_degree-route-10, pointsman_osc-route-11 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,680 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um | osc_degree-signoff-12, pointsman_osc-signoff-7 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | `tb/run_bench.sh workload` at the RTL of commit 0b2835b |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-12, pointsman_osc-signoff-7, run record gatesim-reset-1 |
-| coverage 90% of lines and branches | partition draw 98.9% of lines, 96.6% of branches; whole-design draw 98.9% of lines, 95.9% of branches | osc_degree-signoff-12, pointsman_osc-signoff-7 |
-| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% (27 of 30) and 80% | osc_degree-signoff-12, pointsman_osc-signoff-7 |
-| IR drop 0.8% a level at peak | partition 0.06% on VDD and 0.05% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40% at 422.6 mW, fed at the five taps per rail; 0.71% for the block at 1.25 times peak | osc_degree-signoff-12, pointsman_osc-signoff-7, the IR drop report |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.890, TopMetal2 0.867, TopMetal1 0.803, TopVia2 0.698 at the taps; partition Metal1 0.572 since its Metal4 supply pairs stand every 36.48 um (1.018 on one pin finger at 72.96 um, run osc_degree-route-9) | `make check-em` in the release run, the electromigration report |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the release run |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-12, pointsman_osc-signoff-7 |
-| equivalence of the last netlist with the RTL | both levels: RTL to synthesis and synthesis to the routed netlist proved equal | osc_degree-signoff-12, pointsman_osc-signoff-7, `make equiv` in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | partition 936 or 935 a chain; top 5,744 to 5,749 a chain through the four partitions; shift simulation 8 of 8 at both levels | `make scan-shift` in the release run, the scan report |
-| no control output unknown after reset | 6 of 6 steps pass on the RTL and on the final netlists | `make reset-x`, `make reset-x-netlist` in the release run |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | passes on both routed netlists together, and a stuck-at bit forced into each of six SRAMs' models is reported for that SRAM alone, through the TAP and the AXI4-Lite port | `make bist-netlist` in the release run, the memory BIST report |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. At the top level one to four idle slots in 2,400 at scattered lengths. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). All misses are listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0 |
+| utilization 62% partition, 64% top | partition 62.8% at the floorplan, 67.9% placed, 70.08% routed; top 64.4% at the floorplan, 69.7% placed, 73.35% routed (layout report's band 63% to 74%) | osc_degree-route-16, pointsman_osc-route-19 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| coverage 90% of lines and branches | partition draw 98.96% of lines, 95.91% of branches; whole-design draw 98.93% of lines, 95.57% of branches (CI on 43afcc0) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% and 80% (CI on 43afcc0) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| IR drop 0.8% a level at peak | partition 0.065% on VDD and 0.048% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40%, fed at the five taps per rail | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.696, TopMetal2 0.880, TopMetal1 0.807, TopVia2 0.707; partition Metal1 0.584 | `make check-em` in the sign-off run |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the sign-off run |
+| DRC and LVS clean | partition clean; top not reported at this landing (clean in release 1.1) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| equivalence of the last netlist with the RTL | both levels: RTL to synthesis (from reset) and synthesis to the routed netlist proved equal | `make equiv` in CI on 43afcc0, osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the sign-off run |
+| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the sign-off run |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the sign-off run |
+| global route hands detailed routing no overflow | **not met.** 26 tracks at the top (17,080 in run pointsman_osc-route-11), 1 in the partition (4 before); 0 router violations at both levels | `make check-routed`, runs pointsman_osc-route-19 and osc_degree-route-16 |
+| routed ECO mends tens of paths | the top's routed repair met 349 slew nets with 181 buffers and the ECO added 39 cells, where it inserted 4,772 buffers for 5,882 slew nets before (routed setup -0.769 ns against -2.087 ns) | runs pointsman_osc-route-11, -15 and -19 |
 
 ## Status
 
@@ -90,17 +93,39 @@ top and 1 in the partition (`routed-overflow-pointsman_osc`, `routed-overflow-os
 corner where the switch band meets the east column and at one SRAM corner. Placement, the tree
 and global route estimate wires with values fitted to each level's extraction at the sign-off
 command's capacitance scale, and global route repairs slews to the routed limit, so that the
-routed ECO mended @ECO@ in place of inserting 4,772 buffers (runs pointsman_osc-route-15 and
-@TOPRUN@).
+routed repair met 349 slew nets with 181 buffers and 26 resized cells and the routed ECO added 39
+cells, where the two had inserted 4,772 buffers for 5,882 slew nets (runs pointsman_osc-route-15
+and pointsman_osc-route-19).
 
-@SIGNOFF@
+Sign-off of this state: in a clean checkout of commit 361616d, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt both levels. The partition's whole run (osc_degree-signoff-13)
+passed 28 checks and failed the rtl check alone, on registers of the transmit buffer and engines
+that synthesis joins because they are equal from reset on; the equivalence checks prove the
+netlists equal to the RTL, and with those registers under `[[retimed]]` the rtl check passes (run
+osc_degree-signoff-14, record osc_degree-signoff-13). The top's whole run (pointsman_osc-signoff-8)
+had passed 27 checks when this was written, LVS and rtl among them, and was still running DRC. The
+own checks that were run on the same layouts pass: electromigration, TopMetal2 spacing, the layout
+report of both levels, scan shift at both levels, the four-state reset simulation of the netlists,
+the memory BIST through the TAP on both netlists and the line rate's short subset, with their
+listed misses; flat timing passes 45 of 46 items (the scan-mode hold miss is listed). The hand-off
+views of this state were not built. So neither level is signed off in this state, and the design
+is not complete.
+
+CI (`make ci`) passed 19 of 19 steps with 5 listed misses in a clean clone of commit 43afcc0, in
+70 minutes beside the sign-off run.
+
+Closed: the specification with its interface and review table, the reference model, the RTL of
+both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
+netlists) with the line rate runs, constraints by mode, the flow of both levels through scan,
+clock trees, routing, repair, a routed timing ECO, fill and GDS, and the hand-off views of
+release 1.1.
 
 Known weaknesses, not listed by a check:
-- Margins are thin in places: the routed top's utilization is 73.71% against the layout report's
-  74%, flat hold slack is +0.015 ns (`func` and `mbist` at the fast corner), and the top's
-  Metal1 reads 0.890 of its electromigration limit. The placed top meets setup with ideal clocks
-  (+0.132 ns) only since the partition's new views changed the top's placement; the SRAM BIST
-  comparator path that missed by 0.741 ns in run pointsman_osc-route-9 was not changed for it.
+- Margins are thin in places: the routed top's utilization is 73.35% against the layout report's
+  74%, the partition's floorplan utilization 62.8% against 62% +- 1, and flat hold slack in
+  `func` and `mbist` at the fast corner +0.041 ns. The mutant draws leave survivors, two of them
+  in the changed transmit engine (`hdlc_tx.sv` lines 333 and 428), and no test was added for
+  them.
 - The sign-off IR run's current file does not balance at many Metal1 nodes: in the partition's
   VSS file of run osc_degree-signoff-12, 48,894 of 225,389 Metal1 nodes that join two resistors
   and no cell terminal differ by more than 1 uA between the two. The electromigration check reads
@@ -119,7 +144,7 @@ Known weaknesses, not listed by a check:
 - The top-level testbench builds in 10 to 35 minutes, most of it one 11 MB C++ file of the
   bench itself, and its twelve runs take about 84 s, over the 40 s that the sign-off command asks
   for its gate-level and mutation runs. CI builds it twice (the sign-off bench and the line rate
-  runs) and took @CITIME@ against its aim of 30 minutes.
+  runs) and took 70 minutes (19 of 19 steps on commit 43afcc0, beside a whole sign-off run on the same machine; it now runs in five lanes, which was not timed) against its aim of 30 minutes.
 - The line rate runs count a frame as waiting for its transmit channel from its closing flag on
   the receive line, so a frame lost on the way in lowers the transmit figure too, and those
   figures are marked unsure. The `change` layout commits the calendars of all degrees in one line
@@ -137,7 +162,7 @@ Known weaknesses, not listed by a check:
   router met without a violation, and the top reaches routing with setup of about -0.65 ns that
   the routed repair mends.
 - The electromigration check reads a cut layer's `DCCURRENTDENSITY` per cut; read per um2 of cut
-  the worst via would be 5.4 times over its limit (a Via4 stack at the top; 1.8 times, a Via1
+  the worst via would be 5.9 times over its limit (a Via4 stack at the top; 2.0 times, a Via1
   array, in the partition), and the specification says why the check reads it per cut.
 - The unit benches in `tb/unit/` and `tb/osc_degree_rxhold_tb.sv` still start their resets low at
   time 0; no sign-off configuration runs them on a netlist.
@@ -151,8 +176,10 @@ Known weaknesses, not listed by a check:
 Release 1.1 is commit b8c89ac. Its release runs, `signoff run signoff/osc_degree.toml --release`
 (run osc_degree-signoff-12) and `signoff run signoff/pointsman_osc.toml --release` (run
 pointsman_osc-signoff-7), both give SIGNOFF PASS from a clean checkout, through `make signoff
-SIGNOFF_FLAGS=--release`, and all 25 of the project's own checks pass (run record release-1.1). Its
-figures are those of the table above, and nothing is listed open.
+SIGNOFF_FLAGS=--release`, and all 25 of the project's own checks pass (run record release-1.1), with
+nothing listed open. Its figures are in that record; the table above gives those of the present
+state. Release 1.1 did not meet the rate requirement for short and some two-cell frames, which its
+workload figure did not measure (see Status).
 
 Release 1.0 (commit a199512, runs osc_degree-signoff-9 and pointsman_osc-signoff-5, run record
 release-1.0) passed the same sign-off with three items listed open: one Metal1 pin finger of the
