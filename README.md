@@ -55,7 +55,7 @@ The design does not meet one requirement of the statement of work: "At any value
 sustains one word per cycle each way." Frames of 4 to 128 bytes are accepted, and the misses are
 these, each listed in `signoff/pending` with its figure:
 
-- Receive loses frames of 4 to 13 bytes (4 to 15 and 33 to 36 with random data) in the
+- Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) in the
   partitions' receive rings when all four degrees and the host run at line rate
   (`line_rate-receive`), because a degree ingress is promised one switch window in 16 and the
   queue manager takes one request a cycle, two for every one-cell frame.
