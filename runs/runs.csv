@@ -96,5 +96,5 @@ osc_degree-route-16,osc_degree,final (routed; transmit changes for the line rate
 pointsman_osc-route-19,pointsman_osc,final (routed; over osc_degree-route-16; release 1.1 die at 64.4%; 26 tracks handed on),0.213,0.213,0.000,0.100,26,0,1727037,a014378
 osc_degree-signoff-13,osc_degree,sign-off (whole; recorded; clean checkout; failed rtl alone),0.291,0.291,0.000,0.067,,0,863852,361616d
 osc_degree-signoff-14,osc_degree,sign-off (rtl only; transmit registers under [[retimed]]; passed),,,,,,,,6b6d1d6
-pointsman_osc-signoff-8,pointsman_osc,sign-off (whole; recorded; clean checkout; 27 checks passed and DRC still running at landing),0.259,0.259,0.000,0.088,26,,1727037,361616d
+pointsman_osc-signoff-8,pointsman_osc,sign-off (whole; recorded; clean checkout; failed levels alone),0.259,0.259,0.000,0.088,26,0,1727037,361616d
 pointsman_osc-signoff-9,pointsman_osc,sign-off (rtl only; passed),,,,,,,,361616d

@@ -13,16 +13,16 @@ osc_degree,synth_cells,40264
 osc_degree,timed_endpoints,66468
 osc_degree,wire_length_um,2.08864e+06
 pointsman_osc,bench_line_words_per_cycle,1
-pointsman_osc,cell_area_um2,1.7374e+06
+pointsman_osc,cell_area_um2,1.72704e+06
 pointsman_osc,core_area_um2,8.7295e+06
 pointsman_osc,die_area_um2,8.83311e+06
 pointsman_osc,excepted_endpoints,788
 pointsman_osc,exceptions,11
-pointsman_osc,hold_slack_ns,0.051531
+pointsman_osc,hold_slack_ns,0.088245
 pointsman_osc,max_delays_ns,6.25
 pointsman_osc,period_ns,6.25
-pointsman_osc,power_mw,422.553
-pointsman_osc,setup_slack_ns,0.111007
-pointsman_osc,synth_cells,71245
+pointsman_osc,power_mw,426.862
+pointsman_osc,setup_slack_ns,0.241698
+pointsman_osc,synth_cells,71323
 pointsman_osc,timed_endpoints,131520
-pointsman_osc,wire_length_um,8.01496e+06
+pointsman_osc,wire_length_um,6.81512e+06

@@ -28,7 +28,7 @@ Release 1.1 (commit b8c89ac) is described below.
 | 160 MHz at the slow corner, top, every mode | setup +0.259 ns, hold +0.088 ns, recovery +0.242 ns, removal +0.286 ns (read from the run's timing tables); +0.213 ns and +0.100 ns in the flow | pointsman_osc-signoff-8, 361616d |
 | flat timing across the hierarchy, every mode, slow and fast | 45 of 46 items pass: setup +0.213 ns, hold +0.041 ns in `func` and `mbist`; in `scan` at the fast corner hold misses by 0.005 ns at degree 1's port register `u_rx_framer.raw_data[8]` (listed as `flat-hold-scan-fast`) | `make flat-timing` in the sign-off run, 361616d |
 | whole sign-off, partition | SIGNOFF FAIL on the rtl check alone (28 checks pass, DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR and goals among them); with the transmit registers that synthesis joins listed under `[[retimed]]` the rtl check passes alone. No whole run with that table was made | osc_degree-signoff-13, 361616d; osc_degree-signoff-14, 6b6d1d6 |
-| whole sign-off, top | 27 checks had passed when this was written (LVS, rtl, gatesim 24 of 24, mutants, coverage, timing, clocks, electrical, IR among them) and DRC was still running its extra rules after 70 minutes, so DRC, levels, goals and record had not reported: no verdict | pointsman_osc-signoff-8, 361616d |
+| whole sign-off, top | SIGNOFF FAIL on the levels check alone, because the partition's report of run osc_degree-signoff-13 says FAIL; 29 checks pass (DRC, LVS, rtl, gatesim 24 of 24, mutants, coverage, timing, clocks, IR and goals among them) | pointsman_osc-signoff-8, 361616d |
 | about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,331 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
 | each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. At the top level one to four idle slots in 2,400 at scattered lengths. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). All misses are listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0 |
@@ -38,10 +38,10 @@ Release 1.1 (commit b8c89ac) is described below.
 | testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | coverage 90% of lines and branches | partition draw 98.96% of lines, 95.91% of branches; whole-design draw 98.93% of lines, 95.57% of branches (CI on 43afcc0) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% and 80% (CI on 43afcc0) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| IR drop 0.8% a level at peak | partition 0.065% on VDD and 0.048% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40%, fed at the five taps per rail | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| IR drop 0.8% a level at peak | partition 0.065% on VDD and 0.048% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40% at 426.9 mW, fed at the five taps per rail | osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.696, TopMetal2 0.880, TopMetal1 0.807, TopVia2 0.707; partition Metal1 0.584 | `make check-em` in the sign-off run |
 | TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the sign-off run |
-| DRC and LVS clean | partition clean; top not reported at this landing (clean in release 1.1) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | equivalence of the last netlist with the RTL | both levels: RTL to synthesis (from reset) and synthesis to the routed netlist proved equal | `make equiv` in CI on 43afcc0, osc_degree-signoff-13, pointsman_osc-signoff-8 |
 | scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the sign-off run |
 | no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the sign-off run |
@@ -103,7 +103,8 @@ passed 28 checks and failed the rtl check alone, on registers of the transmit bu
 that synthesis joins because they are equal from reset on; the equivalence checks prove the
 netlists equal to the RTL, and with those registers under `[[retimed]]` the rtl check passes (run
 osc_degree-signoff-14, record osc_degree-signoff-13). The top's whole run (pointsman_osc-signoff-8)
-had passed 27 checks when this was written, LVS and rtl among them, and was still running DRC. The
+passed 29 checks, DRC, LVS and rtl among them, and failed the levels check alone, because the
+partition's report says FAIL. The
 own checks that were run on the same layouts pass: electromigration, TopMetal2 spacing, the layout
 report of both levels, scan shift at both levels, the four-state reset simulation of the netlists,
 the memory BIST through the TAP on both netlists and the line rate's short subset, with their
