@@ -17,7 +17,7 @@ The check's list of points that it could not prove holds 709 registers of ``u_tx
 transmit engines' CRC and abort flags and ``u_degree_regs.cfg_rdata`` that it could not pair, and
 the registers that they feed. The same netlists pass the equiv check of the run (7,569 of 7,569
 registers equal to the synthesized netlist), every gate-level run (24 of 24), and the project's
-equivalence check in CI on commit 43afcc0, where eqcheck proves the synthesized netlist equal to
+equivalence check in CI on commit 43afcc0, where the equivalence checker proves the synthesized netlist equal to
 the RTL from reset with registers not paired one to one, and the routed netlist equal to the
 synthesized one register by register. Synthesis joins registers of the changed transmit buffer and
 engines that are equal from reset on, so the modules are listed under ``[[retimed]]`` with that
