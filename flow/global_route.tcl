@@ -104,19 +104,33 @@ global_route -end_incremental
 # Route every net again around the repaired cells. At the top the incremental routes of the
 # repair's 5,248 buffers only went round the routes that stood, and took the overflow from 343
 # to 905 tracks, where a full route of the same cells left 511 (run pointsman_osc-groute-10).
+# Clear the first route's congestion markers and report first, because a route that stores no
+# markers leaves the old ones in the report that it writes.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete $build/reports/congestion.rpt
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# Count the tracks over capacity that detailed routing is handed
+# Count the tracks over capacity that detailed routing is handed, from the congestion of each
+# marker. A route with no overflow stores no markers and writes no report.
 set overflow 0
 set edges 0
-set congestion [open $build/reports/congestion.rpt]
-foreach line [split [read $congestion] "\n"] {
-  if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
-    incr overflow [expr {$usage - $capacity}]
-    incr edges
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL" || [file exists $build/reports/congestion.rpt]} {
+  set congestion [open $build/reports/congestion.rpt]
+  foreach line [split [read $congestion] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+      incr edges
+    }
+  }
+  close $congestion
+  if {$edges == 0} {
+    error "groute: the congestion report holds no markers that it can read"
   }
 }
-close $congestion
 puts "groute: $overflow tracks over capacity on $edges gcell edges handed to detailed routing"
 estimate_parasitics -global_routing
 report_corners groute
