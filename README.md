@@ -46,7 +46,7 @@ Release 1.1 (commit b8c89ac) is described below.
 | scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the sign-off run |
 | no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the sign-off run |
 | memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the sign-off run |
-| global route hands detailed routing no overflow | **not met.** 26 tracks at the top (17,080 in run pointsman_osc-route-11), 1 in the partition (4 before); 0 router violations at both levels | `make check-routed`, runs pointsman_osc-route-19 and osc_degree-route-16 |
+| global route hands detailed routing no overflow | **not met.** 39 tracks on 36 gcell edges at the top (17,080 in run pointsman_osc-route-11), 2 on 2 edges in the partition, as the router counts them; 0 router violations at both levels | `make check-routed`, runs pointsman_osc-route-19 and osc_degree-route-16 |
 | routed ECO mends tens of paths | the top's routed repair met 349 slew nets with 181 buffers and the ECO added 39 cells, where it inserted 4,772 buffers for 5,882 slew nets before (routed setup -0.769 ns against -2.087 ns) | runs pointsman_osc-route-11, -15 and -19 |
 
 ## Status
