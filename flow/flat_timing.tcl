@@ -51,9 +51,10 @@ proc corner_spef {spef name} {
   return $target_name
 }
 
-# Read the parasitics: the top's own, then each partition copy's under its instance
+# Read the parasitics: the top's own, then each partition copy's under its instance. The
+# constraints are read after them, because the port budgets stand at the mean clock arrival of
+# the registers, which must be found on the extracted wires of every copy.
 set ::clock_tree_built 1
-load_timing
 if {$top_spef ne ""} {
   read_spef [corner_spef $top_spef $level]
   puts "flat: top parasitics from $top_spef at $capacitance_spread times its capacitance"
@@ -76,6 +77,7 @@ foreach partition $partitions {
   }
 }
 puts "flat: $copies partition copies with their parasitics"
+load_timing
 
 # Worst and total slack, setup and hold, in the one scene of this session
 set scene [get_name [sta::cmd_scene]]
