@@ -285,8 +285,10 @@ module tx_rate_tb;
   logic [7:0]  last_eight [CHANNELS];
   int          ones [CHANNELS];
   bit          aborted [CHANNELS];
+  int          abort_from [CHANNELS];
   int          good [CHANNELS];
   int          aborts [CHANNELS];
+  int          cut_frames [CHANNELS];
   int          bad [CHANNELS];
   int          measure_from [CHANNELS];
   bit          measured [CHANNELS];
@@ -318,7 +320,10 @@ module tx_rate_tb;
     if (raw_count[c] < LIST - 1) raw_count[c]++;
     if (b) begin
       ones[c]++;
-      if (ones[c] == 7) aborted[c] = 1'b1;
+      if (ones[c] == 7 && !aborted[c]) begin
+        aborted[c] = 1'b1;
+        abort_from[c] = raw_count[c] - 7;
+      end
     end else begin
       ones[c] = 0;
     end
@@ -328,6 +333,13 @@ module tx_rate_tb;
       raw_count[c] = 0;
       if (aborted[c]) begin
         aborts[c]++;
+        // Ones that run into an abort belong to it, so a frame was open only when a bit stands
+        // ahead of that run. The far end closes that frame on the abort.
+        if (abort_from[c] > 0) begin
+          bit cut_bits[$];
+          for (int i = 0; i < abort_from[c]; i++) cut_bits.push_back(raw[c][i]);
+          check_cut(c, cut_bits);
+        end
       end else if (frame_bits.size() == 0) begin
         if (measuring[c]) empty_flags[c]++;
       end else begin
@@ -384,6 +396,48 @@ module tx_rate_tb;
       measuring[c] = 1'b0;
       window_end[c] = cycle;
     end
+  endtask
+
+  // An aborted frame must be the next one expected, with its bits so far and no others. It is
+  // taken off the list, so that the frames after it are judged on their own.
+  task automatic check_cut(input int c, input bit cut_bits[$]);
+    bit          data_bits[$];
+    bit          sent_bits[$];
+    logic [31:0] crc;
+    int          run;
+    int          want;
+    bit          match;
+    run = 0;
+    foreach (cut_bits[i]) begin
+      if (run == 5 && cut_bits[i] == 1'b0) begin
+        run = 0;
+        continue;
+      end
+      run = cut_bits[i] ? run + 1 : 0;
+      data_bits.push_back(cut_bits[i]);
+    end
+    cut_frames[c]++;
+    if (expected_head[c] == expected_tail[c]) begin
+      bad[c]++;
+      return;
+    end
+    want = expected[c][expected_head[c] % LIST];
+    expected_head[c]++;
+
+    // the frame's data and FCS in line order
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < frame_length[want]; i++) begin
+      byte unsigned value;
+      value = pool[frame_offset[want] + i];
+      for (int k = 0; k < 8; k++) begin
+        sent_bits.push_back(value[k]);
+        crc = crc_bit(crc, value[k]);
+      end
+    end
+    for (int k = 0; k < 32; k++) sent_bits.push_back(~crc[k]);
+    match = data_bits.size() <= sent_bits.size();
+    for (int i = 0; match && i < data_bits.size(); i++) match = (data_bits[i] == sent_bits[i]);
+    if (!match) bad[c]++;
   endtask
 
   function automatic logic [15:0] descramble(input logic [15:0] word);
@@ -824,9 +878,9 @@ module tx_rate_tb;
       idle_words = real'(8 * empty_flags[c]) / 16.0;
       per_slot   = (real'(slots[c]) - idle_words) / real'(slots[c]);
       accounted  = frame_bits_seen[c] + 8 * empty_flags[c];
-      $display("  channel %0d: %0d frames in %0d cycles, %0d slots, %0d idle flags (%0d composer idle pairs), %0d underruns, %0d aborts",
+      $display("  channel %0d: %0d frames in %0d cycles, %0d slots, %0d idle flags (%0d composer idle pairs), %0d underruns, %0d aborts (%0d cut frames)",
                c, measured_frames[c], window_end[c] - window_start[c], slots[c],
-               empty_flags[c], idle_pairs[c], underruns[c], aborts[c]);
+               empty_flags[c], idle_pairs[c], underruns[c], aborts[c], cut_frames[c]);
       $display("  channel %0d: %0.4f data words per payload slot, %0.4f line words per cycle, bits accounted %0d of %0d",
                c, per_slot, real'(slots[c]) / real'(window_end[c] - window_start[c]), accounted, 16 * slots[c]);
       if (per_slot < worst) worst = per_slot;
@@ -836,10 +890,15 @@ module tx_rate_tb;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       int flushed_expected;
-      flushed_expected = (dropped && c == 2) ? 1 : 0;
-      if (flushed_pulses[c] != flushed_expected || bad[c] != 0 || aborts[c] != 0) begin
-        $display("  channel %0d: %0d flushed pulses (%0d expected), %0d bad frames, %0d aborts", c, flushed_pulses[c],
-                 flushed_expected, bad[c], aborts[c]);
+      // an underrun is flushed once, and the line carries one abort for it
+      flushed_expected = ((dropped && c == 2) ? 1 : 0) + int'(underruns[c]);
+      if (flushed_pulses[c] != flushed_expected || bad[c] != 0 || aborts[c] != 0 || underruns[c] != 0) begin
+        $display("  channel %0d: %0d flushed pulses (%0d expected), %0d bad frames, %0d aborts, %0d underruns", c,
+                 flushed_pulses[c], flushed_expected, bad[c], aborts[c], underruns[c]);
+        failed++;
+      end
+      if (cut_frames[c] != underruns[c]) begin
+        $display("  channel %0d: %0d frames cut by an abort on the line, %0d underruns", c, cut_frames[c], underruns[c]);
         failed++;
       end
       if (reads_without_entries[c] != 0) begin
