@@ -234,6 +234,9 @@ module osc_degree_rxhold_tb;
     int drops[7];
     int frames[7];
     int bad[7];
+    int dcc_drops;
+    int dcc_delivered;
+    int payload_delivered;
 
     ltx = new();
     sb = new();
@@ -276,6 +279,33 @@ module osc_degree_rxhold_tb;
     end
     cycles(3000);
 
+    // Line DCC frames while the switch holds off. A payload cell first fills the port, so the
+    // sender waits on it. Four DCC frames then fill the channel's ring with their head cell not
+    // yet picked, and the fifth finds the ring full. Every kept cell must still leave whole.
+    start = cycle;
+    while (delivered[1] != sent[1] && cycle - start < 3 * FRAME_WORDS) cycles(500);
+    if (delivered[1] != sent[1]) fail("the first line DCC frame did not arrive");
+    $display("[cycle %0d] rxhold: a payload frame and five line DCC frames while the switch holds off", cycle);
+    cfg_read(RX_DROPS + 1, value);
+    dcc_drops = value;
+    dcc_delivered = delivered[1];
+    payload_delivered = delivered[2];
+    rxq_ready = 1'b0;
+    send(2, 64);
+    while (ltx.chan[2].busy()) cycles(64);
+    cycles(1000);
+    for (int n = 0; n < 5; n++) send(1, 4);
+    while (ltx.chan[1].busy()) cycles(500);
+    cycles(2 * FRAME_WORDS);
+    cfg_read(RX_DROPS + 1, value);
+    if (value != dcc_drops + 1) fail($sformatf("RX_DROPS[1] rose by %0d with four cells in the ring, expected 1", value - dcc_drops));
+    rxq_ready = 1'b1;
+    cycles(2000);
+    if (delivered[1] != dcc_delivered + 4) begin
+      fail($sformatf("%0d of the four line DCC frames in the full ring were delivered", delivered[1] - dcc_delivered));
+    end
+    if (delivered[2] != payload_delivered + 1) fail("the payload frame held at the port was not delivered");
+
     // every frame was delivered whole or counted as dropped
     for (int c = 0; c < CHANNELS; c++) begin
       cfg_read(RX_DROPS + c, value);
@@ -302,7 +332,7 @@ module osc_degree_rxhold_tb;
 
   // watchdog
   initial begin
-    #(6.25ns * 200_000);
+    #(6.25ns * 400_000);
     $display("ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
