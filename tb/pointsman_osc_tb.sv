@@ -728,6 +728,19 @@ module pointsman_osc_tb;
     end
   endtask
 
+  // poll a register until it reads a value, for events that take line frames to arrive
+  task automatic wait_reg(int addr, logic [31:0] expected, longint limit, string what);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    reg_read(addr, value);
+    while (value !== expected && cycle - start < limit) begin
+      cycles(500);
+      reg_read(addr, value);
+    end
+    if (value !== expected) fail($sformatf("%s reads %0d, expected %0d", what, value, expected));
+  endtask
+
   function automatic int deg_reg(int degree, int offset);
     return 'h1000 * (degree + 1) + offset;
   endfunction
@@ -1448,6 +1461,55 @@ module pointsman_osc_tb;
     end
   endfunction
 
+  // A zero ends an abort's ones run, and no frame opens until the next flag. Each copy sends a
+  // flag, an abort, that zero and then a whole frame with its FCS but no opening flag, so the block
+  // must count nothing. The abort lengths put the zero once on each bit of a 16-bit payload word.
+  task automatic queue_unflagged_frames(int degree, int channel);
+    hdlc_model_pkg::hdlc_tx line;
+    bit          frame[$];
+    int          position;
+    int          ones;
+
+    line = ltx[degree].chan[channel];
+    if (line.queued() != 0) fail($sformatf("degree %0d channel %0d not idle for the unflagged frames", degree + 1, channel));
+    position = line.bits.size();
+    for (int copy = 0; copy < 16; copy++) begin
+      byte unsigned data[$];
+      int run;
+
+      // flag and abort, long enough to put the zero on this copy's bit
+      line.bits.push_back(1'b0);
+      repeat (6) line.bits.push_back(1'b1);
+      line.bits.push_back(1'b0);
+      position += 8;
+      run = 8 + ((copy - position - 8) % 16 + 16) % 16;
+      repeat (run) line.bits.push_back(1'b1);
+      line.bits.push_back(1'b0);
+      position += run + 1;
+
+      // the frame's data and FCS, stuffed
+      fill_frame(data, sb.new_tag(), 4, 0);
+      frame_bits(data, frame);
+      ones = 0;
+      foreach (frame[i]) begin
+        line.bits.push_back(frame[i]);
+        position++;
+        ones = frame[i] ? ones + 1 : 0;
+        if (ones == 5) begin
+          line.bits.push_back(1'b0);
+          position++;
+          ones = 0;
+        end
+      end
+    end
+
+    // close with a flag, so the next queued frame follows at once
+    line.bits.push_back(1'b0);
+    repeat (6) line.bits.push_back(1'b1);
+    line.bits.push_back(1'b0);
+    line.after_flag = 1;
+  endtask
+
   task automatic test_hdlc();
     bit first[DEGREES] = '{1, 0, 0, 0};
     logic [31:0] value;
@@ -1467,6 +1529,17 @@ module pointsman_osc_tb;
     tx_ready_gap_percent[1] = 3;
     host_out_ready_percent = 80;
     wait_in_frame(first);
+
+    // frames behind an abort with no flag, and a line DCC frame with bits after its FCS
+    note("frames without an opening flag on channel 2 and a line DCC frame of 67 bits into degree 1");
+    queue_unflagged_frames(0, 2);
+    begin
+      hdlc_frame frame;
+      frame = new();
+      fill_frame(frame.data, sb.new_tag(), 4, 0);
+      frame.extra_bits = 3;
+      ltx[0].chan[1].push(frame);
+    end
 
     // receive side: every fault kind on every payload channel, and small frames on the line DCC
     note("fault frames into degree 1, corner frames out of degree 2");
@@ -1499,6 +1572,15 @@ module pointsman_osc_tb;
     end
     reg_read(deg_reg(1, DEG_TX_FRAMES + 4 * 2), value);
     if (value != to_channel2) fail($sformatf("degree 2 TX_FRAMES[2] reads %0d, %0d frames were sent", value, to_channel2));
+
+    // the line DCC frame that is not a whole number of octets is bad
+    wait_reg(deg_reg(0, DEG_RX_BAD + 4), 1, 2 * FRAME_WORDS, "degree 1 RX_BAD[1] after a frame of 67 bits");
+    expect_reg(deg_reg(0, DEG_RX_FRAMES + 4), 0, "degree 1 RX_FRAMES[1] after a frame of 67 bits");
+
+    // The receive line of degree 1 skipped a word in about one cycle in ten. No parity byte was
+    // corrupted, so neither BIP count may move.
+    expect_reg(deg_reg(0, DEG_B1_ERRORS), 0, "degree 1 B1_ERRORS with gaps in its receive line");
+    expect_reg(deg_reg(0, DEG_B2_ERRORS), 0, "degree 1 B2_ERRORS with gaps in its receive line");
     reg_read(deg_reg(0, DEG_IRQ_STATUS), value);
     if (!value[6]) fail("degree 1 IRQ_STATUS.rx_bad not set after bad frames");
     // oversized frames and long frames that fail late have sent their first cells, so the switch drops them too
