@@ -2928,6 +2928,14 @@ module pointsman_osc_tb;
                        expected));
       end
     end
+
+    // A fault in every memory at once must raise all 16 flags, so that no flag's path through
+    // the TAP's synchronizers or the register is stuck low.
+    sram_model_pkg::set_fault("u_", "_ram", 17, 3, 1);
+    bist_run_flags("every memory", tap_flags, axi_flags);
+    $display("BIST stuck-at-1 in every memory, word 17 bit 3: flags TAP %04h AXI %04h", tap_flags, axi_flags);
+    if (tap_flags !== 16'hFFFF) fail($sformatf("faults in every memory: TAP fail flags %04h, expected ffff", tap_flags));
+    if (axi_flags !== 16'hFFFF) fail($sformatf("faults in every memory: BIST_FAIL reads %04h, expected ffff", axi_flags));
     sram_model_pkg::set_fault("", "", 0, 0, 0);
 
     // the flags clear, and the datapath works again
