@@ -47,7 +47,12 @@ Bench runs
        cycle in ten) on degree 1 and in ``tx_ready`` on degree 2. Frames of 80
        to 128 octets that fail their FCS or are aborted after octet 70 have
        already sent a cell to the switch, so they must end with an error cell
-       and be counted in DROP_BAD.
+       and be counted in DROP_BAD. Degree 1 then receives 16 aborts, each
+       ended by a zero on a different bit of a payload word and followed by a
+       whole frame with no opening flag, of which nothing may be counted, and
+       a line DCC frame with 3 bits after its FCS, which RX_BAD must count.
+       B1_ERRORS and B2_ERRORS of degree 1 must read 0 after the gaps in its
+       receive line.
    * - ``test=switch``
      - The forwarding table, ``host_in_tdest`` and ``host_out_tid``, each
        admission rule and its counter, reservations with 128-byte frames
@@ -103,6 +108,7 @@ Bench runs
        then places a stuck-at bit in one SRAM at a time (three of degree 1,
        one of degree 3 and two of the switch, both polarities) and requires
        exactly that SRAM's flag, read through the TAP and through BIST_FAIL.
+       Last, a stuck-at bit in all 16 SRAMs at once must raise every flag.
        Throughout every run the SRAM models check the datasheet rule that
        both memory enables are low in the cycle before and after each change
        of ``A_BIST_EN``.
@@ -309,7 +315,16 @@ with one abort wherever its last beat had been taken.
 
 ``tests/channels5.sh`` builds a copy of the design with ``PAYLOAD_CHANNELS`` =
 5, holds off the switch ingress while every channel receives, and checks that
-every drop is counted and no cell is corrupted (R9, S2).
+every drop is counted and no cell is corrupted (R9, S2). The same bench
+(``tb/osc_degree_rxhold_tb.sv``) also fills the line DCC ring behind a payload
+cell that the switch does not take, so that a full DCC ring is seen with its
+head cell not yet picked. The top-level bench cannot reach that state, because
+the switch never holds ``rxq_ready`` low for the line frames that it takes.
+
+The transmit rate bench (``tb/unit/tx_rate_tb.sv``) treats an underrun as the
+far end sees it: the cut frame leaves the list of expected frames once the bits
+sent so far are checked against it, and the run fails on the underrun itself,
+which must show as exactly one TX_FLUSHED pulse and one cut frame on the line.
 
 ``tests/payload_channels.sh`` builds copies of the design with
 ``PAYLOAD_CHANNELS`` = 2 and 5 (or the values you give it) and runs
