@@ -10,9 +10,9 @@ wide. The block uses every routing layer up to TopMetal1 for signals and
 TopMetal2 for its supply, so no chip wiring may cross it. Its ports and
 registers are described in the interface document.
 
-The figures in these notes come from the layouts of runs osc_degree-route-10 and
-pointsman_osc-route-11, their release sign-off runs osc_degree-signoff-12 and
-pointsman_osc-signoff-7, and flat timing of the same layouts.
+The figures in these notes come from the layouts of runs osc_degree-route-16 and
+pointsman_osc-route-19, their release sign-off runs osc_degree-signoff-16 and
+pointsman_osc-signoff-11, and flat timing of the same layouts.
 
 
 Outline and placement
@@ -128,8 +128,8 @@ wide, which run east-west across both levels.
 
 Each tap's current is the sum of the currents in the IR solver's segments that
 cross the edge of that tap's source box, read from the top's IR run of sign-off
-run pointsman_osc-signoff-7 at 422.6 mW, the four partitions' 276.3 mW
-included. The five taps of each rail add up to 352.1 mA. The two outer taps
+run pointsman_osc-signoff-11 at 426.9 mW, the four partitions' 276.5 mW
+included. The five taps of each rail add up to 355.7 mA. The two outer taps
 carry the most, because the east column and the west end of the band have no
 tap beyond them.
 
@@ -145,59 +145,59 @@ tap beyond them.
    * - 1
      - VDD
      - 429.05, 1,052.73
-     - 81.9
-     - 102.4
+     - 82.4
+     - 103.0
    * - 2
      - VDD
      - 1,279.85, 1,052.73
-     - 62.1
-     - 77.6
+     - 62.6
+     - 78.2
    * - 3
      - VDD
      - 2,130.65, 1,052.73
-     - 58.9
-     - 73.6
+     - 59.5
+     - 74.4
    * - 4
      - VDD
      - 2,981.45, 1,052.73
-     - 63.8
-     - 79.8
+     - 64.5
+     - 80.6
    * - 5
      - VDD
      - 3,832.25, 1,052.73
-     - 85.5
-     - 106.9
+     - 86.7
+     - 108.4
    * - 1
      - VSS
      - 401.05, 1,052.73
-     - 73.0
-     - 91.2
+     - 73.4
+     - 91.7
    * - 2
      - VSS
      - 1,251.85, 1,052.73
-     - 57.7
-     - 72.1
+     - 58.1
+     - 72.6
    * - 3
      - VSS
      - 2,102.65, 1,052.73
-     - 55.1
-     - 68.9
+     - 55.8
+     - 69.8
    * - 4
      - VSS
      - 2,953.45, 1,052.73
-     - 64.1
-     - 80.1
+     - 64.8
+     - 81.0
    * - 5
      - VSS
      - 3,804.25, 1,052.73
-     - 102.3
-     - 127.8
+     - 103.6
+     - 129.5
 
 The specification's limit on the block's own drop is 2% at 1.25 times peak, the
 top's and the partition's drops added. Your grid's drop up to the taps comes on
 top of that. On these layouts the top drops 0.51% on VDD and 0.40% on VSS at
-peak (run pointsman_osc-signoff-7) and the partition 0.06% and 0.05% (run
-osc_degree-signoff-12), so the block drops 0.71% on VDD and 0.56% on VSS at 1.25
+peak (run pointsman_osc-signoff-11) and the partition 0.07% and 0.05% (run
+osc_degree-signoff-16), so the block drops 0.73% on VDD and 0.56% on VSS at 1.25
 times peak.
 
 
@@ -227,29 +227,29 @@ block's Liberty view, which holds it.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``, mean at the port registers, the port budgets' reference
-     - 3.49
-     - 1.44
+     - 2.87
+     - 1.31
    * - ``clk``, leaf registers and SRAMs of both levels
-     - 3.11 to 3.80
-     - 1.26 to 1.54
+     - 2.47 to 3.08
+     - 1.10 to 1.42
    * - ``clk_axi``, mean at its port registers, the same reference
-     - 3.58
-     - 1.53
+     - 3.01
+     - 1.37
    * - ``clk_axi_out`` at its pin, from ``clk``
-     - 3.71
-     - 1.60
+     - 3.16
+     - 1.44
    * - ``tck``, mean at its port registers
-     - 1.38
+     - 1.37
      - 0.60
 
 Every figure comes from flat timing, which loads every partition copy with its
 own parasitics (``make flat-timing``). It runs the slow and fast corners only,
 so the typical corner is not given. The means are taken over the registers on
-port paths of both levels, 301 for ``clk``, 106 for ``clk_axi`` and 10 for
-``tck`` in mode ``func``. The clock divider's own register is clocked 1.74 ns
+port paths of both levels, 302 for ``clk``, 106 for ``clk_axi`` and 10 for
+``tck`` in mode ``func``. The clock divider's own register is clocked 1.28 ns
 ahead of the earliest leaf at the slow corner, on purpose, and is left out of
-the ranges. The spread of ``clk`` over all leaves of both levels is 0.69 ns at
-the slow corner and 0.28 ns at the fast one. The top's own layout report gives
+the ranges. The spread of ``clk`` over all leaves of both levels is 0.62 ns at
+the slow corner and 0.33 ns at the fast one. The top's own layout report gives
 about 2.5 ns, because it counts the partitions' clock pins and the divider as
 leaves. The runs folder keeps the table for every mode and corner.
 
@@ -297,10 +297,10 @@ arrival at the block's registers on port paths. The minimum external delay is
        path to the first flip-flop.
 
 The AXI4-Lite ports are timed against the forwarded clock at the
-``clk_axi_out`` pin, which leaves the block 3.71 ns after ``clk`` at the slow
-corner and 1.60 ns at the fast one. Registers on port paths arrive within
-0.15 ns of their clock's mean in modes ``func`` and ``mbist``, and within
-0.19 ns in mode ``scan``.
+``clk_axi_out`` pin, which leaves the block 3.16 ns after ``clk`` at the slow
+corner and 1.44 ns at the fast one. Registers on port paths arrive within
+0.17 ns of their clock's mean in modes ``func`` and ``mbist``, and within
+0.18 ns in mode ``scan``.
 
 
 Resets
@@ -361,8 +361,8 @@ Test modes
      - memory BIST, started through the TAP while ``clk`` runs at 160 MHz
 
 Chain *k* runs from ``scan_in[k]`` through the four partitions, west to east,
-and then through the top's flip-flops to ``scan_out[k]``. The chains hold 5,744
-to 5,749 flip-flops. Each partition's chains end in a lockup latch.
+and then through the top's flip-flops to ``scan_out[k]``. The chains hold 5,788
+to 5,793 flip-flops. Each partition's chains end in a lockup latch.
 The top's chains end without one, so strobe ``scan_out`` before the rising edge
 of ``clk``. The TAP and the clock divider are not on a chain. Hold ``trst_n``
 low during scan so that the TAP stays in Test-Logic-Reset.

@@ -19,20 +19,20 @@ Results
 
 .. table em-osc_degree
 
-osc_degree, run osc_degree-route-10 (commit 0b36cc5), release sign-off osc_degree-signoff-12.
+osc_degree, run osc_degree-route-16 (commit a014378), release sign-off osc_degree-signoff-16.
 
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
-Metal1     wire  462,713   0.0520      0.0910      0.572  0     VDD (560.3, 1202.0), 0.26 um wide
-Via1       via   9,283     0.0360      0.5600      0.064  0     VDD (806.9, 347.8), 4.0 cuts of 0.0361 um2
-Via2       via   9,283     0.0360      0.5600      0.064  0     VDD (807.1, 347.8), 4.0 cuts of 0.0361 um2
-Via3       via   9,283     0.0360      0.5600      0.064  0     VDD (807.1, 347.8), 4.0 cuts of 0.0361 um2
-Metal4     wire  9,882     0.0883      1.2880      0.069  0     VSS (387.6, 1561.1), 1.84 um wide
-Via4       via   2,520     0.1316      2.2400      0.059  0     VSS (387.6, 1561.1), 16.0 cuts of 0.0361 um2
-Metal5     wire  30,504    0.0657      1.4000      0.047  0     VSS (386.4, 1563.0), 2.00 um wide
-TopVia1    via   30,576    0.0238      1.4687      0.016  0     VSS (605.6, 1563.0), 3.0 cuts of 0.1764 um2
-TopMetal1  wire  15,204    0.2261      21.0000     0.011  0     VSS (817.3, 1563.0), 4.00 um wide
+Metal1     wire  480,330   0.0531      0.0910      0.584  0     VDD (741.8, 764.1), 0.26 um wide
+Via1       via   9,283     0.0408      0.5600      0.073  0     VDD (770.1, 763.6), 4.0 cuts of 0.0361 um2
+Via2       via   9,283     0.0408      0.5600      0.073  0     VDD (770.6, 763.6), 4.0 cuts of 0.0361 um2
+Via3       via   9,283     0.0408      0.5600      0.073  0     VDD (770.6, 763.6), 4.0 cuts of 0.0361 um2
+Metal4     wire  9,882     0.0941      1.2880      0.073  0     VSS (387.6, 1561.1), 1.84 um wide
+Via4       via   2,520     0.1423      2.2400      0.064  0     VSS (387.6, 1561.1), 16.0 cuts of 0.0361 um2
+Metal5     wire  30,504    0.0702      1.4000      0.050  0     VSS (386.4, 1563.0), 2.00 um wide
+TopVia1    via   30,576    0.0246      1.4687      0.017  0     VSS (714.0, 1563.0), 3.0 cuts of 0.1764 um2
+TopMetal1  wire  15,204    0.2288      21.0000     0.011  0     VSS (817.3, 1563.0), 4.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -40,33 +40,33 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.064          0.0360      0.0202              1.783
-Via2     0.064          0.0360      0.0202              1.783
-Via3     0.064          0.0360      0.0202              1.783
-Via4     0.059          0.1316      0.0809              1.628
-TopVia1  0.016          0.0238      0.2591              0.092
+Via1     0.073          0.0408      0.0202              2.016
+Via2     0.073          0.0408      0.0202              2.016
+Via3     0.073          0.0408      0.0202              2.016
+Via4     0.064          0.1423      0.0809              1.759
+TopVia1  0.017          0.0246      0.2591              0.095
 =======  =============  ==========  ==================  =============
 
 .. end of table
 
 .. table em-pointsman_osc
 
-pointsman_osc, run pointsman_osc-route-11 (commit 0b36cc5), release sign-off pointsman_osc-signoff-7.
+pointsman_osc, run pointsman_osc-route-19 (commit a014378), release sign-off pointsman_osc-signoff-11.
 
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
-Metal1     wire  947,511   0.0809      0.0910      0.890  0     VSS (4047.0, 763.1), 0.26 um wide
-Via1       via   16,343    0.0688      0.5600      0.123  0     VDD (3840.7, 1152.9), 4.0 cuts of 0.0361 um2
-Via2       via   16,343    0.0688      0.5600      0.123  0     VDD (3839.8, 1152.9), 4.0 cuts of 0.0361 um2
-Via3       via   16,343    0.0688      0.5600      0.123  0     VDD (3839.8, 1152.9), 4.0 cuts of 0.0361 um2
-Metal4     wire  18,261    0.2415      1.2880      0.187  0     VDD (3839.8, 1107.5), 1.84 um wide
-Via4       via   5,352     0.4376      2.2400      0.195  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
-Metal5     wire  59,638    0.9586      1.4000      0.685  0     VDD (3814.9, 1071.6), 2.00 um wide
-TopVia1    via   64,242    0.2462      0.9779      0.252  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
-TopMetal1  wire  41,860    16.8625     21.0000     0.803  0     VSS (3795.7, 1052.7), 4.00 um wide
-TopVia2    via   24,447    8.5563      12.2500     0.698  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
-TopMetal2  wire  24,882    106.8500    123.2000    0.867  0     VDD (3832.2, 1050.8), 22.00 um wide
+Metal1     wire  935,730   0.0609      0.0875      0.696  0     VSS (3984.8, 710.6), 0.25 um wide
+Via1       via   16,343    0.0731      0.5600      0.130  0     VDD (3838.7, 1054.6), 4.0 cuts of 0.0361 um2
+Via2       via   16,343    0.0731      0.5600      0.130  0     VDD (3839.8, 1054.6), 4.0 cuts of 0.0361 um2
+Via3       via   16,343    0.0731      0.5600      0.130  0     VDD (3839.8, 1054.6), 4.0 cuts of 0.0361 um2
+Metal4     wire  18,261    0.2282      1.2880      0.177  0     VDD (3839.8, 1107.5), 1.84 um wide
+Via4       via   5,352     0.4740      2.2400      0.212  0     VDD (3839.8, 1069.7), 16.0 cuts of 0.0361 um2
+Metal5     wire  59,638    0.9624      1.4000      0.687  0     VDD (3814.9, 1071.6), 2.00 um wide
+TopVia1    via   64,242    0.2474      0.9779      0.253  0     VDD (3804.8, 1071.6), 2.0 cuts of 0.1764 um2
+TopMetal1  wire  41,860    16.9500     21.0000     0.807  0     VSS (3795.7, 1052.7), 4.00 um wide
+TopVia2    via   24,447    8.6662      12.2500     0.707  0     VSS (3802.3, 1052.7), 3.5 cuts of 0.8100 um2
+TopMetal2  wire  24,882    108.3625    123.2000    0.880  0     VDD (3832.2, 1050.8), 22.00 um wide
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 
 The same vias with the cut layer's value read per um2 of cut:
@@ -74,12 +74,12 @@ The same vias with the cut layer's value read per um2 of cut:
 =======  =============  ==========  ==================  =============
 Layer    Ratio per cut  Worst (mA)  Limit per um2 (mA)  Ratio per um2
 =======  =============  ==========  ==================  =============
-Via1     0.123          0.0688      0.0202              3.403
-Via2     0.123          0.0688      0.0202              3.403
-Via3     0.123          0.0688      0.0202              3.403
-Via4     0.195          0.4376      0.0809              5.412
-TopVia1  0.252          0.2462      0.1725              1.427
-TopVia2  0.698          8.5563      9.9225              0.862
+Via1     0.130          0.0731      0.0202              3.613
+Via2     0.130          0.0731      0.0202              3.613
+Via3     0.130          0.0731      0.0202              3.613
+Via4     0.212          0.4740      0.0809              5.862
+TopVia1  0.253          0.2474      0.1725              1.434
+TopVia2  0.707          8.6662      9.9225              0.873
 =======  =============  ==========  ==================  =============
 
 .. end of table
@@ -97,19 +97,19 @@ pointsman_osc  0               0
 
 Output of the check on both levels (``make check-em`` in the release sign-off)::
 
-    osc_degree Metal1: worst 10 of 462713 segments
-       0.572      0.052 mA of    0.091 mA  VDD 560.290 1202.040 to 560.340 1201.420, 0.26 um wide
-       0.516      0.042 mA of    0.082 mA  VSS 528.890 230.085 to 529.065 230.875, 0.24 um wide
-    pointsman_osc Metal1: worst 10 of 947511 segments
-       0.890      0.081 mA of    0.091 mA  VSS 4046.985 763.120 to 4047.180 763.560, 0.26 um wide
-       0.825      0.075 mA of    0.091 mA  VDD 2000.230 261.330 to 2000.425 260.820, 0.26 um wide
+    osc_degree Metal1: worst 10 of 480330 segments
+       0.584      0.053 mA of    0.091 mA  VDD 741.795 764.060 to 742.000 763.560, 0.26 um wide
+       0.505      0.046 mA of    0.091 mA  VDD 759.405 763.560 to 759.565 763.892, 0.26 um wide
+    pointsman_osc Metal1: worst 10 of 935730 segments
+       0.696      0.061 mA of    0.087 mA  VSS 3984.765 710.640 to 3984.855 710.215, 0.25 um wide
+       0.696      0.063 mA of    0.091 mA  VDD 3961.550 1176.210 to 3961.740 1175.580, 0.26 um wide
     PASS electromigration: 0 failures
 
 Margins
 -------
 
-Both levels pass on every layer. The top's TopMetal2 beside the taps reads 0.867 of the limit
-and its Metal1 0.890, on a 0.26 um pin segment in the east column. The top's Metal1 passes since
+Both levels pass on every layer. The top's TopMetal2 beside the taps reads 0.880 of the limit
+and its Metal1 0.696, on a 0.25 um pin segment in the east column. The top's Metal1 passes since
 the host pins' region is released after detailed placement; with the region kept, the tree's
 buffers for the region lined up along its lower edge, and their pins and the rail of that row
 read up to 1.473 times the limit (run pointsman_osc-route-8).

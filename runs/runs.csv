@@ -98,3 +98,7 @@ osc_degree-signoff-13,osc_degree,sign-off (whole; recorded; clean checkout; fail
 osc_degree-signoff-14,osc_degree,sign-off (rtl only; transmit registers under [[retimed]]; passed),,,,,,,,6b6d1d6
 pointsman_osc-signoff-8,pointsman_osc,sign-off (whole; recorded; clean checkout; failed levels alone),0.259,0.259,0.000,0.088,26,0,1727037,361616d
 pointsman_osc-signoff-9,pointsman_osc,sign-off (rtl only; passed),,,,,,,,361616d
+osc_degree-signoff-15,osc_degree,sign-off (release; clean checkout; passed; overflow as the earlier count read it),0.291,0.291,0.000,0.067,1,0,863852,d17c8d8
+pointsman_osc-signoff-10,pointsman_osc,sign-off (release; clean checkout; passed; overflow as the earlier count read it),0.259,0.259,0.000,0.088,26,0,1727037,d17c8d8
+osc_degree-signoff-16,osc_degree,sign-off (release 1.2; clean checkout; passed),0.291,0.291,0.000,0.067,2,0,863852,4dde3ee
+pointsman_osc-signoff-11,pointsman_osc,sign-off (release 1.2; clean checkout; passed),0.259,0.259,0.000,0.088,39,0,1727037,4dde3ee

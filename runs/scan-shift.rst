@@ -15,12 +15,12 @@ the random sequence must come out unchanged at that length.
 
 .. table scan-runs
 
-=============  =====================================================================================  ======  ==============  ===========  ======
-Level          Layout                                                                                 Chains  Cycles shifted  Period (ns)  Passed
-=============  =====================================================================================  ======  ==============  ===========  ======
-osc_degree     run osc_degree-route-10 (commit 0b36cc5), release sign-off osc_degree-signoff-12       8       3,896           50           8 of 8
-pointsman_osc  run pointsman_osc-route-11 (commit 0b36cc5), release sign-off pointsman_osc-signoff-7  8       23,148          50           8 of 8
-=============  =====================================================================================  ======  ==============  ===========  ======
+=============  ======================================================================================  ======  ==============  ===========  ======
+Level          Layout                                                                                  Chains  Cycles shifted  Period (ns)  Passed
+=============  ======================================================================================  ======  ==============  ===========  ======
+osc_degree     run osc_degree-route-16 (commit a014378), release sign-off osc_degree-signoff-16        8       3,940           50           8 of 8
+pointsman_osc  run pointsman_osc-route-19 (commit a014378), release sign-off pointsman_osc-signoff-11  8       23,324          50           8 of 8
+=============  ======================================================================================  ======  ==============  ===========  ======
 
 .. end of table
 
@@ -29,30 +29,30 @@ pointsman_osc  run pointsman_osc-route-11 (commit 0b36cc5), release sign-off poi
 =============  =====  ======  ========  ======
 Level          Chain  Length  Stitched  Result
 =============  =====  ======  ========  ======
-osc_degree     0      936     936       passed
-osc_degree     1      936     936       passed
-osc_degree     2      936     936       passed
-osc_degree     3      936     936       passed
-osc_degree     4      935     935       passed
-osc_degree     5      935     935       passed
-osc_degree     6      935     935       passed
-osc_degree     7      935     935       passed
-pointsman_osc  0      5,749   5,749     passed
-pointsman_osc  1      5,749   5,749     passed
-pointsman_osc  2      5,749   5,749     passed
-pointsman_osc  3      5,749   5,749     passed
-pointsman_osc  4      5,745   5,745     passed
-pointsman_osc  5      5,745   5,745     passed
-pointsman_osc  6      5,745   5,745     passed
-pointsman_osc  7      5,744   5,744     passed
+osc_degree     0      947     947       passed
+osc_degree     1      946     946       passed
+osc_degree     2      946     946       passed
+osc_degree     3      946     946       passed
+osc_degree     4      946     946       passed
+osc_degree     5      946     946       passed
+osc_degree     6      946     946       passed
+osc_degree     7      946     946       passed
+pointsman_osc  0      5,793   5,793     passed
+pointsman_osc  1      5,789   5,789     passed
+pointsman_osc  2      5,789   5,789     passed
+pointsman_osc  3      5,789   5,789     passed
+pointsman_osc  4      5,789   5,789     passed
+pointsman_osc  5      5,789   5,789     passed
+pointsman_osc  6      5,789   5,789     passed
+pointsman_osc  7      5,788   5,788     passed
 =============  =====  ======  ========  ======
 
 .. end of table
 
 From the top's run::
 
-    scan_shift: shifting 23148 cycles of 50 ns, longest chain allowed 5757
-    scan_shift: chain 0 length 5749 (stitched 5749) passed
+    scan_shift: shifting 23324 cycles of 50 ns, longest chain allowed 5801
+    scan_shift: chain 0 length 5793 (stitched 5793) passed
     scan_shift: 8 passed, 0 failed
 
 ``make scan-shift-bad`` fails on a partition netlist whose chains 2 and 5 are crossed. Capture

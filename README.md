@@ -16,117 +16,114 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. The layouts of both levels are those of runs osc_degree-route-16 and
-pointsman_osc-route-19 (commit a014378), on the outlines of release 1.1. The sign-off runs
-osc_degree-signoff-13 and pointsman_osc-signoff-8 rebuilt both levels in a clean checkout of
-commit 361616d with `make signoff SIGNOFF_FLAGS=--record` and gave the same netlists and DEFs.
-Release 1.1 (commit b8c89ac) is described below.
+made them. Release 1.2 is commit 4dde3ee. In a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both levels and ran the sign-off command with the release bars on
+each (runs osc_degree-signoff-16 and pointsman_osc-signoff-11), and then the project's own checks (run record release-1.2). The
+layouts are those of runs osc_degree-route-16 and pointsman_osc-route-19 (commit a014378), on the
+outlines of release 1.1, and the rebuilt netlists and DEFs are identical to them.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 160 MHz at the slow corner, partition, every mode | setup +0.291 ns, hold +0.067 ns, recovery +1.173 ns, removal +0.382 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-13, 361616d |
-| 160 MHz at the slow corner, top, every mode | setup +0.259 ns, hold +0.088 ns, recovery +0.242 ns, removal +0.286 ns (read from the run's timing tables); +0.213 ns and +0.100 ns in the flow | pointsman_osc-signoff-8, 361616d |
-| flat timing across the hierarchy, every mode, slow and fast | 45 of 46 items pass: setup +0.213 ns, hold +0.041 ns in `func` and `mbist`; in `scan` at the fast corner hold misses by 0.005 ns at degree 1's port register `u_rx_framer.raw_data[8]` (listed as `flat-hold-scan-fast`) | `make flat-timing` in the sign-off run, 361616d |
-| whole sign-off, partition | SIGNOFF FAIL on the rtl check alone (28 checks pass, DRC, LVS, gatesim 24 of 24, mutants 90%, coverage, timing, IR and goals among them); with the transmit registers that synthesis joins listed under `[[retimed]]` the rtl check passes alone. No whole run with that table was made | osc_degree-signoff-13, 361616d; osc_degree-signoff-14, 6b6d1d6 |
-| whole sign-off, top | SIGNOFF FAIL on the levels check alone, because the partition's report of run osc_degree-signoff-13 says FAIL; 29 checks pass (DRC, LVS, rtl, gatesim 24 of 24, mutants, coverage, timing, clocks, IR and goals among them) | pointsman_osc-signoff-8, 361616d |
-| about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,331 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-13, pointsman_osc-signoff-8 |
+| whole sign-off, partition | SIGNOFF PASS with the release bars, 30 checks | osc_degree-signoff-16, 4dde3ee |
+| whole sign-off, top | SIGNOFF PASS with the release bars, 31 checks | pointsman_osc-signoff-11, 4dde3ee |
+| 160 MHz at the slow corner, partition, every mode | setup +0.291 ns, hold +0.067 ns, recovery +1.173 ns, removal +0.382 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-16, 4dde3ee |
+| 160 MHz at the slow corner, top, every mode | setup +0.259 ns, hold +0.088 ns, recovery +0.242 ns, removal +0.286 ns | pointsman_osc-signoff-11, 4dde3ee |
+| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.213 ns, hold +0.064 ns in `func` and `mbist` and +0.065 ns in `scan` at the fast corner | `make flat-timing` in the release run, 4dde3ee |
+| about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,323 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. At the top level one to four idle slots in 2,400 at scattered lengths. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). All misses are listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0; trials tx-rate-3 and line-rate-3 |
 | utilization 62% partition, 64% top | partition 62.8% at the floorplan, 67.9% placed, 70.08% routed; top 64.4% at the floorplan, 69.7% placed, 73.35% routed (layout report's band 63% to 74%) | osc_degree-route-16, pointsman_osc-route-19 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| coverage 90% of lines and branches | partition draw 98.96% of lines, 95.91% of branches; whole-design draw 98.93% of lines, 95.57% of branches (CI on 43afcc0) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 75%; top draw 90% and 80% (CI on 43afcc0) | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| IR drop 0.8% a level at peak | partition 0.065% on VDD and 0.048% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40% at 426.9 mW, fed at the five taps per rail | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.696, TopMetal2 0.880, TopMetal1 0.807, TopVia2 0.707; partition Metal1 0.584 | `make check-em` in the sign-off run |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the sign-off run |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| equivalence of the last netlist with the RTL | both levels: RTL to synthesis (from reset) and synthesis to the routed netlist proved equal | `make equiv` in CI on 43afcc0, osc_degree-signoff-13, pointsman_osc-signoff-8 |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the sign-off run |
-| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the sign-off run |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the sign-off run |
-| global route hands detailed routing no overflow | **not met.** 39 tracks on 36 gcell edges at the top (17,080 in run pointsman_osc-route-11), 2 on 2 edges in the partition, as the router counts them; 0 router violations at both levels | `make check-routed`, runs pointsman_osc-route-19 and osc_degree-route-16 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| coverage 90% of lines and branches | partition draw 98.96% of lines, 95.91% of branches; whole-design draw 98.93% of lines, 95.57% of branches | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 90% (18 of 20); top draw 93.3% (28 of 30) and 80% (16 of 20) | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| IR drop 0.8% a level at peak | partition 0.065% on VDD and 0.048% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40% at 426.9 mW, fed at the five taps per rail | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.696, TopMetal2 0.880, TopMetal1 0.807, TopVia2 0.707; partition Metal1 0.584 | `make check-em` in the release run |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the release run |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| equivalence of the last netlist with the RTL | both levels: the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-16, pointsman_osc-signoff-11; `make equiv` in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the release run |
+| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the release run |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the release run |
+| global route hands detailed routing no overflow | **not met.** 39 tracks on 36 gcell edges at the top (17,080 in run pointsman_osc-route-11), 2 on 2 edges in the partition, as the router counts them; 0 router violations at both levels | `make check-routed` in the release run |
 | routed ECO mends tens of paths | the top's routed repair met 349 slew nets with 181 buffers and the ECO added 39 cells, where it inserted 4,772 buffers for 5,882 slew nets before (routed setup -0.769 ns against -2.087 ns) | runs pointsman_osc-route-11, -15 and -19 |
 
 ## Status
 
-The design does not meet one requirement of the statement of work: "At any value, each degree
-sustains one word per cycle each way." Frames of 4 to 128 bytes are accepted, and the misses are
-these, each listed in `signoff/pending` with its figure:
+Both levels are signed off at release 1.2: SIGNOFF PASS with the release bars at the partition and
+the top, and every own check of the release run passes, with the misses of `signoff/pending`
+listed. The design does not meet one requirement of the statement of work, and global route does
+not reach detailed routing without overflow, so the design is not signed off at these two targets:
 
-- Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) in the
-  partitions' receive rings when all four degrees and the host run at line rate
-  (`line_rate-receive`), because a degree ingress is promised one switch window in 16 and the
-  queue manager takes one request a cycle, two for every one-cell frame.
-- Transmit reaches 0.5802 data words per payload slot with random 4-byte frames and 0.9662 at
-  10 bytes (`run_rate-short-frames`): the switch decides every 8 cycles and the partition's credit
-  loop is about 25 cycles for a one-beat cell. The schedule that would carry such frames was
-  estimated at 3,000 to 4,000 cells at the top, which the top's outline cannot hold at 64%.
-- Random frames of 25, 41, 57 and 65 to 73 bytes from one channel read down to 0.8976
-  (`run_rate-random-frame-length`, and `line_rate-transmit` at the top level), limited by the
-  switch's start pacing.
-- At `PAYLOAD_CHANNELS` 2 to 5 a channel that owns the calendar still holds four cells
-  (`run_rate-ring-depth`, 0.9759), a 48/16 calendar reads 0.9936 at 3 and 5 (`run_rate-split48`),
-  and calendars with contiguous entries drawn at random underrun at 2 and 3
-  (`run_rate-block-calendars`).
+- "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
+  accepted, and the misses are listed in `signoff/pending` with their figures:
+  - Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) in the
+    partitions' receive rings when all four degrees and the host run at line rate
+    (`line_rate-receive`). The switch starts one bank window a cycle, and such frames ask for up to
+    1.94 (run record line-rate-3).
+  - Transmit reaches 0.5802 data words per payload slot with random 4-byte frames and 0.9662 at
+    10 bytes (`run_rate-short-frames`): the switch decides every 8 cycles and the partition's
+    credit loop is about 25 cycles for a one-beat cell. A schedule that starts more than one window
+    a cycle was estimated at 3,000 to 4,000 cells at the top, which its outline cannot hold at 64%.
+  - Random frames of 25, 41, 57 and 65 to 73 bytes from one channel read down to 0.8976
+    (`run_rate-random-frame-length`, and `line_rate-transmit` at the top level), limited by the
+    switch's start pacing.
+  - At `PAYLOAD_CHANNELS` 2 to 5 a channel that owns the calendar holds four cells
+    (`run_rate-ring-depth`, 0.9759), a 48/16 calendar reads 0.9936 at 3 and 5 (`run_rate-split48`),
+    and calendars with contiguous entries drawn at random underrun at 2 and 3
+    (`run_rate-block-calendars`).
+- Global route hands detailed routing 39 tracks over capacity at the top and 2 in the partition
+  (`routed-overflow-pointsman_osc`, `routed-overflow-osc_degree`). At the top the cells fill 78% of
+  the rows that the fixed outline leaves them (1.73 mm2 of cells, 1.02 mm2 of them scan
+  flip-flops, in 2.21 mm2 of rows), and the overflow stands where the east column meets the
+  partition row and beside the switch SRAMs. Detailed routing ends with no violation at both
+  levels.
 
-The changes since release 1.1 mend the rest of what the rate runs showed, with the RTL freeze
-lifted for them alone, each citing its failing run (run record tx-rate-2, design review L1 to
-L9): a payload channel closes a frame with one flag that also opens the next
-(`tests/payload_channels.sh` read 0.9879 at 2 and 5 and now passes), a ring of five cells at
-`PAYLOAD_CHANNELS` = 1 (random 75-byte frames 0.9759 to 1.0000), and transmit SRAM reads by a
-deadline from the calendar position (the 48/16 calendar and every contiguous calendar underran).
-The workload's `line_words_per_cycle` is now the worst channel's data words per payload slot in
-either direction, with any lost frame counted as a failure, so the sign-off goal judges the
-requirement at the workload's 64-byte frames, and `tests/line_rate.sh` (`make rate-short`, `make
-rate-sweep`) measures both directions at every frame length (run records line-rate-1 and
-line-rate-2).
+Three attempts were made on the rate requirement after release 1.1, each with its run record:
+the transmit changes of release 1.2 (one closing flag that opens the next frame, five-cell rings at
+`PAYLOAD_CHANNELS` = 1, and transmit SRAM reads by deadline, run record tx-rate-2, design review L1
+to L9), a trial that holds an egress cell's first beat between the switch's decisions (run record
+tx-rate-3), and a trial that admits a one-cell degree frame with one request to the queue manager
+(run record line-rate-3). The first is in the design. The two trials mended some lengths and each
+lost at others (receive frames at random 37 bytes, and transmit at all-ones 78 and 79 bytes), so
+they are kept as patches in `runs/patches/` and are not in the release. Two earlier trials of the
+switch's pacing, in the rate bench's model of the switch, are described in run record tx-rate-2.
 
-The layout of both levels was rebuilt for the new RTL on the release 1.1 outlines, which went to
-chip integration: the floorplan now takes each die from the level's settings and measures the
-utilization inside it (62.8% in the partition, 64.4% at the top). Global route no longer hands
-detailed routing 17,080 overflowing tracks at the top: the host pins' group stops at registers
-(the host output buffer had been pulled up the east column), every net is routed again after the
-repair, and the layer adjustments follow the column's demand. It still hands on 26 tracks at the
-top and 1 in the partition (`routed-overflow-pointsman_osc`, `routed-overflow-osc_degree`), at the
-corner where the switch band meets the east column and at one SRAM corner. Placement, the tree
-and global route estimate wires with values fitted to each level's extraction at the sign-off
-command's capacitance scale, and global route repairs slews to the routed limit, so that the
-routed repair met 349 slew nets with 181 buffers and 26 resized cells and the routed ECO added 39
-cells, where the two had inserted 4,772 buffers for 5,882 slew nets (runs pointsman_osc-route-15
-and pointsman_osc-route-19).
-
-Sign-off of this state: in a clean checkout of commit 361616d, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt both levels. The partition's whole run (osc_degree-signoff-13)
-passed 28 checks and failed the rtl check alone, on registers of the transmit buffer and engines
-that synthesis joins because they are equal from reset on; the equivalence checks prove the
-netlists equal to the RTL, and with those registers under `[[retimed]]` the rtl check passes (run
-osc_degree-signoff-14, record osc_degree-signoff-13). The top's whole run (pointsman_osc-signoff-8)
-passed 29 checks, DRC, LVS and rtl among them, and failed the levels check alone, because the
-partition's report says FAIL. The
-own checks that were run on the same layouts pass: electromigration, TopMetal2 spacing, the layout
-report of both levels, scan shift at both levels, the four-state reset simulation of the netlists,
-the memory BIST through the TAP on both netlists and the line rate's short subset, with their
-listed misses; flat timing passes 45 of 46 items (the scan-mode hold miss is listed). The hand-off
-views of this state were not built. So neither level is signed off in this state, and the design
-is not complete.
-
-CI (`make ci`) passed 19 of 19 steps with 5 listed misses in a clean clone of commit 43afcc0, in
-70 minutes beside the sign-off run.
+For the overflow, the first cause was found and mended (the host pins' group had pulled the host
+output buffer up the east column: 17,080 tracks to 131), every net is routed again after the
+repair, and the layer adjustments follow the column's demand. A region for the queue manager's
+tables, cells held back from the corner, and a trial that reserved no pin room on Metal2 in the
+keep-out areas (29 to 22 tracks at the top and 3 to 1 in the partition on the same placements) did
+not clear the rest.
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
 both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
 netlists) with the line rate runs, constraints by mode, the flow of both levels through scan,
-clock trees, routing, repair, a routed timing ECO, fill and GDS, and the hand-off views of
-release 1.1.
+clock trees, routing, repair, a routed timing ECO, fill and GDS, the hand-off views and the
+integration notes of release 1.2.
 
 Known weaknesses, not listed by a check:
 - Margins are thin in places: the routed top's utilization is 73.35% against the layout report's
-  74%, the partition's floorplan utilization 62.8% against 62% +- 1, and flat hold slack in
-  `func` and `mbist` at the fast corner +0.041 ns. The mutant draws leave survivors, two of them
-  in the changed transmit engine (`hdlc_tx.sv` lines 333 and 428), and no test was added for
-  them.
+  74%, the partition's floorplan utilization 62.8% against 62% +- 1, and flat hold slack at the
+  fast corner +0.064 ns.
+- Mutant survivors of the release draws without a test: at the partition, two transmit engine
+  mutants of the line DCC channel (`hdlc_tx.sv` lines 333 and 428) sit behind a flush that the DCC
+  channels never see (proved), `in_close` of the receive buffer (argued equivalent, a proof was
+  undecided) and the high half of the transmit mark time (reached only after 2^32 cycles); the
+  ring-full mutant of the receive buffer is caught only by the receive hold bench, which the
+  sign-off command does not run. At the top, the survivors `fill[3]` of a receive buffer, `~odd_end`
+  of a payload engine's merge and the start condition of an egress are not yet analysed, and the
+  rate bench prints the figure of the `~odd_end` mutant (0.9879) without failing on it.
+- The host output port takes only its own two bank windows in 16 and reads one half cell in each,
+  so frames whose half cells are not full (a 100-byte frame takes four windows, 32 cycles for 25
+  beats) leave the port at less than 32 bits a cycle. With the host looping 100-byte frames at its
+  input rate, the host queue reaches its limit and drops (153 frames in a run of `tests/line_rate.sh`
+  with `+host_bytes=100`). The specification's section on the egress gives the host egress as
+  matching ingress at 32 bits a cycle, which holds only for frames of full half cells. No check
+  runs the host loop at such lengths.
+- The partition's transmit write queue has no check against a seventeenth beat, which would
+  overwrite a word without a count; the switch's pacing keeps it at 16 by construction.
 - The sign-off IR run's current file does not balance at many Metal1 nodes: in the partition's
   VSS file of run osc_degree-signoff-12, 48,894 of 225,389 Metal1 nodes that join two resistors
   and no cell terminal differ by more than 1 uA between the two. The electromigration check reads
@@ -142,21 +139,18 @@ Known weaknesses, not listed by a check:
 - A frame of at most 8 data bits on a payload channel that opens and closes within one 16-bit
   word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
   its last slot is not counted as bad (test plan, section Not covered).
-- The top-level testbench builds in 10 to 35 minutes, most of it one 11 MB C++ file of the
+- The top-level testbench builds in 10 to 38 minutes, most of it one 11 MB C++ file of the
   bench itself, and its twelve runs take about 84 s, over the 40 s that the sign-off command asks
   for its gate-level and mutation runs. CI builds it twice (the sign-off bench and the line rate
-  runs) and took 70 minutes (19 of 19 steps on commit 43afcc0, beside a whole sign-off run on the same machine; it now runs in five lanes, which was not timed) against its aim of 30 minutes.
+  runs).
 - The line rate runs count a frame as waiting for its transmit channel from its closing flag on
   the receive line, so a frame lost on the way in lowers the transmit figure too, and those
-  figures are marked unsure. The `change` layout commits the calendars of all degrees in one line
-  frame and assumes that their receive and transmit frames start within a few cycles, which the
-  bench does not check, so its results are not taken as design misses. At `PAYLOAD_CHANNELS` = 3
-  the release RTL read 0.9917 on transmit with equal shares at 64 bytes where the unit bench reads
-  1.0000, and the host loop with 100-byte frames dropped 119 frames at the host queue's limit over
-  about 40,000 cycles; neither was traced (run record line-rate-1).
-- After an underrun `tb/unit/tx_rate_tb.sv` keeps the aborted frame among those it expects, so
-  every later frame of the run counts as bad, and the per-length runs report their figure without
-  failing on it.
+  figures are marked unsure. The throughput run sends the host's prefill before the receive lines
+  start, so at scattered lengths a transmit channel runs on frames that reach the switch just in
+  time and reads one to four idle slots in 2,400 (`line_rate-transmit`). The `change` layout
+  commits the calendars of all degrees in one line frame and assumes that their receive and
+  transmit frames start within a few cycles, which the bench does not check, so its results are
+  not taken as design misses.
 - The wire estimates before routing are averages fitted to one routed layout of each level (15% to
   18% per net), and `make wire-fit` must fit them again when a layout changes much. The top's
   global route keeps fewer tracks in reserve on Metal2 to Metal4 (0.55, 0.2 and 0.1), which the
@@ -171,6 +165,26 @@ Known weaknesses, not listed by a check:
   build folder), or when its output is no longer what it wrote. The kit's files and the flow's
   recipes are not among those inputs, so a change to them needs `make clean`.
 
+## Release 1.2
+
+Release 1.2 is commit 4dde3ee. Its release runs, `signoff run signoff/osc_degree.toml --release`
+(run osc_degree-signoff-16) and `signoff run signoff/pointsman_osc.toml --release` (run pointsman_osc-signoff-11), give SIGNOFF PASS
+from a clean checkout through `make signoff SIGNOFF_FLAGS=--release`, and all 25 of the project's
+own checks pass, the routed check and its bad input with the listed overflow misses (run record
+release-1.2). The same runs on commit
+d17c8d8, before the stronger tests and the fixes to the flat timing and overflow counts, gave
+SIGNOFF PASS as well (runs osc_degree-signoff-15 and pointsman_osc-signoff-10). CI (`make ci`)
+in a clean clone of the release commit: 19 of 19 steps passed with 5 listed misses, in 52 minutes beside the release run (`make ci` through `.ci/run`, five lanes).
+
+Release 1.2 changes the transmit path of the partition for the line rate (see Status), keeps the
+outlines of release 1.1, and rebuilds both layouts. The hand-off views of both levels build with
+`make LEVEL=osc_degree handoff` and `make LEVEL=pointsman_osc handoff` (GDS, LEF, Liberty and SPEF
+at each corner, routed netlist, and the SDC of each mode, checked by `scripts/check_handoff.py`),
+and they were built and checked in the release run. The integration notes are
+`doc/integration.rst`. The reports of the statement of work are in `runs/`:
+`electromigration.rst`, `ir-drop.rst`, `scan-shift.rst`, `memory-bist.rst` and
+`clock-arrival.rst`, made by `make reports` from the release run's build folder. The line rate
+tables are those of run record line-rate-2 (`make rate-sweep`).
 
 ## Release 1.1
 
@@ -178,9 +192,8 @@ Release 1.1 is commit b8c89ac. Its release runs, `signoff run signoff/osc_degree
 (run osc_degree-signoff-12) and `signoff run signoff/pointsman_osc.toml --release` (run
 pointsman_osc-signoff-7), both give SIGNOFF PASS from a clean checkout, through `make signoff
 SIGNOFF_FLAGS=--release`, and all 25 of the project's own checks pass (run record release-1.1), with
-nothing listed open. Its figures are in that record; the table above gives those of the present
-state. Release 1.1 did not meet the rate requirement for short and some two-cell frames, which its
-workload figure did not measure (see Status).
+nothing listed open. Its figures are in that record. Release 1.1 did not meet the rate requirement
+for short and some two-cell frames, which its workload figure did not measure (see Status).
 
 Release 1.0 (commit a199512, runs osc_degree-signoff-9 and pointsman_osc-signoff-5, run record
 release-1.0) passed the same sign-off with three items listed open: one Metal1 pin finger of the
@@ -189,18 +202,15 @@ band, and the placed top's setup with ideal clocks. Release 1.1 changes the part
 grid, the clock tree step's choice of node for an SRAM's clock cell, and the top's routed slew
 limit; the RTL is the same.
 
-The hand-off views of both levels build with `make LEVEL=osc_degree handoff` and `make
-LEVEL=pointsman_osc handoff` (GDS, LEF, Liberty and SPEF at each corner, routed netlist, and the
-SDC of each mode, checked by `scripts/check_handoff.py`), and they were built and checked in the
-release run. The integration notes are `doc/integration.rst`. The reports of the statement of
-work are in `runs/`: `electromigration.rst`, `ir-drop.rst`, `scan-shift.rst`, `memory-bist.rst`
-and `clock-arrival.rst`, made by `make reports` from the release run's build folder.
+Release 1.1 stays buildable from its commit: in a clean checkout of b8c89ac, `make` rebuilt both levels to GDS
+on this machine with the cell counts and areas of release 1.1 (46,815 and 92,701 cells without
+fill, 837,386 and 1,737,399 um2); its sign-off was not run again.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls, in three lanes side by side: lock, design and testbench checks of both levels, coverage and mutants, the line rate's short subset, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
+| `make ci` | the test command that `.ci/run` calls, in five lanes side by side: lock, design and testbench checks of both levels, coverage and mutants, the line rate's short subset, both levels through detailed routing and GDS, early sign-off of both, placed and routed slack against `signoff/pending`, power sources, equivalence of both levels, and the own checks on their bad inputs |
 | `make` | builds both levels from the committed files to GDS, with the partition's views and the pictures |
 | `make signoff` | both levels to GDS, the sign-off command on each in turn, and the project's own checks with their bad inputs (`scripts/signoff.sh`); `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make LEVEL=osc_degree final gds views` | the partition through routing, the routed ECO, GDS, abstract and timing views (`place`, `cts`, `groute`, `route`, `repair`, `eco` stop earlier) |
