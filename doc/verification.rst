@@ -205,6 +205,13 @@ Whether a run of bits was a frame is known only at the flag that ends it, so
 each slot waits for that flag, and the figures are read once the lines have
 drained.
 
+A flag that follows the closing flag of a frame takes half a slot and shares
+that slot with frame bits, so the slot rule cannot see it. ``test=workload``
+therefore counts such flags on every transmit channel while frames wait, allows
+one per channel for the frame that the window cuts, and takes half a data word
+off the channel for each other one, as the transmit rate bench does. An engine
+that closed every even frame with two flags reads 0.9881 there.
+
 A channel's figure is its data words divided by its slots in the window. A
 window that cuts a frame therefore counts exactly the slots of that frame that
 lie inside it, and no allowance is made at either end. On the transmit line a

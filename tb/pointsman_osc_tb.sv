@@ -246,6 +246,7 @@ module pointsman_osc_tb;
   bit          meters_on = 0;
   slot_meter   tx_meter[DEGREES][7];
   slot_meter   rx_meter[DEGREES][7];
+  longint      tx_surplus_flags[DEGREES][7];
   longint      host_frames_to[DEGREES][7];
   longint      frames_settled[DEGREES][7];
 
@@ -401,6 +402,11 @@ module pointsman_osc_tb;
         end
         line_delivered[d]++;
         line_frames_seen[d][c]++;
+        // a second flag between frames that wait is an idle word, which the slot meter misses
+        if (meters_on && c >= 2 && c < CHANNELS && tx_meter[d][c].measuring && tx_meter[d][c].waiting &&
+            frame.flags_before > 1) begin
+          tx_surplus_flags[d][c] += frame.flags_before - 1;
+        end
         if (track_gaps && frame.data.size() >= gap_min_bytes) begin
           int tag;
           longint gap_start;
@@ -1069,6 +1075,7 @@ module pointsman_osc_tb;
         if (open) begin
           tx_meter[d][c].restart();
           rx_meter[d][c].restart();
+          tx_surplus_flags[d][c] = 0;
         end
         tx_meter[d][c].measuring = open;
         rx_meter[d][c].measuring = open;
@@ -1186,19 +1193,26 @@ module pointsman_osc_tb;
       end
     end
 
-    // data words per payload slot, the worst channel of either direction
+    // Data words per payload slot, the worst channel of either direction. A flag takes half a
+    // slot, so every surplus flag on a transmit line costs half a data word. One flag per channel
+    // is allowed for the frame that the window cuts.
     figure = 10.0;
     for (int d = 0; d < DEGREES; d++) begin
       for (int c = 2; c < CHANNELS; c++) begin
         slot_meter tx;
         slot_meter rx;
+        longint surplus;
+        real tx_figure;
         tx = tx_meter[d][c];
         rx = rx_meter[d][c];
-        note($sformatf("degree %0d channel %0d: transmit %0.4f (%0d data words in %0d slots with frames waiting, of %0d), receive %0.4f (%0d in %0d)",
-                       d + 1, c, tx.figure(), tx.data_counted, tx.slots_counted, tx.slots_seen, rx.figure(),
-                       rx.data_counted, rx.slots_counted));
+        surplus = (tx_surplus_flags[d][c] > 1) ? tx_surplus_flags[d][c] - 1 : 0;
+        tx_figure = (tx.slots_counted == 0) ? 0.0
+                  : (real'(tx.data_counted) - real'(surplus) / 2.0) / real'(tx.slots_counted);
+        note($sformatf("degree %0d channel %0d: transmit %0.4f (%0d data words in %0d slots with frames waiting, of %0d, %0d surplus flags), receive %0.4f (%0d in %0d)",
+                       d + 1, c, tx_figure, tx.data_counted, tx.slots_counted, tx.slots_seen, tx_surplus_flags[d][c],
+                       rx.figure(), rx.data_counted, rx.slots_counted));
         if (tx.slots_counted == 0 || rx.slots_counted == 0) fail($sformatf("degree %0d channel %0d has no slot to measure", d + 1, c));
-        if (tx.figure() < figure) figure = tx.figure();
+        if (tx_figure < figure) figure = tx_figure;
         if (rx.figure() < figure) figure = rx.figure();
       end
     end
