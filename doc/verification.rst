@@ -28,7 +28,13 @@ Bench runs
        of traffic it measures the data words per payload slot of every payload
        channel on both lines of every degree (see Line rate) and prints the
        worst as ``line_words_per_cycle``, which must be 1.0. A frame that is
-       not delivered, or any drop counter that moves, makes the figure 0.0. The
+       not delivered, or any drop counter that moves, makes the figure 0.0.
+       Three lines then bring 64-byte frames at once for the three channels of
+       degree 3: degrees 1 and 2 six each for its section and line DCC,
+       degree 4 one for its payload channel. Round robin at the egress puts the
+       payload frame on the line within 320 cycles, while an egress that
+       favoured the DCC channels would first send the ten cells that they hold
+       credits for (about 490 cycles). The
        run also writes the switching activity for the power and IR runs.
    * - ``test=framing``
      - Frame hunt at all 16 bit offsets, entry into and loss of frame, the
@@ -387,6 +393,7 @@ Not covered
   dropped without a count in RX_BAD.
 * Counters beyond 16 bits. LOF_EVENTS and the other slow counters are never
   taken near 65,536 or saturation.
-* The egress round robin. With one payload channel the DCC channels run out
-  of credits after four cells each, so a fixed priority would only change
-  the latency of a few cells, which no run measures.
+* The egress round robin beyond one case. With one payload channel the DCC
+  channels run out of credits after five cells each, so a fixed priority only
+  delays the other channels for a few cells. Only ``test=workload`` measures
+  that delay, on degree 3 with all three channels busy.
