@@ -338,6 +338,9 @@ The transmit rate bench (``tb/unit/tx_rate_tb.sv``) treats an underrun as the
 far end sees it: the cut frame leaves the list of expected frames once the bits
 sent so far are checked against it, and the run fails on the underrun itself,
 which must show as exactly one TX_FLUSHED pulse and one cut frame on the line.
+A run also fails when its worst channel reads below 1.0000, except with the
+``dcc`` calendar and with blocks drawn at random, which the specification gives
+below line rate at every ``PAYLOAD_CHANNELS``.
 
 ``tests/payload_channels.sh`` builds copies of the design with
 ``PAYLOAD_CHANNELS`` = 2 and 5 (or the values you give it) and runs

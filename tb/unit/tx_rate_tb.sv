@@ -677,6 +677,7 @@ module tx_rate_tb;
     int     pre;
     string  calendar;
     string  data;
+    string  blocks;
     bit     random_data;
     bit     dcc_load;
     bit     dropped;
@@ -916,6 +917,14 @@ module tx_rate_tb;
     end
     if (late_cells != 0) begin
       $display("  switch model: %0d cells started while the one before was still being sent", late_cells);
+      failed++;
+    end
+
+    // Every run must hold line rate but the DCC load and calendars of random blocks, which the
+    // specification gives below one data word per payload slot at every channel count.
+    if (!$value$plusargs("blocks=%s", blocks)) blocks = "random";
+    if (worst < 1.0 && calendar != "dcc" && !(calendar == "block" && blocks == "random")) begin
+      $display("  worst channel %0.4f data words per payload slot, 1.0000 required", worst);
       failed++;
     end
     $display("FIGURE data_words_per_slot %0.4f", worst);
