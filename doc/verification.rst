@@ -152,7 +152,12 @@ Bench runs
        channel one or two lengths from 4 to 16 octets (degree 4's section DCC
        gets 5). With ``+long`` every channel gets every length from 4 to 8,
        each section DCC a 12-octet frame as well, and each line DCC frames of
-       16, 33 and 64 octets, which takes about 36 line frames.
+       16, 33 and 64 octets, which takes about 36 line frames. Degree 3 also
+       receives a 66-octet frame on its line DCC, which must reach the host
+       whole and be the one frame in RX_FRAMES[1]. At 66 octets the first cell
+       is queued a DCC byte before the second, which a 65-octet frame would
+       not give. The frame takes about eight line frames and makes this part
+       end about three line frames later.
    * - ``test=flood``
      - Single-cell frames of 4 to 64 bytes back to back on the payload channel
        of every line and from the host for 8,000 cycles, far more than the
@@ -381,8 +386,8 @@ Not covered
 * Ordering across queues beyond the same-cycle rules of the interface document.
 * Long runs on the DCCs. A 128-byte frame takes about 47 line frames (6 ms) on
   the section DCC, so every run carries only a few DCC frames. Only
-  ``test=dcc_long`` receives two-cell frames on the line DCC, and none of
-  more than 100 octets.
+  ``test=dcc_long`` and the second part of ``test=dcc`` receive two-cell
+  frames on the line DCC, and none of more than 100 octets.
 * Faults in the SRAMs other than single stuck-at bits, and stuck-at bits in
   the ten SRAMs that the fault report leaves out.
 * On a payload channel, a frame of at most eight data bits that opens and

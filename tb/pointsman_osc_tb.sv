@@ -3340,6 +3340,8 @@ module pointsman_osc_tb;
     int total_counted;
     int missing;
     int optional_missing;
+    hdlc_frame long_frame;
+    longint long_start;
 
     // fresh line monitors and counts, because the block is reset after the DCC checks
     long_run = $test$plusargs("long");
@@ -3368,6 +3370,16 @@ module pointsman_osc_tb;
     foreach (flush_degrees[i]) calendar_single(flush_degrees[i], 1, 2);
     foreach (flush_degrees[i]) commit_tx_probe(flush_degrees[i]);
     foreach (flush_degrees[i]) wait_committed(flush_degrees[i]);
+
+    // A two-cell frame into the line DCC of degree 3 takes about eight line frames, which the
+    // all-ones frames below mostly cover. It has 66 bytes, because the two cells of a 65-byte
+    // frame are queued in the same cycle. It goes after D4 to D6 of a frame in which degree 3
+    // is in frame, because the block opens a frame only after a flag that it has seen in frame.
+    wait_in_frame('{0, 0, 1, 0});
+    long_start = ltx[2].frames + ((ltx[2].row >= 5) ? 1 : 0);
+    wait_line_position(2, long_start, 6);
+    set_fwd(2, 1, HOST, 0);
+    long_frame = send_line_frame(2, 1, 66, 0, 1, 1);
 
     // keep 128-byte frames waiting in the switch for each of them
     foreach (flush_degrees[i]) flush_feed_on[flush_degrees[i]] = 1;
@@ -3541,6 +3553,14 @@ module pointsman_osc_tb;
     end
     report_dcc_missing();
     note($sformatf("%0d all-ones DCC frames seen whole, %0d below 4 octets dropped", sb.matched_ones, dropped_runts));
+
+    // the two-cell line DCC frame arrives whole
+    start = cycle;
+    while (!sb.by_tag[long_frame.tag].received && cycle - start < 4 * FRAME_WORDS) cycles(500);
+    if (sb.by_tag[long_frame.tag].received) note($sformatf("66-byte line DCC frame from degree 3 delivered at cycle %0d", cycle));
+    else fail("the 66-byte line DCC frame into degree 3 was not delivered");
+    expect_reg(deg_reg(2, DEG_RX_FRAMES + 4), 1, "degree 3 RX_FRAMES[1] after one two-cell frame");
+    expect_reg(deg_reg(2, DEG_RX_DROPS + 4), 0, "degree 3 RX_DROPS[1] after one two-cell frame");
     expect_reg(REG_DROP_BAD, dropped_runts, "DROP_BAD after all-ones host frames below 4 octets");
     expect_reg(REG_DROP_NO_ROUTE, 0, "DROP_NO_ROUTE after the flush and DCC run");
     expect_reg(REG_DROP_QUEUE_LIMIT, 0, "DROP_QUEUE_LIMIT after the flush and DCC run");
