@@ -28,13 +28,7 @@ Bench runs
        of traffic it measures the data words per payload slot of every payload
        channel on both lines of every degree (see Line rate) and prints the
        worst as ``line_words_per_cycle``, which must be 1.0. A frame that is
-       not delivered, or any drop counter that moves, makes the figure 0.0.
-       Three lines then bring 64-byte frames at once for the three channels of
-       degree 3: degrees 1 and 2 six each for its section and line DCC,
-       degree 4 one for its payload channel. Round robin at the egress puts the
-       payload frame on the line within 320 cycles, while an egress that
-       favoured the DCC channels would first send the ten cells that they hold
-       credits for (about 490 cycles). The
+       not delivered, or any drop counter that moves, makes the figure 0.0. The
        run also writes the switching activity for the power and IR runs.
    * - ``test=framing``
      - Frame hunt at all 16 bit offsets, entry into and loss of frame, the
@@ -164,7 +158,15 @@ Bench runs
        egress can send, with degrees 1 and 2 forwarded to the host. Every
        frame that arrives must be whole and in order, every frame sent must
        arrive or be counted once in RX_DROPS or a switch drop counter, RX_BAD
-       and TX_FLUSHED must stay 0, and every cell must come back.
+       and TX_FLUSHED must stay 0, and every cell must come back. Once the
+       switch has drained, three lines bring 64-byte frames at once for the
+       three channels of degree 3: degrees 1 and 2 six each for its section
+       and line DCC, degree 4 one for its payload channel. Round robin at the
+       egress puts the payload frame on the line within 320 cycles, while an
+       egress that favoured the DCC channels would first send the ten cells
+       that they hold credits for (about 490 cycles). This check is kept out
+       of ``test=workload`` so that the workload stays the specification's
+       peak workload.
    * - ``test=dcc_long``
      - Two-cell frames on the line DCC of every degree: 68 and 65 octets that
        must arrive whole, 66 octets with an FCS error and 100 octets aborted
@@ -403,5 +405,5 @@ Not covered
   taken near 65,536 or saturation.
 * The egress round robin beyond one case. With one payload channel the DCC
   channels run out of credits after five cells each, so a fixed priority only
-  delays the other channels for a few cells. Only ``test=workload`` measures
+  delays the other channels for a few cells. Only ``test=flood`` measures
   that delay, on degree 3 with all three channels busy.

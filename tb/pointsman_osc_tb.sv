@@ -1223,43 +1223,6 @@ module pointsman_osc_tb;
     if (errors != 0 || sb.errors != 0) figure = 0.0;
     $display("FIGURE line_words_per_cycle %0.4f", figure);
     if (figure < 1.0) fail($sformatf("the workload carries %0.4f data words per payload slot, 1.0 required", figure));
-
-    check_round_robin();
-  endtask
-
-  // Three lines bring frames at once for the three channels of degree 3. The two data
-  // communications channels hold credits for five cells each, and frames for them keep coming,
-  // so an egress that favoured them would start the payload frame only after about ten cells.
-  // Round robin lets at most one cell of each other channel go first.
-  task automatic check_round_robin();
-    hdlc_frame frame;
-    longint start;
-    longint latency;
-    int tag;
-
-    note("frames for all three channels of degree 3 at once");
-    set_fwd(0, 2, 2, 0);
-    set_fwd(1, 2, 2, 1);
-    set_fwd(3, 2, 2, 2);
-    start = cycle;
-    // the data communications channels send these long after the run ends
-    for (int n = 0; n < osc_pkg::TX_RING_CELLS + 1; n++) begin
-      void'(send_line_frame(0, 2, 64, 0, 1, 1));
-      void'(send_line_frame(1, 2, 64, 0, 1, 1));
-    end
-    frame = send_line_frame(3, 2, 64, 0);
-    tag = frame.tag;
-    while (!sb.by_tag[tag].received && cycle - start < 3000) cycles(2);
-    latency = cycle - start;
-    if (!sb.by_tag[tag].received) begin
-      fail("the payload frame to degree 3 did not arrive beside frames for its other channels");
-      return;
-    end
-    note($sformatf("payload frame on the line of degree 3 %0d cycles after it entered degree 4", latency));
-    if (latency > ROUND_ROBIN_CYCLES) begin
-      fail($sformatf("the payload frame to degree 3 took %0d cycles beside frames for its other channels, at most %0d allowed",
-                     latency, ROUND_ROBIN_CYCLES));
-    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2831,6 +2794,44 @@ module pointsman_osc_tb;
                      rx_drops + drops_after - drops_before));
     end
     if (sb.matched - matched_before == 0) fail("no frame came through the flood");
+
+    // time a payload frame beside two busy DCC channels, on the drained switch
+    check_round_robin();
+  endtask
+
+  // Three lines bring frames at once for the three channels of degree 3. The two data
+  // communications channels hold credits for five cells each, and frames for them keep coming,
+  // so an egress that favoured them would start the payload frame only after about ten cells.
+  // Round robin lets at most one cell of each other channel go first.
+  task automatic check_round_robin();
+    hdlc_frame frame;
+    longint start;
+    longint latency;
+    int tag;
+
+    note("frames for all three channels of degree 3 at once");
+    set_fwd(0, 2, 2, 0);
+    set_fwd(1, 2, 2, 1);
+    set_fwd(3, 2, 2, 2);
+    start = cycle;
+    // the data communications channels send these long after the run ends
+    for (int n = 0; n < osc_pkg::TX_RING_CELLS + 1; n++) begin
+      void'(send_line_frame(0, 2, 64, 0, 1, 1));
+      void'(send_line_frame(1, 2, 64, 0, 1, 1));
+    end
+    frame = send_line_frame(3, 2, 64, 0);
+    tag = frame.tag;
+    while (!sb.by_tag[tag].received && cycle - start < 3000) cycles(2);
+    latency = cycle - start;
+    if (!sb.by_tag[tag].received) begin
+      fail("the payload frame to degree 3 did not arrive beside frames for its other channels");
+      return;
+    end
+    note($sformatf("payload frame on the line of degree 3 %0d cycles after it entered degree 4", latency));
+    if (latency > ROUND_ROBIN_CYCLES) begin
+      fail($sformatf("the payload frame to degree 3 took %0d cycles beside frames for its other channels, at most %0d allowed",
+                     latency, ROUND_ROBIN_CYCLES));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
