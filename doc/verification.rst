@@ -346,8 +346,9 @@ far end sees it: the cut frame leaves the list of expected frames once the bits
 sent so far are checked against it, and the run fails on the underrun itself,
 which must show as exactly one TX_FLUSHED pulse and one cut frame on the line.
 A run also fails when its worst channel reads below 1.0000, except with the
-``dcc`` calendar and with blocks drawn at random, which the specification gives
-below line rate at every ``PAYLOAD_CHANNELS``.
+``dcc`` calendar, whose channels are not payload channels, and with blocks drawn
+at random. The random blocks read 0.8050 to 0.9823 at 3 to 5, a miss listed as
+``run_rate-block-calendars``, and fail this bench only where they underrun.
 
 ``tests/payload_channels.sh`` builds copies of the design with
 ``PAYLOAD_CHANNELS`` = 2 and 5 (or the values you give it) and runs

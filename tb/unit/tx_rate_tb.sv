@@ -920,8 +920,8 @@ module tx_rate_tb;
       failed++;
     end
 
-    // Every run must hold line rate but the DCC load and calendars of random blocks, which the
-    // specification gives below one data word per payload slot at every channel count.
+    // Every run must hold line rate but the DCC load, which runs no payload channel, and the
+    // calendars of random blocks, whose shortfall is listed and judged by their underruns alone.
     if (!$value$plusargs("blocks=%s", blocks)) blocks = "random";
     if (worst < 1.0 && calendar != "dcc" && !(calendar == "block" && blocks == "random")) begin
       $display("  worst channel %0.4f data words per payload slot, 1.0000 required", worst);

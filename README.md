@@ -112,9 +112,11 @@ Known weaknesses, not listed by a check:
   channels never see (proved), `in_close` of the receive buffer (argued equivalent, a proof was
   undecided) and the high half of the transmit mark time (reached only after 2^32 cycles); the
   ring-full mutant of the receive buffer is caught only by the receive hold bench, which the
-  sign-off command does not run. At the top, the survivors `fill[3]` of a receive buffer, `~odd_end`
-  of a payload engine's merge and the start condition of an egress are not yet analysed, and the
-  rate bench prints the figure of the `~odd_end` mutant (0.9879) without failing on it.
+  sign-off command does not run. At the top, the release draw's survivors `fill[3]` of a receive
+  buffer, `~odd_end` of a payload engine's merge and the start condition of an egress are caught by
+  the dcc, workload and flood runs since the release commit (shown on mutated copies of the RTL;
+  no sign-off run has drawn with these tests yet), `switch_drop_q` is argued equivalent, and the
+  loss-of-frame count's bit 16 and degree 2's section DCC ring-full are not reachable there.
 - The host output port takes only its own two bank windows in 16 and reads one half cell in each,
   so frames whose half cells are not full (a 100-byte frame takes four windows, 32 cycles for 25
   beats) leave the port at less than 32 bits a cycle. With the host looping 100-byte frames at its
@@ -122,6 +124,9 @@ Known weaknesses, not listed by a check:
   with `+host_bytes=100`). The specification's section on the egress gives the host egress as
   matching ingress at 32 bits a cycle, which holds only for frames of full half cells. No check
   runs the host loop at such lengths.
+- The transmit rate bench fails a run below 1.0000 data words per payload slot, but not the runs
+  with calendars of random blocks, which read 0.8050 to 0.9823 at `PAYLOAD_CHANNELS` 3 to 5 and
+  fail only where they underrun (`run_rate-block-calendars`).
 - The partition's transmit write queue has no check against a seventeenth beat, which would
   overwrite a word without a count; the switch's pacing keeps it at 16 by construction.
 - The sign-off IR run's current file does not balance at many Metal1 nodes: in the partition's
