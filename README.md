@@ -191,6 +191,12 @@ and they were built and checked in the release run. The integration notes are
 `clock-arrival.rst`, made by `make reports` from the release run's build folder. The line rate
 tables are those of run record line-rate-2 (`make rate-sweep`).
 
+After the release commit only the testbenches and documents changed: the workload's figure
+counts surplus flags between waiting frames, the dcc run receives a two-cell line DCC frame on
+degree 3, the flood run times a payload frame through an egress beside two busy DCC channels, and
+the transmit rate bench fails on its figure. The twelve runs pass at RTL (75.9 s) with them, and
+each was seen to fail on a mutated copy of the RTL; no sign-off run has used them yet.
+
 ## Release 1.1
 
 Release 1.1 is commit b8c89ac. Its release runs, `signoff run signoff/osc_degree.toml --release`
