@@ -1066,7 +1066,7 @@ buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
 
-.. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-12 and pointsman_osc-signoff-7)
+.. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-16 and pointsman_osc-signoff-11)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1074,24 +1074,23 @@ pointsman_osc-groute-5 and pointsman_osc-route-6).
      - ``osc_degree``
      - ``pointsman_osc``
    * - cells after synthesis
-     - 39,499
-     - 71,245
+     - 40,264
+     - 71,323
    * - flip-flops
-     - 7,484
+     - 7,569
      - 16,144
    * - cells after routing, without fill
-     - 46,815
-     - 92,701
+     - 49,343
+     - 91,861
    * - standard-cell area after routing
-     - 837,386 um²
-     - 1,737,399 um²
+     - 863,852 um²
+     - 1,727,037 um²
    * - utilization at the floorplan, placed, routed
-     - 62.2%, 66.9%, 68.25%
-     - 64.5%, 69.0%, 73.71%
+     - 62.8%, 67.9%, 70.08%
+     - 64.4%, 69.7%, 73.35%
    * - die
-     - 1,466,680 um²
+     - 1,466,676 um²
      - 8,833,109 um²
-
 
 Top
 ---
