@@ -18,9 +18,10 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
 made them. Release 1.2 is commit 4dde3ee. In a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both levels and ran the sign-off command with the release bars on
-each (runs osc_degree-signoff-16 and pointsman_osc-signoff-11), and then the project's own checks (run record release-1.2). The
-layouts are those of runs osc_degree-route-16 and pointsman_osc-route-19 (commit a014378), on the
-outlines of release 1.1, and the rebuilt netlists and DEFs are identical to them.
+each (runs osc_degree-signoff-16 and pointsman_osc-signoff-11), and then the project's own checks
+(run record release-1.2). The layouts are those of runs osc_degree-route-16 and
+pointsman_osc-route-19 (commit a014378), on the outlines of release 1.1, and the rebuilt netlists
+and DEFs are identical to them.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
