@@ -346,7 +346,11 @@ reports:
 # 1 to 5 and runs outside CI; each writes its table under build/rate.
 RATE_JOBS := 4
 RATE      := RATE_WORK=$(abspath $(BUILD))/rate RATE_JOBS=$(RATE_JOBS) bash tests/line_rate.sh
-.PHONY: rate-short rate-sweep rate-bad
+.PHONY: rate-short rate-sweep rate-bad schedule-table
+# Regenerate the schedule tables of the specification
+schedule-table:
+	python3 scripts/schedule_demand.py --output doc/tables/switch_schedule.rst
+
 rate-short:
 	$(RATE) short
 

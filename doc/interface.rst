@@ -463,31 +463,29 @@ cell may carry data, or it is a single beat with ``rxq_bytes`` at 0.
 Transmit cells and credits
 --------------------------
 
-``txq_`` has no ready. A cell, once started, arrives on consecutive cycles.
-Cell starts to one degree are at least 8 cycles apart and are paced by length.
-Each cell owes two cycles for each of its beats, the debt falls by one every
-cycle, and a cell starts only while less than 6 cycles are owed (see the
-specification, section Transmit). The switch starts a
-cell only while it holds a credit for the channel. It holds exactly
-``TX_RING_CELLS`` credits for each channel after reset, one for each cell of the
-channel's transmit ring (see the specification, section Transmit). It spends one
-when it starts a cell and gets one back with each ``txq_release`` pulse. Every
-pulse is a freed cell. The partition sends at most one release pulse per cycle,
-so flushing a full ring takes as many cycles as the ring has cells.
+``txq_`` has no ready. A cell, once started, arrives on consecutive cycles, and
+the next cell to the same degree starts after its last beat. Cells are paced by
+length. Each cell owes two cycles for each of its beats, the debt falls by one
+every cycle, and a cell starts only while fewer than 6 cycles are owed (see the
+specification, section Transmit).
 
-Where the pool has spare cells (``TX_SPARE_CELLS`` above 0, at
-``PAYLOAD_CHANNELS`` = 3 to 5), the switch also holds ``TX_SPARE_CELLS`` spare
-credits. It spends a spare on a payload channel that has no credit of its own
-left, as long as the channel then has at most ``TX_CREDIT_LIMIT`` cells out, and
-the channel's next release pulse returns the spare. The partition needs no
-knowledge of this, because it places every cell in any free cell of its pool.
+The switch counts, for each channel, the cells that it has sent and that the
+partition has not released, and gets one back with each ``txq_release`` pulse.
+Every pulse is a freed cell. It starts a frame only when the channel then holds
+at most ``TX_CREDIT_LIMIT`` cells and the pool of 16 cells still holds the
+reserve of ``TX_RESERVE_CELLS`` for every other channel whose ``txq_open`` bit is
+high, as the specification gives in section Transmit. The partition needs no
+knowledge of this, because it places every cell in any free cell of its pool and
+keeps up to ``TX_CREDIT_LIMIT`` cells for a channel. The partition sends at most
+one release pulse per cycle, so flushing a channel takes as many cycles as the
+channel holds cells.
 
 ``txq_open`` follows the active transmit calendar and changes only at a transmit
 frame start. Bits 0 and 1 are always high outside reset. When a channel loses its
 last slot, the partition flushes its ring, counts each frame that it flushes and
-returns the credits. A cell that arrives for a channel whose ``txq_open`` bit is
+releases its cells. A cell that arrives for a channel whose ``txq_open`` bit is
 already low is discarded with the rest of its frame, the frame is counted once
-as flushed, and the credit is returned. The switch looks at ``txq_open`` only
+as flushed, and the cell is released. The switch looks at ``txq_open`` only
 before it starts a frame's first cell, and it sends the rest of a frame that it
 has started.
 
@@ -554,8 +552,11 @@ contiguous from bit 3 down, and only the beat with ``tlast`` may be partial.
 valid on every beat of a frame. ``host_out_tvalid`` may fall between the beats
 of a frame.
 
-``host_in_tready`` is low only while the switch cannot reserve cells for a new
-host frame, and in core reset and memory BIST. A frame is never held back for
+``host_in_tready`` is low while the switch cannot reserve cells for a new host
+frame, in core reset and memory BIST, and in the three cycles after the first
+beat of a frame while the frame has ended, because the host ingress starts at
+most one frame every 4 cycles. A frame of 16 bytes or more therefore never waits
+for that rule, and the stream carries one beat a cycle. A frame is never held back for
 its queue or its route. It is accepted and, if the admission rules say so,
 dropped and counted. ``host_out_tvalid`` is low in core reset and memory BIST.
 A frame that a reset cuts off ends without ``tlast``, so you must restart both

@@ -10,6 +10,7 @@ package switch_model_pkg;
   localparam int CELLS = 128;
   localparam int CELL_BYTES = 64;
   localparam int RESERVE = 2;
+  localparam int LENT_CELLS = 8;
   localparam int MAX_FRAME_BYTES = 128;
 
   typedef enum int {
@@ -73,7 +74,7 @@ package switch_model_pkg;
         else if (q % DEGREE_CHANNELS < 2) limit[q] = 8;
         else limit[q] = 32;
       end
-      free_cells = CELLS;
+      free_cells = CELLS - LENT_CELLS;
       queued.delete();
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < DEGREE_CHANNELS; c++) open_frame[p][c] = null;
@@ -159,6 +160,14 @@ package switch_model_pkg;
       free_cells += RESERVE - frame.cells;
       queued.push_back(frame);
       return ADMIT;
+    endfunction
+
+    // one-cell frame from a degree, decided and queued in one step
+    function verdict_e admit_whole(int port, int channel, int bytes, int tag = 0);
+      verdict_e verdict;
+      verdict = admit(port, channel, 0, tag);
+      if (verdict != ADMIT) return verdict;
+      return close(port, channel, bytes, 1'b1);
     endfunction
 
     // head frame of a queue leaves, sent or discarded
