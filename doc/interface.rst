@@ -683,7 +683,8 @@ arrive on channel *c* of degree port *p*.
      - FREE_CELLS
      - RO
      - 128
-     - [7:0] free cells not reserved by an open frame
+     - [7:0] free cells not reserved by an open frame, the eight cells lent to
+       the degree ingresses included
    * - 0x018
      - DROP_NO_ROUTE
      - CNT

@@ -518,8 +518,9 @@ A host frame always follows that order.
 
 The queue manager takes up to two ingress requests a cycle from two different
 ports. When both name the same queue, the second is decided on the counts that
-the first leaves, as if it had come one cycle later. Lent cells count as
-reserved, so the free-cell rule sees 8 fewer cells than the free list holds.
+the first leaves, as if it had come one cycle later. The eight lent cells count
+as free in FREE_CELLS, but the third rule leaves them out, so a frame is dropped
+for lack of cells while fewer than 10 free cells are unreserved.
 
 The host ingress never drops a frame for lack of cells. ``host_in_tready`` is
 low only while no reservation for a new host frame can be made, and during

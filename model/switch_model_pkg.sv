@@ -74,7 +74,7 @@ package switch_model_pkg;
         else if (q % DEGREE_CHANNELS < 2) limit[q] = 8;
         else limit[q] = 32;
       end
-      free_cells = CELLS - LENT_CELLS;
+      free_cells = CELLS;
       queued.delete();
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < DEGREE_CHANNELS; c++) open_frame[p][c] = null;
@@ -125,7 +125,7 @@ package switch_model_pkg;
         drops[DROP_QUEUE_LIMIT]++;
         return DROP_QUEUE_LIMIT;
       end
-      if (free_cells < RESERVE) begin
+      if (free_cells - LENT_CELLS < RESERVE) begin
         drops[DROP_NO_CELLS]++;
         return DROP_NO_CELLS;
       end

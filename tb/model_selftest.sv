@@ -234,8 +234,8 @@ module model_selftest;
     sw = new(6);
     sw.fwd[7 * 0 + 2] = 32'h8000 | (1 << 8) | 2;
     check(sw.admit(0, 2, 0) == ADMIT, "forwarded frame admitted");
-    check(sw.count[7 * 1 + 2] == 2 && sw.free_cells == 118, "two cells reserved beside the lent cells");
-    check(sw.close(0, 2, 65, 1) == ADMIT && sw.count[9] == 2 && sw.free_cells == 118, "two-cell frame queued");
+    check(sw.count[7 * 1 + 2] == 2 && sw.free_cells == 126, "two cells reserved");
+    check(sw.close(0, 2, 65, 1) == ADMIT && sw.count[9] == 2 && sw.free_cells == 126, "two-cell frame queued");
     check(sw.admit(0, 3, 0) == DROP_NO_ROUTE, "disabled entry drops");
     check(sw.admit(HOST_PORT, 0, 8 * 0 + 6, 0) == DROP_NO_ROUTE, "missing channel drops");
     check(sw.admit(HOST_PORT, 0, 8 * 5, 0) == DROP_NO_ROUTE, "missing port drops");
@@ -255,12 +255,12 @@ module model_selftest;
     sw.reset();
     sw.limit[HOST_QUEUE] = 200;
     for (int n = 0; n < 60; n++) void'(sw.admit(HOST_PORT, 0, 8 * 4));
-    check(sw.free_cells == 0 && sw.admit(0, 0, 0) == DROP_NO_ROUTE, "reservations use every cell");
+    check(sw.free_cells == LENT_CELLS && sw.admit(0, 0, 0) == DROP_NO_ROUTE, "reservations use every cell but the lent ones");
     sw.fwd[0] = 32'h8000 | (4 << 8);
     check(sw.admit(0, 0, 0) == DROP_NO_CELLS, "no cells left to reserve");
     sw.reset();
     sw.fwd[7 * 1 + 3] = 32'h8000 | (2 << 8) | 3;
-    check(sw.admit_whole(1, 3, 4) == ADMIT && sw.count[7 * 2 + 3] == 1 && sw.free_cells == 119,
+    check(sw.admit_whole(1, 3, 4) == ADMIT && sw.count[7 * 2 + 3] == 1 && sw.free_cells == 127,
           "one-cell frame decided and queued in one step");
     sw.limit[7 * 2 + 3] = 2;
     check(sw.admit_whole(1, 3, 4) == DROP_QUEUE_LIMIT && sw.count[7 * 2 + 3] == 1,
