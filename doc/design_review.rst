@@ -6,7 +6,9 @@ The plan was reviewed before any design work, and every finding came with a
 concrete failing case. The first review gave R1 to R11. A second review of the
 revised plan gave S1 to S6, the review of the transmit read-ahead and the lent
 cells gave T1 to T5, and the review of the changes for one word per cycle at every
-frame length gave L1 to L9. Every fix below is part of the specification.
+frame length gave L1 to L9. The review of the release 2.0 switch schedule, which
+received only the statement of work and the changed specification, gave D1 to
+D11. Every fix below is part of the specification.
 Where a run is marked planned, it does not exist yet.
 
 .. list-table::
@@ -357,3 +359,108 @@ payload slot.
        rate run fails if a channel is read while the active calendar gives it no
        entry.
      - ``drop-random`` at 2 to 5: a channel loses its last entry with a second cell in flight
+   * - D1
+     - A two-cell frame waited 27 cycles of pacing between its cells on top of the
+       22-cycle credit loop, so at equal shares of four channels with 65-byte
+       frames the next frame was ready 49 cycles after a release, where the line
+       had 22 to 36 cycles left. Avoiding idle slots needed 4 cells a channel, 20
+       against a pool of 16.
+     - high
+     - Pacing by the debt plus the cell's beats (at most 28), so a one-beat second
+       cell follows the first at once and a 16-beat one 20 cycles after its
+       start. Credits are taken cell by cell, a channel's next frame gets its
+       first cell as soon as one of its cells is released, and the loop is 19
+       cycles. Equal shares of four channels then need 3 cells each, which the
+       spares cover.
+     - ``tb/unit/run_rate.sh`` equal-share runs at 65 bytes, ``make rate-sweep``
+       (planned with the release 2.0 RTL)
+   * - D2
+     - After a 16-beat cell to a degree nothing else started for 27 cycles (59
+       after a two-cell frame), so a 48/16 calendar with 4-byte frames on one
+       channel and 128-byte frames on the other left the short-frame channel 11
+       idle cycles a long frame.
+     - high
+     - The same pacing rule: a one-beat cell of another channel may start as
+       soon as the 16-beat cell has been sent, and the write queue still holds at
+       most 14 beats.
+     - mixed-length rate run of ``tb/unit/run_rate.sh`` (planned)
+   * - D3
+     - Channels, the slow data communications channels too, could take cells up
+       to the channel limit, so two backlogged DCCs held 14 cells and the payload
+       channel ran at 41% of its slots, and a channel that opened over a full
+       count blocked every channel.
+     - high
+     - A data communications channel holds at most 2 cells. Each open payload
+       channel has 2 cells of its own, the rest are spares that only a payload
+       channel with its own cells in use may take, returned at its next release,
+       and a cell starts only while the pool holds it.
+     - ``dcc-random-128`` beside payload frames in ``tb/unit/run_rate.sh``,
+       ``test=flood``
+   * - D4
+     - At ``PAYLOAD_CHANNELS`` = 5 with one channel owning 60 entries and four
+       with 1 each, reserves of 2 cells for every open channel left the large
+       channel 4 cells, and at a 22-cycle loop it needed 5 (0.87 of its slots).
+     - high
+     - Own cells of 2 with the rest spare, and a loop of 19 cycles, so the large
+       channel needs 4 and takes both spares. The table of transmit cells has
+       this calendar at 3, 4 and 5 channels.
+     - one-large calendar in ``tb/unit/run_rate.sh`` (planned)
+   * - D5
+     - A bank's round robin over ten clients with four-word windows let a degree
+       ingress wait 33 cycles, 7 frames of 4 bytes against a receive ring of 4
+       cells, and made the credit loop about 47 cycles.
+     - high
+     - Bursts of at most two words and a priority for degree ingresses, then
+       degree egresses, then the host ports: waits of at most 8 and 16 cycles.
+       The egress stages the next channel's head cell, so the bank read is outside
+       the loop.
+     - ``tests/line_rate.sh`` receive steps at 4 to 16 bytes (planned with the
+       release 2.0 RTL)
+   * - D6
+     - Two admissions in one cycle to different queues both saw 2 unreserved
+       cells and reserved 4.
+     - high
+     - The second request is decided on every count that the first leaves. The
+       interface already gave that order.
+     - switch unit bench (``tb/unit/run_switch.sh``), planned two-admission case
+   * - D7
+     - The host frame-start rule, read literally, also held back a frame's later
+       beats, so 64-byte frames took 19 cycles for 16 beats, and the admission
+       text still said that ``host_in_tready`` falls only for want of a
+       reservation.
+     - medium
+     - Only a beat that starts a frame waits, until 4 cycles after the first beat
+       of the frame before, and the admission text names the rule. The host
+       carries 32 bits a cycle from 13 bytes and one frame every 4 cycles below.
+     - host loop of ``tests/line_rate.sh`` at every length (planned)
+   * - D8
+     - The sizes table still gave the first estimates (0.76 x 1.38 mm and 3.4 x
+       1.7 mm) and left the lent cells out of the reservation.
+     - medium
+     - The table gives the release 1.2 outlines and 66 of 128 cells, and the
+       release 2.0 figures follow its first synthesis.
+     - none needed
+   * - D9
+     - The die-size method added the channels outside the top's 64%, which gives
+       59.9% by the specification's own definition, and named a tolerance that
+       was stated nowhere.
+     - medium
+     - The channels, the north strip and the keep-outs lie in the area that 64%
+       leaves free, scan twins are counted at both levels, and the floorplan
+       check's one point is stated. The column and band are judged by the top's
+       global route.
+     - ``make check-floorplan`` and the top's global route (planned on the
+       release 2.0 outlines)
+   * - D10
+     - Two 16-beat cells at the least spacing leave 10 beats in the write queue,
+       not the 8 given.
+     - low
+     - Under the new pacing rule the bound is 14 beats, derived in the text.
+     - write-queue assertion in the transmit benches
+   * - D11
+     - A cell freed and an admission to the same queue in one cycle had no
+       stated outcome.
+     - low
+     - None needed: the interface's Simultaneous requests gives it (the release
+       counts first), and a pop changes no count until its cell is freed.
+     - ``tb/unit/run_switch.sh``

@@ -466,19 +466,19 @@ Transmit cells and credits
 ``txq_`` has no ready. A cell, once started, arrives on consecutive cycles, and
 the next cell to the same degree starts after its last beat. Cells are paced by
 length. Each cell owes two cycles for each of its beats, the debt falls by one
-every cycle, and a cell starts only while fewer than 6 cycles are owed (see the
-specification, section Transmit).
+every cycle, and a cell of *b* beats starts only while the debt plus *b* is at
+most 28 (see the specification, section Transmit).
 
-The switch counts, for each channel, the cells that it has sent and that the
-partition has not released, and gets one back with each ``txq_release`` pulse.
-Every pulse is a freed cell. It starts a frame only when the channel then holds
-at most ``TX_CREDIT_LIMIT`` cells and the pool of 16 cells still holds the
-reserve of ``TX_RESERVE_CELLS`` for every other channel whose ``txq_open`` bit is
-high, as the specification gives in section Transmit. The partition needs no
-knowledge of this, because it places every cell in any free cell of its pool and
-keeps up to ``TX_CREDIT_LIMIT`` cells for a channel. The partition sends at most
-one release pulse per cycle, so flushing a channel takes as many cycles as the
-channel holds cells.
+The switch gets one credit back with each ``txq_release`` pulse, and every pulse
+is a freed cell. A data communications channel holds at most 2 cells. Each open
+payload channel (``txq_open`` bit high) has 2 cells of its own, and while they
+are all in use it may take one of the 12 - 2 *n* spare cells, where *n* is the
+number of open payload channels, up to 8 cells in all. Its next release returns
+the spare. The
+partition needs no knowledge of this, because it places every cell in any free
+cell of its pool and keeps up to ``TX_CREDIT_LIMIT`` (8) cells for a channel. It
+sends at most one release pulse per cycle, so flushing a channel takes as many
+cycles as the channel holds cells.
 
 ``txq_open`` follows the active transmit calendar and changes only at a transmit
 frame start. Bits 0 and 1 are always high outside reset. When a channel loses its

@@ -359,45 +359,55 @@ and each slot keeps the number of the cell that it was given. The partition
 frees a cell when its last beat has been read and sends one release pulse for
 it.
 
-The switch decides how many cells each channel may hold. For every channel of
-a degree it counts the cells that it has sent and that the partition has not
-yet released. Every channel whose ``txq_open`` bit is high has a reserve of
-``TX_RESERVE_CELLS`` (2) cells, one frame of the largest size. The data
-communications channels are always open, so their reserve always stands. The
-switch starts a frame only when it can take all the frame's cells at once, that
-is when the channel then holds at most ``TX_CREDIT_LIMIT`` cells and the cells
-that every channel holds, each counted as at least its reserve while the channel
-is open, still fit the 16 cells of the pool. A channel that holds no more than
-its reserve can therefore always take a frame that fits the rest of its reserve,
-and a channel with a longer ring takes only cells that no open channel's reserve
-needs. A frame, once started, always gets every cell that it needs, so no frame
-waits for cells that another frame holds. A channel that opens while other
-channels hold cells beyond their reserves waits until enough of them are
-released.
+The switch decides how many cells each channel may hold, and it spends one
+credit for every cell that it starts and gets one back with every release pulse.
+Each data communications channel may hold 2 cells, one frame of the largest
+size. The other 12 cells belong to the payload channels. Each payload channel
+whose ``txq_open`` bit is high has 2 cells of its own, and the cells that the
+open payload channels leave are spare (``12 - 2 n`` with *n* of them open, so 10,
+8, 6, 4 or 2). A payload channel whose own cells are all in use may take a spare,
+up to 8 cells in all, and its next release returns the spare, so a channel keeps
+a spare only while its own cells are all in use. A cell starts only while the
+cells that all channels hold, spares included, stay within the 16 of the pool.
+When a commit changes *n*, a channel that holds more than it may now hold takes
+no cell until it holds fewer, and a channel that opens waits for cells to be
+released where the pool is full.
+
+A channel's own cells hold one frame of the largest size, so a channel never
+waits for cells that another channel's frame holds. A frame that has cells in the ring always
+completes, because its channel drains its ring in order whenever it has slots.
+No frame waits for another channel, so the pool cannot deadlock, and a channel
+that has released its cells always gets them again.
 
 The switch starts a cell only after the previous cell to the same degree has
-been sent, and it paces the cells to a degree by their length, because the
-transmit SRAM has a single port that the line's reads also use. A cell of *b*
-beats owes 2 *b* cycles, the debt falls by one every cycle, and a cell starts
-only while fewer than 6 cycles are owed, so the writes take at most half of the
-port's cycles on average and one-beat cells may start every second cycle. The
-reads take every other cycle while writes wait. The beats wait for the port in a
-write queue of 16 beats, and reads give way while 15 beats wait. Under this
-pacing the queue holds at most 8 beats (a 16-beat cell that starts while the
-reads take every other cycle), and the testbenches assert that it never holds
-more than 15.
+been sent, and it paces the cells by length, because the transmit SRAM has a
+single port that the line's reads also use. Each cell owes 2 cycles for each of
+its beats and the debt falls by one every cycle. A cell of *b* beats starts only
+while the debt plus *b* is at most 28, and both cells of a frame follow this
+rule. The beats wait for the port in a write queue of 16 beats. The reads take
+every other cycle while writes wait, so the queue drains by a beat at least
+every second cycle, the debt is at least twice the beats that wait, and a cell
+that starts at a debt of *d* leaves at most (*d* + *b*) / 2 = 14 beats waiting
+when its last beat arrives. The reads give way only while 15 beats wait, which
+the pacing never reaches, and the testbenches assert that the queue never holds
+more than 15. One-beat cells may start every second cycle, a one-beat cell may
+follow a 16-beat cell of another channel as soon as that cell has been sent, and
+a second 16-beat cell follows the first 20 cycles after its start.
 
-A freed one-beat cell is refilled within 22 cycles of its read: the release pulse
-and its registers on both sides (4 cycles), up to 2 cycles to the egress's next
-decision, the queue manager's pop and the bank read (about 8 cycles), the first
-beat to the partition (2 cycles), and the write (up to 2 cycles, because writes
-wait for a read in the other cycles). The time from a frame's last read to the
-line's need for the next frame is the FCS, the flag and one prefetched beat, 4.5
-of the channel's slots. The cells that a channel needs are the cells of one frame
-plus those that its slots drain in the rest of the loop. The switch's section
-Egress gives that need for every calendar of the rate runs and every value of
-``PAYLOAD_CHANNELS``. It is at most 5 cells, and together with the reserves of
-the other open channels it is at most the 16 cells of the pool.
+A freed one-beat cell is refilled within 19 cycles of its read, on the longest
+path: the release pulse through its registers on both sides (3 cycles), up to 2
+cycles to the egress's next decision, the first beat from the egress's staging
+buffer to the partition (2 cycles), and the write (up to 2 cycles), with up to 10
+cycles for the egress to pop the cell and read it from its bank when it was not
+staged (see Bank schedule). The egress keeps the head cell of the channel that it
+will serve next in its staging buffer while that channel waits for a credit, so
+the pop and the bank read fall outside the loop whenever one channel runs on
+short frames. The time from a frame's last read to the line's need for the next
+frame is the FCS, the flag and one prefetched beat, 4.5 of the channel's slots.
+The cells that a channel needs are the cells of one frame plus those that its
+slots drain in the rest of the loop. The section Line rate gives that need for
+every calendar of the rate runs and every value of ``PAYLOAD_CHANNELS``, against
+the cells that the channel may hold.
 
 The reads of a channel run on into its next frame as soon as the current
 frame's last beat is read, once the next frame meets the start rule below, so the
@@ -448,9 +458,10 @@ The bench runs 200 back-to-back frames of one length with seed 1 (for example
 bytes never reach the egress, because the switch and the partition drop them.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
-and, for a two-cell frame, the first beat of the second cell has arrived. The
-second cell then completes within 15 cycles, while the full first cell needs 32
-words or more to drain, so the engine never runs out of data.
+and, for a two-cell frame, the first beat of the second cell has arrived. Beat
+*k* of the second cell is then written within 2 *k* + 2 cycles, while the line
+reads it no sooner than 32 + 2 *k* cycles after the frame starts, so the engine
+never runs out of data.
 
 When a channel loses its last transmit slot, the partition flushes the
 channel's ring and returns the credits. The flush reaches ``hdlc_tx`` once no
@@ -517,14 +528,16 @@ first cell (admission), one at its second cell if it has one, and one at its end
 A host frame always follows that order.
 
 The queue manager takes up to two ingress requests a cycle from two different
-ports. When both name the same queue, the second is decided on the counts that
-the first leaves, as if it had come one cycle later. The eight lent cells count
+ports, and decides the second on every count that the first leaves (the free
+cells, the reservations and the queue counts), as if it had come one cycle
+later. The first is the request of the lower port number. The eight lent cells count
 as free in FREE_CELLS, but the third rule leaves them out, so a frame is dropped
 for lack of cells while fewer than 10 free cells are unreserved.
 
 The host ingress never drops a frame for lack of cells. ``host_in_tready`` is
-low only while no reservation for a new host frame can be made, and during
-reset and BIST. A host frame for a full queue or without a route is accepted
+low only while no reservation for a new host frame can be made, during reset and
+BIST, and while the first beat of a frame waits for the frame-start rule of
+section Line rate (4 cycles after the first beat of the frame before). A host frame for a full queue or without a route is accepted
 and dropped, so the host stream never waits behind one slow queue. A host frame
 of fewer than 4 bytes or more than 128 bytes is dropped as bad. Frames from a
 degree are never too long, because the partition drops them.
@@ -565,13 +578,25 @@ Cell *c* stands in bank *c* mod 4, and word *w* (0 to 7) of the cell is at
 address 8 x (*c* div 4) + *w* of that bank. A word holds two beats, the first in
 bits 63:32. The queue manager keeps a free list for each bank and lends and hands
 out cells from the banks in turn, skipping a bank that has no free cell, so the
-cells of every port spread over the banks. A window is the run of words of one
-half cell that a client reads or writes, one to four words on consecutive cycles
-in one bank. Each bank serves one window at a time and can start a new one in
-the cycle after the last word of the one before, so up to four windows start in
-a cycle. Each bank chooses among the clients that wait for it in round robin. The
-clients are the five ingress ports and the five egress ports, and no port owns a
-share of a bank. A client has one window at a time.
+cells of every port spread over the banks.
+
+A client reads or writes one half cell at a time, in a window of one to four
+words. A bank serves a window in bursts of one or two words on consecutive
+cycles, one burst at a time, and can start a new burst in the cycle after the
+last word of the one before, so up to four bursts start in a cycle. The clients
+are the five ingress ports and the five egress ports. A client has one window at
+a time, and its words are read or written in order. No port owns a share of a
+bank. Each bank chooses the next burst by priority: the degree ingresses first,
+then the degree egresses, then the host ingress and the host egress, and in
+round robin within each group.
+
+The priorities bound the waits that the line rate depends on. A degree ingress
+waits at most for the burst in progress and one burst of each other degree
+ingress, 8 cycles, while its partition's receive ring and the ingress's buffers
+hold at least 4 cells, 18 cycles of the shortest frames. A degree egress waits at
+most 2 + 4 x 2 + 3 x 2 = 16 cycles, once for each burst. The host ports wait
+without a bound, because their streams have flow control, and the line rate
+tables show the banks' margin that they use.
 
 The schedule was chosen for short frames. In release 1.2 a window took all four
 banks on four consecutive cycles, so one window started a cycle whatever its
@@ -586,11 +611,13 @@ A frame of *L* bytes takes 8 (*L* + 4) + 8 bits on the line with its FCS and one
 closing flag, and all-ones data adds one stuffed bit for every five data bits.
 Random data is taken without stuffing, which gives the most frames a cycle. At
 one word per cycle, as the testbench drives the line, the payload carries 1.933
-octets a cycle. Each degree carries its frames at that rate in both directions,
-and the host stream carries one beat a cycle both ways with at most one frame
-start every 4 cycles. The host ingress therefore holds ``host_in_tready`` low
-for the rest of those 4 cycles after the first beat of a frame, as well as while
-no reservation can be made.
+octets a cycle. Each degree carries its frames at that rate in both directions.
+The host stream carries one beat a cycle both ways, and a beat that starts a new
+frame waits until 4 cycles after the first beat of the frame before, so the host
+carries 32 bits a cycle with frames of 13 bytes or more, and one frame every 4
+cycles below that (8 to 24 bits a cycle at 4 to 12 bytes). The statement of work
+gives the host stream no frame rate, and this is the rate that the tables call
+full.
 
 Every cell takes one or two windows (one for each 32 bytes or part), one bank
 access for every 8 bytes or part, a free-list take at ingress, and a pop and a
@@ -599,16 +626,19 @@ to 128 bytes, all-ones and random data, against what the design provides. The
 first gives the worst length of each resource and the second a few lengths in
 full. The third gives, for every calendar of the rate runs at each value of
 ``PAYLOAD_CHANNELS``, the most cells that one channel needs (see Transmit under
-Cells) and the pool that all open channels then hold with the data
-communications channels' reserves, at the length where either is largest.
+Cells) and the spares that all open payload channels then take beyond their own
+two cells, against the spares that there are, at the length where the spares are
+shortest. A calendar whose channels need more spares than there are would leave
+idle slots.
 
 .. include:: tables/switch_schedule.rst
 
 The bank accesses are the tightest switch resource (83% with 17-byte random
 frames, where the host's five-beat frames fill three words for five beats), and
 the transmit SRAM port of a partition is the tightest of all (95% with 125-byte
-random frames, as in release 1.2). The pool has no cell to spare with two-cell
-frames at equal shares of four or five channels.
+random frames, as in release 1.2). Every spare cell is taken with
+65-byte frames at equal shares of four channels, and with a calendar of five
+channels in which one has 60 entries or the channels hold 3, 17, 26, 9 and 9.
 
 
 Clocks
@@ -890,7 +920,7 @@ the floorplan check compares the placed utilization with the targets.
 The first synthesis replaced these estimates. The partition is built in an
 outline of 917.28 um by 1,598.94 um (1.47 mm²), its core sized for 62.3%, and
 the top in a die of 4,202.88 um by 2,101.68 um (8.83 mm²), its core sized for
-64.5%. Both stay within the specification's tolerance of 62% and 64%, and the
+64.5%. Both stay within one point of 62% and 64%, and the
 half point above them keeps each outline, rounded to whole rows and sites,
 within its die area goal. These outlines went to chip integration with release
 1.1, so the floorplan now takes each die from the level's settings and measures
@@ -908,14 +938,19 @@ Line rate under Switch), which adds cells at both levels. Its outlines are
 derived again by the same method from its own synthesis. The partition's core is
 its cell area, with every flip-flop at its scan twin's size, and its SRAM area,
 at 62%, in the aspect of the release 1.2 outline, because the SRAM column and
-the pin edges set that shape. The top's core is four partition outlines, the
-plain channels between them and the top's own cell and SRAM area at 64%, in a
-2:1 rectangle with the long side north. Each core is rounded up to whole sites
-and rows. The partitions keep their row beneath the north edge, the pin order
+the pin edges set that shape. The top's core is four partition outlines and the
+top's own cell and SRAM area at 64%, flip-flops again at their scan twins' size,
+in a 2:1 rectangle with the long side north. The plain channels, the north strip
+and the SRAMs' keep-out areas lie in the area that the top's 64% leaves free,
+because utilization is taken over the core less the partitions' outlines. Each
+core is rounded up to whole sites and rows, and the floorplan check allows the
+utilization one point either way for that rounding. The floorplan script prints
+the east column's width and the switch band's height, which follow from the
+partition's width and the die, and the global route of the top judges them. The partitions keep their row beneath the north edge, the pin order
 and sides stay, and the five taps per rail stay on the east-west centre line.
 Release 1.2 keeps its outlines and stays buildable from its commit for an
-integration that takes them. The figures of release 2.0 are given with its
-first synthesis under Sizes of release 2.0 below.
+integration that takes them. The figures of release 2.0 are added here with its
+first synthesis.
 
 .. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-16 and pointsman_osc-signoff-11)
    :header-rows: 1
@@ -1071,13 +1106,13 @@ Sizes and margins
      - Result
    * - partition outline
      - see Die size
-     - 0.76 mm x 1.38 mm (estimate)
+     - 917.28 um x 1,598.94 um (release 1.2)
    * - die
      - see Die size
-     - 3.4 mm x 1.7 mm (estimate)
+     - 4,202.88 um x 2,101.68 um (release 1.2)
    * - partition SRAM column
      - 3 x 118.78 um + 120 um
-     - about 480 um of 1,380 um
+     - about 480 um of 1,599 um
    * - switch bank accesses
      - one 64-bit word a bank a cycle against the worst frame length, see Line
        rate
@@ -1089,8 +1124,8 @@ Sizes and margins
      - ``CHANNELS`` x 4 cells
      - 28 of 32 cells at ``PAYLOAD_CHANNELS`` = 5
    * - switch reservation
-     - 29 open frames (4 x 7 + 1) x 2 cells
-     - 58 of 128 cells, 70 left for complete frames
+     - 29 open frames (4 x 7 + 1) x 2 cells and 8 lent cells
+     - 66 of 128 cells, 62 left for complete frames
    * - transmit pool
      - the largest channel's need and the other open channels' reserves, see
        Transmit and Line rate

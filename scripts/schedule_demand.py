@@ -12,7 +12,7 @@ FLAG_BITS = 8
 
 # What the schedule provides, a cycle
 BANKS = 4
-WINDOW_STARTS = 4          # one a bank
+BURST_STARTS = 4           # one a bank
 BANK_WORDS = 4             # one 64-bit access a bank
 REQUEST_PATHS = 2          # queue-manager ingress requests
 FREE_LIST_TAKES = 2        # spare cells refilled from the bank free lists
@@ -23,9 +23,11 @@ HOST_DECISION = 2          # cycles between host egress decisions
 HOST_FRAME_START = 4       # cycles between host ingress frame starts
 TX_PORT = 1.0              # partition transmit SRAM accesses
 TX_POOL = 16
-TX_RESERVE = 2             # cells held back for every open channel
+DCC_CELLS = 2              # cells of each data communications channel
+PAYLOAD_CELLS = 12         # cells of the payload channels
+OWN_CELLS = 2              # cells of each open payload channel; the rest are spare
 TX_CREDIT_LIMIT = 8        # cells a channel may hold
-CREDIT_LOOP = 22           # cycles from a one-beat cell's read to its refill
+CREDIT_LOOP = 19           # cycles from a one-beat cell's read to its refill
 LEAD_SLOTS = 4.5           # slots from a frame's last read to its next frame: FCS, flag and one prefetched beat
 
 
@@ -53,7 +55,8 @@ def frame_figures(length):
         "cells": len(sizes),
         "beats": sum(beats),
         "words": sum(math.ceil(b / 2) for b in beats),
-        "windows": sum(math.ceil(b / 8) for b in beats),
+        "bursts": sum(math.ceil(math.ceil(min(b, 8) / 2) / 2) + math.ceil(math.ceil(max(b - 8, 0) / 2) / 2)
+                      for b in beats),
     }
 
 
@@ -68,7 +71,7 @@ def demand(length, data):
     return {
         "degree_frames": degree,
         "host_frames": host,
-        "window_starts": ports * frame["windows"],
+        "burst_starts": ports * frame["bursts"],
         "bank_words": ports * frame["words"],
         "requests": 4 * degree * degree_requests + host * host_requests,
         "takes": (4 * degree + host) * frame["cells"],
@@ -81,7 +84,7 @@ def demand(length, data):
 
 
 PROVIDED = {
-    "window_starts": ("Window starts", WINDOW_STARTS),
+    "burst_starts": ("Bank burst starts", BURST_STARTS),
     "bank_words": ("Bank accesses (64 bits)", BANK_WORDS),
     "requests": ("Queue-manager ingress requests", REQUEST_PATHS),
     "takes": ("Free-list takes", FREE_LIST_TAKES),
@@ -101,6 +104,8 @@ def calendars(channels):
         for name, split in (("48/16", [48, 16]), ("32/32", [32, 32]), ("31/33", [31, 33]),
                             ("61/3 block", [61, 3]), ("59/5 block", [59, 5])):
             result[name] = split
+    if channels >= 3:
+        result["one large, others 1 entry"] = [64 - (channels - 1)] + [1] * (channels - 1)
     if channels == 5:
         result["3/17/26/9/9 blocks"] = [3, 17, 26, 9, 9]
     return result
@@ -116,19 +121,24 @@ def credit_need(length, data, entries):
 
 
 def credit_table(lengths):
+    """Worst case of each calendar: the largest channel's need and the spares that all needs take."""
     rows = []
     for channels in range(1, 6):
         for name, shares in calendars(channels).items():
+            open_channels = len(shares)
+            own = OWN_CELLS
+            spare = PAYLOAD_CELLS - open_channels * own
             worst = None
             for data in ("ones", "random"):
                 for length in lengths:
-                    needs = [max(TX_RESERVE, credit_need(length, data, entries)) for entries in shares]
-                    held = sum(needs) + 2 * TX_RESERVE
+                    needs = [credit_need(length, data, entries) for entries in shares]
+                    borrowed = sum(max(0, need - own) for need in needs)
                     largest = max(needs)
-                    score = max(held / TX_POOL, largest / TX_CREDIT_LIMIT)
+                    fits = largest <= TX_CREDIT_LIMIT and borrowed <= spare
+                    score = (not fits, borrowed - spare, largest)
                     if worst is None or score > worst[0]:
-                        worst = (score, length, data, largest, held)
-            rows.append((channels, name, worst))
+                        worst = (score, length, data, largest, borrowed, fits)
+            rows.append((channels, name, own, spare, worst))
     return rows
 
 
@@ -169,25 +179,26 @@ def main():
                          (65, "random"), (121, "random"), (128, "ones")):
         figures = demand(length, data)
         sample.append((f"{length} B {data}", f"{figures['degree_frames']:.4f}", f"{figures['host_frames']:.4f}",
-                       f"{figures['window_starts']:.2f}", f"{figures['bank_words']:.2f}",
+                       f"{figures['burst_starts']:.2f}", f"{figures['bank_words']:.2f}",
                        f"{figures['requests']:.2f}", f"{figures['pops']:.2f}",
                        f"{figures['egress_decisions']:.3f}", f"{figures['tx_port']:.3f}"))
 
     credit_rows = []
-    for channels, name, (score, length, data, largest, held) in credit_table(lengths):
-        credit_rows.append((channels, name, f"{length} B {data}", f"{largest} of {TX_CREDIT_LIMIT}",
-                            f"{held} of {TX_POOL}", "yes" if score <= 1 else "no"))
-        if score > 1:
-            print(f"schedule_demand: credits short at PAYLOAD_CHANNELS {channels}, {name}, {length} B {data}")
+    for channels, name, own, spare, (score, length, data, largest, borrowed, fits) in credit_table(lengths):
+        credit_rows.append((channels, name, own, f"{length} B {data}", largest, f"{borrowed} of {spare}",
+                            "yes" if fits else "no"))
+        if not fits:
+            print(f"schedule_demand: cells short at PAYLOAD_CHANNELS {channels}, {name}, {length} B {data}")
 
     out = [".. Generated by scripts/schedule_demand.py; edit the script, not this file.", ""]
     out += table("Worst demand a cycle, frame lengths 4 to 128 bytes", ("Resource", "Provided a cycle", "Worst demand", "At", "Margin"), rows, (34, 14, 14, 20, 12))
     out += [""]
-    out += table("Demand a cycle at some lengths", ("Frame", "Degree frames", "Host frames", "Window starts", "Bank accesses", "Requests",
+    out += table("Demand a cycle at some lengths", ("Frame", "Degree frames", "Host frames", "Burst starts", "Bank accesses", "Requests",
                   "Pops", "Egress decisions", "Transmit port"), sample, (14, 10, 10, 10, 10, 10, 10, 10, 10))
     out += [""]
-    out += table("Transmit cells by calendar", ("``PAYLOAD_CHANNELS``", "Calendar", "Worst length", "Largest channel", "Pool held", "Fits"),
-                 credit_rows, (14, 22, 18, 16, 14, 10))
+    out += table("Transmit cells by calendar", ("``PAYLOAD_CHANNELS``", "Calendar", "Own cells", "Worst length",
+                                                 "Largest need", "Spares taken", "Fits"),
+                 credit_rows, (14, 22, 10, 16, 10, 12, 8))
     with open(args.output, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print(f"schedule_demand: wrote {args.output}")
