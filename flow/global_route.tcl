@@ -68,8 +68,85 @@ if {[llength $::env(PARTITIONS)] > 0} {
   puts "groute: $diode_count antenna diodes beside partition inputs on nets over $antenna_partition_span um"
 }
 
-# Give Metal2 and Metal3 the room that the cells' pins take
-set_global_routing_layer_adjustment Metal2 [dict get $route_adjustments Metal2]
+# Give Metal2 the room that the cells' pins take over the rows alone. The keep-out areas and the
+# row-free margins beside the macros hold no pins, and the wires along a macro's edge run there.
+# A region's cut takes the tracks inside it over each gcell that it reaches along them, so each
+# area is rounded to the gcell lines north and south and ends just short of its upper line: two
+# areas that meet inside a gcell would cut it twice. The router's gcells are 15 pitches of the
+# lowest routing layer on a side, from the die's origin.
+set tech [[ord::get_db] getTech]
+set lowest_layer [$tech findLayer [lindex [split $routing_layers -] 0]]
+lassign [[$block findTrackGrid $lowest_layer] getGridPatternX 0] - - track_pitch
+set tile [expr {15 * $track_pitch}]
+
+# Cut each row where a placement blockage covers it
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0.0} {
+    lappend blocked [$blockage getBBox]
+  }
+}
+set spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach blockage $blocked {
+    if {[$blockage yMin] >= [$box yMax] || [$blockage yMax] <= [$box yMin]} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {[$blockage xMax] <= $low || [$blockage xMin] >= $high} {
+        lappend kept $piece
+        continue
+      }
+      if {[$blockage xMin] > $low} {
+        lappend kept [list $low [$blockage xMin]]
+      }
+      if {[$blockage xMax] < $high} {
+        lappend kept [list [$blockage xMax] $high]
+      }
+    }
+    set pieces $kept
+  }
+  foreach piece $pieces {
+    dict lappend spans $piece [list [$box yMin] [$box yMax]]
+  }
+}
+
+# Join the pieces of touching rows that span the same sites into areas
+set areas {}
+dict for {piece rows} $spans {
+  lassign $piece low high
+  set rows [lsort -integer -index 0 $rows]
+  lassign [lindex $rows 0] bottom top
+  foreach row [concat [lrange $rows 1 end] [list {}]] {
+    if {$row ne {} && [lindex $row 0] <= $top} {
+      set top [lindex $row 1]
+      continue
+    }
+    lappend areas [list $low $bottom $high $top]
+    lassign $row bottom top
+  }
+}
+
+# Cut Metal2 over each area
+set_global_routing_layer_adjustment Metal2 0.0
+set cut 0
+foreach area $areas {
+  lassign $area x1 y1 x2 y2
+  set y1 [expr {round(double($y1) / $tile) * $tile}]
+  set y2 [expr {round(double($y2) / $tile) * $tile - 1}]
+  if {$y2 > $y1} {
+    set_global_routing_region_adjustment [lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns $value}] \
+      -layer Metal2 -adjustment [dict get $route_adjustments Metal2]
+    incr cut
+  }
+}
+puts "groute: pin room on Metal2 over $cut areas of rows"
+
+# Give Metal3 the room that the cells' pins take
 set_global_routing_layer_adjustment Metal3 [dict get $route_adjustments Metal3]
 if {[dict exists $route_adjustments Metal4]} {
   set_global_routing_layer_adjustment Metal4 [dict get $route_adjustments Metal4]
@@ -80,6 +157,13 @@ if {[dict exists $route_adjustments Metal4]} {
 
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Stop if the router's gcells are not those that the pin room was cut for
+lassign [[$block getGCellGrid] getGridY] first_line second_line
+if {$first_line % $tile != 0 || $second_line - $first_line != $tile} {
+  error [format "groute: gcells of %.2f um from %.2f um, where the pin room was cut for %.2f um" \
+    [ord::dbu_to_microns [expr {$second_line - $first_line}]] [ord::dbu_to_microns $first_line] [ord::dbu_to_microns $tile]]
+}
 
 # Time the global routes at both corners
 estimate_parasitics -global_routing
