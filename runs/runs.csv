@@ -102,3 +102,7 @@ osc_degree-signoff-15,osc_degree,sign-off (release; clean checkout; passed; over
 pointsman_osc-signoff-10,pointsman_osc,sign-off (release; clean checkout; passed; overflow as the earlier count read it),0.259,0.259,0.000,0.088,26,0,1727037,d17c8d8
 osc_degree-signoff-16,osc_degree,sign-off (release 1.2; clean checkout; passed),0.291,0.291,0.000,0.067,2,0,863852,4dde3ee
 pointsman_osc-signoff-11,pointsman_osc,sign-off (release 1.2; clean checkout; passed),0.259,0.259,0.000,0.088,39,0,1727037,4dde3ee
+pointsman_osc-groute-18,pointsman_osc,global route (Metal2 pin room over the rows alone; on the release 1.2 tree; 12 tracks handed on),-0.881,-0.881,,,12,,,b7ef5ed
+osc_degree-groute-1,osc_degree,global route (Metal2 pin room over the rows alone; on the release 1.2 tree),-0.403,-0.403,,,0,,,b7ef5ed
+osc_degree-route-17,osc_degree,final (routed; full rebuild with Metal2 pin room over the rows alone; release 1.1 outline),0.151,0.151,0.000,0.091,0,0,867256,8ba1ce1
+pointsman_osc-route-20,pointsman_osc,final (routed; full rebuild with Metal2 pin room over the rows alone; over osc_degree-route-17; 20 tracks handed on),0.274,0.274,0.000,0.102,20,0,1739365,8ba1ce1
