@@ -45,6 +45,7 @@ files=(
   "$root/model/switch_model_pkg.sv"
   "$root/tb/osc_bench_pkg.sv"
   "$root/tb/pointsman_osc_tb.sv"
+  "$root/tb/tx_queue_check.sv"
 )
 flags=(--binary --timing -j 4 -O2 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style
        -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD --x-initial unique)

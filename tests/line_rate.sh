@@ -61,7 +61,7 @@ build_bench() {
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tb/sram_models.sv" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$root/model/hdlc_model_pkg.sv" "$root/model/line_model_pkg.sv" "$root/model/switch_model_pkg.sv" \
-    "$root/tb/osc_bench_pkg.sv" "$root/tb/pointsman_osc_tb.sv" \
+    "$root/tb/osc_bench_pkg.sv" "$root/tb/pointsman_osc_tb.sv" "$root/tb/tx_queue_check.sv" \
     > "$folder/build.log" 2>&1 || { grep -E "%Error" "$folder/build.log" | head -40; return 1; }
   echo "line_rate: built in $(( $(date +%s) - start )) s"
 }

@@ -33,7 +33,7 @@ for value in "${values[@]}"; do
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tb/sram_models.sv" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$root/model/hdlc_model_pkg.sv" "$root/model/line_model_pkg.sv" "$root/model/switch_model_pkg.sv" \
-    "$root/tb/osc_bench_pkg.sv" "$root/tb/pointsman_osc_tb.sv" \
+    "$root/tb/osc_bench_pkg.sv" "$root/tb/pointsman_osc_tb.sv" "$root/tb/tx_queue_check.sv" \
     > "$copy/build.log" 2>&1 || { grep -E "%Error" "$copy/build.log" | head -40; exit 1; }
   echo "payload_channels: built in $(( $(date +%s) - start )) s"
 

@@ -50,8 +50,8 @@ for test in "${tests[@]}"; do
   case $test in
     hdlc_tx_tb) sources=("$root/rtl/degree/hdlc_tx.sv") ;;
     degree_regs_tb) sources=("$root/rtl/osc_pkg.sv" "$root/rtl/degree/degree_regs.sv") ;;
-    osc_degree_tb) sources=("${models[@]}" "${partition_rtl[@]}") ;;
-    *) sources=("${models[@]}" "${tx_rtl[@]}") ;;
+    osc_degree_tb) sources=("${models[@]}" "${partition_rtl[@]}" "$root/tb/tx_queue_check.sv") ;;
+    *) sources=("${models[@]}" "${tx_rtl[@]}" "$root/tb/tx_queue_check.sv") ;;
   esac
   if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
        -Wno-MULTIDRIVEN -Wno-INITIALDLY -DFUNCTIONAL --top-module "$test" \
