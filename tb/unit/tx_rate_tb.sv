@@ -677,7 +677,6 @@ module tx_rate_tb;
     int     pre;
     string  calendar;
     string  data;
-    string  blocks;
     bit     random_data;
     bit     dcc_load;
     bit     dropped;
@@ -920,10 +919,8 @@ module tx_rate_tb;
       failed++;
     end
 
-    // Every run must hold line rate but the DCC load, which runs no payload channel, and the
-    // calendars of random blocks, whose shortfall is listed and judged by their underruns alone.
-    if (!$value$plusargs("blocks=%s", blocks)) blocks = "random";
-    if (worst < 1.0 && calendar != "dcc" && !(calendar == "block" && blocks == "random")) begin
+    // every run must hold line rate but the DCC load, which runs no payload channel
+    if (worst < 1.0 && calendar != "dcc") begin
       $display("  worst channel %0.4f data words per payload slot, 1.0000 required", worst);
       failed++;
     end
