@@ -47,7 +47,7 @@ for count in "${counts[@]}"; do
        "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
        "$build/rtl/osc_pkg.sv" "$build/rtl/lib/sram_256x32.sv" "$build/rtl/degree/hdlc_tx.sv" \
        "$build/rtl/degree/tx_buffer.sv" "$build/rtl/degree/tx_framer.sv" \
-       "$root/tb/unit/tx_rate_tb.sv" "$root/tb/tx_queue_check.sv" > "$build/build.log" 2>       "$root/tb/unit/tx_rate_tb.sv" > "$build/build.log" 2>&1; then1; then
+       "$root/tb/unit/tx_rate_tb.sv" "$root/tb/tx_queue_check.sv" > "$build/build.log" 2>&1; then
     grep -E "%Error" "$build/build.log" | head -20
     echo "== channels $count: build failed"
     failed=$((failed + 1))
@@ -64,6 +64,18 @@ for count in "${counts[@]}"; do
         "single-random-75:+calendar=single +data=random +bytes=75"
         "single-ones-66:+calendar=single +data=ones +bytes=66"
         "dcc-random-128:+calendar=dcc +data=random +bytes=128")
+
+  # the lengths of the specification's table of transmit cells by calendar, from one-beat cells to
+  # the transmit port's busiest length
+  for calendar in single equal; do
+    runs+=("$calendar-ones-4:+calendar=$calendar +data=ones +bytes=4"
+           "$calendar-random-5:+calendar=$calendar +data=random +bytes=5"
+           "$calendar-random-9:+calendar=$calendar +data=random +bytes=9"
+           "$calendar-random-17:+calendar=$calendar +data=random +bytes=17"
+           "$calendar-ones-65:+calendar=$calendar +data=ones +bytes=65"
+           "$calendar-random-125:+calendar=$calendar +data=random +bytes=125")
+  done
+  runs+=("single-random-4:+calendar=single +data=random +bytes=4")
   if [ "$count" -ge 2 ]; then
     runs+=("split32-random-128:+calendar=split +split=32 +data=random +bytes=128"
            "split31-random-128:+calendar=split +split=31 +data=random +bytes=128"
@@ -77,11 +89,18 @@ for count in "${counts[@]}"; do
            "block-seed1-random-128:+calendar=block +blocks=random +seed=1 +data=random +bytes=128"
            "block-seed2-random-128:+calendar=block +blocks=random +seed=2 +data=random +bytes=128"
            "block-seed3-random-64:+calendar=block +blocks=random +seed=3 +data=random +bytes=64"
-           "drop-random:+calendar=drop +data=random")
+           "drop-random:+calendar=drop +data=random"
+           "split48-ones-4:+calendar=split +split=48 +data=ones +bytes=4"
+           "split32-ones-4:+calendar=split +split=32 +data=ones +bytes=4"
+           "split31-ones-4:+calendar=split +split=31 +data=ones +bytes=4"
+           "block61-ones-4:+calendar=block +blocks=61,3 +data=ones +bytes=4"
+           "block59-ones-4:+calendar=block +blocks=59,5 +data=ones +bytes=4")
   fi
   if [ "$count" -ge 5 ]; then
     runs+=("block5-random-128:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=128"
-           "block5-random-64:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=64")
+           "block5-random-64:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=64"
+           "block5-ones-4:+calendar=block +blocks=3,17,26,9,9 +data=ones +bytes=4"
+           "block5-ones-65:+calendar=block +blocks=3,17,26,9,9 +data=ones +bytes=65")
   fi
   for run in "${runs[@]}"; do
     name=${run%%:*}
