@@ -346,7 +346,7 @@ reports:
 # 1 to 5 and runs outside CI; each writes its table under build/rate.
 RATE_JOBS := 4
 RATE      := RATE_WORK=$(abspath $(BUILD))/rate RATE_JOBS=$(RATE_JOBS) bash tests/line_rate.sh
-.PHONY: rate-short rate-sweep rate-bad schedule-table
+.PHONY: rate-short rate-sweep rate-host rate-bad schedule-table
 # Regenerate the schedule tables of the specification
 schedule-table:
 	python3 scripts/schedule_demand.py --output doc/tables/switch_schedule.rst
@@ -356,6 +356,10 @@ rate-short:
 
 rate-sweep:
 	$(RATE) sweep
+
+# The host loops frames of every length from 4 to 128 bytes beside the lines
+rate-host:
+	$(RATE) host
 
 # Each check of the rate run must fail on its bad input
 rate-bad:

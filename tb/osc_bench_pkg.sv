@@ -6,6 +6,11 @@ package osc_bench_pkg;
 
   localparam byte unsigned TAG_MARK = 8'h5A;
 
+  // Good frames that reached the switch, by degree and channel. The rate runs bind a probe to the
+  // receive cell port of every partition that counts them; the sign-off builds have no probe.
+  bit     switch_probe_on = 0;
+  longint frames_at_switch[4][8];
+
   // frame on the host input stream
   class host_item;
     byte unsigned data[$];
@@ -193,6 +198,17 @@ package osc_bench_pkg;
           $display("  missing frame %0d (%0d bytes) from %s to %s, sent at cycle %0d", tag, item.data.size(),
                    flow_name(item.src_port, item.src_channel), flow_name(item.dst_port, item.dst_channel), item.sent_cycle);
         end
+      end
+      return count;
+    endfunction
+
+    // tagged frames for one port still waiting
+    function int missing_to(int port, longint cutoff);
+      int count;
+      count = 0;
+      foreach (by_tag[tag]) begin
+        if (!by_tag[tag].received && !by_tag[tag].optional && by_tag[tag].sent_cycle <= cutoff &&
+            by_tag[tag].dst_port == port) count++;
       end
       return count;
     endfunction

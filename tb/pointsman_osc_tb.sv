@@ -227,6 +227,8 @@ module pointsman_osc_tb;
   host_item    host_current;
   int          host_beat = 0;
   int          host_idle = 0;
+  bit          host_paced = 0;
+  longint      host_start_cycle = -8;
   bit          host_loop_on = 0;
   int          host_loop_bytes = 64;
   longint      host_in_beats = 0;
@@ -253,6 +255,11 @@ module pointsman_osc_tb;
   longint      tx_surplus_flags[DEGREES][7];
   longint      host_frames_to[DEGREES][7];
   longint      frames_settled[DEGREES][7];
+  bit          wait_at_switch = 0;
+
+  // cycles in which the bench's lines took a committed calendar
+  longint      rx_commit_cycle[DEGREES];
+  longint      tx_commit_cycle[DEGREES];
 
   // raw words driven on every receive line at once, in place of the line model
   bit          raw_line = 0;
@@ -438,10 +445,13 @@ module pointsman_osc_tb;
       else if (tx_ready_gap_period[d] > 0) tx_ready[d] = (cycle % tx_ready_gap_period[d] != 0);
       else tx_ready[d] = 1'b1;
       if (tx_valid[d] === 1'b1 && tx_ready[d] && reset_applied) begin
+        bit commit_pending;
         tx_words[d]++;
         tx_idle_run[d] = 0;
         if (meters_on) set_waiting(d);
+        commit_pending = lrx[d].commit;
         lrx[d].put_word(tx_data[d]);
+        if (commit_pending && !lrx[d].commit) tx_commit_cycle[d] = cycle;
         if (lrx[d].ev_frame_start) tx_frame_start_cycle[d] = cycle;
         if (lrx[d].ev_last_a2) tx_a2_cycle[d] = cycle;
         if (lrx[d].ev_marked) begin
@@ -464,7 +474,10 @@ module pointsman_osc_tb;
         rx_data[d] = (index >= 0 && index < raw_words.size()) ? raw_words[index] : 16'h0000;
         rx_valid[d] = 1'b1;
       end else if (line_on[d] && (rx_gap_percent[d] == 0 || $urandom_range(0, 99) >= rx_gap_percent[d])) begin
+        bit commit_pending;
+        commit_pending = ltx[d].commit;
         rx_data[d] = ltx[d].next_word();
+        if (commit_pending && !ltx[d].commit) rx_commit_cycle[d] = cycle;
         rx_valid[d] = 1'b1;
         rx_words[d]++;
         if (ltx[d].ev_last_a2) begin
@@ -488,6 +501,9 @@ module pointsman_osc_tb;
     end else if (host_current != null && host_beat == host_current.pause_at && host_current.pause_cycles > 0) begin
       host_current.pause_cycles--;
       host_in_tvalid = 1'b0;
+    end else if (host_current != null && host_paced && host_beat == 0 && cycle - host_start_cycle < 4) begin
+      // the host starts at most one frame every 4 cycles
+      host_in_tvalid = 1'b0;
     end else if (host_current != null) begin
       int beats;
       logic [31:0] word;
@@ -507,6 +523,7 @@ module pointsman_osc_tb;
       host_in_tdest = 6'(host_current.tdest);
       host_in_tvalid = 1'b1;
       if (host_in_tready === 1'b1) begin
+        if (host_beat == 0) host_start_cycle = cycle;
         host_in_beats++;
         host_beat++;
         if (host_beat == beats) begin
@@ -1052,13 +1069,23 @@ module pointsman_osc_tb;
     meters_on = 1;
   endfunction
 
+  // Frames for a transmit channel that have entered the block. A host frame enters with its last
+  // beat on the host input. A line frame enters with its closing flag on the receive line, or,
+  // with wait_at_switch, once its final cell has reached the switch, so that a frame lost on
+  // receive never waits.
+  function automatic longint frames_entered(int d, int c);
+    int source;
+    source = (d + DEGREES - 1) % DEGREES;
+    if (wait_at_switch) return host_frames_to[d][c] + frames_at_switch[source][c];
+    return host_frames_to[d][c] + rx_meter[source][c].frames_closed;
+  endfunction
+
   // Frames wait for a transmit channel while two or more of its frames have entered the block
-  // and not left it, so that one waits beside the one on the line. A frame has entered once its
-  // closing flag is on the receive line or its last beat has passed the host input.
+  // and not left it, so that one waits beside the one on the line.
   function automatic void set_waiting(int d);
     for (int c = 2; c < CHANNELS; c++) begin
       longint entered;
-      entered = host_frames_to[d][c] + rx_meter[(d + DEGREES - 1) % DEGREES][c].frames_closed - frames_settled[d][c];
+      entered = frames_entered(d, c) - frames_settled[d][c];
       tx_meter[d][c].waiting = (entered - tx_meter[d][c].frames_closed >= 2);
     end
   endfunction
@@ -1067,8 +1094,7 @@ module pointsman_osc_tb;
   function automatic void settle_waiting();
     for (int d = 0; d < DEGREES; d++) begin
       for (int c = 2; c < CHANNELS; c++) begin
-        frames_settled[d][c] = host_frames_to[d][c] + rx_meter[(d + DEGREES - 1) % DEGREES][c].frames_closed -
-                               tx_meter[d][c].frames_closed;
+        frames_settled[d][c] = frames_entered(d, c) - tx_meter[d][c].frames_closed;
       end
     end
   endfunction
@@ -3776,21 +3802,29 @@ module pointsman_osc_tb;
 
   // ---------------------------------------------------------------------------
   // throughput: data words per payload slot by frame length, every degree and the host at once
+  bit          sweep_lines_on = 0;
   bit          sweep_feed_on = 0;
   int          sweep_bytes = 64;
   bit          sweep_ones = 1;
   int          sweep_host_bytes = 64;
   int          sweep_used[$];
 
+  // The calendar changes of a flow's receive line and of its transmit line must take effect within
+  // this many cycles of each other. The change moves at most 40 of the 64 entries, so the flow
+  // then gains or loses at most 10 payload words, which the frames waiting at the switch cover.
+  localparam int CHANGE_SKEW = 16;
+
   // keep every receive line and the host loop two frames ahead
   task automatic sweep_feeder();
     forever begin
-      if (sweep_feed_on) begin
+      if (sweep_lines_on) begin
         for (int d = 0; d < DEGREES; d++) begin
           foreach (sweep_used[i]) begin
             while (ltx[d].chan[sweep_used[i]].queued() < 2) void'(send_line_frame(d, sweep_used[i], sweep_bytes, sweep_ones));
           end
         end
+      end
+      if (sweep_feed_on) begin
         while (sweep_host_bytes > 0 && host_queue.size() < 2) void'(send_host_frame(8 * HOST, sweep_host_bytes, 1));
       end
       cycles(1);
@@ -3860,9 +3894,11 @@ module pointsman_osc_tb;
     real required;
     real worst_tx_all;
     real worst_rx_all;
+    real worst_host_all;
     int failed_steps;
     longint losses_before;
     string loss_text;
+    bit host_follow;
 
     if ($value$plusargs("calendar=%s", calendar)) begin end
     if ($value$plusargs("data=%s", data)) begin end
@@ -3872,6 +3908,8 @@ module pointsman_osc_tb;
     if (!$value$plusargs("queue_limit=%d", queue_limit)) queue_limit = 0;
     if (!$value$plusargs("window=%d", window_option)) window_option = 0;
     if ($value$plusargs("host_bytes=%d", sweep_host_bytes)) begin end
+    host_follow = $test$plusargs("host_follow");
+    if ($value$plusargs("host_out_ready=%d", host_out_ready_percent)) begin end
     parse_lengths(length_text, lengths);
     sweep_ones = (data == "ones");
     if (data != "ones" && data != "random") fail($sformatf("unknown data %s", data));
@@ -3885,8 +3923,17 @@ module pointsman_osc_tb;
     end
     if (lengths.size() == 0) fail($sformatf("no frame length in %s", length_text));
     if (errors != 0) return;
-    note($sformatf("PAYLOAD_CHANNELS %0d, calendar %s, %s data, %0d frame lengths from %0d to %0d, host loop of %0d-byte frames",
-                   PAYLOAD, calendar, data, lengths.size(), lengths[0], lengths[lengths.size() - 1], sweep_host_bytes));
+    // a frame waits for its transmit channel only once the probe has seen it reach the switch
+    if (!switch_probe_on) begin
+      fail("no switch probe in this build, so no frame can be seen to wait at the switch");
+      return;
+    end
+    wait_at_switch = 1;
+    host_paced = 1;
+    note($sformatf("PAYLOAD_CHANNELS %0d, calendar %s, %s data, %0d frame lengths from %0d to %0d, host loop of %s",
+                   PAYLOAD, calendar, data, lengths.size(), lengths[0], lengths[lengths.size() - 1],
+                   host_follow ? "each length" : $sformatf("%0d-byte frames", sweep_host_bytes)));
+    if (host_out_ready_percent < 100) note($sformatf("host_out_tready high in %0d%% of cycles", host_out_ready_percent));
 
     // both calendars of every degree, each channel forwarded to the same channel of the next degree
     start_run();
@@ -3914,6 +3961,7 @@ module pointsman_osc_tb;
 
     worst_tx_all = 10.0;
     worst_rx_all = 10.0;
+    worst_host_all = 10.0;
     failed_steps = 0;
     foreach (lengths[n]) begin
       int bytes;
@@ -3933,14 +3981,56 @@ module pointsman_osc_tb;
       string cause;
       int optional_missing;
       int missing;
+      int host_missing;
+      longint moved;
       bit lost;
+      bit host_lost;
+      longint host_in_beats_start;
+      longint host_in_frames_start;
+      longint host_out_beats_start;
+      longint host_out_frames_start;
+      longint host_in_window;
+      longint host_out_window;
+      longint host_frames_in;
+      longint host_frames_out;
+      int host_beats;
+      real host_spec;
+      real host_in_figure;
+      real host_out_figure;
+      real host_figure;
+      longint skew;
+      longint window_start;
+      longint window_cycles;
 
       bytes = lengths[n];
       sweep_bytes = bytes;
+      if (host_follow) sweep_host_bytes = bytes;
       cells = (bytes + 63) / 64;
       flows = DEGREES * sweep_used.size();
       errors_start = errors;
       sb_errors_start = sb.errors;
+
+      // warm up and measure over about 30 frames of the slowest channel
+      min_share = 64;
+      foreach (sweep_used[i]) begin
+        int share;
+        share = 0;
+        for (int k = 0; k < CALENDAR; k++) if (cal_written[0][1][k] == sweep_used[i]) share++;
+        if (share < min_share) min_share = share;
+      end
+      stuffing = sweep_ones ? 1.2 : 1.02;
+      frame_cycles = (real'(bytes + 4) * 8.0 * stuffing + 8.0) / 16.0 / (real'(min_share) / 64.0 * 0.966);
+      warm = longint'(6.0 * frame_cycles);
+      if (warm < 1500) warm = 1500;
+      window = window_option > 0 ? window_option : longint'(30.0 * frame_cycles);
+      if (window < 2500) window = 2500;
+      if (window > 12000 && window_option == 0) window = 12000;
+
+      // Start the receive lines and let their first frames reach the switch before the queues are
+      // filled. Frames queued while the lines stand would leave before the first line frame
+      // arrives, and the transmit lines would then run on frames that reach the switch just in time.
+      sweep_lines_on = 1;
+      cycles(longint'(4.0 * frame_cycles) + 200);
 
       // Fill every payload queue ahead of its receive line, as far as the cell buffer allows
       // beside the reservations of the open frames.
@@ -3963,24 +4053,16 @@ module pointsman_osc_tb;
         note("one frame expected that the bench never sends");
       end
 
-      // warm up, then measure over about 30 frames of the slowest channel
-      min_share = 64;
-      foreach (sweep_used[i]) begin
-        int share;
-        share = 0;
-        for (int k = 0; k < CALENDAR; k++) if (cal_written[0][1][k] == sweep_used[i]) share++;
-        if (share < min_share) min_share = share;
-      end
-      stuffing = sweep_ones ? 1.2 : 1.02;
-      frame_cycles = (real'(bytes + 4) * 8.0 * stuffing + 8.0) / 16.0 / (real'(min_share) / 64.0 * 0.966);
-      warm = longint'(6.0 * frame_cycles);
-      if (warm < 1500) warm = 1500;
-      window = window_option > 0 ? window_option : longint'(30.0 * frame_cycles);
-      if (window < 2500) window = 2500;
-      if (window > 12000 && window_option == 0) window = 12000;
+      // the host loop joins the lines, then warm up
       sweep_feed_on = 1;
       cycles(warm);
       meter_window(1);
+      host_in_beats_start = host_in_beats;
+      host_in_frames_start = host_in_frames_sent;
+      host_out_beats_start = host_out_beats;
+      host_out_frames_start = host_out_frames;
+      window_start = cycle;
+      skew = 0;
       if (calendar == "change") begin
         // commit the other layout in both directions of every degree while frames flow
         phase = 1 - phase;
@@ -3989,28 +4071,60 @@ module pointsman_osc_tb;
           write_calendar(d, 0, entries);
           write_calendar(d, 1, entries);
         end
-        // The receive and transmit frames of all degrees start within a few cycles of each other, so
-        // commits made in one line frame swap every calendar together and keep each flow balanced.
+        // Commit every calendar in one line frame. Each flow stays balanced only if the change of
+        // its receive line and that of its transmit line take effect together, which is checked.
         while (ltx[0].row != 1) cycles(16);
         for (int d = 0; d < DEGREES; d++) begin
-          commit_rx_calendar(d);
-          commit_tx_calendar(d);
+          rx_commit_cycle[d] = -1;
+          tx_commit_cycle[d] = -1;
+        end
+        if ($test$plusargs("late_tx_commit")) begin
+          // bad input: the transmit lines change one line frame after the receive lines
+          for (int d = 0; d < DEGREES; d++) commit_rx_calendar(d);
+          for (int d = 0; d < DEGREES; d++) while (rx_commit_cycle[d] < 0) cycles(16);
+          for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+        end else begin
+          for (int d = 0; d < DEGREES; d++) begin
+            commit_rx_calendar(d);
+            commit_tx_calendar(d);
+          end
         end
         for (int d = 0; d < DEGREES; d++) wait_committed(d);
-        note($sformatf("calendar phase %0d committed on every degree", phase));
+        for (int d = 0; d < DEGREES; d++) begin
+          longint apart;
+          int next;
+          next = (d + 1) % DEGREES;
+          apart = tx_commit_cycle[next] - rx_commit_cycle[d];
+          if (apart < 0) apart = -apart;
+          if (rx_commit_cycle[d] < 0 || tx_commit_cycle[next] < 0) apart = FRAME_WORDS;
+          if (apart > skew) skew = apart;
+        end
+        note($sformatf("calendar phase %0d committed on every degree, receive and transmit changes of a flow at most %0d cycles apart",
+                       phase, skew));
       end
       cycles(window);
       meter_window(0);
+      window_cycles = cycle - window_start;
+      host_in_window = host_in_beats - host_in_beats_start;
+      host_out_window = host_out_beats - host_out_beats_start;
+      host_frames_in = host_in_frames_sent - host_in_frames_start;
+      host_frames_out = host_out_frames - host_out_frames_start;
       sweep_feed_on = 0;
+      sweep_lines_on = 0;
 
-      // drain, then every frame must have arrived and no loss counter may have moved
+      // Drain, then every frame must have arrived and no loss counter may have moved. Host loop
+      // frames that did not arrive are the host's loss, and every other loss is the receive side's.
       drain(10000, cycle);
       missing = sb.missing(cycle, 1, optional_missing) + sb.ones_missing();
+      host_missing = sb.missing_to(HOST, cycle) + sb.ones_missing_to(HOST, 0);
       read_loss_counters(losses, loss_text);
+      moved = losses - losses_before;
       cause = "";
-      lost = missing > 0 || losses != losses_before;
-      if (missing > 0) cause = $sformatf(" %0d frames not delivered", missing);
-      if (losses != losses_before) cause = {cause, " counters:", loss_text};
+      lost = missing > host_missing || moved > host_missing;
+      host_lost = host_missing > 0;
+      if (missing > host_missing) cause = $sformatf(" %0d frames not delivered", missing - host_missing);
+      if (host_missing > 0) cause = {cause, $sformatf(" host: %0d frames not delivered", host_missing)};
+      if (moved != 0) cause = {cause, " counters:", loss_text};
       losses_before = losses;
       sb.flush_waiting();
       sb.by_tag.delete();
@@ -4041,22 +4155,52 @@ module pointsman_osc_tb;
         end
       end
       if (worst_tx < required) cause = {cause, $sformatf(" transmit %0.4f below %0.4f", worst_tx, required)};
-      // A frame lost on the way in was taken as waiting from its closing flag on, so the transmit
-      // figure then counts slots in which nothing may have waited.
-      if (lost && worst_tx < 1.0) cause = {cause, " (transmit figure unsure after the loss)"};
       if (worst_rx < required) cause = {cause, $sformatf(" receive %0.4f below %0.4f", worst_rx, required)};
+
+      // The host loop offers a beat in every cycle that host_in_tready allows, and starts at most
+      // one frame every 4 cycles, so a frame of b beats takes max(b, 4) cycles at the input rate.
+      // The egress must carry every frame that came in, within the two that the loop can hold in
+      // flight.
+      host_figure = 0.0;
+      if (sweep_host_bytes > 0) begin
+        host_beats = (sweep_host_bytes + 3) / 4;
+        host_spec = real'(host_beats) / real'(host_beats > 4 ? host_beats : 4);
+        host_in_figure = real'(host_in_window) / (real'(window_cycles) * host_spec);
+        host_out_figure = host_in_window == 0 ? 0.0 : real'(host_out_window) / real'(host_in_window);
+        host_figure = host_lost ? 0.0 : (host_in_figure < host_out_figure ? host_in_figure : host_out_figure);
+        if (host_figure > 1.0) host_figure = 1.0;
+        $display("RATE_HOST %0d %s %s in %0.4f beats a cycle of %0.4f, out %0.4f, frames in %0d out %0d", bytes, data,
+                 calendar, real'(host_in_window) / real'(window_cycles), host_spec,
+                 real'(host_out_window) / real'(window_cycles), host_frames_in, host_frames_out);
+        if (host_in_window + host_beats + 3 < longint'(real'(window_cycles) * host_spec)) begin
+          cause = {cause, $sformatf(" host: ingress %0.4f of the input rate", host_in_figure)};
+        end
+        if (host_frames_out + 2 < host_frames_in) begin
+          cause = {cause, $sformatf(" host: egress %0d frames for %0d in", host_frames_out, host_frames_in)};
+        end
+      end
+      if (calendar == "change" && skew > CHANGE_SKEW) begin
+        cause = {cause, $sformatf(" calendar changes of a flow %0d cycles apart, at most %0d allowed", skew, CHANGE_SKEW)};
+      end
       if (errors != errors_start || sb.errors != sb_errors_start) cause = {cause, " bench errors"};
-      $display("RATE_STEP %0d %s %s tx %0.4f rx %0.4f %s%s", bytes, data, calendar, worst_tx, worst_rx,
-               cause == "" ? "PASS" : "FAIL", cause);
+      if (sweep_host_bytes > 0) begin
+        $display("RATE_STEP %0d %s %s tx %0.4f rx %0.4f host %0.4f %s%s", bytes, data, calendar, worst_tx, worst_rx,
+                 host_figure, cause == "" ? "PASS" : "FAIL", cause);
+      end else begin
+        $display("RATE_STEP %0d %s %s tx %0.4f rx %0.4f %s%s", bytes, data, calendar, worst_tx, worst_rx,
+                 cause == "" ? "PASS" : "FAIL", cause);
+      end
       if (cause != "") begin
         failed_steps++;
         fail($sformatf("%0d-byte %s frames, calendar %s:%s", bytes, data, calendar, cause));
       end
       if (worst_tx < worst_tx_all) worst_tx_all = worst_tx;
       if (worst_rx < worst_rx_all) worst_rx_all = worst_rx;
+      if (sweep_host_bytes > 0 && host_figure < worst_host_all) worst_host_all = host_figure;
     end
     note($sformatf("%0d of %0d lengths failed, worst transmit %0.4f, worst receive %0.4f", failed_steps, lengths.size(),
                    worst_tx_all, worst_rx_all));
+    if (worst_host_all < 10.0) note($sformatf("worst host loop %0.4f", worst_host_all));
     $display("FIGURE data_words_per_slot %0.4f", worst_tx_all < worst_rx_all ? worst_tx_all : worst_rx_all);
   endtask
 

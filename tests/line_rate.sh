@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Line rate by frame length in both directions
-# Usage: tests/line_rate.sh short|sweep|bad|build [PAYLOAD_CHANNELS values]
+# Usage: tests/line_rate.sh short|sweep|host|bad|build [PAYLOAD_CHANNELS values]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -19,7 +19,7 @@ if [ -z "$built" ]; then
 fi
 
 case $mode in
-  short|bad) values=("${@:-$built}") ;;
+  short|host|bad) values=("${@:-$built}") ;;
   sweep|build) values=("${@:-1 2 3 4 5}") ;;
   *) echo "line_rate: unknown mode $mode"; exit 1 ;;
 esac
@@ -61,7 +61,8 @@ build_bench() {
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tb/sram_models.sv" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$root/model/hdlc_model_pkg.sv" "$root/model/line_model_pkg.sv" "$root/model/switch_model_pkg.sv" \
-    "$root/tb/osc_bench_pkg.sv" "$root/tb/pointsman_osc_tb.sv" "$root/tb/tx_queue_check.sv" \
+    "$root/tb/osc_bench_pkg.sv" "$root/tb/pointsman_osc_tb.sv" \
+    "$root/tb/switch_probe.sv" "$root/tb/tx_queue_check.sv" \
     > "$folder/build.log" 2>&1 || { grep -E "%Error" "$folder/build.log" | head -40; return 1; }
   echo "line_rate: built in $(( $(date +%s) - start )) s"
 }
@@ -79,12 +80,23 @@ for value in "${values[@]}"; do
       add_run "$value" single random "4:6,65:70" "" short_single_random_4-70
       add_run "$value" equal random "100,128" "" short_equal_random_100-128
       ;;
+    host)
+      # the host loops frames of each length at its input rate beside the lines
+      for data in ones random; do
+        for range in 4:35 36:66 67:97 98:128; do
+          add_run "$value" single "$data" "$range" "+host_follow" "host_${data}_${range/:/-}"
+        done
+      done
+      ;;
     bad)
-      # each check must fail: a rate no line can carry, a frame that is never sent, and queue
-      # limits below the frames that wait
+      # each check must fail: a rate no line can carry, a frame that is never sent, queue limits
+      # below the frames that wait, a host output that is not always ready, and transmit
+      # calendars that change a line frame after the receive calendars
       add_run "$value" single ones "64" "+required=1.01" bad_required
       add_run "$value" single ones "64" "+phantom" bad_phantom
       add_run "$value" single ones "64" "+queue_limit=2" bad_queue_limit
+      add_run "$value" single ones "64" "+host_follow +host_out_ready=60" bad_host_out_ready
+      add_run "$value" change ones "64" "+late_tx_commit" bad_late_commit
       ;;
     sweep)
       calendars=(single equal change)
@@ -144,7 +156,8 @@ done
 if [ "$mode" = bad ]; then
   failed=0
   for check in "bad_required:transmit 1.0000 below 1.0100" "bad_phantom:1 frames not delivered" \
-               "bad_queue_limit:DROP_QUEUE_LIMIT"; do
+               "bad_queue_limit:DROP_QUEUE_LIMIT" "bad_host_out_ready:host: " \
+               "bad_late_commit:calendar changes of a flow"; do
     log=$work/channels${values[0]}/${check%%:*}.log
     if grep -q "^RATE_STEP .* FAIL .*${check#*:}" "$log" && grep -v "^- " "$log" | tail -1 | grep -qx "BENCH FAIL"; then
       echo "line_rate: ${check%%:*} failed as it must ($(grep -m1 '^RATE_STEP' "$log"))"
@@ -160,5 +173,10 @@ else
     IFS='|' read -r value calendar data lengths _ _ <<< "$run"
     expected+=(--expect "$value:$calendar:$data:$lengths")
   done
-  python3 "$root/tests/rate_table.py" "${expected[@]}" --pending "$root/signoff/pending" --output "$work/$mode.txt" "${logs[@]}"
+  judge=()
+  if [ "$mode" = host ]; then
+    judge=(--judge host_loop-lengths)
+  fi
+  python3 "$root/tests/rate_table.py" "${expected[@]}" "${judge[@]}" --pending "$root/signoff/pending" \
+    --output "$work/$mode.txt" "${logs[@]}"
 fi

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-STEP = re.compile(r"^RATE_STEP (\d+) (\S+) (\S+) tx ([\d.]+) rx ([\d.]+) (PASS|FAIL)(.*)$")
+STEP = re.compile(r"^RATE_STEP (\d+) (\S+) (\S+) tx ([\d.]+) rx ([\d.]+)(?: host ([\d.]+))? (PASS|FAIL)(.*)$")
 POINT = re.compile(r"^RATE (\d+) (\S+) (\S+) (tx|rx) deg(\d) ch(\d) ([\d.]+) (\d+) (\d+) (\d+)$")
 SETUP = re.compile(r"throughput: PAYLOAD_CHANNELS (\d+), calendar (\S+), (\S+) data")
 COUNTER = re.compile(r"(DROP_\w+|deg\d (?:RX_DROPS|RX_BAD|TX_FLUSHED)\[\d\]) (\d+)")
@@ -19,6 +19,21 @@ def counter_steps(cause, totals):
         totals[name] = total
         return f"{name} +{moved}" if moved else ""
     return " ".join(COUNTER.sub(step, cause).split())
+
+
+def directions(tx, rx, host, cause):
+    """The directions in which a failed point misses; bench errors and a misaligned calendar
+    change belong to none, so such a point is never a listed miss."""
+    found = set()
+    if rx < 1.0:
+        found.add("line_rate-receive")
+    if tx < 1.0 or "aborts" in cause or "no transmit slot" in cause:
+        found.add("line_rate-transmit")
+    if host is not None and (host < 1.0 or "host:" in cause):
+        found.add("host_loop-lengths")
+    if "bench errors" in cause or "calendar changes" in cause:
+        found.add("bench")
+    return found
 
 
 def expand(lengths):
@@ -39,6 +54,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--pending", help="the pending list; its line_rate-receive and line_rate-transmit "
                         "rows make the failed points of that direction listed misses")
+    parser.add_argument("--judge", action="append",
+                        help="a pending row that fails when no point of it fails (default: both line_rate rows)")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
@@ -62,9 +79,10 @@ def main():
             match = STEP.match(line)
             if match and value is not None:
                 length, data, calendar = int(match.group(1)), match.group(2), match.group(3)
+                host = float(match.group(6)) if match.group(6) is not None else None
                 steps[(value, calendar, data, length)] = (float(match.group(4)), float(match.group(5)),
-                                                          match.group(6),
-                                                          counter_steps(match.group(7).strip(), totals))
+                                                          match.group(7),
+                                                          counter_steps(match.group(8).strip(), totals), host)
             match = POINT.match(line)
             if match and value is not None:
                 points.append((value,) + match.groups())
@@ -113,14 +131,15 @@ def main():
     lines.append("Every length")
     lines.append("")
     header = f"{'PAYLOAD_CHANNELS':>16}  {'calendar':<8}  {'data':<6}  {'bytes':>5}  {'transmit':>8}  " \
-             f"{'receive':>8}  result"
+             f"{'receive':>8}  {'host':>6}  result"
     lines.append(header)
     lines.append("-" * len(header))
     for key in keys:
         if key in steps:
-            tx, rx, verdict, cause = steps[key]
+            tx, rx, verdict, cause, host = steps[key]
+            host_text = "" if host is None else f"{host:.4f}"
             lines.append(f"{key[0]:>16}  {key[1]:<8}  {key[2]:<6}  {key[3]:>5}  {tx:>8.4f}  {rx:>8.4f}  "
-                         f"{verdict} {cause}".rstrip())
+                         f"{host_text:>6}  {verdict} {cause}".rstrip())
         else:
             lines.append(f"{key[0]:>16}  {key[1]:<8}  {key[2]:<6}  {key[3]:>5}  {'':>8}  {'':>8}  FAIL not run")
     lines.append("")
@@ -133,8 +152,8 @@ def main():
     lines.append("")
     lines.append(f"{len(keys)} points, {failed_total} failed, {len(missing)} of them not run")
 
-    # Failed points of a direction that the pending list names are listed misses. A point
-    # that did not run always fails, and so does a row under which nothing fails.
+    # A failed point is a listed miss when the pending list names every direction in which it
+    # misses. A point that did not run always fails, and so does a row under which nothing fails.
     if args.pending is not None:
         rows = set()
         try:
@@ -146,19 +165,27 @@ def main():
             lines.append(f"FAIL the pending list {args.pending} cannot be read")
             failed_total += 1
         else:
-            kinds = {"line_rate-receive": [], "line_rate-transmit": []}
+            figure_of = {"line_rate-receive": 1, "line_rate-transmit": 0, "host_loop-lengths": 4}
+            kinds = {row: [] for row in figure_of}
+            judged = args.judge or ["line_rate-receive", "line_rate-transmit"]
             for key in keys:
                 if key in steps and steps[key][2] != "PASS":
-                    kind = "line_rate-receive" if steps[key][1] < 1.0 else "line_rate-transmit"
-                    kinds[kind].append(key)
+                    found = directions(steps[key][0], steps[key][1], steps[key][4], steps[key][3])
+                    for kind in found & set(kinds):
+                        kinds[kind].append(key)
+                    if found and found <= rows:
+                        failed_total -= 1
+                    else:
+                        unlisted = ", ".join(sorted(found - rows)) or "no direction"
+                        lines.append(f"FAIL {key[3]} B ({key[2]}, {key[1]}, PAYLOAD_CHANNELS {key[0]}): "
+                                     f"{unlisted} not listed")
             for row, members in kinds.items():
                 if row in rows and members:
-                    worst = min(members, key=lambda key: steps[key][1 if row.endswith("receive") else 0])
-                    figure = steps[worst][1 if row.endswith("receive") else 0]
+                    worst = min(members, key=lambda key: steps[key][figure_of[row]])
+                    figure = steps[worst][figure_of[row]]
                     lines.append(f"{row}: {len(members)} points fail, worst {figure:.4f} at {worst[3]} B "
                                  f"({worst[2]}, {worst[1]}, PAYLOAD_CHANNELS {worst[0]}) (listed miss)")
-                    failed_total -= len(members)
-                elif row in rows:
+                elif row in rows and row in judged:
                     lines.append(f"FAIL {row}: listed in {args.pending}, but no point of it fails")
                     failed_total += 1
 
