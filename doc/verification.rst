@@ -230,12 +230,22 @@ window that cuts a frame therefore counts exactly the slots of that frame that
 lie inside it, and no allowance is made at either end. On the transmit line a
 slot counts only while frames wait: two or more frames for the channel have
 entered the block and not left it, so that one waits beside the one on the
-line. A frame enters with its closing flag on a receive line or with its last
-beat on the host input, and it leaves with its closing flag on the transmit
-line. On the receive line every slot counts, because the bench sends frames
-back to back. The receive figure is 0.0 when a frame is not delivered or a drop
-counter moves (the switch's five DROP counters, and RX_DROPS, RX_BAD and
-TX_FLUSHED of every channel).
+line. A frame leaves with its closing flag on the transmit line. A host frame
+enters with its last beat on the host input. In ``test=throughput`` a line
+frame enters once the last beat of its final cell, good and not marked as an
+error, has crossed its partition's receive cell port (interface document,
+section Receive cells), which is where it can first wait at the switch. A
+frame lost on receive therefore never waits, and the transmit figure stays
+exact after a receive loss. The port is watched by ``tb/switch_probe.sv``,
+which is bound into every ``osc_degree`` and compiled only by
+``tests/line_rate.sh``, and the run fails at once in a build without it.
+``test=workload`` keeps the older rule, in which a line frame enters with its
+closing flag on the receive line, because any loss there makes its figure 0.0
+anyway. On the receive line every slot counts, because the bench sends frames
+back to back. The receive figure is 0.0 when a frame from a line is not
+delivered or a drop counter moves (the switch's five DROP counters, and
+RX_DROPS, RX_BAD and TX_FLUSHED of every channel) beyond the host loop's own
+lost frames.
 
 Each payload channel of degree *d* is forwarded to the same channel of the next
 degree (degree 4 to degree 1), with the same calendar in both directions, so
@@ -267,28 +277,49 @@ degrees and the host running at once.
      - Equal shares, and channel 2 with 24 entries while the other payload
        channels share the rest (unassigned at ``PAYLOAD_CHANNELS`` = 1). Each
        window takes the other layout in both directions of every degree at
-       one line frame start, while frames flow. The commits are made in one
-       line frame on the assumption that the receive and transmit frames of
-       all degrees start within a few cycles of each other, which the bench
-       does not yet check.
+       one line frame start, while frames flow. The bench records the cycle
+       in which each of its lines takes the new calendar. The receive line of
+       degree *d* and the transmit line of the next degree, which carry one
+       flow, must change within 16 cycles of each other, or the step fails
+       as a fault of the set-up and never as a listed miss. The change moves
+       at most 40 of the 64 entries, so 16 cycles leave a flow at most 10
+       payload words ahead or behind, which the frames waiting at the switch
+       cover.
 
-For each length the host first puts up to four frames into every queue in use,
-as many as the cell buffer holds beside the reservations of the open frames. The
-lines and the workload's host loop (64-byte all-ones frames at 32 bits per
-cycle, ``+host_bytes=N`` for another length and 0 for none) then run for six
-frame times of the slowest channel (at least 1,500 cycles) before the window,
-which lasts about 30 frame times (2,500 to 12,000 cycles). The sources then
-stop, the block drains and the bench reads every counter. Each length prints a
-``RATE`` line for every direction, degree and channel (figure, data words, slots
-with frames waiting, slots) and a ``RATE_STEP`` line with the worst of each
-direction and its verdict, with the totals of the counters that moved. A frame
-lost on the way in was taken as waiting from its closing flag on, so after a
-loss the transmit figure is marked unsure. A length passes when every transmit
-channel has as many data words as slots with frames waiting (1.0000), no frame
-is aborted, every frame is delivered and no counter has moved. ``+required=R``
-raises the figure that both directions must reach, ``+phantom`` makes the
-scoreboard wait for one frame that is never sent, and ``+queue_limit=N`` sets
-the limit of every queue in use.
+For each length the receive lines start first and run for four frame times of
+the slowest channel and 200 cycles, so that their frames already reach the
+switch. The host then puts up to four frames into every queue in use, as many
+as the cell buffer holds beside the reservations of the open frames. Queued
+while the lines stood, these frames would leave before the first line frame
+arrived, and each transmit channel would then run on frames that reach the
+switch just in time. The workload's host loop (64-byte all-ones frames from the
+host to the host, ``+host_bytes=N`` for another length and 0 for none) then
+joins, and everything runs for six frame times (at least 1,500 cycles) before
+the window, which lasts about 30 frame times (2,500 to 12,000 cycles). The
+sources then stop, the block drains and the bench reads every counter. Each
+length prints a ``RATE`` line for every direction, degree and channel (figure,
+data words, slots with frames waiting, slots) and a ``RATE_STEP`` line with the
+worst of each direction, the host loop's figure and the verdict, with the
+totals of the counters that moved. A length passes when every transmit channel
+has as many data words as slots with frames waiting (1.0000), no frame is
+aborted, every frame is delivered, no counter has moved and the host loop
+keeps its rate. ``+required=R`` raises the figure that both directions must
+reach, ``+phantom`` makes the scoreboard wait for one frame that is never sent,
+and ``+queue_limit=N`` sets the limit of every queue in use.
+
+The host loop offers a beat in every cycle that ``host_in_tready`` allows. With
+``+host_follow`` its frames take the length of each step. A frame of *b* beats
+takes *b* cycles, and frames start at most once every 4 cycles, so the host's
+input rate is *b* / max(*b*, 4) beats a cycle. Each step prints a
+``RATE_HOST`` line with the beats a cycle in and out and the frames in and out
+over the window. The step
+fails on a host frame that is not delivered (a host queue drop shows here and
+in DROP_QUEUE_LIMIT), on an ingress that falls more than one frame and 3 beats
+short of the input rate, and on an egress that falls more than 2 frames behind
+the ingress over the window. The host figure is the lower of the ingress over
+the input rate and the egress over the ingress, in beats, and 0.0 after a lost
+host frame. ``+host_out_ready=P`` holds ``host_out_tready`` high in only *P*
+percent of the cycles.
 
 .. list-table::
    :header-rows: 1
@@ -310,16 +341,30 @@ the limit of every queue in use.
        simulations run at a time. The table is written to build/rate/sweep.txt
        and every channel's figure to build/rate/sweep_channels.txt. A point that
        did not run fails.
+   * - ``make rate-host``
+     - At the built ``PAYLOAD_CHANNELS``, with one channel owning the
+       calendar: every length from 4 to 128 bytes with both data kinds, the
+       host looping frames of the same length (``+host_follow``). Four
+       simulations run at a time, and the table is written to
+       build/rate/host.txt.
    * - ``make rate-bad``
-     - Three runs of 64-byte frames that must fail: ``+required=1.01``, which no
-       line can carry, ``+phantom`` and ``+queue_limit=2``.
+     - Five runs of 64-byte frames that must fail: ``+required=1.01``, which no
+       line can carry, ``+phantom``, ``+queue_limit=2``, the host loop with
+       ``host_out_tready`` high in 60% of the cycles (``+host_follow
+       +host_out_ready=60``), and the ``change`` layout with
+       ``+late_tx_commit``, which commits the transmit calendars one line
+       frame after the receive calendars.
 
-``rate-short`` and ``rate-sweep`` print the whole table and exit non-zero if a
-point fails that ``signoff/pending`` does not list. Its rows ``line_rate-receive``
-and ``line_rate-transmit`` make the failed points of that direction listed
-misses, and such a row fails when no point of its direction fails. A point that
-did not run always fails. ``rate-bad`` exits non-zero if a run does not fail on
-its check.
+``rate-short``, ``rate-sweep`` and ``rate-host`` print the whole table and exit
+non-zero if a point fails that ``signoff/pending`` does not list. A failed
+point misses in each direction whose check it fails: receive, transmit, or the
+host loop. It is a listed miss when every one of those directions has its row
+(``line_rate-receive``, ``line_rate-transmit`` and ``host_loop-lengths``). A
+point that fails on bench errors or on a misaligned calendar change is never a
+listed miss, and neither is a point that did not run. A row fails when no point
+of its direction fails, for both ``line_rate`` rows in ``rate-short`` and
+``rate-sweep`` and for ``host_loop-lengths`` in ``rate-host``. ``rate-bad``
+exits non-zero if a run does not fail on its check.
 CI runs ``rate-short`` and ``rate-bad``. The bench build takes most of their
 time.
 
@@ -346,9 +391,28 @@ far end sees it: the cut frame leaves the list of expected frames once the bits
 sent so far are checked against it, and the run fails on the underrun itself,
 which must show as exactly one TX_FLUSHED pulse and one cut frame on the line.
 A run also fails when its worst channel reads below 1.0000, except with the
-``dcc`` calendar, whose channels are not payload channels, and with blocks drawn
-at random. The random blocks read 0.8050 to 0.9823 at 3 to 5, a miss listed as
-``run_rate-block-calendars``, and fail this bench only where they underrun.
+``dcc`` calendar, whose channels are not payload channels. This holds for blocks
+drawn at random too, because the specification promises line rate with every
+calendar.
+
+``tb/unit/run_rate.sh`` runs 200 frames a run at each ``PAYLOAD_CHANNELS`` that
+you give it. Besides the 64-byte runs and the two-cell runs of 66, 75 and 128
+bytes, it runs the lengths of the specification's table of transmit cells by
+calendar: frames of 4 bytes (all ones), 5, 9, 17 and 125 bytes (random) and 65
+bytes (all ones) on one channel and on equal shares, random 4-byte frames on
+one channel, 4-byte all-ones frames on the 48/16, 32/32, 31/33, 61/3 and 59/5
+calendars from 2 channels on, and 4 and 65-byte all-ones frames on the
+3/17/26/9/9 calendar at 5. All five values take about 100 s.
+
+Every RTL build of the transmit path binds ``tb/tx_queue_check.sv`` into
+``tx_buffer``: ``tx_path_tb``, ``osc_degree_tb``, ``tx_rate_tb`` and the
+top-level bench as ``tb/run_bench.sh``, ``tests/line_rate.sh`` and
+``tests/payload_channels.sh`` build it. It stops the simulation with an error
+when the write queue holds more than the 15 beats that the specification
+allows. It reads the queue's count inside the design, so the sign-off
+command's builds, which also run on netlists, leave it out. It was seen to stop
+``tx_path_tb`` at 16 beats on a copy of ``tx_buffer.sv`` whose queue drains
+only when full.
 
 ``tests/payload_channels.sh`` builds copies of the design with
 ``PAYLOAD_CHANNELS`` = 2 and 5 (or the values you give it) and runs

@@ -32,7 +32,7 @@ and DEFs are identical to them.
 | flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.213 ns, hold +0.064 ns in `func` and `mbist` and +0.065 ns in `scan` at the fast corner | `make flat-timing` in the release run, 4dde3ee |
 | about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,323 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0; trials tx-rate-3 and line-rate-3 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0; trials tx-rate-3 and line-rate-3 |
 | utilization 62% partition, 64% top | partition 62.8% at the floorplan, 67.9% placed, 70.08% routed; top 64.4% at the floorplan, 69.7% placed, 73.35% routed (layout report's band 63% to 74%) | osc_degree-route-16, pointsman_osc-route-19 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
 | `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | osc_degree-signoff-16, pointsman_osc-signoff-11 |
@@ -59,21 +59,31 @@ not reach detailed routing without overflow, so the design is not signed off at 
 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
   accepted, and the misses are listed in `signoff/pending` with their figures:
-  - Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 36 with random data) in the
+  - Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) in the
     partitions' receive rings when all four degrees and the host run at line rate
     (`line_rate-receive`). The switch starts one bank window a cycle, and such frames ask for up to
-    1.94 (run record line-rate-3).
+    1.94 (run record line-rate-3). Random frames of 65 to 67 bytes are dropped at the switch for
+    lack of cells behind the transmit shortfall at those lengths.
   - Transmit reaches 0.5802 data words per payload slot with random 4-byte frames and 0.9662 at
-    10 bytes (`run_rate-short-frames`): the switch decides every 8 cycles and the partition's
-    credit loop is about 25 cycles for a one-beat cell. A schedule that starts more than one window
-    a cycle was estimated at 3,000 to 4,000 cells at the top, which its outline cannot hold at 64%.
+    10 bytes in the transmit rate bench (`run_rate-short-frames`), and 0.4498 at 4 bytes with all
+    four degrees and the host running (`line_rate-transmit`): the switch decides every 8 cycles and
+    the partition's credit loop is about 25 cycles for a one-beat cell. A schedule that starts more
+    than one window a cycle was estimated at 3,000 to 4,000 cells at the top, which its outline
+    cannot hold at 64%.
   - Random frames of 25, 41, 57 and 65 to 73 bytes from one channel read down to 0.8976
     (`run_rate-random-frame-length`, and `line_rate-transmit` at the top level), limited by the
     switch's start pacing.
   - At `PAYLOAD_CHANNELS` 2 to 5 a channel that owns the calendar holds four cells
     (`run_rate-ring-depth`, 0.9759), a 48/16 calendar reads 0.9936 at 3 and 5 (`run_rate-split48`),
-    and calendars with contiguous entries drawn at random underrun at 2 and 3
-    (`run_rate-block-calendars`).
+    and calendars with contiguous entries drawn at random underrun at 2 and 3 and read 0.8050 to
+    0.9999 at 3 to 5 (`run_rate-block-calendars`).
+  - With the host looping frames of the lines' length at its input rate (`make rate-host`), the
+    host stream keeps its rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes
+    (`host_loop-lengths`). The host ingress holds `host_in_tready` low beyond the one frame start
+    in 4 cycles (0.51 of the input rate at 4 to 16 bytes), and the host output port takes only its
+    own two bank windows in 16 and reads one half cell in each, so frames whose half cells are not
+    full (a 100-byte frame takes four windows, 32 cycles for 25 beats) leave the port at less than
+    32 bits a cycle.
 - Global route hands detailed routing 39 tracks over capacity at the top and 2 in the partition
   (`routed-overflow-pointsman_osc`, `routed-overflow-osc_degree`). At the top the cells fill 78% of
   the rows that the fixed outline leaves them (1.73 mm2 of cells, 1.02 mm2 of them scan
@@ -118,18 +128,13 @@ Known weaknesses, not listed by a check:
   the dcc, workload and flood runs since the release commit (shown on mutated copies of the RTL;
   no sign-off run has drawn with these tests yet), `switch_drop_q` is argued equivalent, and the
   loss-of-frame count's bit 16 and degree 2's section DCC ring-full are not reachable there.
-- The host output port takes only its own two bank windows in 16 and reads one half cell in each,
-  so frames whose half cells are not full (a 100-byte frame takes four windows, 32 cycles for 25
-  beats) leave the port at less than 32 bits a cycle. With the host looping 100-byte frames at its
-  input rate, the host queue reaches its limit and drops (153 frames in a run of `tests/line_rate.sh`
-  with `+host_bytes=100`). The specification's section on the egress gives the host egress as
-  matching ingress at 32 bits a cycle, which holds only for frames of full half cells. No check
-  runs the host loop at such lengths.
-- The transmit rate bench fails a run below 1.0000 data words per payload slot, but not the runs
-  with calendars of random blocks, which read 0.8050 to 0.9823 at `PAYLOAD_CHANNELS` 3 to 5 and
-  fail only where they underrun (`run_rate-block-calendars`).
-- The partition's transmit write queue has no check against a seventeenth beat, which would
-  overwrite a word without a count; the switch's pacing keeps it at 16 by construction.
+- The bound of 15 beats on the partition's transmit write queue is checked only in the project's
+  own RTL builds (`tb/tx_queue_check.sv`), because it reads the queue's count inside the design;
+  the sign-off command's bench runs, on RTL and on netlists, go without it.
+- The transmit rate bench (`tb/unit/tx_rate_tb.sv`) models the switch egress of release 1.2 (a
+  decision every 8 cycles, a ring of credits for each channel and spare cells), and not the pool
+  of 16 cells, the reserves and the decision every second cycle of the specification. Its figures
+  measure the release 1.2 partition against that switch.
 - The sign-off IR run's current file does not balance at many Metal1 nodes: in the partition's
   VSS file of run osc_degree-signoff-12, 48,894 of 225,389 Metal1 nodes that join two resistors
   and no cell terminal differ by more than 1 uA between the two. The electromigration check reads
@@ -149,14 +154,10 @@ Known weaknesses, not listed by a check:
   bench itself, and its twelve runs take about 84 s, over the 40 s that the sign-off command asks
   for its gate-level and mutation runs. CI builds it twice (the sign-off bench and the line rate
   runs).
-- The line rate runs count a frame as waiting for its transmit channel from its closing flag on
-  the receive line, so a frame lost on the way in lowers the transmit figure too, and those
-  figures are marked unsure. The throughput run sends the host's prefill before the receive lines
-  start, so at scattered lengths a transmit channel runs on frames that reach the switch just in
-  time and reads one to four idle slots in 2,400 (`line_rate-transmit`). The `change` layout
-  commits the calendars of all degrees in one line frame and assumes that their receive and
-  transmit frames start within a few cycles, which the bench does not check, so its results are
-  not taken as design misses.
+- The line rate runs see a frame reach the switch through a probe on each partition's receive
+  cell port (`tb/switch_probe.sv`), which only `tests/line_rate.sh` compiles. A frame dropped at
+  the switch's admission after that point is still taken as waiting, but it also fails the step
+  through the drop counters.
 - The wire estimates before routing are averages fitted to one routed layout of each level (15% to
   18% per net), and `make wire-fit` must fit them again when a layout changes much. The top's
   global route keeps fewer tracks in reserve on Metal2 to Metal4 (0.55, 0.2 and 0.1), which the
@@ -195,7 +196,10 @@ tables are those of run record line-rate-2 (`make rate-sweep`).
 After the release commit only the testbenches and documents changed: the workload's figure
 counts surplus flags between waiting frames, the dcc run receives a two-cell line DCC frame on
 degree 3, the flood run times a payload frame through an egress beside two busy DCC channels, and
-the transmit rate bench fails on its figure. The twelve runs pass at RTL (75.9 s) with them, and
+the transmit rate bench fails on its figure. The line rate runs then began to count a frame as
+waiting once it reaches the switch, to start their lines before the host's prefill, to check the
+calendar changes of the `change` layout, and to loop host frames of every length, and every RTL
+run of the transmit path checks the write queue's bound of 15 beats. The twelve runs pass at RTL (75.9 s) with them, and
 each was seen to fail on a mutated copy of the RTL; no sign-off run has used them yet.
 
 ## Release 1.1
@@ -239,7 +243,7 @@ fill, 837,386 and 1,737,399 um2); its sign-off was not run again.
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
 | `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1 to 5 payload channels |
-| `make rate-short`, `make rate-sweep`, `make rate-bad` | data words per payload slot of both directions by frame length with all four degrees and the host running (`tests/line_rate.sh`): a short subset at the built `PAYLOAD_CHANNELS` (in CI), every length from 4 to 128 bytes at 1 to 5 (a few hours, table in `build/rate/sweep.txt`), and the runs that must fail |
+| `make rate-short`, `make rate-sweep`, `make rate-host`, `make rate-bad` | data words per payload slot of both directions by frame length with all four degrees and the host running (`tests/line_rate.sh`): a short subset at the built `PAYLOAD_CHANNELS` (in CI), every length from 4 to 128 bytes at 1 to 5 (a few hours, table in `build/rate/sweep.txt`), every length with the host looping frames of that length, and the runs that must fail |
 | `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of the top-level bench on copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
 
 The design is described in `doc/`: the specification, the interface (every port and register),
