@@ -212,6 +212,7 @@ module pointsman_osc_tb;
   longint      tx_words[DEGREES];
   longint      tx_idle_run[DEGREES];
   int          tx_bad[DEGREES];
+  int          tx_bad_reported = 0;
   bit          tx_bad_allowed = 0;
   int          tx_max_gap[DEGREES];
   bit          track_gaps = 0;
@@ -407,6 +408,7 @@ module pointsman_osc_tb;
             if (tx_bad[d] <= 3) begin
               fail($sformatf("degree %0d sent a bad frame (%s, %0d octets) on channel %0d", d + 1,
                              status_name(frame.status), frame.data.size(), c));
+              tx_bad_reported++;
             end
           end
           continue;
@@ -3971,6 +3973,9 @@ module pointsman_osc_tb;
       int min_share;
       int errors_start;
       int sb_errors_start;
+      int bad_reported_start;
+      int bad_start;
+      int bad_sent;
       real stuffing;
       real frame_cycles;
       longint warm;
@@ -4009,6 +4014,9 @@ module pointsman_osc_tb;
       flows = DEGREES * sweep_used.size();
       errors_start = errors;
       sb_errors_start = sb.errors;
+      bad_reported_start = tx_bad_reported;
+      bad_start = 0;
+      for (int d = 0; d < DEGREES; d++) bad_start += tx_bad[d];
 
       // warm up and measure over about 30 frames of the slowest channel
       min_share = 64;
@@ -4182,7 +4190,13 @@ module pointsman_osc_tb;
       if (calendar == "change" && skew > CHANGE_SKEW) begin
         cause = {cause, $sformatf(" calendar changes of a flow %0d cycles apart, at most %0d allowed", skew, CHANGE_SKEW)};
       end
-      if (errors != errors_start || sb.errors != sb_errors_start) cause = {cause, " bench errors"};
+      // a bad frame on a transmit line is the transmit side's miss, and every other error the bench's
+      bad_sent = -bad_start;
+      for (int d = 0; d < DEGREES; d++) bad_sent += tx_bad[d];
+      if (bad_sent != 0) cause = {cause, $sformatf(" %0d bad frames sent", bad_sent)};
+      if (errors - errors_start != tx_bad_reported - bad_reported_start || sb.errors != sb_errors_start) begin
+        cause = {cause, " bench errors"};
+      end
       if (sweep_host_bytes > 0) begin
         $display("RATE_STEP %0d %s %s tx %0.4f rx %0.4f host %0.4f %s%s", bytes, data, calendar, worst_tx, worst_rx,
                  host_figure, cause == "" ? "PASS" : "FAIL", cause);

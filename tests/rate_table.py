@@ -27,7 +27,7 @@ def directions(tx, rx, host, cause):
     found = set()
     if rx < 1.0:
         found.add("line_rate-receive")
-    if tx < 1.0 or "aborts" in cause or "no transmit slot" in cause:
+    if tx < 1.0 or "aborts" in cause or "bad frames sent" in cause or "no transmit slot" in cause:
         found.add("line_rate-transmit")
     if host is not None and (host < 1.0 or "host:" in cause):
         found.add("host_loop-lengths")
