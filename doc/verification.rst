@@ -357,7 +357,8 @@ percent of the cycles.
 
 ``rate-short``, ``rate-sweep`` and ``rate-host`` print the whole table and exit
 non-zero if a point fails that ``signoff/pending`` does not list. A failed
-point misses in each direction whose check it fails: receive, transmit, or the
+point misses in each direction whose check it fails: receive, transmit (a
+figure below 1.0000, an abort or another bad frame on a transmit line), or the
 host loop. It is a listed miss when every one of those directions has its row
 (``line_rate-receive``, ``line_rate-transmit`` and ``host_loop-lengths``). A
 point that fails on bench errors or on a misaligned calendar change is never a

@@ -32,7 +32,7 @@ and DEFs are identical to them.
 | flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.213 ns, hold +0.064 ns in `func` and `mbist` and +0.065 ns in `scan` at the fast corner | `make flat-timing` in the release run, 4dde3ee |
 | about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,323 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, run records tx-rate-2 and line-rate-2, design review L1 to L9, ca7cae1 and 43afcc0; trials tx-rate-3 and line-rate-3 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4, design review L1 to L9, ca7cae1 and 43afcc0; trials tx-rate-3 and line-rate-3 |
 | utilization 62% partition, 64% top | partition 62.8% at the floorplan, 67.9% placed, 70.08% routed; top 64.4% at the floorplan, 69.7% placed, 73.35% routed (layout report's band 63% to 74%) | osc_degree-route-16, pointsman_osc-route-19 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
 | `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | osc_degree-signoff-16, pointsman_osc-signoff-11 |
