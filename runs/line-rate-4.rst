@@ -90,8 +90,10 @@ the two lines of each flow, at every value.
 The worst transmit figure is 0.2663, with random 4-byte frames on the 48/16 calendar at 5, where
 the receive side loses frames too. Random frames of 77 to 84 bytes on the 48/16 calendar underrun
 at 3 to 5 (TX_FLUSHED and an abort on the line). The sweep at 2, 4 and 5 ran on a bench that
-still took these bad frames as bench errors, so its 5 points at 4 and 5 stood unlisted there; the
-sweep at 3 ran on the bench of this commit and lists them as transmit misses.
+still took these bad frames as bench errors, so 5 of its points at 4 and 5 stood unlisted. The
+sweep at 3 ran on the bench of this commit, and so did the ``split48`` random run of 67 to 97
+bytes at 4 and 5 again, which gave the same figures. Both list every such point as a transmit
+miss.
 
 ``make rate-host`` looped host frames of every length beside the lines. The host stream kept its
 rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes (30 to 32 with random data). At
