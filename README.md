@@ -47,7 +47,7 @@ and DEFs are identical to them.
 | scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the release run |
 | no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the release run |
 | memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the release run |
-| global route hands detailed routing no overflow | **not met.** 39 tracks on 36 gcell edges at the top (17,080 in run pointsman_osc-route-11), 2 on 2 edges in the partition, as the router counts them; 0 router violations at both levels | `make check-routed` in the release run |
+| global route hands detailed routing no overflow | **not met at the top.** Release 1.2: 39 tracks on 36 gcell edges at the top, 2 on 2 in the partition. With Metal2 pin room over the rows alone, on the release 1.2 netlists: 20 tracks on 17 edges at the top, none in the partition, as the router counts them; 0 router violations, routed setup +0.151 ns and +0.274 ns | release run; osc_degree-route-17, pointsman_osc-route-20, 8ba1ce1 |
 | routed ECO mends tens of paths | the top's routed repair met 349 slew nets with 181 buffers and the ECO added 39 cells, where it inserted 4,772 buffers for 5,882 slew nets before (routed setup -0.769 ns against -2.087 ns) | runs pointsman_osc-route-11, -15 and -19 |
 
 ## Status
@@ -84,12 +84,14 @@ not reach detailed routing without overflow, so the design is not signed off at 
     own two bank windows in 16 and reads one half cell in each, so frames whose half cells are not
     full (a 100-byte frame takes four windows, 32 cycles for 25 beats) leave the port at less than
     32 bits a cycle.
-- Global route hands detailed routing 39 tracks over capacity at the top and 2 in the partition
-  (`routed-overflow-pointsman_osc`, `routed-overflow-osc_degree`). At the top the cells fill 78% of
-  the rows that the fixed outline leaves them (1.73 mm2 of cells, 1.02 mm2 of them scan
-  flip-flops, in 2.21 mm2 of rows), and the overflow stands where the east column meets the
-  partition row and beside the switch SRAMs. Detailed routing ends with no violation at both
-  levels.
+- Global route hands detailed routing 39 tracks over capacity at the top and 2 in the partition in
+  the release run. Since then global route reserves Metal2 pin room over the rows alone, and a full
+  rebuild of the release 1.2 netlists hands on 20 tracks at the top and none in the partition
+  (`routed-overflow-pointsman_osc`; runs pointsman_osc-groute-18, osc_degree-route-17 and
+  pointsman_osc-route-20). At the top the cells fill 78% of the rows that the fixed outline leaves
+  them (1.73 mm2 of cells, 1.02 mm2 of them scan flip-flops, in 2.21 mm2 of rows), and the rest
+  stands where the east column meets the partition row, in the band's top rows and at the queue
+  manager's free-list logic. Detailed routing ends with no violation at both levels.
 
 Three attempts were made on the rate requirement after release 1.1, each with its run record:
 the transmit changes of release 1.2 (one closing flag that opens the next frame, five-cell rings at
@@ -106,7 +108,9 @@ output buffer up the east column: 17,080 tracks to 131), every net is routed aga
 repair, and the layer adjustments follow the column's demand. A region for the queue manager's
 tables, cells held back from the corner, and a trial that reserved no pin room on Metal2 in the
 keep-out areas (29 to 22 tracks at the top and 3 to 1 in the partition on the same placements) did
-not clear the rest.
+not clear the rest. Reserving the pin room over the rows alone, with the areas rounded to the
+router's gcells, cleared the partition and took the top to 12 tracks on the release placement
+(run record pointsman_osc-groute-18).
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
 both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
