@@ -553,10 +553,11 @@ valid on every beat of a frame. ``host_out_tvalid`` may fall between the beats
 of a frame.
 
 ``host_in_tready`` is low while the switch cannot reserve cells for a new host
-frame, in core reset and memory BIST, and in the three cycles after the first
-beat of a frame while the frame has ended, because the host ingress starts at
-most one frame every 4 cycles. A frame of 16 bytes or more therefore never waits
-for that rule, and the stream carries one beat a cycle. A frame is never held back for
+frame, in core reset and memory BIST, and while the first beat of a frame waits
+until 4 cycles after the first beat of the frame before, because the host
+ingress starts at most one frame every 4 cycles. A frame of 13 bytes or more (4
+beats) therefore never waits for that rule, and the stream carries one beat a
+cycle. A frame is never held back for
 its queue or its route. It is accepted and, if the admission rules say so,
 dropped and counted. ``host_out_tvalid`` is low in core reset and memory BIST.
 A frame that a reset cuts off ends without ``tlast``, so you must restart both

@@ -561,7 +561,7 @@ Egress
 
 The egress of a degree serves its channels round robin and decides every second
 cycle. A channel takes part when the frame at the head of its queue is complete
-and the channel can take all of the frame's cells (see Transmit under Cells). The
+and the channel holds a credit for its next cell (see Transmit under Cells). The
 egress reads a cell into a staging buffer and sends it on consecutive cycles,
 paced as that section gives. A frame at a queue head whose channel has no
 transmit slot (its ``txq_open`` bit low) is discarded and counted before its
@@ -949,8 +949,11 @@ the east column's width and the switch band's height, which follow from the
 partition's width and the die, and the global route of the top judges them. The partitions keep their row beneath the north edge, the pin order
 and sides stay, and the five taps per rail stay on the east-west centre line.
 Release 1.2 keeps its outlines and stays buildable from its commit for an
-integration that takes them. The figures of release 2.0 are added here with its
-first synthesis.
+integration that takes them. The first RTL of the schedule (run record
+release-2.0-rtl-1) gives a partition outline of 935.04 um by 1,632.96 um at
+61.9% and a top die of 4,335.84 um by 2,169.72 um at 63.8%. These become the
+outlines of release 2.0 only with its final RTL, because its top does not yet
+route on them.
 
 .. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-16 and pointsman_osc-signoff-11)
    :header-rows: 1

@@ -106,3 +106,6 @@ pointsman_osc-groute-18,pointsman_osc,global route (Metal2 pin room over the row
 osc_degree-groute-1,osc_degree,global route (Metal2 pin room over the rows alone; on the release 1.2 tree),-0.403,-0.403,,,0,,,b7ef5ed
 osc_degree-route-17,osc_degree,final (routed; full rebuild with Metal2 pin room over the rows alone; release 1.1 outline),0.151,0.151,0.000,0.091,0,0,867256,8ba1ce1
 pointsman_osc-route-20,pointsman_osc,final (routed; full rebuild with Metal2 pin room over the rows alone; over osc_degree-route-17; 20 tracks handed on),0.274,0.274,0.000,0.102,20,0,1739365,8ba1ce1
+osc_degree-route-18,osc_degree,final (routed; release 2.0 RTL of patch release-2.0-rtl-1; derived outline 935.04 x 1632.96 um at 61.9%),0.150,0.150,0.000,0.095,0,0,896455,release-2.0-rtl-1 patch
+pointsman_osc-groute-20,pointsman_osc,global route (release 2.0 RTL with two lookup lanes; trial die at 55.8%; stopped unfinished with 14051 tracks over),,,,,14051,,,release-2.0-rtl-1 patch
+pointsman_osc-groute-19,pointsman_osc,global route (queue manager with one look-up a pop; derived outline; 674 tracks handed on),-0.811,-0.811,-70.949,0.054,445,,,release-2.0-rtl-1 patch

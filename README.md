@@ -112,6 +112,23 @@ not clear the rest. Reserving the pin room over the rows alone, with the areas r
 router's gcells, cleared the partition and took the top to 12 tracks on the release placement
 (run record pointsman_osc-groute-18).
 
+Release 2.0 is the derivative that is to carry every frame length at line rate, on outlines
+derived from its own synthesized area. On main it stands at its plan: the specification, the
+interface and the model give its switch schedule (cells striped over the banks by cell number, a
+free list for each bank, one request for a one-cell degree frame, two request and two pop lanes,
+egress decisions every second cycle, transmit credits cell by cell with own and spare cells, and
+one host frame start every 4 cycles), with the demand of every frame length from 4 to 128 bytes
+against what the design provides in generated tables (`make schedule-table`, from
+`scripts/schedule_demand.py`), and its design review (rows D1 to D11). The line rate runs judge
+the transmit figure once a frame reaches the switch, start the lines before the host's prefill,
+check the `change` layout's calendar changes, and loop host frames of every length
+(`make rate-host`, `host_loop-lengths`). The first RTL of the schedule is not in the design yet: it
+is kept as a patch with its figures in run record release-2.0-rtl-1. There the partition closes on
+its derived outline, the transmit rate bench passes every run but the block calendars, and the
+top's global route finishes at 64% only after the queue manager's look-ups were cut (674 tracks
+still handed on, run record pointsman_osc-groute-19). Until the RTL lands, release 1.2 is the
+signed-off design, and the limits hold its die goals.
+
 Closed: the specification with its interface and review table, the reference model, the RTL of
 both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
 netlists) with the line rate runs, constraints by mode, the flow of both levels through scan,
