@@ -100,3 +100,8 @@ After the global route's repair the slow corner misses by 0.811 ns, on the admis
 ``b_select`` to ``spare_count``, which now selects the lane's limit and count before its
 subtraction. The next paths are the link table's write data, ``c_source`` to ``next_source``,
 on buffer chains across the table. The partition was routed with the views of this branch.
+
+The switch testbench passes 32 of its 33 checks at seeds 1 to 4 (check 5 is this branch's known
+miss), and the top's unit testbenches pass. The top bench passes 11 of its 12 runs. Its workload
+run reads 0.9977 data words per payload slot on degree 3's payload channel, against 1.0, and
+the commit before these changes reads the same figures in every line of that run.
