@@ -43,8 +43,12 @@ with equal shares at 1 to 3. ``tests/line_rate.sh short`` at 1 fails 10 of 17 po
 17 on release 1.2: only random 4-byte frames lose frames on receive (11, at the queue limit), and
 transmit without loss reads 0.9914 at worst (0.8806 on the same bench before the bank priorities).
 The credit loop of a one-beat cell was seen at 10, 10, 17 and 19 cycles in the only four samples
-that the short runs give, against the specification's 19. The sweep at 2 to 5, the host loop and
-``tests/payload_channels.sh`` were not run on this RTL.
+that the short runs give, against the specification's 19. ``make rate-host`` fails at every length: the host
+ingress takes 0.52 to 0.93 of its input rate from 9 bytes up, and at 4 to 8 bytes the host egress
+falls behind and the host queue drops 31 to 71 frames a length. Beside that host loop the lines
+read 1.0000 both ways at every all-ones length, and random data misses transmit at 4, 5, 65 and
+67 bytes (0.9909 at worst) and loses receive frames at 5 bytes. ``tests/payload_channels.sh``
+passes its four runs at 2 and 5 (1.0000). The sweep at 2 to 5 was not run on this RTL.
 
 Size
 ----
