@@ -5,7 +5,6 @@ module degree_regs
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         datapath_rst_n,
 
   input  logic         cfg_req,
   input  logic         cfg_write,
@@ -176,8 +175,8 @@ module degree_regs
     end
   end
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
-    if (!datapath_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq <= 1'b0;
     end else begin
       irq <= |(irq_status & irq_enable);

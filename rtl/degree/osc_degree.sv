@@ -393,11 +393,10 @@ module osc_degree
     .tx_mark_time (tx_mark_time)
   );
 
-  // Registers
+  // Registers, reset with the datapath so that a memory test returns them to their reset values
   degree_regs u_degree_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
-    .datapath_rst_n   (datapath_rst_n),
+    .rst_n            (datapath_rst_n),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

@@ -7,7 +7,6 @@ module degree_regs_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
-  logic         datapath_rst_n = 1'b0;
   logic         cfg_req = 1'b0;
   logic         cfg_write = 1'b0;
   logic [9:0]   cfg_addr = 10'd0;
@@ -102,7 +101,6 @@ module degree_regs_tb;
     $display("degree_regs_tb");
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
-    datapath_rst_n = 1'b1;
     repeat (3) @(posedge clk);
 
     $display("identity and timing");
@@ -204,13 +202,17 @@ module degree_regs_tb;
     @(negedge clk);
     mark_sent = 1'b0;
     repeat (2) @(negedge clk);
-    datapath_rst_n = 1'b0;
+    check("irq is high with a status bit enabled", irq == 1'b1);
+    rst_n = 1'b0;
     @(negedge clk);
-    check("irq is low while the datapath is in reset", irq == 1'b0);
-    datapath_rst_n = 1'b1;
+    check("irq is low in reset", irq == 1'b0);
+    rst_n = 1'b1;
     repeat (2) @(negedge clk);
-    check("irq returns after the datapath reset", irq == 1'b1);
-    write_reg(10'h003, 32'hFF);
+    check("irq stays low after the reset", irq == 1'b0);
+    read_reg(10'h004);
+    check("IRQ_ENABLE returns to 0", read_data == 32'd0);
+    read_reg(10'h003);
+    check("IRQ_STATUS returns to 0", read_data == 32'd0);
 
     $display("calendars");
     pattern = '0;

@@ -156,12 +156,14 @@ module osc_degree_tb;
     repeat (4) @(negedge clk);
     check("tx_valid low under BIST hold", !tx_valid);
     check("txq_release and irq low under BIST hold", !txq_release && !irq);
-    access(1'b0, 10'h080, 32'd0);
-    check("registers keep their contents", read_data == 32'd2);
     @(negedge clk);
     bist_hold = 1'b0;
     repeat (6) @(negedge clk);
     check("tx_valid returns after BIST hold", tx_valid && tx_data == 16'hF6F6);
+    access(1'b0, 10'h080, 32'd0);
+    check("TX_CAL returns to its reset value", read_data == 32'd0);
+    access(1'b0, 10'h004, 32'd0);
+    check("IRQ_ENABLE returns to its reset value", read_data == 32'd0);
     check("bist_fail clear", bist_fail == 3'd0);
 
     $display("%0d passed, %0d failed", passed, failed);
