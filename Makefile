@@ -347,7 +347,7 @@ reports:
 RATE_JOBS := 4
 RATE      := RATE_WORK=$(abspath $(BUILD))/rate RATE_JOBS=$(RATE_JOBS) bash tests/line_rate.sh
 .PHONY: rate-short rate-sweep rate-host rate-bad schedule-table
-# Regenerate the schedule tables of the specification
+# Regenerate the schedule tables of the release 2.0 plan
 schedule-table:
 	python3 scripts/schedule_demand.py --output doc/tables/switch_schedule.rst
 

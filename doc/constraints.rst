@@ -143,7 +143,11 @@ arrival at the registers (``at_mean_arrival``). Every ``-min`` delay is 0.
      - 15 ns
      - 15 ns
      - ``tck``
-   * - ``rst_n``, ``rst_axi_n``, ``trst_n``
+   * - ``rst_n``, ``rst_axi_n``
+     - 6.25 ns bound
+     - 10 ns, hold checked
+     - none in ``func`` and ``mbist``, ``clk`` in ``scan``
+   * - ``trst_n``
      - 6.25 ns bound
      - 6.25 ns bound
      - none
@@ -215,9 +219,12 @@ partition port gets 20 ns, which leaves the partition 29.81 ns and the top
 10 ns beyond the tester's share.
 
 In test mode ``rst_n`` reaches every flip-flop of the partition through the
-bypass of its reset synchronizer. At the top that path, from the ``rst_n`` pin
-to the last flip-flop of every partition, is bounded to 6.25 ns in every
-mode. The partition's flow mode times the bypass against 3.5 ns from its
+bypass of its reset synchronizer. In ``scan`` the top times ``rst_n`` and
+``rst_axi_n`` as tester inputs, with an input delay of 10 ns against ``clk``
+(minimum 0) and the hold check kept, so that path, from the pin to the last
+flip-flop of every partition, has the scan period less the tester's share. In
+``func`` and ``mbist`` the pins reach only their synchronizers, bounded to
+6.25 ns. The partition's flow mode times the bypass against 3.5 ns from its
 port, so that its reset tree fits into 2.56 ns and the top keeps 3.5 ns.
 
 
@@ -231,11 +238,13 @@ Exceptions
    * - Paths
      - Exception
      - Reason
-   * - from ``rst_n``, ``rst_axi_n``, ``trst_n``
+   * - from ``rst_n``, ``rst_axi_n`` in ``func`` and ``mbist``
      - ``set_max_delay 6.25 -ignore_clock_latency``, hold cut
-     - asynchronous pins. ``rst_n`` and ``rst_axi_n`` reach their
-       synchronizers on ``clk``, and in test mode the reset pins. ``trst_n``
-       resets the TAP
+     - asynchronous pins that reach their synchronizers on ``clk``. In ``scan``
+       they have no exception and are timed as inputs, 10 ns against ``clk``
+   * - from ``trst_n``
+     - ``set_max_delay 6.25 -ignore_clock_latency``, hold cut
+     - asynchronous pin that resets the TAP
    * - ``tck`` to ``u_mbist_ctrl.u_start_sync``, ``u_clear_sync``
      - ``set_max_delay 6.25 -ignore_clock_latency``, hold cut
      - BIST start and clear levels into two-stage synchronizers

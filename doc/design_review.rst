@@ -7,8 +7,9 @@ concrete failing case. The first review gave R1 to R11. A second review of the
 revised plan gave S1 to S6, the review of the transmit read-ahead and the lent
 cells gave T1 to T5, and the review of the changes for one word per cycle at every
 frame length gave L1 to L9. The review of the release 2.0 switch schedule, which
-received only the statement of work and the changed specification, gave D1 to
-D11. Every fix below is part of the specification.
+received only the statement of work and the plan, gave D1 to D11. The fixes of R1
+to L9 are part of the specification. The fixes of D1 to D11 are part of the
+release 2.0 switch schedule, a plan that is not built.
 Where a run is marked planned, it does not exist yet.
 
 .. list-table::

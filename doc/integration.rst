@@ -293,8 +293,10 @@ arrival at the block's registers on port paths. The minimum external delay is
    * - resets
      - ``rst_n``, ``rst_axi_n``, ``trst_n``
      - none
-     - asynchronous. Inside the block a maximum delay of 6.25 ns bounds the
-       path to the first flip-flop.
+     - asynchronous. In modes ``func`` and ``mbist`` a maximum delay of 6.25 ns
+       inside the block bounds the path to the first flip-flop. In ``scan``
+       ``rst_n`` and ``rst_axi_n`` have the scan budget of 10 ns against
+       ``clk``.
 
 The AXI4-Lite ports are timed against the forwarded clock at the
 ``clk_axi_out`` pin, which leaves the block 3.16 ns after ``clk`` at the slow
@@ -370,7 +372,7 @@ low during scan so that the TAP stays in Test-Logic-Reset.
 Memory BIST runs March C- on all 16 SRAMs at once. Through the TAP, load
 instruction BIST_CTRL (0x8) and update its data register with 01, then load
 BIST_STATUS (0x9) and capture it until done (bit 1) is set. The test takes
-about 5,440 ``clk`` cycles (34 us). Bits 17 to 2 are the SRAMs' fail flags. The
+about 5,140 ``clk`` cycles (32 us). Bits 17 to 2 are the SRAMs' fail flags. The
 degree ports and both host streams stop while it runs, and AXI4-Lite accesses
 to the partitions and the switch answer SLVERR. The interface document gives
 the TAP's instructions and the BIST registers.

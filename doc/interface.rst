@@ -463,29 +463,31 @@ cell may carry data, or it is a single beat with ``rxq_bytes`` at 0.
 Transmit cells and credits
 --------------------------
 
-``txq_`` has no ready. A cell, once started, arrives on consecutive cycles, and
-the next cell to the same degree starts after its last beat. Cells are paced by
-length. Each cell owes two cycles for each of its beats, the debt falls by one
-every cycle, and a cell of *b* beats starts only while the debt plus *b* is at
-most 28 (see the specification, section Transmit).
+``txq_`` has no ready. A cell, once started, arrives on consecutive cycles.
+Cell starts to one degree are at least 8 cycles apart and are paced by length.
+Each cell owes two cycles for each of its beats, the debt falls by one every
+cycle, and a cell starts only while less than 6 cycles are owed (see the
+specification, section Transmit). The switch starts a
+cell only while it holds a credit for the channel. It holds exactly
+``TX_RING_CELLS`` credits for each channel after reset, one for each cell of the
+channel's transmit ring (see the specification, section Transmit). It spends one
+when it starts a cell and gets one back with each ``txq_release`` pulse. Every
+pulse is a freed cell. The partition sends at most one release pulse per cycle,
+so flushing a full ring takes as many cycles as the ring has cells.
 
-The switch gets one credit back with each ``txq_release`` pulse, and every pulse
-is a freed cell. A data communications channel holds at most 2 cells. Each open
-payload channel (``txq_open`` bit high) has 2 cells of its own, and while they
-are all in use it may take one of the 12 - 2 *n* spare cells, where *n* is the
-number of open payload channels, up to 8 cells in all. Its next release returns
-the spare. The
-partition needs no knowledge of this, because it places every cell in any free
-cell of its pool and keeps up to ``TX_CREDIT_LIMIT`` (8) cells for a channel. It
-sends at most one release pulse per cycle, so flushing a channel takes as many
-cycles as the channel holds cells.
+Where the pool has spare cells (``TX_SPARE_CELLS`` above 0, at
+``PAYLOAD_CHANNELS`` = 3 to 5), the switch also holds ``TX_SPARE_CELLS`` spare
+credits. It spends a spare on a payload channel that has no credit of its own
+left, as long as the channel then has at most ``TX_CREDIT_LIMIT`` cells out, and
+the channel's next release pulse returns the spare. The partition needs no
+knowledge of this, because it places every cell in any free cell of its pool.
 
 ``txq_open`` follows the active transmit calendar and changes only at a transmit
 frame start. Bits 0 and 1 are always high outside reset. When a channel loses its
 last slot, the partition flushes its ring, counts each frame that it flushes and
-releases its cells. A cell that arrives for a channel whose ``txq_open`` bit is
+returns the credits. A cell that arrives for a channel whose ``txq_open`` bit is
 already low is discarded with the rest of its frame, the frame is counted once
-as flushed, and the cell is released. The switch looks at ``txq_open`` only
+as flushed, and the credit is returned. The switch looks at ``txq_open`` only
 before it starts a frame's first cell, and it sends the rest of a frame that it
 has started.
 
@@ -552,12 +554,8 @@ contiguous from bit 3 down, and only the beat with ``tlast`` may be partial.
 valid on every beat of a frame. ``host_out_tvalid`` may fall between the beats
 of a frame.
 
-``host_in_tready`` is low while the switch cannot reserve cells for a new host
-frame, in core reset and memory BIST, and while the first beat of a frame waits
-until 4 cycles after the first beat of the frame before, because the host
-ingress starts at most one frame every 4 cycles. A frame of 13 bytes or more (4
-beats) therefore never waits for that rule, and the stream carries one beat a
-cycle. A frame is never held back for
+``host_in_tready`` is low only while the switch cannot reserve cells for a new
+host frame, and in core reset and memory BIST. A frame is never held back for
 its queue or its route. It is accepted and, if the admission rules say so,
 dropped and counted. ``host_out_tvalid`` is low in core reset and memory BIST.
 A frame that a reset cuts off ends without ``tlast``, so you must restart both
@@ -604,8 +602,8 @@ starts after that.
 
 During memory BIST the switch registers (top offsets 0x014 to 0x034 and 0x100
 to 0x2FF) and every degree window answer SLVERR for every offset, mapped or not.
-In core reset the top window and every degree window answer SLVERR in the same
-way. The top registers from 0x000 to 0x010 are served during BIST.
+In core reset every access answers SLVERR, at unmapped addresses too. The top
+registers from 0x000 to 0x010 are served during BIST.
 
 
 Registers
@@ -684,8 +682,7 @@ arrive on channel *c* of degree port *p*.
      - FREE_CELLS
      - RO
      - 128
-     - [7:0] free cells not reserved by an open frame, the eight cells lent to
-       the degree ingresses included
+     - [7:0] free cells not reserved by an open frame
    * - 0x018
      - DROP_NO_ROUTE
      - CNT
@@ -968,11 +965,10 @@ bench must accept either outcome.
      - The write goes first if its address and data have both arrived.
        Otherwise the read goes first.
    * - two ingress ports adding a frame to one queue in one cycle
-     - The lower port number goes first (degree 1 before degree 4, the host
-       last).
+     - The host goes first, then the degrees in turn (round robin).
    * - two admissions in one cycle competing for cells or queue room
-     - The lower port number is decided first, and the next sees the counts
-       that the first left.
+     - The host is decided first, then the degrees in turn; each sees the
+       counts that the one before left.
    * - admission and a release of cells in one cycle
      - The release counts first, for the free cells and for the queue count.
    * - a credit release pulse in the cycle a cell starts on the same channel

@@ -88,9 +88,9 @@ and the parity bytes and scrambles the word before it leaves at the north edge.
      - Assembles each channel's cells in the two receive SRAMs and sends them to
        the switch as they fill.
    * - ``tx_buffer``
-     - Keeps the cells of each channel in the order of arrival in a pool of 16
-       cells in the transmit SRAM, and sends the switch a release pulse for
-       every cell it frees.
+     - Keeps a ring of ``TX_RING_CELLS`` cells per channel in the transmit
+       SRAM, lends spare cells to the channel that owns most of the calendar,
+       and returns a credit to the switch for every cell it frees.
    * - ``hdlc_tx``
      - One per channel. Sends flags, stuffs zeros and appends the FCS.
    * - ``tx_framer``
@@ -316,6 +316,9 @@ receive engine closes a frame as bad for any of these causes:
 * loss of the last receive calendar slot of its channel, at the frame start at
   which the change takes effect
 
+Bits that reach the channel after such a cut and before the next flag are
+dropped, and may count as one bad frame.
+
 A frame that cannot get a cell in its channel's receive ring is dropped and
 counted separately (see Cells). The start rule under Cells and the switch's
 pacing of transmit cells keep data ahead of the line, so transmit is not
@@ -351,63 +354,95 @@ counted as a receive drop. The design package checks at elaboration that
 Transmit
 --------
 
-The transmit SRAM holds a pool of 16 cells that every channel of the degree
-shares. Beat *b* of pool cell *k* is SRAM word 16 x *k* + *b*. A cell is placed
-in the lowest free cell of the pool. Each channel keeps the cells that it holds
-in a ring of ``TX_CREDIT_LIMIT`` (8) slots, in the order in which they arrived,
-and each slot keeps the number of the cell that it was given. The partition
-frees a cell when its last beat has been read and sends one release pulse for
-it.
+The transmit SRAM holds a pool of 16 cells, which is split into one ring per
+channel. Every ring has ``TX_RING_CELLS`` cells, the largest depth from 2 to 5
+for which ``CHANNELS`` x ``TX_RING_CELLS`` fits the pool. The design package
+derives the depth from ``PAYLOAD_CHANNELS``, and ``tx_buffer`` stops the build
+if the rings do not fit. Beat *b* of pool cell *k* is SRAM word 16 x *k* + *b*.
 
-The switch decides how many cells each channel may hold, and it spends one
-credit for every cell that it starts and gets one back with every release pulse.
-Each data communications channel may hold 2 cells, one frame of the largest
-size. The other 12 cells belong to the payload channels. Each payload channel
-whose ``txq_open`` bit is high has 2 cells of its own, and the cells that the
-open payload channels leave are spare (``12 - 2 n`` with *n* of them open, so 10,
-8, 6, 4 or 2). A payload channel whose own cells are all in use may take a spare,
-up to 8 cells in all, and its next release returns the spare, so a channel keeps
-a spare only while its own cells are all in use. A cell starts only while the
-cells that all channels hold, spares included, stay within the 16 of the pool.
-When a commit changes *n*, a channel that holds more than it may now hold takes
-no cell until it holds fewer, and a channel that opens waits for cells to be
-released where the pool is full.
+Where the rings are under four cells, the pool cells that they leave free are
+spare (``TX_SPARE_CELLS``) and are shared by the payload channels under credits.
+The switch holds one spare credit for each spare cell. When a payload channel
+has no credit of its own left, the switch may spend a spare credit on it, up to
+``TX_CREDIT_LIMIT`` cells in flight or in the ring for that channel. The next
+release pulse of a channel that holds spare credits returns one to the spares,
+so a channel keeps a spare only while its ring is full. At
+``PAYLOAD_CHANNELS`` = 5 the two spares cannot give every ring four cells, so
+each payload channel may hold only one while two or more payload channels are
+open. The data communications channels never take a spare, because they drain
+a cell over many line frames. In the partition a channel's ring has
+``TX_CREDIT_LIMIT`` slots, and its pointers wrap at that number. Each cell is
+placed in the lowest free cell of the whole pool, and each slot keeps the number
+of the cell that it was given. The
+credits never outnumber the pool, so a free cell is always found.
 
-A channel's own cells hold one frame of the largest size, so a channel never
-waits for cells that another channel's frame holds. A frame that has cells in the ring always
-completes, because its channel drains its ring in order whenever it has slots.
-No frame waits for another channel, so the pool cannot deadlock, and a channel
-that has released its cells always gets them again.
+.. list-table:: Transmit ring depth
+   :header-rows: 1
+   :widths: 20 16 20 20 24
 
-The switch starts a cell only after the previous cell to the same degree has
-been sent, and it paces the cells by length, because the transmit SRAM has a
-single port that the line's reads also use. Each cell owes 2 cycles for each of
-its beats and the debt falls by one every cycle. A cell of *b* beats starts only
-while the debt plus *b* is at most 28, and both cells of a frame follow this
-rule. The beats wait for the port in a write queue of 16 beats. The reads take
-every other cycle while writes wait, so the queue drains by a beat at least
-every second cycle, the debt is at least twice the beats that wait, and a cell
-that starts at a debt of *d* leaves at most (*d* + *b*) / 2 = 14 beats waiting
-when its last beat arrives. The reads give way only while 15 beats wait, which
-the pacing never reaches, and the testbenches assert that the queue never holds
-more than 15. One-beat cells may start every second cycle, a one-beat cell may
-follow a 16-beat cell of another channel as soon as that cell has been sent, and
-a second 16-beat cell follows the first 20 cycles after its start.
+   * - ``PAYLOAD_CHANNELS``
+     - ``CHANNELS``
+     - ``TX_RING_CELLS``
+     - ``TX_SPARE_CELLS``
+     - Cells used
+   * - 1
+     - 3
+     - 5
+     - 0
+     - 15 of 16
+   * - 2
+     - 4
+     - 4
+     - 0
+     - 16 of 16
+   * - 3
+     - 5
+     - 3
+     - 1
+     - 16 of 16
+   * - 4
+     - 6
+     - 2
+     - 4
+     - 16 of 16
+   * - 5
+     - 7
+     - 2
+     - 2
+     - 16 of 16
 
-A freed one-beat cell is refilled within 19 cycles of its read, on the longest
-path: the release pulse through its registers on both sides (3 cycles), up to 2
-cycles to the egress's next decision, the first beat from the egress's staging
-buffer to the partition (2 cycles), and the write (up to 2 cycles), with up to 10
-cycles for the egress to pop the cell and read it from its bank when it was not
-staged (see Bank schedule). The egress keeps the head cell of the channel that it
-will serve next in its staging buffer while that channel waits for a credit, so
-the pop and the bank read fall outside the loop whenever one channel runs on
-short frames. The time from a frame's last read to the line's need for the next
-frame is the FCS, the flag and one prefetched beat, 4.5 of the channel's slots.
-The cells that a channel needs are the cells of one frame plus those that its
-slots drain in the rest of the loop. The section Line rate gives that need for
-every calendar of the rate runs and every value of ``PAYLOAD_CHANNELS``, against
-the cells that the channel may hold.
+The switch holds ``TX_RING_CELLS`` credits for each channel of each degree after
+reset. It spends one when it starts sending a cell and gets one back for every
+release pulse from the partition. ``TX_CREDIT_LIMIT`` is 5 at
+``PAYLOAD_CHANNELS`` = 1 and 4 at 2 to 5, which is ``TX_RING_CELLS`` plus the
+spare credits that one channel may hold. At 1 a four-cell ring held only two
+two-cell frames, so the second cell of the next frame could start only once the
+frame before the current one had been read, and random 74 to 88-byte frames and
+all-ones 65 to 68-byte frames missed one data word per payload slot (0.9759 at 75
+bytes). A fifth cell lets a third frame start while two are in the ring. A cell, once started, arrives on consecutive cycles, 16 at
+most. The transmit SRAM has a single port, and the line reads it for up to half
+of the cycles, so the switch paces the cells to a degree by their length and
+their writes take half of the port's cycles on average. The rule is given in the
+interface document, section Transmit cells and credits. A 16-beat cell still
+follows the one before by 32 cycles, and a one-beat cell by 8. The switch decides
+every 8 cycles, and a cell of more than eight beats takes the following decision
+for its second window. The rate bench chose the allowance of 6 cycles. With 16
+the writes starved the reads of random 121-byte frames (an underrun), and with 8
+the second cells of those frames came late (0.957 data words per payload slot).
+
+A freed cell is refilled about 40 cycles after its last beat is read: the
+release pulse and the switch's registers, up to 8 cycles to the switch's next
+decision, 8 cycles to the first beat, 16 beats, and the writes, which share the
+port with the reads. The switch's 32-cycle start spacing can add up to 24 cycles
+more. A 64-byte frame of random data drains in about 36 cycles when one channel
+owns the whole calendar, so two cells do not cover the loop and three or four
+do. A frame starts only once its second cell has begun, and that cell can
+arrive only after a cell of the frame before is freed. With two cells this
+leaves the four-beat prefetch lead against the whole refill loop, which fails
+for two-cell frames on a channel with half of the calendar (a cell drains in
+about 66 cycles there). A spare cell lets the next frame's first cell arrive
+while the current frame drains, so one spare covers two-cell frames at half of
+the calendar, and two spares cover them when one channel owns it all.
 
 The reads of a channel run on into its next frame as soon as the current
 frame's last beat is read, once the next frame meets the start rule below, so the
@@ -441,8 +476,88 @@ in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
 
-The rate runs of release 1.2 and the causes of its misses are in run records
-tx-rate-2 and line-rate-2. The rate runs of this schedule replace them.
+.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit ca7cae1)
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - ``PAYLOAD_CHANNELS``
+     - Calendar and frame length
+     - All-ones data
+     - Random data
+   * - 1 to 5
+     - one channel, 64 bytes
+     - 1.0000
+     - 1.0000
+   * - 1 to 5
+     - equal shares, 64 bytes
+     - 1.0000
+     - 1.0000
+   * - 1 to 5
+     - one channel, 128 bytes
+     - not run
+     - 1.0000
+   * - 1 to 5
+     - equal shares, 128 bytes
+     - not run
+     - 1.0000
+   * - 1
+     - one channel, 66 and 75 bytes
+     - 1.0000
+     - 1.0000
+   * - 2 to 5
+     - one channel, 66 and 75 bytes
+     - 0.9880
+     - 0.9759
+   * - 2 to 5
+     - 32/32 and 31/33 entries, 128 bytes
+     - not run
+     - 1.0000
+   * - 2 to 5
+     - 48/16 entries, 128 bytes
+     - not run
+     - 1.0000 at 2 and 4, 0.9942 at 3, 0.9936 at 5
+   * - 2 to 5
+     - 61/3 and 59/5 contiguous entries, 128 bytes
+     - 1.0000 at 64 bytes (59/5)
+     - 1.0000 at 2 and 4, 0.9662 to 0.9684 at 3 and 5
+   * - 2 to 5
+     - contiguous entries drawn from seeds 1 and 2, 128 bytes
+     - not run
+     - underrun at 2, and at 3 with seed 1; 0.8050 to 0.9823 elsewhere
+   * - 5
+     - 3/17/26/9/9 contiguous entries, 128 and 64 bytes
+     - not run
+     - 0.8743 and 0.9913
+   * - 1 to 5
+     - data communications cells between the two cells of payload frames, 128 bytes
+     - not run
+     - 0.9996 at 1, 0.9908 to 0.9946 at 2 to 5
+   * - 2 to 5
+     - a channel loses its last entry with a second cell in flight
+     - not run
+     - 1.0000
+   * - 2 to 5
+     - idle owner loses the calendar, then takes it back
+     - not run
+     - 1.0000
+   * - 2 to 5
+     - owner drops to 24 entries and regains all, 128 bytes
+     - not run
+     - 1.0000
+
+Every figure is the worst channel of the run, and "underrun" means that a frame
+ran out of data and was aborted. The rows below 1.0000 are listed misses. A
+channel that owns the calendar holds five cells at ``PAYLOAD_CHANNELS`` = 1 but
+only four at 2 to 5, so two-cell frames just over one cell miss there. Giving
+the data communications channels rings of two cells and the payload channels
+the cells that this frees would cover 2 to 4, but it needs separate ring sizes
+and credits for the two kinds of channel, and it is not built. With contiguous
+calendar entries a channel takes a slot every word during its run, while reads
+take at most every other cycle when writes wait, so a channel that owns a long
+run cannot fill its prefetch ahead of the run. The rate bench also checks that
+every payload channel holds exactly its own credits and no spare once its frames
+are sent, and fails a run in which a channel is read while the active calendar
+gives it no entry.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the one flag that closes a frame. Every flag after the first between two frames
@@ -453,15 +568,90 @@ of octets with 0x7E7E, a second flag that counted as idle (0.9879 with 64-byte
 all-ones frames at every ``PAYLOAD_CHANNELS``). It now composes the next
 frame's first pair behind the closing flag when that frame waits.
 
+One channel owning the calendar at ``PAYLOAD_CHANNELS`` = 1 sends one data word
+per payload slot for every frame length from 10 to 128 bytes with all-ones data,
+and from 11 to 128 bytes with random data except 25, 41, 57 and 65 to 73. Frames
+of 10 bytes or fewer are limited by the switch's 8-cycle decision slot and the
+partition's credit loop (see Egress under Switch). The random frames of 25, 41,
+57 and 65 to 73 bytes are limited by the switch's start pacing. A cell of *b*
+beats owes 2 *b* - 1 cycles, the debt stops at 0 and the switch decides every 8
+cycles, so the next start after a cell of 7, 11 or 15 beats comes 16, 24 or 32
+cycles later, and a two-cell frame of 65 to 88 bytes takes 40 cycles, more than
+the line needs for random data (36 cycles at 65 bytes). A debt carried below 0
+mended those lengths in a model of the switch but let the writes starve the
+reads of longer frames (0.928 at worst from 69 to 127 bytes), so the rule stays
+and these lengths are listed misses.
+
+.. list-table:: Data words per payload slot by frame length, one channel owning the calendar, ``PAYLOAD_CHANNELS`` = 1, commit ca7cae1
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Frame bytes
+     - All-ones data
+     - Random data
+   * - 4
+     - 0.6699
+     - 0.5802
+   * - 5
+     - 0.7026
+     - 0.6393
+   * - 6
+     - 0.7677
+     - 0.7049
+   * - 8
+     - 0.9311
+     - 0.8383
+   * - 9
+     - 0.9993
+     - 0.8997
+   * - 10
+     - 1.0000
+     - 0.9662
+   * - 25
+     - 1.0000
+     - 0.9770
+   * - 41
+     - 1.0000
+     - 0.9942
+   * - 57
+     - 1.0000
+     - 0.9984
+   * - 64
+     - 1.0000
+     - 1.0000
+   * - 65
+     - 1.0000
+     - 0.8976
+   * - 69
+     - 1.0000
+     - 0.9490
+   * - 72
+     - 1.0000
+     - 0.9858
+   * - 73
+     - 1.0000
+     - 0.9986
+   * - 75
+     - 1.0000
+     - 1.0000
+   * - 100
+     - 1.0000
+     - 1.0000
+   * - 105
+     - 1.0000
+     - 1.0000
+   * - 128
+     - 1.0000
+     - 1.0000
+
 The bench runs 200 back-to-back frames of one length with seed 1 (for example
 ``tb/unit/run_rate.sh 1 -- +bytes=65 +data=random``). Frames longer than 128
 bytes never reach the egress, because the switch and the partition drop them.
 
 ``hdlc_tx`` starts a frame when the frame's first cell is complete in the ring
-and, for a two-cell frame, the first beat of the second cell has arrived. Beat
-*k* of the second cell is then written within 2 *k* + 2 cycles, while the line
-reads it no sooner than 32 + 2 *k* cycles after the frame starts, so the engine
-never runs out of data.
+and, for a two-cell frame, the first beat of the second cell has arrived. The
+second cell then completes within 15 cycles, while the full first cell needs 32
+words or more to drain, so the engine never runs out of data.
 
 When a channel loses its last transmit slot, the partition flushes the
 channel's ring and returns the credits. The flush reaches ``hdlc_tx`` once no
@@ -517,27 +707,9 @@ reservation at once and is counted as bad. Because every open frame holds a
 reservation for its largest size, every admitted frame can complete and the
 buffer cannot deadlock.
 
-A one-cell frame from a degree takes one request. Each degree ingress holds two
-cells that the queue manager has lent it, writes a cell that is both the first
-and the final cell of its frame into one of them, and then asks the queue
-manager to decide on the frame and queue it in the same step. The rules above
-apply unchanged at that step. A frame that is admitted keeps the lent cell and
-joins its queue, a frame that is dropped returns it, and the queue manager lends
-the ingress a new cell in either case. Every other frame takes a request at its
-first cell (admission), one at its second cell if it has one, and one at its end.
-A host frame always follows that order.
-
-The queue manager takes up to two ingress requests a cycle from two different
-ports, and decides the second on every count that the first leaves (the free
-cells, the reservations and the queue counts), as if it had come one cycle
-later. The first is the request of the lower port number. The eight lent cells count
-as free in FREE_CELLS, but the third rule leaves them out, so a frame is dropped
-for lack of cells while fewer than 10 free cells are unreserved.
-
 The host ingress never drops a frame for lack of cells. ``host_in_tready`` is
-low only while no reservation for a new host frame can be made, during reset and
-BIST, and while the first beat of a frame waits for the frame-start rule of
-section Line rate (4 cycles after the first beat of the frame before). A host frame for a full queue or without a route is accepted
+low only while no reservation for a new host frame can be made, and during
+reset and BIST. A host frame for a full queue or without a route is accepted
 and dropped, so the host stream never waits behind one slow queue. A host frame
 of fewer than 4 bytes or more than 128 bytes is dropped as bad. Frames from a
 degree are never too long, because the partition drops them.
@@ -559,86 +731,50 @@ the drop counters are listed in the interface document, section Top registers.
 Egress
 ------
 
-The egress of a degree serves its channels round robin and decides every second
-cycle. A channel takes part when the frame at the head of its queue is complete
-and the channel holds a credit for its next cell (see Transmit under Cells). The
-egress reads a cell into a staging buffer and sends it on consecutive cycles,
-paced as that section gives. A frame at a queue head whose channel has no
-transmit slot (its ``txq_open`` bit low) is discarded and counted before its
-first cell is sent. A frame already started is sent in full, and the partition
-discards it if the channel has closed. The host egress serves its one queue in
-order and also decides every second cycle. A cell returns to the free list when
-its last beat has been read for egress, or when its frame is discarded. The queue
-manager takes up to two pops a cycle, from two different egress ports.
+The egress of a degree serves its channels round robin. A channel takes part
+when the frame at the head of its queue is complete and the channel holds a
+credit. The egress reads a whole cell into a staging buffer and then sends it on
+consecutive cycles. A frame at a queue head whose channel has no transmit slot
+(its ``txq_open`` bit low) is discarded and counted before its first cell is
+sent. A frame already started is sent in full, and the partition discards it if
+the channel has closed. The host egress serves its
+one queue in order. A cell returns to the free list when its last beat has been
+read for egress, or when its frame is discarded.
 
-Bank schedule
--------------
+The four banks give 4 x 64 = 256 bits per cycle. Ingress at full rate is
+4 x 16 + 32 = 96 bits per cycle and egress the same, so the bank schedule must
+sustain 75% use with every port busy.
 
-Cell *c* stands in bank *c* mod 4, and word *w* (0 to 7) of the cell is at
-address 8 x (*c* div 4) + *w* of that bank. A word holds two beats, the first in
-bits 63:32. The queue manager keeps a free list for each bank and lends and hands
-out cells from the banks in turn, skipping a bank that has no free cell, so the
-cells of every port spread over the banks.
-
-A client reads or writes one half cell at a time, in a window of one to four
-words. A bank serves a window in bursts of one or two words on consecutive
-cycles, one burst at a time, and can start a new burst in the cycle after the
-last word of the one before, so up to four bursts start in a cycle. The clients
-are the five ingress ports and the five egress ports. A client has one window at
-a time, and its words are read or written in order. No port owns a share of a
-bank. Each bank chooses the next burst by priority: the degree ingresses first,
-then the degree egresses, then the host ingress and the host egress, and in
-round robin within each group.
-
-The priorities bound the waits that the line rate depends on. A degree ingress
-waits at most for the burst in progress and one burst of each other degree
-ingress, 8 cycles, while its partition's receive ring and the ingress's buffers
-hold at least 4 cells, 18 cycles of the shortest frames. A degree egress waits at
-most 2 + 4 x 2 + 3 x 2 = 16 cycles, once for each burst. The host ports wait
-without a bound, because their streams have flow control, and the line rate
-tables show the banks' margin that they use.
-
-The schedule was chosen for short frames. In release 1.2 a window took all four
-banks on four consecutive cycles, so one window started a cycle whatever its
-length, and the egress of a degree decided every 8 cycles. Random 4-byte frames
-on every degree with the host at full rate need 2.2 window starts a cycle, and
-a degree egress 0.21 decisions a cycle.
-
-Line rate
----------
-
-A frame of *L* bytes takes 8 (*L* + 4) + 8 bits on the line with its FCS and one
-closing flag, and all-ones data adds one stuffed bit for every five data bits.
-Random data is taken without stuffing, which gives the most frames a cycle. At
-one word per cycle, as the testbench drives the line, the payload carries 1.933
-octets a cycle. Each degree carries its frames at that rate in both directions.
-The host stream carries one beat a cycle both ways, and a beat that starts a new
-frame waits until 4 cycles after the first beat of the frame before, so the host
-carries 32 bits a cycle with frames of 13 bytes or more, and one frame every 4
-cycles below that (8 to 24 bits a cycle at 4 to 12 bytes). The statement of work
-gives the host stream no frame rate, and this is the rate that the tables call
-full.
-
-Every cell takes one or two windows (one for each 32 bytes or part), one bank
-access for every 8 bytes or part, a free-list take at ingress, and a pop and a
-free at egress. The tables give the demand a cycle for every frame length from 4
-to 128 bytes, all-ones and random data, against what the design provides. The
-first gives the worst length of each resource and the second a few lengths in
-full. The third gives, for every calendar of the rate runs at each value of
-``PAYLOAD_CHANNELS``, the most cells that one channel needs (see Transmit under
-Cells) and the spares that all open payload channels then take beyond their own
-two cells, against the spares that there are, at the length where the spares are
-shortest. A calendar whose channels need more spares than there are would leave
-idle slots.
-
-.. include:: tables/switch_schedule.rst
-
-The bank accesses are the tightest switch resource (83% with 17-byte random
-frames, where the host's five-beat frames fill three words for five beats), and
-the transmit SRAM port of a partition is the tightest of all (95% with 125-byte
-random frames, as in release 1.2). Every spare cell is taken with
-65-byte frames at equal shares of four channels, and with a calendar of five
-channels in which one has 60 entries or the channels hold 3, 17, 26, 9 and 9.
+Short frames do not reach line rate. A frame of *L* bytes takes *L* + 5 octets
+on the line with one closing flag. At one word per cycle, as the testbench drives
+the line, the payload carries 1.93 octets a cycle, so a degree carries one frame
+every (*L* + 5) / 1.93 cycles each way, one in 4.65 cycles at 4 bytes (4.79 at
+the line's 155.52 million words per second). Every
+frame of up to 64 bytes is one cell, and every cell takes one window of the bank
+schedule, two queue-manager requests at ingress (admission and the final cell)
+and a pop and a free at egress. A degree egress decides every 8 cycles, a degree
+ingress owns one window in 16 plus those that their owners leave, and the queue
+manager takes one ingress request a cycle from all five ports. With every degree
+busy both ways the egress slot and the queue manager's requests each allow
+0.125 frames a cycle per degree, which is line rate only for frames of 11 bytes
+or more. The ingress is promised only one window in 16 (0.0625 cells a cycle),
+and with the host looping 64-byte frames at full rate the queue manager leaves
+0.109 frames a cycle per degree, so receive holds line rate only from 13 bytes.
+Transmit reaches 0.58 to 0.97 data words per payload slot with frames of 4 to 10
+bytes, and on receive the partition's ring fills and drops short frames. The
+partition's credit loop limits short frames too. A one-beat cell is refilled
+about 25 cycles after it is read, so 4-byte frames would need about six credits
+on a channel that owns the calendar. Five credits (at ``PAYLOAD_CHANNELS`` = 1)
+allow about 0.80 of line rate and four (at 2 to 5) about 0.64, whatever the
+switch does. A schedule that
+carries 4-byte frames on every degree both ways needs about 1.72 cell operations
+a cycle (3.72 with the host at full rate): cells striped from a bank chosen by
+the cell number, up to four windows started a cycle, four free lists and a
+second request path in the queue manager. It was estimated at 3,000 to 4,000
+cells at the top, which the top's outline cannot hold at 64%. One request for
+admission and the final cell of a one-cell frame would halve the degrees'
+requests and make the second request path unnecessary. Neither is built, and the
+miss is listed.
 
 
 Clocks
@@ -758,11 +894,13 @@ document lists what each port shows in reset.
 The release latencies are fixed, counted in rising ``clk`` edges from the first
 edge that samples the pin high. After ``rst_n`` rises, every degree raises
 ``tx_valid`` at the 13th edge and ``host_in_tready`` rises at the 11th. After
-``rst_axi_n`` rises, the AXI4-Lite ready signals rise at the 8th edge (the
-fourth ``clk_axi`` edge). The TAP leaves Test-Logic-Reset at the first ``tck``
-edge after ``trst_n`` rises. These figures follow from the register chains
-above. They are stated so that the four degrees start transmitting in the same
-cycle after every core reset and each chain can be checked to the cycle.
+``rst_axi_n`` rises together with ``rst_n``, the AXI4-Lite ready signals rise at
+the 8th edge; after ``rst_axi_n`` rises alone, at the 8th or 9th edge, whichever
+is a rising edge of ``clk_axi``. The TAP leaves Test-Logic-Reset at the first
+``tck`` edge after ``trst_n`` rises. These figures follow from the register
+chains above. They are stated so that the four degrees start transmitting in the
+same cycle after every core reset and each chain can be checked to the cycle,
+the AXI chain to one cycle where ``rst_axi_n`` is released alone.
 
 After ``rst_axi_n`` rises, an AXI4-Lite master may start an access at the first
 ``clk_axi`` edge. The slave raises its ready signals once its domain has left
@@ -920,7 +1058,7 @@ the floorplan check compares the placed utilization with the targets.
 The first synthesis replaced these estimates. The partition is built in an
 outline of 917.28 um by 1,598.94 um (1.47 mm²), its core sized for 62.3%, and
 the top in a die of 4,202.88 um by 2,101.68 um (8.83 mm²), its core sized for
-64.5%. Both stay within one point of 62% and 64%, and the
+64.5%. Both stay within the specification's tolerance of 62% and 64%, and the
 half point above them keeps each outline, rounded to whole rows and sites,
 within its die area goal. These outlines went to chip integration with release
 1.1, so the floorplan now takes each die from the level's settings and measures
@@ -932,28 +1070,6 @@ them. At 950.88 um the column was 252 um wide and too narrow for the host output
 buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
-
-Release 2.0 carries the switch schedule for short frames (see Bank schedule and
-Line rate under Switch), which adds cells at both levels. Its outlines are
-derived again by the same method from its own synthesis. The partition's core is
-its cell area, with every flip-flop at its scan twin's size, and its SRAM area,
-at 62%, in the aspect of the release 1.2 outline, because the SRAM column and
-the pin edges set that shape. The top's core is four partition outlines and the
-top's own cell and SRAM area at 64%, flip-flops again at their scan twins' size,
-in a 2:1 rectangle with the long side north. The plain channels, the north strip
-and the SRAMs' keep-out areas lie in the area that the top's 64% leaves free,
-because utilization is taken over the core less the partitions' outlines. Each
-core is rounded up to whole sites and rows, and the floorplan check allows the
-utilization one point either way for that rounding. The floorplan script prints
-the east column's width and the switch band's height, which follow from the
-partition's width and the die, and the global route of the top judges them. The partitions keep their row beneath the north edge, the pin order
-and sides stay, and the five taps per rail stay on the east-west centre line.
-Release 1.2 keeps its outlines and stays buildable from its commit for an
-integration that takes them. The first RTL of the schedule (run record
-release-2.0-rtl-1) gives a partition outline of 935.04 um by 1,632.96 um at
-61.9% and a top die of 4,335.84 um by 2,169.72 um at 63.8%. These become the
-outlines of release 2.0 only with its final RTL, because its top does not yet
-route on them.
 
 .. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-16 and pointsman_osc-signoff-11)
    :header-rows: 1
@@ -1109,29 +1225,24 @@ Sizes and margins
      - Result
    * - partition outline
      - see Die size
-     - 917.28 um x 1,598.94 um (release 1.2)
+     - 0.76 mm x 1.38 mm (estimate)
    * - die
      - see Die size
-     - 4,202.88 um x 2,101.68 um (release 1.2)
+     - 3.4 mm x 1.7 mm (estimate)
    * - partition SRAM column
      - 3 x 118.78 um + 120 um
-     - about 480 um of 1,599 um
-   * - switch bank accesses
-     - one 64-bit word a bank a cycle against the worst frame length, see Line
-       rate
-     - 3.31 of 4 accesses a cycle (83%)
-   * - transmit SRAM port
-     - one access a cycle against the line's writes and reads, see Line rate
-     - 0.95 of 1 access a cycle
+     - about 480 um of 1,380 um
+   * - switch bank bandwidth
+     - 4 x 64 bits against 96 bits in and 96 bits out
+     - 192 of 256 bits per cycle (75%)
    * - receive ring
      - ``CHANNELS`` x 4 cells
      - 28 of 32 cells at ``PAYLOAD_CHANNELS`` = 5
    * - switch reservation
-     - 29 open frames (4 x 7 + 1) x 2 cells and 8 lent cells
-     - 66 of 128 cells, 62 left for complete frames
-   * - transmit pool
-     - the largest channel's need and the other open channels' reserves, see
-       Transmit and Line rate
+     - 29 open frames (4 x 7 + 1) x 2 cells
+     - 58 of 128 cells, 70 left for complete frames
+   * - transmit rings
+     - ``CHANNELS`` x ``TX_RING_CELLS`` cells, see Transmit
      - at most 16 of 16 cells
    * - SRAM read margin
      - 6.25 - 5.4 - 0.19 - about 0.2 ns

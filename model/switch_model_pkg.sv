@@ -10,7 +10,6 @@ package switch_model_pkg;
   localparam int CELLS = 128;
   localparam int CELL_BYTES = 64;
   localparam int RESERVE = 2;
-  localparam int LENT_CELLS = 8;
   localparam int MAX_FRAME_BYTES = 128;
 
   typedef enum int {
@@ -125,7 +124,7 @@ package switch_model_pkg;
         drops[DROP_QUEUE_LIMIT]++;
         return DROP_QUEUE_LIMIT;
       end
-      if (free_cells - LENT_CELLS < RESERVE) begin
+      if (free_cells < RESERVE) begin
         drops[DROP_NO_CELLS]++;
         return DROP_NO_CELLS;
       end
@@ -160,14 +159,6 @@ package switch_model_pkg;
       free_cells += RESERVE - frame.cells;
       queued.push_back(frame);
       return ADMIT;
-    endfunction
-
-    // one-cell frame from a degree, decided and queued in one step
-    function verdict_e admit_whole(int port, int channel, int bytes, int tag = 0);
-      verdict_e verdict;
-      verdict = admit(port, channel, 0, tag);
-      if (verdict != ADMIT) return verdict;
-      return close(port, channel, bytes, 1'b1);
     endfunction
 
     // head frame of a queue leaves, sent or discarded

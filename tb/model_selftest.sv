@@ -254,17 +254,10 @@ module model_selftest;
     check(sw.tid_of(2, 5) == 6'o25, "tid of degree 3 channel 5");
     sw.reset();
     sw.limit[HOST_QUEUE] = 200;
-    for (int n = 0; n < 60; n++) void'(sw.admit(HOST_PORT, 0, 8 * 4));
-    check(sw.free_cells == LENT_CELLS && sw.admit(0, 0, 0) == DROP_NO_ROUTE, "reservations use every cell but the lent ones");
+    for (int n = 0; n < 64; n++) void'(sw.admit(HOST_PORT, 0, 8 * 4));
+    check(sw.free_cells == 0 && sw.admit(0, 0, 0) == DROP_NO_ROUTE, "reservations use every cell");
     sw.fwd[0] = 32'h8000 | (4 << 8);
     check(sw.admit(0, 0, 0) == DROP_NO_CELLS, "no cells left to reserve");
-    sw.reset();
-    sw.fwd[7 * 1 + 3] = 32'h8000 | (2 << 8) | 3;
-    check(sw.admit_whole(1, 3, 4) == ADMIT && sw.count[7 * 2 + 3] == 1 && sw.free_cells == 127,
-          "one-cell frame decided and queued in one step");
-    sw.limit[7 * 2 + 3] = 2;
-    check(sw.admit_whole(1, 3, 4) == DROP_QUEUE_LIMIT && sw.count[7 * 2 + 3] == 1,
-          "one-step frame meets the queue limit");
   endtask
 
   initial begin

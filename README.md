@@ -60,7 +60,8 @@ not reach detailed routing without overflow, so the design is not signed off at 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
   accepted, and the misses are listed in `signoff/pending` with their figures:
   - Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) in the
-    partitions' receive rings when all four degrees and the host run at line rate
+    partitions' receive rings when all four degrees and the host run at line rate, and the frame
+    that follows such a frame on the same channel, each loss counted in RX_DROPS
     (`line_rate-receive`). The switch starts one bank window a cycle, and such frames ask for up to
     1.94 (run record line-rate-3). Random frames of 65 to 67 bytes are dropped at the switch for
     lack of cells behind the transmit shortfall at those lengths.
