@@ -3,7 +3,6 @@
   "files": [
     "rtl/osc_pkg.sv",
     "rtl/lib/clock_divider.sv",
-    "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sram_256x32.sv",

@@ -810,9 +810,11 @@ The ``clk`` and ``clk_axi`` domains exchange data without synchronizers, because
 the two clocks are synchronous and every path between them is timed. The TAP
 exchanges the BIST start, clear and status with the ``clk`` domain through
 ``sync_2ff`` synchronizers, with handshakes that a reset of either side alone
-cannot turn into a command. Clock gates are ``sg13g2_slgcp_1``
-cells behind the ``clock_gate`` wrapper. The clock trunks above the leaf buffers
-are routed at double width and double spacing.
+cannot turn into a command. The design has no clock gates: every register is
+clocked by the tree and holds its value through its enable, and the layout flow
+keeps the kit's clock gate cells out. The statement of work asks for clock
+gating, so this is a listed miss. The clock trunks above the leaf buffers are
+routed at double width and double spacing.
 
 
 Resets
@@ -924,8 +926,7 @@ Modes
    * - ``scan``
      - ``test_mode`` high, ``scan_en`` free, ``clk`` at 50 ns, so both shift and
        capture are timed. The AXI clock mux selects ``clk``, the reset
-       synchronizers are bypassed (each domain's reset follows its pin) and the
-       clock gates are opened by ``scan_en``.
+       synchronizers are bypassed (each domain's reset follows its pin).
    * - ``mbist``
      - Functional clocks. The memory BIST controller drives every SRAM through
        its BIST port.
@@ -1018,7 +1019,7 @@ the macro's pins, and read data is valid two cycles after the read enable. The
 SRAM clock pins are fed about 0.3 ns ahead of those registers (estimate).
 ``A_DLY`` is tied to 1, the bit masks are all ones, and ``A_CLK`` and
 ``A_BIST_CLK`` share one clock net, so the BIST read path is timed like the
-functional one. The wrappers ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+functional one. The wrappers ``sync_2ff``, ``reset_sync``,
 ``clock_divider`` and ``clock_mux`` hold every other cell that needs special
 handling.
 
