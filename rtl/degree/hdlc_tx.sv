@@ -62,17 +62,26 @@ module hdlc_tx #(
   logic           advance;
   logic [5:0]     acc_after;
 
-  // Each stage marks bits of a frame whose closing flag is not composed yet. A flush cuts that
-  // frame only while the newest pair is marked. Its marked bits, and the accumulator from the
-  // first of them to the end, then become ones, which the line sends as one abort before the
-  // flag from RECOVER. Bits of a closed frame ahead of them still go out, so that a frame counted
-  // as sent is sent whole.
+  // Each stage marks the bits of a frame from its first pair to its FCS. A flush cuts that frame
+  // only while the newest pair is marked. Its marked bits, and the accumulator from the first of
+  // them to the end, then become ones, which the line sends as one abort before the flag from
+  // RECOVER. A mark stays set once the closing flag is composed behind it, so a stage is cut only
+  // while every newer stage is marked and none of them is a wide pair, whose flag closes the frame
+  // before. A frame counted as sent ahead of the cut then goes out whole.
   logic           c_open;
+  logic           c_wide;
   logic           s1_open;
+  logic           s1_wide;
   logic           chunk_open;
+  logic           chunk_wide;
   logic           cut;
+  logic           s1_cut;
+  logic           chunk_cut;
+  logic           acc_cut_enable;
 
-  assign cut = flush & c_open;
+  assign cut       = flush & c_open;
+  assign s1_cut    = cut & ~c_wide & s1_open;
+  assign chunk_cut = s1_cut & ~s1_wide & chunk_open;
 
   // Accumulator room decides whether the whole pipeline moves this cycle
   always_comb begin
@@ -248,7 +257,6 @@ module hdlc_tx #(
   // belongs to the frame before.
   logic [15:0] c_pair;
   logic [1:0]  c_stuff;
-  logic        c_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -328,8 +336,6 @@ module hdlc_tx #(
     end
   end
 
-  logic s1_wide;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry     <= 3'd0;
@@ -338,7 +344,7 @@ module hdlc_tx #(
       s1_wide   <= 1'b0;
       s1_open   <= 1'b0;
     end else if (flush) begin
-      if (cut && s1_open) begin
+      if (s1_cut) begin
         s1_bits   <= ONES;
         s1_insert <= 16'd0;
       end
@@ -392,8 +398,6 @@ module hdlc_tx #(
     end
   end
 
-  logic chunk_wide;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk      <= CHUNK_BITS'({FLAG_PAIR, 12'd0} >> (8 - WIDE_BITS));
@@ -401,7 +405,7 @@ module hdlc_tx #(
       chunk_wide <= 1'b0;
       chunk_open <= 1'b0;
     end else if (flush) begin
-      if (cut && chunk_open) begin
+      if (chunk_cut) begin
         chunk      <= chunk_wide ? CHUNK_BITS'({FLAG, ONES, 4'd0}) : CHUNK_BITS'({ONES, 12'd0} >> (8 - WIDE_BITS));
         chunk_bits <= chunk_wide ? 5'd24 : 5'd16;
       end
@@ -426,6 +430,7 @@ module hdlc_tx #(
     acc_added      = {chunk, {(ACC_BITS - CHUNK_BITS){1'b0}}} >> acc_after;
     acc_open_after = (acc_open > acc_after) ? acc_after : acc_open;
     acc_cut        = {ACC_BITS{1'b1}} >> (acc_after - acc_open_after);
+    acc_cut_enable = chunk_cut & ~chunk_wide & (acc_open_after != 6'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -434,8 +439,8 @@ module hdlc_tx #(
       acc_bits <= 6'd32;
       acc_open <= 6'd0;
     end else if (flush) begin
-      acc      <= (cut && acc_open_after != 6'd0) ? (acc_kept | acc_cut) : acc_kept;
-      acc_bits <= (cut && acc_open_after != 6'd0) ? 6'(ACC_BITS) : acc_after;
+      acc      <= acc_cut_enable ? (acc_kept | acc_cut) : acc_kept;
+      acc_bits <= acc_cut_enable ? 6'(ACC_BITS) : acc_after;
       acc_open <= 6'd0;
     end else if (advance) begin
       acc      <= acc_kept | acc_added;
