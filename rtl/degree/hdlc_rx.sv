@@ -99,6 +99,34 @@ module hdlc_rx #(
     end
   end
 
+  // A word holds at most three flags or aborts, because they are at least seven bits apart. Three
+  // put the second at bit 7 or 8 and the third at bit 14 or 15 in line order, where no carried
+  // run takes part, so these positions are tested on the word itself.
+  logic bits_spread;
+  logic bits_tail_abort;
+
+  always_ff @(posedge clk) begin
+    bits_spread     <= in_wide & (event_ends(in_data, 7) | event_ends(in_data, 8))
+                     & (event_ends(in_data, 14) | event_ends(in_data, 15));
+    bits_tail_abort <= in_wide & (in_data == 16'h7E7F);
+  end
+
+  // A frame lies wholly inside the word when a flag is followed by the next event with more kept
+  // bits between them than the closing flag or abort holds. The kept counts of the first and
+  // last event show this unless the word holds three events. Then only a flag at bit 7, one
+  // zero and an abort at bit 15 enclose a frame.
+  logic [4:0] event_span;
+  logic       three_events;
+  logic       enclosed;
+  logic       inner_frame;
+
+  always_comb begin
+    event_span   = bits_last_at - bits_first_at;
+    three_events = bits_spread & (event_span > 5'd8);
+    enclosed     = ~bits_first_abort & ~three_events & (event_span > (bits_last_abort ? 5'd5 : 5'd6));
+    inner_frame  = bits_valid & ((bits_event & enclosed) | bits_tail_abort);
+  end
+
   // Frame assembly. Pending bits hold the partial octet plus the last six bits, which
   // turn out to be the closing flag's leading zero and five ones when a flag follows.
   logic        frame_open;
@@ -204,6 +232,7 @@ module hdlc_rx #(
   logic        octet_check;
   logic        octet_open;
   logic        octet_new;
+  logic        octet_inner;
   logic [7:0]  octet_new_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,12 +242,14 @@ module hdlc_rx #(
       octet_check <= 1'b0;
       octet_open  <= 1'b0;
       octet_new   <= 1'b0;
+      octet_inner <= 1'b0;
     end else begin
       octet_count <= emit_old;
       octet_close <= close_now;
       octet_check <= close_check & ~bits_kill;
       octet_open  <= open_new;
       octet_new   <= open_new & new_take;
+      octet_inner <= inner_frame;
     end
   end
 
@@ -299,6 +330,37 @@ module hdlc_rx #(
     end
   end
 
+  // A frame that lies wholly inside one word is bad and holds no octet, so it closes on its own in
+  // a later cycle without a close or octets. It waits while the buffer holds a frame whose first
+  // octets have left, because a close then would end that frame. A long run of such frames can
+  // outpace the one close a cycle, and the waiting count then stops at its top.
+  logic       passed;
+  logic [3:0] inner_waiting;
+  logic       inner_close;
+
+  assign inner_close = ((inner_waiting != 4'd0) | octet_inner) & ~octet_close & ~passed
+                     & (leave_count == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed <= 1'b0;
+    end else if (octet_open || octet_close) begin
+      passed <= 1'b0;
+    end else if (leave_count != 2'd0) begin
+      passed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inner_waiting <= 4'd0;
+    end else if (octet_inner && !inner_close && inner_waiting != 4'hF) begin
+      inner_waiting <= inner_waiting + 4'd1;
+    end else if (!octet_inner && inner_close) begin
+      inner_waiting <= inner_waiting - 4'd1;
+    end
+  end
+
   // Data octets, then the close with its residue for the final compare
   logic [1:0]  check_count;
   logic [15:0] check_data;
@@ -316,7 +378,7 @@ module hdlc_rx #(
     end else begin
       check_count  <= leave_count;
       check_first  <= (leave_count != 2'd0) & hold_first;
-      check_close  <= octet_close;
+      check_close  <= octet_close | inner_close;
       check_length <= octet_check;
     end
   end
@@ -343,6 +405,16 @@ module hdlc_rx #(
   always_ff @(posedge clk) begin
     frame_data <= check_data;
   end
+
+  // A flag or an abort ends at line bit `pos`: a zero and six ones lead up to it
+  function automatic logic event_ends(input logic [15:0] data, input int pos);
+    logic result;
+    result = ~data[15 - (pos - 7)];
+    for (int i = pos - 6; i < pos; i++) begin
+      result = result & data[15 - i];
+    end
+    return result;
+  endfunction
 
   function automatic logic [7:0] reverse_byte(input logic [7:0] value);
     logic [7:0] result;
