@@ -14,6 +14,7 @@ module host_in_port
   output logic               host_in_tready,
 
   output logic               frame_received,
+  input  logic               host_room,
 
   output logic               request_valid,
   output logic [1:0]         request_type,
@@ -41,6 +42,8 @@ module host_in_port
 
   logic [42:0] pin_beat;
   logic        pin_accept;
+  logic        pin_first;
+  logic        next_first;
   logic        slice_valid;
   logic [42:0] slice_beat;
   logic        slice_load;
@@ -71,11 +74,15 @@ module host_in_port
   assign pin_beat   = {host_in_tdata, host_in_tkeep, host_in_tlast, host_in_tdest};
   assign pin_accept = host_in_tvalid && host_in_tready;
   assign slice_load = !slice_valid || fifo_ready;
+  assign next_first = pin_accept ? host_in_tlast : pin_first;
 
+  // Hold a new frame at the pins while the queue manager cannot reserve its
+  // two cells. A frame already under way goes on, because its cells are held.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_valid    <= 1'b0;
       skid_valid     <= 1'b0;
+      pin_first      <= 1'b1;
       host_in_tready <= 1'b0;
     end else begin
       if (slice_load) begin
@@ -84,7 +91,8 @@ module host_in_port
       end else if (pin_accept) begin
         skid_valid <= 1'b1;
       end
-      host_in_tready <= slice_load ? 1'b1 : !(skid_valid || pin_accept);
+      pin_first      <= next_first;
+      host_in_tready <= (slice_load ? 1'b1 : !(skid_valid || pin_accept)) && (host_room || !next_first);
     end
   end
 

@@ -113,6 +113,7 @@ module osc_switch (
   logic [28:0][7:0]   queue_limit;
   logic [28:0][7:0]   queue_count;
   logic [7:0]         free_cells;
+  logic               host_room;
   logic [27:0]        fwd_enable;
   logic [27:0][2:0]   fwd_port;
   logic [27:0][2:0]   fwd_channel;
@@ -250,6 +251,7 @@ module osc_switch (
     .host_in_tvalid     (host_in_tvalid),
     .host_in_tready     (host_in_tready),
     .frame_received     (host_in_frame),
+    .host_room          (host_room),
     .request_valid      (request_valid[4]),
     .request_type       (request_type[4]),
     .request_queue      (request_queue[4]),
@@ -339,6 +341,7 @@ module osc_switch (
     .queue_limit        (queue_limit),
     .queue_count        (queue_count),
     .free_cells         (free_cells),
+    .host_room          (host_room),
     .drop_no_route      (drop_no_route),
     .drop_no_cells      (drop_no_cells),
     .drop_queue_limit   (drop_queue_limit),

@@ -38,6 +38,7 @@ module queue_manager (
   input  logic [28:0][7:0]  queue_limit,
   output logic [28:0][7:0]  queue_count,
   output logic [7:0]        free_cells,
+  output logic              host_room,
   output logic              drop_no_route,
   output logic              drop_no_cells,
   output logic              drop_queue_limit,
@@ -114,6 +115,8 @@ module queue_manager (
   logic [2:0]          pick_port;
   logic [2:0]          rr_pointer;
   logic [1:0]          cells_in_flight;
+  logic                b_admit;
+  logic                host_cells_ok;
 
   // stage B
   logic                b_valid;
@@ -229,6 +232,19 @@ module queue_manager (
       needs_cell[p] = !slot_type[p][1];
     end
     eligible = slot_valid & ~(needs_cell & {5{spare_count <= 3'(cells_in_flight)}});
+    eligible[4] = eligible[4] && (slot_type[4] != ADMIT || host_cells_ok);
+  end
+
+  // The host never loses a frame for lack of cells, so its admission waits
+  // until two cells stay unreserved after every admission ahead of it.
+  assign b_admit = b_valid && b_type == ADMIT;
+
+  always_comb begin
+    case ({c_admit, b_admit})
+      2'b00:   host_cells_ok = free_cells >= 8'd2;
+      2'b11:   host_cells_ok = free_cells >= 8'd6;
+      default: host_cells_ok = free_cells >= 8'd4;
+    endcase
   end
 
   // The host port carries 32 bits a cycle against 16 from a degree, so its
@@ -565,8 +581,10 @@ module queue_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_cells <= 8'd128;
+      host_room  <= 1'b1;
     end else begin
       free_cells <= free_cells + 8'(c_free_delta) + 8'(free_total);
+      host_room  <= free_cells >= 8'd2;
     end
   end
 
