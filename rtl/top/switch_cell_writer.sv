@@ -81,10 +81,19 @@ module switch_cell_writer #(
   logic              res_route;
   logic [6:0]        res_previous;
 
+  // earlier request still unanswered when the next frame started
+  logic              old_pending;
+  logic [1:0]        old_type;
+  logic [4:0]        old_queue;
+  logic [6:0]        old_previous;
+  logic [INDEX_BITS-1:0] old_channel;
+  logic              old_closed;
+
   // half-cell entries
   logic [1:0]            e_used;
   logic [1:0]            e_complete;
   logic [1:0]            e_pending;
+  logic [1:0]            e_late;
   logic [1:0]            e_write;
   logic [1:0]            e_written;
   logic [1:0]            e_event;
@@ -118,6 +127,11 @@ module switch_cell_writer #(
   logic [INDEX_BITS-1:0] channel;
   logic [1:0]        ctx_now;
   logic              entry_free;
+  logic              old_answer;
+  logic              cur_answer;
+  logic              old_write;
+  logic              start_ready;
+  logic              overlap;
   logic              discard_now;
   logic              write_now;
   logic              eff_pending;
@@ -136,20 +150,33 @@ module switch_cell_writer #(
   assign ctx_now    = ctx_state[channel];
   assign entry_free = !e_used[tail_pointer];
 
+  // Responses come in request order, so one that arrives while an older
+  // request is unanswered belongs to the older one.
+  assign old_answer = response_valid && old_pending;
+  assign cur_answer = response_valid && !old_pending;
+  assign old_write  = old_type == ALLOC || response_admitted;
+
   // merge a response that arrives this cycle
-  assign eff_pending = cur_pending && !response_valid;
-  assign eff_write   = response_valid ? (res_type == ALLOC || response_admitted) : cur_write;
-  assign eff_cell    = response_valid ? response_cell : cur_cell;
-  assign eff_queue   = response_valid ? res_queue : cur_queue;
-  assign eff_cell0   = response_valid ? ((res_type == ADMIT) ? response_cell : res_previous) : cur_cell0;
-  assign eff_two     = response_valid ? (res_type == ALLOC) : cur_two;
+  assign eff_pending = cur_pending && !cur_answer;
+  assign eff_write   = cur_answer ? (res_type == ALLOC || response_admitted) : cur_write;
+  assign eff_cell    = cur_answer ? response_cell : cur_cell;
+  assign eff_queue   = cur_answer ? res_queue : cur_queue;
+  assign eff_cell0   = cur_answer ? ((res_type == ADMIT) ? response_cell : res_previous) : cur_cell0;
+  assign eff_two     = cur_answer ? (res_type == ALLOC) : cur_two;
   assign cell_second = eff_pending ? (res_type == ALLOC) : eff_two;
+
+  // A new frame may start with one admission still unanswered, unless that
+  // frame ended in its first cell with a route. Its spare cell is given back
+  // after the answer, and the next admission must see that. An older frame
+  // without a route is never admitted, so it has nothing to give back.
+  assign overlap     = cur_pending && !cur_answer;
+  assign start_ready = beat_first && !old_pending && !res_request && (!overlap || !trim_wait || !res_route);
 
   // decide whether the head beat can be taken
   always_comb begin
     beat_take   = 1'b0;
     write_now   = 1'b0;
-    discard_now = cur_discard || (response_valid && !eff_write);
+    discard_now = cur_discard || (cur_answer && !eff_write);
     if (beat_valid) begin
       if (beat_start) begin
         if (!cur_pending) begin
@@ -161,6 +188,9 @@ module switch_cell_writer #(
           end else begin
             beat_take = 1'b1;
           end
+        end else if (start_ready && !beat_error) begin
+          beat_take = entry_free;
+          write_now = 1'b1;
         end
       end else if (discard_now) begin
         beat_take = 1'b1;
@@ -197,9 +227,16 @@ module switch_cell_writer #(
       res_queue    <= 5'd0;
       res_route    <= 1'b0;
       res_previous <= 7'd0;
+      old_pending  <= 1'b0;
+      old_type     <= ADMIT;
+      old_queue    <= 5'd0;
+      old_previous <= 7'd0;
+      old_channel  <= '0;
+      old_closed   <= 1'b0;
       e_used       <= 2'd0;
       e_complete   <= 2'd0;
       e_pending    <= 2'd0;
+      e_late       <= 2'd0;
       e_write      <= 2'd0;
       e_written    <= 2'd0;
       e_event      <= 2'd0;
@@ -236,17 +273,47 @@ module switch_cell_writer #(
       end
 
       // A frame that ended in its first cell gives its second reserved cell
-      // back as soon as its admission is known. The queue manager applies it
-      // two cycles later, so the next admission waits one cycle behind it.
+      // back as soon as its admission is known.
       trim_valid <= 1'b0;
-      if (trim_wait && !cur_pending) begin
+      if (trim_wait && !eff_pending) begin
         trim_wait  <= 1'b0;
-        trim_valid <= cur_write;
-        trim_queue <= cur_queue;
+        trim_valid <= eff_write;
+        trim_queue <= eff_queue;
+      end
+
+      // take the response to the older request
+      if (old_answer) begin
+        old_pending <= 1'b0;
+        for (int e = 0; e < 2; e++) begin
+          if (e_pending[e] && !e_late[e]) begin
+            e_pending[e] <= 1'b0;
+            e_write[e]   <= old_write;
+            e_cell[e]    <= response_cell;
+            e_queue[e]   <= old_queue;
+            e_cell0[e]   <= (old_type == ADMIT) ? response_cell : old_previous;
+            e_two[e]     <= old_type == ALLOC;
+            e_event[e]   <= e_event[e] && old_write;
+            if (!old_write) begin
+              e_complete[e] <= 1'b1;
+            end
+          end
+        end
+        e_late <= 2'd0;
+        if (!old_closed) begin
+          if (old_type == ADMIT) begin
+            ctx_state[old_channel] <= old_write ? OPEN : DROP;
+            ctx_queue[old_channel] <= old_queue;
+            ctx_cell0[old_channel] <= response_cell;
+            ctx_two[old_channel]   <= 1'b0;
+          end else begin
+            ctx_cell1[old_channel] <= response_cell;
+            ctx_two[old_channel]   <= 1'b1;
+          end
+        end
       end
 
       // take the response
-      if (response_valid) begin
+      if (cur_answer) begin
         cur_pending <= 1'b0;
         cur_write   <= eff_write;
         cur_cell    <= eff_cell;
@@ -311,6 +378,14 @@ module switch_cell_writer #(
               tail_pointer             <= !tail_pointer;
             end
           end else if (write_now) begin
+            if (overlap) begin
+              old_pending  <= 1'b1;
+              old_type     <= res_type;
+              old_queue    <= res_queue;
+              old_previous <= res_previous;
+              old_channel  <= cur_channel;
+              old_closed   <= cur_closed;
+            end
             res_request  <= 1'b1;
             res_type     <= beat_first ? ADMIT : ALLOC;
             res_queue    <= beat_first ? beat_queue : ctx_queue[channel];
@@ -322,6 +397,7 @@ module switch_cell_writer #(
             end
             e_used[tail_pointer]     <= 1'b1;
             e_pending[tail_pointer]  <= 1'b1;
+            e_late[tail_pointer]     <= overlap;
             e_written[tail_pointer]  <= 1'b0;
             e_half[tail_pointer]     <= 1'b0;
             e_mask[tail_pointer]     <= 4'b0001;
@@ -341,6 +417,7 @@ module switch_cell_writer #(
           if (cur_position[2:0] == 3'd0) begin
             e_used[tail_pointer]    <= 1'b1;
             e_pending[tail_pointer] <= eff_pending;
+            e_late[tail_pointer]    <= eff_pending && old_pending && !old_answer;
             e_written[tail_pointer] <= 1'b0;
             e_write[tail_pointer]   <= eff_write;
             e_cell[tail_pointer]    <= eff_cell;
@@ -424,7 +501,7 @@ module switch_cell_writer #(
                            e_words[head_pointer][2], e_words[head_pointer][3]};
 
   // offer one request to the queue manager
-  assign request_valid      = fin_valid || (res_request && !(trim_valid && res_type == ADMIT));
+  assign request_valid      = fin_valid || res_request;
   assign request_type       = fin_valid ? FINAL : res_type;
   assign request_queue      = fin_valid ? fin_queue : res_queue;
   assign request_route      = res_route;
