@@ -81,13 +81,11 @@ module switch_cell_writer #(
   logic              res_route;
   logic [6:0]        res_previous;
 
-  // earlier request still unanswered when the next frame started
+  // request of a closed frame still unanswered when the next frame started
   logic              old_pending;
   logic [1:0]        old_type;
   logic [4:0]        old_queue;
   logic [6:0]        old_previous;
-  logic [INDEX_BITS-1:0] old_channel;
-  logic              old_closed;
 
   // half-cell entries
   logic [1:0]            e_used;
@@ -165,12 +163,13 @@ module switch_cell_writer #(
   assign eff_two     = cur_answer ? (res_type == ALLOC) : cur_two;
   assign cell_second = eff_pending ? (res_type == ALLOC) : eff_two;
 
-  // A new frame may start with one admission still unanswered, unless that
-  // frame ended in its first cell with a route. Its spare cell is given back
-  // after the answer, and the next admission must see that. An older frame
+  // A new frame may start while the request of a closed frame is unanswered,
+  // unless that frame ended in its first cell with a route. Its spare cell is
+  // given back after the answer, and the next admission must see that. A frame
   // without a route is never admitted, so it has nothing to give back.
   assign overlap     = cur_pending && !cur_answer;
-  assign start_ready = beat_first && !old_pending && !res_request && (!overlap || !trim_wait || !res_route);
+  assign start_ready = beat_first && !old_pending && !res_request
+                       && (!overlap || (cur_closed && (!trim_wait || !res_route)));
 
   // decide whether the head beat can be taken
   always_comb begin
@@ -231,8 +230,6 @@ module switch_cell_writer #(
       old_type     <= ADMIT;
       old_queue    <= 5'd0;
       old_previous <= 7'd0;
-      old_channel  <= '0;
-      old_closed   <= 1'b0;
       e_used       <= 2'd0;
       e_complete   <= 2'd0;
       e_pending    <= 2'd0;
@@ -299,17 +296,6 @@ module switch_cell_writer #(
           end
         end
         e_late <= 2'd0;
-        if (!old_closed) begin
-          if (old_type == ADMIT) begin
-            ctx_state[old_channel] <= old_write ? OPEN : DROP;
-            ctx_queue[old_channel] <= old_queue;
-            ctx_cell0[old_channel] <= response_cell;
-            ctx_two[old_channel]   <= 1'b0;
-          end else begin
-            ctx_cell1[old_channel] <= response_cell;
-            ctx_two[old_channel]   <= 1'b1;
-          end
-        end
       end
 
       // take the response
@@ -383,8 +369,6 @@ module switch_cell_writer #(
               old_type     <= res_type;
               old_queue    <= res_queue;
               old_previous <= res_previous;
-              old_channel  <= cur_channel;
-              old_closed   <= cur_closed;
             end
             res_request  <= 1'b1;
             res_type     <= beat_first ? ADMIT : ALLOC;
