@@ -83,6 +83,9 @@ module hdlc_tx_tb;
   int          run_start [UNITS];
   int          abort_start [UNITS];
   int          frame_ends [UNITS][$];
+  int          slot_period [UNITS];
+  int          slot_clock [UNITS];
+  int          abort_runs [UNITS][$];
 
   function automatic logic [31:0] crc_bit(input logic [31:0] crc, input bit b);
     return (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 32'd0);
@@ -142,6 +145,7 @@ module hdlc_tx_tb;
     int          run;
     last_eight[unit] = {last_eight[unit][6:0], b};
     raw[unit].push_back(b);
+    if (!b && ones[unit] >= 7) abort_runs[unit].push_back(ones[unit]);
     if (b) begin
       if (ones[unit] == 0) run_start[unit] = line_bits[unit];
       if (ones[unit] == 6 && abort_start[unit] < 0) abort_start[unit] = run_start[unit];
@@ -219,6 +223,8 @@ module hdlc_tx_tb;
       take_percent[u] = 100;
       hold_after[u]  = -1;
       slot_budget[u] = -1;
+      slot_period[u] = 1;
+      slot_clock[u]  = 0;
       last_eight[u]  = 8'h00;
     end
     forever begin
@@ -228,7 +234,9 @@ module hdlc_tx_tb;
         beat_data[u]  = beat_valid[u] ? queue_data[u][0] : 32'd0;
         beat_bytes[u] = beat_valid[u] ? queue_bytes[u][0] : 3'd0;
         beat_last[u]  = beat_valid[u] ? queue_last[u][0] : 1'b0;
-        slot_take[u]  = rst_n && ($urandom_range(99) < take_percent[u]) && slot_budget[u] != 0;
+        slot_take[u]  = rst_n && ($urandom_range(99) < take_percent[u]) && slot_budget[u] != 0 &&
+                        (slot_clock[u] % slot_period[u] == 0);
+        slot_clock[u]++;
         if (slot_take[u] && slot_budget[u] > 0) slot_budget[u]--;
       end
       #1;
@@ -273,10 +281,10 @@ module hdlc_tx_tb;
     end
   endtask
 
-  task automatic drain(input int unit);
+  task automatic drain(input int unit, input int limit = 200000);
     int waited;
     waited = 0;
-    while ((expected[unit].size() > 0 || queue_data[unit].size() > 0) && waited < 200000) begin
+    while ((expected[unit].size() > 0 || queue_data[unit].size() > 0) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -333,6 +341,8 @@ module hdlc_tx_tb;
     last_eight[0]  = 8'h00;
     line_bits[0]   = 0;
     abort_start[0] = -1;
+    abort_runs[0].delete();
+    slot_clock[0]  = 0;
     slot_budget[0] = budget;
     ignore_frames[0] = 0;
     clear_counts();
@@ -557,6 +567,126 @@ module hdlc_tx_tb;
       end
       check("flush after a shared flag: every phase and cut covered", covered == 48);
       check("flush after a shared flag: first frame whole, an abort of 16 ones, no bit of the cut frame after the cut, next frame good",
+            bad_trials == 0 && trials > 0);
+    end
+
+    // Stop the slots a few slots before or after a counted frame's closing flag leaves, with a
+    // backlog behind it, then flush as a calendar change does. Every frame counted in frame_sent
+    // must arrive whole, and at most one abort of 16 ones or more may follow it before the flags.
+    // Slots come every cycle, every second or every fifth, as for one to five payload channels.
+    $display("flush behind a counted frame");
+    begin
+      int trials = 0;
+      int bad_trials = 0;
+      int reached = 0;
+      int reached_odd = 0;
+      int counted_trials = 0;
+      int aborts_required = 0;
+      int periods [] = '{1, 1, 2, 5};
+      int draws = 60;
+      void'($value$plusargs("flush_draws=%d", draws));
+      for (int draw = 0; draw < draws; draw++) begin
+        byte unsigned frames [4][];
+        byte unsigned last[];
+        int lengths [4];
+        int first_beat [5];
+        int flag_ends [$];
+        int period;
+        int ones_percent;
+        period = periods[$urandom_range(0, 3)];
+        ones_percent = $urandom_range(100);
+        first_beat[0] = 0;
+        for (int f = 0; f < 4; f++) begin
+          lengths[f] = $urandom_range(4, 30);
+          make_frame(frames[f], lengths[f], 1);
+          foreach (frames[f][i]) begin
+            if ($urandom_range(99) < ones_percent) frames[f][i] = 8'hFF;
+          end
+          first_beat[f + 1] = first_beat[f] + (lengths[f] + 3) / 4;
+        end
+        make_frame(last, 33, 1);
+
+        // find where each closing flag ends with the slots running on
+        slot_period[0] = period;
+        restart_payload(-1);
+        for (int f = 0; f < 4; f++) queue_frame(0, frames[f]);
+        drain(0);
+        if (good_count[0] != 4 || mismatch_count[0] != 0 || frame_ends[0].size() != 4) begin
+          $display("    draw %0d: the backlog does not go out whole with the slots running on", draw);
+          bad_trials++;
+          continue;
+        end
+        flag_ends = frame_ends[0];
+
+        // stop from eight slots before the first closing flag's slot to two after it
+        for (int offset = -8; offset <= 2; offset++) begin
+          int stop_slot;
+          int counted;
+          int beats_taken;
+          int waited;
+          bit started;
+          bit newest_next;
+          bit abort_required;
+          bit trial_bad;
+          int shortest;
+          stop_slot = flag_ends[0] / 16 + 1 + offset;
+          if (stop_slot < 1) continue;
+          restart_payload(stop_slot);
+          for (int f = 0; f < 4; f++) queue_frame(0, frames[f]);
+          while (slot_budget[0] != 0) @(posedge clk);
+          repeat ($urandom_range(0, 10)) @(posedge clk);
+
+          // flush, keeping only the frames counted as sent
+          @(negedge clk);
+          flush[0] = 1'b1;
+          counted = sent_count[0];
+          beats_taken = first_beat[4] - queue_data[0].size();
+          started = counted < 4 && beats_taken > first_beat[counted];
+          newest_next = counted > 0 && counted < 4 && (started || lengths[counted - 1] % 2 == 0);
+          abort_required = started || newest_next;
+          if (newest_next && line_bits[0] <= flag_ends[counted - 1] - 8) begin
+            reached++;
+            if (lengths[counted - 1] % 2) reached_odd++;
+          end
+          queue_data[0].delete();
+          queue_bytes[0].delete();
+          queue_last[0].delete();
+          while (expected[0].size() > counted - good_count[0]) void'(expected[0].pop_back());
+          @(negedge clk);
+          flush[0] = 1'b0;
+          slot_budget[0] = -1;
+          queue_frame(0, last);
+          drain(0, 5000);
+
+          trials++;
+          counted_trials += (counted > 0);
+          aborts_required += abort_required;
+          shortest = 0;
+          foreach (abort_runs[0][i]) begin
+            if (shortest == 0 || abort_runs[0][i] < shortest) shortest = abort_runs[0][i];
+          end
+          trial_bad = good_count[0] != counted + 1 || sent_count[0] != counted + 1 || mismatch_count[0] != 0 ||
+                      residue_errors[0] != 0 || aborted_count[0] != 0 || abort_count[0] > 1 ||
+                      (abort_required && abort_count[0] != 1) || (abort_count[0] != 0 && shortest < 16);
+          for (int f = 0; f < counted && f < frame_ends[0].size(); f++) begin
+            if (frame_ends[0][f] != flag_ends[f]) trial_bad = 1'b1;
+          end
+          if (trial_bad) begin
+            if (bad_trials < 10) begin
+              $display("    ERROR: lengths %0d %0d %0d %0d, slot every %0d, stop %0d slot(s) from the flag slot: counted %0d, decoded %0d of %0d, mismatches %0d, FCS %0d, aborts %0d (abort required %0d), shortest abort %0d ones",
+                       lengths[0], lengths[1], lengths[2], lengths[3], period, offset, counted, good_count[0], counted + 1,
+                       mismatch_count[0], residue_errors[0], abort_count[0], abort_required, shortest);
+            end
+            bad_trials++;
+          end
+        end
+      end
+      slot_period[0] = 1;
+      $display("  %0d trials, %0d with a frame counted, %0d with an abort required, %0d flushed with a counted frame's FCS inside and the next frame's pair composed (%0d odd), %0d bad",
+               trials, counted_trials, aborts_required, reached, reached_odd, bad_trials);
+      check("flush behind a counted frame: reaches a counted frame's FCS behind the next frame's first pair, even and odd",
+            reached >= draws / 2 && reached_odd > 0);
+      check("flush behind a counted frame: every counted frame whole, then at most one abort of 16 ones and flags",
             bad_trials == 0 && trials > 0);
     end
 
