@@ -34,6 +34,115 @@ module hdlc_destuffer_tb;
   int          passed = 0;
   int          failed = 0;
 
+  // receive engine of payload channel 2 for the short-frame runs
+  logic         stream_valid = 1'b0;
+  logic [15:0]  stream_data = 16'd0;
+  logic         stream_line_up = 1'b0;
+  logic [191:0] engine_calendar = {64{3'd2}};
+  logic [1:0]   engine_count;
+  logic [15:0]  engine_data;
+  logic         engine_first;
+  logic         engine_close;
+  logic         engine_good;
+
+  hdlc_rx #(.CHANNEL(2)) u_engine (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .stream_valid   (stream_valid),
+    .stream_channel (3'd2),
+    .stream_byte    (1'b0),
+    .stream_data    (stream_data),
+    .stream_line_up (stream_line_up),
+    .rx_cal_active  (engine_calendar),
+    .frame_count    (engine_count),
+    .frame_data     (engine_data),
+    .frame_first    (engine_first),
+    .frame_close    (engine_close),
+    .frame_good     (engine_good)
+  );
+
+  // line bits of the channel, expected closes in order (1 for good) and what the engine did
+  bit stream_bits [$];
+  bit close_expected [$];
+  int closes_good = 0;
+  int closes_bad = 0;
+  int close_errors = 0;
+
+  always @(negedge clk) begin
+    if (engine_close) begin
+      if (engine_good) closes_good++;
+      else closes_bad++;
+      if (close_expected.size() == 0 || close_expected[0] != engine_good) begin
+        close_errors++;
+        if (close_errors <= 10) begin
+          string seen;
+          string wanted;
+          seen   = engine_good ? "good" : "bad";
+          wanted = (close_expected.size() == 0) ? "no frame" : (close_expected[0] ? "a good one" : "a bad one");
+          $display("ERROR close %0d: engine closed a %s frame, expected %s", closes_good + closes_bad, seen, wanted);
+        end
+      end
+      if (close_expected.size() != 0) void'(close_expected.pop_front());
+    end
+  end
+
+  function automatic void push_flags(input int count);
+    for (int n = 0; n < count; n++) begin
+      for (int i = 0; i < 8; i++) stream_bits.push_back((i != 0) && (i != 7));
+    end
+  endfunction
+
+  function automatic void push_word(input logic [15:0] word);
+    for (int i = 15; i >= 0; i--) stream_bits.push_back(word[i]);
+  endfunction
+
+  // end the stream on the flag that the last word began
+  function automatic void push_word_part(input logic [3:0] bits);
+    for (int i = 3; i >= 0; i--) stream_bits.push_back(bits[i]);
+  endfunction
+
+  // stuff the bits of one frame onto the stream
+  function automatic void push_stuffed(input bit data[$]);
+    int ones;
+    ones = 0;
+    foreach (data[i]) begin
+      stream_bits.push_back(data[i]);
+      ones = data[i] ? ones + 1 : 0;
+      if (ones == 5) begin
+        stream_bits.push_back(1'b0);
+        ones = 0;
+      end
+    end
+  endfunction
+
+  // Send the stream one word a cycle in line order, with a gap in about one cycle in eight, then
+  // idle flags until every close has come out. The stream must end with a flag. Ones then fill
+  // the last word, because a flag followed by seven ones or more opens no frame.
+  task automatic send_stream();
+    int waited;
+    stream_line_up = 1'b1;
+    for (int i = 0; i < 7; i++) stream_bits.push_back(1'b1);
+    while (stream_bits.size() % 16 != 0) stream_bits.push_back(1'b1);
+    while (stream_bits.size() > 0) begin
+      @(negedge clk);
+      stream_valid = ($urandom_range(0, 7) != 0);
+      if (stream_valid) begin
+        for (int i = 15; i >= 0; i--) stream_data[i] = stream_bits.pop_front();
+      end
+    end
+    waited = 0;
+    while (close_expected.size() > 0 && waited < 100) begin
+      @(negedge clk);
+      stream_valid = 1'b1;
+      stream_data  = 16'h7E7E;
+      waited++;
+    end
+    repeat (20) @(negedge clk);
+    stream_valid   = 1'b0;
+    stream_line_up = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
   // One bit at a time, as the line delivers it.
   task automatic model_word(input logic wide, input logic [15:0] data);
     int bits;
@@ -157,6 +266,106 @@ module hdlc_destuffer_tb;
     #1 restart = 1'b0;
     model_run = 0;
     apply(1'b1, 16'hFC00);
+
+    // The frame between the two flags of one word must be counted as bad
+    $display("three-bit frame between two flags of one payload word");
+    begin
+      int bad_before;
+      bad_before = closes_bad;
+      close_errors = 0;
+      repeat (4) push_word(16'h3F3F);
+      push_word(16'h57E7);
+      repeat (4) push_word(16'hE7E7);
+      push_word_part(4'b1110);
+      close_expected.push_back(1'b0);
+      send_stream();
+      if (closes_bad - bad_before == 1 && close_errors == 0 && close_expected.size() == 0) begin
+        passed++;
+        $display("  pass: one bad frame counted");
+      end else begin
+        failed++;
+        $display("ERROR three-bit frame: %0d bad frames counted, expected 1, %0d closes out of order or missing",
+                 closes_bad - bad_before, close_errors + close_expected.size());
+      end
+      close_expected.delete();
+    end
+
+    // Frames of 1 to 16 data bits, closed by a flag or by an abort after a final zero, among good
+    // frames of 4 to 8 octets. Every short frame must close as bad and every good one as good.
+    $display("short frames inside one payload word and across words");
+    begin
+      int short_inside = 0;
+      int short_across = 0;
+      int short_aborted = 0;
+      int good_built = 0;
+      int frames = 3000;
+      int open_at;
+      int close_at;
+      int seed;
+      close_errors = 0;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      void'($value$plusargs("short_frames=%d", frames));
+      push_flags(2);
+      for (int n = 0; n < frames; n++) begin
+        bit data [$];
+        int kind;
+        kind = $urandom_range(0, 9);
+        open_at = stream_bits.size() - 1;
+        data = {};
+        if (kind < 2) begin
+          byte unsigned octets [];
+          logic [31:0] crc;
+          octets = new[$urandom_range(4, 8)];
+          crc = 32'hFFFF_FFFF;
+          foreach (octets[i]) begin
+            octets[i] = 8'($urandom);
+            for (int k = 0; k < 8; k++) begin
+              data.push_back(octets[i][k]);
+              crc = (crc >> 1) ^ ((crc[0] ^ octets[i][k]) ? 32'hEDB8_8320 : 32'd0);
+            end
+          end
+          crc = ~crc;
+          for (int k = 0; k < 32; k++) data.push_back(crc[k]);
+          push_stuffed(data);
+          push_flags(1);
+          close_expected.push_back(1'b1);
+          good_built++;
+        end else begin
+          int length;
+          length = $urandom_range(1, 16);
+          for (int i = 0; i < length; i++) data.push_back(1'($urandom_range(0, 1)));
+          if (kind < 4) begin
+            data[length - 1] = 1'b0;
+            push_stuffed(data);
+            for (int i = 0; i < 7; i++) stream_bits.push_back(1'b1);
+            close_at = stream_bits.size() - 1;
+            repeat ($urandom_range(0, 3)) stream_bits.push_back(1'b1);
+            push_flags(1);
+            short_aborted++;
+          end else begin
+            push_stuffed(data);
+            push_flags(1);
+            close_at = stream_bits.size() - 1;
+          end
+          if (open_at / 16 == close_at / 16) short_inside++;
+          else short_across++;
+          close_expected.push_back(1'b0);
+        end
+        if ($urandom_range(0, 2) == 0) push_flags($urandom_range(1, 2));
+      end
+      send_stream();
+      $display("  %0d short frames inside one word, %0d across words, %0d of them aborted, %0d good frames",
+               short_inside, short_across, short_aborted, good_built);
+      if (close_errors == 0 && close_expected.size() == 0 && short_inside >= frames / 20 && short_across >= frames / 20) begin
+        passed++;
+        $display("  pass: every short frame counted as bad and every good frame passed");
+      end else begin
+        failed++;
+        $display("ERROR short frames: %0d closes out of order, %0d expected closes missing, %0d good and %0d bad closes seen",
+                 close_errors, close_expected.size(), closes_good, closes_bad);
+      end
+      close_expected.delete();
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -42,7 +42,7 @@ for test in "${tests[@]}"; do
   echo "== $test: building"
   build="$work/$test"
   case $test in
-    hdlc_destuffer_tb) sources=("$root/rtl/degree/hdlc_destuffer.sv") ;;
+    hdlc_destuffer_tb) sources=("$root/rtl/osc_pkg.sv" "$root/rtl/degree/hdlc_destuffer.sv" "$root/rtl/degree/hdlc_rx.sv") ;;
     *) sources=("${models[@]}" "${rtl[@]}") ;;
   esac
   if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
