@@ -573,7 +573,7 @@ module hdlc_tx_tb;
     // Stop the slots a few slots before or after a counted frame's closing flag leaves, with a
     // backlog behind it, then flush as a calendar change does. Every frame counted in frame_sent
     // must arrive whole, and at most one abort of 16 ones or more may follow it before the flags.
-    // Slots come every cycle, every second or every fifth, as for one to five payload channels.
+    // Slots come every cycle, every second or every fifth, as for one, two or five payload channels.
     $display("flush behind a counted frame");
     begin
       int trials = 0;
