@@ -4219,6 +4219,333 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // host_cells: a host frame waits for its two cells when the buffer is full, and only degree frames are
+  // dropped for lack of cells
+  localparam int HOST_CELLS_FRAMES = 80;
+
+  // send a tagged frame on channel 2 of a random degree; it may be dropped for lack of cells
+  task automatic send_degree_frame(ref int tags[$], input int max_bytes = 128);
+    hdlc_frame frame;
+    frame = send_line_frame($urandom_range(0, DEGREES - 1), 2, $urandom_range(4, max_bytes), 0, 1, 1);
+    tags.push_back(frame.tag);
+  endtask
+
+  // wait until the bench lines have sent every frame on channel 2
+  task automatic wait_channel2_sent(longint limit);
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      busy = 0;
+      for (int d = 0; d < DEGREES; d++) if (ltx[d].chan[2].queued() > 0) busy = 1;
+      if (busy) cycles(16);
+    end while (busy && cycle - start < limit);
+    if (busy) fail("the receive lines did not send their channel 2 frames");
+    cycles(200);
+  endtask
+
+  // channel 2 owns both calendars of every degree and is forwarded to the next degree
+  task automatic channel2_ring();
+    bit all_degrees[DEGREES] = '{1, 1, 1, 1};
+    for (int d = 0; d < DEGREES; d++) begin
+      calendar_single(d, 0, 2);
+      commit_rx_calendar(d);
+    end
+    for (int d = 0; d < DEGREES; d++) calendar_single(d, 1, 2);
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+    for (int d = 0; d < DEGREES; d++) set_fwd(d, 2, (d + 1) % DEGREES, 2);
+    wait_in_frame(all_degrees);
+    for (int d = 0; d < DEGREES; d++) wait_committed(d);
+  endtask
+
+  task automatic test_host_cells();
+    int degree_tags[$];
+    int first_degree_frames;
+    int degree_arrived;
+    int host_missing;
+    int total;
+    int by_cause[5];
+    int hold_cycles;
+    logic [31:0] value;
+    longint start;
+
+    start_run();
+    channel2_ring();
+    set_queue_limit(HOST_QUEUE, 255);
+
+    // fill the buffer with two-cell host frames while the host output stands
+    note($sformatf("%0d host frames of 65 to 128 bytes to the host with host_out_tready low", HOST_CELLS_FRAMES));
+    host_out_hold = 1;
+    for (int n = 0; n < HOST_CELLS_FRAMES; n++) void'(send_host_frame(8 * HOST, $urandom_range(65, 128), 0));
+    start = cycle;
+    do begin
+      cycles(100);
+      reg_read(REG_FREE_CELLS, value);
+    end while (value[7:0] != 0 && cycle - start < 8000);
+    if (value[7:0] != 0) fail($sformatf("FREE_CELLS reads %0d with host_out_tready low, the host frames must fill the buffer",
+                                        value[7:0]));
+    cycles(200);
+    reg_read(REG_QUEUE_COUNT + 4 * HOST_QUEUE, value);
+    note($sformatf("buffer full after %0d host frames, QUEUE_COUNT[28] %0d, host_in_tready %b", host_in_frames_sent,
+                   value[7:0], host_in_tready));
+
+    // degree frames meet the full buffer
+    first_degree_frames = $urandom_range(2, 5);
+    for (int n = 0; n < first_degree_frames; n++) send_degree_frame(degree_tags);
+    wait_channel2_sent(4000);
+
+    // release the host output, and send more degree frames while the host frames wait for cells
+    hold_cycles = $urandom_range(100, 600);
+    cycles(hold_cycles);
+    note($sformatf("%0d degree frames sent into the full buffer, host_out_tready high %0d cycles later",
+                   first_degree_frames, hold_cycles));
+    host_out_hold = 0;
+    for (int n = 0; n < 4; n++) begin
+      cycles($urandom_range(0, 150));
+      send_degree_frame(degree_tags);
+    end
+    drain(30000, cycle);
+    start = cycle;
+    do begin
+      degree_arrived = 0;
+      foreach (degree_tags[i]) if (sb.by_tag[degree_tags[i]].received) degree_arrived++;
+      if (degree_arrived < degree_tags.size()) cycles(200);
+    end while (degree_arrived < degree_tags.size() && cycle - start < 3000);
+
+    // every host frame arrives in order, and DROP_NO_CELLS counts only the lost degree frames
+    host_missing = sb.missing_to(HOST, cycle);
+    note($sformatf("%0d of %0d host frames left on host_out, %0d of %0d degree frames arrived",
+                   HOST_CELLS_FRAMES - host_missing, HOST_CELLS_FRAMES, degree_arrived, degree_tags.size()));
+    if (host_missing > 0) begin
+      fail($sformatf("%0d of %0d host frames were dropped, the host ingress must wait for cells", host_missing,
+                     HOST_CELLS_FRAMES));
+      check_delivery(cycle, "from the host");
+    end
+    read_drops(total, by_cause);
+    note($sformatf("drops: no_route %0d no_cells %0d queue_limit %0d bad %0d egress_closed %0d",
+                   by_cause[0], by_cause[1], by_cause[2], by_cause[3], by_cause[4]));
+    if (by_cause[1] != degree_tags.size() - degree_arrived) begin
+      fail($sformatf("DROP_NO_CELLS reads %0d, but %0d of %0d degree frames were lost and no host frame may be counted",
+                     by_cause[1], degree_tags.size() - degree_arrived, degree_tags.size()));
+    end
+    if (total != by_cause[1]) fail($sformatf("%0d drops counted under other rules", total - by_cause[1]));
+    expect_reg(REG_HOST_IN_FRAMES, HOST_CELLS_FRAMES, "HOST_IN_FRAMES");
+    expect_reg(REG_HOST_OUT_FRAMES, HOST_CELLS_FRAMES - host_missing, "HOST_OUT_FRAMES");
+    set_queue_limit(HOST_QUEUE, 64);
+    check_drained("after the host frames have left");
+    $display("FIGURE host_frames_delivered %0d", HOST_CELLS_FRAMES - host_missing);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // bist_reset: a memory test returns every partition and switch register to its reset value
+  task automatic test_bist_reset();
+    bit all_degrees[DEGREES] = '{1, 1, 1, 1};
+    logic [31:0] value;
+    longint start;
+
+    start_run();
+    tap_idle_reset();
+    for (int d = 0; d < DEGREES; d++) reg_write(deg_reg(d, DEG_IRQ_ENABLE), 32'hFF);
+    channel2_ring();
+    for (int d = 0; d < DEGREES; d++) set_queue_limit(7 * d + 2, $urandom_range(9, 31));
+
+    // one frame on channel 2 of every degree
+    note("one frame on channel 2 of every degree");
+    for (int d = 0; d < DEGREES; d++) void'(send_line_frame(d, 2, $urandom_range(4, 128), 0));
+    drain(6000, cycle);
+    check_delivery(cycle, "on channel 2 before the memory test");
+    for (int d = 0; d < DEGREES; d++) begin
+      expect_reg(deg_reg(d, DEG_RX_FRAMES + 8), 1, $sformatf("degree %0d RX_FRAMES[2] before the memory test", d + 1));
+      expect_reg(deg_reg(d, DEG_TX_FRAMES + 8), 1, $sformatf("degree %0d TX_FRAMES[2] before the memory test", d + 1));
+    end
+
+    // start the test from the TAP while more frames pass
+    for (int d = 0; d < DEGREES; d++) void'(send_line_frame(d, 2, $urandom_range(4, 128), 0, 1, 1));
+    cycles($urandom_range(0, 300));
+    note("memory test started from the TAP");
+    tx_bad_allowed = 1;
+    bist_command(1, 0);
+    start = cycle;
+    do begin
+      cycles(256);
+      reg_read(REG_STATUS, value);
+    end while (!value[1] && cycle - start < 12000);
+    if (!value[1]) fail($sformatf("STATUS reads %08h, the memory test did not finish", value));
+    note($sformatf("memory test done after about %0d cycles", cycle - start));
+    bist_command(0, 0);
+    restart_models();
+
+    // Read the registers that events can set first, before the framers come back into frame.
+    note("partition registers after the memory test");
+    for (int d = 0; d < DEGREES; d++) begin
+      string name;
+      name = $sformatf("degree %0d", d + 1);
+      expect_reg(deg_reg(d, DEG_IRQ_ENABLE), 0, {name, " IRQ_ENABLE after the memory test"});
+      // in frame gained may be set again by now
+      expect_reg(deg_reg(d, DEG_IRQ_STATUS), 0, {name, " IRQ_STATUS after the memory test"}, 32'hFD);
+      expect_reg(deg_reg(d, DEG_CTRL), 0, {name, " DEG_CTRL after the memory test"});
+      expect_reg(deg_reg(d, DEG_CAL_CTRL), 0, {name, " CAL_CTRL after the memory test"});
+      for (int a = DEG_B1_ERRORS; a <= DEG_TX_MARK_HI; a += 4) begin
+        expect_reg(deg_reg(d, a), 0, $sformatf("%s register %03h after the memory test", name, a));
+      end
+      for (int c = 0; c < 7; c++) begin
+        expect_reg(deg_reg(d, DEG_RX_FRAMES + 4 * c), 0, $sformatf("%s RX_FRAMES[%0d] after the memory test", name, c));
+        expect_reg(deg_reg(d, DEG_RX_BAD + 4 * c), 0, $sformatf("%s RX_BAD[%0d] after the memory test", name, c));
+        expect_reg(deg_reg(d, DEG_RX_DROPS + 4 * c), 0, $sformatf("%s RX_DROPS[%0d] after the memory test", name, c));
+        expect_reg(deg_reg(d, DEG_TX_FRAMES + 4 * c), 0, $sformatf("%s TX_FRAMES[%0d] after the memory test", name, c));
+        expect_reg(deg_reg(d, DEG_TX_FLUSHED + 4 * c), 0, $sformatf("%s TX_FLUSHED[%0d] after the memory test", name, c));
+      end
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      int rx_set;
+      int tx_set;
+      logic [31:0] rx_first;
+      logic [31:0] tx_first;
+      rx_set = 0;
+      tx_set = 0;
+      for (int k = 0; k < CALENDAR; k++) begin
+        reg_read(deg_reg(d, DEG_RX_CAL + 4 * k), value);
+        if (value != 0) begin
+          if (rx_set == 0) rx_first = value;
+          rx_set++;
+        end
+        reg_read(deg_reg(d, DEG_TX_CAL + 4 * k), value);
+        if (value != 0) begin
+          if (tx_set == 0) tx_first = value;
+          tx_set++;
+        end
+      end
+      if (rx_set > 0) begin
+        fail($sformatf("degree %0d has %0d RX_CAL entries other than 0 after the memory test (the first reads %0d)", d + 1,
+                       rx_set, rx_first));
+      end
+      if (tx_set > 0) begin
+        fail($sformatf("degree %0d has %0d TX_CAL entries other than 0 after the memory test (the first reads %0d)", d + 1,
+                       tx_set, tx_first));
+      end
+    end
+
+    // switch registers
+    note("switch registers after the memory test");
+    expect_reg(REG_FREE_CELLS, 128, "FREE_CELLS after the memory test");
+    for (int a = REG_DROP_NO_ROUTE; a <= REG_HOST_OUT_FRAMES; a += 4) begin
+      if (a != 'h02C) expect_reg(a, 0, $sformatf("switch counter %03h after the memory test", a));
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      expect_reg(REG_QUEUE_LIMIT + 4 * q, q == HOST_QUEUE ? 64 : (q % 7 < 2 ? 8 : 32),
+                 $sformatf("QUEUE_LIMIT[%0d] after the memory test", q));
+      expect_reg(REG_QUEUE_COUNT + 4 * q, 0, $sformatf("QUEUE_COUNT[%0d] after the memory test", q));
+    end
+    for (int i = 0; i < 28; i++) expect_reg(REG_FWD + 4 * i, 0, $sformatf("FWD[%0d] after the memory test", i));
+
+    // The active calendars cannot be read, so channel 2 must carry nothing in either direction. The bench lines
+    // keep channel 2 on every entry, and the host sends a frame to channel 2 of every degree.
+    note("channel 2 after the memory test");
+    wait_in_frame(all_degrees);
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int k = 0; k < CALENDAR; k++) ltx[d].cal_pending[k] = 2;
+      ltx[d].commit = 1;
+    end
+    start = cycle;
+    while ((ltx[0].commit || ltx[1].commit || ltx[2].commit || ltx[3].commit) && cycle - start < 2 * FRAME_WORDS) cycles(16);
+    for (int d = 0; d < DEGREES; d++) begin
+      void'(send_line_frame(d, 2, $urandom_range(4, 128), 0, 1, 1));
+      void'(send_host_frame(8 * d + 2, $urandom_range(4, 128), 0, 0, 1));
+    end
+    wait_channel2_sent(4000);
+    cycles(1000);
+    for (int d = 0; d < DEGREES; d++) begin
+      expect_reg(deg_reg(d, DEG_RX_FRAMES + 8), 0, $sformatf("degree %0d RX_FRAMES[2] with no receive slot after the memory test", d + 1));
+      expect_reg(deg_reg(d, DEG_TX_FRAMES + 8), 0, $sformatf("degree %0d TX_FRAMES[2] with no transmit slot after the memory test", d + 1));
+    end
+    expect_reg(REG_DROP_EGRESS_CLOSED, DEGREES, "DROP_EGRESS_CLOSED after host frames to channels without a transmit slot");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // host_ingress: one beat a cycle on host_in for frames of 13 bytes or more
+  localparam int INGRESS_FRAMES = 60;
+
+  bit     ingress_watch = 0;
+  longint ingress_beats = 0;
+  longint ingress_first = -1;
+  longint ingress_last = -1;
+
+  always @(posedge clk) begin
+    if (ingress_watch && host_in_tvalid === 1'b1 && host_in_tready === 1'b1) begin
+      if (ingress_first < 0) ingress_first = cycle;
+      ingress_last = cycle;
+      ingress_beats++;
+    end
+  end
+
+  task automatic test_host_ingress();
+    int lengths[$];
+    int frames_sent;
+    int total;
+    int by_cause[5];
+    real worst;
+
+    start_run();
+    lengths = {13, 17, 18, 19, 20, 21, 24, 128};
+    lengths.push_back($urandom_range(14, 16));
+    lengths.push_back($urandom_range(22, 32));
+    lengths.push_back($urandom_range(33, 64));
+    lengths.push_back($urandom_range(65, 127));
+    lengths.sort();
+    expected_no_route = 0;
+    frames_sent = 0;
+    worst = 1.0;
+
+    // frames to port 7 have no route, so nothing behind the ingress holds them
+    foreach (lengths[i]) begin
+      int bytes;
+      longint beats;
+      longint span;
+      longint start;
+      real figure;
+      bytes = lengths[i];
+      beats = longint'(INGRESS_FRAMES) * ((bytes + 3) / 4);
+      ingress_beats = 0;
+      ingress_first = -1;
+      ingress_last = -1;
+      ingress_watch = 1;
+      for (int n = 0; n < INGRESS_FRAMES; n++) void'(send_host_frame(8 * 7, bytes, 0));
+      frames_sent += INGRESS_FRAMES;
+      start = cycle;
+      while ((host_queue.size() > 0 || host_current != null) && cycle - start < 20 * beats) cycles(1);
+      cycles(2);
+      ingress_watch = 0;
+      if (host_queue.size() > 0 || host_current != null) begin
+        fail($sformatf("host_in took %0d of %0d beats of %0d-byte frames in %0d cycles", ingress_beats, beats, bytes,
+                       cycle - start));
+        host_queue.delete();
+        host_current = null;
+        worst = 0.0;
+        break;
+      end
+      span = ingress_last - ingress_first + 1;
+      figure = real'(ingress_beats) / real'(span);
+      $display("HOST_INGRESS %0d bytes: %0d beats in %0d cycles, %0.3f beats a cycle", bytes, ingress_beats, span, figure);
+      if (ingress_beats != beats) fail($sformatf("host_in took %0d beats of %0d-byte frames, %0d sent", ingress_beats, bytes, beats));
+      if (span != beats) begin
+        fail($sformatf("host_in took %0d beats of %0d-byte frames in %0d cycles (%0.3f beats a cycle), one beat a cycle is required",
+                       ingress_beats, bytes, span, figure));
+      end
+      if (figure < worst) worst = figure;
+      cycles(20);
+    end
+
+    // every frame is taken and dropped for its missing route
+    cycles(100);
+    read_drops(total, by_cause);
+    if (by_cause[0] != expected_no_route) fail($sformatf("DROP_NO_ROUTE reads %0d, %0d frames sent to port 7", by_cause[0], expected_no_route));
+    if (total != by_cause[0]) fail($sformatf("%0d drops counted under other rules", total - by_cause[0]));
+    expect_reg(REG_HOST_IN_FRAMES, frames_sent, "HOST_IN_FRAMES");
+    check_drained("after the frames without a route");
+    $display("FIGURE host_in_beats_per_cycle %0.3f", worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -4232,6 +4559,7 @@ module pointsman_osc_tb;
       "dcc":      limit = $test$plusargs("long") ? 1_100_000 : 450_000;
       "dcc_long": limit = 400_000;
       "throughput": limit = 100_000_000;
+      "bist_reset": limit = 200_000;
       default:    limit = 100_000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
@@ -4242,8 +4570,8 @@ module pointsman_osc_tb;
   end
 
   // run selection
-  string run_names[14] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
-                            "flood", "dcc_long", "rate", "throughput"};
+  string run_names[17] = '{"workload", "framing", "hdlc", "switch", "leak", "txpool", "resets", "regs", "tap_bist", "dcc",
+                            "flood", "dcc_long", "rate", "throughput", "host_cells", "bist_reset", "host_ingress"};
 
   initial begin
     for (int d = 0; d < DEGREES; d++) begin
@@ -4301,6 +4629,9 @@ module pointsman_osc_tb;
       "dcc_long": test_dcc_long();
       "rate":     test_rate();
       "throughput": test_throughput();
+      "host_cells": test_host_cells();
+      "bist_reset": test_bist_reset();
+      "host_ingress": test_host_ingress();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 

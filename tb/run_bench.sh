@@ -23,8 +23,11 @@ declare -A plusargs=(
   [dcc]="+test=dcc +seed=10"
   [flood]="+test=flood +seed=11"
   [dcc_long]="+test=dcc_long +seed=12"
+  [host_cells]="+test=host_cells +seed=13"
+  [bist_reset]="+test=bist_reset +seed=14"
+  [host_ingress]="+test=host_ingress +seed=15"
 )
-order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long)
+order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long host_cells bist_reset host_ingress)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")
