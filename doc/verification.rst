@@ -190,6 +190,49 @@ Bench runs
        DCC frame from the host while its ``tx_ready`` is low in about one
        cycle in eight, so that the transmit engine holds its bits for
        varying times between DCC bytes. The run takes about twelve line frames.
+   * - ``test=host_cells``
+     - Channel 2 owns both calendars of every degree and is forwarded to
+       channel 2 of the next degree. QUEUE_LIMIT[28] is 255 and
+       ``host_out_tready`` is held low. The host sends 80 frames of 65 to 128
+       bytes to itself with ``host_in_tvalid`` high in every cycle, so that
+       about 64 of them fill the buffer (FREE_CELLS must reach 0) and the rest
+       wait at ``host_in``. Two to five degree frames of 4 to 128 bytes then
+       meet the full buffer, ``host_out_tready`` rises 100 to 600 cycles
+       later, and four more degree frames follow. Because the host ingress
+       never drops a frame for lack of cells, all 80 host frames must arrive in
+       order, HOST_IN_FRAMES and HOST_OUT_FRAMES must read 80, and
+       DROP_NO_CELLS must equal the number of degree frames that were lost,
+       with no other drop counted. The seed draws the lengths, the degrees and
+       the delay.
+   * - ``test=bist_reset``
+     - Every degree gets IRQ_ENABLE 0xFF, channel 2 on both calendars, a
+       forwarding entry to channel 2 of the next degree and a queue limit of 9
+       to 31 for that channel. One frame passes on channel 2 of every degree,
+       so that RX_FRAMES[2] and TX_FRAMES[2] read 1, and a memory test is
+       started from the TAP while a second frame is on its way. Once STATUS
+       shows the test done, every partition register must read its reset
+       value (IRQ_ENABLE, IRQ_STATUS, DEG_CTRL, CAL_CTRL, the error counters,
+       the mark times, the five counters of every channel and all 64 entries of
+       both calendars), and so must every switch register (FREE_CELLS, the
+       drop and frame counters, QUEUE_LIMIT, QUEUE_COUNT and FWD). The
+       registers that line events can set are read first, before the framers
+       are back in frame, and the in-frame bit of IRQ_STATUS is not judged,
+       because the framer may regain frame during the reads. The active
+       calendars cannot be read, so once the degrees are back in frame the
+       bench lines carry a frame on channel 2 of every degree and the host
+       sends one to channel 2 of every degree. RX_FRAMES[2] and TX_FRAMES[2]
+       must stay 0, and DROP_EGRESS_CLOSED must count the four host frames.
+   * - ``test=host_ingress``
+     - The host sends 60 frames of each of twelve lengths to port 7, which
+       has no route, with ``host_in_tvalid`` high in every cycle, so that every
+       frame is taken and dropped and nothing behind the ingress holds it. The
+       lengths are 13, 17 to 21, 24 and 128 bytes, and one drawn by the seed
+       from each of 14 to 16, 22 to 32, 33 to 64 and 65 to 127. Counted from
+       the first to the last beat taken, ``host_in`` must take exactly one beat
+       a cycle at every length, as the interface document promises from 13
+       bytes (section Host streams). Every frame must be counted in
+       DROP_NO_ROUTE and HOST_IN_FRAMES. The run prints a ``HOST_INGRESS``
+       line for each length and the worst as ``host_in_beats_per_cycle``.
 
 After every reset and every memory test the bench also checks that the four
 degrees start transmitting in the same cycle, because they share one reset
