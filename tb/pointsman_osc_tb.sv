@@ -1143,17 +1143,56 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // workload: every degree at line rate both ways, the switch at full rate
+  // workload: every degree at line rate both ways, every channel busy, the switch at full rate
+
+  // All-ones DCC frames still on their way, in both directions. A 64-byte frame takes 9 line
+  // frames on the line DCC and 28 on the section DCC, far longer than the run, so these are
+  // left out of the delivery check. The keys are those that the scoreboard forms.
+  function automatic int dcc_ones_waiting();
+    int count;
+    count = 0;
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        string keys[2];
+        keys[0] = $sformatf("%0d.%0d.64.-1.-1", d, c);
+        keys[1] = $sformatf("%0d.0.64.%0d.%0d", HOST, d, c);
+        foreach (keys[k]) if (sb.ones_waiting.exists(keys[k])) count += sb.ones_waiting[keys[k]];
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_workload();
     bit all[DEGREES] = '{1, 1, 1, 1};
     longint window_start;
     longint window_cycles;
+    longint peak_cycles;
+    realtime peak_start;
+    realtime peak_end;
     longint rx_start[DEGREES];
     longint tx_start[DEGREES];
-    longint traffic_cycles;
+    longint host_in_start;
+    longint host_out_start;
+    longint host_in_frames_start;
+    longint host_out_frames_start;
+    longint host_in_window;
+    longint host_out_window;
+    longint host_in_frames;
+    longint host_out_frames_window;
+    longint dcc_rx_least[DEGREES][2];
+    longint dcc_tx_least[DEGREES][2];
+    longint drain_start;
+    int optional_missing;
+    int missing;
+    int ones_left;
     longint losses;
     string loss_text;
+    string peak_fault;
     real figure;
+
+    // +peak_fault=line, dcc, host or payload takes the window off its peak, so that its check fails
+    peak_fault = "";
+    if ($value$plusargs("peak_fault=%s", peak_fault)) note($sformatf("fault %s in the peak window", peak_fault));
 
     start_run();
     for (int d = 0; d < DEGREES; d++) begin
@@ -1171,52 +1210,132 @@ module pointsman_osc_tb;
     check_offsets(all);
     attach_meters();
 
-    // Fill every payload queue with four frames from the host first. The lines then bring frames
-    // as fast as the transmit lines take them, so these keep frames waiting throughout.
-    note("four frames to every payload queue from the host");
-    for (int d = 0; d < DEGREES; d++) begin
-      for (int c = 2; c < CHANNELS; c++) repeat (4) void'(send_host_frame(8 * d + c, 64, 1));
-    end
-    while (host_queue.size() > 0 || host_current != null) cycles(8);
-
-    // line-rate traffic on every channel, host loop at full rate
+    // line-rate traffic on every channel, DCCs included
     note("traffic on");
     for (int d = 0; d < DEGREES; d++) begin
-      for (int c = 2; c < CHANNELS; c++) begin
-        gen_on[d][c] = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        gen_on[d][c] = (c >= 2 || peak_fault != "dcc");
         gen_bytes[d][c] = 64;
         gen_ones[d][c] = 1;
       end
-      // DCC frames take about a line frame, longer than the window, so they may still be in flight
-      void'(send_line_frame(d, 1, 4, 0, 1, 1));
-      void'(send_host_frame(8 * d + 1, 4, 0, 0, 1));
     end
+    cycles(400);
+
+    // Once line frames reach the switch, put four more frames into every payload queue from the
+    // host, and three into every DCC, which it cannot finish before the run ends. Queued before
+    // the lines ran, these would leave before the first line frame arrived, and each transmit
+    // channel would then run on frames that arrive just in time.
+    note("four frames to every payload queue and three to every DCC from the host");
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) repeat (4) void'(send_host_frame(8 * d + c, 64, 1));
+      if (peak_fault != "dcc") for (int c = 0; c < 2; c++) repeat (3) void'(send_host_frame(8 * d + c, 64, 1));
+    end
+    while (host_queue.size() > 0 || host_current != null) cycles(8);
+
+    // the host loop at full rate joins, then warm up
     host_loop_bytes = 64;
     host_loop_on = 1;
+    if (peak_fault == "host") host_out_ready_percent = 50;
+    if (peak_fault == "line") tx_ready_gap_period[0] = 50;
     cycles(2000);
+    if (peak_fault == "payload") gen_on[0][2] = 0;
+
+    // Open the peak window. It lasts a whole number of rows, so that it holds the overhead
+    // columns of every line in their share.
     window_start = cycle;
+    peak_start = $realtime;
     meter_window(1);
     for (int d = 0; d < DEGREES; d++) begin
       rx_start[d] = rx_words[d];
       tx_start[d] = tx_words[d];
+      for (int c = 0; c < 2; c++) begin
+        dcc_rx_least[d][c] = 1000;
+        dcc_tx_least[d][c] = 1000;
+      end
     end
-    traffic_cycles = $test$plusargs("long") ? FRAME_WORDS : 4000;
-    cycles(traffic_cycles);
+    host_in_start = host_in_beats;
+    host_out_start = host_out_beats;
+    host_in_frames_start = host_in_frames_sent;
+    host_out_frames_start = host_out_frames;
+    peak_cycles = $test$plusargs("long") ? FRAME_WORDS : 4 * ROW_WORDS;
+    note($sformatf("peak window of %0d cycles open", peak_cycles));
+
+    // track the frames waiting for every DCC in every cycle of the window
+    repeat (peak_cycles) begin
+      for (int d = 0; d < DEGREES; d++) begin
+        for (int c = 0; c < 2; c++) begin
+          longint waiting;
+          waiting = ltx[d].chan[c].queued();
+          if (waiting < dcc_rx_least[d][c]) dcc_rx_least[d][c] = waiting;
+          waiting = host_frames_to[d][c] - line_frames_seen[d][c];
+          if (waiting < dcc_tx_least[d][c]) dcc_tx_least[d][c] = waiting;
+        end
+      end
+      cycles(1);
+    end
+
+    // close the window
     meter_window(0);
     window_cycles = cycle - window_start;
+    peak_end = $realtime;
+    host_in_window = host_in_beats - host_in_start;
+    host_out_window = host_out_beats - host_out_start;
+    host_in_frames = host_in_frames_sent - host_in_frames_start;
+    host_out_frames_window = host_out_frames - host_out_frames_start;
+    note($sformatf("peak window closed, %0d cycles from %0.3f ns to %0.3f ns", window_cycles, peak_start, peak_end));
+
+    // Every line carries a word in every cycle of the window, both ways.
     for (int d = 0; d < DEGREES; d++) begin
       note($sformatf("degree %0d: %0.4f words per cycle in, %0.4f out", d + 1,
                      real'(rx_words[d] - rx_start[d]) / real'(window_cycles),
                      real'(tx_words[d] - tx_start[d]) / real'(window_cycles)));
+      if (rx_words[d] - rx_start[d] != window_cycles || tx_words[d] - tx_start[d] != window_cycles) begin
+        fail($sformatf("degree %0d missed line words in the peak window (%0d in, %0d out, %0d cycles)", d + 1,
+                       rx_words[d] - rx_start[d], tx_words[d] - tx_start[d], window_cycles));
+      end
     end
-    note($sformatf("host: %0d beats in, %0d beats out in %0d cycles, %0d frames matched, %0d all-ones",
-                   host_in_beats, host_out_beats, window_cycles, sb.matched, sb.matched_ones));
 
-    // stop sources and drain; every frame must arrive and no counter of a lost frame may move
+    // A DCC frame waits in every cycle of the window. On receive it waits behind the one on the
+    // line, on transmit two have entered the block and not left it.
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        note($sformatf("degree %0d DCC %0d: at least %0d frames waiting on receive, %0d in the block on transmit",
+                       d + 1, c, dcc_rx_least[d][c], dcc_tx_least[d][c]));
+        if (dcc_rx_least[d][c] < 1) fail($sformatf("degree %0d DCC %0d ran out of receive frames in the peak window", d + 1, c));
+        if (dcc_tx_least[d][c] < 2) fail($sformatf("degree %0d DCC %0d ran out of transmit frames in the peak window", d + 1, c));
+      end
+    end
+
+    // The host loop offers a beat in every cycle that host_in_tready allows. Its ingress may fall
+    // one frame and 3 beats short of one beat a cycle, and its egress may hold two frames in flight.
+    note($sformatf("host: %0.4f beats per cycle in, %0.4f out, %0d frames in, %0d out", real'(host_in_window) / real'(window_cycles),
+                   real'(host_out_window) / real'(window_cycles), host_in_frames, host_out_frames_window));
+    if (host_in_window + 16 + 3 < window_cycles) begin
+      fail($sformatf("the host input carried %0d beats in the %0d cycles of the peak window", host_in_window, window_cycles));
+    end
+    if (host_out_frames_window + 2 < host_in_frames) begin
+      fail($sformatf("the host output sent %0d frames for %0d in in the peak window", host_out_frames_window, host_in_frames));
+    end
+
+    // the window's times, inside the peak by less than a nanosecond
+    $display("FIGURE peak_start_ns %0d", longint'($ceil(peak_start)));
+    $display("FIGURE peak_end_ns %0d", longint'($floor(peak_end)));
+
+    // Stop the sources and drain. Every frame but the DCCs' must arrive, and no counter of a lost
+    // frame may move.
     for (int d = 0; d < DEGREES; d++) for (int c = 0; c < 7; c++) gen_on[d][c] = 0;
     host_loop_on = 0;
-    drain(6000, cycle);
-    check_delivery(cycle, "in the workload");
+    drain_start = cycle;
+    do begin
+      cycles(200);
+      missing = sb.missing(drain_start, 0, optional_missing);
+      ones_left = sb.ones_missing() - dcc_ones_waiting();
+    end while ((missing != 0 || ones_left != 0 || host_queue.size() != 0 || host_current != null) &&
+               cycle - drain_start < 6000);
+    missing = sb.missing(drain_start, 1, optional_missing);
+    if (missing > 0) fail($sformatf("%0d frames in the workload were not delivered", missing));
+    if (ones_left > 0) fail($sformatf("%0d all-ones frames in the workload were not delivered", ones_left));
+    note($sformatf("drained in %0d cycles, %0d DCC frames still on their way", cycle - drain_start, dcc_ones_waiting()));
     read_loss_counters(losses, loss_text);
     if (losses != 0) fail($sformatf("frames were lost in the workload:%s", loss_text));
     for (int d = 0; d < DEGREES; d++) begin
@@ -1227,7 +1346,8 @@ module pointsman_osc_tb;
 
     // Data words per payload slot, the worst channel of either direction. A flag takes half a
     // slot, so every surplus flag on a transmit line costs half a data word. One flag per channel
-    // is allowed for the frame that the window cuts.
+    // is allowed for the frame that the window cuts. Frames must wait in every transmit slot of
+    // the window.
     figure = 10.0;
     for (int d = 0; d < DEGREES; d++) begin
       for (int c = 2; c < CHANNELS; c++) begin
@@ -1244,6 +1364,10 @@ module pointsman_osc_tb;
                        d + 1, c, tx_figure, tx.data_counted, tx.slots_counted, tx.slots_seen, tx_surplus_flags[d][c],
                        rx.figure(), rx.data_counted, rx.slots_counted));
         if (tx.slots_counted == 0 || rx.slots_counted == 0) fail($sformatf("degree %0d channel %0d has no slot to measure", d + 1, c));
+        if (tx.slots_counted != tx.slots_seen) begin
+          fail($sformatf("degree %0d channel %0d had frames waiting in %0d of its %0d transmit slots in the peak window",
+                         d + 1, c, tx.slots_counted, tx.slots_seen));
+        end
         if (tx_figure < figure) figure = tx_figure;
         if (rx.figure() < figure) figure = rx.figure();
       end
