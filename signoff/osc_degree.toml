@@ -107,6 +107,10 @@ reason = "The scan flip-flops, chains and lockup latches are inserted by the lay
 # every copy. The list is generated: the top's grid step writes the landings to
 # partition_taps.txt, and make power-sources copies them here; they move with the floorplan.
 [power]
+# Power is averaged over the workload's peak window, whose bounds the run prints, and not
+# over the waits and drain around it.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [
   ["TopMetal1", 100.400, 32.130], ["TopMetal1", 206.750, 32.130], ["TopMetal1", 313.100, 32.130], ["TopMetal1", 419.450, 32.130],
   ["TopMetal1", 525.800, 32.130], ["TopMetal1", 632.150, 32.130], ["TopMetal1", 738.500, 32.130], ["TopMetal1", 844.850, 32.130],

@@ -85,5 +85,9 @@ reason = "The scan flip-flops and chains are inserted by the layout flow, and th
 # of the die. The list is generated: the grid step writes the points to supply_taps.txt, and
 # make power-sources copies them here; they move with the floorplan.
 [power]
+# Power is averaged over the workload's peak window, whose bounds the run prints, and not
+# over the waits and drain around it.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal2", 429.050, 1050.840], ["TopMetal2", 1279.850, 1050.840], ["TopMetal2", 2130.650, 1050.840], ["TopMetal2", 2981.450, 1050.840], ["TopMetal2", 3832.250, 1050.840]]
 sources.VSS = [["TopMetal2", 401.050, 1050.840], ["TopMetal2", 1251.850, 1050.840], ["TopMetal2", 2102.650, 1050.840], ["TopMetal2", 2953.450, 1050.840], ["TopMetal2", 3804.250, 1050.840]]
