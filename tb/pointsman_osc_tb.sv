@@ -1145,8 +1145,8 @@ module pointsman_osc_tb;
   // ---------------------------------------------------------------------------
   // workload: every degree at line rate both ways, every channel busy, the switch at full rate
 
-  // All-ones DCC frames still on their way, in both directions. A 64-byte frame takes 9 line
-  // frames on the line DCC and 28 on the section DCC, far longer than the run, so these are
+  // All-ones DCC frames still on their way, in both directions. A 64-byte frame takes about 9
+  // line frames on the line DCC and 27 on the section DCC, far longer than the run, so these are
   // left out of the delivery check. The keys are those that the scoreboard forms.
   function automatic int dcc_ones_waiting();
     int count;
@@ -1190,7 +1190,8 @@ module pointsman_osc_tb;
     string peak_fault;
     real figure;
 
-    // +peak_fault=line, dcc, host or payload takes the window off its peak, so that its check fails
+    // +peak_fault=line, dcc, host_in, host_out or payload takes the window off its peak, so that
+    // its check fails
     peak_fault = "";
     if ($value$plusargs("peak_fault=%s", peak_fault)) note($sformatf("fault %s in the peak window", peak_fault));
 
@@ -1235,7 +1236,7 @@ module pointsman_osc_tb;
     // the host loop at full rate joins, then warm up
     host_loop_bytes = 64;
     host_loop_on = 1;
-    if (peak_fault == "host") host_out_ready_percent = 50;
+    if (peak_fault == "host_out") host_out_ready_percent = 50;
     if (peak_fault == "line") tx_ready_gap_period[0] = 50;
     cycles(2000);
     if (peak_fault == "payload") gen_on[0][2] = 0;
@@ -1269,6 +1270,12 @@ module pointsman_osc_tb;
           if (waiting < dcc_rx_least[d][c]) dcc_rx_least[d][c] = waiting;
           waiting = host_frames_to[d][c] - line_frames_seen[d][c];
           if (waiting < dcc_tx_least[d][c]) dcc_tx_least[d][c] = waiting;
+        end
+      end
+      if (peak_fault == "host_in" && host_current != null) begin
+        if (host_current.pause_at < 0) begin
+          host_current.pause_at = 8;
+          host_current.pause_cycles = 8;
         end
       end
       cycles(1);
