@@ -1089,12 +1089,23 @@ four-cut Via1 stack in the top's north-east corner at 12.9 times its limit
 (0.26 mA against 0.020 mA, runs pointsman_osc-signoff-3 and
 osc_degree-signoff-6). Under the per-cut reading the same via is at 0.47.
 
-Peak power is the bench's workload. All degrees run at line rate both ways and
-every channel carries back-to-back 64-byte all-ones frames. The calendars give
-the payload channels every payload word, each degree's payload channels are
-forwarded to the same channels of the next degree (degree 4 to degree 1), the
-DCCs go to the host and back, and the host stream loops frames through the
-switch at 32 bits per cycle both ways.
+Peak power is the power of the bench's workload (``test=workload``) in its
+peak window. All degrees run at line rate both ways and every channel carries
+back-to-back 64-byte all-ones frames, the section and line DCCs included. The
+calendars give the payload channels every payload word, each degree's payload
+channels are forwarded to the same channels of the next degree (degree 4 to
+degree 1), the DCCs go to the host and back, and the host stream loops 64-byte
+frames through the switch at 32 bits per cycle both ways. A DCC carries only
+its few overhead bytes in each line frame, so none of its frames ends during the
+run, but a frame waits for every DCC in both directions throughout the window.
+
+The window opens 2,000 cycles after the host loop joins the lines and lasts four
+rows (8,640 cycles, 54 us), so that it holds the overhead columns of every line
+in their share. The run prints its bounds in ns as the figures ``peak_start_ns``
+and ``peak_end_ns``, and the sign-off power of both levels is the average over
+the window alone. The wait for frame, the host's prefill and the drain around it
+are left out. The run fails when the window is not at peak (Pointsman-OSC
+verification plan, section Bench runs).
 
 
 Sizes and margins

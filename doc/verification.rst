@@ -21,15 +21,28 @@ Bench runs
    * - Run
      - What it covers
    * - ``test=workload``
-     - The peak workload of the specification, section Routing and power. The
-       host first puts four frames into every payload queue, so that frames
+     - The peak workload of the specification, section Routing and power. Every
+       channel carries back-to-back 64-byte all-ones frames both ways, the DCCs
+       included. Once the lines have run for 400 cycles, the host puts four more
+       frames into every payload queue and three into every DCC, so that frames
        wait for every transmit channel while the lines bring more at the rate
-       that the transmit lines take them. Over 4,000 cycles after 2,000 cycles
-       of traffic it measures the data words per payload slot of every payload
-       channel on both lines of every degree (see Line rate) and prints the
-       worst as ``line_words_per_cycle``, which must be 1.0. A frame that is
+       that the transmit lines take them. The host then loops 64-byte frames at
+       full rate, and after 2,000 more cycles a peak window of four rows (8,640
+       cycles) opens, and the run prints its bounds as ``peak_start_ns`` and
+       ``peak_end_ns``. The power and IR runs of both levels take the switching
+       activity of this window alone. The run fails when the window is not at
+       peak: a line misses a word in either direction, a payload transmit slot
+       has no frame waiting, a DCC runs out of frames in either direction, the
+       host ingress falls more than one frame and 3 beats short of a beat a
+       cycle, or the host egress falls more than 2 frames behind the ingress.
+       Over the window it also measures the data words per payload slot of every
+       payload channel on both lines of every degree (see Line rate) and prints
+       the worst as ``line_words_per_cycle``, which must be 1.0. A frame that is
        not delivered, or any drop counter that moves, makes the figure 0.0. The
-       run also writes the switching activity for the power and IR runs.
+       DCC frames are still on the line when the run ends, so for them only the
+       drop counters are checked. ``+peak_fault=line``, ``dcc``, ``host_in``,
+       ``host_out`` or ``payload`` takes the window off its peak, and the run
+       must then fail.
    * - ``test=framing``
      - Frame hunt at all 16 bit offsets, entry into and loss of frame, the
        scrambler, the fixed overhead bytes, B1 and B2 with injected errors, the
