@@ -257,6 +257,7 @@ module pointsman_osc_tb;
   longint      host_frames_to[DEGREES][7];
   longint      frames_settled[DEGREES][7];
   bit          wait_at_switch = 0;
+  bit          waiting_sampled = 0;
 
   // cycles in which the bench's lines took a committed calendar
   longint      rx_commit_cycle[DEGREES];
@@ -450,7 +451,7 @@ module pointsman_osc_tb;
         bit commit_pending;
         tx_words[d]++;
         tx_idle_run[d] = 0;
-        if (meters_on) set_waiting(d);
+        if (meters_on && !waiting_sampled) set_waiting(d);
         commit_pending = lrx[d].commit;
         lrx[d].put_word(tx_data[d]);
         if (commit_pending && !lrx[d].commit) tx_commit_cycle[d] = cycle;
@@ -4219,6 +4220,259 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // backlog: two receive lines feed each measured transmit line, so that its queues stay full, and
+  // a payload slot counts while the switch holds a cell of a whole frame for its channel
+
+  bit          backlog_lines_on = 0;
+  bit          backlog_sampling = 0;
+  bit          backlog_sampler_idle = 1;
+  int          backlog_bytes = 64;
+  int          backlog_sources[$];
+  int          backlog_measured[$];
+  int          backlog_reserved[DEGREES];
+  longint      backlog_samples[DEGREES][7];
+  longint      backlog_dry[DEGREES][7];
+
+  // keep every payload channel of every source line two frames ahead
+  task automatic backlog_feeder();
+    forever begin
+      if (backlog_lines_on) begin
+        foreach (backlog_sources[i]) begin
+          for (int c = 2; c < CHANNELS; c++) begin
+            while (ltx[backlog_sources[i]].chan[c].queued() < 2) begin
+              void'(send_line_frame(backlog_sources[i], c, backlog_bytes, 0, 1, 1));
+            end
+          end
+        end
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Read QUEUE_COUNT of every measured queue in turn. The count includes 2 reserved cells for each
+  // open frame, so a channel waits only while its count is above what its source lines can reserve.
+  task automatic backlog_sampler();
+    logic [31:0] value;
+    backlog_sampler_idle = 0;
+    while (backlog_sampling) begin
+      foreach (backlog_measured[i]) begin
+        int d;
+        d = backlog_measured[i];
+        for (int c = 2; c < CHANNELS; c++) begin
+          bit waiting;
+          reg_read(REG_QUEUE_COUNT + 4 * (7 * d + c), value);
+          waiting = value[7:0] > backlog_reserved[d];
+          tx_meter[d][c].waiting = waiting;
+          if (tx_meter[d][c].measuring) begin
+            backlog_samples[d][c]++;
+            if (!waiting) backlog_dry[d][c]++;
+          end
+        end
+      end
+    end
+    backlog_sampler_idle = 1;
+  endtask
+
+  // calendar by name: spread, runs, or 64 digits that name the channel of each entry
+  function automatic bit backlog_calendar(string name, output int entries[CALENDAR]);
+    int first;
+    int run;
+    if (name.len() == CALENDAR) begin
+      for (int k = 0; k < CALENDAR; k++) begin
+        entries[k] = name.getc(k) - "0";
+        if (entries[k] < 2 || entries[k] >= CHANNELS) return 0;
+      end
+      return 1;
+    end
+    // The runs layout gives channel 2 one long run and every other channel 12 contiguous entries,
+    // except at two channels, where it is 48 and 16.
+    first = (PAYLOAD == 2) ? 48 : CALENDAR - 12 * (PAYLOAD - 1);
+    run = (PAYLOAD > 1) ? (CALENDAR - first) / (PAYLOAD - 1) : CALENDAR;
+    for (int k = 0; k < CALENDAR; k++) begin
+      if (name == "spread") entries[k] = 2 + k % PAYLOAD;
+      else if (name == "runs") entries[k] = (k < first) ? 2 : 3 + (k - first) / run;
+      else return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic test_backlog();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    string calendar = "spread";
+    string flows = "pairs";
+    int entries[CALENDAR];
+    int target[DEGREES];
+    int queue_limit;
+    int window = 9000;
+    int min_share;
+    int errors_start;
+    int sb_errors_start;
+    real frame_cycles;
+    longint warm;
+    longint tail;
+    real worst;
+    string cause;
+    string loss_text;
+    logic [31:0] value;
+
+    if ($value$plusargs("calendar=%s", calendar)) begin end
+    if ($value$plusargs("flows=%s", flows)) begin end
+    if ($value$plusargs("frame_bytes=%d", backlog_bytes)) begin end
+    if ($value$plusargs("window=%d", window)) begin end
+
+    // Pairs: degrees 1 and 2 feed degree 3, degrees 3 and 4 feed degree 4. Shared: degrees 1 and 2
+    // feed degree 1.
+    if (flows == "pairs") begin
+      target = '{2, 2, 3, 3};
+      queue_limit = 12;
+    end else if (flows == "shared") begin
+      target = '{0, 0, -1, -1};
+      queue_limit = 20;
+    end else begin
+      fail($sformatf("unknown flows %s", flows));
+      return;
+    end
+    if ($value$plusargs("queue_limit=%d", queue_limit)) begin end
+    if (!backlog_calendar(calendar, entries)) begin
+      fail($sformatf("calendar %s is not spread, runs or 64 channel digits from 2 to %0d", calendar, CHANNELS - 1));
+      return;
+    end
+    for (int d = 0; d < DEGREES; d++) begin
+      backlog_reserved[d] = 0;
+      if (target[d] >= 0) backlog_sources.push_back(d);
+    end
+    foreach (backlog_sources[i]) begin
+      int d;
+      d = target[backlog_sources[i]];
+      if (backlog_reserved[d] == 0) backlog_measured.push_back(d);
+      backlog_reserved[d] += 2;
+    end
+    note($sformatf("PAYLOAD_CHANNELS %0d, flows %s, calendar %s, %0d-byte random frames, queue limit %0d, window %0d",
+                   PAYLOAD, flows, calendar, backlog_bytes, queue_limit, window));
+
+    // same calendar both ways on every degree, each source channel forwarded to its measured degree
+    start_run();
+    for (int d = 0; d < DEGREES; d++) begin
+      write_calendar(d, 0, entries);
+      write_calendar(d, 1, entries);
+      commit_rx_calendar(d);
+    end
+    foreach (backlog_sources[i]) begin
+      for (int c = 2; c < CHANNELS; c++) set_fwd(backlog_sources[i], c, target[backlog_sources[i]], c);
+    end
+    foreach (backlog_measured[i]) begin
+      for (int c = 2; c < CHANNELS; c++) set_queue_limit(7 * backlog_measured[i] + c, queue_limit);
+    end
+    for (int d = 0; d < DEGREES; d++) commit_tx_calendar(d);
+    wait_in_frame(all);
+    for (int d = 0; d < DEGREES; d++) wait_committed(d);
+
+    // no slot counts until the first sample
+    waiting_sampled = 1;
+    attach_meters();
+    for (int d = 0; d < DEGREES; d++) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        tx_meter[d][c].waiting = 0;
+        backlog_samples[d][c] = 0;
+        backlog_dry[d][c] = 0;
+      end
+    end
+    errors_start = errors;
+    sb_errors_start = sb.errors;
+
+    // Warm up until the slowest channel's ring and queue hold several frames from both of its lines,
+    // and keep the lines running after the window until its last counted frame has closed.
+    min_share = CALENDAR;
+    for (int c = 2; c < CHANNELS; c++) begin
+      int share;
+      share = 0;
+      for (int k = 0; k < CALENDAR; k++) if (entries[k] == c) share++;
+      if (share > 0 && share < min_share) min_share = share;
+    end
+    frame_cycles = (real'(backlog_bytes + 4) * 8.0 * 1.02 + 8.0) / 16.0 / (real'(min_share) / 64.0 * 0.966);
+    warm = longint'(8.0 * frame_cycles);
+    if (warm < 3000) warm = 3000;
+    tail = longint'(2.0 * frame_cycles) + 500;
+    note($sformatf("traffic on, %0d cycles of warm-up, a frame of the slowest channel takes %0.0f cycles", warm,
+                   frame_cycles));
+    fork
+      backlog_feeder();
+    join_none
+    backlog_lines_on = 1;
+    backlog_sampling = 1;
+    fork
+      backlog_sampler();
+    join_none
+    cycles(warm);
+
+    note("window open");
+    meter_window(1);
+    cycles(window);
+    meter_window(0);
+    note("window closed");
+    cycles(tail);
+    backlog_sampling = 0;
+    while (!backlog_sampler_idle) cycles(1);
+    backlog_lines_on = 0;
+
+    // report every measured channel
+    cause = "";
+    worst = 10.0;
+    foreach (backlog_measured[i]) begin
+      int d;
+      d = backlog_measured[i];
+      for (int c = 2; c < CHANNELS; c++) begin
+        slot_meter tx;
+        real figure;
+        logic [31:0] flushed;
+        tx = tx_meter[d][c];
+        reg_read(deg_reg(d, DEG_TX_FLUSHED + 4 * c), flushed);
+        figure = tx.figure();
+        $display("BACKLOG %s %s %0d deg%0d ch%0d %0.4f data %0d slots %0d of %0d surplus %0d samples %0d dry %0d aborts %0d flushed %0d",
+                 flows, calendar, backlog_bytes, d + 1, c, figure, tx.data_counted, tx.slots_counted, tx.slots_seen,
+                 tx_surplus_flags[d][c], backlog_samples[d][c], backlog_dry[d][c], tx.aborts, flushed);
+        if (tx.slots_counted == 0) cause = {cause, $sformatf(" deg%0d ch%0d no slot with frames waiting", d + 1, c)};
+        else if (figure < 1.0) cause = {cause, $sformatf(" deg%0d ch%0d %0.4f", d + 1, c, figure)};
+        // Idle flags inside whole idle slots already lower the figure. One that shares its slot with
+        // frame bits does not, so any beyond the one for the frame that the window cuts fails.
+        if (tx_surplus_flags[d][c] > 1) cause = {cause, $sformatf(" deg%0d ch%0d %0d idle flags", d + 1, c, tx_surplus_flags[d][c])};
+        if (tx.aborts != 0) cause = {cause, $sformatf(" deg%0d ch%0d %0d aborts on the line", d + 1, c, tx.aborts)};
+        if (flushed != 0) cause = {cause, $sformatf(" deg%0d TX_FLUSHED[%0d] %0d", d + 1, c, flushed)};
+        if (figure < worst) worst = figure;
+      end
+    end
+
+    // Drops at admission are expected, because two lines feed each queue. A bad frame anywhere is not.
+    loss_text = "";
+    reg_read(REG_DROP_NO_ROUTE, value);
+    if (value != 0) cause = {cause, $sformatf(" DROP_NO_ROUTE %0d", value)};
+    reg_read(REG_DROP_BAD, value);
+    if (value != 0) cause = {cause, $sformatf(" DROP_BAD %0d", value)};
+    reg_read(REG_DROP_EGRESS_CLOSED, value);
+    if (value != 0) cause = {cause, $sformatf(" DROP_EGRESS_CLOSED %0d", value)};
+    reg_read(REG_DROP_QUEUE_LIMIT, value);
+    loss_text = $sformatf("DROP_QUEUE_LIMIT %0d", value);
+    reg_read(REG_DROP_NO_CELLS, value);
+    loss_text = {loss_text, $sformatf(" DROP_NO_CELLS %0d", value)};
+    foreach (backlog_sources[i]) begin
+      int d;
+      d = backlog_sources[i];
+      for (int c = 2; c < CHANNELS; c++) begin
+        reg_read(deg_reg(d, DEG_RX_BAD + 4 * c), value);
+        if (value != 0) cause = {cause, $sformatf(" deg%0d RX_BAD[%0d] %0d", d + 1, c, value)};
+        reg_read(deg_reg(d, DEG_RX_DROPS + 4 * c), value);
+        if (value != 0) loss_text = {loss_text, $sformatf(" deg%0d RX_DROPS[%0d] %0d", d + 1, c, value)};
+      end
+    end
+    note($sformatf("admission and receive drops: %s", loss_text));
+    if (errors != errors_start || sb.errors != sb_errors_start) cause = {cause, " bench errors"};
+    $display("BACKLOG_STEP %s %s %0d seed %0d worst %0.4f %s%s", flows, calendar, backlog_bytes, seed, worst,
+             cause == "" ? "PASS" : "FAIL", cause);
+    $display("FIGURE data_words_per_slot %0.4f", worst);
+    if (cause != "") fail($sformatf("%0d-byte frames, flows %s, calendar %s:%s", backlog_bytes, flows, calendar, cause));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -4301,6 +4555,7 @@ module pointsman_osc_tb;
       "dcc_long": test_dcc_long();
       "rate":     test_rate();
       "throughput": test_throughput();
+      "backlog":  test_backlog();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 
