@@ -369,6 +369,90 @@ exits non-zero if a run does not fail on its check.
 CI runs ``rate-short`` and ``rate-bad``. The bench build takes most of their
 time.
 
+Full queues
+-----------
+
+The runs above keep a few frames waiting for each channel. ``test=backlog``
+keeps the measured switch queues at their limits instead, so the transmit
+credit loop of every channel runs with its ring, its spare cells and its write
+queue in use at once. Two receive lines feed each measured transmit line with
+back-to-back random frames of one length (``+frame_bytes=N``) on every payload
+channel at one word per cycle, with the same calendar in both directions of
+every degree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Option
+     - Set-up
+   * - ``+flows=pairs``
+     - Degrees 1 and 2 feed degree 3, and degrees 3 and 4 feed degree 4, each
+       channel to the same channel. The measured queues have a limit of 12
+       cells.
+   * - ``+flows=shared``
+     - Degrees 1 and 2 feed degree 1, with a queue limit of 20 cells.
+   * - ``+calendar=spread``
+     - Entry *k* belongs to channel 2 + *k* mod ``PAYLOAD_CHANNELS``.
+   * - ``+calendar=runs``
+     - Channel 2 owns the first contiguous run, and every other channel 12
+       contiguous entries after it (40/12/12 at 3 channels). At 2 channels the
+       runs are 48 and 16 entries.
+   * - ``+calendar=`` and 64 digits
+     - Digit *k* names the channel of entry *k*.
+
+Each queue gets twice what its channel can send, so admission drops the rest,
+and DROP_QUEUE_LIMIT and DROP_NO_CELLS are printed but not judged. Every frame
+is optional on the scoreboard, which still checks the data and order of each
+frame that arrives. While the lines run, the bench reads QUEUE_COUNT of every
+measured queue in turn through the register port, about every 180 cycles with
+``pairs`` and every 90 with ``shared``. Every open frame reserves 2 cells, so a
+payload slot counts only while the last read of its queue exceeded 2 cells for
+each line that feeds it. The switch then holds a cell of a complete frame for
+the channel. The lines warm up for eight frame times of the slowest channel (at
+least 3,000 cycles), the window lasts 9,000 cycles (``+window=N``), and the
+lines run on for two more frame times so that every counted frame closes.
+
+Each channel prints a ``BACKLOG`` line (figure, data words, slots counted and
+seen, idle flags between waiting frames, queue reads and how many of them were
+too low to count, aborts on the line and TX_FLUSHED). The run ends with a
+``BACKLOG_STEP`` line that gives the worst channel and the verdict. A channel
+fails with a figure below 1.0000, with no slot counted, with an abort on the
+line or a TX_FLUSHED count, or with more than one idle flag between waiting
+frames (one is allowed for the frame that the window cuts). DROP_NO_ROUTE,
+DROP_BAD, DROP_EGRESS_CLOSED, RX_BAD on a feeding line and bench errors fail
+the run too. RX_DROPS are printed only.
+
+``tests/backlog.sh`` builds the bench once for each ``PAYLOAD_CHANNELS`` value
+that you give it (5, 2 and 3 by default) on a copy of the RTL in ``RTL_ROOT``
+(rtl/ by default), in ``BACKLOG_WORK`` (build/backlog by default), and runs
+every case with the seeds in ``BACKLOG_SEEDS`` (1, 2 and 3), two at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - ``PAYLOAD_CHANNELS``
+     - Flows and calendar
+     - Frame lengths
+   * - 5
+     - ``pairs``, ``spread``
+     - 73, 77, 83 and 88 bytes
+   * - 5
+     - ``shared``, 3363333444444444444444244444444443444444444444444444442522244444
+     - 21, 27, 88 and 111 bytes
+   * - any other
+     - ``pairs``, ``runs``
+     - 73, 77, 83 and 88 bytes
+
+The script prints a table with every channel's figure, writes it to
+table.txt in the work folder, and exits non-zero if a case fails or does not
+run. To check another copy of the RTL in a build folder of your own, run::
+
+   RTL_ROOT=/path/to/rtl BACKLOG_WORK=/path/to/work tests/backlog.sh 5 2 3
+
+A build takes 15 to 30 minutes and a case 7 to 30 s.
+
 Other simulations
 =================
 
