@@ -451,7 +451,8 @@ run. To check another copy of the RTL in a build folder of your own, run::
 
    RTL_ROOT=/path/to/rtl BACKLOG_WORK=/path/to/work tests/backlog.sh 5 2 3
 
-A build takes 15 to 30 minutes and a case 7 to 30 s.
+A build takes 25 to 35 minutes with four compiler threads on a shared machine,
+and a case 10 to 20 s.
 
 Other simulations
 =================
