@@ -4219,6 +4219,211 @@ module pointsman_osc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // transmit calendar cuts: every payload entry of a degree's transmit calendar is removed and
+  // restored while short frames wait for each payload channel
+
+  bit           cut_feed_on = 0;
+  int           cut_fed[DEGREES][7];
+  int           cut_bad[DEGREES][7];
+  int           cut_aborted[DEGREES][7];
+
+  // commit a transmit calendar in the block, its monitor and its probe, without waiting for a row
+  task automatic commit_tx_now(int degree);
+    for (int k = 0; k < CALENDAR; k++) begin
+      lrx[degree].cal_pending[k] = cal_channel(cal_written[degree][1][k]);
+      probe[degree].cal_pending[k] = lrx[degree].cal_pending[k];
+    end
+    lrx[degree].commit = 1;
+    probe[degree].commit = 1;
+    reg_write(deg_reg(degree, DEG_CAL_CTRL), 32'h2);
+  endtask
+
+  task automatic wait_tx_swap(int degrees[$], string what);
+    longint start;
+    bit pending;
+    start = cycle;
+    do begin
+      pending = 0;
+      foreach (degrees[i]) if (lrx[degrees[i]].commit || probe[degrees[i]].commit) pending = 1;
+      if (pending) cycles(1);
+    end while (pending && cycle - start < 2 * FRAME_WORDS);
+    if (pending) fail($sformatf("the transmit calendar change that %s never landed", what));
+  endtask
+
+  task automatic test_calendar_cut();
+    int cut_degrees[$];
+    int cut_degree = 2;
+    int cuts = 4;
+    int empty[CALENDAR];
+    int aborts_before[DEGREES][7];
+    int seen_before[DEGREES][7];
+    int aborts_total[DEGREES];
+    int fed_total;
+    int counted_total;
+    int by_cause[5];
+    int drops;
+    logic [31:0] sent[DEGREES][7];
+    logic [31:0] flushed[DEGREES][7];
+    longint start;
+
+    // The host ingress takes about one short frame in 8 cycles, which keeps frames waiting for one
+    // degree's line but not for two.
+    void'($value$plusargs("cuts=%d", cuts));
+    void'($value$plusargs("cut_degree=%d", cut_degree));
+    cut_degrees = '{cut_degree - 1};
+    for (int d = 0; d < DEGREES; d++) begin
+      probe[d] = new();
+      aborts_total[d] = 0;
+      for (int c = 0; c < 7; c++) begin
+        cut_fed[d][c] = 0;
+        cut_bad[d][c] = 0;
+        cut_aborted[d][c] = 0;
+      end
+    end
+    start_run();
+    restart_models();
+    probe_on = 1;
+    tx_bad_allowed = 1;
+    for (int k = 0; k < CALENDAR; k++) empty[k] = 0;
+
+    // payload entries in turn, and a backlog of 4- to 30-byte frames for every payload channel
+    note($sformatf("degree %0d: transmit entries to the %0d payload channel(s) in turn, %0d cuts", cut_degree, PAYLOAD,
+                   cuts));
+    foreach (cut_degrees[i]) begin
+      for (int c = 2; c < CHANNELS; c++) set_queue_limit(7 * cut_degrees[i] + c, 8);
+      calendar_spread(cut_degrees[i], 1);
+      commit_tx_probe(cut_degrees[i]);
+    end
+    foreach (cut_degrees[i]) wait_committed(cut_degrees[i]);
+    wait_tx_swap(cut_degrees, "opens the payload channels");
+    cut_feed_on = 1;
+    fork
+      begin
+        int next;
+        next = 0;
+        while (cut_feed_on) begin
+          if (host_queue.size() < 2) begin
+            int d;
+            int c;
+            d = cut_degrees[next % cut_degrees.size()];
+            c = 2 + (next / cut_degrees.size()) % PAYLOAD;
+            void'(send_host_frame(8 * d + c, $urandom_range(4, 30), 0, 0, 1));
+            cut_fed[d][c]++;
+            next++;
+          end
+          cycles(1);
+        end
+      end
+      begin
+        while (probe_on) begin
+          foreach (cut_degrees[i]) begin
+            for (int c = 2; c < CHANNELS; c++) begin
+              hdlc_rx_frame frame;
+              forever begin
+                frame = probe[cut_degrees[i]].chan[c].take();
+                if (frame == null) break;
+                if (frame.status == FRAME_ABORT) cut_aborted[cut_degrees[i]][c]++;
+                else if (frame.status != FRAME_GOOD) cut_bad[cut_degrees[i]][c]++;
+              end
+            end
+          end
+          cycles(16);
+        end
+      end
+    join_none
+    cycles(3000);
+
+    // Remove every payload entry in rows 2 to 6 and restore them 500 to 3,000 cycles after the
+    // change lands. A counted frame must arrive whole, and each cut may leave one abort per channel.
+    for (int n = 0; n < cuts; n++) begin
+      int wait_cycles;
+      int guard;
+      int row;
+      guard = 0;
+      while (!(lrx[cut_degrees[0]].locked && lrx[cut_degrees[0]].row >= 2 && lrx[cut_degrees[0]].row <= 6) &&
+             guard < 2 * FRAME_WORDS) begin
+        cycles(16);
+        guard += 16;
+      end
+      row = lrx[cut_degrees[0]].row;
+      foreach (cut_degrees[i]) begin
+        int d;
+        d = cut_degrees[i];
+        for (int c = 2; c < CHANNELS; c++) begin
+          aborts_before[d][c] = probe[d].chan[c].aborts_seen;
+          seen_before[d][c] = line_frames_seen[d][c];
+        end
+        write_calendar(d, 1, empty);
+        commit_tx_now(d);
+      end
+      wait_tx_swap(cut_degrees, "removes the payload entries");
+      wait_cycles = $urandom_range(500, 3000);
+      note($sformatf("cut %0d of %0d: committed in row %0d, payload entries gone, restored in %0d cycles", n + 1, cuts,
+                     row, wait_cycles));
+      cycles(wait_cycles);
+      foreach (cut_degrees[i]) begin
+        calendar_spread(cut_degrees[i], 1);
+        commit_tx_now(cut_degrees[i]);
+      end
+      wait_tx_swap(cut_degrees, "restores the payload entries");
+      cycles(3000);
+      foreach (cut_degrees[i]) begin
+        int d;
+        d = cut_degrees[i];
+        for (int c = 2; c < CHANNELS; c++) begin
+          int aborts;
+          aborts = probe[d].chan[c].aborts_seen - aborts_before[d][c];
+          aborts_total[d] += aborts;
+          if (aborts > 1) begin
+            fail($sformatf("degree %0d channel %0d: %0d aborts after cut %0d, at most one expected", d + 1, c, aborts, n + 1));
+          end
+          if (line_frames_seen[d][c] == seen_before[d][c]) begin
+            fail($sformatf("degree %0d channel %0d: no frame arrived around cut %0d", d + 1, c, n + 1));
+          end
+        end
+      end
+    end
+
+    // drain, then every frame fed is counted once as sent, flushed or dropped
+    cut_feed_on = 0;
+    while (host_queue.size() > 0 || host_current != null) cycles(8);
+    cycles(3000);
+    probe_on = 0;
+    read_drops(drops, by_cause);
+    fed_total = 0;
+    counted_total = by_cause[2] + by_cause[4];
+    foreach (cut_degrees[i]) begin
+      int d;
+      d = cut_degrees[i];
+      if (aborts_total[d] == 0) fail($sformatf("degree %0d: no cut left an abort, so no frame was under way", d + 1));
+      if (lrx[d].idle_errors) fail($sformatf("degree %0d: %0d unassigned payload bytes were not 0x7E", d + 1, lrx[d].idle_errors));
+      for (int c = 2; c < CHANNELS; c++) begin
+        reg_read(deg_reg(d, DEG_TX_FRAMES + 4 * c), sent[d][c]);
+        reg_read(deg_reg(d, DEG_TX_FLUSHED + 4 * c), flushed[d][c]);
+        note($sformatf("degree %0d channel %0d: %0d frames fed, TX_FRAMES %0d, %0d arrived whole, TX_FLUSHED %0d, %0d aborted, %0d other bad",
+                       d + 1, c, cut_fed[d][c], sent[d][c], line_frames_seen[d][c], flushed[d][c], cut_aborted[d][c],
+                       cut_bad[d][c]));
+        fed_total += cut_fed[d][c];
+        counted_total += sent[d][c] + flushed[d][c];
+        if (sent[d][c] != line_frames_seen[d][c]) begin
+          fail($sformatf("degree %0d TX_FRAMES[%0d] reads %0d, but %0d frames arrived whole", d + 1, c, sent[d][c],
+                         line_frames_seen[d][c]));
+        end
+        if (cut_bad[d][c] != 0) fail($sformatf("degree %0d channel %0d: %0d bad frames other than aborts", d + 1, c, cut_bad[d][c]));
+        if (probe[d].chan[c].aborts_seen > cuts) begin
+          fail($sformatf("degree %0d channel %0d: %0d aborts in %0d cuts", d + 1, c, probe[d].chan[c].aborts_seen, cuts));
+        end
+      end
+    end
+    note($sformatf("%0d frames fed; TX_FRAMES, TX_FLUSHED, DROP_QUEUE_LIMIT (%0d) and DROP_EGRESS_CLOSED (%0d) add to %0d",
+                   fed_total, by_cause[2], by_cause[4], counted_total));
+    if (fed_total != counted_total) fail($sformatf("%0d frames fed, but the counters add to %0d", fed_total, counted_total));
+    if (by_cause[0] + by_cause[1] + by_cause[3] != 0) fail("a drop counter other than the queue limit and closed egress moved");
+    tx_bad_allowed = 0;
+    check_drained("after the calendar cuts");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // watchdog
   initial begin
     longint limit;
@@ -4232,6 +4437,7 @@ module pointsman_osc_tb;
       "dcc":      limit = $test$plusargs("long") ? 1_100_000 : 450_000;
       "dcc_long": limit = 400_000;
       "throughput": limit = 100_000_000;
+      "calendar_cut": limit = 600_000;
       default:    limit = 100_000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin end
@@ -4301,6 +4507,7 @@ module pointsman_osc_tb;
       "dcc_long": test_dcc_long();
       "rate":     test_rate();
       "throughput": test_throughput();
+      "calendar_cut": test_calendar_cut();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 

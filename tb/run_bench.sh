@@ -23,8 +23,9 @@ declare -A plusargs=(
   [dcc]="+test=dcc +seed=10"
   [flood]="+test=flood +seed=11"
   [dcc_long]="+test=dcc_long +seed=12"
+  [calendar_cut]="+test=calendar_cut +seed=13 +cuts=12 +watchdog_cycles=1000000"
 )
-order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long)
+order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long calendar_cut)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")
