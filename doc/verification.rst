@@ -190,6 +190,23 @@ Bench runs
        DCC frame from the host while its ``tx_ready`` is low in about one
        cycle in eight, so that the transmit engine holds its bits for
        varying times between DCC bytes. The run takes about twelve line frames.
+   * - ``test=calendar_cut``
+     - Degree 2 gives every transmit calendar entry to its payload channels
+       in turn, and the host keeps frames of 4 to 30 bytes waiting for each of
+       them (queue limit 8). Four times, with the
+       transmit line in rows 2 to 6, the bench commits a transmit calendar
+       without payload entries, and 500 to 3,000 cycles after that change lands
+       it commits the full calendar again. The far end decodes each payload
+       channel as one bit stream across the cuts. TX_FRAMES of every channel
+       must equal the frames that arrived whole, a cut may leave at most one
+       abort on a channel and no other bad frame, and every frame fed must be
+       counted once in TX_FRAMES, TX_FLUSHED, DROP_QUEUE_LIMIT or
+       DROP_EGRESS_CLOSED. ``+cuts=N`` sets the number of cuts, and
+       ``tb/run_bench.sh`` runs 12, because only about one cut in four to
+       one in ten finds a counted frame's FCS still inside the transmit
+       engine behind the next frame's first pair. The host ingress takes
+       about one short frame in 8 cycles, which keeps frames waiting for one
+       degree's line but not for two. The run takes about 500,000 cycles.
 
 After every reset and every memory test the bench also checks that the four
 degrees start transmitting in the same cycle, because they share one reset
@@ -378,6 +395,23 @@ The transmit engine's unit bench flushes a 24-octet frame at each of 40 points
 with its slots stopped. A frame whose closing flag was composed before the flush
 must then arrive whole, and any other must leave at most one abort and no octet,
 with one abort wherever its last beat had been taken.
+It also stops the slots from eight slots before to two after the closing flag
+of a frame with three frames of 4 to 30 octets waiting behind it, with a slot
+in every cycle, every second cycle or every fifth cycle, and then flushes (60
+draws of lengths and data, ``+flush_draws=N``). Every frame counted by
+``frame_sent`` must arrive whole, followed by at most one abort of at least 16
+ones and then flags, and by exactly one abort wherever the next frame had bits
+composed. About a third of these flushes come while the counted frame's FCS is
+still inside the engine and the newest pair belongs to the next frame.
+
+The destuffer's unit bench compares every word after every carried ones run
+with a bit-serial model. It also drives the receive engine of a payload
+channel, first with the word 0x57E7 after idle flags that end in 0111111, which
+holds a 3-bit frame between two flags of one word, and then with 3,000 random
+frames of 1 to 16 data bits, closed by a flag or by an abort after a final
+zero, among good frames of 4 to 8 octets. Every short frame must close as bad,
+whether it lies inside one word or across words, and every good frame as good,
+in order.
 
 ``tests/channels5.sh`` builds a copy of the design with ``PAYLOAD_CHANNELS`` =
 5, holds off the switch ingress while every channel receives, and checks that
@@ -459,10 +493,11 @@ Not covered
 * Faults in the SRAMs other than single stuck-at bits, and stuck-at bits in
   the ten SRAMs that the fault report leaves out.
 * On a payload channel, a frame of at most eight data bits that opens and
-  closes within one 16-bit word. The destuffer reports only the first and the
-  last flag or abort of a word, so such a frame can be dropped without a count
-  in RX_BAD. A DCC byte cannot hold a whole frame, and no run sends such a
-  frame on a payload channel.
+  closes within one 16-bit word is sent only by the destuffer's unit bench
+  (its short-frame cases, see Other simulations), and by no top-level run. The
+  destuffer reports only the first and the last flag or abort of a word, so
+  the engine drops such a frame without a count in RX_BAD and those cases
+  fail. A DCC byte cannot hold a whole frame.
 * A short frame at loss of frame or at the loss of its channel's last slot.
   The engine closes a frame for these causes only once it has taken an octet,
   which needs six kept bits beyond it, so a frame of up to 13 data bits is

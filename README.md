@@ -174,7 +174,8 @@ Known weaknesses, not listed by a check:
 - The top-level testbench builds in 10 to 38 minutes, most of it one 11 MB C++ file of the
   bench itself, and its twelve runs take about 84 s, over the 40 s that the sign-off command asks
   for its gate-level and mutation runs. CI builds it twice (the sign-off bench and the line rate
-  runs).
+  runs). `tb/run_bench.sh` also runs `calendar_cut` (about 46 s), which the sign-off bench
+  leaves out.
 - The line rate runs see a frame reach the switch through a probe on each partition's receive
   cell port (`tb/switch_probe.sv`), which only `tests/line_rate.sh` compiles. A frame dropped at
   the switch's admission after that point is still taken as waiting, but it also fails the step
