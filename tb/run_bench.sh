@@ -26,8 +26,10 @@ declare -A plusargs=(
   [host_cells]="+test=host_cells +seed=13"
   [bist_reset]="+test=bist_reset +seed=14"
   [host_ingress]="+test=host_ingress +seed=15"
+  [calendar_cut]="+test=calendar_cut +seed=16 +cuts=12 +watchdog_cycles=1000000"
 )
-order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long host_cells bist_reset host_ingress)
+order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long host_cells bist_reset host_ingress
+       calendar_cut)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")
