@@ -51,6 +51,14 @@ mutants_lane() {
   signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
 }
 
+# unit benches of the partition's transmit and receive paths, and the transmit calendar cut run,
+# which is too long for the sign-off bench
+unit_lane() {
+  step unit-transmit bash tb/unit/run_tx.sh
+  step unit-receive bash tb/unit/run_rx.sh
+  step calendar-cut bash tb/run_bench.sh calendar_cut
+}
+
 # line rate by frame length in both directions at the built PAYLOAD_CHANNELS, and each of its
 # checks on a bad input
 rate_lane() {
@@ -91,6 +99,7 @@ bench_lane &
 bench_top_lane &
 mutants_lane &
 rate_lane &
+unit_lane &
 layout_lane &
 wait
 
