@@ -554,10 +554,16 @@ contiguous from bit 3 down, and only the beat with ``tlast`` may be partial.
 valid on every beat of a frame. ``host_out_tvalid`` may fall between the beats
 of a frame.
 
-``host_in_tready`` is low only while the switch cannot reserve cells for a new
-host frame, and in core reset and memory BIST. A frame is never held back for
-its queue or its route. It is accepted and, if the admission rules say so,
-dropped and counted. ``host_out_tvalid`` is low in core reset and memory BIST.
+``host_in_tready`` is low in core reset and memory BIST, while the next beat
+would start a frame and fewer than 2 free cells are unreserved (FREE_CELLS below
+2), and while the port's beat buffer is full. The buffer fills while the
+switch's cell writer waits for its bank window, and while a frame of one cell
+with a route waits for the answer to its admission, because its unused cell
+must be returned before the next frame is decided. A frame is never held back
+for its queue or its route. It is accepted and, if the admission rules say so,
+dropped and counted. Frames without a route are taken at one beat a cycle from
+13 bytes (4 beats) on. Frames with a route are taken at one beat a cycle where
+the bank windows and the admissions keep up, which the rates below give. ``host_out_tvalid`` is low in core reset and memory BIST.
 A frame that a reset cuts off ends without ``tlast``, so you must restart both
 streams at a frame boundary after a core reset or a test.
 

@@ -701,16 +701,22 @@ frame and counts it under the first of these rules that applies:
 
 Otherwise it reserves 2 cells for the frame and adds them to the destination
 queue's count in the same cycle. Each arriving cell takes one of its frame's
-reserved cells. A frame that ends good joins its queue, and a reserved cell that
-it did not use is released. A frame that ends bad frees its cells and its
+reserved cells. Every frame, one cell long or two, takes an admission request at
+its first cell and a final request at its end. At the final request a frame that
+ends good joins its queue, and a reserved cell that it did not use is released,
+a few cycles after the frame's last beat. A frame for the same queue that is
+decided in between still sees both cells in the count. A frame that ends bad frees its cells and its
 reservation at once and is counted as bad. Because every open frame holds a
 reservation for its largest size, every admitted frame can complete and the
 buffer cannot deadlock.
 
-The host ingress never drops a frame for lack of cells. ``host_in_tready`` is
-low only while no reservation for a new host frame can be made, and during
-reset and BIST. A host frame for a full queue or without a route is accepted
-and dropped, so the host stream never waits behind one slow queue. A host frame
+The host ingress never drops a frame for lack of cells. Its admission request
+waits in the queue manager until 2 cells stay unreserved after every admission
+decided ahead of it, and ``host_in_tready`` is low while the next beat at the
+pins starts a frame and fewer than 2 cells are unreserved. A frame already under
+way goes on, because its cells are reserved. A host frame for a full queue or
+without a route is accepted and dropped, so the host stream never waits behind
+one slow queue. A host frame
 of fewer than 4 bytes or more than 128 bytes is dropped as bad. Frames from a
 degree are never too long, because the partition drops them.
 
