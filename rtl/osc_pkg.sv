@@ -26,20 +26,17 @@ package osc_pkg;
   localparam int RX_RING_CELLS = 4;
   localparam int TX_POOL_CELLS = 16;
 
-  // Size every transmit ring as deep as the pool allows, up to five cells. Two cells are the
-  // floor, and tx_buffer stops the build where even they do not fit. Five cells let a channel
-  // that owns the calendar hold a third two-cell frame in part, which covers the refill loop.
-  localparam int TX_RING_CELLS = (CHANNELS * 5 <= TX_POOL_CELLS) ? 5
-                               : (CHANNELS * 4 <= TX_POOL_CELLS) ? 4
-                               : (CHANNELS * 3 <= TX_POOL_CELLS) ? 3
-                               : 2;
+  // The partition shares the transmit pool out by credits. At one payload channel every channel
+  // keeps a fixed ring of five cells. From two on, a payload channel is sure of TX_RING_CELLS
+  // cells while it has a slot and may hold up to TX_CREDIT_LIMIT by its share of the calendar,
+  // and each data communications channel holds TX_DCC_CELLS.
+  localparam int TX_RING_CELLS = (PAYLOAD_CHANNELS == 1) ? 5 : 2;
+  localparam int TX_CREDIT_LIMIT = (PAYLOAD_CHANNELS == 1) ? 5 : 8;
+  localparam int TX_DCC_CELLS = (PAYLOAD_CHANNELS == 1) ? 5 : 1;
+  localparam int TX_SPARE_CELLS = TX_POOL_CELLS - 2 * TX_DCC_CELLS - PAYLOAD_CHANNELS * TX_RING_CELLS;
 
-  // The pool's cells beyond the rings are a shared overflow where rings are under four cells.
-  // The switch spends a spare credit on a channel whose own credits are gone, so that any channel
-  // can hold up to TX_CREDIT_LIMIT cells, and takes it back with the next release of that channel.
-  localparam int TX_SPARE_CELLS = (TX_RING_CELLS < 4) ? TX_POOL_CELLS - CHANNELS * TX_RING_CELLS : 0;
-  localparam int TX_CREDIT_LIMIT = (TX_RING_CELLS >= 4) ? TX_RING_CELLS
-                                 : (TX_RING_CELLS + TX_SPARE_CELLS < 4) ? TX_RING_CELLS + TX_SPARE_CELLS : 4;
+  // credits that the switch holds for a payload channel after reset
+  localparam int TX_START_CREDITS = (PAYLOAD_CHANNELS == 1) ? TX_RING_CELLS : 0;
 
   // switch
   localparam int PORTS = 5;

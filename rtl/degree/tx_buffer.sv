@@ -40,15 +40,15 @@ module tx_buffer
 
   localparam int SLOTS = TX_CREDIT_LIMIT;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int RING_CELLS = CHANNELS * TX_RING_CELLS;
+  localparam int FLOOR_CELLS = 2 * TX_DCC_CELLS + PAYLOAD_CHANNELS * TX_RING_CELLS;
   localparam int PREFETCH = 4;
   localparam int WRITE_DEPTH = 16;
   localparam int RELEASE_LEVEL = 2;
 
-  // every channel needs its own ring in the pool
-  if (RING_CELLS + TX_SPARE_CELLS > TX_POOL_CELLS) begin : g_pool_check
-    $fatal(1, "tx_buffer: %0d channels of %0d cells and %0d spare cells exceed the transmit pool of %0d cells",
-           CHANNELS, TX_RING_CELLS, TX_SPARE_CELLS, TX_POOL_CELLS);
+  // every channel needs its floor in the pool
+  if (FLOOR_CELLS > TX_POOL_CELLS || TX_CREDIT_LIMIT > 15) begin : g_pool_check
+    $fatal(1, "tx_buffer: floors of %0d cells exceed the transmit pool of %0d cells, or rings of %0d slots are too long",
+           FLOOR_CELLS, TX_POOL_CELLS, TX_CREDIT_LIMIT);
   end
 
   // step a slot index round its ring
@@ -110,6 +110,73 @@ module tx_buffer
 
   assign txq_open = 7'(open);
 
+  // Share the pool by the calendar
+  logic [3:0]          floor_cells [CHANNELS];
+  logic [3:0]          cap_cells [CHANNELS];
+  logic [CHANNELS-1:0] lone_start;
+
+  if (PAYLOAD_CHANNELS == 1) begin : g_fixed_share
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        floor_cells[c] = 4'(TX_RING_CELLS);
+        cap_cells[c]   = 4'(TX_RING_CELLS);
+      end
+    end
+  end else begin : g_calendar_share
+    logic [6:0] entries [2:CHANNELS-1];
+
+    // count the entries of each payload channel, in step with the open bits
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 2; c < CHANNELS; c++) begin
+          entries[c] <= 7'd0;
+        end
+      end else begin
+        for (int c = 2; c < CHANNELS; c++) begin
+          logic [6:0] count;
+          count = 7'd0;
+          for (int k = 0; k < CALENDAR_ENTRIES; k++) begin
+            count = count + 7'(tx_cal_active[3 * k +: 3] == 3'(c));
+          end
+          entries[c] <= count;
+        end
+      end
+    end
+
+    // Give each open payload channel a floor of TX_RING_CELLS and a cap by its entries. A data
+    // communications channel, and a payload channel with one entry in 64, drain a cell over
+    // thousands of words, so one cell and a frame start on the first cell alone cover the refill
+    // loop many times over.
+    always_comb begin
+      for (int c = 0; c < 2; c++) begin
+        floor_cells[c] = 4'(TX_DCC_CELLS);
+        cap_cells[c]   = 4'(TX_DCC_CELLS);
+      end
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (!open[c]) begin
+          floor_cells[c] = 4'd0;
+          cap_cells[c]   = 4'd0;
+        end else if (entries[c] == 7'd1) begin
+          floor_cells[c] = 4'd1;
+          cap_cells[c]   = 4'd1;
+        end else begin
+          floor_cells[c] = 4'(TX_RING_CELLS);
+          if (entries[c] >= 7'd40)      cap_cells[c] = 4'(TX_CREDIT_LIMIT);
+          else if (entries[c] >= 7'd24) cap_cells[c] = 4'd6;
+          else if (entries[c] >= 7'd12) cap_cells[c] = 4'd4;
+          else if (entries[c] >= 7'd6)  cap_cells[c] = 4'd3;
+          else                          cap_cells[c] = 4'(TX_RING_CELLS);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      lone_start[c] = cap_cells[c] == 4'd1;
+    end
+  end
+
   // Ring state
   logic                slot_occupied [CHANNELS][SLOTS];
   logic                slot_complete [CHANNELS][SLOTS];
@@ -124,7 +191,6 @@ module tx_buffer
   logic [CHANNELS-1:0] frame_active;
   logic [CHANNELS-1:0] frame_counted;
   logic [CHANNELS-1:0] flush_pending;
-  logic [2:0]          release_pending [CHANNELS];
   logic [3:0]          flushed_pending [CHANNELS];
   logic [CHANNELS-1:0] release_grant;
   logic [CHANNELS-1:0] flushed_pulse;
@@ -207,8 +273,9 @@ module tx_buffer
   logic                want_final [CHANNELS];
   logic [3:0]          want_end [CHANNELS];
 
-  // A frame starts once its first cell is complete and, for two cells, the second has begun.
-  // Reads run on into the next frame as soon as the current one's last beat is read.
+  // A frame starts once its first cell is complete and, for two cells, the second has begun,
+  // except on a channel of one cell. Reads run on into the next frame as soon as the current
+  // one's last beat is read.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic [SLOT_BITS-1:0] here;
@@ -220,10 +287,10 @@ module tx_buffer
       want_final[c] = slot_final[c][here];
       want_end[c]   = 4'((slot_bytes[c][here] - 7'd1) >> 2);
       if (frame_active[c]) begin
-        ready = slot_written[c][here] > 5'(read_beat[c]);
+        ready = slot_occupied[c][here] & (slot_written[c][here] > 5'(read_beat[c]));
       end else begin
         ready = slot_occupied[c][here] & slot_complete[c][here]
-              & (slot_final[c][here] | (slot_occupied[c][other] & (slot_written[c][other] != 5'd0)));
+              & (slot_final[c][here] | lone_start[c] | (slot_occupied[c][other] & (slot_written[c][other] != 5'd0)));
       end
       want[c] = ready & open[c] & ~flush_pending[c] & (reserved[c] < 3'(PREFETCH));
     end
@@ -438,28 +505,22 @@ module tx_buffer
     end
   end
 
-  // Count credits and flushed frames per channel
-  logic [2:0]          releases [CHANNELS];
+  // Count flushed frames per channel
   logic [3:0]          flushed [CHANNELS];
   logic [CHANNELS-1:0] took;
   logic [CHANNELS-1:0] pushed;
+  logic [CHANNELS-1:0] discarded;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      took[c]     = beat_take[c] & beat_valid[c];
-      pushed[c]   = tag_valid[2] & (tag_channel[2] == 3'(c));
-      releases[c] = 3'd0;
-      flushed[c]  = 4'd0;
+      took[c]      = beat_take[c] & beat_valid[c];
+      pushed[c]    = tag_valid[2] & (tag_channel[2] == 3'(c));
+      discarded[c] = port_valid & port_last & ~beat_accept & (port_channel == 3'(c));
+      flushed[c]   = 4'd0;
 
-      // return the credit of a cell that arrives for a closed channel
-      if (port_valid && port_last && !beat_accept && port_channel == 3'(c)) begin
-        releases[c] = releases[c] + 3'd1;
-        if (port_first) flushed[c] = flushed[c] + 4'd1;
-      end
-
-      // free a slot once its last beat is read
-      if (do_read && chosen == 3'(c) && read_end_of_cell) begin
-        releases[c] = releases[c] + 3'd1;
+      // count a frame whose first cell arrives for a closed channel
+      if (discarded[c] && port_first) begin
+        flushed[c] = flushed[c] + 4'd1;
       end
 
       // count a frame that the engine aborted on an underrun
@@ -467,12 +528,11 @@ module tx_buffer
         flushed[c] = flushed[c] + 4'd1;
       end
 
-      // return every slot of a flushed ring
+      // count the frames of a flushed ring
       if (flush_go[c]) begin
         for (int s = 0; s < SLOTS; s++) begin
-          if (slot_occupied[c][s]) begin
-            releases[c] = releases[c] + 3'd1;
-            if (slot_first[c][s] && !slot_started[c][s]) flushed[c] = flushed[c] + 4'd1;
+          if (slot_occupied[c][s] && slot_first[c][s] && !slot_started[c][s]) begin
+            flushed[c] = flushed[c] + 4'd1;
           end
         end
         if (engine_frames[c] != 3'd0) begin
@@ -504,7 +564,6 @@ module tx_buffer
         prefetch_head[c]   <= 2'd0;
         prefetch_tail[c]   <= 2'd0;
         prefetch_count[c]  <= 3'd0;
-        release_pending[c] <= 3'd0;
         flushed_pending[c] <= 4'd0;
       end
       frame_active  <= '0;
@@ -591,7 +650,6 @@ module tx_buffer
           reserved[c]       <= 3'd0;
         end
 
-        release_pending[c] <= release_pending[c] + releases[c] - 3'(release_grant[c]);
         flushed_pending[c] <= flushed_pending[c] + flushed[c] - 4'(flushed_pending[c] != 4'd0);
       end
     end
@@ -616,7 +674,7 @@ module tx_buffer
   end
 
   // Place each slot in a pool cell
-  if (TX_SPARE_CELLS == 0) begin : g_fixed_cells
+  if (PAYLOAD_CHANNELS == 1) begin : g_fixed_cells
     assign port_cell = 4'(32'(port_channel) * SLOTS + 32'(beat_slot));
 
     always_comb begin
@@ -632,9 +690,8 @@ module tx_buffer
     logic [3:0]               free_cell;
     logic                     free_found;
 
-    // Take the lowest free cell of the whole pool. A channel's cells need not stay in its own
-    // part, because a spare credit goes back to the switch with whichever cell of the channel is
-    // freed next, and the credits never outnumber the pool.
+    // Take the lowest free cell of the whole pool. The credits never outnumber the pool, because
+    // each one is granted against a cell that no channel holds.
     always_comb begin
       free_cell  = 4'd0;
       free_found = 1'b0;
@@ -697,14 +754,91 @@ module tx_buffer
 `endif
   end
 
-  // Return one credit per cycle. Credits wait while the write queue is backed up, so that the
-  // switch cannot send cells faster than the SRAM port can take them beside the reads.
+  // Count the cells that each channel holds: slots in use and credits not yet spent on a cell
+  logic [3:0]          outstanding [CHANNELS];
+  logic [3:0]          held [CHANNELS];
+  logic [4:0]          pool_used;
+  logic [4:0]          shortfall;
+  logic [CHANNELS-1:0] closing;
+  logic [CHANNELS-1:0] grantable;
+
   always_comb begin
+    pool_used = 5'd0;
+    shortfall = 5'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      held[c] = outstanding[c];
+      for (int s = 0; s < SLOTS; s++) begin
+        held[c] = held[c] + 4'(slot_occupied[c][s]);
+      end
+      pool_used = pool_used + 5'(held[c]);
+      if (held[c] < floor_cells[c]) shortfall = shortfall + 5'(floor_cells[c] - held[c]);
+    end
+  end
+
+  // Where credits follow the calendar, both ends drop a payload channel's credits as it closes
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      closing[c] = (PAYLOAD_CHANNELS > 1) && (c >= 2) && open_before[c] && !open[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        outstanding[c] <= (c < 2) ? 4'(TX_DCC_CELLS) : 4'(TX_START_CREDITS);
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (closing[c]) begin
+          outstanding[c] <= 4'd0;
+        end else begin
+          outstanding[c] <= outstanding[c] + 4'(release_grant[c])
+                          - 4'(port_first_beat && beat_accept && port_channel == 3'(c))
+                          - 4'(discarded[c] && outstanding[c] != 4'd0);
+        end
+      end
+    end
+  end
+
+  // Grant one credit per cycle, a channel under its floor from any free cell and one above it
+  // only from cells that no floor needs. Channels under their floor go first, then the one that
+  // holds the fewest cells, and ties go round robin. Credits wait while the write queue is backed
+  // up, so that the switch cannot send cells faster than the SRAM port can take them beside the
+  // reads.
+  logic [2:0] grant_pointer;
+
+  always_comb begin
+    logic [4:0] best;
+    logic       found;
+    for (int c = 0; c < CHANNELS; c++) begin
+      grantable[c] = (held[c] < cap_cells[c])
+                   && ((held[c] < floor_cells[c]) ? (pool_used < 5'(TX_POOL_CELLS))
+                                                  : (pool_used + shortfall < 5'(TX_POOL_CELLS)));
+    end
     release_grant = '0;
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (release_pending[c] != 3'd0 && write_count <= 5'(RELEASE_LEVEL)) begin
+    best          = '1;
+    found         = 1'b0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      int         c;
+      logic [4:0] rank;
+      c    = (int'(grant_pointer) + k) % CHANNELS;
+      rank = {held[c] >= floor_cells[c], held[c]};
+      if (grantable[c] && write_count <= 5'(RELEASE_LEVEL) && (!found || rank < best)) begin
         release_grant    = '0;
         release_grant[c] = 1'b1;
+        best             = rank;
+        found            = 1'b1;
+      end
+    end
+  end
+
+  // At one payload channel the order stays fixed, lowest channel first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_pointer <= 3'd0;
+    end else if (PAYLOAD_CHANNELS > 1) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (release_grant[c]) grant_pointer <= (c == CHANNELS - 1) ? 3'd0 : 3'(c + 1);
       end
     end
   end

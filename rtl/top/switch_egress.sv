@@ -43,12 +43,13 @@ module switch_egress #(
   localparam logic [3:0] CLIENT     = 4'(5 + PORT);
   localparam logic [3:0] SLOT_EARLY = 4'(2 * PORT);
   localparam logic [4:0] QUEUE_BASE = 5'(7 * PORT);
-  localparam logic [2:0] CREDITS    = 3'(osc_pkg::TX_RING_CELLS);
-  localparam int         SPARES     = osc_pkg::TX_SPARE_CELLS;
-  localparam logic [1:0] BORROW_CAP = 2'(osc_pkg::TX_CREDIT_LIMIT - osc_pkg::TX_RING_CELLS);
+  localparam logic [3:0] DCC_CREDITS     = 4'(osc_pkg::TX_DCC_CELLS);
+  localparam logic [3:0] PAYLOAD_CREDITS = 4'(osc_pkg::TX_START_CREDITS);
+  localparam bit         CLOSE_CREDITS   = osc_pkg::PAYLOAD_CHANNELS > 1;
 
   // port registers
   logic [6:0]        open;
+  logic [6:0]        open_before;
 
   // queue heads, one cycle late
   logic [6:0]        queue_seen;
@@ -59,13 +60,11 @@ module switch_egress #(
   logic [2:0]        release_channel;
 
   // channel state
-  logic [6:0][2:0]   credit;
+  logic [6:0][3:0]   credit;
+  logic [6:0]        closing;
   logic [6:0]        in_frame;
   logic [2:0]        rr_pointer;
   logic [5:0]        start_debt;
-  logic [6:0]        can_borrow;
-  logic [6:0]        repay;
-  logic              borrowing;
   logic              start;
 
   // pops and frees
@@ -110,6 +109,10 @@ module switch_egress #(
   logic [6:0]        closed;
   logic              send_found;
   logic [2:0]        send_channel;
+  logic              rest_found;
+  logic [2:0]        rest_channel;
+  logic              any_found;
+  logic [2:0]        any_channel;
   logic              discard_found;
   logic [2:0]        discard_channel;
   logic [5:0]        chosen_bytes;
@@ -124,10 +127,12 @@ module switch_egress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open            <= 7'd0;
+      open_before     <= 7'd0;
       release_pulse   <= 1'b0;
       release_channel <= 3'd0;
     end else begin
       open            <= txq_open & 7'((1 << osc_pkg::CHANNELS) - 1);
+      open_before     <= open;
       release_pulse   <= txq_release;
       release_channel <= txq_release_channel;
     end
@@ -158,18 +163,23 @@ module switch_egress #(
   assign decide       = slot_offset == 3'd0;
   assign discard_slot = slot_offset == 3'd1;
 
-  // A started frame is sent in full even when its channel has closed since
+  // A started frame is sent in full even when its channel has closed since. Where credits
+  // follow the calendar, a closed channel has none left, and the partition discards the rest.
   always_comb begin
     for (int c = 0; c < 7; c++) begin
-      sendable[c] = queue_seen[c] && (open[c] || in_frame[c]) && (credit[c] != 3'd0 || can_borrow[c]);
+      sendable[c] = queue_seen[c] && (open[c] || in_frame[c])
+                 && (credit[c] != 4'd0 || (CLOSE_CREDITS && !open[c]));
       closed[c]   = queue_seen[c] && !open[c] && !in_frame[c];
     end
   end
 
-  // pick channels in round robin
+  // Pick channels in round robin, a frame's next cell first, so that a frame's cells follow each
+  // other and a channel needs no cell for a second frame to start the next one.
   always_comb begin
-    send_found      = 1'b0;
-    send_channel    = 3'd0;
+    rest_found      = 1'b0;
+    rest_channel    = 3'd0;
+    any_found       = 1'b0;
+    any_channel     = 3'd0;
     discard_found   = 1'b0;
     discard_channel = 3'd0;
     for (int k = 0; k < 7; k++) begin
@@ -177,15 +187,21 @@ module switch_egress #(
       logic [2:0] index;
       sum   = {1'b0, rr_pointer} + 4'(k);
       index = (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
-      if (!send_found && sendable[index]) begin
-        send_found   = 1'b1;
-        send_channel = index;
+      if (!rest_found && sendable[index] && in_frame[index]) begin
+        rest_found   = 1'b1;
+        rest_channel = index;
+      end
+      if (!any_found && sendable[index]) begin
+        any_found   = 1'b1;
+        any_channel = index;
       end
       if (!discard_found && closed[index]) begin
         discard_found   = 1'b1;
         discard_channel = index;
       end
     end
+    send_found   = any_found;
+    send_channel = rest_found ? rest_channel : any_channel;
   end
 
   // size the windows of the chosen cell
@@ -208,47 +224,28 @@ module switch_egress #(
     endcase
   end
 
-  // Borrow the pool's spare cells where rings are short
+  // count credits, dropping a payload channel's as it closes
   assign start = decide && !second_valid && send_found && !pop_busy && !hold_valid && start_debt < 6'd6;
 
-  if (SPARES == 0) begin : g_ring_credits
-    assign can_borrow = 7'd0;
-    assign repay      = 7'd0;
-    assign borrowing  = 1'b0;
-  end else begin : g_spare_credits
-    logic [2:0]      spare;
-    logic [6:0][1:0] borrowed;
-    logic [1:0]      borrow_limit;
-
-    // Lend spares to payload channels alone, because a slow data communications channel would
-    // keep one for many frames. A release goes back to the spare credits first, so that a
-    // channel keeps no spare cell that it no longer fills. A send takes a spare only where a
-    // credit of its own is not arriving in the same cycle.
-    // Where the spares cannot fill every ring to the credit limit, give each payload channel one
-    // while several are open, so that the two halves of a split calendar get one each.
-    always_comb begin
-      borrow_limit = BORROW_CAP;
-      if (SPARES < 2 * BORROW_CAP && (|(open[6:2] & (open[6:2] - 5'd1)))) begin
-        borrow_limit = 2'd1;
-      end
-      for (int c = 0; c < 7; c++) begin
-        can_borrow[c] = c >= 2 && spare != 3'd0 && borrowed[c] < borrow_limit;
-        repay[c]      = borrowed[c] != 2'd0;
-      end
-      borrowing = credit[send_channel] == 3'd0
-               && !(release_pulse && release_channel == send_channel && !repay[send_channel]);
+  always_comb begin
+    for (int c = 0; c < 7; c++) begin
+      closing[c] = CLOSE_CREDITS && c >= 2 && open_before[c] && !open[c];
     end
+  end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        spare    <= 3'(SPARES);
-        borrowed <= '0;
-      end else begin
-        for (int c = 0; c < 7; c++) begin
-          borrowed[c] <= borrowed[c] + 2'(start && borrowing && send_channel == 3'(c))
-                       - 2'(release_pulse && release_channel == 3'(c) && repay[c]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 7; c++) begin
+        credit[c] <= (c < 2) ? DCC_CREDITS : PAYLOAD_CREDITS;
+      end
+    end else begin
+      for (int c = 0; c < 7; c++) begin
+        if (closing[c]) begin
+          credit[c] <= 4'd0;
+        end else begin
+          credit[c] <= credit[c] + 4'(release_pulse && release_channel == 3'(c))
+                     - 4'(start && send_channel == 3'(c) && credit[c] != 4'd0);
         end
-        spare <= spare - 3'(start && borrowing) + 3'(release_pulse && repay[release_channel]);
       end
     end
   end
@@ -256,7 +253,6 @@ module switch_egress #(
   // schedule cells, pops and frees
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit            <= {7{CREDITS}};
       in_frame          <= 7'd0;
       rr_pointer        <= 3'd0;
       start_debt        <= 6'd0;
@@ -304,13 +300,6 @@ module switch_egress #(
         start_debt <= start_debt - 6'd1;
       end
 
-      // return credits
-      for (int c = 0; c < 7; c++) begin
-        if (release_pulse && release_channel == 3'(c) && !repay[c] && credit[c] != CREDITS) begin
-          credit[c] <= credit[c] + 3'd1;
-        end
-      end
-
       // hand the pop over and wait for it
       if (pop_accept) begin
         pop_valid <= 1'b0;
@@ -350,7 +339,6 @@ module switch_egress #(
         end else if (send_found && !pop_busy && !hold_valid && start_debt < 6'd6) begin
           rr_pointer               <= (send_channel == 3'd6) ? 3'd0 : send_channel + 3'd1;
           start_debt               <= start_debt + chosen_cost - 6'd1;
-          credit[send_channel]     <= credit[send_channel] - 3'(!borrowing);
           in_frame[send_channel]   <= !head_final_seen[send_channel];
           window_request           <= 1'b1;
           window_address           <= {head_cell_seen[send_channel], 1'b0};
@@ -374,9 +362,6 @@ module switch_egress #(
           pending_final            <= head_final_seen[send_channel];
           pending_bytes            <= {1'b0, chosen_bytes} + 7'd1;
           pending_last_beat        <= chosen_bytes[5:2];
-          if (release_pulse && release_channel == send_channel && !repay[send_channel]) begin
-            credit[send_channel] <= credit[send_channel];
-          end
         end
       end else if (discard_slot && discard_found && !pop_busy && !hold_valid && !second_valid) begin
         pop_valid   <= 1'b1;

@@ -47,6 +47,7 @@ for count in "${counts[@]}"; do
        "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
        "$build/rtl/osc_pkg.sv" "$build/rtl/lib/sram_256x32.sv" "$build/rtl/degree/hdlc_tx.sv" \
        "$build/rtl/degree/tx_buffer.sv" "$build/rtl/degree/tx_framer.sv" \
+       "$build/rtl/top/switch_egress.sv" "$build/rtl/top/switch_bank_scheduler.sv" \
        "$root/tb/unit/tx_rate_tb.sv" "$root/tb/tx_queue_check.sv" > "$build/build.log" 2>&1; then
     grep -E "%Error" "$build/build.log" | head -20
     echo "== channels $count: build failed"

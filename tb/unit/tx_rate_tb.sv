@@ -12,13 +12,13 @@ module tx_rate_tb;
   always #5 clk = ~clk;
 
   // switch side
-  logic        txq_valid = 1'b0;
-  logic [31:0] txq_data = 32'd0;
-  logic [2:0]  txq_channel = 3'd0;
-  logic        txq_first = 1'b0;
-  logic        txq_final = 1'b0;
-  logic [6:0]  txq_bytes = 7'd0;
-  logic        txq_last = 1'b0;
+  logic        txq_valid;
+  logic [31:0] txq_data;
+  logic [2:0]  txq_channel;
+  logic        txq_first;
+  logic        txq_final;
+  logic [6:0]  txq_bytes;
+  logic        txq_last;
   logic        txq_release;
   logic [2:0]  txq_release_channel;
   logic [6:0]  txq_open;
@@ -109,149 +109,258 @@ module tx_rate_tb;
     if (rst_n) cycle <= cycle + 1;
   end
 
-  // Switch egress model. It follows switch_egress: a decision every eight cycles, a cell of more
-  // than eight beats taking the next decision for its second window, two cycles a beat charged
-  // and a start only while less than 6 cycles are owed, the first beat eight cycles after the
-  // decision, release pulses and open bits registered once, as many credits a channel as its
-  // ring has cells, and the spare cells lent to a channel out of credits until its next release.
-  typedef struct packed {
-    int     channel;
-    int     frame;
-    int     offset;
-    int     bytes;
-    longint due;
-  } cell_start_t;
+  // Switch side: the RTL egress of port 0 and the bank scheduler, with a queue manager and the
+  // buffer banks modelled here. Frames move from the channel lists into the switch buffer while
+  // it has room, and each channel's queue holds whole frames.
+  int queue_cells = 12;
 
-  int          credit [CHANNELS];
-  int          borrowed [CHANNELS];
-  int          spare = TX_SPARE_CELLS;
-  bit          in_frame [CHANNELS];
-  int          next_cell [CHANNELS];
-  int          current [CHANNELS];
-  int          rr_pointer = 0;
-  int          phase = 0;
-  int          start_debt = 0;
-  bit          second_window = 1'b0;
-  logic        release_pulse = 1'b0;
-  logic [2:0]  release_channel = 3'd0;
-  logic [6:0]  open_seen = 7'd0;
-  cell_start_t sending [$];
-  int          send_beat = 0;
-  int          late_cells = 0;
+  logic [3:0]       phase;
+  logic [9:0]       bank_request;
+  logic [9:0][7:0]  bank_address;
+  logic [9:0][3:0]  bank_mask;
+  logic [9:0]       bank_grant;
+  logic [3:0]       bank_men;
+  logic [3:0]       bank_wen;
+  logic [3:0]       bank_ren;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][63:0] bank_din;
+  logic [3:0]       bank_read_valid;
+  logic [3:0][3:0]  bank_read_client;
+  logic [3:0]       read_valid_q;
+  logic [3:0][3:0]  read_client_q;
+  logic [3:0][63:0] read_data_q;
+  logic [3:0][63:0] bank_macro;
+  logic [3:0][63:0] bank_dout;
+  logic [63:0]      bank_memory [4][256];
+
+  logic [6:0]       queue_valid = '0;
+  logic [6:0][6:0]  head_cell = '0;
+  logic [6:0][5:0]  head_bytes = '0;
+  logic [6:0]       head_final = '0;
+  logic             pop_valid;
+  logic [4:0]       pop_queue;
+  logic             pop_accept;
+  logic             pop_done = 1'b0;
+  logic             free_valid;
+  logic [6:0]       free_cell;
+  logic [4:0]       free_queue;
+  logic             drop_closed;
+  logic             window_request;
+  logic [7:0]       window_address;
+  logic [3:0]       window_mask;
+
+  switch_bank_scheduler u_bank_scheduler (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .phase       (phase),
+    .request     (bank_request),
+    .address     (bank_address),
+    .mask        (bank_mask),
+    .write_data  ('0),
+    .grant       (bank_grant),
+    .ram_men     (bank_men),
+    .ram_wen     (bank_wen),
+    .ram_ren     (bank_ren),
+    .ram_addr    (bank_addr),
+    .ram_din     (bank_din),
+    .read_valid  (bank_read_valid),
+    .read_client (bank_read_client)
+  );
+
+  always_comb begin
+    bank_request    = '0;
+    bank_address    = '0;
+    bank_mask       = '0;
+    bank_request[5] = window_request;
+    bank_address[5] = window_address;
+    bank_mask[5]    = window_mask;
+  end
+
+  switch_egress #(
+    .PORT (2'd0)
+  ) u_egress (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .phase               (phase[2:0]),
+    .queue_valid         (queue_valid),
+    .head_cell           (head_cell),
+    .head_bytes          (head_bytes),
+    .head_final          (head_final),
+    .pop_valid           (pop_valid),
+    .pop_queue           (pop_queue),
+    .pop_accept          (pop_accept),
+    .pop_done            (pop_done),
+    .free_valid          (free_valid),
+    .free_cell           (free_cell),
+    .free_queue          (free_queue),
+    .drop_closed         (drop_closed),
+    .window_request      (window_request),
+    .window_address      (window_address),
+    .window_mask         (window_mask),
+    .window_grant        (bank_grant[5]),
+    .read_valid          (read_valid_q),
+    .read_client         (read_client_q),
+    .read_data           (read_data_q),
+    .txq_valid           (txq_valid),
+    .txq_data            (txq_data),
+    .txq_channel         (txq_channel),
+    .txq_first           (txq_first),
+    .txq_final           (txq_final),
+    .txq_bytes           (txq_bytes),
+    .txq_last            (txq_last),
+    .txq_release         (txq_release),
+    .txq_release_channel (txq_release_channel),
+    .txq_open            (txq_open)
+  );
+
+  // read the banks two cycles after the scheduler's command, like the wrapper, and stage once
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (bank_ren[b]) bank_macro[b] <= bank_memory[b][bank_addr[b]];
+      bank_dout[b] <= bank_macro[b];
+    end
+    read_valid_q  <= rst_n ? bank_read_valid : '0;
+    read_client_q <= bank_read_client;
+    read_data_q   <= bank_dout;
+  end
+
+  // Queue manager model: a list of switch cells per channel, the pop taken at once, the head
+  // moved two cycles later and the pop done one cycle after that, as the queue manager does
+  int          cell_list [CHANNELS][128];
+  int          cell_head [CHANNELS];
+  int          cell_tail [CHANNELS];
+  int          cell_frame [128];
+  int          cell_offset [128];
+  int          free_cells [$];
+  int          freed_cells [$];
+  longint      freed_at [$];
+  int          pop_stage [$];
+  int          pop_wait = 0;
+  int          cells_dropped = 0;
+  int          broken_cells = 0;
   int          split_frames = 0;
   bit          split_open [CHANNELS];
+  bit          port_in_frame [CHANNELS];
+  bit          in_cell = 1'b0;
   int          cells_started [CHANNELS];
   longint      last_release [CHANNELS];
   longint      last_cell [CHANNELS];
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      txq_valid <= 1'b0;
-      txq_last  <= 1'b0;
-    end else begin
-      int found;
-      bit repay;
-      int borrow_limit;
-      txq_valid <= 1'b0;
-      txq_last  <= 1'b0;
-      phase = (phase + 1) % 8;
-      repay = release_pulse && borrowed[release_channel] > 0;
-      borrow_limit = TX_CREDIT_LIMIT - TX_RING_CELLS;
-      if (TX_SPARE_CELLS < 2 * borrow_limit && $countones(open_seen[6:2]) > 1) borrow_limit = 1;
+  assign pop_accept = pop_valid;
 
-      // choose a channel in round robin
-      found = -1;
-      if (phase == 0 && second_window) begin
-        second_window = 1'b0;
-      end else if (phase == 0 && start_debt < 6) begin
-        for (int k = 0; k < CHANNELS; k++) begin
-          int c;
-          c = (rr_pointer + k) % CHANNELS;
-          if (found < 0 && (open_seen[c] || in_frame[c])
-              && (credit[c] > 0 || (c >= 2 && spare > 0 && borrowed[c] < borrow_limit))
-              && (next_cell[c] > 0 || queued_tail[c] != queued_head[c])) begin
-            found = c;
-          end
+  // put a frame's cells into the buffer and its queue
+  task automatic enqueue_frame(input int c);
+    int frame;
+    int total;
+    frame = queued[c][queued_head[c] % LIST];
+    queued_head[c]++;
+    total = frame_length[frame];
+    for (int offset = 0; offset < total; offset += 64) begin
+      int buffer_cell;
+      buffer_cell = free_cells.pop_front();
+      cell_frame[buffer_cell]  = frame;
+      cell_offset[buffer_cell] = offset;
+      for (int w = 0; w < 8; w++) begin
+        logic [63:0] word;
+        word = '0;
+        for (int k = 0; k < 8; k++) begin
+          if (offset + 8 * w + k < total && 8 * w + k < 64) word[63 - 8 * k -: 8] = pool[frame_offset[frame] + offset + 8 * w + k];
+        end
+        bank_memory[w % 4][{buffer_cell[6:0], 1'(w / 4)}] = word;
+      end
+      cell_list[c][cell_tail[c] % 128] = buffer_cell;
+      cell_tail[c]++;
+    end
+  endtask
+
+  task automatic show_heads();
+    for (int c = 0; c < 7; c++) begin
+      queue_valid[c] <= 1'b0;
+      if (c < CHANNELS && cell_tail[c] != cell_head[c]) begin
+        int buffer_cell;
+        int total;
+        buffer_cell = cell_list[c][cell_head[c] % 128];
+        total = frame_length[cell_frame[buffer_cell]];
+        queue_valid[c] <= 1'b1;
+        head_cell[c]   <= 7'(buffer_cell);
+        head_bytes[c]  <= 6'(((total - cell_offset[buffer_cell] > 64) ? 64 : total - cell_offset[buffer_cell]) - 1);
+        head_final[c]  <= cell_offset[buffer_cell] + 64 >= total;
+      end
+    end
+  endtask
+
+  initial begin
+    for (int k = 0; k < 128; k++) free_cells.push_back(k);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // Return freed cells after 16 cycles. A cell is freed once its last window is granted, and
+      // its banks are read over the next cycles, so an ingress cannot write it sooner.
+      if (free_valid) begin
+        freed_cells.push_back(int'(free_cell));
+        freed_at.push_back(cycle);
+      end
+      if (freed_at.size() > 0 && cycle >= freed_at[0] + 16) begin
+        free_cells.push_back(freed_cells.pop_front());
+        void'(freed_at.pop_front());
+      end
+      if (drop_closed) cells_dropped++;
+
+      // take a pop and finish it three cycles later
+      pop_done <= 1'b0;
+      if (pop_valid) begin
+        int buffer_cell;
+        int c;
+        c = int'(pop_queue);
+        buffer_cell = cell_list[c][cell_head[c] % 128];
+        if (!u_egress.pop_discard && cell_offset[buffer_cell] == 0) begin
+          expected[c][expected_tail[c] % LIST] = cell_frame[buffer_cell];
+          expected_tail[c]++;
+        end
+        pop_stage.push_back(c);
+        pop_wait = 0;
+      end
+      if (pop_stage.size() > 0) begin
+        pop_wait++;
+        if (pop_wait == 2) begin
+          cell_head[pop_stage[0]]++;
+        end
+        if (pop_wait == 3) begin
+          pop_done <= 1'b1;
+          void'(pop_stage.pop_front());
+          pop_wait = 0;
         end
       end
-      if (found >= 0) begin
-        cell_start_t start;
-        int          total;
-        rr_pointer = (found + 1) % CHANNELS;
-        if (credit[found] > 0 || (release_pulse && release_channel == 3'(found) && !repay)) begin
-          credit[found]--;
-        end else begin
-          borrowed[found]++;
-          spare--;
+
+      // fill the queues while the buffer has room
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (queued_head[c] != queued_tail[c] && cell_tail[c] - cell_head[c] + 2 <= queue_cells && free_cells.size() >= 2) begin
+          enqueue_frame(c);
         end
-        cells_started[found]++;
-        last_cell[found] = cycle;
-        if (next_cell[found] == 0) begin
-          current[found] = queued[found][queued_head[found] % LIST];
-          queued_head[found]++;
-          expected[found][expected_tail[found] % LIST] = current[found];
-          expected_tail[found]++;
-        end
-        if (found < 2) begin
-          for (int c = 2; c < CHANNELS; c++) begin
-            if (in_frame[c] && !split_open[c]) begin
-              split_open[c] = 1'b1;
+      end
+      show_heads();
+
+      // follow cells on the transmit cell port
+      if (txq_valid && !in_cell) begin
+        int c;
+        c = int'(txq_channel);
+        cells_started[c]++;
+        last_cell[c] = cycle;
+        if (c < 2) begin
+          for (int p = 2; p < CHANNELS; p++) begin
+            if (port_in_frame[p] && !split_open[p]) begin
+              split_open[p] = 1'b1;
               split_frames++;
             end
           end
         end else begin
-          split_open[found] = 1'b0;
+          split_open[c] = 1'b0;
         end
-        total         = frame_length[current[found]];
-        start.channel = found;
-        start.frame   = current[found];
-        start.offset  = 64 * next_cell[found];
-        start.bytes   = (total - start.offset > 64) ? 64 : total - start.offset;
-        start.due     = cycle + 7;
-        sending.push_back(start);
-        in_frame[found]  = start.offset + start.bytes < total;
-        next_cell[found] = in_frame[found] ? next_cell[found] + 1 : 0;
-        second_window    = start.bytes > 32;
-        start_debt       = start_debt + 2 * ((start.bytes + 3) / 4) - 1;
-      end else if (start_debt > 0) begin
-        start_debt--;
+        port_in_frame[c] = !txq_final;
       end
-
-      // send the oldest started cell on consecutive cycles
-      if (sending.size() > 0 && cycle >= sending[0].due) begin
-        logic [31:0] word;
-        cell_start_t head;
-        int          b;
-        head = sending[0];
-        b    = 4 * send_beat;
-        if (send_beat == 0 && cycle != head.due) late_cells++;
-        word = 32'd0;
-        for (int k = 0; k < 4; k++) begin
-          if (b + k < head.bytes) word[31 - 8 * k -: 8] = pool[frame_offset[head.frame] + head.offset + b + k];
-        end
-        txq_valid   <= 1'b1;
-        txq_data    <= word;
-        txq_channel <= 3'(head.channel);
-        txq_first   <= (head.offset == 0);
-        txq_final   <= (head.offset + head.bytes == frame_length[head.frame]);
-        txq_bytes   <= 7'(head.bytes);
-        txq_last    <= (b + 4 >= head.bytes);
-        send_beat++;
-        if (b + 4 >= head.bytes) begin
-          void'(sending.pop_front());
-          send_beat = 0;
-        end
-      end
-      // take a release registered in the cycle before, after the decision as the egress does
-      if (repay) begin
-        borrowed[release_channel]--;
-        spare++;
-      end else if (release_pulse && credit[release_channel] < TX_RING_CELLS) begin
-        credit[release_channel]++;
-      end
-      release_pulse   <= txq_release;
-      release_channel <= txq_release_channel;
-      open_seen       <= txq_open;
+      if (in_cell && !txq_valid) broken_cells++;
+      in_cell = txq_valid && !txq_last;
       if (txq_release) last_release[txq_release_channel] = cycle;
     end
   end
@@ -544,8 +653,9 @@ module tx_rate_tb;
     $display("    cycle %0d, %s on channel %0d: ring%s read slot %0d beat %0d, prefetch %0d, reserved %0d, active %0d",
              cycle, what, c, text, u_tx_buffer.read_slot[c], u_tx_buffer.read_beat[c],
              u_tx_buffer.prefetch_count[c], u_tx_buffer.reserved[c], u_tx_buffer.frame_active[c]);
-    $display("      switch: credit %0d, last release at %0d, last cell start at %0d, write queue %0d",
-             credit[c], last_release[c], last_cell[c], u_tx_buffer.write_count);
+    $display("      switch: credit %0d, partition holds %0d of which %0d granted, last release at %0d, last cell start at %0d, write queue %0d",
+             u_egress.credit[c], u_tx_buffer.held[c], u_tx_buffer.outstanding[c], last_release[c], last_cell[c],
+             u_tx_buffer.write_count);
   endtask
 
   task automatic queue_frame(input int c, input int length, input bit random_data);
@@ -652,7 +762,7 @@ module tx_rate_tb;
   task automatic wait_drained(input int c);
     longint limit;
     limit = cycle + 400000;
-    while ((queued_head[c] != queued_tail[c] || next_cell[c] != 0 || expected_head[c] != expected_tail[c])
+    while ((queued_head[c] != queued_tail[c] || cell_tail[c] != cell_head[c] || expected_head[c] != expected_tail[c])
            && cycle < limit) begin
       @(posedge clk);
     end
@@ -664,9 +774,9 @@ module tx_rate_tb;
     repeat (300) @(posedge clk);
   endtask
 
-  // A channel at rest holds its own credits and no spare one
+  // A channel at rest holds no cell, and the switch holds exactly the credits that the partition granted
   function automatic bit credits_home(input int c);
-    return credit[c] == TX_RING_CELLS && borrowed[c] == 0;
+    return u_egress.credit[c] == u_tx_buffer.outstanding[c] && u_tx_buffer.held[c] == u_tx_buffer.outstanding[c];
   endfunction
 
   initial begin
@@ -693,6 +803,7 @@ module tx_rate_tb;
     if (!$value$plusargs("split=%d", split)) split = 32;
     if (!$value$plusargs("pre=%d", pre)) pre = 20;
     if (!$value$plusargs("trace=%d", trace_limit)) trace_limit = 6;
+    if (!$value$plusargs("queue=%d", queue_cells)) queue_cells = 12;
     dcc_load = !$test$plusargs("no_dcc") && calendar != "dcc";
     random_data = (data == "random");
     void'($urandom(seed));
@@ -701,8 +812,6 @@ module tx_rate_tb;
     failed = 0;
     credit_misses = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      credit[c]       = TX_RING_CELLS;
-      borrowed[c]     = 0;
       last_eight[c]   = 8'h00;
       measure_from[c] = -1;
       measure_to[c]   = -1;
@@ -755,7 +864,8 @@ module tx_rate_tb;
       measure(3, frames, bytes, random_data);
       wait_windows(longint'(frames) * 100 + 4 * FRAME_WORDS);
       if (!credits_home(2)) begin
-        $display("  channel 2: credit %0d, %0d spare after losing the calendar", credit[2], borrowed[2]);
+        $display("  channel 2: switch credit %0d, partition holds %0d of which %0d granted after losing the calendar",
+                 u_egress.credit[2], u_tx_buffer.held[2], u_tx_buffer.outstanding[2]);
         credit_misses++;
       end
       wait_drained(3);
@@ -803,6 +913,40 @@ module tx_rate_tb;
         end
         wait_windows(2 * longest + 4 * FRAME_WORDS);
       end
+    end else if (calendar == "list") begin
+      // one channel digit a calendar entry, and frames on each channel in proportion to its entries
+      string  text;
+      int     entries [CHANNELS];
+      longint longest;
+      if (!$value$plusargs("entries=%s", text)) text = "";
+      $display("  calendar %s", text);
+      for (int c = 0; c < CHANNELS; c++) entries[c] = 0;
+      if (text.len() != 64) begin
+        $display("  a list calendar needs 64 entries, not %0d", text.len());
+        failed++;
+      end else begin
+        for (int k = 0; k < 64; k++) begin
+          int c;
+          c = int'(text[k] - "0");
+          cal_pending[3 * k +: 3] = 3'(c);
+          if (c >= 2 && c < CHANNELS) entries[c]++;
+        end
+        commit = 1'b1;
+        while (commit) @(posedge clk);
+        repeat (8) @(posedge clk);
+        longest = 0;
+        for (int c = 2; c < CHANNELS; c++) begin
+          int     count;
+          longint span;
+          if (entries[c] == 0) continue;
+          count = frames * entries[c] / 64;
+          if (count < 24) count = 24;
+          measure(c, count, bytes, random_data);
+          span = longint'(count) * (bytes + 12) * 32 / entries[c];
+          if (span > longest) longest = span;
+        end
+        wait_windows(2 * longest + 4 * FRAME_WORDS);
+      end
     end else if (calendar == "drop") begin
       // channel 2 loses its last entry while the second cell of a frame is in flight
       longint swap_at;
@@ -821,9 +965,7 @@ module tx_rate_tb;
       for (int s = 0; s < TX_CREDIT_LIMIT; s++) begin
         if (u_tx_buffer.slot_occupied[2][s] && !u_tx_buffer.slot_first[2][s]) second_in_flight = 1'b1;
       end
-      foreach (sending[i]) begin
-        if (sending[i].channel == 2 && sending[i].offset != 0) second_in_flight = 1'b1;
-      end
+      if (u_egress.in_frame[2] || (port_in_frame[2] && in_cell && txq_channel == 3'd2)) second_in_flight = 1'b1;
       $display("  channel 2 lost its entries at cycle %0d, second cell in flight: %0d", cycle, second_in_flight);
       wait_windows(longint'(frames) * 200 + 4 * FRAME_WORDS);
     end else if (calendar == "dcc") begin
@@ -850,12 +992,13 @@ module tx_rate_tb;
     end
     for (int c = 2; c < CHANNELS; c++) begin
       if (!credits_home(c)) begin
-        $display("  channel %0d: credit %0d, %0d spare at the end", c, credit[c], borrowed[c]);
+        $display("  channel %0d: switch credit %0d, partition holds %0d of which %0d granted at the end", c,
+                 u_egress.credit[c], u_tx_buffer.held[c], u_tx_buffer.outstanding[c]);
         credit_misses++;
       end
     end
-    if (spare != TX_SPARE_CELLS) begin
-      $display("  %0d of %0d spare credits at the end", spare, TX_SPARE_CELLS);
+    if (u_tx_buffer.pool_used > 5'(TX_POOL_CELLS)) begin
+      $display("  the partition counts %0d cells held in a pool of %0d", u_tx_buffer.pool_used, TX_POOL_CELLS);
       credit_misses++;
     end
     $display("  credits: %0d misses", credit_misses);
@@ -914,8 +1057,8 @@ module tx_rate_tb;
       $display("  %0d payload frames had a DCC cell between their two cells", split_frames);
       if (split_frames == 0) failed++;
     end
-    if (late_cells != 0) begin
-      $display("  switch model: %0d cells started while the one before was still being sent", late_cells);
+    if (broken_cells != 0) begin
+      $display("  transmit cell port: %0d cells with a gap between their beats", broken_cells);
       failed++;
     end
 
