@@ -108,12 +108,14 @@ module tx_buffer
     end
   end
 
-  assign txq_open = 7'(open);
-
   // Share the pool by the calendar
   logic [3:0]          floor_cells [CHANNELS];
   logic [3:0]          cap_cells [CHANNELS];
   logic [CHANNELS-1:0] lone_start;
+  logic [1:0]          dcc_lent;
+  logic [1:0]          dcc_permit;
+
+  assign txq_open = 7'({open[CHANNELS-1:2], dcc_permit});
 
   if (PAYLOAD_CHANNELS == 1) begin : g_fixed_share
     always_comb begin
@@ -149,8 +151,8 @@ module tx_buffer
     // loop many times over.
     always_comb begin
       for (int c = 0; c < 2; c++) begin
-        floor_cells[c] = 4'(TX_DCC_CELLS);
-        cap_cells[c]   = 4'(TX_DCC_CELLS);
+        floor_cells[c] = dcc_lent[c] ? 4'd0 : 4'(TX_DCC_CELLS);
+        cap_cells[c]   = dcc_lent[c] ? 4'd0 : 4'(TX_DCC_CELLS);
       end
       for (int c = 2; c < CHANNELS; c++) begin
         if (!open[c]) begin
@@ -173,7 +175,7 @@ module tx_buffer
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      lone_start[c] = cap_cells[c] == 4'd1;
+      lone_start[c] = (PAYLOAD_CHANNELS > 1) && (c < 2 || cap_cells[c] == 4'd1);
     end
   end
 
@@ -761,6 +763,7 @@ module tx_buffer
   logic [4:0]          shortfall;
   logic [CHANNELS-1:0] closing;
   logic [CHANNELS-1:0] grantable;
+  logic [1:0]          dcc_reclaim;
 
   always_comb begin
     pool_used = 5'd0;
@@ -778,7 +781,8 @@ module tx_buffer
   // Where credits follow the calendar, both ends drop a payload channel's credits as it closes
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      closing[c] = (PAYLOAD_CHANNELS > 1) && (c >= 2) && open_before[c] && !open[c];
+      closing[c] = (PAYLOAD_CHANNELS > 1) && (c >= 2) && open_before[c] && !open[c]
+                 || (c < 2) && dcc_reclaim[c];
     end
   end
 
@@ -795,6 +799,92 @@ module tx_buffer
           outstanding[c] <= outstanding[c] + 4'(release_grant[c])
                           - 4'(port_first_beat && beat_accept && port_channel == 3'(c))
                           - 4'(discarded[c] && outstanding[c] != 4'd0);
+        end
+      end
+    end
+  end
+
+  // Lend the cell of an idle data communications channel to the payload channels. A channel
+  // whose credit has gone unused for IDLE_CYCLES while the pool is full loses its txq_open bit,
+  // which makes the switch drop that credit. A cell that the switch sent before it saw the bit
+  // fall reaches the port within RECALL_CYCLES, and the channel keeps its cell until then. After
+  // LEND_CYCLES the bit rises and the channel is granted a cell again, so its frames wait at most
+  // about that long while it has none.
+  if (PAYLOAD_CHANNELS == 1) begin : g_dcc_fixed
+    assign dcc_permit  = open[1:0];
+    assign dcc_lent    = 2'b00;
+    assign dcc_reclaim = 2'b00;
+  end else begin : g_dcc_lend
+    localparam int IDLE_CYCLES = 256;
+    localparam int RECALL_CYCLES = 16;
+    localparam int LEND_CYCLES = 2048;
+
+    typedef enum logic [1:0] {
+      DCC_HOLD,
+      DCC_RECALL,
+      DCC_LENT
+    } dcc_state_t;
+
+    dcc_state_t  dcc_state [2];
+    logic [11:0] dcc_count [2];
+    logic        pool_short;
+    logic [1:0]  dcc_arrival;
+    logic [1:0]  dcc_idle;
+
+    // find a payload channel that waits for a cell of a full pool
+    always_comb begin
+      pool_short = 1'b0;
+      for (int c = 2; c < CHANNELS; c++) begin
+        if (held[c] < cap_cells[c]) pool_short = 1'b1;
+      end
+      pool_short = pool_short && (pool_used == 5'(TX_POOL_CELLS));
+      for (int d = 0; d < 2; d++) begin
+        dcc_arrival[d] = port_first_beat && beat_accept && port_channel == 3'(d);
+        dcc_idle[d]    = held[d] == outstanding[d] && outstanding[d] != 4'd0 && !frame_active[d];
+        dcc_permit[d]  = dcc_state[d] == DCC_HOLD;
+        dcc_lent[d]    = dcc_state[d] == DCC_LENT;
+        dcc_reclaim[d] = dcc_state[d] == DCC_RECALL && !dcc_arrival[d] && dcc_count[d] == 12'(RECALL_CYCLES);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int d = 0; d < 2; d++) begin
+          dcc_state[d] <= DCC_HOLD;
+          dcc_count[d] <= 12'd0;
+        end
+      end else begin
+        for (int d = 0; d < 2; d++) begin
+          case (dcc_state[d])
+            DCC_HOLD: begin
+              if (!dcc_idle[d]) begin
+                dcc_count[d] <= 12'd0;
+              end else if (dcc_count[d] < 12'(IDLE_CYCLES)) begin
+                dcc_count[d] <= dcc_count[d] + 12'd1;
+              end
+              if (dcc_idle[d] && pool_short && dcc_count[d] >= 12'(IDLE_CYCLES)) begin
+                dcc_state[d] <= DCC_RECALL;
+                dcc_count[d] <= 12'd0;
+              end
+            end
+            DCC_RECALL: begin
+              dcc_count[d] <= dcc_count[d] + 12'd1;
+              if (dcc_arrival[d]) begin
+                dcc_state[d] <= DCC_HOLD;
+                dcc_count[d] <= 12'd0;
+              end else if (dcc_reclaim[d]) begin
+                dcc_state[d] <= DCC_LENT;
+                dcc_count[d] <= 12'd0;
+              end
+            end
+            default: begin
+              dcc_count[d] <= dcc_count[d] + 12'd1;
+              if (dcc_count[d] == 12'(LEND_CYCLES)) begin
+                dcc_state[d] <= DCC_HOLD;
+                dcc_count[d] <= 12'd0;
+              end
+            end
+          endcase
         end
       end
     end

@@ -164,12 +164,14 @@ module switch_egress #(
   assign discard_slot = slot_offset == 3'd1;
 
   // A started frame is sent in full even when its channel has closed since. Where credits
-  // follow the calendar, a closed channel has none left, and the partition discards the rest.
+  // follow the calendar, a closed payload channel has none left, and the partition discards the
+  // rest. There a data communications channel's open bit falls while the partition lends its
+  // cell, and its frames wait.
   always_comb begin
     for (int c = 0; c < 7; c++) begin
       sendable[c] = queue_seen[c] && (open[c] || in_frame[c])
-                 && (credit[c] != 4'd0 || (CLOSE_CREDITS && !open[c]));
-      closed[c]   = queue_seen[c] && !open[c] && !in_frame[c];
+                 && (credit[c] != 4'd0 || (CLOSE_CREDITS && !open[c] && c >= 2));
+      closed[c]   = queue_seen[c] && !open[c] && !in_frame[c] && !(CLOSE_CREDITS && c < 2);
     end
   end
 
@@ -224,12 +226,12 @@ module switch_egress #(
     endcase
   end
 
-  // count credits, dropping a payload channel's as it closes
+  // count credits, dropping a channel's as its open bit falls
   assign start = decide && !second_valid && send_found && !pop_busy && !hold_valid && start_debt < 6'd6;
 
   always_comb begin
     for (int c = 0; c < 7; c++) begin
-      closing[c] = CLOSE_CREDITS && c >= 2 && open_before[c] && !open[c];
+      closing[c] = CLOSE_CREDITS && open_before[c] && !open[c];
     end
   end
 

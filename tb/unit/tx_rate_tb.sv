@@ -640,6 +640,24 @@ module tx_rate_tb;
     end
   end
 
+  // Every accepted cell must find the pool with a free cell, counted over the rings' slots
+  int pool_overruns = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_tx_buffer.port_first_beat && u_tx_buffer.beat_accept) begin
+      int occupied;
+      occupied = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < TX_CREDIT_LIMIT; s++) occupied += int'(u_tx_buffer.slot_occupied[c][s]);
+      end
+      if (occupied >= TX_POOL_CELLS) begin
+        pool_overruns++;
+        $display("  cycle %0d: a cell of channel %0d arrives with %0d of %0d pool cells in use", cycle,
+                 u_tx_buffer.port_channel, occupied, TX_POOL_CELLS);
+      end
+    end
+  end
+
   // Print the ring of a channel at an idle pair or an underrun
   task automatic trace(input string what, input int c);
     string text;
@@ -997,8 +1015,9 @@ module tx_rate_tb;
         credit_misses++;
       end
     end
-    if (u_tx_buffer.pool_used > 5'(TX_POOL_CELLS)) begin
-      $display("  the partition counts %0d cells held in a pool of %0d", u_tx_buffer.pool_used, TX_POOL_CELLS);
+    if (u_tx_buffer.pool_used > 5'(TX_POOL_CELLS) || pool_overruns != 0) begin
+      $display("  the partition counts %0d cells held in a pool of %0d, %0d cells arrived at a full pool",
+               u_tx_buffer.pool_used, TX_POOL_CELLS, pool_overruns);
       credit_misses++;
     end
     $display("  credits: %0d misses", credit_misses);
