@@ -467,23 +467,25 @@ Transmit cells and credits
 Cell starts to one degree are at least 8 cycles apart and are paced by length.
 Each cell owes two cycles for each of its beats, the debt falls by one every
 cycle, and a cell starts only while less than 6 cycles are owed (see the
-specification, section Transmit). The switch starts a
-cell only while it holds a credit for the channel. It holds exactly
-``TX_RING_CELLS`` credits for each channel after reset, one for each cell of the
-channel's transmit ring (see the specification, section Transmit). It spends one
-when it starts a cell and gets one back with each ``txq_release`` pulse. Every
-pulse is a freed cell. The partition sends at most one release pulse per cycle,
-so flushing a full ring takes as many cycles as the ring has cells.
+specification, section Transmit). The switch starts a cell only while it holds
+a credit for the channel, spends one when it starts a cell and gets one with each
+``txq_release`` pulse. The partition sends at most one pulse per cycle.
 
-Where the pool has spare cells (``TX_SPARE_CELLS`` above 0, at
-``PAYLOAD_CHANNELS`` = 3 to 5), the switch also holds ``TX_SPARE_CELLS`` spare
-credits. It spends a spare on a payload channel that has no credit of its own
-left, as long as the channel then has at most ``TX_CREDIT_LIMIT`` cells out, and
-the channel's next release pulse returns the spare. The partition needs no
-knowledge of this, because it places every cell in any free cell of its pool.
+At ``PAYLOAD_CHANNELS`` = 1 the switch holds ``TX_RING_CELLS`` (5) credits for
+each channel after reset, and every pulse is a freed cell. From 2 payload
+channels on, the switch holds one credit for each data communications channel
+and none for a payload channel after reset, and every pulse is a credit that the
+partition grants against a free cell of its pool, by the channel's share of the
+transmit calendar (see the specification, section Transmit). When a channel's
+``txq_open`` bit falls, the switch drops that channel's credits and the partition
+counts them back as free.
 
-``txq_open`` follows the active transmit calendar and changes only at a transmit
-frame start. Bits 0 and 1 are always high outside reset. When a channel loses its
+``txq_open`` follows the active transmit calendar, and its payload bits change
+only at a transmit frame start. Bits 0 and 1 are high outside reset at ``PAYLOAD_CHANNELS`` = 1.
+From 2 on, bit 0 or 1 falls while its data communications channel lends its cell
+to the payload channels (at most about 2,050 cycles), and the switch then keeps
+that channel's frames queued. A cell for that channel that arrives within 16
+cycles of the fall is kept and sent. When a channel loses its
 last slot, the partition flushes its ring, counts each frame that it flushes and
 returns the credits. A cell that arrives for a channel whose ``txq_open`` bit is
 already low is discarded with the rest of its frame, the frame is counted once

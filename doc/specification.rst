@@ -88,9 +88,9 @@ and the parity bytes and scrambles the word before it leaves at the north edge.
      - Assembles each channel's cells in the two receive SRAMs and sends them to
        the switch as they fill.
    * - ``tx_buffer``
-     - Keeps a ring of ``TX_RING_CELLS`` cells per channel in the transmit
-       SRAM, lends spare cells to the channel that owns most of the calendar,
-       and returns a credit to the switch for every cell it frees.
+     - Keeps each channel's cells in the transmit SRAM's pool of 16, shares the
+       pool out by the transmit calendar from 2 payload channels on, and
+       grants the switch a credit for every cell that a channel may fill.
    * - ``hdlc_tx``
      - One per channel. Sends flags, stuffs zeros and appends the FCS.
    * - ``tx_framer``
@@ -354,72 +354,58 @@ counted as a receive drop. The design package checks at elaboration that
 Transmit
 --------
 
-The transmit SRAM holds a pool of 16 cells, which is split into one ring per
-channel. Every ring has ``TX_RING_CELLS`` cells, the largest depth from 2 to 5
-for which ``CHANNELS`` x ``TX_RING_CELLS`` fits the pool. The design package
-derives the depth from ``PAYLOAD_CHANNELS``, and ``tx_buffer`` stops the build
-if the rings do not fit. Beat *b* of pool cell *k* is SRAM word 16 x *k* + *b*.
+The transmit SRAM holds a pool of 16 cells. Beat *b* of pool cell *k* is SRAM
+word 16 x *k* + *b*. Each cell is placed in the lowest free cell of the whole
+pool, and each channel keeps the numbers of its cells in a ring of
+``TX_CREDIT_LIMIT`` slots, in the order of arrival.
 
-Where the rings are under four cells, the pool cells that they leave free are
-spare (``TX_SPARE_CELLS``) and are shared by the payload channels under credits.
-The switch holds one spare credit for each spare cell. When a payload channel
-has no credit of its own left, the switch may spend a spare credit on it, up to
-``TX_CREDIT_LIMIT`` cells in flight or in the ring for that channel. The next
-release pulse of a channel that holds spare credits returns one to the spares,
-so a channel keeps a spare only while its ring is full. At
-``PAYLOAD_CHANNELS`` = 5 the two spares cannot give every ring four cells, so
-each payload channel may hold only one while two or more payload channels are
-open. The data communications channels never take a spare, because they drain
-a cell over many line frames. In the partition a channel's ring has
-``TX_CREDIT_LIMIT`` slots, and its pointers wrap at that number. Each cell is
-placed in the lowest free cell of the whole pool, and each slot keeps the number
-of the cell that it was given. The
-credits never outnumber the pool, so a free cell is always found.
+At ``PAYLOAD_CHANNELS`` = 1 every channel has a fixed share of
+``TX_RING_CELLS`` = 5 cells (15 of 16), and the switch holds 5 credits for each
+channel after reset. A four-cell share held only two two-cell frames, so the
+second cell of the next frame could start only once the frame before the current
+one had been read (0.9759 data words per payload slot with random 75-byte
+frames). A fifth cell lets a third frame start while two are in the ring.
 
-.. list-table:: Transmit ring depth
+From 2 payload channels on, the partition shares the pool by credits that it
+grants against free cells, one a cycle, and the switch starts with no credit for
+a payload channel. Each release pulse is a grant. An open payload channel is
+sure of 2 cells (``TX_RING_CELLS``) and may hold more by its entries in the active
+transmit calendar, up to ``TX_CREDIT_LIMIT`` = 8:
+
+.. list-table:: Cells a payload channel may hold, ``PAYLOAD_CHANNELS`` = 2 to 5
    :header-rows: 1
-   :widths: 20 16 20 20 24
+   :widths: 40 30
 
-   * - ``PAYLOAD_CHANNELS``
-     - ``CHANNELS``
-     - ``TX_RING_CELLS``
-     - ``TX_SPARE_CELLS``
-     - Cells used
+   * - Calendar entries
+     - Cells
    * - 1
-     - 3
-     - 5
-     - 0
-     - 15 of 16
-   * - 2
-     - 4
-     - 4
-     - 0
-     - 16 of 16
-   * - 3
-     - 5
-     - 3
      - 1
-     - 16 of 16
-   * - 4
-     - 6
+   * - 2 to 5
      - 2
+   * - 6 to 11
+     - 3
+   * - 12 to 23
      - 4
-     - 16 of 16
-   * - 5
-     - 7
-     - 2
-     - 2
-     - 16 of 16
+   * - 24 to 39
+     - 6
+   * - 40 to 64
+     - 8
 
-The switch holds ``TX_RING_CELLS`` credits for each channel of each degree after
-reset. It spends one when it starts sending a cell and gets one back for every
-release pulse from the partition. ``TX_CREDIT_LIMIT`` is 5 at
-``PAYLOAD_CHANNELS`` = 1 and 4 at 2 to 5, which is ``TX_RING_CELLS`` plus the
-spare credits that one channel may hold. At 1 a four-cell ring held only two
-two-cell frames, so the second cell of the next frame could start only once the
-frame before the current one had been read, and random 74 to 88-byte frames and
-all-ones 65 to 68-byte frames missed one data word per payload slot (0.9759 at 75
-bytes). A fifth cell lets a third frame start while two are in the ring. A cell, once started, arrives on consecutive cycles, 16 at
+Each data communications channel holds 1 cell (``TX_DCC_CELLS``). A channel of
+one cell, a data communications channel or a payload channel with one entry,
+starts a frame on its first cell alone, because it drains a cell over thousands
+of words and the second cell arrives long before it is needed. Grants go first to
+channels below their 2 cells, from any free cell, and then to the channel that
+holds the fewest cells, from cells that no channel's 2 need, with ties in round
+robin. When a payload channel closes, both ends drop its credits. A data
+communications channel whose credit has gone unused for 256 cycles while a
+payload channel waits for a cell of a full pool lends its cell: its ``txq_open``
+bit falls, the switch drops that credit and keeps the channel's frames queued,
+the partition keeps the cell 16 more cycles for a cell that was already on its
+way, and after 2,048 cycles the bit rises and the channel is granted a cell
+again. The credits never outnumber the pool, so a free cell is always found.
+
+A cell, once started, arrives on consecutive cycles, 16 at
 most. The transmit SRAM has a single port, and the line reads it for up to half
 of the cycles, so the switch paces the cells to a degree by their length and
 their writes take half of the port's cycles on average. The rule is given in the
@@ -440,9 +426,9 @@ do. A frame starts only once its second cell has begun, and that cell can
 arrive only after a cell of the frame before is freed. With two cells this
 leaves the four-beat prefetch lead against the whole refill loop, which fails
 for two-cell frames on a channel with half of the calendar (a cell drains in
-about 66 cycles there). A spare cell lets the next frame's first cell arrive
-while the current frame drains, so one spare covers two-cell frames at half of
-the calendar, and two spares cover them when one channel owns it all.
+about 66 cycles there). A third cell lets the next frame's first cell arrive
+while the current frame drains, which is why a channel's cells grow with its
+share of the calendar.
 
 The reads of a channel run on into its next frame as soon as the current
 frame's last beat is read, once the next frame meets the start rule below, so the
@@ -476,7 +462,7 @@ in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
 
-.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit ca7cae1)
+.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit de52a07)
    :header-rows: 1
    :widths: 16 48 18 18
 
@@ -485,79 +471,57 @@ in four with all-ones data and at nearly every frame start with random data
      - All-ones data
      - Random data
    * - 1 to 5
-     - one channel, 64 bytes
+     - one channel, 64, 75, 125 and 128 bytes, 65 and 66 all-ones
      - 1.0000
      - 1.0000
    * - 1 to 5
-     - equal shares, 64 bytes
+     - equal shares, 17 to 128 bytes
      - 1.0000
-     - 1.0000
-   * - 1 to 5
-     - one channel, 128 bytes
-     - not run
-     - 1.0000
-   * - 1 to 5
-     - equal shares, 128 bytes
-     - not run
-     - 1.0000
-   * - 1
-     - one channel, 66 and 75 bytes
-     - 1.0000
-     - 1.0000
+     - 1.0000 (0.9961 at 5 with 65 all-ones bytes)
    * - 2 to 5
-     - one channel, 66 and 75 bytes
-     - 0.9880
-     - 0.9759
-   * - 2 to 5
-     - 32/32 and 31/33 entries, 128 bytes
+     - 48/16, 32/32 and 31/33 entries, 128 bytes
      - not run
      - 1.0000
-   * - 2 to 5
-     - 48/16 entries, 128 bytes
-     - not run
-     - 1.0000 at 2 and 4, 0.9942 at 3, 0.9936 at 5
    * - 2 to 5
      - 61/3 and 59/5 contiguous entries, 128 bytes
      - 1.0000 at 64 bytes (59/5)
-     - 1.0000 at 2 and 4, 0.9662 to 0.9684 at 3 and 5
+     - 1.0000
    * - 2 to 5
      - contiguous entries drawn from seeds 1 and 2, 128 bytes
      - not run
-     - underrun at 2, and at 3 with seed 1; 0.8050 to 0.9823 elsewhere
+     - 1.0000
+   * - 2 to 5
+     - contiguous entries drawn from seed 3, 64 bytes
+     - not run
+     - 1.0000 at 2, 0.9945 to 0.9950 at 3 to 5
    * - 5
-     - 3/17/26/9/9 contiguous entries, 128 and 64 bytes
-     - not run
-     - 0.8743 and 0.9913
+     - 3/17/26/9/9 contiguous entries, 128 and 64 bytes, 65 all-ones bytes
+     - 0.7980
+     - 0.9994 and 0.9980
    * - 1 to 5
-     - data communications cells between the two cells of payload frames, 128 bytes
-     - not run
-     - 0.9996 at 1, 0.9908 to 0.9946 at 2 to 5
-   * - 2 to 5
-     - a channel loses its last entry with a second cell in flight
+     - data communications cells beside payload frames, 128 bytes
      - not run
      - 1.0000
    * - 2 to 5
-     - idle owner loses the calendar, then takes it back
+     - a channel loses its last entry, moves, or drops to 24 entries and regains all
      - not run
      - 1.0000
-   * - 2 to 5
-     - owner drops to 24 entries and regains all, 128 bytes
-     - not run
-     - 1.0000
+   * - 1 to 5
+     - 4, 5 and 9 bytes
+     - 0.5571 to 0.6727 at 4
+     - 0.5769 to 0.9159
 
-Every figure is the worst channel of the run, and "underrun" means that a frame
-ran out of data and was aborted. The rows below 1.0000 are listed misses. A
-channel that owns the calendar holds five cells at ``PAYLOAD_CHANNELS`` = 1 but
-only four at 2 to 5, so two-cell frames just over one cell miss there. Giving
-the data communications channels rings of two cells and the payload channels
-the cells that this frees would cover 2 to 4, but it needs separate ring sizes
-and credits for the two kinds of channel, and it is not built. With contiguous
-calendar entries a channel takes a slot every word during its run, while reads
-take at most every other cycle when writes wait, so a channel that owns a long
-run cannot fill its prefetch ahead of the run. The rate bench also checks that
-every payload channel holds exactly its own credits and no spare once its frames
-are sent, and fails a run in which a channel is read while the active calendar
-gives it no entry.
+Every figure is the worst channel of the run, and the rows below 1.0000 are
+listed misses. The bench drives the RTL of the switch egress and bank scheduler
+with a model of the queue manager, and checks that the switch's credits equal
+the cells that the partition has granted. With five payload channels the 16
+cells do not cover calendars whose channels all need three or more, and
+one-beat second cells take whole cells. With contiguous calendar entries a
+channel takes a slot every word during its run, while a 16-beat cell arrives
+only every 32 cycles, so a long run can still empty a channel's cells. Frames of
+10 bytes or fewer are limited by the switch's 8-cycle decision slot (see
+below). The bench fails a run in which a channel is read while the active
+calendar gives it no entry, and one in which a cell arrives at a full pool.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the one flag that closes a frame. Every flag after the first between two frames
@@ -737,12 +701,14 @@ the drop counters are listed in the interface document, section Top registers.
 Egress
 ------
 
-The egress of a degree serves its channels round robin. A channel takes part
-when the frame at the head of its queue is complete and the channel holds a
-credit. The egress reads a whole cell into a staging buffer and then sends it on
+The egress of a degree serves its channels round robin, and sends the second
+cell of a frame that it has started before any other channel's first cell. A
+channel takes part when the frame at the head of its queue is complete and the
+channel holds a credit. The egress reads a whole cell into a staging buffer and then sends it on
 consecutive cycles. A frame at a queue head whose channel has no transmit slot
 (its ``txq_open`` bit low) is discarded and counted before its first cell is
-sent. A frame already started is sent in full, and the partition discards it if
+sent, except on a data communications channel, whose bit falls only while it
+lends its cell, so that its frames wait. A frame already started is sent in full, and the partition discards it if
 the channel has closed. The host egress serves its
 one queue in order. A cell returns to the free list when its last beat has been
 read for egress, or when its frame is discarded.
