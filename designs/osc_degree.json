@@ -76,10 +76,7 @@
       "+test=tap_bist +seed=9",
       "+test=dcc +seed=10",
       "+test=flood +seed=11",
-      "+test=dcc_long +seed=12",
-      "+test=host_cells +seed=13",
-      "+test=bist_reset +seed=14",
-      "+test=host_ingress +seed=15"
+      "+test=dcc_long +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,12 +51,12 @@ mutants_lane() {
   signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
 }
 
-# unit benches of the partition's transmit and receive paths, and the transmit calendar cut run,
-# which is too long for the sign-off bench
+# unit benches of the partition's transmit and receive paths, and the top-level runs beyond the
+# twelve that the sign-off bench takes
 unit_lane() {
   step unit-transmit bash tb/unit/run_tx.sh
   step unit-receive bash tb/unit/run_rx.sh
-  step calendar-cut bash tb/run_bench.sh calendar_cut
+  step bench-more bash tb/run_bench.sh host_cells bist_reset host_ingress calendar_cut
 }
 
 # line rate by frame length in both directions at the built PAYLOAD_CHANNELS, and each of its
