@@ -922,15 +922,21 @@ module tx_buffer
     end
   end
 
-  // At one payload channel the order stays fixed, lowest channel first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      grant_pointer <= 3'd0;
-    end else if (PAYLOAD_CHANNELS > 1) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (release_grant[c]) grant_pointer <= (c == CHANNELS - 1) ? 3'd0 : 3'(c + 1);
+  // At one payload channel the order stays fixed, lowest channel first. The pointer is a
+  // constant there rather than a register that only its reset writes, which a reader may take
+  // as undefined.
+  if (PAYLOAD_CHANNELS > 1) begin : g_grant_turn
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_pointer <= 3'd0;
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (release_grant[c]) grant_pointer <= (c == CHANNELS - 1) ? 3'd0 : 3'(c + 1);
+        end
       end
     end
+  end else begin : g_grant_fixed
+    assign grant_pointer = 3'd0;
   end
 
   always_comb begin
