@@ -13,16 +13,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-
-# The repair's last slew and capacitance fixes can buffer a long net with weak cells after its
-# setup rows have met: in the top's layout of commit de52a07 the host ingress's register slice to
-# its beat FIFO went from +0.108 ns to -0.939 ns that way. Repair setup once more on the
-# legalized placement while a path misses.
-estimate_parasitics -placement
-if {[sta::worst_slack -max] < 0.0} {
-  repair_timing -setup
-  detailed_placement
-}
 optimize_mirroring
 
 # Release the reset synchronizers and the pin regions once their cells stand beside their pins,
