@@ -565,7 +565,10 @@ must be returned before the next frame is decided. A frame is never held back
 for its queue or its route. It is accepted and, if the admission rules say so,
 dropped and counted. Frames without a route are taken at one beat a cycle from
 13 bytes (4 beats) on. Frames with a route are taken at one beat a cycle where
-the bank windows and the admissions keep up, which the rates below give. ``host_out_tvalid`` is low in core reset and memory BIST.
+the bank windows and the admissions keep up: with all four lines at line rate
+and the host looping frames of one length, frames of 29 to 32, 61 to 64, 93 to
+96 and 125 to 128 bytes keep that rate, and other lengths reach 0.50 to 0.99 of
+it. ``host_out_tvalid`` is low in core reset and memory BIST.
 A frame that a reset cuts off ends without ``tlast``, so you must restart both
 streams at a frame boundary after a core reset or a test.
 
