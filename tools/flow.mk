@@ -21,9 +21,9 @@ define synthesize
 	grep -h "FLOW-040\|PROOF-001" $(OUT)/logs/1_synth.log
 endef
 
-# Run one layout script ($1) with its log ($2)
+# Run one layout script ($1) with its log ($2); the routed timing ECO sources its hook
 define layout
-	$(LAYOUT) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+	$(if $(findstring eco.tcl,$(1)),LAYOUT_ECO_HOOK=tools/layout_eco_hook.tcl) $(LAYOUT) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
 # Draw a placed DEF ($1) with the open tool's viewer
