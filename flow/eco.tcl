@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
 set_routing_layers -signal $routing_layers
 
+# Settings of the router's own repair, where the tools give a hook for this stage
+if {[info exists ::env(LAYOUT_ECO_HOOK)] && $::env(LAYOUT_ECO_HOOK) ne ""} {
+  source $::env(LAYOUT_ECO_HOOK)
+}
+
 # Time the repaired wires as the sign-off command does
 read_extracted_parasitics $build/5_3_repair.spef
 puts "eco: repaired layout"
@@ -80,10 +85,44 @@ if {[info exists eco_reset_delay_cell]} {
   }
 }
 
+# Take the buffers out of long chains on the paths that still miss. The placement repair can
+# string a wide select net through twenty buffers in series, each driving seven loads and the next
+# (the top's switch ingress FIFOs on the netlists of commit 7ce4ade, -0.130 ns after three rounds),
+# which sizing cannot mend; the design repair then builds a tree in their place.
+proc chain_buffers_on_misses {limit} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set run {}
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"
+          && ![string match hold* [$inst getName]] && ![string match reset_delay* [$inst getName]]} {
+        if {[lindex $run end] ne [$inst getName]} {
+          lappend run [$inst getName]
+        }
+      } else {
+        if {[llength $run] > $limit} {
+          lappend names {*}$run
+        }
+        set run {}
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # Mend the paths and slews that the first repair left, with a small margin, and route only the
 # nets that change. The first repair's wide margin buffers whole cones; each round here works on
 # the endpoints that still miss once the layout is extracted again, up to eco_rounds rounds.
-set eco_rounds 3
+if {![info exists eco_rounds]} {
+  set eco_rounds 3
+}
 set round 0
 while {($edits || [count_misses]) && $round < $eco_rounds} {
   incr round
@@ -91,6 +130,15 @@ while {($edits || [count_misses]) && $round < $eco_rounds} {
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
   global_route -start_incremental
   keep_port_nets
+  if {$round == 1} {
+    set chained [chain_buffers_on_misses $buffer_chain_limit]
+    if {[llength $chained]} {
+      remove_buffers {*}$chained
+      set_max_transition 10.0 [current_design]
+      repair_design
+      puts "eco: [llength $chained] buffers taken out of chains deeper than $buffer_chain_limit on missing paths"
+    }
+  }
   if {[info exists eco_repair_design]} {
     repair_design
   }

@@ -113,6 +113,11 @@ set route_iterations 64
 set routed_setup_margin 0.20
 set routed_hold_margin 0.05
 set eco_setup_margin 0.05
+# Each round of the ECO routes and extracts its changes again, and the top's last paths moved by
+# 0.01 to 0.02 ns from round to round (-0.033, -0.026 and -0.040 ns on the netlists of commit
+# 7ce4ade), so the top takes up to six rounds and stops at the first that leaves no miss; on those
+# netlists rounds 4 to 6 read -0.042, -0.031 and -0.032 ns
+set eco_rounds 6
 # The routed repair holds slews to 0.50 ns. The limit of 0.35 ns dated from run
 # pointsman_osc-signoff-2, when the flow read slews up to 0.46 ns better than sign-off, before it
 # took sign-off's capacitance scaling and via resistances; at 0.35 ns the repair buffered 7,310
