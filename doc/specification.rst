@@ -1035,16 +1035,18 @@ the top in a die of 4,202.88 um by 2,101.68 um (8.83 mm²), its core sized for
 half point above them keeps each outline, rounded to whole rows and sites,
 within its die area goal. These outlines went to chip integration with release
 1.1, so the floorplan now takes each die from the level's settings and measures
-the utilization inside it. The transmit changes for the line rate added about
-10,000 um² of cells to the partition, whose floorplan utilization rose to 62.8%,
-and the top's stands at 64.4%. The partition's width sets how the top's own area
+the utilization inside it. The transmit changes for the line rate and the
+repairs of release 1.3 added cells, and the floorplan utilization stands at
+63.1% in the partition and 65.1% at the top, outside the tolerance of one
+point; both misses are listed, because the die area goals leave no room to
+restore the targets. The partition's width sets how the top's own area
 divides between the switch band below the partitions and the east column beside
 them. At 950.88 um the column was 252 um wide and too narrow for the host output
 buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
 
-.. list-table:: Measured sizes of the release layouts (runs osc_degree-signoff-16 and pointsman_osc-signoff-11)
+.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-18 and pointsman_osc-signoff-12)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1052,20 +1054,20 @@ pointsman_osc-groute-5 and pointsman_osc-route-6).
      - ``osc_degree``
      - ``pointsman_osc``
    * - cells after synthesis
-     - 40,264
-     - 71,323
+     - 40,458
+     - 72,300 (synthesis log)
    * - flip-flops
-     - 7,569
-     - 16,144
+     - 7,596
+     - 16,154
    * - cells after routing, without fill
-     - 49,343
-     - 91,861
+     - 48,340
+     - 92,727
    * - standard-cell area after routing
-     - 863,852 um²
-     - 1,727,037 um²
+     - 857,204 um²
+     - 1,746,204 um²
    * - utilization at the floorplan, placed, routed
-     - 62.8%, 67.9%, 70.08%
-     - 64.4%, 69.7%, 73.35%
+     - 63.1%, 68.2%, 69.62%
+     - 65.1%, 69.9%, 74.02%
    * - die
      - 1,466,676 um²
      - 8,833,109 um²

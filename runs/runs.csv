@@ -109,3 +109,10 @@ pointsman_osc-route-20,pointsman_osc,final (routed; full rebuild with Metal2 pin
 osc_degree-route-18,osc_degree,final (routed; release 2.0 RTL of patch release-2.0-rtl-1; derived outline 935.04 x 1632.96 um at 61.9%),0.150,0.150,0.000,0.095,0,0,896455,release-2.0-rtl-1 patch
 pointsman_osc-groute-20,pointsman_osc,global route (release 2.0 RTL with two lookup lanes; trial die at 55.8%; stopped unfinished with 14051 tracks over),,,,,14051,,,release-2.0-rtl-1 patch
 pointsman_osc-groute-19,pointsman_osc,global route (queue manager with one look-up a pop; derived outline; 674 tracks handed on),-0.811,-0.811,-70.949,0.054,445,,,release-2.0-rtl-1 patch
+osc_degree-route-19,osc_degree,final (routed; release 1.3 RTL; release 1.1 outline at 63.1%; 3 tracks handed on),0.242,0.242,0.000,0.091,3,0,861018,de52a07
+pointsman_osc-route-21,pointsman_osc,final (routed; release 1.3 RTL over osc_degree-route-19; placed at -0.914 ns; 54 tracks handed on),0.091,0.091,0.000,0.104,54,0,,de52a07
+osc_degree-signoff-17,osc_degree,sign-off (failed: mutants; the workload failed on the RTL as Yosys reads it),0.217,0.217,0.000,0.086,3,0,861018,edcf5c9
+osc_degree-route-20,osc_degree,final (routed; release 1.3 RTL with the constant grant pointer; release 1.1 outline at 63.1%; 1 track handed on),0.158,0.158,0.000,0.090,1,0,857204,94b52ee
+pointsman_osc-route-22,pointsman_osc,final (routed; over osc_degree-route-20; ECO with chain removal and area price 30; 6 rounds; 53 tracks handed on; routed at 74.02%),-0.032,-0.032,-0.054,0.109,53,0,,96a7be8
+osc_degree-signoff-18,osc_degree,sign-off (release 1.3 layout; passed),0.187,0.187,0.000,0.085,1,0,857204,94b52ee
+pointsman_osc-signoff-12,pointsman_osc,sign-off (stopped after gatesim; failed lvs: GDS written before the last ECO round; 25 checks passed),,,,,53,,,96a7be8

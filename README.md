@@ -16,46 +16,48 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. Release 1.2 is commit 4dde3ee. In a clean checkout of it, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both levels and ran the sign-off command with the release bars on
-each (runs osc_degree-signoff-16 and pointsman_osc-signoff-11), and then the project's own checks
-(run record release-1.2). The layouts are those of runs osc_degree-route-16 and
-pointsman_osc-route-19 (commit a014378), on the outlines of release 1.1, and the rebuilt netlists
-and DEFs are identical to them.
+made them. Release 1.3 repairs six faults of release 1.2 and restores the peak-power window (run
+record release-1.3). Both levels were laid out once from its RTL with the committed flow: the
+partition in run osc_degree-route-20 (commit 94b52ee, the same layout at every later commit) and
+the top in run pointsman_osc-route-22 (commit 96a7be8). The sign-off command ran on both:
+osc_degree-signoff-18 and pointsman_osc-signoff-12. The own checks ran on a rebuild of the same
+layouts, which gave identical DEFs.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| whole sign-off, partition | SIGNOFF PASS with the release bars, 30 checks | osc_degree-signoff-16, 4dde3ee |
-| whole sign-off, top | SIGNOFF PASS with the release bars, 31 checks | pointsman_osc-signoff-11, 4dde3ee |
-| 160 MHz at the slow corner, partition, every mode | setup +0.291 ns, hold +0.067 ns, recovery +1.173 ns, removal +0.382 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-16, 4dde3ee |
-| 160 MHz at the slow corner, top, every mode | setup +0.259 ns, hold +0.088 ns, recovery +0.242 ns, removal +0.286 ns | pointsman_osc-signoff-11, 4dde3ee |
-| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.213 ns, hold +0.064 ns in `func` and `mbist` and +0.065 ns in `scan` at the fast corner | `make flat-timing` in the release run, 4dde3ee |
-| about 25,000 cells a partition, 27,000 at the top | 40,264 and 71,323 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
+| whole sign-off, partition | SIGNOFF PASS, 29 checks | osc_degree-signoff-18, 94b52ee |
+| whole sign-off, top | **not signed off at this commit.** The first whole run (pointsman_osc-signoff-12) read a GDS written before the last ECO round and failed LVS (2,011 Metal5 shapes of the database missing from the GDS); its other 25 checks up to gatesim passed and it was stopped. The run on the matching GDS (pointsman_osc-signoff-13) had not finished at this commit | pointsman_osc-signoff-12, 96a7be8 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.187 ns, hold +0.085 ns, recovery +1.883 ns, removal +0.097 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-18, 94b52ee |
+| 160 MHz at the slow corner, top, every mode | setup +0.036 ns, hold +0.104 ns (the sign-off command's slack check alone, 72 of 72 items, before the whole run; the flow's own timing reads -0.032 ns, listed) | pointsman_osc-signoff-12, 96a7be8 |
+| flat timing across the hierarchy, every mode, slow and fast | **44 of 46 items pass**: the flow's own timing reads setup -0.032 ns at the slow corner in `func` and `mbist` (listed, `flat-setup-func-slow`, `flat-setup-mbist-slow`); hold +0.079 ns in `func` and `mbist` and +0.080 ns in `scan` at the fast corner | `make flat-timing` on the layouts of 96a7be8 |
+| about 25,000 cells a partition, 27,000 at the top | 40,458 and 72,300 (synthesis log) after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-18, pointsman_osc-signoff-12 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5802 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, 0.9759 with random 75-byte frames from one channel, 0.9936 with a 48/16 calendar, and underruns with contiguous calendars drawn from two seeds. `tests/payload_channels.sh` passes at 2 and 5 (1.0000). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4, design review L1 to L9, ca7cae1 and 43afcc0; trials tx-rate-3 and line-rate-3 |
-| utilization 62% partition, 64% top | partition 62.8% at the floorplan, 67.9% placed, 70.08% routed; top 64.4% at the floorplan, 69.7% placed, 73.35% routed (layout report's band 63% to 74%) | osc_degree-route-16, pointsman_osc-route-19 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames; until commit 0b2835b the figure divided line words, idle flags included, by cycles, and judged nothing) | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| testbench runs pass at RTL and on both netlists | 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top, from three random start states and all ones | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| coverage 90% of lines and branches | partition draw 98.96% of lines, 95.91% of branches; whole-design draw 98.93% of lines, 95.57% of branches | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 90% (18 of 20); top draw 93.3% (28 of 30) and 80% (16 of 20) | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| IR drop 0.8% a level at peak | partition 0.065% on VDD and 0.048% on VSS (fed at its 336 TopVia2 landings, 69.1 mW); top 0.51% and 0.40% at 426.9 mW, fed at the five taps per rail | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | both levels pass on every layer: top Metal1 0.696, TopMetal2 0.880, TopMetal1 0.807, TopVia2 0.707; partition Metal1 0.584 | `make check-em` in the release run |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the release run |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-16, pointsman_osc-signoff-11 |
-| equivalence of the last netlist with the RTL | both levels: the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-16, pointsman_osc-signoff-11; `make equiv` in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the release run |
-| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the release run |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the release run |
-| global route hands detailed routing no overflow | **not met at the top.** Release 1.2: 39 tracks on 36 gcell edges at the top, 2 on 2 in the partition. With Metal2 pin room over the rows alone, on the release 1.2 netlists: 20 tracks on 17 edges at the top, none in the partition, as the router counts them; 0 router violations, routed setup +0.151 ns and +0.274 ns | release run; osc_degree-route-17, pointsman_osc-route-20, 8ba1ce1 |
-| routed ECO mends tens of paths | the top's routed repair met 349 slew nets with 181 buffers and the ECO added 39 cells, where it inserted 4,772 buffers for 5,882 slew nets before (routed setup -0.769 ns against -2.087 ns) | runs pointsman_osc-route-11, -15 and -19 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, frames over 10 bytes read 1.0000 on every single-channel and split calendar, and five channels can need more than the 16-cell pool (0.7980 at worst, 65-byte all-ones frames on the 3/17/26/9/9 calendar; 0.9966 to 0.9994 with two lines feeding each measured line). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, `tests/backlog.sh 5`, `make rate-host`, de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
+| utilization 62% partition, 64% top | **not met at the floorplan.** Partition 63.1% at the floorplan, 68.2% placed, 69.62% routed; top 65.1% at the floorplan, 69.9% placed, 74.02% routed (layout report's band 63% to 74%); listed as `check-floorplan-utilization-*` and `check-layout-report-utilization-pointsman_osc` | osc_degree-route-20, pointsman_osc-route-22 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 (run pointsman_osc-signoff-12, stopped after it) at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-18, pointsman_osc-signoff-12; CI |
+| coverage 90% of lines and branches | partition draw 98.68% of lines, 95.50% of branches; top draw passed (run pointsman_osc-signoff-12; its figures were not kept when it was stopped) | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 90% (18 of 20); top draw not run at this commit | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 80.13 mW; top not taken at this commit (the stopped run's power check passed; its figure was not kept) | osc_degree-signoff-18, pointsman_osc-signoff-12; run record power-window-1 |
+| IR drop 0.8% a level at peak | partition 0.0645% (fed at its 336 TopVia2 landings, 80.13 mW); top passed in the stopped run, figure not kept | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | not run on release 1.3: it reads the top's IR run, which had not finished at this commit (release 1.2: every layer passed, TopMetal2 0.880 at worst) | `make check-em` on pointsman_osc-signoff-12 |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` on the layouts of 96a7be8 |
+| DRC and LVS clean | partition clean; top not run on the matching GDS at this commit | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| equivalence of the last netlist with the RTL | partition: the sign-off command's equivalence and rtl checks pass; top the sign-off command's equivalence and rtl checks passed in run pointsman_osc-signoff-12; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-18, pointsman_osc-signoff-12; `make equiv` in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` on the layouts of 96a7be8 |
+| scan shift at 20 MHz, full scan and clock gating | **clock gating not met**: no clock gate in the design (`clock-gating`); full scan and shift at 20 MHz are met | sign-off mode `scan`; `make scan-shift` |
+| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` on the layouts of 96a7be8 |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` on the layouts of 96a7be8 |
+| global route hands detailed routing no overflow | **not met.** 53 tracks on 50 gcell edges at the top and 1 on 1 in the partition on the release 1.3 netlists (54 on 49 and 3 on 3 at de52a07, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-20, pointsman_osc-route-22; 8ba1ce1 |
+| routed ECO mends tens of paths | the top's ECO took 67 buffers of chains off its failing paths and mended -0.576 ns to -0.032 ns in the flow's timing (+0.036 ns at sign-off), where three rounds without the chain step left -0.130 ns; listed as `routed-setup-pointsman_osc` | pointsman_osc-route-22, 96a7be8 |
 
 ## Status
 
-Both levels are signed off at release 1.2: SIGNOFF PASS with the release bars at the partition and
-the top, and every own check of the release run passes, with the misses of `signoff/pending`
-listed. The design does not meet one requirement of the statement of work, and global route does
-not reach detailed routing without overflow, so the design is not signed off at these two targets:
+Release 1.3 is laid out and signed off at the partition (SIGNOFF PASS, run osc_degree-signoff-18);
+the top's whole sign-off had not finished at this commit (see the table). The design does not meet two requirements of the statement of work, misses the
+specification's utilization, and global route does not reach detailed routing without overflow,
+so the design is not signed off at these targets:
 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
   accepted, and the misses are listed in `signoff/pending` with their figures:
@@ -74,25 +76,43 @@ not reach detailed routing without overflow, so the design is not signed off at 
   - Random frames of 25, 41, 57 and 65 to 73 bytes from one channel read down to 0.8976
     (`run_rate-random-frame-length`, and `line_rate-transmit` at the top level), limited by the
     switch's start pacing.
-  - At `PAYLOAD_CHANNELS` 2 to 5 a channel that owns the calendar holds four cells
-    (`run_rate-ring-depth`, 0.9759), a 48/16 calendar reads 0.9936 at 3 and 5 (`run_rate-split48`),
-    and calendars with contiguous entries drawn at random underrun at 2 and 3 and read 0.8050 to
-    0.9999 at 3 to 5 (`run_rate-block-calendars`).
+  - At `PAYLOAD_CHANNELS` 2 to 5 the partition shares its 16 transmit cells by each channel's
+    share of the calendar. Every single-channel, split, 61/3 and 59/5 calendar reads 1.0000 with
+    frames over 10 bytes, but five channels can need more cells than the pool has: 65-byte
+    all-ones frames read 0.9961 on equal shares and 0.7980 on the 3/17/26/9/9 calendar
+    (`run_rate-ring-depth`), the calendar drawn from seed 3 reads 0.9945 to 0.9950 at 3 to 5
+    (`run_rate-block-calendars`), and with two lines feeding each measured line at 5
+    (`tests/backlog.sh 5`) random frames of 73 to 88 bytes on a spread calendar read 0.9966 to
+    0.9994 (`backlog-input-a`; the shared calendar of that run reads 1.0000). The `dcc-random-128`
+    runs read 1.0000 but fail their set-up check, which the new egress order no longer meets
+    (`run_rate-dcc-between`). Figures of `tb/unit/run_rate.sh 1 2 3 4 5` at commit de52a07.
   - With the host looping frames of the lines' length at its input rate (`make rate-host`), the
-    host stream keeps its rate only at 29 to 31, 61 to 64, 93 to 96 and 125 to 128 bytes
-    (`host_loop-lengths`). The host ingress holds `host_in_tready` low beyond the one frame start
-    in 4 cycles (0.51 of the input rate at 4 to 16 bytes), and the host output port takes only its
+    host stream keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes, and the
+    ingress reaches 0.50 to 0.99 of the input rate at other lengths (`host_loop-lengths`). The host ingress takes frames without a route at
+    one beat a cycle from 13 bytes (`test=host_ingress`), and the host output port takes only its
     own two bank windows in 16 and reads one half cell in each, so frames whose half cells are not
     full (a 100-byte frame takes four windows, 32 cycles for 25 beats) leave the port at less than
     32 bits a cycle.
-- Global route hands detailed routing 39 tracks over capacity at the top and 2 in the partition in
-  the release run. Since then global route reserves Metal2 pin room over the rows alone, and a full
-  rebuild of the release 1.2 netlists hands on 20 tracks at the top and none in the partition
-  (`routed-overflow-pointsman_osc`; runs pointsman_osc-groute-18, osc_degree-route-17 and
-  pointsman_osc-route-20). At the top the cells fill 78% of the rows that the fixed outline leaves
-  them (1.73 mm2 of cells, 1.02 mm2 of them scan flip-flops, in 2.21 mm2 of rows), and the rest
+- Global route hands detailed routing 53 tracks over capacity on 50 gcell edges at the top and 1
+  on 1 in the partition on the release 1.3 netlists (`routed-overflow-pointsman_osc`,
+  `routed-overflow-osc_degree`; 20 and none on the release 1.2 netlists, runs
+  pointsman_osc-groute-18, osc_degree-route-17 and pointsman_osc-route-20). At the top the cells
+  fill 78% of the rows that the fixed outline leaves them, and the rest
   stands where the east column meets the partition row, in the band's top rows and at the queue
   manager's free-list logic. Detailed routing ends with no violation at both levels.
+- "scan shift at 20 MHz, full scan and clock gating." The design has no clock gate: every register
+  is clocked by the tree and holds its value through its enable, synthesis infers no gate and the
+  layout keeps the kit's gate cells out (`clock-gating`).
+- Utilization: the release 1.3 repairs raised the floorplan utilization to 63.1% in the
+  partition and 65.1% at the top, over the specification's 62% and 64% by more than one point,
+  and the routed top stands at 74.02% against the layout report's band up to 74%
+  (`check-floorplan-utilization-osc_degree`, `check-floorplan-utilization-pointsman_osc`,
+  `check-layout-report-utilization-pointsman_osc`). The outlines of release 1.1 stay, because
+  they went to chip integration and the locked die area goals leave no room for the targets.
+- The flow's own timing of the routed top reads -0.032 ns of setup on the queue manager's queue
+  counts, in its routed check and in flat timing in `func` and `mbist`, where the sign-off
+  command reads +0.036 ns (`routed-setup-pointsman_osc`, `flat-setup-func-slow`,
+  `flat-setup-mbist-slow`). The ECO's rounds do not converge on those paths.
 
 Three attempts were made on the rate requirement after release 1.1, each with its run record:
 the transmit changes of release 1.2 (one closing flag that opens the next frame, five-cell rings at
@@ -114,49 +134,49 @@ router's gcells, cleared the partition and took the top to 12 tracks on the rele
 (run record pointsman_osc-groute-18).
 
 Release 2.0 is the derivative that is to carry every frame length at line rate, on outlines
-derived from its own synthesized area. On main it stands at its plan: the specification, the
-interface and the model give its switch schedule (cells striped over the banks by cell number, a
-free list for each bank, one request for a one-cell degree frame, two request and two pop lanes,
-egress decisions every second cycle, transmit credits cell by cell with own and spare cells, and
-one host frame start every 4 cycles), with the demand of every frame length from 4 to 128 bytes
-against what the design provides in generated tables (`make schedule-table`, from
-`scripts/schedule_demand.py`), and its design review (rows D1 to D11). The line rate runs judge
-the transmit figure once a frame reaches the switch, start the lines before the host's prefill,
-check the `change` layout's calendar changes, and loop host frames of every length
-(`make rate-host`, `host_loop-lengths`). The first RTL of the schedule is not in the design yet: it
-is kept as a patch with its figures in run record release-2.0-rtl-1. There the partition closes on
-its derived outline, the transmit rate bench passes every run but the block calendars, and the
-top's global route finishes at 64% only after the queue manager's look-ups were cut (674 tracks
-still handed on, run record pointsman_osc-groute-19). Until the RTL lands, release 1.2 is the
-signed-off design, and the limits hold its die goals.
+derived from its own synthesized area. It stands at its plan, which is not built: the document
+`doc/release_2_plan.rst` gives its switch schedule with the demand of every frame length from 4 to
+128 bytes in generated tables (`make schedule-table`, from `scripts/schedule_demand.py`), and the
+design review gives its rows D1 to D11. Its first RTL is kept as a patch that applies at commit
+857914a, with its figures in run record release-2.0-rtl-1, because the top does not route on its
+outline yet. The trial patches `tx-rate-3.patch` and `line-rate-3.patch` apply at the commits that
+their run records name. None of these patches is built or run in CI.
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
-both levels with all 16 SRAMs, the testbench (twelve runs pass at RTL and on both levels'
-netlists) with the line rate runs, constraints by mode, the flow of both levels through scan,
+both levels with all 16 SRAMs, the testbench (sixteen runs pass at RTL, the twelve of the sign-off
+bench also on both levels' netlists) with the line rate runs, constraints by mode, the flow of both levels through scan,
 clock trees, routing, repair, a routed timing ECO, fill and GDS, the hand-off views and the
-integration notes of release 1.2.
+integration notes of release 1.3.
 
 Known weaknesses, not listed by a check:
-- Margins are thin in places: the routed top's utilization is 73.35% against the layout report's
-  74%, the partition's floorplan utilization 62.8% against 62% +- 1, and flat hold slack at the
-  fast corner +0.064 ns.
-- Mutant survivors of the release draws without a test: at the partition, two transmit engine
-  mutants of the line DCC channel (`hdlc_tx.sv` lines 333 and 428) sit behind a flush that the DCC
-  channels never see (proved), `in_close` of the receive buffer (argued equivalent, a proof was
-  undecided) and the high half of the transmit mark time (reached only after 2^32 cycles); the
-  ring-full mutant of the receive buffer is caught only by the receive hold bench, which the
-  sign-off command does not run. At the top, the release draw's survivors `fill[3]` of a receive
-  buffer, `~odd_end` of a payload engine's merge and the start condition of an egress are caught by
-  the dcc, workload and flood runs since the release commit (shown on mutated copies of the RTL;
-  no sign-off run has drawn with these tests yet), `switch_drop_q` is argued equivalent, and the
-  loss-of-frame count's bit 16 and degree 2's section DCC ring-full are not reachable there.
+- Margins are thin in places: the top's setup at sign-off is +0.036 ns in the slack check alone (-0.032 ns in the flow's own timing), and flat hold
+  slack at the fast corner +0.079 ns.
+- Mutant survivors of the partition's release 1.3 draw (run osc_degree-signoff-18) without a
+  test: two transmit engine mutants of the line DCC channel (`hdlc_tx.sv` lines 339 and 432) sit
+  behind a flush that the DCC channels never see, `in_close` of the receive buffer (line 230,
+  argued equivalent, a proof was undecided), an inverted data bit in the receive engine's count
+  of bits between two flags of one word (`hdlc_rx.sv` line 414, code of the release 1.3 repair of
+  one-word frames), the ring-full condition of the receive buffer (line 416, caught only by the
+  receive hold bench, which the sign-off command does not run) and the high half of the transmit
+  mark time (reached only after 2^32 cycles). The top's release 1.3 draw had not run at this commit.
+- The sign-off command's mutation flow reads the RTL through its own front end, which took a
+  register that only its reset writes as undefined (the transmit grant pointer at one payload
+  channel, fixed in release 1.3). No project check looks for other such registers; a search of
+  the Yosys-read top found none but one unused input bit.
 - The bound of 15 beats on the partition's transmit write queue is checked only in the project's
   own RTL builds (`tb/tx_queue_check.sv`), because it reads the queue's count inside the design;
   the sign-off command's bench runs, on RTL and on netlists, go without it.
-- The transmit rate bench (`tb/unit/tx_rate_tb.sv`) models the switch egress of release 1.2 (a
-  decision every 8 cycles, a ring of credits for each channel and spare cells), and not the pool
-  of 16 cells, the reserves and the decision every second cycle of the specification. Its figures
-  measure the release 1.2 partition against that switch.
+- The transmit rate bench (`tb/unit/tx_rate_tb.sv`) drives the RTL of the switch egress and bank
+  scheduler with a model of the queue manager whose pops take 3 cycles and see no other port.
+- The sign-off command's bench takes at most twelve runs, so `host_cells`, `bist_reset`,
+  `host_ingress` and `calendar_cut` run at RTL only (`tb/run_bench.sh`, in CI), and no netlist
+  run, coverage or mutant draw uses them. `calendar_cut` finds the faulty state in one cut in four
+  to ten, so it makes 12 cuts. `host_cells` does not judge `host_in_tready` cycle by cycle.
+- From 2 payload channels on, a data communications channel that lends its cell keeps its frames
+  waiting for up to about 2,500 cycles, the lending counts on a cell already sent reaching the
+  partition within 16 cycles, which no check asserts, and a calendar change that raises a
+  one-entry channel's share while one of its frames waits for its second cell could underrun
+  that frame. These come from reading the RTL and are untested.
 - The sign-off IR run's current file does not balance at many Metal1 nodes: in the partition's
   VSS file of run osc_degree-signoff-12, 48,894 of 225,389 Metal1 nodes that join two resistors
   and no cell terminal differ by more than 1 uA between the two. The electromigration check reads
@@ -169,14 +189,13 @@ Known weaknesses, not listed by a check:
   `clk` edges, because the core reset reaches the port registers through registers on `clk`.
   The interface document says so, and the testbench judges no output before then, so the first
   six cycles after power-on are not checked.
-- A frame of at most 8 data bits on a payload channel that opens and closes within one 16-bit
-  word can be dropped without a count, and a frame of up to 13 bits cut by loss of frame or of
-  its last slot is not counted as bad (test plan, section Not covered).
+- RX_BAD takes one count a cycle, so a run of more than about 48 back-to-back frames of 8 bits or
+  fewer on one channel loses counts (84 of 100 one-bit frames counted in a unit run), and a frame
+  of up to 13 bits cut by loss of frame or of its last slot is not counted as bad.
 - The top-level testbench builds in 10 to 38 minutes, most of it one 11 MB C++ file of the
   bench itself, and its twelve runs take about 84 s, over the 40 s that the sign-off command asks
   for its gate-level and mutation runs. CI builds it twice (the sign-off bench and the line rate
-  runs). `tb/run_bench.sh` also runs `calendar_cut` (about 46 s), which the sign-off bench
-  leaves out.
+  runs).
 - The line rate runs see a frame reach the switch through a probe on each partition's receive
   cell port (`tb/switch_probe.sv`), which only `tests/line_rate.sh` compiles. A frame dropped at
   the switch's admission after that point is still taken as waiting, but it also fails the step
@@ -194,6 +213,20 @@ Known weaknesses, not listed by a check:
 - A stage reruns when the content of its inputs changes (its stamp under `stamps/` in the level's
   build folder), or when its output is no longer what it wrote. The kit's files and the flow's
   recipes are not among those inputs, so a change to them needs `make clean`.
+
+## Release 1.3
+
+Release 1.3 repairs six faults of release 1.2, each with a test that fails on the release 1.2 RTL
+and passes now: host frames dropped for lack of cells (`test=host_cells`), a counted frame that
+lost its FCS at a calendar cut (`hdlc_tx_tb`, `test=calendar_cut`), transmit below line rate at
+five payload channels (`tests/backlog.sh 5`, `tb/unit/run_rate.sh`; mended in part, see Status),
+a frame wholly inside one payload word not counted (`hdlc_destuffer_tb`), partition registers
+kept through a memory test (`test=bist_reset`), and host frames of 13 to 20 bytes below one beat
+a cycle (`test=host_ingress`). The workload drives the specification's peak in a window that it
+prints, and power, IR drop and electromigration are taken in it (run record power-window-1).
+The clock gating is listed as a miss. The first layout's partition sign-off failed on the
+mutation flow's reading of the transmit grant pointer; the pointer is now a constant at one
+payload channel, and both levels were laid out again (run record release-1.3).
 
 ## Release 1.2
 
