@@ -1046,7 +1046,7 @@ buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
 
-.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-18 and pointsman_osc-signoff-12)
+.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-18 and pointsman_osc-signoff-13)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1055,7 +1055,7 @@ pointsman_osc-groute-5 and pointsman_osc-route-6).
      - ``pointsman_osc``
    * - cells after synthesis
      - 40,458
-     - 72,300 (synthesis log)
+     - 72,292
    * - flip-flops
      - 7,596
      - 16,154

@@ -6,7 +6,7 @@ and lists the missing clock gating. Each repair has a test that fails on the rel
 (commit 857914a) and passes on the merged RTL (commit de52a07). Both levels were laid out from
 that RTL, the partition's sign-off failed once on the mutation flow's reading of the RTL, and after
 a one-line change of the transmit grant pointer both levels were laid out again and signed off
-(runs osc_degree-signoff-18 and pointsman_osc-signoff-12).
+(runs osc_degree-signoff-18 and pointsman_osc-signoff-13).
 
 Faults and their tests
 ----------------------
@@ -172,14 +172,49 @@ Sign-off
     figures: bench_peak_start_ns=2.6556e+05 bench_peak_end_ns=3.1956e+05 bench_line_words_per_cycle=1 synth_cells=40458 die_area_um2=1.4667e+06 core_area_um2=1.4445e+06 cell_area_um2=8.572e+05 wire_length_um=2.0799e+06 power_mw=80.132 period_ns=6.25 setup_slack_ns=0.18683 hold_slack_ns=0.084554 timed_endpoints=66720 exceptions=3 excepted_endpoints=0
     SIGNOFF PASS osc_degree: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``signoff run signoff/pointsman_osc.toml --record`` (run pointsman_osc-signoff-12)::
+The first whole run of the top (pointsman_osc-signoff-12) read a GDS that the layout had written
+before its last ECO round, because the build folder was copied while the GDS merge ran: 25 checks
+passed up to gatesim, ``lvs`` failed (``gds/wires: 2011 shapes of the database are missing from
+the GDS``) and the run was stopped. With the GDS of the same DEF the whole run was made again.
 
-    (the run on the matching GDS had not finished at this commit; the stopped run's lines)
-    PASS  lock, design, size, placement, grid, antenna, structure, crossings, equiv, parasitics,
-          electrical, corners, slack, exceptions, clocks, constrained, sdc, macros, power, bench,
-          coverage, rtl, ir, routing, gatesim
-    FAIL  lvs          10 of 11 items passed, 2130 s
-            fail gds/wires: 2011 shapes of the database are missing from the GDS: Metal5 at (67.44, 82.32), ...
+``signoff run signoff/pointsman_osc.toml --record`` (run pointsman_osc-signoff-13)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  antenna      1 of 1 items passed, 92 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  crossings    11 of 11 items passed, 168 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  parasitics   3 of 3 items passed, 379 s
+    PASS  electrical   28 of 28 items passed, 381 s
+    PASS  corners      15 of 15 items passed, 387 s
+    PASS  slack        72 of 72 items passed, 388 s
+    PASS  exceptions   3 of 3 items passed, 658 s
+    PASS  clocks       30 of 30 items passed, 658 s
+    PASS  constrained  26 of 26 items passed, 659 s
+    PASS  sdc          33 of 33 items passed, 659 s
+    PASS  macros       11 of 11 items passed, 1610 s
+    PASS  rtl          6 of 6 items passed, 2049 s
+    PASS  bench        16 of 16 items passed, 2097 s
+    PASS  power        4 of 4 items passed, 2329 s
+    PASS  lvs          11 of 11 items passed, 2578 s
+    PASS  coverage     3 of 3 items passed, 2628 s
+    PASS  ir           2 of 2 items passed, 2716 s
+    PASS  routing      6 of 6 items passed, 2786 s
+    PASS  gatesim      24 of 24 items passed, 2896 s
+    PASS  mutants      2 of 2 items passed, 4363 s
+    PASS  drc          3 of 3 items passed, 5706 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_peak_start_ns=2.6556e+05 bench_peak_end_ns=3.1956e+05 bench_line_words_per_cycle=1 synth_cells=72292 die_area_um2=8.8331e+06 core_area_um2=8.7295e+06 cell_area_um2=1.7462e+06 wire_length_um=7.2215e+06 power_mw=497.3 period_ns=6.25 setup_slack_ns=0.035675 hold_slack_ns=0.10411 timed_endpoints=1.3267e+05 exceptions=11 excepted_endpoints=788 max_delays_ns=6.25
+    SIGNOFF PASS pointsman_osc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Own checks
 ----------
@@ -191,8 +226,14 @@ netlists and views were identical to the signed-off ones:
 - ``make check-routed``: pass, with the listed overflow of both levels and the top's routed setup of -0.032 ns.
 - ``make check-floorplan``: 42 and 58 items pass, the floorplan utilization listed at both levels.
 - ``make check-power-sources``, ``scan-shift`` (8 of 8 chains at each level), ``reset-x-netlist`` (6 of 6), ``check-layout-report`` (20 of 20 at each level, the top's 74.02% listed), ``flat-timing`` (46 of 46, the two slow setups listed), ``check-tm2``, ``bist-netlist`` (the March test through the TAP on both routed netlists) and ``handoff`` of both levels: pass.
-- ``make check-em``: not run at this commit; it reads the top's sign-off IR run.
+- ``make check-em`` on run pointsman_osc-signoff-13: **fails** at 1.25 times the peak
+  (497.3 mW at the top). The partition passes every layer (Metal1 0.628 at worst). At the top,
+  two TopMetal2 segments of the strap beside tap 5 (VDD at 3,832.25, 1,050.84 to 1,070.65) carry
+  125.5 mA against 123.2 mA (1.019), and one Metal1 segment in the east column (VDD at 3,920.35,
+  1,040.00) carries 0.1035 mA against 0.0910 mA (1.137); TopMetal1 reads 0.941 and Metal5
+  0.806. Listed as ``electromigration-pointsman_osc``.
 - ``tb/run_bench.sh`` at RTL on commit 14f5c00: 16 runs, 0 failed, 114.3 s.
+- CI (``.ci/run``) in a clean clone of commit 14f5c00: 22 steps passed, 0 failed, 9 listed misses, in 3,290 s, beside the top's sign-off run.
 
 Open
 ----
@@ -202,4 +243,5 @@ Fault 3 is not mended in full: at five payload channels with two lines feeding e
 of 12 cases fail), and the rate bench's short frames, block calendars and ring depth misses stand
 (``signoff/pending``). The floorplan utilization, the routed top's utilization, the flow's own
 routed and flat timing of the top, the global route overflow and the clock gating are listed
-misses with their figures.
+misses with their figures. Electromigration at 1.25 times the restored peak fails at the top
+(TopMetal2 beside tap 5 at 1.019, one Metal1 segment at 1.137); the supply grid was not changed.

@@ -116,3 +116,4 @@ osc_degree-route-20,osc_degree,final (routed; release 1.3 RTL with the constant 
 pointsman_osc-route-22,pointsman_osc,final (routed; over osc_degree-route-20; ECO with chain removal and area price 30; 6 rounds; 53 tracks handed on; routed at 74.02%),-0.032,-0.032,-0.054,0.109,53,0,,96a7be8
 osc_degree-signoff-18,osc_degree,sign-off (release 1.3 layout; passed),0.187,0.187,0.000,0.085,1,0,857204,94b52ee
 pointsman_osc-signoff-12,pointsman_osc,sign-off (stopped after gatesim; failed lvs: GDS written before the last ECO round; 25 checks passed),,,,,53,,,96a7be8
+pointsman_osc-signoff-13,pointsman_osc,sign-off (release 1.3 layout; passed; check-em fails at 1.25 times peak),0.036,0.036,0.000,0.104,53,0,1746204,96a7be8

@@ -20,31 +20,31 @@ made them. Release 1.3 repairs six faults of release 1.2 and restores the peak-p
 record release-1.3). Both levels were laid out once from its RTL with the committed flow: the
 partition in run osc_degree-route-20 (commit 94b52ee, the same layout at every later commit) and
 the top in run pointsman_osc-route-22 (commit 96a7be8). The sign-off command ran on both:
-osc_degree-signoff-18 and pointsman_osc-signoff-12. The own checks ran on a rebuild of the same
+osc_degree-signoff-18 and pointsman_osc-signoff-13. The own checks ran on a rebuild of the same
 layouts, which gave identical DEFs.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
 | whole sign-off, partition | SIGNOFF PASS, 29 checks | osc_degree-signoff-18, 94b52ee |
-| whole sign-off, top | **not signed off at this commit.** The first whole run (pointsman_osc-signoff-12) read a GDS written before the last ECO round and failed LVS (2,011 Metal5 shapes of the database missing from the GDS); its other 25 checks up to gatesim passed and it was stopped. The run on the matching GDS (pointsman_osc-signoff-13) had not finished at this commit | pointsman_osc-signoff-12, 96a7be8 |
+| whole sign-off, top | SIGNOFF PASS, 30 checks (a first run, pointsman_osc-signoff-12, read a GDS written before the last ECO round, failed LVS and was stopped) | pointsman_osc-signoff-13, 96a7be8 |
 | 160 MHz at the slow corner, partition, every mode | setup +0.187 ns, hold +0.085 ns, recovery +1.883 ns, removal +0.097 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-18, 94b52ee |
-| 160 MHz at the slow corner, top, every mode | setup +0.036 ns, hold +0.104 ns (the sign-off command's slack check alone, 72 of 72 items, before the whole run; the flow's own timing reads -0.032 ns, listed) | pointsman_osc-signoff-12, 96a7be8 |
+| 160 MHz at the slow corner, top, every mode | setup +0.036 ns, hold +0.104 ns, recovery +0.585 ns, removal +0.216 ns (the flow's own timing reads -0.032 ns setup, listed) | pointsman_osc-signoff-13, 96a7be8 |
 | flat timing across the hierarchy, every mode, slow and fast | **44 of 46 items pass**: the flow's own timing reads setup -0.032 ns at the slow corner in `func` and `mbist` (listed, `flat-setup-func-slow`, `flat-setup-mbist-slow`); hold +0.079 ns in `func` and `mbist` and +0.080 ns in `scan` at the fast corner | `make flat-timing` on the layouts of 96a7be8 |
-| about 25,000 cells a partition, 27,000 at the top | 40,458 and 72,300 (synthesis log) after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-18, pointsman_osc-signoff-12 |
+| about 25,000 cells a partition, 27,000 at the top | 40,458 and 72,292 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-18, pointsman_osc-signoff-13 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
 | each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, frames over 10 bytes read 1.0000 on every single-channel and split calendar, and five channels can need more than the 16-cell pool (0.7980 at worst, 65-byte all-ones frames on the 3/17/26/9/9 calendar; 0.9966 to 0.9994 with two lines feeding each measured line). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, `tests/backlog.sh 5`, `make rate-host`, de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
 | utilization 62% partition, 64% top | **not met at the floorplan.** Partition 63.1% at the floorplan, 68.2% placed, 69.62% routed; top 65.1% at the floorplan, 69.9% placed, 74.02% routed (layout report's band 63% to 74%); listed as `check-floorplan-utilization-*` and `check-layout-report-utilization-pointsman_osc` | osc_degree-route-20, pointsman_osc-route-22 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-18, pointsman_osc-signoff-12 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-18, pointsman_osc-signoff-12 |
-| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 (run pointsman_osc-signoff-12, stopped after it) at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-18, pointsman_osc-signoff-12; CI |
-| coverage 90% of lines and branches | partition draw 98.68% of lines, 95.50% of branches; top draw passed (run pointsman_osc-signoff-12; its figures were not kept when it was stopped) | osc_degree-signoff-18, pointsman_osc-signoff-12 |
-| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 90% (18 of 20); top draw not run at this commit | osc_degree-signoff-18, pointsman_osc-signoff-12 |
-| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 80.13 mW; top not taken at this commit (the stopped run's power check passed; its figure was not kept) | osc_degree-signoff-18, pointsman_osc-signoff-12; run record power-window-1 |
-| IR drop 0.8% a level at peak | partition 0.0645% (fed at its 336 TopVia2 landings, 80.13 mW); top passed in the stopped run, figure not kept | osc_degree-signoff-18, pointsman_osc-signoff-12 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | not run on release 1.3: it reads the top's IR run, which had not finished at this commit (release 1.2: every layer passed, TopMetal2 0.880 at worst) | `make check-em` on pointsman_osc-signoff-12 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-18, pointsman_osc-signoff-13; CI |
+| coverage 90% of lines and branches | partition draw 98.68% of lines, 95.50% of branches; whole-design draw 98.80% of lines, 95.44% of branches | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 90% (18 of 20); top draw 90% (27 of 30) and 85% (17 of 20) | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 80.13 mW; top 497.3 mW, the four partitions included | osc_degree-signoff-18, pointsman_osc-signoff-13; run record power-window-1 |
+| IR drop 0.8% a level at peak | partition 0.0645% (fed at its 336 TopVia2 landings, 80.13 mW); top 0.58% on VDD and 0.48% on VSS at 497.3 mW, fed at the five taps per rail | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | **not met at the top.** The partition passes every layer (Metal1 0.628 at worst). At the top two TopMetal2 segments of the strap beside tap 5 read 1.019 of the limit (125.5 mA against 123.2 mA) and one Metal1 segment in the east column 1.137; TopMetal1 0.941, Metal5 0.806 (`electromigration-pointsman_osc`) | `make check-em` on pointsman_osc-signoff-13 |
 | TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` on the layouts of 96a7be8 |
-| DRC and LVS clean | partition clean; top not run on the matching GDS at this commit | osc_degree-signoff-18, pointsman_osc-signoff-12 |
-| equivalence of the last netlist with the RTL | partition: the sign-off command's equivalence and rtl checks pass; top the sign-off command's equivalence and rtl checks passed in run pointsman_osc-signoff-12; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-18, pointsman_osc-signoff-12; `make equiv` in CI |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| equivalence of the last netlist with the RTL | partition: the sign-off command's equivalence and rtl checks pass; top the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-18, pointsman_osc-signoff-13; `make equiv` in CI |
 | scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` on the layouts of 96a7be8 |
 | scan shift at 20 MHz, full scan and clock gating | **clock gating not met**: no clock gate in the design (`clock-gating`); full scan and shift at 20 MHz are met | sign-off mode `scan`; `make scan-shift` |
 | no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` on the layouts of 96a7be8 |
@@ -55,7 +55,7 @@ layouts, which gave identical DEFs.
 ## Status
 
 Release 1.3 is laid out and signed off at the partition (SIGNOFF PASS, run osc_degree-signoff-18);
-the top's whole sign-off had not finished at this commit (see the table). The design does not meet two requirements of the statement of work, misses the
+the top passes its whole sign-off as well (SIGNOFF PASS, run pointsman_osc-signoff-13), and the own checks pass with the misses of `signoff/pending` listed, except the electromigration check at the top, which fails. The design does not meet three requirements of the statement of work, misses the
 specification's utilization, and global route does not reach detailed routing without overflow,
 so the design is not signed off at these targets:
 
@@ -103,6 +103,11 @@ so the design is not signed off at these targets:
 - "scan shift at 20 MHz, full scan and clock gating." The design has no clock gate: every register
   is clocked by the tree and holds its value through its enable, synthesis infers no gate and the
   layout keeps the kit's gate cells out (`clock-gating`).
+- Electromigration "within 70% of half the LEF limit at 1.25 times peak": with the workload at
+  the specification's peak (497.3 mW at the top, 16% over the release 1.2 average of 426.9 mW), the top's
+  TopMetal2 strap beside tap 5 reads 1.019 of the limit and one Metal1 segment in the east column
+  1.137 (`make check-em` on run pointsman_osc-signoff-13, `electromigration-pointsman_osc`). The
+  partition passes. The supply grid was not changed in release 1.3.
 - Utilization: the release 1.3 repairs raised the floorplan utilization to 63.1% in the
   partition and 65.1% at the top, over the specification's 62% and 64% by more than one point,
   and the routed top stands at 74.02% against the layout report's band up to 74%
@@ -149,7 +154,7 @@ clock trees, routing, repair, a routed timing ECO, fill and GDS, the hand-off vi
 integration notes of release 1.3.
 
 Known weaknesses, not listed by a check:
-- Margins are thin in places: the top's setup at sign-off is +0.036 ns in the slack check alone (-0.032 ns in the flow's own timing), and flat hold
+- Margins are thin in places: the top's setup at sign-off is +0.036 ns (-0.032 ns in the flow's own timing), and flat hold
   slack at the fast corner +0.079 ns.
 - Mutant survivors of the partition's release 1.3 draw (run osc_degree-signoff-18) without a
   test: two transmit engine mutants of the line DCC channel (`hdlc_tx.sv` lines 339 and 432) sit
@@ -158,7 +163,7 @@ Known weaknesses, not listed by a check:
   of bits between two flags of one word (`hdlc_rx.sv` line 414, code of the release 1.3 repair of
   one-word frames), the ring-full condition of the receive buffer (line 416, caught only by the
   receive hold bench, which the sign-off command does not run) and the high half of the transmit
-  mark time (reached only after 2^32 cycles). The top's release 1.3 draw had not run at this commit.
+  mark time (reached only after 2^32 cycles). At the top (run pointsman_osc-signoff-13): `switch_drop_q` never reset (argued equivalent), bit 16 of the loss-of-frame count (not reachable in the bench), and four of release 1.3's repair code: `next_first` stuck at 1 in the host ingress's `host_in_tready`, `bits_spread` stuck at 1 in the receive engine's three-event case, `old_answer` stuck at 0 in a degree cell writer, and the receive engine's `leave_count` test stuck at 1.
 - The sign-off command's mutation flow reads the RTL through its own front end, which took a
   register that only its reset writes as undefined (the transmit grant pointer at one payload
   channel, fixed in release 1.3). No project check looks for other such registers; a search of
