@@ -41,7 +41,7 @@ Outline and placement
 Keep the chip's own TopMetal2 at least 5 um from the block's TopMetal2 straps
 where either is wider than 5 um and they run side by side for more than 50 um,
 which is the kit's rule TM2.bR. The block's straps run north-south over its
-whole height in pairs, each strap 22 um wide with 6 um between the VDD and the
+whole height in pairs, each strap 26 um wide with 6 um between the VDD and the
 VSS strap of a pair.
 
 

@@ -1136,10 +1136,12 @@ east-west. Metal5 straps cross the Metal4 supply pins of the SRAMs at both
 levels.
 
 The top routes signals up to TopMetal1. TopMetal2 carries power only, as
-north-south strap pairs over the whole die, each strap 22 um wide with 6 um
-between the two rails, a pair about every 110 um. A tap's strap carries its share
-of the current north and south from the tap, up to 114 mA at 1.25 times peak,
-which a 14 um strap could not (70% of half the limit is 5.6 mA per um). The
+north-south strap pairs over the whole die, each strap 26 um wide with 6 um
+between the two rails, a pair about every 106 um. A tap's strap carries its share
+of the current north and south from the tap. At 1.25 times the peak workload's
+power the strap beside the east tap carried 125.5 mA, over the 123.2 mA that a
+22 um strap allows (run pointsman_osc-signoff-13), because 70% of half the limit
+is 5.6 mA per um. The
 TopMetal1 straps of both levels are 4 um wide, because those beside a tap carry
 the current out to the neighbouring TopMetal2 straps (14.9 mA against 10.5 mA
 allowed at 2 um, run pointsman_osc-signoff-3). The Metal4 feeds of both levels

@@ -35,17 +35,17 @@ set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set synchronizer_first_stages {*.meta$_*}
 
-# power grid: TopMetal2 straps 22 um wide and TopMetal1 4 um, as in the partitions, because
-# each tap's strap carries up to 114 mA at 1.25 times peak (run pointsman_osc-signoff-3); Metal4
-# feeds at half the partition's pitch, because the cell rails of the dense band were over their
-# electromigration limit between feeds
+# power grid: TopMetal2 straps 26 um wide, because the strap beside the east tap carries 125.5 mA
+# at 1.25 times the workload's peak, over the 123.2 mA that 22 um allow (run pointsman_osc-signoff-13);
+# TopMetal1 4 um, as in the partitions; Metal4 feeds at half the partition's pitch, because the
+# cell rails of the dense band were over their electromigration limit between feeds
 set routing_layers Metal2-TopMetal1
 set grid {
   rail_width   0.44
   metal4_width 1.84   metal4_pitch 36.48  metal4_offset 18.0
   metal5_width 2.00   metal5_pitch 37.80  metal5_offset 9.45
   top1_width   4.00
-  top2_width   22.0   top2_spacing 6.0    top2_pitch   110.0
+  top2_width   26.0   top2_spacing 6.0    top2_pitch   110.0
 }
 set supply_pin_layer TopMetal2
 set taps_per_rail    5

@@ -112,174 +112,174 @@ reason = "The scan flip-flops, chains and lockup latches are inserted by the lay
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [
-  ["TopMetal1", 100.400, 32.130], ["TopMetal1", 206.750, 32.130], ["TopMetal1", 313.100, 32.130], ["TopMetal1", 419.450, 32.130],
-  ["TopMetal1", 525.800, 32.130], ["TopMetal1", 632.150, 32.130], ["TopMetal1", 738.500, 32.130], ["TopMetal1", 844.850, 32.130],
-  ["TopMetal1", 100.400, 69.930], ["TopMetal1", 206.750, 69.930], ["TopMetal1", 313.100, 69.930], ["TopMetal1", 419.450, 69.930],
-  ["TopMetal1", 525.800, 69.930], ["TopMetal1", 632.150, 69.930], ["TopMetal1", 738.500, 69.930], ["TopMetal1", 844.850, 69.930],
-  ["TopMetal1", 100.400, 107.730], ["TopMetal1", 206.750, 107.730], ["TopMetal1", 313.100, 107.730], ["TopMetal1", 419.450, 107.730],
-  ["TopMetal1", 525.800, 107.730], ["TopMetal1", 632.150, 107.730], ["TopMetal1", 738.500, 107.730], ["TopMetal1", 844.850, 107.730],
-  ["TopMetal1", 100.400, 145.530], ["TopMetal1", 206.750, 145.530], ["TopMetal1", 313.100, 145.530], ["TopMetal1", 419.450, 145.530],
-  ["TopMetal1", 525.800, 145.530], ["TopMetal1", 632.150, 145.530], ["TopMetal1", 738.500, 145.530], ["TopMetal1", 844.850, 145.530],
-  ["TopMetal1", 100.400, 183.330], ["TopMetal1", 206.750, 183.330], ["TopMetal1", 313.100, 183.330], ["TopMetal1", 419.450, 183.330],
-  ["TopMetal1", 525.800, 183.330], ["TopMetal1", 632.150, 183.330], ["TopMetal1", 738.500, 183.330], ["TopMetal1", 844.850, 183.330],
-  ["TopMetal1", 100.400, 221.130], ["TopMetal1", 206.750, 221.130], ["TopMetal1", 313.100, 221.130], ["TopMetal1", 419.450, 221.130],
-  ["TopMetal1", 525.800, 221.130], ["TopMetal1", 632.150, 221.130], ["TopMetal1", 738.500, 221.130], ["TopMetal1", 844.850, 221.130],
-  ["TopMetal1", 100.400, 258.930], ["TopMetal1", 206.750, 258.930], ["TopMetal1", 313.100, 258.930], ["TopMetal1", 419.450, 258.930],
-  ["TopMetal1", 525.800, 258.930], ["TopMetal1", 632.150, 258.930], ["TopMetal1", 738.500, 258.930], ["TopMetal1", 844.850, 258.930],
-  ["TopMetal1", 100.400, 296.730], ["TopMetal1", 206.750, 296.730], ["TopMetal1", 313.100, 296.730], ["TopMetal1", 419.450, 296.730],
-  ["TopMetal1", 525.800, 296.730], ["TopMetal1", 632.150, 296.730], ["TopMetal1", 738.500, 296.730], ["TopMetal1", 844.850, 296.730],
-  ["TopMetal1", 100.400, 334.530], ["TopMetal1", 206.750, 334.530], ["TopMetal1", 313.100, 334.530], ["TopMetal1", 419.450, 334.530],
-  ["TopMetal1", 525.800, 334.530], ["TopMetal1", 632.150, 334.530], ["TopMetal1", 738.500, 334.530], ["TopMetal1", 844.850, 334.530],
-  ["TopMetal1", 100.400, 372.330], ["TopMetal1", 206.750, 372.330], ["TopMetal1", 313.100, 372.330], ["TopMetal1", 419.450, 372.330],
-  ["TopMetal1", 525.800, 372.330], ["TopMetal1", 632.150, 372.330], ["TopMetal1", 738.500, 372.330], ["TopMetal1", 844.850, 372.330],
-  ["TopMetal1", 100.400, 410.130], ["TopMetal1", 206.750, 410.130], ["TopMetal1", 313.100, 410.130], ["TopMetal1", 419.450, 410.130],
-  ["TopMetal1", 525.800, 410.130], ["TopMetal1", 632.150, 410.130], ["TopMetal1", 738.500, 410.130], ["TopMetal1", 844.850, 410.130],
-  ["TopMetal1", 100.400, 447.930], ["TopMetal1", 206.750, 447.930], ["TopMetal1", 313.100, 447.930], ["TopMetal1", 419.450, 447.930],
-  ["TopMetal1", 525.800, 447.930], ["TopMetal1", 632.150, 447.930], ["TopMetal1", 738.500, 447.930], ["TopMetal1", 844.850, 447.930],
-  ["TopMetal1", 100.400, 485.730], ["TopMetal1", 206.750, 485.730], ["TopMetal1", 313.100, 485.730], ["TopMetal1", 419.450, 485.730],
-  ["TopMetal1", 525.800, 485.730], ["TopMetal1", 632.150, 485.730], ["TopMetal1", 738.500, 485.730], ["TopMetal1", 844.850, 485.730],
-  ["TopMetal1", 100.400, 523.530], ["TopMetal1", 206.750, 523.530], ["TopMetal1", 313.100, 523.530], ["TopMetal1", 419.450, 523.530],
-  ["TopMetal1", 525.800, 523.530], ["TopMetal1", 632.150, 523.530], ["TopMetal1", 738.500, 523.530], ["TopMetal1", 844.850, 523.530],
-  ["TopMetal1", 100.400, 561.330], ["TopMetal1", 206.750, 561.330], ["TopMetal1", 313.100, 561.330], ["TopMetal1", 419.450, 561.330],
-  ["TopMetal1", 525.800, 561.330], ["TopMetal1", 632.150, 561.330], ["TopMetal1", 738.500, 561.330], ["TopMetal1", 844.850, 561.330],
-  ["TopMetal1", 100.400, 599.130], ["TopMetal1", 206.750, 599.130], ["TopMetal1", 313.100, 599.130], ["TopMetal1", 419.450, 599.130],
-  ["TopMetal1", 525.800, 599.130], ["TopMetal1", 632.150, 599.130], ["TopMetal1", 738.500, 599.130], ["TopMetal1", 844.850, 599.130],
-  ["TopMetal1", 100.400, 636.930], ["TopMetal1", 206.750, 636.930], ["TopMetal1", 313.100, 636.930], ["TopMetal1", 419.450, 636.930],
-  ["TopMetal1", 525.800, 636.930], ["TopMetal1", 632.150, 636.930], ["TopMetal1", 738.500, 636.930], ["TopMetal1", 844.850, 636.930],
-  ["TopMetal1", 100.400, 674.730], ["TopMetal1", 206.750, 674.730], ["TopMetal1", 313.100, 674.730], ["TopMetal1", 419.450, 674.730],
-  ["TopMetal1", 525.800, 674.730], ["TopMetal1", 632.150, 674.730], ["TopMetal1", 738.500, 674.730], ["TopMetal1", 844.850, 674.730],
-  ["TopMetal1", 100.400, 712.530], ["TopMetal1", 206.750, 712.530], ["TopMetal1", 313.100, 712.530], ["TopMetal1", 419.450, 712.530],
-  ["TopMetal1", 525.800, 712.530], ["TopMetal1", 632.150, 712.530], ["TopMetal1", 738.500, 712.530], ["TopMetal1", 844.850, 712.530],
-  ["TopMetal1", 100.400, 750.330], ["TopMetal1", 206.750, 750.330], ["TopMetal1", 313.100, 750.330], ["TopMetal1", 419.450, 750.330],
-  ["TopMetal1", 525.800, 750.330], ["TopMetal1", 632.150, 750.330], ["TopMetal1", 738.500, 750.330], ["TopMetal1", 844.850, 750.330],
-  ["TopMetal1", 100.400, 788.130], ["TopMetal1", 206.750, 788.130], ["TopMetal1", 313.100, 788.130], ["TopMetal1", 419.450, 788.130],
-  ["TopMetal1", 525.800, 788.130], ["TopMetal1", 632.150, 788.130], ["TopMetal1", 738.500, 788.130], ["TopMetal1", 844.850, 788.130],
-  ["TopMetal1", 100.400, 825.930], ["TopMetal1", 206.750, 825.930], ["TopMetal1", 313.100, 825.930], ["TopMetal1", 419.450, 825.930],
-  ["TopMetal1", 525.800, 825.930], ["TopMetal1", 632.150, 825.930], ["TopMetal1", 738.500, 825.930], ["TopMetal1", 844.850, 825.930],
-  ["TopMetal1", 100.400, 863.730], ["TopMetal1", 206.750, 863.730], ["TopMetal1", 313.100, 863.730], ["TopMetal1", 419.450, 863.730],
-  ["TopMetal1", 525.800, 863.730], ["TopMetal1", 632.150, 863.730], ["TopMetal1", 738.500, 863.730], ["TopMetal1", 844.850, 863.730],
-  ["TopMetal1", 100.400, 901.530], ["TopMetal1", 206.750, 901.530], ["TopMetal1", 313.100, 901.530], ["TopMetal1", 419.450, 901.530],
-  ["TopMetal1", 525.800, 901.530], ["TopMetal1", 632.150, 901.530], ["TopMetal1", 738.500, 901.530], ["TopMetal1", 844.850, 901.530],
-  ["TopMetal1", 100.400, 939.330], ["TopMetal1", 206.750, 939.330], ["TopMetal1", 313.100, 939.330], ["TopMetal1", 419.450, 939.330],
-  ["TopMetal1", 525.800, 939.330], ["TopMetal1", 632.150, 939.330], ["TopMetal1", 738.500, 939.330], ["TopMetal1", 844.850, 939.330],
-  ["TopMetal1", 100.400, 977.130], ["TopMetal1", 206.750, 977.130], ["TopMetal1", 313.100, 977.130], ["TopMetal1", 419.450, 977.130],
-  ["TopMetal1", 525.800, 977.130], ["TopMetal1", 632.150, 977.130], ["TopMetal1", 738.500, 977.130], ["TopMetal1", 844.850, 977.130],
-  ["TopMetal1", 100.400, 1014.930], ["TopMetal1", 206.750, 1014.930], ["TopMetal1", 313.100, 1014.930], ["TopMetal1", 419.450, 1014.930],
-  ["TopMetal1", 525.800, 1014.930], ["TopMetal1", 632.150, 1014.930], ["TopMetal1", 738.500, 1014.930], ["TopMetal1", 844.850, 1014.930],
-  ["TopMetal1", 100.400, 1052.730], ["TopMetal1", 206.750, 1052.730], ["TopMetal1", 313.100, 1052.730], ["TopMetal1", 419.450, 1052.730],
-  ["TopMetal1", 525.800, 1052.730], ["TopMetal1", 632.150, 1052.730], ["TopMetal1", 738.500, 1052.730], ["TopMetal1", 844.850, 1052.730],
-  ["TopMetal1", 100.400, 1090.530], ["TopMetal1", 206.750, 1090.530], ["TopMetal1", 313.100, 1090.530], ["TopMetal1", 419.450, 1090.530],
-  ["TopMetal1", 525.800, 1090.530], ["TopMetal1", 632.150, 1090.530], ["TopMetal1", 738.500, 1090.530], ["TopMetal1", 844.850, 1090.530],
-  ["TopMetal1", 100.400, 1128.330], ["TopMetal1", 206.750, 1128.330], ["TopMetal1", 313.100, 1128.330], ["TopMetal1", 419.450, 1128.330],
-  ["TopMetal1", 525.800, 1128.330], ["TopMetal1", 632.150, 1128.330], ["TopMetal1", 738.500, 1128.330], ["TopMetal1", 844.850, 1128.330],
-  ["TopMetal1", 100.400, 1166.130], ["TopMetal1", 206.750, 1166.130], ["TopMetal1", 313.100, 1166.130], ["TopMetal1", 419.450, 1166.130],
-  ["TopMetal1", 525.800, 1166.130], ["TopMetal1", 632.150, 1166.130], ["TopMetal1", 738.500, 1166.130], ["TopMetal1", 844.850, 1166.130],
-  ["TopMetal1", 100.400, 1203.930], ["TopMetal1", 206.750, 1203.930], ["TopMetal1", 313.100, 1203.930], ["TopMetal1", 419.450, 1203.930],
-  ["TopMetal1", 525.800, 1203.930], ["TopMetal1", 632.150, 1203.930], ["TopMetal1", 738.500, 1203.930], ["TopMetal1", 844.850, 1203.930],
-  ["TopMetal1", 100.400, 1241.730], ["TopMetal1", 206.750, 1241.730], ["TopMetal1", 313.100, 1241.730], ["TopMetal1", 419.450, 1241.730],
-  ["TopMetal1", 525.800, 1241.730], ["TopMetal1", 632.150, 1241.730], ["TopMetal1", 738.500, 1241.730], ["TopMetal1", 844.850, 1241.730],
-  ["TopMetal1", 100.400, 1279.530], ["TopMetal1", 206.750, 1279.530], ["TopMetal1", 313.100, 1279.530], ["TopMetal1", 419.450, 1279.530],
-  ["TopMetal1", 525.800, 1279.530], ["TopMetal1", 632.150, 1279.530], ["TopMetal1", 738.500, 1279.530], ["TopMetal1", 844.850, 1279.530],
-  ["TopMetal1", 100.400, 1317.330], ["TopMetal1", 206.750, 1317.330], ["TopMetal1", 313.100, 1317.330], ["TopMetal1", 419.450, 1317.330],
-  ["TopMetal1", 525.800, 1317.330], ["TopMetal1", 632.150, 1317.330], ["TopMetal1", 738.500, 1317.330], ["TopMetal1", 844.850, 1317.330],
-  ["TopMetal1", 100.400, 1355.130], ["TopMetal1", 206.750, 1355.130], ["TopMetal1", 313.100, 1355.130], ["TopMetal1", 419.450, 1355.130],
-  ["TopMetal1", 525.800, 1355.130], ["TopMetal1", 632.150, 1355.130], ["TopMetal1", 738.500, 1355.130], ["TopMetal1", 844.850, 1355.130],
-  ["TopMetal1", 100.400, 1392.930], ["TopMetal1", 206.750, 1392.930], ["TopMetal1", 313.100, 1392.930], ["TopMetal1", 419.450, 1392.930],
-  ["TopMetal1", 525.800, 1392.930], ["TopMetal1", 632.150, 1392.930], ["TopMetal1", 738.500, 1392.930], ["TopMetal1", 844.850, 1392.930],
-  ["TopMetal1", 100.400, 1430.730], ["TopMetal1", 206.750, 1430.730], ["TopMetal1", 313.100, 1430.730], ["TopMetal1", 419.450, 1430.730],
-  ["TopMetal1", 525.800, 1430.730], ["TopMetal1", 632.150, 1430.730], ["TopMetal1", 738.500, 1430.730], ["TopMetal1", 844.850, 1430.730],
-  ["TopMetal1", 100.400, 1468.530], ["TopMetal1", 206.750, 1468.530], ["TopMetal1", 313.100, 1468.530], ["TopMetal1", 419.450, 1468.530],
-  ["TopMetal1", 525.800, 1468.530], ["TopMetal1", 632.150, 1468.530], ["TopMetal1", 738.500, 1468.530], ["TopMetal1", 844.850, 1468.530],
-  ["TopMetal1", 100.400, 1506.330], ["TopMetal1", 206.750, 1506.330], ["TopMetal1", 313.100, 1506.330], ["TopMetal1", 419.450, 1506.330],
-  ["TopMetal1", 525.800, 1506.330], ["TopMetal1", 632.150, 1506.330], ["TopMetal1", 738.500, 1506.330], ["TopMetal1", 844.850, 1506.330],
-  ["TopMetal1", 100.400, 1544.130], ["TopMetal1", 206.750, 1544.130], ["TopMetal1", 313.100, 1544.130], ["TopMetal1", 419.450, 1544.130],
-  ["TopMetal1", 525.800, 1544.130], ["TopMetal1", 632.150, 1544.130], ["TopMetal1", 738.500, 1544.130], ["TopMetal1", 844.850, 1544.130],
-  ["TopMetal1", 100.400, 1581.930], ["TopMetal1", 206.750, 1581.930], ["TopMetal1", 313.100, 1581.930], ["TopMetal1", 419.450, 1581.930],
-  ["TopMetal1", 525.800, 1581.930], ["TopMetal1", 632.150, 1581.930], ["TopMetal1", 738.500, 1581.930], ["TopMetal1", 844.850, 1581.930],
+  ["TopMetal1", 102.400, 32.130], ["TopMetal1", 208.750, 32.130], ["TopMetal1", 315.100, 32.130], ["TopMetal1", 421.450, 32.130],
+  ["TopMetal1", 527.800, 32.130], ["TopMetal1", 634.150, 32.130], ["TopMetal1", 740.500, 32.130], ["TopMetal1", 846.850, 32.130],
+  ["TopMetal1", 102.400, 69.930], ["TopMetal1", 208.750, 69.930], ["TopMetal1", 315.100, 69.930], ["TopMetal1", 421.450, 69.930],
+  ["TopMetal1", 527.800, 69.930], ["TopMetal1", 634.150, 69.930], ["TopMetal1", 740.500, 69.930], ["TopMetal1", 846.850, 69.930],
+  ["TopMetal1", 102.400, 107.730], ["TopMetal1", 208.750, 107.730], ["TopMetal1", 315.100, 107.730], ["TopMetal1", 421.450, 107.730],
+  ["TopMetal1", 527.800, 107.730], ["TopMetal1", 634.150, 107.730], ["TopMetal1", 740.500, 107.730], ["TopMetal1", 846.850, 107.730],
+  ["TopMetal1", 102.400, 145.530], ["TopMetal1", 208.750, 145.530], ["TopMetal1", 315.100, 145.530], ["TopMetal1", 421.450, 145.530],
+  ["TopMetal1", 527.800, 145.530], ["TopMetal1", 634.150, 145.530], ["TopMetal1", 740.500, 145.530], ["TopMetal1", 846.850, 145.530],
+  ["TopMetal1", 102.400, 183.330], ["TopMetal1", 208.750, 183.330], ["TopMetal1", 315.100, 183.330], ["TopMetal1", 421.450, 183.330],
+  ["TopMetal1", 527.800, 183.330], ["TopMetal1", 634.150, 183.330], ["TopMetal1", 740.500, 183.330], ["TopMetal1", 846.850, 183.330],
+  ["TopMetal1", 102.400, 221.130], ["TopMetal1", 208.750, 221.130], ["TopMetal1", 315.100, 221.130], ["TopMetal1", 421.450, 221.130],
+  ["TopMetal1", 527.800, 221.130], ["TopMetal1", 634.150, 221.130], ["TopMetal1", 740.500, 221.130], ["TopMetal1", 846.850, 221.130],
+  ["TopMetal1", 102.400, 258.930], ["TopMetal1", 208.750, 258.930], ["TopMetal1", 315.100, 258.930], ["TopMetal1", 421.450, 258.930],
+  ["TopMetal1", 527.800, 258.930], ["TopMetal1", 634.150, 258.930], ["TopMetal1", 740.500, 258.930], ["TopMetal1", 846.850, 258.930],
+  ["TopMetal1", 102.400, 296.730], ["TopMetal1", 208.750, 296.730], ["TopMetal1", 315.100, 296.730], ["TopMetal1", 421.450, 296.730],
+  ["TopMetal1", 527.800, 296.730], ["TopMetal1", 634.150, 296.730], ["TopMetal1", 740.500, 296.730], ["TopMetal1", 846.850, 296.730],
+  ["TopMetal1", 102.400, 334.530], ["TopMetal1", 208.750, 334.530], ["TopMetal1", 315.100, 334.530], ["TopMetal1", 421.450, 334.530],
+  ["TopMetal1", 527.800, 334.530], ["TopMetal1", 634.150, 334.530], ["TopMetal1", 740.500, 334.530], ["TopMetal1", 846.850, 334.530],
+  ["TopMetal1", 102.400, 372.330], ["TopMetal1", 208.750, 372.330], ["TopMetal1", 315.100, 372.330], ["TopMetal1", 421.450, 372.330],
+  ["TopMetal1", 527.800, 372.330], ["TopMetal1", 634.150, 372.330], ["TopMetal1", 740.500, 372.330], ["TopMetal1", 846.850, 372.330],
+  ["TopMetal1", 102.400, 410.130], ["TopMetal1", 208.750, 410.130], ["TopMetal1", 315.100, 410.130], ["TopMetal1", 421.450, 410.130],
+  ["TopMetal1", 527.800, 410.130], ["TopMetal1", 634.150, 410.130], ["TopMetal1", 740.500, 410.130], ["TopMetal1", 846.850, 410.130],
+  ["TopMetal1", 102.400, 447.930], ["TopMetal1", 208.750, 447.930], ["TopMetal1", 315.100, 447.930], ["TopMetal1", 421.450, 447.930],
+  ["TopMetal1", 527.800, 447.930], ["TopMetal1", 634.150, 447.930], ["TopMetal1", 740.500, 447.930], ["TopMetal1", 846.850, 447.930],
+  ["TopMetal1", 102.400, 485.730], ["TopMetal1", 208.750, 485.730], ["TopMetal1", 315.100, 485.730], ["TopMetal1", 421.450, 485.730],
+  ["TopMetal1", 527.800, 485.730], ["TopMetal1", 634.150, 485.730], ["TopMetal1", 740.500, 485.730], ["TopMetal1", 846.850, 485.730],
+  ["TopMetal1", 102.400, 523.530], ["TopMetal1", 208.750, 523.530], ["TopMetal1", 315.100, 523.530], ["TopMetal1", 421.450, 523.530],
+  ["TopMetal1", 527.800, 523.530], ["TopMetal1", 634.150, 523.530], ["TopMetal1", 740.500, 523.530], ["TopMetal1", 846.850, 523.530],
+  ["TopMetal1", 102.400, 561.330], ["TopMetal1", 208.750, 561.330], ["TopMetal1", 315.100, 561.330], ["TopMetal1", 421.450, 561.330],
+  ["TopMetal1", 527.800, 561.330], ["TopMetal1", 634.150, 561.330], ["TopMetal1", 740.500, 561.330], ["TopMetal1", 846.850, 561.330],
+  ["TopMetal1", 102.400, 599.130], ["TopMetal1", 208.750, 599.130], ["TopMetal1", 315.100, 599.130], ["TopMetal1", 421.450, 599.130],
+  ["TopMetal1", 527.800, 599.130], ["TopMetal1", 634.150, 599.130], ["TopMetal1", 740.500, 599.130], ["TopMetal1", 846.850, 599.130],
+  ["TopMetal1", 102.400, 636.930], ["TopMetal1", 208.750, 636.930], ["TopMetal1", 315.100, 636.930], ["TopMetal1", 421.450, 636.930],
+  ["TopMetal1", 527.800, 636.930], ["TopMetal1", 634.150, 636.930], ["TopMetal1", 740.500, 636.930], ["TopMetal1", 846.850, 636.930],
+  ["TopMetal1", 102.400, 674.730], ["TopMetal1", 208.750, 674.730], ["TopMetal1", 315.100, 674.730], ["TopMetal1", 421.450, 674.730],
+  ["TopMetal1", 527.800, 674.730], ["TopMetal1", 634.150, 674.730], ["TopMetal1", 740.500, 674.730], ["TopMetal1", 846.850, 674.730],
+  ["TopMetal1", 102.400, 712.530], ["TopMetal1", 208.750, 712.530], ["TopMetal1", 315.100, 712.530], ["TopMetal1", 421.450, 712.530],
+  ["TopMetal1", 527.800, 712.530], ["TopMetal1", 634.150, 712.530], ["TopMetal1", 740.500, 712.530], ["TopMetal1", 846.850, 712.530],
+  ["TopMetal1", 102.400, 750.330], ["TopMetal1", 208.750, 750.330], ["TopMetal1", 315.100, 750.330], ["TopMetal1", 421.450, 750.330],
+  ["TopMetal1", 527.800, 750.330], ["TopMetal1", 634.150, 750.330], ["TopMetal1", 740.500, 750.330], ["TopMetal1", 846.850, 750.330],
+  ["TopMetal1", 102.400, 788.130], ["TopMetal1", 208.750, 788.130], ["TopMetal1", 315.100, 788.130], ["TopMetal1", 421.450, 788.130],
+  ["TopMetal1", 527.800, 788.130], ["TopMetal1", 634.150, 788.130], ["TopMetal1", 740.500, 788.130], ["TopMetal1", 846.850, 788.130],
+  ["TopMetal1", 102.400, 825.930], ["TopMetal1", 208.750, 825.930], ["TopMetal1", 315.100, 825.930], ["TopMetal1", 421.450, 825.930],
+  ["TopMetal1", 527.800, 825.930], ["TopMetal1", 634.150, 825.930], ["TopMetal1", 740.500, 825.930], ["TopMetal1", 846.850, 825.930],
+  ["TopMetal1", 102.400, 863.730], ["TopMetal1", 208.750, 863.730], ["TopMetal1", 315.100, 863.730], ["TopMetal1", 421.450, 863.730],
+  ["TopMetal1", 527.800, 863.730], ["TopMetal1", 634.150, 863.730], ["TopMetal1", 740.500, 863.730], ["TopMetal1", 846.850, 863.730],
+  ["TopMetal1", 102.400, 901.530], ["TopMetal1", 208.750, 901.530], ["TopMetal1", 315.100, 901.530], ["TopMetal1", 421.450, 901.530],
+  ["TopMetal1", 527.800, 901.530], ["TopMetal1", 634.150, 901.530], ["TopMetal1", 740.500, 901.530], ["TopMetal1", 846.850, 901.530],
+  ["TopMetal1", 102.400, 939.330], ["TopMetal1", 208.750, 939.330], ["TopMetal1", 315.100, 939.330], ["TopMetal1", 421.450, 939.330],
+  ["TopMetal1", 527.800, 939.330], ["TopMetal1", 634.150, 939.330], ["TopMetal1", 740.500, 939.330], ["TopMetal1", 846.850, 939.330],
+  ["TopMetal1", 102.400, 977.130], ["TopMetal1", 208.750, 977.130], ["TopMetal1", 315.100, 977.130], ["TopMetal1", 421.450, 977.130],
+  ["TopMetal1", 527.800, 977.130], ["TopMetal1", 634.150, 977.130], ["TopMetal1", 740.500, 977.130], ["TopMetal1", 846.850, 977.130],
+  ["TopMetal1", 102.400, 1014.930], ["TopMetal1", 208.750, 1014.930], ["TopMetal1", 315.100, 1014.930], ["TopMetal1", 421.450, 1014.930],
+  ["TopMetal1", 527.800, 1014.930], ["TopMetal1", 634.150, 1014.930], ["TopMetal1", 740.500, 1014.930], ["TopMetal1", 846.850, 1014.930],
+  ["TopMetal1", 102.400, 1052.730], ["TopMetal1", 208.750, 1052.730], ["TopMetal1", 315.100, 1052.730], ["TopMetal1", 421.450, 1052.730],
+  ["TopMetal1", 527.800, 1052.730], ["TopMetal1", 634.150, 1052.730], ["TopMetal1", 740.500, 1052.730], ["TopMetal1", 846.850, 1052.730],
+  ["TopMetal1", 102.400, 1090.530], ["TopMetal1", 208.750, 1090.530], ["TopMetal1", 315.100, 1090.530], ["TopMetal1", 421.450, 1090.530],
+  ["TopMetal1", 527.800, 1090.530], ["TopMetal1", 634.150, 1090.530], ["TopMetal1", 740.500, 1090.530], ["TopMetal1", 846.850, 1090.530],
+  ["TopMetal1", 102.400, 1128.330], ["TopMetal1", 208.750, 1128.330], ["TopMetal1", 315.100, 1128.330], ["TopMetal1", 421.450, 1128.330],
+  ["TopMetal1", 527.800, 1128.330], ["TopMetal1", 634.150, 1128.330], ["TopMetal1", 740.500, 1128.330], ["TopMetal1", 846.850, 1128.330],
+  ["TopMetal1", 102.400, 1166.130], ["TopMetal1", 208.750, 1166.130], ["TopMetal1", 315.100, 1166.130], ["TopMetal1", 421.450, 1166.130],
+  ["TopMetal1", 527.800, 1166.130], ["TopMetal1", 634.150, 1166.130], ["TopMetal1", 740.500, 1166.130], ["TopMetal1", 846.850, 1166.130],
+  ["TopMetal1", 102.400, 1203.930], ["TopMetal1", 208.750, 1203.930], ["TopMetal1", 315.100, 1203.930], ["TopMetal1", 421.450, 1203.930],
+  ["TopMetal1", 527.800, 1203.930], ["TopMetal1", 634.150, 1203.930], ["TopMetal1", 740.500, 1203.930], ["TopMetal1", 846.850, 1203.930],
+  ["TopMetal1", 102.400, 1241.730], ["TopMetal1", 208.750, 1241.730], ["TopMetal1", 315.100, 1241.730], ["TopMetal1", 421.450, 1241.730],
+  ["TopMetal1", 527.800, 1241.730], ["TopMetal1", 634.150, 1241.730], ["TopMetal1", 740.500, 1241.730], ["TopMetal1", 846.850, 1241.730],
+  ["TopMetal1", 102.400, 1279.530], ["TopMetal1", 208.750, 1279.530], ["TopMetal1", 315.100, 1279.530], ["TopMetal1", 421.450, 1279.530],
+  ["TopMetal1", 527.800, 1279.530], ["TopMetal1", 634.150, 1279.530], ["TopMetal1", 740.500, 1279.530], ["TopMetal1", 846.850, 1279.530],
+  ["TopMetal1", 102.400, 1317.330], ["TopMetal1", 208.750, 1317.330], ["TopMetal1", 315.100, 1317.330], ["TopMetal1", 421.450, 1317.330],
+  ["TopMetal1", 527.800, 1317.330], ["TopMetal1", 634.150, 1317.330], ["TopMetal1", 740.500, 1317.330], ["TopMetal1", 846.850, 1317.330],
+  ["TopMetal1", 102.400, 1355.130], ["TopMetal1", 208.750, 1355.130], ["TopMetal1", 315.100, 1355.130], ["TopMetal1", 421.450, 1355.130],
+  ["TopMetal1", 527.800, 1355.130], ["TopMetal1", 634.150, 1355.130], ["TopMetal1", 740.500, 1355.130], ["TopMetal1", 846.850, 1355.130],
+  ["TopMetal1", 102.400, 1392.930], ["TopMetal1", 208.750, 1392.930], ["TopMetal1", 315.100, 1392.930], ["TopMetal1", 421.450, 1392.930],
+  ["TopMetal1", 527.800, 1392.930], ["TopMetal1", 634.150, 1392.930], ["TopMetal1", 740.500, 1392.930], ["TopMetal1", 846.850, 1392.930],
+  ["TopMetal1", 102.400, 1430.730], ["TopMetal1", 208.750, 1430.730], ["TopMetal1", 315.100, 1430.730], ["TopMetal1", 421.450, 1430.730],
+  ["TopMetal1", 527.800, 1430.730], ["TopMetal1", 634.150, 1430.730], ["TopMetal1", 740.500, 1430.730], ["TopMetal1", 846.850, 1430.730],
+  ["TopMetal1", 102.400, 1468.530], ["TopMetal1", 208.750, 1468.530], ["TopMetal1", 315.100, 1468.530], ["TopMetal1", 421.450, 1468.530],
+  ["TopMetal1", 527.800, 1468.530], ["TopMetal1", 634.150, 1468.530], ["TopMetal1", 740.500, 1468.530], ["TopMetal1", 846.850, 1468.530],
+  ["TopMetal1", 102.400, 1506.330], ["TopMetal1", 208.750, 1506.330], ["TopMetal1", 315.100, 1506.330], ["TopMetal1", 421.450, 1506.330],
+  ["TopMetal1", 527.800, 1506.330], ["TopMetal1", 634.150, 1506.330], ["TopMetal1", 740.500, 1506.330], ["TopMetal1", 846.850, 1506.330],
+  ["TopMetal1", 102.400, 1544.130], ["TopMetal1", 208.750, 1544.130], ["TopMetal1", 315.100, 1544.130], ["TopMetal1", 421.450, 1544.130],
+  ["TopMetal1", 527.800, 1544.130], ["TopMetal1", 634.150, 1544.130], ["TopMetal1", 740.500, 1544.130], ["TopMetal1", 846.850, 1544.130],
+  ["TopMetal1", 102.400, 1581.930], ["TopMetal1", 208.750, 1581.930], ["TopMetal1", 315.100, 1581.930], ["TopMetal1", 421.450, 1581.930],
+  ["TopMetal1", 527.800, 1581.930], ["TopMetal1", 634.150, 1581.930], ["TopMetal1", 740.500, 1581.930], ["TopMetal1", 846.850, 1581.930],
 ]
 sources.VSS = [
-  ["TopMetal1", 72.400, 13.230], ["TopMetal1", 178.750, 13.230], ["TopMetal1", 285.100, 13.230], ["TopMetal1", 391.450, 13.230],
-  ["TopMetal1", 497.800, 13.230], ["TopMetal1", 604.150, 13.230], ["TopMetal1", 710.500, 13.230], ["TopMetal1", 816.850, 13.230],
-  ["TopMetal1", 72.400, 51.030], ["TopMetal1", 178.750, 51.030], ["TopMetal1", 285.100, 51.030], ["TopMetal1", 391.450, 51.030],
-  ["TopMetal1", 497.800, 51.030], ["TopMetal1", 604.150, 51.030], ["TopMetal1", 710.500, 51.030], ["TopMetal1", 816.850, 51.030],
-  ["TopMetal1", 72.400, 88.830], ["TopMetal1", 178.750, 88.830], ["TopMetal1", 285.100, 88.830], ["TopMetal1", 391.450, 88.830],
-  ["TopMetal1", 497.800, 88.830], ["TopMetal1", 604.150, 88.830], ["TopMetal1", 710.500, 88.830], ["TopMetal1", 816.850, 88.830],
-  ["TopMetal1", 72.400, 126.630], ["TopMetal1", 178.750, 126.630], ["TopMetal1", 285.100, 126.630], ["TopMetal1", 391.450, 126.630],
-  ["TopMetal1", 497.800, 126.630], ["TopMetal1", 604.150, 126.630], ["TopMetal1", 710.500, 126.630], ["TopMetal1", 816.850, 126.630],
-  ["TopMetal1", 72.400, 164.430], ["TopMetal1", 178.750, 164.430], ["TopMetal1", 285.100, 164.430], ["TopMetal1", 391.450, 164.430],
-  ["TopMetal1", 497.800, 164.430], ["TopMetal1", 604.150, 164.430], ["TopMetal1", 710.500, 164.430], ["TopMetal1", 816.850, 164.430],
-  ["TopMetal1", 72.400, 202.230], ["TopMetal1", 178.750, 202.230], ["TopMetal1", 285.100, 202.230], ["TopMetal1", 391.450, 202.230],
-  ["TopMetal1", 497.800, 202.230], ["TopMetal1", 604.150, 202.230], ["TopMetal1", 710.500, 202.230], ["TopMetal1", 816.850, 202.230],
-  ["TopMetal1", 72.400, 240.030], ["TopMetal1", 178.750, 240.030], ["TopMetal1", 285.100, 240.030], ["TopMetal1", 391.450, 240.030],
-  ["TopMetal1", 497.800, 240.030], ["TopMetal1", 604.150, 240.030], ["TopMetal1", 710.500, 240.030], ["TopMetal1", 816.850, 240.030],
-  ["TopMetal1", 72.400, 277.830], ["TopMetal1", 178.750, 277.830], ["TopMetal1", 285.100, 277.830], ["TopMetal1", 391.450, 277.830],
-  ["TopMetal1", 497.800, 277.830], ["TopMetal1", 604.150, 277.830], ["TopMetal1", 710.500, 277.830], ["TopMetal1", 816.850, 277.830],
-  ["TopMetal1", 72.400, 315.630], ["TopMetal1", 178.750, 315.630], ["TopMetal1", 285.100, 315.630], ["TopMetal1", 391.450, 315.630],
-  ["TopMetal1", 497.800, 315.630], ["TopMetal1", 604.150, 315.630], ["TopMetal1", 710.500, 315.630], ["TopMetal1", 816.850, 315.630],
-  ["TopMetal1", 72.400, 353.430], ["TopMetal1", 178.750, 353.430], ["TopMetal1", 285.100, 353.430], ["TopMetal1", 391.450, 353.430],
-  ["TopMetal1", 497.800, 353.430], ["TopMetal1", 604.150, 353.430], ["TopMetal1", 710.500, 353.430], ["TopMetal1", 816.850, 353.430],
-  ["TopMetal1", 72.400, 391.230], ["TopMetal1", 178.750, 391.230], ["TopMetal1", 285.100, 391.230], ["TopMetal1", 391.450, 391.230],
-  ["TopMetal1", 497.800, 391.230], ["TopMetal1", 604.150, 391.230], ["TopMetal1", 710.500, 391.230], ["TopMetal1", 816.850, 391.230],
-  ["TopMetal1", 72.400, 429.030], ["TopMetal1", 178.750, 429.030], ["TopMetal1", 285.100, 429.030], ["TopMetal1", 391.450, 429.030],
-  ["TopMetal1", 497.800, 429.030], ["TopMetal1", 604.150, 429.030], ["TopMetal1", 710.500, 429.030], ["TopMetal1", 816.850, 429.030],
-  ["TopMetal1", 72.400, 466.830], ["TopMetal1", 178.750, 466.830], ["TopMetal1", 285.100, 466.830], ["TopMetal1", 391.450, 466.830],
-  ["TopMetal1", 497.800, 466.830], ["TopMetal1", 604.150, 466.830], ["TopMetal1", 710.500, 466.830], ["TopMetal1", 816.850, 466.830],
-  ["TopMetal1", 72.400, 504.630], ["TopMetal1", 178.750, 504.630], ["TopMetal1", 285.100, 504.630], ["TopMetal1", 391.450, 504.630],
-  ["TopMetal1", 497.800, 504.630], ["TopMetal1", 604.150, 504.630], ["TopMetal1", 710.500, 504.630], ["TopMetal1", 816.850, 504.630],
-  ["TopMetal1", 72.400, 542.430], ["TopMetal1", 178.750, 542.430], ["TopMetal1", 285.100, 542.430], ["TopMetal1", 391.450, 542.430],
-  ["TopMetal1", 497.800, 542.430], ["TopMetal1", 604.150, 542.430], ["TopMetal1", 710.500, 542.430], ["TopMetal1", 816.850, 542.430],
-  ["TopMetal1", 72.400, 580.230], ["TopMetal1", 178.750, 580.230], ["TopMetal1", 285.100, 580.230], ["TopMetal1", 391.450, 580.230],
-  ["TopMetal1", 497.800, 580.230], ["TopMetal1", 604.150, 580.230], ["TopMetal1", 710.500, 580.230], ["TopMetal1", 816.850, 580.230],
-  ["TopMetal1", 72.400, 618.030], ["TopMetal1", 178.750, 618.030], ["TopMetal1", 285.100, 618.030], ["TopMetal1", 391.450, 618.030],
-  ["TopMetal1", 497.800, 618.030], ["TopMetal1", 604.150, 618.030], ["TopMetal1", 710.500, 618.030], ["TopMetal1", 816.850, 618.030],
-  ["TopMetal1", 72.400, 655.830], ["TopMetal1", 178.750, 655.830], ["TopMetal1", 285.100, 655.830], ["TopMetal1", 391.450, 655.830],
-  ["TopMetal1", 497.800, 655.830], ["TopMetal1", 604.150, 655.830], ["TopMetal1", 710.500, 655.830], ["TopMetal1", 816.850, 655.830],
-  ["TopMetal1", 72.400, 693.630], ["TopMetal1", 178.750, 693.630], ["TopMetal1", 285.100, 693.630], ["TopMetal1", 391.450, 693.630],
-  ["TopMetal1", 497.800, 693.630], ["TopMetal1", 604.150, 693.630], ["TopMetal1", 710.500, 693.630], ["TopMetal1", 816.850, 693.630],
-  ["TopMetal1", 72.400, 731.430], ["TopMetal1", 178.750, 731.430], ["TopMetal1", 285.100, 731.430], ["TopMetal1", 391.450, 731.430],
-  ["TopMetal1", 497.800, 731.430], ["TopMetal1", 604.150, 731.430], ["TopMetal1", 710.500, 731.430], ["TopMetal1", 816.850, 731.430],
-  ["TopMetal1", 72.400, 769.230], ["TopMetal1", 178.750, 769.230], ["TopMetal1", 285.100, 769.230], ["TopMetal1", 391.450, 769.230],
-  ["TopMetal1", 497.800, 769.230], ["TopMetal1", 604.150, 769.230], ["TopMetal1", 710.500, 769.230], ["TopMetal1", 816.850, 769.230],
-  ["TopMetal1", 72.400, 807.030], ["TopMetal1", 178.750, 807.030], ["TopMetal1", 285.100, 807.030], ["TopMetal1", 391.450, 807.030],
-  ["TopMetal1", 497.800, 807.030], ["TopMetal1", 604.150, 807.030], ["TopMetal1", 710.500, 807.030], ["TopMetal1", 816.850, 807.030],
-  ["TopMetal1", 72.400, 844.830], ["TopMetal1", 178.750, 844.830], ["TopMetal1", 285.100, 844.830], ["TopMetal1", 391.450, 844.830],
-  ["TopMetal1", 497.800, 844.830], ["TopMetal1", 604.150, 844.830], ["TopMetal1", 710.500, 844.830], ["TopMetal1", 816.850, 844.830],
-  ["TopMetal1", 72.400, 882.630], ["TopMetal1", 178.750, 882.630], ["TopMetal1", 285.100, 882.630], ["TopMetal1", 391.450, 882.630],
-  ["TopMetal1", 497.800, 882.630], ["TopMetal1", 604.150, 882.630], ["TopMetal1", 710.500, 882.630], ["TopMetal1", 816.850, 882.630],
-  ["TopMetal1", 72.400, 920.430], ["TopMetal1", 178.750, 920.430], ["TopMetal1", 285.100, 920.430], ["TopMetal1", 391.450, 920.430],
-  ["TopMetal1", 497.800, 920.430], ["TopMetal1", 604.150, 920.430], ["TopMetal1", 710.500, 920.430], ["TopMetal1", 816.850, 920.430],
-  ["TopMetal1", 72.400, 958.230], ["TopMetal1", 178.750, 958.230], ["TopMetal1", 285.100, 958.230], ["TopMetal1", 391.450, 958.230],
-  ["TopMetal1", 497.800, 958.230], ["TopMetal1", 604.150, 958.230], ["TopMetal1", 710.500, 958.230], ["TopMetal1", 816.850, 958.230],
-  ["TopMetal1", 72.400, 996.030], ["TopMetal1", 178.750, 996.030], ["TopMetal1", 285.100, 996.030], ["TopMetal1", 391.450, 996.030],
-  ["TopMetal1", 497.800, 996.030], ["TopMetal1", 604.150, 996.030], ["TopMetal1", 710.500, 996.030], ["TopMetal1", 816.850, 996.030],
-  ["TopMetal1", 72.400, 1033.830], ["TopMetal1", 178.750, 1033.830], ["TopMetal1", 285.100, 1033.830], ["TopMetal1", 391.450, 1033.830],
-  ["TopMetal1", 497.800, 1033.830], ["TopMetal1", 604.150, 1033.830], ["TopMetal1", 710.500, 1033.830], ["TopMetal1", 816.850, 1033.830],
-  ["TopMetal1", 72.400, 1071.630], ["TopMetal1", 178.750, 1071.630], ["TopMetal1", 285.100, 1071.630], ["TopMetal1", 391.450, 1071.630],
-  ["TopMetal1", 497.800, 1071.630], ["TopMetal1", 604.150, 1071.630], ["TopMetal1", 710.500, 1071.630], ["TopMetal1", 816.850, 1071.630],
-  ["TopMetal1", 72.400, 1109.430], ["TopMetal1", 178.750, 1109.430], ["TopMetal1", 285.100, 1109.430], ["TopMetal1", 391.450, 1109.430],
-  ["TopMetal1", 497.800, 1109.430], ["TopMetal1", 604.150, 1109.430], ["TopMetal1", 710.500, 1109.430], ["TopMetal1", 816.850, 1109.430],
-  ["TopMetal1", 72.400, 1147.230], ["TopMetal1", 178.750, 1147.230], ["TopMetal1", 285.100, 1147.230], ["TopMetal1", 391.450, 1147.230],
-  ["TopMetal1", 497.800, 1147.230], ["TopMetal1", 604.150, 1147.230], ["TopMetal1", 710.500, 1147.230], ["TopMetal1", 816.850, 1147.230],
-  ["TopMetal1", 72.400, 1185.030], ["TopMetal1", 178.750, 1185.030], ["TopMetal1", 285.100, 1185.030], ["TopMetal1", 391.450, 1185.030],
-  ["TopMetal1", 497.800, 1185.030], ["TopMetal1", 604.150, 1185.030], ["TopMetal1", 710.500, 1185.030], ["TopMetal1", 816.850, 1185.030],
-  ["TopMetal1", 72.400, 1222.830], ["TopMetal1", 178.750, 1222.830], ["TopMetal1", 285.100, 1222.830], ["TopMetal1", 391.450, 1222.830],
-  ["TopMetal1", 497.800, 1222.830], ["TopMetal1", 604.150, 1222.830], ["TopMetal1", 710.500, 1222.830], ["TopMetal1", 816.850, 1222.830],
-  ["TopMetal1", 72.400, 1260.630], ["TopMetal1", 178.750, 1260.630], ["TopMetal1", 285.100, 1260.630], ["TopMetal1", 391.450, 1260.630],
-  ["TopMetal1", 497.800, 1260.630], ["TopMetal1", 604.150, 1260.630], ["TopMetal1", 710.500, 1260.630], ["TopMetal1", 816.850, 1260.630],
-  ["TopMetal1", 72.400, 1298.430], ["TopMetal1", 178.750, 1298.430], ["TopMetal1", 285.100, 1298.430], ["TopMetal1", 391.450, 1298.430],
-  ["TopMetal1", 497.800, 1298.430], ["TopMetal1", 604.150, 1298.430], ["TopMetal1", 710.500, 1298.430], ["TopMetal1", 816.850, 1298.430],
-  ["TopMetal1", 72.400, 1336.230], ["TopMetal1", 178.750, 1336.230], ["TopMetal1", 285.100, 1336.230], ["TopMetal1", 391.450, 1336.230],
-  ["TopMetal1", 497.800, 1336.230], ["TopMetal1", 604.150, 1336.230], ["TopMetal1", 710.500, 1336.230], ["TopMetal1", 816.850, 1336.230],
-  ["TopMetal1", 72.400, 1374.030], ["TopMetal1", 178.750, 1374.030], ["TopMetal1", 285.100, 1374.030], ["TopMetal1", 391.450, 1374.030],
-  ["TopMetal1", 497.800, 1374.030], ["TopMetal1", 604.150, 1374.030], ["TopMetal1", 710.500, 1374.030], ["TopMetal1", 816.850, 1374.030],
-  ["TopMetal1", 72.400, 1411.830], ["TopMetal1", 178.750, 1411.830], ["TopMetal1", 285.100, 1411.830], ["TopMetal1", 391.450, 1411.830],
-  ["TopMetal1", 497.800, 1411.830], ["TopMetal1", 604.150, 1411.830], ["TopMetal1", 710.500, 1411.830], ["TopMetal1", 816.850, 1411.830],
-  ["TopMetal1", 72.400, 1449.630], ["TopMetal1", 178.750, 1449.630], ["TopMetal1", 285.100, 1449.630], ["TopMetal1", 391.450, 1449.630],
-  ["TopMetal1", 497.800, 1449.630], ["TopMetal1", 604.150, 1449.630], ["TopMetal1", 710.500, 1449.630], ["TopMetal1", 816.850, 1449.630],
-  ["TopMetal1", 72.400, 1487.430], ["TopMetal1", 178.750, 1487.430], ["TopMetal1", 285.100, 1487.430], ["TopMetal1", 391.450, 1487.430],
-  ["TopMetal1", 497.800, 1487.430], ["TopMetal1", 604.150, 1487.430], ["TopMetal1", 710.500, 1487.430], ["TopMetal1", 816.850, 1487.430],
-  ["TopMetal1", 72.400, 1525.230], ["TopMetal1", 178.750, 1525.230], ["TopMetal1", 285.100, 1525.230], ["TopMetal1", 391.450, 1525.230],
-  ["TopMetal1", 497.800, 1525.230], ["TopMetal1", 604.150, 1525.230], ["TopMetal1", 710.500, 1525.230], ["TopMetal1", 816.850, 1525.230],
-  ["TopMetal1", 72.400, 1563.030], ["TopMetal1", 178.750, 1563.030], ["TopMetal1", 285.100, 1563.030], ["TopMetal1", 391.450, 1563.030],
-  ["TopMetal1", 497.800, 1563.030], ["TopMetal1", 604.150, 1563.030], ["TopMetal1", 710.500, 1563.030], ["TopMetal1", 816.850, 1563.030],
+  ["TopMetal1", 70.400, 13.230], ["TopMetal1", 176.750, 13.230], ["TopMetal1", 283.100, 13.230], ["TopMetal1", 389.450, 13.230],
+  ["TopMetal1", 495.800, 13.230], ["TopMetal1", 602.150, 13.230], ["TopMetal1", 708.500, 13.230], ["TopMetal1", 814.850, 13.230],
+  ["TopMetal1", 70.400, 51.030], ["TopMetal1", 176.750, 51.030], ["TopMetal1", 283.100, 51.030], ["TopMetal1", 389.450, 51.030],
+  ["TopMetal1", 495.800, 51.030], ["TopMetal1", 602.150, 51.030], ["TopMetal1", 708.500, 51.030], ["TopMetal1", 814.850, 51.030],
+  ["TopMetal1", 70.400, 88.830], ["TopMetal1", 176.750, 88.830], ["TopMetal1", 283.100, 88.830], ["TopMetal1", 389.450, 88.830],
+  ["TopMetal1", 495.800, 88.830], ["TopMetal1", 602.150, 88.830], ["TopMetal1", 708.500, 88.830], ["TopMetal1", 814.850, 88.830],
+  ["TopMetal1", 70.400, 126.630], ["TopMetal1", 176.750, 126.630], ["TopMetal1", 283.100, 126.630], ["TopMetal1", 389.450, 126.630],
+  ["TopMetal1", 495.800, 126.630], ["TopMetal1", 602.150, 126.630], ["TopMetal1", 708.500, 126.630], ["TopMetal1", 814.850, 126.630],
+  ["TopMetal1", 70.400, 164.430], ["TopMetal1", 176.750, 164.430], ["TopMetal1", 283.100, 164.430], ["TopMetal1", 389.450, 164.430],
+  ["TopMetal1", 495.800, 164.430], ["TopMetal1", 602.150, 164.430], ["TopMetal1", 708.500, 164.430], ["TopMetal1", 814.850, 164.430],
+  ["TopMetal1", 70.400, 202.230], ["TopMetal1", 176.750, 202.230], ["TopMetal1", 283.100, 202.230], ["TopMetal1", 389.450, 202.230],
+  ["TopMetal1", 495.800, 202.230], ["TopMetal1", 602.150, 202.230], ["TopMetal1", 708.500, 202.230], ["TopMetal1", 814.850, 202.230],
+  ["TopMetal1", 70.400, 240.030], ["TopMetal1", 176.750, 240.030], ["TopMetal1", 283.100, 240.030], ["TopMetal1", 389.450, 240.030],
+  ["TopMetal1", 495.800, 240.030], ["TopMetal1", 602.150, 240.030], ["TopMetal1", 708.500, 240.030], ["TopMetal1", 814.850, 240.030],
+  ["TopMetal1", 70.400, 277.830], ["TopMetal1", 176.750, 277.830], ["TopMetal1", 283.100, 277.830], ["TopMetal1", 389.450, 277.830],
+  ["TopMetal1", 495.800, 277.830], ["TopMetal1", 602.150, 277.830], ["TopMetal1", 708.500, 277.830], ["TopMetal1", 814.850, 277.830],
+  ["TopMetal1", 70.400, 315.630], ["TopMetal1", 176.750, 315.630], ["TopMetal1", 283.100, 315.630], ["TopMetal1", 389.450, 315.630],
+  ["TopMetal1", 495.800, 315.630], ["TopMetal1", 602.150, 315.630], ["TopMetal1", 708.500, 315.630], ["TopMetal1", 814.850, 315.630],
+  ["TopMetal1", 70.400, 353.430], ["TopMetal1", 176.750, 353.430], ["TopMetal1", 283.100, 353.430], ["TopMetal1", 389.450, 353.430],
+  ["TopMetal1", 495.800, 353.430], ["TopMetal1", 602.150, 353.430], ["TopMetal1", 708.500, 353.430], ["TopMetal1", 814.850, 353.430],
+  ["TopMetal1", 70.400, 391.230], ["TopMetal1", 176.750, 391.230], ["TopMetal1", 283.100, 391.230], ["TopMetal1", 389.450, 391.230],
+  ["TopMetal1", 495.800, 391.230], ["TopMetal1", 602.150, 391.230], ["TopMetal1", 708.500, 391.230], ["TopMetal1", 814.850, 391.230],
+  ["TopMetal1", 70.400, 429.030], ["TopMetal1", 176.750, 429.030], ["TopMetal1", 283.100, 429.030], ["TopMetal1", 389.450, 429.030],
+  ["TopMetal1", 495.800, 429.030], ["TopMetal1", 602.150, 429.030], ["TopMetal1", 708.500, 429.030], ["TopMetal1", 814.850, 429.030],
+  ["TopMetal1", 70.400, 466.830], ["TopMetal1", 176.750, 466.830], ["TopMetal1", 283.100, 466.830], ["TopMetal1", 389.450, 466.830],
+  ["TopMetal1", 495.800, 466.830], ["TopMetal1", 602.150, 466.830], ["TopMetal1", 708.500, 466.830], ["TopMetal1", 814.850, 466.830],
+  ["TopMetal1", 70.400, 504.630], ["TopMetal1", 176.750, 504.630], ["TopMetal1", 283.100, 504.630], ["TopMetal1", 389.450, 504.630],
+  ["TopMetal1", 495.800, 504.630], ["TopMetal1", 602.150, 504.630], ["TopMetal1", 708.500, 504.630], ["TopMetal1", 814.850, 504.630],
+  ["TopMetal1", 70.400, 542.430], ["TopMetal1", 176.750, 542.430], ["TopMetal1", 283.100, 542.430], ["TopMetal1", 389.450, 542.430],
+  ["TopMetal1", 495.800, 542.430], ["TopMetal1", 602.150, 542.430], ["TopMetal1", 708.500, 542.430], ["TopMetal1", 814.850, 542.430],
+  ["TopMetal1", 70.400, 580.230], ["TopMetal1", 176.750, 580.230], ["TopMetal1", 283.100, 580.230], ["TopMetal1", 389.450, 580.230],
+  ["TopMetal1", 495.800, 580.230], ["TopMetal1", 602.150, 580.230], ["TopMetal1", 708.500, 580.230], ["TopMetal1", 814.850, 580.230],
+  ["TopMetal1", 70.400, 618.030], ["TopMetal1", 176.750, 618.030], ["TopMetal1", 283.100, 618.030], ["TopMetal1", 389.450, 618.030],
+  ["TopMetal1", 495.800, 618.030], ["TopMetal1", 602.150, 618.030], ["TopMetal1", 708.500, 618.030], ["TopMetal1", 814.850, 618.030],
+  ["TopMetal1", 70.400, 655.830], ["TopMetal1", 176.750, 655.830], ["TopMetal1", 283.100, 655.830], ["TopMetal1", 389.450, 655.830],
+  ["TopMetal1", 495.800, 655.830], ["TopMetal1", 602.150, 655.830], ["TopMetal1", 708.500, 655.830], ["TopMetal1", 814.850, 655.830],
+  ["TopMetal1", 70.400, 693.630], ["TopMetal1", 176.750, 693.630], ["TopMetal1", 283.100, 693.630], ["TopMetal1", 389.450, 693.630],
+  ["TopMetal1", 495.800, 693.630], ["TopMetal1", 602.150, 693.630], ["TopMetal1", 708.500, 693.630], ["TopMetal1", 814.850, 693.630],
+  ["TopMetal1", 70.400, 731.430], ["TopMetal1", 176.750, 731.430], ["TopMetal1", 283.100, 731.430], ["TopMetal1", 389.450, 731.430],
+  ["TopMetal1", 495.800, 731.430], ["TopMetal1", 602.150, 731.430], ["TopMetal1", 708.500, 731.430], ["TopMetal1", 814.850, 731.430],
+  ["TopMetal1", 70.400, 769.230], ["TopMetal1", 176.750, 769.230], ["TopMetal1", 283.100, 769.230], ["TopMetal1", 389.450, 769.230],
+  ["TopMetal1", 495.800, 769.230], ["TopMetal1", 602.150, 769.230], ["TopMetal1", 708.500, 769.230], ["TopMetal1", 814.850, 769.230],
+  ["TopMetal1", 70.400, 807.030], ["TopMetal1", 176.750, 807.030], ["TopMetal1", 283.100, 807.030], ["TopMetal1", 389.450, 807.030],
+  ["TopMetal1", 495.800, 807.030], ["TopMetal1", 602.150, 807.030], ["TopMetal1", 708.500, 807.030], ["TopMetal1", 814.850, 807.030],
+  ["TopMetal1", 70.400, 844.830], ["TopMetal1", 176.750, 844.830], ["TopMetal1", 283.100, 844.830], ["TopMetal1", 389.450, 844.830],
+  ["TopMetal1", 495.800, 844.830], ["TopMetal1", 602.150, 844.830], ["TopMetal1", 708.500, 844.830], ["TopMetal1", 814.850, 844.830],
+  ["TopMetal1", 70.400, 882.630], ["TopMetal1", 176.750, 882.630], ["TopMetal1", 283.100, 882.630], ["TopMetal1", 389.450, 882.630],
+  ["TopMetal1", 495.800, 882.630], ["TopMetal1", 602.150, 882.630], ["TopMetal1", 708.500, 882.630], ["TopMetal1", 814.850, 882.630],
+  ["TopMetal1", 70.400, 920.430], ["TopMetal1", 176.750, 920.430], ["TopMetal1", 283.100, 920.430], ["TopMetal1", 389.450, 920.430],
+  ["TopMetal1", 495.800, 920.430], ["TopMetal1", 602.150, 920.430], ["TopMetal1", 708.500, 920.430], ["TopMetal1", 814.850, 920.430],
+  ["TopMetal1", 70.400, 958.230], ["TopMetal1", 176.750, 958.230], ["TopMetal1", 283.100, 958.230], ["TopMetal1", 389.450, 958.230],
+  ["TopMetal1", 495.800, 958.230], ["TopMetal1", 602.150, 958.230], ["TopMetal1", 708.500, 958.230], ["TopMetal1", 814.850, 958.230],
+  ["TopMetal1", 70.400, 996.030], ["TopMetal1", 176.750, 996.030], ["TopMetal1", 283.100, 996.030], ["TopMetal1", 389.450, 996.030],
+  ["TopMetal1", 495.800, 996.030], ["TopMetal1", 602.150, 996.030], ["TopMetal1", 708.500, 996.030], ["TopMetal1", 814.850, 996.030],
+  ["TopMetal1", 70.400, 1033.830], ["TopMetal1", 176.750, 1033.830], ["TopMetal1", 283.100, 1033.830], ["TopMetal1", 389.450, 1033.830],
+  ["TopMetal1", 495.800, 1033.830], ["TopMetal1", 602.150, 1033.830], ["TopMetal1", 708.500, 1033.830], ["TopMetal1", 814.850, 1033.830],
+  ["TopMetal1", 70.400, 1071.630], ["TopMetal1", 176.750, 1071.630], ["TopMetal1", 283.100, 1071.630], ["TopMetal1", 389.450, 1071.630],
+  ["TopMetal1", 495.800, 1071.630], ["TopMetal1", 602.150, 1071.630], ["TopMetal1", 708.500, 1071.630], ["TopMetal1", 814.850, 1071.630],
+  ["TopMetal1", 70.400, 1109.430], ["TopMetal1", 176.750, 1109.430], ["TopMetal1", 283.100, 1109.430], ["TopMetal1", 389.450, 1109.430],
+  ["TopMetal1", 495.800, 1109.430], ["TopMetal1", 602.150, 1109.430], ["TopMetal1", 708.500, 1109.430], ["TopMetal1", 814.850, 1109.430],
+  ["TopMetal1", 70.400, 1147.230], ["TopMetal1", 176.750, 1147.230], ["TopMetal1", 283.100, 1147.230], ["TopMetal1", 389.450, 1147.230],
+  ["TopMetal1", 495.800, 1147.230], ["TopMetal1", 602.150, 1147.230], ["TopMetal1", 708.500, 1147.230], ["TopMetal1", 814.850, 1147.230],
+  ["TopMetal1", 70.400, 1185.030], ["TopMetal1", 176.750, 1185.030], ["TopMetal1", 283.100, 1185.030], ["TopMetal1", 389.450, 1185.030],
+  ["TopMetal1", 495.800, 1185.030], ["TopMetal1", 602.150, 1185.030], ["TopMetal1", 708.500, 1185.030], ["TopMetal1", 814.850, 1185.030],
+  ["TopMetal1", 70.400, 1222.830], ["TopMetal1", 176.750, 1222.830], ["TopMetal1", 283.100, 1222.830], ["TopMetal1", 389.450, 1222.830],
+  ["TopMetal1", 495.800, 1222.830], ["TopMetal1", 602.150, 1222.830], ["TopMetal1", 708.500, 1222.830], ["TopMetal1", 814.850, 1222.830],
+  ["TopMetal1", 70.400, 1260.630], ["TopMetal1", 176.750, 1260.630], ["TopMetal1", 283.100, 1260.630], ["TopMetal1", 389.450, 1260.630],
+  ["TopMetal1", 495.800, 1260.630], ["TopMetal1", 602.150, 1260.630], ["TopMetal1", 708.500, 1260.630], ["TopMetal1", 814.850, 1260.630],
+  ["TopMetal1", 70.400, 1298.430], ["TopMetal1", 176.750, 1298.430], ["TopMetal1", 283.100, 1298.430], ["TopMetal1", 389.450, 1298.430],
+  ["TopMetal1", 495.800, 1298.430], ["TopMetal1", 602.150, 1298.430], ["TopMetal1", 708.500, 1298.430], ["TopMetal1", 814.850, 1298.430],
+  ["TopMetal1", 70.400, 1336.230], ["TopMetal1", 176.750, 1336.230], ["TopMetal1", 283.100, 1336.230], ["TopMetal1", 389.450, 1336.230],
+  ["TopMetal1", 495.800, 1336.230], ["TopMetal1", 602.150, 1336.230], ["TopMetal1", 708.500, 1336.230], ["TopMetal1", 814.850, 1336.230],
+  ["TopMetal1", 70.400, 1374.030], ["TopMetal1", 176.750, 1374.030], ["TopMetal1", 283.100, 1374.030], ["TopMetal1", 389.450, 1374.030],
+  ["TopMetal1", 495.800, 1374.030], ["TopMetal1", 602.150, 1374.030], ["TopMetal1", 708.500, 1374.030], ["TopMetal1", 814.850, 1374.030],
+  ["TopMetal1", 70.400, 1411.830], ["TopMetal1", 176.750, 1411.830], ["TopMetal1", 283.100, 1411.830], ["TopMetal1", 389.450, 1411.830],
+  ["TopMetal1", 495.800, 1411.830], ["TopMetal1", 602.150, 1411.830], ["TopMetal1", 708.500, 1411.830], ["TopMetal1", 814.850, 1411.830],
+  ["TopMetal1", 70.400, 1449.630], ["TopMetal1", 176.750, 1449.630], ["TopMetal1", 283.100, 1449.630], ["TopMetal1", 389.450, 1449.630],
+  ["TopMetal1", 495.800, 1449.630], ["TopMetal1", 602.150, 1449.630], ["TopMetal1", 708.500, 1449.630], ["TopMetal1", 814.850, 1449.630],
+  ["TopMetal1", 70.400, 1487.430], ["TopMetal1", 176.750, 1487.430], ["TopMetal1", 283.100, 1487.430], ["TopMetal1", 389.450, 1487.430],
+  ["TopMetal1", 495.800, 1487.430], ["TopMetal1", 602.150, 1487.430], ["TopMetal1", 708.500, 1487.430], ["TopMetal1", 814.850, 1487.430],
+  ["TopMetal1", 70.400, 1525.230], ["TopMetal1", 176.750, 1525.230], ["TopMetal1", 283.100, 1525.230], ["TopMetal1", 389.450, 1525.230],
+  ["TopMetal1", 495.800, 1525.230], ["TopMetal1", 602.150, 1525.230], ["TopMetal1", 708.500, 1525.230], ["TopMetal1", 814.850, 1525.230],
+  ["TopMetal1", 70.400, 1563.030], ["TopMetal1", 176.750, 1563.030], ["TopMetal1", 283.100, 1563.030], ["TopMetal1", 389.450, 1563.030],
+  ["TopMetal1", 495.800, 1563.030], ["TopMetal1", 602.150, 1563.030], ["TopMetal1", 708.500, 1563.030], ["TopMetal1", 814.850, 1563.030],
 ]

@@ -89,5 +89,5 @@ reason = "The scan flip-flops and chains are inserted by the layout flow, and th
 # over the waits and drain around it.
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = [["TopMetal2", 429.050, 1050.840], ["TopMetal2", 1279.850, 1050.840], ["TopMetal2", 2130.650, 1050.840], ["TopMetal2", 2981.450, 1050.840], ["TopMetal2", 3832.250, 1050.840]]
-sources.VSS = [["TopMetal2", 401.050, 1050.840], ["TopMetal2", 1251.850, 1050.840], ["TopMetal2", 2102.650, 1050.840], ["TopMetal2", 2953.450, 1050.840], ["TopMetal2", 3804.250, 1050.840]]
+sources.VDD = [["TopMetal2", 431.050, 1050.840], ["TopMetal2", 1281.850, 1050.840], ["TopMetal2", 2132.650, 1050.840], ["TopMetal2", 2983.450, 1050.840], ["TopMetal2", 3834.250, 1050.840]]
+sources.VSS = [["TopMetal2", 399.050, 1050.840], ["TopMetal2", 1249.850, 1050.840], ["TopMetal2", 2100.650, 1050.840], ["TopMetal2", 2951.450, 1050.840], ["TopMetal2", 3802.250, 1050.840]]
