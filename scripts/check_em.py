@@ -528,6 +528,7 @@ def check_level(level, def_path, run_folder, nets, technology, macros):
               (level, net_name, counts["wires"], counts["pin shapes"], counts["vias"]), flush=True)
 
         via_segments = collections.defaultdict(list)
+        over_limit = collections.defaultdict(list)
         lost = 0
         read = 0
         with open(path, newline="") as source:
@@ -564,6 +565,8 @@ def check_level(level, def_path, run_folder, nets, technology, macros):
                         continue
                     limit = limits[layer0] * 1e-3 * width * LIMIT_SHARE
                     results[layer0].append((current / limit, current, limit, "%s, %.2f um wide" % (where, width), None))
+                    if current > limit:
+                        over_limit[net_name].append((layer0, start, end, current, where))
                     continue
 
                 # Via segment: find its via, and share the cuts among the via's segments
@@ -598,7 +601,40 @@ def check_level(level, def_path, run_folder, nets, technology, macros):
         if lost:
             problems.append("%s %s: %d segments without a wire or via" % (level, net_name, lost))
         print("check_em: %s %s, %d segments read" % (level, net_name, read), flush=True)
+        print_balance(level, path, over_limit[net_name])
     return results, problems
+
+
+def print_balance(level, path, segments):
+    # Print what the file's other branches carry at both ends of each wire segment over its limit.
+    # Where neither a cell nor a tap sits at a node, the difference breaks Kirchhoff's current law
+    # in the solver's file. The verdict still takes the file's figure.
+    if not segments:
+        return
+    ends = {}
+    for layer, start, end, current, where in segments[:WORST_SHOWN]:
+        for node in (start, end):
+            ends[(layer, round(node[0], 4), round(node[1], 4))] = 0.0
+    with open(path, newline="") as source:
+        rows = csv.reader(source)
+        next(rows, None)
+        for row in rows:
+            try:
+                nodes = [(row[0], round(float(row[1]), 4), round(float(row[2]), 4)),
+                         (row[3], round(float(row[4]), 4), round(float(row[5]), 4))]
+                current = abs(float(row[6])) * PEAK_FACTOR
+            except (ValueError, IndexError):
+                continue
+            for node in nodes:
+                if node in ends:
+                    ends[node] += current
+    for layer, start, end, current, where in segments[:WORST_SHOWN]:
+        sides = []
+        for node in (start, end):
+            total = ends[(layer, round(node[0], 4), round(node[1], 4))]
+            sides.append("%.4f mA" % (max(total - current, 0.0) * 1e3))
+        print("%s balance: %.4f mA in %s, other branches %s at its start and %s at its end" %
+              (level, current * 1e3, where, sides[0], sides[1]))
 
 
 def main():
