@@ -24,7 +24,10 @@ package osc_pkg;
   // partition buffers
   localparam int RX_POOL_CELLS = 32;
   localparam int RX_RING_CELLS = 4;
-  localparam int TX_POOL_CELLS = 16;
+  localparam int TX_POOL_CELLS = (PAYLOAD_CHANNELS == 1) ? 16 : 32;
+  localparam int TX_RAMS = TX_POOL_CELLS / 16;
+  localparam int TX_CELL_BITS = $clog2(TX_POOL_CELLS);
+  localparam int TX_COUNT_BITS = $clog2(TX_POOL_CELLS + 1);
 
   // The partition shares the transmit pool out by credits. At one payload channel every channel
   // keeps a fixed ring of five cells. From two on, a payload channel is sure of TX_RING_CELLS

@@ -282,31 +282,31 @@ module osc_degree
   );
 
   // Transmit path
-  logic                ram_men;
-  logic                ram_wen;
-  logic                ram_ren;
-  logic [7:0]          ram_addr;
-  logic [31:0]         ram_din;
-  logic [31:0]         ram_dout;
-  logic [191:0]        tx_cal_active;
-  logic [5:0]          tx_cal_index;
-  logic                tx_cal_swap;
-  logic                mark_request;
-  logic                mark_sent;
-  logic                tx_stamp;
-  logic [6:0]          tx_frame_sent;
-  logic [6:0]          tx_frame_flushed;
-  logic [CHANNELS-1:0] beat_valid;
-  logic [31:0]         beat_data [CHANNELS];
-  logic [2:0]          beat_bytes [CHANNELS];
-  logic [CHANNELS-1:0] beat_last;
-  logic [CHANNELS-1:0] beat_take;
-  logic [CHANNELS-1:0] channel_flush;
-  logic [CHANNELS-1:0] slot_take;
-  logic [15:0]         slot_data [CHANNELS];
-  logic [CHANNELS-1:0] frame_sent;
-  logic [CHANNELS-1:0] frame_aborted;
-  logic [CHANNELS-1:0] frame_closing;
+  logic                    ram_men;
+  logic                    ram_wen;
+  logic                    ram_ren;
+  logic [TX_CELL_BITS+3:0] ram_addr;
+  logic [31:0]             ram_din;
+  logic [31:0]             ram_dout;
+  logic [191:0]            tx_cal_active;
+  logic [5:0]              tx_cal_index;
+  logic                    tx_cal_swap;
+  logic                    mark_request;
+  logic                    mark_sent;
+  logic                    tx_stamp;
+  logic [6:0]              tx_frame_sent;
+  logic [6:0]              tx_frame_flushed;
+  logic [CHANNELS-1:0]     beat_valid;
+  logic [31:0]             beat_data [CHANNELS];
+  logic [2:0]              beat_bytes [CHANNELS];
+  logic [CHANNELS-1:0]     beat_last;
+  logic [CHANNELS-1:0]     beat_take;
+  logic [CHANNELS-1:0]     channel_flush;
+  logic [CHANNELS-1:0]     slot_take;
+  logic [15:0]             slot_data [CHANNELS];
+  logic [CHANNELS-1:0]     frame_sent;
+  logic [CHANNELS-1:0]     frame_aborted;
+  logic [CHANNELS-1:0]     frame_closing;
 
   tx_buffer u_tx_buffer (
     .clk                 (clk),
@@ -467,15 +467,19 @@ module osc_degree
     .bist_fail    (bist_fail_ram[1])
   );
 
+  logic        tx_ram0_men;
+  logic [31:0] tx_ram0_dout;
+  logic        tx_ram0_fail;
+
   sram_256x32 u_tx_ram (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .men          (ram_men),
+    .men          (tx_ram0_men),
     .wen          (ram_wen),
     .ren          (ram_ren),
-    .addr         (ram_addr),
+    .addr         (ram_addr[7:0]),
     .din          (ram_din),
-    .dout         (ram_dout),
+    .dout         (tx_ram0_dout),
     .bist_en      (bist_en_ram),
     .bist_men     (bist_men_ram),
     .bist_wen     (bist_wen_ram),
@@ -483,7 +487,47 @@ module osc_degree
     .bist_addr    (bist_addr_ram),
     .bist_pattern (bist_pattern_ram),
     .bist_clear   (bist_clear_ram),
-    .bist_fail    (bist_fail_ram[2])
+    .bist_fail    (tx_ram0_fail)
   );
+
+  // The top bit of the cell number picks the transmit SRAM, and one flag covers both
+  if (TX_RAMS == 2) begin : g_tx_ram1
+    logic        tx_ram1_fail;
+    logic [31:0] tx_ram1_dout;
+    logic [1:0]  read_bank;
+
+    assign tx_ram0_men = ram_men & ~ram_addr[8];
+
+    sram_256x32 u_tx_ram1 (
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .men          (ram_men & ram_addr[8]),
+      .wen          (ram_wen),
+      .ren          (ram_ren),
+      .addr         (ram_addr[7:0]),
+      .din          (ram_din),
+      .dout         (tx_ram1_dout),
+      .bist_en      (bist_en_ram),
+      .bist_men     (bist_men_ram),
+      .bist_wen     (bist_wen_ram),
+      .bist_ren     (bist_ren_ram),
+      .bist_addr    (bist_addr_ram),
+      .bist_pattern (bist_pattern_ram),
+      .bist_clear   (bist_clear_ram),
+      .bist_fail    (tx_ram1_fail)
+    );
+
+    // follow the bank to the wrapper's read register
+    always_ff @(posedge clk) begin
+      read_bank <= {read_bank[0], ram_addr[8]};
+    end
+
+    assign ram_dout         = read_bank[1] ? tx_ram1_dout : tx_ram0_dout;
+    assign bist_fail_ram[2] = tx_ram0_fail | tx_ram1_fail;
+  end else begin : g_tx_ram0
+    assign tx_ram0_men      = ram_men;
+    assign ram_dout         = tx_ram0_dout;
+    assign bist_fail_ram[2] = tx_ram0_fail;
+  end
 
 endmodule

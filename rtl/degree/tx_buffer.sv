@@ -3,39 +3,39 @@
 module tx_buffer
   import osc_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  input  logic                   txq_valid,
-  input  logic [31:0]            txq_data,
-  input  logic [2:0]             txq_channel,
-  input  logic                   txq_first,
-  input  logic                   txq_final,
-  input  logic [6:0]             txq_bytes,
-  input  logic                   txq_last,
-  output logic                   txq_release,
-  output logic [2:0]             txq_release_channel,
-  output logic [6:0]             txq_open,
+  input  logic                    txq_valid,
+  input  logic [31:0]             txq_data,
+  input  logic [2:0]              txq_channel,
+  input  logic                    txq_first,
+  input  logic                    txq_final,
+  input  logic [6:0]              txq_bytes,
+  input  logic                    txq_last,
+  output logic                    txq_release,
+  output logic [2:0]              txq_release_channel,
+  output logic [6:0]              txq_open,
 
-  input  logic [191:0]           tx_cal_active,
-  input  logic [5:0]             tx_cal_index,
+  input  logic [191:0]            tx_cal_active,
+  input  logic [5:0]              tx_cal_index,
 
-  output logic                   ram_men,
-  output logic                   ram_wen,
-  output logic                   ram_ren,
-  output logic [7:0]             ram_addr,
-  output logic [31:0]            ram_din,
-  input  logic [31:0]            ram_dout,
+  output logic                    ram_men,
+  output logic                    ram_wen,
+  output logic                    ram_ren,
+  output logic [TX_CELL_BITS+3:0] ram_addr,
+  output logic [31:0]             ram_din,
+  input  logic [31:0]             ram_dout,
 
-  output logic [CHANNELS-1:0]    beat_valid,
-  output logic [31:0]            beat_data [CHANNELS],
-  output logic [2:0]             beat_bytes [CHANNELS],
-  output logic [CHANNELS-1:0]    beat_last,
-  input  logic [CHANNELS-1:0]    beat_take,
-  input  logic [CHANNELS-1:0]    frame_aborted,
-  input  logic [CHANNELS-1:0]    frame_closing,
-  output logic [CHANNELS-1:0]    channel_flush,
-  output logic [6:0]             tx_frame_flushed
+  output logic [CHANNELS-1:0]     beat_valid,
+  output logic [31:0]             beat_data [CHANNELS],
+  output logic [2:0]              beat_bytes [CHANNELS],
+  output logic [CHANNELS-1:0]     beat_last,
+  input  logic [CHANNELS-1:0]     beat_take,
+  input  logic [CHANNELS-1:0]     frame_aborted,
+  input  logic [CHANNELS-1:0]     frame_closing,
+  output logic [CHANNELS-1:0]     channel_flush,
+  output logic [6:0]              tx_frame_flushed
 );
 
   localparam int SLOTS = TX_CREDIT_LIMIT;
@@ -232,17 +232,17 @@ module tx_buffer
   end
 
   // Queue accepted beats for the SRAM
-  logic [7:0]           write_addr [WRITE_DEPTH];
-  logic [2:0]           write_channel [WRITE_DEPTH];
-  logic [SLOT_BITS-1:0] write_cell_slot [WRITE_DEPTH];
-  logic [31:0]          write_data [WRITE_DEPTH];
-  logic                 write_last [WRITE_DEPTH];
-  logic [3:0]           write_head;
-  logic [3:0]           write_tail;
-  logic [4:0]           write_count;
-  logic                 write_push;
-  logic                 write_pop;
-  logic [3:0]           port_cell;
+  logic [TX_CELL_BITS+3:0] write_addr [WRITE_DEPTH];
+  logic [2:0]              write_channel [WRITE_DEPTH];
+  logic [SLOT_BITS-1:0]    write_cell_slot [WRITE_DEPTH];
+  logic [31:0]             write_data [WRITE_DEPTH];
+  logic                    write_last [WRITE_DEPTH];
+  logic [3:0]              write_head;
+  logic [3:0]              write_tail;
+  logic [4:0]              write_count;
+  logic                    write_push;
+  logic                    write_pop;
+  logic [TX_CELL_BITS-1:0] port_cell;
 
   assign write_push = port_valid & beat_accept;
 
@@ -407,10 +407,10 @@ module tx_buffer
   end
 
   // Drive the SRAM from registers
-  logic       read_end_of_cell;
-  logic       read_end_of_frame;
-  logic [2:0] read_bytes;
-  logic [3:0] read_cell [CHANNELS];
+  logic                    read_end_of_cell;
+  logic                    read_end_of_frame;
+  logic [2:0]              read_bytes;
+  logic [TX_CELL_BITS-1:0] read_cell [CHANNELS];
 
   always_comb begin
     read_end_of_cell  = (read_beat[chosen] == want_end[chosen]);
@@ -677,29 +677,29 @@ module tx_buffer
 
   // Place each slot in a pool cell
   if (PAYLOAD_CHANNELS == 1) begin : g_fixed_cells
-    assign port_cell = 4'(32'(port_channel) * SLOTS + 32'(beat_slot));
+    assign port_cell = TX_CELL_BITS'(32'(port_channel) * SLOTS + 32'(beat_slot));
 
     always_comb begin
       for (int c = 0; c < CHANNELS; c++) begin
-        read_cell[c] = 4'(c * SLOTS + 32'(read_slot[c]));
+        read_cell[c] = TX_CELL_BITS'(c * SLOTS + 32'(read_slot[c]));
       end
     end
   end else begin : g_shared_cells
-    logic [3:0]               slot_cell [CHANNELS][SLOTS];
+    logic [TX_CELL_BITS-1:0]  slot_cell [CHANNELS][SLOTS];
     logic [TX_POOL_CELLS-1:0] cell_busy;
     logic [TX_POOL_CELLS-1:0] cell_taken;
     logic [TX_POOL_CELLS-1:0] cell_freed;
-    logic [3:0]               free_cell;
+    logic [TX_CELL_BITS-1:0]  free_cell;
     logic                     free_found;
 
     // Take the lowest free cell of the whole pool. The credits never outnumber the pool, because
     // each one is granted against a cell that no channel holds.
     always_comb begin
-      free_cell  = 4'd0;
+      free_cell  = '0;
       free_found = 1'b0;
       for (int k = TX_POOL_CELLS - 1; k >= 0; k--) begin
         if (!cell_busy[k]) begin
-          free_cell  = 4'(k);
+          free_cell  = TX_CELL_BITS'(k);
           free_found = 1'b1;
         end
       end
@@ -757,24 +757,24 @@ module tx_buffer
   end
 
   // Count the cells that each channel holds: slots in use and credits not yet spent on a cell
-  logic [3:0]          outstanding [CHANNELS];
-  logic [3:0]          held [CHANNELS];
-  logic [4:0]          pool_used;
-  logic [4:0]          shortfall;
-  logic [CHANNELS-1:0] closing;
-  logic [CHANNELS-1:0] grantable;
-  logic [1:0]          dcc_reclaim;
+  logic [3:0]               outstanding [CHANNELS];
+  logic [3:0]               held [CHANNELS];
+  logic [TX_COUNT_BITS-1:0] pool_used;
+  logic [TX_COUNT_BITS-1:0] shortfall;
+  logic [CHANNELS-1:0]      closing;
+  logic [CHANNELS-1:0]      grantable;
+  logic [1:0]               dcc_reclaim;
 
   always_comb begin
-    pool_used = 5'd0;
-    shortfall = 5'd0;
+    pool_used = '0;
+    shortfall = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       held[c] = outstanding[c];
       for (int s = 0; s < SLOTS; s++) begin
         held[c] = held[c] + 4'(slot_occupied[c][s]);
       end
-      pool_used = pool_used + 5'(held[c]);
-      if (held[c] < floor_cells[c]) shortfall = shortfall + 5'(floor_cells[c] - held[c]);
+      pool_used = pool_used + TX_COUNT_BITS'(held[c]);
+      if (held[c] < floor_cells[c]) shortfall = shortfall + TX_COUNT_BITS'(floor_cells[c] - held[c]);
     end
   end
 
@@ -837,7 +837,7 @@ module tx_buffer
       for (int c = 2; c < CHANNELS; c++) begin
         if (held[c] < cap_cells[c]) pool_short = 1'b1;
       end
-      pool_short = pool_short && (pool_used == 5'(TX_POOL_CELLS));
+      pool_short = pool_short && (pool_used == TX_COUNT_BITS'(TX_POOL_CELLS));
       for (int d = 0; d < 2; d++) begin
         dcc_arrival[d] = port_first_beat && beat_accept && port_channel == 3'(d);
         dcc_idle[d]    = held[d] == outstanding[d] && outstanding[d] != 4'd0 && !frame_active[d];
@@ -902,8 +902,8 @@ module tx_buffer
     logic       found;
     for (int c = 0; c < CHANNELS; c++) begin
       grantable[c] = (held[c] < cap_cells[c])
-                   && ((held[c] < floor_cells[c]) ? (pool_used < 5'(TX_POOL_CELLS))
-                                                  : (pool_used + shortfall < 5'(TX_POOL_CELLS)));
+                   && ((held[c] < floor_cells[c]) ? (pool_used < TX_COUNT_BITS'(TX_POOL_CELLS))
+                                                  : (pool_used + shortfall < TX_COUNT_BITS'(TX_POOL_CELLS)));
     end
     release_grant = '0;
     best          = '1;

@@ -33,23 +33,23 @@ module tx_rate_tb;
   logic        tx_stamp;
   logic [6:0]  tx_frame_flushed;
 
-  logic                ram_men;
-  logic                ram_wen;
-  logic                ram_ren;
-  logic [7:0]          ram_addr;
-  logic [31:0]         ram_din;
-  logic [31:0]         ram_dout;
-  logic [CHANNELS-1:0] beat_valid;
-  logic [31:0]         beat_data [CHANNELS];
-  logic [2:0]          beat_bytes [CHANNELS];
-  logic [CHANNELS-1:0] beat_last;
-  logic [CHANNELS-1:0] beat_take;
-  logic [CHANNELS-1:0] channel_flush;
-  logic [CHANNELS-1:0] slot_take;
-  logic [15:0]         slot_data [CHANNELS];
-  logic [CHANNELS-1:0] frame_sent;
-  logic [CHANNELS-1:0] frame_aborted;
-  logic [CHANNELS-1:0] frame_closing;
+  logic                    ram_men;
+  logic                    ram_wen;
+  logic                    ram_ren;
+  logic [TX_CELL_BITS+3:0] ram_addr;
+  logic [31:0]             ram_din;
+  logic [31:0]             ram_dout;
+  logic [CHANNELS-1:0]     beat_valid;
+  logic [31:0]             beat_data [CHANNELS];
+  logic [2:0]              beat_bytes [CHANNELS];
+  logic [CHANNELS-1:0]     beat_last;
+  logic [CHANNELS-1:0]     beat_take;
+  logic [CHANNELS-1:0]     channel_flush;
+  logic [CHANNELS-1:0]     slot_take;
+  logic [15:0]             slot_data [CHANNELS];
+  logic [CHANNELS-1:0]     frame_sent;
+  logic [CHANNELS-1:0]     frame_aborted;
+  logic [CHANNELS-1:0]     frame_closing;
 
   tx_buffer u_tx_buffer (.*, .rst_n(rst_n));
 
@@ -73,15 +73,19 @@ module tx_rate_tb;
 
   tx_framer u_tx_framer (.*);
 
+  // pool SRAMs, picked by the top bit of the cell number as in the partition
+  logic        tx_ram0_men;
+  logic [31:0] tx_ram0_dout;
+
   sram_256x32 u_tx_ram (
     .clk          (clk),
     .rst_n        (rst_n),
-    .men          (ram_men),
+    .men          (tx_ram0_men),
     .wen          (ram_wen),
     .ren          (ram_ren),
-    .addr         (ram_addr),
+    .addr         (ram_addr[7:0]),
     .din          (ram_din),
-    .dout         (ram_dout),
+    .dout         (tx_ram0_dout),
     .bist_en      (1'b0),
     .bist_men     (1'b0),
     .bist_wen     (1'b0),
@@ -91,6 +95,41 @@ module tx_rate_tb;
     .bist_clear   (1'b0),
     .bist_fail    ()
   );
+
+  if (TX_RAMS == 2) begin : g_tx_ram1
+    logic [31:0] tx_ram1_dout;
+    logic [1:0]  read_bank;
+
+    assign tx_ram0_men = ram_men & ~ram_addr[8];
+
+    sram_256x32 u_tx_ram1 (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .men          (ram_men & ram_addr[8]),
+      .wen          (ram_wen),
+      .ren          (ram_ren),
+      .addr         (ram_addr[7:0]),
+      .din          (ram_din),
+      .dout         (tx_ram1_dout),
+      .bist_en      (1'b0),
+      .bist_men     (1'b0),
+      .bist_wen     (1'b0),
+      .bist_ren     (1'b0),
+      .bist_addr    (8'd0),
+      .bist_pattern (1'b0),
+      .bist_clear   (1'b0),
+      .bist_fail    ()
+    );
+
+    always_ff @(posedge clk) begin
+      read_bank <= {read_bank[0], ram_addr[8]};
+    end
+
+    assign ram_dout = read_bank[1] ? tx_ram1_dout : tx_ram0_dout;
+  end else begin : g_tx_ram0
+    assign tx_ram0_men = ram_men;
+    assign ram_dout    = tx_ram0_dout;
+  end
 
   // Frames by number, queued per channel
   byte unsigned pool [$];
@@ -1015,7 +1054,7 @@ module tx_rate_tb;
         credit_misses++;
       end
     end
-    if (u_tx_buffer.pool_used > 5'(TX_POOL_CELLS) || pool_overruns != 0) begin
+    if (int'(u_tx_buffer.pool_used) > TX_POOL_CELLS || pool_overruns != 0) begin
       $display("  the partition counts %0d cells held in a pool of %0d, %0d cells arrived at a full pool",
                u_tx_buffer.pool_used, TX_POOL_CELLS, pool_overruns);
       credit_misses++;
