@@ -434,6 +434,7 @@ scan ports are on ``clk``.
      - 3
      - south
      - sticky fail flags: bit 0 ``u_rx_ram0``, 1 ``u_rx_ram1``, 2 ``u_tx_ram``
+       and, from 2 payload channels on, ``u_tx_ram1``
    * - ``irq``
      - out
      - 1
@@ -687,8 +688,9 @@ arrive on channel *c* of degree port *p*.
      - RO
      - 0
      - [15:0] sticky fail flags. Bit 3(*d* - 1) is ``u_rx_ram0``, 3(*d* - 1) + 1
-       ``u_rx_ram1`` and 3(*d* - 1) + 2 ``u_tx_ram`` of degree *d*. Bits 12 to
-       15 are ``u_buf_ram0`` to ``u_buf_ram3``.
+       ``u_rx_ram1`` and 3(*d* - 1) + 2 ``u_tx_ram`` (with ``u_tx_ram1`` from 2
+       payload channels on) of degree *d*. Bits 12 to 15 are ``u_buf_ram0`` to
+       ``u_buf_ram3``.
    * - 0x014
      - FREE_CELLS
      - RO

@@ -34,7 +34,8 @@ configuration and must not change.
      - ``osc_degree``
      - ``u_degree1`` to ``u_degree4``
      - one degree: receive and transmit framers, HDLC engines, span timer,
-       packet buffers in three 256x32 SRAMs, degree registers
+       packet buffers in three 256x32 SRAMs (four from 2 payload channels
+       on), degree registers
      - 25,000 (estimate)
    * - top
      - ``pointsman_osc``
@@ -354,10 +355,14 @@ counted as a receive drop. The design package checks at elaboration that
 Transmit
 --------
 
-The transmit SRAM holds a pool of 16 cells. Beat *b* of pool cell *k* is SRAM
-word 16 x *k* + *b*. Each cell is placed in the lowest free cell of the whole
-pool, and each channel keeps the numbers of its cells in a ring of
-``TX_CREDIT_LIMIT`` slots, in the order of arrival.
+At ``PAYLOAD_CHANNELS`` = 1 the transmit SRAM ``u_tx_ram`` holds a pool of 16
+cells (``TX_POOL_CELLS``). From 2 payload channels on, the pool has 32 cells in
+two SRAMs, cells 0 to 15 in ``u_tx_ram`` and cells 16 to 31 in ``u_tx_ram1``.
+Beat *b* of pool cell *k* is word 16 x (*k* mod 16) + *b* of its SRAM. The buffer
+still makes one access a cycle. The top bit of the cell number enables one of
+the two SRAMs and, two cycles later, selects its read data. Each cell is placed
+in the lowest free cell of the whole pool, and each channel keeps the numbers of
+its cells in a ring of ``TX_CREDIT_LIMIT`` slots, in the order of arrival.
 
 At ``PAYLOAD_CHANNELS`` = 1 every channel has a fixed share of
 ``TX_RING_CELLS`` = 5 cells (15 of 16), and the switch holds 5 credits for each
@@ -405,10 +410,19 @@ the partition keeps the cell 16 more cycles for a cell that was already on its
 way, and after 2,048 cycles the bit rises and the channel is granted a cell
 again. The credits never outnumber the pool, so a free cell is always found.
 
+The largest shares of the table add up to at most 20 cells for the payload
+channels of any calendar (for example 2, 2, 12, 24 and 24 entries), and 22 with
+the data communications channels, so the 32 cells let every channel hold its
+full share at once. A pool of 16 cells did not, and two-cell frames of 73 to 88
+bytes on five channels of about 13 entries each, which need 4 cells each, read
+down to 0.9966 data words per payload slot with the switch's queues full
+(``tests/backlog.sh 5``). With 32 cells every case of that script reads 1.0000.
+
 A cell, once started, arrives on consecutive cycles, 16 at
-most. The transmit SRAM has a single port, and the line reads it for up to half
-of the cycles, so the switch paces the cells to a degree by their length and
-their writes take half of the port's cycles on average. The rule is given in the
+most. The transmit buffer makes one SRAM access a cycle, also with two SRAMs,
+and the line reads take up to half of the cycles, so the switch paces the cells
+to a degree by their length and their writes take half of the port's cycles on
+average. The rule is given in the
 interface document, section Transmit cells and credits. A 16-beat cell still
 follows the one before by 32 cycles, and a one-beat cell by 8. The switch decides
 every 8 cycles, and a cell of more than eight beats takes the following decision
@@ -462,7 +476,7 @@ in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
 
-.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit de52a07)
+.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit de52a07, 2 to 5 again at commit 976c7da)
    :header-rows: 1
    :widths: 16 48 18 18
 
@@ -477,7 +491,7 @@ in four with all-ones data and at nearly every frame start with random data
    * - 1 to 5
      - equal shares, 17 to 128 bytes
      - 1.0000
-     - 1.0000 (0.9961 at 5 with 65 all-ones bytes)
+     - 1.0000
    * - 2 to 5
      - 48/16, 32/32 and 31/33 entries, 128 bytes
      - not run
@@ -496,8 +510,8 @@ in four with all-ones data and at nearly every frame start with random data
      - 1.0000 at 2, 0.9945 to 0.9950 at 3 to 5
    * - 5
      - 3/17/26/9/9 contiguous entries, 128 and 64 bytes, 65 all-ones bytes
-     - 0.7980
-     - 0.9994 and 0.9980
+     - 1.0000
+     - 1.0000 and 0.9980
    * - 1 to 5
      - data communications cells beside payload frames, 128 bytes
      - not run
@@ -514,11 +528,15 @@ in four with all-ones data and at nearly every frame start with random data
 Every figure is the worst channel of the run, and the rows below 1.0000 are
 listed misses. The bench drives the RTL of the switch egress and bank scheduler
 with a model of the queue manager, and checks that the switch's credits equal
-the cells that the partition has granted. With five payload channels the 16
-cells do not cover calendars whose channels all need three or more, and
-one-beat second cells take whole cells. With contiguous calendar entries a
-channel takes a slot every word during its run, while a 16-beat cell arrives
-only every 32 cycles, so a long run can still empty a channel's cells. Frames of
+the cells that the partition has granted. With 16 cells, five payload channels
+read 0.9961 on equal shares and 0.7980 on the 3/17/26/9/9 calendar with 65-byte
+all-ones frames, because one-beat second cells take whole cells. The 32 cells
+cover those calendars. With contiguous calendar entries a channel takes a slot
+every word during its run, while a 16-beat cell arrives only every 32 cycles and
+the switch starts the cells of a degree's channels in round robin. A channel
+with a long run then drains its cells while the switch still holds its credits
+and its frames, and a cap of 8 cells instead of 6 for it gave the same figures,
+so these misses are not set by the pool. Frames of
 10 bytes or fewer are limited by the switch's 8-cycle decision slot (see
 below). The bench fails a run in which a channel is read while the active
 calendar gives it no entry, and one in which a cell arrives at a full pool.
@@ -933,7 +951,7 @@ Memory BIST
 -----------
 
 The memory BIST controller runs March C- on all 16 SRAMs at once at 160 MHz
-through their BIST ports, with an all-zeros background and its complement.
+(20 from 2 payload channels on) through their BIST ports, with an all-zeros background and its complement.
 The March elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0)
 and up(r0), so each background takes 10 x 256 = 2,560 accesses and a test
 5,120, about 5,140 ``clk`` cycles (32 us) with its entry and exit. A TAP instruction starts it, and its
@@ -942,7 +960,8 @@ status can be read through the TAP and through the AXI4-Lite port.
 While a test runs, the datapaths of the partitions and of the switch are held
 in reset (``bist_hold``), and AXI4-Lite accesses to them answer SLVERR. Each
 wrapper compares the read data with the expected background and keeps a sticky
-fail flag. The command reaches every SRAM after exactly three register stages
+fail flag. The two transmit SRAMs of a partition share one flag, so BIST_FAIL
+keeps its 16 bits. The command reaches every SRAM after exactly three register stages
 from the controller. The datasheet requires both memory enables to be low in the
 cycle before and after each change of ``A_BIST_EN``. The sequence is:
 
@@ -979,6 +998,10 @@ Memories
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - ``sram_256x32``
      - transmit cells, 1 KB a degree
+   * - ``u_tx_ram1`` in each partition, from 2 payload channels on
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``sram_256x32``
+     - transmit cells 16 to 31, 1 KB a degree
    * - ``u_buf_ram0`` to ``u_buf_ram3`` in the switch
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - ``sram_256x64``
@@ -1230,8 +1253,9 @@ Sizes and margins
      - 29 open frames (4 x 7 + 1) x 2 cells
      - 58 of 128 cells, 70 left for complete frames
    * - transmit rings
-     - ``CHANNELS`` x ``TX_RING_CELLS`` cells, see Transmit
-     - at most 16 of 16 cells
+     - ``CHANNELS`` x ``TX_RING_CELLS`` cells at 1, the table's largest shares
+       from 2 on, see Transmit
+     - 15 of 16 cells at 1, at most 22 of 32 from 2 on
    * - SRAM read margin
      - 6.25 - 5.4 - 0.19 - about 0.2 ns
      - about 0.45 ns
