@@ -476,7 +476,7 @@ in four with all-ones data and at nearly every frame start with random data
 (0.994 and 0.975 data words per payload slot at ``PAYLOAD_CHANNELS`` = 1,
 ``tb/unit/run_rate.sh``).
 
-.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit de52a07, 2 to 5 again at commit 976c7da)
+.. list-table:: Data words per payload slot with back-to-back frames (``tb/unit/run_rate.sh 1 2 3 4 5`` at commit de52a07, 2 to 5 again at commit 1832746)
    :header-rows: 1
    :widths: 16 48 18 18
 
