@@ -118,18 +118,18 @@ Supply
 
 The block has one supply and one ground net (``VDD`` and ``VSS``, 1.2 V
 nominal). Each enters at five TopMetal2 taps along the block's east-west centre
-line (y = 1,052.73 um), one on a strap pair in each fifth of the die. Each VSS
-tap lies 28 um west of its VDD tap, on the other strap of the same pair. Connect
+line (y = 1,050.84 um), one on a strap pair in each fifth of the die. Each VSS
+tap lies 32 um west of its VDD tap, on the other strap of the same pair. Connect
 the chip's supply to these taps only, with a landing of at least the IR run's
-22 um by 22 um source box, which covers the strap's full width. The block's
+26 um by 26 um source box, which covers the strap's full width. The block's
 IR-drop and electromigration runs assume an ideal supply at the taps. Inside the
 block the current spreads from the TopMetal2 straps over TopMetal1 straps 4 um
 wide, which run east-west across both levels.
 
 Each tap's current is the sum of the currents in the IR solver's segments that
 cross the edge of that tap's source box, read from the top's IR run of sign-off
-run pointsman_osc-signoff-11 at 426.9 mW, the four partitions' 276.5 mW
-included. The five taps of each rail add up to 355.7 mA. The two outer taps
+run pointsman_osc-signoff-14 at 497.8 mW, the four partitions' 320.5 mW
+included. The five taps of each rail add up to 414.9 mA. The two outer taps
 carry the most, because the east column and the west end of the band have no
 tap beyond them.
 
@@ -144,60 +144,60 @@ tap beyond them.
      - 1.25 x peak (mA)
    * - 1
      - VDD
-     - 429.05, 1,052.73
-     - 82.4
-     - 103.0
+     - 431.05, 1,050.84
+     - 98.5
+     - 123.1
    * - 2
      - VDD
-     - 1,279.85, 1,052.73
-     - 62.6
-     - 78.2
+     - 1,281.85, 1,050.84
+     - 73.0
+     - 91.2
    * - 3
      - VDD
-     - 2,130.65, 1,052.73
-     - 59.5
-     - 74.4
+     - 2,132.65, 1,050.84
+     - 68.8
+     - 86.0
    * - 4
      - VDD
-     - 2,981.45, 1,052.73
-     - 64.5
-     - 80.6
+     - 2,983.45, 1,050.84
+     - 74.0
+     - 92.5
    * - 5
      - VDD
-     - 3,832.25, 1,052.73
-     - 86.7
-     - 108.4
+     - 3,834.25, 1,050.84
+     - 100.6
+     - 125.8
    * - 1
      - VSS
-     - 401.05, 1,052.73
-     - 73.4
-     - 91.7
+     - 399.05, 1,050.84
+     - 85.1
+     - 106.4
    * - 2
      - VSS
-     - 1,251.85, 1,052.73
-     - 58.1
-     - 72.6
+     - 1,249.85, 1,050.84
+     - 67.2
+     - 84.0
    * - 3
      - VSS
-     - 2,102.65, 1,052.73
-     - 55.8
-     - 69.8
+     - 2,100.65, 1,050.84
+     - 63.9
+     - 79.9
    * - 4
      - VSS
-     - 2,953.45, 1,052.73
-     - 64.8
-     - 81.0
+     - 2,951.45, 1,050.84
+     - 73.5
+     - 91.9
    * - 5
      - VSS
-     - 3,804.25, 1,052.73
-     - 103.6
-     - 129.5
+     - 3,802.25, 1,050.84
+     - 125.2
+     - 156.5
 
 The specification's limit on the block's own drop is 2% at 1.25 times peak, the
 top's and the partition's drops added. Your grid's drop up to the taps comes on
-top of that. On these layouts the top drops 0.51% on VDD and 0.40% on VSS at
-peak (run pointsman_osc-signoff-11) and the partition 0.07% and 0.05% (run
-osc_degree-signoff-16), so the block drops 0.73% on VDD and 0.56% on VSS at 1.25
+top of that. On these layouts the top drops 0.52% on VDD and 0.43% on VSS at
+peak (run pointsman_osc-signoff-14) and the partition 0.06% and 0.06% (run
+osc_degree-signoff-19), so the block drops 0.73% on VDD and 0.61% on VSS at 1.25
 times peak.
 
 

@@ -1069,7 +1069,7 @@ buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
 
-.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-18 and pointsman_osc-signoff-13)
+.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-19 and pointsman_osc-signoff-14)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1084,13 +1084,13 @@ pointsman_osc-groute-5 and pointsman_osc-route-6).
      - 16,154
    * - cells after routing, without fill
      - 48,340
-     - 92,727
+     - 93,206
    * - standard-cell area after routing
      - 857,204 um²
-     - 1,746,204 um²
+     - 1,741,144 um²
    * - utilization at the floorplan, placed, routed
      - 63.1%, 68.2%, 69.62%
-     - 65.1%, 69.9%, 74.02%
+     - 65.1%, 69.9%, 73.84%
    * - die
      - 1,466,676 um²
      - 8,833,109 um²
@@ -1164,7 +1164,8 @@ between the two rails, a pair about every 106 um. A tap's strap carries its shar
 of the current north and south from the tap. At 1.25 times the peak workload's
 power the strap beside the east tap carried 125.5 mA, over the 123.2 mA that a
 22 um strap allows (run pointsman_osc-signoff-13), because 70% of half the limit
-is 5.6 mA per um. The
+is 5.6 mA per um. At 26 um it carries 125.8 mA against 145.6 mA (run
+pointsman_osc-signoff-14). The
 TopMetal1 straps of both levels are 4 um wide, because those beside a tap carry
 the current out to the neighbouring TopMetal2 straps (14.9 mA against 10.5 mA
 allowed at 2 um, run pointsman_osc-signoff-3). The Metal4 feeds of both levels

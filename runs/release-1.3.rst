@@ -235,13 +235,126 @@ netlists and views were identical to the signed-off ones:
 - ``tb/run_bench.sh`` at RTL on commit 14f5c00: 16 runs, 0 failed, 114.3 s.
 - CI (``.ci/run``) in a clean clone of commit 14f5c00: 22 steps passed, 0 failed, 9 listed misses, in 3,290 s, beside the top's sign-off run.
 
+Second pass: transmit pool and TopMetal2 straps
+-----------------------------------------------
+
+Fault 3 at five payload channels came from a transmit pool of 16 cells: five channels of about
+three cells each and the data communications channels' cells did not fit. From 2 payload channels
+on the pool now has 32 cells in two 256x32 SRAMs, the top bit of the cell number choosing the
+SRAM (commit 1832746). At one payload channel the partition synthesizes to the same netlist text,
+so the partition's layout of run osc_degree-route-20 stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case (PAYLOAD_CHANNELS = 5)
+     - 16 cells (de52a07)
+     - 32 cells (1832746)
+   * - ``tests/backlog.sh 5`` input A, 73 to 88 bytes, seeds 1 to 3
+     - 0.9966 to 0.9994, 2 of 12 pass
+     - 1.0000, 12 of 12, no abort
+   * - ``tests/backlog.sh 5`` input B
+     - 1.0000
+     - 1.0000, 12 of 12
+   * - ``run_rate.sh`` 65-byte all-ones, equal shares / 3/17/26/9/9
+     - 0.9961 / 0.7980
+     - 1.0000 / 1.0000
+   * - ``run_rate.sh`` block calendar of seed 3 at 3, 4, 5
+     - 0.9945, 0.9950, 0.9948
+     - the same (listed)
+   * - ``run_rate.sh`` 3/17/26/9/9 block, 128 / 64 bytes
+     - 0.9994 / 0.9980
+     - 1.0000 / 0.9980 (listed)
+
+The block calendars still miss because the switch egress starts cells to a degree's channels in
+turn, so the channel of a long run waits for its turn with credits unused; a larger share for it
+gave the same figures. The March test at 5 passes with the new SRAMs, and a throwaway copy with one
+stuck bit in ``u_tx_ram1`` of degree 2 failed it (16 errors). ``tests/channels5.sh`` passes.
+
+Electromigration at the top failed on the TopMetal2 strap beside tap 5 (125.5 mA against
+123.2 mA). The top's TopMetal2 straps are now 26 um wide (commit a649f12), which moves the taps
+and the partitions' TopVia2 landings by 2 um; ``make power-sources`` wrote them into both sign-off
+configurations. Global placement is unchanged, and the stages after it differ. Run
+pointsman_osc-route-23: placed setup +0.113 ns, routed repair -0.545 ns, ECO +0.033 ns after one
+round, hold +0.106 ns, 72 tracks over capacity on 67 gcell edges handed to detailed routing, 0
+router violations, 93,206 cells, routed utilization 73.84%. Flat timing passes 46 of 46 items
+(setup +0.033 ns, hold +0.069 ns), and the three rows that had listed -0.032 ns were removed.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit e15a064: both layouts up to date,
+osc_degree-signoff-19 passed 29 checks with the figures of run osc_degree-signoff-18 (setup
++0.187 ns, hold +0.085 ns, 80.13 mW, IR 0.0645%, coverage 98.68% / 95.50%, mutants 86.7% / 90%).
+Run pointsman_osc-signoff-14::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 24 s
+    PASS  grid         7 of 7 items passed, 69 s
+    PASS  antenna      1 of 1 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  crossings    11 of 11 items passed, 151 s
+    PASS  equiv        6 of 6 items passed, 185 s
+    PASS  parasitics   3 of 3 items passed, 294 s
+    PASS  electrical   28 of 28 items passed, 296 s
+    PASS  corners      15 of 15 items passed, 328 s
+    PASS  slack        72 of 72 items passed, 331 s
+    PASS  lvs          11 of 11 items passed, 1880 s
+    PASS  bench        16 of 16 items passed, 2002 s
+    PASS  exceptions   3 of 3 items passed, 2009 s
+    PASS  constrained  26 of 26 items passed, 2010 s
+    PASS  clocks       30 of 30 items passed, 2010 s
+    PASS  sdc          33 of 33 items passed, 2011 s
+    PASS  macros       11 of 11 items passed, 2294 s
+    PASS  rtl          6 of 6 items passed, 2294 s
+    PASS  coverage     3 of 3 items passed, 2306 s
+    PASS  gatesim      24 of 24 items passed, 2318 s
+    PASS  routing      6 of 6 items passed, 2366 s
+    PASS  power        4 of 4 items passed, 2766 s
+    PASS  ir           2 of 2 items passed, 2931 s
+    PASS  mutants      2 of 2 items passed, 3471 s
+    PASS  drc          3 of 3 items passed, 4656 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_peak_start_ns=2.6556e+05 bench_peak_end_ns=3.1956e+05 bench_line_words_per_cycle=1 synth_cells=72292 die_area_um2=8.8331e+06 core_area_um2=8.7295e+06 cell_area_um2=1.7411e+06 wire_length_um=7.1073e+06 power_mw=497.83 period_ns=6.25 setup_slack_ns=0.00623 hold_slack_ns=0.099611 timed_endpoints=1.3267e+05 exceptions=11 excepted_endpoints=788 max_delays_ns=6.25
+    SIGNOFF PASS pointsman_osc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The own checks of ``make signoff`` passed 25 of 25 with 3 listed misses (the overflow of both
+levels). ``make check-em`` passes at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer (top)
+     - pointsman_osc-signoff-13, 22 um
+     - pointsman_osc-signoff-14, 26 um
+   * - TopMetal2
+     - 1.019 (125.5 mA of 123.2 mA)
+     - 0.864 (125.8 mA of 145.6 mA)
+   * - TopMetal1
+     - 0.941
+     - 0.757
+   * - Metal5
+     - 0.806
+     - 0.771
+   * - Metal1
+     - 1.137 (0.1035 mA)
+     - 0.979 (0.0891 mA)
+
+The Metal1 figure is the same pin segment in both runs. The current file gives it 0.1035 mA
+(run 13) while the other branches at its start node carry 0.0001 mA, so the file does not balance
+there. The check takes the figure as it is. CI (``.ci/run``) in a clean clone of commit e15a064:
+22 steps passed, 0 failed, 8 listed misses, in 2,880 s, beside the sign-off runs.
+
 Open
 ----
 
-Fault 3 is not mended in full: at five payload channels with two lines feeding each measured line
-(input A), random frames of 73 to 88 bytes read 0.9966 to 0.9994 data words per payload slot (10
-of 12 cases fail), and the rate bench's short frames, block calendars and ring depth misses stand
-(``signoff/pending``). The floorplan utilization, the routed top's utilization, the flow's own
-routed and flat timing of the top, the global route overflow and the clock gating are listed
-misses with their figures. Electromigration at 1.25 times the restored peak fails at the top
-(TopMetal2 beside tap 5 at 1.019, one Metal1 segment at 1.137); the supply grid was not changed.
+Fault 3 is mended except for long runs of contiguous calendar entries at 3 to 5 payload channels
+(0.9945 to 0.9980, ``run_rate-block-calendars``), and the rate bench's short-frame misses stand.
+The floorplan utilization, the global route overflow and the clock gating are listed misses with
+their figures. The top's setup margin at sign-off is +0.006 ns.

@@ -117,3 +117,6 @@ pointsman_osc-route-22,pointsman_osc,final (routed; over osc_degree-route-20; EC
 osc_degree-signoff-18,osc_degree,sign-off (release 1.3 layout; passed),0.187,0.187,0.000,0.085,1,0,857204,94b52ee
 pointsman_osc-signoff-12,pointsman_osc,sign-off (stopped after gatesim; failed lvs: GDS written before the last ECO round; 25 checks passed),,,,,53,,,96a7be8
 pointsman_osc-signoff-13,pointsman_osc,sign-off (release 1.3 layout; passed; check-em fails at 1.25 times peak),0.036,0.036,0.000,0.104,53,0,1746204,96a7be8
+pointsman_osc-route-23,pointsman_osc,final (routed; over osc_degree-route-20; TopMetal2 straps 26 um; ECO 1 round; 72 tracks handed on; routed at 73.84%),0.033,0.033,0.000,0.106,72,0,,a649f12
+osc_degree-signoff-19,osc_degree,sign-off (layout of osc_degree-route-20; RTL with the 32-cell transmit pool from 2 payload channels on; passed),0.187,0.187,0.000,0.085,1,0,857204,e15a064
+pointsman_osc-signoff-14,pointsman_osc,sign-off (layout of pointsman_osc-route-23; passed; check-em passes at 1.25 times peak),0.006,0.006,0.000,0.100,72,0,1741144,e15a064

@@ -17,16 +17,16 @@ osc_degree,wire_length_um,2.07992e+06
 pointsman_osc,bench_line_words_per_cycle,1
 pointsman_osc,bench_peak_end_ns,319562
 pointsman_osc,bench_peak_start_ns,265563
-pointsman_osc,cell_area_um2,1.7462e+06
+pointsman_osc,cell_area_um2,1.74114e+06
 pointsman_osc,core_area_um2,8.7295e+06
 pointsman_osc,die_area_um2,8.83311e+06
 pointsman_osc,excepted_endpoints,788
 pointsman_osc,exceptions,11
-pointsman_osc,hold_slack_ns,0.104114
+pointsman_osc,hold_slack_ns,0.099611
 pointsman_osc,max_delays_ns,6.25
 pointsman_osc,period_ns,6.25
-pointsman_osc,power_mw,497.296
-pointsman_osc,setup_slack_ns,0.035675
+pointsman_osc,power_mw,497.833
+pointsman_osc,setup_slack_ns,0.00623
 pointsman_osc,synth_cells,72292
 pointsman_osc,timed_endpoints,132670
-pointsman_osc,wire_length_um,7.22147e+06
+pointsman_osc,wire_length_um,7.10732e+06

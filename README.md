@@ -17,47 +17,49 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
 made them. Release 1.3 repairs six faults of release 1.2 and restores the peak-power window (run
-record release-1.3). Both levels were laid out once from its RTL with the committed flow: the
-partition in run osc_degree-route-20 (commit 94b52ee, the same layout at every later commit) and
-the top in run pointsman_osc-route-22 (commit 96a7be8). The sign-off command ran on both:
-osc_degree-signoff-18 and pointsman_osc-signoff-13. The own checks ran on a rebuild of the same
-layouts, which gave identical DEFs.
+record release-1.3). The partition was laid out in run osc_degree-route-20 (commit 94b52ee, the
+same layout at every later commit, since the 32-cell transmit pool of commit 1832746 leaves the
+netlist at one payload channel unchanged) and the top, with 26 um TopMetal2 straps, in run
+pointsman_osc-route-23 (commit a649f12). The sign-off command and the own checks ran on both at
+commit e15a064 (`make signoff SIGNOFF_FLAGS=--record`): osc_degree-signoff-19 and
+pointsman_osc-signoff-14.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| whole sign-off, partition | SIGNOFF PASS, 29 checks | osc_degree-signoff-18, 94b52ee |
-| whole sign-off, top | SIGNOFF PASS, 30 checks (a first run, pointsman_osc-signoff-12, read a GDS written before the last ECO round, failed LVS and was stopped) | pointsman_osc-signoff-13, 96a7be8 |
-| 160 MHz at the slow corner, partition, every mode | setup +0.187 ns, hold +0.085 ns, recovery +1.883 ns, removal +0.097 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-18, 94b52ee |
-| 160 MHz at the slow corner, top, every mode | setup +0.036 ns, hold +0.104 ns, recovery +0.585 ns, removal +0.216 ns (the flow's own timing reads -0.032 ns setup, listed) | pointsman_osc-signoff-13, 96a7be8 |
-| flat timing across the hierarchy, every mode, slow and fast | **44 of 46 items pass**: the flow's own timing reads setup -0.032 ns at the slow corner in `func` and `mbist` (listed, `flat-setup-func-slow`, `flat-setup-mbist-slow`); hold +0.079 ns in `func` and `mbist` and +0.080 ns in `scan` at the fast corner | `make flat-timing` on the layouts of 96a7be8 |
-| about 25,000 cells a partition, 27,000 at the top | 40,458 and 72,292 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-18, pointsman_osc-signoff-13 |
+| whole sign-off, partition | SIGNOFF PASS, 29 checks | osc_degree-signoff-19, e15a064 |
+| whole sign-off, top | SIGNOFF PASS, 30 checks | pointsman_osc-signoff-14, e15a064 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.187 ns, hold +0.085 ns, recovery +1.883 ns, removal +0.097 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-19, e15a064 |
+| 160 MHz at the slow corner, top, every mode | setup +0.006 ns (from the `host_out_tready` input; +0.033 ns in the flow's own timing), hold +0.100 ns, recovery +0.212 ns, removal +0.245 ns | pointsman_osc-signoff-14, e15a064 |
+| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.033 ns at the slow corner in `func` and `mbist`, hold +0.069 ns in every mode at the fast corner | `make flat-timing` on the layouts of a649f12 |
+| about 25,000 cells a partition, 27,000 at the top | 40,458 and 72,292 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-19, pointsman_osc-signoff-14 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, frames over 10 bytes read 1.0000 on every single-channel and split calendar, and five channels can need more than the 16-cell pool (0.7980 at worst, 65-byte all-ones frames on the 3/17/26/9/9 calendar; 0.9966 to 0.9994 with two lines feeding each measured line). Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5`, `tests/backlog.sh 5`, `make rate-host`, de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
-| utilization 62% partition, 64% top | **not met at the floorplan.** Partition 63.1% at the floorplan, 68.2% placed, 69.62% routed; top 65.1% at the floorplan, 69.9% placed, 74.02% routed (layout report's band 63% to 74%); listed as `check-floorplan-utilization-*` and `check-layout-report-utilization-pointsman_osc` | osc_degree-route-20, pointsman_osc-route-22 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-18, pointsman_osc-signoff-13 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-18, pointsman_osc-signoff-13 |
-| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-18, pointsman_osc-signoff-13; CI |
-| coverage 90% of lines and branches | partition draw 98.68% of lines, 95.50% of branches; whole-design draw 98.80% of lines, 95.44% of branches | osc_degree-signoff-18, pointsman_osc-signoff-13 |
-| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 90% (18 of 20); top draw 90% (27 of 30) and 85% (17 of 20) | osc_degree-signoff-18, pointsman_osc-signoff-13 |
-| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 80.13 mW; top 497.3 mW, the four partitions included | osc_degree-signoff-18, pointsman_osc-signoff-13; run record power-window-1 |
-| IR drop 0.8% a level at peak | partition 0.0645% (fed at its 336 TopVia2 landings, 80.13 mW); top 0.58% on VDD and 0.48% on VSS at 497.3 mW, fed at the five taps per rail | osc_degree-signoff-18, pointsman_osc-signoff-13 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | **not met at the top.** The partition passes every layer (Metal1 0.628 at worst). At the top two TopMetal2 segments of the strap beside tap 5 read 1.019 of the limit (125.5 mA against 123.2 mA) and one Metal1 segment in the east column 1.137; TopMetal1 0.941, Metal5 0.806 (`electromigration-pointsman_osc`) | `make check-em` on pointsman_osc-signoff-13 |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` on the layouts of 96a7be8 |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-18, pointsman_osc-signoff-13 |
-| equivalence of the last netlist with the RTL | partition: the sign-off command's equivalence and rtl checks pass; top the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-18, pointsman_osc-signoff-13; `make equiv` in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` on the layouts of 96a7be8 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, frames over 10 bytes read 1.0000 on every single-channel, split and spread calendar and with two lines feeding each measured line, and long runs of contiguous entries read 0.9945 to 0.9980. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
+| utilization 62% partition, 64% top | **not met at the floorplan.** Partition 63.1% at the floorplan, 68.2% placed, 69.62% routed; top 65.1% at the floorplan, 69.9% placed, 73.84% routed (layout report's band 63% to 74%); listed as `check-floorplan-utilization-*` | osc_degree-route-20, pointsman_osc-route-23 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-19, pointsman_osc-signoff-14; CI |
+| coverage 90% of lines and branches | partition draw 98.68% of lines, 95.50% of branches; whole-design draw 98.80% of lines, 95.44% of branches | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 90% (18 of 20); top draw 90% (27 of 30) and 85% (17 of 20) | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 80.13 mW; top 497.8 mW, the four partitions included | osc_degree-signoff-19, pointsman_osc-signoff-14; run record power-window-1 |
+| IR drop 0.8% a level at peak | partition 0.0645% (fed at its 336 TopVia2 landings, 80.13 mW); top 0.52% on VDD and 0.43% on VSS at 497.8 mW, fed at the five taps per rail | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | met at both levels: partition Metal1 0.628 at worst; top Metal1 0.979 (a pin segment in the east column whose current the IR run's file does not balance, see the known weaknesses), TopMetal2 0.864 (125.8 mA against 145.6 mA beside tap 5), TopMetal1 0.757, Metal5 0.771 | `make check-em` on osc_degree-signoff-19 and pointsman_osc-signoff-14 |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` on the layouts of a649f12 |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| equivalence of the last netlist with the RTL | partition: the sign-off command's equivalence and rtl checks pass; top the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-19, pointsman_osc-signoff-14; `make equiv` in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` on the layouts of a649f12 |
 | scan shift at 20 MHz, full scan and clock gating | **clock gating not met**: no clock gate in the design (`clock-gating`); full scan and shift at 20 MHz are met | sign-off mode `scan`; `make scan-shift` |
-| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` on the layouts of 96a7be8 |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` on the layouts of 96a7be8 |
-| global route hands detailed routing no overflow | **not met.** 53 tracks on 50 gcell edges at the top and 1 on 1 in the partition on the release 1.3 netlists (54 on 49 and 3 on 3 at de52a07, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-20, pointsman_osc-route-22; 8ba1ce1 |
-| routed ECO mends tens of paths | the top's ECO took 67 buffers of chains off its failing paths and mended -0.576 ns to -0.032 ns in the flow's timing (+0.036 ns at sign-off), where three rounds without the chain step left -0.130 ns; listed as `routed-setup-pointsman_osc` | pointsman_osc-route-22, 96a7be8 |
+| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` on the layouts of a649f12 |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` on the layouts of a649f12 |
+| global route hands detailed routing no overflow | **not met.** 72 tracks on 67 gcell edges at the top and 1 on 1 in the partition on the release 1.3 netlists (53 on 50 at the top with 22 um straps, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-20, pointsman_osc-route-23; 8ba1ce1 |
+| routed ECO mends tens of paths | the top's ECO mended the routed repair's -0.545 ns to +0.033 ns in the flow's timing in one round (+0.006 ns at sign-off); on the layout with 22 um straps it took 67 buffers of chains off the failing paths and ended at -0.032 ns after six rounds | pointsman_osc-route-23, a649f12; pointsman_osc-route-22 |
 
 ## Status
 
-Release 1.3 is laid out and signed off at the partition (SIGNOFF PASS, run osc_degree-signoff-18);
-the top passes its whole sign-off as well (SIGNOFF PASS, run pointsman_osc-signoff-13), and the own checks pass with the misses of `signoff/pending` listed, except the electromigration check at the top, which fails. The design does not meet three requirements of the statement of work, misses the
-specification's utilization, and global route does not reach detailed routing without overflow,
-so the design is not signed off at these targets:
+Release 1.3 passes the whole sign-off at both levels (SIGNOFF PASS, runs osc_degree-signoff-19
+and pointsman_osc-signoff-14), and the own checks pass, 25 of 25, with the misses of
+`signoff/pending` listed. The design does not meet two requirements of the statement of work,
+misses the specification's floorplan utilization, and global route does not reach detailed
+routing without overflow, so the design is not signed off at these targets:
 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
   accepted, and the misses are listed in `signoff/pending` with their figures:
@@ -76,16 +78,15 @@ so the design is not signed off at these targets:
   - Random frames of 25, 41, 57 and 65 to 73 bytes from one channel read down to 0.8976
     (`run_rate-random-frame-length`, and `line_rate-transmit` at the top level), limited by the
     switch's start pacing.
-  - At `PAYLOAD_CHANNELS` 2 to 5 the partition shares its 16 transmit cells by each channel's
-    share of the calendar. Every single-channel, split, 61/3 and 59/5 calendar reads 1.0000 with
-    frames over 10 bytes, but five channels can need more cells than the pool has: 65-byte
-    all-ones frames read 0.9961 on equal shares and 0.7980 on the 3/17/26/9/9 calendar
-    (`run_rate-ring-depth`), the calendar drawn from seed 3 reads 0.9945 to 0.9950 at 3 to 5
-    (`run_rate-block-calendars`), and with two lines feeding each measured line at 5
-    (`tests/backlog.sh 5`) random frames of 73 to 88 bytes on a spread calendar read 0.9966 to
-    0.9994 (`backlog-input-a`; the shared calendar of that run reads 1.0000). The `dcc-random-128`
-    runs read 1.0000 but fail their set-up check, which the new egress order no longer meets
-    (`run_rate-dcc-between`). Figures of `tb/unit/run_rate.sh 1 2 3 4 5` at commit de52a07.
+  - At `PAYLOAD_CHANNELS` 2 to 5 the partition shares a pool of 32 transmit cells in two SRAMs
+    by each channel's share of the calendar. Every single-channel, split, spread, 61/3, 59/5 and
+    3/17/26/9/9 calendar reads 1.0000 with frames over 10 bytes, as do both inputs of
+    `tests/backlog.sh 5` (two lines feeding each measured line). Long runs of contiguous entries
+    still run a channel dry: the calendar drawn from seed 3 reads 0.9945 to 0.9950 at 3 to 5 and
+    the 3/17/26/9/9 calendar 0.9980 with 64-byte frames at 5, because the switch egress starts
+    cells to a degree's channels in turn (`run_rate-block-calendars`). The `dcc-random-128` runs
+    read 1.0000 but fail their set-up check, which the new egress order no longer meets
+    (`run_rate-dcc-between`). Figures of `tb/unit/run_rate.sh 2 3 4 5` at commit 1832746.
   - With the host looping frames of the lines' length at its input rate (`make rate-host`), the
     host stream keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes, and the
     ingress reaches 0.50 to 0.99 of the input rate at other lengths (`host_loop-lengths`). The host ingress takes frames without a route at
@@ -93,7 +94,7 @@ so the design is not signed off at these targets:
     own two bank windows in 16 and reads one half cell in each, so frames whose half cells are not
     full (a 100-byte frame takes four windows, 32 cycles for 25 beats) leave the port at less than
     32 bits a cycle.
-- Global route hands detailed routing 53 tracks over capacity on 50 gcell edges at the top and 1
+- Global route hands detailed routing 72 tracks over capacity on 67 gcell edges at the top and 1
   on 1 in the partition on the release 1.3 netlists (`routed-overflow-pointsman_osc`,
   `routed-overflow-osc_degree`; 20 and none on the release 1.2 netlists, runs
   pointsman_osc-groute-18, osc_degree-route-17 and pointsman_osc-route-20). At the top the cells
@@ -103,21 +104,12 @@ so the design is not signed off at these targets:
 - "scan shift at 20 MHz, full scan and clock gating." The design has no clock gate: every register
   is clocked by the tree and holds its value through its enable, synthesis infers no gate and the
   layout keeps the kit's gate cells out (`clock-gating`).
-- Electromigration "within 70% of half the LEF limit at 1.25 times peak": with the workload at
-  the specification's peak (497.3 mW at the top, 16% over the release 1.2 average of 426.9 mW), the top's
-  TopMetal2 strap beside tap 5 reads 1.019 of the limit and one Metal1 segment in the east column
-  1.137 (`make check-em` on run pointsman_osc-signoff-13, `electromigration-pointsman_osc`). The
-  partition passes. The supply grid was not changed in release 1.3.
 - Utilization: the release 1.3 repairs raised the floorplan utilization to 63.1% in the
-  partition and 65.1% at the top, over the specification's 62% and 64% by more than one point,
-  and the routed top stands at 74.02% against the layout report's band up to 74%
-  (`check-floorplan-utilization-osc_degree`, `check-floorplan-utilization-pointsman_osc`,
-  `check-layout-report-utilization-pointsman_osc`). The outlines of release 1.1 stay, because
-  they went to chip integration and the locked die area goals leave no room for the targets.
-- The flow's own timing of the routed top reads -0.032 ns of setup on the queue manager's queue
-  counts, in its routed check and in flat timing in `func` and `mbist`, where the sign-off
-  command reads +0.036 ns (`routed-setup-pointsman_osc`, `flat-setup-func-slow`,
-  `flat-setup-mbist-slow`). The ECO's rounds do not converge on those paths.
+  partition and 65.1% at the top, over the specification's 62% and 64% by more than one point
+  (`check-floorplan-utilization-osc_degree`, `check-floorplan-utilization-pointsman_osc`). The
+  outlines of release 1.1 stay, because they went to chip integration and the locked die area
+  goals leave no room for the targets. The routed top stands at 73.84%, within the layout
+  report's band.
 
 Three attempts were made on the rate requirement after release 1.1, each with its run record:
 the transmit changes of release 1.2 (one closing flag that opens the next frame, five-cell rings at
@@ -154,16 +146,36 @@ clock trees, routing, repair, a routed timing ECO, fill and GDS, the hand-off vi
 integration notes of release 1.3.
 
 Known weaknesses, not listed by a check:
-- Margins are thin in places: the top's setup at sign-off is +0.036 ns (-0.032 ns in the flow's own timing), and flat hold
-  slack at the fast corner +0.079 ns.
-- Mutant survivors of the partition's release 1.3 draw (run osc_degree-signoff-18) without a
+- Margins are thin in places: the top's setup at sign-off is +0.006 ns, on the path from the
+  `host_out_tready` input to the host output register (+0.033 ns in the flow's own timing), flat
+  hold slack at the fast corner is +0.069 ns, and the top's worst Metal1 segment reads 0.979 of
+  its electromigration limit.
+- That Metal1 segment (VDD at 3,920.35, 1,040.00, a pin segment of an `sg13g2_and4_1` in the east
+  column) carries 0.0891 mA at 1.25 times peak in the IR run's current file, while the file's
+  other branches at its start node carry about 0.0001 mA, the nearest Via1 feeds 0.02 to 0.03 mA,
+  and the cells there draw nanowatts. The file does not balance at that node, so the figure is
+  not a current that the network can carry; the check still takes it. `make check-em` prints
+  this balance beside every failing segment.
+- `make reports` was not rerun for release 1.3, so the electromigration, IR-drop, scan,
+  memory BIST and clock-arrival reports in `runs/` are those of release 1.2; the integration
+  notes' tap currents and drops are those of runs pointsman_osc-signoff-14 and
+  osc_degree-signoff-19.
+- From 2 payload channels on, the partition holds a second transmit SRAM (`u_tx_ram1`, 20 SRAMs
+  in all). The floorplan places macros by instance name and has no place for it, and the
+  partition's column was sized for three SRAMs, so no layout at 2 to 5 exists; synthesis at 5
+  misses the clock's estimate by 3.00 ns (4.07 ns with the 16-cell pool) on the transmit
+  buffer's credit path. The top-level bench picks a faulty SRAM by a part of its name, so its
+  `u_tx_ram` faults also land in `u_tx_ram1`, and the March test run at 2 to 5 would still pass
+  if `u_tx_ram1`'s fail flag were not joined. A throwaway copy with one stuck bit in
+  `u_tx_ram1` alone was seen to fail it.
+- Mutant survivors of the partition's release 1.3 draw (run osc_degree-signoff-19) without a
   test: two transmit engine mutants of the line DCC channel (`hdlc_tx.sv` lines 339 and 432) sit
   behind a flush that the DCC channels never see, `in_close` of the receive buffer (line 230,
   argued equivalent, a proof was undecided), an inverted data bit in the receive engine's count
   of bits between two flags of one word (`hdlc_rx.sv` line 414, code of the release 1.3 repair of
   one-word frames), the ring-full condition of the receive buffer (line 416, caught only by the
   receive hold bench, which the sign-off command does not run) and the high half of the transmit
-  mark time (reached only after 2^32 cycles). At the top (run pointsman_osc-signoff-13): `switch_drop_q` never reset (argued equivalent), bit 16 of the loss-of-frame count (not reachable in the bench), and four of release 1.3's repair code: `next_first` stuck at 1 in the host ingress's `host_in_tready`, `bits_spread` stuck at 1 in the receive engine's three-event case, `old_answer` stuck at 0 in a degree cell writer, and the receive engine's `leave_count` test stuck at 1.
+  mark time (reached only after 2^32 cycles). At the top (run pointsman_osc-signoff-14): `switch_drop_q` never reset (argued equivalent), bit 16 of the loss-of-frame count (not reachable in the bench), and four of release 1.3's repair code: `next_first` stuck at 1 in the host ingress's `host_in_tready`, `bits_spread` stuck at 1 in the receive engine's three-event case, `old_answer` stuck at 0 in a degree cell writer, and the receive engine's `leave_count` test stuck at 1.
 - The sign-off command's mutation flow reads the RTL through its own front end, which took a
   register that only its reset writes as undefined (the transmit grant pointer at one payload
   channel, fixed in release 1.3). No project check looks for other such registers; a search of
@@ -227,8 +239,11 @@ lost its FCS at a calendar cut (`hdlc_tx_tb`, `test=calendar_cut`), transmit bel
 five payload channels (`tests/backlog.sh 5`, `tb/unit/run_rate.sh`; mended in part, see Status),
 a frame wholly inside one payload word not counted (`hdlc_destuffer_tb`), partition registers
 kept through a memory test (`test=bist_reset`), and host frames of 13 to 20 bytes below one beat
-a cycle (`test=host_ingress`). The workload drives the specification's peak in a window that it
-prints, and power, IR drop and electromigration are taken in it (run record power-window-1).
+a cycle (`test=host_ingress`). From 2 payload channels on, the transmit pool has 32 cells in two
+SRAMs, which mends the five-channel case of the fault except long runs of contiguous calendar
+entries. The workload drives the specification's peak in a window that it
+prints, and power, IR drop and electromigration are taken in it (run record power-window-1); the
+top's TopMetal2 straps are 26 um wide for the east tap's current at that peak.
 The clock gating is listed as a miss. The first layout's partition sign-off failed on the
 mutation flow's reading of the transmit grant pointer; the pointer is now a constant at one
 payload channel, and both levels were laid out again (run record release-1.3).
