@@ -1,4 +1,4 @@
-// Partition testbench: receive rings with the switch holding off
+// Partition testbench: receive rings and bad frames
 
 `timescale 1ns/1ps
 
@@ -97,11 +97,14 @@ module osc_degree_rxhold_tb;
   );
 
   string      test_name = "rxhold";
+  int         seed = 0;
   longint     cycle = 0;
   int         errors = 0;
   bit         line_on = 0;
   bit         gen_on = 0;
   line_tx     ltx;
+  line_rx     lrx;
+  bit         model_rx_on = 0;
   scoreboard  sb;
   int         sent[7];
   int         delivered[7];
@@ -160,15 +163,20 @@ module osc_degree_rxhold_tb;
   endtask
 
   // tagged frame on a channel of the line
-  function automatic void send(int channel, int bytes);
+  function automatic void send(int channel, int bytes, bit optional = 1);
     hdlc_frame frame;
     int tag;
     frame = new();
     tag = sb.new_tag();
     fill_frame(frame.data, tag, bytes, 0);
     ltx.chan[channel].push(frame);
-    sb.expect_frame(tag, 0, channel, 0, channel, frame.data, cycle, 1);
+    sb.expect_frame(tag, 0, channel, 0, channel, frame.data, cycle, optional);
     sent[channel]++;
+  endfunction
+
+  // calendar values: an entry below 0 is unassigned
+  function automatic int entry_value(int entry);
+    return entry < 0 ? 0 : entry;
   endfunction
 
   // line words and cells on the falling edge
@@ -177,6 +185,7 @@ module osc_degree_rxhold_tb;
     if (line_on) begin
       rx_data = ltx.next_word();
       rx_valid = 1'b1;
+      if (model_rx_on) lrx.put_word(rx_data);
     end else begin
       rx_valid = 1'b0;
     end
@@ -228,30 +237,23 @@ module osc_degree_rxhold_tb;
     end
   end
 
-  initial begin
+  // write the pending receive calendar and the line model's copy
+  task automatic write_calendar(const ref int calendar[CALENDAR]);
+    for (int k = 0; k < CALENDAR; k++) begin
+      cfg_write_word(RX_CAL + k, entry_value(calendar[k]));
+      ltx.cal_pending[k] = calendar[k];
+    end
+  endtask
+
+  // reset, line on, and the receive calendar committed once the partition is in frame
+  task automatic start_line(const ref int calendar[CALENDAR]);
     logic [31:0] value;
     longint start;
-    int drops[7];
-    int frames[7];
-    int bad[7];
-    int dcc_drops;
-    int dcc_delivered;
-    int payload_delivered;
-
-    ltx = new();
-    sb = new();
-    if ($value$plusargs("test=%s", test_name)) begin end
-    $display("rxhold: %0d payload channels, %0d channels", PAYLOAD, CHANNELS);
-
-    // reset, line on, receive calendar over every payload channel
     cycles(20);
     rst_n = 1'b1;
     cycles(20);
     line_on = 1;
-    for (int k = 0; k < CALENDAR; k++) begin
-      cfg_write_word(RX_CAL + k, 2 + k % PAYLOAD);
-      ltx.cal_pending[k] = 2 + k % PAYLOAD;
-    end
+    write_calendar(calendar);
     while (!(ltx.row >= 1 && ltx.row <= 6)) cycles(16);
     ltx.commit = 1;
     cfg_write_word(CAL_CTRL, 1);
@@ -263,7 +265,33 @@ module osc_degree_rxhold_tb;
       else value = 1;
     end while (value[0] && cycle - start < 5 * FRAME_WORDS);
     if (value[0]) fail("the partition did not come into frame with its calendar");
-    $display("[cycle %0d] rxhold: in frame", cycle);
+    $display("[cycle %0d] %s: in frame", cycle, test_name);
+  endtask
+
+  // Channel 2 takes seven of every eight entries. The eighth is unassigned at one payload
+  // channel and goes to the other payload channels in turn from two on.
+  function automatic void calendar_mostly_2(ref int calendar[CALENDAR]);
+    for (int k = 0; k < CALENDAR; k++) begin
+      if (k % 8 != 7) calendar[k] = 2;
+      else if (PAYLOAD == 1) calendar[k] = -1;
+      else calendar[k] = 3 + (k / 8) % (PAYLOAD - 1);
+    end
+  endfunction
+
+  task automatic test_rxhold();
+    int calendar[CALENDAR];
+    logic [31:0] value;
+    longint start;
+    int drops[7];
+    int frames[7];
+    int bad[7];
+    int dcc_drops;
+    int dcc_delivered;
+    int payload_delivered;
+
+    // receive calendar over every payload channel
+    for (int k = 0; k < CALENDAR; k++) calendar[k] = 2 + k % PAYLOAD;
+    start_line(calendar);
 
     // every channel receives while the switch holds off
     rxq_ready = 1'b0;
@@ -324,7 +352,97 @@ module osc_degree_rxhold_tb;
       end
       if (c >= 2 && drops[c] == 0) fail($sformatf("channel %0d: the receive ring never filled", c));
     end
+  endtask
+
+  // Runs of bad frames one flag apart on channel 2, each run followed by a good frame: 60 frames
+  // of one data bit, 60 of 1 to 4 bits and 60 of 1 to 8 bits. Every one is bad and must be
+  // counted, however close they come, and the good frames must arrive whole.
+  task automatic test_rx_bad_run();
+    int calendar[CALENDAR];
+    int longest[3] = '{1, 4, 8};
+    int bad_sent;
+    logic [31:0] bad[7];
+    logic [31:0] frames[7];
+    logic [31:0] drops[7];
+    int optional_missing;
+    int reported;
+    longint start;
+
+    calendar_mostly_2(calendar);
+    lrx.cal = calendar;
+    model_rx_on = 1;
+    start_line(calendar);
+    cycles(2000);
+
+    // three runs of 60 bad frames, each with a good frame behind it, on one stream
+    bad_sent = 0;
+    for (int run = 0; run < 3; run++) begin
+      for (int n = 0; n < 60; n++) begin
+        hdlc_frame frame;
+        frame = new();
+        frame.data.push_back(byte'($urandom));
+        frame.cut_bits = (run == 0) ? 1 : $urandom_range(1, longest[run]);
+        ltx.chan[2].push(frame);
+        bad_sent++;
+      end
+      send(2, $urandom_range(4, 40), 0);
+    end
+    $display("[cycle %0d] rx_bad_run: %0d bad frames of 1 to 8 data bits one flag apart and %0d good frames queued on channel 2",
+             cycle, bad_sent, sent[2]);
+
+    // wait for the good frames
+    start = cycle;
+    reported = 0;
+    while ((ltx.chan[2].busy() || ltx.chan[2].bits.size() >= 8 || delivered[2] < sent[2]) && cycle - start < FRAME_WORDS) begin
+      cycles(16);
+      while (reported < delivered[2]) begin
+        reported++;
+        $display("[cycle %0d] rx_bad_run: good frame %0d of %0d delivered", cycle, reported, sent[2]);
+      end
+    end
+    cycles(3000);
+
+    // counters, cells and the reference receiver
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_read(RX_BAD + c, bad[c]);
+      cfg_read(RX_FRAMES + c, frames[c]);
+      cfg_read(RX_DROPS + c, drops[c]);
+      $display("rx_bad_run: channel %0d: RX_BAD %0d, RX_FRAMES %0d, RX_DROPS %0d, %0d delivered, %0d error cells",
+               c, bad[c], frames[c], drops[c], delivered[c], error_cells[c]);
+    end
+    $display("rx_bad_run: reference receiver on channel 2: %0d bad, %0d good",
+             lrx.chan[2].count_bad, lrx.chan[2].count_good);
+    if (lrx.chan[2].count_bad != bad_sent || lrx.chan[2].count_good != sent[2]) begin
+      fail($sformatf("the reference receiver saw %0d bad and %0d good frames, the bench sent %0d and %0d",
+                     lrx.chan[2].count_bad, lrx.chan[2].count_good, bad_sent, sent[2]));
+    end
+    if (bad[2] != bad_sent) fail($sformatf("RX_BAD[2] reads %0d, expected %0d", bad[2], bad_sent));
+    if (frames[2] != sent[2]) fail($sformatf("RX_FRAMES[2] reads %0d, expected %0d", frames[2], sent[2]));
+    if (delivered[2] != sent[2]) fail($sformatf("%0d of %0d good frames delivered on channel 2", delivered[2], sent[2]));
+    if (sb.missing(cycle, 1, optional_missing) != 0) fail("good frames are missing");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (error_cells[c] != 0) fail($sformatf("channel %0d: %0d error cells for frames that never sent a cell", c, error_cells[c]));
+      if (drops[c] != 0) fail($sformatf("channel %0d: RX_DROPS %0d", c, drops[c]));
+      if (c != 2 && bad[c] != 0) fail($sformatf("channel %0d: RX_BAD %0d on an idle channel", c, bad[c]));
+    end
+  endtask
+
+  initial begin
+    ltx = new();
+    lrx = new();
+    sb = new();
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("%s: %0d payload channels, %0d channels, seed %0d", test_name, PAYLOAD, CHANNELS, seed);
+
+    case (test_name)
+      "rxhold":     test_rxhold();
+      "rx_bad_run": test_rx_bad_run();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
     errors += sb.errors;
+    $display("%s: finished at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -332,7 +450,13 @@ module osc_degree_rxhold_tb;
 
   // watchdog
   initial begin
-    #(6.25ns * 400_000);
+    string name;
+    longint limit;
+    name = "rxhold";
+    void'($value$plusargs("test=%s", name));
+    limit = 400_000;
+    void'($value$plusargs("watchdog_cycles=%d", limit));
+    while (cycle < limit) cycles(1000);
     $display("ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
