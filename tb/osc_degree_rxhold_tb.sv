@@ -12,6 +12,7 @@ module osc_degree_rxhold_tb;
   localparam int CHANNELS = PAYLOAD + 2;
   localparam int RX_STATUS = 'h008 / 4;
   localparam int CAL_CTRL = 'h014 / 4;
+  localparam int LOF_EVENTS = 'h020 / 4;
   localparam int RX_FRAMES = 'h040 / 4;
   localparam int RX_BAD = 'h060 / 4;
   localparam int RX_DROPS = 'h080 / 4;
@@ -121,6 +122,15 @@ module osc_degree_rxhold_tb;
   byte unsigned cell_bytes[$];
   int         cell_beats = 0;
 
+  // bits that end exactly with channel 2's last slot of one line frame
+  bit         cut_armed = 0;
+  bit         cut_placed = 0;
+  bit         cut_landed = 0;
+  longint     cut_frame = 0;
+  int         cut_word = 0;
+  int         cut_flags = 0;
+  bit         cut_bits[$];
+
   function void fail(string text);
     errors++;
     if (errors < 40) $display("ERROR [cycle %0d] %s", cycle, text);
@@ -174,15 +184,106 @@ module osc_degree_rxhold_tb;
     sent[channel]++;
   endfunction
 
+  // Put the cut's bits on channel 2 so that they end with its last slot of the line frame. At the
+  // next frame start every bit must have gone out and no idle flag been added.
+  function automatic void place_cut();
+    hdlc_tx channel;
+    channel = ltx.chan[2];
+    if (cut_placed && ltx.row == 0 && ltx.word == 0) begin
+      cut_placed = 0;
+      cut_landed = channel.bits.size() == 0 && channel.flags_sent == cut_flags;
+      if (!cut_landed) begin
+        fail($sformatf("the cut's bits did not end with channel 2's last slot (%0d bits left, %0d idle flags added)",
+                       channel.bits.size(), channel.flags_sent - cut_flags));
+      end
+    end
+    if (cut_armed && ltx.frames == cut_frame && ltx.word >= TOH_WORDS && ltx.payload_word == cut_word) begin
+      if (channel.bits.size() != 0 || channel.busy() || !channel.after_flag) fail("channel 2 is not idle where the cut's bits start");
+      foreach (cut_bits[i]) channel.bits.push_back(cut_bits[i]);
+      cut_flags = channel.flags_sent;
+      cut_armed = 0;
+      cut_placed = 1;
+    end
+  endfunction
+
   // calendar values: an entry below 0 is unassigned
   function automatic int entry_value(int entry);
     return entry < 0 ? 0 : entry;
+  endfunction
+
+  // line bits as text
+  function automatic string bit_string(const ref bit bits[$], input int first, input int count);
+    string text;
+    text = "";
+    for (int i = first; i < first + count; i++) text = {text, bits[i] ? "1" : "0"};
+    return text;
+  endfunction
+
+  // Build idle ones, flags and the first bits of a 4-octet frame. The ones make the length a
+  // whole number of slots, and 7 or more of them after a flag are an abort, which opens no frame.
+  // No run of five ones lies in the frame's first 16 bits, so nothing is stuffed and the line
+  // bits are the data bits. The first data bit is 1 for an odd count and 0 for an even one, so
+  // that the cut finds the bits looking like the start of an abort in some cases and of a flag
+  // in others. Returns the number of slots.
+  function automatic int build_cut(int bits);
+    byte unsigned data[4];
+    bit ok;
+    int ones;
+    int pad;
+    int flags;
+    do begin
+      foreach (data[i]) data[i] = byte'($urandom);
+      data[0][0] = bits[0];
+      ok = 1;
+      ones = 0;
+      for (int b = 0; b < 16; b++) begin
+        ones = data[b / 8][b % 8] ? ones + 1 : 0;
+        if (ones >= 5) ok = 0;
+      end
+    end while (!ok);
+    pad = 0;
+    if (bits % 8 != 0) pad = (8 - bits % 8 >= 7) ? 8 - bits % 8 : 16 - bits % 8;
+    flags = ((pad + 32 + bits) % 16 == 0) ? 4 : 5;
+    cut_bits.delete();
+    repeat (pad) cut_bits.push_back(1'b1);
+    repeat (flags) begin
+      cut_bits.push_back(1'b0);
+      repeat (6) cut_bits.push_back(1'b1);
+      cut_bits.push_back(1'b0);
+    end
+    for (int b = 0; b < bits; b++) cut_bits.push_back(data[b / 8][b % 8]);
+    return cut_bits.size() / 16;
+  endfunction
+
+  // payload word of the first of the last slots of a channel in a frame
+  function automatic int slot_from_end(const ref int calendar[CALENDAR], input int channel, input int slots);
+    int found;
+    found = 0;
+    for (int k = FRAME_WORDS - ROWS * TOH_WORDS - 1; k >= 0; k--) begin
+      if (calendar[k % CALENDAR] == channel) begin
+        found++;
+        if (found == slots) return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // arm a cut at the end of a line frame
+  function automatic void arm_cut(longint frame, const ref int calendar[CALENDAR], input int bits);
+    int slots;
+    slots = build_cut(bits);
+    cut_word = slot_from_end(calendar, 2, slots);
+    if (cut_word < 0) fail("channel 2 has too few slots for the cut");
+    cut_frame = frame;
+    cut_landed = 0;
+    cut_armed = 1;
   endfunction
 
   // line words and cells on the falling edge
   always @(negedge clk) begin
     cycle++;
     if (line_on) begin
+      place_cut();
       rx_data = ltx.next_word();
       rx_valid = 1'b1;
       if (model_rx_on) lrx.put_word(rx_data);
@@ -243,6 +344,37 @@ module osc_degree_rxhold_tb;
       cfg_write_word(RX_CAL + k, entry_value(calendar[k]));
       ltx.cal_pending[k] = calendar[k];
     end
+  endtask
+
+  // Commit in rows 2 to 6 of the line, so that the change takes effect at the next frame start
+  // on both ends whatever the partition's latency.
+  task automatic commit_in_rows(const ref int calendar[CALENDAR]);
+    while (!(ltx.row >= 2 && ltx.row <= 6)) cycles(16);
+    ltx.cal_pending = calendar;
+    ltx.commit = 1;
+    cfg_write_word(CAL_CTRL, 1);
+  endtask
+
+  task automatic wait_commit(string what);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      cycles(100);
+      cfg_read(CAL_CTRL, value);
+    end while (value[0] && cycle - start < 2 * FRAME_WORDS);
+    if (value[0]) fail($sformatf("the receive commit %s was not taken", what));
+  endtask
+
+  task automatic wait_in_frame(bit level, longint limit);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      cycles(500);
+      cfg_read(RX_STATUS, value);
+    end while (value[0] != level && cycle - start < limit);
+    if (value[0] != level) fail($sformatf("RX_STATUS in frame did not go to %0d", level));
   endtask
 
   // reset, line on, and the receive calendar committed once the partition is in frame
@@ -427,6 +559,112 @@ module osc_degree_rxhold_tb;
     end
   endtask
 
+  // read RX_BAD of every channel
+  task automatic read_bad(ref logic [31:0] bad[7]);
+    for (int c = 0; c < CHANNELS; c++) cfg_read(RX_BAD + c, bad[c]);
+  endtask
+
+  // judge the RX_BAD moves of one cut
+  function automatic bit judge_cut(string cause, int bits, const ref logic [31:0] earlier[7],
+                                   const ref logic [31:0] later[7]);
+    int expected;
+    bit ok;
+    string verdict;
+    expected = (bits > 0) ? 1 : 0;
+    ok = (later[2] - earlier[2] == expected);
+    verdict = "";
+    if (!ok) verdict = "  MISS";
+    $display("[cycle %0d] rx_cut_short: %s cuts a %0d-bit frame (%s): RX_BAD[2] %0d -> %0d, moved %0d, expected %0d%s",
+             cycle, cause, bits, bit_string(cut_bits, cut_bits.size() - bits, bits), earlier[2], later[2],
+             later[2] - earlier[2], expected, verdict);
+    if (!ok) fail($sformatf("%s at %0d bits: RX_BAD[2] moved by %0d, expected %0d", cause, bits, later[2] - earlier[2], expected));
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != 2 && later[c] != earlier[c]) begin
+        fail($sformatf("%s at %0d bits: RX_BAD[%0d] of an idle channel moved by %0d", cause, bits, c, later[c] - earlier[c]));
+        ok = 0;
+      end
+    end
+    if (!cut_landed) ok = 0;
+    return ok;
+  endfunction
+
+  // A frame of 0 to 16 bits open when channel 2 loses its last receive slot, and when the
+  // partition loses frame. A frame with one bit or more must be closed as bad and counted once,
+  // and the flag alone opens no frame.
+  task automatic test_rx_cut_short();
+    int with_2[CALENDAR];
+    int without_2[CALENDAR];
+    int calendar_max = 16;
+    int lof_max = 16;
+    logic [31:0] earlier[7];
+    logic [31:0] later[7];
+    logic [31:0] lof_before;
+    logic [31:0] lof_after;
+    string missed;
+    int misses;
+
+    void'($value$plusargs("calendar_bits=%d", calendar_max));
+    void'($value$plusargs("lof_bits=%d", lof_max));
+    calendar_mostly_2(with_2);
+    foreach (with_2[k]) begin
+      if (with_2[k] != 2) without_2[k] = with_2[k];
+      else if (PAYLOAD == 1) without_2[k] = -1;
+      else without_2[k] = 3;
+    end
+    start_line(with_2);
+    cycles(2000);
+
+    // Take channel 2 out of the calendar at a frame start whose last slot brought a flag and the
+    // first bits of a frame, read RX_BAD and give the slots back
+    missed = "";
+    misses = 0;
+    for (int bits = 0; bits <= calendar_max; bits++) begin
+      write_calendar(without_2);
+      read_bad(earlier);
+      commit_in_rows(without_2);
+      arm_cut(ltx.frames, with_2, bits);
+      wait_commit("without channel 2");
+      cycles(100);
+      read_bad(later);
+      if (!judge_cut("loss of the last slot", bits, earlier, later)) begin
+        missed = {missed, $sformatf(" %0d", bits)};
+        misses++;
+      end
+      write_calendar(with_2);
+      commit_in_rows(with_2);
+      wait_commit("with channel 2");
+    end
+    $display("rx_cut_short: loss of the last slot, %0d of %0d cases wrong:%s", misses, calendar_max + 1,
+             misses == 0 ? " none" : missed);
+
+    // Four line frames with a wrong framing pattern take the partition out of frame at the A2
+    // bytes of the fourth. The cut's bits end the frame before it.
+    missed = "";
+    misses = 0;
+    for (int bits = 0; bits <= lof_max; bits++) begin
+      while (!(ltx.row >= 2 && ltx.row <= 6)) cycles(16);
+      read_bad(earlier);
+      cfg_read(LOF_EVENTS, lof_before);
+      ltx.bad_pattern_frames = 4;
+      arm_cut(ltx.frames + 3, with_2, bits);
+      wait_in_frame(0, 6 * FRAME_WORDS);
+      cycles(100);
+      read_bad(later);
+      cfg_read(LOF_EVENTS, lof_after);
+      if (lof_after != lof_before + 1) fail($sformatf("LOF_EVENTS moved by %0d, expected 1", lof_after - lof_before));
+      if (!judge_cut("loss of frame", bits, earlier, later)) begin
+        missed = {missed, $sformatf(" %0d", bits)};
+        misses++;
+      end
+      wait_in_frame(1, 4 * FRAME_WORDS);
+    end
+    $display("rx_cut_short: loss of frame, %0d of %0d cases wrong:%s", misses, lof_max + 1,
+             misses == 0 ? " none" : missed);
+
+    // frames of two octets or fewer never send a cell
+    if (cells[2] != 0) fail($sformatf("%0d cells left on channel 2 for frames of at most 16 bits", cells[2]));
+  endtask
+
   initial begin
     ltx = new();
     lrx = new();
@@ -436,9 +674,10 @@ module osc_degree_rxhold_tb;
     $display("%s: %0d payload channels, %0d channels, seed %0d", test_name, PAYLOAD, CHANNELS, seed);
 
     case (test_name)
-      "rxhold":     test_rxhold();
-      "rx_bad_run": test_rx_bad_run();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "rxhold":       test_rxhold();
+      "rx_bad_run":   test_rx_bad_run();
+      "rx_cut_short": test_rx_cut_short();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     errors += sb.errors;
@@ -454,7 +693,7 @@ module osc_degree_rxhold_tb;
     longint limit;
     name = "rxhold";
     void'($value$plusargs("test=%s", name));
-    limit = 400_000;
+    limit = (name == "rx_cut_short") ? 4_000_000 : 400_000;
     void'($value$plusargs("watchdog_cycles=%d", limit));
     while (cycle < limit) cycles(1000);
     $display("ERROR watchdog expired at cycle %0d", cycle);

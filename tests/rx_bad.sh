@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Receive bad-frame counts of the partition at several payload channel counts
-# Usage: tests/rx_bad.sh [VALUES] [TESTS], for example tests/rx_bad.sh 1 rx_bad_run
+# Usage: tests/rx_bad.sh [VALUES] [TESTS], for example tests/rx_bad.sh 1 rx_cut_short
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -19,11 +19,12 @@ for arg in "$@"; do
   fi
 done
 [ ${#values[@]} -eq 0 ] && values=(1 5)
-[ ${#tests[@]} -eq 0 ] && tests=(rx_bad_run)
+[ ${#tests[@]} -eq 0 ] && tests=(rx_bad_run rx_cut_short)
 
 # runs of each test; the bad-frame runs are short, so three seeds draw their lengths
 declare -A seeds=(
   [rx_bad_run]="21 22 23"
+  [rx_cut_short]="24"
 )
 
 failed=0
