@@ -562,6 +562,43 @@ cell that the switch does not take, so that a full DCC ring is seen with its
 head cell not yet picked. The top-level bench cannot reach that state, because
 the switch never holds ``rxq_ready`` low for the line frames that it takes.
 
+``tests/rx_bad.sh`` builds the same partition bench on copies with
+``PAYLOAD_CHANNELS`` = 1 and 5 (or the values that you give it) and runs two
+tests of the bad-frame count. In both, ``rx_valid`` is high in every cycle and
+channel 2 holds 56 of the 64 receive calendar entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``test=rx_bad_run``
+     - Channel 2 carries 60 frames of one data bit, a good frame of 4 to 40
+       bytes, 60 frames of 1 to 4 bits, a good frame, 60 frames of 1 to 8 bits
+       and a good frame, with each frame's closing flag opening the next.
+       RX_BAD[2] must read 180, RX_FRAMES[2] 3, the good frames must arrive
+       whole, and no other counter may move. The reference receiver must see
+       the same frames. The script runs three seeds, which draw the lengths.
+   * - ``test=rx_cut_short``
+     - A receive calendar without channel 2 is committed in rows 2 to 6, and
+       channel 2's last slots before the frame start at which it takes effect
+       end with a flag and the first *N* bits of a 4-octet frame, *N* = 0 to
+       16. RX_BAD[2] must move by exactly 1 for every *N* from 1 on and stay
+       for the flag alone, and the full calendar is then committed again. The
+       same cuts are then made by loss of frame, with four line frames whose
+       framing pattern is wrong and the bits at the end of the frame before
+       the fourth. ``+calendar_bits=N`` and ``+lof_bits=N`` set the largest
+       *N*.
+
+The cut's bits are put on channel 2 through the line model, behind a run of 7
+to 14 idle ones after a flag that gives them their alignment in the slot. Such
+a run is an abort that opens no frame, so it must not be counted. The bench
+fails the test when the bits do not end exactly with channel 2's last slot.
+The first data bit is 1 for an odd *N* and 0 for an even one, so a cut finds
+bits that could still have become an abort in some cases and a flag in others.
+All runs take about 80 s, 32 s of it the cut test at five payload channels.
+
 The transmit rate bench (``tb/unit/tx_rate_tb.sv``) treats an underrun as the
 far end sees it: the cut frame leaves the list of expected frames once the bits
 sent so far are checked against it, and the run fails on the underrun itself,

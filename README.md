@@ -318,6 +318,7 @@ fill, 837,386 and 1,737,399 um2); its sign-off was not run again.
 | `make equiv`, `make scan-shift`, `make reset-x`, `make bist-netlist` | equivalence with the RTL, the scan shift simulation, the four-state reset simulation, and the March test through the TAP on both routed netlists |
 | `tb/run_bench.sh` | builds the testbench and runs every run |
 | `tests/channels5.sh` | the receive-ring test of a copy built with five payload channels |
+| `tests/rx_bad.sh [VALUES] [TESTS]` | the partition bench's bad-frame count runs `rx_bad_run` and `rx_cut_short` on copies built with one and five payload channels |
 | `tb/unit/run_rate.sh` | transmit data words per payload slot of copies built with 1 to 5 payload channels |
 | `make rate-short`, `make rate-sweep`, `make rate-host`, `make rate-bad` | data words per payload slot of both directions by frame length with all four degrees and the host running (`tests/line_rate.sh`): a short subset at the built `PAYLOAD_CHANNELS` (in CI), every length from 4 to 128 bytes at 1 to 5 (a few hours, table in `build/rate/sweep.txt`), every length with the host looping frames of that length, and the runs that must fail |
 | `tests/payload_channels.sh [VALUES]` | the payload-channel rate runs of the top-level bench on copies built with other `PAYLOAD_CHANNELS` values (2 and 5 by default) |
