@@ -51,12 +51,13 @@ mutants_lane() {
   signoff_step coverage-mutants signoff/pointsman_osc.toml --only coverage,mutants
 }
 
-# unit benches of the partition's transmit and receive paths, and the top-level runs beyond the
-# twelve that the sign-off bench takes
+# unit benches of the partition's transmit and receive paths, the top-level runs beyond the
+# twelve that the sign-off bench takes, and the partition's bad-frame count runs
 unit_lane() {
   step unit-transmit bash tb/unit/run_tx.sh
   step unit-receive bash tb/unit/run_rx.sh
   step bench-more bash tb/run_bench.sh host_cells bist_reset host_ingress calendar_cut
+  step rx-bad bash tests/rx_bad.sh
 }
 
 # line rate by frame length in both directions at the built PAYLOAD_CHANNELS, and each of its
