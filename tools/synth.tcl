@@ -31,7 +31,7 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 # The constraints source the sign-off helper for port budgets
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+synthesize -effort max
 
 # Write the netlist and reports
 write_netlist $out/synth.v
