@@ -947,8 +947,9 @@ bench must accept either outcome.
      - Outcome
    * - counter clear by a write and an increment in one cycle
      - The counter reads 1 afterwards, or the amount added in that cycle where
-       a counter can add more than one (B2_ERRORS, and a switch counter that
-       counts drops from several ports in one cycle).
+       a counter can add more than one (B2_ERRORS, RX_BAD, and a switch counter
+       that counts drops from several ports in one cycle). RX_BAD adds 2 when
+       one word of the channel ends a bad frame and holds another one whole.
    * - counter read and increment in one cycle
      - The read returns the value before the increment.
    * - W1C clear and a hardware set of the same bit in one cycle

@@ -26,7 +26,7 @@ module degree_regs
   input  logic [5:0]   b2_error_bytes,
   input  logic         rx_mark,
   input  logic [6:0]   rx_frame_good,
-  input  logic [6:0]   rx_frame_bad,
+  input  logic [6:0][1:0] rx_frame_bad,
   input  logic [6:0]   rx_frame_drop,
   input  logic         rx_cal_swap,
   output logic [191:0] rx_cal_active,
@@ -111,13 +111,18 @@ module degree_regs
   logic [31:0] b2_errors;
   logic [31:0] lof_events;
   logic [31:0] channel_count [GROUPS][CHANNELS];
-  logic [6:0]  channel_event [GROUPS];
+  logic [6:0][1:0] channel_event [GROUPS];
 
-  assign channel_event[RX_FRAMES_GROUP]  = rx_frame_good;
-  assign channel_event[RX_BAD_GROUP]     = rx_frame_bad;
-  assign channel_event[RX_DROPS_GROUP]   = rx_frame_drop;
-  assign channel_event[TX_FRAMES_GROUP]  = tx_frame_sent;
-  assign channel_event[TX_FLUSHED_GROUP] = tx_frame_flushed;
+  // RX_BAD can add two in a cycle, the other channel counters one
+  always_comb begin
+    for (int c = 0; c < 7; c++) begin
+      channel_event[RX_FRAMES_GROUP][c]  = 2'(rx_frame_good[c]);
+      channel_event[RX_BAD_GROUP][c]     = rx_frame_bad[c];
+      channel_event[RX_DROPS_GROUP][c]   = 2'(rx_frame_drop[c]);
+      channel_event[TX_FRAMES_GROUP][c]  = 2'(tx_frame_sent[c]);
+      channel_event[TX_FLUSHED_GROUP][c] = 2'(tx_frame_flushed[c]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,7 +15,8 @@ module hdlc_rx #(
   output logic [15:0]  frame_data,
   output logic         frame_first,
   output logic         frame_close,
-  output logic         frame_good
+  output logic         frame_good,
+  output logic         frame_inner
 );
 
   localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;
@@ -330,42 +331,15 @@ module hdlc_rx #(
     end
   end
 
-  // A frame that lies wholly inside one word is bad and holds no octet, so it closes on its own in
-  // a later cycle without a close or octets. It waits while the buffer holds a frame whose first
-  // octets have left, because a close then would end that frame. A long run of such frames can
-  // outpace the one close a cycle, and the waiting count then stops at its top.
-  logic       passed;
-  logic [3:0] inner_waiting;
-  logic       inner_close;
-
-  assign inner_close = ((inner_waiting != 4'd0) | octet_inner) & ~octet_close & ~passed
-                     & (leave_count == 2'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      passed <= 1'b0;
-    end else if (octet_open || octet_close) begin
-      passed <= 1'b0;
-    end else if (leave_count != 2'd0) begin
-      passed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inner_waiting <= 4'd0;
-    end else if (octet_inner && !inner_close && inner_waiting != 4'hF) begin
-      inner_waiting <= inner_waiting + 4'd1;
-    end else if (!octet_inner && inner_close) begin
-      inner_waiting <= inner_waiting - 4'd1;
-    end
-  end
-
-  // Data octets, then the close with its residue for the final compare
+  // Data octets, then the close with its residue for the final compare. A frame that lies wholly
+  // inside one word is bad and holds no octet, so it leaves on frame_inner beside the close of
+  // the frame before it. A word can close one frame that crossed into it and hold one more, never
+  // two, so both closes of a word leave in one cycle and none waits.
   logic [1:0]  check_count;
   logic [15:0] check_data;
   logic        check_first;
   logic        check_close;
+  logic        check_inner;
   logic        check_length;
   logic [31:0] check_crc;
 
@@ -374,11 +348,13 @@ module hdlc_rx #(
       check_count  <= 2'd0;
       check_first  <= 1'b0;
       check_close  <= 1'b0;
+      check_inner  <= 1'b0;
       check_length <= 1'b0;
     end else begin
       check_count  <= leave_count;
       check_first  <= (leave_count != 2'd0) & hold_first;
-      check_close  <= octet_close | inner_close;
+      check_close  <= octet_close;
+      check_inner  <= octet_inner;
       check_length <= octet_check;
     end
   end
@@ -394,11 +370,13 @@ module hdlc_rx #(
       frame_first <= 1'b0;
       frame_close <= 1'b0;
       frame_good  <= 1'b0;
+      frame_inner <= 1'b0;
     end else begin
       frame_count <= check_count;
       frame_first <= check_first;
       frame_close <= check_close;
       frame_good  <= check_close & check_length & (check_crc == CRC_RESIDUE);
+      frame_inner <= check_inner;
     end
   end
 

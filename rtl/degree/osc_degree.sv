@@ -165,7 +165,7 @@ module osc_degree
   logic         rx_cal_swap;
   logic [191:0] rx_cal_active;
   logic [6:0]   rx_frame_good;
-  logic [6:0]   rx_frame_bad;
+  logic [6:0][1:0] rx_frame_bad;
   logic [6:0]   rx_frame_drop;
 
   logic [CHANNELS-1:0][1:0]  frame_count;
@@ -173,6 +173,7 @@ module osc_degree
   logic [CHANNELS-1:0]       frame_first;
   logic [CHANNELS-1:0]       frame_close;
   logic [CHANNELS-1:0]       frame_good;
+  logic [CHANNELS-1:0]       frame_inner;
 
   logic        ram0_men;
   logic        ram0_wen;
@@ -243,7 +244,8 @@ module osc_degree
       .frame_data     (frame_data[c]),
       .frame_first    (frame_first[c]),
       .frame_close    (frame_close[c]),
-      .frame_good     (frame_good[c])
+      .frame_good     (frame_good[c]),
+      .frame_inner    (frame_inner[c])
     );
   end
 
@@ -255,6 +257,7 @@ module osc_degree
     .frame_first   (frame_first),
     .frame_close   (frame_close),
     .frame_good    (frame_good),
+    .frame_inner   (frame_inner),
     .ram0_men      (ram0_men),
     .ram0_wen      (ram0_wen),
     .ram0_ren      (ram0_ren),

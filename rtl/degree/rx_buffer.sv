@@ -8,6 +8,7 @@ module rx_buffer (
   input  logic [osc_pkg::CHANNELS-1:0]       frame_first,
   input  logic [osc_pkg::CHANNELS-1:0]       frame_close,
   input  logic [osc_pkg::CHANNELS-1:0]       frame_good,
+  input  logic [osc_pkg::CHANNELS-1:0]       frame_inner,
   output logic                              ram0_men,
   output logic                              ram0_wen,
   output logic                              ram0_ren,
@@ -30,7 +31,7 @@ module rx_buffer (
   output logic [6:0]                        rxq_bytes,
   output logic                              rxq_last,
   output logic [6:0]                        rx_frame_good,
-  output logic [6:0]                        rx_frame_bad,
+  output logic [6:0][1:0]                   rx_frame_bad,
   output logic [6:0]                        rx_frame_drop
 );
 
@@ -51,6 +52,7 @@ module rx_buffer (
   logic        in_first [CHANNELS];
   logic        in_close [CHANNELS];
   logic        in_good  [CHANNELS];
+  logic        in_inner [CHANNELS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,6 +61,7 @@ module rx_buffer (
         in_first[c] <= 1'b0;
         in_close[c] <= 1'b0;
         in_good[c]  <= 1'b0;
+        in_inner[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -66,6 +69,7 @@ module rx_buffer (
         in_first[c] <= frame_first[c];
         in_close[c] <= frame_close[c];
         in_good[c]  <= frame_good[c];
+        in_inner[c] <= frame_inner[c];
       end
     end
   end
@@ -590,15 +594,25 @@ module rx_buffer (
     end
   end
 
+  // add the frames that lay inside one word to the bad closes
+  logic [6:0][1:0] bad_count;
+
+  always_comb begin
+    bad_count = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bad_count[c] = 2'(bad_pulse[c]) + 2'(in_inner[c]);
+    end
+  end
+
   // frame pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_frame_good <= 7'd0;
-      rx_frame_bad  <= 7'd0;
+      rx_frame_bad  <= '0;
       rx_frame_drop <= 7'd0;
     end else begin
       rx_frame_good <= good_pulse;
-      rx_frame_bad  <= bad_pulse;
+      rx_frame_bad  <= bad_count;
       rx_frame_drop <= drop_pulse;
     end
   end

@@ -36,30 +36,19 @@ module hdlc_destuffer_tb;
 
   // receive engine of payload channel 2 for the short-frame runs
   logic         stream_valid = 1'b0;
+  logic [2:0]   stream_channel = 3'd2;
+  logic         stream_byte = 1'b0;
   logic [15:0]  stream_data = 16'd0;
   logic         stream_line_up = 1'b0;
-  logic [191:0] engine_calendar = {64{3'd2}};
-  logic [1:0]   engine_count;
-  logic [15:0]  engine_data;
-  logic         engine_first;
-  logic         engine_close;
-  logic         engine_good;
+  logic [191:0] rx_cal_active = {64{3'd2}};
+  logic [1:0]   frame_count;
+  logic [15:0]  frame_data;
+  logic         frame_first;
+  logic         frame_close;
+  logic         frame_good;
+  logic         frame_inner;
 
-  hdlc_rx #(.CHANNEL(2)) u_engine (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .stream_valid   (stream_valid),
-    .stream_channel (3'd2),
-    .stream_byte    (1'b0),
-    .stream_data    (stream_data),
-    .stream_line_up (stream_line_up),
-    .rx_cal_active  (engine_calendar),
-    .frame_count    (engine_count),
-    .frame_data     (engine_data),
-    .frame_first    (engine_first),
-    .frame_close    (engine_close),
-    .frame_good     (engine_good)
-  );
+  hdlc_rx #(.CHANNEL(2)) u_engine (.*);
 
   // line bits of the channel, expected closes in order (1 for good) and what the engine did
   bit stream_bits [$];
@@ -68,22 +57,26 @@ module hdlc_destuffer_tb;
   int closes_bad = 0;
   int close_errors = 0;
 
-  always @(negedge clk) begin
-    if (engine_close) begin
-      if (engine_good) closes_good++;
-      else closes_bad++;
-      if (close_expected.size() == 0 || close_expected[0] != engine_good) begin
-        close_errors++;
-        if (close_errors <= 10) begin
-          string seen;
-          string wanted;
-          seen   = engine_good ? "good" : "bad";
-          wanted = (close_expected.size() == 0) ? "no frame" : (close_expected[0] ? "a good one" : "a bad one");
-          $display("ERROR close %0d: engine closed a %s frame, expected %s", closes_good + closes_bad, seen, wanted);
-        end
+  function automatic void note_close(input bit good);
+    if (good) closes_good++;
+    else closes_bad++;
+    if (close_expected.size() == 0 || close_expected[0] != good) begin
+      close_errors++;
+      if (close_errors <= 10) begin
+        string seen;
+        string wanted;
+        seen   = good ? "good" : "bad";
+        wanted = (close_expected.size() == 0) ? "no frame" : (close_expected[0] ? "a good one" : "a bad one");
+        $display("ERROR close %0d: engine closed a %s frame, expected %s", closes_good + closes_bad, seen, wanted);
       end
-      if (close_expected.size() != 0) void'(close_expected.pop_front());
     end
+    if (close_expected.size() != 0) void'(close_expected.pop_front());
+  endfunction
+
+  // a frame inside one word follows the close of the same cycle
+  always @(negedge clk) begin
+    if (frame_close) note_close(frame_good);
+    if (frame_inner) note_close(1'b0);
   end
 
   function automatic void push_flags(input int count);

@@ -56,6 +56,7 @@ module rx_path_tb;
   logic [CHANNELS-1:0]       frame_first;
   logic [CHANNELS-1:0]       frame_close;
   logic [CHANNELS-1:0]       frame_good;
+  logic [CHANNELS-1:0]       frame_inner;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_engine
     hdlc_rx #(.CHANNEL(c)) u_engine (
@@ -71,7 +72,8 @@ module rx_path_tb;
       .frame_data     (frame_data[c]),
       .frame_first    (frame_first[c]),
       .frame_close    (frame_close[c]),
-      .frame_good     (frame_good[c])
+      .frame_good     (frame_good[c]),
+      .frame_inner    (frame_inner[c])
     );
   end
 
@@ -97,7 +99,7 @@ module rx_path_tb;
   logic [6:0]  rxq_bytes;
   logic        rxq_last;
   logic [6:0]  rx_frame_good;
-  logic [6:0]  rx_frame_bad;
+  logic [6:0][1:0] rx_frame_bad;
   logic [6:0]  rx_frame_drop;
 
   rx_buffer u_buffer (.*);
@@ -626,9 +628,9 @@ module rx_path_tb;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         if (rx_frame_good[c]) good_pulses[c]++;
-        if (rx_frame_bad[c]) begin
-          bad_pulses[c]++;
-          if (lof_cycle != 0) bad_after_lof[c]++;
+        if (rx_frame_bad[c] != 2'd0) begin
+          bad_pulses[c] += int'(rx_frame_bad[c]);
+          if (lof_cycle != 0) bad_after_lof[c] += int'(rx_frame_bad[c]);
         end
         if (rx_frame_drop[c]) drop_pulses[c]++;
       end
