@@ -108,17 +108,35 @@ module hdlc_destuffer_tb;
     end
   endfunction
 
-  // Send the stream one word a cycle in line order, with a gap in about one cycle in eight, then
-  // idle flags until every close has come out. The stream must end with a flag. Ones then fill
-  // the last word, because a flag followed by seven ones or more opens no frame.
-  task automatic send_stream();
+  // stuff a good frame of random octets and its FCS onto the stream
+  function automatic void push_good(input int octets);
+    bit data [$];
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    repeat (octets) begin
+      logic [7:0] octet;
+      octet = 8'($urandom);
+      for (int k = 0; k < 8; k++) begin
+        data.push_back(octet[k]);
+        crc = (crc >> 1) ^ ((crc[0] ^ octet[k]) ? 32'hEDB8_8320 : 32'd0);
+      end
+    end
+    crc = ~crc;
+    for (int k = 0; k < 32; k++) data.push_back(crc[k]);
+    push_stuffed(data);
+  endfunction
+
+  // Send the stream one word a cycle in line order, with a gap in about one cycle in eight unless
+  // gaps is 0, then idle flags until every close has come out. The stream must end with a flag.
+  // Ones then fill the last word, because a flag followed by seven ones or more opens no frame.
+  task automatic send_stream(input bit gaps = 1'b1);
     int waited;
     stream_line_up = 1'b1;
     for (int i = 0; i < 7; i++) stream_bits.push_back(1'b1);
     while (stream_bits.size() % 16 != 0) stream_bits.push_back(1'b1);
     while (stream_bits.size() > 0) begin
       @(negedge clk);
-      stream_valid = ($urandom_range(0, 7) != 0);
+      stream_valid = !gaps || ($urandom_range(0, 7) != 0);
       if (stream_valid) begin
         for (int i = 15; i >= 0; i--) stream_data[i] = stream_bits.pop_front();
       end
@@ -306,20 +324,7 @@ module hdlc_destuffer_tb;
         open_at = stream_bits.size() - 1;
         data = {};
         if (kind < 2) begin
-          byte unsigned octets [];
-          logic [31:0] crc;
-          octets = new[$urandom_range(4, 8)];
-          crc = 32'hFFFF_FFFF;
-          foreach (octets[i]) begin
-            octets[i] = 8'($urandom);
-            for (int k = 0; k < 8; k++) begin
-              data.push_back(octets[i][k]);
-              crc = (crc >> 1) ^ ((crc[0] ^ octets[i][k]) ? 32'hEDB8_8320 : 32'd0);
-            end
-          end
-          crc = ~crc;
-          for (int k = 0; k < 32; k++) data.push_back(crc[k]);
-          push_stuffed(data);
+          push_good($urandom_range(4, 8));
           push_flags(1);
           close_expected.push_back(1'b1);
           good_built++;
@@ -356,6 +361,50 @@ module hdlc_destuffer_tb;
         failed++;
         $display("ERROR short frames: %0d closes out of order, %0d expected closes missing, %0d good and %0d bad closes seen",
                  close_errors, close_expected.size(), closes_good, closes_bad);
+      end
+      close_expected.delete();
+    end
+
+    // Runs of 60 bad frames one flag apart, each closing flag opening the next, with a word in every
+    // cycle and a good frame after each run. A word then often closes one frame and holds the next
+    // whole. The last run of 400 one-bit frames closes more than one frame a cycle for 200 cycles.
+    $display("runs of bad frames of 1, 1 to 4, 1 to 8 and 1 bit one flag apart, a word every cycle");
+    begin
+      int longest [4] = '{1, 4, 8, 1};
+      int frames [4] = '{60, 60, 60, 400};
+      int bad_before;
+      int good_before;
+      int bad_built;
+      bad_before  = closes_bad;
+      good_before = closes_good;
+      bad_built   = 0;
+      close_errors = 0;
+      push_flags(2);
+      foreach (longest[r]) begin
+        repeat (frames[r]) begin
+          bit data [$];
+          data = {};
+          repeat ($urandom_range(1, longest[r])) data.push_back(1'($urandom_range(0, 1)));
+          push_stuffed(data);
+          push_flags(1);
+          close_expected.push_back(1'b0);
+          bad_built++;
+        end
+        push_good($urandom_range(4, 40));
+        push_flags(1);
+        close_expected.push_back(1'b1);
+      end
+      send_stream(1'b0);
+      $display("  %0d bad and %0d good frames counted of %0d bad and 4 good sent",
+               closes_bad - bad_before, closes_good - good_before, bad_built);
+      if (closes_bad - bad_before == bad_built && closes_good - good_before == 4 && close_errors == 0
+          && close_expected.size() == 0) begin
+        passed++;
+        $display("  pass: every frame of the runs counted in order");
+      end else begin
+        failed++;
+        $display("ERROR runs of bad frames: %0d closes out of order, %0d expected closes missing",
+                 close_errors, close_expected.size());
       end
       close_expected.delete();
     end
