@@ -177,8 +177,10 @@ module hdlc_rx #(
     joined_rest  = 13'((joined << (5'd8 * 5'(old_take))) >> 16);
     bytes_after  = 9'(frame_bytes) + 9'(old_take);
     // A frame with no whole octet still exists once it holds a bit ahead of the closing pattern,
-    // whose kept part is five ones for an abort and the zero and five ones for a flag.
-    short_exists = bits_valid & bits_event & (joined_count > (bits_first_abort ? 6'd5 : 6'd6));
+    // whose kept part is five ones for an abort and the zero and five ones for a flag. A cut has
+    // no closing pattern, so there every pending bit belongs to the frame.
+    short_exists = (bits_valid & bits_event & (joined_count > (bits_first_abort ? 6'd5 : 6'd6)))
+                 | (bits_kill & (pending_count != 4'd0));
     old_exists   = frame_open & ((bytes_after != 9'd0) | short_exists);
     old_oversize = frame_open & (bytes_after > 9'(MAX_BYTES));
     flag_first   = bits_valid & bits_event & ~bits_first_abort;
