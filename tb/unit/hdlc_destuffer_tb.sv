@@ -154,6 +154,34 @@ module hdlc_destuffer_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // Send the stream with a word in every cycle and cut the channel right after its last word, by
+  // a calendar without the channel or by loss of frame. Idle flags follow once the slots are back,
+  // and the line then goes down on a flag boundary.
+  task automatic send_cut(input bit by_calendar);
+    stream_line_up = 1'b1;
+    while (stream_bits.size() > 0) begin
+      @(negedge clk);
+      stream_valid = 1'b1;
+      for (int i = 15; i >= 0; i--) stream_data[i] = stream_bits.pop_front();
+    end
+    @(negedge clk);
+    stream_valid = 1'b0;
+    if (by_calendar) rx_cal_active = '0;
+    else stream_line_up = 1'b0;
+    repeat (8) @(negedge clk);
+    rx_cal_active  = {64{3'd2}};
+    stream_line_up = 1'b1;
+    repeat (12) begin
+      @(negedge clk);
+      stream_valid = 1'b1;
+      stream_data  = 16'h7E7E;
+    end
+    @(negedge clk);
+    stream_valid   = 1'b0;
+    stream_line_up = 1'b0;
+    repeat (12) @(negedge clk);
+  endtask
+
   // One bit at a time, as the line delivers it.
   task automatic model_word(input logic wide, input logic [15:0] data);
     int bits;
@@ -407,6 +435,65 @@ module hdlc_destuffer_tb;
                  close_errors, close_expected.size());
       end
       close_expected.delete();
+    end
+
+    // Cut a frame of 0 to 20 data bits at a word boundary, by the loss of the channel's slots and by
+    // loss of frame. A frame with a bit must be counted once. Neither a cut right after a flag nor
+    // one in the idle ones after an abort counts.
+    $display("frames of 0 to 20 bits cut by the loss of the channel's slots or by loss of frame");
+    begin
+      int missed;
+      int extra;
+      missed = 0;
+      extra  = 0;
+      for (int length = -1; length <= 20; length++) begin
+        for (int by_calendar = 0; by_calendar < 2; by_calendar++) begin
+          bit data [$];
+          int bad_before;
+          int wanted;
+          string cut;
+          close_errors = 0;
+          push_flags(2);
+          if (length < 0) begin
+            // an abort and idle ones after the flag
+            repeat (23) stream_bits.push_back(1'b1);
+          end else begin
+            data = {};
+            repeat (length) data.push_back(1'($urandom_range(0, 1)));
+            push_stuffed(data);
+          end
+
+          // end the frame on a word boundary behind idle ones
+          while (stream_bits.size() % 16 != 0) stream_bits.push_front(1'b1);
+          wanted = (length > 0) ? 1 : 0;
+          if (length < 0) cut = "cut of idle ones";
+          else cut = $sformatf("cut of a %0d-bit frame", length);
+          if (by_calendar != 0) cut = {cut, " by the calendar"};
+          else cut = {cut, " by loss of frame"};
+          if (wanted != 0) close_expected.push_back(1'b0);
+          bad_before = closes_bad;
+          send_cut(by_calendar != 0);
+          if (closes_bad - bad_before < wanted || close_expected.size() != 0) begin
+            missed++;
+            if (missed <= 10) begin
+              $display("ERROR %s not counted", cut);
+            end
+          end else if (closes_bad - bad_before > wanted || close_errors != 0) begin
+            extra++;
+            if (extra <= 10) begin
+              $display("ERROR %s counted %0d times", cut, closes_bad - bad_before);
+            end
+          end
+          close_expected.delete();
+        end
+      end
+      $display("  %0d cuts not counted, %0d counted in excess, of 44", missed, extra);
+      if (missed == 0 && extra == 0) begin
+        passed++;
+        $display("  pass: every cut frame counted once, and no cut without a frame");
+      end else begin
+        failed++;
+      end
     end
 
     $display("%0d passed, %0d failed", passed, failed);
