@@ -89,7 +89,8 @@ and the parity bytes and scrambles the word before it leaves at the north edge.
      - Assembles each channel's cells in the two receive SRAMs and sends them to
        the switch as they fill.
    * - ``tx_buffer``
-     - Keeps each channel's cells in the transmit SRAM's pool of 16, shares the
+     - Keeps each channel's cells in the transmit pool (16 cells in one SRAM at
+       1 payload channel, 32 in two from 2 on), shares the
        pool out by the transmit calendar from 2 payload channels on, and
        grants the switch a credit for every cell that a channel may fill.
    * - ``hdlc_tx``
@@ -317,8 +318,11 @@ receive engine closes a frame as bad for any of these causes:
 * loss of the last receive calendar slot of its channel, at the frame start at
   which the change takes effect
 
-Bits that reach the channel after such a cut and before the next flag are
-dropped, and may count as one bad frame.
+At a cut every bit kept after the last flag counts as an open frame, also
+bits that could still have become the next flag, so a channel that idles with
+flags that are not aligned to its words can count one bad frame at a cut. Ones
+after an abort open no frame. Bits that reach the channel after such a cut and
+before the next flag are dropped, and may count as one bad frame.
 
 A frame that cannot get a cell in its channel's receive ring is dropped and
 counted separately (see Cells). The start rule under Cells and the switch's
@@ -363,6 +367,12 @@ still makes one access a cycle. The top bit of the cell number enables one of
 the two SRAMs and, two cycles later, selects its read data. Each cell is placed
 in the lowest free cell of the whole pool, and each channel keeps the numbers of
 its cells in a ring of ``TX_CREDIT_LIMIT`` slots, in the order of arrival.
+
+The statement of work gives each partition one transmit SRAM and the block 16
+SRAMs as placed. That holds at ``PAYLOAD_CHANNELS`` = 1, the value that is laid
+out. From 2 payload channels on the block holds 20 SRAMs, the floorplan places
+only three in each partition, and no layout exists at 2 to 5. This miss is
+listed in ``signoff/pending`` as ``tx-sram-count-payload-channels``.
 
 At ``PAYLOAD_CHANNELS`` = 1 every channel has a fixed share of
 ``TX_RING_CELLS`` = 5 cells (15 of 16), and the switch holds 5 credits for each
@@ -755,8 +765,9 @@ bytes, and on receive the partition's ring fills and drops short frames. The
 partition's credit loop limits short frames too. A one-beat cell is refilled
 about 25 cycles after it is read, so 4-byte frames would need about six credits
 on a channel that owns the calendar. Five credits (at ``PAYLOAD_CHANNELS`` = 1)
-allow about 0.80 of line rate and four (at 2 to 5) about 0.64, whatever the
-switch does. A schedule that
+allow about 0.80 of line rate whatever the switch does. From 2 payload channels
+on such a channel holds up to 8 credits, and the switch's 8-cycle decision slot
+sets the limit instead (0.5770 to 0.6661 at 4 and 5 bytes). A schedule that
 carries 4-byte frames on every degree both ways needs about 1.72 cell operations
 a cycle (3.72 with the host at full rate): cells striped from a bank chosen by
 the cell number, up to four windows started a cycle, four free lists and a

@@ -552,7 +552,10 @@ holds a 3-bit frame between two flags of one word, and then with 3,000 random
 frames of 1 to 16 data bits, closed by a flag or by an abort after a final
 zero, among good frames of 4 to 8 octets. Every short frame must close as bad,
 whether it lies inside one word or across words, and every good frame as good,
-in order.
+in order. Four more runs send 60 or 400 frames of 1 to 8 bits one flag apart
+with a word every cycle, so that most words close one frame and hold another,
+and 44 cuts of frames of 0 to 20 bits by a calendar change or loss of frame,
+each of which must count exactly once from the first bit on.
 
 ``tests/channels5.sh`` builds a copy of the design with ``PAYLOAD_CHANNELS`` =
 5, holds off the switch ingress while every channel receives, and checks that
@@ -670,16 +673,10 @@ Not covered
   frames on the line DCC, and none of more than 100 octets.
 * Faults in the SRAMs other than single stuck-at bits, and stuck-at bits in
   the ten SRAMs that the fault report leaves out.
-* On a payload channel, a frame of at most eight data bits that opens and
-  closes within one 16-bit word is sent only by the destuffer's unit bench
-  (its short-frame cases, see Other simulations), and by no top-level run. The
-  destuffer reports only the first and the last flag or abort of a word, so
-  the engine drops such a frame without a count in RX_BAD and those cases
-  fail. A DCC byte cannot hold a whole frame.
-* A short frame at loss of frame or at the loss of its channel's last slot.
-  The engine closes a frame for these causes only once it has taken an octet,
-  which needs six kept bits beyond it, so a frame of up to 13 data bits is
-  dropped without a count in RX_BAD.
+* On a payload channel, runs of frames of at most eight data bits, one flag
+  apart, and frames of up to 13 bits cut by loss of frame or by the loss of
+  their channel's last slot are sent by the destuffer's unit bench and the
+  partition bench (``tests/rx_bad.sh``), and by no top-level run.
 * Counters beyond 16 bits. LOF_EVENTS and the other slow counters are never
   taken near 65,536 or saturation.
 * The egress round robin beyond one case. With one payload channel the DCC
