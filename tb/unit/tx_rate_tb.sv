@@ -407,16 +407,63 @@ module tx_rate_tb;
   // Calendar swaps like the register block
   logic [191:0] cal_pending = '0;
   bit           commit = 1'b0;
+  bit           commit_gated = 1'b0;
   logic [191:0] frame_cal [$];
+  longint       floor_check_at = -1;
+
+  // A gated commit waits for a frame start at which channel 2's next frame has its first cell in
+  // the ring and its second cell at the switch without a credit, while the current frame's last
+  // cell has at least 8 beats left to read.
+  function automatic bit second_waits();
+    return u_egress.in_frame[2] && u_egress.credit[2] == 4'd0 && u_tx_buffer.outstanding[2] == 4'd0
+           && u_tx_buffer.held[2] >= 4'd2 && u_tx_buffer.frame_active[2] && u_tx_buffer.read_beat[2] < 4'd8;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && tx_cal_swap) begin
-      if (commit) begin
+      if (commit && (!commit_gated || second_waits())) begin
         tx_cal_active <= cal_pending;
         frame_cal.push_back(cal_pending);
         commit = 1'b0;
+        floor_check_at = cycle + 64;
       end else begin
         frame_cal.push_back(tx_cal_active);
+      end
+    end
+  end
+
+  // Cells a payload channel may hold by its calendar entries
+  function automatic int share_cells(input int entries);
+    if (entries == 0) return 0;
+    if (entries == 1) return 1;
+    if (entries < 6) return 2;
+    if (entries < 12) return 3;
+    if (entries < 24) return 4;
+    if (entries < 40) return 6;
+    return 8;
+  endfunction
+
+  function automatic int active_entries(input int c);
+    int count;
+    count = 0;
+    for (int k = 0; k < 64; k++) count += int'(tx_cal_active[3 * k +: 3] == 3'(c));
+    return count;
+  endfunction
+
+  // Every open payload channel holds its 2 cells, or 1 at one entry, 64 cycles after a commit
+  int floor_misses = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && PAYLOAD_CHANNELS > 1 && cycle == floor_check_at) begin
+      for (int c = 2; c < CHANNELS; c++) begin
+        int need;
+        need = share_cells(active_entries(c));
+        if (need > TX_RING_CELLS) need = TX_RING_CELLS;
+        if (int'(u_tx_buffer.held[c]) < need) begin
+          floor_misses++;
+          $display("  cycle %0d: channel %0d holds %0d cells 64 cycles after a commit, %0d required", cycle, c,
+                   u_tx_buffer.held[c], need);
+        end
       end
     end
   end
@@ -452,6 +499,8 @@ module tx_rate_tb;
   longint      idle_pairs_all [CHANNELS];
   longint      underruns [CHANNELS];
   int          flushed_pulses [CHANNELS];
+  int          lossy_until [CHANNELS];
+  int          lost [CHANNELS];
   int          sent_pulses [CHANNELS];
   int          traces = 0;
   int          trace_limit = 6;
@@ -518,14 +567,26 @@ module tx_rate_tb;
     match = (crc == 32'hDEBB_20E3) && (data_bits.size() % 8 == 0) && (data_bits.size() >= 64)
             && (expected_head[c] != expected_tail[c]);
     if (match) begin
-      want = expected[c][expected_head[c] % LIST];
-      expected_head[c]++;
-      match = (data_bits.size() / 8 - 4 == frame_length[want]);
-      for (int i = 0; match && i < frame_length[want]; i++) begin
-        byte unsigned value;
-        for (int k = 0; k < 8; k++) value[k] = data_bits[8 * i + k];
-        match = (value == pool[frame_offset[want] + i]);
+      int last;
+
+      // frames sent before a close may have been flushed, so look past them for this one
+      last = ((lossy_until[c] > expected_head[c]) ? lossy_until[c] : expected_head[c]) + 1;
+      if (last > expected_tail[c]) last = expected_tail[c];
+      match = 1'b0;
+      for (int j = expected_head[c]; !match && j < last; j++) begin
+        want = expected[c][j % LIST];
+        match = (data_bits.size() / 8 - 4 == frame_length[want]);
+        for (int i = 0; match && i < frame_length[want]; i++) begin
+          byte unsigned value;
+          for (int k = 0; k < 8; k++) value[k] = data_bits[8 * i + k];
+          match = (value == pool[frame_offset[want] + i]);
+        end
+        if (match) begin
+          lost[c] += j - expected_head[c];
+          expected_head[c] = j;
+        end
       end
+      expected_head[c]++;
     end
     if (!match) begin
       bad[c]++;
@@ -697,6 +758,51 @@ module tx_rate_tb;
     end
   end
 
+  // The switch's credits, the credited cells on their way and the grants on their way add up to
+  // the credits that the partition counts as granted. A channel whose credits were dropped or taken
+  // back on either side is skipped for 40 cycles, until the cells that the switch started before are in.
+  int         started_channel [$];
+  bit         started_credited [$];
+  int         credit_settle [CHANNELS];
+  int         credit_slips = 0;
+  int         uncredited_starts [CHANNELS];
+  logic [6:0] open_seen = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        int on_way;
+        on_way = int'(txq_release && txq_release_channel == 3'(c))
+               + int'(u_egress.release_pulse && u_egress.release_channel == 3'(c));
+        foreach (started_channel[i]) on_way += int'(started_channel[i] == c && started_credited[i]);
+        if ((open_seen[c] && !txq_open[c]) || u_tx_buffer.closing[c] || u_egress.closing[c]
+            || (c >= 2 && !txq_release && txq_release_channel == 3'(c))) begin
+          credit_settle[c] = 40;
+        end else if (credit_settle[c] > 0) begin
+          credit_settle[c]--;
+        end else if (int'(u_tx_buffer.outstanding[c]) != int'(u_egress.credit[c]) + on_way) begin
+          if (credit_slips < 4) begin
+            $display("  cycle %0d: channel %0d has %0d credits granted, the switch holds %0d and %0d are on their way",
+                     cycle, c, u_tx_buffer.outstanding[c], u_egress.credit[c], on_way);
+          end
+          credit_slips++;
+        end
+      end
+      open_seen = txq_open;
+
+      // follow each started cell to its first beat at the partition's port
+      if (u_tx_buffer.port_first_beat && started_channel.size() > 0) begin
+        void'(started_channel.pop_front());
+        void'(started_credited.pop_front());
+      end
+      if (u_egress.start) begin
+        started_channel.push_back(int'(u_egress.send_channel));
+        started_credited.push_back(u_egress.credit[u_egress.send_channel] != 4'd0);
+        if (u_egress.credit[u_egress.send_channel] == 4'd0) uncredited_starts[u_egress.send_channel]++;
+      end
+    end
+  end
+
   // Print the ring of a channel at an idle pair or an underrun
   task automatic trace(input string what, input int c);
     string text;
@@ -798,6 +904,14 @@ module tx_rate_tb;
     measure_to[c]   = good[c] + count - WARM_FRAMES;
     measured[c]     = 1'b1;
     for (int i = 0; i < count; i++) queue_frame(c, length, random_data);
+  endtask
+
+  // Keep every payload channel but 2 fed, and channel 2 too while asked, for one cycle
+  task automatic feed_channels(input bit feed_two, input int length, input bit random_data);
+    for (int c = (feed_two ? 2 : 3); c < CHANNELS; c++) begin
+      if (queued_tail[c] - queued_head[c] < 4) queue_frame(c, length, random_data);
+    end
+    @(posedge clk);
   endtask
 
   task automatic wait_windows(input longint cycles);
@@ -1025,6 +1139,68 @@ module tx_rate_tb;
       if (u_egress.in_frame[2] || (port_in_frame[2] && in_cell && txq_channel == 3'd2)) second_in_flight = 1'b1;
       $display("  channel 2 lost its entries at cycle %0d, second cell in flight: %0d", cycle, second_in_flight);
       wait_windows(longint'(frames) * 200 + 4 * FRAME_WORDS);
+    end else if (calendar == "reopen") begin
+      // Channel 2 loses its 3 entries while the second cell of its next frame waits at the switch
+      // for a credit, and gets them back one frame later. The other channels carry frames
+      // throughout, and channel 2 is measured after it reopens.
+      logic [191:0] shared;
+      longint       give_up;
+      int           closes;
+      set_shared(3);
+      while (commit) @(posedge clk);
+      shared = cal_pending;
+      for (int c = 3; c < CHANNELS; c++) begin
+        measure_from[c] = good[c] + WARM_FRAMES;
+        measure_to[c]   = -1;
+        measured[c]     = 1'b1;
+      end
+      while (good[2] < 2) feed_channels(1'b1, bytes, random_data);
+      for (int k = 0; k < 64; k++) begin
+        if (cal_pending[3 * k +: 3] == 3'd2) cal_pending[3 * k +: 3] = 3'd0;
+      end
+      commit_gated = 1'b1;
+      commit = 1'b1;
+      give_up = cycle + 40 * FRAME_WORDS;
+      while (commit && cycle < give_up) feed_channels(1'b1, bytes, random_data);
+      commit_gated = 1'b0;
+      if (commit) begin
+        $display("  channel 2's second cell never waited for a credit at a frame start");
+        commit = 1'b0;
+        failed++;
+      end else begin
+        closes = uncredited_starts[2];
+        $display("  channel 2 lost its entries at cycle %0d", cycle);
+        repeat (FRAME_WORDS / 2) feed_channels(1'b0, bytes, random_data);
+        $display("  the switch sent %0d cells of channel 2 without a credit after the close", uncredited_starts[2] - closes);
+        lossy_until[2] = expected_tail[2];
+        cal_pending = shared;
+        commit = 1'b1;
+        while (commit) feed_channels(1'b0, bytes, random_data);
+        $display("  channel 2 got its entries back at cycle %0d", cycle);
+        measure(2, 24, bytes, random_data);
+        while (window_end[2] == 0 && cycle < give_up + 8 * FRAME_WORDS) feed_channels(1'b0, bytes, random_data);
+      end
+      for (int c = 3; c < CHANNELS; c++) measure_to[c] = good[c] + WARM_FRAMES;
+      wait_windows(4 * FRAME_WORDS);
+    end else if (calendar == "shrink") begin
+      // At consecutive frame starts each payload channel in turn takes every entry but one for each
+      // channel before it. Only the last one carries frames, and it must get its full share while
+      // the channels before it keep one entry each and no frames.
+      int last;
+      int share;
+      last = CHANNELS - 1;
+      for (int i = 0; i < PAYLOAD_CHANNELS; i++) begin
+        for (int k = 0; k < 64; k++) cal_pending[3 * k +: 3] = 3'((k < i) ? 2 + k : 2 + i);
+        commit = 1'b1;
+        while (commit) @(posedge clk);
+      end
+      repeat (200) @(posedge clk);
+      share = share_cells(active_entries(last));
+      $display("  channel %0d owns %0d entries and holds %0d of its %0d cells 200 cycles later, the pool %0d of %0d",
+               last, active_entries(last), u_tx_buffer.held[last], share, u_tx_buffer.pool_used, TX_POOL_CELLS);
+      if (int'(u_tx_buffer.held[last]) < share) failed++;
+      measure(last, frames, bytes, random_data);
+      wait_windows(longint'(frames) * 100 + 4 * FRAME_WORDS);
     end else if (calendar == "dcc") begin
       // data communications cells go between the two cells of payload frames
       for (int k = 0; k < 64; k++) cal_pending[3 * k +: 3] = 3'd2;
@@ -1059,8 +1235,44 @@ module tx_rate_tb;
                u_tx_buffer.pool_used, TX_POOL_CELLS, pool_overruns);
       credit_misses++;
     end
+    if (credit_slips != 0 || floor_misses != 0) begin
+      $display("  %0d cycles in which the switch's credits and the partition's grants disagreed, %0d channels short of their 2 cells after a commit",
+               credit_slips, floor_misses);
+      credit_misses += credit_slips + floor_misses;
+    end
     $display("  credits: %0d misses", credit_misses);
     failed += credit_misses + stuck;
+
+    // every switch cell is free or queued once the egress is at rest
+    begin
+      int quiet;
+      int limit;
+      int queued_cells;
+      quiet = 0;
+      limit = 20000;
+      while (quiet < 4 && limit > 0) begin
+        @(posedge clk);
+        limit--;
+        quiet = (u_egress.hold_valid || u_egress.pop_busy || u_egress.second_valid || free_valid
+                 || pop_stage.size() != 0) ? 0 : quiet + 1;
+      end
+      queued_cells = 0;
+      for (int c = 0; c < CHANNELS; c++) queued_cells += cell_tail[c] - cell_head[c];
+      $display("  switch cells: %0d free, %0d returning, %0d queued, %0d frames discarded at a closed channel",
+               free_cells.size(), freed_cells.size(), queued_cells, cells_dropped);
+      if (free_cells.size() + freed_cells.size() + queued_cells != 128) begin
+        $display("  %0d switch cells are lost", 128 - free_cells.size() - freed_cells.size() - queued_cells);
+        failed++;
+      end
+    end
+
+    // TX_FRAMES counts exactly the whole frames that a drained channel put on the line
+    for (int c = 2; c < CHANNELS; c++) begin
+      if (measured[c] && sent_pulses[c] != good[c]) begin
+        $display("  channel %0d: %0d sent pulses for %0d good frames", c, sent_pulses[c], good[c]);
+        failed++;
+      end
+    end
 
     // report each measured channel
     worst = 2.0;
@@ -1085,20 +1297,31 @@ module tx_rate_tb;
       $display("  channel %0d: %0.4f data words per payload slot, %0.4f line words per cycle, bits accounted %0d of %0d",
                c, per_slot, real'(slots[c]) / real'(window_end[c] - window_start[c]), accounted, 16 * slots[c]);
       if (per_slot < worst) worst = per_slot;
-      if (underruns[c] != 0 || aborts[c] != 0 || bad[c] != 0) failed++;
+      if (underruns[c] != 0 || bad[c] != 0) failed++;
+      if (aborts[c] > ((calendar == "reopen" && c == 2) ? 1 : 0)) failed++;
       // the switch holds back the second cells of some frames in the DCC run
       if (idle_pairs[c] != 0 && calendar != "dcc") failed++;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       int flushed_expected;
-      // an underrun is flushed once, and the line carries one abort for it
+      int aborts_allowed;
+      // An underrun is flushed once, and the line carries one abort for it. A close flushes every
+      // frame that the partition holds, and the one whose bits were on the line is cut by an abort.
       flushed_expected = ((dropped && c == 2) ? 1 : 0) + int'(underruns[c]);
-      if (flushed_pulses[c] != flushed_expected || bad[c] != 0 || aborts[c] != 0 || underruns[c] != 0) begin
+      aborts_allowed   = 0;
+      if (calendar == "reopen" && c == 2) begin
+        lost[c]          += (lossy_until[c] > expected_head[c]) ? lossy_until[c] - expected_head[c] : 0;
+        flushed_expected = lost[c] + cut_frames[c];
+        aborts_allowed   = 1;
+        $display("  channel 2: %0d frames flushed without a bit on the line, %0d cut, %0d flushed pulses, %0d sent pulses",
+                 lost[c], cut_frames[c], flushed_pulses[c], sent_pulses[c]);
+      end
+      if (flushed_pulses[c] != flushed_expected || bad[c] != 0 || aborts[c] > aborts_allowed || underruns[c] != 0) begin
         $display("  channel %0d: %0d flushed pulses (%0d expected), %0d bad frames, %0d aborts, %0d underruns", c,
                  flushed_pulses[c], flushed_expected, bad[c], aborts[c], underruns[c]);
         failed++;
       end
-      if (cut_frames[c] != underruns[c]) begin
+      if (cut_frames[c] != underruns[c] + ((aborts_allowed != 0) ? aborts[c] : 0)) begin
         $display("  channel %0d: %0d frames cut by an abort on the line, %0d underruns", c, cut_frames[c], underruns[c]);
         failed++;
       end
