@@ -111,6 +111,7 @@ module tx_buffer
   // Share the pool by the calendar
   logic [3:0]          floor_cells [CHANNELS];
   logic [3:0]          cap_cells [CHANNELS];
+  logic [3:0]          reserve_cells [CHANNELS];
   logic [CHANNELS-1:0] lone_start;
   logic [1:0]          dcc_lent;
   logic [1:0]          dcc_permit;
@@ -120,8 +121,9 @@ module tx_buffer
   if (PAYLOAD_CHANNELS == 1) begin : g_fixed_share
     always_comb begin
       for (int c = 0; c < CHANNELS; c++) begin
-        floor_cells[c] = 4'(TX_RING_CELLS);
-        cap_cells[c]   = 4'(TX_RING_CELLS);
+        floor_cells[c]   = 4'(TX_RING_CELLS);
+        cap_cells[c]     = 4'(TX_RING_CELLS);
+        reserve_cells[c] = 4'(TX_RING_CELLS);
       end
     end
   end else begin : g_calendar_share
@@ -148,13 +150,17 @@ module tx_buffer
     // Give each open payload channel a floor of TX_RING_CELLS and a cap by its entries. A data
     // communications channel, and a payload channel with one entry in 64, drain a cell over
     // thousands of words, so one cell and a frame start on the first cell alone cover the refill
-    // loop many times over.
+    // loop many times over. Every payload channel, open or closed, keeps TX_RING_CELLS in reserve,
+    // so that a channel that opens gets its floor at once even while other channels hold cells
+    // above a share that a commit has cut.
     always_comb begin
       for (int c = 0; c < 2; c++) begin
-        floor_cells[c] = dcc_lent[c] ? 4'd0 : 4'(TX_DCC_CELLS);
-        cap_cells[c]   = dcc_lent[c] ? 4'd0 : 4'(TX_DCC_CELLS);
+        floor_cells[c]   = dcc_lent[c] ? 4'd0 : 4'(TX_DCC_CELLS);
+        cap_cells[c]     = dcc_lent[c] ? 4'd0 : 4'(TX_DCC_CELLS);
+        reserve_cells[c] = floor_cells[c];
       end
       for (int c = 2; c < CHANNELS; c++) begin
+        reserve_cells[c] = 4'(TX_RING_CELLS);
         if (!open[c]) begin
           floor_cells[c] = 4'd0;
           cap_cells[c]   = 4'd0;
@@ -764,6 +770,10 @@ module tx_buffer
   logic [CHANNELS-1:0]      closing;
   logic [CHANNELS-1:0]      grantable;
   logic [1:0]               dcc_reclaim;
+  logic                     withdraw_start;
+  logic [2:0]               withdraw_channel;
+  logic [CHANNELS-1:0]      withdraw_hold;
+  logic [CHANNELS-1:0]      withdraw_done;
 
   always_comb begin
     pool_used = '0;
@@ -774,7 +784,7 @@ module tx_buffer
         held[c] = held[c] + 4'(slot_occupied[c][s]);
       end
       pool_used = pool_used + TX_COUNT_BITS'(held[c]);
-      if (held[c] < floor_cells[c]) shortfall = shortfall + TX_COUNT_BITS'(floor_cells[c] - held[c]);
+      if (held[c] < reserve_cells[c]) shortfall = shortfall + TX_COUNT_BITS'(reserve_cells[c] - held[c]);
     end
   end
 
@@ -782,7 +792,8 @@ module tx_buffer
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       closing[c] = (PAYLOAD_CHANNELS > 1) && (c >= 2) && open_before[c] && !open[c]
-                 || (c < 2) && dcc_reclaim[c];
+                 || (c < 2) && dcc_reclaim[c]
+                 || withdraw_done[c];
     end
   end
 
@@ -800,6 +811,75 @@ module tx_buffer
                           - 4'(port_first_beat && beat_accept && port_channel == 3'(c))
                           - 4'(discarded[c] && outstanding[c] != 4'd0);
         end
+      end
+    end
+  end
+
+  // Take back the unused credits of a payload channel that holds more than a commit left it. The
+  // partition marks the channel on txq_release_channel with txq_release low, and the switch drops
+  // that channel's credits. A cell that the switch started before it saw the mark reaches the port
+  // within RECALL_CYCLES, so the partition counts the credits until then and grants the channel
+  // nothing. Only one channel is taken back at a time.
+  if (PAYLOAD_CHANNELS == 1) begin : g_credits_kept
+    assign withdraw_start   = 1'b0;
+    assign withdraw_channel = 3'd0;
+    assign withdraw_hold    = '0;
+    assign withdraw_done    = '0;
+  end else begin : g_credits_withdrawn
+    localparam int RECALL_CYCLES = 16;
+
+    logic       busy;
+    logic [4:0] count;
+    logic [2:0] channel;
+    logic       found;
+    logic [2:0] candidate;
+    logic       found_seen;
+
+    // find the lowest payload channel above its cap with credits unused, other than the one taken back
+    always_comb begin
+      found     = 1'b0;
+      candidate = 3'd0;
+      for (int c = CHANNELS - 1; c >= 2; c--) begin
+        if (open[c] && outstanding[c] != 4'd0 && held[c] > cap_cells[c] && !(busy && channel == 3'(c))) begin
+          found     = 1'b1;
+          candidate = 3'(c);
+        end
+      end
+    end
+
+    // Start from the choice of the cycle before, which keeps the search off the grant path. A
+    // channel found there cannot have been granted since, because it holds more than its cap.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        found_seen       <= 1'b0;
+        withdraw_channel <= 3'd0;
+      end else begin
+        found_seen       <= found;
+        withdraw_channel <= candidate;
+      end
+    end
+
+    assign withdraw_start = found_seen && !busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy    <= 1'b0;
+        count   <= 5'd0;
+        channel <= 3'd0;
+      end else if (withdraw_start) begin
+        busy    <= 1'b1;
+        count   <= 5'd0;
+        channel <= withdraw_channel;
+      end else if (busy) begin
+        count <= count + 5'd1;
+        busy  <= count != 5'(RECALL_CYCLES);
+      end
+    end
+
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        withdraw_hold[c] = busy && channel == 3'(c);
+        withdraw_done[c] = busy && channel == 3'(c) && count == 5'(RECALL_CYCLES);
       end
     end
   end
@@ -901,7 +981,7 @@ module tx_buffer
     logic [4:0] best;
     logic       found;
     for (int c = 0; c < CHANNELS; c++) begin
-      grantable[c] = (held[c] < cap_cells[c])
+      grantable[c] = !withdraw_start && !withdraw_hold[c] && (held[c] < cap_cells[c])
                    && ((held[c] < floor_cells[c]) ? (pool_used < TX_COUNT_BITS'(TX_POOL_CELLS))
                                                   : (pool_used + shortfall < TX_COUNT_BITS'(TX_POOL_CELLS)));
     end
@@ -952,7 +1032,7 @@ module tx_buffer
       tx_frame_flushed    <= 7'd0;
     end else begin
       txq_release         <= |release_grant;
-      txq_release_channel <= 3'd0;
+      txq_release_channel <= withdraw_start ? withdraw_channel : 3'd0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (release_grant[c]) txq_release_channel <= 3'(c);
       end

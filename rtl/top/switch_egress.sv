@@ -226,12 +226,15 @@ module switch_egress #(
     endcase
   end
 
-  // count credits, dropping a channel's as its open bit falls
+  // Count credits, dropping a channel's as its open bit falls. Where credits follow the calendar,
+  // a payload channel marked on the release channel without a pulse loses its credits too, because
+  // the partition takes back those above a share that a commit has cut.
   assign start = decide && !second_valid && send_found && !pop_busy && !hold_valid && start_debt < 6'd6;
 
   always_comb begin
     for (int c = 0; c < 7; c++) begin
-      closing[c] = CLOSE_CREDITS && open_before[c] && !open[c];
+      closing[c] = CLOSE_CREDITS && open_before[c] && !open[c]
+                || CLOSE_CREDITS && c >= 2 && !release_pulse && release_channel == 3'(c);
     end
   end
 

@@ -506,13 +506,15 @@ module switch_tb;
       end
     end
 
-    // one release pulse a cycle
+    // One release pulse a cycle. Between pulses the channel reads 0, because a payload channel
+    // named without a pulse takes back that channel's credits from two payload channels on.
     if (tx_release_head[d] != tx_release_tail[d]) begin
       txq_release[d]         <= 1'b1;
       txq_release_channel[d] <= 3'(tx_release_fifo[d][tx_release_head[d] % 64]);
       tx_release_head[d]++;
     end else begin
-      txq_release[d] <= 1'b0;
+      txq_release[d]         <= 1'b0;
+      txq_release_channel[d] <= 3'd0;
     end
   endtask
 
