@@ -383,7 +383,8 @@ scan ports are on ``clk``.
      - out
      - 3
      - south
-     - channel of the credit
+     - channel of the credit, a payload channel whose credits are taken back
+       while ``txq_release`` is low, or 0
    * - ``txq_open``
      - out
      - 7
@@ -481,6 +482,15 @@ transmit calendar (see the specification, section Transmit). When a channel's
 ``txq_open`` bit falls, the switch drops that channel's credits and the partition
 counts them back as free.
 
+From 2 payload channels on, a cycle with ``txq_release`` low and
+``txq_release_channel`` at a payload channel (2 or more) takes back that
+channel's credits, and the switch drops them as when the open bit falls. The
+partition sends it when a commit leaves the channel more cells than its share
+while some of its credits are unused. It accepts every cell that the switch
+started before it saw the request, sends no pulse for that channel in the 17
+cycles after the request, and then counts the credits that no cell used as free.
+In every other cycle without a pulse, ``txq_release_channel`` is 0.
+
 ``txq_open`` follows the active transmit calendar, and its payload bits change
 only at a transmit frame start. Bits 0 and 1 are high outside reset at ``PAYLOAD_CHANNELS`` = 1.
 From 2 on, bit 0 or 1 falls while its data communications channel lends its cell
@@ -507,7 +517,8 @@ Ports in reset
 
 While its ``rst_n`` or ``bist_hold`` is active the partition ignores received
 words, ``txq_`` cells and register requests, and it drives ``tx_valid``,
-``rxq_valid``, ``txq_release``, ``txq_open`` and ``irq`` low.
+``rxq_valid``, ``txq_release``, ``txq_release_channel``, ``txq_open`` and ``irq``
+low.
 
 
 Top ports in reset
@@ -988,6 +999,10 @@ bench must accept either outcome.
    * - a credit release pulse in the cycle a cell starts on the same channel
      - Both apply and the credit count is unchanged. A cell starts only on a
        credit held at the start of the cycle.
+   * - a take-back of a channel's credits in the cycle a cell starts on that
+       channel
+     - The cell starts on a credit held at the start of the cycle, the credits
+       drop to 0, and the partition accepts the cell.
    * - QUEUE_LIMIT or FWD write and an admission in one cycle
      - The order is free. A frame already admitted keeps its route and its
        place.

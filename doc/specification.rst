@@ -411,22 +411,35 @@ one cell, a data communications channel or a payload channel with one entry,
 starts a frame on its first cell alone, because it drains a cell over thousands
 of words and the second cell arrives long before it is needed. Grants go first to
 channels below their 2 cells, from any free cell, and then to the channel that
-holds the fewest cells, from cells that no channel's 2 need, with ties in round
-robin. When a payload channel closes, both ends drop its credits. A data
-communications channel whose credit has gone unused for 256 cycles while a
-payload channel waits for a cell of a full pool lends its cell: its ``txq_open``
-bit falls, the switch drops that credit and keeps the channel's frames queued,
-the partition keeps the cell 16 more cycles for a cell that was already on its
-way, and after 2,048 cycles the bit rises and the channel is granted a cell
-again. The credits never outnumber the pool, so a free cell is always found.
+holds the fewest cells, with ties in round robin. A grant above 2 cells comes
+only from cells outside a reserve of 2 cells for every payload channel, open or
+closed, and the cell of every data communications channel, so a payload channel
+that opens is granted its 2 cells at once, whatever the other channels hold.
+
+When a payload channel closes, both ends drop its credits. When a commit leaves a
+payload channel more cells than its new share and some of them are unused
+credits, the partition takes those credits back and the switch drops them, as at
+a close (see the interface document, section Transmit cells and credits). The
+partition keeps counting them for 17 cycles, for a cell that the switch started
+before it saw the request, and grants that channel nothing until then. Without
+this, credits kept above a cut share stay unused while the channel carries no
+frames. At 5 payload channels, four idle channels cut to one entry each would
+hold 30 of the 32 cells, and the fifth, with 60 entries, would get none (the
+``shrink`` runs of ``tb/unit/run_rate.sh``). A data communications channel whose
+credit has gone unused for 256 cycles while a payload channel waits for a cell of
+a full pool lends its cell: its ``txq_open`` bit falls, the switch drops that
+credit and keeps the channel's frames queued, the partition keeps the cell 16
+more cycles for a cell that was already on its way, and after 2,048 cycles the
+bit rises and the channel is granted a cell again. The credits never outnumber the pool, so a free cell is always found.
 
 The largest shares of the table add up to at most 20 cells for the payload
 channels of any calendar (for example 2, 2, 12, 24 and 24 entries), and 22 with
 the data communications channels, so the 32 cells let every channel hold its
-full share at once. A pool of 16 cells did not, and two-cell frames of 73 to 88
-bytes on five channels of about 13 entries each, which need 4 cells each, read
-down to 0.9966 data words per payload slot with the switch's queues full
-(``tests/backlog.sh 5``). With 32 cells every case of that script reads 1.0000.
+full share at once. After a commit this holds once the credits above a cut share
+are taken back and the cells above it have been read. A pool of 16 cells did
+not, and two-cell frames of 73 to 88 bytes on five channels of about 13 entries
+each, which need 4 cells each, read down to 0.9966 data words per payload slot
+with the switch's queues full (``tests/backlog.sh 5``). With 32 cells every case of that script reads 1.0000.
 
 A cell, once started, arrives on consecutive cycles, 16 at
 most. The transmit buffer makes one SRAM access a cycle, also with two SRAMs,
