@@ -104,7 +104,8 @@ for count in "${counts[@]}"; do
     runs+=("block5-random-128:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=128"
            "block5-random-64:+calendar=block +blocks=3,17,26,9,9 +data=random +bytes=64"
            "block5-ones-4:+calendar=block +blocks=3,17,26,9,9 +data=ones +bytes=4"
-           "block5-ones-65:+calendar=block +blocks=3,17,26,9,9 +data=ones +bytes=65")
+           "block5-ones-65:+calendar=block +blocks=3,17,26,9,9 +data=ones +bytes=65"
+           "block44-random-84:+calendar=block +blocks=5,5,5,5,44 +data=random +bytes=84 +seed=4 +frames=800")
   fi
   for run in "${runs[@]}"; do
     name=${run%%:*}
