@@ -430,7 +430,8 @@ credit has gone unused for 256 cycles while a payload channel waits for a cell o
 a full pool lends its cell: its ``txq_open`` bit falls, the switch drops that
 credit and keeps the channel's frames queued, the partition keeps the cell 16
 more cycles for a cell that was already on its way, and after 2,048 cycles the
-bit rises and the channel is granted a cell again. The credits never outnumber the pool, so a free cell is always found.
+bit rises and the channel is granted a cell again. The credits never outnumber
+the pool, so a free cell is always found.
 
 The largest shares of the table add up to at most 20 cells for the payload
 channels of any calendar (for example 2, 2, 12, 24 and 24 entries), and 22 with
