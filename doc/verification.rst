@@ -64,8 +64,14 @@ Bench runs
        ended by a zero on a different bit of a payload word and followed by a
        whole frame with no opening flag, of which nothing may be counted, and
        a line DCC frame with 3 bits after its FCS, which RX_BAD must count.
-       B1_ERRORS and B2_ERRORS of degree 1 must read 0 after the gaps in its
-       receive line.
+       Channel 2 of degree 1 also receives runs of 40 bad frames of 1 data
+       bit, of 1 to 4 bits and of 1 to 8 bits, and 16 frames of the 6 bits
+       011111, one flag apart and each run followed by a good frame, and
+       RX_BAD[2] must count every one. B1_ERRORS and B2_ERRORS of degree 1
+       must read 0 after the gaps in its receive line. At the end, channel 2
+       of every degree loses its last receive slot by a committed calendar
+       while a frame of 1, 6, 8 or 13 data bits is open on it. RX_BAD[2] of
+       each degree must move by exactly 1 and no other RX_BAD may move.
    * - ``test=switch``
      - The forwarding table, ``host_in_tdest`` and ``host_out_tid``, each
        admission rule and its counter, reservations with 128-byte frames

@@ -268,6 +268,17 @@ module pointsman_osc_tb;
   longint      raw_first_cycle = 0;
   logic [15:0] raw_words[$];
 
+  // short frames cut on channel 2 of each degree by the loss of its last receive slot
+  int          slot_cut_lengths[DEGREES] = '{1, 6, 8, 13};
+  bit          slot_cut_armed[DEGREES];
+  bit          slot_cut_placed[DEGREES];
+  bit          slot_cut_landed[DEGREES];
+  longint      slot_cut_frame[DEGREES];
+  int          slot_cut_word[DEGREES];
+  int          slot_cut_flags[DEGREES];
+  int          slot_cut_residue[DEGREES];
+  bit          slot_cut_bits[DEGREES][$];
+
   // cycles in which each degree starts and stops transmitting
   longint      reset_pin_cycle = 0;
   longint      tx_rise[DEGREES];
@@ -478,6 +489,7 @@ module pointsman_osc_tb;
         rx_valid[d] = 1'b1;
       end else if (line_on[d] && (rx_gap_percent[d] == 0 || $urandom_range(0, 99) >= rx_gap_percent[d])) begin
         bit commit_pending;
+        if (slot_cut_armed[d] || slot_cut_placed[d]) place_slot_cut(d);
         commit_pending = ltx[d].commit;
         rx_data[d] = ltx[d].next_word();
         if (commit_pending && !ltx[d].commit) rx_commit_cycle[d] = cycle;
@@ -1688,6 +1700,131 @@ module pointsman_osc_tb;
     line.after_flag = 1;
   endtask
 
+  // Put the cut's bits on channel 2 so that they end with its last slot of the line frame. At the
+  // next frame start every bit must have gone out and no idle flag been added.
+  function automatic void place_slot_cut(int d);
+    hdlc_model_pkg::hdlc_tx line;
+    line = ltx[d].chan[2];
+    if (slot_cut_placed[d] && ltx[d].row == 0 && ltx[d].word == 0) begin
+      slot_cut_placed[d] = 0;
+      slot_cut_landed[d] = line.bits.size() == 0 && line.flags_sent == slot_cut_flags[d];
+      if (!slot_cut_landed[d]) begin
+        fail($sformatf("degree %0d: the cut's bits did not end with channel 2's last slot (%0d bits left, %0d idle flags added)",
+                       d + 1, line.bits.size(), line.flags_sent - slot_cut_flags[d]));
+      end
+    end
+    if (slot_cut_armed[d] && ltx[d].frames == slot_cut_frame[d] && ltx[d].word >= TOH_WORDS &&
+        ltx[d].payload_word == slot_cut_word[d]) begin
+      if (line.bits.size() != slot_cut_residue[d] || line.busy() || !line.after_flag) begin
+        fail($sformatf("degree %0d: channel 2 is not idle where the cut's bits start", d + 1));
+      end
+      foreach (slot_cut_bits[d][i]) line.bits.push_back(slot_cut_bits[d][i]);
+      slot_cut_flags[d] = line.flags_sent;
+      slot_cut_armed[d] = 0;
+      slot_cut_placed[d] = 1;
+    end
+  endfunction
+
+  // Build ones, flags and the first bits of a 4-octet frame to follow the idle flag's bits that
+  // channel 2 still holds. Seven or more ones after a flag are an abort and open no frame, and
+  // they make the length a whole number of slots. No run of five ones lies in the first 16 data
+  // bits, so nothing is stuffed. Returns the number of slots.
+  function automatic int build_slot_cut(int d, int bits);
+    byte unsigned data[4];
+    bit ok;
+    int ones;
+    int pad;
+    int flags;
+    do begin
+      foreach (data[i]) data[i] = byte'($urandom);
+      data[0][0] = bits[0];
+      ok = 1;
+      ones = 0;
+      for (int b = 0; b < 16; b++) begin
+        ones = data[b / 8][b % 8] ? ones + 1 : 0;
+        if (ones >= 5) ok = 0;
+      end
+    end while (!ok);
+    slot_cut_residue[d] = ltx[d].chan[2].bits.size();
+    pad = (8 - (slot_cut_residue[d] + bits) % 8) % 8;
+    if (pad >= 1 && pad <= 6) pad += 8;
+    flags = ((slot_cut_residue[d] + pad + 32 + bits) % 16 == 0) ? 4 : 5;
+    slot_cut_bits[d].delete();
+    repeat (pad) slot_cut_bits[d].push_back(1'b1);
+    repeat (flags) begin
+      slot_cut_bits[d].push_back(1'b0);
+      repeat (6) slot_cut_bits[d].push_back(1'b1);
+      slot_cut_bits[d].push_back(1'b0);
+    end
+    for (int b = 0; b < bits; b++) slot_cut_bits[d].push_back(data[b / 8][b % 8]);
+    return (slot_cut_residue[d] + slot_cut_bits[d].size()) / 16;
+  endfunction
+
+  // arm a cut that ends with channel 2's last slots of the line frame now running
+  function automatic void arm_slot_cut(int d, int bits);
+    int slots;
+    int found;
+    slots = build_slot_cut(d, bits);
+    slot_cut_word[d] = -1;
+    found = 0;
+    for (int k = FRAME_WORDS - ROWS * TOH_WORDS - 1; k >= 0 && slot_cut_word[d] < 0; k--) begin
+      if (ltx[d].cal[k % CALENDAR] == 2) begin
+        found++;
+        if (found == slots) slot_cut_word[d] = k;
+      end
+    end
+    if (slot_cut_word[d] < 0) fail($sformatf("degree %0d: channel 2 has too few slots for the cut", d + 1));
+    slot_cut_frame[d] = ltx[d].frames;
+    slot_cut_landed[d] = 0;
+    slot_cut_armed[d] = 1;
+  endfunction
+
+  // A frame of a few bits is open on channel 2 of every degree when the channel loses its last
+  // receive slot. Each must be closed as bad and counted once.
+  task automatic cut_short_frames();
+    bit all[DEGREES] = '{1, 1, 1, 1};
+    int entries[CALENDAR];
+    logic [31:0] earlier[DEGREES][7];
+    logic [31:0] later[DEGREES][7];
+
+    wait_in_frame(all);
+    for (int d = 0; d < DEGREES; d++) begin
+      if (ltx[d].chan[2].busy() || ltx[d].chan[2].bits.size() >= 8) fail($sformatf("degree %0d: channel 2 is not idle", d + 1));
+      for (int k = 0; k < CALENDAR; k++) entries[k] = (cal_written[d][0][k] == 2) ? 0 : cal_written[d][0][k];
+      write_calendar(d, 0, entries);
+      for (int c = 0; c < CHANNELS; c++) reg_read(deg_reg(d, DEG_RX_BAD + 4 * c), earlier[d][c]);
+    end
+
+    // commit in rows 2 to 6, so that the change takes effect at the next frame start on both ends
+    for (int d = 0; d < DEGREES; d++) begin
+      while (!(ltx[d].row >= 2 && ltx[d].row <= 6)) cycles(16);
+      note($sformatf("degree %0d loses channel 2 with a %0d-bit frame open", d + 1, slot_cut_lengths[d]));
+      arm_slot_cut(d, slot_cut_lengths[d]);
+      commit_rx_calendar(d, 1);
+    end
+    for (int d = 0; d < DEGREES; d++) wait_committed(d);
+    cycles(100);
+
+    // exactly one bad frame on channel 2 of each degree
+    for (int d = 0; d < DEGREES; d++) begin
+      string bits_text;
+      bits_text = "";
+      for (int i = slot_cut_bits[d].size() - slot_cut_lengths[d]; i < slot_cut_bits[d].size(); i++) begin
+        bits_text = {bits_text, slot_cut_bits[d][i] ? "1" : "0"};
+      end
+      for (int c = 0; c < CHANNELS; c++) reg_read(deg_reg(d, DEG_RX_BAD + 4 * c), later[d][c]);
+      note($sformatf("degree %0d: %0d-bit frame (%s) cut, RX_BAD[2] %0d -> %0d", d + 1, slot_cut_lengths[d], bits_text,
+                     earlier[d][2], later[d][2]));
+      if (!slot_cut_landed[d]) fail($sformatf("degree %0d: the cut's bits never reached the line", d + 1));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (later[d][c] - earlier[d][c] != (c == 2 ? 1 : 0)) begin
+          fail($sformatf("degree %0d RX_BAD[%0d] moved by %0d at a cut of a %0d-bit frame on channel 2, expected %0d",
+                         d + 1, c, later[d][c] - earlier[d][c], slot_cut_lengths[d], c == 2 ? 1 : 0));
+        end
+      end
+    end
+  endtask
+
   task automatic test_hdlc();
     bit first[DEGREES] = '{1, 0, 0, 0};
     logic [31:0] value;
@@ -1700,6 +1837,10 @@ module pointsman_osc_tb;
     start_run();
     calendar_spread(0, 0);
     commit_rx_calendar(0);
+    for (int d = 1; d < DEGREES; d++) begin
+      calendar_spread(d, 0);
+      commit_rx_calendar(d);
+    end
     calendar_spread(1, 1);
     for (int c = 0; c < CHANNELS; c++) set_fwd(0, c, HOST, 0);
     commit_tx_calendar(1);
@@ -1723,6 +1864,24 @@ module pointsman_osc_tb;
     note("fault frames into degree 1, corner frames out of degree 2");
     for (int c = 2; c < CHANNELS; c++) begin
       for (int n = 0; n < 26; n++) queue_fault_frame(0, c, n % 13);
+    end
+
+    // Runs of bad frames one flag apart on channel 2, each followed by a good frame. The last run
+    // repeats the 6 bits 011111, which take 15 bits with their stuffed zero and closing flag, so
+    // over its 16 frames the five ones start once on each bit of a payload word.
+    note("bad frames of 1 to 8 data bits one flag apart on channel 2 of degree 1");
+    for (int run = 0; run < 4; run++) begin
+      for (int n = 0; n < (run < 3 ? 40 : 16); n++) begin
+        hdlc_frame frame;
+        frame = new();
+        frame.data.push_back(run < 3 ? byte'($urandom) : 8'h3E);
+        if (run == 0) frame.cut_bits = 1;
+        else if (run < 3) frame.cut_bits = $urandom_range(1, run == 1 ? 4 : 8);
+        else frame.cut_bits = 6;
+        ltx[0].chan[2].push(frame);
+        expect_rx_bad[2]++;
+      end
+      queue_fault_frame(0, 2, 0);
     end
 
     // transmit side: lengths, all-ones and ones runs over word boundaries out of degree 2
@@ -1763,6 +1922,8 @@ module pointsman_osc_tb;
     if (!value[6]) fail("degree 1 IRQ_STATUS.rx_bad not set after bad frames");
     // oversized frames and long frames that fail late have sent their first cells, so the switch drops them too
     expect_reg(REG_DROP_BAD, 6 * PAYLOAD, "DROP_BAD after oversized frames and late FCS errors and aborts");
+
+    cut_short_frames();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -5144,6 +5305,7 @@ module pointsman_osc_tb;
       "framing":  limit = 200_000;
       "resets":   limit = 40_000;
       "regs":     limit = 40_000;
+      "hdlc":     limit = 200_000;
       "leak":     limit = 40_000;
       "tap_bist": limit = 80_000;
       "dcc":      limit = $test$plusargs("long") ? 1_100_000 : 450_000;
