@@ -6,7 +6,8 @@ The plan was reviewed before any design work, and every finding came with a
 concrete failing case. The first review gave R1 to R11. A second review of the
 revised plan gave S1 to S6, the review of the transmit read-ahead and the lent
 cells gave T1 to T5, and the review of the changes for one word per cycle at every
-frame length gave L1 to L9. The review of the release 2.0 switch schedule, which
+frame length gave L1 to L9, and the review of the 32-cell transmit pool and its
+credits gave P1 to P7. The review of the release 2.0 switch schedule, which
 received only the statement of work and the plan, gave D1 to D11. The fixes of R1
 to L9 are part of the specification. The fixes of D1 to D11 are part of the
 release 2.0 switch schedule, a plan that is not built.
@@ -465,3 +466,93 @@ payload slot.
      - None needed: the interface's Simultaneous requests gives it (the release
        counts first), and a pop changes no count until its cell is freed.
      - ``tb/unit/run_switch.sh``
+
+A review of the transmit pool of 32 cells in two SRAMs from 2 payload channels
+on, with credits granted by calendar share, lent data communications cells and
+the egress sending a frame's second cell first, gave P1 to P7. It received only
+the statement of work and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At 2 to 5 payload channels, the planned 4 included, the block holds 20
+       SRAMs and two transmit SRAMs a partition, against the statement of
+       work's 16 and one. The partition's column has no place for
+       ``u_tx_ram1``, a second logic strip would make it 715 um tall, and its
+       49,489 um2 would put the partition at about 66.5% at the floorplan.
+     - high
+     - None built. A pool of 16 cells in the one SRAM read 0.9966 with two-cell
+       frames on five channels and 0.7980 on the 3/17/26/9/9 calendar, and a
+       pool of smaller blocks in 256 words needs a new cell format in the
+       partition and the switch. The layout is made at 1, and the miss is
+       listed as ``tx-sram-count-payload-channels``.
+     - ``tests/backlog.sh 5``, ``tb/unit/run_rate.sh 5`` (with 16 cells, listed)
+   * - P2
+     - A commit closes a 3-entry payload channel after the switch has sent a
+       frame's first cell and while its second waits for a credit. If the
+       switch waited for a credit that never comes, the second-cell priority
+       would stop the degree's egress, and on reopening the tail cell would
+       go out as a frame.
+     - high
+     - None needed in the RTL: the switch sends the rest of a started frame of
+       a closed channel without a credit, and the partition drops it and
+       counts the frame in TX_FLUSHED. The interface now says so. A copy whose
+       switch waited for a credit failed the run (a tail cell sent as a frame).
+     - ``reopen`` of ``tb/unit/run_rate.sh`` at 2 to 5
+   * - P3
+     - Commits on consecutive frames cut four idle channels from their full
+       shares to one entry each. Their credits stay, so at 5 payload channels
+       they and the data communications channels hold all 32 cells, and the
+       fifth channel with 60 entries gets none (0.0000).
+     - high
+     - At a commit that leaves a payload channel more cells than its new
+       share, the partition takes back its unused credits, the switch drops
+       them as at a close, and the cells are freed 17 cycles later. A reserve
+       of 2 cells is kept for every payload channel. The last channel then
+       holds its 8 cells and reads 1.0000 at 2 to 5.
+     - ``shrink`` runs of ``tb/unit/run_rate.sh`` at 2 to 5, with busy and idle data communications channels
+   * - P4
+     - A 2-cell channel beside a large one, such as the 5/5/5/5/44 calendar at
+       5 payload channels, can find its next frame's second cell behind other
+       channels' cells and miss the shared flag.
+     - medium
+     - None built. The review's case reads 1.0000, but the contiguous
+       5/5/5/5/44 calendar with random 84-byte frames reads 0.9988 on a
+       5-entry channel. Three cells from 4 entries mended it and made 6 other
+       random contiguous calendars worse, so it was not kept. Listed under
+       ``run_rate-block-calendars``.
+     - ``block44-random-84`` of ``tb/unit/run_rate.sh`` at 5 (fails, listed)
+   * - P5
+     - The switch's start pacing limits random frames of 25 and 65 to 73 bytes
+       from one channel at every payload channel count, not only at 1: a random
+       65-byte frame takes about 37 line cycles and the next frame's cells start
+       40 cycles after its first.
+     - medium
+     - None built. The figures at 2 to 5 are measured and listed with those at
+       1 (``run_rate-random-frame-length``): 0.9157 at 65 bytes, 0.9289 at 66,
+       0.9679 at 69, 0.9985 at 73 and 0.9756 at 25.
+     - the rate bench's single calendar with random data at 2 to 5 (fail, listed)
+   * - P6
+     - ``u_tx_ram1``'s fail flag is ORed into ``u_tx_ram``'s, so a compare of
+       ``u_tx_ram1`` that was never joined would pass every fault-free March
+       test, and a fault there reads as a fault of ``u_tx_ram``.
+     - low
+     - None built. The specification gives one flag for both SRAMs. A copy
+       with one stuck bit in ``u_tx_ram1`` alone failed the March test at 2
+       payload channels, but no committed run injects it, and the top-level
+       bench's fault selection by name does not single it out (a known
+       weakness).
+     - none committed
+   * - P7
+     - The text still gave the partition's units a pool of 16 cells and the
+       credit limit of short frames at 2 to 5 as four credits.
+     - low
+     - Corrected in the specification.
+     - none needed

@@ -502,7 +502,8 @@ returns the credits. A cell that arrives for a channel whose ``txq_open`` bit is
 already low is discarded with the rest of its frame, the frame is counted once
 as flushed, and the credit is returned. The switch looks at ``txq_open`` only
 before it starts a frame's first cell, and it sends the rest of a frame that it
-has started.
+has started, without a credit where the channel has closed since, so that the
+partition discards those cells.
 
 Register bus
 ------------
