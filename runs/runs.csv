@@ -120,3 +120,12 @@ pointsman_osc-signoff-13,pointsman_osc,sign-off (release 1.3 layout; passed; che
 pointsman_osc-route-23,pointsman_osc,final (routed; over osc_degree-route-20; TopMetal2 straps 26 um; ECO 1 round; 72 tracks handed on; routed at 73.84%),0.033,0.033,0.000,0.106,72,0,,a649f12
 osc_degree-signoff-19,osc_degree,sign-off (layout of osc_degree-route-20; RTL with the 32-cell transmit pool from 2 payload channels on; passed),0.187,0.187,0.000,0.085,1,0,857204,e15a064
 pointsman_osc-signoff-14,pointsman_osc,sign-off (layout of pointsman_osc-route-23; passed; check-em passes at 1.25 times peak),0.006,0.006,0.000,0.100,72,0,1741144,e15a064
+osc_degree-route-21,osc_degree,final (routed; release 1.3 RTL with the receive count repairs; synthesis at max effort; 62.4% at the floorplan; 1 track handed on),0.289,0.289,0.000,0.093,1,0,860564,f13dd51
+pointsman_osc-route-24,pointsman_osc,final (routed; over osc_degree-route-21; synthesis at max effort; 64.9% at the floorplan; ECO 1 round; 29 tracks handed on; routed at 73.32%),0.165,0.165,0.000,0.104,29,0,1726325,f13dd51
+osc_degree-utilization-1-high,osc_degree,final (trial; release 1.3 RTL before the receive count repairs; synthesis at high effort; 62.79% at the floorplan),0.122,0.122,0.000,0.091,0,0,862540,95fe7b6
+pointsman_osc-utilization-1-high,pointsman_osc,final (trial; high effort; 64.99% at the floorplan; ECO 2 rounds; routed at 74.05%),0.051,0.051,0.000,0.099,75,0,1747276,95fe7b6
+osc_degree-utilization-1-max,osc_degree,final (trial; max effort; 62.39% at the floorplan),0.177,0.177,0.000,0.096,1,0,855408,95fe7b6
+pointsman_osc-utilization-1-max,pointsman_osc,final (trial; max effort; 64.93% at the floorplan; ECO 1 round; routed at 73.97%),0.076,0.076,0.000,0.100,39,0,1744905,95fe7b6
+osc_degree-utilization-1-area,osc_degree,final (trial; high effort with the goal area; 62.7% at the floorplan),0.128,0.128,0.000,0.093,0,0,851474,95fe7b6
+pointsman_osc-utilization-1-area,pointsman_osc,final (trial; high effort with the goal area; 65.0% at the floorplan; 6 ECO rounds),-1.023,-1.023,-45.741,0.102,52,0,1750145,95fe7b6
+osc_degree-signoff-20,osc_degree,sign-off (layout of osc_degree-route-21; failed mutants: 83.3% of all against 85%; 28 passed),0.362,0.362,0.000,0.061,1,0,860564,b02f7a7
