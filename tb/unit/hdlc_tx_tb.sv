@@ -87,6 +87,13 @@ module hdlc_tx_tb;
   int          slot_clock [UNITS];
   int          abort_runs [UNITS][$];
 
+  // line bits of the payload unit, and closing flags composed, for the far end model
+  bit          recording = 1'b0;
+  bit          record_bits[$];
+  bit          closing_before = 1'b0;
+  bit          flush_before = 1'b0;
+  int          composed_count = 0;
+
   function automatic logic [31:0] crc_bit(input logic [31:0] crc, input bit b);
     return (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 32'd0);
   endfunction
@@ -253,9 +260,13 @@ module hdlc_tx_tb;
         if (slot_take[u]) begin
           for (int k = 0; k < (u == 0 ? 16 : 8); k++) begin
             line_bit(u, slot_data[u][15 - k]);
+            if (u == 0 && recording) record_bits.push_back(slot_data[u][15 - k]);
           end
         end
       end
+      if (rst_n && closing_before && !frame_closing[0] && !flush_before) composed_count++;
+      closing_before = frame_closing[0];
+      flush_before   = flush[0];
     end
   end
 
@@ -366,6 +377,175 @@ module hdlc_tx_tb;
     queue_frame(0, second, 1'b0);
   endtask
 
+  // Decode recorded bits as a far end that starts just after a flag. A frame counts when its
+  // stuffed bits equal the next expected frame. Anything else closed by a flag is a fragment, and
+  // so is any bit other than a flag ahead of an abort.
+  task automatic far_end_decode(input int first, input int last, input bit want[$][$], output int matched,
+                                output int fragments, output int aborts);
+    bit         raw[$];
+    logic [7:0] window;
+    bit         aborted;
+    int         ones;
+    matched   = 0;
+    fragments = 0;
+    aborts    = 0;
+    aborted   = 1'b0;
+    ones      = 0;
+    window    = 8'h00;
+    for (int i = first; i < last; i++) begin
+      raw.push_back(record_bits[i]);
+      window = {window[6:0], record_bits[i]};
+      ones = record_bits[i] ? ones + 1 : 0;
+      if (ones == 7) begin
+        aborts++;
+        if (!aborted && raw.size() > 7) fragments++;
+        aborted = 1'b1;
+      end
+      if (window == 8'h7E) begin
+        if (!aborted && raw.size() > 8) begin
+          bit body[$];
+          for (int j = 0; j + 8 < raw.size(); j++) body.push_back(raw[j]);
+          if (matched < want.size() && body == want[matched]) matched++;
+          else fragments++;
+        end
+        raw.delete();
+        aborted = 1'b0;
+        window  = 8'h00;
+      end
+    end
+  endtask
+
+  // Stop the slots around the closing flag of a backlog's first frame, flush a few cycles later as
+  // a calendar cut does, then return the slots. The far end closes its open frame where the slots
+  // stop, as a receive calendar change or the fill words of an unassigned slot make it do. Every
+  // frame counted by frame_sent must then have reached it whole before the stop, and after the
+  // return it may see flags and one abort, but no bit of a frame before the next one.
+  task automatic far_end_cut_test();
+    int trials = 0;
+    int bad_trials = 0;
+    int held_trials = 0;
+    int held_odd = 0;
+    int periods [] = '{1, 1, 2, 5};
+    int draws = 60;
+    void'($value$plusargs("far_end_draws=%d", draws));
+    $display("calendar cut seen by a far end that closes its frame at the cut");
+    for (int draw = 0; draw < draws; draw++) begin
+      byte unsigned frames [4][];
+      byte unsigned last[];
+      int lengths [4];
+      int flag_ends [$];
+      int period;
+      int ones_percent;
+      period = periods[$urandom_range(0, 3)];
+      ones_percent = $urandom_range(100);
+      for (int f = 0; f < 4; f++) begin
+        lengths[f] = $urandom_range(4, 30);
+        make_frame(frames[f], lengths[f], 1);
+        foreach (frames[f][i]) begin
+          if ($urandom_range(99) < ones_percent) frames[f][i] = 8'hFF;
+        end
+      end
+      make_frame(last, 33, 1);
+
+      // find where the first closing flag ends with the slots running on
+      slot_period[0] = period;
+      restart_payload(-1);
+      for (int f = 0; f < 4; f++) queue_frame(0, frames[f]);
+      drain(0);
+      if (good_count[0] != 4 || frame_ends[0].size() != 4) begin
+        $display("    draw %0d: the backlog does not go out whole with the slots running on", draw);
+        bad_trials++;
+        continue;
+      end
+      flag_ends = frame_ends[0];
+
+      for (int offset = -6; offset <= 2; offset++) begin
+        bit want[$][$];
+        bit want_last[$][$];
+        int stop_slot;
+        int resume_index;
+        int sent_at_flush;
+        int composed_at_flush;
+        int matched_before;
+        int fragments_before;
+        int aborts_before;
+        int matched_after;
+        int fragments_after;
+        int aborts_after;
+        int waited;
+        bit trial_bad;
+        stop_slot = flag_ends[0] / 16 + 1 + offset;
+        if (stop_slot < 1) continue;
+
+        // run the backlog until the slots stop
+        restart_payload(stop_slot);
+        record_bits.delete();
+        recording = 1'b1;
+        composed_count = 0;
+        for (int f = 0; f < 4; f++) begin
+          queue_frame(0, frames[f]);
+          want.push_back(expected[0][$]);
+        end
+        ignore_frames[0] = 0;
+        expected[0].delete();
+        while (slot_budget[0] != 0) @(posedge clk);
+        repeat ($urandom_range(0, 10)) @(posedge clk);
+
+        // flush, dropping the beats that the buffer still holds
+        @(negedge clk);
+        flush[0] = 1'b1;
+        queue_data[0].delete();
+        queue_bytes[0].delete();
+        queue_last[0].delete();
+        @(negedge clk);
+        flush[0] = 1'b0;
+        #2;
+        sent_at_flush     = sent_count[0];
+        composed_at_flush = composed_count;
+        resume_index      = record_bits.size();
+
+        // return the slots and send one more frame
+        slot_budget[0] = -1;
+        queue_frame(0, last);
+        want_last.push_back(expected[0][$]);
+        expected[0].delete();
+        waited = 0;
+        while (sent_count[0] < sent_at_flush + 1 && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        repeat (100) @(posedge clk);
+        recording = 1'b0;
+
+        far_end_decode(0, resume_index, want, matched_before, fragments_before, aborts_before);
+        far_end_decode(resume_index, record_bits.size(), want_last, matched_after, fragments_after, aborts_after);
+        trials++;
+        if (composed_at_flush > matched_before) begin
+          held_trials++;
+          if (lengths[matched_before] % 2) held_odd++;
+        end
+        trial_bad = matched_before != sent_at_flush || fragments_before != 0 || aborts_before != 0 ||
+                    fragments_after != 0 || aborts_after > 1 || matched_after != 1 ||
+                    sent_count[0] != sent_at_flush + 1 || aborted_count[0] != 0;
+        if (trial_bad) begin
+          if (bad_trials < 10) begin
+            $display("    ERROR: lengths %0d %0d %0d %0d, slot every %0d, stop %0d slot(s) from the flag slot: counted %0d, whole at the far end %0d, flags composed %0d, fragments %0d before and %0d after the return, aborts after %0d, last frame %0d",
+                     lengths[0], lengths[1], lengths[2], lengths[3], period, offset, sent_at_flush, matched_before,
+                     composed_at_flush, fragments_before, fragments_after, aborts_after, matched_after);
+          end
+          bad_trials++;
+        end
+      end
+    end
+    slot_period[0] = 1;
+    $display("  %0d trials, %0d flushed with a composed closing flag not yet on the line (%0d odd), %0d bad", trials,
+             held_trials, held_odd, bad_trials);
+    check("far end cut: reaches a composed closing flag not yet on the line, even and odd",
+          held_trials >= draws / 2 && held_odd > 0);
+    check("far end cut: every counted frame whole before the cut, then flags and at most one abort",
+          bad_trials == 0 && trials > 0);
+  endtask
+
   initial begin
     int seed;
     byte unsigned octets[];
@@ -375,6 +555,14 @@ module hdlc_tx_tb;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (20) @(posedge clk);
+
+    // run the far end cut alone when asked
+    if ($test$plusargs("far_end_cut")) begin
+      far_end_cut_test();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      @(posedge clk);
+    end
 
     $display("payload slot taken every cycle");
     run_set(0, 0, "payload all-ones");
