@@ -1094,7 +1094,7 @@ buffer's wiring. At about 915 um the column is about 400 um wide and the band
 about 470 um high, and both route (runs pointsman_osc-groute-2,
 pointsman_osc-groute-5 and pointsman_osc-route-6).
 
-.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-19 and pointsman_osc-signoff-14)
+.. list-table:: Measured sizes of the release 1.3 layouts (runs osc_degree-signoff-21 and pointsman_osc-signoff-15)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1102,20 +1102,20 @@ pointsman_osc-groute-5 and pointsman_osc-route-6).
      - ``osc_degree``
      - ``pointsman_osc``
    * - cells after synthesis
-     - 40,458
-     - 72,292
+     - 38,682
+     - 70,722
    * - flip-flops
-     - 7,596
+     - 7,597
      - 16,154
    * - cells after routing, without fill
-     - 48,340
-     - 93,206
+     - 47,190
+     - 90,879
    * - standard-cell area after routing
-     - 857,204 um²
-     - 1,741,144 um²
+     - 860,564 um²
+     - 1,726,325 um²
    * - utilization at the floorplan, placed, routed
-     - 63.1%, 68.2%, 69.62%
-     - 65.1%, 69.9%, 73.84%
+     - 62.4%, 67.3%, 69.85%
+     - 64.9%, 69.8%, 73.32%
    * - die
      - 1,466,676 um²
      - 8,833,109 um²

@@ -26,66 +26,66 @@ on a spread of 0.6 ns.
 =====  ======  =======  ============  ======  =============  ===========  =========
 Mode   Corner  Clock    Registers     Pins    Earliest (ns)  Latest (ns)  Skew (ns)
 =====  ======  =======  ============  ======  =============  ===========  =========
-func   slow    clk      all           46,363  2.469          3.084        0.616
-func   slow    clk      top           16,043  2.524          3.084        0.560
-func   slow    clk      clock source  1       1.192          1.192        0.000
-func   slow    clk      u_degree1     7,580   2.548          2.920        0.372
-func   slow    clk      u_degree2     7,580   2.469          2.841        0.372
-func   slow    clk      u_degree3     7,580   2.474          2.845        0.372
-func   slow    clk      u_degree4     7,580   2.529          2.901        0.372
-func   slow    clk_axi  all           157     2.979          3.084        0.105
-func   slow    clk_axi  top           157     2.979          3.084        0.105
-func   slow    tck      all           104     1.298          1.396        0.098
-func   slow    tck      top           104     1.298          1.396        0.098
-func   fast    clk      all           46,363  1.095          1.421        0.327
-func   fast    clk      top           16,043  1.109          1.421        0.312
-func   fast    clk      clock source  1       0.553          0.553        0.000
-func   fast    clk      u_degree1     7,580   1.193          1.370        0.177
-func   fast    clk      u_degree2     7,580   1.095          1.272        0.177
-func   fast    clk      u_degree3     7,580   1.115          1.293        0.177
-func   fast    clk      u_degree4     7,580   1.154          1.331        0.177
-func   fast    clk_axi  all           157     1.357          1.421        0.065
-func   fast    clk_axi  top           157     1.357          1.421        0.065
-func   fast    tck      all           104     0.571          0.633        0.062
-func   fast    tck      top           104     0.571          0.633        0.062
-scan   slow    clk      all           46,364  1.192          3.016        1.824
-scan   slow    clk      top           16,044  1.192          3.016        1.824
-scan   slow    clk      u_degree1     7,580   2.548          2.920        0.372
-scan   slow    clk      u_degree2     7,580   2.469          2.841        0.372
-scan   slow    clk      u_degree3     7,580   2.474          2.845        0.372
-scan   slow    clk      u_degree4     7,580   2.529          2.901        0.372
-scan   slow    tck      all           104     1.298          1.396        0.098
-scan   slow    tck      top           104     1.298          1.396        0.098
-scan   fast    clk      all           46,364  0.553          1.381        0.828
-scan   fast    clk      top           16,044  0.553          1.381        0.828
-scan   fast    clk      u_degree1     7,580   1.193          1.370        0.177
-scan   fast    clk      u_degree2     7,580   1.095          1.272        0.177
-scan   fast    clk      u_degree3     7,580   1.115          1.293        0.177
-scan   fast    clk      u_degree4     7,580   1.154          1.331        0.177
-scan   fast    tck      all           104     0.571          0.633        0.062
-scan   fast    tck      top           104     0.571          0.633        0.062
-mbist  slow    clk      all           46,363  2.469          3.084        0.616
-mbist  slow    clk      top           16,043  2.524          3.084        0.560
-mbist  slow    clk      clock source  1       1.192          1.192        0.000
-mbist  slow    clk      u_degree1     7,580   2.548          2.920        0.372
-mbist  slow    clk      u_degree2     7,580   2.469          2.841        0.372
-mbist  slow    clk      u_degree3     7,580   2.474          2.845        0.372
-mbist  slow    clk      u_degree4     7,580   2.529          2.901        0.372
-mbist  slow    clk_axi  all           157     2.979          3.084        0.105
-mbist  slow    clk_axi  top           157     2.979          3.084        0.105
-mbist  slow    tck      all           104     1.298          1.396        0.098
-mbist  slow    tck      top           104     1.298          1.396        0.098
-mbist  fast    clk      all           46,363  1.095          1.421        0.327
-mbist  fast    clk      top           16,043  1.109          1.421        0.312
-mbist  fast    clk      clock source  1       0.553          0.553        0.000
-mbist  fast    clk      u_degree1     7,580   1.193          1.370        0.177
-mbist  fast    clk      u_degree2     7,580   1.095          1.272        0.177
-mbist  fast    clk      u_degree3     7,580   1.115          1.293        0.177
-mbist  fast    clk      u_degree4     7,580   1.154          1.331        0.177
-mbist  fast    clk_axi  all           157     1.357          1.421        0.065
-mbist  fast    clk_axi  top           157     1.357          1.421        0.065
-mbist  fast    tck      all           104     0.571          0.633        0.062
-mbist  fast    tck      top           104     0.571          0.633        0.062
+func   slow    clk      all           46,590  2.355          2.948        0.593
+func   slow    clk      top           16,158  2.389          2.948        0.559
+func   slow    clk      clock source  1       1.268          1.268        0.000
+func   slow    clk      u_degree1     7,608   2.355          2.658        0.303
+func   slow    clk      u_degree2     7,608   2.362          2.665        0.303
+func   slow    clk      u_degree3     7,608   2.398          2.701        0.303
+func   slow    clk      u_degree4     7,608   2.428          2.732        0.303
+func   slow    clk_axi  all           157     2.914          2.948        0.034
+func   slow    clk_axi  top           157     2.914          2.948        0.034
+func   slow    tck      all           104     1.562          1.655        0.093
+func   slow    tck      top           104     1.562          1.655        0.093
+func   fast    clk      all           46,590  1.065          1.357        0.291
+func   fast    clk      top           16,158  1.065          1.357        0.291
+func   fast    clk      clock source  1       0.608          0.608        0.000
+func   fast    clk      u_degree1     7,608   1.075          1.210        0.134
+func   fast    clk      u_degree2     7,608   1.068          1.202        0.134
+func   fast    clk      u_degree3     7,608   1.108          1.243        0.134
+func   fast    clk      u_degree4     7,608   1.132          1.266        0.134
+func   fast    clk_axi  all           157     1.318          1.357        0.039
+func   fast    clk_axi  top           157     1.318          1.357        0.039
+func   fast    tck      all           104     0.683          0.732        0.049
+func   fast    tck      top           104     0.683          0.732        0.049
+scan   slow    clk      all           46,591  1.268          2.840        1.571
+scan   slow    clk      top           16,159  1.268          2.840        1.571
+scan   slow    clk      u_degree1     7,608   2.355          2.658        0.303
+scan   slow    clk      u_degree2     7,608   2.362          2.665        0.303
+scan   slow    clk      u_degree3     7,608   2.398          2.701        0.303
+scan   slow    clk      u_degree4     7,608   2.428          2.732        0.303
+scan   slow    tck      all           104     1.562          1.655        0.093
+scan   slow    tck      top           104     1.562          1.655        0.093
+scan   fast    clk      all           46,591  0.608          1.297        0.690
+scan   fast    clk      top           16,159  0.608          1.297        0.690
+scan   fast    clk      u_degree1     7,608   1.075          1.210        0.134
+scan   fast    clk      u_degree2     7,608   1.068          1.202        0.134
+scan   fast    clk      u_degree3     7,608   1.108          1.243        0.134
+scan   fast    clk      u_degree4     7,608   1.132          1.266        0.134
+scan   fast    tck      all           104     0.683          0.732        0.049
+scan   fast    tck      top           104     0.683          0.732        0.049
+mbist  slow    clk      all           46,590  2.355          2.948        0.593
+mbist  slow    clk      top           16,158  2.389          2.948        0.559
+mbist  slow    clk      clock source  1       1.268          1.268        0.000
+mbist  slow    clk      u_degree1     7,608   2.355          2.658        0.303
+mbist  slow    clk      u_degree2     7,608   2.362          2.665        0.303
+mbist  slow    clk      u_degree3     7,608   2.398          2.701        0.303
+mbist  slow    clk      u_degree4     7,608   2.428          2.732        0.303
+mbist  slow    clk_axi  all           157     2.914          2.948        0.034
+mbist  slow    clk_axi  top           157     2.914          2.948        0.034
+mbist  slow    tck      all           104     1.562          1.655        0.093
+mbist  slow    tck      top           104     1.562          1.655        0.093
+mbist  fast    clk      all           46,590  1.065          1.357        0.291
+mbist  fast    clk      top           16,158  1.065          1.357        0.291
+mbist  fast    clk      clock source  1       0.608          0.608        0.000
+mbist  fast    clk      u_degree1     7,608   1.075          1.210        0.134
+mbist  fast    clk      u_degree2     7,608   1.068          1.202        0.134
+mbist  fast    clk      u_degree3     7,608   1.108          1.243        0.134
+mbist  fast    clk      u_degree4     7,608   1.132          1.266        0.134
+mbist  fast    clk_axi  all           157     1.318          1.357        0.039
+mbist  fast    clk_axi  top           157     1.318          1.357        0.039
+mbist  fast    tck      all           104     0.683          0.732        0.049
+mbist  fast    tck      top           104     0.683          0.732        0.049
 =====  ======  =======  ============  ======  =============  ===========  =========
 
 .. end of table
@@ -98,22 +98,22 @@ Port registers
 =====  ======  =======  ==============  =========  =============  ==========
 Mode   Corner  Clock    Port registers  Mean (ns)  Farthest (ns)  Limit (ns)
 =====  ======  =======  ==============  =========  =============  ==========
-func   slow    clk_axi  106             3.008      0.076          0.500
-func   slow    clk      302             2.873      0.173          0.500
-func   slow    tck      10              1.367      0.069          1.500
-func   fast    clk_axi  106             1.372      0.050          0.500
-func   fast    clk      302             1.313      0.097          0.500
-func   fast    tck      10              0.603      0.032          1.500
-scan   slow    clk      437             2.877      0.176          1.500
-scan   slow    tck      10              1.367      0.069          1.500
-scan   fast    clk      437             1.313      0.098          1.500
-scan   fast    tck      10              0.603      0.032          1.500
-mbist  slow    clk_axi  106             3.008      0.076          0.500
-mbist  slow    clk      302             2.873      0.173          0.500
-mbist  slow    tck      10              1.367      0.069          1.500
-mbist  fast    clk_axi  106             1.372      0.050          0.500
-mbist  fast    clk      302             1.313      0.097          0.500
-mbist  fast    tck      10              0.603      0.032          1.500
+func   slow    clk_axi  106             2.933      0.019          0.500
+func   slow    clk      303             2.699      0.127          0.500
+func   slow    tck      10              1.574      0.081          1.500
+func   fast    clk_axi  106             1.340      0.022          0.500
+func   fast    clk      303             1.224      0.069          0.500
+func   fast    tck      10              0.690      0.043          1.500
+scan   slow    clk      438             2.716      0.143          1.500
+scan   slow    tck      10              1.574      0.081          1.500
+scan   fast    clk      438             1.232      0.077          1.500
+scan   fast    tck      10              0.690      0.043          1.500
+mbist  slow    clk_axi  106             2.933      0.019          0.500
+mbist  slow    clk      303             2.699      0.127          0.500
+mbist  slow    tck      10              1.574      0.081          1.500
+mbist  fast    clk_axi  106             1.340      0.022          0.500
+mbist  fast    clk      303             1.224      0.069          0.500
+mbist  fast    tck      10              0.690      0.043          1.500
 =====  ======  =======  ==============  =========  =============  ==========
 
 .. end of table

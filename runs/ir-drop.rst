@@ -18,16 +18,16 @@ Drop of each level
 
 .. table ir-levels
 
-osc_degree: run osc_degree-route-16 (commit a014378), release sign-off osc_degree-signoff-16; pointsman_osc: run pointsman_osc-route-19 (commit a014378), release sign-off pointsman_osc-signoff-11.
+osc_degree: run osc_degree-route-21 (commit f13dd51), release sign-off osc_degree-signoff-21; pointsman_osc: run pointsman_osc-route-24 (commit f13dd51), release sign-off pointsman_osc-signoff-15.
 
-=============  ====  ==========  =========  ========  ============  ============================================================  ================
-Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                                               Sources
-=============  ====  ==========  =========  ========  ============  ============================================================  ================
-osc_degree     VDD   69.1        0.78       0.070     0.088         ``u_degree_regs.tx_cal_active[176]$_DFFE_PP0P_`` (903, 1224)  336 on TopMetal1
-osc_degree     VSS   69.1        0.58       0.050     0.062         ``clkbuf_leaf_627_clk`` (452, 1592)                           336 on TopMetal1
-pointsman_osc  VDD   426.9       6.07       0.510     0.637         ``clkbuf_14_0__f_clk`` (23, 260)                              5 on TopMetal2
-pointsman_osc  VSS   426.9       4.76       0.400     0.500         ``_087865_`` (1062, 113)                                      5 on TopMetal2
-=============  ====  ==========  =========  ========  ============  ============================================================  ================
+=============  ====  ==========  =========  ========  ============  ===============================  ================
+Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                  Sources
+=============  ====  ==========  =========  ========  ============  ===============================  ================
+osc_degree     VDD   81.4        0.99       0.080     0.100         ``load_slew12707`` (6, 529)      336 on TopMetal1
+osc_degree     VSS   81.4        0.72       0.060     0.075         ``load_slew12707`` (6, 533)      336 on TopMetal1
+pointsman_osc  VDD   498.6       6.24       0.520     0.650         ``clkbuf_leaf_51_clk`` (28, 50)  5 on TopMetal2
+pointsman_osc  VSS   498.6       5.04       0.420     0.525         ``fanout21892`` (160, 45)        5 on TopMetal2
+=============  ====  ==========  =========  ========  ============  ===============================  ================
 
 .. end of table
 
@@ -39,8 +39,8 @@ Both levels at 1.25 times peak
 ====  ==============  =================  =======  =========  ======
 Rail  osc_degree (%)  pointsman_osc (%)  Sum (%)  Limit (%)  Result
 ====  ==============  =================  =======  =========  ======
-VDD   0.088           0.637              0.725    2.0        passes
-VSS   0.062           0.500              0.562    2.0        passes
+VDD   0.100           0.650              0.750    2.0        passes
+VSS   0.075           0.525              0.600    2.0        passes
 ====  ==============  =================  =======  =========  ======
 
 .. end of table
@@ -57,18 +57,18 @@ up to the rail's whole current (power over 1.2 V), which the script checks to wi
 ====  ===  ================  =========  ===============
 Rail  Tap  Centre (um)       Peak (mA)  1.25x peak (mA)
 ====  ===  ================  =========  ===============
-VDD   1    (429.1, 1050.8)   82.4       103.0
-VDD   2    (1279.9, 1050.8)  62.6       78.2
-VDD   3    (2130.7, 1050.8)  59.5       74.4
-VDD   4    (2981.5, 1050.8)  64.5       80.6
-VDD   5    (3832.2, 1050.8)  86.7       108.4
-VDD   sum                    355.7      444.6
-VSS   1    (401.1, 1050.8)   73.4       91.7
-VSS   2    (1251.9, 1050.8)  58.1       72.6
-VSS   3    (2102.7, 1050.8)  55.8       69.8
-VSS   4    (2953.5, 1050.8)  64.8       81.0
-VSS   5    (3804.2, 1050.8)  103.6      129.5
-VSS   sum                    355.7      444.6
+VDD   1    (431.1, 1050.8)   98.5       123.1
+VDD   2    (1281.9, 1050.8)  73.0       91.2
+VDD   3    (2132.7, 1050.8)  69.0       86.3
+VDD   4    (2983.5, 1050.8)  74.2       92.7
+VDD   5    (3834.2, 1050.8)  100.8      126.0
+VDD   sum                    415.4      519.3
+VSS   1    (399.1, 1050.8)   85.0       106.3
+VSS   2    (1249.9, 1050.8)  67.1       83.9
+VSS   3    (2100.7, 1050.8)  64.1       80.1
+VSS   4    (2951.5, 1050.8)  73.7       92.1
+VSS   5    (3802.2, 1050.8)  125.5      156.9
+VSS   sum                    415.5      519.4
 ====  ===  ================  =========  ===============
 
 .. end of table

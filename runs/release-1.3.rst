@@ -351,10 +351,104 @@ The Metal1 figure is the same pin segment in both runs. The current file gives i
 there. The check takes the figure as it is. CI (``.ci/run``) in a clean clone of commit e15a064:
 22 steps passed, 0 failed, 8 listed misses, in 2,880 s, beside the sign-off runs.
 
+Third pass: receive counts, utilization and the transmit pool's credits
+-----------------------------------------------------------------------
+
+Two receive faults were mended, each with a test that fails before the mend:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 22 20
+
+   * - Fault
+     - Cause and repair
+     - Test
+     - Before / after
+   * - a run of bad frames of at most 8 bits, one flag apart, loses RX_BAD counts
+     - A frame wholly inside one word closed through a separate close that waited in a count
+       stopping at 15, while a word can close one frame and hold another. Both closes of a word
+       now leave in one cycle, and RX_BAD adds up to 2 a cycle.
+     - ``tests/rx_bad.sh`` (``test=rx_bad_run``), ``hdlc_destuffer_tb``, ``test=hdlc``
+     - RX_BAD[2] 166 to 170 of 180 / 180
+   * - a frame of 1 to 13 bits cut by loss of frame or of its last receive slot is not counted
+     - At a cut the word carries no flag or abort, so a frame without a whole octet was taken
+       not to exist. A cut now closes a frame that holds any kept bit.
+     - ``tests/rx_bad.sh`` (``test=rx_cut_short``), ``hdlc_destuffer_tb``, ``test=hdlc``
+     - 13 of 17 cut lengths uncounted / 0
+
+Synthesis now runs at max effort, which brings the floorplan utilization to 62.4% and 64.9%
+(run record utilization-1). Both levels were laid out from commit f13dd51:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Partition, run osc_degree-route-21
+     - Top, run pointsman_osc-route-24
+   * - cells after synthesis
+     - 38,685 (807,376 um2)
+     - 70,730 (1,663,202 um2)
+   * - utilization at floorplan, placed, routed
+     - 62.4%, 67.3%, 69.9%
+     - 64.9%, 69.8%, 73.32%
+   * - placed setup, ideal clocks
+     - +0.274 ns
+     - +0.084 ns
+   * - global route overflow
+     - 1 track on 1 gcell edge (listed)
+     - 29 tracks on 26 gcell edges (listed)
+   * - routed repair, ECO
+     - -0.247 ns, +0.289 ns
+     - -0.053 ns, +0.165 ns in one round
+   * - routed hold, fast corner
+     - +0.093 ns
+     - +0.104 ns
+   * - router violations
+     - 0
+     - 0
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit b02f7a7: the top's run
+pointsman_osc-signoff-15 passed 29 checks (setup +0.152 ns, hold +0.082 ns, 498.6 mW, IR
+0.52% / 0.42%, coverage 98.91% / 95.56%, mutants 90% / 90%) and failed ``levels``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail osc_degree: build/signoff/osc_degree/report.json says FAIL
+
+because the partition's run osc_degree-signoff-20 had passed 28 checks and failed ``mutants``::
+
+    FAIL  mutants      1 of 2 items passed, 3420 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (8 others proved equivalent, 1 set aside)
+            note: survivor 13 (all): rtl/degree/hdlc_rx.sv:182: 'bits_kill & (pending_count != 4'd0)'
+            stuck at 0 in 'short_exists = ...'
+
+No run of the sign-off bench cut a short frame, so the repair of the cut had no test there. The
+``hdlc`` run now cuts frames of 1, 6, 8 and 13 bits on channel 2 of every degree by a calendar
+commit and sends runs of 1 to 8-bit frames one flag apart (commit 00147ee). It fails with that
+term removed (``degree 1 RX_BAD[2] moved by 0 at a cut of a 1-bit frame``) and with the second
+survivor of the three-event count. The partition's sign-off was run again on commit 00147ee as
+osc_degree-signoff-21: SIGNOFF PASS, 29 checks, mutants 90% (27 of 30) and 90% (18 of 20),
+coverage 98.89% / 95.77%, the other figures those of run osc_degree-signoff-20. The top was not run whole again; ``signoff run
+signoff/pointsman_osc.toml --only levels`` on the partition's new report passed, 1 of 1 items.
+
+``make signoff`` passed 22 of its 25 steps: the own checks 20 of 21 with 3 listed misses, and
+the two sign-off runs above failed. ``make check-em`` failed on one top Metal1
+segment (1.040, listed as ``electromigration-pointsman_osc``), whose current the IR run's file
+does not balance. Flat timing passed 46 of 46 (setup +0.165 ns, hold +0.058 ns). CI (``.ci/run``)
+in a clean clone of commit b02f7a7: 23 steps passed, 0 failed, 6 listed misses, in 3,389 s,
+beside the sign-off runs.
+
+The review of the transmit pool (design review P1 to P7) found that credits above a share cut
+by a commit were never taken back, so idle channels could hold the whole pool at 5 payload
+channels. The partition now takes them back and keeps 2 cells for every payload channel (commit
+a955750); the netlists at one payload channel are the same text as before, so the layouts above
+stand.
+
 Open
 ----
 
 Fault 3 is mended except for long runs of contiguous calendar entries at 3 to 5 payload channels
-(0.9945 to 0.9980, ``run_rate-block-calendars``), and the rate bench's short-frame misses stand.
-The floorplan utilization, the global route overflow and the clock gating are listed misses with
-their figures. The top's setup margin at sign-off is +0.006 ns.
+(0.9945 to 0.9988, ``run_rate-block-calendars``), and the rate bench's short-frame and
+random-length misses stand at every payload channel count. From 2 payload channels on the block
+holds 20 SRAMs (listed). The global route overflow, the clock gating and the one Metal1
+electromigration figure are listed misses with their figures.

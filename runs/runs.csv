@@ -129,3 +129,5 @@ pointsman_osc-utilization-1-max,pointsman_osc,final (trial; max effort; 64.93% a
 osc_degree-utilization-1-area,osc_degree,final (trial; high effort with the goal area; 62.7% at the floorplan),0.128,0.128,0.000,0.093,0,0,851474,95fe7b6
 pointsman_osc-utilization-1-area,pointsman_osc,final (trial; high effort with the goal area; 65.0% at the floorplan; 6 ECO rounds),-1.023,-1.023,-45.741,0.102,52,0,1750145,95fe7b6
 osc_degree-signoff-20,osc_degree,sign-off (layout of osc_degree-route-21; failed mutants: 83.3% of all against 85%; 28 passed),0.362,0.362,0.000,0.061,1,0,860564,b02f7a7
+pointsman_osc-signoff-15,pointsman_osc,sign-off (layout of pointsman_osc-route-24; 29 passed; failed levels on the partition's failed run osc_degree-signoff-20; levels passes on osc_degree-signoff-21),0.152,0.152,0.000,0.082,29,0,1726325,b02f7a7
+osc_degree-signoff-21,osc_degree,sign-off (layout of osc_degree-route-21; testbench with short-frame cuts in the hdlc run; passed),0.362,0.362,0.000,0.061,1,0,860564,00147ee

@@ -16,50 +16,56 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 ## Targets and results
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
-made them. Release 1.3 repairs six faults of release 1.2 and restores the peak-power window (run
-record release-1.3). The partition was laid out in run osc_degree-route-20 (commit 94b52ee, the
-same layout at every later commit, since the 32-cell transmit pool of commit 1832746 leaves the
-netlist at one payload channel unchanged) and the top, with 26 um TopMetal2 straps, in run
-pointsman_osc-route-23 (commit a649f12). The sign-off command and the own checks ran on both at
-commit e15a064 (`make signoff SIGNOFF_FLAGS=--record`): osc_degree-signoff-19 and
-pointsman_osc-signoff-14.
+made them. Release 1.3 repairs the faults of release 1.2 and restores the peak-power window (run
+record release-1.3). Both levels were laid out from the RTL with the receive count repairs,
+synthesized at max effort, in runs osc_degree-route-21 and pointsman_osc-route-24 (commit
+f13dd51). `make signoff SIGNOFF_FLAGS=--record` on commit b02f7a7 gave runs osc_degree-signoff-20
+and pointsman_osc-signoff-15 and the own checks. The partition's run failed the mutation check,
+and with the testbench's short-frame cuts (commit 00147ee) its sign-off was run again as
+osc_degree-signoff-21. Later commits leave the netlists at one payload channel as they are
+(the same synthesized text at both levels).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| whole sign-off, partition | SIGNOFF PASS, 29 checks | osc_degree-signoff-19, e15a064 |
-| whole sign-off, top | SIGNOFF PASS, 30 checks | pointsman_osc-signoff-14, e15a064 |
-| 160 MHz at the slow corner, partition, every mode | setup +0.187 ns, hold +0.085 ns, recovery +1.883 ns, removal +0.097 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-19, e15a064 |
-| 160 MHz at the slow corner, top, every mode | setup +0.006 ns (from the `host_out_tready` input; +0.033 ns in the flow's own timing), hold +0.100 ns, recovery +0.212 ns, removal +0.245 ns | pointsman_osc-signoff-14, e15a064 |
-| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.033 ns at the slow corner in `func` and `mbist`, hold +0.069 ns in every mode at the fast corner | `make flat-timing` on the layouts of a649f12 |
-| about 25,000 cells a partition, 27,000 at the top | 40,458 and 72,292 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-19, pointsman_osc-signoff-14 |
+| whole sign-off, partition | SIGNOFF PASS, 29 checks (PARTCHK) | osc_degree-signoff-21, 00147ee; osc_degree-signoff-20 failed `mutants` (83.3%) |
+| whole sign-off, top | 29 checks pass; `levels` failed because the partition's report of the same run said FAIL, and passes on the report of osc_degree-signoff-21 (`--only levels`) | pointsman_osc-signoff-15, b02f7a7 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.362 ns, hold +0.061 ns, recovery +1.790 ns, removal +0.148 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-20, b02f7a7 |
+| 160 MHz at the slow corner, top, every mode | setup +0.152 ns, hold +0.082 ns, recovery +0.344 ns, removal +0.283 ns | pointsman_osc-signoff-15, b02f7a7 |
+| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.165 ns at the slow corner, hold +0.058 ns at the fast corner | `make flat-timing` in the run of b02f7a7 |
+| about 25,000 cells a partition, 27,000 at the top | 38,682 and 70,722 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-20, pointsman_osc-signoff-15 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, frames over 10 bytes read 1.0000 on every single-channel, split and spread calendar and with two lines feeding each measured line, and long runs of contiguous entries read 0.9945 to 0.9980. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
-| utilization 62% partition, 64% top | **not met at the floorplan.** Partition 63.1% at the floorplan, 68.2% placed, 69.62% routed; top 65.1% at the floorplan, 69.9% placed, 73.84% routed (layout report's band 63% to 74%); listed as `check-floorplan-utilization-*` | osc_degree-route-20, pointsman_osc-route-23 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-19, pointsman_osc-signoff-14 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-19, pointsman_osc-signoff-14 |
-| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-19, pointsman_osc-signoff-14; CI |
-| coverage 90% of lines and branches | partition draw 98.68% of lines, 95.50% of branches; whole-design draw 98.80% of lines, 95.44% of branches | osc_degree-signoff-19, pointsman_osc-signoff-14 |
-| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 90% (18 of 20); top draw 90% (27 of 30) and 85% (17 of 20) | osc_degree-signoff-19, pointsman_osc-signoff-14 |
-| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 80.13 mW; top 497.8 mW, the four partitions included | osc_degree-signoff-19, pointsman_osc-signoff-14; run record power-window-1 |
-| IR drop 0.8% a level at peak | partition 0.0645% (fed at its 336 TopVia2 landings, 80.13 mW); top 0.52% on VDD and 0.43% on VSS at 497.8 mW, fed at the five taps per rail | osc_degree-signoff-19, pointsman_osc-signoff-14 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | met at both levels: partition Metal1 0.628 at worst; top Metal1 0.979 (a pin segment in the east column whose current the IR run's file does not balance, see the known weaknesses), TopMetal2 0.864 (125.8 mA against 145.6 mA beside tap 5), TopMetal1 0.757, Metal5 0.771 | `make check-em` on osc_degree-signoff-19 and pointsman_osc-signoff-14 |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` on the layouts of a649f12 |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-19, pointsman_osc-signoff-14 |
-| equivalence of the last netlist with the RTL | partition: the sign-off command's equivalence and rtl checks pass; top the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-19, pointsman_osc-signoff-14; `make equiv` in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` on the layouts of a649f12 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, frames over 10 bytes read 1.0000 on every single-channel, split and spread calendar and with two lines feeding each measured line, random frames of 25 and 65 to 73 bytes from one channel read 0.9157 to 0.9985 as at 1, and long runs of contiguous entries read 0.9945 to 0.9988. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746 and cb5a7a5, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
+| 16 SRAMs as placed, one 256x32 transmit SRAM a partition | **not met at 2 to 5 payload channels**: met at 1, the value laid out (16 placed); from 2 on the block holds 20 and has no layout (`tx-sram-count-payload-channels`) | osc_degree-route-21; specification, Transmit |
+| utilization 62% partition, 64% top | met at the floorplan: partition 62.4%, 67.3% placed, 69.9% routed; top 64.9% at the floorplan, 69.8% placed, 73.32% routed (layout report's band 63% to 74%), with synthesis at max effort (run record utilization-1) | osc_degree-route-21, pointsman_osc-route-24 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-20, pointsman_osc-signoff-15 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-21, pointsman_osc-signoff-15 |
+| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-21, pointsman_osc-signoff-15; CI |
+| coverage 90% of lines and branches | partition draw 98.89% of lines, 95.77% of branches; whole-design draw 98.91% of lines, 95.56% of branches | osc_degree-signoff-21, pointsman_osc-signoff-15 |
+| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 90% (18 of 20); top draw 90% (27 of 30) and 90% (18 of 20) | osc_degree-signoff-21, pointsman_osc-signoff-15 |
+| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 81.35 mW; top 498.6 mW, the four partitions included | osc_degree-signoff-20, pointsman_osc-signoff-15; run record power-window-1 |
+| IR drop 0.8% a level at peak | partition 0.083% on VDD and 0.060% on VSS (fed at its 336 TopVia2 landings, 81.35 mW); top 0.52% on VDD and 0.42% on VSS at 498.6 mW, fed at the five taps per rail | osc_degree-signoff-20, pointsman_osc-signoff-15 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | **not met at the top by one segment**: top Metal1 1.040 on a VDD pin segment in the east column whose current the IR run's file does not balance (`electromigration-pointsman_osc`; the next worst Metal1 segment 0.856), TopMetal2 0.865 (126.0 mA against 145.6 mA), TopMetal1 0.757, Metal5 0.767; partition Metal1 0.620 at worst | `make check-em` on osc_degree-signoff-20 and pointsman_osc-signoff-15 |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the run of b02f7a7 |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-20, pointsman_osc-signoff-15 |
+| equivalence of the last netlist with the RTL | partition and top: the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-21, pointsman_osc-signoff-15; `make equiv` in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the run of b02f7a7 |
 | scan shift at 20 MHz, full scan and clock gating | **clock gating not met**: no clock gate in the design (`clock-gating`); full scan and shift at 20 MHz are met | sign-off mode `scan`; `make scan-shift` |
-| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` on the layouts of a649f12 |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` on the layouts of a649f12 |
-| global route hands detailed routing no overflow | **not met.** 72 tracks on 67 gcell edges at the top and 1 on 1 in the partition on the release 1.3 netlists (53 on 50 at the top with 22 um straps, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-20, pointsman_osc-route-23; 8ba1ce1 |
-| routed ECO mends tens of paths | the top's ECO mended the routed repair's -0.545 ns to +0.033 ns in the flow's timing in one round (+0.006 ns at sign-off); on the layout with 22 um straps it took 67 buffers of chains off the failing paths and ended at -0.032 ns after six rounds | pointsman_osc-route-23, a649f12; pointsman_osc-route-22 |
+| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the run of b02f7a7 |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the run of b02f7a7 |
+| global route hands detailed routing no overflow | **not met.** 29 tracks on 26 gcell edges at the top and 1 on 1 in the partition (72 on 67 at the top at the default synthesis effort, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-21, pointsman_osc-route-24; 8ba1ce1 |
+| routed ECO mends tens of paths | the top's ECO mended the routed repair's -0.053 ns to +0.165 ns in the flow's timing in one round (+0.152 ns at sign-off); on the layout of a649f12 it mended -0.545 ns to +0.033 ns in one round | pointsman_osc-route-24, f13dd51; pointsman_osc-route-23 |
 
 ## Status
 
-Release 1.3 passes the whole sign-off at both levels (SIGNOFF PASS, runs osc_degree-signoff-19
-and pointsman_osc-signoff-14), and the own checks pass, 25 of 25, with the misses of
-`signoff/pending` listed. The design does not meet two requirements of the statement of work,
-misses the specification's floorplan utilization, and global route does not reach detailed
-routing without overflow, so the design is not signed off at these targets:
+Release 1.3 passes the sign-off command's checks at both levels: the partition in run
+osc_degree-signoff-21 (SIGNOFF PASS), and the top in run pointsman_osc-signoff-15, whose whole run
+failed only `levels`, because the partition's run beside it had failed, and whose `levels` check
+passes on the partition's report of run osc_degree-signoff-21. The top was not run whole again.
+`make signoff` ran 25 steps and passed 22: the own checks pass 20 of 21, and `make check-em` fails
+on one top Metal1 segment; the other two failures are the sign-off runs above. The other misses
+are listed in `signoff/pending`. The design does not meet four requirements of the statement of
+work, counts frames in TX_FRAMES that a calendar cut can lose, and global route does not reach detailed routing without overflow, so the design is not
+signed off at these targets:
 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
   accepted, and the misses are listed in `signoff/pending` with their figures:
@@ -94,22 +100,42 @@ routing without overflow, so the design is not signed off at these targets:
     own two bank windows in 16 and reads one half cell in each, so frames whose half cells are not
     full (a 100-byte frame takes four windows, 32 cycles for 25 beats) leave the port at less than
     32 bits a cycle.
-- Global route hands detailed routing 72 tracks over capacity on 67 gcell edges at the top and 1
+- Global route hands detailed routing 29 tracks over capacity on 26 gcell edges at the top and 1
   on 1 in the partition on the release 1.3 netlists (`routed-overflow-pointsman_osc`,
-  `routed-overflow-osc_degree`; 20 and none on the release 1.2 netlists, runs
-  pointsman_osc-groute-18, osc_degree-route-17 and pointsman_osc-route-20). At the top the cells
-  fill 78% of the rows that the fixed outline leaves them, and the rest
+  `routed-overflow-osc_degree`; 72 on 67 at the top at the default synthesis effort, 20 and none
+  on the release 1.2 netlists, runs pointsman_osc-groute-18, osc_degree-route-17 and
+  pointsman_osc-route-20). At the top the rest
   stands where the east column meets the partition row, in the band's top rows and at the queue
   manager's free-list logic. Detailed routing ends with no violation at both levels.
 - "scan shift at 20 MHz, full scan and clock gating." The design has no clock gate: every register
   is clocked by the tree and holds its value through its enable, synthesis infers no gate and the
   layout keeps the kit's gate cells out (`clock-gating`).
-- Utilization: the release 1.3 repairs raised the floorplan utilization to 63.1% in the
-  partition and 65.1% at the top, over the specification's 62% and 64% by more than one point
-  (`check-floorplan-utilization-osc_degree`, `check-floorplan-utilization-pointsman_osc`). The
-  outlines of release 1.1 stay, because they went to chip integration and the locked die area
-  goals leave no room for the targets. The routed top stands at 73.84%, within the layout
-  report's band.
+- "Each partition holds two 256x32 receive and one 256x32 transmit packet SRAM", and the block
+  has "16 SRAMs as placed". That holds at `PAYLOAD_CHANNELS` = 1, the value that is laid out. From
+  2 payload channels on, the transmit pool has 32 cells in two SRAMs, so the block holds 20; the
+  floorplan places three SRAMs a partition, so no layout exists at 2 to 5, and synthesis at 5
+  misses the clock's estimate by 3.00 ns (`tx-sram-count-payload-channels`). With the one SRAM of
+  the statement of work, five payload channels read 0.9966 with two-cell frames and 0.7980 on the
+  3/17/26/9/9 calendar (design review P1).
+- "Electromigration: every supply wire and via at most 70% of the LEF DC limit, halved for the
+  product's life and temperature, at 1.25 times peak." One top Metal1 segment reads 1.040 of that
+  limit: a 0.26 um VDD pin segment at 3,950.59, 1,077.92 among `sg13g2_o21ai_1` cells of the queue
+  manager, to which the sign-off IR run's current file gives 0.0947 mA while the other branches at
+  its start node carry 0.0053 mA (`electromigration-pointsman_osc`). The file does not balance
+  there, so the figure is not a current that the network can carry, but the check takes it as
+  given. The next worst Metal1 segment reads 0.856, and every other layer is within its limit.
+- A frame counted in TX_FRAMES can be lost at a calendar cut. The count follows the
+  specification's rule (the closing flag composed), but up to about 124 of the frame's bits may
+  still be in the transmit engine when its channel loses its last slot, and they leave only after
+  the slots return, when the far end has closed the frame as bad. The engine bench's
+  `+far_end_cut` case fails (327 to 353 of 540 trials), as do the top-level bench's `dcc` run at
+  seeds 1, 5, 7 and 11 (`hdlc_tx-far-end-cut`). A patch that counts a frame when its flag's last
+  bit leaves (`runs/patches/tx-flag-on-line.patch`, at commit 794576c) passes them, but it changes
+  the netlist and was not laid out.
+
+The floorplan utilization is within the specification's figures again (62.4% and 64.9%), after
+synthesis at max effort took 2.2% off the partition's cells and 0.2% off the top's (run record
+utilization-1, which gives the other efforts that were tried).
 
 Three attempts were made on the rate requirement after release 1.1, each with its run record:
 the transmit changes of release 1.2 (one closing flag that opens the next frame, five-cell rings at
@@ -146,36 +172,27 @@ clock trees, routing, repair, a routed timing ECO, fill and GDS, the hand-off vi
 integration notes of release 1.3.
 
 Known weaknesses, not listed by a check:
-- Margins are thin in places: the top's setup at sign-off is +0.006 ns, on the path from the
-  `host_out_tready` input to the host output register (+0.033 ns in the flow's own timing), flat
-  hold slack at the fast corner is +0.069 ns, and the top's worst Metal1 segment reads 0.979 of
-  its electromigration limit.
-- That Metal1 segment (VDD at 3,920.35, 1,040.00, a pin segment of an `sg13g2_and4_1` in the east
-  column) carries 0.0891 mA at 1.25 times peak in the IR run's current file, while the file's
-  other branches at its start node carry about 0.0001 mA, the nearest Via1 feeds 0.02 to 0.03 mA,
-  and the cells there draw nanowatts. The file does not balance at that node, so the figure is
-  not a current that the network can carry; the check still takes it. `make check-em` prints
-  this balance beside every failing segment.
-- `make reports` was not rerun for release 1.3, so the electromigration, IR-drop, scan,
-  memory BIST and clock-arrival reports in `runs/` are those of release 1.2; the integration
-  notes' tap currents and drops are those of runs pointsman_osc-signoff-14 and
-  osc_degree-signoff-19.
-- From 2 payload channels on, the partition holds a second transmit SRAM (`u_tx_ram1`, 20 SRAMs
-  in all). The floorplan places macros by instance name and has no place for it, and the
-  partition's column was sized for three SRAMs, so no layout at 2 to 5 exists; synthesis at 5
-  misses the clock's estimate by 3.00 ns (4.07 ns with the 16-cell pool) on the transmit
-  buffer's credit path. The top-level bench picks a faulty SRAM by a part of its name, so its
-  `u_tx_ram` faults also land in `u_tx_ram1`, and the March test run at 2 to 5 would still pass
-  if `u_tx_ram1`'s fail flag were not joined. A throwaway copy with one stuck bit in
-  `u_tx_ram1` alone was seen to fail it.
-- Mutant survivors of the partition's release 1.3 draw (run osc_degree-signoff-19) without a
-  test: two transmit engine mutants of the line DCC channel (`hdlc_tx.sv` lines 339 and 432) sit
-  behind a flush that the DCC channels never see, `in_close` of the receive buffer (line 230,
-  argued equivalent, a proof was undecided), an inverted data bit in the receive engine's count
-  of bits between two flags of one word (`hdlc_rx.sv` line 414, code of the release 1.3 repair of
-  one-word frames), the ring-full condition of the receive buffer (line 416, caught only by the
-  receive hold bench, which the sign-off command does not run) and the high half of the transmit
-  mark time (reached only after 2^32 cycles). At the top (run pointsman_osc-signoff-14): `switch_drop_q` never reset (argued equivalent), bit 16 of the loss-of-frame count (not reachable in the bench), and four of release 1.3's repair code: `next_first` stuck at 1 in the host ingress's `host_in_tready`, `bits_spread` stuck at 1 in the receive engine's three-event case, `old_answer` stuck at 0 in a degree cell writer, and the receive engine's `leave_count` test stuck at 1.
+- Margins are thin in places: flat hold slack at the fast corner is +0.058 ns, the partition's
+  hold at sign-off +0.061 ns, and the partition's synthesis meets the clock's estimate by 0.001 ns.
+- The sign-off IR run's current file does not balance at single Metal1 pin segments, which sets
+  the top's worst electromigration figure (1.040 here, 0.979 on the layout of a649f12, each at
+  another place). `make check-em` prints this balance beside every failing segment.
+- The integration notes' tap currents and drops are those of runs pointsman_osc-signoff-14 and
+  osc_degree-signoff-19 (497.8 mW at the top), not of the release layouts (498.6 mW).
+- The top-level bench picks a faulty SRAM by a part of its name, so its `u_tx_ram` faults also
+  land in `u_tx_ram1` at 2 to 5 payload channels, and the March test run there would still pass if
+  `u_tx_ram1`'s fail flag were not joined. A throwaway copy with one stuck bit in `u_tx_ram1` alone
+  was seen to fail it.
+- Mutant survivors of the partition's draw (run osc_degree-signoff-21) without a test: two
+  transmit engine mutants of the line DCC channel (`hdlc_tx.sv` lines 339 and 432) sit behind a
+  flush that the DCC channels never see, `in_close` of the receive buffer (line 234, argued
+  equivalent, a proof was undecided), the ring-full condition of the receive buffer (line 420,
+  caught only by the receive hold bench, which the sign-off command does not run) and the high
+  half of the transmit mark time (reached only after 2^32 cycles). At the top (run
+  pointsman_osc-signoff-15): `switch_drop_q` never reset (argued equivalent), `next_first` stuck
+  at 1 in the host ingress's `host_in_tready`, bit 16 of the loss-of-frame count (not reachable in
+  the bench), `old_answer` stuck at 0 in a degree cell writer, and the receive buffer's ring-full
+  condition.
 - The sign-off command's mutation flow reads the RTL through its own front end, which took a
   register that only its reset writes as undefined (the transmit grant pointer at one payload
   channel, fixed in release 1.3). No project check looks for other such registers; a search of
@@ -247,6 +264,13 @@ top's TopMetal2 straps are 26 um wide for the east tap's current at that peak.
 The clock gating is listed as a miss. The first layout's partition sign-off failed on the
 mutation flow's reading of the transmit grant pointer; the pointer is now a constant at one
 payload channel, and both levels were laid out again (run record release-1.3).
+
+Its third pass mends two receive counts, each with a test that fails before the mend: runs of bad
+frames of up to 8 bits one flag apart (`tests/rx_bad.sh`, `test=rx_bad_run`) and frames of 1 to 13
+bits cut by loss of frame or of their last receive slot (`test=rx_cut_short`, and the `hdlc` run of
+the sign-off bench). Synthesis at max effort brings both levels within the floorplan utilization
+(run record utilization-1). The review of the 32-cell transmit pool (design review P1 to P7) led
+to the take-back of credits above a cut share; the netlists at one payload channel did not change.
 
 ## Release 1.2
 
