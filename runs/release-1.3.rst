@@ -436,7 +436,8 @@ the two sign-off runs above failed. ``make check-em`` failed on one top Metal1
 segment (1.040, listed as ``electromigration-pointsman_osc``), whose current the IR run's file
 does not balance. Flat timing passed 46 of 46 (setup +0.165 ns, hold +0.058 ns). CI (``.ci/run``)
 in a clean clone of commit b02f7a7: 23 steps passed, 0 failed, 6 listed misses, in 3,389 s,
-beside the sign-off runs.
+beside the sign-off runs, and in a clean clone of commit ff106c3 (with the credit take-back and
+the new tests): 23 passed, 0 failed, 6 listed misses, in 3,545 s.
 
 The review of the transmit pool (design review P1 to P7) found that credits above a share cut
 by a commit were never taken back, so idle channels could hold the whole pool at 5 payload
