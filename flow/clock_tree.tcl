@@ -234,6 +234,31 @@ if {[info exists partition_row]} {
 }
 keep_port_nets
 repair_timing -setup -setup_margin $setup_margin
+
+# Give a weak tree buffer on a long net the trunk's strength again. The setup repair, which also
+# resizes the tree a little, left a sg13g2_buf_2 on a trunk net of 1,470 um, and after global route
+# the 4,400 registers behind it were clocked 1 ns after the rest, which moved the port budgets'
+# mean arrival by as much.
+if {[info exists clock_long_net]} {
+  set strong 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getNet] getTermBBox]
+      }
+    }
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > $clock_long_net} {
+      replace_cell [$inst getName] sg13g2_${kind}_16
+      incr strong
+    }
+  }
+  puts "cts: $strong tree buffers on nets over $clock_long_net um made sg13g2_buf_16 or sg13g2_inv_16"
+}
+
 repair_timing -hold -hold_margin $hold_margin
 release_port_nets
 detailed_placement

@@ -211,6 +211,230 @@ if {[llength $removed]} {
 }
 puts "global: [llength $removed] buffers taken out of chains deeper than $buffer_chain_limit"
 
+# Build the trees of the reset nets by location. The design repair below chains a wide net's
+# buffers one behind the other, each with up to seven loads, so the core reset reached a register
+# beside the first partition through 45 buffers (-0.157 ns of recovery after six ECO rounds), and
+# rst_n met its synchronizer beside the pin only after 36 buffers out to the partitions and back.
+# Each net's buffers go, and its loads are cut in halves across their longer side into groups of
+# up to eight, each with a buffer at its centre, and so on up to the driver.
+# Loads within reach of the driver get a buffer of their own beside it, so the long wires to the
+# others stay off their path.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend buffers {*}[tree_buffers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+proc sink_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc split_sinks {points most} {
+  if {[llength $points] <= $most} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {$most * int(ceil([llength $sorted] / 2.0 / $most))}]
+  if {$half >= [llength $sorted]} {
+    set half [expr {[llength $sorted] / 2}]
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $most] \
+    [split_sinks [lrange $sorted $half end] $most]]
+}
+
+proc add_tree_buffer {net points x y} {
+  set block [ord::get_db_block]
+  set name reset_tree_[incr ::tree_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_tree_cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $branch
+  return $branch
+}
+
+proc build_tree {net x y} {
+  set points [lmap iterm [tree_sinks $net] {list $iterm {*}[sink_point $iterm]}]
+  set reach [ord::microns_to_dbu $::reset_tree_reach]
+  set near {}
+  set far {}
+  foreach point $points {
+    if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $reach} {
+      lappend near $point
+    } else {
+      lappend far $point
+    }
+  }
+  set most $::reset_tree_fanout
+  if {[llength $near] && [llength $far]} {
+    build_tree [add_tree_buffer $net $near $x $y] $x $y
+    set points $far
+    incr most -1
+  }
+
+  # Group the loads by eights from the leaves up, each group's buffer a load of the next level
+  while {[llength $points] > $most} {
+    set level {}
+    foreach part [split_sinks $points $::reset_tree_fanout] {
+      if {[llength $part] < 2} {
+        lappend level {*}$part
+        continue
+      }
+      set part_x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+      set part_y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+      add_tree_buffer $net $part $part_x $part_y
+      lappend level [list [[[ord::get_db_block] findInst reset_tree_$::tree_count] findITerm A] $part_x $part_y]
+    }
+    set points $level
+  }
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc drop_inverter_pairs {net} {
+  foreach iterm [$net getITerms] {
+    set first [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$first getMaster] getName]]} {
+      continue
+    }
+    set middle [output_net $first]
+    if {$middle eq "NULL" || [llength [$middle getITerms]] != 2 || [llength [$middle getBTerms]]} {
+      continue
+    }
+    foreach sink [$middle getITerms] {
+      if {[$sink isInputSignal]} {
+        set second [$sink getInst]
+      }
+    }
+    set last [output_net $second]
+    if {$second eq $first || ![string match sg13g2_inv_* [[$second getMaster] getName]] ||
+        $last eq "NULL" || [llength [$last getBTerms]]} {
+      continue
+    }
+    set moved 0
+    foreach sink [$last getITerms] {
+      if {[$sink isInputSignal]} {
+        $sink disconnect
+        $sink connect $net
+        incr moved
+      }
+    }
+    puts "global: [$first getName] and [$second getName] taken out between [$net getName] and $moved loads"
+    odb::dbInst_destroy $second
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $last
+  }
+}
+
+if {[info exists reset_tree_fanout]} {
+  set ::tree_count 0
+  set roots {}
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [$net getSigType] ne "SIGNAL" ||
+        [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+        [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks [tree_sinks $net]
+    if {[llength $sinks] > $reset_tree_fanout &&
+        [lsearch -exact [lmap iterm $sinks {[$iterm getMTerm] getName}] RESET_B] >= 0} {
+      lappend roots $driver
+    }
+  }
+
+  # The reset pins' nets start at their port buffers. Synthesis may pass a pin on through two
+  # inverters, which the placer stood by the east loads of the test-mode bypass, so that rst_n
+  # reached its synchronizer beside the pin only after a trip across the die: join their loads
+  # to the pin's net instead.
+  foreach {port pattern} $pin_registers {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend roots $output
+        }
+      }
+    }
+  }
+
+  foreach driver $roots {
+    set net [$driver getNet]
+    set buffers [tree_buffers $net]
+    set tree_start $::tree_count
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+    }
+    drop_inverter_pairs [$driver getNet]
+    set behind [tree_buffers [$driver getNet]]
+    if {[llength $behind]} {
+      remove_buffers {*}$behind
+      lappend buffers {*}$behind
+    }
+    lassign [sink_point $driver] x y
+    build_tree [$driver getNet] $x $y
+    puts [format "global: %s: %d loads, %d buffers taken out, %d placed by location" [[$driver getNet] getName] \
+      [llength [tree_sinks [$driver getNet]]] [llength $buffers] [expr {$::tree_count - $tree_start}]]
+  }
+  global_connect
+}
+
 # Repair slew, capacitance and fan-out, then the long wires
 estimate_parasitics -placement
 repair_design

@@ -81,12 +81,16 @@ set pin_registers {
 set pin_register_box {30.0 60.0}
 set read_register_rows 4
 set buffer_chain_limit 12
+set reset_tree_fanout 8
+set reset_tree_reach 100.0
+set reset_tree_cell sg13g2_buf_4
 set port_buffer   sg13g2_buf_4
 set place_density 0.70
 
 # clock tree and repair
 set clock_leaf_size 8
 set clock_max_skew 0.10
+set clock_long_net 400.0
 set sram_clock_lead 0.30
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_inverter sg13g2_inv_8
