@@ -871,13 +871,13 @@ by 4. Per-channel counters of a channel *c* not below ``CHANNELS`` read 0.
      - TX_FRAMES[*c*]
      - CNT
      - 0
-     - frames whose closing flag was composed
+     - frames whose closing flag has left in a slot of the channel
    * - 0x0C0 + 4\ *c*
      - TX_FLUSHED[*c*]
      - CNT
      - 0
      - frames flushed because the channel lost its last transmit slot before
-       their closing flag was composed, or aborted because their data ran out
+       their closing flag had left, or aborted because their data ran out
    * - 0x100 + 4\ *k*
      - RX_CAL[*k*]
      - RW

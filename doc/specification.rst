@@ -662,14 +662,16 @@ words or more to drain, so the engine never runs out of data.
 When a channel loses its last transmit slot, the partition flushes the
 channel's ring and returns the credits. The flush reaches ``hdlc_tx`` once no
 cell of the channel is in flight, a few cycles after the frame start at which
-the change takes effect. A frame whose closing flag the engine composed before
-the flush counts as sent in TX_FRAMES, and the rest of its bits go out when the
-channel gets slots again. Every other frame of the channel is counted once in
-TX_FLUSHED, including the frame whose first bits are already on the line. The
-engine overwrites the bits of that frame that it still holds with ones, so when
-the slots return, the channel carries an abort of at least 16 ones and then
-flags, and never an octet of a flushed frame. The far end closes the partial
-frame on that abort. A frame that had no bit composed leaves no abort.
+the change takes effect. A frame counts as sent in TX_FRAMES when the last bit
+of its closing flag leaves in a slot of the channel, because the far end closes
+its open frame where the slots stop, whether its receive calendar changes at
+that frame start or it keeps the slots and reads the fill flags. Every other
+frame of the channel is counted once in TX_FLUSHED, including the frame whose
+first bits are already on the line and a frame whose closing flag the engine
+composed but still holds. The engine overwrites the bits of these frames that
+it still holds with ones, so when the slots return, the channel carries an
+abort of at least 16 ones and then flags, and never a bit of a flushed frame.
+A frame that had no bit composed leaves no abort.
 
 
 Switch

@@ -170,7 +170,10 @@ Bench runs
        whole and be the one frame in RX_FRAMES[1]. At 66 octets the first cell
        is queued a DCC byte before the second, which a 65-octet frame would
        not give. The frame takes about eight line frames and makes this part
-       end about three line frames later.
+       end about three line frames later. ``tb/run_bench.sh`` also runs the
+       test at seeds 1, 5, 7 and 11 (``dcc_seed1`` to ``dcc_seed11``), whose
+       cuts find the closing flag of the frame before the cut still inside
+       the transmit engine.
    * - ``test=flood``
      - Single-cell frames of 4 to 64 bytes back to back on the payload channel
        of every line and from the host for 8,000 cycles, far more than the
@@ -539,8 +542,8 @@ Other simulations
 Unit benches in tb/unit test single units before the top-level bench can reach
 them.
 The transmit engine's unit bench flushes a 24-octet frame at each of 40 points
-with its slots stopped. A frame whose closing flag was composed before the flush
-must then arrive whole, and any other must leave at most one abort and no octet,
+with its slots stopped. A frame counted by ``frame_sent`` before the flush must
+then arrive whole, and any other must leave at most one abort and no octet,
 with one abort wherever its last beat had been taken.
 It also stops the slots from eight slots before to two after the closing flag
 of a frame with three frames of 4 to 30 octets waiting behind it, with a slot
@@ -548,8 +551,12 @@ in every cycle, every second cycle or every fifth cycle, and then flushes (60
 draws of lengths and data, ``+flush_draws=N``). Every frame counted by
 ``frame_sent`` must arrive whole, followed by at most one abort of at least 16
 ones and then flags, and by exactly one abort wherever the next frame had bits
-composed. About a third of these flushes come while the counted frame's FCS is
-still inside the engine and the newest pair belongs to the next frame.
+composed. About half of these flushes come while a composed closing flag is
+still inside the engine, so that frame must be flushed and not counted.
+The far-end cut case makes the same cuts (540 trials) against a far end that
+closes its open frame where the slots stop, as a receive calendar change makes
+it do. Every counted frame must have reached it whole before the stop, and after
+the slots return it may see flags and one abort, but no other bit.
 
 The destuffer's unit bench compares every word after every carried ones run
 with a bit-serial model. It also drives the receive engine of a payload

@@ -56,7 +56,8 @@ mutants_lane() {
 unit_lane() {
   step unit-transmit bash tb/unit/run_tx.sh
   step unit-receive bash tb/unit/run_rx.sh
-  step bench-more bash tb/run_bench.sh host_cells bist_reset host_ingress calendar_cut
+  step bench-more bash tb/run_bench.sh host_cells bist_reset host_ingress calendar_cut dcc_seed1 dcc_seed5 \
+    dcc_seed7 dcc_seed11
   step rx-bad bash tests/rx_bad.sh
 }
 

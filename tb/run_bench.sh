@@ -27,9 +27,13 @@ declare -A plusargs=(
   [bist_reset]="+test=bist_reset +seed=14"
   [host_ingress]="+test=host_ingress +seed=15"
   [calendar_cut]="+test=calendar_cut +seed=16 +cuts=12 +watchdog_cycles=1000000"
+  [dcc_seed1]="+test=dcc +seed=1"
+  [dcc_seed5]="+test=dcc +seed=5"
+  [dcc_seed7]="+test=dcc +seed=7"
+  [dcc_seed11]="+test=dcc +seed=11"
 )
 order=(workload framing hdlc switch leak txpool resets regs tap_bist dcc flood dcc_long host_cells bist_reset host_ingress
-       calendar_cut)
+       calendar_cut dcc_seed1 dcc_seed5 dcc_seed7 dcc_seed11)
 # run only the named runs when given
 if [ $# -gt 0 ]; then
   order=("$@")

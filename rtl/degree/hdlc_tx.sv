@@ -15,7 +15,8 @@ module hdlc_tx #(
   output logic [15:0] slot_data,
   output logic        frame_sent,
   output logic        frame_aborted,
-  output logic        frame_closing
+  output logic        frame_closing,
+  output logic [1:0]  frames_unsent
 );
 
   localparam logic [7:0]  FLAG = 8'h7E;
@@ -62,12 +63,12 @@ module hdlc_tx #(
   logic           advance;
   logic [5:0]     acc_after;
 
-  // Each stage marks the bits of a frame from its first pair to its FCS. A flush cuts that frame
-  // only while the newest pair is marked. Its marked bits, and the accumulator from the first of
-  // them to the end, then become ones, which the line sends as one abort before the flag from
-  // RECOVER. A mark stays set once the closing flag is composed behind it, so a stage is cut only
-  // while every newer stage is marked and none of them is a wide pair, whose flag closes the frame
-  // before. A frame counted as sent ahead of the cut then goes out whole.
+  // A frame counts as sent when the last bit of its closing flag leaves in a slot, because a far
+  // end closes its open frame where the slots stop. A flush while a composed closing flag is still
+  // held turns everything the engine holds into ones, so that frame is flushed. Otherwise each stage
+  // marks the bits of the open frame from its first pair to its FCS, and a flush cuts that frame only
+  // while the newest pair is marked. Its marked bits, and the accumulator from the first of them to
+  // the end, then become ones, which the line sends as one abort before the flag from RECOVER.
   logic           c_open;
   logic           c_wide;
   logic           s1_open;
@@ -78,6 +79,25 @@ module hdlc_tx #(
   logic           s1_cut;
   logic           chunk_cut;
   logic           acc_cut_enable;
+
+  // Closing flags are at least 72 bits apart, so the accumulator holds one at most.
+  logic           c_close;
+  logic           c_close_late;
+  logic           s1_close;
+  logic           s1_close_late;
+  logic           chunk_close;
+  logic           chunk_close_late;
+  logic           flag_held;
+  logic [5:0]     flag_end;
+  logic           flag_leaving;
+  logic           unsent;
+  logic           whole_cut;
+
+  assign flag_leaving  = slot_take & flag_held & (flag_end <= 6'(SLOT_BITS));
+  assign unsent        = (flag_held & ~flag_leaving) | c_close | s1_close | chunk_close;
+  assign frames_unsent = 2'(flag_held & ~flag_leaving) + 2'(c_close) + 2'(s1_close) + 2'(chunk_close);
+  assign whole_cut     = flush & unsent;
+  assign frame_sent    = flag_leaving;
 
   assign cut       = flush & c_open;
   assign s1_cut    = cut & ~c_wide & s1_open;
@@ -124,7 +144,6 @@ module hdlc_tx #(
     pair_wide  = 1'b0;
     state_next = state;
     beat_take  = 1'b0;
-    frame_sent = 1'b0;
     case (state)
       IDLE: begin
         if (discard) begin
@@ -162,7 +181,6 @@ module hdlc_tx #(
         state_next = CLOSE;
       end
       CLOSE: begin
-        frame_sent = advance & ~flush;
         state_next = IDLE;
         if (merge) begin
           pair       = {reverse(byte_high), pair_single ? reverse(~crc_high[7:0]) : reverse(byte_low)};
@@ -222,7 +240,7 @@ module hdlc_tx #(
       half    <= 1'b0;
       discard <= 1'b0;
     end else if (flush) begin
-      state   <= (cut || state == RECOVER) ? RECOVER : IDLE;
+      state   <= (whole_cut || cut || state == RECOVER) ? RECOVER : IDLE;
       odd_end <= 1'b0;
       half    <= 1'b0;
       discard <= 1'b0;
@@ -264,17 +282,26 @@ module hdlc_tx #(
       c_stuff <= 2'b00;
       c_wide  <= 1'b0;
       c_open  <= 1'b0;
+      c_close <= 1'b0;
+      c_close_late <= 1'b0;
     end else if (flush) begin
-      if (cut) begin
+      if (whole_cut) begin
+        c_pair  <= ONES;
+        c_stuff <= 2'b00;
+        c_wide  <= 1'b0;
+      end else if (cut) begin
         c_pair  <= ONES;
         c_stuff <= 2'b00;
       end
-      c_open <= 1'b0;
+      c_open  <= 1'b0;
+      c_close <= 1'b0;
     end else if (advance) begin
       c_pair  <= pair_out;
       c_stuff <= stuff_out;
       c_wide  <= pair_wide;
       c_open  <= pair_open;
+      c_close <= (state == CLOSE);
+      c_close_late <= odd_end;
     end
   end
 
@@ -343,18 +370,27 @@ module hdlc_tx #(
       s1_insert <= 16'd0;
       s1_wide   <= 1'b0;
       s1_open   <= 1'b0;
+      s1_close  <= 1'b0;
+      s1_close_late <= 1'b0;
     end else if (flush) begin
-      if (s1_cut) begin
+      if (whole_cut) begin
+        s1_bits   <= ONES;
+        s1_insert <= 16'd0;
+        s1_wide   <= 1'b0;
+      end else if (s1_cut) begin
         s1_bits   <= ONES;
         s1_insert <= 16'd0;
       end
-      s1_open <= 1'b0;
+      s1_open  <= 1'b0;
+      s1_close <= 1'b0;
     end else if (advance) begin
       carry     <= carry_next;
       s1_bits   <= line;
       s1_insert <= insert;
       s1_wide   <= c_wide;
       s1_open   <= c_open;
+      s1_close  <= c_close;
+      s1_close_late <= c_close_late;
     end
   end
 
@@ -404,17 +440,26 @@ module hdlc_tx #(
       chunk_bits <= 5'd16;
       chunk_wide <= 1'b0;
       chunk_open <= 1'b0;
+      chunk_close <= 1'b0;
+      chunk_close_late <= 1'b0;
     end else if (flush) begin
-      if (chunk_cut) begin
+      if (whole_cut) begin
+        chunk      <= CHUNK_BITS'({ONES, 12'd0} >> (8 - WIDE_BITS));
+        chunk_bits <= 5'd16;
+        chunk_wide <= 1'b0;
+      end else if (chunk_cut) begin
         chunk      <= chunk_wide ? CHUNK_BITS'({FLAG, ONES, 4'd0}) : CHUNK_BITS'({ONES, 12'd0} >> (8 - WIDE_BITS));
         chunk_bits <= chunk_wide ? 5'd24 : 5'd16;
       end
-      chunk_open <= 1'b0;
+      chunk_open  <= 1'b0;
+      chunk_close <= 1'b0;
     end else if (advance) begin
       chunk      <= s1_wide ? CHUNK_BITS'({FLAG, placed}) : CHUNK_BITS'({placed, 8'd0} >> (8 - WIDE_BITS));
       chunk_bits <= (s1_wide ? 5'd24 : 5'd16) + 5'(inserted);
       chunk_wide <= s1_wide;
       chunk_open <= s1_open;
+      chunk_close <= s1_close;
+      chunk_close_late <= s1_close_late;
     end
   end
 
@@ -439,8 +484,13 @@ module hdlc_tx #(
       acc_bits <= 6'd32;
       acc_open <= 6'd0;
     end else if (flush) begin
-      acc      <= acc_cut_enable ? (acc_kept | acc_cut) : acc_kept;
-      acc_bits <= acc_cut_enable ? 6'(ACC_BITS) : acc_after;
+      if (whole_cut) begin
+        acc      <= {ACC_BITS{1'b1}};
+        acc_bits <= 6'(ACC_BITS);
+      end else begin
+        acc      <= acc_cut_enable ? (acc_kept | acc_cut) : acc_kept;
+        acc_bits <= acc_cut_enable ? 6'(ACC_BITS) : acc_after;
+      end
       acc_open <= 6'd0;
     end else if (advance) begin
       acc      <= acc_kept | acc_added;
@@ -456,6 +506,24 @@ module hdlc_tx #(
       acc      <= acc_kept;
       acc_bits <= acc_after;
       acc_open <= acc_open_after;
+    end
+  end
+
+  // Track where the held closing flag ends. A flag ahead of a pair ends after its first 8 bits, and
+  // the flag of an odd ending closes its chunk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_held <= 1'b0;
+      flag_end  <= 6'd0;
+    end else if (flush) begin
+      flag_held <= 1'b0;
+    end else if (advance && chunk_close) begin
+      flag_held <= 1'b1;
+      flag_end  <= acc_after + (chunk_close_late ? 6'(chunk_bits) : 6'd8);
+    end else if (flag_leaving) begin
+      flag_held <= 1'b0;
+    end else if (slot_take) begin
+      flag_end <= flag_end - 6'(SLOT_BITS);
     end
   end
 

@@ -310,6 +310,7 @@ module osc_degree
   logic [CHANNELS-1:0]     frame_sent;
   logic [CHANNELS-1:0]     frame_aborted;
   logic [CHANNELS-1:0]     frame_closing;
+  logic [1:0]              frames_unsent [CHANNELS];
 
   tx_buffer u_tx_buffer (
     .clk                 (clk),
@@ -339,6 +340,7 @@ module osc_degree
     .beat_take           (beat_take),
     .frame_aborted       (frame_aborted),
     .frame_closing       (frame_closing),
+    .frames_unsent       (frames_unsent),
     .channel_flush       (channel_flush),
     .tx_frame_flushed    (tx_frame_flushed)
   );
@@ -360,7 +362,8 @@ module osc_degree
       .slot_data     (slot_data[c]),
       .frame_sent    (frame_sent[c]),
       .frame_aborted (frame_aborted[c]),
-      .frame_closing (frame_closing[c])
+      .frame_closing (frame_closing[c]),
+      .frames_unsent (frames_unsent[c])
     );
   end
 

@@ -34,6 +34,7 @@ module tx_buffer
   input  logic [CHANNELS-1:0]     beat_take,
   input  logic [CHANNELS-1:0]     frame_aborted,
   input  logic [CHANNELS-1:0]     frame_closing,
+  input  logic [1:0]              frames_unsent [CHANNELS],
   output logic [CHANNELS-1:0]     channel_flush,
   output logic [6:0]              tx_frame_flushed
 );
@@ -546,8 +547,9 @@ module tx_buffer
         if (engine_frames[c] != 3'd0) begin
           flushed[c] = flushed[c] + 4'(engine_frames[c]) - 4'(frame_counted[c] | frame_aborted[c]);
         end
-        // a frame cut after its last beat, before its closing flag
+        // a frame cut after its last beat, before its closing flag left
         if (frame_closing[c]) flushed[c] = flushed[c] + 4'd1;
+        flushed[c] = flushed[c] + 4'(frames_unsent[c]);
       end
     end
   end

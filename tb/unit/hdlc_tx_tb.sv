@@ -671,8 +671,9 @@ module hdlc_tx_tb;
     end
 
     // Cut the slots at every bit phase around a flag that closes one frame and opens the next,
-    // then flush. The far end must see the first frame whole, an abort of at least 16 ones that
-    // starts before any bit of the second frame sent after the cut, and then the next frame.
+    // then flush. The far end must see the first frame whole when that flag left before the cut,
+    // an abort of at least 16 ones that starts before any bit of the second frame sent after the
+    // cut, and then the next frame.
     $display("flush after a shared flag");
     begin
       int phases [3][16];
@@ -712,9 +713,14 @@ module hdlc_tx_tb;
         for (int offset = -1; offset <= 1; offset++) begin
           int stop_bits;
           int b_after;
+          bit first_sent;
           bit trial_bad;
           send_pair(first, second, slot + 1 + offset);
           stop_bits = 16 * (slot + 1 + offset);
+
+          // the first frame is sent only if its flag left before the cut
+          first_sent = flag_end < stop_bits;
+          if (!first_sent) ignore_frames[0] = 1;
           while (slot_budget[0] != 0) @(posedge clk);
           repeat (6) @(posedge clk);
           @(negedge clk);
@@ -730,9 +736,10 @@ module hdlc_tx_tb;
           trials++;
           // bits of the second frame that left after the cut, before the abort
           b_after = (abort_start[0] < 0) ? -1 : abort_start[0] - ((flag_end + 1 > stop_bits) ? flag_end + 1 : stop_bits);
-          trial_bad = good_count[0] != 2 || mismatch_count[0] != 0 || residue_errors[0] != 0 || abort_count[0] != 1
-                      || longest_run[0] < 16 || abort_start[0] < 0 || b_after > 0 || aborted_count[0] != 0
-                      || sent_count[0] != 2 || frame_ends[0].size() == 0 || frame_ends[0][0] != flag_end;
+          trial_bad = good_count[0] != 1 + first_sent || mismatch_count[0] != 0 || residue_errors[0] != 0
+                      || abort_count[0] != 1 || longest_run[0] < 16 || abort_start[0] < 0 || b_after > 0
+                      || aborted_count[0] != 0 || sent_count[0] != 1 + first_sent
+                      || (first_sent && (frame_ends[0].size() == 0 || frame_ends[0][0] != flag_end));
           if (trial_bad) begin
             if (bad_trials < 8) begin
               $display("    phase %0d, cut %0d slot(s) from the flag slot: good %0d, mismatches %0d, aborts %0d, longest ones %0d, second-frame bits after the cut %0d, sent %0d, underruns %0d",
@@ -754,7 +761,7 @@ module hdlc_tx_tb;
         $display("  trials by phase, cut %0d slot(s) from the flag slot:%s", offset - 1, text);
       end
       check("flush after a shared flag: every phase and cut covered", covered == 48);
-      check("flush after a shared flag: first frame whole, an abort of 16 ones, no bit of the cut frame after the cut, next frame good",
+      check("flush after a shared flag: first frame whole once its flag left, an abort of 16 ones, no bit of the cut frame after the cut, next frame good",
             bad_trials == 0 && trials > 0);
     end
 
@@ -820,6 +827,7 @@ module hdlc_tx_tb;
           stop_slot = flag_ends[0] / 16 + 1 + offset;
           if (stop_slot < 1) continue;
           restart_payload(stop_slot);
+          composed_count = 0;
           for (int f = 0; f < 4; f++) queue_frame(0, frames[f]);
           while (slot_budget[0] != 0) @(posedge clk);
           repeat ($urandom_range(0, 10)) @(posedge clk);
@@ -832,9 +840,9 @@ module hdlc_tx_tb;
           started = counted < 4 && beats_taken > first_beat[counted];
           newest_next = counted > 0 && counted < 4 && (started || lengths[counted - 1] % 2 == 0);
           abort_required = started || newest_next;
-          if (newest_next && line_bits[0] <= flag_ends[counted - 1] - 8) begin
+          if (counted < 4 && composed_count > counted) begin
             reached++;
-            if (lengths[counted - 1] % 2) reached_odd++;
+            if (lengths[counted] % 2) reached_odd++;
           end
           queue_data[0].delete();
           queue_bytes[0].delete();
@@ -870,13 +878,15 @@ module hdlc_tx_tb;
         end
       end
       slot_period[0] = 1;
-      $display("  %0d trials, %0d with a frame counted, %0d with an abort required, %0d flushed with a counted frame's FCS inside and the next frame's pair composed (%0d odd), %0d bad",
+      $display("  %0d trials, %0d with a frame counted, %0d with an abort required, %0d flushed with a composed closing flag not yet on the line (%0d odd), %0d bad",
                trials, counted_trials, aborts_required, reached, reached_odd, bad_trials);
-      check("flush behind a counted frame: reaches a counted frame's FCS behind the next frame's first pair, even and odd",
+      check("flush behind a counted frame: reaches a composed closing flag not yet on the line, even and odd",
             reached >= draws / 2 && reached_odd > 0);
       check("flush behind a counted frame: every counted frame whole, then at most one abort of 16 ones and flags",
             bad_trials == 0 && trials > 0);
     end
+
+    far_end_cut_test();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -2,9 +2,7 @@
 # Build and run the transmit-path unit testbenches in Verilator.
 # Usage: tb/unit/run_tx.sh [test ...] [-- plusargs]
 # tb/unit/run_tx.sh hdlc_tx_tb -- +far_end_cut runs only the calendar cut seen by a far end that
-# closes its frame at the cut. It is left out of the default runs because the engine counts a frame
-# in TX_FRAMES when its closing flag is composed, so a frame whose flag is still in the engine at the
-# cut is counted but never arrives whole.
+# closes its frame at the cut.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

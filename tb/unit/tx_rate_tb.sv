@@ -50,6 +50,7 @@ module tx_rate_tb;
   logic [CHANNELS-1:0]     frame_sent;
   logic [CHANNELS-1:0]     frame_aborted;
   logic [CHANNELS-1:0]     frame_closing;
+  logic [1:0]              frames_unsent [CHANNELS];
 
   tx_buffer u_tx_buffer (.*, .rst_n(rst_n));
 
@@ -67,7 +68,8 @@ module tx_rate_tb;
       .slot_data     (slot_data[c]),
       .frame_sent    (frame_sent[c]),
       .frame_aborted (frame_aborted[c]),
-      .frame_closing (frame_closing[c])
+      .frame_closing (frame_closing[c]),
+      .frames_unsent (frames_unsent[c])
     );
   end
 

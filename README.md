@@ -64,7 +64,7 @@ passes on the partition's report of run osc_degree-signoff-21. The top was not r
 `make signoff` ran 25 steps and passed 22: the own checks pass 20 of 21, and `make check-em` fails
 on one top Metal1 segment; the other two failures are the sign-off runs above. The other misses
 are listed in `signoff/pending`. The design does not meet four requirements of the statement of
-work, counts frames in TX_FRAMES that a calendar cut can lose, and global route does not reach detailed routing without overflow, so the design is not
+work, and global route does not reach detailed routing without overflow, so the design is not
 signed off at these targets:
 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
@@ -124,14 +124,6 @@ signed off at these targets:
   its start node carry 0.0053 mA (`electromigration-pointsman_osc`). The file does not balance
   there, so the figure is not a current that the network can carry, but the check takes it as
   given. The next worst Metal1 segment reads 0.856, and every other layer is within its limit.
-- A frame counted in TX_FRAMES can be lost at a calendar cut. The count follows the
-  specification's rule (the closing flag composed), but up to about 124 of the frame's bits may
-  still be in the transmit engine when its channel loses its last slot, and they leave only after
-  the slots return, when the far end has closed the frame as bad. The engine bench's
-  `+far_end_cut` case fails (327 to 353 of 540 trials), as do the top-level bench's `dcc` run at
-  seeds 1, 5, 7 and 11 (`hdlc_tx-far-end-cut`). A patch that counts a frame when its flag's last
-  bit leaves (`runs/patches/tx-flag-on-line.patch`, at commit 794576c) passes them, but it changes
-  the netlist and was not laid out.
 
 The floorplan utilization is within the specification's figures again (62.4% and 64.9%), after
 synthesis at max effort took 2.2% off the partition's cells and 0.2% off the top's (run record
