@@ -996,7 +996,8 @@ bench must accept either outcome.
      - The host is decided first, then the degrees in turn; each sees the
        counts that the one before left.
    * - admission and a release of cells in one cycle
-     - The release counts first, for the free cells and for the queue count.
+     - The admission is decided on the counts before the release. Both change
+       the counts in the same cycle.
    * - a credit release pulse in the cycle a cell starts on the same channel
      - Both apply and the credit count is unchanged. A cell starts only on a
        credit held at the start of the cycle.

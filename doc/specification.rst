@@ -437,10 +437,10 @@ The largest shares of the table add up to at most 20 cells for the payload
 channels of any calendar (for example 2, 2, 12, 24 and 24 entries), and 22 with
 the data communications channels, so the 32 cells let every channel hold its
 full share at once. After a commit this holds once the credits above a cut share
-are taken back and the cells above it have been read. A pool of 16 cells did
-not, and two-cell frames of 73 to 88 bytes on five channels of about 13 entries
-each, which need 4 cells each, read down to 0.9966 data words per payload slot
-with the switch's queues full (``tests/backlog.sh 5``). With 32 cells every case of that script reads 1.0000.
+are taken back and the cells above it have been read. Two-cell frames of 73 to
+88 bytes on five channels of about 13 entries each, which need 4 cells each,
+read 1.0000 data words per payload slot with the switch's queues full
+(``tests/backlog.sh 5``, commit 1832746).
 
 A cell, once started, arrives on consecutive cycles, 16 at
 most. The transmit buffer makes one SRAM access a cycle, also with two SRAMs,
@@ -552,18 +552,15 @@ in four with all-ones data and at nearly every frame start with random data
 Every figure is the worst channel of the run, and the rows below 1.0000 are
 listed misses. The bench drives the RTL of the switch egress and bank scheduler
 with a model of the queue manager, and checks that the switch's credits equal
-the cells that the partition has granted. With 16 cells, five payload channels
-read 0.9961 on equal shares and 0.7980 on the 3/17/26/9/9 calendar with 65-byte
-all-ones frames, because one-beat second cells take whole cells. The 32 cells
-cover those calendars. With contiguous calendar entries a channel takes a slot
-every word during its run, while a 16-beat cell arrives only every 32 cycles and
-the switch starts the cells of a degree's channels in round robin. A channel
-with a long run then drains its cells while the switch still holds its credits
-and its frames, and a cap of 8 cells instead of 6 for it gave the same figures,
-so these misses are not set by the pool. Frames of
-10 bytes or fewer are limited by the switch's 8-cycle decision slot (see
-below). The bench fails a run in which a channel is read while the active
-calendar gives it no entry, and one in which a cell arrives at a full pool.
+the cells that the partition has granted. With contiguous calendar entries a
+channel takes a slot every word during its run, while a 16-beat cell arrives
+only every 32 cycles and the switch starts the cells of a degree's channels in
+round robin. A channel with a long run then drains its cells while the switch
+still holds its credits and its frames, and a cap of 8 cells instead of 6 for it
+gave the same figures, so these misses are not set by the pool. Frames of 10
+bytes or fewer are limited by the switch's 8-cycle decision slot (see below).
+The bench fails a run in which a channel is read while the active calendar gives
+it no entry, and one in which a cell arrives at a full pool.
 
 A data word is a payload slot of the channel that carries frame bits, the FCS or
 the one flag that closes a frame. Every flag after the first between two frames
@@ -707,16 +704,24 @@ frame and counts it under the first of these rules that applies:
    for that queue.
 #. No cells. Fewer than 2 free cells are unreserved.
 
-Otherwise it reserves 2 cells for the frame and adds them to the destination
-queue's count in the same cycle. Each arriving cell takes one of its frame's
-reserved cells. Every frame, one cell long or two, takes an admission request at
-its first cell and a final request at its end. At the final request a frame that
-ends good joins its queue, and a reserved cell that it did not use is released,
-a few cycles after the frame's last beat. A frame for the same queue that is
-decided in between still sees both cells in the count. A frame that ends bad frees its cells and its
-reservation at once and is counted as bad. Because every open frame holds a
-reservation for its largest size, every admitted frame can complete and the
-buffer cannot deadlock.
+While every cell of the buffer holds data, an admission from a degree waits until
+a cell is freed and is then decided by these rules. The degree's later frames
+wait in its receive ring, and a frame that finds the ring full is counted in
+RX_DROPS.
+
+When no rule applies, the queue manager reserves 2 cells for the frame and adds
+them to the destination queue's count in the same cycle. Each arriving cell
+takes one of its frame's reserved cells. Every frame, one cell long or two,
+takes an admission request at its first cell and a final request at its end. At
+the final request a frame that ends good joins its queue. A frame that ends in
+its first cell releases the reserved cell that it did not use within 56 cycles
+after its degree's receive port takes the word with the last bit of its closing
+flag, or 10 cycles after its last beat at ``host_in``, when no earlier frame
+waits ahead of it in the receive ring or the switch. A frame for the same queue
+that is decided in between still sees both cells in the count. A frame that ends
+bad frees its cells and its reservation at once and is counted as bad. Because
+every open frame holds a reservation for its largest size, every admitted frame
+can complete and the buffer cannot deadlock.
 
 The host ingress never drops a frame for lack of cells. Its admission request
 waits in the queue manager until 2 cells stay unreserved after every admission

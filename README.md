@@ -34,7 +34,7 @@ osc_degree-signoff-21. Later commits leave the netlists at one payload channel a
 | flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.165 ns at the slow corner, hold +0.058 ns at the fast corner | `make flat-timing` in the run of b02f7a7 |
 | about 25,000 cells a partition, 27,000 at the top | 38,682 and 70,722 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-20, pointsman_osc-signoff-15 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, frames over 10 bytes read 1.0000 on every single-channel, split and spread calendar and with two lines feeding each measured line, random frames of 25 and 65 to 73 bytes from one channel read 0.9157 to 0.9985 as at 1, and long runs of contiguous entries read 0.9945 to 0.9988. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746 and cb5a7a5, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, every single-channel, split and spread calendar and two lines feeding each measured line read 1.0000 with frames over 10 bytes, except random frames of 25 and 65 to 73 bytes (0.9157 to 0.9985 at commit 7cb5c90, `run_rate-random-frame-length`), and long runs of contiguous entries read 0.9945 to 0.9988. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746 and cb5a7a5, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
 | 16 SRAMs as placed, one 256x32 transmit SRAM a partition | **not met at 2 to 5 payload channels**: met at 1, the value laid out (16 placed); from 2 on the block holds 20 and has no layout (`tx-sram-count-payload-channels`) | osc_degree-route-21; specification, Transmit |
 | utilization 62% partition, 64% top | met at the floorplan: partition 62.4%, 67.3% placed, 69.9% routed; top 64.9% at the floorplan, 69.8% placed, 73.32% routed (layout report's band 63% to 74%), with synthesis at max effort (run record utilization-1) | osc_degree-route-21, pointsman_osc-route-24 |
 | die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-20, pointsman_osc-signoff-15 |
@@ -87,7 +87,8 @@ signed off at these targets:
   - At `PAYLOAD_CHANNELS` 2 to 5 the partition shares a pool of 32 transmit cells in two SRAMs
     by each channel's share of the calendar. Every single-channel, split, spread, 61/3, 59/5 and
     3/17/26/9/9 calendar reads 1.0000 with frames over 10 bytes, as do both inputs of
-    `tests/backlog.sh 5` (two lines feeding each measured line). Long runs of contiguous entries
+    `tests/backlog.sh 5` (two lines feeding each measured line), except random frames of 25 and
+    65 to 73 bytes (0.9157 to 0.9985 at commit 7cb5c90, `run_rate-random-frame-length`). Long runs of contiguous entries
     still run a channel dry: the calendar drawn from seed 3 reads 0.9945 to 0.9950 at 3 to 5 and
     the 3/17/26/9/9 calendar 0.9980 with 64-byte frames at 5, because the switch egress starts
     cells to a degree's channels in turn (`run_rate-block-calendars`). The `dcc-random-128` runs
