@@ -601,14 +601,15 @@ def check_level(level, def_path, run_folder, nets, technology, macros):
         if lost:
             problems.append("%s %s: %d segments without a wire or via" % (level, net_name, lost))
         print("check_em: %s %s, %d segments read" % (level, net_name, read), flush=True)
-        print_balance(level, path, over_limit[net_name])
+        print_balance(level, path, over_limit[net_name], layout, net_name, run_folder)
     return results, problems
 
 
-def print_balance(level, path, segments):
-    # Print what the file's other branches carry at both ends of each wire segment over its limit.
-    # Where neither a cell nor a tap sits at a node, the difference breaks Kirchhoff's current law
-    # in the solver's file. The verdict still takes the file's figure.
+def print_balance(level, path, segments, layout, net_name, run_folder):
+    # Print what the file's other branches carry at both ends of each wire segment over its limit,
+    # and what the cells whose supply pins hold each end draw by the IR run's own power list.
+    # Where neither these cells nor a tap can make up the difference, the file breaks Kirchhoff's
+    # current law at that node. The verdict still takes the file's figure.
     if not segments:
         return
     ends = {}
@@ -628,13 +629,55 @@ def print_balance(level, path, segments):
             for node in nodes:
                 if node in ends:
                     ends[node] += current
+    watts, volts = read_power_list(os.path.join(run_folder, "ir", "%s.tcl" % net_name))
     for layer, start, end, current, where in segments[:WORST_SHOWN]:
         sides = []
         for node in (start, end):
             total = ends[(layer, round(node[0], 4), round(node[1], 4))]
-            sides.append("%.4f mA" % (max(total - current, 0.0) * 1e3))
+            cells = cells_at(layout, net_name, layer, node)
+            if watts is None:
+                drawn = "no power list"
+            else:
+                drawn = ", ".join("%s %s %.6f mA" % (name, master, watts.get(name, 0.0) / volts * PEAK_FACTOR * 1e3)
+                                  for name, master in cells) or "no cell"
+            sides.append("%.4f mA (cells: %s)" % (max(total - current, 0.0) * 1e3, drawn))
         print("%s balance: %.4f mA in %s, other branches %s at its start and %s at its end" %
               (level, current * 1e3, where, sides[0], sides[1]))
+
+
+def read_power_list(path):
+    # The IR run's script names each instance's power in watts and the supply in volts
+    if not os.path.exists(path):
+        return None, None
+    text = open(path).read()
+    volts = re.search(r'set ::so::volts "([^"]+)"', text)
+    listed = re.search(r"set ::so::watts \[list (.*?)\]\n", text, re.S)
+    if not volts or not listed:
+        return None, None
+    words = re.findall(r'"((?:[^"\\]|\\.)*)"', listed.group(1))
+    watts = {}
+    for name, value in zip(words[0::2], words[1::2]):
+        watts[name.replace("\\", "")] = float(value)
+    return watts, float(volts.group(1))
+
+
+def cells_at(layout, net_name, layer, node):
+    # Instances with a supply pin shape on this layer that holds the node
+    found = []
+    for instance, master, x, y, orientation in layout.components:
+        macro = layout.macros[master]
+        width, height = macro["size"]
+        box = place_rect((0.0, 0.0, width, height), orientation, width, height, x, y)
+        if not inside(box, node[0], node[1], ON_SHAPE):
+            continue
+        for pin in (net_name, net_name + "!"):
+            for shape_layer, rect in macro["pins"].get(pin, ()):
+                local = (rect[0] + macro["origin"][0], rect[1] + macro["origin"][1],
+                         rect[2] + macro["origin"][0], rect[3] + macro["origin"][1])
+                if shape_layer == layer and inside(place_rect(local, orientation, width, height, x, y),
+                                                   node[0], node[1], ON_SHAPE):
+                    found.append((instance.replace("\\", ""), master))
+    return sorted(set(found))
 
 
 def main():
