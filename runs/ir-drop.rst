@@ -18,16 +18,16 @@ Drop of each level
 
 .. table ir-levels
 
-osc_degree: run osc_degree-route-21 (commit f13dd51), release sign-off osc_degree-signoff-21; pointsman_osc: run pointsman_osc-route-24 (commit f13dd51), release sign-off pointsman_osc-signoff-15.
+osc_degree: run osc_degree-route-22 (commit 6705dfd), release sign-off osc_degree-signoff-22; pointsman_osc: run pointsman_osc-route-26 (commit 6705dfd), release sign-off pointsman_osc-signoff-16.
 
-=============  ====  ==========  =========  ========  ============  ===============================  ================
-Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                  Sources
-=============  ====  ==========  =========  ========  ============  ===============================  ================
-osc_degree     VDD   81.4        0.99       0.080     0.100         ``load_slew12707`` (6, 529)      336 on TopMetal1
-osc_degree     VSS   81.4        0.72       0.060     0.075         ``load_slew12707`` (6, 533)      336 on TopMetal1
-pointsman_osc  VDD   498.6       6.24       0.520     0.650         ``clkbuf_leaf_51_clk`` (28, 50)  5 on TopMetal2
-pointsman_osc  VSS   498.6       5.04       0.420     0.525         ``fanout21892`` (160, 45)        5 on TopMetal2
-=============  ====  ==========  =========  ========  ============  ===============================  ================
+=============  ====  ==========  =========  ========  ============  ===========================================================================  ================
+Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                                                              Sources
+=============  ====  ==========  =========  ========  ============  ===========================================================================  ================
+osc_degree     VDD   82.0        1.10       0.090     0.112         ``load_slew16813`` (6, 529)                                                  336 on TopMetal1
+osc_degree     VSS   82.0        0.79       0.070     0.088         ``rebuffer6754`` (108, 533)                                                  336 on TopMetal1
+pointsman_osc  VDD   500.8       6.24       0.520     0.650         ``u_switch.g_degree[2].u_ingress.u_writer.e_words[200]$_DFFE_PP_`` (18, 19)  5 on TopMetal2
+pointsman_osc  VSS   500.8       4.96       0.410     0.512         ``u_switch.u_scheduler.stage1_data[56]$_DFF_P_`` (1031, 15)                  5 on TopMetal2
+=============  ====  ==========  =========  ========  ============  ===========================================================================  ================
 
 .. end of table
 
@@ -39,8 +39,8 @@ Both levels at 1.25 times peak
 ====  ==============  =================  =======  =========  ======
 Rail  osc_degree (%)  pointsman_osc (%)  Sum (%)  Limit (%)  Result
 ====  ==============  =================  =======  =========  ======
-VDD   0.100           0.650              0.750    2.0        passes
-VSS   0.075           0.525              0.600    2.0        passes
+VDD   0.112           0.650              0.762    2.0        passes
+VSS   0.088           0.512              0.600    2.0        passes
 ====  ==============  =================  =======  =========  ======
 
 .. end of table
@@ -57,18 +57,18 @@ up to the rail's whole current (power over 1.2 V), which the script checks to wi
 ====  ===  ================  =========  ===============
 Rail  Tap  Centre (um)       Peak (mA)  1.25x peak (mA)
 ====  ===  ================  =========  ===============
-VDD   1    (431.1, 1050.8)   98.5       123.1
-VDD   2    (1281.9, 1050.8)  73.0       91.2
-VDD   3    (2132.7, 1050.8)  69.0       86.3
-VDD   4    (2983.5, 1050.8)  74.2       92.7
-VDD   5    (3834.2, 1050.8)  100.8      126.0
-VDD   sum                    415.4      519.3
-VSS   1    (399.1, 1050.8)   85.0       106.3
-VSS   2    (1249.9, 1050.8)  67.1       83.9
-VSS   3    (2100.7, 1050.8)  64.1       80.1
-VSS   4    (2951.5, 1050.8)  73.7       92.1
-VSS   5    (3802.2, 1050.8)  125.5      156.9
-VSS   sum                    415.5      519.4
+VDD   1    (431.1, 1050.8)   99.0       123.7
+VDD   2    (1281.9, 1050.8)  73.3       91.6
+VDD   3    (2132.7, 1050.8)  69.3       86.7
+VDD   4    (2983.5, 1050.8)  74.5       93.1
+VDD   5    (3834.2, 1050.8)  101.2      126.5
+VDD   sum                    417.3      521.6
+VSS   1    (399.1, 1050.8)   85.4       106.8
+VSS   2    (1249.9, 1050.8)  67.5       84.3
+VSS   3    (2100.7, 1050.8)  64.4       80.5
+VSS   4    (2951.5, 1050.8)  74.0       92.5
+VSS   5    (3802.2, 1050.8)  126.0      157.5
+VSS   sum                    417.3      521.6
 ====  ===  ================  =========  ===============
 
 .. end of table
@@ -77,8 +77,8 @@ Results
 -------
 
 Every drop is within its level's share of 0.8% at peak, and the sum of the two levels at 1.25
-times peak is 0.725% on VDD and 0.562% on VSS against 2%. The outer taps (1 and 5) carry more
-current than the middle ones, up to 108 mA at 1.25 times peak on VDD and 130 mA on VSS, because
+times peak is 0.762% on VDD and 0.600% on VSS against 2%. The outer taps (1 and 5) carry more
+current than the middle ones, up to 126.5 mA at 1.25 times peak on VDD and 157.5 mA on VSS, because
 the east column and the switch band's ends draw on them alone. The TopMetal2 straps at those
 taps pass their electromigration limit (see the electromigration report). A flat run of both
 levels, with the five taps per rail as the only sources, is not built, because no tool here

@@ -131,3 +131,10 @@ pointsman_osc-utilization-1-area,pointsman_osc,final (trial; high effort with th
 osc_degree-signoff-20,osc_degree,sign-off (layout of osc_degree-route-21; failed mutants: 83.3% of all against 85%; 28 passed),0.362,0.362,0.000,0.061,1,0,860564,b02f7a7
 pointsman_osc-signoff-15,pointsman_osc,sign-off (layout of pointsman_osc-route-24; 29 passed; failed levels on the partition's failed run osc_degree-signoff-20; levels passes on osc_degree-signoff-21),0.152,0.152,0.000,0.082,29,0,1726325,b02f7a7
 osc_degree-signoff-21,osc_degree,sign-off (layout of osc_degree-route-21; testbench with short-frame cuts in the hdlc run; passed),0.362,0.362,0.000,0.061,1,0,860564,00147ee
+osc_degree-route-22,osc_degree,final (routed; TX_FRAMES counted when the closing flag has left; 62.8% at the floorplan; 4 tracks handed on),0.242,0.242,0.000,0.095,4,0,854775,6705dfd
+pointsman_osc-route-25,pointsman_osc,final (routed; over osc_degree-route-22; 6 ECO rounds; the core reset's recovery through 45 chained buffers missed),-0.157,,-1.451,0.095,48,0,1736648,uncommitted
+pointsman_osc-groute-20,pointsman_osc,global route (trial; reset trees by location; the tie-high net was taken for a reset net and got 1651 buffers),-4.519,,-268.969,0.325,42,,,uncommitted
+pointsman_osc-groute-21,pointsman_osc,global route (trial; reset trees by location; a sg13g2_buf_2 left on a 1470 um clock trunk net by the tree's setup repair),-0.774,,-57.123,0.013,53,,,uncommitted
+pointsman_osc-route-26,pointsman_osc,final (routed; over osc_degree-route-22; reset trees by location; long clock trunk nets kept strong; ECO 1 round; 46 tracks handed on),0.054,0.054,0.000,0.069,46,0,1737756,6705dfd
+osc_degree-signoff-22,osc_degree,sign-off (layout of osc_degree-route-22; TX_FRAMES counted when the closing flag has left; passed; 28 passed),0.307,0.307,0.000,0.085,4,0,854775,63f9b45
+pointsman_osc-signoff-16,pointsman_osc,sign-off (layout of pointsman_osc-route-26; run whole; passed; 29 passed),0.086,0.086,0.000,0.041,46,0,1737756,63f9b45

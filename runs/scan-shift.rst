@@ -18,8 +18,8 @@ the random sequence must come out unchanged at that length.
 =============  ======================================================================================  ======  ==============  ===========  ======
 Level          Layout                                                                                  Chains  Cycles shifted  Period (ns)  Passed
 =============  ======================================================================================  ======  ==============  ===========  ======
-osc_degree     run osc_degree-route-21 (commit f13dd51), release sign-off osc_degree-signoff-21        8       3,952           50           8 of 8
-pointsman_osc  run pointsman_osc-route-24 (commit f13dd51), release sign-off pointsman_osc-signoff-15  8       23,432          50           8 of 8
+osc_degree     run osc_degree-route-22 (commit 6705dfd), release sign-off osc_degree-signoff-22        8       3,972           50           8 of 8
+pointsman_osc  run pointsman_osc-route-26 (commit 6705dfd), release sign-off pointsman_osc-signoff-16  8       23,512          50           8 of 8
 =============  ======================================================================================  ======  ==============  ===========  ======
 
 .. end of table
@@ -29,22 +29,22 @@ pointsman_osc  run pointsman_osc-route-24 (commit f13dd51), release sign-off poi
 =============  =====  ======  ========  ======
 Level          Chain  Length  Stitched  Result
 =============  =====  ======  ========  ======
-osc_degree     0      950     950       passed
-osc_degree     1      950     950       passed
-osc_degree     2      950     950       passed
-osc_degree     3      950     950       passed
-osc_degree     4      950     950       passed
-osc_degree     5      949     949       passed
-osc_degree     6      949     949       passed
-osc_degree     7      949     949       passed
-pointsman_osc  0      5,820   5,820     passed
-pointsman_osc  1      5,820   5,820     passed
-pointsman_osc  2      5,819   5,819     passed
-pointsman_osc  3      5,819   5,819     passed
-pointsman_osc  4      5,819   5,819     passed
-pointsman_osc  5      5,815   5,815     passed
-pointsman_osc  6      5,815   5,815     passed
-pointsman_osc  7      5,815   5,815     passed
+osc_degree     0      955     955       passed
+osc_degree     1      955     955       passed
+osc_degree     2      955     955       passed
+osc_degree     3      955     955       passed
+osc_degree     4      954     954       passed
+osc_degree     5      954     954       passed
+osc_degree     6      954     954       passed
+osc_degree     7      954     954       passed
+pointsman_osc  0      5,840   5,840     passed
+pointsman_osc  1      5,840   5,840     passed
+pointsman_osc  2      5,839   5,839     passed
+pointsman_osc  3      5,839   5,839     passed
+pointsman_osc  4      5,835   5,835     passed
+pointsman_osc  5      5,835   5,835     passed
+pointsman_osc  6      5,835   5,835     passed
+pointsman_osc  7      5,835   5,835     passed
 =============  =====  ======  ========  ======
 
 .. end of table
