@@ -838,9 +838,7 @@ keeps the kit's clock gate cells out. The statement of work asks for clock
 gating, so this is a listed miss. The clock trunks above the leaf buffers are
 routed at double width and double spacing. A tree buffer that drives more than
 400 um of net keeps the trunk's drive strength after the tree's setup repair,
-which may resize the tree. A sg13g2_buf_2 left on a 1,470 um trunk net clocked
-4,400 registers 1 ns after the rest once the wires were routed (run
-pointsman_osc-groute-21).
+which may resize the tree.
 
 
 Resets
@@ -1155,9 +1153,7 @@ because each pin has one core period to reach its synchronizer's first stage.
 The reset nets get buffer trees by location after global placement: the loads
 are split into groups of up to eight, each with a buffer at its centre, level
 by level up to the driver, and the loads beside the driver get a buffer of their
-own. The design repair would chain their buffers one behind another, and the core
-reset then reached a register beside degree 1 through 45 buffers, 0.157 ns late
-after the routed ECO (run pointsman_osc-route-25). The rest of the column is open to the switch logic. The
+own, so that no register waits behind a chain of buffers. The rest of the column is open to the switch logic. The
 206 host and AXI4-Lite pins need about 0.2 mm of edge at a pitch of 1 um, so they
 may extend west over degree 4, east of that degree's own pins.
 

@@ -235,10 +235,9 @@ if {[info exists partition_row]} {
 keep_port_nets
 repair_timing -setup -setup_margin $setup_margin
 
-# Give a weak tree buffer on a long net the trunk's strength again. The setup repair, which also
-# resizes the tree a little, left a sg13g2_buf_2 on a trunk net of 1,470 um, and after global route
-# the 4,400 registers behind it were clocked 1 ns after the rest, which moved the port budgets'
-# mean arrival by as much.
+# Give a weak tree buffer on a long net the trunk's strength again. The setup repair also resizes
+# the tree, and a weak buffer on a long trunk net clocks every register behind it late once the
+# wires are routed, which moves the port budgets' mean arrival by as much.
 if {[info exists clock_long_net]} {
   set strong 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -212,9 +212,9 @@ if {[llength $removed]} {
 puts "global: [llength $removed] buffers taken out of chains deeper than $buffer_chain_limit"
 
 # Build the trees of the reset nets by location. The design repair below chains a wide net's
-# buffers one behind the other, each with up to seven loads, so the core reset reached a register
-# beside the first partition through 45 buffers (-0.157 ns of recovery after six ECO rounds), and
-# rst_n met its synchronizer beside the pin only after 36 buffers out to the partitions and back.
+# buffers one behind the other, each with up to seven loads, which puts tens of buffers between a
+# reset driver and its far registers, and can send a pin's net out to the partitions and back
+# before it meets its synchronizer beside the pin.
 # Each net's buffers go, and its loads are cut in halves across their longer side into groups of
 # up to eight, each with a buffer at its centre, and so on up to the driver.
 # Loads within reach of the driver get a buffer of their own beside it, so the long wires to the
