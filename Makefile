@@ -326,8 +326,8 @@ check-flat-clock-bad:
 # Tables of the release reports in runs/, from the build folder and the sign-off outputs. A
 # design miss is written into its table, and a missing or unread input stops the script.
 REPORTS        = $(BUILD)/reports
-PARTITION_LAYOUT ?= run osc_degree-route-22 (commit 6705dfd), release sign-off osc_degree-signoff-22
-TOP_LAYOUT       ?= run pointsman_osc-route-26 (commit 6705dfd), release sign-off pointsman_osc-signoff-16
+PARTITION_LAYOUT ?= run osc_degree-route-22 (commit 6705dfd), sign-off osc_degree-signoff-23 (commit 92d5600)
+TOP_LAYOUT       ?= run pointsman_osc-route-26 (commit 6705dfd), sign-off pointsman_osc-signoff-17 (commit 92d5600)
 BIST_FAULT_LOG ?= $(BIST_WORK)/tap_bist.log
 reports:
 	mkdir -p $(REPORTS)

@@ -19,7 +19,7 @@ Results
 
 .. table em-osc_degree
 
-osc_degree, run osc_degree-route-22 (commit 6705dfd), release sign-off osc_degree-signoff-22.
+osc_degree, run osc_degree-route-22 (commit 6705dfd), sign-off osc_degree-signoff-23 (commit 92d5600).
 
 =========  ====  ========  ==========  ==========  =====  ====  ============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place
@@ -51,7 +51,7 @@ TopVia1  0.018          0.0265      0.2591              0.102
 
 .. table em-pointsman_osc
 
-pointsman_osc, run pointsman_osc-route-26 (commit 6705dfd), release sign-off pointsman_osc-signoff-16.
+pointsman_osc, run pointsman_osc-route-26 (commit 6705dfd), sign-off pointsman_osc-signoff-17 (commit 92d5600).
 
 =========  ====  ========  ==========  ==========  =====  ====  =============================================
 Layer      Kind  Segments  Worst (mA)  Limit (mA)  Ratio  Over  Worst place

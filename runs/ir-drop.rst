@@ -18,7 +18,7 @@ Drop of each level
 
 .. table ir-levels
 
-osc_degree: run osc_degree-route-22 (commit 6705dfd), release sign-off osc_degree-signoff-22; pointsman_osc: run pointsman_osc-route-26 (commit 6705dfd), release sign-off pointsman_osc-signoff-16.
+osc_degree: run osc_degree-route-22 (commit 6705dfd), sign-off osc_degree-signoff-23 (commit 92d5600); pointsman_osc: run pointsman_osc-route-26 (commit 6705dfd), sign-off pointsman_osc-signoff-17 (commit 92d5600).
 
 =============  ====  ==========  =========  ========  ============  ===========================================================================  ================
 Level          Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25x (%)  Worst node (um)                                                              Sources

@@ -12,7 +12,9 @@ states from X with the kit's cell and SRAM models and no specify blocks. The sig
 runs are listed too. Each of them takes one level's routed netlist and the other level's RTL,
 and starts from all ones and from three random states. The SRAM models are the kit's functional
 models, so the March test checks the BIST logic and its connections, not the memories'
-timing. ``make reports`` writes the tables below.
+timing. ``make reports`` writes the tables below, here from the sign-off run of commit 92d5600
+(runs osc_degree-signoff-23 and pointsman_osc-signoff-17, on the layouts of runs
+osc_degree-route-22 and pointsman_osc-route-26).
 
 .. table bist-runs
 

@@ -15,12 +15,12 @@ the random sequence must come out unchanged at that length.
 
 .. table scan-runs
 
-=============  ======================================================================================  ======  ==============  ===========  ======
-Level          Layout                                                                                  Chains  Cycles shifted  Period (ns)  Passed
-=============  ======================================================================================  ======  ==============  ===========  ======
-osc_degree     run osc_degree-route-22 (commit 6705dfd), release sign-off osc_degree-signoff-22        8       3,972           50           8 of 8
-pointsman_osc  run pointsman_osc-route-26 (commit 6705dfd), release sign-off pointsman_osc-signoff-16  8       23,512          50           8 of 8
-=============  ======================================================================================  ======  ==============  ===========  ======
+=============  ===============================================================================================  ======  ==============  ===========  ======
+Level          Layout                                                                                           Chains  Cycles shifted  Period (ns)  Passed
+=============  ===============================================================================================  ======  ==============  ===========  ======
+osc_degree     run osc_degree-route-22 (commit 6705dfd), sign-off osc_degree-signoff-23 (commit 92d5600)        8       3,972           50           8 of 8
+pointsman_osc  run pointsman_osc-route-26 (commit 6705dfd), sign-off pointsman_osc-signoff-17 (commit 92d5600)  8       23,512          50           8 of 8
+=============  ===============================================================================================  ======  ==============  ===========  ======
 
 .. end of table
 
