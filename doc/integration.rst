@@ -10,9 +10,10 @@ wide. The block uses every routing layer up to TopMetal1 for signals and
 TopMetal2 for its supply, so no chip wiring may cross it. Its ports and
 registers are described in the interface document.
 
-The figures in these notes come from the layouts of runs osc_degree-route-16 and
-pointsman_osc-route-19, their release sign-off runs osc_degree-signoff-16 and
-pointsman_osc-signoff-11, and flat timing of the same layouts.
+The figures in these notes come from the layouts of runs osc_degree-route-22 and
+pointsman_osc-route-26, their sign-off runs osc_degree-signoff-23 and
+pointsman_osc-signoff-17 (commit 92d5600), and flat timing of the same layouts in that
+sign-off run.
 
 
 Outline and placement
@@ -128,8 +129,8 @@ wide, which run east-west across both levels.
 
 Each tap's current is the sum of the currents in the IR solver's segments that
 cross the edge of that tap's source box, read from the top's IR run of sign-off
-run pointsman_osc-signoff-14 at 497.8 mW, the four partitions' 320.5 mW
-included. The five taps of each rail add up to 414.9 mA. The two outer taps
+run pointsman_osc-signoff-17 at 500.8 mW, the four partitions' 327.9 mW
+included. The five taps of each rail add up to 417.3 mA. The two outer taps
 carry the most, because the east column and the west end of the band have no
 tap beyond them.
 
@@ -145,59 +146,59 @@ tap beyond them.
    * - 1
      - VDD
      - 431.05, 1,050.84
-     - 98.5
-     - 123.1
+     - 99.0
+     - 123.7
    * - 2
      - VDD
      - 1,281.85, 1,050.84
-     - 73.0
-     - 91.2
+     - 73.3
+     - 91.6
    * - 3
      - VDD
      - 2,132.65, 1,050.84
-     - 68.8
-     - 86.0
+     - 69.3
+     - 86.7
    * - 4
      - VDD
      - 2,983.45, 1,050.84
-     - 74.0
-     - 92.5
+     - 74.5
+     - 93.1
    * - 5
      - VDD
      - 3,834.25, 1,050.84
-     - 100.6
-     - 125.8
+     - 101.2
+     - 126.5
    * - 1
      - VSS
      - 399.05, 1,050.84
-     - 85.1
-     - 106.4
+     - 85.4
+     - 106.8
    * - 2
      - VSS
      - 1,249.85, 1,050.84
-     - 67.2
-     - 84.0
+     - 67.5
+     - 84.3
    * - 3
      - VSS
      - 2,100.65, 1,050.84
-     - 63.9
-     - 79.9
+     - 64.4
+     - 80.5
    * - 4
      - VSS
      - 2,951.45, 1,050.84
-     - 73.5
-     - 91.9
+     - 74.0
+     - 92.5
    * - 5
      - VSS
      - 3,802.25, 1,050.84
-     - 125.2
-     - 156.5
+     - 126.0
+     - 157.5
 
 The specification's limit on the block's own drop is 2% at 1.25 times peak, the
 top's and the partition's drops added. Your grid's drop up to the taps comes on
-top of that. On these layouts the top drops 0.52% on VDD and 0.43% on VSS at
-peak (run pointsman_osc-signoff-14) and the partition 0.06% and 0.06% (run
-osc_degree-signoff-19), so the block drops 0.73% on VDD and 0.61% on VSS at 1.25
+top of that. On these layouts the top drops 0.52% on VDD and 0.41% on VSS at
+peak (run pointsman_osc-signoff-17) and the partition 0.09% and 0.07% (run
+osc_degree-signoff-23), so the block drops 0.76% on VDD and 0.60% on VSS at 1.25
 times peak.
 
 
@@ -227,31 +228,31 @@ block's Liberty view, which holds it.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``, mean at the port registers, the port budgets' reference
-     - 2.87
+     - 2.76
      - 1.31
    * - ``clk``, leaf registers and SRAMs of both levels
-     - 2.47 to 3.08
-     - 1.10 to 1.42
+     - 2.04 to 3.10
+     - 1.04 to 1.49
    * - ``clk_axi``, mean at its port registers, the same reference
-     - 3.01
-     - 1.37
+     - 3.07
+     - 1.47
    * - ``clk_axi_out`` at its pin, from ``clk``
-     - 3.16
-     - 1.44
+     - 3.17
+     - 1.51
    * - ``tck``, mean at its port registers
-     - 1.37
-     - 0.60
+     - 1.41
+     - 0.65
 
 Every figure comes from flat timing, which loads every partition copy with its
 own parasitics (``make flat-timing``). It runs the slow and fast corners only,
 so the typical corner is not given. The means are taken over the registers on
-port paths of both levels, 302 for ``clk``, 106 for ``clk_axi`` and 10 for
-``tck`` in mode ``func``. The clock divider's own register is clocked 1.28 ns
+port paths of both levels, 303 for ``clk``, 106 for ``clk_axi`` and 10 for
+``tck`` in mode ``func``. The clock divider's own register is clocked 0.44 ns
 ahead of the earliest leaf at the slow corner, on purpose, and is left out of
-the ranges. The spread of ``clk`` over all leaves of both levels is 0.62 ns at
-the slow corner and 0.33 ns at the fast one. The top's own layout report gives
-about 2.5 ns, because it counts the partitions' clock pins and the divider as
-leaves. The runs folder keeps the table for every mode and corner.
+the ranges. The spread of ``clk`` over all leaves of both levels, the
+``clk_axi`` registers included, is 1.06 ns at the slow corner and 0.45 ns at the
+fast one. The top's own layout report gives a setup skew of 1.58 ns, because it
+counts the partitions' clock pins and the divider as leaves. The runs folder keeps the table for every mode and corner.
 
 
 Port timing
@@ -299,9 +300,9 @@ arrival at the block's registers on port paths. The minimum external delay is
        ``clk``.
 
 The AXI4-Lite ports are timed against the forwarded clock at the
-``clk_axi_out`` pin, which leaves the block 3.16 ns after ``clk`` at the slow
-corner and 1.44 ns at the fast one. Registers on port paths arrive within
-0.17 ns of their clock's mean in modes ``func`` and ``mbist``, and within
+``clk_axi_out`` pin, which leaves the block 3.17 ns after ``clk`` at the slow
+corner and 1.51 ns at the fast one. Registers on port paths arrive within
+0.22 ns of their clock's mean in modes ``func`` and ``mbist``, and within
 0.18 ns in mode ``scan``.
 
 
