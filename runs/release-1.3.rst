@@ -6,7 +6,9 @@ and lists the missing clock gating. Each repair has a test that fails on the rel
 (commit 857914a) and passes on the merged RTL (commit de52a07). Both levels were laid out from
 that RTL, the partition's sign-off failed once on the mutation flow's reading of the RTL, and after
 a one-line change of the transmit grant pointer both levels were laid out again and signed off
-(runs osc_degree-signoff-18 and pointsman_osc-signoff-13).
+(runs osc_degree-signoff-18 and pointsman_osc-signoff-13). Two more passes of repairs followed,
+and the last layouts are signed off in runs osc_degree-signoff-23 and pointsman_osc-signoff-17
+(fourth pass).
 
 Faults and their tests
 ----------------------
@@ -445,11 +447,187 @@ channels. The partition now takes them back and keeps 2 cells for every payload 
 a955750); the netlists at one payload channel are the same text as before, so the layouts above
 stand.
 
+Fourth pass: TX_FRAMES at a far-end cut, and the top's reset trees
+-------------------------------------------------------------------
+
+One transmit count was mended, with tests that fail before the mend (commit 6705dfd):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 22 20
+
+   * - Fault
+     - Cause and repair
+     - Test
+     - Before / after
+   * - TX_FRAMES counts a frame that a far end whose receive calendar changes with the near
+       end's transmit calendar does not receive whole
+     - The transmit engine raised ``frame_sent`` when it composed the closing flag, while up to
+       about 124 bits of the frame were still in its stages. When the channel lost its last slot,
+       those bits left only after the slots returned, where the far end drops them. The engine
+       now raises ``frame_sent`` when the last bit of the closing flag leaves in a slot, and a
+       flush while a composed flag is still held makes that frame one abort, counted in
+       TX_FLUSHED.
+     - ``hdlc_tx_tb`` far-end cut case (540 trials), the top-level bench's ``dcc`` run at seeds
+       1, 5, 7 and 11
+     - 327 to 353 bad trials a seed (commit 794576c), and the ``dcc`` run failing at all four
+       seeds (degree 4 TX_FRAMES[2] 262 for 261 whole frames at seed 11, commit b2463e4) / 0
+       bad of 540 (326 with a composed flag held at the cut), all four seeds pass
+
+The mend adds 13 flip-flops to each transmit engine (a synthesis of the engine alone goes from
+1,831 cells and 193 flip-flops to 1,941 and 206), so both levels were laid out again.
+
+The first top layout of that netlist (run pointsman_osc-route-25) missed recovery by 0.157 ns
+after six ECO rounds. The design repair had chained the core reset's buffers one behind another,
+so a register beside degree 1 was reached through 45 buffers, and ``rst_n`` met its synchronizer
+beside the pin only after a trip out to the partitions and back. Global placement now builds the
+reset nets as buffer trees by location (commit 97993d8). Its first trial (run
+pointsman_osc-groute-20, -4.519 ns at global route) took the tie-high net for a reset net and
+gave it 1,651 buffers; tie cells are no longer roots. The second (run pointsman_osc-groute-21,
+-0.774 ns) showed a ``sg13g2_buf_2`` that the clock tree's setup repair had left on a 1,470 um
+trunk net, which clocked the 4,400 registers behind it 1 ns after the rest; tree buffers on nets
+over 400 um now get the trunk's strength back after that repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Partition, run osc_degree-route-22
+     - Top, run pointsman_osc-route-25
+     - Top, run pointsman_osc-route-26
+   * - flow commit
+     - 6705dfd
+     - before 97993d8
+     - 6705dfd (97993d8)
+   * - cells after synthesis
+     - 39,518 (815,021 um2)
+     - 70,730 (the synthesis log; 70,722 in sign-off)
+     - 70,730 (the synthesis log; 70,722 in sign-off)
+   * - utilization at floorplan, placed, routed
+     - 62.8%, 68.0%, 69.5%
+     - not recorded
+     - 64.9%, 90.1% (partitions included), 73.72% in the layout report
+   * - global route overflow
+     - 4 tracks on 4 gcell edges (listed)
+     - 48 tracks on 45 gcell edges
+     - 46 tracks on 41 gcell edges (listed)
+   * - ECO rounds, final setup
+     - routed repair -0.210 ns to +0.242 ns; the ECO found nothing to mend
+     - 6 rounds, -0.157 ns (recovery), TNS -1.451 ns
+     - routed repair -0.433 ns to -0.053 ns, ECO 1 round to +0.054 ns
+   * - routed hold, fast corner
+     - +0.095 ns
+     - +0.095 ns
+     - +0.069 ns
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - cell area
+     - 854,775 um2
+     - 1,736,648 um2
+     - 1,737,756 um2
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 63f9b45 gave SIGNOFF PASS at
+both levels, the top run whole: runs osc_degree-signoff-22 and pointsman_osc-signoff-16. That
+clone stood where the sign-off command found no lock files to compare, so it marked its lock
+check not applicable; ``signoff run --only lock`` passed at both levels in the working checkout.
+The own checks passed, ``make check-em`` at both levels included.
+
+A clean clone of commit 92d5600 on a new build machine, whose layout inputs
+differ from those of 6705dfd only in comments, rebuilt both levels from the committed files. The
+rebuild came out with the figures of runs osc_degree-route-22 and pointsman_osc-route-26 at every
+stage that the logs print (slack at both corners, overflow, cells, area and utilization).
+``make signoff SIGNOFF_FLAGS=--record`` on it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Partition, run osc_degree-signoff-23
+     - Top, run pointsman_osc-signoff-17
+   * - verdict
+     - SIGNOFF PASS, 29 checks pass, lock included
+     - SIGNOFF PASS, 30 checks pass, lock and levels included, run whole
+   * - setup, hold
+     - +0.307 ns, +0.085 ns
+     - +0.086 ns, +0.041 ns
+   * - recovery, removal
+     - +1.837 ns, +0.109 ns
+     - +0.226 ns, +0.289 ns
+   * - power at peak, IR drop VDD / VSS
+     - 81.98 mW, 0.092% / 0.066%
+     - 500.8 mW, 0.52% / 0.41%
+   * - coverage, lines / branches
+     - 98.15% / 95.22%
+     - 98.52% / 95.31%
+   * - mutants, all / control
+     - 86.7% (26 of 30) / 85% (17 of 20)
+     - 90% (27 of 30) / 95% (19 of 20)
+   * - gate-level runs, DRC, LVS
+     - 24 of 24, clean, clean
+     - 24 of 24, clean, clean
+
+The sign-off figures of runs osc_degree-signoff-22 and pointsman_osc-signoff-16 were the same
+(setup, hold, power, coverage and mutants alike), except that their clone marked the lock check not applicable.
+
+``make signoff`` passed 25 of 25 steps with 3 listed misses (the overflow of both levels, and
+the partition's again in the routed check's bad input). Flat timing passed 46 of 46 (setup
++0.054 ns, hold +0.068 ns), scan shift 8 of 8 chains at each level, the reset simulation 6 of 6,
+the layout report at both levels (the top at 73.72%, the partition at 69.45%), TopMetal2 spacing
+(4,896 shapes), the March test through the TAP, the hand-off checks, and every bad input failed
+as it must.
+
+``make reports`` on the build folder of that run wrote the electromigration, IR drop, scan
+shift, memory BIST and clock arrival tables in ``runs/``, and the integration notes take their
+tap currents, drops and clock arrivals from the same run. The clock arrival tables had been those
+of an earlier layout (7,608 registers a partition). On these layouts the mean ``clk`` arrival at
+the port registers is 2.760 ns at the slow corner (303 registers, the farthest 0.215 ns from the
+mean), and the spread of ``clk`` over all leaves 1.057 ns, from top registers at 2.039 ns to the
+``clk_axi`` registers at 3.097 ns; no limit applies to that spread.
+
+Electromigration passes at both levels. The Metal1 segment of run pointsman_osc-route-24 that the
+IR run's current file did not balance (1.040) does not come back on this layout; the top's worst
+Metal1 segment reads 0.912 (a VSS pin segment at 3,895.3, 899.3), TopMetal2 0.869 (126.5 mA against 145.6 mA),
+TopMetal1 0.761 and Metal5 0.772, and the partition's Metal1 0.752.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The partition's draw (run osc_degree-signoff-23) leaves seven survivors, the top's (run
+pointsman_osc-signoff-17) four; both draws pass their limits. On scratch copies of the RTL the
+unit benches catch three of the partition's: bit 30 of the flush mask in ``hdlc_tx.sv`` line 477
+(the far-end cut case of ``hdlc_tx_tb``), and the packing and abort terms of ``hdlc_destuffer.sv``
+lines 109 and 86 (``hdlc_destuffer_tb``); the sign-off command's draw does not run these benches.
+``s1_open`` stuck at 1 (``hdlc_tx.sv`` line 366) passes every transmit unit bench (64, 43, 38 and
+17 passed) and a scratch case that flushes an engine holding only fill flags (40 draws): no test
+catches it and it is not shown equivalent. The others are those of the earlier passes: ``in_close``
+and the ring-full condition of the receive buffer, the read of TX_MARK_LO, ``switch_drop_q``,
+``next_first`` in the host ingress and bit 16 of the loss-of-frame count. The README lists them.
+
+CI (``.ci/run``, empty home) in clean clones: on commit 63f9b45, 23 steps passed, 0 failed, 6
+listed misses, in 3,259 s; on commit 92d5600, 23 passed, 0 failed, 6 listed misses (the overflow
+rows in the routed check and its bad input, and the line rate's receive, transmit and host-loop
+rows), in 3,266 s, beside the sign-off run.
+
+CI's ``make rate-short`` on commit 92d5600 reads transmit 0.3937 with 4-byte all-ones frames on
+one channel's calendar, 0.4918 with random 4-byte frames and 0.5844 with 5-byte all-ones frames,
+with all four degrees and the host running. ``make rate-short`` on commit b2463e4, before the
+TX_FRAMES mend, wrote the same table, every point alike, so the mend leaves these rates as they
+were. The README and the ``line_rate-transmit`` row had given the sweep's 0.4498 (run record
+line-rate-4, on the RTL of release 1.2) as the top level's worst; they now give 0.3937.
+
 Open
 ----
 
 Fault 3 is mended except for long runs of contiguous calendar entries at 3 to 5 payload channels
 (0.9945 to 0.9988, ``run_rate-block-calendars``), and the rate bench's short-frame and
 random-length misses stand at every payload channel count. From 2 payload channels on the block
-holds 20 SRAMs (listed). The global route overflow, the clock gating and the one Metal1
-electromigration figure are listed misses with their figures.
+holds 20 SRAMs (listed). The global route overflow and the clock gating are listed misses with
+their figures. Seven mutant survivors of the partition's draw and four of the top's have no
+test that the sign-off draw runs (see Mutant survivors).

@@ -138,3 +138,5 @@ pointsman_osc-groute-21,pointsman_osc,global route (trial; reset trees by locati
 pointsman_osc-route-26,pointsman_osc,final (routed; over osc_degree-route-22; reset trees by location; long clock trunk nets kept strong; ECO 1 round; 46 tracks handed on),0.054,0.054,0.000,0.069,46,0,1737756,6705dfd
 osc_degree-signoff-22,osc_degree,sign-off (layout of osc_degree-route-22; TX_FRAMES counted when the closing flag has left; passed; 28 passed),0.307,0.307,0.000,0.085,4,0,854775,63f9b45
 pointsman_osc-signoff-16,pointsman_osc,sign-off (layout of pointsman_osc-route-26; run whole; passed; 29 passed),0.086,0.086,0.000,0.041,46,0,1737756,63f9b45
+osc_degree-signoff-23,osc_degree,sign-off (layout of osc_degree-route-22 rebuilt in a clean clone; lock included; passed; 29 passed),0.307,0.307,0.000,0.085,4,0,854775,92d5600
+pointsman_osc-signoff-17,pointsman_osc,sign-off (layout of pointsman_osc-route-26 rebuilt in a clean clone; run whole; lock and levels included; passed; 30 passed),0.086,0.086,0.000,0.041,46,0,1737756,92d5600

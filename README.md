@@ -17,55 +17,54 @@ The routed partition is in `runs/pictures/osc_degree-final.png`.
 
 Figures name the run (records in `runs/`, rows in `runs/runs.csv`) and the commit whose files
 made them. Release 1.3 repairs the faults of release 1.2 and restores the peak-power window (run
-record release-1.3). Both levels were laid out from the RTL with the receive count repairs,
-synthesized at max effort, in runs osc_degree-route-21 and pointsman_osc-route-24 (commit
-f13dd51). `make signoff SIGNOFF_FLAGS=--record` on commit b02f7a7 gave runs osc_degree-signoff-20
-and pointsman_osc-signoff-15 and the own checks. The partition's run failed the mutation check,
-and with the testbench's short-frame cuts (commit 00147ee) its sign-off was run again as
-osc_degree-signoff-21. Later commits leave the netlists at one payload channel as they are
-(the same synthesized text at both levels).
+record release-1.3). Its fourth pass counts a frame in TX_FRAMES only when its closing flag has
+left in a slot (commit 6705dfd) and builds the top's reset nets as buffer trees by location
+(commit 97993d8). Both levels were laid out from that RTL and flow in runs osc_degree-route-22
+and pointsman_osc-route-26 (commit 6705dfd). A clean clone of commit 92d5600, whose layout inputs
+differ from those only in comments, rebuilt both levels to the same slack, cells, area and
+overflow, and `make signoff SIGNOFF_FLAGS=--record` there gave runs osc_degree-signoff-23 and
+pointsman_osc-signoff-17, with the top run whole, and the own checks. Later commits change
+only documents, run records, the text of a listed miss and the run names that `make reports`
+writes into its tables.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| whole sign-off, partition | SIGNOFF PASS, 29 checks (PARTCHK) | osc_degree-signoff-21, 00147ee; osc_degree-signoff-20 failed `mutants` (83.3%) |
-| whole sign-off, top | 29 checks pass; `levels` failed because the partition's report of the same run said FAIL, and passes on the report of osc_degree-signoff-21 (`--only levels`) | pointsman_osc-signoff-15, b02f7a7 |
-| 160 MHz at the slow corner, partition, every mode | setup +0.362 ns, hold +0.061 ns, recovery +1.790 ns, removal +0.148 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-20, b02f7a7 |
-| 160 MHz at the slow corner, top, every mode | setup +0.152 ns, hold +0.082 ns, recovery +0.344 ns, removal +0.283 ns | pointsman_osc-signoff-15, b02f7a7 |
-| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.165 ns at the slow corner, hold +0.058 ns at the fast corner | `make flat-timing` in the run of b02f7a7 |
-| about 25,000 cells a partition, 27,000 at the top | 38,682 and 70,722 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-20, pointsman_osc-signoff-15 |
+| whole sign-off, partition | SIGNOFF PASS, 29 checks pass (lock included), none fails | osc_degree-signoff-23, 92d5600 |
+| whole sign-off, top | SIGNOFF PASS, 30 checks pass (lock and `levels` included), none fails, the top run whole | pointsman_osc-signoff-17, 92d5600 |
+| 160 MHz at the slow corner, partition, every mode | setup +0.307 ns, hold +0.085 ns, recovery +1.837 ns, removal +0.109 ns, with extracted parasitics, 5% OCV, `func`, `scan`, `mbist` | osc_degree-signoff-23, 92d5600 |
+| 160 MHz at the slow corner, top, every mode | setup +0.086 ns, hold +0.041 ns, recovery +0.226 ns, removal +0.289 ns | pointsman_osc-signoff-17, 92d5600 |
+| flat timing across the hierarchy, every mode, slow and fast | 46 of 46 items pass: setup +0.054 ns at the slow corner, hold +0.068 ns at the fast corner | `make flat-timing` in the run of 92d5600 |
+| about 25,000 cells a partition, 27,000 at the top | 39,515 and 70,722 after synthesis, `PAYLOAD_CHANNELS` = 1 | osc_degree-signoff-23, pointsman_osc-signoff-17 |
 | `PAYLOAD_CHANNELS` within 1 to 5, nearest 25,000 cells | 1 (37,892 cells; 5 gives 63,718) | run record cells, 755f253 |
-| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.4498 at the top level with every degree running); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, every single-channel, split and spread calendar and two lines feeding each measured line read 1.0000 with frames over 10 bytes, except random frames of 25 and 65 to 73 bytes (0.9157 to 0.9985 at commit 7cb5c90, `run_rate-random-frame-length`), and long runs of contiguous entries read 0.9945 to 0.9988. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746 and cb5a7a5, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4 |
-| 16 SRAMs as placed, one 256x32 transmit SRAM a partition | **not met at 2 to 5 payload channels**: met at 1, the value laid out (16 placed); from 2 on the block holds 20 and has no layout (`tx-sram-count-payload-channels`) | osc_degree-route-21; specification, Transmit |
-| utilization 62% partition, 64% top | met at the floorplan: partition 62.4%, 67.3% placed, 69.9% routed; top 64.9% at the floorplan, 69.8% placed, 73.32% routed (layout report's band 63% to 74%), with synthesis at max effort (run record utilization-1) | osc_degree-route-21, pointsman_osc-route-24 |
-| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-20, pointsman_osc-signoff-15 |
-| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-21, pointsman_osc-signoff-15 |
-| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the four runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 16 of 16) | osc_degree-signoff-21, pointsman_osc-signoff-15; CI |
-| coverage 90% of lines and branches | partition draw 98.89% of lines, 95.77% of branches; whole-design draw 98.91% of lines, 95.56% of branches | osc_degree-signoff-21, pointsman_osc-signoff-15 |
-| mutants: 85% of all, 70% of control | partition draw 90% (27 of 30) and 90% (18 of 20); top draw 90% (27 of 30) and 90% (18 of 20) | osc_degree-signoff-21, pointsman_osc-signoff-15 |
-| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 81.35 mW; top 498.6 mW, the four partitions included | osc_degree-signoff-20, pointsman_osc-signoff-15; run record power-window-1 |
-| IR drop 0.8% a level at peak | partition 0.083% on VDD and 0.060% on VSS (fed at its 336 TopVia2 landings, 81.35 mW); top 0.52% on VDD and 0.42% on VSS at 498.6 mW, fed at the five taps per rail | osc_degree-signoff-20, pointsman_osc-signoff-15 |
-| electromigration at 1.25 times peak against 70% of half the LEF limit | **not met at the top by one segment**: top Metal1 1.040 on a VDD pin segment in the east column whose current the IR run's file does not balance (`electromigration-pointsman_osc`; the next worst Metal1 segment 0.856), TopMetal2 0.865 (126.0 mA against 145.6 mA), TopMetal1 0.757, Metal5 0.767; partition Metal1 0.620 at worst | `make check-em` on osc_degree-signoff-20 and pointsman_osc-signoff-15 |
-| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the run of b02f7a7 |
-| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-20, pointsman_osc-signoff-15 |
-| equivalence of the last netlist with the RTL | partition and top: the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-21, pointsman_osc-signoff-15; `make equiv` in CI |
-| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the run of b02f7a7 |
+| each degree one word a cycle each way, at any `PAYLOAD_CHANNELS`, frames of 4 to 128 bytes | **not met.** Receive loses frames of 4 to 13 bytes (4 to 16 and 33 to 37 with random data) with all degrees and the host at line rate. Transmit reads 1.0000 at 1 from 11 to 128 bytes except random 25, 41, 57 and 65 to 73 (0.8976 at worst), and 0.5769 to 0.9662 from 4 to 10 bytes (0.3937 at the top level with every degree running, 4-byte all-ones frames); the host loop keeps its rate only at 29 to 32, 61 to 64, 93 to 96 and 125 to 128 bytes; at 2 to 5, with the 32-cell transmit pool, every single-channel, split and spread calendar and two lines feeding each measured line read 1.0000 with frames over 10 bytes, except random frames of 25 and 65 to 73 bytes (0.9157 to 0.9985 at commit 7cb5c90, `run_rate-random-frame-length`), and long runs of contiguous entries read 0.9945 to 0.9988. Every miss is listed in `signoff/pending` | `tb/unit/run_rate.sh 1 2 3 4 5` and `tests/backlog.sh 5` at 1832746 and cb5a7a5, `make rate-host` at de52a07; `tests/line_rate.sh`, run records tx-rate-2, line-rate-2 and line-rate-4; `make rate-short` in CI at 92d5600 |
+| 16 SRAMs as placed, one 256x32 transmit SRAM a partition | **not met at 2 to 5 payload channels**: met at 1, the value laid out (16 placed); from 2 on the block holds 20 and has no layout (`tx-sram-count-payload-channels`) | osc_degree-route-22; specification, Transmit |
+| utilization 62% partition, 64% top | met at the floorplan: partition 62.8%, 68.0% placed, 69.5% routed; top 64.9% at the floorplan, 73.72% routed in the layout report (layout report's band 63% to 74%) | osc_degree-route-22, pointsman_osc-route-26 |
+| die: partition at most 1,470,000 um2, top at most 8,850,000 um2, 2:1, channels of 40 um | partition 917.28 x 1,598.94 um (1,466,676 um2); top 4,202.88 x 2,101.68 um (8,833,109 um2), channels 39.84 um, the outlines of release 1.1 | osc_degree-signoff-23, pointsman_osc-signoff-17 |
+| `line_words_per_cycle` at least 1.0 | 1.0000 data words per payload slot, the worst payload channel of either line of every degree while frames wait, with no frame lost, `PAYLOAD_CHANNELS` = 1 (the workload's 64-byte all-ones frames) | osc_degree-signoff-23, pointsman_osc-signoff-17 |
+| testbench runs pass at RTL and on both netlists | the sign-off bench: 12 of 12 at RTL; gatesim 24 of 24 at the partition and 24 of 24 at the top; the eight runs beyond the bench's twelve pass at RTL only (`tb/run_bench.sh`, 20 of 20) | osc_degree-signoff-23, pointsman_osc-signoff-17; CI |
+| coverage 90% of lines and branches | partition draw 98.15% of lines, 95.22% of branches; whole-design draw 98.52% of lines, 95.31% of branches | osc_degree-signoff-23, pointsman_osc-signoff-17 |
+| mutants: 85% of all, 70% of control | partition draw 86.7% (26 of 30) and 85% (17 of 20); top draw 90% (27 of 30) and 95% (19 of 20) | osc_degree-signoff-23, pointsman_osc-signoff-17 |
+| power at peak: every channel back-to-back 64-byte all-ones frames both ways, the DCCs too, the host at full rate | the workload's peak window of 8,640 cycles (265,563 ns to 319,562 ns): partition 81.98 mW; top 500.8 mW, the four partitions included | osc_degree-signoff-23, pointsman_osc-signoff-17; run record power-window-1 |
+| IR drop 0.8% a level at peak | partition 0.092% on VDD and 0.066% on VSS (fed at its 336 TopVia2 landings, 81.98 mW); top 0.52% on VDD and 0.41% on VSS at 500.8 mW, fed at the five taps per rail | osc_degree-signoff-23, pointsman_osc-signoff-17 |
+| electromigration at 1.25 times peak against 70% of half the LEF limit | met at both levels: top Metal1 0.912 (a VSS pin segment in the east column), TopMetal2 0.869 (126.5 mA against 145.6 mA), Metal5 0.772, TopMetal1 0.761; partition Metal1 0.752 at worst | `make check-em` on osc_degree-signoff-23 and pointsman_osc-signoff-17 |
+| TopMetal2: 5 um beside lines over 5 um wide for over 50 um | top: 4,896 shapes, none closer; partition has no TopMetal2 | `make check-tm2` in the run of 92d5600 |
+| DRC and LVS clean | partition clean; top clean | osc_degree-signoff-23, pointsman_osc-signoff-17 |
+| equivalence of the last netlist with the RTL | partition and top: the sign-off command's equivalence and rtl checks pass; `make equiv` proves RTL to synthesis (from reset) and synthesis to the routed netlist equal | osc_degree-signoff-23, pointsman_osc-signoff-17; `make equiv` in CI |
+| scan: eight chains, every flip-flop but the TAP's and the divider's | shift simulation 8 of 8 chains at both levels, through the four partitions at the top | `make scan-shift` in the run of 92d5600 |
 | scan shift at 20 MHz, full scan and clock gating | **clock gating not met**: no clock gate in the design (`clock-gating`); full scan and shift at 20 MHz are met | sign-off mode `scan`; `make scan-shift` |
-| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the run of b02f7a7 |
-| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the run of b02f7a7 |
-| global route hands detailed routing no overflow | **not met.** 29 tracks on 26 gcell edges at the top and 1 on 1 in the partition (72 on 67 at the top at the default synthesis effort, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-21, pointsman_osc-route-24; 8ba1ce1 |
-| routed ECO mends tens of paths | the top's ECO mended the routed repair's -0.053 ns to +0.165 ns in the flow's timing in one round (+0.152 ns at sign-off); on the layout of a649f12 it mended -0.545 ns to +0.033 ns in one round | pointsman_osc-route-24, f13dd51; pointsman_osc-route-23 |
+| no control output unknown after reset | 6 of 6 steps pass on the final netlists | `make reset-x-netlist` in the run of 92d5600 |
+| memory BIST of all 16 SRAMs at 160 MHz through the TAP | the March test through the TAP passes on both routed netlists together (`test=tap_bist`) | `make bist-netlist` in the run of 92d5600 |
+| global route hands detailed routing no overflow | **not met.** 46 tracks on 41 gcell edges at the top and 4 on 4 in the partition (29 on 26 and 1 on 1 on the netlists of f13dd51, 20 and none on the release 1.2 netlists); 0 router violations | osc_degree-route-22, pointsman_osc-route-26; f13dd51, 8ba1ce1 |
+| routed ECO mends tens of paths | the top's routed repair took setup from -0.433 ns to -0.053 ns, and the ECO to +0.054 ns in the flow's timing in one round (+0.086 ns at sign-off); the partition's routed repair took -0.210 ns to +0.242 ns and its ECO found nothing to mend | pointsman_osc-route-26, osc_degree-route-22, 6705dfd |
 
 ## Status
 
-Release 1.3 passes the sign-off command's checks at both levels: the partition in run
-osc_degree-signoff-21 (SIGNOFF PASS), and the top in run pointsman_osc-signoff-15, whose whole run
-failed only `levels`, because the partition's run beside it had failed, and whose `levels` check
-passes on the partition's report of run osc_degree-signoff-21. The top was not run whole again.
-`make signoff` ran 25 steps and passed 22: the own checks pass 20 of 21, and `make check-em` fails
-on one top Metal1 segment; the other two failures are the sign-off runs above. The other misses
-are listed in `signoff/pending`. The design does not meet four requirements of the statement of
-work, and global route does not reach detailed routing without overflow, so the design is not
-signed off at these targets:
+Release 1.3 gives SIGNOFF PASS at both levels from one `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit 92d5600: runs osc_degree-signoff-23 and pointsman_osc-signoff-17, the top
+run whole. `make signoff` ran 25 steps, passed 25 and failed none, with 3 listed misses, and the own checks pass with the misses that
+`signoff/pending` lists, `make check-em` at both levels included. The design does not meet three
+requirements of the statement of work, and global route does not reach detailed routing without
+overflow, so the design is not signed off at these targets:
 
 - "At any value, each degree sustains one word per cycle each way." Frames of 4 to 128 bytes are
   accepted, and the misses are listed in `signoff/pending` with their figures:
@@ -76,8 +75,9 @@ signed off at these targets:
     1.94 (run record line-rate-3). Random frames of 65 to 67 bytes are dropped at the switch for
     lack of cells behind the transmit shortfall at those lengths.
   - Transmit reaches 0.5802 data words per payload slot with random 4-byte frames and 0.9662 at
-    10 bytes in the transmit rate bench (`run_rate-short-frames`), and 0.4498 at 4 bytes with all
-    four degrees and the host running (`line_rate-transmit`): the switch decides every 8 cycles and
+    10 bytes in the transmit rate bench (`run_rate-short-frames`), and 0.3937 with 4-byte all-ones
+    frames (0.4918 random) with all four degrees and the host running (`make rate-short` in CI at
+    commit 92d5600, the same at b2463e4 before the TX_FRAMES mend; `line_rate-transmit`): the switch decides every 8 cycles and
     the partition's credit loop is about 25 cycles for a one-beat cell. A schedule that starts more
     than one window a cycle was estimated at 3,000 to 4,000 cells at the top, which its outline
     cannot hold at 64%.
@@ -101,10 +101,11 @@ signed off at these targets:
     own two bank windows in 16 and reads one half cell in each, so frames whose half cells are not
     full (a 100-byte frame takes four windows, 32 cycles for 25 beats) leave the port at less than
     32 bits a cycle.
-- Global route hands detailed routing 29 tracks over capacity on 26 gcell edges at the top and 1
-  on 1 in the partition on the release 1.3 netlists (`routed-overflow-pointsman_osc`,
-  `routed-overflow-osc_degree`; 72 on 67 at the top at the default synthesis effort, 20 and none
-  on the release 1.2 netlists, runs pointsman_osc-groute-18, osc_degree-route-17 and
+- Global route hands detailed routing 46 tracks over capacity on 41 gcell edges at the top and 4
+  on 4 in the partition on the netlists of commit 6705dfd (`routed-overflow-pointsman_osc`,
+  `routed-overflow-osc_degree`; 29 on 26 and 1 on 1 on the netlists of commit f13dd51, 72 on 67
+  at the top at the default synthesis effort, 20 and none on the release 1.2 netlists, runs
+  pointsman_osc-route-24, osc_degree-route-21, pointsman_osc-groute-18, osc_degree-route-17 and
   pointsman_osc-route-20). At the top the rest
   stands where the east column meets the partition row, in the band's top rows and at the queue
   manager's free-list logic. Detailed routing ends with no violation at both levels.
@@ -118,17 +119,10 @@ signed off at these targets:
   misses the clock's estimate by 3.00 ns (`tx-sram-count-payload-channels`). With the one SRAM of
   the statement of work, five payload channels read 0.9966 with two-cell frames and 0.7980 on the
   3/17/26/9/9 calendar (design review P1).
-- "Electromigration: every supply wire and via at most 70% of the LEF DC limit, halved for the
-  product's life and temperature, at 1.25 times peak." One top Metal1 segment reads 1.040 of that
-  limit: a 0.26 um VDD pin segment at 3,950.59, 1,077.92 among `sg13g2_o21ai_1` cells of the queue
-  manager, to which the sign-off IR run's current file gives 0.0947 mA while the other branches at
-  its start node carry 0.0053 mA (`electromigration-pointsman_osc`). The file does not balance
-  there, so the figure is not a current that the network can carry, but the check takes it as
-  given. The next worst Metal1 segment reads 0.856, and every other layer is within its limit.
 
-The floorplan utilization is within the specification's figures again (62.4% and 64.9%), after
-synthesis at max effort took 2.2% off the partition's cells and 0.2% off the top's (run record
-utilization-1, which gives the other efforts that were tried).
+The floorplan utilization is within the specification's figures (62.8% and 64.9%, runs
+osc_degree-route-22 and pointsman_osc-route-26) with synthesis at max effort (run record
+utilization-1 gives the other efforts that were tried).
 
 Three attempts were made on the rate requirement after release 1.1, each with its run record:
 the transmit changes of release 1.2 (one closing flag that opens the next frame, five-cell rings at
@@ -159,33 +153,32 @@ outline yet. The trial patches `tx-rate-3.patch` and `line-rate-3.patch` apply a
 their run records name. None of these patches is built or run in CI.
 
 Closed: the specification with its interface and review table, the reference model, the RTL of
-both levels with all 16 SRAMs, the testbench (sixteen runs pass at RTL, the twelve of the sign-off
+both levels with all 16 SRAMs, the testbench (twenty runs pass at RTL, the twelve of the sign-off
 bench also on both levels' netlists) with the line rate runs, constraints by mode, the flow of both levels through scan,
 clock trees, routing, repair, a routed timing ECO, fill and GDS, the hand-off views and the
 integration notes of release 1.3.
 
 Known weaknesses, not listed by a check:
-- Margins are thin in places: flat hold slack at the fast corner is +0.058 ns, the partition's
-  hold at sign-off +0.061 ns, and the partition's synthesis meets the clock's estimate by 0.001 ns.
-- The sign-off IR run's current file does not balance at single Metal1 pin segments, which sets
-  the top's worst electromigration figure (1.040 here, 0.979 on the layout of a649f12, each at
-  another place). `make check-em` prints this balance beside every failing segment.
-- The integration notes' tap currents and drops are those of runs pointsman_osc-signoff-14 and
-  osc_degree-signoff-19 (497.8 mW at the top), not of the release layouts (498.6 mW).
+- Margins are thin in places: the top's sign-off reads setup +0.086 ns and hold +0.041 ns,
+  flat timing +0.054 ns of setup at the slow corner, and the partition's synthesis meets the
+  clock's estimate by 0.009 ns.
 - The top-level bench picks a faulty SRAM by a part of its name, so its `u_tx_ram` faults also
   land in `u_tx_ram1` at 2 to 5 payload channels, and the March test run there would still pass if
   `u_tx_ram1`'s fail flag were not joined. A throwaway copy with one stuck bit in `u_tx_ram1` alone
   was seen to fail it.
-- Mutant survivors of the partition's draw (run osc_degree-signoff-21) without a test: two
-  transmit engine mutants of the line DCC channel (`hdlc_tx.sv` lines 339 and 432) sit behind a
-  flush that the DCC channels never see, `in_close` of the receive buffer (line 234, argued
-  equivalent, a proof was undecided), the ring-full condition of the receive buffer (line 420,
-  caught only by the receive hold bench, which the sign-off command does not run) and the high
-  half of the transmit mark time (reached only after 2^32 cycles). At the top (run
-  pointsman_osc-signoff-15): `switch_drop_q` never reset (argued equivalent), `next_first` stuck
-  at 1 in the host ingress's `host_in_tready`, bit 16 of the loss-of-frame count (not reachable in
-  the bench), `old_answer` stuck at 0 in a degree cell writer, and the receive buffer's ring-full
-  condition.
+- Mutant survivors of the partition's draw (run osc_degree-signoff-23), which the sign-off bench
+  does not catch: a bit of the all-ones mask that a flush lays over a held closing flag
+  (`hdlc_tx.sv` line 477), the packing of kept bits and the abort classification in the
+  destuffer (`hdlc_destuffer.sv` lines 109 and 86), all three of which the unit benches
+  `hdlc_tx_tb` (far-end cut case) and `hdlc_destuffer_tb` catch on a scratch copy of the RTL, but
+  which the sign-off command's draw does not run; `s1_open` stuck at 1 in the line DCC channel's
+  transmit engine (`hdlc_tx.sv` line 366), which every transmit unit bench also passes on a
+  scratch copy (64, 43, 38 and 17 passed), as does a scratch case that flushes an engine holding
+  only fill flags (40 draws): it is neither caught by a test nor shown equivalent; `in_close` of the receive buffer (line
+  234, argued equivalent, a proof was undecided), the ring-full condition of the receive buffer
+  (line 420, caught only by the receive hold bench) and the read of the transmit mark time's low
+  half (`degree_regs.sv` line 259, which matters only after 2^32 cycles). At the top (run
+  pointsman_osc-signoff-17): `switch_drop_q` never reset (argued equivalent), `next_first` stuck at 1 in the host ingress's `host_in_tready`, bit 16 of the loss-of-frame count (not reachable in the bench) and the receive buffer's ring-full condition.
 - The sign-off command's mutation flow reads the RTL through its own front end, which took a
   register that only its reset writes as undefined (the transmit grant pointer at one payload
   channel, fixed in release 1.3). No project check looks for other such registers; a search of
@@ -208,7 +201,9 @@ Known weaknesses, not listed by a check:
   VSS file of run osc_degree-signoff-12, 48,894 of 225,389 Metal1 nodes that join two resistors
   and no cell terminal differ by more than 1 uA between the two. The electromigration check reads
   each segment as the file gives it, so a single Metal1 pin segment's figure follows the solver's
-  division of a rail's current among overlapping shapes (run record osc_degree-route-9).
+  division of a rail's current among overlapping shapes (run record osc_degree-route-9), and
+  `make check-em` prints the balance of the file beside every segment over its limit. On the
+  layouts of release 1.3 no segment is over its limit (worst Metal1 0.912 at the top).
 - The flat IR run of both levels with the five taps per rail as the only sources (review case S6)
   is not built: no tool here solves the partitions' grids and the top's grid as one network, so
   the two runs' drops are added (0.06% and 0.51% at peak).
@@ -264,6 +259,14 @@ bits cut by loss of frame or of their last receive slot (`test=rx_cut_short`, an
 the sign-off bench). Synthesis at max effort brings both levels within the floorplan utilization
 (run record utilization-1). The review of the 32-cell transmit pool (design review P1 to P7) led
 to the take-back of credits above a cut share; the netlists at one payload channel did not change.
+
+Its fourth pass counts a frame in TX_FRAMES only when the last bit of its closing flag has left
+in a slot, so that a far end whose receive calendar changes with the near end's transmit calendar
+receives every counted frame whole, and a frame whose flag was still held at a flush is counted
+in TX_FLUSHED (the transmit engine bench's far-end cut case and the top-level bench's `dcc` run
+at seeds 1, 5, 7 and 11 fail before the mend). The top's reset nets are built as buffer trees
+by location, and long clock trunk nets keep their drive after the tree's setup repair. Both
+levels were laid out again and signed off (run record release-1.3).
 
 ## Release 1.2
 
